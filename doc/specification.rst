@@ -1,0 +1,740 @@
+Ceiba-SPM specification
+=======================
+
+Ceiba-SPM is one 64 KB scratchpad slice of a multi-die AI accelerator, with
+the home agent that orders writes to it. It is built in ASAP7 for a 1.0 GHz
+core clock and hardened in two levels. The bank partition ``spm_bank`` holds
+256 lines of 32 bytes and is placed eight times (``u_bank0`` to ``u_bank7``).
+The top level ``ceiba_spm`` holds the local port, the link unit and remote
+port, the request and response crossbars, the home agent, the AHB-Lite
+registers and the clock root.
+
+What is seen at the ports and registers (address map, operations, status
+codes, flit formats, the register map and the effect of each reset) is given
+in the Ceiba-SPM interface note and is not repeated here. This note says how
+the slice produces that behaviour, and derives its floorplan, clocking and
+budgets. Figures marked *estimate* rest on the plan's cell counts, on the
+abstract SRAM views or on assumptions stated beside them, and are replaced by
+measured figures as the flow produces them.
+
+Function and data flow
+----------------------
+
+A request enters at the local port on the east edge, or as one or two flits
+at the link port on the west edge. Each port checks its own requests
+(``BASE``, the operation, and for the remote port the windows) and sends
+errors straight to the response crossbar, so a failing request never reaches
+a bank. A read or write then passes the request crossbar (XQ) to the bank
+picked by ``addr[7:5]``. A fence goes to the home agent instead.
+
+We pick the bank with the low line-address bits so that a stream of
+consecutive lines spreads over all eight banks. A bank serves one request per
+cycle, as the banked data memory of the APARA Timing Model does (section
+*Data memory*), and requests to one bank queue behind each other.
+
+- Each port is in order up to the crossbar. Requests of one port to one bank
+  are served in order, because a bank's input queue is a FIFO per port.
+- A write is acknowledged once its bank has taken it into the write-combining
+  buffer (WCB). The WCB is the ordering point for its line.
+- Requests of the two ports that meet at one bank in the same cycle are
+  ordered by the bank's arbiter. Either order is allowed.
+- Every write carries the global epoch ``E``. Fences and ``FLUSH`` wait on
+  epochs, as described under *Home agent*.
+- Responses leave through the response crossbar (XR), which arbitrates per
+  port over the eight banks, the home agent and the port's error queue.
+
+Pipeline and the local read budget
+----------------------------------
+
+The local read takes exactly 8 core cycles from the request handshake to the
+response handshake. Every stage is a register, and each is placed where the
+table says. Only XQ and XR may be removed, and only if placed timing allows
+it. No stage may be added.
+
+The table counts edges from the request handshake at edge ``k``.
+
+====  =====  ==================  ====================================================
+Edge  Stage  Placed in           Loaded with
+====  =====  ==================  ====================================================
+k     LI     top, east           the request (skid register), after the ``BASE`` check
+k+1   XQ     top, spine centre   the request, with its bank decoded, credit taken, epoch
+k+2   BI     bank, port edge     the arbiter's grant (input queue bypassed when empty)
+k+3   SA     bank, SRAM          SRAM address (inside the macro), WCB hit index
+k+4   RD     bank, SRAM pins     raw SRAM data and the forwarded WCB bytes
+k+5   BO     bank, port edge     corrected and merged line, at the response queue head
+k+6   XR     top, spine centre   the granted bank's response (AND-OR bus)
+k+7   LO     top, east           the response (skid register), ``local_rsp_valid`` high
+====  =====  ==================  ====================================================
+
+The response handshake is at edge ``k+8`` when ``local_rsp_ready`` is high.
+A write acknowledge follows the same stages, so it also takes 8 cycles.
+
+Credits between XQ and the banks
+   XQ keeps one credit counter per port and bank, which starts at
+   ``BANK_QUEUE_DEPTH`` (2). It sends a request only with a credit. The bank
+   pulses ``P_req_credit`` from a register for each entry that leaves its input
+   queue or the bypass, and XQ uses that registered pulse directly. Two entries
+   then cover the loop, as derived under *Sizes and margins*.
+
+Responses one cycle ahead
+   No combinational ready crosses the spine. At the RD edge a bank registers
+   ``P_rsp_valid``, which promises a response head in the next cycle. The XR
+   arbiters at the spine centre register one grant per port at the BO edge,
+   and the granted bank drives the port's AND-OR response bus in the next
+   cycle and pops its queue at the edge after. A bank computes
+   ``P_rsp_valid`` on the assumption that its previous flag is granted.
+
+Ready at the local port
+   ``local_req_ready`` comes from a register. It is low while LI holds a
+   request that XQ cannot take (no credit for its bank, or a fifth fence on
+   the port), while the core is in reset, and until the shadow reload after
+   any core or AHB reset is done.
+
+Bank
+----
+
+Each bank contains two input queues, the arbiter, the BI register, the WCB,
+the write-back and read-modify-write (RMW) control, the ECC encoder and
+decoder, two response queues and the epoch report. Its SRAMs are four
+``fakeram_256x64`` (one 64-bit word of every line each) and one
+``fakeram7_256x32`` that holds the four 8-bit check fields of every line.
+
+Input queues and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has an input queue of ``BANK_QUEUE_DEPTH`` entries, bypassed when
+empty. In each cycle the arbiter grants at most one queue head into BI. It
+alternates between the ports when both heads can go, and that choice is the
+free order of the interface. A head is held back in these cases:
+
+- its port's response queue has no room for it and for every response of
+  that port already in BI, SA, RD or BO;
+- it is a write whose line is under write-back (compared with the lines of
+  every write-back in flight);
+- it is a write that misses the WCB while no entry is free;
+- the SRAM cycle it needs is taken by a write-back (see *SRAM priority*).
+
+A held head stalls only its own port's queue at that bank.
+
+Write-combining buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The WCB has ``WCB_ENTRIES`` entries (4 to 6, default 5). Each entry holds a
+line index (8 bits), 256 data bits, 32 byte-valid bits and the epoch of the
+write that allocated it. Writes that merge later do not change the epoch, so
+an entry is always at least as old as every write it holds.
+
+- The address compare and hit select for the request in BI finish in the BI
+  cycle. The compare covers every entry, including one allocated at the same
+  edge as the request entered BI.
+- A line has at most one entry. A write that hits merges its enabled bytes at
+  the SA edge. A write that misses allocates a free entry at that edge.
+- A write with all byte enables zero is acknowledged and allocates nothing.
+- A read that hits takes the entry's valid bytes over the SRAM's (forwarded at
+  RD, merged at BO). An entry forwards until its SRAM write is done.
+
+An entry's write-back starts when any of these holds:
+
+- all 32 bytes are valid (direct write);
+- only one entry is free (the oldest entry is written back);
+- a fence or ``FLUSH`` is outstanding and the entry's epoch is
+  ``home_drain_epoch`` or older;
+- the bank has had no request for ``WCB_IDLE_CYCLES`` (64) cycles.
+
+A write-back is never started for a line that matches a write in BI or a
+write being granted into BI in that cycle. Otherwise that write could merge
+into an entry whose data the write-back has already read, and be lost. From
+the start of its write-back, the entry's data is frozen and the arbiter grants
+no write to its line until the SRAM write is done. A write that waits there
+allocates a fresh entry afterwards.
+
+Write-back and read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A direct write uses one SRAM cycle: all four words are encoded fresh and all
+five SRAMs are written. A partial entry needs the old check fields, so it
+goes through the RMW path, which takes two SRAM cycles:
+
+1. The SRAM read (the write-back owns the SA edge).
+2. At RD and BO, the old words are decoded and corrected by the same decoder
+   as reads, merged with the entry's bytes and re-encoded.
+3. The SRAM write, at the next SRAM cycle that the write-back owns.
+
+At most two write-backs are in flight in a bank, so that a stream of RMWs can
+use every SRAM cycle. Each word of the line is treated by its coverage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word coverage
+     - Old word
+     - What is written
+   * - all 8 bytes valid
+     - not used
+     - new data, fresh check field
+   * - no byte valid
+     - not used
+     - data SRAM not written, old check field written back unchanged
+   * - some bytes valid
+     - clean or single error
+     - old word corrected and merged, fresh check field
+   * - some bytes valid
+     - double error
+     - merged word, fresh check field with bits 0 and 1 inverted (poison)
+
+A write-back counts once in ``ECC_CORRECTED`` if it corrected a single error
+in a partly covered word. Untouched words are not judged.
+
+A poisoned word decodes as a double error on every later read, until a write
+covers it whole. We poison rather than fail the write because the write was
+acknowledged long before its write-back found the error. The bank reports
+each poisoned word with ``home_ecc_poisoned`` and ``home_poison_line``, and
+the top forms the slice line as ``home_poison_line << 3 | bank``.
+
+SRAM priority
+~~~~~~~~~~~~~
+
+Requests take the SRAM ahead of write-backs, so that a read is never delayed
+past its 8 cycles by a write-back. There are two exceptions:
+
+- When the WCB is full, the oldest write-back takes the SRAM first.
+- A write-back that has started, or that a fence or ``FLUSH`` needs, takes the
+  SRAM after ``WRITEBACK_PATIENCE`` (4) SRAM cycles lost to requests. The count
+  applies to its read and again to its write.
+
+The second rule bounds the completion of a fence or ``FLUSH`` under any
+traffic (see *Home agent*). A stream of partial writes to distinct lines of
+one bank drains at one write per two cycles, and we count that as a bank
+conflict.
+
+ECC
+~~~
+
+Each 64-bit word has 8 check bits, a (72,64) Hsiao SEC-DED code. The H
+matrix is built as follows, and the RTL encoder and the reference model use
+the same column order:
+
+- Data bit ``i`` (0 to 55) gets the ``i``-th 3-of-8 row set in lexicographic
+  order of ``(a, b, c)`` with ``a < b < c``: column 0 is rows {0,1,2}
+  (``0x07``), column 1 is rows {0,1,3} (``0x0B``), and column 55 is rows
+  {5,6,7} (``0xE0``).
+- Data bit ``56 + j`` (j = 0 to 7) gets the rows ``{j, ..., j+4 mod 8}``:
+  column 56 is ``0x1F`` and column 63 is ``0x8F``.
+- Check bit ``r`` is the XOR of the data bits whose column has bit ``r`` set.
+  Every row has exactly 26 ones.
+
+Reference values: data ``0x1`` gives check ``0x07``, data ``1 << 63`` gives
+``0x8F``, and data ``0x0123_4567_89AB_CDEF`` gives ``0x24``. All-zero and
+all-one data both give ``0x00``.
+
+The decoder forms the syndrome, the stored check field XOR the recomputed one.
+
+=======================  ===========================  =================
+Syndrome                 Action                       Read status
+=======================  ===========================  =================
+zero                     none                         ``OKAY``
+equal to a data column   flip that data bit           ``CORRECTED``
+one bit set              check bit error, data kept   ``CORRECTED``
+any other value          data passed uncorrected      ``UNCORRECTABLE``
+=======================  ===========================  =================
+
+A read's status is the worst over the words of which at least one byte came
+from the SRAM. Reads do not write corrected data back. ``ECC_CORRECTED``
+counts reads and write-backs that corrected a single error, and
+``ECC_UNCORRECTABLE`` counts reads that returned ``UNCORRECTABLE``.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+``ECC_INJECT`` reaches the bank it names as ``home_inject_valid`` with the
+word and the mask. The bank XORs the mask into that word's check field at its
+next SRAM write, of either kind, and pulses ``home_inject_done``, which clears
+the register's armed bit. The check SRAM is written in every write-back, so
+the chosen word need not be covered by the entry. One mask bit gives a
+``CORRECTED`` read, two give ``UNCORRECTABLE``.
+
+Response queues
+~~~~~~~~~~~~~~~
+
+Each port has a response queue of 4 entries. The arbiter reserves a slot at
+the grant into BI and the slot is freed at the pop, four edges later, so four
+entries keep one response per cycle flowing. A response holds op, tag,
+status and 256 data bits (zero for a write acknowledge).
+
+Epoch report
+~~~~~~~~~~~~
+
+The bank registers ``home_epoch`` and ``home_epoch_valid``: the oldest epoch
+among its input queues, BI, WCB entries and write-backs in flight. The top
+registers the report again, so the home agent sees the bank's contents two
+edges late. ``home_busy`` stays high until the report and the credit of the
+bank's last event have been registered, because the root gate closes on it.
+
+Home agent
+----------
+
+The home agent holds ``E`` (8 bits, reset 0), a fence queue of
+``FENCES_PER_PORT`` (4) entries for each port, and the ``FLUSH`` state.
+
+Fences
+   A fence takes ``e = E`` at XQ and ``E`` advances by one. Fences of both
+   ports in one cycle share one ``e``, and a write that passes XQ in that
+   cycle carries ``e`` too, so the fence covers it. A fifth fence on a port
+   waits at LI or at the remote port. Fence completions go to XR with status
+   ``OKAY``, in order per port.
+
+``FLUSH``
+   A write of 1 to ``FLUSH[0]`` reaches the core by handshake, takes
+   ``e = E``, advances ``E`` and sets the status bit, with ``e`` in
+   ``FLUSH[15:8]``. A second write while one is outstanding is ignored. The
+   bit clears under the same rule as a fence. With four fences a port and one
+   ``FLUSH``, at most ten epochs are live (nine outstanding and ``E``).
+
+Bus epochs
+   XQ drives each port's ``P_req_epoch`` every cycle: the write's epoch when it
+   holds a write, else ``E``. The home agent keeps both buses' epochs for the
+   current cycle and the two before.
+
+Bank epoch
+   For each bank, the home agent takes the oldest of the registered report
+   (when valid) and the six bus epochs, in ungated logic at the top. This
+   covers a write from the cycle it is on the bus until the report shows it
+   three edges later. Comparisons use the distance back from ``E``,
+   ``(E - x) mod 256``, and with at most ten live epochs they cannot wrap.
+
+Completion
+   A fence or ``FLUSH`` with epoch ``e`` completes when every bank's epoch is
+   later than ``e``. While any is outstanding, ``home_drain_valid`` is high and
+   ``home_drain_epoch`` is ``E - 1``, the newest epoch taken, so every bank
+   writes back its entries of that epoch or older.
+
+Completion bound (*estimate*)
+   At the fence, a bank can hold writes of epoch ``e`` or older in its WCB
+   (5), its input queues (4), BI (1) and on the two buses (2), so at most 12
+   lines need a write-back. Each SRAM access of a needed write-back waits at
+   most 4 lost cycles, so 12 RMWs take at most 12 x 2 x 5 = 120 cycles. With
+   the report latency, the bus history and the response path, a fence or
+   ``FLUSH`` completes within 150 core cycles of its arrival at XQ under any
+   traffic. The bench uses 150 cycles as the bound for ``FLUSH`` under the
+   workload.
+
+Root gates
+   The home agent owns the enable of each bank's root gate. A root gate is
+   open while the core reset is asserted and for two cycles after, one cycle
+   ahead of a request decoded for the bank at LI or at the remote port, while
+   ``home_busy`` is high or ``home_wcb_empty`` is low, and while any fence or
+   ``FLUSH`` is outstanding. An idle bank therefore writes back its last entry
+   within 64 cycles and then stops its clock.
+
+Link unit and remote port
+-------------------------
+
+The link unit spans ``clk_link`` and ``clk_core``. Its link side registers
+``link_rx_flit`` at the west edge, writes the receive FIFO, reads the
+transmit FIFO and counts transmit credits. Its core side reads the receive
+FIFO, decodes flits, encodes responses and writes the transmit FIFO. The
+remote port in the core domain checks ``BASE``, the operation and the windows,
+reserves transmit space and hands the request to XQ.
+
+FIFOs
+   Both FIFOs have ``LINK_FIFO_DEPTH`` (16) entries of 256 bits. Pointers
+   cross as Gray codes through ``spm_sync``. The storage is read by the other
+   domain only after the synchronized pointer shows the entry written.
+
+Receive credits
+   The link side returns one credit on ``link_rx_credit`` per free entry that
+   the adapter does not yet hold a credit for, at most one per cycle. After
+   ``link_up`` rises that is 16 credits in 16 cycles, and then one for each
+   entry that the core side has read.
+
+Transmit credits and reservation
+   The link side sends a flit only while it holds a transmit credit. The
+   count starts at zero while ``link_up`` is low and grows by one for each
+   ``link_tx_credit`` pulse. The remote port admits a request only once it has
+   reserved transmit space for the whole response: two flits for a read, one
+   for anything else (an error on a read still answers with two flits). The
+   reservation is released when the link side has read those entries, so the
+   response path never backs up into the banks. A remote read stream is
+   therefore limited by the transmit link to one read per two link cycles.
+
+Remote requests in flight
+   The core side counts remote requests admitted and not yet answered, fences
+   included. This counter lies outside the link unit's reset.
+
+``link_up``
+   ``link_up`` comes from a register in the link domain. It is high only when
+   both sides of the link unit are out of reset, the shadow reload is done,
+   and the in-flight counter has reached zero after a link reset. The adapter
+   stops sending and restarts both credit counts whenever it falls.
+
+Resets as a unit
+   The link unit, with both FIFOs, both credit counters, the reservation
+   counter and the flit decoder and encoder, is reset as one unit. Each
+   domain's reset reaches the other through ``spm_sync``, and each side stays
+   in reset until both have left it. After a link reset alone, remote requests
+   already past the remote port finish in the core and their responses are
+   discarded at the encoder. After a core reset the core side of everything is
+   cleared, so nothing is left to finish.
+
+Registers and shadows
+---------------------
+
+The AHB-Lite slave runs on ``clk_ahb`` and holds the master copy of every
+setting. The register map is in the Ceiba-SPM interface note.
+
+Shadows
+   ``BASE`` and the twelve window registers (120 bits) have shadows in the
+   core domain. The AHB side holds the whole set on a shadow bus and toggles a
+   request, the core loads every shadow when the synchronized toggle changes,
+   and toggles back an acknowledge. A write to a shadowed register holds
+   ``hreadyout`` low until that acknowledge, or completes at once while the
+   core is in reset. Checks use the shadows only at LI and at the remote port,
+   so requests admitted before a change are served under the old setting.
+
+Reload
+   The shadows are reloaded by the same transfer whenever the core or the AHB
+   domain leaves reset. From the arrival of either reset in the core, no new
+   local or remote request is admitted (``local_req_ready`` low, the remote
+   port closed, ``link_up`` low) until the reload is done. ``STATUS[2]`` is
+   high while a reload is outstanding.
+
+Core-owned registers
+   ``EPOCH``, ``FLUSH``, ``BANK_EPOCH_*``, the ECC counters and
+   ``ECC_INJECT`` are held in the core. An AHB access to them is a request and
+   acknowledge handshake with the value carried on a held bus, taking several
+   ``clk_ahb`` cycles. While the core is in reset it ends with ``ERROR``, for
+   reads and for writes to ``FLUSH`` and ``ECC_INJECT``. Writes to read-only
+   registers are ignored with ``OKAY`` in every case.
+
+Clocks, resets and modes
+------------------------
+
+==============================  ==========  ===========================  ==========================
+Clock port                      SDC name    Period                       Domain
+==============================  ==========  ===========================  ==========================
+``clk_core``                    clk_core    1.0 ns                       core, all banks
+``clk_link``                    clk_link    1.25 ns                      flit receive and transmit
+``clk_ahb``                     clk_ahb     4.0 ns                       AHB-Lite
+``scan_clk0`` to ``scan_clk3``  same        10 ns, rising edges at 0,    shift and capture
+                                            2.5, 5.0 and 7.5 ns
+``clk`` (partition)             clk         1.0 ns in func, 10 ns in     one bank
+                                            shift and capture
+==============================  ==========  ===========================  ==========================
+
+The three functional clocks are asynchronous to each other. Every crossing
+is a two-flop ``spm_sync`` on a Gray pointer, a toggle or a level, with any
+data held stable while its control crosses. Each crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` of the faster clock's period, with
+``set_false_path -hold``, and no clock groups are declared.
+
+Resets
+   ``rst_core_n``, ``rst_link_n`` and ``rst_ahb_n`` are asynchronous at the
+   pins and synchronized in their own domains by ``spm_reset_sync``. Every
+   flop resets synchronously, since the kit's scan flop has no reset pin. The
+   partition takes ``rst_n`` already synchronized to ``clk_core``. Every clock
+   gate enable includes its domain's synchronized reset, so that a synchronous
+   reset reaches every flop behind a gate.
+
+Clock root
+   Each partition's clock passes a test mux (``spm_clock_mux``) and then its
+   root gate (``spm_clock_gate`` with its test enable on ``test_mode``) at the
+   centre of the top, so all eight trunks carry the same cells. The trunks are
+   balanced by wire length, and XQ and XR are clocked to match the partitions'
+   insertion delay, which keeps hold repair on about 1,260 bank inputs small.
+   Clock gates inside both levels use ``spm_clock_gate`` with the test enable
+   on ``scan_en``.
+
+=========  =============  ===========  =========================================
+Mode       ``test_mode``  ``scan_en``  Clocks
+=========  =============  ===========  =========================================
+func       0              0            functional clocks
+shift      1              1            top domains on ``scan_clk0``, banks by phase
+capture    1              0            as shift
+=========  =============  ===========  =========================================
+
+In both test modes the banks run on their phase: ``scan_clk0`` for
+``u_bank0`` and ``u_bank7``, ``scan_clk1`` for ``u_bank1`` and ``u_bank6``,
+``scan_clk2`` for ``u_bank2`` and ``u_bank5``, and ``scan_clk3`` for
+``u_bank3`` and ``u_bank4``. Each phase thus draws shift current from one
+partition in each row.
+
+Note that the flow's own SDC leaves ``scan_en`` and ``test_mode`` free. The
+kit's ICG with its test enable held at 1 passes no edge in OpenSTA, so a case
+value there would leave the shift paths without hold repair. The sign-off
+modes set both by case analysis.
+
+Scan
+----
+
+The design has full scan, inserted after synthesis by the project's odb
+scripts. Every flop is a scan flop, and the SRAMs are disabled (chip enable
+held low) in both test modes.
+
+- Chains never leave their level. A partition's chains stay on its one clock,
+  so they never change phase.
+- Top chains may cross the top's clock domains, which all run on
+  ``scan_clk0`` in test modes. A lockup latch is placed wherever a chain passes
+  from one clock tree to another.
+- No chain starts or ends on the first stage of a synchronizer.
+- Every chain holds at most 1,000 flops, and every chain of the slice is
+  within 5% of the longest.
+- The partition declares ``scan_in[BANK_SCAN_CHAINS-1:0]`` and
+  ``scan_out[BANK_SCAN_CHAINS-1:0]``, and the top carries all chains to
+  ``scan_in[SCAN_CHAINS-1:0]`` and ``scan_out[SCAN_CHAINS-1:0]`` on the north
+  edge.
+
+The chain length is set from the partition's flop count after the first
+synthesis, by the rule under *Sizes and margins*. Until then the package
+holds ``BANK_SCAN_CHAINS`` = 8 and ``TOP_SCAN_CHAINS`` = 12 as first values.
+
+Floorplan
+---------
+
+Partition
+   The partition is a 1.5:1 rectangle of about 133 x 89 um with every port on
+   its south (long) edge, on M3 and M5. The five SRAMs stand unrotated along
+   the north edge. West to east they are placed as a data pair (FN, N), the
+   check SRAM (N) and a second data pair (FN, N). Each pair faces its left-edge
+   M4 pins into one shared channel, and the check SRAM has a channel of its
+   own, so there are three pin channels. The input queues and BI lie at the
+   port edge, the WCB in the middle, and RD, ECC and RMW logic beside the SRAM
+   channels. The partition routes on M1 to M6 and keeps its supplies at or
+   below M6.
+
+Top
+   The partitions sit in two rows of four around an east-west spine. The north
+   row holds ``u_bank0`` to ``u_bank3`` from west to east in R0, and the south
+   row ``u_bank4`` to ``u_bank7`` in MX, so that both rows face the spine.
+   Channels between partitions are at most 12 um. The link unit and remote
+   port sit at the west end of the spine, the local port at the east end, and
+   the home agent, XQ, XR, clock root and AHB slave at the centre. AHB pins are
+   on the south edge at the middle channel, and test pins on the north edge.
+   The top routes on M1 to M7, with M7 over the partitions.
+
+Power
+   The partition grid has M1 and M2 rails and M5 and M6 straps, with its
+   supply pins on M6. At the top, M7 straps land on the partitions' M6, under
+   an M8 and M9 mesh. The supply bumps form a 50 um array with VDD and VSS in
+   a checkerboard, and each bump feeds the M9 straps under its pad as several
+   source points.
+
+Sizes and margins
+-----------------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The SRAM sizes come from the kit's LEF views.
+
+=============================  =====  ================  ============
+Item                           Count  Size (um)         Area (um2)
+=============================  =====  ================  ============
+``fakeram_256x64``             4      16.72 x 42.0      2,808.96
+``fakeram7_256x32``            1      8.36 x 42.0       351.12
+SRAM total                                              3,160.08
+Standard cells (*estimate*)                             about 3,200
+=============================  =====  ================  ============
+
+At 54% starting utilization the core needs (3,160 + 3,200) / 0.54 = 11,778,
+about 11,800 um2. A 1.5:1 rectangle of that area is sqrt(11,800 x 1.5) =
+133 um wide and 11,800 / 133 = 89 um high.
+
+The SRAM row takes 4 x 16.72 + 8.36 = 75.2 um of the 133 um width. That
+leaves about 58 um for three pin channels of 12 um and the halos. The 42 um
+SRAM height leaves 47 um below them for logic at the port edge. Each data
+SRAM has 139 signal pins on its 42 um left edge.
+
+The south edge carries 1,235 signal pins (2 x 316 request, 2 x 270 response,
+43 home agent, 4 clock, reset and test, 16 scan). On 133 um with M3 tracks at
+0.036 um and M5 at 0.048 um there are 3,694 and 2,770 tracks, so about 620
+pins per layer use every sixth M3 track and every fourth M5 track.
+
+Spine tracks
+~~~~~~~~~~~~
+
+The horizontal layers have these pitches in the kit's technology LEF and the
+platform's track file. M2 carries six signal tracks in each 0.270 um cell
+row, with the seventh on the rail.
+
+=====  ===============  ======================  ======================  =============
+Layer  Pitch            Tracks in 60 um         Usable share (assumed)  Usable tracks
+=====  ===============  ======================  ======================  =============
+M2     6 per 0.270 um   222 rows x 6 = 1,333    50% (cell pins)         667
+M4     0.048 um         1,250                   80% (straps, vias)      1,000
+M6     0.064 um         937                     80% (straps, vias)      750
+Total                   3,520                                           2,417
+=====  ===============  ======================  ======================  =============
+
+The signals crossing the spine just east (or west) of its centre are:
+
+==========================================================================  =======
+Group                                                                       Signals
+==========================================================================  =======
+request fields of both ports (op, line, wdata, be, tag and epoch, 2 x 314)  628
+response AND-OR buses of both ports (2 x 268)                               536
+valid, credit, flag and grant for 4 banks and 2 ports                       32
+home agent, shared (drain and injection)                                    20
+home agent, per bank for 4 banks (4 x 23)                                   92
+bank buses at the cross-section                                             1,308
+port path between its edge and the centre (LI to XQ and XR to LO)           581
+busiest cross-section                                                       1,889
+==========================================================================  =======
+
+The plan's figure of about 1,300 counts the bank buses. With the port path
+on its own half, the busiest cross-section needs 1,889 of about 2,400 usable
+tracks (79%). This is an *estimate* until the first top-level global route,
+and it leaves little room for detours around the spine logic.
+
+Receive FIFO credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit must return before the adapter runs out, or the link waits. The
+loop, in link cycles of 1.25 ns (one core cycle is 0.8 link cycles):
+
+=================================================================  ===========
+Step                                                               Link cycles
+=================================================================  ===========
+flit registered at the west edge                                   1
+FIFO write and Gray write pointer register                         1
+pointer synchronizer into ``clk_core`` (3 core cycles with phase)  2.4
+core reads the entry (decode register)                             0.8
+Gray read pointer register                                         0.8
+pointer synchronizer into ``clk_link``, with phase                 3
+credit output register                                             1
+adapter takes the credit and sends (assumed)                       1
+Total                                                              11
+=================================================================  ===========
+
+At one flit per link cycle the adapter needs 11 credits in flight, so 16
+entries leave 5 for the core side stalling (the remote port waits for a
+reservation, or XQ for a bank credit).
+
+Transmit reservation loop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reservation is held from admission until the core sees the entry read:
+
+=================================================================  ===========
+Step                                                               Core cycles
+=================================================================  ===========
+admission to transmit FIFO write (XQ, BI, SA, RD, BO, XR, encode)  7
+write pointer synchronizer into ``clk_link``, entry read and sent  3.75
+read pointer synchronizer into ``clk_core``, with phase            3
+reservation counter update                                         1
+Total                                                              about 15
+=================================================================  ===========
+
+An equal mix of remote reads and writes fills the receive link (3 flits per
+pair), which is 0.27 pairs per core cycle, and needs 3 response flits per
+pair, so 0.8 flits per core cycle (the full transmit link). Over 15 cycles
+that is 12 flits reserved, so we use 16 entries. With 8, admission would
+stall about a third of the time.
+
+Bank queue depth
+~~~~~~~~~~~~~~~~
+
+XQ sends at edge ``t``. The request enters BI (or the queue) at ``t+1``, and
+the bank registers its credit pulse at ``t+1``. XQ uses that pulse in cycle
+``t+1`` and can send again at ``t+2``. The loop is 2 cycles, so 2 entries
+per port keep one request per cycle flowing. If the credit were registered
+again at the top the loop would be 3 cycles, and 3 entries would be needed.
+
+Response queue depth
+~~~~~~~~~~~~~~~~~~~~
+
+A slot is reserved at the grant into BI (edge ``t``) and freed by the pop at
+``t+4`` (BO at ``t+3``, grant registered there, pop at the next edge). Four
+slots keep one response per cycle flowing per port.
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail at 1.25 times each peak workload's power. The two
+levels' drops add, so we split it:
+
+=========  ================  ===============  ===========================
+Level      At 1.25 x power   At the power     At 0.63 V, 1.25 x / 1.0 x
+=========  ================  ===============  ===========================
+top        2.25%             1.80%            14.2 mV / 11.3 mV
+partition  0.75%             0.60%            4.7 mV / 3.8 mV
+total      3.00%             2.40%            18.9 mV / 15.1 mV
+=========  ================  ===============  ===========================
+
+Static drop scales with current, so the sign-off check, which runs at the
+workload's own power, uses 2.25 / 1.25 = 1.8% and 0.75 / 1.25 = 0.6%. The top
+gets the larger share because its path from the bumps through thin M9 and M8
+dominates, while a partition's own grid spans under 133 um. The split is an
+*estimate*. The SRAMs are taken at 3 mW (``fakeram_256x64``) and 2 mW
+(``fakeram7_256x32``) in functional mode, 112 mW for all 40, and at 0.1 mW
+each in shift, where the project's own script checks 1.25 times the shift
+power.
+
+Scan chain length
+~~~~~~~~~~~~~~~~~
+
+With ``F`` flops in a partition after the first synthesis:
+
+- ``BANK_SCAN_CHAINS`` = ``C`` = ceil(``F`` / 1,000), and the common length
+  ``L`` = ceil(``F`` / ``C``).
+- The top's ``T`` flops go into ``TOP_SCAN_CHAINS`` = round(``T`` / ``L``)
+  chains, each between 0.95 ``L`` and ``L`` flops.
+- If no whole number of top chains fits that range, ``C`` is raised by one and
+  ``L`` recomputed.
+
+The figure is set after the first synthesis.
+
+Die
+~~~
+
+======  ==============================================  ======
+Axis    Sum                                             um
+======  ==============================================  ======
+width   4 x 133 partitions + 3 x 12 channels + 2 x 16   600
+        at the ends for pins and the supply edge
+height  2 x 89 partitions + 60 spine + 2 x 6 edges      250
+======  ==============================================  ======
+
+The first die estimate is 600 x 250 um (*estimate*). It is fixed at RTL
+freeze from the placed design.
+
+Cells and other budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Cells: about 24,000 a partition and 16,000 at the top (208,000 as placed).
+  The top's named registers and spine repeaters suggest nearer 20,000. The
+  plan is corrected after the first synthesis, never padded or cut.
+  ``WCB_ENTRIES`` is then set to bring the partition nearest 24,000.
+- SLVT leaks about 40 times RVT at SS and 100 C, so the SLVT share is set from
+  the idle-power target (idle at most 15% of full load) as well as from its
+  25% cap.
+- Hold buffers stay under 10% of cell area at each level.
+- The bench reports ``FIGURE local_accept_pct`` and ``FIGURE flit_accept_pct``
+  (100 in the conflict-free window, which includes an equal mix of remote
+  reads and writes) and ``FIGURE read_latency_cycles`` (an isolated read, at
+  most 8).
+
+Reference model
+---------------
+
+``model/ceiba_spm_model.py`` models the slice at the level of requests and
+responses, and ``tests/test_model.py`` exercises it. It holds write data in
+its buffer until a write-back that this specification makes certain (a fence
+or ``FLUSH`` drain, or the idle write-back), because the RTL may write an entry
+back at any earlier time without any read seeing it. As a result:
+
+- read data, fence completion, errors and the reset effects are exact;
+- the ECC status of a read that meets a buffer entry, and the ECC counters
+  for lines written several times before a write-back, depend on timing and
+  are marked inexact;
+- after a core reset, words that a lost entry touched are marked unknown
+  until a write covers them whole.
+
+The bank protocol and the credit loops are model-checked separately, as
+described in the Protocol models note.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At freeze, the die size, the chain length,
+``WCB_ENTRIES`` and the cell estimates above are replaced by the figures of
+the placed design, and the outline joins the locked limits.
