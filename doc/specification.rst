@@ -286,9 +286,11 @@ Fences
 ``FLUSH``
    A write of 1 to ``FLUSH[0]`` reaches the core by handshake, takes
    ``e = E``, advances ``E`` and sets the status bit, with ``e`` in
-   ``FLUSH[15:8]``. A second write while one is outstanding is ignored. The
-   bit clears under the same rule as a fence. With four fences a port and one
-   ``FLUSH``, at most ten epochs are live (nine outstanding and ``E``).
+   ``FLUSH[15:8]``. A ``FLUSH`` started while one is outstanding takes the new
+   epoch, so that the bit also covers the writes between the two. Fences of
+   both ports and a ``FLUSH`` in one cycle share one epoch. The bit clears
+   under the same rule as a fence. With four fences a port and one ``FLUSH``,
+   at most ten epochs are live (nine outstanding and ``E``).
 
 Bus epochs
    XQ drives each port's ``P_req_epoch`` every cycle: the write's epoch when it
@@ -304,9 +306,12 @@ Bank epoch
 
 Completion
    A fence or ``FLUSH`` with epoch ``e`` completes when every bank's epoch is
-   later than ``e``. While any is outstanding, ``home_drain_valid`` is high and
-   ``home_drain_epoch`` is ``E - 1``, the newest epoch taken, so every bank
-   writes back its entries of that epoch or older.
+   later than ``e``. No minimum is needed on that path, since it is enough
+   that every valid report and every bus epoch in the history is later than
+   ``e``. While any is outstanding, ``home_drain_valid`` is high and
+   ``home_drain_epoch`` is the oldest outstanding epoch, registered. Every
+   bank writes back its entries of that epoch or older, and the drain epoch
+   moves on as fences complete.
 
 Completion bound (*estimate*)
    At the fence, a bank can hold writes of epoch ``e`` or older in its WCB

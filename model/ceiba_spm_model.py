@@ -547,7 +547,9 @@ class CeibaSpmModel:
         return OKAY
 
     def _start_flush(self, value):
-        if not value & 1 or self.flush_pending:
+        # A FLUSH started while one is outstanding takes the new epoch, so the
+        # status bit also covers the writes between the two.
+        if not value & 1:
             return
         self.flush_pending = True
         self.flush_epoch = self.epoch

@@ -228,16 +228,18 @@ def test_write_beside_a_fence_in_one_cycle_is_covered():
         assert model.line_settled(address(6))
 
 
-def test_flush_completes_and_second_write_is_ignored():
+def test_flush_completes_and_second_flush_takes_new_epoch():
     model = make_model()
     write(model, 12, 0x77, be=1)
     assert model.ahb_write(spm.REG_FLUSH, 1) == OKAY
     assert register(model, spm.REG_FLUSH) == 0x0001
+    write(model, 13, 0x78, be=1)
     assert model.ahb_write(spm.REG_FLUSH, 1) == OKAY
-    assert register(model, spm.REG_EPOCH) == 1
+    assert register(model, spm.REG_FLUSH) == 0x0101
+    assert register(model, spm.REG_EPOCH) == 2
     model.advance()
-    assert register(model, spm.REG_FLUSH) == 0x0000
-    assert model.line_settled(address(12))
+    assert register(model, spm.REG_FLUSH) == 0x0100
+    assert model.line_settled(address(12)) and model.line_settled(address(13))
 
 
 def test_flush_and_fence_each_complete_on_their_own_epoch():
