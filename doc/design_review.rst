@@ -181,7 +181,7 @@ First review
      - minor
      - The estimate is corrected after the first synthesis, never padded or
        cut.
-     - first top-level synthesis (*planned*)
+     - ``make top-synth``, the first top-level synthesis (*planned*)
    * - DR-19
      - The stock tree clocked the hardened blocks' flops up to 85 ps after
        the top's, which costs hold repair on about 1,260 bank inputs.
