@@ -32,7 +32,7 @@ First review
      - One entry per line. From the start of a write-back, no write to its
        line is granted (queue heads and bypass are compared with every line
        under write-back) until the SRAM write is done.
-     - ``make model`` (bank pipeline model); ``+test=ordering``, a write to a
+     - ``make model`` (bank pipeline model) and ``+test=ordering``, a write to a
        line in each cycle of its write-back (*planned*)
    * - DR-2
      - At power-up no request is decoded and the busy and WCB flags are
@@ -41,7 +41,7 @@ First review
      - serious
      - Every root-gate and clock-gate enable includes the domain's
        synchronized reset, and root gates stay open for two cycles after it.
-     - ``make xcheck`` with every gate enable unknown at start;
+     - ``make xcheck`` with every gate enable unknown at start, and
        ``+test=reset_core`` (*planned*)
    * - DR-3
      - All banks idle and gated with ``E`` = 9. A fence takes 9 and sets ``E``
@@ -72,7 +72,7 @@ First review
        only once both run, the adapter restarts its counts on ``link_up``, and
        responses for lost requests are not sent.
      - ``+test=reset_link`` and ``+test=reset_core`` with both FIFOs partly
-       full and a flit in the first cycle after reset; ``make model`` (credit
+       full and a flit in the first cycle after reset, and ``make model`` (credit
        loops) (*planned*)
    * - DR-6
      - A core reset alone clears the core's copies of ``BASE`` and the
@@ -96,7 +96,7 @@ First review
        check field, and a partly covered uncorrectable word is written
        poisoned and counted with its line. ``ECC_INJECT`` lets the bench reach
        both paths through the ports.
-     - ``tests/test_model.py`` (run, passes); ``+test=ecc``, single and double
+     - ``tests/test_model.py`` (run, passes) and ``+test=ecc``, single and double
        errors in a touched, a partly touched and an untouched word (*planned*)
    * - DR-8
      - An equal mix of remote reads and writes needs 0.8 response flits a
@@ -125,7 +125,7 @@ First review
      - Arbitrate one cycle ahead: a registered flag at RD, grants registered
        at the spine centre at the BO edge, and a shared AND-OR bus per port
        driven in the next cycle.
-     - ``make top-place`` (BO to XR paths); ``+test=workload``,
+     - ``make top-place`` (BO to XR paths) and ``+test=workload``,
        ``FIGURE read_latency_cycles`` at 8 (*planned*)
    * - DR-11
      - Two input-queue entries a port leave no margin if the credit return
@@ -133,13 +133,13 @@ First review
      - minor
      - Two entries only while XQ uses the bank's registered credit directly,
        otherwise three.
-     - ``make model`` (credit loops); ``+test=backpressure`` (*planned*)
+     - ``make model`` (credit loops) and ``+test=backpressure`` (*planned*)
    * - DR-12
      - With one fence outstanding a port, each fence stalls its port for a
        whole completion.
      - minor
      - Four fences a port, completing in order.
-     - ``tests/test_model.py`` (run, passes); ``+test=fence`` (*planned*)
+     - ``tests/test_model.py`` (run, passes) and ``+test=fence`` (*planned*)
    * - DR-13
      - A write-back holding the SRAM can push an isolated read past 8 cycles.
      - minor
@@ -224,7 +224,7 @@ Second review
      - A write-back that has started, or that a fence or ``FLUSH`` needs,
        takes the SRAM after ``WRITEBACK_PATIENCE`` (4) lost SRAM cycles, for
        its read and again for its write.
-     - ``+test=fence``, a fence under a request stream to one bank; ``make
+     - ``+test=fence``, a fence under a request stream to one bank, and ``make
        model`` (*planned*)
      - not built yet (bank)
    * - 2
@@ -234,7 +234,7 @@ Second review
      - serious
      - A write-back is not started for a line that matches a write in BI or
        a write being granted in that cycle.
-     - ``make model`` (bank pipeline model); ``+test=ordering`` (*planned*)
+     - ``make model`` (bank pipeline model) and ``+test=ordering`` (*planned*)
      - not built yet (bank)
    * - 3
      - The link is reset alone while a remote write has sent its header but
@@ -277,5 +277,5 @@ Second review
      - The bank's report is registered in the bank and again at the top, and
        the home agent includes each port's bus epoch from the current cycle
        and the two before.
-     - ``make model``; ``+test=fence`` (*planned*)
-     - fixed (top RTL); not built yet (bank)
+     - ``make model`` and ``+test=fence`` (*planned*)
+     - fixed (top RTL), not built yet (bank)

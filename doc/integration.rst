@@ -22,7 +22,8 @@ Ports by edge
    * - east
      - local request and response (``local_req_*``, ``local_rsp_*``)
      - valid/ready request with op, 40-bit address, 256-bit data, 32 byte
-       enables and 8-bit tag; response with data, tag, op and status
+       enables and 8-bit tag, and a valid/ready response with data, tag, op
+       and status
      - ``clk_core``
      - 610
    * - west
@@ -92,15 +93,15 @@ Link adapter
 
 The die-to-die adapter must:
 
-- send at most one flit per ``clk_link`` cycle, and only while it holds a
-  receive credit of the slice;
-- start with no credits, take the 16 receive credits that the slice returns
-  after ``link_up`` rises, and then one for each ``link_rx_credit`` pulse;
-- return one transmit credit for each entry of its own receive buffer when
-  ``link_up`` rises, then one for each flit it has taken out of that buffer;
-- when ``link_up`` falls, stop sending, discard the credits it holds and drop
-  every response it still expects;
-- keep tags unique among the outstanding requests of the link.
+- Send at most one flit per ``clk_link`` cycle, and only while it holds a
+  receive credit of the slice.
+- Start with no credits, take the 16 receive credits that the slice returns
+  after ``link_up`` rises, and then one for each ``link_rx_credit`` pulse.
+- Return one transmit credit for each entry of its own receive buffer when
+  ``link_up`` rises, then one for each flit it has taken out of that buffer.
+- Stop sending when ``link_up`` falls, discard the credits it holds, and drop
+  every response it still expects.
+- Keep tags unique among the outstanding requests of the link.
 
 A receive buffer in the adapter of fewer entries than its own credit loop
 (in ``clk_link`` cycles) slows the transmit link below one flit per cycle.

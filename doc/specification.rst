@@ -107,12 +107,14 @@ empty. In each cycle the arbiter grants at most one queue head into BI. It
 alternates between the ports when both heads can go, and that choice is the
 free order of the interface. A head is held back in these cases:
 
-- its port's response queue has no room for it and for every response of
-  that port already in BI, SA, RD or BO;
-- it is a write whose line is under write-back (compared with the lines of
-  every write-back in flight);
-- it is a write that misses the WCB while no entry is free;
-- the SRAM cycle it needs is taken by a write-back (see *SRAM priority*).
+- Its port's response queue has no room for it and for every response of
+  that port already in BI, SA, RD or BO.
+- It is a write whose line is under write-back (compared with the lines of
+  every write-back in flight).
+- It is a write, and no WCB entry would be free after the request in BI has
+  taken one. The hit is not known before BI, so a hit waits too.
+- It is a read, and the next SRAM cycle belongs to a write-back (see *SRAM
+  priority*).
 
 A held head stalls only its own port's queue at that bank.
 
@@ -133,13 +135,13 @@ an entry is always at least as old as every write it holds.
 - A read that hits takes the entry's valid bytes over the SRAM's (forwarded at
   RD, merged at BO). An entry forwards until its SRAM write is done.
 
-An entry's write-back starts when any of these holds:
+An entry's write-back starts in any of these cases:
 
-- all 32 bytes are valid (direct write);
-- only one entry is free (the oldest entry is written back);
-- a fence or ``FLUSH`` is outstanding and the entry's epoch is
-  ``home_drain_epoch`` or older;
-- the bank has had no request for ``WCB_IDLE_CYCLES`` (64) cycles.
+- All 32 bytes are valid (direct write).
+- Only one entry is free, and the entry is the oldest.
+- A fence or ``FLUSH`` is outstanding, and the entry's epoch is
+  ``home_drain_epoch`` or older.
+- The bank has had no request for ``WCB_IDLE_CYCLES`` (64) cycles.
 
 A write-back is never started for a line that matches a write in BI or a
 write being granted into BI in that cycle. Otherwise that write could merge
@@ -151,8 +153,8 @@ allocates a fresh entry afterwards.
 Write-back and read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A direct write uses one SRAM cycle: all four words are encoded fresh and all
-five SRAMs are written. A partial entry needs the old check fields, so it
+A direct write uses one SRAM cycle, in which all four words are encoded fresh
+and all five SRAMs are written. A partial entry needs the old check fields, so it
 goes through the RMW path, which takes two SRAM cycles:
 
 1. The SRAM read (the write-back owns the SA edge).
@@ -223,7 +225,7 @@ the same column order:
 - Check bit ``r`` is the XOR of the data bits whose column has bit ``r`` set.
   Every row has exactly 26 ones.
 
-Reference values: data ``0x1`` gives check ``0x07``, data ``1 << 63`` gives
+As reference values, data ``0x1`` gives check ``0x07``, data ``1 << 63`` gives
 ``0x8F``, and data ``0x0123_4567_89AB_CDEF`` gives ``0x24``. All-zero and
 all-one data both give ``0x00``.
 
@@ -293,9 +295,9 @@ Fences
    at most ten epochs are live (nine outstanding and ``E``).
 
 Bus epochs
-   XQ drives each port's ``P_req_epoch`` every cycle: the write's epoch when it
-   holds a write, else ``E``. The home agent keeps both buses' epochs for the
-   current cycle and the two before.
+   XQ drives each port's ``P_req_epoch`` every cycle, with the write's epoch
+   when it holds a write and with ``E`` otherwise. The home agent keeps both
+   buses' epochs for the current cycle and the two before.
 
 Bank epoch
    For each bank, the home agent takes the oldest of the registered report
@@ -319,12 +321,12 @@ Completion bound (*estimate*)
    lines need a write-back. Each SRAM access of a needed write-back waits at
    most 4 lost cycles, so 12 RMWs take at most 12 x 2 x 5 = 120 cycles. With
    the report latency, the bus history and the response path, a fence or
-   ``FLUSH`` completes within 150 core cycles of its arrival at XQ under any
-   traffic. The bench uses 150 cycles as the bound for ``FLUSH`` under the
-   workload.
+   ``FLUSH`` completes in the home agent within 150 core cycles of taking its
+   epoch, under any traffic. The bench uses 150 cycles as the bound for
+   ``FLUSH`` under the workload.
 
 Root gates
-   The home agent owns the enable of each bank's root gate. A root gate is
+   The clock root forms each bank's root-gate enable. A root gate is
    open while the core reset is asserted and for two cycles after, one cycle
    ahead of a request decoded for the bank at LI or at the remote port, while
    ``home_busy`` is high or ``home_wcb_empty`` is low, and while any fence or
@@ -367,10 +369,11 @@ Remote requests in flight
    included. This counter lies outside the link unit's reset.
 
 ``link_up``
-   ``link_up`` comes from a register in the link domain. It is high only when
-   both sides of the link unit are out of reset, the shadow reload is done,
-   and the in-flight counter has reached zero after a link reset. The adapter
-   stops sending and restarts both credit counts whenever it falls.
+   ``link_up`` comes from a register in the link domain. It falls when either
+   side of the link unit enters reset. It rises again once both sides are out
+   of reset, the shadow reload is done and the in-flight counter has reached
+   zero. The adapter stops sending and restarts both credit counts whenever
+   it falls.
 
 Resets as a unit
    The link unit, with both FIFOs, both credit counters, the reservation
@@ -399,9 +402,10 @@ Shadows
 Reload
    The shadows are reloaded by the same transfer whenever the core or the AHB
    domain leaves reset. From the arrival of either reset in the core, no new
-   local or remote request is admitted (``local_req_ready`` low, the remote
-   port closed, ``link_up`` low) until the reload is done. ``STATUS[2]`` is
-   high while a reload is outstanding.
+   local or remote request is admitted until the reload is done.
+   ``local_req_ready`` is low, and the remote port stops reading the receive
+   FIFO, so no receive credit is returned. An AHB reset alone leaves
+   ``link_up`` high. ``STATUS[2]`` is high while a reload is outstanding.
 
 Core-owned registers
    ``EPOCH``, ``FLUSH``, ``BANK_EPOCH_*``, the ECC counters and
@@ -705,7 +709,7 @@ freeze from the placed design.
 Cells and other budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- Cells: about 24,000 a partition and 16,000 at the top (208,000 as placed).
+- Cells are about 24,000 a partition and 16,000 at the top (208,000 as placed).
   The top's named registers and spine repeaters suggest nearer 20,000. The
   plan is corrected after the first synthesis, never padded or cut.
   ``WCB_ENTRIES`` is then set to bring the partition nearest 24,000.
@@ -727,11 +731,11 @@ its buffer until a write-back that this specification makes certain (a fence
 or ``FLUSH`` drain, or the idle write-back), because the RTL may write an entry
 back at any earlier time without any read seeing it. As a result:
 
-- read data, fence completion, errors and the reset effects are exact;
-- the ECC status of a read that meets a buffer entry, and the ECC counters
-  for lines written several times before a write-back, depend on timing and
-  are marked inexact;
-- after a core reset, words that a lost entry touched are marked unknown
+- Read data, fence completion, errors and the reset effects are exact.
+- The ECC status of a read that meets a buffer entry depends on timing and is
+  marked inexact. So are the ECC counters for a line written several times
+  before its write-back, since the RTL may write it back in between.
+- After a core reset, the words that a lost entry touched are marked unknown
   until a write covers them whole.
 
 The bank protocol and the credit loops are model-checked separately, as
