@@ -98,6 +98,8 @@ the write-back and read-modify-write (RMW) control, the ECC encoder and
 decoder, two response queues and the epoch report. Its SRAMs are four
 ``fakeram_256x64`` (one 64-bit word of every line each) and one
 ``fakeram7_256x32`` that holds the four 8-bit check fields of every line.
+The SRAMs sit behind wrappers, which come with a simulation model of their
+own because the kit's model ORs a write into the old word.
 
 Input queues and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,7 +193,8 @@ A poisoned word decodes as a double error on every later read, until a write
 covers it whole. We poison rather than fail the write because the write was
 acknowledged long before its write-back found the error. The bank reports
 each poisoned word with ``home_ecc_poisoned`` and ``home_poison_line``, and
-the top forms the slice line as ``home_poison_line << 3 | bank``.
+the top forms the slice line as ``home_poison_line << 3 | bank``. When several
+banks report in one cycle, the lowest bank's line is kept.
 
 SRAM priority
 ~~~~~~~~~~~~~
