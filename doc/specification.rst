@@ -228,6 +228,22 @@ the same column order:
 - Check bit ``r`` is the XOR of the data bits whose column has bit ``r`` set.
   Every row has exactly 26 ones.
 
+Written as one 64-bit mask per check bit, with check bit ``r`` the XOR
+reduction of the data AND its mask, the matrix is:
+
+=========  ==========================
+Check bit  Data mask
+=========  ==========================
+0          ``64'hF100_0000_001F_FFFF``
+1          ``64'hE300_000F_FFE0_003F``
+2          ``64'hC700_3FF0_03E0_07C1``
+3          ``64'h8F0F_C0F0_3C20_7842``
+4          ``64'h1F71_C711_C443_8884``
+5          ``64'h3EB6_5926_488C_9108``
+6          ``64'h7CDA_AA4A_9115_2210``
+7          ``64'hF8ED_348D_221A_4420``
+=========  ==========================
+
 As reference values, data ``0x1`` gives check ``0x07``, data ``1 << 63`` gives
 ``0x8F``, and data ``0x0123_4567_89AB_CDEF`` gives ``0x24``. All-zero and
 all-one data both give ``0x00``.

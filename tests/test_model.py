@@ -71,6 +71,13 @@ def test_columns_follow_the_construction():
         assert sum(c >> row & 1 for c in columns) == 26
 
 
+def test_row_masks_match_the_specification():
+    assert [f"{mask:016X}" for mask in spm.ROW_MASKS] == [
+        "F1000000001FFFFF", "E300000FFFE0003F", "C7003FF003E007C1", "8F0FC0F03C207842",
+        "1F71C711C4438884", "3EB65926488C9108", "7CDAAA4A91152210", "F8ED348D221A4420",
+    ]
+
+
 def test_known_check_values():
     assert spm.ecc_encode(0) == 0
     assert spm.ecc_encode(1) == 0x07
