@@ -469,6 +469,8 @@ class CeibaSpmModel:
         return self.epoch if oldest is None else oldest
 
     def _drain_epoch(self):
+        # The RTL drains to the oldest outstanding epoch and moves on as fences
+        # complete. Draining to the newest at once gives the same completions.
         outstanding = [fence.epoch for port in PORTS for fence in self.fences[port]]
         if self.flush_pending:
             outstanding.append(self.flush_epoch)
