@@ -95,9 +95,10 @@ module spm_local_port
   logic     in_head_load;
   logic     in_skid_load;
 
-  // The registered ready is masked with the synchronized reset, so that no
-  // request is taken at the first edge at which the port is being cleared.
-  assign local_req_ready = in_ready & rst_n;
+  // The registered ready is masked with the synchronized reset and the hold,
+  // so that no request is taken at the first edge of either. Both are
+  // registers of this domain.
+  assign local_req_ready = in_ready & rst_n & ~cfg_hold;
 
   assign in_take      = local_req_valid & local_req_ready;
   assign in_advance   = ~in_head_valid | req_ready;
@@ -115,7 +116,7 @@ module spm_local_port
         in_head_valid <= in_skid_valid | in_take;
       end
       in_skid_valid <= in_skid_next;
-      in_ready      <= ~cfg_hold & ~in_skid_next;
+      in_ready      <= ~in_skid_next;
     end
   end
 
