@@ -1,0 +1,249 @@
+// Write-combining buffer: one entry per line, merged at the SA edge.
+module spm_wcb
+  import spm_pkg::*;
+  import spm_bank_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        scan_en,
+
+  // BI LOOKUP
+  input  logic                                        bi_write,       // BI holds a write
+  input  logic [7:0]                                  bi_line,
+  input  logic [DATA_BITS-1:0]                        bi_wdata,
+  input  logic [LINE_BYTES-1:0]                       bi_be,
+  input  logic [EPOCH_BITS-1:0]                       bi_epoch,
+  output logic [WCB_ENTRIES-1:0]                      bi_hit,
+  output logic                                        allocate_room,
+
+  // FORWARDING AT SA
+  input  logic [WCB_ENTRIES-1:0]                      forward_select,
+  output logic [DATA_BITS-1:0]                        forward_data,
+  output logic [LINE_BYTES-1:0]                       forward_valid,
+
+  // RMW FILL AT BO
+  input  logic                                        fill_valid,
+  input  logic [WCB_ENTRIES-1:0]                      fill_select,
+  input  logic [DATA_BITS-1:0]                        fill_data,
+  input  logic [WORDS*CHECK_BITS-1:0]                 fill_check,
+  input  logic [WORDS-1:0]                            fill_poison,
+
+  // WRITE-BACK
+  input  logic                                        lock_valid,
+  input  logic [WCB_ENTRIES-1:0]                      lock_select,
+  input  logic                                        release_valid,
+  input  logic [WCB_ENTRIES-1:0]                      release_select,
+  input  logic [WCB_ENTRIES-1:0]                      writeback_select,
+  output logic [DATA_BITS-1:0]                        writeback_data,
+  output logic [WORDS*CHECK_BITS-1:0]                 writeback_check,
+  output logic [WORDS-1:0]                            writeback_poison,
+
+  // ENTRY STATE
+  output logic [WCB_ENTRIES-1:0]                      entry_valid,
+  output logic [WCB_ENTRIES-1:0]                      entry_locked,
+  output logic [WCB_ENTRIES-1:0]                      entry_filled,
+  output logic [WCB_ENTRIES-1:0]                      entry_full,
+  output logic [WCB_ENTRIES-1:0][7:0]                 entry_line,
+  output logic [WCB_ENTRIES-1:0][EPOCH_BITS-1:0]      entry_epoch,
+  output logic [WCB_ENTRIES-1:0][WORDS-1:0]           entry_touched,
+  output logic [WCB_ENTRIES-1:0][WORDS-1:0]           entry_partial,
+  output logic [WCB_ENTRIES-1:0][WCB_ENTRIES-1:0]     entry_older,    // [i][j]: i allocated before j
+  output logic                                        nearly_full,    // at most one entry free
+  output logic                                        full
+);
+
+  localparam int N = WCB_ENTRIES;
+
+  logic [N-1:0]                       valid;
+  logic [N-1:0][7:0]                  line;
+  logic [N-1:0][DATA_BITS-1:0]        data;
+  logic [N-1:0][LINE_BYTES-1:0]       byte_valid;
+  logic [N-1:0][WORDS*CHECK_BITS-1:0] check;
+  logic [N-1:0][WORDS-1:0]            poison;
+  logic [N-1:0][N-1:0]                older_q;
+
+  logic                               be_any;
+  logic                               allocate;
+  logic [N-1:0]                       free_select;
+  logic [N-1:0]                       merge;
+  logic [N-1:0]                       allocate_entry;
+  logic [N-1:0]                       fill_entry;
+  int                                 free_count;
+
+  // FREE ENTRIES
+  always_comb begin
+    free_count  = 0;
+    free_select = '0;
+    for (int entry = N - 1; entry >= 0; entry--) begin
+      if (!valid[entry]) begin
+        free_count  = free_count + 1;
+        free_select = N'(1) << entry;
+      end
+    end
+  end
+
+  assign nearly_full   = (free_count <= 1);
+  assign full          = (free_count == 0);
+  assign allocate_room = (free_count > (bi_write ? 1 : 0));
+
+  // BI COMPARE AND HIT SELECT
+  always_comb begin
+    for (int entry = 0; entry < N; entry++) begin
+      bi_hit[entry] = valid[entry] & (line[entry] == bi_line);
+    end
+  end
+
+  // A write with no byte enabled changes nothing and takes no entry.
+  assign be_any   = |bi_be;
+  assign merge    = bi_hit & {N{bi_write & be_any}};
+  assign allocate = bi_write & be_any & ~|bi_hit;
+
+  assign allocate_entry = free_select & {N{allocate}};
+  assign fill_entry     = fill_select & {N{fill_valid}};
+
+  // ENTRIES
+  for (genvar entry = 0; entry < N; entry++) begin : g_entry
+    logic                        valid_q;
+    logic                        locked_q;
+    logic                        filled_q;
+    logic                        full_q;
+    logic [WORDS-1:0]            poison_q;
+    logic [7:0]                  line_q;
+    logic [DATA_BITS-1:0]        data_q;
+    logic [LINE_BYTES-1:0]       byte_valid_q;
+    logic [EPOCH_BITS-1:0]       epoch_q;
+    logic [WORDS*CHECK_BITS-1:0] check_q;
+
+    logic                        entry_clk;
+    logic                        released;
+    logic [LINE_BYTES-1:0]       take_write;
+    logic [LINE_BYTES-1:0]       take_fill;
+    logic [LINE_BYTES-1:0]       byte_valid_next;
+    logic [EPOCH_BITS-1:0]       epoch_next;
+
+    assign released   = release_valid & release_select[entry];
+    assign take_write = {LINE_BYTES{allocate_entry[entry]}} | (bi_be & {LINE_BYTES{merge[entry]}});
+    assign take_fill  = ~byte_valid_q & {LINE_BYTES{fill_entry[entry]}};
+
+    assign byte_valid_next = allocate_entry[entry] ? bi_be : byte_valid_q | bi_be;
+
+    // A write from the other port can be older than the entry, so the entry keeps the older epoch.
+    assign epoch_next = (allocate_entry[entry] || epoch_before(bi_epoch, epoch_q)) ? bi_epoch : epoch_q;
+
+    spm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate_entry[entry] | merge[entry] | fill_entry[entry] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      for (int byte_index = 0; byte_index < LINE_BYTES; byte_index++) begin
+        if (take_write[byte_index]) begin
+          data_q[8*byte_index +: 8] <= bi_wdata[8*byte_index +: 8];
+        end else if (take_fill[byte_index]) begin
+          data_q[8*byte_index +: 8] <= fill_data[8*byte_index +: 8];
+        end
+      end
+      if (fill_entry[entry]) begin
+        check_q <= fill_check;
+      end else begin
+        line_q       <= bi_line;
+        byte_valid_q <= byte_valid_next;
+        epoch_q      <= epoch_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q  <= 1'b0;
+        locked_q <= 1'b0;
+        filled_q <= 1'b0;
+        full_q   <= 1'b0;
+        poison_q <= '0;
+      end else begin
+        if (allocate_entry[entry]) begin
+          valid_q <= 1'b1;
+          full_q  <= &bi_be;
+        end else if (merge[entry]) begin
+          full_q  <= &byte_valid_next;
+        end else if (released) begin
+          valid_q <= 1'b0;
+          full_q  <= 1'b0;
+        end
+
+        if (lock_valid && lock_select[entry]) begin
+          locked_q <= 1'b1;
+        end else if (released) begin
+          locked_q <= 1'b0;
+        end
+
+        if (fill_entry[entry]) begin
+          filled_q <= 1'b1;
+          poison_q <= fill_poison;
+        end else if (released) begin
+          filled_q <= 1'b0;
+          poison_q <= '0;
+        end
+      end
+    end
+
+    for (genvar word = 0; word < WORDS; word++) begin : g_word
+      assign entry_touched[entry][word] = |byte_valid_q[8*word +: 8];
+      assign entry_partial[entry][word] = entry_touched[entry][word] & ~&byte_valid_q[8*word +: 8];
+    end
+
+    assign valid[entry]        = valid_q;
+    assign line[entry]         = line_q;
+    assign data[entry]         = data_q;
+    assign byte_valid[entry]   = byte_valid_q;
+    assign check[entry]        = check_q;
+    assign poison[entry]       = poison_q;
+    assign entry_locked[entry] = locked_q;
+    assign entry_filled[entry] = filled_q;
+    assign entry_full[entry]   = full_q;
+    assign entry_epoch[entry]  = epoch_q;
+  end
+
+  // AGE ORDER
+  // A new entry is younger than every other, valid or not, and only valid entries are compared.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_q <= '0;
+    end else begin
+      for (int entry = 0; entry < N; entry++) begin
+        if (allocate_entry[entry]) begin
+          for (int other = 0; other < N; other++) begin
+            older_q[entry][other] <= 1'b0;
+            older_q[other][entry] <= (other != entry);
+          end
+        end
+      end
+    end
+  end
+
+  // READ PORTS
+  always_comb begin
+    forward_data     = '0;
+    forward_valid    = '0;
+    writeback_data   = '0;
+    writeback_check  = '0;
+    writeback_poison = '0;
+    for (int entry = 0; entry < N; entry++) begin
+      if (forward_select[entry]) begin
+        forward_data  = forward_data | data[entry];
+        forward_valid = forward_valid | byte_valid[entry];
+      end
+      if (writeback_select[entry]) begin
+        writeback_data   = writeback_data | data[entry];
+        writeback_check  = writeback_check | check[entry];
+        writeback_poison = writeback_poison | poison[entry];
+      end
+    end
+  end
+
+  assign entry_valid = valid;
+  assign entry_line  = line;
+  assign entry_older = older_q;
+
+endmodule
