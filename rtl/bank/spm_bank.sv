@@ -137,7 +137,7 @@ module spm_bank
   logic [N-1:0][EPOCH_BITS-1:0]   entry_epoch;
   logic [N-1:0][WORDS-1:0]        entry_touched;
   logic [N-1:0][WORDS-1:0]        entry_partial;
-  logic [N-1:0][N-1:0]            entry_older;
+  logic [N*N-1:0]                 entry_older;
   logic                           wcb_nearly_full;
   logic                           wcb_full;
   logic                           allocate_room;

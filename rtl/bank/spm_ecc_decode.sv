@@ -25,7 +25,7 @@ module spm_ecc_decode
   // SYNDROME MATCH
   always_comb begin
     for (int column = 0; column < WORD_BITS; column++) begin
-      flip[column] = (syndrome == ECC_COLUMNS[column]);
+      flip[column] = (syndrome == ECC_COLUMNS[CHECK_BITS*column +: CHECK_BITS]);
     end
     for (int row = 0; row < CHECK_BITS; row++) begin
       check_flip[row] = (syndrome == CHECK_BITS'(1) << row);

@@ -9,7 +9,7 @@ module spm_ecc_encode
 
   always_comb begin
     for (int row = 0; row < CHECK_BITS; row++) begin
-      check[row] = ^(data & ECC_ROWS[row]);
+      check[row] = ^(data & ECC_ROWS[WORD_BITS*row +: WORD_BITS]);
     end
   end
 

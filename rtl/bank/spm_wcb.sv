@@ -47,7 +47,7 @@ module spm_wcb
   output logic [WCB_ENTRIES-1:0][EPOCH_BITS-1:0]      entry_epoch,
   output logic [WCB_ENTRIES-1:0][WORDS-1:0]           entry_touched,
   output logic [WCB_ENTRIES-1:0][WORDS-1:0]           entry_partial,
-  output logic [WCB_ENTRIES-1:0][WCB_ENTRIES-1:0]     entry_older,    // [i][j]: i allocated before j
+  output logic [WCB_ENTRIES*WCB_ENTRIES-1:0]          entry_older,    // bit N*i+j: i allocated before j
   output logic                                        nearly_full,    // at most one entry free
   output logic                                        full
 );
@@ -60,7 +60,7 @@ module spm_wcb
   logic [N-1:0][LINE_BYTES-1:0]       byte_valid;
   logic [N-1:0][WORDS*CHECK_BITS-1:0] check;
   logic [N-1:0][WORDS-1:0]            poison;
-  logic [N-1:0][N-1:0]                older_q;
+  logic [N*N-1:0]                     older;
 
   logic                               be_any;
   logic                               allocate;
@@ -188,6 +188,22 @@ module spm_wcb
       end
     end
 
+    // AGE ORDER
+    // A new entry is younger than every other, valid or not, and only valid entries are compared.
+    logic [N-1:0] older_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        older_q <= '0;
+      end else if (allocate_entry[entry]) begin
+        older_q <= '0;
+      end else begin
+        older_q <= older_q | allocate_entry;
+      end
+    end
+
+    assign older[N*entry +: N] = older_q;
+
     for (genvar word = 0; word < WORDS; word++) begin : g_word
       assign entry_touched[entry][word] = |byte_valid_q[8*word +: 8];
       assign entry_partial[entry][word] = entry_touched[entry][word] & ~&byte_valid_q[8*word +: 8];
@@ -203,23 +219,6 @@ module spm_wcb
     assign entry_filled[entry] = filled_q;
     assign entry_full[entry]   = full_q;
     assign entry_epoch[entry]  = epoch_q;
-  end
-
-  // AGE ORDER
-  // A new entry is younger than every other, valid or not, and only valid entries are compared.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      older_q <= '0;
-    end else begin
-      for (int entry = 0; entry < N; entry++) begin
-        if (allocate_entry[entry]) begin
-          for (int other = 0; other < N; other++) begin
-            older_q[entry][other] <= 1'b0;
-            older_q[other][entry] <= (other != entry);
-          end
-        end
-      end
-    end
   end
 
   // READ PORTS
@@ -244,6 +243,6 @@ module spm_wcb
 
   assign entry_valid = valid;
   assign entry_line  = line;
-  assign entry_older = older_q;
+  assign entry_older = older;
 
 endmodule

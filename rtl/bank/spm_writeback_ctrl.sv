@@ -15,7 +15,7 @@ module spm_writeback_ctrl
   input  logic [WCB_ENTRIES-1:0][EPOCH_BITS-1:0]      entry_epoch,
   input  logic [WCB_ENTRIES-1:0][WORDS-1:0]           entry_touched,
   input  logic [WCB_ENTRIES-1:0][WORDS-1:0]           entry_partial,
-  input  logic [WCB_ENTRIES-1:0][WCB_ENTRIES-1:0]     entry_older,
+  input  logic [WCB_ENTRIES*WCB_ENTRIES-1:0]          entry_older,    // bit N*i+j: i allocated before j
   input  logic                                        nearly_full,
   input  logic                                        full,
 
@@ -68,16 +68,16 @@ module spm_writeback_ctrl
 
   localparam int N = WCB_ENTRIES;
 
-  // Two write-backs in flight cover the RMW loop at one line per two SRAM cycles.
+  // Write-backs in flight, not counting one whose SRAM write is in the operation register.
   localparam int MAX_IN_FLIGHT = 2;
 
-  function automatic logic [N-1:0] oldest(input logic [N-1:0] candidates,
-                                          input logic [N-1:0][N-1:0] older);
+  function automatic logic [N-1:0] oldest(input logic [N-1:0]   candidates,
+                                          input logic [N*N-1:0] older);
     logic [N-1:0] result;
     for (int entry = 0; entry < N; entry++) begin
       result[entry] = candidates[entry];
       for (int other = 0; other < N; other++) begin
-        if (other != entry && candidates[other] && older[other][entry]) begin
+        if (other != entry && candidates[other] && older[N*other + entry]) begin
           result[entry] = 1'b0;
         end
       end
@@ -237,7 +237,9 @@ module spm_writeback_ctrl
     end
   end
 
-  assign can_start    = target_ready & (in_flight < MAX_IN_FLIGHT);
+  // RMW reads are spaced a cycle apart, so that their writes fall between them
+  // and two RMWs in flight keep every SRAM cycle busy.
+  assign can_start    = target_ready & (in_flight < MAX_IN_FLIGHT) & ~(op_valid_q & ~op_write_q & ~target_full);
   assign wants        = any_pending | can_start;
   assign urgent_wants = any_pending | (target_ready & target_urgent);
 
