@@ -167,7 +167,12 @@ module spm_local_port
   logic      out_head_load;
   logic      out_skid_load;
 
-  assign returned = '{op: rsp_op, rdata: rsp_rdata, tag: rsp_tag, status: rsp_status};
+  always_comb begin
+    returned.op     = rsp_op;
+    returned.rdata  = rsp_rdata;
+    returned.tag    = rsp_tag;
+    returned.status = rsp_status;
+  end
 
   assign rsp_ready = out_ready;
 
