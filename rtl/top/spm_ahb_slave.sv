@@ -116,12 +116,14 @@ module spm_ahb_slave
   assign address_phase = ahb_hsel && ahb_hready && ahb_transfer;
 
   // TRANSFER CONTROL
+  // hreadyout is held low while the synchronized reset is low. The reset synchronizer keeps
+  // the slave in reset for two cycles after the pin rises, and a transfer started then must wait.
   logic [11:0] data_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= S_IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= '0;
       data_addr     <= '0;

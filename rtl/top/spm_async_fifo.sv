@@ -7,7 +7,6 @@ module spm_async_fifo #(
 
   // WRITE SIDE
   input  logic                       wr_clk,
-  input  logic                       wr_rst_n,
   input  logic                       wr_clear,          // pointer reset, from the unit reset handshake
   input  logic                       wr_push,
   input  logic [WIDTH-1:0]           wr_data,
@@ -73,6 +72,8 @@ module spm_async_fifo #(
   assign wr_free   = PTR_BITS'(DEPTH) - (wr_bin - wr_rd_bin);
 
   // ENTRIES
+  // The entry gates open on the pointer clear and not on the local reset. The other side
+  // keeps reading until it has stopped, and a reset load would overwrite flits it still owns.
   logic [WIDTH-1:0] entry [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -81,7 +82,7 @@ module spm_async_fifo #(
 
     spm_clock_gate u_gate (
       .clk         (wr_clk),
-      .enable      ((wr_push && wr_bin[INDEX_BITS-1:0] == INDEX_BITS'(i)) || !wr_rst_n),
+      .enable      ((wr_push && wr_bin[INDEX_BITS-1:0] == INDEX_BITS'(i)) || wr_clear),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -68,7 +68,6 @@ module spm_link_unit
   ) u_rx_fifo (
     .scan_en  (scan_en),
     .wr_clk   (clk_link),
-    .wr_rst_n (rst_link_n),
     .wr_clear (link_clear),
     .wr_push  (rx_push),
     .wr_data  (link_rx_flit),
@@ -113,7 +112,6 @@ module spm_link_unit
   ) u_tx_fifo (
     .scan_en  (scan_en),
     .wr_clk   (clk_core),
-    .wr_rst_n (rst_core_n),
     .wr_clear (core_clear),
     .wr_push  (tx_push && !core_stop && !tx_full),
     .wr_data  (tx_flit),
