@@ -183,12 +183,10 @@ module spm_bank
   );
 
   logic       read_granted;
-  logic       write_granted;
-  logic [7:0] granted_line;
+  logic [1:0] write_granted;
 
   assign read_granted  = |(grant & ~head_write);
-  assign write_granted = |(grant & head_write);
-  assign granted_line  = grant[1] ? head_line[1] : head_line[0];
+  assign write_granted = grant & head_write;
 
   // BI REGISTER
   logic                      bi_valid_q;
@@ -213,7 +211,7 @@ module spm_bank
   always_ff @(posedge bi_clk) begin
     bi_remote_q <= grant[1];
     bi_write_q  <= grant[1] ? head_write[1] : head_write[0];
-    bi_line_q   <= granted_line;
+    bi_line_q   <= grant[1] ? head_line[1] : head_line[0];
     bi_wdata_q  <= grant[1] ? head_wdata[1] : head_wdata[0];
     bi_be_q     <= grant[1] ? head_be[1] : head_be[0];
     bi_tag_q    <= grant[1] ? head_tag[1] : head_tag[0];
@@ -303,7 +301,7 @@ module spm_bank
     .activity           (|head_valid | bi_valid_q),
     .read_granted       (read_granted),
     .write_granted      (write_granted),
-    .write_granted_line (granted_line),
+    .head_line          (head_line),
     .bi_write           (bi_write),
     .bi_line            (bi_line_q),
     .fill_valid         (fill_valid),

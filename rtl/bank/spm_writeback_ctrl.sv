@@ -26,8 +26,8 @@ module spm_writeback_ctrl
   // REQUEST PIPELINE
   input  logic                                        activity,        // a request at a head or in BI
   input  logic                                        read_granted,
-  input  logic                                        write_granted,
-  input  logic [7:0]                                  write_granted_line,
+  input  logic [1:0]                                  write_granted,   // per port
+  input  logic [1:0][7:0]                             head_line,
   input  logic                                        bi_write,
   input  logic [7:0]                                  bi_line,
   input  logic                                        fill_valid,
@@ -259,8 +259,10 @@ module spm_writeback_ctrl
   end
 
   // ISSUE
+  // Each head is compared with the target while the arbiter decides, and the grant picks the result.
   assign start_blocked = (bi_write & (bi_line == target_line))
-                       | (write_granted & (write_granted_line == target_line));
+                       | (write_granted[0] & (head_line[0] == target_line))
+                       | (write_granted[1] & (head_line[1] == target_line));
   assign slot_free     = reads_held | ~read_granted;
   assign issue_write   = any_pending & slot_free;
   assign issue_start   = ~any_pending & can_start & ~start_blocked & slot_free;
