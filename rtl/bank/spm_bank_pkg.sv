@@ -1,4 +1,4 @@
-// ECC code and epoch order shared by the bank's modules.
+// ECC code and epoch order used by the bank's modules.
 package spm_bank_pkg;
 
   import spm_pkg::*;
