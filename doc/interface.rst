@@ -328,7 +328,7 @@ cycles of requests to its bank.
 
 Write-back of an entry starts when all its bytes are valid, when its slot is
 needed, on a fence or ``FLUSH``, and after 64 idle cycles of its bank. So an
-idle slice holds no unwritten data 70 cycles after its last write.
+idle slice holds no unwritten data 100 cycles after its last write.
 
 Requests that meet
 ------------------
@@ -404,8 +404,8 @@ shadow of each, which is loaded by handshake on every write, and all of them
 are loaded again when the core or the AHB domain leaves reset. A write to a
 shadowed register completes (``hreadyout`` high) once its shadow is loaded, or
 at once while the core is in reset. Registers marked core are owned by the
-core and read by a handshake, which takes several cycles and ends with
-``ERROR`` while the core is in reset.
+core and reached by a handshake, which takes several cycles. A read or
+write of one of them ends with ``ERROR`` while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +449,7 @@ core and read by a handshake, which takes several cycles and ends with
      - ``FLUSH``
      - RW, core
      - 0
-     - write 1 to ``[0]`` to start a flush; reads ``[0]`` = flush outstanding, ``[15:8]`` its epoch
+     - write 1 to ``[0]`` to start a flush on a new epoch, also while one is outstanding; reads ``[0]`` = flush outstanding, ``[15:8]`` the newest flush's epoch
    * - 0x058
      - ``BANK_EPOCH_LO``
      - RO, core
