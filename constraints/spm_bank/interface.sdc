@@ -1,0 +1,49 @@
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM Liberty has a typical view only, so its arcs carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# Every input is launched by a register at the spine centre (XQ, XR grants, the home agent and
+# the reset synchronizer), and every output is captured there (XR, home agent). The farthest
+# bank pin is about 300 um away along the spine and its channel. At SS a repeated M4/M5 route
+# costs about 0.5 ps/um, so 300 um is 150 ps.
+#   input  max = clock-to-Q 60 + wire 150 + XQ to bank clock offset 30 + fanout to 8 banks 30 = 270, taken as 300
+#   output max = wire 150 + 8-bank AND-OR 40 + XR source mux 25 + XR setup 25 + clock offset 30 = 270, taken as 300
+# That leaves 670 ps inside the bank for a port path, and 370 ps for the P_rsp_ready to
+# response-field feedthrough of the AND-OR bus. Both minimums are 0, because the top balances XQ
+# and XR to the bank's clock insertion.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set spine_in 300
+set spine_out 300
+
+# Request buses and response grants
+set_input_delay {*}$outside -max $spine_in [get_ports {local_req_* remote_req_*} -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports {local_req_* remote_req_*} -filter "direction == input"]
+set_input_delay {*}$outside -max $spine_in [get_ports {local_rsp_ready remote_rsp_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {local_rsp_ready remote_rsp_ready}]
+set_output_delay {*}$outside -max $spine_out [get_ports {local_req_credit remote_req_credit}]
+set_output_delay {*}$outside -min 0 [get_ports {local_req_credit remote_req_credit}]
+set_output_delay {*}$outside -max $spine_out [get_ports {local_rsp_* remote_rsp_*} -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports {local_rsp_* remote_rsp_*} -filter "direction == output"]
+
+# Home agent
+set_input_delay {*}$outside -max $spine_in [get_ports home_* -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports home_* -filter "direction == input"]
+set_output_delay {*}$outside -max $spine_out [get_ports home_* -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports home_* -filter "direction == output"]
+
+# Reset, test controls and scan chains
+set_input_delay {*}$outside -max $spine_in [get_ports {rst_n test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n test_mode scan_en scan_in*}]
+set_output_delay {*}$outside -max $spine_out [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
