@@ -34,9 +34,9 @@ module spm_xbar_rsp
   output logic [1:0]                 rsp_status
 );
 
-  localparam int SOURCES = BANKS + 2;
-  localparam int FDONE   = BANKS;
-  localparam int ERROR   = BANKS + 1;
+  localparam int SOURCES      = BANKS + 2;
+  localparam int FDONE_SOURCE = BANKS;
+  localparam int ERROR_SOURCE = BANKS + 1;
 
   typedef struct packed {
     logic [1:0]            op;
@@ -65,7 +65,7 @@ module spm_xbar_rsp
   logic [1:0]         occupied;
   logic               room;
 
-  assign request = {err_valid & ~grant[ERROR], fdone_valid & ~grant[FDONE], bank_valid};
+  assign request = {err_valid & ~grant[ERROR_SOURCE], fdone_valid & ~grant[FDONE_SOURCE], bank_valid};
   assign masked  = request & above_last;
   assign pick    = (masked != '0) ? (masked & -masked) : (request & -request);
 
@@ -87,27 +87,27 @@ module spm_xbar_rsp
   end
 
   assign bank_grant  = grant[BANKS-1:0];
-  assign fdone_ready = grant[FDONE];
-  assign err_ready   = grant[ERROR];
+  assign fdone_ready = grant[FDONE_SOURCE];
+  assign err_ready   = grant[ERROR_SOURCE];
 
   // ARRIVING RESPONSE
   response_t arriving;
   logic      arriving_valid;
 
-  assign arriving_valid = (grant[BANKS-1:0] != '0) | (grant[FDONE] & fdone_valid) | (grant[ERROR] & err_valid);
+  assign arriving_valid = (grant[BANKS-1:0] != '0) | (grant[FDONE_SOURCE] & fdone_valid) | (grant[ERROR_SOURCE] & err_valid);
 
   always_comb begin
     arriving.op     = bank_op;
     arriving.rdata  = bank_rdata;
     arriving.tag    = bank_tag;
     arriving.status = bank_status;
-    if (grant[FDONE]) begin
+    if (grant[FDONE_SOURCE]) begin
       arriving.op     = OP_FENCE;
       arriving.rdata  = '0;
       arriving.tag    = fdone_tag;
       arriving.status = ST_OKAY;
     end
-    if (grant[ERROR]) begin
+    if (grant[ERROR_SOURCE]) begin
       arriving.op     = err_op;
       arriving.rdata  = '0;
       arriving.tag    = err_tag;
