@@ -1,0 +1,13 @@
+# The flow times the functional and test modes in one session, with
+# test_mode and scan_en left free. Held at 1, the test enable of the kit's
+# clock gate passes no clock edge in the timer, and shift paths would get
+# no hold repair.
+source constraints/ceiba_spm/func.sdc
+source constraints/ceiba_spm/shift.sdc
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
+# Functional and scan clocks meet only at the clock muxes of the clock root.
+set_clock_groups -logically_exclusive \
+  -group {clk_core clk_link clk_ahb} \
+  -group {scan_clk0 scan_clk1 scan_clk2 scan_clk3}

@@ -1,0 +1,61 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# Four phases a quarter period apart. The top and partitions 0 and 7 run on
+# scan_clk0, partitions 1 and 6 on scan_clk1, 2 and 5 on scan_clk2, 3 and 4
+# on scan_clk3.
+create_clock -name scan_clk0 -period 10000 -waveform {0 5000} [get_ports scan_clk0]
+create_clock -name scan_clk1 -period 10000 -waveform {2500 7500} [get_ports scan_clk1]
+create_clock -name scan_clk2 -period 10000 -waveform {5000 10000} [get_ports scan_clk2]
+create_clock -name scan_clk3 -period 10000 -waveform {7500 12500} [get_ports scan_clk3]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Every clock mux in the clock root selects its scan clock.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan multiplexer selects its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# FUNCTIONAL PORTS
+# Every domain of the top runs on scan_clk0 in the test modes.
+set test_outside [at_mean_arrival scan_clk0]
+set functional_inputs [get_ports -filter "direction == input" {local_* link_* ahb_*}]
+set functional_outputs [get_ports -filter "direction == output" {local_* link_* ahb_*}]
+set_input_delay {*}$test_outside -max 2500 -add_delay $functional_inputs
+set_input_delay {*}$test_outside -min 0 -add_delay $functional_inputs
+set_output_delay {*}$test_outside -max 2500 -add_delay $functional_outputs
+set_output_delay {*}$test_outside -min 0 -add_delay $functional_outputs
+
+# SCAN PORTS
+# Chain c of partition b is on scan_in and scan_out bit 8b+c and runs on the
+# partition's phase. The top chains follow the partitions' on scan_clk0.
+set phase_of_bank {0 1 2 3 3 2 1 0}
+for {set bank 0} {$bank < 8} {incr bank} {
+  set phase_outside [at_mean_arrival scan_clk[lindex $phase_of_bank $bank]]
+  for {set chain [expr {8 * $bank}]} {$chain < 8 * $bank + 8} {incr chain} {
+    set_input_delay {*}$phase_outside -max 2500 -add_delay [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$phase_outside -min 0 -add_delay [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$phase_outside -max 2500 -add_delay [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$phase_outside -min 0 -add_delay [get_ports "scan_out\[$chain\]"]
+  }
+}
+set chains [llength [get_ports scan_in*]]
+for {set chain 64} {$chain < $chains} {incr chain} {
+  set_input_delay {*}$test_outside -max 2500 -add_delay [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$test_outside -min 0 -add_delay [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$test_outside -max 2500 -add_delay [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$test_outside -min 0 -add_delay [get_ports "scan_out\[$chain\]"]
+}
+
+# RESETS
+# The reset pins stay asynchronous in the test modes, where their
+# synchronizers run on scan_clk0. The bound is one scan period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n rst_ahb_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_link_n rst_ahb_n}]

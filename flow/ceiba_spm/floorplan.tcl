@@ -1,0 +1,84 @@
+set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/ceiba_spm"}]
+source flow/ceiba_spm/libraries.tcl
+
+# DESIGN
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $bank_views/spm_bank.lef
+read_verilog $build/synth.v
+link_design ceiba_spm
+read_sdc constraints/ceiba_spm/flow.sdc
+
+# PARTITION GRID
+# Two rows of four partitions face a spine that carries the crossbar buses.
+# Positions snap to 0.432 um in x, a common multiple of the site (0.054) and
+# the M3 and M5 pitches (0.036, 0.048), so the partition pins stay on the
+# top's tracks, and to the row height (0.27 um) in y.
+set bank_master [[ord::get_db] findMaster spm_bank]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+
+set spine 60.0           ;# about 1,300 horizontal buses on M2, M4 and M6
+set channel 12.0         ;# between partitions in a row
+set edge_margin 5.4      ;# die edge to a partition, north and south
+set west_end 20.0        ;# link unit and flit FIFOs
+set east_end 12.0        ;# local port
+
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+set column_pitch [snap [expr {$bank_width + $channel}] 0.432]
+set west_x [snap $west_end 0.432]
+set south_y [snap $edge_margin 0.27]
+set north_y [snap [expr {$south_y + $bank_height + $spine}] 0.27]
+set die_width [snap [expr {$west_x + 3 * $column_pitch + $bank_width + $east_end}] 0.432]
+set die_height [snap [expr {$north_y + $bank_height + $edge_margin}] 0.27]
+set spine_bottom [expr {$south_y + $bank_height}]
+set spine_top $north_y
+puts "die $die_width x $die_height um, partition $bank_width x $bank_height um, spine $spine_bottom to $spine_top um"
+
+# The core keeps 1.08 um (four rows) from the die edge for the pins.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]]
+source $platform/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# North row u_bank0 to u_bank3 west to east in R0, south row u_bank4 to
+# u_bank7 in MX, so both rows turn their pin edge to the spine.
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$west_x + $column * $column_pitch}]
+  place_macro -macro_name u_bank$column -location [list $x $north_y] -orientation R0
+  place_macro -macro_name u_bank[expr {$column + 4}] -location [list $x $south_y] -orientation MX
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ROWS AND TAPS
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R
+
+# PINS
+# Flit port on the west edge beside the PHY and local port on the east edge,
+# both along the spine. AHB-Lite and the functional clocks and resets enter
+# the south edge at the middle channel, the test pins the north edge there,
+# the shortest ways to the clock root and register block at the centre.
+set middle_channel [expr {$west_x + $column_pitch + $bank_width}]-[expr {$west_x + 2 * $column_pitch}]
+set_io_pin_constraint -region left:$spine_bottom-$spine_top \
+  -pin_names [get_ports {link_* clk_link rst_link_n}]
+set_io_pin_constraint -region right:$spine_bottom-$spine_top \
+  -pin_names [get_ports local_*]
+set_io_pin_constraint -region bottom:$middle_channel \
+  -pin_names [get_ports {ahb_* clk_ahb rst_ahb_n clk_core rst_core_n}]
+set_io_pin_constraint -region top:$middle_channel \
+  -pin_names [get_ports {test_mode scan_en scan_clk* scan_in* scan_out*}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+write_db $build/floorplan.odb

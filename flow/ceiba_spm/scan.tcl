@@ -1,0 +1,210 @@
+set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/ceiba_spm"}]
+read_db $build/pdn.odb
+
+source flow/common/scan.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# SCAN FLOPS
+# The kit has a scan twin of DFFHQN only, so any other register stops here.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DH|DL|SDF)} $master] && ![regexp {^DFFHQNx\d_} $master]} {
+    error "[$inst getName] is a $master, which has no scan twin"
+  }
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set flops [scan_swap_flops $block $scan_enable]
+puts "scan: [llength $flops] registers converted"
+
+# CLOCK DOMAINS
+# A register's domain is the functional clock port found behind its clock
+# pin, through buffers, inverters, clock gates and the clock root's muxes.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc clock_port_of {net depth} {
+  global clock_port_memo
+  set key [$net getName]
+  if {[info exists clock_port_memo($key)]} { return $clock_port_memo($key) }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in {clk_core clk_link clk_ahb}} { set port [$bterm getName] }
+  }
+  set driver [driver_of $net]
+  if {$port eq "" && $driver ne "" && $depth < 8} {
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+    }
+    # Past a clock gate only its clock input leads to the root.
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set inputs [list [$inst findITerm CLK]]
+    }
+    foreach iterm $inputs {
+      set port [clock_port_of [$iterm getNet] [expr {$depth + 1}]]
+      if {$port ne ""} break
+    }
+  }
+  set clock_port_memo($key) $port
+  return $port
+}
+
+set domain_flops [dict create clk_core {} clk_link {} clk_ahb {}]
+foreach inst $flops {
+  set port [clock_port_of [[$inst findITerm CLK] getNet] 0]
+  if {$port eq ""} { error "no functional clock reaches [$inst getName]" }
+  dict lappend domain_flops $port $inst
+}
+dict for {port members} $domain_flops { puts "scan: $port [llength $members] registers" }
+
+# ROUGH PLACEMENT
+# The chains are ordered by location, so the cells get a first placement
+# here. The placement stage starts again from scratch.
+global_placement -density 0.6
+
+proc by_location {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / (20 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set rank [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $rank $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# CHAIN ASSIGNMENT
+# Link and AHB registers sit inside chains that begin and end on core
+# registers, so every chain end is timed against clk_core in the functional
+# mode. No chain ends on the first stage of a synchronizer.
+set bank_master [$db findMaster spm_bank]
+set bank_chains 0
+foreach mterm [$bank_master getMTerms] {
+  if {[string match {scan_in*} [$mterm getName]]} { incr bank_chains }
+}
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+set top_chains [expr {$scan_ports - 8 * $bank_chains}]
+
+set core_order [by_location [dict get $domain_flops clk_core]]
+set other_order [concat [by_location [dict get $domain_flops clk_link]] [by_location [dict get $domain_flops clk_ahb]]]
+set total [llength $flops]
+set chains {}
+set core_next 0
+set other_next 0
+for {set chain 0} {$chain < $top_chains} {incr chain} {
+  set length [expr {$total / $top_chains + ($chain < $total % $top_chains)}]
+  set others [lrange $other_order $other_next [expr {$other_next + $length - 3}]]
+  incr other_next [llength $others]
+  set core_count [expr {$length - [llength $others]}]
+  set cores [lrange $core_order $core_next [expr {$core_next + $core_count - 1}]]
+  incr core_next $core_count
+  for {set turn 0} {$turn < [llength $cores] && [string match {*stage1*} [[lindex $cores end] getName]]} {incr turn} {
+    set cores [linsert [lrange $cores 0 end-1] 0 [lindex $cores end]]
+  }
+  if {[llength $others]} {
+    set members [concat [lrange $cores 0 0] $others [lrange $cores 1 end]]
+  } else {
+    set members $cores
+  }
+  lappend chains $members
+}
+if {$core_next != [llength $core_order] || $other_next != [llength $other_order]} {
+  error "chain assignment left registers out"
+}
+
+# STITCHING
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# A port that the RTL tied low loses its tie once nothing else uses it.
+proc drive_port {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  if {$old eq $net} { return }
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    if {[llength [$old getITerms]] <= 1 && ![llength [$old getBTerms]]} {
+      scan_release_net $block $old
+    }
+  }
+  $bterm connect $net
+}
+
+proc attach {iterm net} {
+  set old [$iterm getNet]
+  if {$old eq $net} { return }
+  if {$old ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+}
+
+# A lockup latch opens on the low phase of the launching register's clock,
+# which gives the receiving tree half a scan period of hold margin.
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set domain_of [dict create]
+dict for {port members} $domain_flops {
+  foreach inst $members { dict set domain_of $inst $port }
+}
+set report [open $build/scan_chains.txt w]
+puts $report "chain port length lockups first last"
+set lockups 0
+for {set chain 0} {$chain < $top_chains} {incr chain} {
+  set index [expr {8 * $bank_chains + $chain}]
+  set members [lindex $chains $chain]
+  set previous [port_net "scan_in\[$index\]"]
+  set previous_inst ""
+  set chain_lockups 0
+  foreach inst $members {
+    if {$previous_inst ne "" && [dict get $domain_of $previous_inst] ne [dict get $domain_of $inst]} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$chain_lockups"]
+      attach [$latch findITerm CLK] [[$previous_inst findITerm CLK] getNet]
+      attach [$latch findITerm D] $previous
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_${chain_lockups}_q"]
+      [$latch findITerm Q] connect $previous
+      incr chain_lockups
+    }
+    attach [$inst findITerm SI] $previous
+    set previous [scan_output_net $block $inst]
+    set previous_inst $inst
+  }
+  drive_port "scan_out\[$index\]" $previous
+  incr lockups $chain_lockups
+  puts $report "$chain $index [llength $members] $chain_lockups [[lindex $members 0] getName] [[lindex $members end] getName]"
+}
+
+# PARTITION CHAINS
+# Chain c of u_bankN is scan_in and scan_out bit N * chains + c.
+for {set bank 0} {$bank < 8} {incr bank} {
+  set inst [$block findInst u_bank$bank]
+  for {set chain 0} {$chain < $bank_chains} {incr chain} {
+    set index [expr {$bank * $bank_chains + $chain}]
+    attach [$inst findITerm "scan_in\[$chain\]"] [port_net "scan_in\[$index\]"]
+    set pin [$inst findITerm "scan_out\[$chain\]"]
+    if {[$pin getNet] eq "NULL"} {
+      $pin connect [odb::dbNet_create $block "u_bank${bank}_scan_out_$chain"]
+    }
+    drive_port "scan_out\[$index\]" [$pin getNet]
+  }
+}
+close $report
+puts "scan: $top_chains top chains of [expr {$total / $top_chains}] to [expr {($total + $top_chains - 1) / $top_chains}] registers, $lockups lockup latches"
+
+write_db $build/scan.odb

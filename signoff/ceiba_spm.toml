@@ -1,0 +1,122 @@
+include = ["signoff/ceiba_spm.limits.toml", "signoff/ceiba_spm.bumps.toml"]
+design = "designs/ceiba_spm.json"
+patience = 4
+
+# The four scan clocks share one period and stand a quarter period apart.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+[files]
+synth = "build/ceiba_spm/synth.v"
+odb = "build/ceiba_spm/final.odb"
+gds = "build/ceiba_spm/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ceiba_spm/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ceiba_spm/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ceiba_spm/capture.sdc"]
+
+# PARTITION AND SRAMS
+[[macro]]
+name = "spm_bank"
+lef = "build/spm_bank/views/spm_bank.lef"
+gds = "build/spm_bank/final.gds"
+lib = { slow = "build/spm_bank/views/spm_bank_slow.lib", fast = "build/spm_bank/views/spm_bank_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top chains, their lockup latches and the scan flops are added after synthesis by the flow's own odb script"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top chain passes between the core, link and AHB clock trees"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_link_unit.u_rx_fifo.wr_gray",
+  "u_link_unit.u_rx_fifo.rd_gray",
+  "u_link_unit.u_tx_fifo.wr_gray",
+  "u_link_unit.u_tx_fifo.rd_gray",
+]
+reason = "Gray-coded FIFO pointers, each through a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_link_unit.u_ctrl.core_stop",
+  "u_link_unit.u_ctrl.link_request",
+  "u_link_unit.u_ctrl.link_ack",
+]
+reason = "link unit reset handshake, one level signal each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_regs.u_shadow.pull",
+  "u_regs.u_shadow.cfg_hold",
+  "u_regs.u_bridge.cack",
+  "u_link_unit.u_ctrl.link_up",
+  "core_rst_n",
+]
+to = ["u_regs.u_ahb_slave.u_sync.stage1"]
+reason = "shadow load request, reload hold, register acknowledge, link and core reset status into the AHB domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb_slave.give", "u_regs.u_ahb_slave.dirty", "ahb_rst_n"]
+to = ["u_regs.u_shadow.u_sync.stage1"]
+reason = "shadow load offer, pending write and the AHB reset into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb_slave.creq"]
+reason = "core register request into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_unit.u_rx_fifo.g_entry*", "u_link_unit.u_tx_fifo.g_entry*"]
+reason = "FIFO entries, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb_slave.*"]
+to = ["u_regs.u_shadow.*", "u_regs.u_bridge.*"]
+reason = "settings and register requests held stable while give or creq is high, captured behind their synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.cresp_*"]
+reason = "register read data held stable while cack is high, read behind its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n", "rst_ahb_n"]
+modes = ["func"]
+reason = "reset pins, each into the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n", "rst_ahb_n"]
+modes = ["shift", "capture"]
+reason = "reset pins into the same synchronizers, which run on scan_clk0 in the test modes"
