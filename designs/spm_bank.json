@@ -1,0 +1,95 @@
+{
+  "top": "spm_bank",
+  "files": [
+    "rtl/common/spm_pkg.sv",
+    "rtl/common/spm_clock_gate.sv",
+    "rtl/common/spm_clock_mux.sv",
+    "rtl/common/spm_reset_sync.sv",
+    "rtl/common/spm_sync.sv",
+    "rtl/bank/spm_bank_pkg.sv",
+    "rtl/bank/spm_bank.sv",
+    "rtl/bank/spm_bank_arbiter.sv",
+    "rtl/bank/spm_bank_input_queue.sv",
+    "rtl/bank/spm_bank_response_queue.sv",
+    "rtl/bank/spm_ecc_decode.sv",
+    "rtl/bank/spm_ecc_encode.sv",
+    "rtl/bank/spm_sram_check.sv",
+    "rtl/bank/spm_sram_data.sv",
+    "rtl/bank/spm_wcb.sv",
+    "rtl/bank/spm_writeback_ctrl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ceiba_spm_tb",
+    "files": [
+      "rtl/top/ceiba_spm.sv",
+      "rtl/top/spm_ahb_slave.sv",
+      "rtl/top/spm_async_fifo.sv",
+      "rtl/top/spm_clock_root.sv",
+      "rtl/top/spm_home_agent.sv",
+      "rtl/top/spm_link_ctrl.sv",
+      "rtl/top/spm_link_unit.sv",
+      "rtl/top/spm_local_port.sv",
+      "rtl/top/spm_reg_bridge.sv",
+      "rtl/top/spm_reg_shadow.sv",
+      "rtl/top/spm_regs.sv",
+      "rtl/top/spm_remote_port.sv",
+      "rtl/top/spm_xbar_req.sv",
+      "rtl/top/spm_xbar_rsp.sv",
+      "tb/spm_tb_pkg.sv",
+      "tb/ceiba_spm_tb.sv",
+      "tb/spm_tb_ahb_master.sv",
+      "tb/spm_tb_link_adapter.sv",
+      "tb/spm_tb_local_master.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=ordering",
+      "+test=fence",
+      "+test=ecc",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_ahb"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/spm_bank/config.mk",
+    "sdc": [
+      "constraints/spm_bank/func.sdc",
+      "constraints/spm_bank/interface.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

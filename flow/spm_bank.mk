@@ -1,0 +1,124 @@
+# SPM_BANK PARTITION
+# Synthesis runs in ORFS, every later stage is an own openroad script. Each stage reads the
+# database of the stage before and is run again when the checksum of its inputs changes.
+
+BANK_BUILD   := build/spm_bank
+BANK_CONFIG  := flow/spm_bank/config.mk
+BANK_RTL     := rtl/common/spm_pkg.sv $(filter-out %/spm_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                $(sort $(wildcard rtl/bank/*.sv))
+BANK_SDC     := constraints/spm_bank/flow.sdc constraints/spm_bank/interface.sdc
+BANK_COMMON  := flow/common/session.tcl flow/common/timing.tcl flow/common/scan.tcl
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the list is given on
+# make's command line.
+BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+BANK_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) WORK_HOME=$(abspath $(BANK_BUILD))/orfs \
+               NUM_CORES=4 DONT_USE_CELLS="$(BANK_DONT_USE)"
+BANK_RESULTS = $(BANK_BUILD)/orfs/results/asap7/spm_bank/base
+
+BANK_SETTINGS := TAP_CELL_NAME CORE_UTILIZATION CORE_ASPECT_RATIO \
+                 MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
+BANK_ENV = env $$(cat $(BANK_BUILD)/settings.env) \
+           PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+           LIBRARY_LIST=$(BANK_BUILD)/libraries.txt \
+           FLOW_SDC="$(BANK_SDC)" \
+           REPORT_DIR=$(BANK_BUILD)/reports \
+           DONT_USE_CELLS="$(BANK_DONT_USE)"
+BANK_OPENROAD = openroad -no_init -threads 4 -exit
+
+# Rewrite a stamp only when the checksums of its inputs differ from the last run.
+define bank_stamp
+	@mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Run one own stage: script, input database, output database, log name, more variables.
+define bank_stage
+	$(BANK_ENV) STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) $(5) \
+	  $(BANK_OPENROAD) $(1) > $(BANK_BUILD)/logs/$(4).log 2>&1 \
+	  || { tail -20 $(BANK_BUILD)/logs/$(4).log; exit 1; }
+endef
+
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract bank-views \
+        bank-check bank-early bank-clean FORCE
+
+bank-synth: $(BANK_BUILD)/synth.odb
+bank-floorplan: $(BANK_BUILD)/floorplan.odb
+bank-pdn: $(BANK_BUILD)/pdn.odb
+bank-scan: $(BANK_BUILD)/scan.odb
+bank-place: $(BANK_BUILD)/placed.odb
+
+# SYNTHESIS
+$(BANK_BUILD)/synth.inputs: FORCE
+	$(call bank_stamp,$@,$(BANK_RTL) $(BANK_CONFIG) constraints/spm_bank/flow.sdc)
+
+$(BANK_BUILD)/synth.odb: $(BANK_BUILD)/synth.inputs
+	rm -rf $(BANK_BUILD)/orfs
+	$(BANK_ORFS) synth > $(BANK_BUILD)/logs/synth.log 2>&1 || { tail -20 $(BANK_BUILD)/logs/synth.log; exit 1; }
+	$(BANK_ORFS) -s print-SLOW_LIB_FILES print-FAST_LIB_FILES \
+	  | sed -e 's/^SLOW_LIB_FILES:/slow/' -e 's/^FAST_LIB_FILES:/fast/' > $(BANK_BUILD)/libraries.txt
+	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_BUILD)/synth.v
+	cp $(BANK_BUILD)/orfs/reports/asap7/spm_bank/base/synth_stat.txt $(BANK_BUILD)/reports/synth_stat.txt
+	cp $(BANK_RESULTS)/1_synth.odb $@
+
+# STAGE SETTINGS
+# The own stages take the platform's and config.mk's values as ORFS resolves them.
+$(BANK_BUILD)/settings.env: $(BANK_CONFIG)
+	@mkdir -p $(BANK_BUILD)
+	$(BANK_ORFS) -s $(addprefix print-,$(BANK_SETTINGS)) | sed -e 's/: */=/' > $@
+
+# FLOORPLAN
+$(BANK_BUILD)/floorplan.inputs: $(BANK_BUILD)/synth.odb $(BANK_BUILD)/settings.env FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/synth.odb $(BANK_BUILD)/settings.env $(BANK_SDC) $(BANK_COMMON) flow/spm_bank/floorplan.tcl)
+
+$(BANK_BUILD)/floorplan.odb: $(BANK_BUILD)/floorplan.inputs $(BANK_BUILD)/synth.odb
+	$(call bank_stage,flow/spm_bank/floorplan.tcl,$(BANK_BUILD)/synth.odb,$@,floorplan)
+
+# POWER GRID
+$(BANK_BUILD)/pdn.inputs: $(BANK_BUILD)/floorplan.odb FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/floorplan.odb $(BANK_SDC) $(BANK_COMMON) flow/spm_bank/pdn.tcl)
+
+$(BANK_BUILD)/pdn.odb: $(BANK_BUILD)/pdn.inputs $(BANK_BUILD)/floorplan.odb
+	$(call bank_stage,flow/spm_bank/pdn.tcl,$(BANK_BUILD)/floorplan.odb,$@,pdn)
+
+# SCAN
+$(BANK_BUILD)/scan.inputs: $(BANK_BUILD)/pdn.odb FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/pdn.odb $(BANK_SDC) $(BANK_COMMON) flow/spm_bank/scan_insert.tcl)
+
+$(BANK_BUILD)/scan.odb: $(BANK_BUILD)/scan.inputs $(BANK_BUILD)/pdn.odb
+	$(call bank_stage,flow/spm_bank/scan_insert.tcl,$(BANK_BUILD)/pdn.odb,$@,scan,SCAN_CHAINS=$(BANK_BUILD)/scan_chains.txt)
+
+# PLACEMENT
+$(BANK_BUILD)/placed.inputs: $(BANK_BUILD)/scan.odb FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/scan.odb $(BANK_BUILD)/settings.env $(BANK_SDC) $(BANK_COMMON) \
+	  flow/spm_bank/place.tcl flow/spm_bank/report_timing.tcl constraints/spm_bank/func.sdc)
+
+$(BANK_BUILD)/placed.odb: $(BANK_BUILD)/placed.inputs $(BANK_BUILD)/scan.odb
+	$(call bank_stage,flow/spm_bank/place.tcl,$(BANK_BUILD)/scan.odb,$@,place)
+	$(call bank_stage,flow/spm_bank/report_timing.tcl,$@,,place_func_slow,\
+	  REPORT_SDC="constraints/spm_bank/func.sdc constraints/spm_bank/interface.sdc" REPORT_NAME=place_func_slow)
+
+# VIEWS FOR THE TOP
+# The abstract from the power grid has the M6 supply pins and lets the top start before the
+# partition is placed. bank-views writes the LEF and one Liberty model per corner from the
+# placed database, each corner in a session of its own.
+bank-abstract: $(BANK_BUILD)/pdn.odb
+	$(call bank_stage,flow/spm_bank/views.tcl,$<,$(BANK_BUILD)/views,views_abstract,VIEW_CORNER=none)
+
+bank-views: $(BANK_BUILD)/placed.odb
+	$(call bank_stage,flow/spm_bank/views.tcl,$<,$(BANK_BUILD)/views,views_slow,VIEW_CORNER=slow)
+	$(call bank_stage,flow/spm_bank/views.tcl,$<,$(BANK_BUILD)/views,views_fast,VIEW_CORNER=fast)
+
+# CHECKS
+bank-check: $(BANK_BUILD)/placed.odb
+	openroad -python -no_init -exit scripts/check_floorplan.py --design spm_bank \
+	  --db $(BANK_BUILD)/placed.odb --floorplan $(BANK_BUILD)/floorplan.odb \
+	  --config $(BANK_CONFIG) --chains $(BANK_BUILD)/scan_chains.txt
+
+bank-early: $(BANK_BUILD)/placed.odb
+	signoff run signoff/spm_bank.toml --early $(BANK_BUILD)/placed.odb
+
+bank-clean:
+	rm -rf $(BANK_BUILD)

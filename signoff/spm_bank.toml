@@ -1,0 +1,46 @@
+include = "signoff/spm_bank.limits.toml"
+design = "designs/spm_bank.json"
+
+[files]
+synth = "build/spm_bank/synth.v"
+odb = "build/spm_bank/final.odb"
+gds = "build/spm_bank/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/spm_bank/func.sdc", "constraints/spm_bank/interface.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spm_bank/shift.sdc", "constraints/spm_bank/interface.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/spm_bank/capture.sdc", "constraints/spm_bank/interface.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's pipeline in constraints/spm_bank/interface.sdc: every input is launched
+# and every output captured by a register at the spine centre, up to 300 um away.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SRAMS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis, by the flow's own odb scripts"
