@@ -368,8 +368,11 @@ module spm_home_agent
   // ERROR INJECTION
   logic       inject_armed;
   logic       inject_armed_next;
+  logic       inject_applied;
   logic [2:0] inject_bank;
   logic [2:0] inject_bank_next;
+
+  assign inject_applied = (bank_inject_done & inject_valid) != '0;
 
   always_comb begin
     inject_armed_next = inject_armed;
@@ -377,7 +380,7 @@ module spm_home_agent
     if (inject_write) begin
       inject_armed_next = creg_wdata[31];
       inject_bank_next  = creg_wdata[12:10];
-    end else if ((bank_inject_done & inject_valid) != '0) begin
+    end else if (inject_applied) begin
       inject_armed_next = 1'b0;
     end
   end
@@ -396,8 +399,11 @@ module spm_home_agent
         inject_word <= creg_wdata[9:8];
         inject_mask <= creg_wdata[7:0];
       end
+      // The valid drops for one cycle after every injection, even when a new
+      // arming arrives with the done pulse, because the bank injects once per
+      // rise of its valid.
       for (int b = 0; b < BANKS; b++) begin
-        inject_valid[b] <= inject_armed_next && (inject_bank_next == 3'(b));
+        inject_valid[b] <= inject_armed_next && !inject_applied && (inject_bank_next == 3'(b));
       end
     end
   end
