@@ -7,7 +7,7 @@ BANK_CONFIG  := flow/spm_bank/config.mk
 BANK_RTL     := rtl/common/spm_pkg.sv $(filter-out %/spm_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                 $(sort $(wildcard rtl/bank/*.sv))
 BANK_SDC     := constraints/spm_bank/flow.sdc constraints/spm_bank/interface.sdc
-BANK_COMMON  := flow/common/session.tcl flow/common/timing.tcl flow/common/scan.tcl
+BANK_SESSION := flow/common/session.tcl
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the list is given on
 # make's command line.
@@ -71,29 +71,30 @@ $(BANK_BUILD)/settings.env: $(BANK_CONFIG)
 
 # FLOORPLAN
 $(BANK_BUILD)/floorplan.inputs: $(BANK_BUILD)/synth.odb $(BANK_BUILD)/settings.env FORCE
-	$(call bank_stamp,$@,$(BANK_BUILD)/synth.odb $(BANK_BUILD)/settings.env $(BANK_SDC) $(BANK_COMMON) flow/spm_bank/floorplan.tcl)
+	$(call bank_stamp,$@,$(BANK_BUILD)/synth.odb $(BANK_BUILD)/settings.env $(BANK_SDC) $(BANK_SESSION) flow/spm_bank/floorplan.tcl)
 
 $(BANK_BUILD)/floorplan.odb: $(BANK_BUILD)/floorplan.inputs $(BANK_BUILD)/synth.odb
 	$(call bank_stage,flow/spm_bank/floorplan.tcl,$(BANK_BUILD)/synth.odb,$@,floorplan)
 
 # POWER GRID
 $(BANK_BUILD)/pdn.inputs: $(BANK_BUILD)/floorplan.odb FORCE
-	$(call bank_stamp,$@,$(BANK_BUILD)/floorplan.odb $(BANK_SDC) $(BANK_COMMON) flow/spm_bank/pdn.tcl)
+	$(call bank_stamp,$@,$(BANK_BUILD)/floorplan.odb $(BANK_SDC) $(BANK_SESSION) flow/spm_bank/pdn.tcl)
 
 $(BANK_BUILD)/pdn.odb: $(BANK_BUILD)/pdn.inputs $(BANK_BUILD)/floorplan.odb
 	$(call bank_stage,flow/spm_bank/pdn.tcl,$(BANK_BUILD)/floorplan.odb,$@,pdn)
 
 # SCAN
 $(BANK_BUILD)/scan.inputs: $(BANK_BUILD)/pdn.odb FORCE
-	$(call bank_stamp,$@,$(BANK_BUILD)/pdn.odb $(BANK_SDC) $(BANK_COMMON) flow/spm_bank/scan_insert.tcl)
+	$(call bank_stamp,$@,$(BANK_BUILD)/pdn.odb $(BANK_SDC) $(BANK_SESSION) flow/common/scan.tcl \
+	  flow/spm_bank/scan_insert.tcl)
 
 $(BANK_BUILD)/scan.odb: $(BANK_BUILD)/scan.inputs $(BANK_BUILD)/pdn.odb
 	$(call bank_stage,flow/spm_bank/scan_insert.tcl,$(BANK_BUILD)/pdn.odb,$@,scan,SCAN_CHAINS=$(BANK_BUILD)/scan_chains.txt)
 
 # PLACEMENT
 $(BANK_BUILD)/placed.inputs: $(BANK_BUILD)/scan.odb FORCE
-	$(call bank_stamp,$@,$(BANK_BUILD)/scan.odb $(BANK_BUILD)/settings.env $(BANK_SDC) $(BANK_COMMON) \
-	  flow/spm_bank/place.tcl flow/spm_bank/report_timing.tcl constraints/spm_bank/func.sdc)
+	$(call bank_stamp,$@,$(BANK_BUILD)/scan.odb $(BANK_BUILD)/settings.env $(BANK_SDC) $(BANK_SESSION) \
+	  flow/common/timing.tcl flow/spm_bank/place.tcl flow/spm_bank/report_timing.tcl constraints/spm_bank/func.sdc)
 
 $(BANK_BUILD)/placed.odb: $(BANK_BUILD)/placed.inputs $(BANK_BUILD)/scan.odb
 	$(call bank_stage,flow/spm_bank/place.tcl,$(BANK_BUILD)/scan.odb,$@,place)

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each flow run that decided something has a row here and a record beside this file. Slack is
+given in ps at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with the 5% derates
+and the clock uncertainty, and with ideal clocks until a clock tree is built. Hold is not
+repaired before the tree, so its column only shows the starting point. Overflow and DRC count
+are the global and detailed router's, once a run gets that far. Cell area leaves out the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `bank-01-flavours <bank-01-flavours.rst>`_
+     - spm_bank
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,320
+   * - `bank-02-first-placement <bank-02-first-placement.rst>`_
+     - spm_bank
+     - placement
+     - +0.1
+     - 0
+     - +2.9 (FF)
+     - n/a
+     - n/a
+     - 5,040
+   * - `bank-03-check-fault <bank-03-check-fault.rst>`_
+     - spm_bank
+     - floorplan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
