@@ -93,7 +93,8 @@ module spm_ahb_slave
   assign hit_status   = ahb_haddr[11:2] == 10'h020;
   assign window_index = 2'(ahb_haddr[5:4] - 2'd1);
 
-  // Writes to the read-only core registers are answered here and never reach the core.
+  // Writes to the read-only core registers are answered here and never reach the core,
+  // with ERROR while the core is in reset, as for every other core register.
   assign core_writable = ahb_haddr[11:2] == 10'h015 || ahb_haddr[11:2] == 10'h01C;
 
   always_comb begin
@@ -147,6 +148,10 @@ module spm_ahb_slave
             end else if (hit_core && (!ahb_hwrite || core_writable)) begin
               state         <= S_CORE;
               ahb_hreadyout <= 1'b0;
+            end else if (hit_core && core_down) begin
+              state         <= S_ERROR;
+              ahb_hreadyout <= 1'b0;
+              ahb_hresp     <= 1'b1;
             end else if (!ahb_hwrite) begin
               ahb_hrdata <= local_rdata;
             end

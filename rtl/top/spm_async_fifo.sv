@@ -11,7 +11,7 @@ module spm_async_fifo #(
   input  logic                       wr_push,
   input  logic [WIDTH-1:0]           wr_data,
   output logic                       wr_full,
-  output logic [$clog2(DEPTH):0]     wr_free,
+  output logic [$clog2(DEPTH):0]     wr_free,           // registered, never above the true count
 
   // READ SIDE
   input  logic                       rd_clk,
@@ -69,7 +69,16 @@ module spm_async_fifo #(
 
   assign wr_rd_bin = from_gray(wr_rd_gray);
   assign wr_full   = wr_gray == {~wr_rd_gray[PTR_BITS-1:PTR_BITS-2], wr_rd_gray[PTR_BITS-3:0]};
-  assign wr_free   = PTR_BITS'(DEPTH) - (wr_bin - wr_rd_bin);
+
+  // The free count uses the write pointer after this edge and the read pointer seen before
+  // it, so it can lag a read by a cycle but never counts a slot that is still in use.
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_free <= '0;
+    end else begin
+      wr_free <= PTR_BITS'(DEPTH) - (wr_bin_next - wr_rd_bin);
+    end
+  end
 
   // ENTRIES
   // The entry gates open on the pointer clear and not on the local reset. The other side

@@ -6,6 +6,7 @@ module spm_link_ctrl (
   output logic link_stop,         // link side halted
   output logic link_clear,        // link side pointers held at zero
   output logic link_up,
+  output logic link_live,         // link_up after this edge
 
   // CORE SIDE
   input  logic clk_core,
@@ -50,9 +51,11 @@ module spm_link_ctrl (
       link_request <= link_hold && !core_stop_link;
       link_stop    <= link_hold || core_stop_link;
       link_ack     <= link_stop && core_stop_link;
-      link_up      <= !link_stop && !link_hold && !core_stop_link;
+      link_up      <= link_live;
     end
   end
+
+  assign link_live = rst_link_n && !link_stop && !link_hold && !core_stop_link;
 
   assign link_clear = link_stop && core_stop_link;
 

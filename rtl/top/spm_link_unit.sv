@@ -34,6 +34,7 @@ module spm_link_unit
   logic link_clear;
   logic core_stop;
   logic core_clear;
+  logic link_live;
   logic link_run;
 
   // UNIT RESET
@@ -43,6 +44,7 @@ module spm_link_unit
     .link_stop      (link_stop),
     .link_clear     (link_clear),
     .link_up        (link_up),
+    .link_live      (link_live),
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .remote_drained (remote_drained),
@@ -50,7 +52,9 @@ module spm_link_unit
     .core_clear     (core_clear)
   );
 
-  assign link_run   = link_up && !link_stop && rst_link_n;
+  // Credits and flits leave only in cycles that keep link_up high, so that the adapter
+  // never sees one in the cycle where link_up falls.
+  assign link_run   = link_up && link_live;
   assign link_reset = core_stop;
 
   // RECEIVE FIFO
