@@ -1,0 +1,1646 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the scratchpad slice.
+module ceiba_spm_tb;
+
+  import spm_pkg::*;
+  import spm_tb_pkg::*;
+
+  localparam real LINK_PERIOD = 1.25;
+  localparam real AHB_PERIOD  = 4.0;
+  localparam int  FENCE_BOUND_CYCLES = 100;
+  localparam real WATCHDOG_NS = 150000.0;
+
+  // REGISTER OFFSETS
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_BASE       = 12'h004;
+  localparam logic [11:0] REG_WIN_BASE   = 12'h010;
+  localparam logic [11:0] REG_WIN_LIMIT  = 12'h014;
+  localparam logic [11:0] REG_WIN_CTRL   = 12'h018;
+  localparam logic [11:0] REG_EPOCH      = 12'h050;
+  localparam logic [11:0] REG_FLUSH      = 12'h054;
+  localparam logic [11:0] REG_BANK_EPOCH_LO = 12'h058;
+  localparam logic [11:0] REG_BANK_EPOCH_HI = 12'h05C;
+  localparam logic [11:0] REG_ECC_CORRECTED     = 12'h060;
+  localparam logic [11:0] REG_ECC_UNCORRECTABLE = 12'h064;
+  localparam logic [11:0] REG_ECC_POISONED      = 12'h068;
+  localparam logic [11:0] REG_ECC_POISON_LINE   = 12'h06C;
+  localparam logic [11:0] REG_ECC_INJECT = 12'h070;
+  localparam logic [11:0] REG_STATUS     = 12'h080;
+
+  // CLOCKS AND RESETS
+  real  core_period;
+  logic clk_core;
+  logic clk_link;
+  logic clk_ahb;
+  logic rst_core_n;
+  logic rst_link_n;
+  logic rst_ahb_n;
+
+  // DUT PORTS
+  logic                   test_mode;
+  logic                   scan_en;
+  logic                   scan_clk0;
+  logic                   scan_clk1;
+  logic                   scan_clk2;
+  logic                   scan_clk3;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic         local_req_valid;
+  logic         local_req_ready;
+  logic [1:0]   local_req_op;
+  logic [39:0]  local_req_addr;
+  logic [255:0] local_req_wdata;
+  logic [31:0]  local_req_be;
+  logic [7:0]   local_req_tag;
+  logic         local_rsp_valid;
+  logic         local_rsp_ready;
+  logic [1:0]   local_rsp_op;
+  logic [255:0] local_rsp_rdata;
+  logic [7:0]   local_rsp_tag;
+  logic [1:0]   local_rsp_status;
+
+  logic         link_rx_valid;
+  logic [255:0] link_rx_flit;
+  logic         link_rx_credit;
+  logic         link_tx_valid;
+  logic [255:0] link_tx_flit;
+  logic         link_tx_credit;
+  logic         link_up;
+
+  logic         ahb_hsel;
+  logic [31:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic         ahb_hmastlock;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  // DESIGN
+  ceiba_spm dut (
+    .clk_core         (clk_core),
+    .clk_link         (clk_link),
+    .clk_ahb          (clk_ahb),
+    .rst_core_n       (rst_core_n),
+    .rst_link_n       (rst_link_n),
+    .rst_ahb_n        (rst_ahb_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_clk0        (scan_clk0),
+    .scan_clk1        (scan_clk1),
+    .scan_clk2        (scan_clk2),
+    .scan_clk3        (scan_clk3),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .local_req_valid  (local_req_valid),
+    .local_req_ready  (local_req_ready),
+    .local_req_op     (local_req_op),
+    .local_req_addr   (local_req_addr),
+    .local_req_wdata  (local_req_wdata),
+    .local_req_be     (local_req_be),
+    .local_req_tag    (local_req_tag),
+    .local_rsp_valid  (local_rsp_valid),
+    .local_rsp_ready  (local_rsp_ready),
+    .local_rsp_op     (local_rsp_op),
+    .local_rsp_rdata  (local_rsp_rdata),
+    .local_rsp_tag    (local_rsp_tag),
+    .local_rsp_status (local_rsp_status),
+    .link_rx_valid    (link_rx_valid),
+    .link_rx_flit     (link_rx_flit),
+    .link_rx_credit   (link_rx_credit),
+    .link_tx_valid    (link_tx_valid),
+    .link_tx_flit     (link_tx_flit),
+    .link_tx_credit   (link_tx_credit),
+    .link_up          (link_up),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hburst       (ahb_hburst),
+    .ahb_hprot        (ahb_hprot),
+    .ahb_hmastlock    (ahb_hmastlock),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .ahb_hrdata       (ahb_hrdata)
+  );
+
+  // PORT MODELS
+  spm_tb_local_master u_local (
+    .clk              (clk_core),
+    .local_req_valid  (local_req_valid),
+    .local_req_ready  (local_req_ready),
+    .local_req_op     (local_req_op),
+    .local_req_addr   (local_req_addr),
+    .local_req_wdata  (local_req_wdata),
+    .local_req_be     (local_req_be),
+    .local_req_tag    (local_req_tag),
+    .local_rsp_valid  (local_rsp_valid),
+    .local_rsp_ready  (local_rsp_ready),
+    .local_rsp_op     (local_rsp_op),
+    .local_rsp_rdata  (local_rsp_rdata),
+    .local_rsp_tag    (local_rsp_tag),
+    .local_rsp_status (local_rsp_status)
+  );
+
+  spm_tb_link_adapter u_link (
+    .clk            (clk_link),
+    .link_up        (link_up),
+    .link_rx_valid  (link_rx_valid),
+    .link_rx_flit   (link_rx_flit),
+    .link_rx_credit (link_rx_credit),
+    .link_tx_valid  (link_tx_valid),
+    .link_tx_flit   (link_tx_flit),
+    .link_tx_credit (link_tx_credit)
+  );
+
+  spm_tb_ahb_master u_ahb (
+    .clk           (clk_ahb),
+    .rst_n         (rst_ahb_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  // CLOCK GENERATION
+  // The three phases are unrelated on purpose, so no edge of one clock lines
+  // up with another for long.
+  initial begin
+    core_period = 1.0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    clk_core = 1'b0;
+    #0.37;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_link = 1'b0;
+    #0.71;
+    forever #(LINK_PERIOD / 2.0) clk_link = ~clk_link;
+  end
+
+  initial begin
+    clk_ahb = 1'b0;
+    #1.93;
+    forever #(AHB_PERIOD / 2.0) clk_ahb = ~clk_ahb;
+  end
+
+  initial begin
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_clk0 = 1'b0;
+    scan_clk1 = 1'b0;
+    scan_clk2 = 1'b0;
+    scan_clk3 = 1'b0;
+    scan_in   = '0;
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    rst_ahb_n  = 1'b0;
+  end
+
+  // RUN STATE
+  string       test_name;
+  int          seed;
+  logic [23:0] slice_base;
+  settings_t   programmed;
+  bit          traffic_stop;
+  bit          traffic_pause [2];
+  int          traffic_error_pct;
+  int          traffic_fence_pct;
+  int          traffic_gap_pct;
+  int          pool [$];
+  int          directed_orders [2];
+
+  // ADDRESSES AND DATA
+  function automatic int line_in_bank(int bank, int index);
+    return index * 8 + bank;
+  endfunction
+
+  function automatic logic [39:0] line_addr(int line);
+    return {slice_base, line[10:0], 5'b00000};
+  endfunction
+
+  function automatic logic [255:0] random_data();
+    logic [255:0] data;
+    for (int i = 0; i < 8; i++)
+      data[32*i +: 32] = $urandom;
+    return data;
+  endfunction
+
+  function automatic logic [31:0] random_be();
+    case ($urandom_range(19))
+      0, 1, 2: return '1;
+      3:       return 32'h0000_00ff << (8 * $urandom_range(3));
+      4:       return 32'h1 << $urandom_range(31);
+      5:       return '0;
+      6:       return 32'h0000_ffff << (16 * $urandom_range(1));
+      default: return $urandom;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] partial_be();
+    logic [31:0] be;
+    do
+      be = $urandom;
+    while (be == '0 || be == '1);
+    return be;
+  endfunction
+
+  // REQUEST HELPERS
+  task automatic issue(input int port, input logic [1:0] op, input logic [39:0] addr,
+                       input logic [255:0] data, input logic [31:0] be, input bit self_check,
+                       input logic [3:0] forced, output int tag);
+    int waited;
+    request_t r;
+    waited = 0;
+    tag = free_tag(port);
+    while (tag < 0) begin
+      @(posedge clk_core);
+      tag = free_tag(port);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("no free %s tag for 20000 cycles", port_name(port)));
+        return;
+      end
+    end
+    r = commit(port, tag, op, addr, data, be, self_check, forced);
+    if (port == PORT_LOCAL)
+      local_queue.push_back(r);
+    else
+      remote_queue.push_back(r);
+  endtask
+
+  task automatic send(input int port, input logic [1:0] op, input int line,
+                      input logic [255:0] data, input logic [31:0] be);
+    int tag;
+    issue(port, op, line_addr(line), data, be, 1'b0, 4'b0000, tag);
+  endtask
+
+  task automatic wait_done(input int port, input int tag, input int limit_cycles, output bit done);
+    int cycles;
+    cycles = 0;
+    while (!responses[port][tag].done && cycles < limit_cycles) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    done = responses[port][tag].done;
+    if (!done)
+      fail($sformatf("%s request tag %0d not answered within %0d cycles", port_name(port), tag, limit_cycles));
+  endtask
+
+  function automatic bit all_quiet();
+    return local_queue.size() == 0 && remote_queue.size() == 0 && u_link.flits.size() == 0 &&
+           busy_count[PORT_LOCAL] == 0 && busy_count[PORT_REMOTE] == 0;
+  endfunction
+
+  // Wait until every request is answered, and write off what is left after
+  // the limit so that the run can go on and report.
+  task automatic quiesce(input int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (!all_quiet() && cycles < limit_cycles) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!all_quiet()) begin
+      fail($sformatf("requests left after %0d cycles: local queue %0d outstanding %0d, remote queue %0d outstanding %0d",
+                     limit_cycles, local_queue.size(), busy_count[PORT_LOCAL],
+                     remote_queue.size() + u_link.flits.size(), busy_count[PORT_REMOTE]));
+      for (int port = 0; port < 2; port++)
+        for (int tag = 0; tag < 256; tag++)
+          if (tag_busy[port][tag])
+            outstanding[port][tag].accepted = 1;
+      lose_port(PORT_LOCAL);
+      lose_port(PORT_REMOTE);
+    end
+  endtask
+
+  // An idle slice writes every entry back within 100 cycles of its last write.
+  task automatic drain_idle();
+    realtime quiet_time;
+    quiesce(5000);
+    quiet_time = $realtime;
+    repeat (150) @(posedge clk_core);
+    drain(quiet_time, -1, 0);
+  endtask
+
+  task automatic fence(input int port, output int latency);
+    int tag;
+    bit done;
+    issue(port, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+    wait_done(port, tag, 5000, done);
+    latency = done ? int'((responses[port][tag].time_done - outstanding[port][tag].accept_time) / core_period) : -1;
+  endtask
+
+  task automatic check_fence_bound(input int port, input string where);
+    int latency;
+    fence(port, latency);
+    if (latency > FENCE_BOUND_CYCLES)
+      fail($sformatf("%s fence %s took %0d cycles, bound %0d", port_name(port), where, latency, FENCE_BOUND_CYCLES));
+    $display("NOTE %s fence %s: %0d cycles", port_name(port), where, latency);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(input logic [11:0] offset, input logic [31:0] value);
+    bit error;
+    u_ahb.write({20'h0, offset}, value, error);
+    if (error)
+      fail($sformatf("AHB write %03h returned ERROR", offset));
+  endtask
+
+  task automatic reg_read(input logic [11:0] offset, output logic [31:0] value);
+    bit error;
+    u_ahb.read({20'h0, offset}, value, error);
+    if (error)
+      fail($sformatf("AHB read %03h returned ERROR", offset));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] offset, input logic [31:0] mask, input logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(offset, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", offset, value, expected, mask));
+  endtask
+
+  // Write a shadowed register and record the interval in which requests may
+  // see either value.
+  task automatic settings_write(input logic [11:0] offset, input logic [31:0] value, input settings_t next);
+    realtime start_time;
+    start_time = $realtime;
+    settings_change(next, start_time, NEVER);
+    reg_write(offset, value);
+    settings_change_ends($realtime + 2.0 * core_period);
+    programmed = next;
+  endtask
+
+  task automatic set_base(input logic [23:0] base);
+    settings_t next;
+    next = programmed;
+    next.base = base;
+    settings_write(REG_BASE, {8'h0, base}, next);
+    slice_base = base;
+  endtask
+
+  task automatic set_window(input int index, input int first, input int last, input bit read, input bit write);
+    settings_t next;
+    next = programmed;
+    next.win_base[index] = first[10:0];
+    settings_write(REG_WIN_BASE + 12'(16 * index), first, next);
+    next.win_limit[index] = last[10:0];
+    settings_write(REG_WIN_LIMIT + 12'(16 * index), last, next);
+    next.win_read[index] = read;
+    next.win_write[index] = write;
+    settings_write(REG_WIN_CTRL + 12'(16 * index), {30'h0, write, read}, next);
+  endtask
+
+  task automatic open_all_windows();
+    set_window(0, 0, 2047, 1, 1);
+  endtask
+
+  task automatic flush(output realtime took);
+    logic [31:0] value;
+    realtime start_time;
+    int polls;
+    reg_write(REG_FLUSH, 32'h1);
+    start_time = $realtime;
+    polls = 0;
+    do begin
+      reg_read(REG_FLUSH, value);
+      polls++;
+    end while (value[0] && polls < 200);
+    took = $realtime - start_time;
+    if (value[0])
+      fail("FLUSH still outstanding after 200 polls");
+  endtask
+
+  task automatic check_flush_bound(input string where);
+    realtime took;
+    realtime poll_time;
+    realtime bound;
+    realtime drain_point;
+    drain_point = $realtime;
+    flush(took);
+    poll_time = u_ahb.last_end - u_ahb.last_start;
+    bound = FENCE_BOUND_CYCLES * core_period + 2.0 * poll_time;
+    $display("NOTE FLUSH %s: cleared within %0.1f ns, bound %0.1f ns", where, took, bound);
+    if (took > bound)
+      fail($sformatf("FLUSH %s took %0.1f ns, bound %0.1f ns", where, took, bound));
+    else
+      drain(drain_point, -1, 0);
+  endtask
+
+  // RESET AND START
+  task automatic power_up();
+    int cycles;
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    rst_ahb_n  = 1'b0;
+    repeat (8) @(posedge clk_ahb);
+    @(negedge clk_ahb);
+    rst_ahb_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(negedge clk_link);
+    rst_link_n = 1'b1;
+    repeat (4) @(posedge clk_core);
+    checks_on = 1;
+    cycles = 0;
+    while (!(local_req_ready === 1'b1 && link_up === 1'b1) && cycles < 2000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (cycles >= 2000)
+      fail($sformatf("slice not up 2000 cycles after reset: local_req_ready %b link_up %b",
+                     local_req_ready, link_up));
+    reg_expect(REG_ID, '1, 32'h5350_4D01);
+    programmed = reset_settings();
+    set_base(24'h3A5C91);
+  endtask
+
+  // Fill lines with whole-line writes so that reads never meet unwritten ECC.
+  task automatic preload(input int lines [$]);
+    foreach (lines[i]) begin
+      send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), '1);
+      while (local_queue.size() > 4)
+        @(posedge clk_core);
+    end
+    quiesce(5000);
+  endtask
+
+  // Read back every line that the run touched.
+  task automatic sweep();
+    int latency;
+    fence(PORT_LOCAL, latency);
+    for (int line = 0; line < LINES; line++) begin
+      if (line_used[line] && !line_directed[line]) begin
+        send(PORT_LOCAL, OP_READ, line, '0, '0);
+        while (local_queue.size() > 4)
+          @(posedge clk_core);
+      end
+    end
+    quiesce(10000);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic random_traffic(input int port, input int count);
+    for (int i = 0; i < count && !traffic_stop; i++) begin
+      int roll;
+      int line;
+      logic [1:0] op;
+      logic [39:0] addr;
+      logic [31:0] be;
+      int tag;
+      while (traffic_pause[port] && !traffic_stop)
+        @(posedge clk_core);
+      while ((port == PORT_LOCAL ? local_queue.size() : remote_queue.size()) >= 3 && !traffic_stop)
+        @(posedge clk_core);
+      if (traffic_stop)
+        break;
+      line = pool[$urandom_range(pool.size() - 1)];
+      if (line_directed[line])
+        continue;
+      addr = line_addr(line);
+      be = random_be();
+      roll = $urandom_range(99);
+      if (roll < traffic_fence_pct)
+        op = OP_FENCE;
+      else if (roll < traffic_fence_pct + traffic_error_pct) begin
+        if ($urandom_range(1)) begin
+          op = OP_RESERVED;
+        end else begin
+          op = $urandom_range(1) ? OP_READ : OP_WRITE;
+          addr[39:16] = slice_base ^ (24'h1 << $urandom_range(23));
+        end
+      end else begin
+        op = $urandom_range(1) ? OP_READ : OP_WRITE;
+      end
+      if (op == OP_WRITE && write_conflict(port, addr, be))
+        op = OP_READ;
+      issue(port, op, addr, random_data(), be, 1'b0, 4'b0000, tag);
+      if ($urandom_range(99) < traffic_gap_pct)
+        repeat ($urandom_range(1, 6)) @(posedge clk_core);
+    end
+  endtask
+
+  task automatic pool_random(input int count);
+    pool.delete();
+    for (int i = 0; i < count; i++)
+      pool.push_back($urandom_range(LINES - 1));
+  endtask
+
+  // PASS AND FAIL
+  task automatic finish_run();
+    $display("SUMMARY test=%s seed=%0d checks=%0d failures=%0d", test_name, seed, check_count, fail_count);
+    if (fail_count == 0 && check_count > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run still going after %0.0f ns", WATCHDOG_NS));
+    finish_run();
+  end
+
+  always @(posedge clk_core)
+    if (fail_count > 200) begin
+      $display("NOTE stopping after 200 failures");
+      finish_run();
+    end
+
+  // WORKLOAD
+  task automatic run_workload();
+    int read_lines [$];
+    int latency;
+    realtime busy_start;
+    realtime busy_end;
+    realtime idle_start;
+    realtime idle_end;
+    int tag;
+    bit done;
+    real local_pct;
+    real flit_pct;
+
+    open_all_windows();
+    for (int bank = 0; bank < 8; bank++)
+      for (int index = 0; index < 16; index++)
+        read_lines.push_back(line_in_bank(bank, index));
+    preload(read_lines);
+    drain_idle();
+
+    // peak: back-to-back partial writes over all banks from both ports
+    busy_start = $realtime;
+    fork
+      for (int i = 0; i < 3000; i++) begin
+        while (local_queue.size() >= 2)
+          @(posedge clk_core);
+        send(PORT_LOCAL, OP_WRITE, line_in_bank(i % 8, 16 + (i / 8) % 32), random_data(), partial_be());
+      end
+      for (int i = 0; i < 1000; i++) begin
+        while (remote_queue.size() >= 2)
+          @(posedge clk_link);
+        send(PORT_REMOTE, OP_WRITE, line_in_bank((i + 4) % 8, 48 + (i / 8) % 32), random_data(), partial_be());
+      end
+      begin
+        repeat (1200) @(posedge clk_core);
+        check_flush_bound("under the peak workload");
+      end
+    join
+    quiesce(5000);
+    busy_end = $realtime;
+    $display("FIGURE busy_start_ns %0.1f", busy_start);
+    $display("FIGURE busy_end_ns %0.1f", busy_end);
+
+    // conflict-free window: local on banks 0 to 3, remote on banks 4 to 7,
+    // remote reads and writes alternating
+    drain_idle();
+    traffic_stop = 0;
+    fork
+      for (int i = 0; i < 2400 && !traffic_stop; i++) begin
+        int bank;
+        bank = i % 4;
+        while (local_queue.size() >= 3)
+          @(posedge clk_core);
+        if ((i / 4) % 2 == 0)
+          send(PORT_LOCAL, OP_READ, line_in_bank(bank, (i / 8) % 16), '0, '0);
+        else
+          send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 16 + (i / 8) % 32), random_data(), partial_be());
+      end
+      for (int i = 0; i < 1600 && !traffic_stop; i++) begin
+        int bank;
+        bank = 4 + (i / 2) % 4;
+        while (remote_queue.size() >= 2)
+          @(posedge clk_link);
+        if (i % 2 == 0)
+          send(PORT_REMOTE, OP_READ, line_in_bank(bank, (i / 8) % 16), '0, '0);
+        else
+          send(PORT_REMOTE, OP_WRITE, line_in_bank(bank, 48 + (i / 8) % 32), random_data(), '1);
+      end
+      begin
+        repeat (300) @(posedge clk_core);
+        local_offered_cycles = 0;
+        local_taken_cycles = 0;
+        link_wanted_cycles = 0;
+        link_sent_cycles = 0;
+        measuring = 1;
+        repeat (1500) @(posedge clk_core);
+        measuring = 0;
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(5000);
+    local_pct = (local_offered_cycles == 0) ? 0.0 : 100.0 * real'(local_taken_cycles) / real'(local_offered_cycles);
+    flit_pct = (link_wanted_cycles == 0) ? 0.0 : 100.0 * real'(link_sent_cycles) / real'(link_wanted_cycles);
+    $display("NOTE local offered %0d cycles, accepted %0d; link wanted %0d cycles, sent %0d",
+             local_offered_cycles, local_taken_cycles, link_wanted_cycles, link_sent_cycles);
+    if (local_offered_cycles < 1000 || link_wanted_cycles < 1000)
+      fail("conflict-free window offered too little traffic to measure");
+    $display("FIGURE local_accept_pct %0.1f", local_pct);
+    $display("FIGURE flit_accept_pct %0.1f", flit_pct);
+
+    // isolated read
+    drain_idle();
+    issue(PORT_LOCAL, OP_READ, line_addr(read_lines[5]), '0, '0, 1'b0, 4'b0000, tag);
+    wait_done(PORT_LOCAL, tag, 1000, done);
+    latency = done ? int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period) : -1;
+    $display("FIGURE read_latency_cycles %0d", latency);
+    if (latency != 8)
+      fail($sformatf("isolated local read took %0d cycles, expected 8", latency));
+
+    // idle window once every write-combining buffer has drained
+    drain_idle();
+    idle_start = $realtime;
+    repeat (2000) @(posedge clk_core);
+    idle_end = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+
+    sweep();
+  endtask
+
+  // RANDOM MIXED TRAFFIC
+  task automatic run_random();
+    realtime took;
+    set_window(0, 0, 1023, 1, 1);
+    set_window(1, 1024, 1535, 1, 0);
+    set_window(2, 1536, 1791, 0, 1);
+    set_window(3, 1900, 1999, 1, 1);
+    pool_random(64);
+    preload(pool);
+    drain_idle();
+
+    local_ready_pct = 60 + $urandom_range(40);
+    local_offer_pct = 70 + $urandom_range(30);
+    tx_drain_pct = 50 + $urandom_range(50);
+    traffic_error_pct = 4;
+    traffic_fence_pct = 3;
+    traffic_gap_pct = 20;
+    fork
+      random_traffic(PORT_LOCAL, 2500);
+      random_traffic(PORT_REMOTE, 1200);
+      begin
+        repeat (1500) @(posedge clk_core);
+        flush(took);
+        repeat (1500) @(posedge clk_core);
+        flush(took);
+      end
+    join
+    local_ready_pct = 100;
+    local_offer_pct = 100;
+    tx_drain_pct = 100;
+    quiesce(5000);
+    sweep();
+  endtask
+
+  // SAME-LINE ORDERING
+  // Both ports write one line with overlapping bytes, the local write moved
+  // across the remote one a cycle at a time. Either order is allowed, but
+  // both ports must then read the same whole result.
+  task automatic cross_port_pair(input int line, input int offset);
+    logic [255:0] base_image;
+    logic [255:0] data_local;
+    logic [255:0] data_remote;
+    logic [31:0]  be_local;
+    logic [31:0]  be_remote;
+    logic [255:0] local_first;
+    logic [255:0] remote_first;
+    logic [255:0] seen_local;
+    int tag_local;
+    int tag_remote;
+    int tag_read;
+    bit done;
+
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+    quiesce(2000);
+    base_image = expected_line(line);
+    line_directed[line] = 1;
+
+    data_local = random_data();
+    data_remote = random_data();
+    be_local = partial_be();
+    be_remote = partial_be() | (be_local & 32'h0f0f_0f0f) | 32'h1;
+    be_local = be_local | 32'h1;
+    local_first = merge(merge(base_image, data_local, be_local), data_remote, be_remote);
+    remote_first = merge(merge(base_image, data_remote, be_remote), data_local, be_local);
+
+    if (offset < 0) begin
+      issue(PORT_LOCAL, OP_WRITE, line_addr(line), data_local, be_local, 1'b1, 4'b0001, tag_local);
+      repeat (-offset) @(posedge clk_core);
+      issue(PORT_REMOTE, OP_WRITE, line_addr(line), data_remote, be_remote, 1'b1, 4'b0001, tag_remote);
+    end else begin
+      issue(PORT_REMOTE, OP_WRITE, line_addr(line), data_remote, be_remote, 1'b1, 4'b0001, tag_remote);
+      repeat (offset) @(posedge clk_core);
+      issue(PORT_LOCAL, OP_WRITE, line_addr(line), data_local, be_local, 1'b1, 4'b0001, tag_local);
+    end
+    wait_done(PORT_LOCAL, tag_local, 2000, done);
+    wait_done(PORT_REMOTE, tag_remote, 2000, done);
+
+    issue(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
+    wait_done(PORT_LOCAL, tag_read, 2000, done);
+    seen_local = responses[PORT_LOCAL][tag_read].rdata;
+    if (seen_local === local_first && local_first !== remote_first)
+      directed_orders[0]++;
+    else if (seen_local === remote_first && local_first !== remote_first)
+      directed_orders[1]++;
+    else if (seen_local !== local_first && seen_local !== remote_first)
+      fail($sformatf("line %0d, local write %0d cycles after remote: local read matches neither order", line, offset));
+
+    issue(PORT_REMOTE, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
+    wait_done(PORT_REMOTE, tag_read, 2000, done);
+    if (responses[PORT_REMOTE][tag_read].rdata !== seen_local)
+      fail($sformatf("line %0d, local write %0d cycles after remote: the ports read different data", line, offset));
+
+    line_directed[line] = 0;
+    line_set(line, seen_local, '0);
+  endtask
+
+  // A read meeting a write of the other port sees all of it or none of it.
+  task automatic cross_port_read(input int line, input int offset, input int write_port);
+    logic [255:0] base_image;
+    logic [255:0] data;
+    logic [31:0]  be;
+    logic [255:0] seen;
+    int read_port;
+    int tag_write;
+    int tag_read;
+    bit done;
+
+    read_port = 1 - write_port;
+    quiesce(2000);
+    base_image = expected_line(line);
+    line_directed[line] = 1;
+    data = random_data();
+    be = partial_be();
+    issue(write_port, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag_write);
+    repeat (offset) @(posedge clk_core);
+    issue(read_port, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
+    wait_done(write_port, tag_write, 2000, done);
+    wait_done(read_port, tag_read, 2000, done);
+    seen = responses[read_port][tag_read].rdata;
+    if (seen !== base_image && seen !== merge(base_image, data, be))
+      fail($sformatf("line %0d: %s read %0d cycles after a %s write sees part of it",
+                     line, port_name(read_port), offset, port_name(write_port)));
+    line_directed[line] = 0;
+    line_set(line, merge(base_image, data, be), '0);
+  endtask
+
+  task automatic run_ordering();
+    int line;
+    int latency;
+    int first_bytes;
+    open_all_windows();
+
+    // cross-port pairs on one line
+    for (int offset = -4; offset <= 24; offset++)
+      cross_port_pair(line_in_bank((offset + 8) % 8, 40 + offset + 4), offset);
+    $display("NOTE cross-port pairs: local write first %0d times, remote first %0d times",
+             directed_orders[0], directed_orders[1]);
+    if (directed_orders[0] == 0 || directed_orders[1] == 0)
+      $display("NOTE cross-port pairs did not reach both orders");
+
+    for (int offset = 0; offset <= 20; offset++) begin
+      cross_port_read(line_in_bank(offset % 8, 80), offset, PORT_REMOTE);
+      cross_port_read(line_in_bank(offset % 8, 81), offset, PORT_LOCAL);
+    end
+
+    // a write in each cycle of a fence-driven write-back of its line
+    for (int offset = 0; offset <= 14; offset++) begin
+      line = line_in_bank(offset % 8, 90 + offset);
+      send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+      quiesce(2000);
+      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_00ff);
+      quiesce(2000);
+      fork
+        fence(PORT_LOCAL, latency);
+        begin
+          repeat (offset) @(posedge clk_core);
+          send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_0ff0);
+          send(PORT_LOCAL, OP_READ, line, '0, '0);
+          send(PORT_REMOTE, OP_READ, line, '0, '0);
+        end
+      join
+      quiesce(2000);
+      send(PORT_REMOTE, OP_READ, line, '0, '0);
+    end
+
+    // a write in each cycle around the idle write-back
+    for (int offset = 0; offset <= 16; offset++) begin
+      line = line_in_bank(offset % 8, 110 + offset);
+      send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+      drain_idle();
+      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h00ff_0000);
+      quiesce(2000);
+      repeat (56 + offset) @(posedge clk_core);
+      send(PORT_REMOTE, OP_WRITE, line, random_data(), 32'h0ff0_0000);
+      send(PORT_LOCAL, OP_READ, line, '0, '0);
+      quiesce(2000);
+    end
+
+    // a write granted in the cycle that a direct write-back is selected
+    for (int offset = 0; offset <= 8; offset++) begin
+      line = line_in_bank(offset % 8, 130 + offset);
+      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_ffff);
+      quiesce(2000);
+      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'hffff_0000);
+      repeat (offset) @(posedge clk_core);
+      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h00ff_ff00);
+      send(PORT_LOCAL, OP_READ, line, '0, '0);
+      quiesce(2000);
+      line = line_in_bank(offset % 8, 140 + offset);
+      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_ffff);
+      quiesce(2000);
+      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'hffff_0000);
+      repeat (offset) @(posedge clk_core);
+      send(PORT_REMOTE, OP_WRITE, line, random_data(), 32'h0000_0ff0);
+      send(PORT_REMOTE, OP_READ, line, '0, '0);
+      quiesce(2000);
+    end
+
+    // a write to a line whose write-back was started because its slot was needed
+    for (int offset = 0; offset <= 8; offset++) begin
+      int bank;
+      bank = offset % 8;
+      for (int entry = 0; entry < 6; entry++)
+        send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 150 + entry), random_data(), 32'h0000_000f << entry);
+      repeat (offset) @(posedge clk_core);
+      send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 150), random_data(), 32'h0f00_0000);
+      send(PORT_REMOTE, OP_WRITE, line_in_bank(bank, 151), random_data(), 32'hf000_0000);
+      send(PORT_LOCAL, OP_READ, line_in_bank(bank, 150), '0, '0);
+      quiesce(2000);
+    end
+
+    // port order: back-to-back writes and reads to one line on each port
+    for (int port = 0; port < 2; port++) begin
+      line = line_in_bank(5, 170 + port);
+      send(port, OP_WRITE, line, random_data(), '1);
+      for (int i = 0; i < 24; i++) begin
+        if (i % 3 == 2)
+          send(port, OP_READ, line, '0, '0);
+        else
+          send(port, OP_WRITE, line, random_data(), partial_be());
+      end
+      quiesce(2000);
+    end
+
+    sweep();
+  endtask
+
+  // FENCES AND FLUSH
+  task automatic check_bank_epochs(input logic [7:0] epoch, input string where);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] all_banks;
+    reg_read(REG_BANK_EPOCH_LO, low);
+    reg_read(REG_BANK_EPOCH_HI, high);
+    all_banks = {high, low};
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [7:0] distance;
+      distance = all_banks[8*bank +: 8] - epoch;
+      if (distance == 0 || distance > 8'd127)
+        fail($sformatf("%s: bank %0d epoch %0d has not passed fence epoch %0d",
+                       where, bank, all_banks[8*bank +: 8], epoch));
+    end
+  endtask
+
+  task automatic core_reset_pulse(input int hold_cycles);
+    $display("NOTE %0.3f ns: rst_core_n falls", $realtime);
+    rst_core_n = 1'b0;
+    core_reset_time = $realtime;
+    repeat (4) @(posedge clk_core);
+    lose_port(PORT_LOCAL);
+    lose_buffers();
+    for (int i = 4; i < hold_cycles; i++) begin
+      @(posedge clk_core);
+      if (local_req_ready !== 1'b0)
+        fail("local_req_ready is high during the core reset");
+      if (local_rsp_valid !== 1'b0)
+        fail("local_rsp_valid is high during the core reset");
+      if (i >= 12 && link_up !== 1'b0)
+        fail("link_up is high during the core reset");
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic wait_ready(input int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (!(local_req_ready === 1'b1 && link_up === 1'b1) && cycles < limit_cycles) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (cycles >= limit_cycles)
+      fail($sformatf("slice not back %0d cycles after a reset: local_req_ready %b link_up %b",
+                     limit_cycles, local_req_ready, link_up));
+  endtask
+
+  task automatic run_fence();
+    logic [31:0] value;
+    logic [7:0]  epoch;
+    int latency;
+    int lines [$];
+    int tag;
+    bit done;
+
+    open_all_windows();
+    pool_random(48);
+    preload(pool);
+
+    // every bank idle and gated
+    drain_idle();
+    repeat (200) @(posedge clk_core);
+    check_fence_bound(PORT_LOCAL, "with every bank gated");
+    repeat (200) @(posedge clk_core);
+    check_fence_bound(PORT_REMOTE, "with every bank gated");
+    repeat (200) @(posedge clk_core);
+    check_flush_bound("with every bank gated");
+
+    // a partial write in each bank with a fence right behind it
+    for (int bank = 0; bank < 8; bank++)
+      lines.push_back(line_in_bank(bank, 200));
+    preload(lines);
+    drain_idle();
+    reg_read(REG_EPOCH, value);
+    epoch = value[7:0];
+    foreach (lines[i])
+      send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h0000_0f00);
+    fence(PORT_LOCAL, latency);
+    check_bank_epochs(epoch, "after a fence behind writes");
+    reg_expect(REG_EPOCH, 32'hff, {24'h0, epoch + 8'd1});
+
+    // six fences back to back; the fifth waits at the port
+    local_ready_pct = 30;
+    for (int i = 0; i < 6; i++)
+      issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+    for (int i = 0; i < 6; i++)
+      issue(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+    quiesce(3000);
+    local_ready_pct = 100;
+
+    // fences and FLUSH under traffic
+    traffic_gap_pct = 10;
+    fork
+      random_traffic(PORT_LOCAL, 2000);
+      random_traffic(PORT_REMOTE, 900);
+      begin
+        for (int i = 0; i < 4; i++) begin
+          repeat (300) @(posedge clk_core);
+          check_fence_bound(PORT_LOCAL, "under traffic");
+          check_fence_bound(PORT_REMOTE, "under traffic");
+        end
+        check_flush_bound("under traffic");
+      end
+    join
+    quiesce(5000);
+
+    // steady reads to one bank while a fence waits on its write-back
+    traffic_stop = 0;
+    fork
+      begin
+        for (int i = 0; i < 1200 && !traffic_stop; i++) begin
+          while (local_queue.size() >= 2)
+            @(posedge clk_core);
+          send(PORT_LOCAL, OP_READ, line_in_bank(3, 200 + i % 8), '0, '0);
+        end
+      end
+      begin
+        for (int i = 0; i < 600 && !traffic_stop; i++) begin
+          while (remote_queue.size() >= 2)
+            @(posedge clk_link);
+          send(PORT_REMOTE, OP_READ, line_in_bank(3, 210 + i % 8), '0, '0);
+        end
+      end
+      begin
+        repeat (100) @(posedge clk_core);
+        for (int i = 0; i < 5; i++)
+          send(PORT_REMOTE, OP_WRITE, line_in_bank(3, 220 + i), random_data(), 32'h00f0_0000);
+        repeat (20) @(posedge clk_core);
+        check_fence_bound(PORT_REMOTE, "behind partial writes to a bank under steady reads");
+        check_flush_bound("under steady reads to one bank");
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(5000);
+
+    // a core reset right at the fence completion keeps every write before it
+    lines.delete();
+    for (int bank = 0; bank < 8; bank++)
+      lines.push_back(line_in_bank(bank, 230));
+    preload(lines);
+    foreach (lines[i])
+      if (i % 2)
+        send(PORT_REMOTE, OP_WRITE, lines[i], random_data(), 32'h0ff0_0000 >> i);
+    quiesce(2000);
+    foreach (lines[i])
+      if (i % 2 == 0)
+        send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h0ff0_0000 >> i);
+    issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+    wait_done(PORT_LOCAL, tag, 2000, done);
+    core_reset_pulse(20);
+    wait_ready(2000);
+    foreach (lines[i])
+      send(PORT_LOCAL, OP_READ, lines[i], '0, '0);
+    quiesce(2000);
+
+    // the idle write-back of a lone partial write survives a core reset
+    send(PORT_LOCAL, OP_WRITE, lines[3], random_data(), 32'h0000_0330);
+    drain_idle();
+    core_reset_pulse(20);
+    wait_ready(2000);
+    send(PORT_LOCAL, OP_READ, lines[3], '0, '0);
+    quiesce(2000);
+
+    sweep();
+  endtask
+
+  // ECC
+  task automatic read_ecc_counters(output logic [15:0] corrected, output logic [15:0] uncorrectable,
+                                   output logic [15:0] poisoned);
+    logic [31:0] value;
+    reg_read(REG_ECC_CORRECTED, value);
+    corrected = value[15:0];
+    reg_read(REG_ECC_UNCORRECTABLE, value);
+    uncorrectable = value[15:0];
+    reg_read(REG_ECC_POISONED, value);
+    poisoned = value[15:0];
+  endtask
+
+  // Inject an error into word 1 of a clean line, then write the line
+  // partially so that word 1 is touched, partly touched or untouched.
+  task automatic ecc_case(input int bank, input int index, input logic [7:0] mask, input int kind);
+    string kind_name [3] = '{"touched", "partly touched", "untouched"};
+    logic [31:0] cover_be [3] = '{32'h0000_ff00, 32'h0000_0f00, 32'h0000_000f};
+    logic [15:0] corrected [3];
+    logic [15:0] uncorrectable [3];
+    logic [15:0] poisoned [3];
+    logic [31:0] value;
+    int line;
+    int latency;
+    bit double;
+    string what;
+
+    line = line_in_bank(bank, index);
+    double = ($countones(mask) == 2);
+    what = $sformatf("%s error in a %s word of line %0d", double ? "double" : "single", kind_name[kind], line);
+
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+
+    reg_write(REG_ECC_INJECT, {1'b1, 18'h0, 3'(bank), 2'd1, mask});
+    reg_expect(REG_ECC_INJECT, 32'h8000_0000, 32'h8000_0000);
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+    reg_read(REG_ECC_INJECT, value);
+    if (value[31])
+      fail($sformatf("%s: ECC_INJECT still armed after the write-back", what));
+    line_ecc[line][1] = double ? 2'd2 : 2'd1;
+    read_ecc_counters(corrected[0], uncorrectable[0], poisoned[0]);
+
+    send(PORT_LOCAL, OP_READ, line, '0, '0);
+    quiesce(2000);
+    read_ecc_counters(corrected[1], uncorrectable[1], poisoned[1]);
+    if (!double && corrected[1] != corrected[0] + 16'd1)
+      fail($sformatf("%s: ECC_CORRECTED went from %0d to %0d on one read", what, corrected[0], corrected[1]));
+    if (double && uncorrectable[1] != uncorrectable[0] + 16'd1)
+      fail($sformatf("%s: ECC_UNCORRECTABLE went from %0d to %0d on one read", what, uncorrectable[0], uncorrectable[1]));
+
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), cover_be[kind]);
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+    send(PORT_LOCAL, OP_READ, line, '0, '0);
+    send(PORT_REMOTE, OP_READ, line, '0, '0);
+    quiesce(2000);
+    read_ecc_counters(corrected[2], uncorrectable[2], poisoned[2]);
+
+    if (double && kind == 1) begin
+      if (poisoned[2] != poisoned[1] + 16'd1)
+        fail($sformatf("%s: ECC_POISONED went from %0d to %0d", what, poisoned[1], poisoned[2]));
+      reg_expect(REG_ECC_POISON_LINE, 32'h8000_07ff, {1'b1, 20'h0, 11'(line)});
+      if (uncorrectable[2] != uncorrectable[1] + 16'd2)
+        fail($sformatf("%s: ECC_UNCORRECTABLE went from %0d to %0d on two reads", what, uncorrectable[1], uncorrectable[2]));
+    end else if (poisoned[2] != poisoned[1]) begin
+      fail($sformatf("%s: ECC_POISONED went from %0d to %0d", what, poisoned[1], poisoned[2]));
+    end
+    if (!double && kind == 1 && corrected[2] == corrected[1])
+      fail($sformatf("%s: the write-back corrected nothing", what));
+    if (!double && kind == 2 && corrected[2] < corrected[1] + 16'd2)
+      fail($sformatf("%s: ECC_CORRECTED went from %0d to %0d on two reads", what, corrected[1], corrected[2]));
+    if (double && kind == 2 && uncorrectable[2] != uncorrectable[1] + 16'd2)
+      fail($sformatf("%s: ECC_UNCORRECTABLE went from %0d to %0d on two reads", what, uncorrectable[1], uncorrectable[2]));
+
+    // whole-line write clears the line for later runs
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+    send(PORT_LOCAL, OP_READ, line, '0, '0);
+    quiesce(2000);
+  endtask
+
+  task automatic run_ecc();
+    int latency;
+    logic [31:0] value;
+    open_all_windows();
+
+    for (int kind = 0; kind < 3; kind++) begin
+      ecc_case(kind, 20 + kind, 8'h10, kind);
+      ecc_case(kind + 3, 30 + kind, 8'h24, kind);
+    end
+
+    // disarmed injection is not applied
+    reg_write(REG_ECC_INJECT, {1'b1, 18'h0, 3'd6, 2'd2, 8'h01});
+    reg_write(REG_ECC_INJECT, 32'h0);
+    reg_expect(REG_ECC_INJECT, 32'h8000_0000, 32'h0);
+    send(PORT_LOCAL, OP_WRITE, line_in_bank(6, 40), random_data(), '1);
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+    send(PORT_LOCAL, OP_READ, line_in_bank(6, 40), '0, '0);
+    quiesce(2000);
+
+    // an injection armed under traffic lands on one write of its bank
+    reg_write(REG_ECC_INJECT, {1'b1, 18'h0, 3'd7, 2'd3, 8'h01});
+    for (int index = 50; index < 58; index++)
+      send(index % 2, OP_WRITE, line_in_bank(7, index), random_data(), '1);
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+    reg_read(REG_ECC_INJECT, value);
+    if (value[31])
+      fail("ECC_INJECT still armed after eight whole-line writes to its bank");
+    // the word that took it is not known, so accept CORRECTED on these lines
+    for (int index = 50; index < 58; index++) begin
+      int tag;
+      issue(PORT_LOCAL, OP_READ, line_addr(line_in_bank(7, index)), '0, '0, 1'b1, 4'b0011, tag);
+    end
+    quiesce(2000);
+    for (int index = 50; index < 58; index++)
+      send(PORT_LOCAL, OP_WRITE, line_in_bank(7, index), random_data(), '1);
+    quiesce(2000);
+
+    sweep();
+  endtask
+
+  // WINDOWS, BASE AND DECODE ERRORS
+  task automatic ahb_expect_error(input bit write, input logic [31:0] addr, input logic [2:0] size, input string what);
+    logic [31:0] value;
+    bit error;
+    u_ahb.transfer(write, addr, 32'hffff_ffff, size, value, error);
+    if (!error)
+      fail($sformatf("AHB %s did not return ERROR", what));
+  endtask
+
+  task automatic run_errors();
+    int firsts [4] = '{100, 300, 500, 700};
+    int lasts  [4] = '{199, 399, 599, 700};
+    bit reads  [4] = '{1, 0, 1, 1};
+    bit writes [4] = '{0, 1, 1, 1};
+    int lines [$];
+    int tag;
+    logic [39:0] addr;
+    logic [31:0] value;
+    bit error;
+
+    // every edge of four windows
+    for (int i = 0; i < 4; i++) begin
+      lines.push_back(firsts[i] - 1);
+      lines.push_back(firsts[i]);
+      lines.push_back(lasts[i]);
+      lines.push_back(lasts[i] + 1);
+    end
+    preload(lines);
+    for (int i = 0; i < 4; i++)
+      set_window(i, firsts[i], lasts[i], reads[i], writes[i]);
+    foreach (lines[i]) begin
+      send(PORT_REMOTE, OP_READ, lines[i], '0, '0);
+      send(PORT_REMOTE, OP_WRITE, lines[i], random_data(), partial_be());
+      send(PORT_REMOTE, OP_READ, lines[i], '0, '0);
+    end
+    quiesce(3000);
+    foreach (lines[i])
+      send(PORT_LOCAL, OP_READ, lines[i], '0, '0);
+    quiesce(3000);
+
+    // BASE mismatch, reserved op, fence without a window
+    for (int port = 0; port < 2; port++) begin
+      for (int bit_index = 0; bit_index < 24; bit_index += 5) begin
+        addr = line_addr(lines[5]);
+        addr[39:16] = addr[39:16] ^ (24'h1 << bit_index);
+        issue(port, OP_WRITE, addr, random_data(), '1, 1'b0, 4'b0000, tag);
+        issue(port, OP_READ, addr, '0, '0, 1'b0, 4'b0000, tag);
+      end
+      issue(port, OP_RESERVED, line_addr(lines[5]), random_data(), '1, 1'b0, 4'b0000, tag);
+      issue(port, OP_FENCE, line_addr(1000), '0, '0, 1'b0, 4'b0000, tag);
+      issue(port, OP_FENCE, {~slice_base, 16'h0}, '0, '0, 1'b0, 4'b0000, tag);
+    end
+    quiesce(3000);
+    send(PORT_LOCAL, OP_READ, lines[5], '0, '0);
+    quiesce(3000);
+
+    // AHB decode
+    reg_expect(REG_ID, '1, 32'h5350_4D01);
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, '1, 32'h5350_4D01);
+    u_ahb.read(32'hFFFF_F000, value, error);
+    if (error || value !== 32'h5350_4D01)
+      fail($sformatf("ID through a full-width address reads %08h, error %0d", value, error));
+    ahb_expect_error(1'b0, 32'h0000_0004, 3'd0, "byte read");
+    ahb_expect_error(1'b1, 32'h0000_0004, 3'd1, "halfword write");
+    ahb_expect_error(1'b0, 32'h0000_0006, 3'd2, "unaligned read");
+    ahb_expect_error(1'b0, 32'h0000_00F0, 3'd2, "read of an unmapped offset");
+    ahb_expect_error(1'b1, 32'h0000_0400, 3'd2, "write of an unmapped offset");
+    reg_expect(REG_BASE, 32'h00ff_ffff, {8'h0, slice_base});
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(REG_WIN_BASE + 12'(16 * i), 32'h7ff, firsts[i]);
+      reg_expect(REG_WIN_LIMIT + 12'(16 * i), 32'h7ff, lasts[i]);
+      reg_expect(REG_WIN_CTRL + 12'(16 * i), 32'h3, {30'h0, writes[i], reads[i]});
+    end
+    reg_expect(REG_STATUS, 32'h7, 32'h2);
+
+    // window narrowed and closed with remote requests in flight
+    lines.delete();
+    for (int line = 500; line < 540; line++)
+      lines.push_back(line);
+    preload(lines);
+    traffic_stop = 0;
+    fork
+      begin
+        for (int i = 0; i < 600 && !traffic_stop; i++) begin
+          int line;
+          while (remote_queue.size() >= 2)
+            @(posedge clk_link);
+          line = 500 + $urandom_range(39);
+          if (i % 2)
+            send(PORT_REMOTE, OP_READ, line, '0, '0);
+          else if (!write_conflict(PORT_REMOTE, line_addr(line), '1))
+            send(PORT_REMOTE, OP_WRITE, line, random_data(), partial_be());
+        end
+      end
+      begin
+        repeat (200) @(posedge clk_core);
+        set_window(2, 500, 519, 1, 1);
+        repeat (200) @(posedge clk_core);
+        set_window(2, 500, 519, 1, 0);
+        repeat (200) @(posedge clk_core);
+        set_window(2, 500, 539, 1, 1);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(3000);
+
+    // BASE moved with local requests in flight
+    fork
+      begin
+        for (int i = 0; i < 400; i++) begin
+          while (local_queue.size() >= 2)
+            @(posedge clk_core);
+          if (i % 2)
+            send(PORT_LOCAL, OP_READ, 500 + i % 40, '0, '0);
+          else
+            send(PORT_LOCAL, OP_WRITE, 500 + i % 40, random_data(), partial_be());
+        end
+      end
+      begin
+        repeat (150) @(posedge clk_core);
+        set_base(24'h00_1234);
+      end
+    join
+    quiesce(3000);
+    sweep();
+  endtask
+
+  // BACKPRESSURE
+  task automatic run_backpressure();
+    int accepted_before;
+    int latency;
+    int tag;
+    open_all_windows();
+    pool_random(32);
+    preload(pool);
+    traffic_gap_pct = 0;
+
+    // local responses held back
+    local_ready_hold = 1;
+    traffic_stop = 0;
+    fork
+      random_traffic(PORT_LOCAL, 400);
+      begin
+        repeat (600) @(posedge clk_core);
+        if (local_req_ready === 1'b1 && local_req_valid === 1'b1)
+          fail("local port still accepting after 600 cycles with local_rsp_ready low");
+        local_ready_hold = 0;
+      end
+    join
+    quiesce(5000);
+
+    // adapter holds its transmit credits, then returns them slowly
+    tx_drain_hold = 1;
+    fork
+      random_traffic(PORT_REMOTE, 300);
+      random_traffic(PORT_LOCAL, 600);
+      begin
+        repeat (800) @(posedge clk_core);
+        tx_drain_hold = 0;
+        tx_drain_pct = 5;
+        repeat (1500) @(posedge clk_core);
+        tx_drain_pct = 100;
+      end
+    join
+    quiesce(5000);
+
+    // both ports on one bank, responses taken at random
+    pool.delete();
+    for (int index = 0; index < 16; index++)
+      pool.push_back(line_in_bank(5, index + 60));
+    preload(pool);
+    local_ready_pct = 50;
+    tx_drain_pct = 50;
+    fork
+      random_traffic(PORT_LOCAL, 800);
+      random_traffic(PORT_REMOTE, 400);
+    join
+    local_ready_pct = 100;
+    tx_drain_pct = 100;
+    quiesce(5000);
+
+    // a full write-combining buffer from both ports
+    for (int index = 0; index < 40; index++)
+      send(index % 2, OP_WRITE, line_in_bank(2, 100 + index), random_data(), partial_be());
+    for (int index = 0; index < 40; index++)
+      send(index % 2, OP_READ, line_in_bank(2, 100 + index), '0, '0);
+    quiesce(5000);
+
+    // fences stacked behind held responses
+    local_ready_hold = 1;
+    for (int i = 0; i < 8; i++)
+      issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+    repeat (300) @(posedge clk_core);
+    local_ready_hold = 0;
+    quiesce(3000);
+    sweep();
+  endtask
+
+  // RESETS
+  task automatic start_reset_traffic();
+    open_all_windows();
+    pool_random(48);
+    preload(pool);
+    drain_idle();
+    traffic_gap_pct = 10;
+    traffic_stop = 0;
+  endtask
+
+  // Requests placed so that each port model presents them in the first
+  // cycle of its clock after a reset ends.
+  task automatic first_cycle_accesses(input logic [23:0] base, output int local_tag, output int remote_tag);
+    issue(PORT_LOCAL, OP_READ, {base, 11'(pool[0]), 5'b0}, '0, '0, 1'b0, 4'b0000, local_tag);
+    issue(PORT_REMOTE, OP_READ, {base, 11'(pool[1]), 5'b0}, '0, '0, 1'b0, 4'b0000, remote_tag);
+  endtask
+
+  task automatic run_reset_core();
+    int local_tag;
+    int remote_tag;
+    bit done;
+    logic [31:0] value;
+    bit error;
+
+    start_reset_traffic();
+    fork
+      random_traffic(PORT_LOCAL, 100000);
+      random_traffic(PORT_REMOTE, 100000);
+      begin
+        repeat (1000 + $urandom_range(200)) @(posedge clk_core);
+        #(core_period * $urandom_range(99) / 100.0);
+        traffic_pause[PORT_LOCAL] = 1;
+        traffic_pause[PORT_REMOTE] = 1;
+        fork
+          core_reset_pulse(160);
+          begin
+            repeat (40) @(posedge clk_core);
+            u_ahb.read(32'h0000_0050, value, error);
+            if (!error)
+              fail("AHB read of EPOCH during the core reset did not return ERROR");
+            reg_expect(REG_STATUS, 32'h3, 32'h1);
+            repeat (8) @(posedge clk_ahb);
+            while (rst_core_n !== 1'b1)
+              @(posedge clk_core);
+            u_ahb.read(32'h0000_0004, value, error);
+            if (error || value[23:0] !== slice_base)
+              fail($sformatf("BASE in the first AHB cycle after the core reset reads %06h, error %0d",
+                             value[23:0], error));
+          end
+          begin
+            while (rst_core_n !== 1'b0)
+              @(posedge clk_core);
+            while (rst_core_n !== 1'b1)
+              @(negedge clk_core);
+            first_cycle_accesses(slice_base, local_tag, remote_tag);
+          end
+        join
+        wait_done(PORT_LOCAL, local_tag, 3000, done);
+        wait_done(PORT_REMOTE, remote_tag, 3000, done);
+        reg_expect(REG_EPOCH, 32'hff, 32'h0);
+        traffic_pause[PORT_LOCAL] = 0;
+        traffic_pause[PORT_REMOTE] = 0;
+        repeat (1500) @(posedge clk_core);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(5000);
+    sweep();
+  endtask
+
+  task automatic run_reset_link();
+    int local_tag;
+    int remote_tag;
+    int taken;
+    int rises;
+    bit done;
+    int cycles;
+    logic [31:0] value;
+
+    start_reset_traffic();
+    fork
+      random_traffic(PORT_LOCAL, 100000);
+      random_traffic(PORT_REMOTE, 100000);
+      begin
+        repeat (1000 + $urandom_range(200)) @(posedge clk_core);
+        #(LINK_PERIOD * $urandom_range(99) / 100.0);
+        traffic_pause[PORT_REMOTE] = 1;
+        rises = u_link.link_up_rises;
+        $display("NOTE %0.3f ns: rst_link_n falls", $realtime);
+        rst_link_n = 1'b0;
+        taken = 0;
+        for (int i = 0; i < 24; i++) begin
+          @(posedge clk_link);
+          if (i >= 4 && link_up !== 1'b0)
+            fail("link_up is high during the link reset");
+        end
+        fork
+          begin
+            @(negedge clk_link);
+            rst_link_n = 1'b1;
+          end
+          begin
+            for (int i = 0; i < 30; i++) begin
+              @(posedge clk_core);
+              if (local_req_valid && local_req_ready === 1'b1)
+                taken++;
+            end
+          end
+        join
+        if (taken == 0)
+          fail("the local port stopped accepting during the link reset");
+        first_cycle_accesses(slice_base, local_tag, remote_tag);
+        reg_expect(REG_ID, '1, 32'h5350_4D01);
+        cycles = 0;
+        while (u_link.link_up_rises == rises && cycles < 3000) begin
+          @(posedge clk_core);
+          cycles++;
+        end
+        if (u_link.link_up_rises == rises)
+          fail("link_up did not rise within 3000 cycles of the link reset");
+        wait_done(PORT_LOCAL, local_tag, 3000, done);
+        wait_done(PORT_REMOTE, remote_tag, 3000, done);
+        reg_expect(REG_STATUS, 32'h7, 32'h2);
+        traffic_pause[PORT_REMOTE] = 0;
+        repeat (1500) @(posedge clk_core);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(5000);
+    sweep();
+  endtask
+
+  task automatic run_reset_ahb();
+    int local_tag;
+    int remote_tag;
+    bit done;
+    realtime fall;
+    logic [23:0] old_base;
+    logic [31:0] value;
+    bit error;
+
+    start_reset_traffic();
+    fork
+      random_traffic(PORT_LOCAL, 100000);
+      random_traffic(PORT_REMOTE, 100000);
+      begin
+        repeat (1000 + $urandom_range(200)) @(posedge clk_core);
+        traffic_pause[PORT_REMOTE] = 1;
+        while (u_ahb.busy)
+          @(posedge clk_ahb);
+        #(AHB_PERIOD * $urandom_range(99) / 100.0);
+        old_base = slice_base;
+        fall = $realtime;
+        $display("NOTE %0.3f ns: rst_ahb_n falls", $realtime);
+        rst_ahb_n = 1'b0;
+        settings_change(reset_settings(), fall, fall + 30.0);
+        programmed = reset_settings();
+        for (int i = 0; i < 12; i++) begin
+          @(posedge clk_ahb);
+          if ($realtime > fall + 30.0 && local_req_ready !== 1'b0)
+            fail("local_req_ready is high during the AHB reset");
+        end
+        fork
+          begin
+            @(negedge clk_ahb);
+            rst_ahb_n = 1'b1;
+            u_ahb.read(32'h0000_0004, value, error);
+            if (error || value !== 32'h0)
+              fail($sformatf("BASE in the first AHB cycle after the AHB reset reads %08h, error %0d", value, error));
+          end
+          begin
+            @(negedge clk_ahb);
+            @(negedge clk_core);
+            first_cycle_accesses(old_base, local_tag, remote_tag);
+            slice_base = '0;
+          end
+        join
+        wait_done(PORT_LOCAL, local_tag, 3000, done);
+        wait_done(PORT_REMOTE, remote_tag, 3000, done);
+        for (int i = 0; i < 4; i++)
+          reg_expect(REG_WIN_CTRL + 12'(16 * i), 32'h3, 32'h0);
+
+        // the reset values admit BASE zero on the local port only
+        traffic_pause[PORT_LOCAL] = 1;
+        for (int i = 0; i < 8; i++) begin
+          send(PORT_LOCAL, OP_READ, pool[i], '0, '0);
+          send(PORT_REMOTE, OP_READ, pool[i], '0, '0);
+        end
+        quiesce(3000);
+        set_base(old_base);
+        open_all_windows();
+        traffic_pause[PORT_LOCAL] = 0;
+        traffic_pause[PORT_REMOTE] = 0;
+        repeat (1500) @(posedge clk_core);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(5000);
+    sweep();
+  endtask
+
+  initial begin
+    model_init();
+    traffic_stop = 0;
+    traffic_pause[0] = 0;
+    traffic_pause[1] = 0;
+    traffic_error_pct = 0;
+    traffic_fence_pct = 0;
+    traffic_gap_pct = 0;
+    directed_orders[0] = 0;
+    directed_orders[1] = 0;
+    slice_base = '0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    $display("NOTE test=%s seed=%0d core period %0.3f ns", test_name, seed, core_period);
+    power_up();
+    case (test_name)
+      "workload":     run_workload();
+      "random":       run_random();
+      "ordering":     run_ordering();
+      "fence":        run_fence();
+      "ecc":          run_ecc();
+      "errors":       run_errors();
+      "backpressure": run_backpressure();
+      "reset_core":   run_reset_core();
+      "reset_link":   run_reset_link();
+      "reset_ahb":    run_reset_ahb();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
