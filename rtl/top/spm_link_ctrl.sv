@@ -3,7 +3,6 @@ module spm_link_ctrl (
   // LINK SIDE
   input  logic clk_link,
   input  logic rst_link_n,
-  output logic link_stop,         // link side halted
   output logic link_clear,        // link side pointers held at zero
   output logic link_up,
   output logic link_live,         // link_up after this edge
@@ -23,6 +22,7 @@ module spm_link_ctrl (
   localparam int SETTLE_CYCLES = 15;
 
   logic core_stop_link;
+  logic link_stop;                // link side halted
   logic link_hold;
   logic link_request;
   logic link_ack;

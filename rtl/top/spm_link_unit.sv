@@ -30,7 +30,6 @@ module spm_link_unit
 
   localparam int COUNT_BITS = $clog2(LINK_FIFO_DEPTH) + 1;
 
-  logic link_stop;
   logic link_clear;
   logic core_stop;
   logic core_clear;
@@ -41,7 +40,6 @@ module spm_link_unit
   spm_link_ctrl u_ctrl (
     .clk_link       (clk_link),
     .rst_link_n     (rst_link_n),
-    .link_stop      (link_stop),
     .link_clear     (link_clear),
     .link_up        (link_up),
     .link_live      (link_live),
