@@ -211,7 +211,7 @@ Local port (east edge, ``clk_core``)
      - status
 
 The request fields must be stable while ``local_req_valid`` is 1 and ready is
-0. Every request output of the slice comes from a register. With no bank conflict
+0. The outputs of the local port come from registers, and ``local_req_ready`` is only gated in addition by the synchronized core reset and the register reload hold. With no bank conflict
 and ``local_rsp_ready`` held at 1, the port accepts one request in every cycle.
 A read accepted at edge ``k`` into an idle slice is answered with
 ``local_rsp_valid`` from edge ``k+7``, so its response handshake is at edge
