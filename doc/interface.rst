@@ -264,7 +264,8 @@ one transmit credit for each entry of its own receive buffer. Afterwards each
 side returns one credit for each flit that it has taken out of its buffer.
 When ``link_up`` falls, the adapter stops sending, discards the credits that
 it holds, and drops every response that it still expects: none of those
-will come. A flit sent while ``link_up`` is 0 is ignored.
+will come. A flit sent while ``link_up`` is 0, or without a credit, is
+dropped. The adapter's receive buffer may hold 1 to 255 flits.
 
 Flits are 256 bits. A request is one header flit, followed by one data flit
 for a write. A response is one header flit, followed by one data flit for a
@@ -300,7 +301,8 @@ read.
    * - ``[255:12]``
      - zero
 
-A data flit carries ``wdata`` or ``rdata`` in all 256 bits. The two flits of a
+A data flit carries ``wdata`` or ``rdata`` in all 256 bits. Every read
+response has its data flit, which is zero when the status is ``ERROR``. The two flits of a
 request or a response are consecutive in their direction, though not always in
 consecutive cycles.
 
@@ -367,6 +369,11 @@ The slave takes 32-bit single transfers and undefined-length bursts.
 register gives a two-cycle ``ERROR`` response. ``hprot`` and ``hmastlock`` are
 ignored. Writes to read-only registers are ignored with an ``OKAY`` response.
 Only ``haddr[11:0]`` is decoded.
+``ahb_hreadyout`` is low while the slave is in reset, which lasts until the
+second rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises. A transfer started
+in that time is extended by wait states. Note that this differs from the usual
+AHB-Lite rule of a high ``HREADYOUT`` during reset, because the slave's reset is
+synchronous and cannot act before the first edge.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +412,9 @@ are loaded again when the core or the AHB domain leaves reset. A write to a
 shadowed register completes (``hreadyout`` high) once its shadow is loaded, or
 at once while the core is in reset. Registers marked core are owned by the
 core and reached by a handshake, which takes several cycles. A read or
-write of one of them ends with ``ERROR`` while the core is in reset.
+write of one of them ends with ``ERROR`` while the core is in reset. A write
+that meets the start of a core reset ends with ``ERROR``, and whether it took
+effect is undefined.
 
 .. list-table::
    :header-rows: 1
