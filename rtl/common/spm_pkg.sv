@@ -3,7 +3,6 @@ package spm_pkg;
 
   // GEOMETRY
   localparam int BANKS            = 8;
-  localparam int BANK_LINES       = 256;
   localparam int LINE_BYTES       = 32;
   localparam int DATA_BITS        = 256;
   localparam int WORDS            = 4;      // 64-bit ECC words per line
@@ -25,8 +24,8 @@ package spm_pkg;
   localparam int FENCES_PER_PORT  = 4;
 
   // SCAN
-  localparam int BANK_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS  = 12;
+  localparam int BANK_SCAN_CHAINS = 7;      // 6,185 flops at the first synthesis, 884 a chain
+  localparam int TOP_SCAN_CHAINS  = 15;     // about 12,700 flops, within 5% of the bank chain
   localparam int SCAN_CHAINS      = BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // OPERATIONS
