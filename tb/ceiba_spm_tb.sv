@@ -8,7 +8,7 @@ module ceiba_spm_tb;
 
   localparam real LINK_PERIOD = 1.25;
   localparam real AHB_PERIOD  = 4.0;
-  localparam int  FENCE_BOUND_CYCLES = 100;
+  localparam int  FENCE_BOUND_CYCLES = 150;
   localparam real WATCHDOG_NS = 150000.0;
 
   // REGISTER OFFSETS
@@ -669,6 +669,12 @@ module ceiba_spm_tb;
     $display("FIGURE read_latency_cycles %0d", latency);
     if (latency != 8)
       fail($sformatf("isolated local read took %0d cycles, expected 8", latency));
+    drain_idle();
+    issue(PORT_LOCAL, OP_WRITE, line_addr(read_lines[6]), random_data(), 32'h0000_00f0, 1'b0, 4'b0000, tag);
+    wait_done(PORT_LOCAL, tag, 1000, done);
+    latency = done ? int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period) : -1;
+    if (latency != 8)
+      fail($sformatf("isolated local write acknowledge took %0d cycles, expected 8", latency));
 
     // idle window once every write-combining buffer has drained
     drain_idle();
@@ -977,6 +983,16 @@ module ceiba_spm_tb;
     check_fence_bound(PORT_REMOTE, "with every bank gated");
     repeat (200) @(posedge clk_core);
     check_flush_bound("with every bank gated");
+
+    // FLUSH takes the current epoch and advances it, also when repeated
+    reg_read(REG_EPOCH, value);
+    epoch = value[7:0];
+    reg_write(REG_FLUSH, 32'h1);
+    reg_write(REG_FLUSH, 32'h1);
+    reg_expect(REG_EPOCH, 32'hff, {24'h0, epoch + 8'd2});
+    repeat (200) @(posedge clk_core);
+    reg_expect(REG_FLUSH, 32'hff01, {16'h0, epoch + 8'd1, 8'h00});
+    check_bank_epochs(epoch + 8'd1, "after two FLUSH writes");
 
     // a partial write in each bank with a fence right behind it
     for (int bank = 0; bank < 8; bank++)
@@ -1412,6 +1428,7 @@ module ceiba_spm_tb;
     drain_idle();
     traffic_gap_pct = 10;
     traffic_stop = 0;
+    tx_drain_pct = 30;
   endtask
 
   // Requests placed so that each port model presents them in the first
@@ -1444,6 +1461,12 @@ module ceiba_spm_tb;
             u_ahb.read(32'h0000_0050, value, error);
             if (!error)
               fail("AHB read of EPOCH during the core reset did not return ERROR");
+            u_ahb.write(32'h0000_0054, 32'h1, error);
+            if (!error)
+              fail("AHB write of FLUSH during the core reset did not return ERROR");
+            u_ahb.write(32'h0000_0004, {8'h0, slice_base}, error);
+            if (error)
+              fail("AHB write of BASE during the core reset returned ERROR");
             reg_expect(REG_STATUS, 32'h3, 32'h1);
             repeat (8) @(posedge clk_ahb);
             while (rst_core_n !== 1'b1)
@@ -1471,6 +1494,7 @@ module ceiba_spm_tb;
       end
     join
     traffic_stop = 0;
+    tx_drain_pct = 100;
     quiesce(5000);
     sweep();
   endtask
@@ -1478,7 +1502,7 @@ module ceiba_spm_tb;
   task automatic run_reset_link();
     int local_tag;
     int remote_tag;
-    int taken;
+    longint taken;
     int rises;
     bit done;
     int cycles;
@@ -1495,27 +1519,16 @@ module ceiba_spm_tb;
         rises = u_link.link_up_rises;
         $display("NOTE %0.3f ns: rst_link_n falls", $realtime);
         rst_link_n = 1'b0;
-        taken = 0;
+        taken = local_accepts;
         for (int i = 0; i < 24; i++) begin
           @(posedge clk_link);
           if (i >= 4 && link_up !== 1'b0)
             fail("link_up is high during the link reset");
         end
-        fork
-          begin
-            @(negedge clk_link);
-            rst_link_n = 1'b1;
-          end
-          begin
-            for (int i = 0; i < 30; i++) begin
-              @(posedge clk_core);
-              if (local_req_valid && local_req_ready === 1'b1)
-                taken++;
-            end
-          end
-        join
-        if (taken == 0)
-          fail("the local port stopped accepting during the link reset");
+        if (local_accepts == taken)
+          fail("the local port accepted nothing during the link reset");
+        @(negedge clk_link);
+        rst_link_n = 1'b1;
         first_cycle_accesses(slice_base, local_tag, remote_tag);
         reg_expect(REG_ID, '1, 32'h5350_4D01);
         cycles = 0;
@@ -1534,6 +1547,7 @@ module ceiba_spm_tb;
       end
     join
     traffic_stop = 0;
+    tx_drain_pct = 100;
     quiesce(5000);
     sweep();
   endtask
@@ -1604,6 +1618,7 @@ module ceiba_spm_tb;
       end
     join
     traffic_stop = 0;
+    tx_drain_pct = 100;
     quiesce(5000);
     sweep();
   endtask

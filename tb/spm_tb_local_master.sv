@@ -63,6 +63,7 @@ module spm_tb_local_master (
 
     if (local_req_valid && local_req_ready === 1'b1) begin
       accept(PORT_LOCAL, current.tag);
+      local_accepts++;
       holding = 0;
     end
 

@@ -41,6 +41,7 @@ package spm_tb_pkg;
   longint local_taken_cycles;
   longint link_wanted_cycles;
   longint link_sent_cycles;
+  longint local_accepts;
 
   // REGISTER SETTINGS
   typedef struct {
@@ -256,6 +257,7 @@ package spm_tb_pkg;
       remote_queue.delete();
       fail_count = 0;
       check_count = 0;
+      local_accepts = 0;
       settings_restart();
     endfunction
 
