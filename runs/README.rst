@@ -46,3 +46,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - n/a
+   * - `bank-04-setup-margin <bank-04-setup-margin.rst>`_
+     - spm_bank
+     - placement
+     - +15.1
+     - 0
+     - +2.9 (FF)
+     - n/a
+     - n/a
+     - 5,041

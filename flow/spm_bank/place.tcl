@@ -29,8 +29,9 @@ dict for {master pin} $ties {
 detailed_placement
 
 # SETUP REPAIR
+# Repair to 25 ps of slack, which the clock tree's skew and the routed wires will take.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 25 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
