@@ -55,3 +55,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 5,041
+   * - `top-01-first-synthesis <top-01-first-synthesis.rst>`_
+     - ceiba_spm
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,260

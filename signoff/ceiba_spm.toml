@@ -23,12 +23,28 @@ sdc = ["constraints/ceiba_spm/shift.sdc"]
 name = "capture"
 sdc = ["constraints/ceiba_spm/capture.sdc"]
 
+# TEST PORT BUDGETS
+# The specification budgets the functional ports in the functional mode only.
+# The scan ports get half a core period there, and every port gets a quarter
+# of the scan period in the test modes, against the mean clock arrival.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "local_*", "link_*", "ahb_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # PARTITION AND SRAMS
 [[macro]]
 name = "spm_bank"
 lef = "build/spm_bank/views/spm_bank.lef"
 gds = "build/spm_bank/final.gds"
-lib = { slow = "build/spm_bank/views/spm_bank_slow.lib", fast = "build/spm_bank/views/spm_bank_fast.lib" }
+lib = { slow = "build/spm_bank/views/spm_bank_slow.lib", typical = "build/spm_bank/views/spm_bank_typical.lib", fast = "build/spm_bank/views/spm_bank_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -31,31 +31,35 @@ set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set bank_width [expr {[lindex $bank_boxes 0 1] - [lindex $bank_boxes 0 0]}]
 
 # DATA-FLOW REGIONS
-# Registers of a unit are held to its part of the spine. The link unit takes
-# the west end, the local port the east end, and the crossbar stages, home
-# agent, clock root and register block share the centre, where every
-# partition is at most half the spine away.
-proc confine {name pattern x_min x_max y_min y_max} {
+# The registers of each unit are held to its part of the spine. The link unit
+# takes the west end and the local port the east end. The crossbar stages,
+# home agent, clock root and register block share the centre, from where no
+# partition is more than half the spine away.
+proc confine {name patterns x_min x_max y_min y_max} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x_min $y_min $x_max $y_max
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr count
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
     }
   }
   puts "region $name: $count instances"
 }
 
+set west_edge [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 0}]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 1}]]
 set half_centre [expr {int(60 * $dbu)}]
-confine link_unit {u_link_unit.*} [$die xMin] [expr {[lindex [lsort -integer -index 0 $bank_boxes] 0 0] + $bank_width}] $spine_bottom $spine_top
-confine local_port {u_local_port.*} [expr {[$die xMax] - $bank_width}] [$die xMax] $spine_bottom $spine_top
-foreach unit {u_local_xq u_remote_xq u_local_xr u_remote_xr u_home_agent u_clock_root u_regs} {
-  confine $unit "$unit.*" [expr {$centre - $half_centre}] [expr {$centre + $half_centre}] $spine_bottom $spine_top
-}
+confine west {u_link_unit.*} [$die xMin] [expr {$west_edge + $bank_width}] $spine_bottom $spine_top
+confine east {u_local_port.*} [expr {$east_edge - $bank_width}] [$die xMax] $spine_bottom $spine_top
+confine centre {u_local_xq.* u_remote_xq.* u_local_xr.* u_remote_xr.* u_home_agent.* u_clock_root.* u_regs.*} \
+  [expr {$centre - $half_centre}] [expr {$centre + $half_centre}] $spine_bottom $spine_top
 
 # PORT BUFFERS
 # Synthesis buffers are dropped and rebuilt by repair once cells have places.
@@ -65,7 +69,7 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
