@@ -64,3 +64,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 6,260
+   * - `bank-05-seven-chains <bank-05-seven-chains.rst>`_
+     - spm_bank
+     - placement
+     - +5.8
+     - 0
+     - +1.5 (FF)
+     - n/a
+     - n/a
+     - 5,050

@@ -33,11 +33,51 @@ proc open_stage {db sdc_files {only {}}} {
   read_corners $only
   read_db $db
   foreach sdc $sdc_files {
-    read_sdc $sdc
+    read_checked_sdc $sdc
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {[info exists ::env(DONT_USE_CELLS)]} {
     set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+  }
+}
+
+# CHECKS
+# A constraint that names nothing only draws a warning from read_sdc, so it is made an error.
+proc read_checked_sdc {sdc} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed} {
+    error $message
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} $text]
+  if {$unmatched} {
+    error "$sdc: $unmatched constraints name nothing"
+  }
+}
+
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {[string trim $text] ne ""} {
+    error "check_setup found unclocked registers, unconstrained endpoints or loops"
+  }
+}
+
+proc check_supplies {block} {
+  set loose {}
+  foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+        lappend loose "[$inst getName]/[[$pin getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] supply pins unconnected, first [lindex $loose 0]"
   }
 }
 

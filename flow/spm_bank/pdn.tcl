@@ -28,5 +28,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supplies [ord::get_db_block]
 
 save_stage $::env(STAGE_OUTPUT)

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common timing.tcl]
 open_stage $::env(STAGE_INPUT) $::env(FLOW_SDC)
+check_constraints
 
 # PORT BUFFERS
 # Synthesis buffers are dropped and rebuilt by repair once the cells have places.
@@ -35,6 +36,8 @@ repair_timing -setup -setup_margin 25 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_supplies [ord::get_db_block]
 
 # REPORT
 estimate_parasitics -placement

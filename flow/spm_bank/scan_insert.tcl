@@ -30,6 +30,8 @@ while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
 set order [scan_order $flops $chains]
 scan_stitch $block $order BUFx2_ASAP7_75t_L
 scan_write_chains $::env(SCAN_CHAINS) $order
+global_connect
+check_supplies $block
 
 # REPORT
 set longest 0
