@@ -114,7 +114,7 @@ bank-views: $(BANK_BUILD)/placed.odb
 
 # CHECKS
 bank-check: $(BANK_BUILD)/placed.odb
-	openroad -python -no_init -exit scripts/check_floorplan.py --design spm_bank \
+	openroad -python -no_init -exit scripts/check_floorplan.py \
 	  --db $(BANK_BUILD)/placed.odb --floorplan $(BANK_BUILD)/floorplan.odb \
 	  --config $(BANK_CONFIG) --chains $(BANK_BUILD)/scan_chains.txt
 
