@@ -1,7 +1,5 @@
-# SPM_BANK PARTITION
-# Synthesis runs in ORFS, every later stage is an own openroad script. Each stage reads the
-# database of the stage before and is run again when the checksum of its inputs changes.
-
+# SETTINGS
+FLOW_HOME    ?= /opt/orfs/flow
 BANK_BUILD   := build/spm_bank
 BANK_CONFIG  := flow/spm_bank/config.mk
 BANK_RTL     := rtl/common/spm_pkg.sv $(filter-out %/spm_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -27,7 +25,9 @@ BANK_ENV = env $$(cat $(BANK_BUILD)/settings.env) \
            DONT_USE_CELLS="$(BANK_DONT_USE)"
 BANK_OPENROAD = openroad -no_init -threads 4 -exit
 
-# Rewrite a stamp only when the checksums of its inputs differ from the last run.
+# Each stage's database depends on a stamp that holds the checksums of the stage's inputs. The
+# stamp is rewritten only when they differ from the last run, so a stage reruns on a change of
+# content and not of time.
 define bank_stamp
 	@mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
 	@sha256sum $(2) > $(1).new
