@@ -14,7 +14,7 @@ package spm_pkg;
   localparam int EPOCH_BITS       = 8;
 
   // BANK
-  localparam int WCB_ENTRIES      = 5;
+  localparam int WCB_ENTRIES      = 4;      // the least of 4 to 6, since the first synthesis gave 33,382 cells at 5
   localparam int BANK_QUEUE_DEPTH = 2;      // per port, with the bank's registered credit used directly at XQ
   localparam int WCB_IDLE_CYCLES  = 64;
   localparam int WRITEBACK_PATIENCE = 4;    // lost SRAM cycles before a needed write-back takes the SRAM
@@ -24,7 +24,7 @@ package spm_pkg;
   localparam int FENCES_PER_PORT  = 4;
 
   // SCAN
-  localparam int BANK_SCAN_CHAINS = 7;      // 6,185 flops at the first synthesis, 884 a chain
+  localparam int BANK_SCAN_CHAINS = 7;      // 6,185 flops at the first synthesis with 5 entries
   localparam int TOP_SCAN_CHAINS  = 15;     // about 12,700 flops, within 5% of the bank chain
   localparam int SCAN_CHAINS      = BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
