@@ -3,12 +3,12 @@
 // Self-checking top-level testbench of the scratchpad slice.
 module ceiba_spm_tb;
 
-  import spm_pkg::*;
   import spm_tb_pkg::*;
 
   localparam real LINK_PERIOD = 1.25;
   localparam real AHB_PERIOD  = 4.0;
   localparam int  FENCE_BOUND_CYCLES = 150;
+  localparam int  ARBITER_BOUND_CYCLES = 100;  // one bank read from both ports, responses always taken
   localparam real WATCHDOG_NS = 150000.0;
 
   // REGISTER OFFSETS
@@ -44,8 +44,6 @@ module ceiba_spm_tb;
   logic                   scan_clk1;
   logic                   scan_clk2;
   logic                   scan_clk3;
-  logic [SCAN_CHAINS-1:0] scan_in;
-  logic [SCAN_CHAINS-1:0] scan_out;
 
   logic         local_req_valid;
   logic         local_req_ready;
@@ -97,8 +95,8 @@ module ceiba_spm_tb;
     .scan_clk1        (scan_clk1),
     .scan_clk2        (scan_clk2),
     .scan_clk3        (scan_clk3),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out),
+    .scan_in          ('0),
+    .scan_out         (),
     .local_req_valid  (local_req_valid),
     .local_req_ready  (local_req_ready),
     .local_req_op     (local_req_op),
@@ -212,7 +210,6 @@ module ceiba_spm_tb;
     scan_clk1 = 1'b0;
     scan_clk2 = 1'b0;
     scan_clk3 = 1'b0;
-    scan_in   = '0;
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     rst_ahb_n  = 1'b0;
@@ -676,6 +673,30 @@ module ceiba_spm_tb;
     if (latency != 8)
       fail($sformatf("isolated local write acknowledge took %0d cycles, expected 8", latency));
 
+    // an isolated read beside a write-back in progress, in each bank
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        drain_idle();
+        for (int i = 0; i < 4; i++)
+          send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 16 + 4 * offset + i), random_data(), partial_be());
+        repeat (offset) @(posedge clk_core);
+        issue(PORT_LOCAL, OP_READ, line_addr(line_in_bank(bank, offset)), '0, '0, 1'b0, 4'b0000, tag);
+        wait_done(PORT_LOCAL, tag, 1000, done);
+        latency = done ? int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period) : -1;
+        if (latency != 8)
+          fail($sformatf("read in bank %0d beside a write-back took %0d cycles, expected 8", bank, latency));
+      end
+    end
+
+    // one request from each port to each bank after every bank has gated
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int port = 0; port < 2; port++) begin
+        drain_idle();
+        issue(port, OP_READ, line_addr(line_in_bank(bank, 3)), '0, '0, 1'b0, 4'b0000, tag);
+        wait_done(port, tag, 1000, done);
+      end
+    end
+
     // idle window once every write-combining buffer has drained
     drain_idle();
     idle_start = $realtime;
@@ -833,23 +854,25 @@ module ceiba_spm_tb;
     end
 
     // a write in each cycle of a fence-driven write-back of its line
-    for (int offset = 0; offset <= 14; offset++) begin
-      line = line_in_bank(offset % 8, 90 + offset);
-      send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
-      quiesce(2000);
-      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_00ff);
-      quiesce(2000);
-      fork
-        fence(PORT_LOCAL, latency);
-        begin
-          repeat (offset) @(posedge clk_core);
-          send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_0ff0);
-          send(PORT_LOCAL, OP_READ, line, '0, '0);
-          send(PORT_REMOTE, OP_READ, line, '0, '0);
-        end
-      join
-      quiesce(2000);
-      send(PORT_REMOTE, OP_READ, line, '0, '0);
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int offset = 0; offset <= 10; offset++) begin
+        line = line_in_bank(bank, 90 + offset);
+        send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+        quiesce(2000);
+        send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_00ff);
+        quiesce(2000);
+        fork
+          fence(PORT_LOCAL, latency);
+          begin
+            repeat (offset) @(posedge clk_core);
+            send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_0ff0);
+            send(PORT_LOCAL, OP_READ, line, '0, '0);
+            send(PORT_REMOTE, OP_READ, line, '0, '0);
+          end
+        join
+        quiesce(2000);
+        send(PORT_REMOTE, OP_READ, line, '0, '0);
+      end
     end
 
     // a write in each cycle around the idle write-back
@@ -866,36 +889,38 @@ module ceiba_spm_tb;
     end
 
     // a write granted in the cycle that a direct write-back is selected
-    for (int offset = 0; offset <= 8; offset++) begin
-      line = line_in_bank(offset % 8, 130 + offset);
-      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_ffff);
-      quiesce(2000);
-      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'hffff_0000);
-      repeat (offset) @(posedge clk_core);
-      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h00ff_ff00);
-      send(PORT_LOCAL, OP_READ, line, '0, '0);
-      quiesce(2000);
-      line = line_in_bank(offset % 8, 140 + offset);
-      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_ffff);
-      quiesce(2000);
-      send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'hffff_0000);
-      repeat (offset) @(posedge clk_core);
-      send(PORT_REMOTE, OP_WRITE, line, random_data(), 32'h0000_0ff0);
-      send(PORT_REMOTE, OP_READ, line, '0, '0);
-      quiesce(2000);
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int offset = 0; offset <= 5; offset++) begin
+        line = line_in_bank(bank, 130 + offset);
+        send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_ffff);
+        quiesce(2000);
+        send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'hffff_0000);
+        repeat (offset) @(posedge clk_core);
+        send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h00ff_ff00);
+        send(PORT_LOCAL, OP_READ, line, '0, '0);
+        quiesce(2000);
+        line = line_in_bank(bank, 140 + offset);
+        send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_ffff);
+        quiesce(2000);
+        send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'hffff_0000);
+        repeat (offset) @(posedge clk_core);
+        send(PORT_REMOTE, OP_WRITE, line, random_data(), 32'h0000_0ff0);
+        send(PORT_REMOTE, OP_READ, line, '0, '0);
+        quiesce(2000);
+      end
     end
 
     // a write to a line whose write-back was started because its slot was needed
-    for (int offset = 0; offset <= 8; offset++) begin
-      int bank;
-      bank = offset % 8;
-      for (int entry = 0; entry < 6; entry++)
-        send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 150 + entry), random_data(), 32'h0000_000f << entry);
-      repeat (offset) @(posedge clk_core);
-      send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 150), random_data(), 32'h0f00_0000);
-      send(PORT_REMOTE, OP_WRITE, line_in_bank(bank, 151), random_data(), 32'hf000_0000);
-      send(PORT_LOCAL, OP_READ, line_in_bank(bank, 150), '0, '0);
-      quiesce(2000);
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int offset = 0; offset <= 4; offset++) begin
+        for (int entry = 0; entry < 6; entry++)
+          send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 150 + entry), random_data(), 32'h0000_000f << entry);
+        repeat (offset) @(posedge clk_core);
+        send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 150), random_data(), 32'h0f00_0000);
+        send(PORT_REMOTE, OP_WRITE, line_in_bank(bank, 151), random_data(), 32'hf000_0000);
+        send(PORT_LOCAL, OP_READ, line_in_bank(bank, 150), '0, '0);
+        quiesce(2000);
+      end
     end
 
     // port order: back-to-back writes and reads to one line on each port
@@ -1082,15 +1107,71 @@ module ceiba_spm_tb;
       send(PORT_LOCAL, OP_READ, lines[i], '0, '0);
     quiesce(2000);
 
-    // the idle write-back of a lone partial write survives a core reset
-    send(PORT_LOCAL, OP_WRITE, lines[3], random_data(), 32'h0000_0330);
+    // the idle write-back of a lone partial write in each bank survives a
+    // core reset
+    foreach (lines[i])
+      send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h0000_0330 << i);
     drain_idle();
     core_reset_pulse(20);
     wait_ready(2000);
-    send(PORT_LOCAL, OP_READ, lines[3], '0, '0);
+    foreach (lines[i])
+      send(PORT_LOCAL, OP_READ, lines[i], '0, '0);
     quiesce(2000);
 
+    // in each bank, a fence behind partial writes waits under steady reads
+    // from both ports, with a write to one of its lines right behind it; a
+    // core reset at its completion must keep every write ahead of it
+    for (int bank = 0; bank < 8; bank++)
+      fence_reset_case(bank);
+
     sweep();
+  endtask
+
+  task automatic fence_reset_case(input int bank);
+    int lines [$];
+    int tag;
+    int latency;
+    bit done;
+    for (int i = 0; i < 5; i++)
+      lines.push_back(line_in_bank(bank, 240 + i));
+    for (int i = 0; i < 4; i++)
+      lines.push_back(line_in_bank(bank, 250 + i));
+    preload(lines);
+    traffic_stop = 0;
+    fork
+      while (!traffic_stop) begin
+        while (local_queue.size() >= 1 && !traffic_stop)
+          @(posedge clk_core);
+        if (!traffic_stop)
+          send(PORT_LOCAL, OP_READ, line_in_bank(bank, 250 + $urandom_range(3)), '0, '0);
+      end
+      while (!traffic_stop) begin
+        while (remote_queue.size() >= 2 && !traffic_stop)
+          @(posedge clk_link);
+        if (!traffic_stop)
+          send(PORT_REMOTE, OP_READ, line_in_bank(bank, 250 + $urandom_range(3)), '0, '0);
+      end
+      begin
+        repeat (40) @(posedge clk_core);
+        for (int i = 0; i < 5; i++)
+          send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h000f_0000 << i);
+        issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+        send(PORT_LOCAL, OP_WRITE, lines[0], random_data(), 32'h0000_000f);
+        wait_done(PORT_LOCAL, tag, 2000, done);
+        core_reset_pulse(20);
+        latency = int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period);
+        if (latency > FENCE_BOUND_CYCLES)
+          fail($sformatf("fence behind partial writes to bank %0d under steady reads took %0d cycles, bound %0d",
+                         bank, latency, FENCE_BOUND_CYCLES));
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_ready(2000);
+    quiesce(3000);
+    for (int i = 0; i < 5; i++)
+      send(PORT_LOCAL, OP_READ, lines[i], '0, '0);
+    quiesce(2000);
   endtask
 
   // ECC
@@ -1106,8 +1187,11 @@ module ceiba_spm_tb;
   endtask
 
   // Inject an error into word 1 of a clean line, then write the line
-  // partially so that word 1 is touched, partly touched or untouched.
-  task automatic ecc_case(input int bank, input int index, input logic [7:0] mask, input int kind);
+  // partially so that word 1 is touched, partly touched or untouched. Other
+  // lines of the bank may hold entries first, so that the partial write
+  // lands in a different buffer entry.
+  task automatic ecc_case(input int bank, input int index, input logic [7:0] mask, input int kind,
+                          input int others);
     string kind_name [3] = '{"touched", "partly touched", "untouched"};
     logic [31:0] cover_be [3] = '{32'h0000_ff00, 32'h0000_0f00, 32'h0000_000f};
     logic [15:0] corrected [3];
@@ -1124,6 +1208,8 @@ module ceiba_spm_tb;
     what = $sformatf("%s error in a %s word of line %0d", double ? "double" : "single", kind_name[kind], line);
 
     send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+    for (int i = 0; i < others; i++)
+      send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 60 + i), random_data(), '1);
     quiesce(2000);
     fence(PORT_LOCAL, latency);
 
@@ -1146,6 +1232,8 @@ module ceiba_spm_tb;
     if (double && uncorrectable[1] != uncorrectable[0] + 16'd1)
       fail($sformatf("%s: ECC_UNCORRECTABLE went from %0d to %0d on one read", what, uncorrectable[0], uncorrectable[1]));
 
+    for (int i = 0; i < others; i++)
+      send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 60 + i), random_data(), 32'h0000_0003 << (4 * i));
     send(PORT_LOCAL, OP_WRITE, line, random_data(), cover_be[kind]);
     quiesce(2000);
     fence(PORT_LOCAL, latency);
@@ -1183,9 +1271,11 @@ module ceiba_spm_tb;
     logic [31:0] value;
     open_all_windows();
 
-    for (int kind = 0; kind < 3; kind++) begin
-      ecc_case(kind, 20 + kind, 8'h10, kind);
-      ecc_case(kind + 3, 30 + kind, 8'h24, kind);
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        ecc_case(bank, 20 + kind, 8'h10 >> (bank % 4), kind, (kind == 1) ? bank % 5 : 0);
+        ecc_case(bank, 30 + kind, 8'h24 >> (bank % 3), kind, (kind == 1) ? (bank + 2) % 5 : 0);
+      end
     end
 
     // disarmed injection is not applied
@@ -1410,6 +1500,11 @@ module ceiba_spm_tb;
       send(index % 2, OP_READ, line_in_bank(2, 100 + index), '0, '0);
     quiesce(5000);
 
+    // each bank hammered from the local port while the remote port reads
+    // it; the arbiter alternates, so neither port waits long
+    for (int bank = 0; bank < 8; bank++)
+      arbiter_case(bank);
+
     // fences stacked behind held responses
     local_ready_hold = 1;
     for (int i = 0; i < 8; i++)
@@ -1420,6 +1515,36 @@ module ceiba_spm_tb;
     sweep();
   endtask
 
+  task automatic arbiter_case(input int bank);
+    int lines [$];
+    for (int i = 0; i < 16; i++)
+      lines.push_back(line_in_bank(bank, 60 + i));
+    preload(lines);
+    latency_max[PORT_LOCAL] = 0.0;
+    latency_max[PORT_REMOTE] = 0.0;
+    latency_watch = 1;
+    traffic_stop = 0;
+    fork
+      for (int i = 0; i < 400; i++) begin
+        while (local_queue.size() >= 1)
+          @(posedge clk_core);
+        send(PORT_LOCAL, OP_READ, line_in_bank(bank, 60 + i % 16), '0, '0);
+      end
+      for (int i = 0; i < 40; i++) begin
+        while (remote_queue.size() >= 1)
+          @(posedge clk_link);
+        send(PORT_REMOTE, OP_READ, line_in_bank(bank, 60 + i % 16), '0, '0);
+        repeat (4) @(posedge clk_link);
+      end
+    join
+    quiesce(3000);
+    latency_watch = 0;
+    if (latency_max[PORT_LOCAL] > ARBITER_BOUND_CYCLES * core_period ||
+        latency_max[PORT_REMOTE] > ARBITER_BOUND_CYCLES * core_period)
+      fail($sformatf("bank %0d under reads from both ports: longest local %0.1f ns, remote %0.1f ns, bound %0d cycles",
+                     bank, latency_max[PORT_LOCAL], latency_max[PORT_REMOTE], ARBITER_BOUND_CYCLES));
+  endtask
+
   // RESETS
   task automatic start_reset_traffic();
     open_all_windows();
@@ -1427,6 +1552,7 @@ module ceiba_spm_tb;
     preload(pool);
     drain_idle();
     traffic_gap_pct = 10;
+    traffic_fence_pct = 2;
     traffic_stop = 0;
     tx_drain_pct = 30;
   endtask
@@ -1451,9 +1577,17 @@ module ceiba_spm_tb;
       random_traffic(PORT_REMOTE, 100000);
       begin
         repeat (1000 + $urandom_range(200)) @(posedge clk_core);
-        #(core_period * $urandom_range(99) / 100.0);
         traffic_pause[PORT_LOCAL] = 1;
         traffic_pause[PORT_REMOTE] = 1;
+        for (int i = 0; i < 3; i++) begin
+          issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, local_tag);
+          issue(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, remote_tag);
+        end
+        // every request taken, the last fences still outstanding
+        for (int i = 0; i < 200 && !(local_queue.size() == 0 && remote_queue.size() == 0 &&
+                                     u_link.flits.size() == 0 && !u_local.holding); i++)
+          @(posedge clk_core);
+        #(core_period * $urandom_range(99) / 100.0);
         fork
           core_reset_pulse(160);
           begin

@@ -12,7 +12,6 @@ module spm_tb_link_adapter (
   output logic         link_tx_credit
 );
 
-  import spm_pkg::*;
   import spm_tb_pkg::*;
 
   localparam int RECEIVE_ENTRIES = 16;
@@ -115,7 +114,7 @@ module spm_tb_link_adapter (
     if (up && link_rx_credit === 1'b1) begin
       send_credits++;
       credits_since_rise++;
-      if (checks_on && send_credits > LINK_FIFO_DEPTH)
+      if (checks_on && send_credits > RECEIVE_CREDITS)
         fail($sformatf("link_rx_credit leaves the adapter holding %0d credits", send_credits));
     end
     if (checks_on && !was_up && !up && link_rx_credit === 1'b1)

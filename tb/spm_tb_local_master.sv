@@ -18,7 +18,6 @@ module spm_tb_local_master (
   input  logic [1:0]   local_rsp_status
 );
 
-  import spm_pkg::*;
   import spm_tb_pkg::*;
 
   spm_tb_pkg::request_t current;

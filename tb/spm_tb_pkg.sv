@@ -2,7 +2,18 @@
 
 package spm_tb_pkg;
 
-  import spm_pkg::*;
+  // OPERATIONS AND STATUS
+  localparam logic [1:0] OP_READ     = 2'd0;
+  localparam logic [1:0] OP_WRITE    = 2'd1;
+  localparam logic [1:0] OP_FENCE    = 2'd2;
+  localparam logic [1:0] OP_RESERVED = 2'd3;
+
+  localparam logic [1:0] ST_OKAY          = 2'd0;
+  localparam logic [1:0] ST_CORRECTED     = 2'd1;
+  localparam logic [1:0] ST_UNCORRECTABLE = 2'd2;
+  localparam logic [1:0] ST_ERROR         = 2'd3;
+
+  localparam int RECEIVE_CREDITS = 16;   // slice's flit FIFO
 
   localparam int LINES      = 2048;
   localparam int PORT_LOCAL = 0;
@@ -42,6 +53,8 @@ package spm_tb_pkg;
   longint link_wanted_cycles;
   longint link_sent_cycles;
   longint local_accepts;
+  bit      latency_watch = 0;
+  realtime latency_max [2];
 
   // REGISTER SETTINGS
   typedef struct {
@@ -258,6 +271,8 @@ package spm_tb_pkg;
       fail_count = 0;
       check_count = 0;
       local_accepts = 0;
+      core_reset_time = -1.0;
+      latency_watch = 0;
       settings_restart();
     endfunction
 
@@ -539,6 +554,9 @@ package spm_tb_pkg;
       late = (port == PORT_LOCAL) ? r.accept_time : $realtime;
       allowed = (r.forced_status != 0) ? r.forced_status
                                        : allowed_status(port, r.op, r.addr, r.accept_time, late);
+
+      if (latency_watch && r.accepted && $realtime - r.accept_time > latency_max[port])
+        latency_max[port] = $realtime - r.accept_time;
 
       responses[port][tag].done = 1;
       responses[port][tag].op = op;
