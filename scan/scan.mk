@@ -1,0 +1,35 @@
+# SCAN CHECKS
+# The chain descriptions under scan/ are generated here and committed. Both checks read the
+# placed databases, which carry the chains as the scan stage stitched them plus any buffers
+# that placement repair added on scan nets.
+
+SCAN_WORK     := build/scan-check
+SCAN_BANK_DB  ?= build/spm_bank/placed.odb
+SCAN_TOP_DB   ?= build/ceiba_spm/placed.odb
+SCAN_DESCRIBE := openroad -python -no_init -exit scripts/scan/describe_chains.py
+SCAN_SHIFT    := python3 scripts/scan/shift_sim.py
+
+.PHONY: scan-describe scan-shift
+
+# DESCRIPTIONS
+# The damaged copy has one scan input left open, and its description must fail.
+scan-describe: $(SCAN_BANK_DB) $(SCAN_TOP_DB)
+	mkdir -p $(SCAN_WORK)
+	$(SCAN_DESCRIBE) --db $(SCAN_BANK_DB) --output scan/spm_bank.chains
+	$(SCAN_DESCRIBE) --db $(SCAN_TOP_DB) --partition scan/spm_bank.chains --output scan/ceiba_spm.chains
+	openroad -python -no_init -exit tests/cases/scan/open_scan_input.py \
+	  $(SCAN_BANK_DB) $(SCAN_WORK)/open_scan_input.odb scan/spm_bank.chains 3 200
+	if $(SCAN_DESCRIBE) --db $(SCAN_WORK)/open_scan_input.odb \
+	  --output $(SCAN_WORK)/open_scan_input.chains; then \
+	  echo "describe_chains.py passed a broken chain"; exit 1; fi
+
+# SHIFT SIMULATION
+# The partition alone, a partition copy with two scan inputs swapped (which must fail), then
+# the top with all eight partition netlists inside it.
+scan-shift: scan-describe
+	$(SCAN_SHIFT) --level spm_bank --db $(SCAN_BANK_DB) --description scan/spm_bank.chains \
+	  --work $(SCAN_WORK)/spm_bank
+	$(SCAN_SHIFT) --level spm_bank --db $(SCAN_BANK_DB) --description scan/spm_bank.chains \
+	  --work $(SCAN_WORK)/spm_bank_swap --swap 0:100 1:300
+	$(SCAN_SHIFT) --level ceiba_spm --db $(SCAN_TOP_DB) --bank-db $(SCAN_BANK_DB) \
+	  --description scan/ceiba_spm.chains --work $(SCAN_WORK)/ceiba_spm
