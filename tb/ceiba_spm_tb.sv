@@ -837,7 +837,6 @@ module ceiba_spm_tb;
   task automatic run_ordering();
     int line;
     int latency;
-    int first_bytes;
     open_all_windows();
 
     // cross-port pairs on one line
@@ -1208,6 +1207,7 @@ module ceiba_spm_tb;
     what = $sformatf("%s error in a %s word of line %0d", double ? "double" : "single", kind_name[kind], line);
 
     send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+    send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 70), random_data(), '1);
     for (int i = 0; i < others; i++)
       send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 60 + i), random_data(), '1);
     quiesce(2000);
@@ -1232,11 +1232,32 @@ module ceiba_spm_tb;
     if (double && uncorrectable[1] != uncorrectable[0] + 16'd1)
       fail($sformatf("%s: ECC_UNCORRECTABLE went from %0d to %0d on one read", what, uncorrectable[0], uncorrectable[1]));
 
-    for (int i = 0; i < others; i++)
-      send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 60 + i), random_data(), 32'h0000_0003 << (4 * i));
-    send(PORT_LOCAL, OP_WRITE, line, random_data(), cover_be[kind]);
+    // The partly touched cases write back under steady reads of another
+    // line, so that the RMW write waits for the SRAM a few cycles.
+    traffic_stop = 0;
+    fork
+      begin
+        for (int i = 0; i < others; i++)
+          send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 60 + i), random_data(), 32'h0000_0003 << (4 * i));
+        send(PORT_LOCAL, OP_WRITE, line, random_data(), cover_be[kind]);
+        fence(PORT_LOCAL, latency);
+        traffic_stop = 1;
+      end
+      while (kind == 1 && !traffic_stop) begin
+        while (local_queue.size() >= 1 && !traffic_stop)
+          @(posedge clk_core);
+        if (!traffic_stop)
+          send(PORT_LOCAL, OP_READ, line_in_bank(bank, 70), '0, '0);
+      end
+      while (kind == 1 && !traffic_stop) begin
+        while (remote_queue.size() >= 2 && !traffic_stop)
+          @(posedge clk_link);
+        if (!traffic_stop)
+          send(PORT_REMOTE, OP_READ, line_in_bank(bank, 70), '0, '0);
+      end
+    join
+    traffic_stop = 0;
     quiesce(2000);
-    fence(PORT_LOCAL, latency);
     send(PORT_LOCAL, OP_READ, line, '0, '0);
     send(PORT_REMOTE, OP_READ, line, '0, '0);
     quiesce(2000);
@@ -1441,8 +1462,6 @@ module ceiba_spm_tb;
 
   // BACKPRESSURE
   task automatic run_backpressure();
-    int accepted_before;
-    int latency;
     int tag;
     open_all_windows();
     pool_random(32);
@@ -1543,6 +1562,36 @@ module ceiba_spm_tb;
         latency_max[PORT_REMOTE] > ARBITER_BOUND_CYCLES * core_period)
       fail($sformatf("bank %0d under reads from both ports: longest local %0.1f ns, remote %0.1f ns, bound %0d cycles",
                      bank, latency_max[PORT_LOCAL], latency_max[PORT_REMOTE], ARBITER_BOUND_CYCLES));
+
+    // Remote reads as fast as the link allows, with a local read every
+    // fourth cycle. The arbiter alternates, so a local read loses at most
+    // one cycle to the remote port.
+    latency_max[PORT_LOCAL] = 0.0;
+    latency_watch = 1;
+    traffic_stop = 0;
+    fork
+      while (!traffic_stop) begin
+        while (remote_queue.size() >= 3 && !traffic_stop)
+          @(posedge clk_link);
+        if (!traffic_stop)
+          send(PORT_REMOTE, OP_READ, line_in_bank(bank, 60 + $urandom_range(15)), '0, '0);
+      end
+      begin
+        repeat (60) @(posedge clk_core);
+        for (int i = 0; i < 60; i++) begin
+          send(PORT_LOCAL, OP_READ, line_in_bank(bank, 60 + i % 16), '0, '0);
+          repeat (4) @(posedge clk_core);
+        end
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(3000);
+    latency_watch = 0;
+    if (latency_max[PORT_LOCAL] > 9.0 * core_period)
+      fail($sformatf("bank %0d under remote reads: a local read took %0.1f ns, at most 9 cycles expected",
+                     bank, latency_max[PORT_LOCAL]));
+    $display("NOTE bank %0d under remote reads: longest local read %0.1f ns", bank, latency_max[PORT_LOCAL]);
   endtask
 
   // RESETS
@@ -1640,7 +1689,6 @@ module ceiba_spm_tb;
     int rises;
     bit done;
     int cycles;
-    logic [31:0] value;
 
     start_reset_traffic();
     fork

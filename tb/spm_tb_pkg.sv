@@ -83,9 +83,6 @@ package spm_tb_pkg;
     return value;
   endfunction
 
-  function automatic settings_t current_settings();
-    return settings_history[settings_history.size() - 1];
-  endfunction
 
   function automatic void settings_change(settings_t value, realtime start_time, realtime end_time);
     settings_history.push_back(value);
