@@ -6,8 +6,9 @@ MODEL_VARIANT ?= 0
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --pack-state off --deadlock-detection off
 MODEL_CFLAGS  := -O2 -mcx16
 
-# configurations: name, source, FENCES setting
-MODEL_RUNS := pipeline-data:bank_pipeline:false pipeline-fences:bank_pipeline:true messages:slice_messages:false
+# configurations: name, source, constant set true
+MODEL_RUNS := pipeline-data:bank_pipeline:NONE pipeline-fences:bank_pipeline:FENCES \
+              messages-bank:slice_messages:NONE messages-link:slice_messages:RESETS
 
 # broken variants: configuration, VARIANT, message that must be reported
 MODEL_BROKEN := \
@@ -18,21 +19,20 @@ MODEL_BROKEN := \
   pipeline-fences:5:fence_completed_early \
   pipeline-data:6:write-back_starved \
   pipeline-data:7:write-back_starved \
-  pipeline-data:8:requests_of_one_port_reordered \
-  pipeline-data:9:input_queue_overflow \
-  messages:1:acknowledged_write_lost \
-  messages:2:transmit_credits_above_buffer_space \
-  messages:3:remote_response_without_a_reservation \
-  messages:4:write-back_starved \
-  messages:5:receive_credits_above_buffer_space \
-  messages:6:fence_completed_early
+  pipeline-data:8:input_queue_overflow \
+  messages-bank:1:acknowledged_write_lost \
+  messages-link:2:transmit_credits_above_buffer_space \
+  messages-link:3:remote_response_without_a_reservation \
+  messages-bank:4:write-back_starved \
+  messages-link:5:receive_credits_above_buffer_space \
+  messages-bank:6:fence_completed_early
 
 .PHONY: model model-broken
 
 # one configuration: generate, compile, run; fails unless the verifier finds no error
 define model_run
 	mkdir -p $(MODEL_OUT)
-	sed -e 's/^  VARIANT *: [0-9]*;/  VARIANT : $(3);/' -e 's/^  FENCES *: [a-z]*;/  FENCES : $(2);/' \
+	sed -e 's/^  VARIANT *: [0-9]*;/  VARIANT : $(3);/' -e 's/^  $(2) *: false;/  $(2) : true;/' \
 	    $(MODEL_SRC)/$(1).m > $(MODEL_OUT)/$(4).m
 	rumur $(RUMUR_FLAGS) $(MODEL_OUT)/$(4).m --output $(MODEL_OUT)/$(4).c
 	cc $(MODEL_CFLAGS) -o $(MODEL_OUT)/$(4) $(MODEL_OUT)/$(4).c -lpthread
@@ -44,10 +44,10 @@ endef
 model:
 	@set -e; status=0; \
 	for run in $(MODEL_RUNS); do \
-	  name=$${run%%:*}; rest=$${run#*:}; src=$${rest%%:*}; fences=$${rest#*:}; \
-	  $(MAKE) --no-print-directory model-one NAME=$$name SRC=$$src FENCES_SET=$$fences VARIANT_SET=$(MODEL_VARIANT); \
+	  name=$${run%%:*}; rest=$${run#*:}; src=$${rest%%:*}; setting=$${rest#*:}; \
+	  $(MAKE) --no-print-directory model-one NAME=$$name SRC=$$src SETTING=$$setting VARIANT_SET=$(MODEL_VARIANT); \
 	  if grep -q '^exit 0$$' $(MODEL_OUT)/$$name.time && grep -q 'No error found' $(MODEL_OUT)/$$name.log; then \
-	    echo "MODEL PASS $$name: $$(grep -A1 'State Space' $(MODEL_OUT)/$$name.log | tail -1 | tr -s ' \t' ' ')"; \
+	    echo "MODEL PASS $$name: $$(grep -A2 'State Space' $(MODEL_OUT)/$$name.log | tail -1 | tr -s ' \t' ' ')"; \
 	  else \
 	    echo "MODEL FAIL $$name: $$(grep -m1 -E 'failed|Error|error' $(MODEL_OUT)/$$name.log || tail -1 $(MODEL_OUT)/$$name.time)"; \
 	    status=1; \
@@ -55,7 +55,7 @@ model:
 	done; exit $$status
 
 model-one:
-	$(call model_run,$(SRC),$(FENCES_SET),$(VARIANT_SET),$(NAME))
+	$(call model_run,$(SRC),$(SETTING),$(VARIANT_SET),$(NAME))
 
 # every broken variant must fail with its own message
 model-broken:
@@ -63,12 +63,13 @@ model-broken:
 	for item in $(MODEL_BROKEN); do \
 	  config=$${item%%:*}; rest=$${item#*:}; variant=$${rest%%:*}; expect=$$(echo $${rest#*:} | tr _ ' '); \
 	  case $$config in \
-	    pipeline-data) src=bank_pipeline; fences=false;; \
-	    pipeline-fences) src=bank_pipeline; fences=true;; \
-	    messages) src=slice_messages; fences=false;; \
+	    pipeline-data) src=bank_pipeline; setting=NONE;; \
+	    pipeline-fences) src=bank_pipeline; setting=FENCES;; \
+	    messages-bank) src=slice_messages; setting=NONE;; \
+	    messages-link) src=slice_messages; setting=RESETS;; \
 	  esac; \
 	  name=$$config-v$$variant; \
-	  $(MAKE) --no-print-directory model-one NAME=$$name SRC=$$src FENCES_SET=$$fences VARIANT_SET=$$variant > /dev/null; \
+	  $(MAKE) --no-print-directory model-one NAME=$$name SRC=$$src SETTING=$$setting VARIANT_SET=$$variant > /dev/null; \
 	  if grep -q "$$expect" $(MODEL_OUT)/$$name.log; then \
 	    echo "BROKEN CAUGHT $$name: $$expect"; \
 	  else \

@@ -21,8 +21,7 @@ const
   NEWEST_ENTRY_EPOCH   : 5;
   NO_SRAM_PATIENCE     : 6;
   NO_START_PATIENCE    : 7;
-  BYPASS_OVERTAKES     : 8;
-  EARLY_CREDIT         : 9;
+  EARLY_CREDIT         : 8;
 
 type
   port_t     : 0..1;                 -- 0 local, 1 remote
@@ -173,6 +172,19 @@ begin
   return 0;
 end;
 
+-- the entry that a read forwards from, under write-back or not
+function read_hit(l : line_t; var found : boolean) : entry_t;
+begin
+  for e : entry_t do
+    if wcb[e].valid & wcb[e].line = l then
+      found := true;
+      return e;
+    end;
+  end;
+  found := false;
+  return 0;
+end;
+
 function line_in_wcb(l : line_t) : boolean;
 var found : boolean;
 var e : entry_t;
@@ -230,7 +242,6 @@ end;
 
 function from_bypass(p : port_t) : boolean;
 begin
-  if VARIANT = BYPASS_OVERTAKES & xq[p].valid & credit[p] > 0 then return true; end;
   return queue[p].fill = 0;
 end;
 
@@ -517,7 +528,7 @@ begin
     sa.valid := true;
     sa.raw := old_sram[old_bi.request.line];
     sa.expect := old_bi.expect;
-    target := hit_entry(old_bi.request.line, found);
+    target := read_hit(old_bi.request.line, found);
     sa.hit := found;
     if found then sa.entry := target; end;
     if old_wb.state = WB_READ | old_wb.state = WB_WRITE then

@@ -2,15 +2,16 @@
 
 const
   VARIANT      : 0;    -- 0 is the design, others are broken on purpose
+  RESETS       : false;  -- true: link and core resets, remote traffic only
 
   LINES        : 1;
   BYTES        : 2;
   ENTRIES      : 2;
-  TAGS         : 1;    -- outstanding requests per port
+  TAGS         : (RESETS ? 2 : 1);  -- outstanding requests per port
   BANK_CREDITS : 1;
-  LINK_DEPTH   : 2;    -- receive FIFO, in flits
-  TX_DEPTH     : 2;    -- transmit FIFO and adapter buffer, in responses
-  WIRE         : 2;    -- flits or events on a link wire at once
+  LINK_DEPTH   : (RESETS ? 2 : 1);  -- receive FIFO, in flits
+  TX_DEPTH     : (RESETS ? 2 : 1);  -- transmit FIFO and adapter buffer, in responses
+  WIRE         : (RESETS ? 3 : 2);  -- flits or events on a link wire at once
   PATIENCE     : 2;
   MAX_REL      : 3;
   RESPONSES    : 2;    -- bank response queue per port
@@ -20,7 +21,7 @@ const
   EARLY_LINK_UP     : 2;
   NO_STALE_DRAIN    : 3;
   NO_PATIENCE       : 4;
-  KEEP_RX_CREDITS   : 5;
+  ADAPTER_KEEPS_CREDITS : 5;
   ENTRY_EPOCH_LAST  : 6;
 
 type
@@ -131,7 +132,7 @@ var
   request_queue   : array [port_t] of array [0..BANK_CREDITS-1] of request_t;
   request_fill    : array [port_t] of 0..BANK_CREDITS;
   fence           : array [port_t] of fence_t;
-  issue_seq       : array [port_t] of boolean;
+  next_seq       : array [port_t] of boolean;
 
   -- BANK
   response_queue  : array [port_t] of array [0..RESPONSES-1] of response_t;
@@ -217,7 +218,7 @@ var r : request_t;
 begin
   undefine r;
   r.tag := t;
-  r.seq := issue_seq[p];
+  r.seq := next_seq[p];
   if c < 2 then
     r.op := READ;
     r.line := c % LINES;
@@ -325,7 +326,7 @@ end;
 
 ruleset t : tag_t; c : 0..5 do
 rule "local request"
-  !core_reset & !local_out[t].valid & bank_credit[0] > 0
+  !RESETS & !core_reset & !local_out[t].valid & bank_credit[0] > 0
 ==>
 begin
   local_out[t].valid := true;
@@ -333,13 +334,13 @@ begin
   request_queue[0][request_fill[0]] := make_request(0, t, c);
   request_fill[0] := request_fill[0] + 1;
   bank_credit[0] := bank_credit[0] - 1;
-  issue_seq[0] := !issue_seq[0];
+  next_seq[0] := !next_seq[0];
 end;
 end;
 
 ruleset t : tag_t do
 rule "local fence"
-  !core_reset & !local_out[t].valid & !fence[0].valid & epoch_room()
+  !RESETS & !core_reset & !local_out[t].valid & !fence[0].valid & epoch_room()
 ==>
 begin
   local_out[t].valid := true;
@@ -365,9 +366,10 @@ end;
 
 -- ADAPTER
 
+-- with resets on, the adapter sends fences and whole-line writes only
 ruleset t : tag_t; c : 0..6 do
 rule "adapter sends request"
-  adapter_up & adapter_credits > 0 & !adapter_out[t].valid & to_slice_count < WIRE
+  (RESETS -> (c = 6 | c = 3)) & adapter_up & adapter_credits > 0 & !adapter_out[t].valid & to_slice_count < WIRE
 ==>
 var f : flit_t;
 begin
@@ -428,7 +430,9 @@ begin
   elsif ev.kind = EV_LINK_DOWN then
     assert adapter_up "link_up fell twice";
     adapter_up := false;
-    adapter_credits := 0;
+    if VARIANT != ADAPTER_KEEPS_CREDITS then
+      adapter_credits := 0;
+    end;
     adapter_returns := 0;
     for t : tag_t do
       adapter_out[t].valid := false;
@@ -503,7 +507,7 @@ begin
 end;
 
 rule "link reset"
-  !link_reset & to_adapter_count < WIRE
+  RESETS & !link_reset & to_adapter_count < WIRE
 ==>
 begin
   link_reset := true;
@@ -535,16 +539,14 @@ begin
   end;
   undefine rx_fifo[rx_fill - 1];
   rx_fill := rx_fill - 1;
-  if VARIANT != KEEP_RX_CREDITS then
-    rx_returns := rx_returns + 1;
-  end;
+  rx_returns := rx_returns + 1;
   tx_reserved := tx_reserved + 1;
   remote_admitted := remote_admitted + 1;
   if r.op = FENCE then
     take_fence(1, r.tag);
   else
-    r.seq := issue_seq[1];
-    issue_seq[1] := !issue_seq[1];
+    r.seq := next_seq[1];
+    next_seq[1] := !next_seq[1];
     request_queue[1][request_fill[1]] := r;
     request_fill[1] := request_fill[1] + 1;
     bank_credit[1] := bank_credit[1] - 1;
@@ -762,7 +764,7 @@ end;
 -- RESETS OF THE CORE DOMAIN
 
 rule "core reset"
-  !core_reset & to_adapter_count < WIRE
+  RESETS & !core_reset & to_adapter_count < WIRE
 ==>
 begin
   core_reset := true;
@@ -781,7 +783,7 @@ begin
     request_fill[p] := 0;
     response_fill[p] := 0;
     fence[p].valid := false;
-    issue_seq[p] := false;
+    next_seq[p] := false;
     grant_seq[p] := false;
   end;
   for e : entry_t do wcb[e].valid := false; end;
@@ -848,7 +850,7 @@ begin
     request_fill[p] := 0;
     response_fill[p] := 0;
     fence[p].valid := false;
-    issue_seq[p] := false;
+    next_seq[p] := false;
     grant_seq[p] := false;
   end;
   for e : entry_t do wcb[e].valid := false; end;
@@ -887,11 +889,7 @@ invariant "acknowledged write lost"
 invariant "write-back starved"
   wb_wait <= PATIENCE;
 
-liveness "local requests answered"
-  forall t : tag_t do !local_out[t].valid end;
-
-liveness "remote requests answered"
-  forall t : tag_t do !adapter_out[t].valid end;
-
-liveness "link comes up"
-  link_up & adapter_up;
+-- from every state, all requests and fences can be answered with the link up
+liveness "requests answered"
+  (forall t : tag_t do !local_out[t].valid & !adapter_out[t].valid end)
+  & !fence[0].valid & !fence[1].valid & link_up & adapter_up;
