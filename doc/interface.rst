@@ -264,7 +264,10 @@ one transmit credit for each entry of its own receive buffer. Afterwards each
 side returns one credit for each flit that it has taken out of its buffer.
 When ``link_up`` falls, the adapter stops sending, discards the credits that
 it holds, and drops every response that it still expects: none of those
-will come. A flit sent while ``link_up`` is 0, or without a credit, is
+will come. Each time ``link_up`` falls it stays low for at least 32
+``clk_link`` cycles, and the adapter must deliver every credit and flit that it
+has sent within 16 cycles, so that nothing sent before the fall arrives after the
+next rise. A flit sent while ``link_up`` is 0, or without a credit, is
 dropped. The adapter's receive buffer may hold 1 to 255 flits.
 
 Flits are 256 bits. A request is one header flit, followed by one data flit
@@ -325,8 +328,12 @@ fifth fence on a port waits at the port until one completes. Fences of both
 ports in one cycle share one ``e``. A write accepted after a fence on the same
 port may be written back before the fence completes. ``FLUSH`` is the same
 operation started from AHB, without a response port. Both complete under any
-traffic: a write-back that a fence needs is never held back by more than 4
-cycles of requests to its bank.
+traffic. A write-back that a fence needs, or one that has started, takes the
+SRAM ahead of requests once requests have taken it for 4 cycles, and the count
+starts again after each of its SRAM accesses. A needed write-back whose start
+has been blocked for 4 cycles by writes to its own line makes the bank grant no
+further write to that line until it starts. A write that merges into an entry
+leaves the entry with the older of the two epochs.
 
 Write-back of an entry starts when all its bytes are valid, when its slot is
 needed, on a fence or ``FLUSH``, and after 64 idle cycles of its bank. So an
