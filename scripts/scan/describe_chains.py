@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -175,7 +176,7 @@ def trace_chain(level, index, scan_in, partition):
             chain["inversions"] += inner["inversions"]
             chain["cells"].append(("block", inst.getName(), inst.getMaster().getName(),
                                    f"chain {bank_chain}, {inner['flops']} flops"))
-            chain["members"].append(inst.getName())
+            chain["members"].append(f"{inst.getName()}/scan_in[{bank_chain}]")
             net = inst.findITerm(f"scan_out[{bank_chain}]").getNet()
             previous_tree = None
             continue
@@ -230,6 +231,8 @@ def main():
     parser.add_argument("--partition", help="description of the hardened partition's chains")
     args = parser.parse_args()
 
+    if not os.path.isfile(args.db):
+        sys.exit(f"no database {args.db}")
     db = odb.dbDatabase.create()
     odb.read_db(db, args.db)
     block = db.getChip().getBlock()
@@ -262,9 +265,10 @@ def main():
     missing = [i.getName() for i in flops if i.getName() not in placed]
     if missing:
         level.fault(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
-    unplaced = [m.getName() for m in macros if m.getName() not in placed]
+    unplaced = [f"{m.getName()}/scan_in[{k}]" for m in macros for k in partition
+                if f"{m.getName()}/scan_in[{k}]" not in placed]
     if unplaced:
-        level.fault(f"blocks on no chain: {', '.join(unplaced)}")
+        level.fault(f"partition chains on no chain of this level: {', '.join(unplaced)}")
 
     # PHASES AND LIMITS
     for chain in chains:

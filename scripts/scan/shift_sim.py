@@ -198,7 +198,12 @@ def main():
     models = cell_models(work, netlists)
     package, longest = chain_package(work, chains)
     bench = f"{args.level}_shift_tb"
-    sources = [package] + models + sorted(glob.glob(os.path.join(ROOT, "sim", "fakeram*.sv"))) + netlists + \
+
+    # Verilator would otherwise inline the eight partitions, which multiplies its build time.
+    config = os.path.join(work, "flat.vlt")
+    with open(config, "w") as handle:
+        handle.write('`verilator_config\nno_inline -module "spm_bank"\n')
+    sources = [config, package] + models + sorted(glob.glob(os.path.join(ROOT, "sim", "fakeram*.sv"))) + netlists + \
               [os.path.join(HERE, "scan_shift_check.sv"), os.path.join(HERE, f"{bench}.sv")]
     times["build"] = run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
                           "-Wno-style", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps", "--x-initial", "unique", "--top-module", bench,
