@@ -70,10 +70,12 @@ set_false_path -hold -from [get_ports rst_ahb_n]
 # CLOCK DOMAIN CROSSINGS
 # The three functional clocks are asynchronous. Every crossing between them
 # goes through a two-stage synchronizer (Gray pointers, handshakes, reset
-# releases) or is a FIFO or shadow word held stable while its qualifier is
-# synchronized. Each is bounded to the faster clock's period, so that a Gray
-# pointer changes by one code at a time at the receiving register; hold is
-# not a constraint across asynchronous clocks.
+# releases, status) or is a FIFO entry or shadow word held stable while its
+# qualifier is synchronized. Each direction is bounded to the faster clock's
+# period, so the bits of a pointer or a held word settle within one cycle of
+# the receiving clock. Hold is not a constraint across asynchronous clocks.
+# The lockup latches of the top chains add scan paths from core to link, link
+# to AHB and AHB to core, which the same bounds cover.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
@@ -82,3 +84,5 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clo
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_ahb]
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_ahb]

@@ -34,24 +34,29 @@ set_output_delay {*}$test_outside -max 2500 -add_delay $functional_outputs
 set_output_delay {*}$test_outside -min 0 -add_delay $functional_outputs
 
 # SCAN PORTS
-# Chain c of partition b is on scan_in and scan_out bit 8b+c and runs on the
-# partition's phase. The top chains follow the partitions' on scan_clk0.
+# The partition chains come first, bank by bank: chain c of u_bankN is on
+# scan_in and scan_out bit N * chains + c, on the partition's phase. The top
+# chains follow on scan_clk0.
+set bank_chains [llength [get_pins u_bank0/scan_in*]]
 set phase_of_bank {0 1 2 3 3 2 1 0}
+set chain_clocks {}
 for {set bank 0} {$bank < 8} {incr bank} {
-  set phase_outside [at_mean_arrival scan_clk[lindex $phase_of_bank $bank]]
-  for {set chain [expr {8 * $bank}]} {$chain < 8 * $bank + 8} {incr chain} {
-    set_input_delay {*}$phase_outside -max 2500 -add_delay [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$phase_outside -min 0 -add_delay [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$phase_outside -max 2500 -add_delay [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$phase_outside -min 0 -add_delay [get_ports "scan_out\[$chain\]"]
+  set phase scan_clk[lindex $phase_of_bank $bank]
+  for {set chain 0} {$chain < $bank_chains} {incr chain} {
+    lappend chain_clocks $phase
   }
 }
-set chains [llength [get_ports scan_in*]]
-for {set chain 64} {$chain < $chains} {incr chain} {
-  set_input_delay {*}$test_outside -max 2500 -add_delay [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$test_outside -min 0 -add_delay [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$test_outside -max 2500 -add_delay [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$test_outside -min 0 -add_delay [get_ports "scan_out\[$chain\]"]
+while {[llength $chain_clocks] < [llength [get_ports scan_in*]]} {
+  lappend chain_clocks scan_clk0
+}
+set index 0
+foreach phase $chain_clocks {
+  set phase_outside [at_mean_arrival $phase]
+  set_input_delay {*}$phase_outside -max 2500 -add_delay [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}$phase_outside -min 0 -add_delay [get_ports "scan_in\[$index\]"]
+  set_output_delay {*}$phase_outside -max 2500 -add_delay [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$phase_outside -min 0 -add_delay [get_ports "scan_out\[$index\]"]
+  incr index
 }
 
 # RESETS

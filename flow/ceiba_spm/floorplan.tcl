@@ -29,7 +29,8 @@ proc snap {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
-set column_pitch [snap [expr {$bank_width + $channel}] 0.432]
+# The column pitch rounds down, so a channel never exceeds its width.
+set column_pitch [expr {floor(($bank_width + $channel) / 0.432 + 1e-6) * 0.432}]
 set west_x [snap $west_end 0.432]
 set south_y [snap $edge_margin 0.27]
 set north_y [snap [expr {$south_y + $bank_height + $spine}] 0.27]
@@ -37,7 +38,8 @@ set die_width [snap [expr {$west_x + 3 * $column_pitch + $bank_width + $east_end
 set die_height [snap [expr {$north_y + $bank_height + $edge_margin}] 0.27]
 set spine_bottom [expr {$south_y + $bank_height}]
 set spine_top $north_y
-puts "die $die_width x $die_height um, partition $bank_width x $bank_height um, spine $spine_bottom to $spine_top um"
+puts [format "die %.3f x %.3f um, partition %.3f x %.3f um, channel %.3f um, spine %.3f um" \
+  $die_width $die_height $bank_width $bank_height [expr {$column_pitch - $bank_width}] [expr {$spine_top - $spine_bottom}]]
 
 # The core keeps 1.08 um (four rows) from the die edge for the pins.
 initialize_floorplan -site asap7sc7p5t \

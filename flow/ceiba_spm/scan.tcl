@@ -18,6 +18,19 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set flops [scan_swap_flops $block $scan_enable]
 puts "scan: [llength $flops] registers converted"
 
+# PARTITION CHAINS
+# Every partition scan pin must reach a port of its own.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {scan_*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![llength [$net getBTerms]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] reaches no scan port"
+    }
+  }
+}
+
 # CLOCK DOMAINS
 # A register's domain is the functional clock port found behind its clock
 # pin, through buffers, inverters, clock gates and the clock root's muxes.
@@ -67,7 +80,7 @@ dict for {port members} $domain_flops { puts "scan: $port [llength $members] reg
 # ROUGH PLACEMENT
 # The chains are ordered by location, so the cells get a first placement
 # here. The placement stage starts again from scratch.
-global_placement -density 0.6
+global_placement -density 0.6 -overflow 0.3
 
 proc by_location {insts} {
   set keyed {}
@@ -88,13 +101,27 @@ proc by_location {insts} {
 # Link and AHB registers sit inside chains that begin and end on core
 # registers, so every chain end is timed against clk_core in the functional
 # mode. No chain ends on the first stage of a synchronizer.
-set bank_master [$db findMaster spm_bank]
-set bank_chains 0
-foreach mterm [$bank_master getMTerms] {
-  if {[string match {scan_in*} [$mterm getName]]} { incr bank_chains }
+# The RTL wires the partition chains to their ports. The top chains are the
+# scan_out ports that no partition drives.
+proc port_index {name} {
+  regexp {\[(\d+)\]$} $name -> index
+  return $index
 }
-set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
-set top_chains [expr {$scan_ports - 8 * $bank_chains}]
+
+set top_ports {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} continue
+  set from_bank 0
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set from_bank 1 }
+    }
+  }
+  if {!$from_bank} { lappend top_ports [port_index [$bterm getName]] }
+}
+set top_ports [lsort -integer $top_ports]
+set top_chains [llength $top_ports]
 
 set core_order [by_location [dict get $domain_flops clk_core]]
 set other_order [concat [by_location [dict get $domain_flops clk_link]] [by_location [dict get $domain_flops clk_ahb]]]
@@ -167,7 +194,7 @@ set report [open $build/scan_chains.txt w]
 puts $report "chain port length lockups first last"
 set lockups 0
 for {set chain 0} {$chain < $top_chains} {incr chain} {
-  set index [expr {8 * $bank_chains + $chain}]
+  set index [lindex $top_ports $chain]
   set members [lindex $chains $chain]
   set previous [port_net "scan_in\[$index\]"]
   set previous_inst ""
@@ -190,20 +217,6 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
   puts $report "$chain $index [llength $members] $chain_lockups [[lindex $members 0] getName] [[lindex $members end] getName]"
 }
 
-# PARTITION CHAINS
-# Chain c of u_bankN is scan_in and scan_out bit N * chains + c.
-for {set bank 0} {$bank < 8} {incr bank} {
-  set inst [$block findInst u_bank$bank]
-  for {set chain 0} {$chain < $bank_chains} {incr chain} {
-    set index [expr {$bank * $bank_chains + $chain}]
-    attach [$inst findITerm "scan_in\[$chain\]"] [port_net "scan_in\[$index\]"]
-    set pin [$inst findITerm "scan_out\[$chain\]"]
-    if {[$pin getNet] eq "NULL"} {
-      $pin connect [odb::dbNet_create $block "u_bank${bank}_scan_out_$chain"]
-    }
-    drive_port "scan_out\[$index\]" [$pin getNet]
-  }
-}
 close $report
 puts "scan: $top_chains top chains of [expr {$total / $top_chains}] to [expr {($total + $top_chains - 1) / $top_chains}] registers, $lockups lockup latches"
 
