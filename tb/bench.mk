@@ -43,6 +43,8 @@ bench: $(BENCH_DIR)/obj/Vceiba_spm_tb
 # FOUR-STATE POWER-UP CHECK
 # Icarus starts every flop and latch at X, clock-gate latches included. The
 # run fails on any unknown control output and on a missing verdict line.
+# With XCHECK_ARGS=+reset_ns=0.3 the resets end before the first clock edge,
+# and the run fails with every control output unknown.
 XCHECK_DIR := $(BENCH_DIR)/xcheck
 XCHECK_TB  := tests/xcheck/ceiba_spm_xcheck_tb.sv
 

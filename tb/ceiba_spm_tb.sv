@@ -1078,8 +1078,13 @@ module ceiba_spm_tb;
         for (int i = 0; i < 5; i++)
           send(PORT_REMOTE, OP_WRITE, line_in_bank(3, 220 + i), random_data(), 32'h00f0_0000);
         repeat (20) @(posedge clk_core);
-        check_fence_bound(PORT_REMOTE, "behind partial writes to a bank under steady reads");
-        check_flush_bound("under steady reads to one bank");
+        fork
+          check_fence_bound(PORT_REMOTE, "behind partial writes to a bank under steady reads");
+          begin
+            repeat (3) @(posedge clk_core);
+            check_flush_bound("beside an outstanding fence under steady reads to one bank");
+          end
+        join
         traffic_stop = 1;
       end
     join
@@ -1118,15 +1123,17 @@ module ceiba_spm_tb;
     quiesce(2000);
 
     // in each bank, a fence behind partial writes waits under steady reads
-    // from both ports, with a write to one of its lines right behind it; a
-    // core reset at its completion must keep every write ahead of it
+    // from both ports, with a write to the youngest entry's line right
+    // behind it; a core reset at its completion must keep every write ahead
+    // of it
     for (int bank = 0; bank < 8; bank++)
-      fence_reset_case(bank);
+      for (int writes = 1; writes <= 5; writes++)
+        fence_reset_case(bank, writes);
 
     sweep();
   endtask
 
-  task automatic fence_reset_case(input int bank);
+  task automatic fence_reset_case(input int bank, input int writes);
     int lines [$];
     int tag;
     int latency;
@@ -1152,10 +1159,10 @@ module ceiba_spm_tb;
       end
       begin
         repeat (40) @(posedge clk_core);
-        for (int i = 0; i < 5; i++)
+        for (int i = 0; i < writes; i++)
           send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h000f_0000 << i);
         issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
-        send(PORT_LOCAL, OP_WRITE, lines[0], random_data(), 32'h0000_000f);
+        send(PORT_LOCAL, OP_WRITE, lines[writes - 1], random_data(), 32'h0000_000f);
         wait_done(PORT_LOCAL, tag, 2000, done);
         core_reset_pulse(20);
         latency = int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period);
@@ -1168,7 +1175,7 @@ module ceiba_spm_tb;
     traffic_stop = 0;
     wait_ready(2000);
     quiesce(3000);
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < writes; i++)
       send(PORT_LOCAL, OP_READ, lines[i], '0, '0);
     quiesce(2000);
   endtask
@@ -1394,6 +1401,9 @@ module ceiba_spm_tb;
     u_ahb.read(32'hFFFF_F000, value, error);
     if (error || value !== 32'h5350_4D01)
       fail($sformatf("ID through a full-width address reads %08h, error %0d", value, error));
+    reg_read(REG_EPOCH, value);
+    reg_write(REG_EPOCH, ~value);
+    reg_expect(REG_EPOCH, 32'hff, value);
     ahb_expect_error(1'b0, 32'h0000_0004, 3'd0, "byte read");
     ahb_expect_error(1'b1, 32'h0000_0004, 3'd1, "halfword write");
     ahb_expect_error(1'b0, 32'h0000_0006, 3'd2, "unaligned read");
@@ -1606,6 +1616,13 @@ module ceiba_spm_tb;
     tx_drain_pct = 30;
   endtask
 
+  // A whole-line write sent while link_up is low. The slice must ignore it,
+  // so the sweep at the end of the run finds the line unchanged.
+  task automatic stray_write(input int line);
+    stray_flits.push_back(request_header(OP_WRITE, 8'hA5, line_addr(line), '1));
+    stray_flits.push_back({8{32'hDEAD_BEEF}});
+  endtask
+
   // Requests placed so that each port model presents them in the first
   // cycle of its clock after a reset ends.
   task automatic first_cycle_accesses(input logic [23:0] base, output int local_tag, output int remote_tag);
@@ -1639,6 +1656,10 @@ module ceiba_spm_tb;
         #(core_period * $urandom_range(99) / 100.0);
         fork
           core_reset_pulse(160);
+          begin
+            repeat (20) @(posedge clk_core);
+            stray_write(pool[2]);
+          end
           begin
             repeat (40) @(posedge clk_core);
             u_ahb.read(32'h0000_0050, value, error);
@@ -1702,6 +1723,7 @@ module ceiba_spm_tb;
         $display("NOTE %0.3f ns: rst_link_n falls", $realtime);
         rst_link_n = 1'b0;
         taken = local_accepts;
+        stray_write(pool[2]);
         for (int i = 0; i < 24; i++) begin
           @(posedge clk_link);
           if (i >= 4 && link_up !== 1'b0)

@@ -170,6 +170,11 @@ module spm_tb_link_adapter (
         accept(PORT_REMOTE, next.tag);
     end
 
+    if (!was_up && stray_flits.size() > 0) begin
+      link_rx_valid = 1'b1;
+      link_rx_flit = stray_flits.pop_front();
+    end
+
     if (was_up && credits_owed > 0) begin
       link_tx_credit = 1'b1;
       credits_owed--;

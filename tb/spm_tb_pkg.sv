@@ -160,6 +160,10 @@ package spm_tb_pkg;
   int        busy_count  [2];
   longint    next_seq;
 
+  // Flits that the adapter sends while link_up is low, which the slice
+  // must ignore.
+  logic [255:0] stray_flits [$];
+
   // Driver queues, filled by the tests and emptied by the port models.
   request_t local_queue  [$];
   request_t remote_queue [$];
