@@ -73,3 +73,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 5,050
+   * - `bank-06-four-entries <bank-06-four-entries.rst>`_
+     - spm_bank
+     - placement
+     - +24.4
+     - 0
+     - +3.3 (FF)
+     - n/a
+     - n/a
+     - 4,651
