@@ -391,8 +391,11 @@ Remote requests in flight
    ``link_up`` comes from a register in the link domain. It falls when either
    side of the link unit enters reset. It rises again once both sides are out
    of reset, the shadow reload is done and the in-flight counter has reached
-   zero. The adapter stops sending and restarts both credit counts whenever
-   it falls.
+   zero, and at the earliest 32 ``clk_link`` cycles after it fell. That
+   low time is twice the adapter's 16-cycle limit for delivering what it sent
+   before it saw the fall, so no old flit or credit reaches the next session.
+   The adapter stops sending and restarts both credit counts whenever it
+   falls.
 
 Resets as a unit
    The link unit, with both FIFOs, both credit counters, the reservation

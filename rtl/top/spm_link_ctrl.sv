@@ -21,6 +21,10 @@ module spm_link_ctrl (
   // acknowledge left over from a handshake that ended just before a new core reset.
   localparam int SETTLE_CYCLES = 15;
 
+  // The adapter delivers every flit and credit within 16 cycles of seeing link_up fall,
+  // so a low time of 32 cycles keeps anything sent before the fall out of the next session.
+  localparam int DOWN_CYCLES = 32;
+
   logic core_stop_link;
   logic link_stop;                // link side halted
   logic link_hold;
@@ -29,6 +33,8 @@ module spm_link_ctrl (
   logic link_request_core;
   logic link_ack_core;
   logic [3:0] settle_count;
+  logic [4:0] down_count;         // link cycles since link_up fell
+  logic       down_done;
 
   // LINK SIDE
   spm_sync u_core_stop_sync (
@@ -55,7 +61,18 @@ module spm_link_ctrl (
     end
   end
 
-  assign link_live = rst_link_n && !link_stop && !link_hold && !core_stop_link;
+  // MINIMUM LOW TIME
+  always_ff @(posedge clk_link) begin
+    if (!rst_link_n || link_up) begin
+      down_count <= '0;
+    end else if (!down_done) begin
+      down_count <= down_count + 5'd1;
+    end
+  end
+
+  assign down_done = (down_count == 5'(DOWN_CYCLES - 1));
+
+  assign link_live = rst_link_n && !link_stop && !link_hold && !core_stop_link && (link_up || down_done);
 
   assign link_clear = link_stop && core_stop_link;
 
