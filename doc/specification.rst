@@ -152,6 +152,12 @@ the start of its write-back, the entry's data is frozen and the arbiter grants
 no write to its line until the SRAM write is done. A write that waits there
 allocates a fresh entry afterwards.
 
+The start compare alone could put off a write-back for as long as both ports
+keep writing its line. The bank therefore counts the cycles in which the next
+write-back could start but for that compare. After ``WRITEBACK_PATIENCE`` (4)
+such cycles in a row, the arbiter grants no further write to the line until
+the write-back has started.
+
 Write-back and read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

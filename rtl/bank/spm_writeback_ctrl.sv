@@ -132,6 +132,8 @@ module spm_writeback_ctrl
   logic                   urgent_wants;
   logic [2:0]             lost_q;
   logic                   start_blocked;
+  logic                   start_waiting;
+  logic [2:0]             start_wait_q;
   logic                   slot_free;
   logic                   issue_write;
   logic                   issue_start;
@@ -244,9 +246,7 @@ module spm_writeback_ctrl
   assign urgent_wants = any_pending | (target_ready & target_urgent);
 
   // SRAM PRIORITY
-  assign reads_held      = wants & (full | (lost_q == 3'(WRITEBACK_PATIENCE)));
-  assign line_held_valid = reads_held & ~any_pending & can_start;
-  assign line_held       = target_line;
+  assign reads_held = wants & (full | (lost_q == 3'(WRITEBACK_PATIENCE)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,6 +257,23 @@ module spm_writeback_ctrl
       lost_q <= lost_q + 3'd1;
     end
   end
+
+  // START PATIENCE
+  // A write-back kept from starting only by writes to its own line counts those
+  // cycles. At the limit the arbiter holds further writes to the line until the
+  // write-back starts, since merging writes could otherwise hold it off without end.
+  assign start_waiting = ~any_pending & can_start & start_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !start_waiting) begin
+      start_wait_q <= '0;
+    end else if (start_wait_q != 3'(WRITEBACK_PATIENCE)) begin
+      start_wait_q <= start_wait_q + 3'd1;
+    end
+  end
+
+  assign line_held_valid = (reads_held | (start_wait_q == 3'(WRITEBACK_PATIENCE))) & ~any_pending & can_start;
+  assign line_held       = target_line;
 
   // ISSUE
   // Each head is compared with the target while the arbiter decides, and the grant picks the result.
