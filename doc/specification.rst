@@ -210,8 +210,9 @@ past its 8 cycles by a write-back. There are two exceptions:
 
 - When the WCB is full, the oldest write-back takes the SRAM first.
 - A write-back that has started, or that a fence or ``FLUSH`` needs, takes the
-  SRAM after ``WRITEBACK_PATIENCE`` (4) SRAM cycles lost to requests. The count
-  applies to its read and again to its write.
+  SRAM after ``WRITEBACK_PATIENCE`` (4) SRAM cycles lost to reads. The count
+  restarts after every SRAM access of a write-back, so it applies to the read
+  and again to the write.
 
 The second rule bounds the completion of a fence or ``FLUSH`` under any
 traffic (see *Home agent*). A stream of partial writes to distinct lines of

@@ -302,6 +302,7 @@ module spm_bank
     .read_granted       (read_granted),
     .write_granted      (write_granted),
     .head_line          (head_line),
+    .bi_read            (bi_read),
     .bi_write           (bi_write),
     .bi_line            (bi_line_q),
     .fill_valid         (fill_valid),

@@ -28,6 +28,7 @@ module spm_writeback_ctrl
   input  logic                                        read_granted,
   input  logic [1:0]                                  write_granted,   // per port
   input  logic [1:0][7:0]                             head_line,
+  input  logic                                        bi_read,
   input  logic                                        bi_write,
   input  logic [7:0]                                  bi_line,
   input  logic                                        fill_valid,
@@ -131,6 +132,8 @@ module spm_writeback_ctrl
   logic                   wants;
   logic                   urgent_wants;
   logic [2:0]             lost_q;
+  logic                   urgent_q;
+  logic [2:0]             lost_now;
   logic                   start_blocked;
   logic                   start_waiting;
   logic [2:0]             start_wait_q;
@@ -243,20 +246,34 @@ module spm_writeback_ctrl
   // and two RMWs in flight keep every SRAM cycle busy.
   assign can_start    = target_ready & (in_flight < MAX_IN_FLIGHT) & ~(op_valid_q & ~op_write_q & ~target_full);
   assign wants        = any_pending | can_start;
-  assign urgent_wants = any_pending | (target_ready & target_urgent);
+  assign urgent_wants = any_pending | (can_start & target_urgent);
 
   // SRAM PRIORITY
-  assign reads_held = wants & (full | (lost_q == 3'(WRITEBACK_PATIENCE)));
+  // The lost count is rebuilt from last cycle's registered outcome: a read in BI
+  // took the slot, and a valid operation register means the write-back had it.
+  // The count restarts after every SRAM access and when nothing urgent waits.
+  // This keeps the arbiter's grant out of the counter's input.
+  always_comb begin
+    if (!urgent_q || op_valid_q) begin
+      lost_now = '0;
+    end else if (bi_read && lost_q != 3'(WRITEBACK_PATIENCE)) begin
+      lost_now = lost_q + 3'd1;
+    end else begin
+      lost_now = lost_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lost_q <= '0;
-    end else if (!urgent_wants) begin
-      lost_q <= '0;
-    end else if (!(issue_write || issue_start) && lost_q != 3'(WRITEBACK_PATIENCE)) begin
-      lost_q <= lost_q + 3'd1;
+      lost_q   <= '0;
+      urgent_q <= 1'b0;
+    end else begin
+      lost_q   <= lost_now;
+      urgent_q <= urgent_wants;
     end
   end
+
+  assign reads_held = wants & (full | (lost_now == 3'(WRITEBACK_PATIENCE)));
 
   // START PATIENCE
   // A write-back kept from starting only by writes to its own line counts those
