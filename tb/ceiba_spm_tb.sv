@@ -816,6 +816,7 @@ module ceiba_spm_tb;
     bit done;
 
     read_port = 1 - write_port;
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
     quiesce(2000);
     base_image = expected_line(line);
     line_directed[line] = 1;

@@ -195,6 +195,12 @@ package spm_tb_pkg;
   bit           line_directed [LINES];
   bit           line_used    [LINES];
   logic [1:0]   line_ecc     [LINES][4];   // 0 clean, 1 single error, 2 double error
+  // The SRAMs start with arbitrary contents. A word that a partial write
+  // meets before any whole-word write may hold an uncorrectable error, which
+  // the write-back then poisons, so such a word may read UNCORRECTABLE until
+  // a write covers it whole.
+  bit           line_raw      [LINES][4];
+  bit           line_poisoned [LINES][4];
   int           line_log     [LINES][$];
   write_t       writes       [int];
   int           next_write_id;
@@ -251,8 +257,11 @@ package spm_tb_pkg;
         end
         line_directed[line]   = 0;
         line_used[line]       = 0;
-        for (int w = 0; w < 4; w++)
+        for (int w = 0; w < 4; w++) begin
           line_ecc[line][w] = 2'd0;
+          line_raw[line][w] = 1;
+          line_poisoned[line][w] = 0;
+        end
         line_log[line].delete();
       end
       writes.delete();
@@ -292,10 +301,17 @@ package spm_tb_pkg;
     static function automatic void ecc_after_write(int line, logic [31:0] be);
       for (int w = 0; w < 4; w++) begin
         logic [7:0] covered = be[8*w +: 8];
-        if (covered == 8'hff)
+        if (covered == 8'hff) begin
           line_ecc[line][w] = 2'd0;
-        else if (covered != 8'h00 && line_ecc[line][w] == 2'd1)
-          line_ecc[line][w] = 2'd0;
+          line_poisoned[line][w] = 0;
+        end else if (covered != 8'h00) begin
+          if (line_ecc[line][w] == 2'd1)
+            line_ecc[line][w] = 2'd0;
+          if (line_raw[line][w])
+            line_poisoned[line][w] = 1;
+        end
+        if (covered != 8'h00)
+          line_raw[line][w] = 0;
       end
     endfunction
 
@@ -322,6 +338,10 @@ package spm_tb_pkg;
         end
         if (!w.lost)
           ecc_after_write(line, w.be);
+        else
+          for (int word = 0; word < 4; word++)
+            if (w.be[8*word +: 8] != 8'h00 && w.be[8*word +: 8] != 8'hff && line_raw[line][word])
+              line_poisoned[line][word] = 1;
         if (!w.drained && !w.lost) begin
           line_dirty[line][w.port] |= w.be;
           if (w.ack_time > line_dirty_time[line][w.port])
@@ -339,6 +359,10 @@ package spm_tb_pkg;
       line_image[line] = image;
       line_unknown[line] = unknown;
       line_used[line] = 1;
+      for (int w = 0; w < 4; w++) begin
+        line_raw[line][w] = 0;
+        line_poisoned[line][w] = 0;
+      end
     endfunction
 
   // Acceptable values of one byte for a read, as the values after the last
@@ -427,6 +451,9 @@ package spm_tb_pkg;
         allowed[ST_OKAY] = 1'b1;
       if (worst_ecc != 2'd0 && (line_log[line].size() > 0 || line_dirty[line][0] != 0 || line_dirty[line][1] != 0))
         allowed = allowed | 4'b0011;
+      for (int w = 0; w < 4; w++)
+        if (line_poisoned[line][w])
+          allowed = allowed | 4'b0111;
       if (may_be_unknown)
         allowed = allowed | 4'b0111;
       check_count++;
