@@ -134,9 +134,12 @@ module spm_writeback_ctrl
   logic [2:0]             lost_q;
   logic                   urgent_q;
   logic [2:0]             lost_now;
+  logic                   lost_limit_q;                 // lost_q at WRITEBACK_PATIENCE
+  logic                   lost_near_q;                  // lost_q one below it
   logic                   start_blocked;
   logic                   start_waiting;
   logic [2:0]             start_wait_q;
+  logic                   start_hold_q;
   logic                   slot_free;
   logic                   issue_write;
   logic                   issue_start;
@@ -256,7 +259,7 @@ module spm_writeback_ctrl
   always_comb begin
     if (!urgent_q || op_valid_q) begin
       lost_now = '0;
-    end else if (bi_read && lost_q != 3'(WRITEBACK_PATIENCE)) begin
+    end else if (bi_read && !lost_limit_q) begin
       lost_now = lost_q + 3'd1;
     end else begin
       lost_now = lost_q;
@@ -265,15 +268,19 @@ module spm_writeback_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lost_q   <= '0;
-      urgent_q <= 1'b0;
+      lost_q       <= '0;
+      lost_limit_q <= 1'b0;
+      lost_near_q  <= 1'b0;
+      urgent_q     <= 1'b0;
     end else begin
-      lost_q   <= lost_now;
-      urgent_q <= urgent_wants;
+      lost_q       <= lost_now;
+      lost_limit_q <= (lost_now == 3'(WRITEBACK_PATIENCE));
+      lost_near_q  <= (lost_now == 3'(WRITEBACK_PATIENCE - 1));
+      urgent_q     <= urgent_wants;
     end
   end
 
-  assign reads_held = wants & (full | (lost_now == 3'(WRITEBACK_PATIENCE)));
+  assign reads_held = wants & (full | (urgent_q & ~op_valid_q & (lost_limit_q | (lost_near_q & bi_read))));
 
   // START PATIENCE
   // A write-back kept from starting only by writes to its own line counts those
@@ -284,12 +291,14 @@ module spm_writeback_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n || !start_waiting) begin
       start_wait_q <= '0;
-    end else if (start_wait_q != 3'(WRITEBACK_PATIENCE)) begin
+      start_hold_q <= 1'b0;
+    end else if (!start_hold_q) begin
       start_wait_q <= start_wait_q + 3'd1;
+      start_hold_q <= (start_wait_q == 3'(WRITEBACK_PATIENCE - 1));
     end
   end
 
-  assign line_held_valid = (reads_held | (start_wait_q == 3'(WRITEBACK_PATIENCE))) & ~any_pending & can_start;
+  assign line_held_valid = (reads_held | start_hold_q) & ~any_pending & can_start;
   assign line_held       = target_line;
 
   // ISSUE
