@@ -33,70 +33,86 @@ module spm_bank_input_queue
 );
 
   localparam int DEPTH      = BANK_QUEUE_DEPTH;
+  localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int ENTRY_BITS = 1 + 8 + DATA_BITS + LINE_BYTES + TAG_BITS + EPOCH_BITS;
 
   logic [1:0]                             count_q;
+  logic [INDEX_BITS-1:0]                  write_index_q;
+  logic [INDEX_BITS-1:0]                  read_index_q;
   logic [DEPTH-1:0][ENTRY_BITS-1:0]       entry_value;
   logic [ENTRY_BITS-1:0]                  bus_entry;
   logic [ENTRY_BITS-1:0]                  head_entry;
   logic                                   bypass;
   logic                                   pop;
   logic                                   push;
-  logic [1:0]                             push_index;
 
   assign bus_entry = {req_op == OP_WRITE, req_line, req_wdata, req_be, req_tag, req_epoch};
 
   // HEAD SELECT
   assign bypass     = (count_q == 2'd0);
   assign head_valid = bypass ? req_valid : 1'b1;
-  assign head_entry = bypass ? bus_entry : entry_value[0];
+  assign head_entry = bypass ? bus_entry : entry_value[read_index_q];
 
   assign {head_write, head_line, head_wdata, head_be, head_tag, head_epoch} = head_entry;
 
-  assign pop        = head_grant & ~bypass;
-  assign push       = req_valid & ~(bypass & head_grant);
-  assign push_index = count_q - {1'b0, pop};
+  assign pop  = head_grant & ~bypass;
+  assign push = req_valid & ~(bypass & head_grant);
+
+  function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  // Place of an entry behind the head, for the epoch report.
+  function automatic logic [1:0] place(input int index, input logic [INDEX_BITS-1:0] read_index);
+    int distance;
+    distance = index + DEPTH - int'(read_index);
+    if (distance >= DEPTH) begin
+      distance = distance - DEPTH;
+    end
+    return 2'(distance);
+  endfunction
 
   // ENTRIES
-  // The queue shifts toward entry 0, so the head is always a register.
+  // Every arriving request is written at the write index, even when the bypass
+  // takes it into BI, and only the index moves with the grant. The entry
+  // registers and their gates thus never wait for the arbiter.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic                  take_bus;
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] value_q;
 
-    assign take_bus = push & (push_index == 2'(index));
-
     spm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take_bus | pop | ~rst_n),
+      .enable      ((req_valid & (write_index_q == INDEX_BITS'(index))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    if (index == DEPTH - 1) begin : g_tail
-      always_ff @(posedge entry_clk) begin
-        value_q <= bus_entry;
-      end
-    end else begin : g_inner
-      always_ff @(posedge entry_clk) begin
-        value_q <= take_bus ? bus_entry : entry_value[index+1];
-      end
+    always_ff @(posedge entry_clk) begin
+      value_q <= bus_entry;
     end
 
     assign entry_value[index] = value_q;
 
-    assign held_write[index] = (count_q > 2'(index)) & entry_value[index][ENTRY_BITS-1];
-    assign held_epoch[index] = entry_value[index][EPOCH_BITS-1:0];
+    assign held_write[index] = (count_q > place(index, read_index_q)) & value_q[ENTRY_BITS-1];
+    assign held_epoch[index] = value_q[EPOCH_BITS-1:0];
   end
 
-  // COUNT AND CREDIT
+  // COUNT, INDICES AND CREDIT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_q    <= 2'd0;
-      req_credit <= 1'b0;
+      count_q       <= 2'd0;
+      write_index_q <= '0;
+      read_index_q  <= '0;
+      req_credit    <= 1'b0;
     end else begin
       count_q    <= count_q + {1'b0, push} - {1'b0, pop};
       req_credit <= head_grant;
+      if (push) begin
+        write_index_q <= next_index(write_index_q);
+      end
+      if (pop) begin
+        read_index_q <= next_index(read_index_q);
+      end
     end
   end
 
