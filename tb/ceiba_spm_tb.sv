@@ -1530,8 +1530,9 @@ module ceiba_spm_tb;
       send(index % 2, OP_READ, line_in_bank(2, 100 + index), '0, '0);
     quiesce(5000);
 
-    // each bank hammered from the local port while the remote port reads
-    // it; the arbiter alternates, so neither port waits long
+    // each bank hammered from the local port with reads and writes while
+    // the remote port reads it; the arbiter alternates, so neither port
+    // waits long
     for (int bank = 0; bank < 8; bank++)
       arbiter_case(bank);
 
@@ -1558,7 +1559,10 @@ module ceiba_spm_tb;
       for (int i = 0; i < 400; i++) begin
         while (local_queue.size() >= 1)
           @(posedge clk_core);
-        send(PORT_LOCAL, OP_READ, line_in_bank(bank, 60 + i % 16), '0, '0);
+        if (i % 3 == 2)
+          send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 60 + i % 16), random_data(), partial_be());
+        else
+          send(PORT_LOCAL, OP_READ, line_in_bank(bank, 60 + i % 16), '0, '0);
       end
       for (int i = 0; i < 40; i++) begin
         while (remote_queue.size() >= 1)
