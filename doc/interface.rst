@@ -330,9 +330,10 @@ port may be written back before the fence completes. ``FLUSH`` is the same
 operation started from AHB, without a response port. Both complete under any
 traffic. A write-back that a fence needs, or one that has started, takes the
 SRAM ahead of requests once requests have taken it for 4 cycles, and the count
-starts again after each of its SRAM accesses. A needed write-back whose start
-has been blocked for 4 cycles by writes to its own line makes the bank grant no
-further write to that line until it starts. A write that merges into an entry
+starts again after each of its SRAM accesses. A write-back that the bank
+wants to start (whole line, slot needed, drain or idle) and whose start has been
+blocked for 4 cycles by writes to its own line makes the bank grant no further
+write to that line until it starts. A write that merges into an entry
 leaves the entry with the older of the two epochs.
 
 Write-back of an entry starts when all its bytes are valid, when its slot is
