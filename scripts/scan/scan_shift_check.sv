@@ -1,4 +1,6 @@
 // Shifts an alternating and a random pattern through every chain and compares scan_out.
+`timescale 1ns / 1ps
+
 module scan_shift_check
   import scan_chains_pkg::*;
 (
@@ -43,11 +45,11 @@ module scan_shift_check
   task automatic compare(input int c, input int k);
     int entered;
     bit expected;
-    entered = k - CHAIN_LENGTH[c] + 1;
+    entered = k - chain_length(c) + 1;
     if (entered < 0) begin
       return;
     end
-    expected = stream[c][entered] ^ CHAIN_PARITY[c];
+    expected = stream[c][entered] ^ chain_parity(c);
     if (entered < SEGMENT) begin
       alternating_checked[c]++;
     end else if (entered < 2 * SEGMENT) begin
@@ -72,7 +74,7 @@ module scan_shift_check
       for (int phase = 0; phase < 4; phase++) begin
         @(negedge scan_clk[phase]);
         for (int c = 0; c < CHAIN_COUNT; c++) begin
-          if (CHAIN_PHASE[c] == phase) begin
+          if (chain_phase(c) == phase) begin
             compare(c, k);
             if (k + 1 < TOTAL) begin
               scan_in[c] = stream[c][k + 1];
@@ -85,7 +87,7 @@ module scan_shift_check
     // RESULTS
     for (int c = 0; c < CHAIN_COUNT; c++) begin
       $display("CHAIN %0d length %0d phase %0d parity %0d alternating %0d random %0d mismatches %0d",
-               c, CHAIN_LENGTH[c], CHAIN_PHASE[c], CHAIN_PARITY[c], alternating_checked[c],
+               c, chain_length(c), chain_phase(c), chain_parity(c), alternating_checked[c],
                random_checked[c], mismatches[c]);
     end
     done = 1'b1;

@@ -122,13 +122,16 @@ def chain_package(work, chains):
     longest = max(c["flops"] for c in chains)
     path = os.path.join(work, "scan_chains_pkg.sv")
     with open(path, "w") as handle:
+        # The netlists carry no timescale, so they take this one in Icarus.
+        handle.write("`timescale 1ns / 1ps\n")
         handle.write("package scan_chains_pkg;\n")
         handle.write(f"  localparam int CHAIN_COUNT = {len(chains)};\n")
         handle.write(f"  localparam int LONGEST = {longest};\n")
-        for key, kind in (("flops", "int"), ("parity", "bit"), ("phase", "int")):
-            values = ", ".join(str(c[key]) for c in chains)
-            name = {"flops": "CHAIN_LENGTH", "parity": "CHAIN_PARITY", "phase": "CHAIN_PHASE"}[key]
-            handle.write(f"  localparam {kind} {name} [CHAIN_COUNT] = '{{{values}}};\n")
+        # Functions rather than array parameters, which Icarus does not take.
+        for key, name in (("flops", "chain_length"), ("parity", "chain_parity"), ("phase", "chain_phase")):
+            handle.write(f"  function automatic int {name}(input int chain);\n    case (chain)\n")
+            handle.write("".join(f"      {c['index']}: return {c[key]};\n" for c in chains))
+            handle.write("      default: return -1;\n    endcase\n  endfunction\n")
         handle.write("endpackage\n")
     return path, longest
 
@@ -167,6 +170,7 @@ def main():
     parser.add_argument("--bank-db", help="partition database, flattened into the top")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--swap", nargs=2, metavar="CHAIN:FLOP",
                         help="damage a netlist copy by swapping the SI nets of two flops, and expect failure")
     args = parser.parse_args()
@@ -198,25 +202,29 @@ def main():
     models = cell_models(work, netlists)
     package, longest = chain_package(work, chains)
     bench = f"{args.level}_shift_tb"
-
-    # Verilator would otherwise inline the eight partitions, which multiplies its build time.
-    config = os.path.join(work, "flat.vlt")
-    with open(config, "w") as handle:
-        handle.write('`verilator_config\nno_inline -module "spm_bank"\n')
-    sources = [config, package] + models + sorted(glob.glob(os.path.join(ROOT, "sim", "fakeram*.sv"))) + netlists + \
+    sources = [package] + models + sorted(glob.glob(os.path.join(ROOT, "sim", "fakeram*.sv"))) + netlists + \
               [os.path.join(HERE, "scan_shift_check.sv"), os.path.join(HERE, f"{bench}.sv")]
-    times["build"] = run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
-                          "-Wno-style", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps", "--x-initial", "unique", "--top-module", bench,
-                          "--Mdir", os.path.join(work, "obj"), "-o", bench] + sources,
-                         os.path.join(work, "build.log"))
-
-    # SHIFT
     log = os.path.join(work, "shift.log")
-    times["shift"] = run([os.path.join(work, "obj", bench), f"+seed={args.seed}",
-                          "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"], log)
+    if args.simulator == "verilator":
+        # Verilator would otherwise inline the eight partitions, which multiplies its build time.
+        config = os.path.join(work, "flat.vlt")
+        with open(config, "w") as handle:
+            handle.write('`verilator_config\nno_inline -module "spm_bank"\n')
+        times["build"] = run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
+                              "-Wno-style", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps", "--x-initial",
+                              "unique", "--top-module", bench, "--Mdir", os.path.join(work, "obj"),
+                              "-o", bench, config] + sources, os.path.join(work, "build.log"))
+        times["shift"] = run([os.path.join(work, "obj", bench), f"+seed={args.seed}",
+                              "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"], log)
+    else:
+        compiled = os.path.join(work, f"{bench}.vvp")
+        times["build"] = run(["iverilog", "-g2012", "-s", bench, "-o", compiled] + sources,
+                             os.path.join(work, "build.log"))
+        times["shift"] = run(["vvp", "-n", compiled, f"+seed={args.seed}"], log)
     failed = judge(log, chains, longest)
 
-    lines = [f"{args.level}: {len(chains)} chains, longest {longest}, patterns of {longest + SEGMENT_MARGIN} bits"]
+    lines = [f"{args.level}: {len(chains)} chains, longest {longest}, patterns of {longest + SEGMENT_MARGIN} bits, "
+             f"{args.simulator}"]
     lines += [f"{step}: {seconds:.0f} s" for step, seconds in times.items()]
     lines += failed or ["every chain returned both patterns after its length, with its parity"]
     with open(os.path.join(work, "result.txt"), "w") as handle:
