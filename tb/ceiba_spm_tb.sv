@@ -263,8 +263,8 @@ module ceiba_spm_tb;
     return be;
   endfunction
 
-  // REQUEST HELPERS
-  task automatic issue(input int port, input logic [1:0] op, input logic [39:0] addr,
+  // REQUEST TASKS
+  task automatic submit(input int port, input logic [1:0] op, input logic [39:0] addr,
                        input logic [255:0] data, input logic [31:0] be, input bit self_check,
                        input logic [3:0] forced, output int tag);
     int waited;
@@ -290,7 +290,7 @@ module ceiba_spm_tb;
   task automatic send(input int port, input logic [1:0] op, input int line,
                       input logic [255:0] data, input logic [31:0] be);
     int tag;
-    issue(port, op, line_addr(line), data, be, 1'b0, 4'b0000, tag);
+    submit(port, op, line_addr(line), data, be, 1'b0, 4'b0000, tag);
   endtask
 
   task automatic wait_done(input int port, input int tag, input int limit_cycles, output bit done);
@@ -344,7 +344,7 @@ module ceiba_spm_tb;
   task automatic fence(input int port, output int latency);
     int tag;
     bit done;
-    issue(port, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+    submit(port, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
     wait_done(port, tag, 5000, done);
     latency = done ? int'((responses[port][tag].time_done - outstanding[port][tag].accept_time) / core_period) : -1;
   endtask
@@ -533,7 +533,7 @@ module ceiba_spm_tb;
       end
       if (op == OP_WRITE && write_conflict(port, addr, be))
         op = OP_READ;
-      issue(port, op, addr, random_data(), be, 1'b0, 4'b0000, tag);
+      submit(port, op, addr, random_data(), be, 1'b0, 4'b0000, tag);
       if ($urandom_range(99) < traffic_gap_pct)
         repeat ($urandom_range(1, 6)) @(posedge clk_core);
     end
@@ -660,14 +660,14 @@ module ceiba_spm_tb;
 
     // isolated read
     drain_idle();
-    issue(PORT_LOCAL, OP_READ, line_addr(read_lines[5]), '0, '0, 1'b0, 4'b0000, tag);
+    submit(PORT_LOCAL, OP_READ, line_addr(read_lines[5]), '0, '0, 1'b0, 4'b0000, tag);
     wait_done(PORT_LOCAL, tag, 1000, done);
     latency = done ? int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period) : -1;
     $display("FIGURE read_latency_cycles %0d", latency);
     if (latency != 8)
       fail($sformatf("isolated local read took %0d cycles, expected 8", latency));
     drain_idle();
-    issue(PORT_LOCAL, OP_WRITE, line_addr(read_lines[6]), random_data(), 32'h0000_00f0, 1'b0, 4'b0000, tag);
+    submit(PORT_LOCAL, OP_WRITE, line_addr(read_lines[6]), random_data(), 32'h0000_00f0, 1'b0, 4'b0000, tag);
     wait_done(PORT_LOCAL, tag, 1000, done);
     latency = done ? int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period) : -1;
     if (latency != 8)
@@ -680,7 +680,7 @@ module ceiba_spm_tb;
         for (int i = 0; i < 4; i++)
           send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 16 + 4 * offset + i), random_data(), partial_be());
         repeat (offset) @(posedge clk_core);
-        issue(PORT_LOCAL, OP_READ, line_addr(line_in_bank(bank, offset)), '0, '0, 1'b0, 4'b0000, tag);
+        submit(PORT_LOCAL, OP_READ, line_addr(line_in_bank(bank, offset)), '0, '0, 1'b0, 4'b0000, tag);
         wait_done(PORT_LOCAL, tag, 1000, done);
         latency = done ? int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period) : -1;
         if (latency != 8)
@@ -692,7 +692,7 @@ module ceiba_spm_tb;
     for (int bank = 0; bank < 8; bank++) begin
       for (int port = 0; port < 2; port++) begin
         drain_idle();
-        issue(port, OP_READ, line_addr(line_in_bank(bank, 3)), '0, '0, 1'b0, 4'b0000, tag);
+        submit(port, OP_READ, line_addr(line_in_bank(bank, 3)), '0, '0, 1'b0, 4'b0000, tag);
         wait_done(port, tag, 1000, done);
       end
     end
@@ -774,18 +774,18 @@ module ceiba_spm_tb;
     remote_first = merge(merge(base_image, data_remote, be_remote), data_local, be_local);
 
     if (offset < 0) begin
-      issue(PORT_LOCAL, OP_WRITE, line_addr(line), data_local, be_local, 1'b1, 4'b0001, tag_local);
+      submit(PORT_LOCAL, OP_WRITE, line_addr(line), data_local, be_local, 1'b1, 4'b0001, tag_local);
       repeat (-offset) @(posedge clk_core);
-      issue(PORT_REMOTE, OP_WRITE, line_addr(line), data_remote, be_remote, 1'b1, 4'b0001, tag_remote);
+      submit(PORT_REMOTE, OP_WRITE, line_addr(line), data_remote, be_remote, 1'b1, 4'b0001, tag_remote);
     end else begin
-      issue(PORT_REMOTE, OP_WRITE, line_addr(line), data_remote, be_remote, 1'b1, 4'b0001, tag_remote);
+      submit(PORT_REMOTE, OP_WRITE, line_addr(line), data_remote, be_remote, 1'b1, 4'b0001, tag_remote);
       repeat (offset) @(posedge clk_core);
-      issue(PORT_LOCAL, OP_WRITE, line_addr(line), data_local, be_local, 1'b1, 4'b0001, tag_local);
+      submit(PORT_LOCAL, OP_WRITE, line_addr(line), data_local, be_local, 1'b1, 4'b0001, tag_local);
     end
     wait_done(PORT_LOCAL, tag_local, 2000, done);
     wait_done(PORT_REMOTE, tag_remote, 2000, done);
 
-    issue(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
     wait_done(PORT_LOCAL, tag_read, 2000, done);
     seen_local = responses[PORT_LOCAL][tag_read].rdata;
     if (seen_local === local_first && local_first !== remote_first)
@@ -795,7 +795,7 @@ module ceiba_spm_tb;
     else if (seen_local !== local_first && seen_local !== remote_first)
       fail($sformatf("line %0d, local write %0d cycles after remote: local read matches neither order", line, offset));
 
-    issue(PORT_REMOTE, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
+    submit(PORT_REMOTE, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
     wait_done(PORT_REMOTE, tag_read, 2000, done);
     if (responses[PORT_REMOTE][tag_read].rdata !== seen_local)
       fail($sformatf("line %0d, local write %0d cycles after remote: the ports read different data", line, offset));
@@ -822,9 +822,9 @@ module ceiba_spm_tb;
     line_directed[line] = 1;
     data = random_data();
     be = partial_be();
-    issue(write_port, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag_write);
+    submit(write_port, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag_write);
     repeat (offset) @(posedge clk_core);
-    issue(read_port, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
+    submit(read_port, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
     wait_done(write_port, tag_write, 2000, done);
     wait_done(read_port, tag_read, 2000, done);
     seen = responses[read_port][tag_read].rdata;
@@ -1035,9 +1035,9 @@ module ceiba_spm_tb;
     // six fences back to back; the fifth waits at the port
     local_ready_pct = 30;
     for (int i = 0; i < 6; i++)
-      issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+      submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
     for (int i = 0; i < 6; i++)
-      issue(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+      submit(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
     quiesce(3000);
     local_ready_pct = 100;
 
@@ -1104,7 +1104,7 @@ module ceiba_spm_tb;
     foreach (lines[i])
       if (i % 2 == 0)
         send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h0ff0_0000 >> i);
-    issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+    submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
     wait_done(PORT_LOCAL, tag, 2000, done);
     core_reset_pulse(20);
     wait_ready(2000);
@@ -1162,7 +1162,7 @@ module ceiba_spm_tb;
         repeat (40) @(posedge clk_core);
         for (int i = 0; i < writes; i++)
           send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h000f_0000 << i);
-        issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+        submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
         send(PORT_LOCAL, OP_WRITE, lines[writes - 1], random_data(), 32'h0000_000f);
         wait_done(PORT_LOCAL, tag, 2000, done);
         core_reset_pulse(20);
@@ -1329,7 +1329,7 @@ module ceiba_spm_tb;
     // the word that took it is not known, so accept CORRECTED on these lines
     for (int index = 50; index < 58; index++) begin
       int tag;
-      issue(PORT_LOCAL, OP_READ, line_addr(line_in_bank(7, index)), '0, '0, 1'b1, 4'b0011, tag);
+      submit(PORT_LOCAL, OP_READ, line_addr(line_in_bank(7, index)), '0, '0, 1'b1, 4'b0011, tag);
     end
     quiesce(2000);
     for (int index = 50; index < 58; index++)
@@ -1384,12 +1384,12 @@ module ceiba_spm_tb;
       for (int bit_index = 0; bit_index < 24; bit_index += 5) begin
         addr = line_addr(lines[5]);
         addr[39:16] = addr[39:16] ^ (24'h1 << bit_index);
-        issue(port, OP_WRITE, addr, random_data(), '1, 1'b0, 4'b0000, tag);
-        issue(port, OP_READ, addr, '0, '0, 1'b0, 4'b0000, tag);
+        submit(port, OP_WRITE, addr, random_data(), '1, 1'b0, 4'b0000, tag);
+        submit(port, OP_READ, addr, '0, '0, 1'b0, 4'b0000, tag);
       end
-      issue(port, OP_RESERVED, line_addr(lines[5]), random_data(), '1, 1'b0, 4'b0000, tag);
-      issue(port, OP_FENCE, line_addr(1000), '0, '0, 1'b0, 4'b0000, tag);
-      issue(port, OP_FENCE, {~slice_base, 16'h0}, '0, '0, 1'b0, 4'b0000, tag);
+      submit(port, OP_RESERVED, line_addr(lines[5]), random_data(), '1, 1'b0, 4'b0000, tag);
+      submit(port, OP_FENCE, line_addr(1000), '0, '0, 1'b0, 4'b0000, tag);
+      submit(port, OP_FENCE, {~slice_base, 16'h0}, '0, '0, 1'b0, 4'b0000, tag);
     end
     quiesce(3000);
     send(PORT_LOCAL, OP_READ, lines[5], '0, '0);
@@ -1539,7 +1539,7 @@ module ceiba_spm_tb;
     // fences stacked behind held responses
     local_ready_hold = 1;
     for (int i = 0; i < 8; i++)
-      issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+      submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
     repeat (300) @(posedge clk_core);
     local_ready_hold = 0;
     quiesce(3000);
@@ -1631,8 +1631,8 @@ module ceiba_spm_tb;
   // Requests placed so that each port model presents them in the first
   // cycle of its clock after a reset ends.
   task automatic first_cycle_accesses(input logic [23:0] base, output int local_tag, output int remote_tag);
-    issue(PORT_LOCAL, OP_READ, {base, 11'(pool[0]), 5'b0}, '0, '0, 1'b0, 4'b0000, local_tag);
-    issue(PORT_REMOTE, OP_READ, {base, 11'(pool[1]), 5'b0}, '0, '0, 1'b0, 4'b0000, remote_tag);
+    submit(PORT_LOCAL, OP_READ, {base, 11'(pool[0]), 5'b0}, '0, '0, 1'b0, 4'b0000, local_tag);
+    submit(PORT_REMOTE, OP_READ, {base, 11'(pool[1]), 5'b0}, '0, '0, 1'b0, 4'b0000, remote_tag);
   endtask
 
   task automatic run_reset_core();
@@ -1651,8 +1651,8 @@ module ceiba_spm_tb;
         traffic_pause[PORT_LOCAL] = 1;
         traffic_pause[PORT_REMOTE] = 1;
         for (int i = 0; i < 3; i++) begin
-          issue(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, local_tag);
-          issue(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, remote_tag);
+          submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, local_tag);
+          submit(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, remote_tag);
         end
         // every request taken, the last fences still outstanding
         for (int i = 0; i < 200 && !(local_queue.size() == 0 && remote_queue.size() == 0 &&
