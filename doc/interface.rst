@@ -132,7 +132,10 @@ reset state is reached within 3 cycles of the domain's clock after the pin falls
        were not yet written back are lost, and SRAM contents are kept.
        ``local_req_ready`` is low from the reset's arrival until every register
        shadow has been reloaded after it ends. No response is sent for a
-       request that was accepted before the reset. The link unit is reset as a
+       request that was accepted before the reset, except that response flits
+       already in the transmit FIFO may still leave on the link for a few link
+       cycles after the pin falls. The writes that they acknowledge can be
+       lost with the write-combining buffers. The link unit is reset as a
        whole (``link_up`` falls). AHB reads of core-owned registers return ``ERROR``
        while the core is in reset.
    * - ``rst_link_n``
@@ -350,7 +353,8 @@ Requests that meet
      - Outcome
    * - Local and remote requests to one line in the same cycle
      - The bank's arbiter orders them; the order is free. Each request sees the
-       other wholly or not at all.
+       other wholly or not at all. While both ports have requests waiting for
+       one bank, the bank takes them from the two ports in turn.
    * - Two writes to one line from one port
      - Applied in port order.
    * - A write to a line whose write-back has started
@@ -359,8 +363,9 @@ Requests that meet
    * - A read to a line in the write-combining buffer
      - Returns the buffer's bytes over the SRAM's.
    * - A window, ``BASE`` or permission change while remote requests are in flight
-     - Requests admitted before the register write completes on AHB are served
-       under the old setting; later ones under the new.
+     - Requests admitted before the register write starts on AHB are served
+       under the old setting, and those admitted after it completes under the
+       new. Those admitted in between may see either.
    * - A fence while writes of both ports are in flight
      - Waits for every write that passed the crossbar before it, on both ports.
    * - ``FLUSH`` while a fence is outstanding
