@@ -24,8 +24,10 @@ scan-describe: $(SCAN_BANK_DB) $(SCAN_TOP_DB)
 	  echo "describe_chains.py passed a broken chain"; exit 1; fi
 
 # SHIFT SIMULATION
-# The partition alone, a partition copy with two scan inputs swapped (which must fail), then
-# the top with all eight partition netlists inside it.
+# The partition alone, then the top with all eight partition netlists inside it. The damaged
+# cases must fail: a partition copy with two scan inputs swapped, and the top build run again
+# with chain 8 (u_bank1, scan_clk1) driven on scan_clk2. The top takes about half an hour to
+# build in Verilator.
 scan-shift: scan-describe
 	$(SCAN_SHIFT) --level spm_bank --db $(SCAN_BANK_DB) --description scan/spm_bank.chains \
 	  --work $(SCAN_WORK)/spm_bank
@@ -33,3 +35,5 @@ scan-shift: scan-describe
 	  --work $(SCAN_WORK)/spm_bank_swap --swap 0:100 1:300
 	$(SCAN_SHIFT) --level ceiba_spm --db $(SCAN_TOP_DB) --bank-db $(SCAN_BANK_DB) \
 	  --description scan/ceiba_spm.chains --work $(SCAN_WORK)/ceiba_spm
+	$(SCAN_SHIFT) --level ceiba_spm --description scan/ceiba_spm.chains \
+	  --work $(SCAN_WORK)/ceiba_spm --wrong-phase 8

@@ -76,7 +76,9 @@ module ceiba_spm_shift_tb
     .ahb_hrdata       ()
   );
 
-  scan_shift_check u_check (
+  scan_shift_check #(
+    .CHAINS (CHAIN_COUNT)
+  ) u_check (
     .scan_clk (scan_clk),
     .scan_out (scan_out),
     .scan_in  (scan_in),

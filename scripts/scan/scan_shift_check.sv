@@ -1,58 +1,91 @@
 // Shifts an alternating and a random pattern through every chain and compares scan_out.
 `timescale 1ns / 1ps
 
-module scan_shift_check
-  import scan_chains_pkg::*;
-(
-  input  logic [3:0]             scan_clk,
-  input  logic [CHAIN_COUNT-1:0] scan_out,
-  output logic [CHAIN_COUNT-1:0] scan_in,
-  output logic                   done
+module scan_shift_check #(
+  parameter int CHAINS = 1
+) (
+  input  logic [3:0]        scan_clk,
+  input  logic [CHAINS-1:0] scan_out,
+  output logic [CHAINS-1:0] scan_in,
+  output logic              done
 );
 
-  // Each pattern is longer than the longest chain, and the flush lets the random one out.
-  localparam int SEGMENT = LONGEST + 16;
-  localparam int TOTAL   = 2 * SEGMENT + LONGEST;
+  // Arrays are sized for the 1,000-flop limit, and the chain table is read at run time.
+  localparam int LIMIT     = 1000;
+  localparam int MAX_TOTAL = 3 * LIMIT + 32;
 
-  bit stream [CHAIN_COUNT][TOTAL];
-  int alternating_checked [CHAIN_COUNT];
-  int random_checked [CHAIN_COUNT];
-  int mismatches [CHAIN_COUNT];
+  int length [CHAINS];
+  int parity [CHAINS];
+  int phase [CHAINS];
+  int longest;
+  int segment;
+  int total;
+  bit stream [CHAINS][MAX_TOTAL];
+  int alternating_checked [CHAINS];
+  int random_checked [CHAINS];
+  int mismatches [CHAINS];
 
-  // PATTERNS
+  // CHAIN TABLE
   initial begin
+    string path;
+    int handle;
+    int index;
     int seed;
+    done = 1'b0;
+    if (!$value$plusargs("chains=%s", path)) begin
+      $fatal(1, "no +chains=FILE");
+    end
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $fatal(1, "cannot read %s", path);
+    end
+    longest = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      if ($fscanf(handle, "%d %d %d %d", index, length[c], parity[c], phase[c]) != 4 || index != c) begin
+        $fatal(1, "%s: no entry for chain %0d", path, c);
+      end
+      if (length[c] > LIMIT || phase[c] < 0 || phase[c] > 3) begin
+        $fatal(1, "%s: chain %0d is outside the bench's range", path, c);
+      end
+      longest = (length[c] > longest) ? length[c] : longest;
+    end
+    $fclose(handle);
+
+    // PATTERNS
+    // Each pattern is longer than the longest chain, and the flush lets the random one out.
+    segment = longest + 16;
+    total = 2 * segment + longest;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
-    for (int c = 0; c < CHAIN_COUNT; c++) begin
-      for (int k = 0; k < TOTAL; k++) begin
-        if (k < SEGMENT) begin
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int k = 0; k < total; k++) begin
+        if (k < segment) begin
           stream[c][k] = k[0];
-        end else if (k < 2 * SEGMENT) begin
+        end else if (k < 2 * segment) begin
           stream[c][k] = 1'($urandom);
         end else begin
           stream[c][k] = 1'b0;
         end
       end
     end
+    for (int c = 0; c < CHAINS; c++) begin
+      scan_in[c] = stream[c][0];
+    end
   end
 
-  // SHIFT
-  // scan_in changes and scan_out is sampled at the falling edge of the chain's own phase, so
-  // after rising edge k the last flop holds the bit that entered at edge k - length + 1.
   task automatic compare(input int c, input int k);
     int entered;
     bit expected;
-    entered = k - chain_length(c) + 1;
+    entered = k - length[c] + 1;
     if (entered < 0) begin
       return;
     end
-    expected = stream[c][entered] ^ chain_parity(c);
-    if (entered < SEGMENT) begin
+    expected = stream[c][entered] ^ parity[c][0];
+    if (entered < segment) begin
       alternating_checked[c]++;
-    end else if (entered < 2 * SEGMENT) begin
+    end else if (entered < 2 * segment) begin
       random_checked[c]++;
     end
     if (scan_out[c] !== expected) begin
@@ -64,31 +97,44 @@ module scan_shift_check
     end
   endtask
 
-  initial begin
-    done = 1'b0;
-    #1;
-    for (int c = 0; c < CHAIN_COUNT; c++) begin
-      scan_in[c] = stream[c][0];
-    end
-    for (int k = 0; k < TOTAL; k++) begin
-      for (int phase = 0; phase < 4; phase++) begin
-        @(negedge scan_clk[phase]);
-        for (int c = 0; c < CHAIN_COUNT; c++) begin
-          if (chain_phase(c) == phase) begin
-            compare(c, k);
-            if (k + 1 < TOTAL) begin
-              scan_in[c] = stream[c][k + 1];
-            end
-          end
+  // SHIFT
+  // A bit is driven only from 2 ns before to 1 ns after the rising edge of its chain's phase,
+  // and its inverse the rest of the cycle. A chain clocked on another phase, whose edges lie
+  // 2.5 ns or more away, takes the inverse and fails. scan_out is sampled 1 ns after the edge,
+  // before any later phase can move it.
+  task automatic shift_phase(input int p);
+    for (int k = 0; k < total; k++) begin
+      @(posedge scan_clk[p]);
+      #1.0;
+      for (int c = 0; c < CHAINS; c++) begin
+        if (phase[c] == p) begin
+          compare(c, k);
+          scan_in[c] = ~stream[c][k + 1];
+        end
+      end
+      #7.0;
+      for (int c = 0; c < CHAINS; c++) begin
+        if (phase[c] == p) begin
+          scan_in[c] = stream[c][k + 1];
         end
       end
     end
+  endtask
+
+  initial begin
+    #1.0;
+    fork
+      shift_phase(0);
+      shift_phase(1);
+      shift_phase(2);
+      shift_phase(3);
+    join
 
     // RESULTS
-    for (int c = 0; c < CHAIN_COUNT; c++) begin
+    for (int c = 0; c < CHAINS; c++) begin
       $display("CHAIN %0d length %0d phase %0d parity %0d alternating %0d random %0d mismatches %0d",
-               c, chain_length(c), chain_phase(c), chain_parity(c), alternating_checked[c],
-               random_checked[c], mismatches[c]);
+               c, length[c], phase[c], parity[c], alternating_checked[c], random_checked[c],
+               mismatches[c]);
     end
     done = 1'b1;
   end

@@ -119,25 +119,25 @@ def cell_models(work, netlists):
 
 
 def chain_package(work, chains):
-    longest = max(c["flops"] for c in chains)
     path = os.path.join(work, "scan_chains_pkg.sv")
     with open(path, "w") as handle:
         # The netlists carry no timescale, so they take this one in Icarus.
         handle.write("`timescale 1ns / 1ps\n")
-        handle.write("package scan_chains_pkg;\n")
-        handle.write(f"  localparam int CHAIN_COUNT = {len(chains)};\n")
-        handle.write(f"  localparam int LONGEST = {longest};\n")
-        # Functions rather than array parameters, which Icarus does not take.
-        for key, name in (("flops", "chain_length"), ("parity", "chain_parity"), ("phase", "chain_phase")):
-            handle.write(f"  function automatic int {name}(input int chain);\n    case (chain)\n")
-            handle.write("".join(f"      {c['index']}: return {c[key]};\n" for c in chains))
-            handle.write("      default: return -1;\n    endcase\n  endfunction\n")
-        handle.write("endpackage\n")
-    return path, longest
+        handle.write(f"package scan_chains_pkg;\n  localparam int CHAIN_COUNT = {len(chains)};\nendpackage\n")
+    return path
 
 
-def judge(log, chains, longest):
-    segment = longest + SEGMENT_MARGIN
+def chain_table(work, chains, wrong_phase=None):
+    path = os.path.join(work, "chains.txt")
+    with open(path, "w") as handle:
+        for c in chains:
+            phase = (c["phase"] + 1) % 4 if c["index"] == wrong_phase else c["phase"]
+            handle.write(f"{c['index']} {c['flops']} {c['parity']} {phase}\n")
+    return path
+
+
+def judge(log, chains, wrong_phase=None):
+    segment = max(c["flops"] for c in chains) + SEGMENT_MARGIN
     results = {}
     text = open(log).read()
     for match in re.finditer(r"^CHAIN (\d+) length (\d+) phase (\d+) parity (\d+) alternating (\d+) "
@@ -152,7 +152,8 @@ def judge(log, chains, longest):
             failed.append(f"chain {chain['index']} reported nothing")
             continue
         length, phase, parity, alternating, random, mismatches = result
-        if (length, phase, parity) != (chain["flops"], chain["phase"], chain["parity"]):
+        wanted = (chain["phase"] + 1) % 4 if chain["index"] == wrong_phase else chain["phase"]
+        if (length, phase, parity) != (chain["flops"], wanted, chain["parity"]):
             failed.append(f"chain {chain['index']} ran with the wrong settings")
         if alternating != segment or random != segment:
             failed.append(f"chain {chain['index']} checked {alternating} and {random} bits, not {segment}")
@@ -165,7 +166,7 @@ def judge(log, chains, longest):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=("spm_bank", "ceiba_spm"), required=True)
-    parser.add_argument("--db", required=True, help="scan database of the level")
+    parser.add_argument("--db", help="scan database of the level")
     parser.add_argument("--description", required=True)
     parser.add_argument("--bank-db", help="partition database, flattened into the top")
     parser.add_argument("--work", required=True)
@@ -173,69 +174,82 @@ def main():
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--swap", nargs=2, metavar="CHAIN:FLOP",
                         help="damage a netlist copy by swapping the SI nets of two flops, and expect failure")
+    parser.add_argument("--wrong-phase", type=int, metavar="CHAIN",
+                        help="run the build in --work again with one chain on the next phase, and expect failure")
     args = parser.parse_args()
-    if args.level == "ceiba_spm" and not args.bank_db:
-        sys.exit("the top needs --bank-db")
 
     os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
     chains, cells = read_description(args.description)
+    bench = f"{args.level}_shift_tb"
+    binary = os.path.join(work, "obj", bench) if args.simulator == "verilator" else \
+        os.path.join(work, f"{bench}.vvp")
     times = {}
 
-    # NETLISTS
-    netlists = []
-    databases = [(args.level, args.db)] + ([("spm_bank", args.bank_db)] if args.level == "ceiba_spm" else [])
-    for name, database in databases:
-        netlist = os.path.join(work, f"{name}.v")
-        times[f"write {name}"] = run(["openroad", "-no_init", "-exit", os.path.join(HERE, "write_netlist.tcl")],
-                                     os.path.join(work, f"write_{name}.log"),
-                                     {"SCAN_DB": database, "SCAN_NETLIST": netlist})
-        netlists.append(netlist)
-    if args.swap:
-        flops = []
-        for spec in args.swap:
-            chain, position = (int(v) for v in spec.split(":"))
-            flops.append(cells[chain][position - 1])
-        swap_scan_inputs(netlists[0], *flops)
+    if args.wrong_phase is None:
+        if not args.db or (args.level == "ceiba_spm" and not args.bank_db):
+            sys.exit("a build needs --db, and the top needs --bank-db as well")
 
-    # BUILD
-    models = cell_models(work, netlists)
-    package, longest = chain_package(work, chains)
-    bench = f"{args.level}_shift_tb"
-    sources = [package] + models + sorted(glob.glob(os.path.join(ROOT, "sim", "fakeram*.sv"))) + netlists + \
-              [os.path.join(HERE, "scan_shift_check.sv"), os.path.join(HERE, f"{bench}.sv")]
-    log = os.path.join(work, "shift.log")
+        # NETLISTS
+        netlists = []
+        databases = [(args.level, args.db)] + ([("spm_bank", args.bank_db)] if args.level == "ceiba_spm" else [])
+        for name, database in databases:
+            netlist = os.path.join(work, f"{name}.v")
+            times[f"write {name}"] = run(["openroad", "-no_init", "-exit", os.path.join(HERE, "write_netlist.tcl")],
+                                         os.path.join(work, f"write_{name}.log"),
+                                         {"SCAN_DB": database, "SCAN_NETLIST": netlist})
+            netlists.append(netlist)
+        if args.swap:
+            flops = []
+            for spec in args.swap:
+                chain, position = (int(v) for v in spec.split(":"))
+                flops.append(cells[chain][position - 1])
+            swap_scan_inputs(netlists[0], *flops)
+
+        # BUILD
+        models = cell_models(work, netlists)
+        package = chain_package(work, chains)
+        sources = [package] + models + sorted(glob.glob(os.path.join(ROOT, "sim", "fakeram*.sv"))) + \
+            netlists + [os.path.join(HERE, "scan_shift_check.sv"), os.path.join(HERE, f"{bench}.sv")]
+        if args.simulator == "verilator":
+            # Verilator would otherwise inline the eight partitions, which multiplies its build time.
+            config = os.path.join(work, "flat.vlt")
+            with open(config, "w") as handle:
+                handle.write('`verilator_config\nno_inline -module "spm_bank"\n')
+            times["build"] = run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
+                                  "-Wno-style", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps", "--x-initial",
+                                  "unique", "--top-module", bench, "--Mdir", os.path.join(work, "obj"),
+                                  "-o", bench, config] + sources, os.path.join(work, "build.log"))
+        else:
+            times["build"] = run(["iverilog", "-g2012", "-s", bench, "-o", binary] + sources,
+                                 os.path.join(work, "build.log"))
+    elif not os.path.isfile(binary):
+        sys.exit(f"no build in {work} to run again")
+
+    # SHIFT
+    table = chain_table(work, chains, args.wrong_phase)
+    log = os.path.join(work, "shift.log" if args.wrong_phase is None else "shift_wrong_phase.log")
+    plusargs = [f"+chains={table}", f"+seed={args.seed}"]
     if args.simulator == "verilator":
-        # Verilator would otherwise inline the eight partitions, which multiplies its build time.
-        config = os.path.join(work, "flat.vlt")
-        with open(config, "w") as handle:
-            handle.write('`verilator_config\nno_inline -module "spm_bank"\n')
-        times["build"] = run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
-                              "-Wno-style", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps", "--x-initial",
-                              "unique", "--top-module", bench, "--Mdir", os.path.join(work, "obj"),
-                              "-o", bench, config] + sources, os.path.join(work, "build.log"))
-        times["shift"] = run([os.path.join(work, "obj", bench), f"+seed={args.seed}",
-                              "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"], log)
+        times["shift"] = run([binary] + plusargs + ["+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"], log)
     else:
-        compiled = os.path.join(work, f"{bench}.vvp")
-        times["build"] = run(["iverilog", "-g2012", "-s", bench, "-o", compiled] + sources,
-                             os.path.join(work, "build.log"))
-        times["shift"] = run(["vvp", "-n", compiled, f"+seed={args.seed}"], log)
-    failed = judge(log, chains, longest)
+        times["shift"] = run(["vvp", "-n", binary] + plusargs, log)
+    failed = judge(log, chains, args.wrong_phase)
 
+    longest = max(c["flops"] for c in chains)
     lines = [f"{args.level}: {len(chains)} chains, longest {longest}, patterns of {longest + SEGMENT_MARGIN} bits, "
              f"{args.simulator}"]
     lines += [f"{step}: {seconds:.0f} s" for step, seconds in times.items()]
     lines += failed or ["every chain returned both patterns after its length, with its parity"]
-    with open(os.path.join(work, "result.txt"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
-    if args.swap:
+    if args.swap or args.wrong_phase is not None:
         if not failed:
-            sys.exit("SHIFT CHECK FAULT: the damaged netlist passed")
-        print("SHIFT FAIL as expected on the damaged netlist")
+            sys.exit("SHIFT CHECK FAULT: the damaged case passed")
+        print("SHIFT FAIL as expected on the damaged case")
         return
+    with open(os.path.join(work, "result.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
     if failed:
         sys.exit("SHIFT FAIL")
     print("SHIFT PASS")

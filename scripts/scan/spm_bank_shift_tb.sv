@@ -76,7 +76,9 @@ module spm_bank_shift_tb
     .home_inject_done       ()
   );
 
-  scan_shift_check u_check (
+  scan_shift_check #(
+    .CHAINS (CHAIN_COUNT)
+  ) u_check (
     .scan_clk (scan_clk),
     .scan_out (scan_out),
     .scan_in  (scan_in),
