@@ -41,14 +41,27 @@ define bank_stage
 	  || { tail -20 $(BANK_BUILD)/logs/$(4).log; exit 1; }
 endef
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract bank-views \
-        bank-check bank-early bank-clean FORCE
+# Time a database in sign-off's functional and shift modes, each corner in a session of its
+# own: database, report name, parasitics (placement, global_route or extracted).
+define bank_reports
+	$(foreach mode,func shift,$(foreach corner,slow fast,
+	$(call bank_stage,flow/spm_bank/report_timing.tcl,$(1),,$(2)_$(mode)_$(corner),\
+	  REPORT_SDC="constraints/spm_bank/$(mode).sdc constraints/spm_bank/interface.sdc" \
+	  REPORT_NAME=$(2)_$(mode)_$(corner) REPORT_CORNER=$(corner) REPORT_PARASITICS=$(3))))
+endef
+
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-cts bank-grt bank-route \
+        bank-final bank-abstract bank-views bank-picture bank-check bank-early bank-clean FORCE
 
 bank-synth: $(BANK_BUILD)/synth.odb
 bank-floorplan: $(BANK_BUILD)/floorplan.odb
 bank-pdn: $(BANK_BUILD)/pdn.odb
 bank-scan: $(BANK_BUILD)/scan.odb
 bank-place: $(BANK_BUILD)/placed.odb
+bank-cts: $(BANK_BUILD)/cts.odb
+bank-grt: $(BANK_BUILD)/grt.odb
+bank-route: $(BANK_BUILD)/routed.odb
+bank-final: $(BANK_BUILD)/final.gds
 
 # SYNTHESIS
 $(BANK_BUILD)/synth.inputs: FORCE
@@ -94,23 +107,90 @@ $(BANK_BUILD)/scan.odb: $(BANK_BUILD)/scan.inputs $(BANK_BUILD)/pdn.odb
 # PLACEMENT
 $(BANK_BUILD)/placed.inputs: $(BANK_BUILD)/scan.odb FORCE
 	$(call bank_stamp,$@,$(BANK_BUILD)/scan.odb $(BANK_BUILD)/settings.env $(BANK_SDC) $(BANK_SESSION) \
-	  flow/common/timing.tcl flow/spm_bank/place.tcl flow/spm_bank/report_timing.tcl constraints/spm_bank/func.sdc)
+	  flow/common/timing.tcl flow/spm_bank/place.tcl)
 
 $(BANK_BUILD)/placed.odb: $(BANK_BUILD)/placed.inputs $(BANK_BUILD)/scan.odb
 	$(call bank_stage,flow/spm_bank/place.tcl,$(BANK_BUILD)/scan.odb,$@,place)
 	$(call bank_stage,flow/spm_bank/report_timing.tcl,$@,,place_func_slow,\
 	  REPORT_SDC="constraints/spm_bank/func.sdc constraints/spm_bank/interface.sdc" REPORT_NAME=place_func_slow)
 
+# CLOCK TREE
+# The tree and the timing repair after it are two stages, each with its own database.
+$(BANK_BUILD)/cts_tree.inputs: $(BANK_BUILD)/placed.odb FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/placed.odb $(BANK_SDC) $(BANK_SESSION) flow/common/timing.tcl \
+	  flow/spm_bank/cts.tcl)
+
+$(BANK_BUILD)/cts_tree.odb: $(BANK_BUILD)/cts_tree.inputs $(BANK_BUILD)/placed.odb
+	$(call bank_stage,flow/spm_bank/cts.tcl,$(BANK_BUILD)/placed.odb,$@,cts_tree)
+
+$(BANK_BUILD)/cts.inputs: $(BANK_BUILD)/cts_tree.odb FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/cts_tree.odb $(BANK_SDC) $(BANK_SESSION) flow/common/timing.tcl \
+	  flow/common/cells.tcl flow/spm_bank/cts_repair.tcl)
+
+$(BANK_BUILD)/cts.odb: $(BANK_BUILD)/cts.inputs $(BANK_BUILD)/cts_tree.odb
+	$(call bank_stage,flow/spm_bank/cts_repair.tcl,$(BANK_BUILD)/cts_tree.odb,$@,cts)
+	$(call bank_reports,$@,cts,placement)
+
+# GLOBAL ROUTE
+$(BANK_BUILD)/grt.inputs: $(BANK_BUILD)/cts.odb FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/cts.odb $(BANK_SDC) $(BANK_SESSION) flow/common/timing.tcl flow/common/cells.tcl \
+	  flow/spm_bank/global_route.tcl)
+
+$(BANK_BUILD)/grt.odb: $(BANK_BUILD)/grt.inputs $(BANK_BUILD)/cts.odb
+	$(call bank_stage,flow/spm_bank/global_route.tcl,$(BANK_BUILD)/cts.odb,$@,grt)
+	$(call bank_reports,$@,grt,global_route)
+
+# DETAILED ROUTE
+$(BANK_BUILD)/routed.inputs: $(BANK_BUILD)/grt.odb FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/grt.odb $(BANK_SESSION) flow/spm_bank/detail_route.tcl)
+
+$(BANK_BUILD)/routed.odb: $(BANK_BUILD)/routed.inputs $(BANK_BUILD)/grt.odb
+	$(call bank_stage,flow/spm_bank/detail_route.tcl,$(BANK_BUILD)/grt.odb,$@,route)
+
+# FILL, DEF AND GDS
+# The GDS is the platform's merge as ORFS runs it: the DEF is read through a KLayout technology
+# file with the platform's layer map and LEFs, the cells stay instances, and the kit's cell GDS
+# is read where it lies. The SRAMs have no GDS and stay empty cells (GDS_ALLOW_EMPTY).
+$(BANK_BUILD)/layout.env: $(BANK_CONFIG)
+	@mkdir -p $(BANK_BUILD)
+	$(BANK_ORFS) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-GDS_FILES print-KLAYOUT_TECH_FILE \
+	  print-FILL_CELLS print-GDS_ALLOW_EMPTY print-RCX_RULES | sed -e "s/: *\(.*\)/='\1'/" > $@
+
+$(BANK_BUILD)/final.inputs: $(BANK_BUILD)/routed.odb $(BANK_BUILD)/layout.env FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/routed.odb $(BANK_BUILD)/layout.env $(BANK_SESSION) \
+	  flow/spm_bank/final.tcl)
+
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.inputs $(BANK_BUILD)/routed.odb
+	set -a; . $(BANK_BUILD)/layout.env; set +a; \
+	$(call bank_stage,flow/spm_bank/final.tcl,$(BANK_BUILD)/routed.odb,$(BANK_BUILD)/final.odb,final)
+	set -a; . $(BANK_BUILD)/layout.env; set +a; \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE \
+	  --output $(BANK_BUILD)/klayout.lyt --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	  --reference-dir $(BANK_BUILD) > $(BANK_BUILD)/logs/gds.log 2>&1 && \
+	klayout -zz -rd design_name=spm_bank -rd in_def=$(BANK_BUILD)/final.def -rd in_files="$$GDS_FILES" \
+	  -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(BANK_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BANK_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BANK_BUILD)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+
 # VIEWS FOR THE TOP
 # The abstract from the power grid has the M6 supply pins and lets the top start before the
-# partition is placed. bank-views writes the LEF and one Liberty model per corner from the
-# placed database, each corner in a session of its own.
+# partition is placed. bank-views writes the LEF, the netlist and, for each corner in a session
+# of its own, the Liberty model and the SPEF, all from the routed and filled database.
 bank-abstract: $(BANK_BUILD)/pdn.odb
 	$(call bank_stage,flow/spm_bank/views.tcl,$<,$(BANK_BUILD)/views,views_abstract,VIEW_CORNER=none)
 
-bank-views: $(BANK_BUILD)/placed.odb
-	$(call bank_stage,flow/spm_bank/views.tcl,$<,$(BANK_BUILD)/views,views_slow,VIEW_CORNER=slow)
-	$(call bank_stage,flow/spm_bank/views.tcl,$<,$(BANK_BUILD)/views,views_fast,VIEW_CORNER=fast)
+bank-views: $(BANK_BUILD)/final.gds
+	set -a; . $(BANK_BUILD)/layout.env; set +a; \
+	$(call bank_stage,flow/spm_bank/views.tcl,$(BANK_BUILD)/final.odb,$(BANK_BUILD)/views,views_slow,VIEW_CORNER=slow)
+	set -a; . $(BANK_BUILD)/layout.env; set +a; \
+	$(call bank_stage,flow/spm_bank/views.tcl,$(BANK_BUILD)/final.odb,$(BANK_BUILD)/views,views_fast,VIEW_CORNER=fast)
+
+# PICTURE
+bank-picture: $(BANK_BUILD)/final.gds
+	klayout -zz -rd in_def=$(BANK_BUILD)/final.def -rd tech_file=$(BANK_BUILD)/klayout.lyt \
+	  -rd layer_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out_file=runs/spm_bank.png \
+	  -r flow/spm_bank/picture.py
 
 # CHECKS
 bank-check: $(BANK_BUILD)/placed.odb
