@@ -102,35 +102,35 @@ module scan_shift_check #(
   // and its inverse the rest of the cycle. A chain clocked on another phase, whose edges lie
   // 2.5 ns or more away, takes the inverse and fails. scan_out is sampled 1 ns after the edge,
   // before any later phase can move it.
-  task automatic shift_phase(input int p);
-    for (int k = 0; k < total; k++) begin
-      @(posedge scan_clk[p]);
-      #1.0;
-      for (int c = 0; c < CHAINS; c++) begin
-        if (phase[c] == p) begin
-          compare(c, k);
-          scan_in[c] = ~stream[c][k + 1];
-        end
-      end
-      #7.0;
-      for (int c = 0; c < CHAINS; c++) begin
-        if (phase[c] == p) begin
-          scan_in[c] = stream[c][k + 1];
-        end
-      end
-    end
-  endtask
+  logic [3:0] phase_done = '0;
 
+  for (genvar p = 0; p < 4; p++) begin : g_phase
+    initial begin
+      #1.0;
+      for (int k = 0; k < total; k++) begin
+        @(posedge scan_clk[p]);
+        #1.0;
+        for (int c = 0; c < CHAINS; c++) begin
+          if (phase[c] == p) begin
+            compare(c, k);
+            scan_in[c] = ~stream[c][k + 1];
+          end
+        end
+        #7.0;
+        for (int c = 0; c < CHAINS; c++) begin
+          if (phase[c] == p) begin
+            scan_in[c] = stream[c][k + 1];
+          end
+        end
+      end
+      phase_done[p] = 1'b1;
+    end
+  end
+
+  // RESULTS
   initial begin
     #1.0;
-    fork
-      shift_phase(0);
-      shift_phase(1);
-      shift_phase(2);
-      shift_phase(3);
-    join
-
-    // RESULTS
+    wait (phase_done == 4'hf);
     for (int c = 0; c < CHAINS; c++) begin
       $display("CHAIN %0d length %0d phase %0d parity %0d alternating %0d random %0d mismatches %0d",
                c, length[c], phase[c], parity[c], alternating_checked[c], random_checked[c],
