@@ -16,7 +16,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 TOP_OPENROAD = set -o pipefail; rm -f $@; mkdir -p $(TOP_LOGS); openroad -exit -no_init -threads 4
 
-.PHONY: top-synth top-floorplan top-pdn top-bumps top-scan top-place top-clean
+.PHONY: top-synth top-floorplan top-pdn top-bumps top-scan top-place top-early top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -55,6 +55,10 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb flow/ceiba_spm/scan.tcl $(TOP_TCL) $
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan.odb signoff/ceiba_spm.bumps.toml flow/ceiba_spm/place.tcl $(TOP_TCL) $(TOP_SDC)
 	$(TOP_OPENROAD) flow/ceiba_spm/place.tcl 2>&1 | tee $(TOP_LOGS)/place.log
+
+# Sign-off's constraint and tap checks on the placed top.
+top-early: $(TOP_BUILD)/placed.odb
+	signoff run signoff/ceiba_spm.toml --early $<
 
 top-clean:
 	rm -rf $(TOP_BUILD)

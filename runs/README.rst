@@ -82,3 +82,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 4,651
+   * - `top-02-first-placement <top-02-first-placement.rst>`_
+     - ceiba_spm
+     - placement
+     - -490.0
+     - -372,930
+     - +20.7 (FF)
+     - n/a
+     - n/a
+     - 9,219

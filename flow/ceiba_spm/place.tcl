@@ -48,7 +48,8 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1 -max_phi_coef 1.0
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1 -max_phi_coef 1.0 \
+  -timing_driven_net_reweight_overflow {64 29}
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
@@ -58,14 +59,17 @@ foreach {master pin} {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L} {
     repair_tie_fanout -separation 1 [lindex [get_lib_pins */$master/$pin] 0]
   }
 }
-detailed_placement
 
-# SETUP REPAIR
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
-detailed_placement
+# LEGALIZATION
+# Repair puts some wire buffers on the straight line across a partition, up
+# to 51 um from the nearest row, beyond the default search of 27 um.
+detailed_placement -max_displacement {150 60}
 optimize_mirroring
 check_placement -verbose
+
+# Setup repair waits for the clock tree. An early run of repair_timing here,
+# with ideal clocks and 1,477 failing endpoints, had not finished its first
+# pass after 17 minutes.
 
 # REPORTS
 estimate_parasitics -placement
