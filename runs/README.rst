@@ -82,6 +82,15 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 4,651
+   * - `scan-01-shift <scan-01-shift.rst>`_
+     - spm_bank, ceiba_spm
+     - scan description and shift simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `top-02-first-placement <top-02-first-placement.rst>`_
      - ceiba_spm
      - placement
