@@ -1,0 +1,25 @@
+read_db $::env(POWER_DB)
+
+# NETLIST
+# Physical-only cells have no model and no signal pins.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(POWER_NETLIST)
+
+# PIN LIST
+# One line per instance with signal pins: name, cell or macro, then pin=net for each signal pin
+# (the net left empty where the pin is open).
+set handle [open $::env(POWER_PINS) w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set pins {}
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {SIGNAL CLOCK}} {
+      set net [$term getNet]
+      lappend pins "[[$term getMTerm] getName]=[expr {$net eq "NULL" ? "" : [$net getName]}]"
+    }
+  }
+  puts $handle "[$inst getName] [expr {[$master isBlock] ? "macro" : "cell"}] [join $pins]"
+}
+close $handle
