@@ -75,6 +75,17 @@ partition chains failed against the old lengths, and its 15 top chains passed. B
 descriptions were then generated again from the 06:20 partition database, and the final runs
 below read copies of the two databases taken at the same moment.
 
+The placed top has a long scan enable
+-------------------------------------
+
+The placed top database (07:53) came after the runs below. Its description first failed with
+2,507 faults of the kind ``SE of u_link_unit.link_tx_flit\[131\]$_DFF_P_ does not come from
+scan_en``. Placement repair had driven ``scan_en`` to those flops through 38 buffers in series
+(``input641`` and then ``place*`` buffers), deeper than the describer's 32-stage limit. The
+limit for the enable trace was raised to 256, and the placed top then describes with no fault
+and the same chains as its scan database. The run of buffers is legal but slow, and it is left
+to the top's placement for a look.
+
 Results
 -------
 

@@ -18,12 +18,14 @@ PORT_INDEX = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 FLOP_LIMIT = 1000
 BALANCE = 0.95
 BUFFER_DEPTH = 32
+ENABLE_DEPTH = 256
 
 
 class Level:
     def __init__(self, block):
         self.block = block
         self.clock_memo = {}
+        self.enable_memo = {}
         self.faults = []
 
     def fault(self, text):
@@ -98,17 +100,29 @@ class Level:
         return phase, tree
 
     # SCAN ENABLE
+    # Placement repair can string the enable through a long run of buffers, so this trace has
+    # a deeper limit than the chain links.
     def reaches_scan_enable(self, net):
-        for depth in range(BUFFER_DEPTH):
+        visited = []
+        result = False
+        for depth in range(ENABLE_DEPTH):
             if net is None:
-                return False
+                break
+            key = net.getName()
+            if key in self.enable_memo:
+                result = self.enable_memo[key]
+                break
+            visited.append(key)
             if any(b.getName() == "scan_en" for b in net.getBTerms()):
-                return True
+                result = True
+                break
             drivers = [i for i in net.getITerms() if i.isOutputSignal()]
             if len(drivers) != 1 or not BUFFER.match(drivers[0].getInst().getMaster().getName()):
-                return False
+                break
             net = drivers[0].getInst().findITerm("A").getNet()
-        return False
+        for key in visited:
+            self.enable_memo[key] = result
+        return result
 
 
 def output_net(inst):
