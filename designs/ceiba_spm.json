@@ -110,7 +110,9 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_link",
-      "+test=reset_ahb"
+      "+test=reset_ahb",
+      "+test=model_cases",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -688,6 +688,59 @@ module ceiba_spm_tb;
       end
     end
 
+    // A lone read behind a fence that drains a partial write in its bank has
+    // lost the write-back no SRAM cycles yet, so it still takes 8 cycles.
+    for (int offset = 0; offset <= 6; offset++) begin
+      int bank;
+      bank = (offset + 3) % 8;
+      drain_idle();
+      send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 42), random_data(), 32'h0000_0ff0);
+      quiesce(100);
+      submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+      repeat (offset) @(posedge clk_core);
+      submit(PORT_LOCAL, OP_READ, line_addr(line_in_bank(bank, 1)), '0, '0, 1'b0, 4'b0000, tag);
+      wait_done(PORT_LOCAL, tag, 1000, done);
+      latency = done ? int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period) : -1;
+      if (latency != 8)
+        fail($sformatf("read in bank %0d, %0d cycles behind a fence that drains the bank, took %0d cycles",
+                       bank, offset, latency));
+    end
+
+    // A read that arrives around the idle write-back of a lone partial write
+    // still takes 8 cycles, since requests take the SRAM first.
+    for (int offset = 40; offset <= 76; offset++) begin
+      int bank;
+      bank = offset % 8;
+      drain_idle();
+      send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 41), random_data(), 32'h0000_3c00);
+      quiesce(100);
+      repeat (offset) @(posedge clk_core);
+      submit(PORT_LOCAL, OP_READ, line_addr(line_in_bank(bank, 1)), '0, '0, 1'b0, 4'b0000, tag);
+      wait_done(PORT_LOCAL, tag, 1000, done);
+      latency = done ? int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period) : -1;
+      if (latency != 8)
+        fail($sformatf("read in bank %0d, %0d cycles after a lone partial write was acknowledged, took %0d cycles",
+                       bank, offset, latency));
+    end
+
+    // An isolated remote read takes as long into a bank whose clock has
+    // stopped as into one whose clock runs (a partial write keeps it
+    // running), when both start at the same phase of the link and core clocks.
+    for (int bank = 0; bank < 8; bank++) begin
+      realtime stopped;
+      realtime running;
+      drain_idle();
+      remote_read_latency(line_in_bank(bank, 2), stopped);
+      send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 40), random_data(), 32'h0000_0300);
+      quiesce(1000);
+      remote_read_latency(line_in_bank(bank, 2), running);
+      if (bank == 0)
+        $display("NOTE isolated remote read, header flit to data flit: %0.2f ns", running);
+      if (stopped != running)
+        fail($sformatf("remote read in bank %0d took %0.2f ns with its clock stopped and %0.2f ns with it running",
+                       bank, stopped, running));
+    end
+
     // one request from each port to each bank after every bank has gated
     for (int bank = 0; bank < 8; bank++) begin
       for (int port = 0; port < 2; port++) begin
@@ -708,9 +761,27 @@ module ceiba_spm_tb;
     sweep();
   endtask
 
+  // From the edge that puts the header flit on link_rx to the edge that takes
+  // the data flit from link_tx. Four link cycles are five core cycles, so the
+  // request starts at the same phase of both clocks every time.
+  task automatic remote_read_latency(input int line, output realtime latency);
+    int tag;
+    bit done;
+    do
+      @(posedge clk_link);
+    while (u_link.cycle % 4 != 0);
+    submit(PORT_REMOTE, OP_READ, line_addr(line), '0, '0, 1'b0, 4'b0000, tag);
+    wait_done(PORT_REMOTE, tag, 1000, done);
+    latency = done ? responses[PORT_REMOTE][tag].time_done - outstanding[PORT_REMOTE][tag].accept_time : -1.0;
+  endtask
+
   // RANDOM MIXED TRAFFIC
   task automatic run_random();
     realtime took;
+    // Even seeds run against an adapter that delays its flits and credits
+    // by up to 16 link cycles.
+    if (seed % 2 == 0)
+      link_delay_max = 16;
     set_window(0, 0, 1023, 1, 1);
     set_window(1, 1024, 1535, 1, 0);
     set_window(2, 1536, 1791, 0, 1);
@@ -1131,7 +1202,261 @@ module ceiba_spm_tb;
       for (int writes = 1; writes <= 5; writes++)
         fence_reset_case(bank, writes);
 
+    for (int bank = 0; bank < 8; bank++)
+      for (int fillers = 0; fillers < 4; fillers++) begin
+        merge_epoch_case(bank, fillers, 1'b0, 1'b0);
+        merge_epoch_case(bank, fillers, 1'b1, 1'b0);
+        merge_epoch_case(bank, fillers, 1'b1, 1'b1);
+        if (fillers >= 2)
+          merge_epoch_case(bank, fillers, 1'b0, 1'b1);
+      end
+
+    fence_reset_random(48);
+
+    for (int bank = 0; bank < 8; bank++) begin
+      held_write_case(bank);
+      remote_held_write_case(bank);
+    end
+
     sweep();
+  endtask
+
+  // A partial write to a target line sits alone in a buffer entry, after
+  // the given number of filler entries ahead of it were written back. A
+  // fence follows, and right behind it a write on the same port with the
+  // next epoch, either to the target line, where it merges and the entry
+  // keeps the older epoch, or to another line of the bank. The fence must
+  // drain the target's entry, and a core reset at the fence's completion
+  // must keep the first write. With steady reads, the fence comes while the
+  // filler write-backs still hold the SRAM, and the target's entry starts
+  // its own write-back late.
+  task automatic merge_epoch_case(input int bank, input int fillers, input bit apart, input bit reads);
+    int lines [$];
+    int read_lines [$];
+    int target;
+    logic [255:0] base_image;
+    logic [255:0] first_data;
+    logic [255:0] second_data;
+    logic [255:0] seen;
+    int tag;
+    int fence_tag;
+    bit done;
+    string where;
+
+    target = line_in_bank(bank, 130);
+    where = $sformatf("line %0d behind %0d filler entries", target, fillers);
+    if (apart)
+      where = {where, ", next write to another line"};
+    else
+      where = {where, ", next write merged"};
+    for (int i = 0; i < fillers; i++)
+      lines.push_back(line_in_bank(bank, 131 + i));
+    lines.push_back(target);
+    lines.push_back(line_in_bank(bank, 135));
+    for (int i = 0; i < 4; i++)
+      read_lines.push_back(line_in_bank(bank, 250 + i));
+    preload(lines);
+    preload(read_lines);
+    base_image = expected_line(target);
+    line_directed[target] = 1;
+    first_data = random_data();
+    second_data = random_data();
+
+    traffic_stop = 0;
+    fork
+      while (reads && !traffic_stop) begin
+        while (local_queue.size() >= 1 && !traffic_stop)
+          @(posedge clk_core);
+        if (!traffic_stop)
+          send(PORT_LOCAL, OP_READ, line_in_bank(bank, 250 + $urandom_range(3)), '0, '0);
+      end
+      while (reads && !traffic_stop) begin
+        while (remote_queue.size() >= 2 && !traffic_stop)
+          @(posedge clk_link);
+        if (!traffic_stop)
+          send(PORT_REMOTE, OP_READ, line_in_bank(bank, 250 + $urandom_range(3)), '0, '0);
+      end
+      begin
+        if (reads)
+          repeat (30) @(posedge clk_core);
+        for (int i = 0; i < fillers; i++)
+          send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h0000_00f0);
+        submit(PORT_LOCAL, OP_WRITE, line_addr(target), first_data, 32'h0000_0f00, 1'b1, 4'b0001, tag);
+        repeat (reads ? 3 : 24) @(posedge clk_core);
+        submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, fence_tag);
+        // Three merges in a row keep the start compare busy while the
+        // drain reaches the bank.
+        if (apart)
+          send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 135), random_data(), 32'h0f00_0000);
+        else
+          for (int i = 0; i < 3; i++)
+            submit(PORT_LOCAL, OP_WRITE, line_addr(target), second_data, 32'h00f0_0000 << (4 * i), 1'b1,
+                   4'b0001, tag);
+        wait_done(PORT_LOCAL, fence_tag, 2000, done);
+        core_reset_pulse(20);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_ready(2000);
+    quiesce(3000);
+
+    submit(PORT_LOCAL, OP_READ, line_addr(target), '0, '0, 1'b1, 4'b0001, tag);
+    wait_done(PORT_LOCAL, tag, 2000, done);
+    seen = responses[PORT_LOCAL][tag].rdata;
+    if (seen[8*8 +: 32] !== first_data[8*8 +: 32])
+      fail($sformatf("%s: a write ahead of a completed fence was lost in a core reset", where));
+    for (int group = 5; group < 8; group++)
+      if (seen[32*group +: 32] !== base_image[32*group +: 32] &&
+          (apart || seen[32*group +: 32] !== second_data[32*group +: 32]))
+        fail($sformatf("%s: bytes %0d to %0d hold neither value after a core reset", where, 4 * group, 4 * group + 3));
+    line_directed[target] = 0;
+    line_set(target, seen, '0);
+    quiesce(2000);
+  endtask
+
+  // Remote reads to two banks fill the remote response path, so that a
+  // remote write right behind them waits for response room in its bank's
+  // remote input queue. A remote fence behind the write must wait for it, so
+  // a core reset at the fence's completion must keep it.
+  task automatic remote_held_write_case(input int bank);
+    int other;
+    int line;
+    int lines [$];
+    logic [255:0] base_image;
+    logic [255:0] data;
+    logic [31:0]  be;
+    int tag;
+    int fence_tag;
+    bit done;
+
+    other = (bank + 3) % 8;
+    line = line_in_bank(bank, 122);
+    lines.push_back(line);
+    lines.push_back(line_in_bank(bank, 123));
+    lines.push_back(line_in_bank(other, 123));
+    preload(lines);
+    base_image = expected_line(line);
+    line_directed[line] = 1;
+    data = random_data();
+    be = 32'h0ff0_0000;
+
+    for (int i = 0; i < 4; i++) begin
+      send(PORT_REMOTE, OP_READ, line_in_bank(bank, 123), '0, '0);
+      send(PORT_REMOTE, OP_READ, line_in_bank(other, 123), '0, '0);
+    end
+    submit(PORT_REMOTE, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag);
+    submit(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, fence_tag);
+    wait_done(PORT_REMOTE, fence_tag, 2000, done);
+    core_reset_pulse(20);
+    wait_ready(2000);
+    quiesce(2000);
+
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
+    wait_done(PORT_LOCAL, tag, 2000, done);
+    if (responses[PORT_LOCAL][tag].rdata !== merge(base_image, data, be))
+      fail($sformatf("bank %0d: a remote write that waited in the input queue ahead of a remote fence was lost in a core reset after the fence",
+                     bank));
+    line_directed[line] = 0;
+    line_set(line, merge(base_image, data, be), '0);
+    quiesce(2000);
+  endtask
+
+  // Fences from either port under random traffic of both ports to one bank,
+  // each followed by a core reset as soon as it completes. Every write that
+  // the fence covers must survive the reset.
+  task automatic fence_reset_random(input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int bank;
+      int port;
+      int tag;
+      bit done;
+      bank = round % 8;
+      pool.delete();
+      for (int i = 0; i < 6; i++)
+        pool.push_back(line_in_bank(bank, 160 + i));
+      preload(pool);
+      traffic_stop = 0;
+      fork
+        random_traffic(PORT_LOCAL, 100000);
+        random_traffic(PORT_REMOTE, 100000);
+        begin
+          repeat ($urandom_range(10, 40)) @(posedge clk_core);
+          port = $urandom_range(1);
+          submit(port, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+          wait_done(port, tag, 2000, done);
+          core_reset_pulse(20);
+          traffic_stop = 1;
+        end
+      join
+      traffic_stop = 0;
+      wait_ready(2000);
+      quiesce(3000);
+      foreach (pool[i])
+        send(PORT_LOCAL, OP_READ, pool[i], '0, '0);
+      quiesce(2000);
+    end
+  endtask
+
+  // A local write waits alone in a bank's input queue, because the bank's
+  // local response queue is full while local_rsp_ready is low. A remote fence
+  // issued then must wait for that write to reach the SRAM, so a core reset
+  // at the fence's completion must keep it.
+  task automatic held_write_case(input int bank);
+    int other;
+    int line;
+    int lines [$];
+    logic [255:0] base_image;
+    logic [255:0] data;
+    logic [31:0]  be;
+    int tag;
+    int fence_tag;
+    bit done;
+
+    other = (bank + 1) % 8;
+    line = line_in_bank(bank, 120);
+    lines.push_back(line);
+    lines.push_back(line_in_bank(bank, 121));
+    lines.push_back(line_in_bank(other, 121));
+    preload(lines);
+    base_image = expected_line(line);
+    line_directed[line] = 1;
+    data = random_data();
+    be = 32'h00ff_ff00;
+
+    // Responses of another bank fill the local egress path, then four reads
+    // fill the bank's own response queue.
+    local_ready_hold = 1;
+    for (int i = 0; i < 6; i++)
+      send(PORT_LOCAL, OP_READ, line_in_bank(other, 121), '0, '0);
+    repeat (20) @(posedge clk_core);
+    for (int i = 0; i < 4; i++)
+      send(PORT_LOCAL, OP_READ, line_in_bank(bank, 121), '0, '0);
+    repeat (20) @(posedge clk_core);
+    submit(PORT_LOCAL, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag);
+    repeat (30) @(posedge clk_core);
+
+    fork
+      begin
+        submit(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, fence_tag);
+        wait_done(PORT_REMOTE, fence_tag, 3000, done);
+        core_reset_pulse(20);
+      end
+      begin
+        repeat (200) @(posedge clk_core);
+        local_ready_hold = 0;
+      end
+    join
+    wait_ready(2000);
+
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
+    wait_done(PORT_LOCAL, tag, 2000, done);
+    if (responses[PORT_LOCAL][tag].rdata !== merge(base_image, data, be))
+      fail($sformatf("bank %0d: a local write held in the input queue ahead of a remote fence was lost in a core reset after the fence",
+                     bank));
+    line_directed[line] = 0;
+    line_set(line, merge(base_image, data, be), '0);
+    quiesce(2000);
   endtask
 
   task automatic fence_reset_case(input int bank, input int writes);
@@ -1193,14 +1518,16 @@ module ceiba_spm_tb;
     poisoned = value[15:0];
   endtask
 
-  // Inject an error into word 1 of a clean line, then write the line
-  // partially so that word 1 is touched, partly touched or untouched. Other
+  // Inject an error into one word of a clean line, then write the line
+  // partially so that the word is touched, partly touched or untouched. Other
   // lines of the bank may hold entries first, so that the partial write
   // lands in a different buffer entry.
-  task automatic ecc_case(input int bank, input int index, input logic [7:0] mask, input int kind,
-                          input int others);
+  task automatic ecc_case(input int bank, input int index, input int word, input logic [7:0] mask,
+                          input int kind, input int others);
     string kind_name [3] = '{"touched", "partly touched", "untouched"};
-    logic [31:0] cover_be [3] = '{32'h0000_ff00, 32'h0000_0f00, 32'h0000_000f};
+    logic [31:0] cover_be [3];
+    logic [31:0] others_be;
+    int tag;
     logic [15:0] corrected [3];
     logic [15:0] uncorrectable [3];
     logic [15:0] poisoned [3];
@@ -1212,7 +1539,12 @@ module ceiba_spm_tb;
 
     line = line_in_bank(bank, index);
     double = ($countones(mask) == 2);
-    what = $sformatf("%s error in a %s word of line %0d", double ? "double" : "single", kind_name[kind], line);
+    what = $sformatf("%s error in a %s word %0d of line %0d", double ? "double" : "single", kind_name[kind],
+                     word, line);
+    cover_be[0] = 32'h0000_00ff << (8 * word);
+    cover_be[1] = 32'h0000_000f << (8 * word);
+    cover_be[2] = 32'h0000_000f << (8 * ((word + 1) % 4));
+    others_be = ~(32'h0000_00ff << (8 * word));
 
     send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
     send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 70), random_data(), '1);
@@ -1221,7 +1553,7 @@ module ceiba_spm_tb;
     quiesce(2000);
     fence(PORT_LOCAL, latency);
 
-    reg_write(REG_ECC_INJECT, {1'b1, 18'h0, 3'(bank), 2'd1, mask});
+    reg_write(REG_ECC_INJECT, {1'b1, 18'h0, 3'(bank), 2'(word), mask});
     reg_expect(REG_ECC_INJECT, 32'h8000_0000, 32'h8000_0000);
     send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
     quiesce(2000);
@@ -1229,10 +1561,13 @@ module ceiba_spm_tb;
     reg_read(REG_ECC_INJECT, value);
     if (value[31])
       fail($sformatf("%s: ECC_INJECT still armed after the write-back", what));
-    line_ecc[line][1] = double ? 2'd2 : 2'd1;
+    line_ecc[line][word] = double ? 2'd2 : 2'd1;
     read_ecc_counters(corrected[0], uncorrectable[0], poisoned[0]);
 
-    send(PORT_LOCAL, OP_READ, line, '0, '0);
+    // The other three words are written whole, so the read status comes
+    // from the chosen word alone.
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), others_be);
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, double ? 4'b0100 : 4'b0010, tag);
     quiesce(2000);
     read_ecc_counters(corrected[1], uncorrectable[1], poisoned[1]);
     if (!double && corrected[1] != corrected[0] + 16'd1)
@@ -1295,6 +1630,84 @@ module ceiba_spm_tb;
     quiesce(2000);
   endtask
 
+  // Double errors in words 0 and 2 of one line, then one partial write that
+  // touches both words partly: a single write-back poisons two words, and
+  // ECC_POISONED counts both.
+  task automatic poison_pair_case(input int bank);
+    logic [15:0] corrected [2];
+    logic [15:0] uncorrectable [2];
+    logic [15:0] poisoned [2];
+    int line;
+    int latency;
+
+    line = line_in_bank(bank, 36);
+    reg_write(REG_ECC_INJECT, {1'b1, 18'h0, 3'(bank), 2'd0, 8'h81});
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+    reg_write(REG_ECC_INJECT, {1'b1, 18'h0, 3'(bank), 2'd2, 8'h18});
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_0f00);
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+    line_ecc[line][0] = 2'd2;
+    line_ecc[line][2] = 2'd2;
+    read_ecc_counters(corrected[0], uncorrectable[0], poisoned[0]);
+
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h00f0_00f0);
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+    read_ecc_counters(corrected[1], uncorrectable[1], poisoned[1]);
+    if (poisoned[1] != poisoned[0] + 16'd2)
+      fail($sformatf("line %0d: ECC_POISONED went from %0d to %0d on a write-back that poisons two words",
+                     line, poisoned[0], poisoned[1]));
+    reg_expect(REG_ECC_POISON_LINE, 32'h8000_07ff, {1'b1, 20'h0, 11'(line)});
+    send(PORT_LOCAL, OP_READ, line, '0, '0);
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+    quiesce(2000);
+  endtask
+
+  // Twenty-four lines of one bank get double errors in all four words. A stream
+  // of partial writes touching every word then poisons four words in each
+  // write-back, faster than the bank reports one per cycle, and
+  // ECC_POISONED must still count every word.
+  task automatic poison_stream_case(input int bank);
+    logic [15:0] corrected [2];
+    logic [15:0] uncorrectable [2];
+    logic [15:0] poisoned [2];
+    int lines [$];
+    int latency;
+    int writes;
+
+    for (int i = 0; i < 24; i++)
+      lines.push_back(line_in_bank(bank, 80 + i));
+    preload(lines);
+    foreach (lines[i]) begin
+      for (int word = 0; word < 4; word++) begin
+        reg_write(REG_ECC_INJECT, {1'b1, 18'h0, 3'(bank), 2'(word), 8'h03});
+        send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), (word < 3) ? 32'h0100_0000 : 32'h0000_0001);
+        quiesce(2000);
+        fence(PORT_LOCAL, latency);
+      end
+      for (int word = 0; word < 4; word++)
+        line_ecc[lines[i]][word] = 2'd2;
+    end
+    read_ecc_counters(corrected[0], uncorrectable[0], poisoned[0]);
+    writes = lines.size();
+    foreach (lines[i])
+      send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h0101_0101 << (i % 8));
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+    repeat (100) @(posedge clk_core);
+    read_ecc_counters(corrected[1], uncorrectable[1], poisoned[1]);
+    $display("NOTE poison stream in bank %0d: ECC_POISONED went from %0d to %0d", bank, poisoned[0], poisoned[1]);
+    if (poisoned[1] != poisoned[0] + 16'(4 * writes))
+      fail($sformatf("bank %0d: ECC_POISONED went from %0d to %0d over %0d write-backs that poison four words each",
+                     bank, poisoned[0], poisoned[1], writes));
+    foreach (lines[i])
+      send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), '1);
+    quiesce(2000);
+  endtask
+
   task automatic run_ecc();
     int latency;
     logic [31:0] value;
@@ -1302,10 +1715,16 @@ module ceiba_spm_tb;
 
     for (int bank = 0; bank < 8; bank++) begin
       for (int kind = 0; kind < 3; kind++) begin
-        ecc_case(bank, 20 + kind, 8'h10 >> (bank % 4), kind, (kind == 1) ? bank % 5 : 0);
-        ecc_case(bank, 30 + kind, 8'h24 >> (bank % 3), kind, (kind == 1) ? (bank + 2) % 5 : 0);
+        ecc_case(bank, 20 + kind, (bank + kind) % 4, 8'h10 >> (bank % 4), kind, (kind == 1) ? bank % 5 : 0);
+        ecc_case(bank, 30 + kind, (bank + kind + 2) % 4, 8'h24 >> (bank % 3), kind,
+                 (kind == 1) ? (bank + 2) % 5 : 0);
       end
     end
+
+    for (int bank = 0; bank < 8; bank++)
+      poison_pair_case(bank);
+
+    poison_stream_case(3);
 
     // disarmed injection is not applied
     reg_write(REG_ECC_INJECT, {1'b1, 18'h0, 3'd6, 2'd2, 8'h01});
@@ -1536,6 +1955,9 @@ module ceiba_spm_tb;
     for (int bank = 0; bank < 8; bank++)
       arbiter_case(bank);
 
+    for (int bank = 0; bank < 8; bank++)
+      alternation_case(bank);
+
     // fences stacked behind held responses
     local_ready_hold = 1;
     for (int i = 0; i < 8; i++)
@@ -1544,6 +1966,80 @@ module ceiba_spm_tb;
     local_ready_hold = 0;
     quiesce(3000);
     sweep();
+  endtask
+
+  // The local port reads one line in every cycle while the remote port
+  // writes it with a counter in bytes 0 to 3. FLUSH writes make the line's
+  // write-back hold the remote writes for a while, so that they pile up.
+  // Both ports then have requests waiting at the bank, which takes them in
+  // turn, so two local reads in a row see the counter move by one at most.
+  task automatic alternation_case(input int bank);
+    int line;
+    int read_tags [$];
+    logic [255:0] data;
+    int tag;
+    int count;
+    int previous;
+    int largest_step;
+
+    line = line_in_bank(bank, 180);
+    data = random_data();
+    data[31:0] = '0;
+    submit(PORT_LOCAL, OP_WRITE, line_addr(line), data, '1, 1'b0, 4'b0000, tag);
+    quiesce(2000);
+    line_directed[line] = 1;
+    count = 0;
+    traffic_stop = 0;
+    fork
+      for (int i = 0; i < 400 && !traffic_stop; i++) begin
+        while (local_queue.size() >= 2)
+          @(posedge clk_core);
+        submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
+        read_tags.push_back(tag);
+      end
+      begin
+        repeat (20) @(posedge clk_core);
+        while (!traffic_stop) begin
+          while (remote_queue.size() >= 2 && !traffic_stop)
+            @(posedge clk_link);
+          count++;
+          data = random_data();
+          data[31:0] = count;
+          submit(PORT_REMOTE, OP_WRITE, line_addr(line), data, 32'h0000_00ff, 1'b1, 4'b0001, tag);
+        end
+      end
+      begin
+        repeat (40) @(posedge clk_core);
+        for (int i = 0; i < 4; i++) begin
+          reg_write(REG_FLUSH, 32'h1);
+          repeat (60) @(posedge clk_core);
+        end
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(3000);
+
+    previous = 0;
+    largest_step = 0;
+    foreach (read_tags[i]) begin
+      int value;
+      value = responses[PORT_LOCAL][read_tags[i]].rdata[31:0];
+      if (value < previous)
+        fail($sformatf("bank %0d: local read %0d sees remote write %0d after write %0d", bank, i, value, previous));
+      if (value - previous > largest_step)
+        largest_step = value - previous;
+      previous = value;
+    end
+    $display("NOTE bank %0d: %0d remote writes, largest step between local reads %0d", bank, count, largest_step);
+    if (largest_step > 1)
+      fail($sformatf("bank %0d: %0d remote writes to one line were taken between two local reads of it",
+                     bank, largest_step));
+    if (previous == 0)
+      fail($sformatf("bank %0d: no local read saw a remote write", bank));
+    line_directed[line] = 0;
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+    quiesce(2000);
   endtask
 
   task automatic arbiter_case(input int bank);
@@ -1676,6 +2172,10 @@ module ceiba_spm_tb;
             u_ahb.write(32'h0000_0004, {8'h0, slice_base}, error);
             if (error)
               fail("AHB write of BASE during the core reset returned ERROR");
+            // The specification answers OKAY here and the interface's
+            // register note ERROR, so either is taken.
+            u_ahb.write(32'h0000_0050, 32'h0000_00ff, error);
+            $display("NOTE AHB write of the read-only EPOCH during the core reset: %s", error ? "ERROR" : "OKAY");
             reg_expect(REG_STATUS, 32'h3, 32'h1);
             repeat (8) @(posedge clk_ahb);
             while (rst_core_n !== 1'b1)
@@ -1684,6 +2184,9 @@ module ceiba_spm_tb;
             if (error || value[23:0] !== slice_base)
               fail($sformatf("BASE in the first AHB cycle after the core reset reads %06h, error %0d",
                              value[23:0], error));
+            u_ahb.write(32'h0000_0004, {8'h0, slice_base}, error);
+            if (error)
+              fail("AHB write of BASE during the shadow reload after the core reset returned ERROR");
           end
           begin
             while (rst_core_n !== 1'b0)
@@ -1705,7 +2208,27 @@ module ceiba_spm_tb;
     traffic_stop = 0;
     tx_drain_pct = 100;
     quiesce(5000);
+    register_read_across_reset();
     sweep();
+  endtask
+
+  // A core register read in flight when a short core reset arrives, at each
+  // step of its handshake. It must end, with OKAY or ERROR.
+  task automatic register_read_across_reset();
+    logic [31:0] value;
+    bit error;
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        u_ahb.read(32'h0000_0050, value, error);
+        begin
+          repeat (offset) @(posedge clk_ahb);
+          #(AHB_PERIOD * $urandom_range(99) / 100.0);
+          core_reset_pulse(4);
+        end
+      join
+      wait_ready(2000);
+    end
+    reg_expect(REG_EPOCH, 32'hff, 32'h0);
   endtask
 
   task automatic run_reset_link();
@@ -1832,6 +2355,258 @@ module ceiba_spm_tb;
     sweep();
   endtask
 
+  // PROTOCOL MODEL CASES
+  function automatic logic [31:0] half_be(input int half);
+    logic [15:0] bytes;
+    bytes = ($urandom_range(3) == 0) ? 16'hffff : 16'($urandom_range(1, 16'hffff));
+    return 32'(bytes) << (16 * half);
+  endfunction
+
+  // Both ports write one line as fast as they can, local on the low half and
+  // remote on the high half, so that the line's write-back is wanted, is
+  // kept from starting by the start compare in most cycles, and is needed by
+  // the fences and the FLUSH issued meanwhile.
+  task automatic same_line_stream_case(input int bank);
+    int line;
+    int lines [$];
+    line = line_in_bank(bank, 190);
+    lines.push_back(line);
+    preload(lines);
+    traffic_stop = 0;
+    fork
+      while (!traffic_stop) begin
+        while (local_queue.size() >= 2 && !traffic_stop)
+          @(posedge clk_core);
+        if (!traffic_stop)
+          send(PORT_LOCAL, OP_WRITE, line, random_data(), half_be(0));
+      end
+      while (!traffic_stop) begin
+        while (remote_queue.size() >= 2 && !traffic_stop)
+          @(posedge clk_link);
+        if (!traffic_stop)
+          send(PORT_REMOTE, OP_WRITE, line, random_data(), half_be(1));
+      end
+      begin
+        string where;
+        where = $sformatf("while both ports write line %0d", line);
+        repeat (40) @(posedge clk_core);
+        check_fence_bound(PORT_LOCAL, where);
+        check_fence_bound(PORT_REMOTE, where);
+        check_flush_bound(where);
+        fork
+          check_fence_bound(PORT_LOCAL, where);
+          check_fence_bound(PORT_REMOTE, where);
+        join
+        repeat (20) @(posedge clk_core);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(3000);
+    send(PORT_LOCAL, OP_READ, line, '0, '0);
+    send(PORT_REMOTE, OP_READ, line, '0, '0);
+    quiesce(2000);
+  endtask
+
+  // Images of a line after every interleaving of the first own_count writes
+  // of one port with the first other_count writes of the other.
+  function automatic void interleavings(input logic [255:0] base,
+                                        input logic [255:0] own_data [$], input logic [31:0] own_be [$],
+                                        input int own_count,
+                                        input logic [255:0] other_data [$], input logic [31:0] other_be [$],
+                                        input int other_count, ref logic [255:0] images [$]);
+    int total;
+    total = own_count + other_count;
+    for (int order = 0; order < (1 << total); order++) begin
+      logic [255:0] image;
+      int own_next;
+      int other_next;
+      if ($countones(order) != other_count)
+        continue;
+      image = base;
+      own_next = 0;
+      other_next = 0;
+      for (int step = 0; step < total; step++) begin
+        if (order[step]) begin
+          image = merge(image, other_data[other_next], other_be[other_next]);
+          other_next++;
+        end else begin
+          image = merge(image, own_data[own_next], own_be[own_next]);
+          own_next++;
+        end
+      end
+      images.push_back(image);
+    end
+  endfunction
+
+  function automatic bit image_listed(input logic [255:0] seen, input logic [255:0] images [$]);
+    foreach (images[i])
+      if (images[i] === seen)
+        return 1;
+    return 0;
+  endfunction
+
+  // A read that follows own_count writes of its own port may see any prefix
+  // of the other port's writes, in any interleaving.
+  function automatic bit read_allowed(input logic [255:0] seen, input logic [255:0] base,
+                                      input logic [255:0] own_data [$], input logic [31:0] own_be [$],
+                                      input int own_count,
+                                      input logic [255:0] other_data [$], input logic [31:0] other_be [$]);
+    logic [255:0] images [$];
+    for (int other_count = 0; other_count <= other_data.size(); other_count++)
+      interleavings(base, own_data, own_be, own_count, other_data, other_be, other_count, images);
+    return image_listed(seen, images);
+  endfunction
+
+  // The eight requests of the pipeline model's starved write-back trace,
+  // with the remote ones moved by lead cycles against the local ones.
+  task automatic replay_case(input int bank, input int lead);
+    int line;
+    int lines [$];
+    logic [255:0] base_image;
+    logic [255:0] local_data [$];
+    logic [31:0]  local_be [$];
+    logic [255:0] remote_data [$];
+    logic [31:0]  remote_be [$];
+    logic [255:0] final_images [$];
+    int read_tags [3];
+    int tag;
+    int latency;
+    bit done;
+    string where;
+
+    line = line_in_bank(bank, 200 + (lead + 8) % 32);
+    where = $sformatf("model trace on line %0d, remote lead %0d", line, lead);
+    lines.push_back(line);
+    preload(lines);
+    base_image = expected_line(line);
+    line_directed[line] = 1;
+    for (int i = 0; i < 3; i++)
+      local_data.push_back(random_data());
+    local_be = '{32'h0000_0001, '1, '1};
+    for (int i = 0; i < 2; i++)
+      remote_data.push_back(random_data());
+    remote_be = '{'1, 32'h0000_0002};
+
+    fork
+      begin
+        repeat ((lead > 0) ? lead : 0) @(posedge clk_core);
+        submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, read_tags[0]);
+        @(posedge clk_core);
+        submit(PORT_LOCAL, OP_WRITE, line_addr(line), local_data[0], local_be[0], 1'b1, 4'b0001, tag);
+        repeat (3) @(posedge clk_core);
+        submit(PORT_LOCAL, OP_WRITE, line_addr(line), local_data[1], local_be[1], 1'b1, 4'b0001, tag);
+        repeat (2) @(posedge clk_core);
+        submit(PORT_LOCAL, OP_WRITE, line_addr(line), local_data[2], local_be[2], 1'b1, 4'b0001, tag);
+      end
+      begin
+        repeat ((lead < 0) ? -lead : 0) @(posedge clk_core);
+        repeat (2) @(posedge clk_core);
+        submit(PORT_REMOTE, OP_WRITE, line_addr(line), remote_data[0], remote_be[0], 1'b1, 4'b0001, tag);
+        @(posedge clk_core);
+        submit(PORT_REMOTE, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, read_tags[1]);
+        repeat (2) @(posedge clk_core);
+        submit(PORT_REMOTE, OP_WRITE, line_addr(line), remote_data[1], remote_be[1], 1'b1, 4'b0001, tag);
+        repeat (2) @(posedge clk_core);
+        submit(PORT_REMOTE, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, read_tags[2]);
+      end
+    join
+    fence(PORT_LOCAL, latency);
+    if (latency < 0 || latency > FENCE_BOUND_CYCLES)
+      fail($sformatf("fence after the %s took %0d cycles, bound %0d", where, latency, FENCE_BOUND_CYCLES));
+    quiesce(2000);
+
+    if (!read_allowed(responses[PORT_LOCAL][read_tags[0]].rdata, base_image, local_data, local_be, 0,
+                      remote_data, remote_be))
+      fail($sformatf("%s: the first local read matches no order of the writes", where));
+    if (!read_allowed(responses[PORT_REMOTE][read_tags[1]].rdata, base_image, remote_data, remote_be, 1,
+                      local_data, local_be))
+      fail($sformatf("%s: the first remote read matches no order of the writes", where));
+    if (!read_allowed(responses[PORT_REMOTE][read_tags[2]].rdata, base_image, remote_data, remote_be, 2,
+                      local_data, local_be))
+      fail($sformatf("%s: the second remote read matches no order of the writes", where));
+
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, read_tags[0]);
+    submit(PORT_REMOTE, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, read_tags[1]);
+    quiesce(2000);
+    interleavings(base_image, local_data, local_be, 3, remote_data, remote_be, 2, final_images);
+    if (!image_listed(responses[PORT_LOCAL][read_tags[0]].rdata, final_images))
+      fail($sformatf("%s: the line after every write matches no order of the writes", where));
+    if (responses[PORT_REMOTE][read_tags[1]].rdata !== responses[PORT_LOCAL][read_tags[0]].rdata)
+      fail($sformatf("%s: the ports read different data at the end", where));
+    line_directed[line] = 0;
+    line_set(line, responses[PORT_LOCAL][read_tags[0]].rdata, '0);
+  endtask
+
+  // Reset pulses on the link while the adapter takes up to 16 link cycles to
+  // deliver its flits and credits. Half of the pulses come a few cycles after
+  // link_up rises, while the adapter's first transmit credits are still on
+  // the wire, as in the message model's trace.
+  task automatic slow_adapter_resets();
+    int rises;
+    int cycles;
+    pool_random(32);
+    preload(pool);
+    traffic_gap_pct = 10;
+    traffic_stop = 0;
+    fork
+      random_traffic(PORT_LOCAL, 100000);
+      random_traffic(PORT_REMOTE, 100000);
+      begin
+        for (int pulse = 0; pulse < 10; pulse++) begin
+          rises = u_link.link_up_rises;
+          if (pulse % 2 == 1)
+            repeat ($urandom_range(1, 4)) @(posedge clk_link);
+          else
+            repeat ($urandom_range(60, 200)) @(posedge clk_core);
+          #(LINK_PERIOD * $urandom_range(99) / 100.0);
+          rst_link_n = 1'b0;
+          if (pulse == 0) begin
+            // The adapter's buffer shrinks while the link is down, so that a
+            // surplus transmit credit shows as an overflow.
+            while (link_up !== 1'b0)
+              @(posedge clk_link);
+            @(posedge clk_link);
+            adapter_entries = 4;
+            link_delay_max = 16;
+            tx_drain_pct = 40;
+          end
+          repeat ($urandom_range(4, 12)) @(posedge clk_link);
+          @(negedge clk_link);
+          rst_link_n = 1'b1;
+          cycles = 0;
+          while (u_link.link_up_rises == rises && cycles < 3000) begin
+            @(posedge clk_core);
+            cycles++;
+          end
+          if (u_link.link_up_rises == rises)
+            fail($sformatf("link_up did not rise within 3000 cycles of link reset pulse %0d", pulse));
+        end
+        repeat (300) @(posedge clk_core);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    tx_drain_pct = 100;
+    quiesce(5000);
+    $display("NOTE slow adapter: %0d falls of link_up, %0d with a transmit credit and %0d with a request flit on the wire, %0d flits and credits arrived while low",
+             u_link.falls, u_link.falls_with_credit, u_link.falls_with_flit, u_link.stale_delivered);
+    if (u_link.falls_with_credit == 0)
+      fail("no fall of link_up found a transmit credit on the wire");
+    if (u_link.falls_with_flit == 0)
+      fail("no fall of link_up found a request flit on the wire");
+  endtask
+
+  task automatic run_model_cases();
+    open_all_windows();
+    same_line_stream_case(0);
+    same_line_stream_case(5);
+    for (int lead = -4; lead <= 14; lead++)
+      replay_case(lead & 7, lead);
+    slow_adapter_resets();
+    sweep();
+  endtask
+
   initial begin
     model_init();
     traffic_stop = 0;
@@ -1862,6 +2637,7 @@ module ceiba_spm_tb;
       "reset_core":   run_reset_core();
       "reset_link":   run_reset_link();
       "reset_ahb":    run_reset_ahb();
+      "model_cases":  run_model_cases();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

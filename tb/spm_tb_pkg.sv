@@ -42,6 +42,8 @@ package spm_tb_pkg;
   int remote_offer_pct = 100;
   int tx_drain_pct     = 100;   // chance that the adapter frees a receive entry
   bit tx_drain_hold    = 0;
+  int adapter_entries  = 16;    // adapter's receive buffer, 1 to 255 flits
+  int link_delay_max   = 0;     // adapter's wire delay for flits and credits, in link cycles
   bit checks_on        = 0;
   bit trace            = 0;   // print every request and response
   realtime core_reset_time = -1.0;   // latest fall of rst_core_n
@@ -188,10 +190,11 @@ package spm_tb_pkg;
   logic [255:0] line_image   [LINES];
   logic [31:0]  line_unknown [LINES];
   // Bytes folded into the image that may still sit in a write-combining
-  // entry, per port, with the latest acknowledge and order among them.
+  // entry, per port, with the acknowledge and order of the newest write to
+  // each byte.
   logic [31:0]  line_dirty      [LINES][2];
-  realtime      line_dirty_time [LINES][2];
-  longint       line_dirty_seq  [LINES][2];
+  realtime      line_dirty_time [LINES][2][32];
+  longint       line_dirty_seq  [LINES][2][32];
   bit           line_directed [LINES];
   bit           line_used    [LINES];
   logic [1:0]   line_ecc     [LINES][4];   // 0 clean, 1 single error, 2 double error
@@ -252,8 +255,10 @@ package spm_tb_pkg;
         line_unknown[line]    = '1;
         for (int port = 0; port < 2; port++) begin
           line_dirty[line][port]      = '0;
-          line_dirty_time[line][port] = 0.0;
-          line_dirty_seq[line][port]  = 0;
+          for (int b = 0; b < 32; b++) begin
+            line_dirty_time[line][port][b] = 0.0;
+            line_dirty_seq[line][port][b]  = 0;
+          end
         end
         line_directed[line]   = 0;
         line_used[line]       = 0;
@@ -344,10 +349,12 @@ package spm_tb_pkg;
               line_poisoned[line][word] = 1;
         if (!w.drained && !w.lost) begin
           line_dirty[line][w.port] |= w.be;
-          if (w.ack_time > line_dirty_time[line][w.port])
-            line_dirty_time[line][w.port] = w.ack_time;
-          if (w.seq > line_dirty_seq[line][w.port])
-            line_dirty_seq[line][w.port] = w.seq;
+          for (int b = 0; b < 32; b++) begin
+            if (w.be[b]) begin
+              line_dirty_time[line][w.port][b] = w.ack_time;
+              line_dirty_seq[line][w.port][b]  = w.seq;
+            end
+          end
         end
         writes.delete(id);
         void'(line_log[line].pop_front());
@@ -670,6 +677,22 @@ package spm_tb_pkg;
           trim_line(line);
     endfunction
 
+  // A request whose flits did not all reach the slice before link_up fell.
+  // The slice must drop it, so a write among them changes nothing.
+    static function automatic void abandon(int port, int tag);
+      if (!tag_busy[port][tag])
+        return;
+      if (outstanding[port][tag].write_id >= 0)
+        drop_write(outstanding[port][tag].write_id);
+      if (outstanding[port][tag].op == OP_FENCE)
+        foreach (fence_order[port][i])
+          if (fence_order[port][i] == tag) begin
+            fence_order[port].delete(i);
+            break;
+          end
+      release_tag(port, tag);
+    endfunction
+
   // A core reset loses every write-combining entry not yet written back.
     static function automatic void lose_buffers();
       for (int line = 0; line < LINES; line++) begin
@@ -691,9 +714,10 @@ package spm_tb_pkg;
     static function automatic void drain(realtime limit_time, int port, longint seq);
       for (int line = 0; line < LINES; line++) begin
         for (int q = 0; q < 2; q++)
-          if (line_dirty[line][q] != 0 &&
-              (line_dirty_time[line][q] < limit_time || (q == port && line_dirty_seq[line][q] < seq)))
-            line_dirty[line][q] = '0;
+          if (line_dirty[line][q] != 0)
+            for (int b = 0; b < 32; b++)
+              if (line_dirty_time[line][q][b] < limit_time || (q == port && line_dirty_seq[line][q][b] < seq))
+                line_dirty[line][q][b] = 1'b0;
         foreach (line_log[line][i]) begin
           int id = line_log[line][i];
           if ((writes[id].acked && writes[id].ack_time < limit_time) ||
@@ -743,6 +767,10 @@ package spm_tb_pkg;
 
   function automatic void lose_port(int port);
     spm_tb_model::lose_port(port);
+  endfunction
+
+  function automatic void abandon(int port, int tag);
+    spm_tb_model::abandon(port, tag);
   endfunction
 
   function automatic void lose_buffers();
