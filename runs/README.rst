@@ -100,3 +100,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 9,219
+   * - `bank-07-clock-tree <bank-07-clock-tree.rst>`_
+     - spm_bank
+     - global route
+     - +8.3
+     - 0
+     - +4.9 (FF)
+     - 0
+     - n/a
+     - 4,919
