@@ -327,17 +327,28 @@ Bus epochs
 
 Bank epoch
    For each bank, the home agent takes the oldest of the registered report
-   (when valid) and the six bus epochs, in ungated logic at the top. This
-   covers a write from the cycle it is on the bus until the report shows it
-   three edges later. Comparisons use the distance back from ``E``,
-   ``(E - x) mod 256``, and with at most ten live epochs they cannot wrap.
+   (when valid) and the six bus epochs, all of one cycle, in ungated logic at
+   the top. This covers a write from the cycle it is on the bus until the
+   report shows it three edges later. Each term is turned into its distance
+   back from ``E`` of that cycle, ``(E - x) mod 256``, and the largest
+   distance is found in two register stages: the largest of each port's three
+   bus epochs and the distance of each report, then the largest of the three
+   for each bank. ``BANK_EPOCH_LO`` and ``BANK_EPOCH_HI`` therefore show the
+   bank epochs of two cycles before the read. A bank epoch never moves back,
+   because every new write carries ``E``, so the value read is never later
+   than the current one. With at most ten live epochs the distances stay far
+   below 256.
 
 Completion
    A fence or ``FLUSH`` with epoch ``e`` completes when every bank's epoch is
    later than ``e``. No minimum is needed on that path, since it is enough
    that every valid report and every bus epoch in the history is later than
-   ``e``. While any is outstanding, ``home_drain_valid`` is high and
-   ``home_drain_epoch`` is the oldest outstanding epoch, registered. Every
+   ``e``. A snapshot taken a cycle or two earlier would also be safe, as
+   long as all its terms come from one cycle at or after the one in which the
+   fence took ``e``, since every write stamped after that carries a later
+   epoch. Completion needs no such delay, however, and is not held back by
+   the readback stages. While any is outstanding, ``home_drain_valid`` is
+   high and ``home_drain_epoch`` is the oldest outstanding epoch, registered. Every
    bank writes back its entries of that epoch or older, and the drain epoch
    moves on as fences complete.
 

@@ -290,30 +290,67 @@ module spm_home_agent
   end
 
   // BANK EPOCHS FOR READBACK
-  logic [EPOCH_BITS-1:0]            bus_oldest;
-  logic [EPOCH_BITS-1:0]            bus_oldest_q;
+  // The readback takes every term at one cycle T (the twice-registered report and
+  // the bus epochs of T, T-1 and T-2) as its distance back from E at T, and finds
+  // the largest over two register stages, so a read shows the bank epoch of two
+  // cycles before. Bank epochs never move back, since every new write carries E,
+  // so the value read is never later than the current one. Fence and FLUSH
+  // completion do not use this minimum.
+  function automatic logic [EPOCH_BITS-1:0] age_largest(input logic [EPOCH_BITS-1:0] a,
+                                                        input logic [EPOCH_BITS-1:0] b,
+                                                        input logic [EPOCH_BITS-1:0] c);
+    logic a_over_b;
+    logic a_over_c;
+    logic b_over_c;
+    a_over_b = a >= b;
+    a_over_c = a >= c;
+    b_over_c = b >= c;
+    if (a_over_b && a_over_c) begin
+      return a;
+    end else if (!a_over_b && b_over_c) begin
+      return b;
+    end
+    return c;
+  endfunction
+
+  logic [PORTS-1:0][EPOCH_BITS-1:0] bus_age_q;              // per port, oldest of the three cycles
+  logic [BANKS-1:0][EPOCH_BITS-1:0] report_age_q;           // zero for an empty bank
+  logic [BANKS-1:0][EPOCH_BITS-1:0] bank_age_q;
+  logic [EPOCH_BITS-1:0]            snapshot_epoch_q;
+  logic [EPOCH_BITS-1:0]            view_epoch_q;           // E at T, aligned with bank_age_q
   logic [BANKS-1:0][EPOCH_BITS-1:0] bank_view;
 
-  always_comb begin
-    bus_oldest = bus_history[0][0];
-    for (int p = 0; p < PORTS; p++) begin
-      for (int h = 0; h < BUS_HISTORY; h++) begin
-        bus_oldest = epoch_oldest(bus_oldest, bus_history[p][h]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_age_q        <= '0;
+      report_age_q     <= '0;
+      snapshot_epoch_q <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        bus_age_q[p] <= age_largest(epoch - bus_history[p][0], epoch - bus_history[p][1], epoch - bus_history[p][2]);
       end
+      for (int b = 0; b < BANKS; b++) begin
+        report_age_q[b] <= report_valid[b] ? epoch - report_epoch[b] : '0;
+      end
+      snapshot_epoch_q <= epoch;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bus_oldest_q <= '0;
+      bank_age_q   <= '0;
+      view_epoch_q <= '0;
     end else begin
-      bus_oldest_q <= bus_oldest;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_age_q[b] <= age_largest(report_age_q[b], bus_age_q[0], bus_age_q[1]);
+      end
+      view_epoch_q <= snapshot_epoch_q;
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_view[b] = report_valid[b] ? epoch_oldest(report_epoch[b], bus_oldest_q) : bus_oldest_q;
+      bank_view[b] = view_epoch_q - bank_age_q[b];
     end
   end
 
