@@ -129,6 +129,8 @@ module spm_writeback_ctrl
   logic                   any_pending;
   int                     in_flight;
   logic                   can_start;
+  logic                   poison_room;
+  logic [4:0]             poison_pending_q;
   logic                   wants;
   logic                   urgent_wants;
   logic [2:0]             lost_q;
@@ -247,7 +249,11 @@ module spm_writeback_ctrl
 
   // RMW reads are spaced a cycle apart, so that their writes fall between them
   // and two RMWs in flight keep every SRAM cycle busy.
-  assign can_start    = target_ready & (in_flight < MAX_IN_FLIGHT) & ~(op_valid_q & ~op_write_q & ~target_full);
+  // No write-back starts while the poison events still to report could not
+  // take two more write-backs of four poisoned words each, so none is dropped.
+  assign poison_room  = (poison_pending_q <= 5'd23);
+  assign can_start    = target_ready & (in_flight < MAX_IN_FLIGHT) & ~(op_valid_q & ~op_write_q & ~target_full)
+                      & poison_room;
   assign wants        = any_pending | can_start;
   assign urgent_wants = any_pending | (can_start & target_urgent);
 
@@ -412,7 +418,6 @@ module spm_writeback_ctrl
   // POISON EVENTS
   // One pulse per poisoned word, so a write-back that poisons several words
   // reports them on consecutive cycles.
-  logic [4:0] poison_pending_q;
   logic [2:0] poison_new;
   logic [5:0] poison_total;
 
