@@ -15,7 +15,8 @@ in the Ceiba-SPM interface note and is not repeated here. This note says how
 the slice produces that behaviour, and derives its floorplan, clocking and
 budgets. Figures marked *estimate* rest on the plan's cell counts, on the
 abstract SRAM views or on assumptions stated beside them, and are replaced by
-measured figures as the flow produces them.
+measured figures as the flow produces them. A measured figure names the run
+record under ``runs/`` that produced it (for example bank-06).
 
 Function and data flow
 ----------------------
@@ -115,18 +116,26 @@ free order of the interface. A head is held back in these cases:
   every write-back in flight).
 - It is a write, and no WCB entry would be free after the request in BI has
   taken one. The hit is not known before BI, so a hit waits too.
+- It is a write to the line of the next write-back, and that write-back has
+  either used up its start patience or holds SRAM priority (see below).
 - It is a read, and the next SRAM cycle belongs to a write-back (see *SRAM
   priority*).
 
-A held head stalls only its own port's queue at that bank.
+A held head stalls only its own port's queue at that bank. The arbiter
+remembers which port it granted last, so while both heads can go the grants
+alternate, and neither port waits more than one grant for the other.
 
 Write-combining buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The WCB has ``WCB_ENTRIES`` entries (4 to 6, default 5). Each entry holds a
-line index (8 bits), 256 data bits, 32 byte-valid bits and the epoch of the
-write that allocated it. Writes that merge later do not change the epoch, so
-an entry is always at least as old as every write it holds.
+The WCB has ``WCB_ENTRIES`` = 4 entries. The requirements allow 4 to 6 and the
+plan started at 5, but the first synthesis at 5 entries gave 33,382 cells
+against the estimate of 24,000 (bank-05). Four is the least allowed, and gave
+30,227 cells (bank-06). Each entry holds a line index (8 bits), 256 data bits,
+32 byte-valid bits and the epoch of the write that allocated it. Writes that
+merge later do not change the epoch, so an entry is always at least as old as
+every write it holds. The protocol models show a fence completing early when
+an entry takes the newest epoch instead.
 
 - The address compare and hit select for the request in BI finish in the BI
   cycle. The compare covers every entry, including one allocated at the same
@@ -135,7 +144,9 @@ an entry is always at least as old as every write it holds.
   the SA edge. A write that misses allocates a free entry at that edge.
 - A write with all byte enables zero is acknowledged and allocates nothing.
 - A read that hits takes the entry's valid bytes over the SRAM's (forwarded at
-  RD, merged at BO). An entry forwards until its SRAM write is done.
+  RD, merged at BO). Its hit select is registered at SA and the entry's bytes
+  are sampled at RD, so it sees every write granted before it and none granted
+  after it. An entry forwards until its SRAM write is done.
 
 An entry's write-back starts in any of these cases:
 
@@ -153,10 +164,16 @@ no write to its line until the SRAM write is done. A write that waits there
 allocates a fresh entry afterwards.
 
 The start compare alone could put off a write-back for as long as both ports
-keep writing its line. The bank therefore counts the cycles in which the next
-write-back could start but for that compare. After ``WRITEBACK_PATIENCE`` (4)
-such cycles in a row, the arbiter grants no further write to the line until
-the write-back has started.
+keep writing its line, and a fence waiting on it would never complete (finding
+1 of the protocol models). The bank therefore counts the cycles in which the
+next write-back could start but for that compare. After
+``WRITEBACK_PATIENCE`` (4) such cycles, the arbiter grants no further write to
+the line until the write-back has started. This start patience is a count of
+its own, separate from the SRAM patience below.
+
+A whole-line write-back takes the entry's data when it starts. A partial one
+takes it at the merge, two edges after its SRAM read. The entry is freed at the
+edge of its SRAM write.
 
 Write-back and read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,8 +187,9 @@ goes through the RMW path, which takes two SRAM cycles:
    as reads, merged with the entry's bytes and re-encoded.
 3. The SRAM write, at the next SRAM cycle that the write-back owns.
 
-At most two write-backs are in flight in a bank, so that a stream of RMWs can
-use every SRAM cycle. Each word of the line is treated by its coverage:
+At most two write-backs are in flight in a bank, and RMW reads are spaced a
+cycle apart, so that a stream of RMWs uses every SRAM cycle with the writes
+between the reads. Each word of the line is treated by its coverage:
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +219,13 @@ acknowledged long before its write-back found the error. The bank reports
 each poisoned word with ``home_ecc_poisoned`` and ``home_poison_line``, and
 the top forms the slice line as ``home_poison_line << 3 | bank``. When several
 banks report in one cycle, the lowest bank's line is kept.
+
+A write-back can poison up to four words, and the bank reports one word per
+cycle, so the events wait in a 5-bit backlog. No write-back starts while that
+backlog holds more than 23 events, which leaves room for two more write-backs
+of four poisoned words each. Without this hold the backlog saturated and
+``ECC_POISONED`` lost words when a stream of write-backs each poisoned four
+(``+test=ecc``).
 
 SRAM priority
 ~~~~~~~~~~~~~
@@ -396,7 +421,8 @@ Transmit credits and reservation
    count starts at zero while ``link_up`` is low and grows by one for each
    ``link_tx_credit`` pulse. The remote port admits a request only once it has
    reserved transmit space for the whole response: two flits for a read, one
-   for anything else (an error on a read still answers with two flits). The
+   for anything else. An error on a read still answers with two flits, and
+   its data flit is zero. The
    reservation is released when the link side has read those entries, so the
    response path never backs up into the banks. A remote read stream is
    therefore limited by the transmit link to one read per two link cycles.
@@ -422,7 +448,10 @@ Resets as a unit
    in reset until both have left it. After a link reset alone, remote requests
    already past the remote port finish in the core and their responses are
    discarded at the encoder. After a core reset the core side of everything is
-   cleared, so nothing is left to finish.
+   cleared, so nothing is left to finish. The link side learns of a core
+   reset only through the synchronizer, so response flits already in the
+   transmit FIFO can still leave for a few link cycles after ``rst_core_n``
+   falls. The writes that they acknowledge may be lost with the WCB.
 
 Registers and shadows
 ---------------------
@@ -452,8 +481,17 @@ Core-owned registers
    ``ECC_INJECT`` are held in the core. An AHB access to them is a request and
    acknowledge handshake with the value carried on a held bus, taking several
    ``clk_ahb`` cycles. While the core is in reset it ends with ``ERROR``, for
-   reads and for writes to ``FLUSH`` and ``ECC_INJECT``. Writes to read-only
-   registers are ignored with ``OKAY`` in every case.
+   reads and for writes of every core register. A write to a read-only core
+   register (``EPOCH``, ``BANK_EPOCH_*``, the ECC counters) never reaches the
+   core. The AHB side answers it with ``OKAY``, or with ``ERROR`` while the core
+   is in reset. Writes to the other read-only registers are ignored with
+   ``OKAY``.
+
+AHB reset
+   The slave resets synchronously, so it cannot act before the first edge of
+   ``clk_ahb``. ``ahb_hreadyout`` is therefore held low while the synchronized
+   reset is low, which lasts until the second rising edge after ``rst_ahb_n``
+   rises. A transfer started in that time waits.
 
 Clocks, resets and modes
 ------------------------
@@ -487,11 +525,21 @@ Resets
 Clock root
    Each partition's clock passes a test mux (``spm_clock_mux``) and then its
    root gate (``spm_clock_gate`` with its test enable on ``test_mode``) at the
-   centre of the top, so all eight trunks carry the same cells. The trunks are
-   balanced by wire length, and XQ and XR are clocked to match the partitions'
-   insertion delay, which keeps hold repair on about 1,260 bank inputs small.
+   centre of the top, so that all eight trunks carry the same cells. The
+   trunks are balanced by wire length, and XQ and XR are clocked to match the
+   partitions' insertion delay, which keeps hold repair on about 1,260 bank
+   inputs small. Note that synthesis merges the test muxes of the two
+   partitions on one phase (top-01), so the trunks do not carry the same
+   cells yet. The top's clock tree, which is not built yet, must balance them.
+
+Clock gates in the bank
    Clock gates inside both levels use ``spm_clock_gate`` with the test enable
-   on ``scan_en``.
+   on ``scan_en``. In the bank, each of the 20 gates of the RTL is copied once
+   for every group of about 16 registers and placed at the group's centre, and
+   the tree is built on ``clk`` alone (bank-07). A gate is then clocked one
+   cell ahead of its registers. With the tree builder's own gates the enables,
+   which come from the ports, lost 222 ps to the gap between gate and
+   registers.
 
 =========  =============  ===========  =========================================
 Mode       ``test_mode``  ``scan_en``  Clocks
@@ -523,29 +571,68 @@ held low) in both test modes.
   so they never change phase.
 - Top chains may cross the top's clock domains, which all run on
   ``scan_clk0`` in test modes. A lockup latch is placed wherever a chain passes
-  from one clock tree to another.
-- No chain starts or ends on the first stage of a synchronizer.
+  from one clock tree to another, clocked from the launching tree.
+- No chain starts or ends on the first stage of a synchronizer. Every top
+  chain begins and ends on a core register.
 - Every chain holds at most 1,000 flops, and every chain of the slice is
   within 5% of the longest.
 - The partition declares ``scan_in[BANK_SCAN_CHAINS-1:0]`` and
-  ``scan_out[BANK_SCAN_CHAINS-1:0]``, and the top carries all chains to
+  ``scan_out[BANK_SCAN_CHAINS-1:0]``. The top carries every chain to
   ``scan_in[SCAN_CHAINS-1:0]`` and ``scan_out[SCAN_CHAINS-1:0]`` on the north
-  edge.
+  edge, the partitions' chains first (``u_bank0`` on 0 to 6, up to ``u_bank7``
+  on 49 to 55) and the top's own on 56 to 70.
 
-The chain length is set from the partition's flop count after the first
-synthesis, by the rule under *Sizes and margins*. Until then the package
-holds ``BANK_SCAN_CHAINS`` = 8 and ``TOP_SCAN_CHAINS`` = 12 as first values.
+``BANK_SCAN_CHAINS`` is 7 and ``TOP_SCAN_CHAINS`` is 15, so ``SCAN_CHAINS`` is
+71. The counts are derived under *Scan chain length*. The chain description
+files ``scan/spm_bank.chains`` and ``scan/ceiba_spm.chains`` are generated from
+the databases by ``make scan-describe`` and give every chain's ports, phase,
+length, lockup latches and inversions. Their summaries read as follows
+(scan-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops
+     - Longest
+     - Shortest
+     - Lockup latches
+   * - ``spm_bank``
+     - 7
+     - 5,826
+     - 833
+     - 832
+     - 0
+   * - ``ceiba_spm``, top chains
+     - 15
+     - 12,735
+     - 849
+     - 849
+     - 13
+   * - ``ceiba_spm``, whole slice
+     - 71
+     - 59,343
+     - 849
+     - 832
+     - 13
+
+The shortest chain is 0.980 of the longest. ``scan_clk0`` carries 29 chains
+(``u_bank0``, ``u_bank7`` and the top), and each other phase 14. Six top chains
+cross between the core, link and AHB trees, with 13 crossings in all.
 
 Floorplan
 ---------
 
 Partition
-   The partition is a 1.5:1 rectangle of about 133 x 89 um with every port on
-   its south (long) edge, on M3 and M5. The five SRAMs stand unrotated along
-   the north edge. West to east they are placed as a data pair (FN, N), the
-   check SRAM (N) and a second data pair (FN, N). Each pair faces its left-edge
-   M4 pins into one shared channel, and the check SRAM has a channel of its
-   own, so there are three pin channels. The input queues and BI lie at the
+   The partition is a 1.5:1 rectangle with every port on its south (long)
+   edge, alternately on M3 and M5. Its size follows from the synthesized
+   netlist (see *Partition outline*), and the current bank is 146.880 x
+   98.820 um (bank-07). The five SRAMs stand unrotated along the north edge.
+   West to east they are placed as a data pair (FN, N), the check SRAM (N) and
+   a second data pair (FN, N). Each pair faces its left-edge M4 pins into one
+   shared channel (A and B), and the check SRAM has a channel of its own (C).
+   Rows are cut 2 um around every SRAM. The input queues and BI lie at the
    port edge, the WCB in the middle, and RD, ECC and RMW logic beside the SRAM
    channels. The partition routes on M1 to M6 and keeps its supplies at or
    below M6.
@@ -554,18 +641,29 @@ Top
    The partitions sit in two rows of four around an east-west spine. The north
    row holds ``u_bank0`` to ``u_bank3`` from west to east in R0, and the south
    row ``u_bank4`` to ``u_bank7`` in MX, so that both rows face the spine.
-   Channels between partitions are at most 12 um. The link unit and remote
-   port sit at the west end of the spine, the local port at the east end, and
-   the home agent, XQ, XR, clock root and AHB slave at the centre. AHB pins are
-   on the south edge at the middle channel, and test pins on the north edge.
-   The top routes on M1 to M7, with M7 over the partitions.
+   Channels between partitions are 11.664 um, since the column pitch is
+   rounded down to the 0.432 um grid to keep them within 12 um. The link unit
+   and remote port sit at the west end of the spine, the local port at the
+   east end, and the home agent, XQ, XR, the register block and the clock root
+   in one placement region at the centre (top-02). The top routes on M1 to M7,
+   with M7 over the partitions.
+
+Top pins
+   The flit port with ``clk_link`` and ``rst_link_n`` is placed on the west
+   edge along the spine, and the local port on the east edge along the spine.
+   AHB-Lite, ``clk_ahb``, ``rst_ahb_n``, ``clk_core`` and ``rst_core_n`` enter
+   the south edge at the middle channel, and the test pins the north edge
+   there, which are the shortest ways to the clock root and register block.
+   Pins use M4 and M6 on the west and east edges and M5 and M7 on the north
+   and south edges.
 
 Power
    The partition grid has M1 and M2 rails and M5 and M6 straps, with its
-   supply pins on M6. At the top, M7 straps land on the partitions' M6, under
-   an M8 and M9 mesh. The supply bumps form a 50 um array with VDD and VSS in
-   a checkerboard, and each bump feeds the M9 straps under its pad as several
-   source points.
+   supply pins on M6. At the top, M7 straps (0.544 um at 10.8 um) run over the
+   whole die and land on the partitions' M6, under an M8 and M9 mesh of
+   1.6 um straps that alternate VDD and VSS every 4 um. The supply bumps form
+   a 50 um array with VDD and VSS in a checkerboard. Each 16 um pad feeds the
+   two M9 straps of its net under it at three points each (top-02).
 
 Sizes and margins
 -----------------
@@ -581,22 +679,62 @@ Item                           Count  Size (um)         Area (um2)
 ``fakeram_256x64``             4      16.72 x 42.0      2,808.96
 ``fakeram7_256x32``            1      8.36 x 42.0       351.12
 SRAM total                                              3,160.08
-Standard cells (*estimate*)                             about 3,200
 =============================  =====  ================  ============
 
-At 54% starting utilization the core needs (3,160 + 3,200) / 0.54 = 11,778,
-about 11,800 um2. A 1.5:1 rectangle of that area is sqrt(11,800 x 1.5) =
-133 um wide and 11,800 / 133 = 89 um high.
+The plan took about 3,200 um2 of standard cells and so a core of about
+11,800 um2 (133 x 89 um). The first synthesis gave more, and the floorplan is
+now derived from the netlist by these steps:
 
-The SRAM row takes 4 x 16.72 + 8.36 = 75.2 um of the 133 um width. That
-leaves about 58 um for three pin channels of 12 um and the halos. The 42 um
-SRAM height leaves 47 um below them for logic at the port edge. Each data
-SRAM has 139 signal pins on its 42 um left edge.
+- Each flop is counted at the size of its scan replacement (SDFHx1, 0.365 um2
+  in place of 0.292 um2), since scan is inserted after the core is sized.
+- The core is (cells + 3,160 um2) / 0.54, as a 1.5:1 rectangle, with its width
+  on the 0.432 um grid and its height in whole pairs of rows.
+- The die adds four rows (1.08 um) on every side for the pins and the taps.
 
-The south edge carries 1,235 signal pins (2 x 316 request, 2 x 270 response,
-43 home agent, 4 clock, reset and test, 16 scan). On 133 um with M3 tracks at
-0.036 um and M5 at 0.048 um there are 3,694 and 2,770 tracks, so about 620
-pins per layer use every sixth M3 track and every fourth M5 track.
+At 5 entries this gave 4,916 um2 of cells and a core of 14,955 um2 (bank-02).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Cells after synthesis
+     - Cell area after synthesis (um2)
+     - Die (um)
+     - Utilization
+     - Run
+   * - plan, 5 entries (*estimate*)
+     - 24,000
+     - 3,200
+     - 133 x 89
+     - 54%
+     -
+   * - 5 entries
+     - 33,382
+     - 4,401
+     - 151.632 x 102.060
+     - 54.1%
+     - bank-02, bank-05
+   * - 4 entries
+     - 30,227
+     - 4,040
+     - 148.176 x 99.900
+     - 53.9%
+     - bank-06
+   * - 4 entries, current RTL
+     -
+     -
+     - 146.880 x 98.820
+     -
+     - bank-07
+
+Cell counts include the five SRAMs. At 148.176 um the SRAM row takes 75.24 um
+and leaves channels of 27.216 um (A and B) and 16.344 um (C) (bank-06).
+
+The south edge carries 1,233 signal pins (2 x 316 request, 2 x 270
+response, 43 home agent, 4 clock, reset and test, 14 scan). On 146.880 um there
+are 4,080 M3 tracks at 0.036 um and 3,060 M5 tracks at 0.048 um. The pins lie
+0.119 um apart on average, alternately on M3 and M5, so pins on one layer are
+0.24 um apart.
 
 Spine tracks
 ~~~~~~~~~~~~
@@ -631,8 +769,9 @@ busiest cross-section                                                       1,88
 
 The plan's figure of about 1,300 counts the bank buses. With the port path
 on its own half, the busiest cross-section needs 1,889 of about 2,400 usable
-tracks (79%). This is an *estimate* until the first top-level global route,
-and it leaves little room for detours around the spine logic.
+tracks (79%). The spine is placed at 60.210 um (top-02), but the top has not
+been globally routed, so this is still an *estimate*. It leaves little room
+for detours around the spine logic.
 
 Receive FIFO credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,6 +818,16 @@ pair, so 0.8 flits per core cycle (the full transmit link). Over 15 cycles
 that is 12 flits reserved, so we use 16 entries. With 8, admission would
 stall about a third of the time.
 
+Link reset timing
+~~~~~~~~~~~~~~~~~
+
+The adapter must deliver every flit and credit that it sent within 16
+``clk_link`` cycles of seeing ``link_up`` fall. ``link_up`` stays low for at
+least 32 cycles, twice that bound, so that nothing sent in one session arrives
+in the next (finding 2 of the protocol models). The bench's adapter delays its
+flits and credits by up to 16 cycles in the even-seeded random run and in
+``+test=model_cases``.
+
 Bank queue depth
 ~~~~~~~~~~~~~~~~
 
@@ -712,51 +861,160 @@ total      3.00%             2.40%            18.9 mV / 15.1 mV
 Static drop scales with current, so the sign-off check, which runs at the
 workload's own power, uses 2.25 / 1.25 = 1.8% and 0.75 / 1.25 = 0.6%. The top
 gets the larger share because its path from the bumps through thin M9 and M8
-dominates, while a partition's own grid spans under 133 um. The split is an
+dominates, while a partition's own grid spans under 150 um. The split is an
 *estimate*. The SRAMs are taken at 3 mW (``fakeram_256x64``) and 2 mW
 (``fakeram7_256x32``) in functional mode, 112 mW for all 40, and at 0.1 mW
-each in shift, where the project's own script checks 1.25 times the shift
-power.
+each in shift, where the project's own script (``make ir-check``) checks 1.25
+times the shift power. No IR figure has been measured yet, because neither
+level has a routed database with extracted wires.
 
 Scan chain length
 ~~~~~~~~~~~~~~~~~
 
-With ``F`` flops in a partition after the first synthesis:
+With ``F`` flops in a partition after the first synthesis, ``T`` flops at the
+top and ``L`` the longest partition chain:
 
-- ``BANK_SCAN_CHAINS`` = ``C`` = ceil(``F`` / 1,000), and the common length
-  ``L`` = ceil(``F`` / ``C``).
-- The top's ``T`` flops go into ``TOP_SCAN_CHAINS`` = round(``T`` / ``L``)
-  chains, each between 0.95 ``L`` and ``L`` flops.
-- If no whole number of top chains fits that range, ``C`` is raised by one and
-  ``L`` recomputed.
+- ``BANK_SCAN_CHAINS`` = ceil(``F`` / 1,000) = ceil(6,185 / 1,000) = 7, so the
+  partition chains are 884 flops long at 5 entries (bank-02).
+- ``TOP_SCAN_CHAINS`` is a number of top chains for which every chain of the
+  slice is within 5% of the longest. With ``T`` = 12,735 (top-01) and ``L`` =
+  884, 14 chains of 910 and 15 chains of 849 pass, and 16 chains of 796 do not
+  (0.900).
+- At 4 entries the partition has 5,826 flops and ``L`` = 833 (bank-06). Then 15
+  chains of 849 pass (833 is 0.981 of 849), 16 chains of 796 pass, and 14
+  chains of 910 do not (0.915).
 
-The figure is set after the first synthesis.
+We chose 15, the only count that passes at both bank sizes, so that the
+package did not have to change again with ``WCB_ENTRIES``. The partition
+rebuilt for bank-07 has 5,837 flops, which gives chains of 833 and 834 and
+keeps the balance.
 
 Die
 ~~~
 
-======  ==============================================  ======
-Axis    Sum                                             um
-======  ==============================================  ======
-width   4 x 133 partitions + 3 x 12 channels + 2 x 16   600
-        at the ends for pins and the supply edge
-height  2 x 89 partitions + 60 spine + 2 x 6 edges      250
-======  ==============================================  ======
+The top's floorplan sets the die from the partition's abstract. In top-02 the
+partition abstract was still the 5-entry bank (151.632 x 102.060 um).
 
-The first die estimate is 600 x 250 um (*estimate*). It is fixed at RTL
-freeze from the placed design.
+.. list-table::
+   :header-rows: 1
 
-Cells and other budgets
-~~~~~~~~~~~~~~~~~~~~~~~
+   * - Axis
+     - Sum
+     - um
+   * - width
+     - 20.304 west end + 3 x 163.296 column pitch + 151.632 partition + 12 east end, on the 0.432 um grid
+     - 673.920
+   * - height
+     - 5.400 edge + 102.060 + 60.210 spine + 102.060 + 5.400 edge, on the 0.27 um row grid
+     - 275.130
 
-- Cells are about 24,000 a partition and 16,000 at the top (208,000 as placed).
-  The top's named registers and spine repeaters suggest nearer 20,000. The
-  plan is corrected after the first synthesis, never padded or cut.
-  ``WCB_ENTRIES`` is then set to bring the partition nearest 24,000.
-- SLVT leaks about 40 times RVT at SS and 100 C, so the SLVT share is set from
-  the idle-power target (idle at most 15% of full load) as well as from its
-  25% cap.
+The die as placed is 673.920 x 275.130 um (top-02), against the plan's first
+estimate of 600 x 250 um. The same sums on the current partition (146.880 x
+98.820 um, column pitch 158.544 um) give about 654.912 x 268.650 um
+(*estimate*, not run). The die is fixed at RTL freeze from the placed design.
+
+Cells
+~~~~~
+
+The plan's estimates and the measured counts differ widely. We correct the
+plan here and neither pad nor cut the design to meet it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Measured
+     - Run
+   * - ``spm_bank``, synthesized, 5 entries
+     - 24,000
+     - 33,382
+     - bank-05
+   * - ``spm_bank``, synthesized, 4 entries
+     - 24,000
+     - 30,227
+     - bank-06
+   * - ``spm_bank``, after global route
+     -
+     - 32,634 (taps aside)
+     - bank-07
+   * - ``ceiba_spm``, synthesized
+     - 16,000 (plan), 20,000 (review)
+     - 42,608 standard cells, 39,881 without buffers and ties
+     - top-01
+   * - ``ceiba_spm``, placed
+     -
+     - 56,168 (taps aside), 16,274 of them buffers
+     - top-02
+
+The top has 12,735 registers, and the link unit holds 8,565 of them. Its two
+16 x 256 flit FIFOs alone are 8,192 registers with their 16-to-1 read
+multiplexers, which the estimate did not count. The bank is 26% over its
+estimate at 4 entries. Eight banks after global route and the placed top
+come to about 317,000 cells as placed, against the 208,000 of the
+requirements.
+
+Cell flavours
+~~~~~~~~~~~~~
+
+Both levels synthesize with ``ASAP7_USE_VT = RVT LVT`` and load no SLVT
+library. SLVT leaks about 40 times RVT at SS and 100 C, which counts against
+the idle-power target, and with SLVT offered ABC put 36% of the bank's cells
+in it, over the 25% cap (bank-01). Flops, ties and clock buffers come in
+RVT, and LVT only where ABC needs it for speed. Repair can only swap between
+the loaded flavours, so it adds no SLVT either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - LVT share
+     - SLVT
+     - Run
+   * - ``spm_bank``, after global route
+     - 25.0% of cells
+     - none
+     - bank-07
+   * - ``ceiba_spm``, synthesized
+     - 7% of cells
+     - none
+     - top-01
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Run
+   * - ``spm_bank``, placed, ideal clocks
+     - +24.4
+     - +3.3
+     - bank-06
+   * - ``spm_bank``, clock tree and global route
+     - +8.3
+     - +4.9
+     - bank-07
+   * - ``ceiba_spm``, placed, ideal clocks
+     - -490.0
+     - +20.7
+     - top-02
+
+Hold buffers take 3.49% of the bank's cell area after global route
+(bank-07). The top fails setup by 490 ps on the response path from the XR
+grant register through ``local_rsp_ready`` of the farthest partition, its
+arc to the response fields and the OR of the eight buses (1,426 ps against
+936 ps). This is the round trip that the one-cycle-ahead arbitration keeps in
+one cycle, and repeaters alone cannot close it. It is open.
+
+Other budgets
+~~~~~~~~~~~~~
+
 - Hold buffers stay under 10% of cell area at each level.
+- Idle standard-cell power is at most 15% of full load at each level, at SS.
 - The bench reports ``FIGURE local_accept_pct`` and ``FIGURE flit_accept_pct``
   (100 in the conflict-free window, which includes an equal mix of remote
   reads and writes) and ``FIGURE read_latency_cycles`` (an isolated read, at
@@ -779,11 +1037,14 @@ back at any earlier time without any read seeing it. As a result:
   until a write covers them whole.
 
 The bank protocol and the credit loops are model-checked separately, as
-described in the Protocol models note.
+described in the Protocol models note. Its two findings are rules of this
+specification: the start patience under *Write-combining buffer*, and the
+low time of ``link_up`` under *Link reset timing*.
 
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze, the die size, the chain length,
-``WCB_ENTRIES`` and the cell estimates above are replaced by the figures of
-the placed design, and the outline joins the locked limits.
+The RTL is not frozen yet. ``WCB_ENTRIES``, ``BANK_SCAN_CHAINS`` and
+``TOP_SCAN_CHAINS`` are set from the first syntheses. At freeze, the die size
+and the cell figures above are replaced by those of the placed design, and the
+outline joins the locked limits.
