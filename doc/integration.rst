@@ -2,14 +2,21 @@ Ceiba-SPM integration notes
 ===========================
 
 Ceiba-SPM is delivered as one hard block, ``ceiba_spm``, which contains its
-eight ``spm_bank`` partitions. A die carries 16 slices. The block is about
-600 x 250 um (*estimate*, fixed at RTL freeze from the placed design) and
-uses every layer from M1 to M9, so no die-level route may cross it. Its
-behaviour at the pins is specified in the Ceiba-SPM interface note, and the
-figures below are the ones the surrounding logic must meet.
+eight ``spm_bank`` partitions. A die carries 16 slices. The block was placed
+at 673.920 x 275.130 um (top-02), with a partition of the 5-entry bank. The
+partition has shrunk since, and the same floorplan rule gives about
+654.9 x 268.7 um for the current one (*estimate*). The outline is fixed at RTL
+freeze. The block uses every layer from M1 to M9, so no die-level route may
+cross it. Its behaviour at the pins is specified in the Ceiba-SPM interface
+note, and the figures below are the ones the surrounding logic must meet.
 
 Ports by edge
 -------------
+
+The pins are placed as ``flow/ceiba_spm/floorplan.tcl`` sets them. On the
+west and east edges they use M4 and M6 and lie along the spine, between the
+two rows of partitions. On the north and south edges they use M5 and M7 and
+lie at the middle channel, between the second and third partition columns.
 
 .. list-table::
    :header-rows: 1
@@ -19,34 +26,34 @@ Ports by edge
      - Signals
      - Clock
      - Pins
-   * - east
+   * - west, along the spine
+     - flit link (``link_rx_*``, ``link_tx_*``, ``link_up``), ``clk_link``,
+       ``rst_link_n``
+     - 256-bit flits with valid and credit in each direction
+     - ``clk_link``
+     - 519
+   * - east, along the spine
      - local request and response (``local_req_*``, ``local_rsp_*``)
      - valid/ready request with op, 40-bit address, 256-bit data, 32 byte
        enables and 8-bit tag, and a valid/ready response with data, tag, op
        and status
      - ``clk_core``
      - 610
-   * - west
-     - flit link (``link_rx_*``, ``link_tx_*``, ``link_up``)
-     - 256-bit flits with valid and credit in each direction
-     - ``clk_link``
-     - 517
    * - south, at the middle channel
-     - AHB-Lite slave (``ahb_*``)
+     - AHB-Lite slave (``ahb_*``), ``clk_ahb``, ``rst_ahb_n``, ``clk_core``,
+       ``rst_core_n``
      - 32-bit single transfers and undefined-length bursts
      - ``clk_ahb``
-     - 114
-   * - north
+     - 118
+   * - north, at the middle channel
      - test (``test_mode``, ``scan_en``, ``scan_clk0`` to ``scan_clk3``,
-       ``scan_in``, ``scan_out``)
+       ``scan_in[70:0]``, ``scan_out[70:0]``)
      - scan chains and mode controls
      - scan clocks
-     - 6 + 2 x ``SCAN_CHAINS``
+     - 148
 
-The clock and reset of each functional domain are placed on the edge of its
-interface: ``clk_core`` and ``rst_core_n`` on the east edge, ``clk_link`` and
-``rst_link_n`` on the west edge, ``clk_ahb`` and ``rst_ahb_n`` on the south
-edge.
+Note that ``clk_core`` and ``rst_core_n`` enter on the south edge, next to
+the clock root at the centre, and not on the east edge with the local port.
 
 Every output comes from a register. The views assume that each input is
 driven by a ``BUFx4_ASAP7_75t_R`` and that each output drives 5 fF.
@@ -88,19 +95,45 @@ applies them synchronously. Each domain may be reset alone, with the effects
 given in the interface note. The integrator must not rely on any response to
 a request accepted before a core or link reset.
 
+AHB-Lite in reset
+   ``ahb_hreadyout`` is low while the slave is in reset, which lasts until
+   the second rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises. This
+   differs from the usual AHB-Lite rule of a high ``HREADYOUT`` in reset,
+   because the slave resets synchronously. The AHB interconnect must accept
+   wait states on a transfer that it starts in that time.
+
+Core reset and the link
+   Response flits already in the transmit FIFO can still leave on the link for
+   a few link cycles after ``rst_core_n`` falls, before ``link_up`` falls. The
+   writes that they acknowledge may be lost with the write-combining buffers,
+   so a write acknowledge received around a core reset does not prove that
+   the data was kept.
+
 Link adapter
 ------------
 
+``link_up`` (``clk_link`` domain) is high while both sides of the slice's
+link unit are out of reset and running. It falls at any core or link reset
+and stays low until the reset has ended on both sides and every remote
+request admitted before it has finished. Each time it falls it stays low for
+at least 32 ``clk_link`` cycles.
+
 The die-to-die adapter must:
 
-- Send at most one flit per ``clk_link`` cycle, and only while it holds a
-  receive credit of the slice.
-- Start with no credits, take the 16 receive credits that the slice returns
-  after ``link_up`` rises, and then one for each ``link_rx_credit`` pulse.
-- Return one transmit credit for each entry of its own receive buffer when
-  ``link_up`` rises, then one for each flit it has taken out of that buffer.
-- Stop sending when ``link_up`` falls, discard the credits it holds, and drop
-  every response it still expects.
+- Start with no credits whenever ``link_up`` is low, in both directions.
+- When ``link_up`` rises, take the 16 receive credits that the slice returns
+  (one per cycle), and return one transmit credit for each entry of its own
+  receive buffer, which may hold 1 to 255 flits.
+- Send at most one flit per ``clk_link`` cycle, and only while ``link_up`` is
+  high and it holds a receive credit of the slice. A flit sent otherwise is
+  dropped.
+- Return one transmit credit for each flit it has taken out of its receive
+  buffer.
+- When ``link_up`` falls, stop sending, discard the credits it holds, and
+  drop every response it still expects.
+- Deliver every flit and credit that it has sent within 16 ``clk_link``
+  cycles, so that nothing sent before ``link_up`` fell arrives after it rises
+  again.
 - Keep tags unique among the outstanding requests of the link.
 
 A receive buffer in the adapter of fewer entries than its own credit loop
@@ -111,18 +144,51 @@ buffer limits the slice's remote throughput.
 Scan
 ----
 
-- ``test_mode`` high selects the test modes, and ``scan_en`` high selects
-  shift. Both are static within a pattern.
+The slice has 71 scan chains on ``scan_in[70:0]`` and ``scan_out[70:0]``.
+Chains 0 to 55 run through the partitions, seven to a partition (``u_bank0``
+on 0 to 6, ``u_bank1`` on 7 to 13, and so on to ``u_bank7`` on 49 to 55), and
+chains 56 to 70 through the top's own flops. Every chain holds 832 to 849
+flops. The 13 lockup latches sit on top chains where they pass between the
+core, link and AHB clock trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+   * - functional
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+   * - capture
+     - 1
+     - 0
+
+- ``test_mode`` and ``scan_en`` are static within a pattern.
 - In the test modes every clock of the slice comes from a scan clock. The
   functional clocks are ignored, and the resets must be held high.
 - The four scan clocks are one 100 MHz clock in four phases, a quarter
-  period apart. Each pair of partitions shifts on its own phase and the top
-  on ``scan_clk0``.
-- ``SCAN_CHAINS`` chains leave the north edge, each at most 1,000 flops long
-  and within 5% of the longest. Their order and phase are given in the chain
-  description delivered with the views.
+  period apart. The top's chains shift on ``scan_clk0``, and the partitions
+  in pairs: ``u_bank0`` and ``u_bank7`` on ``scan_clk0``, ``u_bank1`` and
+  ``u_bank6`` on ``scan_clk1``, ``u_bank2`` and ``u_bank5`` on ``scan_clk2``,
+  ``u_bank3`` and ``u_bank4`` on ``scan_clk3``. So ``scan_clk0`` carries 29
+  chains and each other phase 14.
 - The SRAMs are disabled in both test modes, so patterns cover the logic
   around them but not the arrays.
+
+The chain description is in ``scan/ceiba_spm.chains`` and
+``scan/spm_bank.chains``, generated from the databases by ``make
+scan-describe``. Each gives a summary, a table of chains (ports, phase,
+flops, lockup latches and the number of inversions, which sets the parity of
+``scan_out``) and every element of every chain in order. The top's file
+lists each partition chain as one element and takes its contents from the
+partition's file. The committed files come from the top's scan database and
+the 4-entry partition (scan-01). They are regenerated from the placed
+databases at the next ``make scan-describe``, and the partition chains then
+grow to 833 and 834 flops (bank-07).
 
 Hand-off views
 --------------
@@ -134,45 +200,53 @@ Hand-off views
      - ``ceiba_spm``
      - ``spm_bank``
    * - GDS
-     - yes
-     - yes
+     - not built
+     - ``make bank-final``, not run yet
    * - LEF (abstract)
-     - yes
-     - yes
+     - not built
+     - ``make bank-abstract`` and ``make bank-views``, built from earlier
+       databases only
    * - Liberty at SS and FF
-     - yes
-     - yes
+     - not built
+     - ``make bank-views``, built from an earlier placement with ideal clocks
+       only
    * - Verilog netlist (after scan and routing)
-     - yes
-     - yes
+     - not built
+     - ``make bank-views``, not run on a routed database yet
    * - SPEF
-     - yes
-     - yes
+     - not built
+     - ``make bank-views``, not run on a routed database yet
    * - SDC for func, shift and capture
-     - yes
-     - yes
+     - ``constraints/ceiba_spm/``
+     - ``constraints/spm_bank/``
    * - chain and phase description
-     - yes
-     - included in the top's
+     - ``scan/ceiba_spm.chains``
+     - ``scan/spm_bank.chains``
 
-The partition's views are needed only to rebuild or time the block flat.
-Each Liberty file is written in a session with one corner loaded, from an SDC
-without a driving cell, so that the top's hold is not read optimistically.
-The views are not built yet. They are produced by the Makefile, as the README
-describes, and the SRAMs inside them are the kit's abstract models, so power
-and timing that depend on the arrays are estimates.
+The partition's flow has its stages to the routed views, but it has been run
+only through global route (bank-07). The top's flow reaches placement
+(top-02), and its clock tree, routing and views are not written yet. None of
+the views is therefore ready for hand-off. The partition's views are needed
+only to rebuild or time the block flat. Each Liberty file is written in a
+session with one corner loaded, from an SDC without a driving cell, so that
+the top's hold is not read optimistically. The SRAMs inside are the kit's
+abstract models, so power and timing that depend on the arrays are
+estimates.
 
 Supply
 ------
 
 The slice has one supply, VDD, and its ground VSS. Supply enters at bumps
-on a 50 um array over the slice, with VDD and VSS in a checkerboard. Over
-600 x 250 um that is 12 x 5 sites, 30 for each rail (*estimate*, fixed with
-the die size). Each bump lands on the M9 straps under its pad and feeds them
-at several points.
+on a 50 um array over the slice, with VDD and VSS in a checkerboard centred
+on the die. On the placed die of 673.920 x 275.130 um that is 13 x 5 bumps,
+33 for VDD and 32 for VSS, and the current partition keeps the same array.
+Each 16 um pad feeds the two M9 straps of its net beneath it at three points
+each, so the power grid sees 198 VDD and 192 VSS source points
+(``signoff/ceiba_spm.bumps.toml``, generated by ``make top-bumps``, top-02).
 
 The slice's IR limit is 3% per rail from the bump, shared as 2.25% in the top
 and 0.75% in each partition, at 1.25 times the power of each peak workload.
 The drop in the package and the die's own grid outside the slice is not
-included and must be budgeted by the integrator. The SRAMs alone draw about
+included and must be budgeted by the integrator. No IR figure has been
+measured yet, since neither level has been routed. The SRAMs alone draw about
 112 mW in functional mode (*estimate*, from the kit's abstract figures).
