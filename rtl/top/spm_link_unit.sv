@@ -55,6 +55,29 @@ module spm_link_unit
   assign link_run   = link_up && link_live;
   assign link_reset = core_stop;
 
+  // RECEIVE INPUT STAGE
+  // The flit is qualified by link_run in the cycle it arrives and written into the
+  // FIFO one cycle later. Its credit is counted until that write, so the FIFO always
+  // has room for a flit that sits in this stage.
+  logic                 rx_stage_valid;
+  logic [DATA_BITS-1:0] rx_stage_flit;
+  logic                 rx_stage_clk;
+
+  always_ff @(posedge clk_link) begin
+    rx_stage_valid <= link_run && link_rx_valid;
+  end
+
+  spm_clock_gate u_rx_stage_gate (
+    .clk         (clk_link),
+    .enable      (link_rx_valid || !rst_link_n),
+    .test_enable (scan_en),
+    .gated_clk   (rx_stage_clk)
+  );
+
+  always_ff @(posedge rx_stage_clk) begin
+    rx_stage_flit <= link_rx_flit;
+  end
+
   // RECEIVE FIFO
   logic                  rx_push;
   logic                  rx_full;
@@ -62,7 +85,7 @@ module spm_link_unit
   logic                  rx_empty;
 
   // Flits sent while the link is down, or beyond the credits given, are dropped.
-  assign rx_push = link_run && link_rx_valid && !rx_full;
+  assign rx_push = rx_stage_valid && !rx_full;
 
   spm_async_fifo #(
     .WIDTH (DATA_BITS),
@@ -72,7 +95,7 @@ module spm_link_unit
     .wr_clk   (clk_link),
     .wr_clear (link_clear),
     .wr_push  (rx_push),
-    .wr_data  (link_rx_flit),
+    .wr_data  (rx_stage_flit),
     .wr_full  (rx_full),
     .wr_free  (rx_free),
     .rd_clk   (clk_core),
