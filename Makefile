@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test test-model test-function test-flow top-early signoff clean
+.PHONY: all test test-model test-function test-flow top-early-synth signoff clean
 
 all: test
 
@@ -30,10 +30,11 @@ test-function:
 	signoff run signoff/spm_bank.toml --only $(SIGNOFF_FUNCTION)
 	signoff run signoff/ceiba_spm.toml --only $(SIGNOFF_FUNCTION)
 
-test-flow: bank-place bank-check bank-early top-early
+test-flow: bank-place bank-check bank-early top-early-synth
 
-top-early: $(TOP_BUILD)/synth.v
-	signoff run signoff/ceiba_spm.toml --early $(TOP_BUILD)/synth.v
+# CI places only the partition, so the top is judged on its synthesized netlist.
+top-early-synth: $(TOP_BUILD)/synth.v
+	signoff run signoff/ceiba_spm.toml --early $(TOP_BUILD)/synth.v --out build/signoff/ceiba_spm.early-synth
 
 clean:
 	rm -rf build/*
