@@ -5,18 +5,27 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below comes with a
 failing case that was worked through the plan, and the plan was fixed before
 the specification was written. A second review of the fixed plan gave the
-six cases in the second table.
+six cases in the second table, and the two findings of the protocol models
+were added to it.
 
-Covering entries marked *planned* name a test or run that does not exist
-yet. They are updated when the test lands. Bench runs are named by their
-plusargs, flow runs by their make target.
+The last column names the test or run that covers each entry. Bench runs are
+named by their plusargs as the design description lists them, and they run
+with ``make bench`` or ``signoff run signoff/ceiba_spm.toml --only bench``.
+Model runs are ``make model`` (every configuration must finish with no error)
+and ``make model-broken`` (each broken variant must give its own error), as
+the Protocol models note describes. Flow runs are named by their make target
+and their record under ``runs/``. An entry that is not covered yet says so,
+with the reason.
+
+The models and the flow runs were last run as their own notes and records
+state.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 8 28 28
 
    * - Finding
      - Failing case
@@ -32,8 +41,11 @@ First review
      - One entry per line. From the start of a write-back, no write to its
        line is granted (queue heads and bypass are compared with every line
        under write-back) until the SRAM write is done.
-     - ``make model`` (bank pipeline model) and ``+test=ordering``, a write to a
-       line in each cycle of its write-back (*planned*)
+     - ``make model`` (pipeline-data, messages-bank) and ``make model-broken``
+       (pipeline-data variants 1 and 2, messages-bank variant 1).
+       ``+test=ordering``: a write in each cycle of a fence-driven and of an
+       idle write-back of its line, and a write to a line whose write-back
+       started because its slot was needed.
    * - DR-2
      - At power-up no request is decoded and the busy and WCB flags are
        unknown, so a bank's root gate can stay closed through reset. Random
@@ -41,8 +53,8 @@ First review
      - serious
      - Every root-gate and clock-gate enable includes the domain's
        synchronized reset, and root gates stay open for two cycles after it.
-     - ``make xcheck`` with every gate enable unknown at start, and
-       ``+test=reset_core`` (*planned*)
+     - ``make xcheck``, in which Icarus starts every flop and clock-gate latch
+       unknown. ``+test=reset_core``, a core reset in mid-traffic.
    * - DR-3
      - All banks idle and gated with ``E`` = 9. A fence takes 9 and sets ``E``
        to 10, but no gate opens, so every registered bank epoch stays at 9
@@ -52,16 +64,17 @@ First review
        is outstanding, and for requests decoded at either port. Banks report
        their oldest epoch with a valid bit, the minimum is taken in ungated
        top logic, and XQ drives the bus epoch from ``E`` when idle.
-     - ``+test=fence``, a fence and a ``FLUSH`` with every bank gated, and an
-       idle write-back after a lone partial write (*planned*)
+     - ``+test=fence``: a fence from each port and a ``FLUSH`` with every
+       bank gated, each within 150 cycles. ``+test=workload``: reads around
+       the idle write-back of a lone partial write in each bank.
    * - DR-4
      - Under the peak workload at least four banks hold an entry in every
        cycle, so a ``FLUSH`` that waits for every WCB to be empty never ends.
      - serious
      - ``FLUSH`` is a home-agent fence on a snapshot epoch. Its bit clears
        when every bank's epoch has passed it, within 150 core cycles.
-     - ``+test=workload``, a ``FLUSH`` during the workload within the bound
-       (*planned*)
+     - ``+test=workload``, a ``FLUSH`` under the peak workload within 150
+       cycles. ``+test=fence``, fences and ``FLUSH`` under traffic.
    * - DR-5
      - Both receive pointers at 12 and the link reset alone. The write
        pointer returns to 0, so the core sees 20 entries or a torn value and
@@ -71,9 +84,11 @@ First review
        unit, with both sides held until both have left reset. Credits go out
        only once both run, the adapter restarts its counts on ``link_up``, and
        responses for lost requests are not sent.
-     - ``+test=reset_link`` and ``+test=reset_core`` with both FIFOs partly
-       full and a flit in the first cycle after reset, and ``make model`` (credit
-       loops) (*planned*)
+     - ``+test=reset_link`` and ``+test=reset_core``: each reset in
+       mid-traffic, a stray write sent while ``link_up`` is low, and a request
+       at each port in the first cycle after the reset. ``make model``
+       (messages-link) and ``make model-broken`` (messages-link variants 3
+       and 5).
    * - DR-6
      - A core reset alone clears the core's copies of ``BASE`` and the
        windows while the AHB registers keep theirs. Every later request
@@ -84,8 +99,11 @@ First review
        it leaves reset, with ``local_req_ready`` low and no credits until the
        reload is done. Core-owned reads use a handshake that ends with
        ``ERROR`` while the core is in reset.
-     - ``+test=reset_core`` and ``+test=reset_ahb``, an access at each port
-       in the first cycle and an AHB read during a core reset (*planned*)
+     - ``+test=reset_core``: ``EPOCH`` read and ``FLUSH`` written during the
+       reset end with ``ERROR``, ``BASE`` read in the first AHB cycle after
+       it, a request at each port in the first cycle, and a core register read
+       cut by a short reset at each step of its handshake.
+       ``+test=reset_ahb``.
    * - DR-7
      - Word 1 of a line holds a double error. A write of bytes 8 to 11 is
        acknowledged, and its write-back re-encodes the whole word with fresh
@@ -96,8 +114,10 @@ First review
        check field, and a partly covered uncorrectable word is written
        poisoned and counted with its line. ``ECC_INJECT`` lets the bench reach
        both paths through the ports.
-     - ``tests/test_model.py`` (run, passes) and ``+test=ecc``, single and double
-       errors in a touched, a partly touched and an untouched word (*planned*)
+     - ``+test=ecc``: single and double errors in a touched, a partly touched
+       and an untouched word in every bank, two words poisoned by one
+       write-back, and 24 write-backs in a row that each poison four words.
+       ``tests/test_model.py``.
    * - DR-8
      - An equal mix of remote reads and writes needs 0.8 response flits a
        cycle over a reservation held about 15 cycles, so 12 flits. With 8
@@ -106,7 +126,8 @@ First review
      - A 16-entry transmit FIFO, both loops derived in the specification, and
        an equal mix of remote reads and writes in the window that measures
        ``flit_accept_pct``.
-     - ``+test=workload``, ``FIGURE flit_accept_pct`` at 100 (*planned*)
+     - ``+test=workload``, ``FIGURE flit_accept_pct`` of at least 100 as a
+       sign-off goal.
    * - DR-9
      - The AHB domain holds about 200 flops and a partition chain 850 to
        1,000. Chains kept to one top domain could not be within 5% of each
@@ -115,8 +136,10 @@ First review
      - Top chains may cross the top's domains, all on ``scan_clk0`` in test
        modes, with a lockup latch between clock trees. The common length is
        set from the partition's flop count.
-     - chain report and the scan shift simulation through every chain
-       (*planned*)
+     - ``make scan-describe scan-shift`` (scan-01): 71 chains of 832 to 849
+       flops with 13 lockup latches, and every chain shifted in its phase.
+       Shift hold, and the margin of the lockup latches, wait for sign-off
+       timing on a database with a clock tree.
    * - DR-10
      - A combinational ready from XR back to the banks crosses the spine
        three times (about 940 um), about 1,170 ps in RVT against a 1,000 ps
@@ -125,40 +148,51 @@ First review
      - Arbitrate one cycle ahead: a registered flag at RD, grants registered
        at the spine centre at the BO edge, and a shared AND-OR bus per port
        driven in the next cycle.
-     - ``make top-place`` (BO to XR paths) and ``+test=workload``,
-       ``FIGURE read_latency_cycles`` at 8 (*planned*)
+     - ``+test=workload``, ``FIGURE read_latency_cycles`` of 8.
+       ``make top-place`` (top-02) fails on this path: the grant to the
+       farthest partition's ``local_rsp_ready``, its arc to the response
+       fields and the OR of eight buses take 1,426 ps against 936 ps, for
+       -490 ps with ideal clocks. This is open, and the fix of DR-10 does not
+       yet hold in placed timing.
    * - DR-11
      - Two input-queue entries a port leave no margin if the credit return
        is registered again at the top.
      - minor
      - Two entries only while XQ uses the bank's registered credit directly,
        otherwise three.
-     - ``make model`` (credit loops) and ``+test=backpressure`` (*planned*)
+     - ``make model-broken`` (pipeline-data variant 8, a credit returned too
+       early overflows the queue). ``+test=backpressure``. The models run
+       with a queue of one entry, so depth 2 is covered by the bench alone.
    * - DR-12
      - With one fence outstanding a port, each fence stalls its port for a
        whole completion.
      - minor
      - Four fences a port, completing in order.
-     - ``tests/test_model.py`` (run, passes) and ``+test=fence`` (*planned*)
+     - ``+test=fence``, six fences back to back with the fifth waiting at the
+       port. ``tests/test_model.py``.
    * - DR-13
      - A write-back holding the SRAM can push an isolated read past 8 cycles.
      - minor
      - Requests take the SRAM ahead of write-backs unless the WCB is full or
-       a needed write-back has waited 4 SRAM cycles.
-     - ``+test=workload``, ``FIGURE read_latency_cycles`` (*planned*)
+       a needed write-back has lost 4 SRAM cycles.
+     - ``+test=workload``: ``FIGURE read_latency_cycles``, and an isolated
+       read of 8 cycles beside a write-back in progress, behind a fence that
+       drains its bank, and around an idle write-back, in every bank.
    * - DR-14
      - The kit's SRAM simulation model ORs a write into the old word.
      - minor
      - The SRAM wrappers come with a simulation model of their own.
-     - ``+test=random +seed=1``, overwrites read back (*planned*)
+     - ``+test=random +seed=1`` and ``+test=random +seed=2``, overwrites read
+       back.
    * - DR-15
      - In the flow, an ICG whose test enable is held at 1 passes no edge in
        the timer, so shift hold is never repaired.
      - minor
      - ``scan_en`` and ``test_mode`` stay free in the flow's SDC. Sign-off
        modes set them by case analysis.
-     - ``signoff run signoff/spm_bank.toml`` and
-       ``signoff run signoff/ceiba_spm.toml``, hold in shift (*planned*)
+     - ``make bank-grt`` (bank-07): shift hold +28.9 ps at SS and +5.0 ps at
+       FF with sign-off's shift SDC. Still planned at the top and in
+       ``signoff run``, since neither level has a routed database yet.
    * - DR-16
      - A window is narrowed while a remote write waits at XQ, and the write
        lands after software closed the window.
@@ -166,7 +200,8 @@ First review
      - Checks use the shadows only at admission. Requests admitted before
        the register write completes are served under the old window, as the
        interface states.
-     - ``+test=errors`` (*planned*)
+     - ``+test=errors``, a window narrowed and closed with remote requests in
+       flight, and ``BASE`` moved with local requests in flight.
    * - DR-17
      - One source point per bump reads about twice the drop of points on the
        straps under the pad, and the first bump reading gave each rail a
@@ -174,41 +209,48 @@ First review
      - minor
      - The bumps are a 50 um checkerboard array, each fed as several points
        on the M9 straps under its pad.
-     - ``signoff run signoff/ceiba_spm.toml``, static IR (*planned*)
+     - ``make top-bumps`` (top-02): 13 x 5 bumps, 198 VDD and 192 VSS source
+       points. The static IR check itself is still planned, because the top
+       has no routed database.
    * - DR-18
      - The top's named registers and spine repeaters suggest about 20,000
        cells rather than 16,000.
      - minor
      - The estimate is corrected after the first synthesis, never padded or
        cut.
-     - ``make top-synth``, the first top-level synthesis (*planned*)
+     - ``make top-synth`` (top-01): 42,608 standard cells, mostly the two
+       link FIFOs. The specification now carries the measured counts.
    * - DR-19
      - The stock tree clocked the hardened blocks' flops up to 85 ps after
        the top's, which costs hold repair on about 1,260 bank inputs.
      - minor
      - XQ and XR are balanced to the partitions' clock insertion.
-     - ``signoff run signoff/ceiba_spm.toml``, hold and hold-buffer share
-       (*planned*)
+     - Still planned: the top's clock tree is not built, so its hold and
+       hold-buffer share are not measured. The bank alone has 3.49% of its
+       cell area in hold buffers (bank-07).
    * - DR-20
      - SLVT leaks about 40 times RVT at SS and 100 C, so a 25% SLVT share can
        break the idle-power target on its own.
      - minor
      - The SLVT share is set from the idle target as well as from its cap.
-     - idle-power and SLVT scripts at SS (*planned*)
+     - bank-01, both levels built without SLVT. ``make cell-mix`` (SLVT share
+       and hold-buffer area) and ``make idle-power`` (idle against full load,
+       at SS), which read the latest database of each level.
    * - DR-21
      - A stream of partial writes to distinct lines of one bank drains at one
        per two cycles, below the stated acceptance.
      - minor
      - The specification counts it as a bank conflict, outside the
        conflict-free window.
-     - ``make model`` (bank pipeline model) (*planned*)
+     - ``+test=workload``, whose conflict-free window keeps the two ports on
+       separate banks. The drain rate itself is not measured by any run.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 26 18 14
+   :widths: 4 28 8 24 24 12
 
    * - Case
      - Failing case
@@ -224,9 +266,11 @@ Second review
      - A write-back that has started, or that a fence or ``FLUSH`` needs,
        takes the SRAM after ``WRITEBACK_PATIENCE`` (4) lost SRAM cycles, for
        its read and again for its write.
-     - ``+test=fence``, a fence under a request stream to one bank, and ``make
-       model`` (*planned*)
-     - not built yet (bank)
+     - ``+test=fence``: steady reads to one bank while a fence waits on its
+       write-back, and in every bank a fence behind partial writes under
+       steady reads from both ports. ``make model-broken`` (pipeline-data
+       variant 6, messages-bank variant 4).
+     - built (bank RTL)
    * - 2
      - A write to line 5 is in BI in the cycle in which line 5's entry starts
        its idle write-back. The write merges at the next edge, after the RMW
@@ -234,8 +278,10 @@ Second review
      - serious
      - A write-back is not started for a line that matches a write in BI or
        a write being granted in that cycle.
-     - ``make model`` (bank pipeline model) and ``+test=ordering`` (*planned*)
-     - not built yet (bank)
+     - ``+test=ordering``: a write in each cycle around the idle write-back
+       of its line, and a write granted in the cycle that a direct write-back
+       is selected. ``make model-broken`` (pipeline-data variant 3).
+     - built (bank RTL)
    * - 3
      - The link is reset alone while a remote write has sent its header but
        not its data flit, and a remote fence is outstanding. The decoder then
@@ -247,8 +293,9 @@ Second review
        No credit is returned (``link_up`` low) until every remote request
        admitted before the reset, fences included, has finished and its
        response has been discarded.
-     - ``+test=reset_link`` (*planned*)
-     - fixed (top RTL)
+     - ``+test=reset_link``, a link reset in mid-traffic with fences in
+       flight. ``make model-broken`` (messages-link variant 3).
+     - built (top RTL)
    * - 4
      - After a reset of the slice's link unit the adapter keeps its old credit
        count and overruns the 16-entry receive FIFO.
@@ -256,8 +303,10 @@ Second review
      - New output ``link_up`` (``clk_link``), low while either side of the
        link unit is in reset or draining. The adapter stops sending and
        restarts both credit counts on it.
-     - ``+test=reset_link`` and ``+test=reset_core`` (*planned*)
-     - fixed (top RTL)
+     - ``+test=reset_link`` (``link_up`` low during the reset and rising
+       within 3,000 cycles) and ``+test=reset_core``. ``make model-broken``
+       (messages-link variant 5).
+     - built (top RTL)
    * - 5
      - The AHB domain is reset alone. Its registers return to zero, but the
        core's shadows keep the old ``BASE`` and windows, so software reads one
@@ -266,8 +315,10 @@ Second review
      - Shadows reload when either the AHB or the core domain leaves reset. No
        new local or remote request is admitted from the reset's arrival in
        the core until that reload is done.
-     - ``+test=reset_ahb`` (*planned*)
-     - not built yet (register block)
+     - ``+test=reset_ahb``: ``local_req_ready`` low during the AHB reset,
+       ``BASE`` read in the first cycle after it, requests at each port in
+       the first cycle, and the reset values in force afterwards.
+     - built (register block)
    * - 6
      - A write is on the bus in cycle ``t`` and shows in the bank's report at
        the top only at ``t+3``. With one cycle of bus history, a fence can see
@@ -277,5 +328,36 @@ Second review
      - The bank's report is registered in the bank and again at the top, and
        the home agent includes each port's bus epoch from the current cycle
        and the two before.
-     - ``make model`` and ``+test=fence`` (*planned*)
-     - fixed (top RTL), not built yet (bank)
+     - ``make model-broken`` (pipeline-fences variant 4). ``+test=fence``, a
+       partial write in each bank with a fence right behind it, and a core
+       reset at each fence completion that must keep every write the fence
+       covers.
+     - built (bank and top RTL)
+   * - Model finding 1
+     - Both ports write line ``L`` in most cycles. Each write in BI or being
+       granted holds off the start of ``L``'s needed write-back, and the SRAM
+       patience does not help because the write-back has not started, so a
+       fence waiting on it never completes.
+     - serious
+     - Start patience: after ``WRITEBACK_PATIENCE`` (4) cycles in which only
+       the start compare blocked the write-back, the arbiter grants no write
+       to its line until it starts.
+     - ``+test=model_cases``: both ports writing one line as fast as they
+       can with fences and a ``FLUSH`` meanwhile, and the model's eight-request
+       trace at 19 relative offsets of the two ports. ``make model-broken``
+       (pipeline-data variant 7).
+     - built (bank RTL)
+   * - Model finding 2
+     - ``link_up`` falls and rises again while a transmit credit that the
+       adapter sent before the fall is still on the wire. The slice counts it
+       after the rise on top of the fresh credits, and holds more credits than
+       the adapter has buffer.
+     - serious
+     - ``link_up`` stays low for at least 32 ``clk_link`` cycles, and the
+       adapter delivers every flit and credit within 16 cycles of seeing it
+       fall.
+     - ``+test=model_cases``, link reset pulses against an adapter that takes
+       up to 16 cycles to deliver, half of them just after ``link_up`` rises.
+       ``+test=random +seed=2`` with the same slow adapter. ``make
+       model-broken`` (messages-link variant 2).
+     - built (top RTL)
