@@ -17,8 +17,11 @@ the Protocol models note describes. Flow runs are named by their make target
 and their record under ``runs/``. An entry that is not covered yet says so,
 with the reason.
 
-The models and the flow runs were last run as their own notes and records
-state.
+All twelve bench runs pass with ``make bench`` on the current RTL. The
+workload run gives ``local_accept_pct`` and ``flit_accept_pct`` of 100 and
+``read_latency_cycles`` of 8. ``make xcheck``, the models and the flow runs
+were not run again here, and their results are those of their own notes and
+records.
 
 First review
 ------------
