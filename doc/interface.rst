@@ -380,7 +380,7 @@ AHB-Lite port (south edge, ``clk_ahb``)
 The slave takes 32-bit single transfers and undefined-length bursts.
 ``ahb_hsize`` other than word, an unaligned address or an address with no
 register gives a two-cycle ``ERROR`` response. ``hprot`` and ``hmastlock`` are
-ignored. Writes to read-only registers are ignored with an ``OKAY`` response.
+ignored. Writes to read-only registers are ignored with an ``OKAY`` response, except that an access to a core-owned register ends with ``ERROR`` while the core is in reset.
 Only ``haddr[11:0]`` is decoded.
 ``ahb_hreadyout`` is low while the slave is in reset, which lasts until the
 second rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises. A transfer started
