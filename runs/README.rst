@@ -109,3 +109,30 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - n/a
      - 4,919
+   * - `power-01-cell-mix <power-01-cell-mix.rst>`_
+     - both
+     - placement (bank also global route)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,456 and 9,219
+   * - `power-01-idle-power <power-01-idle-power.rst>`_
+     - both
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,456 and 9,219
+   * - `power-01-ir-drop <power-01-ir-drop.rst>`_
+     - both
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,456 and 9,219

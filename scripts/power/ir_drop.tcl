@@ -11,6 +11,21 @@ set dbu [$block getDbUnitsPerMicron]
 set supply 0.63
 set scale 1.25
 
+# SUPPLY PINS
+# An instance whose supply pin is on no net draws nothing in the analysis and draws no warning
+# either, so every such pin stops the check.
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      lappend open_pins "[$inst getName]/[[$term getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_pins]} {
+  error "[llength $open_pins] supply pins on no net, first [lindex $open_pins 0]"
+}
+
 # ACTIVITY
 # Functional: the busy window of the workload, as dumped from the netlist. No clock is defined,
 # so that the dumped activity of the gated clocks stands.
@@ -182,6 +197,11 @@ proc write_sources {file net voltage} {
 }
 
 # DROP PER RAIL
+# The platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021). The values
+# are the ones that the sign-off tool's notes on ASAP7 give for them.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 set results {}
 set stem [file rootname $::env(RESULT)]
 foreach {net voltage} [list VDD $supply VSS 0.0] {
