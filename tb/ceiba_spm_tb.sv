@@ -1027,6 +1027,50 @@ module ceiba_spm_tb;
     end
   endtask
 
+  // With no fence or FLUSH outstanding, every write that a bank holds
+  // carries the current epoch, so every bank epoch equals EPOCH. The register
+  // holding the bank under test is read first, while its writes are held.
+  task automatic check_bank_epochs_current(input logic [7:0] epoch, input int bank, input string where);
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] all_banks;
+    if (bank < 4) begin
+      reg_read(REG_BANK_EPOCH_LO, low);
+      reg_read(REG_BANK_EPOCH_HI, high);
+    end else begin
+      reg_read(REG_BANK_EPOCH_HI, high);
+      reg_read(REG_BANK_EPOCH_LO, low);
+    end
+    reg_read(REG_EPOCH, value);
+    if (value[7:0] != epoch) begin
+      fail($sformatf("%s: EPOCH moved from %0d to %0d with no fence issued", where, epoch, value[7:0]));
+      return;
+    end
+    all_banks = {high, low};
+    for (int index = 0; index < 8; index++)
+      if (all_banks[8*index +: 8] != epoch)
+        fail($sformatf("%s: bank %0d epoch reads %0d, EPOCH is %0d", where, index, all_banks[8*index +: 8], epoch));
+  endtask
+
+  // One, two or three partial writes sit in a bank's buffer while the bank
+  // epochs are read.
+  task automatic bank_epoch_case(input int bank, input int entries);
+    int lines [$];
+    int latency;
+    logic [31:0] epoch;
+    for (int i = 0; i < entries; i++)
+      lines.push_back(line_in_bank(bank, 136 + i));
+    preload(lines);
+    fence(PORT_LOCAL, latency);
+    reg_read(REG_EPOCH, epoch);
+    foreach (lines[i])
+      send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h0000_3c00 << i);
+    repeat (12) @(posedge clk_core);
+    check_bank_epochs_current(epoch[7:0], bank, $sformatf("%0d partial writes held in bank %0d", entries, bank));
+    drain_idle();
+  endtask
+
   task automatic core_reset_pulse(input int hold_cycles);
     $display("NOTE %0.3f ns: rst_core_n falls", $realtime);
     rst_core_n = 1'b0;
@@ -1213,9 +1257,14 @@ module ceiba_spm_tb;
 
     fence_reset_random(48);
 
+    for (int bank = 0; bank < 8; bank++)
+      for (int entries = 1; entries <= 3; entries++)
+        bank_epoch_case(bank, entries);
+
     for (int bank = 0; bank < 8; bank++) begin
       held_write_case(bank);
-      remote_held_write_case(bank);
+      for (int reads = 4; reads <= 7; reads++)
+        remote_held_write_case(bank, reads);
     end
 
     sweep();
@@ -1315,12 +1364,11 @@ module ceiba_spm_tb;
     quiesce(2000);
   endtask
 
-  // Remote reads to two banks fill the remote response path, so that a
-  // remote write right behind them waits for response room in its bank's
-  // remote input queue. A remote fence behind the write must wait for it, so
-  // a core reset at the fence's completion must keep it.
-  task automatic remote_held_write_case(input int bank);
-    int other;
+  // Remote reads to one bank come faster than their two-flit responses
+  // leave, so that a remote write right behind them waits for response room
+  // in the bank's remote input queue. A remote fence behind the write must
+  // wait for it, so a core reset at the fence's completion must keep it.
+  task automatic remote_held_write_case(input int bank, input int reads);
     int line;
     int lines [$];
     logic [255:0] base_image;
@@ -1330,21 +1378,17 @@ module ceiba_spm_tb;
     int fence_tag;
     bit done;
 
-    other = (bank + 3) % 8;
     line = line_in_bank(bank, 122);
     lines.push_back(line);
     lines.push_back(line_in_bank(bank, 123));
-    lines.push_back(line_in_bank(other, 123));
     preload(lines);
     base_image = expected_line(line);
     line_directed[line] = 1;
     data = random_data();
     be = 32'h0ff0_0000;
 
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < reads; i++)
       send(PORT_REMOTE, OP_READ, line_in_bank(bank, 123), '0, '0);
-      send(PORT_REMOTE, OP_READ, line_in_bank(other, 123), '0, '0);
-    end
     submit(PORT_REMOTE, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag);
     submit(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, fence_tag);
     wait_done(PORT_REMOTE, fence_tag, 2000, done);
@@ -1355,8 +1399,8 @@ module ceiba_spm_tb;
     submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
     wait_done(PORT_LOCAL, tag, 2000, done);
     if (responses[PORT_LOCAL][tag].rdata !== merge(base_image, data, be))
-      fail($sformatf("bank %0d: a remote write that waited in the input queue ahead of a remote fence was lost in a core reset after the fence",
-                     bank));
+      fail($sformatf("bank %0d: a remote write behind %0d reads, ahead of a remote fence, was lost in a core reset after the fence",
+                     bank, reads));
     line_directed[line] = 0;
     line_set(line, merge(base_image, data, be), '0);
     quiesce(2000);
@@ -1403,6 +1447,7 @@ module ceiba_spm_tb;
   // issued then must wait for that write to reach the SRAM, so a core reset
   // at the fence's completion must keep it.
   task automatic held_write_case(input int bank);
+    logic [31:0] epoch;
     int other;
     int line;
     int lines [$];
@@ -1435,6 +1480,8 @@ module ceiba_spm_tb;
     repeat (20) @(posedge clk_core);
     submit(PORT_LOCAL, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag);
     repeat (30) @(posedge clk_core);
+    reg_read(REG_EPOCH, epoch);
+    check_bank_epochs_current(epoch[7:0], bank, $sformatf("a write held in bank %0d's input queue", bank));
 
     fork
       begin
@@ -2172,10 +2219,9 @@ module ceiba_spm_tb;
             u_ahb.write(32'h0000_0004, {8'h0, slice_base}, error);
             if (error)
               fail("AHB write of BASE during the core reset returned ERROR");
-            // The specification answers OKAY here and the interface's
-            // register note ERROR, so either is taken.
             u_ahb.write(32'h0000_0050, 32'h0000_00ff, error);
-            $display("NOTE AHB write of the read-only EPOCH during the core reset: %s", error ? "ERROR" : "OKAY");
+            if (!error)
+              fail("AHB write of the read-only EPOCH during the core reset did not return ERROR");
             reg_expect(REG_STATUS, 32'h3, 32'h1);
             repeat (8) @(posedge clk_ahb);
             while (rst_core_n !== 1'b1)
