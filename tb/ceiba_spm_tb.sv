@@ -1053,9 +1053,10 @@ module ceiba_spm_tb;
         fail($sformatf("%s: bank %0d epoch reads %0d, EPOCH is %0d", where, index, all_banks[8*index +: 8], epoch));
   endtask
 
-  // One, two or three partial writes sit in a bank's buffer while the bank
-  // epochs are read.
-  task automatic bank_epoch_case(input int bank, input int entries);
+  // Partial writes sit in a bank's buffer while the bank epochs are read.
+  // Whole-line writes ahead of them are written back at once, so that the
+  // last partial write can sit alone in a later buffer entry.
+  task automatic bank_epoch_case(input int bank, input int entries, input int whole);
     int lines [$];
     int latency;
     logic [31:0] epoch;
@@ -1065,7 +1066,7 @@ module ceiba_spm_tb;
     fence(PORT_LOCAL, latency);
     reg_read(REG_EPOCH, epoch);
     foreach (lines[i])
-      send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h0000_3c00 << i);
+      send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), (i < whole) ? '1 : 32'h0000_3c00 << i);
     repeat (12) @(posedge clk_core);
     check_bank_epochs_current(epoch[7:0], bank, $sformatf("%0d partial writes held in bank %0d", entries, bank));
     drain_idle();
@@ -1247,6 +1248,10 @@ module ceiba_spm_tb;
         fence_reset_case(bank, writes);
 
     for (int bank = 0; bank < 8; bank++)
+      for (int port = 0; port < 2; port++)
+        write_then_fence_case(bank, port);
+
+    for (int bank = 0; bank < 8; bank++)
       for (int fillers = 0; fillers < 4; fillers++) begin
         merge_epoch_case(bank, fillers, 1'b0, 1'b0);
         merge_epoch_case(bank, fillers, 1'b1, 1'b0);
@@ -1257,12 +1262,16 @@ module ceiba_spm_tb;
 
     fence_reset_random(48);
 
-    for (int bank = 0; bank < 8; bank++)
+    for (int bank = 0; bank < 8; bank++) begin
       for (int entries = 1; entries <= 3; entries++)
-        bank_epoch_case(bank, entries);
+        bank_epoch_case(bank, entries, 0);
+      bank_epoch_case(bank, 2, 1);
+      bank_epoch_case(bank, 3, 2);
+    end
 
     for (int bank = 0; bank < 8; bank++) begin
-      held_write_case(bank);
+      held_write_case(bank, 0);
+      held_write_case(bank, 1);
       for (int reads = 4; reads <= 7; reads++)
         remote_held_write_case(bank, reads);
     end
@@ -1406,6 +1415,26 @@ module ceiba_spm_tb;
     quiesce(2000);
   endtask
 
+  // A partial write into an empty bank with a fence right behind it on the
+  // same port. Until the bank's report shows the write, only the bus epochs
+  // hold the fence back, so a core reset at the fence's completion must keep
+  // the write.
+  task automatic write_then_fence_case(input int bank, input int port);
+    int lines [$];
+    int tag;
+    bit done;
+    lines.push_back(line_in_bank(bank, 140));
+    preload(lines);
+    drain_idle();
+    send(port, OP_WRITE, lines[0], random_data(), 32'h0003_c000);
+    submit(port, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+    wait_done(port, tag, 2000, done);
+    core_reset_pulse(20);
+    wait_ready(2000);
+    send(PORT_LOCAL, OP_READ, lines[0], '0, '0);
+    quiesce(2000);
+  endtask
+
   // Fences from either port under random traffic of both ports to one bank,
   // each followed by a core reset as soon as it completes. Every write that
   // the fence covers must survive the reset.
@@ -1442,11 +1471,12 @@ module ceiba_spm_tb;
     end
   endtask
 
-  // A local write waits alone in a bank's input queue, because the bank's
-  // local response queue is full while local_rsp_ready is low. A remote fence
+  // A local write waits in a bank's input queue, because the bank's local
+  // response queue is full while local_rsp_ready is low. An extra read
+  // ahead of it puts the write in the queue's second entry. A remote fence
   // issued then must wait for that write to reach the SRAM, so a core reset
   // at the fence's completion must keep it.
-  task automatic held_write_case(input int bank);
+  task automatic held_write_case(input int bank, input int extra);
     logic [31:0] epoch;
     int other;
     int line;
@@ -1475,7 +1505,7 @@ module ceiba_spm_tb;
     for (int i = 0; i < 6; i++)
       send(PORT_LOCAL, OP_READ, line_in_bank(other, 121), '0, '0);
     repeat (20) @(posedge clk_core);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4 + extra; i++)
       send(PORT_LOCAL, OP_READ, line_in_bank(bank, 121), '0, '0);
     repeat (20) @(posedge clk_core);
     submit(PORT_LOCAL, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag);
