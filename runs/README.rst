@@ -136,3 +136,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 4,456 and 9,219
+   * - `top-03-synchronizer-pairs <top-03-synchronizer-pairs.rst>`_
+     - ceiba_spm
+     - placement
+     - -457.2
+     - -363,993
+     - +20.7 (FF)
+     - n/a
+     - n/a
+     - 9,205

@@ -66,6 +66,30 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a top chain passes between the core, link and AHB clock trees"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]",
+  "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+  "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
+  "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+  "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]",
+]
+reason = "the slave decodes haddr[11:0] only, ignores hprot and hmastlock, and needs only htrans[1] and no burst type to tell a transfer from an idle"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+  "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+]
+reason = "no register has a writable field in bits 24 to 30"
+
+[[allow]]
+what = "unread_input"
+names = ["local_req_addr[0]", "local_req_addr[1]", "local_req_addr[2]", "local_req_addr[3]", "local_req_addr[4]"]
+reason = "every request names a whole line, so the byte offset within the line is ignored"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -74,8 +98,12 @@ from = [
   "u_link_unit.u_rx_fifo.rd_gray",
   "u_link_unit.u_tx_fifo.wr_gray",
   "u_link_unit.u_tx_fifo.rd_gray",
+  "u_link_unit.u_rx_fifo.wr_bin[4]",
+  "u_link_unit.u_rx_fifo.rd_bin[4]",
+  "u_link_unit.u_tx_fifo.wr_bin[4]",
+  "u_link_unit.u_tx_fifo.rd_bin[4]",
 ]
-reason = "Gray-coded FIFO pointers, each through a two-stage synchronizer in the other domain"
+reason = "Gray-coded FIFO pointers, each through a two-stage synchronizer in the other domain; synthesis merges the pointer's top bit with the binary count's"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -93,16 +121,20 @@ from = [
   "u_regs.u_shadow.cfg_hold",
   "u_regs.u_bridge.cack",
   "u_link_unit.u_ctrl.link_up",
-  "core_rst_n",
 ]
 to = ["u_regs.u_ahb_slave.u_sync.stage1"]
 reason = "shadow load request, reload hold, register acknowledge, link and core reset status into the AHB domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_ahb_slave.give", "u_regs.u_ahb_slave.dirty", "ahb_rst_n"]
+from = ["u_regs.u_ahb_slave.give", "u_regs.u_ahb_slave.dirty"]
 to = ["u_regs.u_shadow.u_sync.stage1"]
 reason = "shadow load offer, pending write and the AHB reset into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst_n", "u_ahb_reset.rst_n"]
+reason = "the core reset into the AHB status bits, and the AHB reset into the shadow reload, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,6 +156,12 @@ reason = "settings and register requests held stable while give or creq is high,
 scheme = "qualified"
 from = ["u_regs.u_bridge.cresp_*"]
 reason = "register read data held stable while cack is high, read behind its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["func"]
+reason = "scan paths where a top chain passes between trees; in the functional mode scan_en holds every scan register on its D input, so no SI input is ever captured"
 
 [[crossing]]
 scheme = "reset"

@@ -77,14 +77,54 @@ foreach inst $flops {
 }
 dict for {port members} $domain_flops { puts "scan: $port [llength $members] registers" }
 
+# SYNCHRONIZER PAIRS
+# A synchronizer's first stage may feed its second stage and nothing else,
+# so the chain enters the second stage straight from the first. The second
+# stage is the register whose D input the first stage drives, directly or
+# through one inverter or buffer.
+proc d_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[regexp {^(INV|BUF)} $master]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          foreach next [[$pin getNet] getITerms] {
+            if {[$next isInputSignal] && [string match SDFH* [[[$next getInst] getMaster] getName]] && [[$next getMTerm] getName] eq "D"} {
+              lappend found [$next getInst]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set second_stage [dict create]
+foreach inst $flops {
+  if {![string match {*stage1*} [$inst getName]]} continue
+  set loads [d_loads [[$inst findITerm QN] getNet]]
+  if {[llength $loads] != 1} { error "[$inst getName] drives [llength $loads] registers, not one second stage" }
+  dict set second_stage $inst [lindex $loads 0]
+}
+set second_stages [dict values $second_stage]
+puts "scan: [dict size $second_stage] synchronizer pairs"
+
 # ROUGH PLACEMENT
 # The chains are ordered by location, so the cells get a first placement
 # here. The placement stage starts again from scratch.
 global_placement -density 0.6 -overflow 0.3
 
 proc by_location {insts} {
+  global second_stage second_stages
   set keyed {}
   foreach inst $insts {
+    if {$inst in $second_stages} continue
     lassign [$inst getLocation] x y
     set column [expr {$x / (20 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set rank [expr {$column % 2 ? -$y : $y}]
@@ -92,15 +132,25 @@ proc by_location {insts} {
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+    set inst [lindex $item 2]
+    lappend ordered $inst
+    if {[dict exists $second_stage $inst]} { lappend ordered [dict get $second_stage $inst] }
   }
   return $ordered
 }
 
-# CHAIN ASSIGNMENT
-# Link and AHB registers sit inside chains that begin and end on core
-# registers, so every chain end is timed against clk_core in the functional
-# mode. No chain ends on the first stage of a synchronizer.
+# A slice of an ordered list takes one register more rather than end on a
+# synchronizer's first stage.
+proc take {order first count} {
+  global second_stage
+  set slice [lrange $order $first [expr {$first + $count - 1}]]
+  if {[llength $slice] && [dict exists $second_stage [lindex $slice end]]} {
+    set slice [lrange $order $first [expr {$first + $count}]]
+  }
+  return $slice
+}
+
+# TOP CHAIN PORTS
 # The RTL wires the partition chains to their ports. The top chains are the
 # scan_out ports that no partition drives.
 proc port_index {name} {
@@ -123,6 +173,10 @@ foreach bterm [$block getBTerms] {
 set top_ports [lsort -integer $top_ports]
 set top_chains [llength $top_ports]
 
+# CHAIN ASSIGNMENT
+# Link and AHB registers sit inside chains that begin and end on core
+# registers, so every chain end is timed against clk_core in the functional
+# mode.
 set core_order [by_location [dict get $domain_flops clk_core]]
 set other_order [concat [by_location [dict get $domain_flops clk_link]] [by_location [dict get $domain_flops clk_ahb]]]
 set total [llength $flops]
@@ -130,17 +184,15 @@ set chains {}
 set core_next 0
 set other_next 0
 for {set chain 0} {$chain < $top_chains} {incr chain} {
-  set length [expr {$total / $top_chains + ($chain < $total % $top_chains)}]
-  set others [lrange $other_order $other_next [expr {$other_next + $length - 3}]]
+  set length [expr {($total - $core_next - $other_next) / ($top_chains - $chain)}]
+  set others [take $other_order $other_next [expr {$length - 3}]]
   incr other_next [llength $others]
-  set core_count [expr {$length - [llength $others]}]
-  set cores [lrange $core_order $core_next [expr {$core_next + $core_count - 1}]]
-  incr core_next $core_count
-  for {set turn 0} {$turn < [llength $cores] && [string match {*stage1*} [[lindex $cores end] getName]]} {incr turn} {
-    set cores [linsert [lrange $cores 0 end-1] 0 [lindex $cores end]]
-  }
+  set cores [take $core_order $core_next [expr {$length - [llength $others]}]]
+  if {$chain == $top_chains - 1} { set cores [lrange $core_order $core_next end] }
+  incr core_next [llength $cores]
   if {[llength $others]} {
-    set members [concat [lrange $cores 0 0] $others [lrange $cores 1 end]]
+    set head [expr {[dict exists $second_stage [lindex $cores 0]] ? 1 : 0}]
+    set members [concat [lrange $cores 0 $head] $others [lrange $cores [expr {$head + 1}] end]]
   } else {
     set members $cores
   }
