@@ -7,7 +7,7 @@ BENCH_JSON   = python3 -c 'import json, sys; d = json.load(open("$(BENCH_DESIGN)
 BENCH_RTL    = $(shell $(call BENCH_JSON," ".join(d["files"])))
 BENCH_TB     = $(shell $(call BENCH_JSON," ".join(d["bench"]["files"])))
 
-.PHONY: bench xcheck
+.PHONY: bench bench-build xcheck
 
 # The bench takes its design and bench files from the design description,
 # so that it builds exactly what sign-off builds.
@@ -18,27 +18,13 @@ $(BENCH_DIR)/obj/Vceiba_spm_tb: $(BENCH_DESIGN) $(BENCH_RTL) $(BENCH_TB)
 	  --top-module ceiba_spm_tb -Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB)
 
-# Every run from the project's root, with the core period last as sign-off
-# adds it. A run passes only when its last line before the simulator's own
-# closing report is BENCH PASS.
-bench: $(BENCH_DIR)/obj/Vceiba_spm_tb
-	@$(call BENCH_JSON,"\n".join(d["bench"]["plusargs"])) > $(BENCH_DIR)/runs.txt
-	@failed=0; \
-	while read -r run; do \
-	  name=$$(echo $$run | sed 's/^+//; s/ +/,/g'); \
-	  start=$$(date +%s.%N); \
-	  timeout 120 $(BENCH_DIR)/obj/Vceiba_spm_tb $$run +period_ns=1 > $(BENCH_DIR)/logs/$$name.log 2>&1; \
-	  status=$$?; \
-	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(sed -e '/^- .*Verilog \$$finish/,$$d' -e '/^- S i m u l a t i o n/,$$d' $(BENCH_DIR)/logs/$$name.log | tail -n 1); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/logs/$$name.log; then \
-	    printf "PASS  %-28s %6.1f s\n" "$$name" "$$took"; \
-	  else \
-	    printf "FAIL  %-28s %6.1f s  %s\n" "$$name" "$$took" "$$(grep -m1 '^FAIL' $(BENCH_DIR)/logs/$$name.log)"; \
-	    failed=$$((failed + 1)); \
-	  fi; \
-	done < $(BENCH_DIR)/runs.txt; \
-	if [ $$failed -ne 0 ]; then echo "bench: $$failed runs failed"; exit 1; fi
+# The bench is judged by sign-off alone. bench-build only compiles it for a
+# debugging session, for example `build/bench/obj/Vceiba_spm_tb +test=fence
+# +trace +period_ns=1`.
+bench:
+	signoff run signoff/ceiba_spm.toml --only design,bench --out $(BENCH_DIR)/signoff
+
+bench-build: $(BENCH_DIR)/obj/Vceiba_spm_tb
 
 # FOUR-STATE POWER-UP CHECK
 # Icarus starts every flop and latch at X, clock-gate latches included. The
