@@ -145,3 +145,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 9,205
+   * - `top-04-supply-pins-and-grid <top-04-supply-pins-and-grid.rst>`_
+     - ceiba_spm
+     - placement
+     - -523.7
+     - -361,320
+     - +5.8 (FF)
+     - n/a
+     - n/a
+     - 9,464

@@ -10,7 +10,7 @@ set height [expr {double([$die dy]) / $dbu}]
 
 # BUMP ARRAY
 # VDD and VSS bumps alternate on a 50 um checkerboard centred on the die.
-# Each 16 um pad feeds the M9 straps of its own net beneath it at three
+# Each 16 um pad feeds the M9 straps of its own net beneath it at five
 # points along each strap.
 set pitch 50.0
 set pad 16.0
@@ -43,7 +43,7 @@ for {set column 0} {$column < $columns} {incr column} {
       lassign [lmap value $strap {expr {double($value) / $dbu}}] x_min x_max y_min y_max
       set strap_x [expr {($x_min + $x_max) / 2}]
       if {abs($strap_x - $x) > $pad / 2 || $y < $y_min || $y > $y_max} continue
-      foreach offset {-6.0 0.0 6.0} {
+      foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
         dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
       }
       incr fed

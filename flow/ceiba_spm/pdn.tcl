@@ -10,16 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD-CELL AND MESH GRID
 # Rails on M1 and M2, M5 and M6 straps where the top has cells, M7 straps over
 # the whole die, and an M8 and M9 mesh under the bumps. M8 and M9 straps are
-# 1.6 um wide and alternate VDD and VSS every 4 um, so a 16 um bump pad
-# covers two straps of its own net on M9.
+# 2.0 um wide, the widest the rules allow, and alternate VDD and VSS every
+# 4 um, so a 16 um bump pad covers two straps of its own net on M9. With
+# 1.6 um straps and M7 at 10.8 um, the top's functional VDD drop stood at its
+# limit (14.2 mV at 1.25 times the workload's power).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -67,6 +67,19 @@ detailed_placement -max_displacement {150 60}
 optimize_mirroring
 check_placement -verbose
 
+# SUPPLY PINS
+# Cells added since the grid stage (scan flops, lockup latches, repair
+# buffers) join the supply nets here. The power analysis leaves out an
+# instance whose supply pin is on no net without a warning.
+global_connect
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_pins }
+  }
+}
+if {$open_pins} { error "$open_pins supply pins are on no net" }
+
 # Setup repair waits for the clock tree. An early run of repair_timing here,
 # with ideal clocks and 1,477 failing endpoints, had not finished its first
 # pass after 17 minutes.

@@ -270,6 +270,7 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
 }
 
 close $report
+global_connect
 puts "scan: $top_chains top chains of [expr {$total / $top_chains}] to [expr {($total + $top_chains - 1) / $top_chains}] registers, $lockups lockup latches"
 
 write_db $build/scan.odb
