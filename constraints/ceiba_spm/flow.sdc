@@ -1,9 +1,9 @@
-# The flow times the functional and test modes in one session, with
-# test_mode and scan_en left free. Held at 1, the test enable of the kit's
-# clock gate passes no clock edge in the timer, and shift paths would get
-# no hold repair.
 source constraints/ceiba_spm/func.sdc
 source constraints/ceiba_spm/shift.sdc
+
+# The flow times both modes in one session, with test_mode and scan_en free.
+# Held at 1, the test enable of the kit's clock gate passes no clock edge in
+# the timer, and shift paths would get no hold repair.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
