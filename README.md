@@ -13,7 +13,7 @@ scan with four staggered shift phases.
 **Status: not signed off.** Both levels are synthesized at full size and placed
 on their designed floorplans. The partition has a clock tree and a first
 detailed route with no router violation (the picture above, M3 to M6 with the
-SRAM outlines). The top misses the 1.0 ns period by about 490 ps on the
+SRAM outlines). The top misses the 1.0 ns period by about 520 ps on the
 response crossbar's round trip from its grant register through a partition and
 back, so its floorplan or the response arbitration must change before the
 clock tree. GDS, hand-off views and the first full `signoff run` are the next
@@ -27,7 +27,7 @@ databases use estimated wires and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, partition | 1.0 ns | +8.3 ps after clock tree and global route | bank-07 |
-| Core clock, setup at SS, top | 1.0 ns | -490 ps placed, ideal clocks, before repair | top-02 |
+| Core clock, setup at SS, top | 1.0 ns | -523.7 ps placed, ideal clocks | top-04 |
 | Hold at FF, partition | 8 ps uncertainty | +4.9 ps after clock tree | bank-07 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
@@ -39,9 +39,9 @@ databases use estimated wires and are estimates.
 | Static IR at 1.25x, scan shift | 3% per rail | 2.34% VDD (estimate) | power-01-ir-drop |
 | Scan chains | at most 1,000 flops, within 5% | 71 chains of 832 to 849 flops, 13 lockup latches | scan-01-shift |
 | Partition outline | 1.5:1 at 54% | 146.9 x 98.8 um, 1.49:1 | bank-07 |
-| Channels between partitions | at most 12 um | 11.664 um | top-02 |
+| Channels between partitions | at most 12 um | 11.664 um, die 673.9 x 275.1 um | top-02 |
 | Partition cells | about 24,000 | 28,636 at 4 WCB entries | bank-07 |
-| Top cells | about 16,000 | 42,600 (the link FIFOs dominate) | top-01 |
+| Top cells | about 16,000 | 42,600 at first synthesis (the link FIFOs dominate) | top-01 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 and 15 of 20 (top), 25 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at 2a362f0 |
 | Line and branch coverage | 90% | 99.8% and 99.0% (top), 99.5% and 98.8% (partition) | `signoff run --only coverage` at 3ebeaaf |
 | Sign-off | SIGNOFF PASS at both levels | not run in full yet | |
