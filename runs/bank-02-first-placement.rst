@@ -61,7 +61,7 @@ SS and +2.9 ps at FF. ``repair_timing`` resized 249 cells (177 of them by flavou
 buffers and cloned 7 gates. Placement with ``repair_design`` added 986 buffers, and 1,232 port
 buffers took the place of 2,814 buffers from synthesis. The cell area is 5,040 um2.
 
-The worst paths that remain are the ones that the RTL author should know about. Levels count
+The worst paths that remain point at the RTL. Levels count
 the cells on the data path, buffers included.
 
 .. list-table::
