@@ -63,7 +63,7 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through global placement with its floorplan and scan check, and `signoff run --early` at both levels (about 70 minutes, most of it the mutants) |
+| `make test` | the CI set: the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through global placement with its floorplan and scan check, and `signoff run --early` at both levels (70 to 95 minutes, most of it the mutants and the partition flow) |
 | `make bench` | `signoff run --only design,bench` on the slice testbench |
 | `make bank-place`, `make top-place` | the flow of one level up to placement, one database per stage under `build/` |
 | `make bank-cts`, `make bank-grt` | the partition's clock tree and global route |
