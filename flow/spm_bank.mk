@@ -168,10 +168,10 @@ $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.inputs $(BANK_BUILD)/routed.odb
 	  --output $(BANK_BUILD)/klayout.lyt --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
 	  --reference-dir $(BANK_BUILD) > $(BANK_BUILD)/logs/gds.log 2>&1 && \
 	klayout -zz -rd design_name=spm_bank -rd in_def=$(BANK_BUILD)/final.def -rd in_files="$$GDS_FILES" \
-	  -rd seal_file= -rd out_file=$@.tmp -rd tech_file=$(BANK_BUILD)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(BANK_BUILD)/logs/gds.log 2>&1 \
+	  -rd seal_file= -rd out_file=$(BANK_BUILD)/final.tmp.gds -rd tech_file=$(BANK_BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(BANK_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BANK_BUILD)/logs/gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(BANK_BUILD)/final.tmp.gds $@
 
 # VIEWS FOR THE TOP
 # The abstract from the power grid has the M6 supply pins and lets the top start before the

@@ -1,10 +1,14 @@
 include = "signoff/spm_bank.limits.toml"
 design = "designs/spm_bank.json"
 
+# A trial database in another folder is judged with -D build=FOLDER.
+[vars]
+build = "build/spm_bank"
+
 [files]
-synth = "build/spm_bank/synth.v"
-odb = "build/spm_bank/final.odb"
-gds = "build/spm_bank/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]

@@ -15,8 +15,8 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
 
 # GLOBAL ROUTE
 # Overflow is allowed here so that the congestion report is written, and the stage stops on
-# it below, before any repair.
-pin_access
+# it below, before any repair. Pin access is left to the detailed router, which computes it
+# again in any case.
 utl::redirectStringBegin
 global_route -allow_congestion -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt
@@ -24,10 +24,7 @@ set text [utl::redirectStringEnd]
 puts -nonewline $text
 set totals [regexp -all -inline -line {^Total\s.*$} $text]
 set handle [open $::env(REPORT_DIR)/grt_overflow.rpt w]
-puts $handle [string trim [regexp -inline -line {^Layer\s.*$} $text]]
-foreach line [regexp -all -inline -line {^(M\d|Total)\s.*$} $text] {
-  puts $handle $line
-}
+puts $handle [join [regexp -all -inline -line {^(?:Layer|M\d|Total)\s.*$} $text] "\n"]
 close $handle
 if {![regexp {^Total\s.*\s(\d+)\s*$} [lindex $totals end] -> total_overflow]} {
   error "no overflow total in the global router's output"
@@ -48,11 +45,18 @@ foreach sdc $::env(FLOW_SDC) {
 report_stage_timing $::env(REPORT_DIR)/grt_pre_repair.rpt
 
 # REPAIR
-# Repairs move cells, so the changed nets are routed again incrementally.
-global_route -start_incremental
+# Legalization after each repair moves cells, and the nets that change are routed again
+# incrementally. The incremental router is opened only around legalization, as ORFS does:
+# opened across repair_timing, it stopped with GRT-0228 (an edge usage of 65535).
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_repair.rpt
 check_placement -verbose
