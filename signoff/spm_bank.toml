@@ -48,3 +48,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis, by the flow's own odb scripts"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["local_rsp_op[1]", "remote_rsp_op[1]"]
+reason = "a bank answers only reads (op 0) and writes (op 1), since fences and errors never reach it; the port keeps the two-bit op of the interface"
