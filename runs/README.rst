@@ -154,3 +154,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 9,464
+   * - `bank-08-route <bank-08-route.rst>`_
+     - spm_bank
+     - GDS
+     - +5.9 (global route)
+     - 0
+     - +4.6 (FF, global route)
+     - 0
+     - 0
+     - 4,921
