@@ -162,4 +162,4 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - +4.6 (FF, global route)
      - 0
      - 0
-     - 4,921
+     - 4,922
