@@ -163,3 +163,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - 0
      - 4,922
+   * - `bank-09-signoff <bank-09-signoff.rst>`_
+     - spm_bank
+     - sign-off
+     - +17.5
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 4,922
