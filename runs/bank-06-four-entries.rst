@@ -1,7 +1,7 @@
 bank-06: four write-combining entries
 =====================================
 
-``WCB_ENTRIES`` went from 5 to 4 in the shared package (a8522c4). Four is the least that the
+``WCB_ENTRIES`` went from 5 to 4 in ``spm_pkg`` (a8522c4). Four is the least that the
 specification accepts, and the first synthesis at 5 entries gave 33,382 cells against the plan's
 24,000. We ran ``make bank-place`` from synthesis with no other change. ``BANK_SCAN_CHAINS``
 stays 7. The run took 12 min 51 s with 4 threads.
@@ -88,6 +88,6 @@ Not kept
 --------
 
 The placement log of this run was overwritten when the next stage's first start reran
-placement (a helper file in its checksum list had changed) and was stopped at once. The
+placement (a common Tcl file in its checksum list had changed) and was stopped at once. The
 repair table before its last line is therefore lost, and so are the figures after global
 placement. The database and the reports listed above are from the complete run.
