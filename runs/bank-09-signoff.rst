@@ -62,7 +62,8 @@ Slack from the sign-off reports (extracted wires, propagated clock):
      - +1.0
 
 The power of the bench's workload is 19.16 mW, and the static drop passed the partition's
-0.6% limit at it.
+0.6% limit at it. The project's cell-mix script on ``final.odb`` counts no SLVT cell and 2,340
+hold buffers, 3.50% of the 4,868.1 um2 of cell area.
 
 Structure
 ---------
