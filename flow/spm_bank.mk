@@ -70,8 +70,9 @@ $(BANK_BUILD)/synth.inputs: FORCE
 $(BANK_BUILD)/synth.odb: $(BANK_BUILD)/synth.inputs
 	rm -rf $(BANK_BUILD)/orfs
 	$(BANK_ORFS) synth > $(BANK_BUILD)/logs/synth.log 2>&1 || { tail -20 $(BANK_BUILD)/logs/synth.log; exit 1; }
-	$(BANK_ORFS) -s print-SLOW_LIB_FILES print-FAST_LIB_FILES \
-	  | sed -e 's/^SLOW_LIB_FILES:/slow/' -e 's/^FAST_LIB_FILES:/fast/' > $(BANK_BUILD)/libraries.txt
+	$(BANK_ORFS) -s print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TYPICAL_LIB_FILES \
+	  | sed -e 's/^SLOW_LIB_FILES:/slow/' -e 's/^FAST_LIB_FILES:/fast/' -e 's/^TYPICAL_LIB_FILES:/typical/' \
+	  > $(BANK_BUILD)/libraries.txt
 	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_BUILD)/synth.v
 	cp $(BANK_BUILD)/orfs/reports/asap7/spm_bank/base/synth_stat.txt $(BANK_BUILD)/reports/synth_stat.txt
 	cp $(BANK_RESULTS)/1_synth.odb $@
@@ -176,7 +177,8 @@ $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.inputs $(BANK_BUILD)/routed.odb
 # VIEWS FOR THE TOP
 # The abstract from the power grid has the M6 supply pins and lets the top start before the
 # partition is placed. bank-views writes the LEF, the netlist and, for each corner in a session
-# of its own, the Liberty model and the SPEF, all from the routed and filled database.
+# of its own (slow, fast and typical), the Liberty model and the SPEF, all from the routed and
+# filled database.
 bank-abstract: $(BANK_BUILD)/pdn.odb
 	$(call bank_stage,flow/spm_bank/views.tcl,$<,$(BANK_BUILD)/views,views_abstract,VIEW_CORNER=none)
 
@@ -185,6 +187,8 @@ bank-views: $(BANK_BUILD)/final.gds
 	$(call bank_stage,flow/spm_bank/views.tcl,$(BANK_BUILD)/final.odb,$(BANK_BUILD)/views,views_slow,VIEW_CORNER=slow)
 	set -a; . $(BANK_BUILD)/layout.env; set +a; \
 	$(call bank_stage,flow/spm_bank/views.tcl,$(BANK_BUILD)/final.odb,$(BANK_BUILD)/views,views_fast,VIEW_CORNER=fast)
+	set -a; . $(BANK_BUILD)/layout.env; set +a; \
+	$(call bank_stage,flow/spm_bank/views.tcl,$(BANK_BUILD)/final.odb,$(BANK_BUILD)/views,views_typical,VIEW_CORNER=typical)
 
 # PICTURE
 bank-picture: $(BANK_BUILD)/final.gds

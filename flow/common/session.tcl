@@ -1,5 +1,7 @@
 # LIBRARIES
 # LIBRARY_LIST names a file with one line per corner: the corner's name, then its Liberty files.
+# The typical corner is read only when it is asked for by name: the stages time and repair at
+# slow and fast, and only the hand-off views are also written at typical.
 proc read_corners {{only {}}} {
   set handle [open $::env(LIBRARY_LIST)]
   set corners {}
@@ -8,7 +10,7 @@ proc read_corners {{only {}}} {
       continue
     }
     set corner [lindex $line 0]
-    if {$only eq "" || $corner in $only} {
+    if {($only eq "" && $corner ne "typical") || $corner in $only} {
       dict set corners $corner [lrange $line 1 end]
     }
   }

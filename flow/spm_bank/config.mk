@@ -23,6 +23,8 @@ export CORNER       = WC
 export CORNERS      = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner is used only for the hand-off view that sign-off's power check reads.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # The stock adder map and ABC's own pass in 'synth' give slow ripple logic at this clock.
