@@ -5,7 +5,8 @@ export TMPDIR := /tmp
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test test-model test-function-bank test-function-top top-early-synth clean
+.PHONY: all test test-model test-function-bank test-function-top top-early-synth clean \
+        signoff signoff-spm_bank signoff-ceiba_spm handoff
 
 all: test
 
@@ -15,6 +16,7 @@ include tb/bench.mk
 include model/model.mk
 -include scan/scan.mk
 -include power/power.mk
+include flow/flat/flat.mk
 
 # TEST (CI)
 # The reference model's tests, sign-off's function checks at both levels, the
@@ -46,6 +48,74 @@ test-function-top:
 # CI places only the partition, so the top is judged on its synthesized netlist.
 top-early-synth: $(TOP_BUILD)/synth.v
 	signoff run signoff/ceiba_spm.toml --early $(TOP_BUILD)/synth.v --out build/signoff/ceiba_spm.early-synth
+
+# SIGN-OFF RUN
+# Both levels are built to GDS and views, sign-off judges each level in full, and the project's
+# own checks follow. As in the CI set, every step runs and a tally closes the run. A step whose
+# stage failed earlier tries that stage again, so a broken stage costs its time more than once.
+SIGNOFF_WORK  := build/make-signoff
+SIGNOFF_FLAGS ?= -j 4 --record
+SIGNOFF_BUILD := bank-final bank-views \
+                 top-synth top-floorplan top-pdn top-bumps top-scan top-place \
+                 top-cts top-grt top-route top-final top-views
+SIGNOFF_JUDGE := signoff-spm_bank signoff-ceiba_spm
+SIGNOFF_OWN   := scan-describe scan-shift xcheck cell-mix idle-power ir-check bank-check \
+                 flat-timing handoff
+SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_JUDGE) $(SIGNOFF_OWN)
+# The loop calls make through a variable of its own, so that make -n signoff lists the steps
+# and does not run them.
+SIGNOFF_MAKE  := $(MAKE) --no-print-directory
+
+signoff:
+	@mkdir -p $(SIGNOFF_WORK)/logs; \
+	results=$(SIGNOFF_WORK)/results.txt; \
+	echo "make signoff on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes'), started $$(date -u '+%F %T') UTC" > $$results; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== make $$step"; start=$$(date +%s); \
+	  if set -o pipefail; $(SIGNOFF_MAKE) $$step 2>&1 | tee $(SIGNOFF_WORK)/logs/$$step.log; \
+	  then result=PASS; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)" | tee -a $$results; \
+	done; \
+	echo "$$passed passed, $$failed failed, ended $$(date -u '+%F %T') UTC" | tee -a $$results; \
+	[ $$failed -eq 0 ]
+
+# Sign-off of one level, in full. Only SIGNOFF PASS passes the step: OPEN leaves the level not
+# signed off, although the command exits with 0.
+signoff-spm_bank signoff-ceiba_spm: signoff-%:
+	@mkdir -p $(SIGNOFF_WORK)
+	set -o pipefail; signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*.full \
+	  | tee $(SIGNOFF_WORK)/signoff_$*.log
+	tail -1 $(SIGNOFF_WORK)/signoff_$*.log | grep -q "^SIGNOFF PASS"
+
+# HAND-OFF
+# Each level's views as integration takes them, renamed after the level, with one SDC per mode
+# and a manifest of SHA-256 sums. Nothing is built here, and a missing view stops the target.
+HANDOFF_DIR     := build/handoff
+HANDOFF_MODES   := func shift capture
+# The partition also has a typical view, which the top's power check reads.
+handoff_corners = slow fast $(if $(filter spm_bank,$(1)),typical)
+handoff_views = build/$(1)/final.gds=$(1).gds build/$(1)/final.v=$(1).v \
+                build/$(1)/views/$(1).lef=$(1).lef scan/$(1).chains=$(1).chains \
+                $(foreach corner,$(call handoff_corners,$(1)),build/$(1)/views/$(1)_$(corner).lib=$(1)_$(corner).lib \
+                  build/$(1)/views/$(1)_$(corner).spef=$(1)_$(corner).spef)
+# The partition's interface constraints hold in every mode.
+handoff_sdc = constraints/$(1)/$(2).sdc $(if $(filter spm_bank,$(1)),constraints/spm_bank/interface.sdc)
+
+handoff:
+	@missing=0; \
+	for pair in $(foreach level,spm_bank ceiba_spm,$(call handoff_views,$(level))) \
+	  $(foreach level,spm_bank ceiba_spm,$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode)))); do \
+	  [ -f $${pair%%=*} ] || { echo "handoff: $${pair%%=*} is missing"; missing=$$((missing + 1)); }; \
+	done; \
+	[ $$missing -eq 0 ] || { echo "handoff: $$missing files missing"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	@for level in spm_bank ceiba_spm; do mkdir -p $(HANDOFF_DIR)/$$level; done
+	@$(foreach level,spm_bank ceiba_spm,for pair in $(call handoff_views,$(level)); do \
+	  cp $${pair%%=*} $(HANDOFF_DIR)/$(level)/$${pair#*=}; done; \
+	  $(foreach mode,$(HANDOFF_MODES),cat $(call handoff_sdc,$(level),$(mode)) > $(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc;) \
+	  (cd $(HANDOFF_DIR)/$(level) && sha256sum $$(ls | grep -vx manifest.sha256) > manifest.sha256);)
+	@for level in spm_bank ceiba_spm; do echo "$(HANDOFF_DIR)/$$level: $$(wc -l < $(HANDOFF_DIR)/$$level/manifest.sha256) files"; done
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,131 @@
+set level $::env(FLAT_LEVEL)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set output $::env(FLAT_OUTPUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file delete -force $output.txt $output.paths.rpt $output.unannotated.txt
+
+# INPUTS
+# ceiba_spm is timed with every partition copy in place, spm_bank alone for comparison with
+# its own sign-off. A missing file stops the session before anything is read.
+set bank_netlist $::env(FLAT_BANK_NETLIST)
+set bank_spef $::env(FLAT_BANK_SPEF)
+if {$level eq "ceiba_spm"} {
+  set top_netlist $::env(FLAT_TOP_NETLIST)
+  set top_spef $::env(FLAT_TOP_SPEF)
+  set netlists [list $bank_netlist $top_netlist]
+  set spefs [list $top_spef $bank_spef]
+  set sdc_files [list constraints/ceiba_spm/$mode.sdc]
+} elseif {$level eq "spm_bank"} {
+  set netlists [list $bank_netlist]
+  set spefs [list $bank_spef]
+  set sdc_files [list constraints/spm_bank/$mode.sdc constraints/spm_bank/interface.sdc]
+} else {
+  error "unknown level $level"
+}
+set tag [dict get {slow SS fast FF} $corner]
+set missing {}
+foreach file [concat $netlists $spefs $sdc_files] {
+  if {![file isfile $file]} {
+    lappend missing $file
+  }
+}
+if {[llength $missing]} {
+  error "missing [join $missing {, }]"
+}
+
+# LIBRARIES
+# The kit's cells at the corner, in the flavours that the flow maps to, and the SRAMs, which
+# have a typical view only.
+suppress_msg 1212
+foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+  foreach vt {R L} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${tag}_nldm_${release}.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+
+# NETLISTS
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+link_design $level
+if {$level eq "ceiba_spm"} {
+  set copies {}
+  foreach copy [get_cells -filter "ref_name == spm_bank" *] {
+    lappend copies [get_full_name $copy]
+  }
+  if {[llength $copies] != 8} {
+    error "[llength $copies] partition copies in $top_netlist, 8 expected"
+  }
+}
+
+# PARASITICS
+# The top's SPEF goes first. A copy's SPEF read after it joins each port net to the top's
+# part of that net, but a top SPEF read after the copies replaces those nets and drops the
+# partition's side of them.
+read_spef [lindex $spefs 0]
+if {$level eq "ceiba_spm"} {
+  foreach copy $copies {
+    read_spef -path $copy $bank_spef
+  }
+}
+
+# CONSTRAINTS
+# The SDC measures port delays from the built tree's mean clock arrival, so it is read after
+# the parasitics. The SRAMs take 10% on their cell arcs in place of the SDC's 5%, as in the
+# partition's own sign-off, since their Liberty is typical only. The top's SDC leaves that to
+# the partition's.
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# ANNOTATION
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "report_parasitic_annotation gave no count"
+}
+set handle [open $output.unannotated.txt w]
+puts -nonewline $handle $annotation
+close $handle
+
+# SLACK
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+set setup_failing [sta::endpoint_violation_count max]
+set hold_failing [sta::endpoint_violation_count min]
+
+# WORST PATHS
+sta::redirect_file_begin $output.paths.rpt
+puts "$level $mode $corner: worst setup paths"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+puts "$level $mode $corner: worst hold paths"
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+
+# RESULT
+# Written last, so that a session which stops early leaves no result.
+set handle [open $output.txt w]
+puts $handle "level $level"
+puts $handle "mode $mode"
+puts $handle "corner $corner"
+puts $handle "unannotated $unannotated"
+puts $handle "partially_unannotated $partial"
+puts $handle [format "setup_ps %.1f" $setup]
+puts $handle [format "setup_tns_ps %.1f" $setup_tns]
+puts $handle "setup_failing $setup_failing"
+puts $handle [format "hold_ps %.1f" $hold]
+puts $handle [format "hold_tns_ps %.1f" $hold_tns]
+puts $handle "hold_failing $hold_failing"
+close $handle
