@@ -87,16 +87,28 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # ANNOTATION
+# A driver whose net has no load, such as a clock tree's dummy load cell, has nothing to
+# annotate and is not counted.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "report_parasitic_annotation gave no count"
-}
 set handle [open $output.unannotated.txt w]
 puts -nonewline $handle $annotation
 close $handle
+if {![regexp {Found \d+ unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $annotation \
+        -> listed partial]} {
+  error "report_parasitic_annotation gave no count"
+}
+set unannotated 0
+set unloaded 0
+foreach name [split [string trim $listed] "\n"] {
+  set net [get_nets -quiet -of_objects [get_pins [string trim $name]]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr unannotated
+  } else {
+    incr unloaded
+  }
+}
 
 # SLACK
 set setup [worst_slack -max]
@@ -121,6 +133,7 @@ puts $handle "level $level"
 puts $handle "mode $mode"
 puts $handle "corner $corner"
 puts $handle "unannotated $unannotated"
+puts $handle "unloaded $unloaded"
 puts $handle "partially_unannotated $partial"
 puts $handle [format "setup_ps %.1f" $setup]
 puts $handle [format "setup_tns_ps %.1f" $setup_tns]

@@ -5,6 +5,7 @@ import sys
 
 FIELDS = {
     "unannotated": int,
+    "unloaded": int,
     "partially_unannotated": int,
     "setup_ps": float,
     "setup_tns_ps": float,
@@ -48,7 +49,7 @@ def main():
 
     lines = [f"Flat timing of {arguments.level}"] + [f"  input {name}" for name in arguments.inputs] + [""]
     lines.append(f"{'mode':8} {'corner':6} {'setup':>9} {'TNS':>11} {'failing':>7} "
-                 f"{'hold':>9} {'TNS':>11} {'failing':>7} {'unannotated':>11} {'partial':>7}")
+                 f"{'hold':>9} {'TNS':>11} {'failing':>7} {'unannotated':>11} {'partial':>7} {'no load':>7}")
     faults = []
     paths = []
     for mode in arguments.modes:
@@ -65,7 +66,7 @@ def main():
             lines.append(f"{mode:8} {corner:6} {result['setup_ps']:9.1f} {result['setup_tns_ps']:11.1f} "
                          f"{result['setup_failing']:7d} {result['hold_ps']:9.1f} {result['hold_tns_ps']:11.1f} "
                          f"{result['hold_failing']:7d} {result['unannotated']:11d} "
-                         f"{result['partially_unannotated']:7d}")
+                         f"{result['partially_unannotated']:7d} {result['unloaded']:7d}")
             if result["setup_ps"] < 0:
                 faults.append(f"{mode} {corner}: setup {result['setup_ps']:.1f} ps on "
                               f"{result['setup_failing']} endpoints")
