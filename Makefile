@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all test test-model test-function-bank test-function-top top-early-synth clean \
-        signoff signoff-spm_bank signoff-ceiba_spm handoff
+        signoff signoff-spm_bank signoff-ceiba_spm handoff top-check
 
 all: test
 
@@ -60,7 +60,7 @@ SIGNOFF_BUILD := bank-final bank-views \
                  top-cts top-grt top-route top-final top-views
 SIGNOFF_JUDGE := signoff-spm_bank signoff-ceiba_spm
 SIGNOFF_OWN   := scan-describe scan-shift xcheck cell-mix idle-power ir-check bank-check \
-                 flat-timing handoff
+                 top-check flat-timing handoff
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_JUDGE) $(SIGNOFF_OWN)
 # The loop calls make through a variable of its own, so that make -n signoff lists the steps
 # and does not run them.
@@ -87,6 +87,13 @@ signoff-spm_bank signoff-ceiba_spm: signoff-%:
 	set -o pipefail; signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*.full \
 	  | tee $(SIGNOFF_WORK)/signoff_$*.log
 	tail -1 $(SIGNOFF_WORK)/signoff_$*.log | grep -q "^SIGNOFF PASS"
+
+# TOP FLOORPLAN CHECK
+# The partition rows and channels, keep-outs, pin sides, layers and scan enable of the placed
+# top. Its chains are traced by scan-describe.
+top-check: $(TOP_BUILD)/placed.odb
+	openroad -python -no_init -exit scripts/check_floorplan.py --level ceiba_spm \
+	  --db $(TOP_BUILD)/placed.odb --floorplan $(TOP_BUILD)/floorplan.odb
 
 # HAND-OFF
 # Each level's views as integration takes them, renamed after the level, with one SDC per mode

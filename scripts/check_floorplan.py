@@ -16,6 +16,17 @@ KEEP_OUT_UM = 2.0
 MIN_CHANNEL_UM = 8.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
+# TOP
+TOP_ROUTING_LAYER = "M7"
+TOP_CHANNEL_UM = 12.0
+TOP_PIN_SIDES = [
+    (r"link_|clk_link$|rst_link_n$", "west"),
+    (r"local_", "east"),
+    (r"ahb_|clk_ahb$|rst_ahb_n$|clk_core$|rst_core_n$", "south"),
+    (r"test_mode$|scan_", "north"),
+]
+TOP_PIN_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}, "north": {"M5", "M7"}}
+
 
 class Checks:
     def __init__(self):
@@ -29,6 +40,10 @@ class Checks:
             self.passed += 1
         else:
             self.failed += 1
+
+    def summary(self):
+        print(f"check_floorplan: {self.passed} passed, {self.failed} failed")
+        return 1 if self.failed else 0
 
 
 def read_config(path):
@@ -132,7 +147,7 @@ def check_macros(checks, block):
     return macros
 
 
-def check_keep_outs(checks, block, macros):
+def check_keep_outs(checks, block, macros, kind="an SRAM"):
     halo = int(KEEP_OUT_UM * block.getDefUnits())
     zones = []
     for inst in macros:
@@ -153,7 +168,7 @@ def check_keep_outs(checks, block, macros):
                 break
     checks.expect("placed", unplaced == 0, f"{unplaced} cells without a place")
     checks.expect("keep-outs", not inside,
-                  f"no cell within {KEEP_OUT_UM} um of an SRAM" if not inside
+                  f"no cell within {KEEP_OUT_UM} um of {kind}" if not inside
                   else f"{len(inside)} cells inside, first {inside[0]}")
 
 
@@ -186,22 +201,26 @@ def check_pins(checks, block):
                   "on " + (", ".join(sorted(supply_layers)) or "no layer"))
 
 
-def check_layers(checks, block, settings):
-    top = settings.get("MAX_ROUTING_LAYER", "")
-    checks.expect("routing layer setting", top == SUPPLY_LAYER,
-                  f"MAX_ROUTING_LAYER = {top or 'unset'}, M6 wanted")
-    limit = LAYER_ORDER.index(SUPPLY_LAYER)
+def check_layers(checks, block, settings, highest=SUPPLY_LAYER, grid=("M1", "M2", "M5", "M6"),
+                 supply_highest=SUPPLY_LAYER):
+    if settings is not None:
+        top = settings.get("MAX_ROUTING_LAYER", "")
+        checks.expect("routing layer setting", top == highest,
+                      f"MAX_ROUTING_LAYER = {top or 'unset'}, {highest} wanted")
+    limit = LAYER_ORDER.index(highest)
+    supply_limit = LAYER_ORDER.index(supply_highest)
     high = set()
     straps = set()
     for net in block.getNets():
+        supply = net.getSigType() in ("POWER", "GROUND")
         for swire in net.getSWires():
             for wire in swire.getWires():
                 if wire.isVia():
                     continue
                 layer = wire.getTechLayer().getName()
-                if net.getSigType() in ("POWER", "GROUND"):
+                if supply:
                     straps.add(layer)
-                if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > limit:
+                if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > (supply_limit if supply else limit):
                     high.add(f"{net.getName()} on {layer}")
         wire = net.getWire()
         if wire is not None:
@@ -214,9 +233,71 @@ def check_layers(checks, block, settings):
                 layer = decoder.getLayer()
                 if layer is not None and layer.getName() in LAYER_ORDER and LAYER_ORDER.index(layer.getName()) > limit:
                     high.add(f"{net.getName()} on {layer.getName()}")
-    checks.expect("grid layers", {"M1", "M2", "M5", "M6"} <= straps,
+    checks.expect("grid layers", set(grid) <= straps,
                   "supply wires on " + ", ".join(sorted(straps)))
-    checks.expect("top layer", not high, "nothing above M6" if not high else ", ".join(sorted(high)[:5]))
+    allowed = f"nothing above {highest}" + (f", supplies up to {supply_highest}" if supply_highest != highest else "")
+    checks.expect("top layer", not high, allowed if not high else ", ".join(sorted(high)[:5]))
+
+
+def check_partitions(checks, block):
+    copies = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == "spm_bank"}
+    names = [f"u_bank{index}" for index in range(8)]
+    checks.expect("partitions", sorted(copies) == names, f"{len(copies)} copies of spm_bank")
+    if sorted(copies) != names:
+        return list(copies.values())
+    north = [copies[name] for name in names[:4]]
+    south = [copies[name] for name in names[4:]]
+    fixed = [name for name, inst in copies.items() if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
+    checks.expect("partitions fixed", not fixed, "every copy placed before the cells" if not fixed
+                  else "not fixed: " + ", ".join(fixed))
+    orients = [str(inst.getOrient()) for inst in north + south]
+    checks.expect("partition orientation", orients == ["R0"] * 4 + ["MX"] * 4,
+                  "u_bank0 to u_bank7: " + ", ".join(orients) + " (north row R0, south row MX wanted)")
+    rows = (len({inst.getLocation()[1] for inst in north}) == 1 and len({inst.getLocation()[1] for inst in south}) == 1
+            and all(a.getBBox().xMin() == b.getBBox().xMin() for a, b in zip(north, south)))
+    order = all(row[i].getBBox().xMax() <= row[i + 1].getBBox().xMin() for row in (north, south) for i in range(3))
+    spine = um(block, north[0].getBBox().yMin() - south[0].getBBox().yMax())
+    checks.expect("partition rows", rows and order and spine > 0,
+                  f"two rows of four, u_bank0 and u_bank4 in the west, spine {spine:.3f} um" if rows and order
+                  else "copies out of their rows or order")
+    channels = [um(block, row[i + 1].getBBox().xMin() - row[i].getBBox().xMax()) for row in (north, south) for i in range(3)]
+    checks.expect("channels", all(0 < width <= TOP_CHANNEL_UM for width in channels),
+                  "between copies " + ", ".join(f"{width:.3f}" for width in channels) + f" um, at most {TOP_CHANNEL_UM}")
+    return north + south
+
+
+def check_top_pins(checks, block):
+    die = block.getDieArea()
+    wrong_side = []
+    wrong_layer = []
+    unknown = []
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        count += 1
+        name = bterm.getName()
+        wanted = next((side for pattern, side in TOP_PIN_SIDES if re.match(pattern, name)), None)
+        if wanted is None:
+            unknown.append(name)
+            continue
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if not boxes:
+            wrong_side.append(f"{name} (unplaced)")
+        for box in boxes:
+            sides = {"west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax(),
+                     "south": box.yMin() == die.yMin(), "north": box.yMax() == die.yMax()}
+            if not sides[wanted]:
+                wrong_side.append(f"{name} (not {wanted})")
+            if box.getTechLayer().getName() not in TOP_PIN_LAYERS[wanted]:
+                wrong_layer.append(f"{name} on {box.getTechLayer().getName()}")
+    checks.expect("pin side", not wrong_side and not unknown and count > 0,
+                  f"{count} signal pins, flit port west, local port east, AHB-Lite south, test north"
+                  if not wrong_side and not unknown
+                  else f"{len(wrong_side)} elsewhere, first {(wrong_side + [''])[0]}; {len(unknown)} without a side")
+    checks.expect("pin layers", not wrong_layer,
+                  "M4 or M6 on the west and east edges, M5 or M7 on the south and north edges" if not wrong_layer
+                  else f"{len(wrong_layer)} others, first {wrong_layer[0]}")
 
 
 def follow(block, net, visited):
@@ -285,12 +366,26 @@ def read_description(path):
     return chains
 
 
-def check_chains(checks, block, description):
+def check_scan_flops(checks, block):
     flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
     plain = [inst.getName() for inst in block.getInsts()
              if re.match(r"DFF", inst.getMaster().getName())]
     checks.expect("scan flops", flops and not plain,
                   f"{len(flops)} scan flops, {len(plain)} plain flops")
+    return flops
+
+
+def check_scan_enable(checks, flops):
+    loose = []
+    for flop in flops:
+        if driver_port(flop.findITerm("SE").getNet(), set()) != "scan_en":
+            loose.append(flop.getName())
+    checks.expect("scan enable", not loose, "every SE from scan_en" if not loose
+                  else f"{len(loose)} SE pins not from scan_en, first {loose[0]}")
+
+
+def check_chains(checks, block, description):
+    flops = check_scan_flops(checks, block)
     ports = sorted((bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")),
                    key=lambda name: int(re.search(r"\d+", name).group()))
     chains = []
@@ -323,12 +418,7 @@ def check_chains(checks, block, description):
     stitched = sum(lengths)
     checks.expect("every flop on a chain", stitched == len(flops) == len(set().union(*map(set, chains))),
                   f"{stitched} stitched of {len(flops)}")
-    loose = []
-    for flop in flops:
-        if driver_port(flop.findITerm("SE").getNet(), set()) != "scan_en":
-            loose.append(flop.getName())
-    checks.expect("scan enable", not loose, "every SE from scan_en" if not loose
-                  else f"{len(loose)} SE pins not from scan_en, first {loose[0]}")
+    check_scan_enable(checks, flops)
     if description:
         written = read_description(description)
         same = written == chains
@@ -336,30 +426,50 @@ def check_chains(checks, block, description):
                       else f"{description} differs from the stitched order")
 
 
+def check_bank(checks, arguments):
+    settings = read_config(arguments.config)
+    floorplan = open_block(arguments.floorplan)
+    placed = open_block(arguments.db)
+    check_utilization(checks, floorplan, settings)
+    check_outline(checks, floorplan, placed)
+    macros = check_macros(checks, placed)
+    check_keep_outs(checks, placed, macros)
+    check_pins(checks, placed)
+    check_layers(checks, placed, settings)
+    check_chains(checks, placed, arguments.chains)
+
+
+def check_top(checks, arguments):
+    floorplan = open_block(arguments.floorplan)
+    placed = open_block(arguments.db)
+    check_outline(checks, floorplan, placed)
+    partitions = check_partitions(checks, placed)
+    check_keep_outs(checks, placed, partitions, "a partition")
+    check_top_pins(checks, placed)
+    check_layers(checks, placed, None, TOP_ROUTING_LAYER, ("M1", "M2", "M7", "M8", "M9"), "M9")
+    check_scan_enable(checks, check_scan_flops(checks, placed))
+    print("note: the top's chains run through the partitions and lockup latches, and are traced by "
+          "make scan-describe")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed partition to its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
+    parser.add_argument("--level", choices=["spm_bank", "ceiba_spm"], default="spm_bank")
     parser.add_argument("--db", required=True, help="placed database")
     parser.add_argument("--floorplan", required=True, help="database written by the floorplan stage")
-    parser.add_argument("--config", required=True, help="the partition's config.mk")
+    parser.add_argument("--config", help="the partition's config.mk")
     parser.add_argument("--chains", help="chain description written by scan insertion")
     arguments = parser.parse_args(sys.argv[1:])
 
     checks = Checks()
     try:
-        settings = read_config(arguments.config)
-        floorplan = open_block(arguments.floorplan)
-        placed = open_block(arguments.db)
-        check_utilization(checks, floorplan, settings)
-        check_outline(checks, floorplan, placed)
-        macros = check_macros(checks, placed)
-        check_keep_outs(checks, placed, macros)
-        check_pins(checks, placed)
-        check_layers(checks, placed, settings)
-        check_chains(checks, placed, arguments.chains)
+        if arguments.level == "ceiba_spm":
+            check_top(checks, arguments)
+        else:
+            check_bank(checks, arguments)
     except Exception as error:
         checks.expect("run", False, f"{type(error).__name__}: {error}")
-    print(f"check_floorplan: {checks.passed} passed, {checks.failed} failed")
-    sys.exit(1 if checks.failed else 0)
+    sys.exit(checks.summary())
 
 
 main()

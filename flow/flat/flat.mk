@@ -12,7 +12,8 @@ FLAT_BANK_NETLIST ?= build/spm_bank/final.v
 FLAT_BANK_VIEWS   ?= build/spm_bank/views
 FLAT_UNANNOTATED  ?= 20
 
-# Every session runs, and the summary fails on a session without a result.
+# Every session runs, and the summary fails on a session without a result. A session fails on
+# a missing input, so FLAT_BANK_VIEWS=build/none must fail all six.
 define flat_sessions
 	@mkdir -p $(FLAT_WORK)
 	@rm -f $(FLAT_WORK)/$(1)_*
