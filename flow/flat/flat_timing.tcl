@@ -79,7 +79,17 @@ if {$level eq "ceiba_spm"} {
 # the partition's.
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
-  read_sdc $sdc
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error $message
+  }
+  set unmatched [regexp -all -line {^Warning \d+: .* not found\.$} $text]
+  if {$unmatched} {
+    error "$sdc: $unmatched constraints name nothing"
+  }
 }
 set_propagated_clock [all_clocks]
 set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
@@ -99,11 +109,25 @@ if {![regexp {Found \d+ unannotated drivers.\n(.*)Found (\d+) partially unannota
         -> listed partial]} {
   error "report_parasitic_annotation gave no count"
 }
+proc has_load {net} {
+  set pins [$net connected_pin_iterator]
+  set loaded 0
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_load] && ([$pin is_leaf] || [$pin is_top_level_port])} {
+      set loaded 1
+    }
+  }
+  $pins finish
+  return $loaded
+}
 set unannotated 0
 set unloaded 0
 foreach name [split [string trim $listed] "\n"] {
-  set net [get_nets -quiet -of_objects [get_pins [string trim $name]]]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  set name [string trim $name]
+  set driver [get_pins -quiet $name]
+  set net [expr {$driver ne "" ? [$driver net] : [get_nets -quiet $name]}]
+  if {$net ni {"" NULL} && [has_load $net]} {
     incr unannotated
   } else {
     incr unloaded

@@ -47,7 +47,8 @@ def main():
     parser.add_argument("--inputs", nargs="+", default=[], help="files read, for the report's header")
     arguments = parser.parse_args()
 
-    lines = [f"Flat timing of {arguments.level}"] + [f"  input {name}" for name in arguments.inputs] + [""]
+    lines = [f"Flat timing of {arguments.level}"] + [f"  input {name}" for name in arguments.inputs]
+    lines += [f"Slack in ps. At most {arguments.unannotated} drivers with a load may lack parasitics in a session.", ""]
     lines.append(f"{'mode':8} {'corner':6} {'setup':>9} {'TNS':>11} {'failing':>7} "
                  f"{'hold':>9} {'TNS':>11} {'failing':>7} {'unannotated':>11} {'partial':>7} {'no load':>7}")
     faults = []
