@@ -172,3 +172,21 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - 0
      - 4,922
+   * - `own-checks-01 <own-checks-01.rst>`_
+     - both
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `flat-01-partition-and-trial-top <flat-01-partition-and-trial-top.rst>`_
+     - spm_bank
+     - flat timing
+     - +17.4
+     - 0
+     - +0.9 (FF)
+     - n/a
+     - n/a
+     - n/a

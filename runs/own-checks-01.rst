@@ -1,5 +1,5 @@
 own-checks-01: the own checks of make signoff on bad inputs
-==========================================================
+===========================================================
 
 ``make signoff`` builds both levels to GDS and views, runs sign-off in full at each level, and
 then runs the project's own checks. Each of those checks has been seen to fail on a bad input
