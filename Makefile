@@ -89,11 +89,14 @@ signoff-spm_bank signoff-ceiba_spm: signoff-%:
 	tail -1 $(SIGNOFF_WORK)/signoff_$*.log | grep -q "^SIGNOFF PASS"
 
 # TOP FLOORPLAN CHECK
-# The partition rows and channels, keep-outs, pin sides, layers and scan enable of the placed
-# top. Its chains are traced by scan-describe.
-top-check: $(TOP_BUILD)/placed.odb
+# The partition rows and channels, keep-outs, pin sides, layers and scan enable of the top, on
+# its final database once there is one, so that the routed layers are judged too. Its chains
+# are traced by scan-describe.
+TOP_CHECK_DB ?= $(firstword $(wildcard $(TOP_BUILD)/final.odb) $(TOP_BUILD)/placed.odb)
+
+top-check: $(TOP_CHECK_DB)
 	openroad -python -no_init -exit scripts/check_floorplan.py --level ceiba_spm \
-	  --db $(TOP_BUILD)/placed.odb --floorplan $(TOP_BUILD)/floorplan.odb
+	  --db $(TOP_CHECK_DB) --floorplan $(TOP_BUILD)/floorplan.odb
 
 # HAND-OFF
 # Each level's views as integration takes them, renamed after the level, with one SDC per mode
