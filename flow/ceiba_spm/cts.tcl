@@ -1,0 +1,543 @@
+source flow/ceiba_spm/stage.tcl
+open_top $build/placed.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um. The trees are routed on M4 to M7 and mostly
+# on M5, which has 19 ohm/um.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+proc pin_centre {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# BANK TRUNKS
+# Each partition's clock pin is driven by its root gate in the clock root. The eight gates are
+# placed together at the clock root, and each trunk gets the same number of BUFx12f at equal
+# wire length, that of the longest trunk. A shorter trunk runs on along the spine past its
+# partition and comes back, turning at one of its buffers so that no segment is cut short.
+set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
+set trunk_gate [$db findMaster ICGx3_ASAP7_75t_R]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks $inst
+  }
+}
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+
+set gates {}
+set root_x 0
+set root_y 0
+foreach bank $banks {
+  set gate [[driver_of [[$bank findITerm clk] getNet]] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$bank getName]/clk is driven by [$gate getName], not by a root gate"
+  }
+  lappend gates $gate
+  lassign [$gate getLocation] x y
+  incr root_x $x
+  incr root_y $y
+}
+set root_x [expr {$root_x / [llength $gates]}]
+set root_y [expr {$root_y / [llength $gates]}]
+
+set longest 0
+foreach bank $banks {
+  lassign [pin_centre [$bank findITerm clk]] x y
+  set longest [expr {max($longest, abs($x - $root_x) + abs($y - $root_y))}]
+}
+set segment_target [expr {70 * $dbu}]
+set trunk_buffers [expr {max(1, int(ceil(double($longest) / $segment_target)) - 1)}]
+set segments [expr {$trunk_buffers + 1}]
+puts [format "trunks: root at (%.2f, %.2f) um, longest %.1f um, %d buffers each" \
+  [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] [expr {double($longest) / $dbu}] $trunk_buffers]
+
+# Points at equal steps along a straight run.
+proc run_points {from_x from_y to_x to_y steps} {
+  set points {}
+  for {set k 1} {$k <= $steps} {incr k} {
+    lappend points [list [expr {$from_x + ($to_x - $from_x) * $k / $steps}] \
+      [expr {$from_y + ($to_y - $from_y) * $k / $steps}]]
+  }
+  return $points
+}
+
+set trunk_report {}
+foreach bank $banks gate $gates {
+  set index [string map {u_bank ""} [$bank getName]]
+  set pin [$bank findITerm clk]
+  lassign [pin_centre $pin] pin_x pin_y
+  set across [expr {abs($pin_x - $root_x)}]
+  set up [expr {abs($pin_y - $root_y)}]
+  set detour [expr {($longest - $across - $up) / 2}]
+  set direction [expr {$pin_x >= $root_x ? 1 : -1}]
+  set turn_x [expr {$pin_x + $direction * $detour}]
+
+  # The path runs out along the spine to turn_x, back to the pin's x, and up or down to the
+  # pin. Without a detour it is a plain L.
+  if {$detour < $dbu} {
+    set outward [expr {$across + $up}]
+    set points {}
+    foreach point [run_points 0 0 $outward 0 $segments] {
+      set distance [lindex $point 0]
+      if {$distance <= $across} {
+        lappend points [list [expr {$root_x + $direction * $distance}] $root_y]
+      } else {
+        set rise [expr {$pin_y > $root_y ? 1 : -1}]
+        lappend points [list $pin_x [expr {$root_y + $rise * ($distance - $across)}]]
+      }
+    }
+  } else {
+    set outward [expr {$across + $detour}]
+    set back [expr {$detour + $up}]
+    set out_steps [expr {max(1, min($trunk_buffers, round(double($segments) * $outward / $longest)))}]
+    set back_steps [expr {$segments - $out_steps}]
+    set points [run_points $root_x $root_y $turn_x $root_y $out_steps]
+    set back_points {}
+    foreach point [run_points 0 0 $back 0 $back_steps] {
+      set distance [lindex $point 0]
+      if {$distance <= $detour} {
+        lappend back_points [list [expr {$turn_x - $direction * $distance}] $root_y]
+      } else {
+        set rise [expr {$pin_y > $root_y ? 1 : -1}]
+        lappend back_points [list $pin_x [expr {$root_y + $rise * ($distance - $detour)}]]
+      }
+    }
+    set points [concat $points $back_points]
+  }
+  # The last point is the pin itself.
+  set points [lrange $points 0 end-1]
+
+  $gate swapMaster $trunk_gate
+  $gate setLocation $root_x $root_y
+  $gate setPlacementStatus PLACED
+  $pin disconnect
+  set net [[$gate findITerm GCLK] getNet]
+  set length 0
+  set previous [list $root_x $root_y]
+  set k 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block $trunk_buffer "clock_trunk${index}_$k"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clock_trunk${index}_$k"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lassign $point x y
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    incr length [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+    set previous $point
+    incr k
+  }
+  $pin connect $net
+  incr length [expr {abs($pin_x - [lindex $previous 0]) + abs($pin_y - [lindex $previous 1])}]
+  lappend trunk_report [format "%-8s pin (%.2f, %.2f) um, direct %.1f um, trunk %.1f um" [$bank getName] \
+    [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}] \
+    [expr {double($across + $up) / $dbu}] [expr {double($length) / $dbu}]]
+}
+puts [join $trunk_report "\n"]
+
+# GATE GROUPS
+# As in the partition, every clock gate is copied once for every 16 registers or so, by
+# halving its registers along the longer side of their box, and each copy drives its group
+# from beside it. Ungated registers and lockup latches get a buffer for each group in the same
+# way, so every register sits one cell below the tree that is built on the root net alone.
+set group_size 16
+
+proc split_group {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set located {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend located [list $x $y $pin]
+  }
+  set xs [lmap entry $located {lindex $entry 0}]
+  set ys [lmap entry $located {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set located [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $located]
+  set half [expr {[llength $located] / 2}]
+  set pins [lmap entry $located {lindex $entry 2}]
+  return [concat [split_group [lrange $pins 0 [expr {$half - 1}]] $size] \
+    [split_group [lrange $pins $half end] $size]]
+}
+
+proc centre_of {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+proc split_driver {block driver input_pins output_pin size} {
+  set master [$driver getMaster]
+  set net [[$driver findITerm $output_pin] getNet]
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend sinks $pin
+    }
+  }
+  set module [$driver getModule]
+  set index 0
+  foreach group [split_group $sinks $size] {
+    set copy $driver
+    if {$index > 0} {
+      set copy [odb::dbInst_create $block $master "[$driver getName]_copy$index"]
+      if {$module ne "NULL" && $module ne [$block getTopModule]} {
+        $module addInst $copy
+      }
+      foreach pin $input_pins {
+        [$copy findITerm $pin] connect [[$driver findITerm $pin] getNet]
+      }
+      set group_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+      [$copy findITerm $output_pin] connect $group_net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $group_net
+      }
+    }
+    lassign [centre_of $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+
+# The root nets are the clock root's three mux outputs that reach registers. The core root net
+# also drives the root gates of u_bank0 and u_bank7, so its registers are moved to a net of
+# their own behind a root buffer, on which the tree is built.
+set gate_master [$db findMaster ICGx3_ASAP7_75t_R]
+set group_master [$db findMaster BUFx4_ASAP7_75t_R]
+set root_master [$db findMaster BUFx12f_ASAP7_75t_R]
+proc is_sink {inst} {
+  return [regexp {^(SDFH|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+# The root net of a domain is the one net behind its clock port, past the clock root's mux
+# cells, that reaches registers or gates other than the root gates.
+proc root_net_of {port gates} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set found {}
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {[is_sink $inst]} {
+          if {$inst ni $gates && $net ni $found} {
+            lappend found $net
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $found] != 1} {
+    error "$port reaches registers on [llength $found] nets: [lmap net $found {$net getName}]"
+  }
+  return [lindex $found 0]
+}
+
+# The mux cells that drive the root gates are moved to the clock root as well.
+foreach gate $gates {
+  set source [[driver_of [[$gate findITerm CLK] getNet]] getInst]
+  $source setLocation $root_x $root_y
+  $source setPlacementStatus PLACED
+}
+
+set tree_nets {}
+set core_root ""
+foreach port {clk_core clk_link clk_ahb} {
+  set root_net [root_net_of $port $gates]
+  set gated {}
+  set ungated {}
+  set others {}
+  foreach pin [$root_net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {$inst in $gates} {
+      continue
+    } elseif {[string match ICG* $master]} {
+      lappend gated $inst
+    } elseif {[regexp {^(SDFH|DLL)} $master]} {
+      lappend ungated $pin
+    } else {
+      lappend others "[$inst getName] ($master)"
+    }
+  }
+  if {[llength $others]} {
+    error "$port root net drives cells that are neither registers nor gates: [join $others {, }]"
+  }
+
+  set tree_net $root_net
+  if {$port eq "clk_core"} {
+    set core_root [odb::dbInst_create $block $root_master clk_core_register_root]
+    set tree_net [odb::dbNet_create $block clk_core_registers]
+    $tree_net setSigType CLOCK
+    [$core_root findITerm A] connect $root_net
+    [$core_root findITerm Y] connect $tree_net
+    $core_root setLocation $root_x $root_y
+    $core_root setPlacementStatus PLACED
+    foreach gate $gated {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $tree_net
+    }
+    foreach pin $ungated {
+      $pin disconnect
+      $pin connect $tree_net
+    }
+  }
+
+  set copies 0
+  foreach gate $gated {
+    $gate swapMaster $gate_master
+    incr copies [split_driver $block $gate {CLK ENA SE} GCLK $group_size]
+  }
+  set buffers 0
+  if {[llength $ungated]} {
+    set group_buffer [odb::dbInst_create $block $group_master ${port}_group_buffer]
+    set group_net [odb::dbNet_create $block ${port}_group]
+    [$group_buffer findITerm A] connect $tree_net
+    [$group_buffer findITerm Y] connect $group_net
+    foreach pin $ungated {
+      $pin disconnect
+      $pin connect $group_net
+    }
+    set buffers [expr {1 + [split_driver $block $group_buffer A Y $group_size]}]
+  }
+  puts "$port: [llength $gated] clock gates, $copies copies added, [llength $ungated] ungated sinks in $buffers groups"
+  lappend tree_nets [$tree_net getName]
+}
+global_connect
+detailed_placement -max_displacement {150 60}
+
+# TREES
+# Only the root nets get a tree. The group nets are driven by their gate or buffer alone, and
+# the trunks are left as built above.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets
+detailed_placement -max_displacement {150 60}
+
+# BALANCE AGAINST THE PARTITIONS
+# A partition's registers are clocked at the arrival on its clock pin plus its own insertion
+# delay, which its Liberty view gives as max_clock_tree_path. The top's core registers are
+# balanced to that at the slow corner, by buffers ahead of whichever side is early: ahead of
+# the register root, or at the head of every trunk alike.
+proc bank_insertion {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set delays {}
+  foreach kind {min max} {
+    if {[regexp "timing_type\\s*:\\s*\"?${kind}_clock_tree_path\"?\\s*;\[^\}\]*values\\s*\\(\\s*\"(\[^\"\]*)\"" $text -> values]} {
+      set numbers [lmap value [split $values ,] {string trim $value}]
+      lappend delays [tcl::mathfunc::max {*}$numbers]
+    }
+  }
+  if {![llength $delays]} {
+    return 0.0
+  }
+  set scale 1e-9
+  if {[regexp {time_unit\s*:\s*"?1(ps|ns)"?} $text -> unit] && $unit eq "ps"} {
+    set scale 1e-12
+  }
+  return [expr {$scale * ([tcl::mathfunc::min {*}$delays] + [tcl::mathfunc::max {*}$delays]) / 2.0}]
+}
+
+set insertion [bank_insertion $bank_views/spm_bank_slow.lib]
+puts [format "partition insertion at slow %.1f ps" [expr {$insertion * 1e12}]]
+
+proc pin_arrival {name} {
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  return [dict get $found clk_core slow]
+}
+
+# Arrival of clk_core at the slow corner, midway between early and late, with the timing brought
+# up to date after an edit.
+proc arrival_now {name} {
+  estimate_parasitics -placement
+  sta::find_timing_cmd 0
+  return [pin_arrival $name]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A pad is a buffer at the clock root, ahead of the register root (BUFx4) or of a trunk's first
+# buffer (BUFx12f, which then drives the first segment as the gate did). Each timing update
+# after an edit takes half a minute, so a chain gets two pads one at a time, and the second
+# pad's delay sets how many more the gap left asks for. The first pad changes its driver's load
+# and is not a fair measure.
+set pads 0
+proc add_pad {load prefix master} {
+  global root_x root_y dbu pads
+  set pin [get_pins $load]
+  insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins $pin -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+    -buffer_name ${prefix}_pad$pads -net_name ${prefix}_pad$pads
+  incr pads
+}
+
+proc trunk_index {bank} {
+  return [string map {u_bank ""} [$bank getName]]
+}
+
+proc add_trunk_pad {bank} {
+  set index [trunk_index $bank]
+  add_pad clock_trunk${index}_0/A clock_trunk$index BUFx12f_ASAP7_75t_R
+}
+
+proc trunk_arrivals {} {
+  global banks
+  estimate_parasitics -placement
+  sta::find_timing_cmd 0
+  return [lmap bank $banks {pin_arrival [$bank getName]/clk}]
+}
+
+set_propagated_clock [all_clocks]
+
+# The clock root's muxes put one cell more ahead of the trunks of u_bank1 to u_bank6 than ahead
+# of those of u_bank0 and u_bank7, since synthesis shares the core mux with the top. The early
+# trunks get pads until every trunk is within half a pad of the latest.
+set tolerance 7.5e-12
+set trunk_pads 0
+set arrivals [trunk_arrivals]
+set pad_delay 0.0
+for {set round 0} {$round < 3} {incr round} {
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set previous $arrivals
+  set padded {}
+  foreach bank $banks arrival $arrivals {
+    set count [expr {$latest - $arrival > $tolerance}]
+    if {$round == 2 && $count && $pad_delay > 0} {
+      set count [expr {max(1, round(($latest - $arrival) / $pad_delay))}]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      add_trunk_pad $bank
+    }
+    if {$count} {
+      lappend padded [lsearch -exact $banks $bank]
+      incr trunk_pads $count
+    }
+  }
+  if {![llength $padded]} break
+  set arrivals [trunk_arrivals]
+  if {$round == 1} {
+    set pad_delay [mean [lmap index $padded {expr {[lindex $arrivals $index] - [lindex $previous $index]}}]]
+  }
+}
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "trunks: %d pads, pin arrivals %s ps, spread %.1f ps" $trunk_pads \
+  [join [lmap arrival $arrivals {format %.1f [expr {$arrival * 1e12}]}] " "] [expr {$spread * 1e12}]]
+
+# The top's core registers are then balanced to the partitions' registers at the slow corner,
+# by pads ahead of the register root, or ahead of every trunk alike. The registers' mean and
+# the pins are taken midway between early and late, as the port budgets take them.
+proc balance_gap {} {
+  global banks insertion
+  estimate_parasitics -placement
+  set registers [expr {[mean_clock_arrival clk_core slow] * 1e-12}]
+  set pins [mean [lmap bank $banks {pin_arrival [$bank getName]/clk}]]
+  return [list [expr {$pins + $insertion - $registers}] $pins $registers]
+}
+
+proc add_balance_pad {side} {
+  global banks core_root
+  if {$side eq "registers"} {
+    add_pad [$core_root getName]/A clock_register BUFx4_ASAP7_75t_R
+  } else {
+    foreach bank $banks {
+      add_trunk_pad $bank
+    }
+  }
+}
+
+lassign [balance_gap] gap pins registers
+puts [format "balance: trunk pins %.1f ps, top registers %.1f ps, gap %.1f ps" \
+  [expr {$pins * 1e12}] [expr {$registers * 1e12}] [expr {$gap * 1e12}]]
+set side [expr {$gap > 0 ? "registers" : "trunks"}]
+set probe [expr {$gap > 0 ? "[$core_root getName]/A" : "u_bank0/clk"}]
+set start [arrival_now $probe]
+set now $start
+set balance_pads 0
+for {set round 0} {$round < 2 && abs($gap) - ($now - $start) > $tolerance} {incr round} {
+  add_balance_pad $side
+  incr balance_pads
+  set before $now
+  set now [arrival_now $probe]
+}
+if {$balance_pads == 2 && $now > $before} {
+  set count [expr {max(0, min(24, round((abs($gap) - ($now - $start)) / ($now - $before))))}]
+  for {set k 0} {$k < $count} {incr k} {
+    add_balance_pad $side
+    incr balance_pads
+  }
+}
+lassign [balance_gap] gap pins registers
+puts [format "balance: %d pads ahead of the %s, trunk pins %.1f ps, top registers %.1f ps, gap %.1f ps" \
+  $balance_pads $side [expr {$pins * 1e12}] [expr {$registers * 1e12}] [expr {$gap * 1e12}]]
+detailed_placement -max_displacement {150 60}
+
+# ELECTRICAL REPAIR
+# The gate copies share their enable nets, which need buffering now.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {150 60}
+check_placement -verbose
+global_connect
+check_supplies $block
+
+# REPORTS
+time_on_tree placement
+file mkdir $build/reports
+set handle [open $build/reports/cts_clock.rpt w]
+puts $handle [join $trunk_report "\n"]
+foreach corner {slow fast} {
+  puts $handle [format "%-6s clk_core registers %.1f ps, clk_link %.1f ps, clk_ahb %.1f ps" $corner \
+    [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_link $corner] [mean_clock_arrival clk_ahb $corner]]
+  foreach bank $banks {
+    set vertex [lindex [[get_pins [$bank getName]/clk] vertices] 0]
+    puts $handle [format "%-6s %s/clk %.1f ps" $corner [$bank getName] \
+      [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_core $corner] * 1e12}]]
+  }
+}
+puts $handle [format "partition insertion at slow %.1f ps, %d trunk pads, %d balance pads, gap left %.1f ps" \
+  [expr {$insertion * 1e12}] $trunk_pads $balance_pads [expr {$gap * 1e12}]]
+close $handle
+report_stage_timing $build/reports/cts_tree.rpt
+report_clock_skew > $build/reports/cts_tree_skew.rpt
+
+save_stage $build/cts_tree.odb
