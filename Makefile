@@ -54,7 +54,7 @@ top-early-synth: $(TOP_BUILD)/synth.v
 # own checks follow. As in the CI set, every step runs and a tally closes the run. A step whose
 # stage failed earlier tries that stage again, so a broken stage costs its time more than once.
 SIGNOFF_WORK  := build/make-signoff
-SIGNOFF_FLAGS ?= -j 4 --record
+SIGNOFF_FLAGS ?= -j 4 --record   # the full runs renew runs/signoff.csv
 SIGNOFF_BUILD := bank-final bank-views \
                  top-synth top-floorplan top-pdn top-bumps top-scan top-place \
                  top-cts top-grt top-route top-final top-views

@@ -15,7 +15,8 @@ each session, to ``build/flat-timing/<level>_report.txt``.
 
 A session fails on a missing input and on an SDC line that names nothing. The summary fails on
 a session without a result, on an unread line in a result, on negative slack, and on more than
-20 drivers whose net reaches a load but has no parasitics (``FLAT_UNANNOTATED``).
+20 drivers (``FLAT_UNANNOTATED``) whose net reaches a load with no parasitics or only part of
+them.
 
 The partition on its final database
 -----------------------------------
@@ -106,6 +107,66 @@ but one:
 The SPEF was estimated in a functional session, and the shift report estimates its own wires
 with the scan clock selected, which we take to be the 1.7 ps.
 
+A trial top with estimated parasitics
+-------------------------------------
+
+No top had been routed, so we took a copy of a trial top's placement
+(``build/ceiba_spm-trial/placed.odb``, placed against trial partition views with the same
+pins), wrote its netlist, and wrote a SPEF of its placement estimate with the clocks
+propagated (clock wires on M5). It was timed with the partition's final netlist and SPEF in
+the eight copies::
+
+    make flat-timing FLAT_WORK=build/flat-trial/run-top FLAT_TOP_NETLIST=build/flat-trial/top/ceiba_spm.v \
+      FLAT_TOP_VIEWS=build/flat-trial/top
+
+Every session linked the eight copies and read every SDC line. No driver with a load lacked
+parasitics and none was partially annotated, so the port nets of all eight copies joined
+their top parts. 489 drivers had no load, the partitions' 448 dummy loads and 41 of the top's.
+The slack below is not a figure of the design, because the trial top has no clock tree and its
+clocks reach the partitions and the top's registers through unbuffered nets. The worst hold
+path at SS, for example, is launched at 413 ps and captured at 1,225 ps of clock latency on
+the AHB clock, with a clock slew of 770 ps. The six sessions took 48 minutes on a machine that
+was running three other flows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Unannotated, partial
+     - No load
+   * - func SS
+     - -6,604.3
+     - -5,992.4
+     - 0, 0
+     - 489
+   * - func FF
+     - -2,535.9
+     - -2,599.6
+     - 0, 0
+     - 489
+   * - shift SS
+     - -4,183.4
+     - -4,899.8
+     - 0, 0
+     - 489
+   * - shift FF
+     - -648.4
+     - -2,330.5
+     - 0, 0
+     - 489
+   * - capture SS
+     - -4,921.0
+     - -5,115.8
+     - 0, 0
+     - 489
+   * - capture FF
+     - -648.4
+     - -2,425.4
+     - 0, 0
+     - 489
+
 Order of the SPEF files at the boundary
 ---------------------------------------
 
@@ -148,12 +209,12 @@ Bad inputs
 Not checked
 -----------
 
-- The top has not been timed flat. Neither the main build nor the trial top reached routing
-  during this work, so no top SPEF existed, and the slice's flat figures are still open.
+- The routed top has not been timed flat. Neither the main build nor the trial top reached
+  routing during this work, so the slice's flat figures are still open.
 - In sta there is no database, so the SDC's mean clock arrival counts the SRAMs' clock pins,
   which sign-off leaves out as macros. On the partition this moved no figure. At the top the
   mean is taken over every register of the slice, the partitions' included, while the top's
   sign-off counts only its own registers, so the top's port paths can differ from sign-off's
   by the difference of those means.
-- Each top session on the trial netlist took 2.5 to 6 minutes, so a full flat run of the slice
-  should take about half an hour.
+- A flat run of the slice took 48 minutes on the trial top, on a loaded machine. The sessions
+  run one after another with 4 threads each.
