@@ -139,9 +139,23 @@ at every view path. It wrote 13 files for the partition and 11 for the top, and 
 Dry run of make signoff
 -----------------------
 
-``make -n signoff`` prints the loop and its 24 steps without running them, because the loop
-calls make through a variable of its own. Each step was then listed on its own with
-``make -n``. Note that ``make -n`` still runs a recipe line that names ``$(MAKE)`` itself. The
+``make -n signoff`` prints the loop and its steps without running them, because the loop calls
+make through a variable of its own. Each step was then listed on its own with ``make -n``.
+The loop itself ran with four steps given on the command line, one of them a target that does
+not exist::
+
+    make signoff SIGNOFF_STEPS="top-nonexistent xcheck handoff flat-timing-bank" \
+      SIGNOFF_WORK=build/own-checks/signoff-loop
+
+It ran all four, exited with status 2, and wrote ``results.txt``::
+
+    FAIL top-nonexistent (1 s)
+    PASS xcheck (1 s)
+    FAIL handoff (1 s)
+    PASS flat-timing-bank (183 s)
+    2 passed, 2 failed, ended 2026-12-20 14:43:58 UTC
+
+A top stage that has no rule yet fails the same way and is counted, not skipped. Note that ``make -n`` still runs a recipe line that names ``$(MAKE)`` itself. The
 top's ``layout.env`` rule is such a line, and ``make -n top-final`` wrote that file with make's
 echo lines in it. The file was removed, and ``make -n`` should not be used on the top's final
 stage while a real run depends on that file.
@@ -152,6 +166,9 @@ Not checked
 - ``make ir-check`` has not failed on its sources through the target. The one-bump case of
   power-01-ir-drop ran on a connected copy outside the target, and no top database with
   connected supply pins exists to repeat it.
-- ``make signoff`` itself has not run end to end, since neither level was routed during this
-  work. Its own-check steps were run on the databases that existed, as this record and flat-01
-  describe.
+- ``make signoff`` itself has not run end to end, since the top was not routed during this
+  work. Of its own-check steps, ``xcheck``, ``cell-mix`` (the partition's final database),
+  the partition's floorplan check (placed and final databases, 23 passed each), ``top-check``
+  (trial top), ``flat-timing`` (trial top) and ``handoff`` ran. ``scan-describe``,
+  ``scan-shift``, ``idle-power`` and ``ir-check`` did not, because each depends on the top's
+  placed database and would have started the top's stages in the main build.
