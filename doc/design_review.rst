@@ -346,9 +346,11 @@ Second review
        the start compare blocked the write-back, the arbiter grants no write
        to its line until it starts.
      - ``+test=model_cases``: both ports writing one line as fast as they
-       can with fences and a ``FLUSH`` meanwhile, and the model's eight-request
-       trace at 19 relative offsets of the two ports. ``make model-broken``
-       (pipeline-data variant 7).
+       can with fences and a ``FLUSH`` meanwhile, the model's eight-request
+       trace at 19 relative offsets of the two ports, and in each bank twelve
+       whole-line writes to one line back to back, of which the first six
+       must be answered in 8 cycles and a later one held. ``make
+       model-broken`` (pipeline-data variant 7).
      - built (bank RTL)
    * - Model finding 2
      - ``link_up`` falls and rises again while a transmit credit that the

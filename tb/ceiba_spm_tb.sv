@@ -9,6 +9,7 @@ module ceiba_spm_tb;
   localparam real AHB_PERIOD  = 4.0;
   localparam int  FENCE_BOUND_CYCLES = 150;
   localparam int  ARBITER_BOUND_CYCLES = 100;  // one bank read from both ports, responses always taken
+  localparam int  WRITEBACK_PATIENCE = 4;
   localparam real WATCHDOG_NS = 150000.0;
 
   // REGISTER OFFSETS
@@ -2484,6 +2485,40 @@ module ceiba_spm_tb;
     quiesce(2000);
   endtask
 
+  // Whole-line writes to one line, back to back on the local port. From the
+  // cycle after the first write allocates its entry at the earliest, the
+  // write in BI holds off the entry's direct write-back, and the bank holds
+  // further writes to the line only after WRITEBACK_PATIENCE such cycles. So
+  // the first write, the one in BI in each blocked cycle and the one granted
+  // at the end of the last are taken at once, and each is answered in 8
+  // cycles.
+  task automatic start_patience_case(input int bank);
+    int line;
+    int tags [$];
+    int tag;
+    int prompt;
+    line = line_in_bank(bank, 188);
+    drain_idle();
+    for (int i = 0; i < 12; i++) begin
+      submit(PORT_LOCAL, OP_WRITE, line_addr(line), random_data(), '1, 1'b0, 4'b0000, tag);
+      tags.push_back(tag);
+    end
+    quiesce(2000);
+    prompt = 0;
+    while (prompt < tags.size() &&
+           int'((responses[PORT_LOCAL][tags[prompt]].time_done -
+                 outstanding[PORT_LOCAL][tags[prompt]].accept_time) / core_period) == 8)
+      prompt++;
+    $display("NOTE bank %0d: %0d of %0d back-to-back whole-line writes to one line answered in 8 cycles",
+             bank, prompt, tags.size());
+    if (prompt < 2 + WRITEBACK_PATIENCE)
+      fail($sformatf("bank %0d held a write to a line after %0d back-to-back writes, before its start patience of %0d cycles",
+                     bank, prompt, WRITEBACK_PATIENCE));
+    if (prompt == tags.size())
+      fail($sformatf("bank %0d took %0d back-to-back writes to one line without holding one for its write-back",
+                     bank, prompt));
+  endtask
+
   // Images of a line after every interleaving of the first own_count writes
   // of one port with the first other_count writes of the other.
   function automatic void interleavings(input logic [255:0] base,
@@ -2677,6 +2712,8 @@ module ceiba_spm_tb;
     open_all_windows();
     same_line_stream_case(0);
     same_line_stream_case(5);
+    for (int bank = 0; bank < 8; bank++)
+      start_patience_case(bank);
     for (int lead = -4; lead <= 14; lead++)
       replay_case(lead & 7, lead);
     slow_adapter_resets();
