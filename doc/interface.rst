@@ -341,7 +341,10 @@ leaves the entry with the older of the two epochs.
 
 Write-back of an entry starts when all its bytes are valid, when its slot is
 needed, on a fence or ``FLUSH``, and after 64 idle cycles of its bank. So an
-idle slice holds no unwritten data 100 cycles after its last write.
+idle slice holds no unwritten data 100 cycles after its last write. An entry
+whose bytes are all valid waits only for the SRAM cycles that requests and
+other write-backs take, so it is in the SRAM once its bank has had no request
+for 32 cycles, and a core reset after that keeps it.
 
 Requests that meet
 ------------------

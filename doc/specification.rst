@@ -175,6 +175,12 @@ A whole-line write-back takes the entry's data when it starts. A partial one
 takes it at the merge, two edges after its SRAM read. The entry is freed at the
 edge of its SRAM write.
 
+Once a bank has no request, a full entry waits at most for the write-backs
+of the other three entries, of two SRAM cycles each with two in flight, and
+for the poison backlog below, which can hold a start for up to 8 cycles. That
+is well inside the 32 cycles after the bank's last request by which the
+interface note has every full entry in the SRAM.
+
 Write-back and read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -10,6 +10,7 @@ module ceiba_spm_tb;
   localparam int  FENCE_BOUND_CYCLES = 150;
   localparam int  ARBITER_BOUND_CYCLES = 100;  // one bank read from both ports, responses always taken
   localparam int  WRITEBACK_PATIENCE = 4;
+  localparam int  WHOLE_LINE_CYCLES = 32;      // a whole-line entry is in the SRAM after this long without requests
   localparam real WATCHDOG_NS = 150000.0;
 
   // REGISTER OFFSETS
@@ -907,6 +908,52 @@ module ceiba_spm_tb;
     line_set(line, merge(base_image, data, be), '0);
   endtask
 
+  // Whole-line writes to three lines of a bank, then reads of the bank with
+  // a short gap in which the first two are written back. The reads take the
+  // SRAM ahead of the third line's write-back, but once the bank has had no
+  // request for WHOLE_LINE_CYCLES it is in the SRAM, so a core reset then
+  // must keep it.
+  task automatic whole_line_reset_case(input int bank, input int gap);
+    int lines [$];
+    int target;
+    logic [255:0] data;
+    int tag;
+    bit done;
+    for (int i = 0; i < 4; i++)
+      lines.push_back(line_in_bank(bank, 180 + i));
+    preload(lines);
+    drain_idle();
+    target = lines[2];
+    line_directed[target] = 1;
+    data = random_data();
+
+    send(PORT_LOCAL, OP_WRITE, lines[0], random_data(), '1);
+    send(PORT_LOCAL, OP_WRITE, lines[1], random_data(), '1);
+    submit(PORT_LOCAL, OP_WRITE, line_addr(target), data, '1, 1'b1, 4'b0001, tag);
+    for (int i = 0; i < 6; i++)
+      send(PORT_LOCAL, OP_READ, lines[3], '0, '0);
+    while (local_queue.size() > 0)
+      @(posedge clk_core);
+    repeat (gap) @(posedge clk_core);
+    for (int i = 0; i < 6; i++)
+      send(PORT_LOCAL, OP_READ, lines[3], '0, '0);
+
+    // The last read reached the bank at least 6 cycles before its response.
+    quiesce(2000);
+    repeat (WHOLE_LINE_CYCLES) @(posedge clk_core);
+    core_reset_pulse(20);
+    wait_ready(2000);
+
+    submit(PORT_LOCAL, OP_READ, line_addr(target), '0, '0, 1'b1, 4'b0001, tag);
+    wait_done(PORT_LOCAL, tag, 2000, done);
+    if (responses[PORT_LOCAL][tag].rdata !== data)
+      fail($sformatf("bank %0d: a whole-line write to line %0d was lost in a core reset more than %0d cycles after the bank's last request",
+                     bank, target, WHOLE_LINE_CYCLES));
+    line_directed[target] = 0;
+    line_set(target, data, '0);
+    quiesce(2000);
+  endtask
+
   task automatic run_ordering();
     int line;
     int latency;
@@ -994,6 +1041,11 @@ module ceiba_spm_tb;
         quiesce(2000);
       end
     end
+
+    // a whole-line write kept through a core reset once its bank is idle
+    for (int bank = 0; bank < 8; bank++)
+      for (int gap = 1; gap <= 2; gap++)
+        whole_line_reset_case(bank, gap);
 
     // port order: back-to-back writes and reads to one line on each port
     for (int port = 0; port < 2; port++) begin
