@@ -116,6 +116,13 @@ Clocks and resets
      - in, out
      - scan chains; ``N`` and the chain order are in the chain description
 
+The SRAMs are disabled in both test modes. In capture (``test_mode`` 1,
+``scan_en`` 0) every register takes its functional input at the rising edge
+of its scan clock. ``u_bank0`` and ``u_bank7`` run on ``scan_clk0`` with the
+top, so a local read of a line in either bank is answered as in the
+functional mode, 8 cycles of ``scan_clk0`` after its handshake. Its data and
+status are undefined, because the SRAM is not read.
+
 A reset must be held low for at least 4 cycles of its own clock. A reset
 of one domain alone has the effect given in the table below. In every case the
 port behind the reset accepts no transfer while its logic is in reset, and the

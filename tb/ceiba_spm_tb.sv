@@ -11,6 +11,7 @@ module ceiba_spm_tb;
   localparam int  ARBITER_BOUND_CYCLES = 100;  // one bank read from both ports, responses always taken
   localparam int  WRITEBACK_PATIENCE = 4;
   localparam int  WHOLE_LINE_CYCLES = 32;      // a whole-line entry is in the SRAM after this long without requests
+  localparam real SCAN_PERIOD = 10.0;
   localparam real WATCHDOG_NS = 150000.0;
 
   // REGISTER OFFSETS
@@ -215,6 +216,21 @@ module ceiba_spm_tb;
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     rst_ahb_n  = 1'b0;
+  end
+
+  // SCAN CLOCKS
+  // While scan_running is set, clk_core runs at the scan period and
+  // scan_clk0 follows it, so that the port models and every wait on clk_core
+  // keep to the slice's core clock in the test modes.
+  bit scan_running = 0;
+
+  always @(clk_core)
+    scan_clk0 = scan_running & clk_core;
+
+  always @(scan_clk0) begin
+    scan_clk1 <= #(SCAN_PERIOD / 4.0) scan_clk0;
+    scan_clk2 <= #(SCAN_PERIOD / 2.0) scan_clk0;
+    scan_clk3 <= #(SCAN_PERIOD * 3.0 / 4.0) scan_clk0;
   end
 
   // RUN STATE
@@ -2017,7 +2033,54 @@ module ceiba_spm_tb;
       end
     join
     quiesce(3000);
+
+    capture_reads(lines);
     sweep();
+  endtask
+
+  // CAPTURE MODE
+  // In capture every register takes its functional input at its scan clock.
+  // Banks 0 and 7 run on scan_clk0 with the top, so a read of either is
+  // answered in 8 cycles of scan_clk0, as in the functional mode. The SRAMs
+  // are disabled, so its data and status are not checked.
+  task automatic capture_reads(input int lines [$]);
+    int banks [2] = '{0, 7};
+    real functional_period;
+
+    // The slice is idle, and scan_clk0 is low when test_mode rises, so no
+    // domain sees a stray rising edge.
+    drain_idle();
+    functional_period = core_period;
+    @(negedge clk_core);
+    core_period = SCAN_PERIOD;
+    scan_running = 1;
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk_core);
+
+    foreach (banks[i]) begin
+      int line;
+      int tag;
+      int latency;
+      bit done;
+      line = -1;
+      foreach (lines[j])
+        if (line < 0 && lines[j] % 8 == banks[i])
+          line = lines[j];
+      submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0111, tag);
+      wait_done(PORT_LOCAL, tag, 100, done);
+      latency = done ? int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period) : -1;
+      $display("NOTE capture: read of bank %0d answered in %0d scan_clk0 cycles", banks[i], latency);
+      if (done && latency != 8)
+        fail($sformatf("read of bank %0d in capture took %0d scan_clk0 cycles, expected 8", banks[i], latency));
+    end
+
+    // Every scan clock is low again before test_mode falls.
+    scan_running = 0;
+    repeat (2) @(negedge clk_core);
+    test_mode = 1'b0;
+    core_period = functional_period;
+    repeat (4) @(posedge clk_core);
+    wait_ready(100);
   endtask
 
   // BACKPRESSURE
