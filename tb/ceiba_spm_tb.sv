@@ -219,9 +219,9 @@ module ceiba_spm_tb;
   end
 
   // SCAN CLOCKS
-  // While scan_running is set, clk_core runs at the scan period and
-  // scan_clk0 follows it, so that the port models and every wait on clk_core
-  // keep to the slice's core clock in the test modes.
+  // For a test-mode window the bench slows clk_core to the scan period and
+  // sets scan_running. scan_clk0 then follows clk_core, so that the port
+  // models and every wait on clk_core keep to the slice's core clock.
   bit scan_running = 0;
 
   always @(clk_core)
@@ -2074,7 +2074,8 @@ module ceiba_spm_tb;
         fail($sformatf("read of bank %0d in capture took %0d scan_clk0 cycles, expected 8", banks[i], latency));
     end
 
-    // Every scan clock is low again before test_mode falls.
+    // Every scan clock is low again before test_mode falls, at a falling
+    // edge of clk_core. The idle link and AHB domains may see one early edge.
     scan_running = 0;
     repeat (2) @(negedge clk_core);
     test_mode = 1'b0;
