@@ -1345,6 +1345,11 @@ module ceiba_spm_tb;
         remote_held_write_case(bank, reads);
     end
 
+    for (int bank = 0; bank < 8; bank++)
+      for (int extra = 0; extra < 2; extra++)
+        for (int gap = 1; gap <= 2; gap++)
+          held_write_newer_entry_case(bank, extra, gap);
+
     sweep();
   endtask
 
@@ -1599,6 +1604,82 @@ module ceiba_spm_tb;
     wait_done(PORT_LOCAL, tag, 2000, done);
     if (responses[PORT_LOCAL][tag].rdata !== merge(base_image, data, be))
       fail($sformatf("bank %0d: a local write held in the input queue ahead of a remote fence was lost in a core reset after the fence",
+                     bank));
+    line_directed[line] = 0;
+    line_set(line, merge(base_image, data, be), '0);
+    quiesce(2000);
+  endtask
+
+  // A local write waits in a bank's input queue as in held_write_case, while
+  // three remote partial writes fill the bank's buffer. A remote fence
+  // follows them, and a remote write of the next epoch, sent the given
+  // number of link cycles later, takes the fourth entry while the fence
+  // drains the first three. The fence must still wait for the held write, so
+  // a core reset at its completion must keep it. The fence takes an even
+  // epoch, so that a report that ORed the two epochs would show the younger.
+  task automatic held_write_newer_entry_case(input int bank, input int extra, input int gap);
+    logic [31:0] epoch;
+    int other;
+    int line;
+    int lines [$];
+    logic [255:0] base_image;
+    logic [255:0] data;
+    logic [31:0]  be;
+    int tag;
+    int fence_tag;
+    int latency;
+    bit done;
+
+    other = (bank + 1) % 8;
+    line = line_in_bank(bank, 120);
+    lines.push_back(line);
+    lines.push_back(line_in_bank(bank, 121));
+    lines.push_back(line_in_bank(other, 121));
+    for (int i = 0; i < 4; i++)
+      lines.push_back(line_in_bank(bank, 124 + i));
+    preload(lines);
+    drain_idle();
+    reg_read(REG_EPOCH, epoch);
+    if (epoch[0])
+      fence(PORT_LOCAL, latency);
+    base_image = expected_line(line);
+    line_directed[line] = 1;
+    data = random_data();
+    be = 32'h00ff_ff00;
+
+    local_ready_hold = 1;
+    for (int i = 0; i < 6; i++)
+      send(PORT_LOCAL, OP_READ, line_in_bank(other, 121), '0, '0);
+    repeat (20) @(posedge clk_core);
+    for (int i = 0; i < 4 + extra; i++)
+      send(PORT_LOCAL, OP_READ, line_in_bank(bank, 121), '0, '0);
+    repeat (20) @(posedge clk_core);
+    submit(PORT_LOCAL, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag);
+    repeat (30) @(posedge clk_core);
+
+    fork
+      begin
+        for (int i = 0; i < 3; i++)
+          send(PORT_REMOTE, OP_WRITE, line_in_bank(bank, 124 + i), random_data(), 32'h0000_00f0 << (4 * i));
+        submit(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, fence_tag);
+        while (remote_queue.size() > 0 || u_link.flits.size() > 0)
+          @(posedge clk_link);
+        repeat (gap) @(posedge clk_link);
+        send(PORT_REMOTE, OP_WRITE, line_in_bank(bank, 127), random_data(), 32'h0f00_0000);
+        wait_done(PORT_REMOTE, fence_tag, 3000, done);
+        core_reset_pulse(20);
+      end
+      begin
+        repeat (200) @(posedge clk_core);
+        local_ready_hold = 0;
+      end
+    join
+    wait_ready(2000);
+
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
+    wait_done(PORT_LOCAL, tag, 2000, done);
+    if (responses[PORT_LOCAL][tag].rdata !== merge(base_image, data, be))
+      fail($sformatf("bank %0d: a local write held in the input queue ahead of a remote fence, beside a younger buffer entry, was lost in a core reset after the fence",
                      bank));
     line_directed[line] = 0;
     line_set(line, merge(base_image, data, be), '0);
