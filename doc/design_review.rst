@@ -334,7 +334,8 @@ Second review
      - ``make model-broken`` (pipeline-fences variant 4). ``+test=fence``, a
        partial write in each bank with a fence right behind it, and a core
        reset at each fence completion that must keep every write the fence
-       covers.
+       covers, among them a local write held in an input queue while a
+       younger write fills the last buffer entry.
      - built (bank and top RTL)
    * - Model finding 1
      - Both ports write line ``L`` in most cycles. Each write in BI or being
