@@ -116,6 +116,13 @@ Clocks and resets
      - in, out
      - scan chains; ``N`` and the chain order are in the chain description
 
+The SRAMs are disabled in both test modes. In capture (``test_mode`` 1,
+``scan_en`` 0) every register takes its functional input at the rising edge
+of its scan clock. ``u_bank0`` and ``u_bank7`` run on ``scan_clk0`` with the
+top, so a local read of a line in either bank is answered as in the
+functional mode, 8 cycles of ``scan_clk0`` after its handshake. Its data and
+status are undefined, because the SRAM is not read.
+
 A reset must be held low for at least 4 cycles of its own clock. A reset
 of one domain alone has the effect given in the table below. In every case the
 port behind the reset accepts no transfer while its logic is in reset, and the
@@ -341,7 +348,10 @@ leaves the entry with the older of the two epochs.
 
 Write-back of an entry starts when all its bytes are valid, when its slot is
 needed, on a fence or ``FLUSH``, and after 64 idle cycles of its bank. So an
-idle slice holds no unwritten data 100 cycles after its last write.
+idle slice holds no unwritten data 100 cycles after its last write. An entry
+whose bytes are all valid waits only for the SRAM cycles that requests and
+other write-backs take, so it is in the SRAM once its bank has had no request
+for 32 cycles, and a core reset after that keeps it.
 
 Requests that meet
 ------------------
