@@ -225,9 +225,10 @@ proc split_driver {block driver input_pins output_pin size} {
   return [expr {$index - 1}]
 }
 
-# The root nets are the clock root's three mux outputs that reach registers. The core root net
-# also drives the root gates of u_bank0 and u_bank7, so its registers are moved to a net of
-# their own behind a root buffer, on which the tree is built.
+# The root nets are the clock root's three mux outputs that reach registers. Each domain's
+# registers are moved to a net of their own behind a root buffer, on which the tree is built:
+# the core root net also drives the root gates of u_bank0 and u_bank7, and every domain gets
+# its balance pads ahead of that buffer.
 set gate_master [$db findMaster ICGx3_ASAP7_75t_R]
 set group_master [$db findMaster BUFx4_ASAP7_75t_R]
 set root_master [$db findMaster BUFx12f_ASAP7_75t_R]
@@ -269,14 +270,17 @@ proc root_net_of {port gates} {
 }
 
 # The mux cells that drive the root gates are moved to the clock root as well.
+set clock_muxes {}
 foreach gate $gates {
   set source [[driver_of [[$gate findITerm CLK] getNet]] getInst]
   $source setLocation $root_x $root_y
   $source setPlacementStatus PLACED
+  lappend clock_muxes $source
 }
 
 set tree_nets {}
-set core_root ""
+set register_roots {}
+set root_muxes {}
 foreach port {clk_core clk_link clk_ahb} {
   set root_net [root_net_of $port $gates]
   set gated {}
@@ -300,23 +304,23 @@ foreach port {clk_core clk_link clk_ahb} {
     error "$port root net drives cells that are neither registers nor gates: [join $others {, }]"
   }
 
-  set tree_net $root_net
-  if {$port eq "clk_core"} {
-    set core_root [odb::dbInst_create $block $root_master clk_core_register_root]
-    set tree_net [odb::dbNet_create $block clk_core_registers]
-    $tree_net setSigType CLOCK
-    [$core_root findITerm A] connect $root_net
-    [$core_root findITerm Y] connect $tree_net
-    $core_root setLocation $root_x $root_y
-    $core_root setPlacementStatus PLACED
-    foreach gate $gated {
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $tree_net
-    }
-    foreach pin $ungated {
-      $pin disconnect
-      $pin connect $tree_net
-    }
+  set register_root [odb::dbInst_create $block $root_master ${port}_register_root]
+  set tree_net [odb::dbNet_create $block ${port}_registers]
+  $tree_net setSigType CLOCK
+  [$register_root findITerm A] connect $root_net
+  [$register_root findITerm Y] connect $tree_net
+  lassign [[driver_of $root_net] getAvgXY] found x y
+  $register_root setLocation $x $y
+  $register_root setPlacementStatus PLACED
+  dict set register_roots $port $register_root
+  dict set root_muxes $port [[driver_of $root_net] getInst]
+  foreach gate $gated {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $tree_net
+  }
+  foreach pin $ungated {
+    $pin disconnect
+    $pin connect $tree_net
   }
 
   set copies 0
@@ -349,11 +353,16 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R 
   -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets
 detailed_placement -max_displacement {150 60}
 
-# BALANCE AGAINST THE PARTITIONS
+# ELECTRICAL REPAIR
+# The gate copies share their enable nets, which need buffering now, ahead of the balance.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {150 60}
+
+# BALANCE
 # A partition's registers are clocked at the arrival on its clock pin plus its own insertion
-# delay, which its Liberty view gives as max_clock_tree_path. The top's core registers are
-# balanced to that at the slow corner, by buffers ahead of whichever side is early: ahead of
-# the register root, or at the head of every trunk alike.
+# delay, which its Liberty view gives as min and max_clock_tree_path. All balancing is done at
+# the slow corner, midway between early and late, as the port budgets take arrivals.
 proc bank_insertion {file} {
   set handle [open $file]
   set text [read $handle]
@@ -366,7 +375,7 @@ proc bank_insertion {file} {
     }
   }
   if {![llength $delays]} {
-    return 0.0
+    error "$file has no clock tree path arcs on its clock pin"
   }
   set scale 1e-9
   if {[regexp {time_unit\s*:\s*"?1(ps|ns)"?} $text -> unit] && $unit eq "ps"} {
@@ -378,147 +387,147 @@ proc bank_insertion {file} {
 set insertion [bank_insertion $bank_views/spm_bank_slow.lib]
 puts [format "partition insertion at slow %.1f ps" [expr {$insertion * 1e12}]]
 
-proc pin_arrival {name} {
+proc pin_arrival {name {clock clk_core}} {
   set vertex [lindex [[get_pins $name] vertices] 0]
-  set found [::clock_arrival::at_vertex $vertex rise]
-  return [dict get $found clk_core slow]
+  return [dict get [::clock_arrival::at_vertex $vertex rise] $clock slow]
 }
 
-# Arrival of clk_core at the slow corner, midway between early and late, with the timing brought
-# up to date after an edit.
-proc arrival_now {name} {
+# New pads are legalized before each measure: stacked at one point they read up to 100 ps
+# apart from where the legalizer then puts them.
+proc update_arrivals {} {
+  detailed_placement -max_displacement {150 60}
   estimate_parasitics -placement
   sta::find_timing_cmd 0
-  return [pin_arrival $name]
 }
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# A pad is a buffer at the clock root, ahead of the register root (BUFx4) or of a trunk's first
-# buffer (BUFx12f, which then drives the first segment as the gate did). Each timing update
-# after an edit takes half a minute, so a chain gets two pads one at a time, and the second
-# pad's delay sets how many more the gap left asks for. The first pad changes its driver's load
-# and is not a fair measure.
-set pads 0
-proc add_pad {load prefix master} {
-  global root_x root_y dbu pads
-  set pin [get_pins $load]
-  insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $pin]] \
-    -load_pins $pin -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
-    -buffer_name ${prefix}_pad$pads -net_name ${prefix}_pad$pads
-  incr pads
-}
-
-proc trunk_index {bank} {
-  return [string map {u_bank ""} [$bank getName]]
-}
-
-proc add_trunk_pad {bank} {
-  set index [trunk_index $bank]
-  add_pad clock_trunk${index}_0/A clock_trunk$index BUFx12f_ASAP7_75t_R
+proc register_mean {clock} {
+  update_arrivals
+  return [expr {[mean_clock_arrival $clock slow] * 1e-12}]
 }
 
 proc trunk_arrivals {} {
   global banks
-  estimate_parasitics -placement
-  sta::find_timing_cmd 0
+  update_arrivals
   return [lmap bank $banks {pin_arrival [$bank getName]/clk}]
 }
 
-set_propagated_clock [all_clocks]
+# A pad is a BUFx4 placed beside the pin that it drives: the clock pin of a root gate, which
+# delays the gate and its whole trunk, or the input of a register root. Each timing update
+# after an edit takes about half a minute, so a chain gets two pads one at a time, and the
+# second pad's delay sets how many more are needed. The first pad changes its driver's load and
+# is not a fair measure.
+set pads 0
+proc add_pad {load} {
+  global block pads
+  set pin [get_pins $load]
+  set inst [$block findInst [string range $load 0 [expr {[string last / $load] - 1}]]]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDefUnits]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_pad$pads -net_name clock_pad$pads
+  incr pads
+}
 
-# The clock root's muxes put one cell more ahead of the trunks of u_bank1 to u_bank6 than ahead
-# of those of u_bank0 and u_bank7, since synthesis shares the core mux with the top. The early
-# trunks get pads until every trunk is within half a pad of the latest.
-set tolerance 7.5e-12
+# Pads every load in loads alike until the arrival at probe (of clock) has grown by needed.
+proc pad_loads {loads probe clock needed} {
+  set tolerance 7.5e-12
+  update_arrivals
+  set start [pin_arrival $probe $clock]
+  set now $start
+  set count 0
+  while {$count < 2 && $needed - ($now - $start) > $tolerance} {
+    foreach load $loads {
+      add_pad $load
+    }
+    incr count
+    update_arrivals
+    set before $now
+    set now [pin_arrival $probe $clock]
+  }
+  if {$count == 2 && $now > $before} {
+    set more [expr {max(0, min(24, round(($needed - ($now - $start)) / ($now - $before))))}]
+    for {set k 0} {$k < $more} {incr k} {
+      foreach load $loads {
+        add_pad $load
+      }
+    }
+    incr count $more
+  }
+  return $count
+}
+
+set_propagated_clock [all_clocks]
+set trunk_gates [lmap gate $gates {$gate getName}]
+
+# The clock root's muxes put one cell more ahead of the root gates of u_bank1 to u_bank6 than
+# ahead of those of u_bank0 and u_bank7, since synthesis shares the core mux with the top. In
+# each round, every trunk that is still early against the latest trunk as first measured gets
+# one pad ahead of its gate. Gates on one mux output load each other, and the legalizer moves
+# cells by a few um in each round, so a pad's delay is not taken as known.
+set tolerance 10e-12
 set trunk_pads 0
 set arrivals [trunk_arrivals]
-set pad_delay 0.0
-for {set round 0} {$round < 3} {incr round} {
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set previous $arrivals
-  set padded {}
-  foreach bank $banks arrival $arrivals {
-    set count [expr {$latest - $arrival > $tolerance}]
-    if {$round == 2 && $count && $pad_delay > 0} {
-      set count [expr {max(1, round(($latest - $arrival) / $pad_delay))}]
-    }
-    for {set k 0} {$k < $count} {incr k} {
-      add_trunk_pad $bank
-    }
-    if {$count} {
-      lappend padded [lsearch -exact $banks $bank]
-      incr trunk_pads $count
+set target [tcl::mathfunc::max {*}$arrivals]
+for {set round 0} {$round < 8} {incr round} {
+  set padded 0
+  foreach gate $trunk_gates arrival $arrivals {
+    if {$target - $arrival > $tolerance} {
+      add_pad $gate/CLK
+      incr padded
     }
   }
-  if {![llength $padded]} break
+  if {!$padded} break
+  incr trunk_pads $padded
   set arrivals [trunk_arrivals]
-  if {$round == 1} {
-    set pad_delay [mean [lmap index $padded {expr {[lindex $arrivals $index] - [lindex $previous $index]}}]]
-  }
 }
-set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-puts [format "trunks: %d pads, pin arrivals %s ps, spread %.1f ps" $trunk_pads \
-  [join [lmap arrival $arrivals {format %.1f [expr {$arrival * 1e12}]}] " "] [expr {$spread * 1e12}]]
+puts [format "trunks: %d pads, pin arrivals %s ps" $trunk_pads \
+  [join [lmap arrival $arrivals {format %.1f [expr {$arrival * 1e12}]}] " "]]
 
-# The top's core registers are then balanced to the partitions' registers at the slow corner,
-# by pads ahead of the register root, or ahead of every trunk alike. The registers' mean and
-# the pins are taken midway between early and late, as the port budgets take them.
-proc balance_gap {} {
-  global banks insertion
-  estimate_parasitics -placement
-  set registers [expr {[mean_clock_arrival clk_core slow] * 1e-12}]
-  set pins [mean [lmap bank $banks {pin_arrival [$bank getName]/clk}]]
-  return [list [expr {$pins + $insertion - $registers}] $pins $registers]
+# The top's core registers are then balanced to the partitions' registers, by pads ahead of
+# the core register root, or ahead of every root gate alike.
+set core_root [dict get $register_roots clk_core]
+set gap [expr {[mean [trunk_arrivals]] + $insertion - [register_mean clk_core]}]
+puts [format "balance: core registers %.1f ps from the partitions' registers" [expr {-$gap * 1e12}]]
+if {$gap > 0} {
+  set core_pads [pad_loads [list [$core_root getName]/A] [$core_root getName]/A clk_core $gap]
+} else {
+  set core_pads [pad_loads [lmap gate $trunk_gates {format %s/CLK $gate}] u_bank0/clk clk_core [expr {-$gap}]]
 }
 
-proc add_balance_pad {side} {
-  global banks core_root
-  if {$side eq "registers"} {
-    add_pad [$core_root getName]/A clock_register BUFx4_ASAP7_75t_R
-  } else {
-    foreach bank $banks {
-      add_trunk_pad $bank
-    }
-  }
+# In the test modes every top domain runs on scan_clk0 and their crossings are timed, so the
+# link and AHB registers are balanced to the core registers too.
+set core_mean [register_mean clk_core]
+set domain_pads {}
+foreach port {clk_link clk_ahb} {
+  set root [dict get $register_roots $port]
+  set needed [expr {$core_mean - [register_mean $port]}]
+  dict set domain_pads $port [pad_loads [list [$root getName]/A] [$root getName]/A $port $needed]
 }
-
-lassign [balance_gap] gap pins registers
-puts [format "balance: trunk pins %.1f ps, top registers %.1f ps, gap %.1f ps" \
-  [expr {$pins * 1e12}] [expr {$registers * 1e12}] [expr {$gap * 1e12}]]
-set side [expr {$gap > 0 ? "registers" : "trunks"}]
-set probe [expr {$gap > 0 ? "[$core_root getName]/A" : "u_bank0/clk"}]
-set start [arrival_now $probe]
-set now $start
-set balance_pads 0
-for {set round 0} {$round < 2 && abs($gap) - ($now - $start) > $tolerance} {incr round} {
-  add_balance_pad $side
-  incr balance_pads
-  set before $now
-  set now [arrival_now $probe]
-}
-if {$balance_pads == 2 && $now > $before} {
-  set count [expr {max(0, min(24, round((abs($gap) - ($now - $start)) / ($now - $before))))}]
-  for {set k 0} {$k < $count} {incr k} {
-    add_balance_pad $side
-    incr balance_pads
-  }
-}
-lassign [balance_gap] gap pins registers
-puts [format "balance: %d pads ahead of the %s, trunk pins %.1f ps, top registers %.1f ps, gap %.1f ps" \
-  $balance_pads $side [expr {$pins * 1e12}] [expr {$registers * 1e12}] [expr {$gap * 1e12}]]
-detailed_placement -max_displacement {150 60}
-
-# ELECTRICAL REPAIR
-# The gate copies share their enable nets, which need buffering now.
-estimate_parasitics -placement
-repair_design
 detailed_placement -max_displacement {150 60}
 check_placement -verbose
 global_connect
 check_supplies $block
+
+# The trunks, register roots, pads and the clock root's muxes are fixed from here on, so that
+# repair leaves the balance as it is. The root gates stay free, since their enables need repair,
+# and a fixed cell's pins can't be moved to a new net.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clock_pad|clock_trunk|clk_(core|link|ahb)_register_root)} [$inst getName]]} {
+    lappend fixed $inst
+  }
+}
+foreach inst [concat $clock_muxes [dict values $root_muxes]] {
+  lappend fixed $inst
+}
+foreach inst [lsort -unique $fixed] {
+  $inst setDoNotTouch 1
+}
 
 # REPORTS
 time_on_tree placement
@@ -534,8 +543,11 @@ foreach corner {slow fast} {
       [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_core $corner] * 1e12}]]
   }
 }
-puts $handle [format "partition insertion at slow %.1f ps, %d trunk pads, %d balance pads, gap left %.1f ps" \
-  [expr {$insertion * 1e12}] $trunk_pads $balance_pads [expr {$gap * 1e12}]]
+set pins [mean [lmap bank $banks {pin_arrival [$bank getName]/clk}]]
+puts $handle [format "partition insertion at slow %.1f ps, partition registers %.1f ps" [expr {$insertion * 1e12}] \
+  [expr {($pins + $insertion) * 1e12}]]
+puts $handle "pads: $trunk_pads on the trunks, $core_pads for the core balance, [dict get $domain_pads clk_link] on\
+  clk_link, [dict get $domain_pads clk_ahb] on clk_ahb"
 close $handle
 report_stage_timing $build/reports/cts_tree.rpt
 report_clock_skew > $build/reports/cts_tree_skew.rpt

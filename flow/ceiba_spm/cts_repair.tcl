@@ -8,11 +8,11 @@ report_stage_timing $build/reports/cts_pre_repair.rpt
 # SETUP REPAIR
 # Two path groups miss by about 500 ps for reasons in the RTL: the response round trip from
 # the XR grant through a partition, and the register bridge's creg_valid into the home agent's
-# read data. Repair can't close them, and unbounded it spends hours on them, so it gets a few
-# passes and keeps 10 ps for routing. What is left is reported below.
-set passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 3}]
+# read data. Repair can't close them and, unbounded, had not finished after 11 minutes on 2,051
+# failing endpoints. Three passes and 20 iterations took 6 minutes on the trial top. Repair
+# keeps 10 ps for routing, and what is left is reported below.
 set start [clock seconds]
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes $passes
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 3 -max_iterations 20
 puts "setup repair took [expr {[clock seconds] - $start}] s"
 detailed_placement -max_displacement {150 60}
 

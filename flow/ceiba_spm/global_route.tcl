@@ -1,0 +1,70 @@
+source flow/ceiba_spm/stage.tcl
+open_top $build/cts.odb
+set block [ord::get_db_block]
+
+# LAYERS
+# M8 and M9 carry the supply mesh. M2 holds the followpin rails and most pin access, and M3
+# the partitions' M3 pins, so both keep more room for the detailed router.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# GLOBAL ROUTE
+# Overflow is allowed here so that the congestion report is written, and the stage stops on
+# it below, before any repair. Each extra iteration on the top takes about two minutes, and
+# 50 of them, as in the partition, had not ended after 45 minutes, so the top gets ten.
+set start [clock seconds]
+utl::redirectStringBegin
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file $build/reports/grt_congestion.rpt
+set text [utl::redirectStringEnd]
+puts -nonewline $text
+puts "global route took [expr {[clock seconds] - $start}] s"
+set totals [regexp -all -inline -line {^Total\s.*$} $text]
+set handle [open $build/reports/grt_overflow.rpt w]
+puts $handle [join [regexp -all -inline -line {^(?:Layer|M\d|Total)\s.*$} $text] "\n"]
+close $handle
+if {![regexp {^Total\s.*\s(\d+)\s*$} [lindex $totals end] -> total_overflow]} {
+  error "no overflow total in the global router's output"
+}
+if {$total_overflow > 0} {
+  save_stage $build/grt.odb.congested
+  error "global route overflows by $total_overflow, see grt_congestion.rpt"
+}
+
+# TIMING ON ROUTED ESTIMATES
+time_on_tree global_routing
+report_stage_timing $build/reports/grt_pre_repair.rpt
+
+# REPAIR
+# The incremental router is opened only around legalization. Opened across repair_timing, it
+# stopped the partition's run with GRT-0228. Setup repair is bounded as after the tree, since
+# the same two path groups still miss.
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {150 60}
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+set start [clock seconds]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 3 -max_iterations 20
+puts "setup repair took [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -hold -hold_margin 5
+puts "hold repair took [expr {[clock seconds] - $start}] s"
+global_route -start_incremental
+detailed_placement -max_displacement {150 60}
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+check_supplies $block
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage_timing $build/reports/grt.rpt
+report_long_paths $build/reports/grt_paths.rpt 40
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/grt_electrical.rpt
+report_cell_shares $build/reports/grt_cells.rpt
+
+save_stage $build/grt.odb
