@@ -529,14 +529,19 @@ Resets
    reset reaches every flop behind a gate.
 
 Clock root
-   Each partition's clock passes a test mux (``spm_clock_mux``) and then its
-   root gate (``spm_clock_gate`` with its test enable on ``test_mode``) at the
-   centre of the top, so that all eight trunks carry the same cells. The
-   trunks are balanced by wire length, and XQ and XR are clocked to match the
-   partitions' insertion delay, which keeps hold repair on about 1,260 bank
-   inputs small. Note that synthesis merges the test muxes of the two
-   partitions on one phase (top-01), so the trunks do not carry the same
-   cells yet. The top's clock tree, which is not built yet, must balance them.
+   Each partition's clock passes a test mux (``spm_clock_mux``) at the
+   centre of the top, then its trunk, and then its root gate
+   (``spm_clock_gate`` with its test enable on ``test_mode``), so that all
+   eight trunks carry the same cells. The root gate is placed beside the
+   partition's clock pin, at the end of the trunk. At the centre it was
+   clocked about 600 ps ahead of the registers that form its enable (the
+   trunk and the partition's own insertion), and the enables missed by 583 ps
+   after the top's first clock tree (top-07). The trunks are balanced by wire
+   length, and XQ and XR are clocked to match the partitions' insertion delay,
+   which keeps hold repair on about 1,260 bank inputs small. Note that
+   synthesis merges the test muxes of the two partitions on one phase
+   (top-01), so the clock tree adds buffers ahead of the gates to balance the
+   trunks.
 
 Clock gates in the bank
    Clock gates inside both levels use ``spm_clock_gate`` with the test enable

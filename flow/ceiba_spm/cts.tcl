@@ -25,10 +25,12 @@ proc pin_centre {pin} {
 }
 
 # BANK TRUNKS
-# Each partition's clock pin is driven by its root gate in the clock root. The eight gates are
-# placed together at the clock root, and each trunk gets the same number of BUFx12f at equal
-# wire length, that of the longest trunk. A shorter trunk runs on along the spine past its
-# partition and comes back, turning at one of its buffers so that no segment is cut short.
+# Each partition's trunk runs from its test mux at the clock root to its root gate, which is
+# placed beside the partition's clock pin. With the gates at the clock root, a gate was clocked
+# about 600 ps ahead of the registers that form its enable, and the enables missed by 583 ps
+# after the tree. Each trunk gets the same number of BUFx12f at equal wire length, that of the
+# longest trunk. A shorter trunk runs on along the spine past its partition and comes back,
+# turning at one of its buffers so that no segment is cut short.
 set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
 set trunk_gate [$db findMaster ICGx3_ASAP7_75t_R]
 set banks {}
@@ -123,10 +125,9 @@ foreach bank $banks gate $gates {
   set points [lrange $points 0 end-1]
 
   $gate swapMaster $trunk_gate
-  $gate setLocation $root_x $root_y
-  $gate setPlacementStatus PLACED
-  $pin disconnect
-  set net [[$gate findITerm GCLK] getNet]
+  set gate_clock [$gate findITerm CLK]
+  set net [$gate_clock getNet]
+  $gate_clock disconnect
   set length 0
   set previous [list $root_x $root_y]
   set k 0
@@ -143,7 +144,10 @@ foreach bank $banks gate $gates {
     set previous $point
     incr k
   }
-  $pin connect $net
+  $gate_clock connect $net
+  set side [expr {$pin_y > $root_y ? -1 : 1}]
+  $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth] / 2}] [expr {$pin_y + $side * 2 * $dbu}]
+  $gate setPlacementStatus PLACED
   incr length [expr {abs($pin_x - [lindex $previous 0]) + abs($pin_y - [lindex $previous 1])}]
   lappend trunk_report [format "%-8s pin (%.2f, %.2f) um, direct %.1f um, trunk %.1f um" [$bank getName] \
     [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}] \
@@ -290,7 +294,7 @@ foreach port {clk_core clk_link clk_ahb} {
     if {![$pin isInputSignal]} continue
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
-    if {$inst in $gates} {
+    if {$inst in $gates || [string match clock_trunk* [$inst getName]]} {
       continue
     } elseif {[string match ICG* $master]} {
       lappend gated $inst
