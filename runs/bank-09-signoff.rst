@@ -93,3 +93,22 @@ Weak points
   20,000 random cycles.
 - The equivalence and RTL checks compare with ``scan_en`` at 0 and leave the scan outputs out.
   The chains were traced by ``scripts/check_floorplan.py`` on ``final.odb`` (23 passed).
+
+Repeat on the rebuilt database
+------------------------------
+
+The build cache was lost between sessions, so ``make bank-views`` rebuilt the partition from
+synthesis on the same RTL and scripts (about 70 minutes at 4 threads, now with a view at the
+typical corner as well), and we ran the whole check again at 25b7b21::
+
+    signoff run signoff/spm_bank.toml -j 4 --record --out build/signoff/spm_bank.full
+
+Every figure of the record came out the same as in the first run (the 19 figures in
+``runs/signoff.csv`` did not change), and so did the slack in all three modes at both corners.
+Its last line::
+
+    SIGNOFF OPEN spm_bank (not signed off): 26 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Structure now passes with the two op bits listed. Mutants were still 25 of 30, since the run
+started before the bench's new cases were merged. Those cases reach 28 of 30 at the partition
+(``signoff run signoff/spm_bank.toml --only lock,design,bench,mutants`` at ecd3f6b).

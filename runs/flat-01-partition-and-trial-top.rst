@@ -69,12 +69,14 @@ off. ``make flat-timing-bank`` read ``build/spm_bank/final.v`` and
 The functional and capture figures agree within 0.1 ps, and the worst functional hold path is
 the one bank-09 names, ``local_req_wdata[255]`` into ``u_local_queue/g_entry[1].value_q[303]``
 with the input delay counted from the mean arrival of 118.0 ps at FF. In shift the flat figures
-are higher than bank-09's table, which gives the functional figures for all three modes. The
-flow's own shift reports of the same build side with the flat ones (hold +22.3 and +5.3 ps at
-the tree, +25.2 and +6.8 ps after global routing). With ``scan_en`` held at 1 the flat run no
-longer times the functional worst hold path, and its worst shift hold path at FF is
-``home_inject_valid`` into ``u_writeback/inject_valid_q``. The shift row of bank-09 should be
-read again from the next sign-off report. Every session had 56 drivers without a load, the clock tree's dummy
+are higher than bank-09's table. The flow's own shift reports of the same build side with the
+flat ones (hold +22.3 and +5.3 ps at the tree, +25.2 and +6.8 ps after global routing). With
+``scan_en`` held at 1 the flat run no longer times the functional worst hold path, and its worst
+shift hold path at FF is ``home_inject_valid`` into ``u_writeback/inject_valid_q``. Sign-off's
+repeat run on the rebuilt partition (bank-09, second run) names the same path first in its
+shift hold report, but at +16.9 ps (SS) and +1.0 ps (FF), the functional figures, so bank-09's
+shift row is what sign-off reports. Why sign-off and the flat script differ by about 6 ps on
+this path in shift has not been found. Every session had 56 drivers without a load, the clock tree's dummy
 loads (``clkload*``) and one unused output, ``u_wcb/_08537_/Y``.
 
 The script against the flow's own timing
