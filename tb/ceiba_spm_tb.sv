@@ -9,6 +9,9 @@ module ceiba_spm_tb;
   localparam real AHB_PERIOD  = 4.0;
   localparam int  FENCE_BOUND_CYCLES = 150;
   localparam int  ARBITER_BOUND_CYCLES = 100;  // one bank read from both ports, responses always taken
+  localparam int  WRITEBACK_PATIENCE = 4;
+  localparam int  WHOLE_LINE_CYCLES = 32;      // a whole-line entry is in the SRAM after this long without requests
+  localparam real SCAN_PERIOD = 10.0;
   localparam real WATCHDOG_NS = 150000.0;
 
   // REGISTER OFFSETS
@@ -213,6 +216,21 @@ module ceiba_spm_tb;
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     rst_ahb_n  = 1'b0;
+  end
+
+  // SCAN CLOCKS
+  // For a test-mode window the bench slows clk_core to the scan period and
+  // sets scan_running. scan_clk0 then follows clk_core, so that the port
+  // models and every wait on clk_core keep to the slice's core clock.
+  bit scan_running = 0;
+
+  always @(clk_core)
+    scan_clk0 = scan_running & clk_core;
+
+  always @(scan_clk0) begin
+    scan_clk1 <= #(SCAN_PERIOD / 4.0) scan_clk0;
+    scan_clk2 <= #(SCAN_PERIOD / 2.0) scan_clk0;
+    scan_clk3 <= #(SCAN_PERIOD * 3.0 / 4.0) scan_clk0;
   end
 
   // RUN STATE
@@ -906,6 +924,52 @@ module ceiba_spm_tb;
     line_set(line, merge(base_image, data, be), '0);
   endtask
 
+  // Whole-line writes to three lines of a bank, then reads of the bank with
+  // a short gap in which the first two are written back. The reads take the
+  // SRAM ahead of the third line's write-back, but once the bank has had no
+  // request for WHOLE_LINE_CYCLES it is in the SRAM, so a core reset then
+  // must keep it.
+  task automatic whole_line_reset_case(input int bank, input int gap);
+    int lines [$];
+    int target;
+    logic [255:0] data;
+    int tag;
+    bit done;
+    for (int i = 0; i < 4; i++)
+      lines.push_back(line_in_bank(bank, 180 + i));
+    preload(lines);
+    drain_idle();
+    target = lines[2];
+    line_directed[target] = 1;
+    data = random_data();
+
+    send(PORT_LOCAL, OP_WRITE, lines[0], random_data(), '1);
+    send(PORT_LOCAL, OP_WRITE, lines[1], random_data(), '1);
+    submit(PORT_LOCAL, OP_WRITE, line_addr(target), data, '1, 1'b1, 4'b0001, tag);
+    for (int i = 0; i < 6; i++)
+      send(PORT_LOCAL, OP_READ, lines[3], '0, '0);
+    while (local_queue.size() > 0)
+      @(posedge clk_core);
+    repeat (gap) @(posedge clk_core);
+    for (int i = 0; i < 6; i++)
+      send(PORT_LOCAL, OP_READ, lines[3], '0, '0);
+
+    // The last read reached the bank at least 6 cycles before its response.
+    quiesce(2000);
+    repeat (WHOLE_LINE_CYCLES) @(posedge clk_core);
+    core_reset_pulse(20);
+    wait_ready(2000);
+
+    submit(PORT_LOCAL, OP_READ, line_addr(target), '0, '0, 1'b1, 4'b0001, tag);
+    wait_done(PORT_LOCAL, tag, 2000, done);
+    if (responses[PORT_LOCAL][tag].rdata !== data)
+      fail($sformatf("bank %0d: a whole-line write to line %0d was lost in a core reset more than %0d cycles after the bank's last request",
+                     bank, target, WHOLE_LINE_CYCLES));
+    line_directed[target] = 0;
+    line_set(target, data, '0);
+    quiesce(2000);
+  endtask
+
   task automatic run_ordering();
     int line;
     int latency;
@@ -993,6 +1057,11 @@ module ceiba_spm_tb;
         quiesce(2000);
       end
     end
+
+    // a whole-line write kept through a core reset once its bank is idle
+    for (int bank = 0; bank < 8; bank++)
+      for (int gap = 1; gap <= 2; gap++)
+        whole_line_reset_case(bank, gap);
 
     // port order: back-to-back writes and reads to one line on each port
     for (int port = 0; port < 2; port++) begin
@@ -1276,6 +1345,11 @@ module ceiba_spm_tb;
         remote_held_write_case(bank, reads);
     end
 
+    for (int bank = 0; bank < 8; bank++)
+      for (int extra = 0; extra < 2; extra++)
+        for (int gap = 1; gap <= 2; gap++)
+          held_write_newer_entry_case(bank, extra, gap);
+
     sweep();
   endtask
 
@@ -1530,6 +1604,82 @@ module ceiba_spm_tb;
     wait_done(PORT_LOCAL, tag, 2000, done);
     if (responses[PORT_LOCAL][tag].rdata !== merge(base_image, data, be))
       fail($sformatf("bank %0d: a local write held in the input queue ahead of a remote fence was lost in a core reset after the fence",
+                     bank));
+    line_directed[line] = 0;
+    line_set(line, merge(base_image, data, be), '0);
+    quiesce(2000);
+  endtask
+
+  // A local write waits in a bank's input queue as in held_write_case, while
+  // three remote partial writes fill the bank's buffer. A remote fence
+  // follows them, and a remote write of the next epoch, sent the given
+  // number of link cycles later, takes the fourth entry while the fence
+  // drains the first three. The fence must still wait for the held write, so
+  // a core reset at its completion must keep it. The fence takes an even
+  // epoch, so that a report that ORed the two epochs would show the younger.
+  task automatic held_write_newer_entry_case(input int bank, input int extra, input int gap);
+    logic [31:0] epoch;
+    int other;
+    int line;
+    int lines [$];
+    logic [255:0] base_image;
+    logic [255:0] data;
+    logic [31:0]  be;
+    int tag;
+    int fence_tag;
+    int latency;
+    bit done;
+
+    other = (bank + 1) % 8;
+    line = line_in_bank(bank, 120);
+    lines.push_back(line);
+    lines.push_back(line_in_bank(bank, 121));
+    lines.push_back(line_in_bank(other, 121));
+    for (int i = 0; i < 4; i++)
+      lines.push_back(line_in_bank(bank, 124 + i));
+    preload(lines);
+    drain_idle();
+    reg_read(REG_EPOCH, epoch);
+    if (epoch[0])
+      fence(PORT_LOCAL, latency);
+    base_image = expected_line(line);
+    line_directed[line] = 1;
+    data = random_data();
+    be = 32'h00ff_ff00;
+
+    local_ready_hold = 1;
+    for (int i = 0; i < 6; i++)
+      send(PORT_LOCAL, OP_READ, line_in_bank(other, 121), '0, '0);
+    repeat (20) @(posedge clk_core);
+    for (int i = 0; i < 4 + extra; i++)
+      send(PORT_LOCAL, OP_READ, line_in_bank(bank, 121), '0, '0);
+    repeat (20) @(posedge clk_core);
+    submit(PORT_LOCAL, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag);
+    repeat (30) @(posedge clk_core);
+
+    fork
+      begin
+        for (int i = 0; i < 3; i++)
+          send(PORT_REMOTE, OP_WRITE, line_in_bank(bank, 124 + i), random_data(), 32'h0000_00f0 << (4 * i));
+        submit(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, fence_tag);
+        while (remote_queue.size() > 0 || u_link.flits.size() > 0)
+          @(posedge clk_link);
+        repeat (gap) @(posedge clk_link);
+        send(PORT_REMOTE, OP_WRITE, line_in_bank(bank, 127), random_data(), 32'h0f00_0000);
+        wait_done(PORT_REMOTE, fence_tag, 3000, done);
+        core_reset_pulse(20);
+      end
+      begin
+        repeat (200) @(posedge clk_core);
+        local_ready_hold = 0;
+      end
+    join
+    wait_ready(2000);
+
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
+    wait_done(PORT_LOCAL, tag, 2000, done);
+    if (responses[PORT_LOCAL][tag].rdata !== merge(base_image, data, be))
+      fail($sformatf("bank %0d: a local write held in the input queue ahead of a remote fence, beside a younger buffer entry, was lost in a core reset after the fence",
                      bank));
     line_directed[line] = 0;
     line_set(line, merge(base_image, data, be), '0);
@@ -1964,7 +2114,55 @@ module ceiba_spm_tb;
       end
     join
     quiesce(3000);
+
+    capture_reads(lines);
     sweep();
+  endtask
+
+  // CAPTURE MODE
+  // In capture every register takes its functional input at its scan clock.
+  // Banks 0 and 7 run on scan_clk0 with the top, so a read of either is
+  // answered in 8 cycles of scan_clk0, as in the functional mode. The SRAMs
+  // are disabled, so its data and status are not checked.
+  task automatic capture_reads(input int lines [$]);
+    int banks [2] = '{0, 7};
+    real functional_period;
+
+    // The slice is idle, and scan_clk0 is low when test_mode rises, so no
+    // domain sees a stray rising edge.
+    drain_idle();
+    functional_period = core_period;
+    @(negedge clk_core);
+    core_period = SCAN_PERIOD;
+    scan_running = 1;
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk_core);
+
+    foreach (banks[i]) begin
+      int line;
+      int tag;
+      int latency;
+      bit done;
+      line = -1;
+      foreach (lines[j])
+        if (line < 0 && lines[j] % 8 == banks[i])
+          line = lines[j];
+      submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0111, tag);
+      wait_done(PORT_LOCAL, tag, 100, done);
+      latency = done ? int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period) : -1;
+      $display("NOTE capture: read of bank %0d answered in %0d scan_clk0 cycles", banks[i], latency);
+      if (done && latency != 8)
+        fail($sformatf("read of bank %0d in capture took %0d scan_clk0 cycles, expected 8", banks[i], latency));
+    end
+
+    // Every scan clock is low again before test_mode falls, at a falling
+    // edge of clk_core. The idle link and AHB domains may see one early edge.
+    scan_running = 0;
+    repeat (2) @(negedge clk_core);
+    test_mode = 1'b0;
+    core_period = functional_period;
+    repeat (4) @(posedge clk_core);
+    wait_ready(100);
   endtask
 
   // BACKPRESSURE
@@ -2484,6 +2682,40 @@ module ceiba_spm_tb;
     quiesce(2000);
   endtask
 
+  // Whole-line writes to one line, back to back on the local port. From the
+  // cycle after the first write allocates its entry at the earliest, the
+  // write in BI holds off the entry's direct write-back, and the bank holds
+  // further writes to the line only after WRITEBACK_PATIENCE such cycles. So
+  // the first write, the one in BI in each blocked cycle and the one granted
+  // at the end of the last are taken at once, and each is answered in 8
+  // cycles.
+  task automatic start_patience_case(input int bank);
+    int line;
+    int tags [$];
+    int tag;
+    int prompt;
+    line = line_in_bank(bank, 188);
+    drain_idle();
+    for (int i = 0; i < 12; i++) begin
+      submit(PORT_LOCAL, OP_WRITE, line_addr(line), random_data(), '1, 1'b0, 4'b0000, tag);
+      tags.push_back(tag);
+    end
+    quiesce(2000);
+    prompt = 0;
+    while (prompt < tags.size() &&
+           int'((responses[PORT_LOCAL][tags[prompt]].time_done -
+                 outstanding[PORT_LOCAL][tags[prompt]].accept_time) / core_period) == 8)
+      prompt++;
+    $display("NOTE bank %0d: %0d of %0d back-to-back whole-line writes to one line answered in 8 cycles",
+             bank, prompt, tags.size());
+    if (prompt < 2 + WRITEBACK_PATIENCE)
+      fail($sformatf("bank %0d held a write to a line after %0d back-to-back writes, before its start patience of %0d cycles",
+                     bank, prompt, WRITEBACK_PATIENCE));
+    if (prompt == tags.size())
+      fail($sformatf("bank %0d took %0d back-to-back writes to one line without holding one for its write-back",
+                     bank, prompt));
+  endtask
+
   // Images of a line after every interleaving of the first own_count writes
   // of one port with the first other_count writes of the other.
   function automatic void interleavings(input logic [255:0] base,
@@ -2677,6 +2909,8 @@ module ceiba_spm_tb;
     open_all_windows();
     same_line_stream_case(0);
     same_line_stream_case(5);
+    for (int bank = 0; bank < 8; bank++)
+      start_patience_case(bank);
     for (int lead = -4; lead <= 14; lead++)
       replay_case(lead & 7, lead);
     slow_adapter_resets();
