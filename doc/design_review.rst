@@ -148,15 +148,16 @@ First review
        three times (about 940 um), about 1,170 ps in RVT against a 1,000 ps
        cycle. Per-bank response buses instead need about 3,400 spine tracks.
      - serious
-     - Arbitrate one cycle ahead: a registered flag at RD, grants registered
-       at the spine centre at the BO edge, and a shared AND-OR bus per port
-       driven in the next cycle.
-     - ``+test=workload``, ``FIGURE read_latency_cycles`` of 8.
-       ``make top-place`` (top-02) fails on this path: the grant to the
-       farthest partition's ``local_rsp_ready``, its arc to the response
-       fields and the OR of eight buses take 1,426 ps against 936 ps, for
-       -490 ps with ideal clocks. This is open, and the fix of DR-10 does not
-       yet hold in placed timing.
+     - Arbitrate two cycles ahead, so that every path crosses the spine
+       once: a registered flag at SA, grants registered at the spine centre at
+       the RD edge and again in the bank at the BO edge, and a shared AND-OR
+       bus per port driven from the bank's registers in the next cycle. XR
+       holds three responses for its two grants in flight. The first fix
+       (flag at RD, grant at BO, bus in the same cycle as the grant) still
+       crossed the spine three times in one cycle.
+     - ``+test=workload``, ``FIGURE read_latency_cycles`` of 8 and both
+       accept figures of 100. ``make top-place`` on trial partition views
+       (top-05) times the spine paths of the handshake.
    * - DR-11
      - Two input-queue entries a port leave no margin if the credit return
        is registered again at the top.

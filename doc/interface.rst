@@ -590,15 +590,15 @@ all outputs come from registers in the partition, except where stated.
    * - ``P_rsp_valid``
      - out
      - 1
-     - registered: the bank can drive a response for P in the next cycle
+     - registered: the bank can drive a response for P two cycles later
    * - ``P_rsp_ready``
      - in
      - 1
-     - registered grant at the top: the bank drives its response head this cycle and pops it at the next edge
+     - registered grant at the top, registered again on entry: the bank drives its response head in the next cycle and pops it at the edge after
    * - ``P_rsp_op``, ``P_rsp_rdata``, ``P_rsp_tag``, ``P_rsp_status``
      - out
      - 2, 256, 8, 2
-     - response head, forced to zero when ``P_rsp_ready`` is 0 (AND-OR bus)
+     - response head, forced to zero unless the bank's registered grant is 1 (AND-OR bus)
    * - ``home_drain_valid``, ``home_drain_epoch``
      - in
      - 1, 8
@@ -634,11 +634,16 @@ a credit, and the bank pulses ``P_req_credit`` once for each entry that leaves
 P's input queue (or the bypass). Requests of one port to one bank are served in
 order.
 
-Response handshake. ``P_rsp_valid`` high in cycle ``t`` promises a response in
-cycle ``t+1``, provided the top grants it. The top registers at most one grant
-per port and cycle, and grants a bank only if its ``P_rsp_valid`` was high in the
-cycle before. A bank computes ``P_rsp_valid`` on the assumption that its
-previous ``P_rsp_valid`` will be granted.
+Response handshake. ``P_rsp_valid`` high in cycle ``t`` promises a response
+head in cycle ``t+2``, provided the top grants it. The top registers at most
+one grant per port and cycle, and grants a bank only if its ``P_rsp_valid`` was
+high in the cycle before, so ``P_rsp_ready`` is high in cycle ``t+1``. The bank
+registers ``P_rsp_ready`` at the edge that ends cycle ``t+1``, drives its head
+on the response fields in cycle ``t+2``, and pops it at the edge after. The
+fields are zero in every other cycle. A bank computes ``P_rsp_valid`` on the
+assumption that its flags of the two cycles before are both granted. Every
+signal of the handshake therefore starts and ends at a register, on one side of
+the spine each.
 
 Epoch report. ``home_epoch`` is registered in the bank and registered again at
 the top, so the home agent sees a bank's contents two edges late. It therefore

@@ -77,13 +77,25 @@ Credits between XQ and the banks
    queue or the bypass, and XQ uses that registered pulse directly. Two entries
    then cover the loop, as derived under *Sizes and margins*.
 
-Responses one cycle ahead
-   No combinational ready crosses the spine. At the RD edge a bank registers
-   ``P_rsp_valid``, which promises a response head in the next cycle. The XR
-   arbiters at the spine centre register one grant per port at the BO edge,
-   and the granted bank drives the port's AND-OR response bus in the next
-   cycle and pops its queue at the edge after. A bank computes
-   ``P_rsp_valid`` on the assumption that its previous flag is granted.
+Responses two cycles ahead
+   Every path of the response handshake crosses the spine once, from a
+   register on one side to a register on the other. At the SA edge a bank
+   registers ``P_rsp_valid`` for the port of the request in BI, which promises
+   a response head two cycles later. The XR arbiters at the spine centre
+   register one grant per port at the RD edge. The bank registers the grant
+   again at the BO edge, and in the next cycle drives the port's AND-OR
+   response bus, gated by that register, and pops its queue at the XR edge.
+   A bank computes ``P_rsp_valid`` on the assumption that its flags of the two
+   cycles before are granted, so a refused flag keeps the bank off the bus for
+   two cycles before it flags again.
+
+   XR now has two grants in flight per port: the one registered this cycle
+   and the one whose response is on the bus. Its output buffer holds three
+   responses, and it grants only while the buffer has room for every grant in
+   flight, so the stream keeps one response per cycle and nothing is lost when
+   the port stalls. A fence completion or an error response is taken at its
+   grant and held for one cycle, so it reaches the buffer at the same edge as a
+   bank's response granted in that cycle.
 
 Ready at the local port
    ``local_req_ready`` comes from a register. It is low while LI holds a
@@ -580,10 +592,10 @@ held low) in both test modes.
   ``scan_out[BANK_SCAN_CHAINS-1:0]``. The top carries every chain to
   ``scan_in[SCAN_CHAINS-1:0]`` and ``scan_out[SCAN_CHAINS-1:0]`` on the north
   edge, the partitions' chains first (``u_bank0`` on 0 to 6, up to ``u_bank7``
-  on 49 to 55) and the top's own on 56 to 70.
+  on 49 to 55) and the top's own on 56 to 71.
 
-``BANK_SCAN_CHAINS`` is 7 and ``TOP_SCAN_CHAINS`` is 15, so ``SCAN_CHAINS`` is
-71. The counts are derived under *Scan chain length*. The chain description
+``BANK_SCAN_CHAINS`` is 7 and ``TOP_SCAN_CHAINS`` is 16, so ``SCAN_CHAINS`` is
+72. The counts are derived under *Scan chain length*. The chain description
 files ``scan/spm_bank.chains`` and ``scan/ceiba_spm.chains`` are generated from
 the databases by ``make scan-describe`` and give every chain's ports, phase,
 length, lockup latches and inversions. Their summaries read as follows
@@ -841,8 +853,18 @@ Response queue depth
 ~~~~~~~~~~~~~~~~~~~~
 
 A slot is reserved at the grant into BI (edge ``t``) and freed by the pop at
-``t+4`` (BO at ``t+3``, grant registered there, pop at the next edge). Four
-slots keep one response per cycle flowing per port.
+``t+4`` (flag at ``t+1``, grant at XR at ``t+2``, grant registered in the bank
+at ``t+3`` with the head, pop at the next edge). Four slots keep one response
+per cycle flowing per port.
+
+XR output buffer
+~~~~~~~~~~~~~~~~
+
+A grant decided in cycle ``c`` is registered at ``c+1``, its bank drives the
+bus in cycle ``c+2``, and the response is taken into the buffer at ``c+3``.
+While the port takes one response per cycle, the buffer holds one response,
+two grants are in flight and one response leaves, so a new grant needs a third
+slot. With two slots the port would get one response every other cycle.
 
 IR drop
 ~~~~~~~
@@ -884,10 +906,16 @@ top and ``L`` the longest partition chain:
   chains of 849 pass (833 is 0.981 of 849), 16 chains of 796 pass, and 14
   chains of 910 do not (0.915).
 
-We chose 15, the only count that passes at both bank sizes, so that the
+We chose 15, the only count that passed at both bank sizes, so that the
 package did not have to change again with ``WCB_ENTRIES``. The partition
-rebuilt for bank-07 has 5,837 flops, which gives chains of 833 and 834 and
-keeps the balance.
+rebuilt for bank-07 has 5,837 flops, which gives chains of 833 and 834.
+
+The response handshake of top-05 added a third response slot to each XR, a
+request register to the home agent and four flops to each partition, so ``T``
+is 13,733 and a partition chain 834 or 835. Then 15 chains of 916 no longer
+pass (0.910), and 16 chains of 859 do (0.971). At 5 entries 16 chains also
+pass (859 is 0.972 of 884), so 16 is again the only count that passes at both
+bank sizes.
 
 Die
 ~~~

@@ -18,22 +18,31 @@ set_load 5 [all_outputs]
 # costs about 0.5 ps/um, so 300 um is 150 ps.
 #   input  max = clock-to-Q 60 + wire 150 + XQ to bank clock offset 30 + fanout to 8 banks 30 = 270, taken as 300
 #   output max = wire 150 + 8-bank AND-OR 40 + XR source mux 25 + XR setup 25 + clock offset 30 = 270, taken as 300
-# That leaves 670 ps inside the bank for a port path, and 370 ps for the P_rsp_ready to
-# response-field feedthrough of the AND-OR bus. Both minimums are 0, because the top balances XQ
-# and XR to the bank's clock insertion.
+# That leaves 670 ps inside the bank for a port path. Both minimums are 0, because the top
+# balances XQ and XR to the bank's clock insertion.
+#
+# The response handshake has no path from an input to an output. P_rsp_ready ends at the bank's
+# own grant register, and the response fields start at that register and the queue head, with
+# one AND gate a bit. In the placed top of top-02, the XR grant register reached the farthest
+# bank's P_rsp_ready in 456 ps, and the bank's pins reached XR's register through the OR of the
+# eight buses and XR's selection in 667 ps (1,426 ps less 456 and the bank's own arc of 303).
+# The ready input therefore gets 500 ps, and the response outputs 700 ps, which leaves 270 ps
+# for the grant register's clock-to-output through its fanout to the 268 AND gates.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set spine_in 300
 set spine_out 300
+set grant_in 500
+set response_out 700
 
 # Request buses and response grants
 set_input_delay {*}$outside -max $spine_in [get_ports {local_req_* remote_req_*} -filter "direction == input"]
 set_input_delay {*}$outside -min 0 [get_ports {local_req_* remote_req_*} -filter "direction == input"]
-set_input_delay {*}$outside -max $spine_in [get_ports {local_rsp_ready remote_rsp_ready}]
+set_input_delay {*}$outside -max $grant_in [get_ports {local_rsp_ready remote_rsp_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {local_rsp_ready remote_rsp_ready}]
 set_output_delay {*}$outside -max $spine_out [get_ports {local_req_credit remote_req_credit}]
 set_output_delay {*}$outside -min 0 [get_ports {local_req_credit remote_req_credit}]
-set_output_delay {*}$outside -max $spine_out [get_ports {local_rsp_* remote_rsp_*} -filter "direction == output"]
+set_output_delay {*}$outside -max $response_out [get_ports {local_rsp_* remote_rsp_*} -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports {local_rsp_* remote_rsp_*} -filter "direction == output"]
 
 # Home agent

@@ -539,11 +539,13 @@ module spm_bank
 
   // RESPONSE QUEUES
   logic [1:0]           rsp_push;
+  logic [1:0]           bi_port_response;
   logic [1:0]           sa_port_response;
   logic [1:0]           push_status;
   logic [DATA_BITS-1:0] push_rdata;
 
   assign rsp_push         = {rd_response_q & rd_remote_q, rd_response_q & ~rd_remote_q};
+  assign bi_port_response = {bi_valid_q & bi_remote_q, bi_valid_q & ~bi_remote_q};
   assign sa_port_response = {sa_response_q & sa_remote_q, sa_response_q & ~sa_remote_q};
   assign push_status      = rd_write_q ? ST_OKAY : read_status;
   assign push_rdata       = rd_write_q ? '0 : merged;
@@ -554,6 +556,7 @@ module spm_bank
     .scan_en     (scan_en),
     .grant       (grant[0]),
     .room        (response_room[0]),
+    .bi_response (bi_port_response[0]),
     .sa_response (sa_port_response[0]),
     .push        (rsp_push[0]),
     .push_write  (rd_write_q),
@@ -575,6 +578,7 @@ module spm_bank
     .scan_en     (scan_en),
     .grant       (grant[1]),
     .room        (response_room[1]),
+    .bi_response (bi_port_response[1]),
     .sa_response (sa_port_response[1]),
     .push        (rsp_push[1]),
     .push_write  (rd_write_q),

@@ -1,4 +1,4 @@
-// Response queue of one port, driving its AND-OR response bus one cycle after the flag.
+// Response queue of one port, driving its AND-OR response bus two cycles after the flag.
 module spm_bank_response_queue
   import spm_pkg::*;
 (
@@ -11,7 +11,8 @@ module spm_bank_response_queue
   output logic                   room,
 
   // PIPELINE
-  input  logic                   sa_response,    // SA holds a response of this port
+  input  logic                   bi_response,    // BI holds a response of this port
+  input  logic                   sa_response,    // SA holds one
   input  logic                   push,           // RD holds one, pushed at the BO edge
   input  logic                   push_write,
   input  logic [TAG_BITS-1:0]    push_tag,
@@ -20,7 +21,7 @@ module spm_bank_response_queue
 
   // RESPONSE BUS
   output logic                   rsp_valid,
-  input  logic                   rsp_ready,
+  input  logic                   rsp_ready,      // grant register at the spine centre
   output logic [1:0]             rsp_op,
   output logic [DATA_BITS-1:0]   rsp_rdata,
   output logic [TAG_BITS-1:0]    rsp_tag,
@@ -35,6 +36,8 @@ module spm_bank_response_queue
 
   logic [2:0]                       count_q;
   logic [2:0]                       reserved_q;
+  logic                             ready_q;       // grant taken at the port edge, drives the bus
+  logic                             flag_previous_q;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_value;
   logic [ENTRY_BITS-1:0]            push_entry;
   logic [2:0]                       push_index;
@@ -46,7 +49,7 @@ module spm_bank_response_queue
   logic [3:0]                       next_supply;
   logic [3:0]                       next_demand;
 
-  assign pop        = rsp_ready;
+  assign pop        = ready_q;
   assign push_entry = {push_write, push_tag, push_status, push_rdata};
   assign push_index = count_q - {2'b00, pop};
 
@@ -80,19 +83,25 @@ module spm_bank_response_queue
   end
 
   // VALID FLAG
-  // The flag promises a head in the next cycle, counting the previous flag as granted.
-  assign next_supply = {1'b0, count_q} + {3'b000, push} + {3'b000, sa_response};
-  assign next_demand = {3'b000, rsp_ready} + {3'b000, rsp_valid};
+  // The flag promises a head two cycles later. The grant enters only ready_q, so
+  // both flags still unanswered are counted as granted, and a refused flag
+  // keeps the bank off the bus for two cycles before it flags again.
+  assign next_supply = {1'b0, count_q} + {3'b000, push} + {3'b000, sa_response} + {3'b000, bi_response};
+  assign next_demand = {3'b000, ready_q} + {3'b000, flag_previous_q} + {3'b000, rsp_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_q    <= '0;
-      reserved_q <= '0;
-      rsp_valid  <= 1'b0;
+      count_q         <= '0;
+      reserved_q      <= '0;
+      ready_q         <= 1'b0;
+      flag_previous_q <= 1'b0;
+      rsp_valid       <= 1'b0;
     end else begin
-      count_q    <= count_q + {2'b00, push} - {2'b00, pop};
-      reserved_q <= reserved_q + {2'b00, grant} - {2'b00, pop};
-      rsp_valid  <= (next_supply > next_demand);
+      count_q         <= count_q + {2'b00, push} - {2'b00, pop};
+      reserved_q      <= reserved_q + {2'b00, grant} - {2'b00, pop};
+      ready_q         <= rsp_ready;
+      flag_previous_q <= rsp_valid;
+      rsp_valid       <= (next_supply > next_demand);
     end
   end
 
@@ -101,10 +110,10 @@ module spm_bank_response_queue
   // RESPONSE BUS
   assign {head_write, head_tag, head_status, head_rdata} = entry_value[0];
 
-  assign rsp_op     = rsp_ready ? (head_write ? OP_WRITE : OP_READ) : 2'b00;
-  assign rsp_tag    = head_tag & {TAG_BITS{rsp_ready}};
-  assign rsp_status = head_status & {2{rsp_ready}};
-  assign rsp_rdata  = head_rdata & {DATA_BITS{rsp_ready}};
+  assign rsp_op     = ready_q ? (head_write ? OP_WRITE : OP_READ) : 2'b00;
+  assign rsp_tag    = head_tag & {TAG_BITS{ready_q}};
+  assign rsp_status = head_status & {2{ready_q}};
+  assign rsp_rdata  = head_rdata & {DATA_BITS{ready_q}};
 
   assign busy = (reserved_q != '0) | rsp_valid;
 

@@ -45,10 +45,7 @@ module spm_home_agent
   input  logic                                creg_valid,
   input  logic                                creg_write,
   input  logic [11:0]                         creg_addr,
-  // Only the fields of FLUSH and ECC_INJECT are written.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                         creg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                                creg_done,
   output logic [31:0]                         creg_rdata,
   output logic                                creg_error
@@ -95,14 +92,42 @@ module spm_home_agent
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
+  // REGISTER REQUEST
+  // The request is registered on arrival and decoded the cycle after. The
+  // bridge sits beside the AHB slave, too far for its registers to reach the
+  // read mux in one cycle.
+  logic        request_valid;
+  logic        request_write;
+  logic [11:0] request_addr;
+  // Only the fields of FLUSH and ECC_INJECT are written.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] request_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= creg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (creg_valid) begin
+      request_write <= creg_write;
+      request_addr  <= creg_addr;
+      request_wdata <= creg_wdata;
+    end
+  end
+
   // REGISTER PORT DECODE
-  logic creg_take_write;
+  logic request_take_write;
   logic flush_start;
   logic inject_write;
 
-  assign creg_take_write = creg_valid & creg_write;
-  assign flush_start     = creg_take_write & (creg_addr == REG_FLUSH) & creg_wdata[0];
-  assign inject_write    = creg_take_write & (creg_addr == REG_ECC_INJECT);
+  assign request_take_write = request_valid & request_write;
+  assign flush_start        = request_take_write & (request_addr == REG_FLUSH) & request_wdata[0];
+  assign inject_write       = request_take_write & (request_addr == REG_ECC_INJECT);
 
   // BUS EPOCH HISTORY
   // The bank report is registered in the bank and again here, so a write on
@@ -415,8 +440,8 @@ module spm_home_agent
     inject_armed_next = inject_armed;
     inject_bank_next  = inject_bank;
     if (inject_write) begin
-      inject_armed_next = creg_wdata[31];
-      inject_bank_next  = creg_wdata[12:10];
+      inject_armed_next = request_wdata[31];
+      inject_bank_next  = request_wdata[12:10];
     end else if (inject_applied) begin
       inject_armed_next = 1'b0;
     end
@@ -433,8 +458,8 @@ module spm_home_agent
       inject_armed <= inject_armed_next;
       inject_bank  <= inject_bank_next;
       if (inject_write) begin
-        inject_word <= creg_wdata[9:8];
-        inject_mask <= creg_wdata[7:0];
+        inject_word <= request_wdata[9:8];
+        inject_mask <= request_wdata[7:0];
       end
       // The valid drops for one cycle after every injection, even when a new
       // arming arrives with the done pulse, because the bank injects once per
@@ -452,7 +477,7 @@ module spm_home_agent
   always_comb begin
     read_value = '0;
     read_known = 1'b1;
-    case (creg_addr)
+    case (request_addr)
       REG_EPOCH:             read_value = 32'(epoch);
       REG_FLUSH:             read_value = {16'b0, flush_epoch, 7'b0, flush_pending};
       REG_BANK_EPOCH_LO:     read_value = {bank_view[3], bank_view[2], bank_view[1], bank_view[0]};
@@ -472,10 +497,10 @@ module spm_home_agent
       creg_error <= 1'b0;
       creg_rdata <= '0;
     end else begin
-      creg_done  <= creg_valid;
-      creg_error <= creg_valid & ~read_known;
-      if (creg_valid) begin
-        creg_rdata <= creg_write ? '0 : read_value;
+      creg_done  <= request_valid;
+      creg_error <= request_valid & ~read_known;
+      if (request_valid) begin
+        creg_rdata <= request_write ? '0 : read_value;
       end
     end
   end

@@ -1,4 +1,4 @@
-// Response crossbar stage (XR) of one port, granting one cycle ahead.
+// Response crossbar stage (XR) of one port, granting two cycles ahead.
 module spm_xbar_rsp
   import spm_pkg::*;
 (
@@ -37,6 +37,7 @@ module spm_xbar_rsp
   localparam int SOURCES      = BANKS + 2;
   localparam int FDONE_SOURCE = BANKS;
   localparam int ERROR_SOURCE = BANKS + 1;
+  localparam int SLOTS        = 3;
 
   typedef struct packed {
     logic [1:0]            op;
@@ -46,11 +47,10 @@ module spm_xbar_rsp
   } response_t;
 
   // OUTPUT BUFFER STATE
-  response_t head;
-  response_t skid;
-  logic      head_valid;
-  logic      skid_valid;
-  logic      pop;
+  response_t [SLOTS-1:0] slot;
+  logic [1:0]            stored_q;
+  logic                  head_valid;
+  logic                  pop;
 
   assign pop = head_valid & rsp_ready;
 
@@ -58,28 +58,33 @@ module spm_xbar_rsp
   // A fence completion or an error is not granted twice in a row, because
   // its valid is still high in the cycle of its first grant.
   logic [SOURCES-1:0] grant;                              // registered, one-hot
+  logic [SOURCES-1:0] grant_late;                         // its response is on the bus now
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] above_last;                         // sources after the last grant
   logic [SOURCES-1:0] masked;
   logic [SOURCES-1:0] pick;
-  logic [1:0]         occupied;
+  logic [2:0]         occupied;
   logic               room;
 
   assign request = {err_valid & ~grant[ERROR_SOURCE], fdone_valid & ~grant[FDONE_SOURCE], bank_valid};
   assign masked  = request & above_last;
   assign pick    = (masked != '0) ? (masked & -masked) : (request & -request);
 
-  // Every grant is counted against the buffer one cycle before its response
-  // arrives, so that nothing is lost while the output stalls.
-  assign occupied = 2'(head_valid) + 2'(skid_valid) + 2'(grant != '0) - 2'(pop);
-  assign room     = occupied <= 2'd1;
+  // A granted response reaches the buffer two edges after its grant is
+  // registered. Both grants in flight are counted against the buffer, so
+  // nothing is lost while the output stalls, and three slots keep one
+  // response per cycle flowing.
+  assign occupied = 3'(stored_q) + 3'(grant != '0) + 3'(grant_late != '0) - 3'(pop);
+  assign room     = occupied < 3'(SLOTS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant      <= '0;
+      grant_late <= '0;
       above_last <= '1;
     end else begin
-      grant <= room ? pick : '0;
+      grant      <= room ? pick : '0;
+      grant_late <= {grant[ERROR_SOURCE] & err_valid, grant[FDONE_SOURCE] & fdone_valid, grant[BANKS-1:0]};
       if (room && request != '0) begin
         above_last <= ~((pick << 1) - SOURCES'(1));
       end
@@ -90,83 +95,97 @@ module spm_xbar_rsp
   assign fdone_ready = grant[FDONE_SOURCE];
   assign err_ready   = grant[ERROR_SOURCE];
 
+  // FENCE AND ERROR RESPONSES
+  // These are taken at their grant and held for one cycle, so that they reach
+  // the buffer at the same edge as a bank granted in the same cycle would.
+  logic [1:0]          side_op;
+  logic [TAG_BITS-1:0] side_tag;
+  logic [1:0]          side_status;
+  logic                side_clk;
+
+  spm_clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (grant[FDONE_SOURCE] | grant[ERROR_SOURCE] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    side_op     <= grant[ERROR_SOURCE] ? err_op : OP_FENCE;
+    side_tag    <= grant[ERROR_SOURCE] ? err_tag : fdone_tag;
+    side_status <= grant[ERROR_SOURCE] ? ST_ERROR : ST_OKAY;
+  end
+
   // ARRIVING RESPONSE
   response_t arriving;
   logic      arriving_valid;
+  logic      arriving_side;
 
-  assign arriving_valid = (grant[BANKS-1:0] != '0) | (grant[FDONE_SOURCE] & fdone_valid) | (grant[ERROR_SOURCE] & err_valid);
+  assign arriving_side  = grant_late[FDONE_SOURCE] | grant_late[ERROR_SOURCE];
+  assign arriving_valid = grant_late != '0;
 
   always_comb begin
     arriving.op     = bank_op;
     arriving.rdata  = bank_rdata;
     arriving.tag    = bank_tag;
     arriving.status = bank_status;
-    if (grant[FDONE_SOURCE]) begin
-      arriving.op     = OP_FENCE;
+    if (arriving_side) begin
+      arriving.op     = side_op;
       arriving.rdata  = '0;
-      arriving.tag    = fdone_tag;
-      arriving.status = ST_OKAY;
-    end
-    if (grant[ERROR_SOURCE]) begin
-      arriving.op     = err_op;
-      arriving.rdata  = '0;
-      arriving.tag    = err_tag;
-      arriving.status = ST_ERROR;
+      arriving.tag    = side_tag;
+      arriving.status = side_status;
     end
   end
 
   // OUTPUT BUFFER
-  logic advance;
-  logic head_load;
-  logic skid_load;
+  // The slots shift toward slot 0, so the response stream leaves from a register.
+  logic [1:0] write_index;
+  logic [1:0] stored_next;
 
-  assign advance   = ~head_valid | rsp_ready;
-  assign head_load = advance & (skid_valid | arriving_valid);
-  assign skid_load = arriving_valid & (advance ? skid_valid : 1'b1);
+  assign write_index = stored_q - 2'(pop);
+  assign stored_next = write_index + 2'(arriving_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stored_q   <= '0;
       head_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else begin
-      if (advance) begin
-        head_valid <= skid_valid | arriving_valid;
-        skid_valid <= skid_valid & arriving_valid;
-      end else if (arriving_valid) begin
-        skid_valid <= 1'b1;
-      end
+      stored_q   <= stored_next;
+      head_valid <= stored_next != '0;
     end
   end
 
-  logic head_clk;
-  logic skid_clk;
+  for (genvar index = 0; index < SLOTS; index++) begin : g_slot
+    logic      take_arriving;
+    logic      slot_clk;
+    response_t value_q;
 
-  spm_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+    assign take_arriving = arriving_valid & (write_index == 2'(index));
 
-  spm_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+    spm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_arriving | pop | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
 
-  always_ff @(posedge head_clk) begin
-    head <= skid_valid ? skid : arriving;
-  end
+    if (index == SLOTS - 1) begin : g_tail
+      always_ff @(posedge slot_clk) begin
+        value_q <= arriving;
+      end
+    end else begin : g_inner
+      always_ff @(posedge slot_clk) begin
+        value_q <= take_arriving ? arriving : slot[index+1];
+      end
+    end
 
-  always_ff @(posedge skid_clk) begin
-    skid <= arriving;
+    assign slot[index] = value_q;
   end
 
   assign rsp_valid  = head_valid;
-  assign rsp_op     = head.op;
-  assign rsp_rdata  = head.rdata;
-  assign rsp_tag    = head.tag;
-  assign rsp_status = head.status;
+  assign rsp_op     = slot[0].op;
+  assign rsp_rdata  = slot[0].rdata;
+  assign rsp_tag    = slot[0].tag;
+  assign rsp_status = slot[0].status;
 
 endmodule
