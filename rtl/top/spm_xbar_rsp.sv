@@ -124,6 +124,8 @@ module spm_xbar_rsp
   assign arriving_side  = grant_late[FDONE_SOURCE] | grant_late[ERROR_SOURCE];
   assign arriving_valid = grant_late != '0;
 
+  // The bus carries zero data while a fence or error arrives, because no
+  // bank holds a grant in that cycle, so the data needs no select.
   always_comb begin
     arriving.op     = bank_op;
     arriving.rdata  = bank_rdata;
@@ -131,7 +133,6 @@ module spm_xbar_rsp
     arriving.status = bank_status;
     if (arriving_side) begin
       arriving.op     = side_op;
-      arriving.rdata  = '0;
       arriving.tag    = side_tag;
       arriving.status = side_status;
     end
