@@ -157,7 +157,9 @@ First review
        crossed the spine three times in one cycle.
      - ``+test=workload``, ``FIGURE read_latency_cycles`` of 8 and both
        accept figures of 100. ``make top-place`` on trial partition views
-       (top-05) times the spine paths of the handshake.
+       (top-05): the round trip is gone, and the worst handshake path, the
+       response fields through the OR into XR, misses by 72.2 ps before
+       setup repair. Open until the top's repaired timing meets it.
    * - DR-11
      - Two input-queue entries a port leave no margin if the credit return
        is registered again at the top.

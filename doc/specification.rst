@@ -1030,13 +1030,20 @@ Timing
      - -490.0
      - +20.7
      - top-02
+   * - ``ceiba_spm``, placed, ideal clocks, trial partition views
+     - -261.7
+     - +6.5
+     - top-05
 
 Hold buffers take 3.49% of the bank's cell area after global route
-(bank-07). The top fails setup by 490 ps on the response path from the XR
-grant register through ``local_rsp_ready`` of the farthest partition, its
-arc to the response fields and the OR of the eight buses (1,426 ps against
-936 ps). This is the round trip that the one-cycle-ahead arbitration keeps in
-one cycle, and repeaters alone cannot close it. It is open.
+(bank-07). In top-02 the top failed setup by 490 ps on the response round
+trip from the XR grant register through ``local_rsp_ready`` of the farthest
+partition, its arc to the response fields and the OR of the eight buses
+(1,426 ps against 936 ps). The handshake two cycles ahead removes that path.
+On partition views with a clock tree but no routes, the placed top fails by
+261.7 ps on the request line from XQ to the far partitions, and the response
+fields miss by 72.2 ps through the OR of the buses before any setup repair
+(top-05). These figures are *estimates*.
 
 Other budgets
 ~~~~~~~~~~~~~

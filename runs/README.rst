@@ -172,3 +172,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - 0
      - 4,922
+   * - `top-05-xr-two-ahead <top-05-xr-two-ahead.rst>`_
+     - ceiba_spm
+     - placement (trial partition views)
+     - -261.7
+     - -26,693
+     - +6.5 (FF)
+     - n/a
+     - n/a
+     - 9,749

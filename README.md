@@ -27,7 +27,7 @@ databases use estimated wires and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, partition | 1.0 ns | +8.3 ps after clock tree and global route | bank-07 |
-| Core clock, setup at SS, top | 1.0 ns | -523.7 ps placed, ideal clocks | top-04 |
+| Core clock, setup at SS, top | 1.0 ns | -261.7 ps placed, ideal clocks, trial partition views (estimate) | top-05 |
 | Hold at FF, partition | 8 ps uncertainty | +4.9 ps after clock tree | bank-07 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
