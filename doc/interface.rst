@@ -642,8 +642,8 @@ registers ``P_rsp_ready`` at the edge that ends cycle ``t+1``, drives its head
 on the response fields in cycle ``t+2``, and pops it at the edge after. The
 fields are zero in every other cycle. A bank computes ``P_rsp_valid`` on the
 assumption that its flags of the two cycles before are both granted. Every
-signal of the handshake therefore starts and ends at a register, on one side of
-the spine each.
+path of the handshake therefore runs from a register on one side of the spine
+to a register on the other.
 
 Epoch report. ``home_epoch`` is registered in the bank and registered again at
 the top, so the home agent sees a bank's contents two edges late. It therefore

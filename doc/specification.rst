@@ -86,11 +86,11 @@ Responses two cycles ahead
    again at the BO edge, and in the next cycle drives the port's AND-OR
    response bus, gated by that register, and pops its queue at the XR edge.
    A bank computes ``P_rsp_valid`` on the assumption that its flags of the two
-   cycles before are granted, so a refused flag keeps the bank off the bus for
-   two cycles before it flags again.
+   cycles before are granted, so a refused response is flagged again three
+   cycles after its refused flag.
 
-   XR now has two grants in flight per port: the one registered this cycle
-   and the one whose response is on the bus. Its output buffer holds three
+   XR has two grants in flight per port: the one registered this cycle and
+   the one whose response is on the bus. Its output buffer holds three
    responses, and it grants only while the buffer has room for every grant in
    flight, so the stream keeps one response per cycle and nothing is lost when
    the port stalls. A fence completion or an error response is taken at its
@@ -860,11 +860,13 @@ per cycle flowing per port.
 XR output buffer
 ~~~~~~~~~~~~~~~~
 
-A grant decided in cycle ``c`` is registered at ``c+1``, its bank drives the
-bus in cycle ``c+2``, and the response is taken into the buffer at ``c+3``.
-While the port takes one response per cycle, the buffer holds one response,
-two grants are in flight and one response leaves, so a new grant needs a third
-slot. With two slots the port would get one response every other cycle.
+A grant decided in cycle ``c`` is in the XR grant register in cycle ``c+1``
+and in the bank's own register in cycle ``c+2``, when the bank drives the
+bus, and the response is in the buffer from cycle ``c+3``. While the port
+takes one response per cycle, every cycle starts with one response in the
+buffer and two grants in flight, and one response leaves, so a new grant
+needs a third slot. With two slots the port would get one response every
+other cycle.
 
 IR drop
 ~~~~~~~

@@ -84,8 +84,8 @@ module spm_bank_response_queue
 
   // VALID FLAG
   // The flag promises a head two cycles later. The grant enters only ready_q, so
-  // both flags still unanswered are counted as granted, and a refused flag
-  // keeps the bank off the bus for two cycles before it flags again.
+  // both flags still unanswered are counted as granted, and a refused response
+  // is flagged again three cycles after its refused flag.
   assign next_supply = {1'b0, count_q} + {3'b000, push} + {3'b000, sa_response} + {3'b000, bi_response};
   assign next_demand = {3'b000, ready_q} + {3'b000, flag_previous_q} + {3'b000, rsp_valid};
 
