@@ -81,7 +81,9 @@ and after::
      - 9,589
      - 9,749
 
-The worst path of each kind on the response and register paths, at SS in the functional mode:
+The worst path of each kind on the response and register paths, at SS in the functional mode.
+The last column is a trial setup repair of the placed top (``repair_timing -setup -repair_tns
+0`` on placement estimates, in a session of its own, not part of the flow):
 
 .. list-table::
    :header-rows: 1
@@ -89,34 +91,45 @@ The worst path of each kind on the response and register paths, at SS in the fun
    * - Path
      - Before (ps, levels)
      - After (ps, levels)
+     - After, trial repair
    * - XR grant, through the partition, back into XR
      - -464.2, 14
+     - none
      - none
    * - XR grant to ``P_rsp_ready``
      - -191.9, 6
      - +487.3, 2
+     - +487.3, 2
    * - ``P_rsp_valid`` to the XR grant register
      - -42.7, 14
      - +55.3, 14
+     - +78.2, 14
    * - Response fields through the OR into the XR buffer
      - +115.6, 9
      - -72.2, 9
+     - -4.1, 9
    * - Bridge request to the home agent
      - -247.9, 10
+     - +560.5, 2
      - +560.5, 2
    * - Into ``creg_rdata``
      - -193.3, 11
      - -33.0, 12
+     - +19.0, 12
 
 The round trip is gone, and every path left on the handshake crosses the spine once. The
 response field path misses by 72.2 ps from ``u_bank3/remote_rsp_rdata[207]`` (183 ps from the
 partition's clock pin) through 330 ps of repeaters and an ``OR4x1`` and an ``OR5x1`` of 187 ps
 each, at 226 ps slew, into ``u_remote_xr.rsp_rdata[207]``. No setup repair runs at this stage,
-and those two gates are the first that repair would size. The register read now starts at the
+and the trial repair brings the path to -4.1 ps. The register read now starts at the
 home agent's own request register (``u_home_agent.request_addr[1]``), and its 33 ps miss is the
 read mux with the bank epoch subtraction, inside the centre region.
 
-The worst paths after the change are no longer on the handshake::
+The same trial repair gives -264.0 ps (TNS -232,455 ps) before the change, still on the round
+trip (``u_remote_xr.grant[3]`` to ``u_remote_xr.rsp_rdata[250]``, 8 levels), and -120.6 ps (TNS
+-7,734 ps, 137 failing endpoints) after it, on the request line from XQ.
+
+The worst paths after the change, without repair, are no longer on the handshake::
 
        -261.7      5  u_local_xq.bus_line[3]$_DFF_P_/QN                  u_bank0/local_req_line[3]
        -232.6     11  u_bank4/home_ecc_poisoned                          u_home_agent.poison_pick_q[8]$_SDFF_PN0_/D
@@ -126,8 +139,13 @@ The request line from XQ to the far partitions meets a setup requirement of 493 
 partition pin (the arbiter and the WCB compare), and it missed by 291.3 ps before the change as
 well. The ECC event pick and counters are home agent logic that the change does not touch.
 
-Not done or not checked here: setup and hold repair and the clock tree of the top; routed
-partition views (these rest on a partition with a tree but no routes, so the figures are
-*estimates*); sign-off's mutants and coverage on the new RTL; the chain descriptions under
-``scan/`` and the bump sources in ``signoff/ceiba_spm.bumps.toml``, which still describe the
-15-chain top on the 673.920 x 275.130 um die and were not regenerated.
+Sign-off's mutants on the new RTL catch 25 of 30 at the top, with the same five survivors as
+before. In the partition the new response queue moved the draw, and 24 of 30 are caught. The
+former survivors come back under new numbers, and survivor 9, a line compare of the arbiter
+stuck at 0, is new to the draw. Both stay open in ``signoff/pending``.
+
+Not done or not checked here: setup and hold repair and the clock tree of the top, except the
+trial repair above; routed partition views (these rest on a partition with a tree but no
+routes, so the figures are *estimates*); sign-off's coverage on the new RTL; the chain
+descriptions under ``scan/`` and the bump sources in ``signoff/ceiba_spm.bumps.toml``, which
+still describe the 15-chain top on the 673.920 x 275.130 um die and were not regenerated.
