@@ -139,6 +139,10 @@ The request line from XQ to the far partitions meets a setup requirement of 493 
 partition pin (the arbiter and the WCB compare), and it missed by 291.3 ps before the change as
 well. The ECC event pick and counters are home agent logic that the change does not touch.
 
+Sign-off's early check passes on the placed partition with the new port budgets (``sdc``,
+``constrained``, ``exceptions``, ``placement``), and on the top's synthesized netlist with the
+trial views, for which a typical view was written in the same way.
+
 Sign-off's mutants on the new RTL catch 25 of 30 at the top, with the same five survivors as
 before. In the partition the new response queue moved the draw, and 24 of 30 are caught. The
 former survivors come back under new numbers, and survivor 9, a line compare of the arbiter
