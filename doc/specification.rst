@@ -371,8 +371,11 @@ Completion
    ``e``. A snapshot taken a cycle or two earlier would also be safe, as
    long as all its terms come from one cycle at or after the one in which the
    fence took ``e``, since every write stamped after that carries a later
-   epoch. Completion needs no such delay, however, and is not held back by
-   the readback stages. While any is outstanding, ``home_drain_valid`` is
+   epoch. Completion uses such a snapshot, one cycle old: the head's result
+   is registered, and the completion flag is set in the next cycle, so that
+   the fourteen epoch compares and the completion flag do not share a cycle.
+   A result is dropped when its fence leaves the queue in the same cycle.
+   Completion is not held back by the readback stages. While any is outstanding, ``home_drain_valid`` is
    high and ``home_drain_epoch`` is the oldest outstanding epoch, registered. Every
    bank writes back its entries of that epoch or older, and the drain epoch
    moves on as fences complete.

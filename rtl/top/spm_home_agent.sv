@@ -171,6 +171,7 @@ module spm_home_agent
   logic [PORTS-1:0]                 fdone_take;
   logic [PORTS-1:0]                 fence_done;             // head has passed its epoch
   logic [PORTS-1:0]                 head_passed;
+  logic [PORTS-1:0]                 head_passed_q;          // same head, one cycle before
   logic [PORTS-1:0]                 queue_busy;
   logic [PORTS-1:0][EPOCH_BITS-1:0] head_epoch;
   logic [PORTS-1:0][TAG_BITS-1:0]   head_tag;
@@ -196,21 +197,26 @@ module spm_home_agent
     end
   end
 
+  // The head's result is registered before it sets the completion flag, so
+  // completion uses a snapshot one cycle old. A result is dropped when its
+  // head leaves in the same cycle.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (!rst_n) begin
-        queue_head[p]  <= '0;
-        queue_tail[p]  <= '0;
-        queue_count[p] <= '0;
-        fence_done[p]  <= 1'b0;
+        queue_head[p]    <= '0;
+        queue_tail[p]    <= '0;
+        queue_count[p]   <= '0;
+        fence_done[p]    <= 1'b0;
+        head_passed_q[p] <= 1'b0;
       end else begin
+        head_passed_q[p] <= head_passed[p] & ~fdone_take[p];
         if (fence_take[p]) begin
           queue_tail[p] <= queue_tail[p] + 1'b1;
         end
         if (fdone_take[p]) begin
           queue_head[p] <= queue_head[p] + 1'b1;
           fence_done[p] <= 1'b0;
-        end else if (head_passed[p]) begin
+        end else if (head_passed_q[p]) begin
           fence_done[p] <= 1'b1;
         end
         queue_count[p] <= queue_count[p] + COUNT_BITS'(fence_take[p]) - COUNT_BITS'(fdone_take[p]);
