@@ -970,6 +970,28 @@ module ceiba_spm_tb;
     quiesce(2000);
   endtask
 
+  // Partial writes to four lines of a bank fill its buffer, so the fourth
+  // line takes the last entry, and all four are written back at once, oldest
+  // first. The fourth line's read-modify-write therefore runs while the other
+  // entries are already free. A write to another word of that line, sent
+  // offset cycles after the last answer, meets the write-back between its
+  // start and its SRAM write for some offsets. It must wait for the SRAM
+  // write and then allocate an entry of its own.
+  task automatic last_entry_write_case(input int bank, input int offset);
+    int line;
+    line = line_in_bank(bank, 163);
+    drain_idle();
+    for (int entry = 0; entry < 3; entry++)
+      send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 160 + entry), random_data(), 32'h0000_000f << (4 * entry));
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_00ff);
+    quiesce(2000);
+    repeat (offset) @(posedge clk_core);
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'hff00_0000);
+    quiesce(2000);
+    send(PORT_REMOTE, OP_READ, line, '0, '0);
+    quiesce(2000);
+  endtask
+
   task automatic run_ordering();
     int line;
     int latency;
@@ -1057,6 +1079,11 @@ module ceiba_spm_tb;
         quiesce(2000);
       end
     end
+
+    // a write to the line of the last buffer entry while it is written back
+    for (int bank = 0; bank < 8; bank++)
+      for (int offset = 0; offset <= 10; offset++)
+        last_entry_write_case(bank, offset);
 
     // a whole-line write kept through a core reset once its bank is idle
     for (int bank = 0; bank < 8; bank++)
