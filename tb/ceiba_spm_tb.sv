@@ -976,10 +976,15 @@ module ceiba_spm_tb;
   // entries are already free. A write to another word of that line, sent
   // offset cycles after the last answer, meets the write-back between its
   // start and its SRAM write for some offsets. It must wait for the SRAM
-  // write and then allocate an entry of its own.
+  // write and then allocate an entry of its own. The lines are preloaded, so
+  // that a lost word reads back as known old data.
   task automatic last_entry_write_case(input int bank, input int offset);
     int line;
+    int lines [$];
     line = line_in_bank(bank, 163);
+    for (int i = 0; i < 4; i++)
+      lines.push_back(line_in_bank(bank, 160 + i));
+    preload(lines);
     drain_idle();
     for (int entry = 0; entry < 3; entry++)
       send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 160 + entry), random_data(), 32'h0000_000f << (4 * entry));
