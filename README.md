@@ -42,7 +42,7 @@ databases use estimated wires and are estimates.
 | Channels between partitions | at most 12 um | 11.664 um, die 673.9 x 275.1 um | top-02 |
 | Partition cells | about 24,000 | 28,636 at 4 WCB entries | bank-07 |
 | Top cells | about 16,000 | 42,600 at first synthesis (the link FIFOs dominate) | top-01 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 (top), 28 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at ecd3f6b |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 (top), 28 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at 6638f55 |
 | Line and branch coverage | 90% | 99.8% and 99.0% (top), 99.5% and 98.8% (partition) | `signoff run --only coverage` at 3ebeaaf |
 | Sign-off | SIGNOFF PASS at both levels | not run in full yet | |
 
