@@ -607,8 +607,8 @@ held low) in both test modes.
 72. The counts are derived under *Scan chain length*. The chain description
 files ``scan/spm_bank.chains`` and ``scan/ceiba_spm.chains`` are generated from
 the databases by ``make scan-describe`` and give every chain's ports, phase,
-length, lockup latches and inversions. Their summaries read as follows
-(scan-01).
+length, lockup latches and inversions. Their summaries read as follows, from
+the placed databases of top-06.
 
 .. list-table::
    :header-rows: 1
@@ -621,24 +621,24 @@ length, lockup latches and inversions. Their summaries read as follows
      - Lockup latches
    * - ``spm_bank``
      - 7
-     - 5,826
-     - 833
-     - 832
+     - 5,841
+     - 835
+     - 834
      - 0
    * - ``ceiba_spm``, top chains
-     - 15
-     - 12,735
-     - 849
-     - 849
+     - 16
+     - 13,735
+     - 859
+     - 858
      - 13
    * - ``ceiba_spm``, whole slice
-     - 71
-     - 59,343
-     - 849
-     - 832
+     - 72
+     - 60,463
+     - 859
+     - 834
      - 13
 
-The shortest chain is 0.980 of the longest. ``scan_clk0`` carries 29 chains
+The shortest chain is 0.971 of the longest. ``scan_clk0`` carries 30 chains
 (``u_bank0``, ``u_bank7`` and the top), and each other phase 14. Six top chains
 cross between the core, link and AHB trees, with 13 crossings in all.
 
