@@ -648,8 +648,8 @@ Floorplan
 Partition
    The partition is a 1.5:1 rectangle with every port on its south (long)
    edge, alternately on M3 and M5. Its size follows from the synthesized
-   netlist (see *Partition outline*), and the current bank is 146.880 x
-   98.820 um (bank-07). The five SRAMs stand unrotated along the north edge.
+   netlist (see *Partition outline*), and the current bank is 146.016 x
+   98.280 um (top-06). The five SRAMs stand unrotated along the north edge.
    West to east they are placed as a data pair (FN, N), the check SRAM (N) and
    a second data pair (FN, N). Each pair faces its left-edge M4 pins into one
    shared channel (A and B), and the check SRAM has a channel of its own (C).
@@ -947,10 +947,10 @@ partition abstract was still the 5-entry bank (151.632 x 102.060 um).
      - 5.400 edge + 102.060 + 60.210 spine + 102.060 + 5.400 edge, on the 0.27 um row grid
      - 275.130
 
-The die as placed is 673.920 x 275.130 um (top-02), against the plan's first
-estimate of 600 x 250 um. The same sums on the current partition (146.880 x
-98.820 um, column pitch 158.544 um) give about 654.912 x 268.650 um
-(*estimate*, not run). The die is fixed at RTL freeze from the placed design.
+The first die as placed was 673.920 x 275.130 um (top-02), against the plan's
+first estimate of 600 x 250 um. The same sums on the current partition
+(146.016 x 98.280 um) give the die placed in top-06, 651.456 x 267.570 um. The
+die is fixed at RTL freeze from the placed design.
 
 Cells
 ~~~~~
@@ -1045,6 +1045,14 @@ Timing
      - -261.7
      - +6.5
      - top-05
+   * - ``spm_bank``, merged RTL, clock tree and global route
+     - -33.4
+     - +5.0
+     - top-06
+   * - ``ceiba_spm``, placed, ideal clocks, routed partition views
+     - -202.2
+     - +7.7
+     - top-06
 
 Hold buffers take 3.49% of the bank's cell area after global route
 (bank-07). In top-02 the top failed setup by 490 ps on the response round
@@ -1055,6 +1063,13 @@ On partition views with a clock tree but no routes, the placed top fails by
 261.7 ps on the request line from XQ to the far partitions, and the response
 fields miss by 72.2 ps through the OR of the buses before any setup repair
 (top-05). These figures are *estimates*.
+
+On the merged RTL with the fence result registered, the routed partition
+misses by 33.4 ps on its response outputs, whose 700 ps budget leaves 270 ps
+after the clock. The top placed on its views fails by 202.2 ps, spread over
+the remote port's window check, the credit returns and the request line, and
+the response and fence paths pass (top-06). The top's figures are
+*estimates*.
 
 Other budgets
 ~~~~~~~~~~~~~

@@ -199,3 +199,21 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 9,749
+   * - `top-06-merged-placement <top-06-merged-placement.rst>`_
+     - spm_bank
+     - detailed route (WNS at global route)
+     - -33.4
+     - -14,036
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 4,750
+   * - `top-06-merged-placement <top-06-merged-placement.rst>`_
+     - ceiba_spm
+     - placement (routed partition views)
+     - -202.2
+     - -11,750
+     - +7.7 (FF)
+     - n/a
+     - n/a
+     - 9,404

@@ -13,10 +13,11 @@ scan with four staggered shift phases.
 **Status: not signed off.** Both levels are synthesized at full size and placed
 on their designed floorplans. The partition has a clock tree and a first
 detailed route with no router violation (the picture above, M3 to M6 with the
-SRAM outlines). The top misses the 1.0 ns period by about 520 ps on the
-response crossbar's round trip from its grant register through a partition and
-back, so its floorplan or the response arbitration must change before the
-clock tree. GDS, hand-off views and the first full `signoff run` are the next
+SRAM outlines). On the routed partition views the placed top misses the 1.0 ns
+period by 202 ps with ideal clocks and before any setup repair (top-06). The
+response round trip and the fence completion path are gone from its worst
+paths, and the routed partition itself misses its response output budget by
+33 ps. GDS, hand-off views and the first full `signoff run` are the next
 pass.
 
 ## Targets and results
@@ -26,20 +27,20 @@ databases use estimated wires and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.0 ns | +8.3 ps after clock tree and global route | bank-07 |
-| Core clock, setup at SS, top | 1.0 ns | -261.7 ps placed, ideal clocks, trial partition views (estimate) | top-05 |
-| Hold at FF, partition | 8 ps uncertainty | +4.9 ps after clock tree | bank-07 |
+| Core clock, setup at SS, partition | 1.0 ns | -33.4 ps after clock tree and global route (response outputs) | top-06 |
+| Core clock, setup at SS, top | 1.0 ns | -202.2 ps placed, ideal clocks, routed partition views (estimate) | top-06 |
+| Hold at FF, partition | 8 ps uncertainty | +5.0 ps after global route | top-06 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
 | SLVT share of cells, each level | at most 25% | 0% (RVT and LVT only) | power-01-cell-mix |
-| Hold buffers, share of cell area | under 10% | partition 3.5% at global route, top not repaired yet | power-01-cell-mix |
+| Hold buffers, share of cell area | under 10% | partition 3.8% at global route, top not repaired yet | top-06 |
 | Idle standard-cell power | at most 15% of full load | 4.5% worst partition, 4.4% slice (estimate) | power-01-idle-power |
 | Static IR at 1.25x, functional | 3% per rail | 3.30% VDD, 3.01% VSS (estimate): **not met** | power-01-ir-drop |
 | Static IR at 1.25x, scan shift | 3% per rail | 2.34% VDD (estimate) | power-01-ir-drop |
 | Scan chains | at most 1,000 flops, within 5% | 72 chains of 834 to 859 flops, 13 lockup latches (described, shift not simulated again) | top-06 |
-| Partition outline | 1.5:1 at 54% | 146.9 x 98.8 um, 1.49:1 | bank-07 |
-| Channels between partitions | at most 12 um | 11.664 um, die 673.9 x 275.1 um | top-02 |
+| Partition outline | 1.5:1 at 54% | 146.0 x 98.3 um, 1.49:1 | top-06 |
+| Channels between partitions | at most 12 um | 11.664 um, die 651.5 x 267.6 um | top-06 |
 | Partition cells | about 24,000 | 28,636 at 4 WCB entries | bank-07 |
 | Top cells | about 16,000 | 42,600 at first synthesis (the link FIFOs dominate) | top-01 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 (top), 28 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at 6638f55 |
