@@ -159,7 +159,10 @@ First review
        accept figures of 100. ``make top-place`` on trial partition views
        (top-05): the round trip is gone, and the worst handshake path, the
        response fields through the OR into XR, misses by 72.2 ps before
-       setup repair. Open until the top's repaired timing meets it.
+       setup repair. On routed partition views (top-06) that path passes
+       by 227.9 ps at placement, but the partition misses its 700 ps
+       response output budget by 33.4 ps after global route. Open until
+       both levels' repaired timing meets it.
    * - DR-11
      - Two input-queue entries a port leave no margin if the credit return
        is registered again at the top.
