@@ -68,9 +68,10 @@ to a response output::
 The output budget of 700 ps that top-05 gave the response fields leaves 270 ps
 after the clock. The launch clock arrives 16 ps after the reference clock of
 the budget, and the path takes 287 ps. It passed by 4.1 ps at placement,
-with ideal clocks, in top-05. Two register-to-register paths also miss by
-up to 18.8 ps (``u_remote_queue/read_index_q`` to ``bi_be_q[1]``, and
-``rd_raw_data_q[125]`` to a response queue entry). The setup repair after
+with ideal clocks, in top-05. Register-to-register paths also miss, by up
+to 18.8 ps (``u_remote_queue/read_index_q`` to ``bi_be_q[1]``, and
+``rd_raw_data_q[125]`` to a response queue entry, in
+``grt_func_slow_internal.rpt``). The setup repair after
 global route took the partition from -62.6 ps (``grt_pre_repair.rpt``) to
 -33.4 ps and stopped there. Nothing was changed here.
 
@@ -238,6 +239,6 @@ Not done or not checked
 - The scan shift simulation (``make scan-shift``) was not run on the new
   chains, and neither were ``make ir-check`` on the new bumps, flat timing or
   coverage.
-- The failing endpoint counts were taken with ``sta::endpoint_violation_count``
-  in a session of their own on each placed database, with placement
-  parasitics, and are not in the flow's reports.
+- The failing endpoint counts (``sta::endpoint_violation_count``) and the
+  counts of standard cells were taken in sessions of their own on each placed
+  database, and are not in the flow's reports.
