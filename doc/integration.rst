@@ -46,10 +46,10 @@ lie at the middle channel, between the second and third partition columns.
      - 118
    * - north, at the middle channel
      - test (``test_mode``, ``scan_en``, ``scan_clk0`` to ``scan_clk3``,
-       ``scan_in[70:0]``, ``scan_out[70:0]``)
+       ``scan_in[71:0]``, ``scan_out[71:0]``)
      - scan chains and mode controls
      - scan clocks
-     - 148
+     - 150
 
 Note that ``clk_core`` and ``rst_core_n`` enter on the south edge, next to
 the clock root at the centre, and not on the east edge with the local port.
@@ -143,11 +143,11 @@ buffer limits the slice's remote throughput.
 Scan
 ----
 
-The slice has 71 scan chains on ``scan_in[70:0]`` and ``scan_out[70:0]``.
+The slice has 72 scan chains on ``scan_in[71:0]`` and ``scan_out[71:0]``.
 Chains 0 to 55 run through the partitions, seven to a partition (``u_bank0``
 on 0 to 6, ``u_bank1`` on 7 to 13, and so on to ``u_bank7`` on 49 to 55), and
-chains 56 to 70 through the top's own flops. Every chain holds 832 to 849
-flops. The 13 lockup latches sit on top chains where they pass between the
+chains 56 to 71 through the top's own flops. Every chain holds 834 to 859
+flops (top-06). The 13 lockup latches sit on top chains where they pass between the
 core, link and AHB clock trees.
 
 .. list-table::
@@ -184,10 +184,9 @@ scan-describe``. Each gives a summary, a table of chains (ports, phase,
 flops, lockup latches and the number of inversions, which sets the parity of
 ``scan_out``) and every element of every chain in order. The top's file
 lists each partition chain as one element and takes its contents from the
-partition's file. The committed files come from the top's scan database and
-the 4-entry partition (scan-01). They are regenerated from the placed
-databases at the next ``make scan-describe``, and the partition chains then
-grow to 833 and 834 flops (bank-07).
+partition's file. The committed files come from the placed databases of
+top-06, with partition chains of 834 and 835 flops and top chains of 858 and
+859.
 
 Hand-off views
 --------------
