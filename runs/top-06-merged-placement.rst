@@ -229,6 +229,10 @@ reaches that edge in every bank and now catches it. With the compare stuck at
 word, and sign-off's run catches mutant 9 in the same run. Survivors 4 and 30 of the
 partition and 1, 4, 5 and 25 of the top stay in ``signoff/pending``.
 
+Sign-off's early check (``signoff run --early``) passes on both placed
+databases, with its lock, placement, constrained, exceptions and sdc checks.
+The top's SDC times 100,390 endpoints with 23 exceptions.
+
 Not done or not checked
 -----------------------
 
