@@ -139,7 +139,7 @@ First review
      - Top chains may cross the top's domains, all on ``scan_clk0`` in test
        modes, with a lockup latch between clock trees. The common length is
        set from the partition's flop count.
-     - ``make scan-describe scan-shift`` (scan-01): 71 chains of 832 to 849
+     - ``make scan-describe scan-shift`` (top-06): 72 chains of 834 to 859
        flops with 13 lockup latches, and every chain shifted in its phase.
        Shift hold, and the margin of the lockup latches, wait for sign-off
        timing on a database with a clock tree.

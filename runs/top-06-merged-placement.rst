@@ -212,6 +212,15 @@ damaged copy with an open scan input still fails. The die shrank with the
 partition, so ``make top-bumps`` rewrote ``signoff/ceiba_spm.bumps.toml`` for
 651.456 x 267.570 um (330 VDD and 320 VSS source points).
 
+The shift simulation then ran on the same databases, in the steps of ``make
+scan-shift`` but without running the description again. Every one of the 72
+chains shifted an alternating and a random pattern of 875 bits in its phase
+with no mismatch, and both damaged cases failed as they should (two swapped
+scan inputs in a partition copy, and chain 8 on ``scan_clk2``)::
+
+    ceiba_spm: 72 chains, longest 859, patterns of 875 bits, verilator
+    SHIFT PASS
+
 Function
 --------
 
@@ -240,9 +249,7 @@ Not done or not checked
   database, so ``bank-09`` remains the last full sign-off of the partition.
 - The top's clock tree, setup and hold repair and routing were not run, so the
   top figures use ideal clocks and placement wires and are *estimates*.
-- The scan shift simulation (``make scan-shift``) was not run on the new
-  chains, and neither were ``make ir-check`` on the new bumps, flat timing or
-  coverage.
+- ``make ir-check`` on the new bumps, flat timing and coverage were not run.
 - The failing endpoint counts (``sta::endpoint_violation_count``) and the
   counts of standard cells were taken in sessions of their own on each placed
   database, and are not in the flow's reports.
