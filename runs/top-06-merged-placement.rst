@@ -186,8 +186,8 @@ each line is the worst path of one group in the same listing:
      - -95.5
 
 The three groups of before are gone. Timed on the same placed database in a
-session of its own, with placement parasitics, the worst path from an XR grant register
-into the response fields now has +227.9 ps (remote) and +281.4 ps (local), and
+session of its own, with placement parasitics, the worst path from an XR
+grant register into the response fields now has +227.9 ps (remote) and +281.4 ps (local), and
 the fence queue head reaches the registered result ``head_passed_q`` with
 +39.3 ps. ``fence_done`` now follows that register, so the fourteen epoch
 compares no longer reach it.
@@ -196,8 +196,9 @@ What is left is spread over the remote port, the credit returns, the request
 line and the reset and scan ports. The window check of the remote port
 (``header_addr`` to ``req_error``) is a carry chain of six ``MAJx2`` cells
 behind an ``INVx1`` and a ``BUFx2`` that drive 18 fF and 26 fF at 150 to 168 ps
-of slew. The credit pulses leave the far partitions' pins and cross the spine
-into the link unit's receive pointer and XQ's counters. No setup repair runs
+of slew. The credit pulses leave the partitions' pins (``u_bank7`` and
+``u_bank4`` are the worst) and cross the spine into the link unit's receive
+pointer and XQ's counters. No setup repair runs
 before the clock tree, so these figures are the placed design as it stands.
 In top-05 a trial repair on placement estimates took the placed top from
 -261.7 ps to -120.6 ps.
@@ -235,8 +236,9 @@ under read-modify-write, and loses the write's word when the merge falls on the
 edge that issues the SRAM write. The last-entry case of ``+test=ordering``
 reaches that edge in every bank and now catches it. With the compare stuck at
 0 by hand in a scratch copy, the read of line 1304 (bank 0) returns the old
-word, and sign-off's run catches mutant 9 in the same run. Survivors 4 and 30 of the
-partition and 1, 4, 5 and 25 of the top stay in ``signoff/pending``.
+word, and sign-off's run catches mutant 9 in ``+test=ordering``. Survivors 4
+and 30 of the partition and 1, 4, 5 and 25 of the top stay in
+``signoff/pending``.
 
 Sign-off's early check (``signoff run --early``) passes on both placed
 databases, with its lock, placement, constrained, exceptions and sdc checks.
