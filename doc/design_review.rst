@@ -139,7 +139,7 @@ First review
      - Top chains may cross the top's domains, all on ``scan_clk0`` in test
        modes, with a lockup latch between clock trees. The common length is
        set from the partition's flop count.
-     - ``make scan-describe scan-shift`` (scan-01): 71 chains of 832 to 849
+     - ``make scan-describe scan-shift`` (top-06): 72 chains of 834 to 859
        flops with 13 lockup latches, and every chain shifted in its phase.
        Shift hold, and the margin of the lockup latches, wait for sign-off
        timing on a database with a clock tree.
@@ -148,15 +148,21 @@ First review
        three times (about 940 um), about 1,170 ps in RVT against a 1,000 ps
        cycle. Per-bank response buses instead need about 3,400 spine tracks.
      - serious
-     - Arbitrate one cycle ahead: a registered flag at RD, grants registered
-       at the spine centre at the BO edge, and a shared AND-OR bus per port
-       driven in the next cycle.
-     - ``+test=workload``, ``FIGURE read_latency_cycles`` of 8.
-       ``make top-place`` (top-02) fails on this path: the grant to the
-       farthest partition's ``local_rsp_ready``, its arc to the response
-       fields and the OR of eight buses take 1,426 ps against 936 ps, for
-       -490 ps with ideal clocks. This is open, and the fix of DR-10 does not
-       yet hold in placed timing.
+     - Arbitrate two cycles ahead, so that every path crosses the spine
+       once: a registered flag at SA, grants registered at the spine centre at
+       the RD edge and again in the bank at the BO edge, and a shared AND-OR
+       bus per port driven from the bank's registers in the next cycle. XR
+       holds three responses for its two grants in flight. The first fix
+       (flag at RD, grant at BO, bus in the same cycle as the grant) still
+       crossed the spine three times in one cycle.
+     - ``+test=workload``, ``FIGURE read_latency_cycles`` of 8 and both
+       accept figures of 100. ``make top-place`` on trial partition views
+       (top-05): the round trip is gone, and the worst handshake path, the
+       response fields through the OR into XR, misses by 72.2 ps before
+       setup repair. On routed partition views (top-06) that path passes
+       by 227.9 ps at placement, but the partition misses its 700 ps
+       response output budget by 33.4 ps after global route. Open until
+       both levels' repaired timing meets it.
    * - DR-11
      - Two input-queue entries a port leave no margin if the credit return
        is registered again at the top.

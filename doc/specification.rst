@@ -77,13 +77,25 @@ Credits between XQ and the banks
    queue or the bypass, and XQ uses that registered pulse directly. Two entries
    then cover the loop, as derived under *Sizes and margins*.
 
-Responses one cycle ahead
-   No combinational ready crosses the spine. At the RD edge a bank registers
-   ``P_rsp_valid``, which promises a response head in the next cycle. The XR
-   arbiters at the spine centre register one grant per port at the BO edge,
-   and the granted bank drives the port's AND-OR response bus in the next
-   cycle and pops its queue at the edge after. A bank computes
-   ``P_rsp_valid`` on the assumption that its previous flag is granted.
+Responses two cycles ahead
+   Every path of the response handshake crosses the spine once, from a
+   register on one side to a register on the other. At the SA edge a bank
+   registers ``P_rsp_valid`` for the port of the request in BI, which promises
+   a response head two cycles later. The XR arbiters at the spine centre
+   register one grant per port at the RD edge. The bank registers the grant
+   again at the BO edge, and in the next cycle drives the port's AND-OR
+   response bus, gated by that register, and pops its queue at the XR edge.
+   A bank computes ``P_rsp_valid`` on the assumption that its flags of the two
+   cycles before are granted, so a refused response is flagged again three
+   cycles after its refused flag.
+
+   XR has two grants in flight per port: the one registered this cycle and
+   the one whose response is on the bus. Its output buffer holds three
+   responses, and it grants only while the buffer has room for every grant in
+   flight, so the stream keeps one response per cycle and nothing is lost when
+   the port stalls. A fence completion or an error response is taken at its
+   grant and held for one cycle, so it reaches the buffer at the same edge as a
+   bank's response granted in that cycle.
 
 Ready at the local port
    ``local_req_ready`` comes from a register. It is low while LI holds a
@@ -377,8 +389,11 @@ Completion
    ``e``. A snapshot taken a cycle or two earlier would also be safe, as
    long as all its terms come from one cycle at or after the one in which the
    fence took ``e``, since every write stamped after that carries a later
-   epoch. Completion needs no such delay, however, and is not held back by
-   the readback stages. While any is outstanding, ``home_drain_valid`` is
+   epoch. Completion uses such a snapshot, one cycle old: the head's result
+   is registered, and the completion flag is set in the next cycle, so that
+   the fourteen epoch compares and the completion flag do not share a cycle.
+   A result is dropped when its fence leaves the queue in the same cycle.
+   Completion is not held back by the readback stages. While any is outstanding, ``home_drain_valid`` is
    high and ``home_drain_epoch`` is the oldest outstanding epoch, registered. Every
    bank writes back its entries of that epoch or older, and the drain epoch
    moves on as fences complete.
@@ -591,14 +606,14 @@ held low) in both test modes.
   ``scan_out[BANK_SCAN_CHAINS-1:0]``. The top carries every chain to
   ``scan_in[SCAN_CHAINS-1:0]`` and ``scan_out[SCAN_CHAINS-1:0]`` on the north
   edge, the partitions' chains first (``u_bank0`` on 0 to 6, up to ``u_bank7``
-  on 49 to 55) and the top's own on 56 to 70.
+  on 49 to 55) and the top's own on 56 to 71.
 
-``BANK_SCAN_CHAINS`` is 7 and ``TOP_SCAN_CHAINS`` is 15, so ``SCAN_CHAINS`` is
-71. The counts are derived under *Scan chain length*. The chain description
+``BANK_SCAN_CHAINS`` is 7 and ``TOP_SCAN_CHAINS`` is 16, so ``SCAN_CHAINS`` is
+72. The counts are derived under *Scan chain length*. The chain description
 files ``scan/spm_bank.chains`` and ``scan/ceiba_spm.chains`` are generated from
 the databases by ``make scan-describe`` and give every chain's ports, phase,
-length, lockup latches and inversions. Their summaries read as follows
-(scan-01).
+length, lockup latches and inversions. Their summaries read as follows, from
+the placed databases of top-06.
 
 .. list-table::
    :header-rows: 1
@@ -611,24 +626,24 @@ length, lockup latches and inversions. Their summaries read as follows
      - Lockup latches
    * - ``spm_bank``
      - 7
-     - 5,826
-     - 833
-     - 832
+     - 5,841
+     - 835
+     - 834
      - 0
    * - ``ceiba_spm``, top chains
-     - 15
-     - 12,735
-     - 849
-     - 849
+     - 16
+     - 13,735
+     - 859
+     - 858
      - 13
    * - ``ceiba_spm``, whole slice
-     - 71
-     - 59,343
-     - 849
-     - 832
+     - 72
+     - 60,463
+     - 859
+     - 834
      - 13
 
-The shortest chain is 0.980 of the longest. ``scan_clk0`` carries 29 chains
+The shortest chain is 0.971 of the longest. ``scan_clk0`` carries 30 chains
 (``u_bank0``, ``u_bank7`` and the top), and each other phase 14. Six top chains
 cross between the core, link and AHB trees, with 13 crossings in all.
 
@@ -638,8 +653,8 @@ Floorplan
 Partition
    The partition is a 1.5:1 rectangle with every port on its south (long)
    edge, alternately on M3 and M5. Its size follows from the synthesized
-   netlist (see *Partition outline*), and the current bank is 146.880 x
-   98.820 um (bank-07). The five SRAMs stand unrotated along the north edge.
+   netlist (see *Partition outline*), and the current bank is 146.016 x
+   98.280 um (top-06). The five SRAMs stand unrotated along the north edge.
    West to east they are placed as a data pair (FN, N), the check SRAM (N) and
    a second data pair (FN, N). Each pair faces its left-edge M4 pins into one
    shared channel (A and B), and the check SRAM has a channel of its own (C).
@@ -852,8 +867,20 @@ Response queue depth
 ~~~~~~~~~~~~~~~~~~~~
 
 A slot is reserved at the grant into BI (edge ``t``) and freed by the pop at
-``t+4`` (BO at ``t+3``, grant registered there, pop at the next edge). Four
-slots keep one response per cycle flowing per port.
+``t+4`` (flag at ``t+1``, grant at XR at ``t+2``, grant registered in the bank
+at ``t+3`` with the head, pop at the next edge). Four slots keep one response
+per cycle flowing per port.
+
+XR output buffer
+~~~~~~~~~~~~~~~~
+
+A grant decided in cycle ``c`` is in the XR grant register in cycle ``c+1``
+and in the bank's own register in cycle ``c+2``, when the bank drives the
+bus, and the response is in the buffer from cycle ``c+3``. While the port
+takes one response per cycle, every cycle starts with one response in the
+buffer and two grants in flight, and one response leaves, so a new grant
+needs a third slot. With two slots the port would get one response every
+other cycle.
 
 IR drop
 ~~~~~~~
@@ -895,10 +922,16 @@ top and ``L`` the longest partition chain:
   chains of 849 pass (833 is 0.981 of 849), 16 chains of 796 pass, and 14
   chains of 910 do not (0.915).
 
-We chose 15, the only count that passes at both bank sizes, so that the
+We chose 15, the only count that passed at both bank sizes, so that the
 package did not have to change again with ``WCB_ENTRIES``. The partition
-rebuilt for bank-07 has 5,837 flops, which gives chains of 833 and 834 and
-keeps the balance.
+rebuilt for bank-07 has 5,837 flops, which gives chains of 833 and 834.
+
+The response handshake of top-05 added a third response slot to each XR, a
+request register to the home agent and four flops to each partition, so ``T``
+is 13,733 and a partition chain 834 or 835. Then 15 chains of 916 no longer
+pass (0.910), and 16 chains of 859 do (0.971). At 5 entries 16 chains also
+pass (859 is 0.972 of 884), so 16 is again the only count that passes at both
+bank sizes.
 
 Die
 ~~~
@@ -919,10 +952,10 @@ partition abstract was still the 5-entry bank (151.632 x 102.060 um).
      - 5.400 edge + 102.060 + 60.210 spine + 102.060 + 5.400 edge, on the 0.27 um row grid
      - 275.130
 
-The die as placed is 673.920 x 275.130 um (top-02), against the plan's first
-estimate of 600 x 250 um. The same sums on the current partition (146.880 x
-98.820 um, column pitch 158.544 um) give about 654.912 x 268.650 um
-(*estimate*, not run). The die is fixed at RTL freeze from the placed design.
+The first die as placed was 673.920 x 275.130 um (top-02), against the plan's
+first estimate of 600 x 250 um. The same sums on the current partition
+(146.016 x 98.280 um) give the die placed in top-06, 651.456 x 267.570 um. The
+die is fixed at RTL freeze from the placed design.
 
 Cells
 ~~~~~
@@ -1013,13 +1046,35 @@ Timing
      - -490.0
      - +20.7
      - top-02
+   * - ``ceiba_spm``, placed, ideal clocks, trial partition views
+     - -261.7
+     - +6.5
+     - top-05
+   * - ``spm_bank``, merged RTL, clock tree and global route
+     - -33.4
+     - +5.0
+     - top-06
+   * - ``ceiba_spm``, placed, ideal clocks, routed partition views
+     - -202.2
+     - +7.7
+     - top-06
 
 Hold buffers take 3.49% of the bank's cell area after global route
-(bank-07). The top fails setup by 490 ps on the response path from the XR
-grant register through ``local_rsp_ready`` of the farthest partition, its
-arc to the response fields and the OR of the eight buses (1,426 ps against
-936 ps). This is the round trip that the one-cycle-ahead arbitration keeps in
-one cycle, and repeaters alone cannot close it. It is open.
+(bank-07). In top-02 the top failed setup by 490 ps on the response round
+trip from the XR grant register through ``local_rsp_ready`` of the farthest
+partition, its arc to the response fields and the OR of the eight buses
+(1,426 ps against 936 ps). The handshake two cycles ahead removes that path.
+On partition views with a clock tree but no routes, the placed top fails by
+261.7 ps on the request line from XQ to the far partitions, and the response
+fields miss by 72.2 ps through the OR of the buses before any setup repair
+(top-05). These figures are *estimates*.
+
+On the merged RTL with the fence result registered, the routed partition
+misses by 33.4 ps on its response outputs, whose 700 ps budget leaves 270 ps
+after the clock. The top placed on its views fails by 202.2 ps, spread over
+the remote port's window check, the credit returns and the request line, and
+the response and fence paths pass (top-06). The top's figures are
+*estimates*.
 
 Other budgets
 ~~~~~~~~~~~~~

@@ -199,3 +199,30 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 669,360 (placed probe)
      - n/a
      - 9,848
+   * - `top-05-xr-two-ahead <top-05-xr-two-ahead.rst>`_
+     - ceiba_spm
+     - placement (trial partition views)
+     - -261.7
+     - -26,693
+     - +6.5 (FF)
+     - n/a
+     - n/a
+     - 9,749
+   * - `top-06-merged-placement <top-06-merged-placement.rst>`_
+     - spm_bank
+     - detailed route (WNS at global route)
+     - -33.4
+     - -14,036
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 4,750
+   * - `top-06-merged-placement <top-06-merged-placement.rst>`_
+     - ceiba_spm
+     - placement (routed partition views)
+     - -202.2
+     - -11,750
+     - +7.7 (FF)
+     - n/a
+     - n/a
+     - 9,404
