@@ -190,15 +190,6 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - n/a
-   * - `top-07-clock-tree <top-07-clock-tree.rst>`_
-     - ceiba_spm
-     - global route (stopped on overflow)
-     - -417.8
-     - -204,466
-     - -574.0 (SS, scan inputs)
-     - 669,360 (placed probe)
-     - n/a
-     - 9,848
    * - `top-05-xr-two-ahead <top-05-xr-two-ahead.rst>`_
      - ceiba_spm
      - placement (trial partition views)
@@ -226,3 +217,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 9,404
+   * - `top-07-clock-tree <top-07-clock-tree.rst>`_
+     - ceiba_spm
+     - global route (stopped on overflow)
+     - -417.8
+     - -204,466
+     - -574.0 (SS, scan inputs)
+     - 669,360 (placed probe)
+     - n/a
+     - 9,848
