@@ -18,6 +18,7 @@
     "rtl/top/spm_reg_shadow.sv",
     "rtl/top/spm_regs.sv",
     "rtl/top/spm_remote_port.sv",
+    "rtl/top/spm_rsp_merge.sv",
     "rtl/top/spm_xbar_req.sv",
     "rtl/top/spm_xbar_rsp.sv",
     "rtl/bank/spm_bank_pkg.sv",

@@ -868,29 +868,54 @@ module ceiba_spm
     .home_inject_done       (bank_inject_done[7])
   );
 
-  // RESPONSE BUS OR
-  // Each bank forces its fields to zero unless granted, so an OR selects
-  // the granted one.
-  always_comb begin
-    local_merged_op      = '0;
-    local_merged_rdata   = '0;
-    local_merged_tag     = '0;
-    local_merged_status  = '0;
-    remote_merged_op     = '0;
-    remote_merged_rdata  = '0;
-    remote_merged_tag    = '0;
-    remote_merged_status = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      local_merged_op      = local_merged_op | local_bank_op[b];
-      local_merged_rdata   = local_merged_rdata | local_bank_rdata[b];
-      local_merged_tag     = local_merged_tag | local_bank_tag[b];
-      local_merged_status  = local_merged_status | local_bank_status[b];
-      remote_merged_op     = remote_merged_op | remote_bank_op[b];
-      remote_merged_rdata  = remote_merged_rdata | remote_bank_rdata[b];
-      remote_merged_tag    = remote_merged_tag | remote_bank_tag[b];
-      remote_merged_status = remote_merged_status | remote_bank_status[b];
-    end
+  // RESPONSE BUS MERGE
+  // Each bank forces its fields to zero unless granted, so an OR selects the
+  // granted one. The OR runs along the spine: the two banks of a column
+  // first, then the columns from each end toward the centre. Each merge is a
+  // module that synthesis keeps, since a single OR tree would be placed at
+  // the crossbar and bring all eight buses of a port into the spine's centre.
+  localparam int RSP_BITS = 2 + DATA_BITS + TAG_BITS + 2;
+
+  logic [1:0][BANKS-1:0][RSP_BITS-1:0]   bank_rsp;        // port, bank
+  logic [1:0][BANKS/2-1:0][RSP_BITS-1:0] column_rsp;      // port, column
+  logic [1:0][1:0][RSP_BITS-1:0]         half_rsp;        // port, west and east
+  logic [1:0][RSP_BITS-1:0]              merged_rsp;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_rsp
+    assign bank_rsp[0][b] = {local_bank_op[b], local_bank_rdata[b], local_bank_tag[b], local_bank_status[b]};
+    assign bank_rsp[1][b] = {remote_bank_op[b], remote_bank_rdata[b], remote_bank_tag[b], remote_bank_status[b]};
   end
+
+  for (genvar p = 0; p < 2; p++) begin : g_rsp_merge
+    for (genvar c = 0; c < BANKS / 2; c++) begin : g_column
+      spm_rsp_merge u_column (
+        .a (bank_rsp[p][c]),
+        .b (bank_rsp[p][c + BANKS / 2]),
+        .y (column_rsp[p][c])
+      );
+    end
+
+    spm_rsp_merge u_west (
+      .a (column_rsp[p][0]),
+      .b (column_rsp[p][1]),
+      .y (half_rsp[p][0])
+    );
+
+    spm_rsp_merge u_east (
+      .a (column_rsp[p][3]),
+      .b (column_rsp[p][2]),
+      .y (half_rsp[p][1])
+    );
+
+    spm_rsp_merge u_centre (
+      .a (half_rsp[p][0]),
+      .b (half_rsp[p][1]),
+      .y (merged_rsp[p])
+    );
+  end
+
+  assign {local_merged_op, local_merged_rdata, local_merged_tag, local_merged_status} = merged_rsp[0];
+  assign {remote_merged_op, remote_merged_rdata, remote_merged_tag, remote_merged_status} = merged_rsp[1];
 
   // RESPONSE CROSSBAR
   spm_xbar_rsp u_local_xr (
