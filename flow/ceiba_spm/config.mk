@@ -17,10 +17,6 @@ export VERILOG_FILES = $(CEIBA_ROOT)/rtl/common/spm_pkg.sv \
 # RTL and the SRAM models are read all the same.
 export SYNTH_BLACKBOXES = spm_bank
 
-# The response bus merges stay modules of their own, so that the placer spreads them along the
-# spine instead of one OR tree at the crossbar.
-export SYNTH_KEEP_MODULES = spm_rsp_merge
-
 export SDC_FILE = $(CEIBA_ROOT)/constraints/ceiba_spm/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 

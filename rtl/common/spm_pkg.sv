@@ -12,6 +12,7 @@ package spm_pkg;
   localparam int SLICE_LINE_BITS  = 11;     // addr[15:5]
   localparam int TAG_BITS         = 8;
   localparam int EPOCH_BITS       = 8;
+  localparam int RSP_BITS         = 2 + DATA_BITS + TAG_BITS + 2;  // response op, rdata, tag, status
 
   // BANK
   localparam int WCB_ENTRIES      = 4;      // the least of 4 to 6, since the first synthesis gave 33,382 cells at 5

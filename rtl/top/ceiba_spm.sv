@@ -874,8 +874,6 @@ module ceiba_spm
   // first, then the columns from each end toward the centre. Each merge is a
   // module that synthesis keeps, since a single OR tree would be placed at
   // the crossbar and bring all eight buses of a port into the spine's centre.
-  localparam int RSP_BITS = 2 + DATA_BITS + TAG_BITS + 2;
-
   logic [1:0][BANKS-1:0][RSP_BITS-1:0]   bank_rsp;        // port, bank
   logic [1:0][BANKS/2-1:0][RSP_BITS-1:0] column_rsp;      // port, column
   logic [1:0][1:0][RSP_BITS-1:0]         half_rsp;        // port, west and east

@@ -1,9 +1,8 @@
 // One merge of the response AND-OR bus, kept as a module so that the merges stay along the spine.
+(* keep_hierarchy *)
 module spm_rsp_merge
   import spm_pkg::*;
-#(
-  localparam int RSP_BITS = 2 + DATA_BITS + TAG_BITS + 2   // op, rdata, tag, status
-)(
+(
   input  logic [RSP_BITS-1:0] a,
   input  logic [RSP_BITS-1:0] b,
   output logic [RSP_BITS-1:0] y
