@@ -795,9 +795,17 @@ busiest cross-section                                                       1,88
 
 The plan's figure of about 1,300 counts the bank buses. With the port path
 on its own half, the busiest cross-section needs 1,889 of about 2,400 usable
-tracks (79%). The spine is placed at 60.210 um (top-02), but the top has not
-been globally routed, so this is still an *estimate*. It leaves little room
-for detours around the spine logic.
+tracks (79%). It leaves little room for detours around the spine logic.
+
+The count holds only if each port's response bus is one bus along the spine.
+Synthesis first turned each port's OR into one tree beside XR, so all eight
+partitions' response buses ran to the centre, and the first global route of
+the top overflowed there by 669,360 (top-07). The OR now runs in
+``spm_rsp_merge`` modules that synthesis keeps, the two partitions of a column
+first and then the columns toward the centre from each end. That brought the
+overflow to 175,364 with the 60 um spine, and to 47,236 with a spine of 90 um,
+which the floorplan now has (top-07). What is left lies beside the crossbar
+and home agent logic at the centre.
 
 Receive FIFO credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -954,8 +962,10 @@ partition abstract was still the 5-entry bank (151.632 x 102.060 um).
 
 The first die as placed was 673.920 x 275.130 um (top-02), against the plan's
 first estimate of 600 x 250 um. The same sums on the current partition
-(146.016 x 98.280 um) give the die placed in top-06, 651.456 x 267.570 um. The
-die is fixed at RTL freeze from the placed design.
+(146.016 x 98.280 um) give the die placed in top-06, 651.456 x 267.570 um.
+With the 90 um spine of top-07 the height grows by about 30 um, to about
+297.5 um on that partition (not placed yet). The die is fixed at RTL freeze
+from the placed design.
 
 Cells
 ~~~~~

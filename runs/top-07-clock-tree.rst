@@ -119,6 +119,55 @@ port's AND-OR response bus to one OR tree, and the placer puts that tree beside 
 centre, so the eight partitions' 268-bit response buses of both ports (about 4,300 wires) all
 run to the centre, the per-bank bus arrangement that the review found too wide for the spine.
 
+Response bus merged along the spine
+-----------------------------------
+
+Each port's response bus is now ORed in ``spm_rsp_merge`` modules (5c6be3d): the two
+partitions of a column first, then the columns from each end toward the centre. The merges
+carry ``keep_hierarchy``, which ORFS's slang front end passes through its kept hierarchy, so
+synthesis keeps the 14 merges as modules and the placer spreads them along the spine. (Asking
+for them by name with ``SYNTH_KEEP_MODULES`` fails, since the front end names each instance's
+module apart, and ``--keep-hierarchy`` given twice stops the front end with ``Bad command``.)
+
+We placed the top again on the same partition views, each time from synthesis in a trial
+folder, and ran the same global route probe on the placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed top
+     - Die (um)
+     - Slow setup WNS (ps)
+     - Overflow
+     - Usage
+   * - one OR tree (above)
+     - 654.912 x 268.650
+     - -374.9
+     - 669,360
+     - 45.9%
+   * - merged along the spine, 60 um spine
+     - 654.912 x 268.650
+     - -273.5
+     - 175,364
+     - 35.1%
+   * - merged, 90 um spine
+     - 654.912 x 298.620
+     - -271.8
+     - 47,236
+     - 27.7%
+   * - merged, 90 um spine, centre region 200 um wide
+     - 654.912 x 298.620
+     - -477.7
+     - 144,655
+     - 29.3%
+
+With the 90 um spine the rest of the overflow lies on both sides of the centre region's edges
+(x of 240 to 280 um and 360 to 400 um), where the crossbar and home agent logic is densest.
+Widening the region from 120 to 200 um spread that logic and made both timing and congestion
+worse, so the region stays at 120 um. The floorplan now has a 90 um spine (``floorplan.tcl``).
+The stage still stops on any overflow, and the router's own extra iterations were not tried at
+90 um.
+
 Not run
 -------
 

@@ -19,7 +19,7 @@ set bank_master [[ord::get_db] findMaster spm_bank]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 
-set spine 60.0           ;# about 1,300 horizontal buses on M2, M4 and M6
+set spine 90.0           ;# the buses, and the centre logic beside them
 set channel 12.0         ;# between partitions in a row
 set edge_margin 5.4      ;# die edge to a partition, north and south
 set west_end 20.0        ;# link unit and flit FIFOs
