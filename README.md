@@ -11,14 +11,18 @@ scan with four staggered shift phases.
 ![spm_bank layout](runs/spm_bank.png)
 
 **Status: not signed off.** Both levels are synthesized at full size and placed
-on their designed floorplans. The partition has a clock tree and a first
-detailed route with no router violation (the picture above, M3 to M6 with the
-SRAM outlines). On the routed partition views the placed top misses the 1.0 ns
-period by 202 ps with ideal clocks and before any setup repair (top-06). The
-response round trip and the fence completion path are gone from its worst
-paths, and the routed partition itself misses its response output budget by
-33 ps. GDS, hand-off views and the first full `signoff run` are the next
-pass.
+on their designed floorplans. The partition is routed with no router
+violation, and its full `signoff run` in all three modes passes every check
+but mutants, which were open at 25 of 30 when it ran (bank-09; the bench's new
+cases reach 28 of 30). The top has a clock tree, but its global route
+overflows in the spine centre, so it has no detailed route, GDS, hand-off
+views or full sign-off yet (top-07). Since those runs the response handshake,
+the fence completion and the register request are registered (top-05,
+top-06), the response bus is merged along the spine and the spine is 90 um
+(top-07). These changes have been placed and probed, not routed. On the
+merged RTL the placed top misses 1.0 ns by 202 ps with ideal clocks, and the
+rebuilt partition misses by 33 ps on its response outputs (top-06). RTL freeze
+is not declared: the top's timing and routing still call for RTL changes.
 
 ## Targets and results
 
@@ -43,9 +47,12 @@ databases use estimated wires and are estimates.
 | Channels between partitions | at most 12 um | 11.664 um, die 651.5 x 267.6 um | top-06 |
 | Partition cells | about 24,000 | 28,636 at 4 WCB entries | bank-07 |
 | Top cells | about 16,000 | 42,600 at first synthesis (the link FIFOs dominate) | top-01 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 (top), 28 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at 6638f55 |
-| Line and branch coverage | 90% | 99.8% and 99.0% (top), 99.5% and 98.8% (partition) | `signoff run --only coverage` at 3ebeaaf |
-| Sign-off | SIGNOFF PASS at both levels | not run in full yet | |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 (top), 28 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at 5c6be3d |
+| Line and branch coverage | 90% | 99.8% and 99.3% (top), 99.5% and 99.4% (partition) | `signoff run --only coverage` at 0d419ee |
+| Global route overflow, top | 0 | 669,360 on the first placed top; 47,236 with the merged response bus and 90 um spine (placed probe) | top-07 |
+| Core clock, setup at SS, top after clock tree | 1.0 ns | -417.8 ps after repair, before the merged RTL | top-07 |
+| Sign-off, partition | SIGNOFF PASS | OPEN: 26 checks pass, mutants open at 25 of 30 (the run predates the new bench cases) | bank-09 |
+| Sign-off, top | SIGNOFF PASS | not run in full: the top is not routed | top-07 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
@@ -67,7 +74,12 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 | `make test` | the CI set: the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through global placement with its floorplan and scan check, and `signoff run --early` at both levels (70 to 95 minutes, most of it the mutants and the partition flow) |
 | `make bench` | `signoff run --only design,bench` on the slice testbench |
 | `make bank-place`, `make top-place` | the flow of one level up to placement, one database per stage under `build/` |
-| `make bank-cts`, `make bank-grt` | the partition's clock tree and global route |
+| `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-final`, `make bank-views` | the partition's clock tree, global and detailed route, fill and GDS, and its views (LEF, and Liberty and SPEF at slow, fast and typical, one corner per session) |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the same stages of the top, with the partitions as macros (the global route stops on overflow today) |
+| `make signoff` | every level rebuilt to GDS, `signoff run` in full at both levels, then every own check below and flat timing, with a tally in `build/make-signoff` (hours; outside CI) |
+| `make handoff` | both levels' hand-off views in `build/handoff/` with a SHA-256 manifest |
+| `make flat-timing` | the top with the eight partition copies, every mode at SS and FF, in sta |
+| `make bank-check`, `make top-check` | the floorplan and scan target check of each level |
 | `make model` | the Murphi models of the bank pipeline and the slice messages |
 | `make xcheck` | the four-state power-up simulation in Icarus |
 | `make scan-describe scan-shift` | the chain and phase description and the shift simulation of every chain |
