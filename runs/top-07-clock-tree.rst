@@ -165,8 +165,9 @@ With the 90 um spine the rest of the overflow lies on both sides of the centre r
 (x of 240 to 280 um and 360 to 400 um), where the crossbar and home agent logic is densest.
 Widening the region from 120 to 200 um spread that logic and made both timing and congestion
 worse, so the region stays at 120 um. The floorplan now has a 90 um spine (``floorplan.tcl``).
-The stage still stops on any overflow, and the router's own extra iterations were not tried at
-90 um.
+The stage still stops on any overflow. With the stage's ten extra iterations in place of
+two, the router brought the 90 um placement only from 47,236 to 41,598 in 980 s, so the rest
+needs a change of floorplan or logic at the centre rather than more router effort.
 
 Not run
 -------
