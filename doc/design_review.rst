@@ -161,8 +161,12 @@ First review
        response fields through the OR into XR, misses by 72.2 ps before
        setup repair. On routed partition views (top-06) that path passes
        by 227.9 ps at placement, but the partition misses its 700 ps
-       response output budget by 33.4 ps after global route. Open until
-       both levels' repaired timing meets it.
+       response output budget by 33.4 ps after global route. The shared
+       bus also needs its OR along the spine: synthesis first made one OR
+       tree beside XR, which brought every partition's bus to the centre and
+       overflowed the top's global route (top-07). The OR now runs in kept
+       ``spm_rsp_merge`` modules, column by column toward the centre. Open
+       until both levels' repaired timing meets it and the top routes.
    * - DR-11
      - Two input-queue entries a port leave no margin if the credit return
        is registered again at the top.
