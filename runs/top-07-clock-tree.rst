@@ -169,6 +169,23 @@ The stage still stops on any overflow. With the stage's ten extra iterations in 
 two, the router brought the 90 um placement only from 47,236 to 41,598 in 980 s, so the rest
 needs a change of floorplan or logic at the centre rather than more router effort.
 
+On the merged RTL
+-----------------
+
+The main line then took the response, register and fence changes of top-06 and the merged
+response bus. ``make bank-views`` rebuilt the partition on it (router violations 0, slow setup
+-34.1 ps after global route, as top-06 found), and ``make top-place`` placed the top with the
+90 um spine on those views (die 651.456 x 297.540 um)::
+
+    slow   setup WNS   -245.6 ps  TNS   -13068.0 ps  hold WNS     56.4 ps
+    fast   setup WNS     91.4 ps  TNS        0.0 ps  hold WNS     20.7 ps
+
+Every group of the worst list starts at a partition's credit output and runs combinationally
+through XQ's ready into the remote port and the receive FIFO (``u_bank0/remote_req_credit`` to
+``u_remote_port.outstanding``, 20 levels, -245.6 ps), apart from the partition chains' scan
+outputs (-147.1 ps). The global route probe on this placement reads 77,285, more than the
+47,236 of the same floorplan on the earlier RTL, and was not looked into further.
+
 Not run
 -------
 

@@ -49,7 +49,8 @@ databases use estimated wires and are estimates.
 | Top cells | about 16,000 | 42,600 at first synthesis (the link FIFOs dominate) | top-01 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 (top), 28 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at 5c6be3d |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top), 99.5% and 99.4% (partition) | `signoff run --only coverage` at 0d419ee |
-| Global route overflow, top | 0 | 669,360 on the first placed top; 47,236 with the merged response bus and 90 um spine (placed probe) | top-07 |
+| Global route overflow, top | 0 | 669,360 on the first placed top; 47,236 with the merged response bus and 90 um spine; 77,285 on the merged RTL (placed probes) | top-07 |
+| Core clock, setup at SS, top placed on the merged RTL | 1.0 ns | -245.6 ps, ideal clocks, 90 um spine (partition credits into the remote port) | top-07 |
 | Core clock, setup at SS, top after clock tree | 1.0 ns | -417.8 ps after repair, before the merged RTL | top-07 |
 | Sign-off, partition | SIGNOFF PASS | OPEN: 26 checks pass, mutants open at 25 of 30 (the run predates the new bench cases) | bank-09 |
 | Sign-off, top | SIGNOFF PASS | not run in full: the top is not routed | top-07 |
