@@ -20,8 +20,9 @@ views or full sign-off yet (top-07). Since those runs the response handshake,
 the fence completion and the register request are registered (top-05,
 top-06), the response bus is merged along the spine and the spine is 90 um
 (top-07). These changes have been placed and probed, not routed. On the
-merged RTL the placed top misses 1.0 ns by 202 ps with ideal clocks, and the
-rebuilt partition misses by 33 ps on its response outputs (top-06). RTL freeze
+merged RTL the placed top misses 1.0 ns by 202 ps with ideal clocks (top-06),
+and by 246 ps with the 90 um spine (top-07), and the rebuilt partition misses
+by 33 ps on its response outputs (top-06). RTL freeze
 is not declared: the top's timing and routing still call for RTL changes.
 
 ## Targets and results
