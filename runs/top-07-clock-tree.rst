@@ -186,6 +186,17 @@ through XQ's ready into the remote port and the receive FIFO (``u_bank0/remote_r
 outputs (-147.1 ps). The global route probe on this placement reads 77,285, more than the
 47,236 of the same floorplan on the earlier RTL, and was not looked into further.
 
+The tree stage with the root gates at the trunk ends then ran on this placement
+(``cts_tree.rpt``, before repair; partition registers at 1,136.1 ps at slow)::
+
+    slow   setup WNS   -767.5 ps  TNS  -190317.1 ps  hold WNS  -1077.6 ps
+    fast   setup WNS    -64.5 ps  TNS     -646.4 ps  hold WNS   -556.9 ps
+
+Repair started on 1,427 failing endpoints, the worst the remote port's clock-gate enable
+(``u_remote_port.u_wdata_gate.u_icg/ENA``), at the end of the same credit path. The hold
+figure is again the partition chains' scan inputs. Repair had not finished when this record
+was written.
+
 Not run
 -------
 
