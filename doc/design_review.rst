@@ -172,10 +172,12 @@ First review
        is registered again at the top.
      - minor
      - Two entries only while XQ uses the bank's registered credit directly,
-       otherwise three.
+       otherwise three. XQ now registers the credit again, since the direct
+       path missed the placed top's period by 245.6 ps (top-07), and the
+       queues have three entries.
      - ``make model-broken`` (pipeline-data variant 8, a credit returned too
        early overflows the queue). ``+test=backpressure``. The models run
-       with a queue of one entry, so depth 2 is covered by the bench alone.
+       with a queue of one entry, so depth 3 is covered by the bench alone.
    * - DR-12
      - With one fence outstanding a port, each fence stalls its port for a
        whole completion.

@@ -343,7 +343,7 @@ states in 12 minutes), so both models were cut down. They leave out:
 
 * a second line, so WCB pressure between lines, the full-WCB priority and the
   choice of the oldest entry are not exercised by the design variant
-* ``BANK_QUEUE_DEPTH`` of 2, so the credit arithmetic at depth 2 is not checked
+* ``BANK_QUEUE_DEPTH`` of 3, so the credit arithmetic at depth 3 is not checked
   and the same-port order check cannot fail (no second request of a port
   reaches the bank before the first leaves its queue)
 * two new requests in one cycle, since the pipeline model offers at most one

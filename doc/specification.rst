@@ -72,10 +72,11 @@ A write acknowledge follows the same stages, so it also takes 8 cycles.
 
 Credits between XQ and the banks
    XQ keeps one credit counter per port and bank, which starts at
-   ``BANK_QUEUE_DEPTH`` (2). It sends a request only with a credit. The bank
+   ``BANK_QUEUE_DEPTH`` (3). It sends a request only with a credit. The bank
    pulses ``P_req_credit`` from a register for each entry that leaves its input
-   queue or the bypass, and XQ uses that registered pulse directly. Two entries
-   then cover the loop, as derived under *Sizes and margins*.
+   queue or the bypass, and XQ registers that pulse again before it counts,
+   because the pulse crosses up to half the spine. Three entries then cover the
+   loop, as derived under *Sizes and margins*.
 
 Responses two cycles ahead
    Every path of the response handshake crosses the spine once, from a
@@ -425,6 +426,13 @@ transmit FIFO and counts transmit credits. Its core side reads the receive
 FIFO, decodes flits, encodes responses and writes the transmit FIFO. The
 remote port in the core domain checks ``BASE``, the operation and the windows,
 reserves transmit space and hands the request to XQ.
+
+Like LI, the remote port hands requests to XQ through a head register and a
+skid register, and admits a request only while the skid is empty, which a
+register tells it. XQ's ready then steers only those two registers, and not
+the admission, the receive FIFO's read pointer and the reservation count.
+The skid adds no cycle, because an admitted request goes straight to the head
+whenever XQ takes the head or the head is empty.
 
 FIFOs
    Both FIFOs have ``LINK_FIFO_DEPTH`` (16) entries of 256 bits. Pointers
@@ -866,10 +874,15 @@ Bank queue depth
 ~~~~~~~~~~~~~~~~
 
 XQ sends at edge ``t``. The request enters BI (or the queue) at ``t+1``, and
-the bank registers its credit pulse at ``t+1``. XQ uses that pulse in cycle
-``t+1`` and can send again at ``t+2``. The loop is 2 cycles, so 2 entries
-per port keep one request per cycle flowing. If the credit were registered
-again at the top the loop would be 3 cycles, and 3 entries would be needed.
+the bank registers its credit pulse at ``t+1``. XQ registers the pulse again
+at ``t+2``, uses it in that cycle and can send again at ``t+3``. The loop is 3
+cycles, so 3 entries per port keep one request per cycle flowing.
+
+With the pulse used directly at XQ the loop was 2 cycles and 2 entries were
+enough, but the placed top then missed 1.0 ns by 245.6 ps on the path from a
+partition's credit register across the spine, through XQ's ready and the
+remote port's admission, into the receive FIFO's read pointer (top-07). The
+third entry costs about 630 flops in each partition (two ports of 314 bits).
 
 Response queue depth
 ~~~~~~~~~~~~~~~~~~~~

@@ -60,14 +60,12 @@ module spm_remote_port
   logic [1:0]                   need;
   logic [5:0]                   tx_owed;      // flits reserved and not yet pushed
   logic                         space_ok;
-  logic                         out_free;
+  logic                         out_free;     // the skid is empty
   logic                         base_match;
   logic [SLICE_LINE_BITS-1:0]   slice_line;
   logic [3:0]                   in_window;
   logic                         permitted;
   logic                         request_error;
-  logic                         request_clk;
-  logic                         wdata_clk;
 
   // RESPONSES
   logic                         header_sent;
@@ -79,7 +77,6 @@ module spm_remote_port
   assign is_write = header_op == OP_WRITE;
   assign need     = is_read ? 2'd2 : 2'd1;
   assign space_ok = {1'b0, tx_free} >= tx_owed + 6'(need);
-  assign out_free = !req_valid || req_ready;
 
   assign admit = header_valid && out_free && space_ok && !cfg_hold && !link_reset
                  && (!is_write || rx_valid);
@@ -130,43 +127,112 @@ module spm_remote_port
     endcase
   end
 
-  // REQUEST REGISTER
-  spm_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (admit || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
+  // REQUEST SKID
+  // XQ's ready depends on a bank credit from across the spine, so it steers only the head and
+  // skid registers here. Admission waits on a registered ready, as at the local port.
+  typedef struct packed {
+    logic [1:0]            op;
+    logic [2:0]            bank;
+    logic [7:0]            line;
+    logic [LINE_BYTES-1:0] be;
+    logic [TAG_BITS-1:0]   tag;
+    logic                  error;
+  } request_t;
 
-  spm_clock_gate u_wdata_gate (
-    .clk         (clk),
-    .enable      ((admit && is_write) || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (wdata_clk)
-  );
+  request_t             admitted;
+  request_t             head;
+  request_t             skid;
+  logic [DATA_BITS-1:0] skid_wdata;
+  logic                 skid_valid;
+  logic                 advance;
+  logic                 skid_next;
+  logic                 head_load;
+  logic                 skid_load;
+  logic                 head_write;
+  logic                 head_clk;
+  logic                 head_wdata_clk;
+  logic                 skid_clk;
+  logic                 skid_wdata_clk;
 
-  always_ff @(posedge request_clk) begin
-    req_op    <= header_op;
-    req_bank  <= header_addr[7:5];
-    req_line  <= header_addr[15:8];
-    req_be    <= header_be;
-    req_tag   <= header_tag;
-    req_error <= request_error;
+  always_comb begin
+    admitted.op    = header_op;
+    admitted.bank  = header_addr[7:5];
+    admitted.line  = header_addr[15:8];
+    admitted.be    = header_be;
+    admitted.tag   = header_tag;
+    admitted.error = request_error;
   end
 
-  always_ff @(posedge wdata_clk) begin
-    req_wdata <= rx_flit;
-  end
+  assign advance    = !req_valid || req_ready;
+  assign skid_next  = !advance && (skid_valid || admit);
+  assign head_load  = advance && (skid_valid || admit);
+  assign skid_load  = !advance && admit;
+  assign head_write = skid_valid ? skid.op == OP_WRITE : is_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-    end else if (admit) begin
-      req_valid <= 1'b1;
-    end else if (req_ready) begin
-      req_valid <= 1'b0;
+      req_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      out_free   <= 1'b0;
+    end else begin
+      if (advance) begin
+        req_valid <= skid_valid || admit;
+      end
+      skid_valid <= skid_next;
+      out_free   <= !skid_next;
     end
   end
+
+  spm_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  spm_clock_gate u_head_wdata_gate (
+    .clk         (clk),
+    .enable      ((head_load && head_write) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_wdata_clk)
+  );
+
+  spm_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  spm_clock_gate u_skid_wdata_gate (
+    .clk         (clk),
+    .enable      ((skid_load && is_write) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_wdata_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= skid_valid ? skid : admitted;
+  end
+
+  always_ff @(posedge head_wdata_clk) begin
+    req_wdata <= skid_valid ? skid_wdata : rx_flit;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= admitted;
+  end
+
+  always_ff @(posedge skid_wdata_clk) begin
+    skid_wdata <= rx_flit;
+  end
+
+  assign req_op    = head.op;
+  assign req_bank  = head.bank;
+  assign req_line  = head.line;
+  assign req_be    = head.be;
+  assign req_tag   = head.tag;
+  assign req_error = head.error;
 
   // RESPONSE ENCODE
   // A read response sends its header first and is taken with its data flit a cycle later.

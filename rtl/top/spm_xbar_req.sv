@@ -55,11 +55,23 @@ module spm_xbar_req
   logic [BANKS-1:0]       bank_select;
   logic [BANKS-1:0]       credit_take;
 
-  // A credit pulse from the bank counts in the cycle it arrives, so a port
-  // can send to one bank every cycle with two queue entries.
+  // The bank's credit pulse is registered again here, because it crosses
+  // half the spine, and counts in the cycle after. A third queue entry in the
+  // bank covers the longer loop, so a port can still send to one bank every
+  // cycle.
+  logic [BANKS-1:0] credit_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+    end else begin
+      credit_return <= bus_credit;
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      credit_ok[b]   = (credit_count[b] != '0) | bus_credit[b];
+      credit_ok[b]   = (credit_count[b] != '0) | credit_return[b];
       bank_select[b] = req_bank == 3'(b);
     end
   end
@@ -82,7 +94,7 @@ module spm_xbar_req
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        credit_count[b] <= credit_count[b] + CREDIT_BITS'(bus_credit[b]) - CREDIT_BITS'(credit_take[b]);
+        credit_count[b] <= credit_count[b] + CREDIT_BITS'(credit_return[b]) - CREDIT_BITS'(credit_take[b]);
       end
     end
   end
