@@ -26,14 +26,17 @@ set_load 5 [all_outputs]
 # one AND gate a bit. In the placed top of top-02, the XR grant register reached the farthest
 # bank's P_rsp_ready in 456 ps, and the bank's pins reached XR's register through the OR of the
 # eight buses and XR's selection in 667 ps (1,426 ps less 456 and the bank's own arc of 303).
-# The ready input therefore gets 500 ps, and the response outputs 700 ps, which leaves 270 ps
-# for the grant register's clock-to-output through its fanout to the 268 AND gates.
+# The ready input therefore gets 500 ps. The response outputs first got 700 ps, which left the
+# grant register 270 ps to reach the pins through its fanout to the 268 AND gates. The routed
+# partition needed 286 ps there and missed by 31 ps, while the top placed without its centre
+# region had at least 129 ps to spare from these pins to XR's registers (top-08). The outputs
+# now get 640 ps, which moves 60 ps of that margin into the bank.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set spine_in 300
 set spine_out 300
 set grant_in 500
-set response_out 700
+set response_out 640
 
 # Request buses and response grants
 set_input_delay {*}$outside -max $spine_in [get_ports {local_req_* remote_req_*} -filter "direction == input"]

@@ -12,10 +12,11 @@ foreach sdc $::env(FLOW_SDC) {
 }
 
 # SETUP AND HOLD REPAIR
-# Setup keeps 15 ps for routing. Hold is repaired to 5 ps at both corners. The flow SDC leaves
-# scan_en and test_mode free, so shift paths through SI are repaired with the functional ones.
+# Setup keeps 15 ps for routing. Hold is repaired to 10 ps at both corners, because sign-off
+# read a path repaired to 5 ps at -1 ps. The flow SDC leaves scan_en and test_mode free, so
+# shift paths through SI are repaired with the functional ones.
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

@@ -55,7 +55,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_con
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_repair.rpt
