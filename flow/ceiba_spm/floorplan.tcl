@@ -63,6 +63,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # ROWS AND TAPS
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
+# The rows between a partition row and the die edge lead nowhere. Repair and port buffers
+# placed there routed straight across a partition, which global route did not lift to M7,
+# so those rows are removed.
+set block [ord::get_db_block]
+set north_edge 0
+set south_edge [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set north_edge [expr {max($north_edge, [[$inst getBBox] yMax])}]
+    set south_edge [expr {min($south_edge, [[$inst getBBox] yMin])}]
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $north_edge || [$box yMax] <= $south_edge} {
+    odb::dbRow_destroy $row
+  }
+}
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R

@@ -10,11 +10,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CENTRE REGION
-# The crossbar stages, home agent, clock root and register block are held to
-# the middle 120 um of the spine, from where no partition is more than half
-# the spine away. The link unit and the local port follow their pins to the
-# west and east ends. An early run with regions for those two as well
-# diverged in global placement and did not finish legalizing.
+# XQ of both ports is held to the middle 120 um of the spine, from where no partition is more
+# than half the spine away, as the partitions' input budgets assume. Left free, each XQ went
+# next to its port. XR, the home agent and the register block are not held: with them in the
+# region the placer pressed each port's XQ and XR against the region's edge nearest its port,
+# and the two dense walls overflowed global route (top-08).
 set north_bottom {}
 set south_top {}
 foreach inst [$block getInsts] {
@@ -34,7 +34,7 @@ odb::dbBox_create $region [expr {$centre - $half_width}] [tcl::mathfunc::max {*}
   [expr {$centre + $half_width}] [tcl::mathfunc::min {*}$north_bottom]
 set group [odb::dbGroup_create $region centre]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_(local_xq|remote_xq|local_xr|remote_xr|home_agent|clock_root|regs)\.} [$inst getName]]} {
+  if {[regexp {^u_(local_xq|remote_xq)\.} [$inst getName]]} {
     $group addInst $inst
   }
 }
