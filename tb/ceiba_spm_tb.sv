@@ -1382,6 +1382,12 @@ module ceiba_spm_tb;
         for (int gap = 1; gap <= 2; gap++)
           held_write_newer_entry_case(bank, extra, gap);
 
+    // One bank only, to keep the run short. The six delays cover every phase
+    // of the link clock against the core clock, which repeats every 5 ns.
+    for (int reads = 0; reads < 3; reads++)
+      for (int delay = 3; delay <= 8; delay++)
+        remote_epoch_pair_case(0, reads, delay);
+
     sweep();
   endtask
 
@@ -1518,6 +1524,78 @@ module ceiba_spm_tb;
                      bank, reads));
     line_directed[line] = 0;
     line_set(line, merge(base_image, data, be), '0);
+    quiesce(2000);
+  endtask
+
+  // A local fence starts the write-back of a partial local write, and a
+  // partial remote write to the same line, sent the given number of cycles
+  // later behind remote reads of the bank, waits at the head of the bank's
+  // remote input queue until that write-back ends. A remote fence follows
+  // the remote write, then a read of another bank and a remote write of the
+  // next epoch, which waits in the queue behind it. Local reads of the bank
+  // keep the SRAM busy. Fences first move E into the upper half of its
+  // range, where a report of epoch 0 would count as later than the fence.
+  // The remote fence must wait for the older remote write, so a core reset
+  // at its completion must keep it.
+  task automatic remote_epoch_pair_case(input int bank, input int reads, input int delay);
+    logic [31:0] epoch;
+    int line;
+    int lines [$];
+    logic [255:0] data;
+    logic [255:0] seen;
+    int tag;
+    int fence_tag;
+    bit done;
+
+    line = line_in_bank(bank, 104);
+    for (int i = 0; i < 9; i++)
+      lines.push_back(line_in_bank(bank, 104 + i));
+    lines.push_back(line_in_bank((bank + 1) % 8, 104));
+    preload(lines);
+    drain_idle();
+    reg_read(REG_EPOCH, epoch);
+    for (int i = 0; i < int'(8'd200 - epoch[7:0]); i++)
+      submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+    quiesce(5000);
+    line_directed[line] = 1;
+    data = random_data();
+
+    traffic_stop = 0;
+    fork
+      while (!traffic_stop) begin
+        while (local_queue.size() >= 1 && !traffic_stop)
+          @(posedge clk_core);
+        if (!traffic_stop)
+          send(PORT_LOCAL, OP_READ, line_in_bank(bank, 109 + $urandom_range(3)), '0, '0);
+      end
+      begin
+        repeat (20) @(posedge clk_core);
+        submit(PORT_LOCAL, OP_WRITE, line_addr(line), random_data(), 32'h0f00_0000, 1'b1, 4'b0001, tag);
+        submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+        repeat (delay) @(posedge clk_core);
+        for (int i = 0; i < reads; i++)
+          send(PORT_REMOTE, OP_READ, line_in_bank(bank, 109 + i), '0, '0);
+        submit(PORT_REMOTE, OP_WRITE, line_addr(line), data, 32'h0000_ff00, 1'b1, 4'b0001, tag);
+        submit(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, fence_tag);
+        send(PORT_REMOTE, OP_READ, line_in_bank((bank + 1) % 8, 104), '0, '0);
+        send(PORT_REMOTE, OP_WRITE, line_in_bank(bank, 105), random_data(), 32'h00f0_0000);
+        wait_done(PORT_REMOTE, fence_tag, 3000, done);
+        core_reset_pulse(20);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_ready(2000);
+    quiesce(3000);
+
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
+    wait_done(PORT_LOCAL, tag, 2000, done);
+    seen = responses[PORT_LOCAL][tag].rdata;
+    if (seen[64 +: 64] !== data[64 +: 64])
+      fail($sformatf("bank %0d: a remote write behind %0d remote reads, held by a write-back of its line ahead of a remote fence, was lost in a core reset after the fence (sent %0d cycles after the local fence)",
+                     bank, reads, delay));
+    line_directed[line] = 0;
+    line_set(line, seen, '0);
     quiesce(2000);
   endtask
 
