@@ -1388,6 +1388,11 @@ module ceiba_spm_tb;
       for (int delay = 3; delay <= 8; delay++)
         remote_epoch_pair_case(0, reads, delay);
 
+    for (int bank = 0; bank < 8; bank += 4)
+      for (int gap = 1; gap <= 2; gap++)
+        for (int delay = 0; delay <= 6; delay += 6)
+          two_fence_entry_case(bank, delay, gap);
+
     sweep();
   endtask
 
@@ -1596,6 +1601,84 @@ module ceiba_spm_tb;
                      bank, reads, delay));
     line_directed[line] = 0;
     line_set(line, seen, '0);
+    quiesce(2000);
+  endtask
+
+  // A whole-line write and two partial writes take buffer entries 0 to 2 of
+  // a bank, and the whole line is written back at once. A local fence, a
+  // partial write that takes entry 0 again, a second fence and, the given
+  // number of cycles later, a partial write of the next epoch, which takes
+  // entry 3, follow. The write in entry 0 is drained only once the first
+  // fence completes, so for a while the bank holds entries 0 and 3 alone,
+  // with different epochs. Local reads of the bank keep the SRAM busy. The
+  // second fence must wait for the write in entry 0, so a core reset at its
+  // completion must keep it.
+  task automatic two_fence_entry_case(input int bank, input int delay, input int gap);
+    int line;
+    int lines [$];
+    logic [255:0] data;
+    logic [255:0] seen;
+    int tag;
+    int fence_tag;
+    bit done;
+
+    line = line_in_bank(bank, 99);
+    for (int i = 0; i < 8; i++)
+      lines.push_back(line_in_bank(bank, 96 + i));
+    preload(lines);
+    drain_idle();
+    line_directed[line] = 1;
+    data = random_data();
+
+    traffic_stop = 0;
+    fork
+      while (!traffic_stop) begin
+        while (local_queue.size() >= 1 && !traffic_stop)
+          @(posedge clk_core);
+        if (!traffic_stop)
+          send(PORT_LOCAL, OP_READ, line_in_bank(bank, 100 + $urandom_range(3)), '0, '0);
+      end
+      begin
+        repeat (20) @(posedge clk_core);
+        send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 96), random_data(), '1);
+        send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 97), random_data(), 32'h0000_00f0);
+        send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 98), random_data(), 32'h0000_0f00);
+        repeat (delay) @(posedge clk_core);
+
+        // A write that passes XQ in the cycle in which a fence takes its
+        // epoch carries that epoch too, and on one port that can be the write
+        // right behind the fence. Each write therefore waits until its fence
+        // has been taken.
+        submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+        while (!outstanding[PORT_LOCAL][tag].accepted)
+          @(posedge clk_core);
+        repeat (2) @(posedge clk_core);
+        submit(PORT_LOCAL, OP_WRITE, line_addr(line), data, 32'h0000_ff00, 1'b1, 4'b0001, tag);
+        submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, fence_tag);
+        while (!outstanding[PORT_LOCAL][fence_tag].accepted)
+          @(posedge clk_core);
+        repeat (gap) @(posedge clk_core);
+        send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 96), random_data(), 32'h00f0_0000);
+
+        wait_done(PORT_LOCAL, fence_tag, 3000, done);
+        core_reset_pulse(20);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_ready(2000);
+    quiesce(3000);
+
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
+    wait_done(PORT_LOCAL, tag, 2000, done);
+    seen = responses[PORT_LOCAL][tag].rdata;
+    if (seen[64 +: 64] !== data[64 +: 64])
+      fail($sformatf("bank %0d: a write in buffer entry 0 beside a younger entry 3, ahead of a second fence, was lost in a core reset after that fence (delay %0d, gap %0d)",
+                     bank, delay, gap));
+    line_directed[line] = 0;
+    line_set(line, seen, '0);
+    send(PORT_LOCAL, OP_READ, line_in_bank(bank, 97), '0, '0);
+    send(PORT_LOCAL, OP_READ, line_in_bank(bank, 98), '0, '0);
     quiesce(2000);
   endtask
 
