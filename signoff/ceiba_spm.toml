@@ -59,12 +59,17 @@ model = ["sim/fakeram7_256x32.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top chains, their lockup latches and the scan flops are added after synthesis by the flow's own odb script"
+reason = "the top chains, their lockup latches, the partitions' scan entry latches and the scan flops are added after synthesis by the flow's own odb script"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a top chain passes between the core, link and AHB clock trees"
+
+[[allow]]
+what = "latch"
+names = ["scan_entry_*"]
+reason = "lockup latches at every partition scan input, on the partition's clock pin net, which hold each bit for half a scan period past the rising edge"
 
 [[allow]]
 what = "unread_input"

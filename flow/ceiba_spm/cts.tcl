@@ -30,7 +30,9 @@ proc pin_centre {pin} {
 # about 600 ps ahead of the registers that form its enable, and the enables missed by 583 ps
 # after the tree. Each trunk gets the same number of BUFx12f at equal wire length, that of the
 # longest trunk. A shorter trunk runs on along the spine past its partition and comes back,
-# turning at one of its buffers so that no segment is cut short.
+# turning at one of its buffers so that no segment is cut short. Each root gate also clocks the
+# seven scan entry latches of its partition, which get no tree, so every trunk ends on the same
+# load.
 set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
 set trunk_gate [$db findMaster ICGx3_ASAP7_75t_R]
 set banks {}

@@ -268,9 +268,55 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
   incr lockups $chain_lockups
   puts $report "$chain $index [llength $members] $chain_lockups [[lindex $members 0] getName] [[lindex $members end] getName]"
 }
+puts "scan: $top_chains top chains of [expr {$total / $top_chains}] to [expr {($total + $top_chains - 1) / $top_chains}] registers, $lockups lockup latches"
+
+# PARTITION ENTRY LATCHES
+# Each partition scan input gets a lockup latch on the partition's clock pin net. It holds the
+# bit for half a scan period past the rising edge, which the partition's first flop, clocked
+# later through its own tree, needs for hold, and it gives the port a register of its phase.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend banks $inst }
+}
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+
+puts $report ""
+puts $report "partition chain port entry"
+set entries 0
+foreach bank $banks {
+  set bank_index [string map {u_bank ""} [$bank getName]]
+  set bank_clock [[$bank findITerm clk] getNet]
+  foreach iterm [$bank getITerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} continue
+    set port_net [$iterm getNet]
+    set name scan_entry_${bank_index}_$chain
+    set latch [odb::dbInst_create $block $latch_master $name]
+    [$latch findITerm CLK] connect $bank_clock
+    [$latch findITerm D] connect $port_net
+    $iterm disconnect
+    set entry_net [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $entry_net
+    $iterm connect $entry_net
+    puts $report "[$bank getName] $chain [[lindex [$port_net getBTerms] 0] getName] $name"
+    incr entries
+  }
+}
+
+# Every partition scan input must now be driven by a latch on its own partition's clock.
+foreach bank $banks {
+  set bank_clock [[$bank findITerm clk] getNet]
+  foreach iterm [$bank getITerms] {
+    if {![string match {scan_in*} [[$iterm getMTerm] getName]]} continue
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne [$latch_master getName] ||
+        [[[$driver getInst] findITerm CLK] getNet] ne $bank_clock} {
+      error "[$bank getName]/[[$iterm getMTerm] getName] has no entry latch on [$bank_clock getName]"
+    }
+  }
+}
 
 close $report
 global_connect
-puts "scan: $top_chains top chains of [expr {$total / $top_chains}] to [expr {($total + $top_chains - 1) / $top_chains}] registers, $lockups lockup latches"
+puts "scan: $entries partition entry latches on [llength $banks] partitions"
 
 write_db $build/scan.odb
