@@ -49,9 +49,24 @@ for {set bank 0} {$bank < 8} {incr bank} {
 while {[llength $chain_clocks] < [llength [get_ports scan_in*]]} {
   lappend chain_clocks scan_clk0
 }
+
+# Partitions 1 to 6 reach the top only at their scan entry latches, behind
+# the root gates, whose test enable is test_mode. While that is held at 1 the
+# kit's clock gate passes only falling edges in OpenSTA, so scan_clk1 to
+# scan_clk3 are measured with test_mode free. In the test modes the timer
+# then sees no rising edge at the latches or partitions, so their entry paths
+# are timed in the flow alone.
+set outside_of [dict create scan_clk0 [at_mean_arrival scan_clk0]]
+unset_case_analysis [get_ports test_mode]
+foreach phase {scan_clk1 scan_clk2 scan_clk3} {
+  dict set outside_of $phase [at_mean_arrival $phase]
+}
+# Test modes again, as above.
+set_case_analysis 1 [get_ports test_mode]
+
 set index 0
 foreach phase $chain_clocks {
-  set phase_outside [at_mean_arrival $phase]
+  set phase_outside [dict get $outside_of $phase]
   set_input_delay {*}$phase_outside -max 2500 -add_delay [get_ports "scan_in\[$index\]"]
   set_input_delay {*}$phase_outside -min 0 -add_delay [get_ports "scan_in\[$index\]"]
   set_output_delay {*}$phase_outside -max 2500 -add_delay [get_ports "scan_out\[$index\]"]
