@@ -12,7 +12,8 @@ SCAN_SHIFT    := python3 scripts/scan/shift_sim.py
 .PHONY: scan-describe scan-shift
 
 # DESCRIPTIONS
-# The damaged copy has one scan input left open, and its description must fail.
+# The damaged copies must fail: a partition with one scan input left open, and a top whose entry
+# latch of chain 8 (u_bank1, scan_clk1) is clocked from u_bank2 (scan_clk2).
 scan-describe: $(SCAN_BANK_DB) $(SCAN_TOP_DB)
 	mkdir -p $(SCAN_WORK)
 	$(SCAN_DESCRIBE) --db $(SCAN_BANK_DB) --output scan/spm_bank.chains
@@ -22,6 +23,12 @@ scan-describe: $(SCAN_BANK_DB) $(SCAN_TOP_DB)
 	if $(SCAN_DESCRIBE) --db $(SCAN_WORK)/open_scan_input.odb \
 	  --output $(SCAN_WORK)/open_scan_input.chains; then \
 	  echo "describe_chains.py passed a broken chain"; exit 1; fi
+	openroad -python -no_init -exit tests/cases/scan/wrong_entry_clock.py \
+	  $(SCAN_TOP_DB) $(SCAN_WORK)/wrong_entry_clock.odb scan_entry_1_1 u_bank2
+	if $(SCAN_DESCRIBE) --db $(SCAN_WORK)/wrong_entry_clock.odb --partition scan/spm_bank.chains \
+	  --output $(SCAN_WORK)/wrong_entry_clock.chains 2> $(SCAN_WORK)/wrong_entry_clock.log; then \
+	  echo "describe_chains.py passed an entry latch on the wrong phase"; exit 1; fi
+	grep "chain 8 enters u_bank1 without a lockup latch" $(SCAN_WORK)/wrong_entry_clock.log
 
 # SHIFT SIMULATION
 # The partition alone, then the top with all eight partition netlists inside it. The damaged

@@ -185,6 +185,13 @@ def trace_chain(level, index, scan_in, partition):
                 return chain
             phase, _ = level.clocking(inst, "clk")
             chain["phases"].update(phase)
+            # The partition's first flop is clocked through its own tree, so the chain must enter
+            # through a latch on the partition's clock pin net.
+            clock_net = inst.findITerm("clk").getNet()
+            latch_net = pending_latch[0].findITerm("CLK").getNet() if pending_latch else None
+            if clock_net is None or latch_net is None or latch_net.getName() != clock_net.getName():
+                level.fault(f"chain {index} enters {inst.getName()} without a lockup latch on its clock pin")
+            pending_latch = None
             inner = partition[bank_chain]
             chain["flops"] += inner["flops"]
             chain["inversions"] += inner["inversions"]
@@ -198,7 +205,8 @@ def trace_chain(level, index, scan_in, partition):
         inst = item
         master = inst.getMaster().getName()
         if kind == "latch":
-            _, tree = level.clocking(inst, "CLK")
+            phase, tree = level.clocking(inst, "CLK")
+            chain["phases"].update(phase)
             chain["lockups"] += 1
             pending_latch = (inst, tree)
             chain["cells"].append(("lockup", inst.getName(), master, " ".join(tree)))
