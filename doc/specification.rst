@@ -655,6 +655,25 @@ The shortest chain is 0.971 of the longest. ``scan_clk0`` carries 30 chains
 (``u_bank0``, ``u_bank7`` and the top), and each other phase 14. Six top chains
 cross between the core, link and AHB trees, with 13 crossings in all.
 
+Every partition chain enters its partition through a lockup latch at the top
+(``scan_entry_<bank>_<chain>``, a ``DLLx1``) placed between the ``scan_in``
+port and the partition pin. The latch is clocked from the partition's clock
+pin net, at the output of its root gate, and is open while that clock is low.
+It holds each bit for half a scan period past the rising edge, which the
+partition's first flop, clocked later through the partition's own tree, needs
+for hold. For ``u_bank1`` to ``u_bank6`` the latch is also the only register
+of the phase at the top, so the shift budgets of their ports count from its
+clock arrival. The 56 entry latches add no shift bit, and the partitions'
+``scan_out`` pins reach their ports directly. With them the slice has 69
+lockup latches (scan-02), which the table above, from top-06, predates.
+
+Note that the root gates take ``test_mode`` on their test enable, and the
+kit's clock gate passes only falling edges in OpenSTA while that is held at
+1. The shift SDC therefore takes the references of ``scan_clk1`` to
+``scan_clk3`` with ``test_mode`` free. In the sign-off test modes the timer
+sees no rising edge at the entry latches or the partitions, so the entry
+paths are timed in the flow alone, where ``test_mode`` is free.
+
 Floorplan
 ---------
 

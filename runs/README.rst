@@ -91,6 +91,15 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - n/a
+   * - `scan-02-entry-latches <scan-02-entry-latches.rst>`_
+     - ceiba_spm
+     - clock tree and repair
+     - -491.5
+     - -83,692
+     - -67.2 (SS)
+     - n/a
+     - n/a
+     - 10,083
    * - `top-02-first-placement <top-02-first-placement.rst>`_
      - ceiba_spm
      - placement
