@@ -49,12 +49,15 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 # SCAN PORTS
 # Every top chain starts and ends on a core-domain register, and every
 # partition chain runs on the partition's core clock, so the chain ends
-# are timed against clk_core in this mode.
+# are timed against clk_core in this mode. The scan ports carry nothing
+# in this mode, and the test pins sit at the middle of the north edge, up
+# to 430 um from a partition's entry latch or last flop, so their budget
+# is 200 ps rather than the 500 ps of a functional port.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_outside -max 500 $scan_inputs
+set_input_delay {*}$core_outside -max 200 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 500 $scan_outputs
+set_output_delay {*}$core_outside -max 200 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # RESETS
