@@ -697,9 +697,14 @@ Top
    Channels between partitions are 11.664 um, since the column pitch is
    rounded down to the 0.432 um grid to keep them within 12 um. The link unit
    and remote port sit at the west end of the spine, the local port at the
-   east end, and the home agent, XQ, XR, the register block and the clock root
-   in one placement region at the centre (top-02). The top routes on M1 to M7,
-   with M7 over the partitions.
+   east end. XQ of both ports is held to a placement region in the middle
+   120 um of the spine, so that no partition is more than half the spine from
+   it. XR, the home agent, the register block and the clock root are placed
+   freely. With them in the region, each port's XQ and XR were pressed
+   against the region's edge nearest their port, and those two walls of logic
+   overflowed global route (top-08). The rows between each partition row and
+   the die edge are removed, so that no repeater is placed where its net must
+   cross a partition. The top routes on M1 to M7, with M7 over the partitions.
 
 Top pins
    The flit port with ``clk_link`` and ``rst_link_n`` is placed on the west
@@ -831,8 +836,8 @@ the top overflowed there by 669,360 (top-07). The OR now runs in
 ``spm_rsp_merge`` modules that synthesis keeps, the two partitions of a column
 first and then the columns toward the centre from each end. That brought the
 overflow to 175,364 with the 60 um spine, and to 47,236 with a spine of 90 um,
-which the floorplan now has (top-07). What is left lies beside the crossbar
-and home agent logic at the centre.
+which the floorplan now has (top-07). What was left lay at the edges of the
+centre placement region, and went with the region's change (top-08).
 
 Receive FIFO credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -995,9 +1000,10 @@ partition abstract was still the 5-entry bank (151.632 x 102.060 um).
 The first die as placed was 673.920 x 275.130 um (top-02), against the plan's
 first estimate of 600 x 250 um. The same sums on the current partition
 (146.016 x 98.280 um) give the die placed in top-06, 651.456 x 267.570 um.
-With the 90 um spine of top-07 the height grows by about 30 um, to about
-297.5 um on that partition (not placed yet). The die is fixed at RTL freeze
-from the placed design.
+With the 90 um spine of top-07 the height grows by about 30 um. The partition
+with three-entry input queues is 150.768 x 101.520 um, and the die on it is
+670.464 x 304.020 um (top-08). The die is fixed at RTL freeze from the placed
+design.
 
 Cells
 ~~~~~
