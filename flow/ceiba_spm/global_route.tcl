@@ -3,10 +3,12 @@ open_top $build/cts.odb
 set block [ord::get_db_block]
 
 # LAYERS
-# M8 and M9 carry the supply mesh. M2 holds the followpin rails and most pin access, and M3
-# the partitions' M3 pins, so both keep more room for the detailed router.
+# M8 and M9 carry the supply mesh. M2 holds most pin access, and M3 the partitions' M3 pins,
+# so both keep more room for the detailed router. The followpin rails on M2 are already
+# blockages to the router, and the spine's cells are sparse, so M2 keeps 0.4 rather than the
+# 0.5 that left 50 gcells overflowing beside the local XQ (top-08).
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
 
