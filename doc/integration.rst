@@ -144,11 +144,11 @@ buffer limits the slice's remote throughput.
 Scan
 ----
 
-The slice has 72 scan chains on ``scan_in[71:0]`` and ``scan_out[71:0]``.
+The slice has 71 scan chains on ``scan_in[70:0]`` and ``scan_out[70:0]``.
 Chains 0 to 55 run through the partitions, seven to a partition (``u_bank0``
 on 0 to 6, ``u_bank1`` on 7 to 13, and so on to ``u_bank7`` on 49 to 55), and
-chains 56 to 71 through the top's own flops. Every chain holds 834 to 859
-flops (top-06). The 13 lockup latches sit on top chains where they pass between the
+chains 56 to 70 through the top's own flops. Every chain holds 924 to 938
+flops (top-08). The 13 lockup latches sit on top chains where they pass between the
 core, link and AHB clock trees. Each partition chain also passes through an entry latch at
 the top, clocked with its partition, just ahead of the partition pin (56 in all, scan-02).
 These latches add no shift bit.

@@ -614,10 +614,10 @@ held low) in both test modes.
   ``scan_out[BANK_SCAN_CHAINS-1:0]``. The top carries every chain to
   ``scan_in[SCAN_CHAINS-1:0]`` and ``scan_out[SCAN_CHAINS-1:0]`` on the north
   edge, the partitions' chains first (``u_bank0`` on 0 to 6, up to ``u_bank7``
-  on 49 to 55) and the top's own on 56 to 71.
+  on 49 to 55) and the top's own on 56 to 70.
 
-``BANK_SCAN_CHAINS`` is 7 and ``TOP_SCAN_CHAINS`` is 16, so ``SCAN_CHAINS`` is
-72. The counts are derived under *Scan chain length*. The chain description
+``BANK_SCAN_CHAINS`` is 7 and ``TOP_SCAN_CHAINS`` is 15, so ``SCAN_CHAINS`` is
+71. The counts are derived under *Scan chain length*. The chain description
 files ``scan/spm_bank.chains`` and ``scan/ceiba_spm.chains`` are generated from
 the databases by ``make scan-describe`` and give every chain's ports, phase,
 length, lockup latches and inversions. Their summaries read as follows, from
@@ -651,7 +651,7 @@ the placed databases of top-06.
      - 834
      - 13
 
-The shortest chain is 0.971 of the longest. ``scan_clk0`` carries 30 chains
+The shortest chain is 0.971 of the longest. ``scan_clk0`` carries 29 chains
 (``u_bank0``, ``u_bank7`` and the top), and each other phase 14. Six top chains
 cross between the core, link and AHB trees, with 13 crossings in all.
 
@@ -977,6 +977,12 @@ is 13,733 and a partition chain 834 or 835. Then 15 chains of 916 no longer
 pass (0.910), and 16 chains of 859 do (0.971). At 5 entries 16 chains also
 pass (859 is 0.972 of 884), so 16 is again the only count that passes at both
 bank sizes.
+
+The third input-queue entry and the remote port's skid (top-08) bring the
+partition to 6,472 flops in chains of 924 and 925, and ``T`` to 14,063. Then
+16 chains of 878 and 879 miss by one flop (878 is 0.949 of 925), and 15
+chains of 937 and 938 pass (925 is 0.986 of 938), so ``TOP_SCAN_CHAINS`` is
+15.
 
 Die
 ~~~
