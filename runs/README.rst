@@ -235,3 +235,30 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 669,360 (placed probe)
      - n/a
      - 9,848
+   * - `top-08-centre-region <top-08-centre-region.rst>`_
+     - ceiba_spm
+     - placement, merged RTL, no centre region (probe)
+     - -215.3
+     - n/a
+     - n/a
+     - 5,481 (placed probe)
+     - n/a
+     - n/a
+   * - `top-08-centre-region <top-08-centre-region.rst>`_
+     - ceiba_spm
+     - placement, new RTL on early views, XQ alone in the region
+     - -256.5
+     - -10,483
+     - +15.4 (FF)
+     - 428 (placed probe)
+     - n/a
+     - n/a
+   * - `bank-10-signoff <bank-10-signoff.rst>`_
+     - spm_bank
+     - sign-off (SIGNOFF PASS)
+     - +7.7
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 5,278
