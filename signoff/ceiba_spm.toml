@@ -25,13 +25,15 @@ sdc = ["constraints/ceiba_spm/capture.sdc"]
 
 # TEST PORT BUDGETS
 # The specification budgets the functional ports in the functional mode only.
-# The scan ports get half a core period there, and every port gets a quarter
-# of the scan period in the test modes, against the mean clock arrival.
+# The scan ports carry nothing in the functional mode and get a fifth of a core
+# period there, as the test pins at the north edge are up to 430 um from a
+# partition's entry latch. Every port gets a quarter of the scan period in the
+# test modes, against the mean clock arrival.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "local_*", "link_*", "ahb_*"]
