@@ -82,7 +82,8 @@ Clocks and resets
      - asynchronous to the other two
    * - ``scan_clk0`` to ``scan_clk3``
      - 10 ns
-     - not constrained
+     - 2.5 ns (every port in shift and capture, and 200 ps for the scan ports
+       against ``clk_core`` in the functional mode)
      - one clock, rising edges at 0, 2.5, 5.0 and 7.5 ns
 
 The delays are the part of each cycle used outside the slice, at SS (0.63 V,
