@@ -25,9 +25,9 @@ BANK_ENV = env $$(cat $(BANK_BUILD)/settings.env) \
            DONT_USE_CELLS="$(BANK_DONT_USE)"
 BANK_OPENROAD = openroad -no_init -threads 4 -exit
 
-# Each stage's database depends on a stamp that holds the checksums of the stage's inputs. The
-# stamp is rewritten only when they differ from the last run, so a stage reruns on a change of
-# content and not of time.
+# Each stage's database depends on a stamp that holds the checksums of the stage's inputs, and
+# on nothing else. The stamp is rewritten only when they differ from the last run, so a stage
+# reruns on a change of content and not of time, even when an earlier stage was run again.
 define bank_stamp
 	@mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
 	@sha256sum $(2) > $(1).new
@@ -87,14 +87,14 @@ $(BANK_BUILD)/settings.env: $(BANK_CONFIG)
 $(BANK_BUILD)/floorplan.inputs: $(BANK_BUILD)/synth.odb $(BANK_BUILD)/settings.env FORCE
 	$(call bank_stamp,$@,$(BANK_BUILD)/synth.odb $(BANK_BUILD)/settings.env $(BANK_SDC) $(BANK_SESSION) flow/spm_bank/floorplan.tcl)
 
-$(BANK_BUILD)/floorplan.odb: $(BANK_BUILD)/floorplan.inputs $(BANK_BUILD)/synth.odb
+$(BANK_BUILD)/floorplan.odb: $(BANK_BUILD)/floorplan.inputs
 	$(call bank_stage,flow/spm_bank/floorplan.tcl,$(BANK_BUILD)/synth.odb,$@,floorplan)
 
 # POWER GRID
 $(BANK_BUILD)/pdn.inputs: $(BANK_BUILD)/floorplan.odb FORCE
 	$(call bank_stamp,$@,$(BANK_BUILD)/floorplan.odb $(BANK_SDC) $(BANK_SESSION) flow/spm_bank/pdn.tcl)
 
-$(BANK_BUILD)/pdn.odb: $(BANK_BUILD)/pdn.inputs $(BANK_BUILD)/floorplan.odb
+$(BANK_BUILD)/pdn.odb: $(BANK_BUILD)/pdn.inputs
 	$(call bank_stage,flow/spm_bank/pdn.tcl,$(BANK_BUILD)/floorplan.odb,$@,pdn)
 
 # SCAN
@@ -102,7 +102,7 @@ $(BANK_BUILD)/scan.inputs: $(BANK_BUILD)/pdn.odb FORCE
 	$(call bank_stamp,$@,$(BANK_BUILD)/pdn.odb $(BANK_SDC) $(BANK_SESSION) flow/common/scan.tcl \
 	  flow/spm_bank/scan_insert.tcl)
 
-$(BANK_BUILD)/scan.odb: $(BANK_BUILD)/scan.inputs $(BANK_BUILD)/pdn.odb
+$(BANK_BUILD)/scan.odb: $(BANK_BUILD)/scan.inputs
 	$(call bank_stage,flow/spm_bank/scan_insert.tcl,$(BANK_BUILD)/pdn.odb,$@,scan,SCAN_CHAINS=$(BANK_BUILD)/scan_chains.txt)
 
 # PLACEMENT
@@ -110,7 +110,7 @@ $(BANK_BUILD)/placed.inputs: $(BANK_BUILD)/scan.odb FORCE
 	$(call bank_stamp,$@,$(BANK_BUILD)/scan.odb $(BANK_BUILD)/settings.env $(BANK_SDC) $(BANK_SESSION) \
 	  flow/common/timing.tcl flow/spm_bank/place.tcl)
 
-$(BANK_BUILD)/placed.odb: $(BANK_BUILD)/placed.inputs $(BANK_BUILD)/scan.odb
+$(BANK_BUILD)/placed.odb: $(BANK_BUILD)/placed.inputs
 	$(call bank_stage,flow/spm_bank/place.tcl,$(BANK_BUILD)/scan.odb,$@,place)
 	$(call bank_stage,flow/spm_bank/report_timing.tcl,$@,,place_func_slow,\
 	  REPORT_SDC="constraints/spm_bank/func.sdc constraints/spm_bank/interface.sdc" REPORT_NAME=place_func_slow)
@@ -121,14 +121,14 @@ $(BANK_BUILD)/cts_tree.inputs: $(BANK_BUILD)/placed.odb FORCE
 	$(call bank_stamp,$@,$(BANK_BUILD)/placed.odb $(BANK_SDC) $(BANK_SESSION) flow/common/timing.tcl \
 	  flow/spm_bank/cts.tcl)
 
-$(BANK_BUILD)/cts_tree.odb: $(BANK_BUILD)/cts_tree.inputs $(BANK_BUILD)/placed.odb
+$(BANK_BUILD)/cts_tree.odb: $(BANK_BUILD)/cts_tree.inputs
 	$(call bank_stage,flow/spm_bank/cts.tcl,$(BANK_BUILD)/placed.odb,$@,cts_tree)
 
 $(BANK_BUILD)/cts.inputs: $(BANK_BUILD)/cts_tree.odb FORCE
 	$(call bank_stamp,$@,$(BANK_BUILD)/cts_tree.odb $(BANK_SDC) $(BANK_SESSION) flow/common/timing.tcl \
 	  flow/common/cells.tcl flow/spm_bank/cts_repair.tcl)
 
-$(BANK_BUILD)/cts.odb: $(BANK_BUILD)/cts.inputs $(BANK_BUILD)/cts_tree.odb
+$(BANK_BUILD)/cts.odb: $(BANK_BUILD)/cts.inputs
 	$(call bank_stage,flow/spm_bank/cts_repair.tcl,$(BANK_BUILD)/cts_tree.odb,$@,cts)
 	$(call bank_reports,$@,cts,placement)
 
@@ -137,7 +137,7 @@ $(BANK_BUILD)/grt.inputs: $(BANK_BUILD)/cts.odb FORCE
 	$(call bank_stamp,$@,$(BANK_BUILD)/cts.odb $(BANK_SDC) $(BANK_SESSION) flow/common/timing.tcl flow/common/cells.tcl \
 	  flow/spm_bank/global_route.tcl)
 
-$(BANK_BUILD)/grt.odb: $(BANK_BUILD)/grt.inputs $(BANK_BUILD)/cts.odb
+$(BANK_BUILD)/grt.odb: $(BANK_BUILD)/grt.inputs
 	$(call bank_stage,flow/spm_bank/global_route.tcl,$(BANK_BUILD)/cts.odb,$@,grt)
 	$(call bank_reports,$@,grt,global_route)
 
@@ -145,7 +145,7 @@ $(BANK_BUILD)/grt.odb: $(BANK_BUILD)/grt.inputs $(BANK_BUILD)/cts.odb
 $(BANK_BUILD)/routed.inputs: $(BANK_BUILD)/grt.odb FORCE
 	$(call bank_stamp,$@,$(BANK_BUILD)/grt.odb $(BANK_SESSION) flow/spm_bank/detail_route.tcl)
 
-$(BANK_BUILD)/routed.odb: $(BANK_BUILD)/routed.inputs $(BANK_BUILD)/grt.odb
+$(BANK_BUILD)/routed.odb: $(BANK_BUILD)/routed.inputs
 	$(call bank_stage,flow/spm_bank/detail_route.tcl,$(BANK_BUILD)/grt.odb,$@,route)
 
 # FILL, DEF AND GDS
@@ -161,7 +161,7 @@ $(BANK_BUILD)/final.inputs: $(BANK_BUILD)/routed.odb $(BANK_BUILD)/layout.env FO
 	$(call bank_stamp,$@,$(BANK_BUILD)/routed.odb $(BANK_BUILD)/layout.env $(BANK_SESSION) \
 	  flow/spm_bank/final.tcl)
 
-$(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.inputs $(BANK_BUILD)/routed.odb
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.inputs
 	set -a; . $(BANK_BUILD)/layout.env; set +a; \
 	$(call bank_stage,flow/spm_bank/final.tcl,$(BANK_BUILD)/routed.odb,$(BANK_BUILD)/final.odb,final)
 	set -a; . $(BANK_BUILD)/layout.env; set +a; \
@@ -182,7 +182,14 @@ $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.inputs $(BANK_BUILD)/routed.odb
 bank-abstract: $(BANK_BUILD)/pdn.odb
 	$(call bank_stage,flow/spm_bank/views.tcl,$<,$(BANK_BUILD)/views,views_abstract,VIEW_CORNER=none)
 
-bank-views: $(BANK_BUILD)/final.gds
+BANK_VIEW_FILES := $(addprefix $(BANK_BUILD)/views/,spm_bank.lef \
+                   $(foreach corner,slow fast typical,spm_bank_$(corner).lib spm_bank_$(corner).spef))
+
+bank-views: $(BANK_VIEW_FILES)
+
+# The views are written again only when the GDS stage ran again, so that the top, which takes
+# them by date, is not rebuilt for nothing.
+$(BANK_VIEW_FILES) &: $(BANK_BUILD)/final.gds flow/spm_bank/views.tcl constraints/spm_bank/views.sdc
 	set -a; . $(BANK_BUILD)/layout.env; set +a; \
 	$(call bank_stage,flow/spm_bank/views.tcl,$(BANK_BUILD)/final.odb,$(BANK_BUILD)/views,views_slow,VIEW_CORNER=slow)
 	set -a; . $(BANK_BUILD)/layout.env; set +a; \
