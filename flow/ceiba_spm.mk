@@ -47,8 +47,8 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) flow/ceiba_spm/config.mk flow/ceiba_
 	grep -A3 "Chip area" $(TOP_ORFS)/reports/asap7/ceiba_spm/base/synth_stat.txt | head -4
 
 # PARTITION VIEWS
-$(TOP_BANK_LEF) $(TOP_BANK_LIBS) &:
-	$(MAKE) bank-views
+# The default views are built by the partition's own rules (bank-views). A trial that names
+# other views must have built them.
 
 # OWN STAGES
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BANK_LEF) $(TOP_BANK_LIBS) flow/ceiba_spm/floorplan.tcl $(TOP_TCL) $(TOP_SDC)
