@@ -9,7 +9,9 @@ if {![grt::have_routes]} {
 # The router keeps to the global route's layers, M2 to M7, and reaches the cells' M1 pins from
 # there. M8 and M9 hold the supply mesh only.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_thread_count 4
+
+# The top's router runs on eight threads, pinned, as the longest stage of the flow.
+set_thread_count 8
 set start [clock seconds]
 detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 puts "detailed route took [expr {[clock seconds] - $start}] s"
@@ -25,9 +27,11 @@ close $handle
 set handle [open $build/reports/route.rpt w]
 puts $handle "router violations $violations"
 close $handle
+# The first full pass keeps a routed database with its violations, so that fill, GDS and
+# sign-off run on it and sign-off's routing and DRC checks judge them. The count stays in
+# route.rpt.
 if {$violations > 0} {
-  save_stage $build/routed.odb.violations
-  error "detailed route ends with $violations violations, see route_drc.rpt"
+  puts "detailed route ends with $violations violations, see route_drc.rpt"
 }
 check_antennas -report_file $build/reports/route_antennas.rpt
 

@@ -10,11 +10,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CENTRE REGION
-# XQ of both ports is held to the middle 120 um of the spine, from where no partition is more
+# XQ of both ports is held to the middle 80 um of the spine, from where no partition is more
 # than half the spine away, as the partitions' input budgets assume. Left free, each XQ went
 # next to its port. XR, the home agent and the register block are not held: with them in the
 # region the placer pressed each port's XQ and XR against the region's edge nearest its port,
-# and the two dense walls overflowed global route (top-08).
+# and the two dense walls overflowed global route. Each XQ still gathers at the edge nearest
+# its port, and at 120 um the local one met the local port and the home agent there (top-08).
 set north_bottom {}
 set south_top {}
 foreach inst [$block getInsts] {
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
 }
 set die [$block getDieArea]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set half_width [expr {60 * $dbu}]
+set half_width [expr {40 * $dbu}]
 
 set region [odb::dbRegion_create $block centre]
 odb::dbBox_create $region [expr {$centre - $half_width}] [tcl::mathfunc::max {*}$south_top] \
