@@ -621,7 +621,7 @@ held low) in both test modes.
 files ``scan/spm_bank.chains`` and ``scan/ceiba_spm.chains`` are generated from
 the databases by ``make scan-describe`` and give every chain's ports, phase,
 length, lockup latches and inversions. Their summaries read as follows, from
-the placed databases of top-06.
+the placed databases of top-08.
 
 .. list-table::
    :header-rows: 1
@@ -634,26 +634,27 @@ the placed databases of top-06.
      - Lockup latches
    * - ``spm_bank``
      - 7
-     - 5,841
-     - 835
-     - 834
+     - 6,471
+     - 925
+     - 924
      - 0
    * - ``ceiba_spm``, top chains
-     - 16
-     - 13,735
-     - 859
-     - 858
+     - 15
+     - 14,063
+     - 938
+     - 937
      - 13
    * - ``ceiba_spm``, whole slice
-     - 72
-     - 60,463
-     - 859
-     - 834
-     - 13
+     - 71
+     - 65,831
+     - 938
+     - 924
+     - 69
 
-The shortest chain is 0.971 of the longest. ``scan_clk0`` carries 29 chains
+The shortest chain is 0.985 of the longest. ``scan_clk0`` carries 29 chains
 (``u_bank0``, ``u_bank7`` and the top), and each other phase 14. Six top chains
-cross between the core, link and AHB trees, with 13 crossings in all.
+cross between the core, link and AHB trees, with 13 crossings in all, and the
+other 56 lockup latches are the partition entry latches below.
 
 Every partition chain enters its partition through a lockup latch at the top
 (``scan_entry_<bank>_<chain>``, a ``DLLx1``) placed between the ``scan_in``
@@ -664,8 +665,7 @@ partition's first flop, clocked later through the partition's own tree, needs
 for hold. For ``u_bank1`` to ``u_bank6`` the latch is also the only register
 of the phase at the top, so the shift budgets of their ports count from its
 clock arrival. The 56 entry latches add no shift bit, and the partitions'
-``scan_out`` pins reach their ports directly. With them the slice has 69
-lockup latches (scan-02), which the table above, from top-06, predates.
+``scan_out`` pins reach their ports directly (scan-02).
 
 Note that the root gates take ``test_mode`` on their test enable, and the
 kit's clock gate passes only falling edges in OpenSTA while that is held at
