@@ -10,20 +10,18 @@ scan with four staggered shift phases.
 
 ![spm_bank layout](runs/spm_bank.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and placed
-on their designed floorplans. The partition is routed with no router
-violation, and its full `signoff run` in all three modes passes every check
-but mutants, which were open at 25 of 30 when it ran (bank-09; the bench's new
-cases reach 28 of 30). The top has a clock tree, but its global route
-overflows in the spine centre, so it has no detailed route, GDS, hand-off
-views or full sign-off yet (top-07). Since those runs the response handshake,
-the fence completion and the register request are registered (top-05,
-top-06), the response bus is merged along the spine and the spine is 90 um
-(top-07). These changes have been placed and probed, not routed. On the
-merged RTL the placed top misses 1.0 ns by 202 ps with ideal clocks (top-06),
-and by 246 ps with the 90 um spine (top-07), and the rebuilt partition misses
-by 33 ps on its response outputs (top-06). RTL freeze
-is not declared: the top's timing and routing still call for RTL changes.
+**Status: the partition is signed off; the top is not.** The partition
+(`spm_bank`) with three-entry input queues passes its full `signoff run` in
+all three modes (SIGNOFF PASS, 27 checks, bank-10). The top (`ceiba_spm`) is
+built on that partition's views with the credit return registered at XQ, a
+skid at the remote port, entry latches on the partition chains and XQ held
+to an 80 um centre region. Its clock tree and repair leave it 490.6 ps short
+of 1.0 ns at SS, and its global route leaves 200 overflowing gcells to the
+detailed router (top-08). The top's route, GDS, views and full sign-off are
+the first full pass of this level and are recorded in top-09 as they finish.
+RTL freeze is declared at the commit named under *RTL freeze* in the
+specification; the top's timing still calls for the RTL changes listed there,
+which are made under the freeze rule.
 
 ## Targets and results
 
@@ -32,29 +30,28 @@ databases use estimated wires and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.0 ns | -33.4 ps after clock tree and global route (response outputs) | top-06 |
-| Core clock, setup at SS, top | 1.0 ns | -202.2 ps placed, ideal clocks, routed partition views (estimate) | top-06 |
-| Hold at FF, partition | 8 ps uncertainty | +5.0 ps after global route | top-06 |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, setup +7.7 ps, hold +4.3 ps | bank-10 |
+| Sign-off, top | SIGNOFF PASS | not passed: see top-09 | top-09 |
+| Core clock, setup at SS, partition | 1.0 ns | +7.7 ps at sign-off | bank-10 |
+| Core clock, setup at SS, top | 1.0 ns | -490.6 ps after clock tree and repair (root gate enables); -186.1 ps placed, ideal clocks | top-08 |
+| Hold, partition | 8 ps uncertainty | +4.3 ps at sign-off | bank-10 |
+| Hold, top | 8 ps uncertainty | -7.8 ps after clock tree and repair (SS) | top-08 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
+| Hold buffers, share of cell area | under 10% | partition 3.49% at global route, top 3.54% after clock tree | bank-10, top-08 |
 | SLVT share of cells, each level | at most 25% | 0% (RVT and LVT only) | power-01-cell-mix |
-| Hold buffers, share of cell area | under 10% | partition 3.8% at global route, top not repaired yet | top-06 |
-| Idle standard-cell power | at most 15% of full load | 4.5% worst partition, 4.4% slice (estimate) | power-01-idle-power |
-| Static IR at 1.25x, functional | 3% per rail | 3.30% VDD, 3.01% VSS (estimate): **not met** | power-01-ir-drop |
-| Static IR at 1.25x, scan shift | 3% per rail | 2.34% VDD (estimate) | power-01-ir-drop |
-| Scan chains | at most 1,000 flops, within 5% | 72 chains of 834 to 859 flops, 13 lockup latches, every chain shifted | top-06 |
-| Partition outline | 1.5:1 at 54% | 146.0 x 98.3 um, 1.49:1 | top-06 |
-| Channels between partitions | at most 12 um | 11.664 um, die 651.5 x 267.6 um | top-06 |
-| Partition cells | about 24,000 | 28,636 at 4 WCB entries | bank-07 |
-| Top cells | about 16,000 | 42,600 at first synthesis (the link FIFOs dominate) | top-01 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 (top), 28 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at 5c6be3d |
-| Line and branch coverage | 90% | 99.8% and 99.3% (top), 99.5% and 99.4% (partition) | `signoff run --only coverage` at 0d419ee |
-| Global route overflow, top | 0 | 669,360 on the first placed top; 47,236 with the merged response bus and 90 um spine; 77,285 on the merged RTL (placed probes) | top-07 |
-| Core clock, setup at SS, top placed on the merged RTL | 1.0 ns | -245.6 ps, ideal clocks, 90 um spine (partition credits into the remote port) | top-07 |
-| Core clock, setup at SS, top after clock tree | 1.0 ns | -417.8 ps after repair, before the merged RTL | top-07 |
-| Sign-off, partition | SIGNOFF PASS | OPEN: 26 checks pass, mutants open at 25 of 30 (the run predates the new bench cases) | bank-09 |
-| Sign-off, top | SIGNOFF PASS | not run in full: the top is not routed | top-07 |
+| Idle standard-cell power | at most 15% of full load | 4.5% worst partition, 4.4% slice (estimate, before the queue change) | power-01-idle-power |
+| Static IR at 1.25x, functional | 3% per rail | 3.30% VDD, 3.01% VSS (estimate, before the queue change): **not met** | power-01-ir-drop |
+| Static IR at 1.25x, scan shift | 3% per rail | 2.34% VDD (estimate, before the queue change) | power-01-ir-drop |
+| Scan chains | at most 1,000 flops, within 5% | 71 chains of 924 to 938 flops (0.985), 69 lockup latches | top-08 (`make scan-describe`) |
+| Partition outline | 1.5:1 at 54% | 150.768 x 101.520 um, 1.485:1 | bank-10 |
+| Channels between partitions | at most 12 um | 11.664 um, die 670.464 x 304.020 um | top-08 |
+| Partition cells | about 24,000 | 31,028 at synthesis with 4 WCB entries and 3-entry queues | bank-10 |
+| Top cells | about 16,000 | 48,993 at synthesis (46,014 logic cells, 14,063 flops; the link FIFOs dominate) | `signoff run --only size` at bf7b4e4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at bf7b4e4 (top), bank-10 |
+| Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only coverage` at bf7b4e4 |
+| Global route overflow | 0 | partition 0; top 200 after its tree, handed to the detailed router | bank-10, top-08 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
@@ -77,7 +74,7 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 | `make bench` | `signoff run --only design,bench` on the slice testbench |
 | `make bank-place`, `make top-place` | the flow of one level up to placement, one database per stage under `build/` |
 | `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-final`, `make bank-views` | the partition's clock tree, global and detailed route, fill and GDS, and its views (LEF, and Liberty and SPEF at slow, fast and typical, one corner per session) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the same stages of the top, with the partitions as macros (the global route stops on overflow today) |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the same stages of the top, with the partitions as macros (global route hands up to 500 overflow to the detailed router, which keeps its database with any violations, for this first pass) |
 | `make signoff` | every level rebuilt to GDS, `signoff run` in full at both levels, then every own check below and flat timing, with a tally in `build/make-signoff` (hours; outside CI) |
 | `make handoff` | both levels' hand-off views in `build/handoff/` with a SHA-256 manifest |
 | `make flat-timing` | the top with the eight partition copies, every mode at SS and FF, in sta |
@@ -87,8 +84,9 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 | `make scan-describe scan-shift` | the chain and phase description and the shift simulation of every chain |
 | `make cell-mix idle-power ir-check` | the SLVT and hold-buffer shares, idle power and static IR |
 
-`build/` may be a link to a cache folder. Every stage is rebuilt when the
-content of its inputs changes.
+`build/` may be a link to a cache folder. The partition's stages are rebuilt
+when the content of their inputs changes. The top's stages still follow file
+dates, so a fresh checkout rebuilds the top.
 
 ## Layout of the repository
 
