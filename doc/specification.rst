@@ -1164,7 +1164,26 @@ low time of ``link_up`` under *Link reset timing*.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. ``WCB_ENTRIES``, ``BANK_SCAN_CHAINS`` and
-``TOP_SCAN_CHAINS`` are set from the first syntheses. At freeze, the die size
-and the cell figures above are replaced by those of the placed design, and the
-outline joins the locked limits.
+The RTL is frozen at 3c91adf, the last change before the first full pass of
+both levels: three-entry input queues with the credit registered again at XQ,
+the remote port's skid, and 15 top scan chains. ``WCB_ENTRIES`` is 4,
+``BANK_QUEUE_DEPTH`` 3, ``BANK_SCAN_CHAINS`` 7 and ``TOP_SCAN_CHAINS`` 15. The
+partition is 150.768 x 101.520 um and the die 670.464 x 304.020 um (top-08),
+which is the outline proposed for the locked limits.
+
+From here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The top's repaired timing after its tree already
+gives such reasons (top-08), and these changes are expected:
+
+- The root gate enables miss by up to 490.6 ps, since each gate sits beside
+  its partition and is clocked ahead of XQ, 300 um away. The enable can be
+  registered beside each gate from terms known one cycle earlier.
+- LI's BASE check and the remote port's window check miss by 222.5 and
+  210.4 ps into their error flags. The check result can be registered one
+  stage later, since it is needed only at XQ.
+- The response flags reach XR's arbiter from the far partitions 214.5 ps
+  late, as XR is no longer held at the centre.
+- The poison and injection flags reach the home agent 202.3 ps late.
+
+XQ's request bus to the far partitions (up to 189.0 ps) is a matter of
+placement and repeaters rather than RTL.
