@@ -1178,12 +1178,13 @@ gives such reasons (top-08), and these changes are expected:
 - The root gate enables miss by up to 490.6 ps, since each gate sits beside
   its partition and is clocked ahead of XQ, 300 um away. The enable can be
   registered beside each gate from terms known one cycle earlier.
-- LI's BASE check and the remote port's window check miss by 222.5 and
-  210.4 ps into their error flags. The check result can be registered one
-  stage later, since it is needed only at XQ.
-- The response flags reach XR's arbiter from the far partitions 214.5 ps
+- LI's BASE check misses by 222.5 ps into its error flag, and the remote
+  port's window check missed by 210.4 ps in the placement with the 120 um
+  region. The check result can be registered one stage later, since it is
+  needed only at XQ.
+- The response flags reach XR's arbiter from the far partitions 177.2 ps
   late, as XR is no longer held at the centre.
-- The poison and injection flags reach the home agent 202.3 ps late.
 
-XQ's request bus to the far partitions (up to 189.0 ps) is a matter of
-placement and repeaters rather than RTL.
+These figures are from the top with the 80 um region after its tree and
+repair. XQ's request bus to the far partitions (up to 179.4 ps) is a matter
+of placement and repeaters rather than RTL.
