@@ -48,17 +48,15 @@ report_stage_timing $build/reports/grt_pre_repair.rpt
 
 # REPAIR
 # The incremental router is opened only around legalization. Opened across repair_timing, it
-# stopped the partition's run with GRT-0228. Setup repair is bounded as after the tree, since
-# the same two path groups still miss.
+# stopped the partition's run with GRT-0228.
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {150 60}
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
 
+# Setup repair is left to the tree stage and to later ECOs. Here it ran for more than an hour
+# on the top of top-09 without ending, against 2,196 failing endpoints.
 estimate_parasitics -global_routing
-set start [clock seconds]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 3 -max_iterations 20
-puts "setup repair took [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 repair_timing -hold -hold_margin 5
 puts "hold repair took [expr {[clock seconds] - $start}] s"
