@@ -165,8 +165,10 @@ First review
        bus also needs its OR along the spine: synthesis first made one OR
        tree beside XR, which brought every partition's bus to the centre and
        overflowed the top's global route (top-07). The OR now runs in kept
-       ``spm_rsp_merge`` modules, column by column toward the centre. Open
-       until both levels' repaired timing meets it and the top routes.
+       ``spm_rsp_merge`` modules, column by column toward the centre. The
+       partition meets a 640 ps response budget at sign-off (bank-10). At
+       the top, the response flags into XR's arbiter miss by 177.2 ps after
+       the tree (top-08), so the finding stays open for the top.
    * - DR-11
      - Two input-queue entries a port leave no margin if the credit return
        is registered again at the top.
