@@ -1,5 +1,15 @@
 read_db $::env(POWER_DB)
 
+# NAME CLASHES
+# Verilator refuses a net named like an instance, as the top's clock trunk buffers and their
+# output nets are. Such nets are renamed in this session only.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # NETLIST
 # Physical-only cells have no model and no signal pins.
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(POWER_NETLIST)
