@@ -39,8 +39,8 @@ databases use estimated wires and are estimates.
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
-| Hold buffers, share of cell area | under 10% | partition 3.49% at global route, top 3.54% after clock tree | bank-10, top-08 |
-| SLVT share of cells, each level | at most 25% | 0% (RVT and LVT only) | power-01-cell-mix |
+| Hold buffers, share of cell area | under 10% | partition 3.49% (final), top 3.54% (after the tree) | `make cell-mix`, bank-10, top-08 |
+| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-10's final and top-08's tree databases |
 | Idle standard-cell power | at most 15% of full load | 4.5% worst partition, 4.4% slice (estimate, before the queue change) | power-01-idle-power |
 | Static IR at 1.25x, functional | 3% per rail | 3.30% VDD, 3.01% VSS (estimate, before the queue change): **not met** | power-01-ir-drop |
 | Static IR at 1.25x, scan shift | 3% per rail | 2.34% VDD (estimate, before the queue change) | power-01-ir-drop |
