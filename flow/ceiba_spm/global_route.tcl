@@ -47,22 +47,9 @@ time_on_tree global_routing
 report_stage_timing $build/reports/grt_pre_repair.rpt
 
 # REPAIR
-# The incremental router is opened only around legalization. Opened across repair_timing, it
-# stopped the partition's run with GRT-0228.
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement {150 60}
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
-
-# Setup repair is left to the tree stage and to later ECOs. Here it ran for more than an hour
-# on the top of top-09 without ending, against 2,196 failing endpoints.
-estimate_parasitics -global_routing
-set start [clock seconds]
-repair_timing -hold -hold_margin 5
-puts "hold repair took [expr {[clock seconds] - $start}] s"
-global_route -start_incremental
-detailed_placement -max_displacement {150 60}
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+# None here on the top. Hold repair on the global route's parasitics had not ended after 45
+# minutes (top-09), since every change is routed again, and setup repair after an hour. Both
+# are left to the tree stage before and to an ECO stage on the routed database.
 check_placement -verbose
 global_connect
 check_supplies $block
