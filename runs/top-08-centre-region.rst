@@ -127,3 +127,57 @@ the two XQs gather (x = 264 to 276 and 384 to 396 um). The flow keeps XQ in the 
 relies on the global route stage's ten extra iterations for that remainder. The other groups
 of the first run (the core reset fanout, ``cfg_base`` into LI's BASE check, the fence
 head's completion compare) have no repair yet at placement, which waits for the clock tree.
+
+On the partition's views
+------------------------
+
+With the partition's views of bank-10 the top was built again from synthesis (``make top-grt``,
+15 top chains of 937 and 938 flops, 56 partition entry latches of scan-02). The die is
+670.464 x 304.020 um. Two copies of the same scan database were placed, one with the 120 um
+region and one with an 80 um region, and taken through the tree, repair and global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - XQ region
+     - Placed WNS (ps)
+     - After tree and repair (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Hold buffers
+     - Global route overflow
+   * - 120 um
+     - -383.5
+     - -270.4
+     - -52,470
+     - -10.2 (FF)
+     - 7,435 (5.25%)
+     - 8,633
+   * - 80 um
+     - -186.1
+     - -490.6
+     - -22,712
+     - -7.8 (SS)
+     - 4,923 (3.54%)
+     - 200
+
+With the 120 um region the overflow moved to the mouth of the middle channel on the north side
+(x = 312 to 360 um, y = 192 to 210 um), through which the test pins reach the entry latches
+and where hold repair had put most of its buffers. The 80 um region left 200, beside the two
+XQs (x = 288 to 300 and 372 to 384 um), where each XQ's register pile meets its request buses.
+The flow takes the 80 um region.
+
+After repair the worst groups are the same in both:
+
+- the root gate enables (``u_local_xq.bus_valid`` and the core reset into
+  ``u_clock_root.g_trunk[N].u_gate``): the gates sit at the trunk ends beside the partitions and
+  are clocked 50 to 150 ps ahead of XQ, 300 um from it;
+- the response flags into XR's arbiter (``u_bank0/local_rsp_valid`` to ``u_local_xr.above_last``,
+  14 levels), since XR is no longer held at the centre;
+- the BASE and window checks at LI and the remote port (``cfg_base`` and ``header_addr`` into
+  ``req_error``, 13 to 16 levels);
+- XQ's request bus to the far partitions (4 to 7 levels), and the poison and injection flags into
+  the home agent.
+
+Each of these needs an RTL change (a registered gate enable beside each gate, a registered
+check result, XR's arbiter near the centre), which this run did not make.
