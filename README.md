@@ -41,7 +41,7 @@ databases use estimated wires and are estimates.
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
 | Hold buffers, share of cell area | under 10% | partition 3.49% (final), top 3.54% (after the tree) | `make cell-mix`, bank-10, top-08 |
 | SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-10's final and top-08's tree databases |
-| Idle standard-cell power | at most 15% of full load | 4.5% worst partition, 4.4% slice (estimate, before the queue change) | power-01-idle-power |
+| Idle standard-cell power | at most 15% of full load | 3.69% worst partition, 9.90% slice (estimate: the top on its tree database, wires from placement) | `make idle-power` on bank-10 and top-08 |
 | Static IR at 1.25x, functional | 3% per rail | 3.30% VDD, 3.01% VSS (estimate, before the queue change): **not met** | power-01-ir-drop |
 | Static IR at 1.25x, scan shift | 3% per rail | 2.34% VDD (estimate, before the queue change) | power-01-ir-drop |
 | Scan chains | at most 1,000 flops, within 5% | 71 chains of 924 to 938 flops (0.985), 69 lockup latches | top-08 (`make scan-describe`) |
