@@ -262,3 +262,21 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - 0
      - 5,278
+   * - `top-08-centre-region <top-08-centre-region.rst>`_
+     - ceiba_spm
+     - clock tree and repair, partition views of bank-10, 80 um XQ region
+     - -490.6
+     - -22,712
+     - -7.8 (SS)
+     - 200 (global route stage)
+     - n/a
+     - 10,145
+   * - `top-09-first-route <top-09-first-route.rst>`_
+     - ceiba_spm
+     - global route (no repair), detailed route running
+     - -519.3 (global route estimate)
+     - -76,499
+     - -106.2 (SS)
+     - 200
+     - pending
+     - 10,145
