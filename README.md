@@ -21,7 +21,10 @@ detailed router (top-08). The top's route, GDS, views and full sign-off are
 the first full pass of this level and are recorded in top-09 as they finish.
 RTL freeze is declared at the commit named under *RTL freeze* in the
 specification; the top's timing still calls for the RTL changes listed there,
-which are made under the freeze rule.
+which are made under the freeze rule. `make signoff` has not yet run from a
+clean checkout in one go: its steps were run one at a time on the builds that
+the records name, and CI (`.ci/run`) passed in a clean clone with an empty
+HOME at 9f5810d (7 steps, 21 minutes).
 
 ## Targets and results
 
