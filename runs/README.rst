@@ -273,10 +273,10 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 10,145
    * - `top-09-first-route <top-09-first-route.rst>`_
      - ceiba_spm
-     - global route (no repair), detailed route running
+     - detailed route, first iteration (not finished)
      - -519.3 (global route estimate)
      - -76,499
      - -106.2 (SS)
      - 200
-     - pending
+     - 22,323 (first iteration)
      - 10,145

@@ -17,8 +17,9 @@ built on that partition's views with the credit return registered at XQ, a
 skid at the remote port, entry latches on the partition chains and XQ held
 to an 80 um centre region. Its clock tree and repair leave it 490.6 ps short
 of 1.0 ns at SS, and its global route leaves 200 overflowing gcells to the
-detailed router (top-08). The top's route, GDS, views and full sign-off are
-the first full pass of this level and are recorded in top-09 as they finish.
+detailed router (top-08). Its first detailed route ended its first iteration
+with 22,323 violations and was still running when this was written, so the
+top has no GDS, views, full sign-off or flat timing yet (top-09).
 RTL freeze is declared at the commit named under *RTL freeze* in the
 specification; the top's timing still calls for the RTL changes listed there,
 which are made under the freeze rule. `make signoff` has not yet run from a
@@ -55,6 +56,7 @@ databases use estimated wires and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at bf7b4e4 (top), bank-10 |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only coverage` at bf7b4e4 |
 | Global route overflow | 0 | partition 0; top 200 after its tree, handed to the detailed router | bank-10, top-08 |
+| Router violations | 0 | partition 0; top 22,323 after the first iteration, route not finished | bank-10, top-09 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
