@@ -75,3 +75,7 @@ package's ``TOP_SCAN_CHAINS`` changed to 15 while it ran (3c91adf), which the pa
 not use: its synthesis gives the same database, byte for byte. The slack margins are small
 (7.7 ps setup, 4.3 ps hold), so any change to the partition's neighbourhood at the top that
 shifts its budgets must be judged again here.
+
+The same sign-off was run again on the frozen RTL at cddad12 (``make signoff-spm_bank`` with
+``-j 3``), on the same partition database, and gave the same verdict and figures:
+``SIGNOFF PASS spm_bank: 27 passed``, setup +7.7 ps, hold +4.3 ps.
