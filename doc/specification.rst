@@ -57,7 +57,7 @@ The table counts edges from the request handshake at edge ``k``.
 ====  =====  ==================  ====================================================
 Edge  Stage  Placed in           Loaded with
 ====  =====  ==================  ====================================================
-k     LI     top, east           the request (skid register), after the ``BASE`` check
+k     LI     top, east           the request (skid register), with ``BASE`` compared in four groups
 k+1   XQ     top, spine centre   the request, with its bank decoded, credit taken, epoch
 k+2   BI     bank, port edge     the arbiter's grant (input queue bypassed when empty)
 k+3   SA     bank, SRAM          SRAM address (inside the macro), WCB hit index
@@ -410,12 +410,16 @@ Completion bound (*estimate*)
    ``FLUSH`` under the workload.
 
 Root gates
-   The clock root forms each bank's root-gate enable. A root gate is
-   open while the core reset is asserted and for two cycles after, one cycle
-   ahead of a request decoded for the bank at LI or at the remote port, while
-   ``home_busy`` is high or ``home_wcb_empty`` is low, and while any fence or
-   ``FLUSH`` is outstanding. An idle bank therefore writes back its last entry
-   within 64 cycles and then stops its clock.
+   The clock root forms each bank's root-gate enable in a register, from the
+   terms of the cycle before. A root gate is open from the second cycle of a
+   core reset until three cycles after it, in the cycle in which XQ puts a
+   request on the bank's bus (the request was decoded for the bank at LI or at
+   the remote port one cycle earlier), and one cycle after XQ's bus, after
+   ``home_busy`` or ``~home_wcb_empty``, and after any outstanding fence or
+   ``FLUSH``. A gate therefore closes one cycle after its last term. An idle
+   bank writes back its last entry within 64 cycles and then stops its clock.
+   A core reset must last 4 cycles, so every bank sees at least three clocked
+   edges in reset.
 
 Link unit and remote port
 -------------------------
@@ -1188,3 +1192,16 @@ gives such reasons (top-08), and these changes are expected:
 These figures are from the top with the 80 um region after its tree and
 repair. XQ's request bus to the far partitions (up to 179.4 ps) is a matter
 of placement and repeaters rather than RTL.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+- The root gate enables are registered (top-08, root gate enables at
+  -490.6 ps after the tree). A gate now opens in the cycle of XQ's bus
+  rather than one cycle ahead of it, which the bank does not need, since
+  it reads the bus at the end of that cycle, and closes one cycle after its
+  last term.
+- LI compares ``BASE`` in four six-bit groups at the port and combines them
+  behind the head register (top-08, -186.1 ps at placement from
+  ``local_req_addr`` into LI's error flag). A request is still judged against
+  the ``BASE`` of the cycle in which it was taken.

@@ -60,6 +60,14 @@ set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 200 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
+# PARTITION SCAN INPUTS
+# A partition's scan_in pin reaches only the scan input of the first flop of
+# its chain, and this mode holds that flop on its functional input through
+# scan_en. The partition's timing model keeps the arc in every mode, so the
+# core-clock paths into these pins are cut here. make scan-entry-check shows
+# the structure on the partition's netlist.
+set_false_path -from [get_clocks clk_core] -to [get_pins u_bank*/scan_in*]
+
 # RESETS
 # Each reset pin is asynchronous and enters a two-stage synchronizer in its
 # own domain. The bound keeps the pin within one cycle of that domain.

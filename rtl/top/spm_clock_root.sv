@@ -68,9 +68,14 @@ module spm_clock_root
   end
 
   // GATE ENABLES
-  // A request seen on a port stream opens its bank one cycle ahead of XQ.
+  // The enables are registered, because a gate sits at the far end of its trunk
+  // and is clocked a trunk earlier than the registers that form its terms. XQ
+  // puts a request on a bank's bus only in the cycle after the request was on
+  // its port stream, so the registered stream terms open the gate in the cycle
+  // of the bus.
   logic             local_ahead;
   logic             remote_ahead;
+  logic [BANKS-1:0] gate_open;
   logic [BANKS-1:0] gate_enable;
 
   assign local_ahead  = local_req_valid & ~local_req_error & (local_req_op == OP_READ || local_req_op == OP_WRITE);
@@ -78,15 +83,22 @@ module spm_clock_root
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      gate_enable[b] = ~rst_n
-                     | (reset_tail != 2'd0)
-                     | (local_ahead && local_req_bank == 3'(b))
-                     | (remote_ahead && remote_req_bank == 3'(b))
-                     | local_bus_valid[b]
-                     | remote_bus_valid[b]
-                     | bank_busy[b]
-                     | ~bank_wcb_empty[b]
-                     | fence_pending;
+      gate_open[b] = (reset_tail != 2'd0)
+                   | (local_ahead && local_req_bank == 3'(b))
+                   | (remote_ahead && remote_req_bank == 3'(b))
+                   | local_bus_valid[b]
+                   | remote_bus_valid[b]
+                   | bank_busy[b]
+                   | ~bank_wcb_empty[b]
+                   | fence_pending;
+    end
+  end
+
+  always_ff @(posedge clk_core_top) begin
+    if (!rst_n) begin
+      gate_enable <= '1;
+    end else begin
+      gate_enable <= gate_open;
     end
   end
 

@@ -50,14 +50,17 @@ module spm_local_port
   input  logic [1:0]                 rsp_status
 );
 
+  localparam int BASE_GROUPS = 4;
+  localparam int GROUP_BITS  = BASE_BITS / BASE_GROUPS;
+
   typedef struct packed {
-    logic [1:0]            op;
-    logic [2:0]            bank;
-    logic [7:0]            line;
-    logic [DATA_BITS-1:0]  wdata;
-    logic [LINE_BYTES-1:0] be;
-    logic [TAG_BITS-1:0]   tag;
-    logic                  error;
+    logic [1:0]             op;
+    logic [2:0]             bank;
+    logic [7:0]             line;
+    logic [DATA_BITS-1:0]   wdata;
+    logic [LINE_BYTES-1:0]  be;
+    logic [TAG_BITS-1:0]    tag;
+    logic [BASE_GROUPS-1:0] base_equal;   // one flag for each six bits of BASE
   } request_t;
 
   typedef struct packed {
@@ -68,10 +71,13 @@ module spm_local_port
   } response_t;
 
   // INGRESS DECODE
-  logic     base_match;
-  request_t incoming;
+  // BASE is compared at the port in groups, and the groups are combined behind
+  // the head register, so that the input budget covers only a six-bit compare.
+  // The request is still judged against the BASE of the cycle it was taken in.
+  logic [BASE_BITS-1:0] request_base;
+  request_t             incoming;
 
-  assign base_match = local_req_addr[ADDR_BITS-1 -: BASE_BITS] == cfg_base;
+  assign request_base = local_req_addr[ADDR_BITS-1 -: BASE_BITS];
 
   always_comb begin
     incoming.op    = local_req_op;
@@ -80,7 +86,9 @@ module spm_local_port
     incoming.wdata = local_req_wdata;
     incoming.be    = local_req_be;
     incoming.tag   = local_req_tag;
-    incoming.error = (local_req_op == OP_RESERVED) || (local_req_op != OP_FENCE && !base_match);
+    for (int g = 0; g < BASE_GROUPS; g++) begin
+      incoming.base_equal[g] = request_base[g * GROUP_BITS +: GROUP_BITS] == cfg_base[g * GROUP_BITS +: GROUP_BITS];
+    end
   end
 
   // INGRESS SKID
@@ -152,7 +160,7 @@ module spm_local_port
   assign req_wdata = in_head.wdata;
   assign req_be    = in_head.be;
   assign req_tag   = in_head.tag;
-  assign req_error = in_head.error;
+  assign req_error = (in_head.op == OP_RESERVED) || (in_head.op != OP_FENCE && !(&in_head.base_equal));
 
   // EGRESS SKID
   response_t out_head;
