@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all test test-model test-function-bank test-function-top top-early-synth clean \
-        signoff signoff-spm_bank signoff-ceiba_spm handoff top-check
+        signoff signoff-spm_bank signoff-ceiba_spm handoff top-check scan-entry-check
 
 all: test
 
@@ -59,8 +59,8 @@ SIGNOFF_BUILD := bank-final bank-views \
                  top-synth top-floorplan top-pdn top-bumps top-scan top-place \
                  top-cts top-grt top-route top-final top-views
 SIGNOFF_JUDGE := signoff-spm_bank signoff-ceiba_spm
-SIGNOFF_OWN   := scan-describe scan-shift xcheck cell-mix idle-power ir-check bank-check \
-                 top-check flat-timing handoff
+SIGNOFF_OWN   := scan-describe scan-shift scan-entry-check xcheck cell-mix idle-power ir-check \
+                 bank-check top-check flat-timing handoff
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_JUDGE) $(SIGNOFF_OWN)
 # The loop calls make through a variable of its own, so that make -n signoff lists the steps
 # and does not run them.
@@ -97,6 +97,36 @@ TOP_CHECK_DB ?= $(firstword $(wildcard $(TOP_BUILD)/final.odb) $(TOP_BUILD)/plac
 top-check: $(TOP_CHECK_DB)
 	openroad -python -no_init -exit scripts/check_floorplan.py --level ceiba_spm \
 	  --db $(TOP_CHECK_DB) --floorplan $(TOP_BUILD)/floorplan.odb
+
+# SCAN ENTRY CHECK
+# The top's functional SDC cuts clk_core paths into the partitions' scan_in pins. This check
+# holds that false path to the partition netlist, and then runs on the hand-written cases under
+# tests/cases/scan_entry, of which only good.v may pass. Each bad case must fail for its reason.
+BANK_NETLIST      ?= build/spm_bank/final.v
+SCAN_ENTRY        := python3 scripts/check_scan_entry.py
+SCAN_ENTRY_CASES  := tests/cases/scan_entry
+SCAN_ENTRY_CHAINS := $(SCAN_ENTRY_CASES)/two.chains
+SCAN_ENTRY_WORK   := build/scan-entry-check
+
+# case, chain description, expected line
+define scan_entry_bad
+	if $(SCAN_ENTRY) --netlist $(SCAN_ENTRY_CASES)/$(1).v --chains $(2) > $(SCAN_ENTRY_WORK)/$(1).log; \
+	  then echo "check_scan_entry.py passed $(1).v"; exit 1; fi
+	grep -F "$(3)" $(SCAN_ENTRY_WORK)/$(1).log
+
+endef
+
+scan-entry-check:
+	@mkdir -p $(SCAN_ENTRY_WORK)
+	$(SCAN_ENTRY) --netlist $(BANK_NETLIST)
+	$(SCAN_ENTRY) --netlist $(SCAN_ENTRY_CASES)/good.v --chains $(SCAN_ENTRY_CHAINS)
+	$(call scan_entry_bad,d_load,$(SCAN_ENTRY_CHAINS),pin D)
+	$(call scan_entry_bad,se_test_mode,$(SCAN_ENTRY_CHAINS),reaches input port test_mode)
+	$(call scan_entry_bad,se_inverted,$(SCAN_ENTRY_CHAINS),1 inversions (odd))
+	$(call scan_entry_bad,se_gate,$(SCAN_ENTRY_CHAINS),not a buffer or inverter)
+	$(call scan_entry_bad,unparsed,$(SCAN_ENTRY_CHAINS),unparsed statement)
+	$(call scan_entry_bad,good,scan/spm_bank.chains,scan_in bits against)
+	$(call scan_entry_bad,missing,$(SCAN_ENTRY_CHAINS),not found)
 
 # HAND-OFF
 # Each level's views as integration takes them, renamed after the level, with one SDC per mode

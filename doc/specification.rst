@@ -674,6 +674,20 @@ kit's clock gate passes only falling edges in OpenSTA while that is held at
 sees no rising edge at the entry latches or the partitions, so the entry
 paths are timed in the flow alone, where ``test_mode`` is free.
 
+In functional mode the top declares the ``clk_core`` paths into the
+partitions' ``scan_in`` pins false, because no functional data can pass
+them. ``make scan-entry-check`` proves this on the partition's final netlist.
+Each ``scan_in`` bit must reach nothing but SI pins of scan flops (``SDFH``
+and ``SDFL``), through buffers and inverters only (``BUFx*``, ``HB*xp67`` and
+``INVx*``). The SE pin of each of those flops must trace back to ``scan_en``
+through the same cells with an even number of inversions, so the flop loads
+its D pin while the top holds ``scan_en`` at 0. The number of bits must also
+match the chain description. Any other load, a cell or statement that the
+check cannot classify, or a missing file fails it. On the final netlist of
+bank-10 each of the 7 bits reaches one SI pin, that of the first flop of its
+chain, through three or four buffers, and each of those SE pins comes from
+``scan_en`` through three or four buffers without inversion.
+
 Floorplan
 ---------
 

@@ -87,6 +87,7 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 | `make model` | the Murphi models of the bank pipeline and the slice messages |
 | `make xcheck` | the four-state power-up simulation in Icarus |
 | `make scan-describe scan-shift` | the chain and phase description and the shift simulation of every chain |
+| `make scan-entry-check` | the proof, on the partition's final netlist, that each `scan_in` pin reaches only scan inputs held off by `scan_en`, which the top's functional false path into those pins rests on |
 | `make cell-mix idle-power ir-check` | the SLVT and hold-buffer shares, idle power and static IR |
 
 `build/` may be a link to a cache folder. The partition's stages are rebuilt
