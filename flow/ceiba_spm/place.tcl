@@ -61,6 +61,14 @@ foreach {master pin} {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L} {
   }
 }
 
+# SETUP REPAIR
+# Bounded, on ideal clocks, so that weak drivers on long paths are sized before the tree.
+# Unbounded, with 1,477 failing endpoints, it had not ended its first pass after 17 minutes
+# (top-02). With the RTL of top-10 few endpoints miss, and three passes are enough.
+set start [clock seconds]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 3 -max_iterations 20
+puts "setup repair took [expr {[clock seconds] - $start}] s"
+
 # LEGALIZATION
 # Repair puts some wire buffers on the straight line across a partition, up
 # to 51 um from the nearest row, beyond the default search of 27 um.
@@ -80,10 +88,6 @@ foreach inst [$block getInsts] {
   }
 }
 if {$open_pins} { error "$open_pins supply pins are on no net" }
-
-# Setup repair waits for the clock tree. An early run of repair_timing here,
-# with ideal clocks and 1,477 failing endpoints, had not finished its first
-# pass after 17 minutes.
 
 # REPORTS
 estimate_parasitics -placement

@@ -61,11 +61,10 @@ module spm_remote_port
   logic [5:0]                   tx_owed;      // flits reserved and not yet pushed
   logic                         space_ok;
   logic                         out_free;     // the skid is empty
-  logic                         base_match;
+  logic [3:0]                   base_equal;
   logic [SLICE_LINE_BITS-1:0]   slice_line;
   logic [3:0]                   in_window;
-  logic                         permitted;
-  logic                         request_error;
+  logic [3:0]                   window_ok;
 
   // RESPONSES
   logic                         header_sent;
@@ -110,22 +109,19 @@ module spm_remote_port
   end
 
   // WINDOW CHECK
-  assign base_match = header_addr[ADDR_BITS-1:16] == cfg_base;
+  // BASE groups and permitted windows are found at admission, against the settings of that
+  // cycle, and are combined behind the head register.
   assign slice_line = header_addr[15:5];
+
+  for (genvar g = 0; g < 4; g++) begin : g_base
+    assign base_equal[g] = header_addr[16 + 6 * g +: 6] == cfg_base[6 * g +: 6];
+  end
 
   for (genvar i = 0; i < 4; i++) begin : g_window
     assign in_window[i] = slice_line >= cfg_win_base[i] && slice_line <= cfg_win_limit[i];
   end
 
-  assign permitted = |(in_window & (is_read ? cfg_win_read : cfg_win_write));
-
-  always_comb begin
-    case (header_op)
-      OP_READ, OP_WRITE: request_error = !base_match || !permitted;
-      OP_FENCE:          request_error = 1'b0;
-      default:           request_error = 1'b1;
-    endcase
-  end
+  assign window_ok = in_window & (is_read ? cfg_win_read : cfg_win_write);
 
   // REQUEST SKID
   // XQ's ready depends on a bank credit from across the spine, so it steers only the head and
@@ -136,7 +132,8 @@ module spm_remote_port
     logic [7:0]            line;
     logic [LINE_BYTES-1:0] be;
     logic [TAG_BITS-1:0]   tag;
-    logic                  error;
+    logic [3:0]            base_equal;
+    logic [3:0]            window_ok;
   } request_t;
 
   request_t             admitted;
@@ -160,7 +157,8 @@ module spm_remote_port
     admitted.line  = header_addr[15:8];
     admitted.be    = header_be;
     admitted.tag   = header_tag;
-    admitted.error = request_error;
+    admitted.base_equal = base_equal;
+    admitted.window_ok  = window_ok;
   end
 
   assign advance    = !req_valid || req_ready;
@@ -232,7 +230,14 @@ module spm_remote_port
   assign req_line  = head.line;
   assign req_be    = head.be;
   assign req_tag   = head.tag;
-  assign req_error = head.error;
+
+  always_comb begin
+    case (head.op)
+      OP_READ, OP_WRITE: req_error = !(&head.base_equal) || !(|head.window_ok);
+      OP_FENCE:          req_error = 1'b0;
+      default:           req_error = 1'b1;
+    endcase
+  end
 
   // RESPONSE ENCODE
   // A read response sends its header first and is taken with its data flit a cycle later.
