@@ -1219,3 +1219,7 @@ Changes after freeze
   behind the head register (top-08, -186.1 ps at placement from
   ``local_req_addr`` into LI's error flag). A request is still judged against
   the ``BASE`` of the cycle in which it was taken.
+- The remote port finds its ``BASE`` groups and permitted windows at
+  admission and combines them behind its head register (top-10, -157.0 ps
+  at placement from the header address into the skid). The check still uses
+  the settings of the admission cycle.
