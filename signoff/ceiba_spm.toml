@@ -59,9 +59,9 @@ model = ["sim/fakeram7_256x32.sv"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "the top chains, their lockup latches, the partitions' scan entry latches and the scan flops are added after synthesis by the flow's own odb script"
+reason = "the top chains, their lockup latches, the partitions' scan entry latches and the scan flops are added after synthesis by the flow's own odb script, which also moves each partition's scan_in pins from the top's scan_in ports onto the entry latches"
 
 [[allow]]
 what = "latch"

@@ -435,7 +435,7 @@ proc add_pad {load} {
   set dbu [$block getDefUnits]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
     -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clock_pad$pads -net_name clock_pad$pads
+    -buffer_name clock_pad$pads -net_name clock_pad_net$pads
   incr pads
 }
 
@@ -496,13 +496,21 @@ puts [format "trunks: %d pads, pin arrivals %s ps" $trunk_pads \
 
 # The top's core registers are then balanced to the partitions' registers, by pads ahead of
 # the core register root, or ahead of every root gate alike.
+# The pads' delay is estimated from two of them, and a gap of 427 ps was left 222 ps short on
+# that estimate (top-10), so the gap is measured again after each chain, up to three times.
 set core_root [dict get $register_roots clk_core]
-set gap [expr {[mean [trunk_arrivals]] + $insertion - [register_mean clk_core]}]
-puts [format "balance: core registers %.1f ps from the partitions' registers" [expr {-$gap * 1e12}]]
-if {$gap > 0} {
-  set core_pads [pad_loads [list [$core_root getName]/A] [$core_root getName]/A clk_core $gap]
-} else {
-  set core_pads [pad_loads [lmap gate $trunk_gates {format %s/CLK $gate}] u_bank0/clk clk_core [expr {-$gap}]]
+set core_pads 0
+for {set round 0} {$round < 3} {incr round} {
+  set gap [expr {[mean [trunk_arrivals]] + $insertion - [register_mean clk_core]}]
+  puts [format "balance: core registers %.1f ps from the partitions' registers" [expr {-$gap * 1e12}]]
+  if {abs($gap) <= 15e-12} {
+    break
+  }
+  if {$gap > 0} {
+    incr core_pads [pad_loads [list [$core_root getName]/A] [$core_root getName]/A clk_core $gap]
+  } else {
+    incr core_pads [pad_loads [lmap gate $trunk_gates {format %s/CLK $gate}] u_bank0/clk clk_core [expr {-$gap}]]
+  }
 }
 
 # In the test modes every top domain runs on scan_clk0 and their crossings are timed, so the
