@@ -280,3 +280,21 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 200
      - 22,323 (first iteration)
      - 10,145
+   * - `top-10-rtl-after-freeze <top-10-rtl-after-freeze.rst>`_
+     - ceiba_spm
+     - placement (a51af7b)
+     - +9.7
+     - 0
+     - +47.7 (SS)
+     - n/a
+     - n/a
+     - 9,714
+   * - `top-10-rtl-after-freeze <top-10-rtl-after-freeze.rst>`_
+     - ceiba_spm
+     - clock tree and repair (a51af7b)
+     - -304.8
+     - -154,454
+     - -357.9 (SS)
+     - n/a
+     - n/a
+     - 10,359
