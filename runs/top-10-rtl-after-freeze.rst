@@ -94,6 +94,46 @@ partition's response flags into XR's arbiter lose that much (-278.3 ps), and XQ'
 far partitions misses by up to 304.8 ps. The tree stage balances XQ and XR against the
 partitions' insertion, and that balance is the next closure item.
 
+Core balance measured again
+---------------------------
+
+The tree stage estimated the balance pads' delay from two pads, and on a51af7b stopped after
+four pads with 222 ps of its 427 ps gap left. From e7381af it measures the gap again after each
+chain, up to three times. The same placed database (a51af7b) was taken through the tree
+stage again as a trial, in its own build folder (``ceiba_spm-p3``)::
+
+    balance: core registers -427.1 ps from the partitions' registers
+    balance: core registers -222.3 ps from the partitions' registers
+    balance: core registers 7.6 ps from the partitions' registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Core registers (ps)
+     - Partition registers (ps)
+     - WNS / TNS after repair (ps)
+     - Hold after repair (ps)
+     - Hold buffers
+   * - a51af7b
+     - 990.1
+     - 1,212.4
+     - -304.8 / -154,454.4
+     - -357.9
+     - 8,340 (6.00% of cell area)
+   * - e7381af (trial)
+     - 1,220.8
+     - 1,213.3
+     - -171.9 / -23,893.2
+     - -147.9
+     - 3,685 (2.67%)
+
+With the balance met, the worst path is the local response handshake, from the
+``local_rsp_ready`` port into the clock gates of LO's skid register (-171.9 ps), and the
+partition buses no longer lead. The trial was stopped before global route, which would have
+run beside the detailed route of a51af7b with too little memory left. The routed top of
+this pass is therefore the a51af7b one, whose tree still has the old balance.
+
 What is not met
 ---------------
 

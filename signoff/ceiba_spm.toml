@@ -165,10 +165,11 @@ from = ["u_regs.u_bridge.cresp_*"]
 reason = "register read data held stable while cack is high, read behind its synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-modes = ["func"]
-reason = "scan paths where a top chain passes between trees; in the functional mode scan_en holds every scan register on its D input, so no SI input is ever captured"
+scheme = "static"
+from = ["u_bank*.local_rsp_op", "u_bank*.remote_rsp_op"]
+to = ["u_local_xr.g_slot[*].value_q", "u_local_xr.rsp_op", "u_remote_xr.g_slot[*].value_q", "u_remote_xr.rsp_op"]
+modes = ["func", "capture"]
+reason = "bit 1 of a partition's response op is tied low inside the partition, as a bank answers only reads and writes (op 0 and 1), so the partition's timing model gives that pin no arc"
 
 [[crossing]]
 scheme = "reset"
