@@ -32,6 +32,15 @@ if {abs($row_area - $cell_area) > 0.5 * $dbu * $dbu} {
 global_connect
 check_supplies $block
 
+# NAME CLASHES
+# The tree stage names its trunk and balance buffers and their output nets alike, and a
+# netlist reader refuses a net named like an instance. Those nets take a suffix.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # DATABASE, DEF AND NETLIST
 save_stage $build/final.odb
 write_def $build/final.def
