@@ -298,3 +298,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - 10,359
+   * - `top-11-credit-top-signoff <top-11-credit-top-signoff.rst>`_
+     - ceiba_spm
+     - detailed route, GDS, full sign-off (3c91adf)
+     - -482.1 (sign-off)
+     - n/a
+     - -133.9 (SS, test modes)
+     - 200
+     - 0
+     - n/a

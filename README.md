@@ -11,21 +11,21 @@ scan with four staggered shift phases.
 ![spm_bank layout](runs/spm_bank.png)
 
 **Status: the partition is signed off; the top is not.** The partition
-(`spm_bank`) with three-entry input queues passes its full `signoff run` in
-all three modes (SIGNOFF PASS, 27 checks, bank-10). The top (`ceiba_spm`) is
-built on that partition's views with the credit return registered at XQ, a
-skid at the remote port, entry latches on the partition chains and XQ held
-to an 80 um centre region. Its clock tree and repair leave it 490.6 ps short
-of 1.0 ns at SS, and its global route leaves 200 overflowing gcells to the
-detailed router (top-08). Its first detailed route ended its first iteration
-with 22,323 violations and was still running when this was written, so the
-top has no GDS, views, full sign-off or flat timing yet (top-09).
-RTL freeze is declared at the commit named under *RTL freeze* in the
-specification; the top's timing still calls for the RTL changes listed there,
-which are made under the freeze rule. `make signoff` has not yet run from a
-clean checkout in one go: its steps were run one at a time on the builds that
-the records name, and CI (`.ci/run`) passed in a clean clone with an empty
-HOME at 9f5810d (7 steps, 21 minutes).
+(`spm_bank`) passes its full `signoff run` in all three modes (SIGNOFF PASS,
+27 checks, bank-10). The top (`ceiba_spm`) has been through every stage to
+GDS and a full `signoff run` once, on the RTL frozen at 3c91adf (top-11): its
+detailed route ended with no violations, and sign-off fails its timing,
+electrical, equivalence and crossing checks, each listed in `signoff/pending`.
+Three RTL changes after freeze, each named with its report, and a bounded
+setup repair at placement bring the placed top to +9.7 ps at SS (top-10).
+After its clock tree that top misses by 304.8 ps, and by 171.9 ps once the
+tree stage balances the core registers to the partitions (trial in top-10).
+Its detailed route had not ended when this was written (top-12), so the
+routed top, its GDS and its sign-off are still those of 3c91adf. No repair
+runs after global route yet, and no ECO stage has run on a routed top.
+`make signoff` has not run from a clean checkout in one go: its steps were
+run one at a time on the builds that the records name. CI (`.ci/run`) passed
+in a clean clone with an empty HOME at 9f5810d (7 steps, 21 minutes).
 
 ## Targets and results
 
@@ -35,15 +35,15 @@ databases use estimated wires and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, setup +7.7 ps, hold +4.3 ps | bank-10 |
-| Sign-off, top | SIGNOFF PASS | not passed: see top-09 | top-09 |
+| Sign-off, top | SIGNOFF PASS | not passed: equiv, crossings, rtl, electrical and slack fail on the routed 3c91adf top | top-11 |
 | Core clock, setup at SS, partition | 1.0 ns | +7.7 ps at sign-off | bank-10 |
-| Core clock, setup at SS, top | 1.0 ns | -490.6 ps after clock tree and repair (root gate enables); -186.1 ps placed, ideal clocks | top-08 |
+| Core clock, setup at SS, top | 1.0 ns | +9.7 ps placed, ideal clocks (a51af7b); -304.8 ps after clock tree and repair, -171.9 ps with the core balance of e7381af (trial); -482.1 ps at sign-off on the routed 3c91adf top, which had no repair after global route | top-10, top-11 |
 | Hold, partition | 8 ps uncertainty | +4.3 ps at sign-off | bank-10 |
-| Hold, top | 8 ps uncertainty | -7.8 ps after clock tree and repair (SS) | top-08 |
+| Hold, top | 8 ps uncertainty | -357.9 ps after clock tree and repair at the partition entry latches (a51af7b), -147.9 ps in the trial; at sign-off on the routed 3c91adf top -84.2 ps (FF, functional) and -133.9 ps (SS, test modes) | top-10, top-11 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
-| Hold buffers, share of cell area | under 10% | partition 3.49% (final), top 3.54% (after the tree) | `make cell-mix`, bank-10, top-08 |
+| Hold buffers, share of cell area | under 10% | partition 3.49% (final), top 3.54% (after the tree, top-08), 6.00% after the a51af7b tree (stage report) | `make cell-mix`, bank-10, top-08; top-10 |
 | SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-10's final and top-08's tree databases |
 | Idle standard-cell power | at most 15% of full load | 3.69% worst partition, 9.90% slice (estimate: the top on its tree database, wires from placement) | `make idle-power` on bank-10 and top-08 |
 | Static IR at 1.25x, functional | 3% per rail | 3.05% VDD, 3.13% VSS, partition 1.28% and 1.34% of that (estimate): **not met** | `make ir-check` on bank-10 and top-08 |
@@ -53,10 +53,10 @@ databases use estimated wires and are estimates.
 | Channels between partitions | at most 12 um | 11.664 um, die 670.464 x 304.020 um | top-08 |
 | Partition cells | about 24,000 | 31,028 at synthesis with 4 WCB entries and 3-entry queues | bank-10 |
 | Top cells | about 16,000 | 48,993 at synthesis (46,014 logic cells, 14,063 flops; the link FIFOs dominate) | `signoff run --only size` at bf7b4e4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at bf7b4e4 (top), bank-10 |
-| Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only coverage` at bf7b4e4 |
-| Global route overflow | 0 | partition 0; top 200 after its tree, handed to the detailed router | bank-10, top-08 |
-| Router violations | 0 | partition 0; top 22,323 after the first iteration, route not finished | bank-10, top-09 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only mutants` at a51af7b (top), bank-10 |
+| Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only coverage` at a51af7b |
+| Global route overflow | 0 | partition 0; top 200 (top-08) and 1,063 (a51af7b), handed to the detailed router | bank-10, top-08, top-10 |
+| Router violations | 0 | partition 0; top 0 after nine iterations (3c91adf) | bank-10, top-11 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
@@ -79,7 +79,7 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 | `make bench` | `signoff run --only design,bench` on the slice testbench |
 | `make bank-place`, `make top-place` | the flow of one level up to placement, one database per stage under `build/` |
 | `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-final`, `make bank-views` | the partition's clock tree, global and detailed route, fill and GDS, and its views (LEF, and Liberty and SPEF at slow, fast and typical, one corner per session) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the same stages of the top, with the partitions as macros (global route hands up to 500 overflow to the detailed router, which keeps its database with any violations, for this first pass) |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the same stages of the top, with the partitions as macros (global route hands up to 1,200 overflowing gcells to the detailed router, which keeps its database with any violations, for this first pass) |
 | `make signoff` | every level rebuilt to GDS, `signoff run` in full at both levels, then every own check below and flat timing, with a tally in `build/make-signoff` (hours; outside CI) |
 | `make handoff` | both levels' hand-off views in `build/handoff/` with a SHA-256 manifest |
 | `make flat-timing` | the top with the eight partition copies, every mode at SS and FF, in sta |
