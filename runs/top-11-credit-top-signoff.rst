@@ -70,3 +70,10 @@ Not reached
 
 The run was still in its DRC, IR, routing, clock, constraint and record checks when this
 record was written, and those results are not given here.
+
+Picture
+-------
+
+``runs/ceiba_spm.png`` is the routed top of this record, drawn from its final DEF by the
+partition's picture script (``make top-picture``). The partitions show as their abstracts,
+with the spine's wiring between the two rows.
