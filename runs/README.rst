@@ -307,3 +307,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 200
      - 0
      - n/a
+   * - `top-12-route-not-converging <top-12-route-not-converging.rst>`_
+     - ceiba_spm
+     - detailed route, stopped (a51af7b)
+     - n/a
+     - n/a
+     - n/a
+     - 1,063
+     - 1,201 (tenth iteration, stopped)
+     - n/a

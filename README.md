@@ -20,8 +20,10 @@ Three RTL changes after freeze, each named with its report, and a bounded
 setup repair at placement bring the placed top to +9.7 ps at SS (top-10).
 After its clock tree that top misses by 304.8 ps, and by 171.9 ps once the
 tree stage balances the core registers to the partitions (trial in top-10).
-Its detailed route had not ended when this was written (top-12), so the
-routed top, its GDS and its sign-off are still those of 3c91adf. No repair
+Its global route left 1,063 overflowing gcells at the XQ piles, and its
+detailed route was stopped after ten iterations at 1,201 violations, as it
+no longer converged (top-12). The routed top, its GDS and its sign-off are
+therefore still those of 3c91adf. No repair
 runs after global route yet, and no ECO stage has run on a routed top.
 `make signoff` has not run from a clean checkout in one go: its steps were
 run one at a time on the builds that the records name. CI (`.ci/run`) passed
