@@ -23,7 +23,9 @@ Sign-off
 --------
 
 ``signoff run signoff/ceiba_spm.toml -j 4`` on that layout (``--out
-build/signoff/ceiba_spm.full``). The checks below had ended when this record was written:
+build/signoff/ceiba_spm.full``) ran for 9,157 s and was then killed by the kernel for memory
+(13 GB), while a CI run in a clean clone took the rest, before it had written its verdict. Its
+results up to then, from its own lines:
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +34,12 @@ build/signoff/ceiba_spm.full``). The checks below had ended when this record was
      - Result
      - Cause
    * - lock, size, structure, design, bench, coverage, grid, lvs, placement, macros, gatesim,
-       power, parasitics, corners, mutants
+       power, parasitics, corners, mutants, constrained, sdc, ir
      - PASS
      -
+   * - antenna, rebuilt, frozen
+     - N/A
+     - the kit has no antenna rules; nothing is listed for the other two
    * - equiv
      - FAIL, 56 of 5,320 macro inputs
      - the partitions' ``scan_in`` pins, which scan insertion moves from the top's ports to the
@@ -59,17 +64,50 @@ build/signoff/ceiba_spm.full``). The checks below had ended when this record was
      - setup -482.1 ps at SS (the root gate enable of top-08), hold up to -84.2 ps at FF on
        XQ's bus into the partitions and -133.9 ps in the test modes on the AHB-to-core
        shadow words; no repair ran after global route
+   * - clocks
+     - FAIL, 6 of 39 items
+     - 3,240 of 14,132 register clock pins over 60 ps of slew at TT (worst 252.3 ps), and the
+       partition entry latches, which the scan ports make port registers, up to 193.6 ps
+       from the port registers' mean clock at SS (limit 50 ps)
+
+DRC, routing, exceptions, levels, goals, faults and record had not reported when the run was
+killed. They were started again in two runs of their own (``--only drc`` and ``--only
+routing,exceptions,levels,goals,faults,record``), whose results are given below where they
+had ended when this record was last written.
 
 The netlist reader of equiv and power first stopped on a net named like an instance
 (``clock_pad030458``), which the tree stage had given to a balance pad and its output net.
-The final stage now renames such nets, and the tree stage gives its pads' nets names of
-their own (e7381af).
+The final stage now renames such nets (871bb5b), and the tree stage gives its pads' nets
+names of their own (e7381af).
 
-Not reached
+Flat timing
 -----------
 
-The run was still in its DRC, IR, routing, clock, constraint and record checks when this
-record was written, and those results are not given here.
+``make flat-timing`` on the final netlists and the top's and partition's SPEF (all eight
+copies linked), each mode at SS and FF::
+
+    mode     corner     setup         TNS failing      hold         TNS failing
+    func     slow      -482.1   -643252.1    6715     -55.8     -1327.0     113
+    func     fast       -41.4     -2058.1     105    -128.3   -262311.9    6987
+    shift    slow      1211.5         0.0       0    -109.2     -2115.9      45
+    shift    fast      1902.9         0.0       0     -40.0      -391.2      42
+    capture  slow      1211.5         0.0       0    -133.9    -16938.8     271
+    capture  fast      1902.9         0.0       0     -46.3     -5478.4     303
+
+Setup at SS agrees with sign-off. Flat hold at FF in the functional mode fails on 6,987
+endpoints against sign-off's 1,078 with the partition's timing model, since the flat run
+counts the endpoints inside the partitions. Which paths those are was not read from the
+report.
+
+Own checks
+----------
+
+On the final databases of this top and of bank-10: ``make top-check`` PASS (outline,
+partitions, channels of 11.664 um, keep-outs, pin sides and layers, supply layers, M7 as the
+top signal layer, 14,063 scan flops with every SE from ``scan_en``); ``make cell-mix`` PASS
+(no SLVT, hold buffers 3.54% of the top's cell area); ``make idle-power`` PASS (worst
+partition 3.69%, slice 10.15% of busy power); ``make handoff`` wrote both levels' views with
+their manifests.
 
 Picture
 -------
