@@ -15,7 +15,10 @@ scan with four staggered shift phases.
 27 checks, bank-10). The top (`ceiba_spm`) has been through every stage to
 GDS and a full `signoff run` once, on the RTL frozen at 3c91adf (top-11): its
 detailed route ended with no violations, and sign-off fails its timing,
-electrical, equivalence and crossing checks, each listed in `signoff/pending`.
+clock, electrical, equivalence and crossing checks, each listed in
+`signoff/pending`. That run was killed for memory before its DRC, routing,
+exception, level, goal, fault and record checks had reported, and those were
+started again in runs of their own.
 Three RTL changes after freeze, each named with its report, and a bounded
 setup repair at placement bring the placed top to +9.7 ps at SS (top-10).
 After its clock tree that top misses by 304.8 ps, and by 171.9 ps once the
@@ -27,7 +30,7 @@ therefore still those of 3c91adf. No repair
 runs after global route yet, and no ECO stage has run on a routed top.
 `make signoff` has not run from a clean checkout in one go: its steps were
 run one at a time on the builds that the records name. CI (`.ci/run`) passed
-in a clean clone with an empty HOME at 9f5810d (7 steps, 21 minutes).
+in a clean clone with an empty HOME at dced846 (7 steps, 21 minutes).
 
 ## Targets and results
 
