@@ -54,8 +54,9 @@ First review
        unknown, so a bank's root gate can stay closed through reset. Random
        WCB and response valids survive, since the scan flop has no reset pin.
      - serious
-     - Every root-gate and clock-gate enable includes the domain's
-       synchronized reset, and root gates stay open for two cycles after it.
+     - Every clock-gate enable includes the domain's synchronized reset. The
+       root gates' enables are registers that are set from the second cycle
+       of a core reset and stay set for three cycles after it.
      - ``make xcheck``, in which Icarus starts every flop and clock-gate latch
        unknown. ``+test=reset_core``, a core reset in mid-traffic.
    * - DR-3

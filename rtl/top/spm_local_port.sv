@@ -74,10 +74,15 @@ module spm_local_port
   // BASE is compared at the port in groups, and the groups are combined behind
   // the head register, so that the input budget covers only a six-bit compare.
   // The request is still judged against the BASE of the cycle it was taken in.
-  logic [BASE_BITS-1:0] request_base;
-  request_t             incoming;
+  logic [BASE_BITS-1:0]   request_base;
+  logic [BASE_GROUPS-1:0] base_equal;
+  request_t               incoming;
 
   assign request_base = local_req_addr[ADDR_BITS-1 -: BASE_BITS];
+
+  for (genvar g = 0; g < BASE_GROUPS; g++) begin : g_base
+    assign base_equal[g] = request_base[g * GROUP_BITS +: GROUP_BITS] == cfg_base[g * GROUP_BITS +: GROUP_BITS];
+  end
 
   always_comb begin
     incoming.op    = local_req_op;
@@ -86,9 +91,7 @@ module spm_local_port
     incoming.wdata = local_req_wdata;
     incoming.be    = local_req_be;
     incoming.tag   = local_req_tag;
-    for (int g = 0; g < BASE_GROUPS; g++) begin
-      incoming.base_equal[g] = request_base[g * GROUP_BITS +: GROUP_BITS] == cfg_base[g * GROUP_BITS +: GROUP_BITS];
-    end
+    incoming.base_equal = base_equal;
   end
 
   // INGRESS SKID
