@@ -15,8 +15,8 @@ scan with four staggered shift phases.
 27 checks, bank-10). The top (`ceiba_spm`) has been through every stage to
 GDS and a full `signoff run` once, on the RTL frozen at 3c91adf (top-11): its
 detailed route ended with no violations, and sign-off fails its timing,
-clock, electrical, equivalence and crossing checks, each listed in
-`signoff/pending`. That run was killed for memory before its DRC, routing,
+clock, electrical, equivalence, RTL comparison and crossing checks, each
+listed in `signoff/pending`. That run was killed for memory before its DRC, routing,
 exception, level, goal, fault and record checks had reported, and those were
 started again in runs of their own.
 Three RTL changes after freeze, each named with its report, and a bounded
@@ -26,10 +26,11 @@ tree stage balances the core registers to the partitions (trial in top-10).
 Its global route left 1,063 overflowing gcells at the XQ piles, and its
 detailed route was stopped after ten iterations at 1,201 violations, as it
 no longer converged (top-12). The routed top, its GDS and its sign-off are
-therefore still those of 3c91adf. No repair
-runs after global route yet, and no ECO stage has run on a routed top.
-`make signoff` has not run from a clean checkout in one go: its steps were
-run one at a time on the builds that the records name. CI (`.ci/run`) passed
+therefore still those of 3c91adf (built at 871bb5b), while the stages at this
+commit build the top with the changes after freeze, which has not reached
+GDS. No repair runs after global route yet, and no ECO stage has run on a
+routed top. `make signoff` has not run from a clean checkout in one go: its
+steps were run one at a time on the builds that the records name. CI (`.ci/run`) passed
 in a clean clone with an empty HOME at dced846 (7 steps, 21 minutes).
 
 ## Targets and results
