@@ -106,8 +106,19 @@ On the final databases of this top and of bank-10: ``make top-check`` PASS (outl
 partitions, channels of 11.664 um, keep-outs, pin sides and layers, supply layers, M7 as the
 top signal layer, 14,063 scan flops with every SE from ``scan_en``); ``make cell-mix`` PASS
 (no SLVT, hold buffers 3.54% of the top's cell area); ``make idle-power`` PASS (worst
-partition 3.69%, slice 10.15% of busy power); ``make handoff`` wrote both levels' views with
-their manifests.
+partition 3.69%, slice 10.15% of busy power); ``make scan-describe scan-shift`` on the final
+databases PASS at both levels, and the damaged copies fail as designed; ``make handoff`` wrote
+both levels' views with their manifests. ``make ir-check`` FAIL in the functional mode, with
+the top's routed wires now in::
+
+    functional VDD spm_bank   1.275% of at most 0.75%  FAIL
+    functional VDD ceiba_spm  2.079% of at most 2.25%  PASS
+    functional VDD together   3.354% of at most 3.00%  FAIL
+    functional VSS together   3.051% of at most 3.00%  FAIL
+    shift      VDD together   0.670% of at most 3.00%  PASS
+    shift      VSS together   0.729% of at most 3.00%  PASS
+
+Sign-off's own ir check passed on the same layout with its ideal supplies at the bumps.
 
 Picture
 -------
