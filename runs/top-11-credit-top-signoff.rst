@@ -73,7 +73,8 @@ results up to then, from its own lines:
 DRC, routing, exceptions, levels, goals, faults and record had not reported when the run was
 killed. They were started again in two runs of their own (``--only drc`` and ``--only
 routing,exceptions,levels,goals,faults,record``). DRC passed there (3 of 3 items, 4,323 s on
-eight workers). The other run had not reported when this record was last written.
+eight workers). Its notes say that the deck ran on 422 of the die's 2,108 windows, and that
+559,645 markers in 16 rules that stock blocks break too were not judged. The other run had not reported when this record was last written.
 
 The netlist reader of equiv and power first stopped on a net named like an instance
 (``clock_pad030458``), which the tree stage had given to a balance pad and its output net.
