@@ -74,7 +74,12 @@ DRC, routing, exceptions, levels, goals, faults and record had not reported when
 killed. They were started again in two runs of their own (``--only drc`` and ``--only
 routing,exceptions,levels,goals,faults,record``). DRC passed there (3 of 3 items, 4,323 s on
 eight workers). Its notes say that the deck ran on 422 of the die's 2,108 windows, and that
-559,645 markers in 16 rules that stock blocks break too were not judged. The other run had not reported when this record was last written.
+559,645 markers in 16 rules that stock blocks break too were not judged. In the other run,
+routing (6 of 6 items, 7,108 s), exceptions (3 of 3) and levels passed, and faults was N/A
+with no fault listed. Goals ended in ERROR there, since that run had no bench to measure the
+accept rates and read latency from, so the goals were not judged on this top. Record ended in
+ERROR because ``runs/signoff.csv`` has no row for ``ceiba_spm``: no full run with
+``--record`` has completed on the top.
 
 The netlist reader of equiv and power first stopped on a net named like an instance
 (``clock_pad030458``), which the tree stage had given to a balance pad and its output net.

@@ -18,8 +18,9 @@ detailed route ended with no violations, and sign-off fails its timing,
 clock, electrical, equivalence, RTL comparison and crossing checks, each
 listed in `signoff/pending`. That run was killed for memory before its DRC, routing,
 exception, level, goal, fault and record checks had reported. They were
-started again in runs of their own: DRC passed, and the others had not
-reported when this was written.
+started again in runs of their own: DRC, routing, exceptions and levels
+passed, goals were not judged, and record fails, since no full run with
+`--record` has completed on the top.
 Three RTL changes after freeze, each named with its report, and a bounded
 setup repair at placement bring the placed top to +9.7 ps at SS (top-10).
 After its clock tree that top misses by 304.8 ps, and by 171.9 ps once the
