@@ -58,10 +58,10 @@ model = ["sim/fakeram7_256x32.sv"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top chains, their lockup latches, the partitions' scan entry latches and the scan flops are added after synthesis by the flow's own odb script, which also moves each partition's scan_in pins from the top's scan_in ports onto the entry latches"
+reason = "the top chains, their lockup latches, the partitions' scan entry latches and the scan flops are added after synthesis by the flow's own odb script, which also moves each partition's scan_in pins from the top's scan_in ports onto the entry latches. Those pins are held at 0 in the comparison: inside the partition each reaches only the scan input of its chain's first flop, which scan_en = 0 holds on its functional input (make scan-entry-check)"
 
 [[allow]]
 what = "latch"
