@@ -175,8 +175,8 @@ module spm_local_port
   logic      out_take;
   logic      out_advance;
   logic      out_skid_next;
-  logic      out_head_load;
-  logic      out_skid_load;
+  logic      out_head_open;
+  logic      out_skid_open;
 
   always_comb begin
     returned.op     = rsp_op;
@@ -190,8 +190,13 @@ module spm_local_port
   assign out_take      = rsp_valid & out_ready;
   assign out_advance   = ~out_head_valid | local_rsp_ready;
   assign out_skid_next = ~out_advance & (out_skid_valid | out_take);
-  assign out_head_load = out_advance & (out_skid_valid | out_take);
-  assign out_skid_load = ~out_advance & out_take;
+
+  // The gate enables leave out local_rsp_ready, which arrives late in the
+  // cycle from the port. The head register holds through its own enable, and
+  // the skid register takes every accepted response, since it is read only
+  // while its valid flag is set and no response is accepted then.
+  assign out_head_open = out_skid_valid | out_take;
+  assign out_skid_open = out_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,20 +217,22 @@ module spm_local_port
 
   spm_clock_gate u_out_head_gate (
     .clk         (clk),
-    .enable      (out_head_load | ~rst_n),
+    .enable      (out_head_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_head_clk)
   );
 
   spm_clock_gate u_out_skid_gate (
     .clk         (clk),
-    .enable      (out_skid_load | ~rst_n),
+    .enable      (out_skid_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_skid_clk)
   );
 
   always_ff @(posedge out_head_clk) begin
-    out_head <= out_skid_valid ? out_skid : returned;
+    if (out_advance) begin
+      out_head <= out_skid_valid ? out_skid : returned;
+    end
   end
 
   always_ff @(posedge out_skid_clk) begin
