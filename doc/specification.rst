@@ -1223,3 +1223,9 @@ Changes after freeze
   admission and combines them behind its head register (top-10, -157.0 ps
   at placement from the header address into the skid). The check still uses
   the settings of the admission cycle.
+- LO's clock gates no longer take ``local_rsp_ready`` in their enables
+  (top-10, -171.9 ps after the tree from the port into the skid register's
+  gate). The head register's gate opens whenever a response is taken or the
+  skid is full, and the register holds through its own enable while the
+  port is stalled. The skid register takes every accepted response. The
+  port's handshake and latency are unchanged.
