@@ -1393,7 +1393,65 @@ module ceiba_spm_tb;
         for (int delay = 0; delay <= 6; delay += 6)
           two_fence_entry_case(bank, delay, gap);
 
+    for (int bank = 0; bank < 8; bank++)
+      read_stream_flush_case(bank);
+
     sweep();
+  endtask
+
+  // Steady local reads of one bank while a FLUSH drains a lone partial
+  // entry there. Reads take the SRAM ahead of the write-back until it has
+  // lost WRITEBACK_PATIENCE SRAM cycles to them, and the count starts again
+  // after its read, so its read and its write each leave a one-cycle gap in
+  // the stream of read responses, with at least that many responses between
+  // the two gaps.
+  task automatic read_stream_flush_case(input int bank);
+    int target;
+    int lines [$];
+    int read_tags [$];
+    int gaps [$];
+    int tag;
+
+    target = line_in_bank(bank, 170);
+    lines.push_back(target);
+    for (int i = 0; i < 8; i++)
+      lines.push_back(line_in_bank(bank, 171 + i));
+    preload(lines);
+    drain_idle();
+    send(PORT_LOCAL, OP_WRITE, target, random_data(), 32'h0000_0f00);
+    quiesce(2000);
+
+    fork
+      for (int i = 0; i < 64; i++) begin
+        while (local_queue.size() >= 2)
+          @(posedge clk_core);
+        submit(PORT_LOCAL, OP_READ, line_addr(line_in_bank(bank, 171 + i % 8)), '0, '0, 1'b0, 4'b0000, tag);
+        read_tags.push_back(tag);
+      end
+      begin
+        repeat (16) @(posedge clk_core);
+        reg_write(REG_FLUSH, 32'h1);
+      end
+    join
+    quiesce(3000);
+
+    // gaps in the responses, by the index of the response after each
+    for (int i = 1; i < read_tags.size(); i++) begin
+      int step;
+      step = int'((responses[PORT_LOCAL][read_tags[i]].time_done -
+                   responses[PORT_LOCAL][read_tags[i - 1]].time_done) / core_period);
+      for (int missing = 1; missing < step; missing++)
+        gaps.push_back(i);
+    end
+    if (gaps.size() == 2)
+      $display("NOTE bank %0d: %0d read responses between the SRAM cycles of a FLUSH-driven read-modify-write",
+               bank, gaps[1] - gaps[0]);
+    if (gaps.size() != 2)
+      fail($sformatf("bank %0d: steady reads beside a FLUSH-driven read-modify-write left %0d gaps in their responses, expected its read and its write",
+                     bank, gaps.size()));
+    else if (gaps[1] - gaps[0] < WRITEBACK_PATIENCE)
+      fail($sformatf("bank %0d: a read-modify-write took the SRAM again after %0d reads, before its patience of %0d SRAM cycles",
+                     bank, gaps[1] - gaps[0], WRITEBACK_PATIENCE));
   endtask
 
   // A partial write to a target line sits alone in a buffer entry, after
