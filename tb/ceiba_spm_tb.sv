@@ -997,6 +997,42 @@ module ceiba_spm_tb;
     quiesce(2000);
   endtask
 
+  // A lone partial write leaves an entry whose idle write-back becomes due
+  // about 64 cycles after the bank's last request. Two more local writes to
+  // the line, back to back, are sent so that the first reaches the bank
+  // within a few cycles of that point. No write-back may start in the cycle
+  // in which a write to its line is granted, and the grant ends the idle
+  // time. So if the first write is taken at once, no write-back of the line
+  // is under way and the second must be taken at once too.
+  task automatic idle_start_write_case(input int bank, input int offset);
+    int line;
+    int first_tag;
+    int second_tag;
+    int first_latency;
+    int second_latency;
+
+    line = line_in_bank(bank, 116);
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), '1);
+    drain_idle();
+    send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h00ff_0000);
+    quiesce(2000);
+    repeat (54 + offset) @(posedge clk_core);
+    submit(PORT_LOCAL, OP_WRITE, line_addr(line), random_data(), 32'h0ff0_0000, 1'b0, 4'b0000, first_tag);
+    submit(PORT_LOCAL, OP_WRITE, line_addr(line), random_data(), 32'h0000_0ff0, 1'b0, 4'b0000, second_tag);
+    quiesce(2000);
+
+    first_latency = int'((responses[PORT_LOCAL][first_tag].time_done -
+                          outstanding[PORT_LOCAL][first_tag].accept_time) / core_period);
+    second_latency = int'((responses[PORT_LOCAL][second_tag].time_done -
+                           outstanding[PORT_LOCAL][second_tag].accept_time) / core_period);
+    if (first_latency == 8 && second_latency != 8)
+      fail($sformatf("bank %0d: a write right behind a write taken at once to line %0d took %0d cycles, so a write-back started in the first write's grant cycle",
+                     bank, line, second_latency));
+    repeat (150) @(posedge clk_core);
+    send(PORT_REMOTE, OP_READ, line, '0, '0);
+    quiesce(2000);
+  endtask
+
   task automatic run_ordering();
     int line;
     int latency;
@@ -1049,6 +1085,11 @@ module ceiba_spm_tb;
       send(PORT_LOCAL, OP_READ, line, '0, '0);
       quiesce(2000);
     end
+
+    // two local writes to other words of the line as its idle write-back falls due
+    for (int bank = 0; bank < 8; bank++)
+      for (int offset = 0; offset <= 6; offset++)
+        idle_start_write_case(bank, offset);
 
     // a write granted in the cycle that a direct write-back is selected
     for (int bank = 0; bank < 8; bank++) begin
