@@ -162,10 +162,14 @@ puts [join $trunk_report "\n"]
 # halving its registers along the longer side of their box, and each copy drives its group
 # from beside it. Ungated registers and lockup latches get a buffer for each group in the same
 # way, so every register sits one cell below the tree that is built on the root net alone.
+# A group is also halved while its box is more than 20 um across (half perimeter): a gate copy
+# alone drove 16 registers spread over up to 147 um in top-11, and 3,240 register clock pins
+# there had more than 60 ps of slew at TT.
 set group_size 16
+set ::group_span [expr {20 * $dbu}]
 
 proc split_group {pins size} {
-  if {[llength $pins] <= $size} {
+  if {[llength $pins] <= 1} {
     return [list $pins]
   }
   set located {}
@@ -177,6 +181,9 @@ proc split_group {pins size} {
   set ys [lmap entry $located {lindex $entry 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $width + $height <= $::group_span} {
+    return [list $pins]
+  }
   set located [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $located]
   set half [expr {[llength $located] / 2}]
   set pins [lmap entry $located {lindex $entry 2}]
