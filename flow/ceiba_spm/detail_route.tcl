@@ -10,10 +10,14 @@ if {![grt::have_routes]} {
 # there. M8 and M9 hold the supply mesh only.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The top's router runs on eight threads, pinned, as the longest stage of the flow.
+# The top's router runs on eight threads, pinned, as the longest stage of the flow. It stops
+# after its twelfth iteration: the top of top-12 still had 1,201 violations after ten, at five
+# minutes an iteration and 4 to 7% fewer each time, where the top of top-11 was clean after
+# nine. What is left then stays in the database and in route.rpt.
 set_thread_count 8
 set start [clock seconds]
-detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter 12
 puts "detailed route took [expr {[clock seconds] - $start}] s"
 
 # CHECKS
