@@ -1,0 +1,95 @@
+top-13: both levels rebuilt from a clean build folder, with LO's gates and the split groups
+========================================================================================
+
+The build cache of the earlier passes was lost, so both levels were built again from an empty
+``build/`` by ``make``, the partition first (``make bank-final bank-views``) and the top from
+its views. Two changes went in ahead of the top: LO's clock gates without ``local_rsp_ready``
+(f2b15ba), the worst path after the tree in top-10, and clock gate groups that are also split
+by their width (a381031), for the clock slew of top-11. A trial top on early partition views
+judged both before the top that counts was built.
+
+The partition
+-------------
+
+``make bank-final bank-views`` took the partition from synthesis to its views in about two
+hours on four threads. The partition's inputs have not changed since the sign-off of bank-10,
+and the rebuilt partition matches it::
+
+    route.log   Total wire length = 204894 um.      bank-10 record: wire_length_um 204895
+    synth_stat  31033 cells (five of them SRAMs)    bank-10 record: synth_cells 31028
+
+LO's clock gates
+----------------
+
+In top-10 the worst path after the tree and repair ran from the ``local_rsp_ready`` port into
+the clock gate of LO's skid register (-171.9 ps). That port arrives 450 ps into the cycle, and
+a clock gate is clocked ahead of the registers that it drives. From f2b15ba the head register's
+gate opens whenever a response is taken or the skid is full, the register holds through its own
+enable while the port is stalled, and the skid register takes every accepted response. The
+bench passed (21 of 21) and ``make xcheck`` passed. On the merged bench of 6d1cb09 the top's
+mutants are 26 of 30 and 16 of 20 in control, with the same survivors as before
+(``signoff run --only lock,design,bench,mutants -j 4`` at b47d9c5, 898 s).
+
+Gate groups split by width
+--------------------------
+
+Each clock gate copy drives its group of registers from beside it. In top-11 a group could
+spread over 147 um, and 3,240 register clock pins had more than 60 ps of slew at TT. From
+a381031 a group is halved while its box is more than 20 um across (half perimeter), as well as
+while it has more than 16 registers. The tree stage's log on the trial::
+
+    clk_core: 40 clock gates, 1226 copies added, 818 ungated sinks in 82 groups
+    clk_link: 18 clock gates, 795 copies added, 74 ungated sinks in 11 groups
+    clk_ahb: 2 clock gates, 12 copies added, 67 ungated sinks in 12 groups
+
+That is 2,033 gate copies, against 982 gates in all on the top of top-11.
+
+Trial on early partition views
+------------------------------
+
+The trial (``build/ceiba_spm-t``) took the partition's views from its clock tree database, with
+wires estimated from placement, so that the top could start while the partition was routed.
+Its figures show the trend only, since the top that counts reads the routed partition's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at SS / FF (ps)
+     - Other
+   * - placed
+     - -0.1 / -0.1
+     - +37.9 / +11.2
+     -
+   * - tree, before repair
+     - -305.2 / -118,971.2
+     - -236.2 / -113.7
+     - balance: -488.1, -143.5, then +16.5 ps
+   * - tree, after repair
+     - -242.3 / -59,300.5
+     - -86.7 / -81.9
+     - 7,615 hold buffers, 5.14% of cell area
+   * - global route
+     -
+     -
+     - 844 overflowing gcells after 2,471 s
+
+After repair every failing path runs from XQ's buses or the core reset register into a
+partition's pins, at the far partitions first (-242.3 ps at ``u_bank3/remote_req_op[0]``,
+-226.1 ps at ``u_bank2/rst_n``). The congestion report puts 229 of its 360 markers at
+y = 100 to 110 um, the south row's pin edge facing the spine, and most of them at x = 290 to
+300 um and 330 to 350 um, over the pin edge of ``u_bank5`` and the channel between ``u_bank5``
+and ``u_bank6``.
+
+The top
+-------
+
+``make top-place`` and the later stages at 1ece357 built the top from the routed partition's
+views (``build/ceiba_spm``). Placed, with ideal clocks, 5% derates and 30 ps of uncertainty::
+
+    slow   setup WNS      0.2 ps  TNS        0.0 ps  hold WNS     38.6 ps
+    fast   setup WNS     90.8 ps  TNS        0.0 ps  hold WNS     16.9 ps
+
+CI (``.ci/run``) passed in a clean clone of 1ece357 with an empty HOME: 7 steps, 0 failed,
+32 minutes, beside the top's tree stage and the partition's sign-off on the same machine.
