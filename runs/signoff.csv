@@ -13,7 +13,7 @@ spm_bank,excepted_endpoints,0
 spm_bank,exceptions,6
 spm_bank,hold_slack_ns,0.004347
 spm_bank,period_ns,1
-spm_bank,power_mw,19.2734
+spm_bank,power_mw,19.2731
 spm_bank,setup_slack_ns,0.007656
 spm_bank,synth_cells,31028
 spm_bank,timed_endpoints,43436

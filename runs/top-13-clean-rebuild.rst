@@ -93,3 +93,14 @@ views (``build/ceiba_spm``). Placed, with ideal clocks, 5% derates and 30 ps of 
 
 CI (``.ci/run``) passed in a clean clone of 1ece357 with an empty HOME: 7 steps, 0 failed,
 32 minutes, beside the top's tree stage and the partition's sign-off on the same machine.
+
+The partition's sign-off on the rebuild
+---------------------------------------
+
+``make signoff-spm_bank`` (``-j 4 --record``, started at b47d9c5) on the rebuilt partition::
+
+    SIGNOFF PASS spm_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+It took 4,616 s. Setup +7.7 ps and hold +4.3 ps are those of bank-10. Of the 19 recorded
+figures only the power changed, from 19.2734 to 19.2731 mW, since the bench's workload run
+now holds the cases of 37bbf92 and 6d1cb09.
