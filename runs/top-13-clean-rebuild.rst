@@ -104,3 +104,30 @@ The partition's sign-off on the rebuild
 It took 4,616 s. Setup +7.7 ps and hold +4.3 ps are those of bank-10. Of the 19 recorded
 figures only the power changed, from 19.2734 to 19.2731 mW, since the bench's workload run
 now holds the cases of 37bbf92 and 6d1cb09.
+
+After the tree and repair (``cts.rpt``, ``cts_paths.rpt``, ``cts_cells.rpt``)::
+
+    slow   setup WNS   -150.7 ps  TNS   -21066.5 ps  hold WNS   -111.0 ps
+    fast   setup WNS      0.0 ps  TNS        0.0 ps  hold WNS   -146.1 ps
+    -150.7   4  u_remote_xq.bus_line[3]$_DFF_P_/QN   u_bank3/remote_req_line[3]
+    hold buffers 7001, area 510.4 um2 (4.77% of cell area)
+
+The core balance took three pad chains (-295.2, -109.7, then -14.8 ps from the partitions'
+registers). Setup is 21.2 ps better than the trial of top-10 (-171.9 ps), and LO's gates are
+off the list: every failing path runs from XQ's buses into the far partitions. Hold repair
+stopped at the partition entry latches (``scan_entry_0_2/D``, -146.1 ps at FF, RSZ-0064), as
+in top-10, and repaired every other endpoint.
+
+The global route (``grt_overflow.rpt``, 2,175 s) handed 525 overflowing gcells to the detailed
+router::
+
+    M2   1786291   607313   34.00%   2 / 0 / 323
+    M4   2234070   880655   39.42%   2 / 0 /  90
+    Total                   26.98%   6 / 8 / 525
+
+Of the congestion report's overflow, 261 gcells belong to a single net, ``net23109``, between
+two placement repair buffers in the channels either side of ``u_bank2`` (x = 342.5 and
+503.3 um, y = 240 um), routed straight across the partition, where no horizontal layer is
+free. The rest lies in the spine (166) and at the south row's pin edge (93). At global route
+the slack reads -175.6 ps at SS (``local_req_wdata[215]`` into LI's head register, then XQ's
+bus into ``u_bank3``) and hold -162.2 ps at FF, with no repair after the tree.
