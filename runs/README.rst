@@ -316,3 +316,30 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 1,063
      - 1,201 (tenth iteration, stopped)
      - n/a
+   * - `top-13-clean-rebuild <top-13-clean-rebuild.rst>`_ (partition)
+     - spm_bank
+     - sign-off, rebuilt from a clean build folder (b47d9c5)
+     - +7.7
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 5,278
+   * - `top-13-clean-rebuild <top-13-clean-rebuild.rst>`_ (trial)
+     - ceiba_spm
+     - global route, early partition views (a381031)
+     - -242.3 (after tree)
+     - -59,300.5
+     - -86.7 (SS)
+     - 844
+     - n/a
+     - 10,796
+   * - `top-13-clean-rebuild <top-13-clean-rebuild.rst>`_
+     - ceiba_spm
+     - global route (1ece357)
+     - -175.6
+     - -53,630.6
+     - -162.2 (FF)
+     - 525
+     - n/a
+     - 10,696
