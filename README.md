@@ -12,28 +12,26 @@ scan with four staggered shift phases.
 
 **Status: the partition is signed off; the top is not.** The partition
 (`spm_bank`) passes its full `signoff run` in all three modes (SIGNOFF PASS,
-27 checks, bank-10). The top (`ceiba_spm`) has been through every stage to
-GDS and a full `signoff run` once, on the RTL frozen at 3c91adf (top-11): its
-detailed route ended with no violations, and sign-off fails its timing,
-clock, electrical, equivalence, RTL comparison and crossing checks, each
-listed in `signoff/pending`. That run was killed for memory before its DRC, routing,
-exception, level, goal, fault and record checks had reported. They were
-started again in runs of their own: DRC, routing, exceptions and levels
-passed, goals were not judged, and record fails, since no full run with
-`--record` has completed on the top.
-Three RTL changes after freeze, each named with its report, and a bounded
-setup repair at placement bring the placed top to +9.7 ps at SS (top-10).
-After its clock tree that top misses by 304.8 ps, and by 171.9 ps once the
-tree stage balances the core registers to the partitions (trial in top-10).
-Its global route left 1,063 overflowing gcells at the XQ piles, and its
-detailed route was stopped after ten iterations at 1,201 violations, as it
-no longer converged (top-12). The routed top, its GDS and its sign-off are
-therefore still those of 3c91adf (built at 871bb5b), while the stages at this
-commit build the top with the changes after freeze, which has not reached
-GDS. No repair runs after global route yet, and no ECO stage has run on a
-routed top. `make signoff` has not run from a clean checkout in one go: its
-steps were run one at a time on the builds that the records name. CI (`.ci/run`) passed
-in a clean clone with an empty HOME at dced846 (7 steps, 21 minutes).
+27 checks). It was rebuilt from an empty build folder by `make bank-final
+bank-views` and signed off again by `make signoff-spm_bank` with the same
+figures as bank-10 (top-13).
+
+The top (`ceiba_spm`) reached GDS and a full `signoff run` once, on the RTL
+frozen at 3c91adf (top-11), and failed its timing, clock and electrical checks
+there. Four RTL changes after freeze, each named with its report, have been
+made since (top-10, top-13). The top at this commit, built by `make` from the
+routed partition's views, is placed at +0.2 ps at SS and misses by 150.7 ps
+after its tree and repair, on XQ's buses into the far partitions. Hold repair
+stops at the partition entry latches (-146.1 ps at FF). Its global route hands
+525 overflowing gcells to the detailed router, half of them on one net routed
+across a partition (top-13). Its detailed route, fill, GDS and sign-off are the
+next results of top-13. Until they land, the routed top and its sign-off are
+those of 3c91adf. No repair runs after global route yet, and no ECO stage has
+run on a routed top.
+
+`make signoff` has not run from a clean checkout in one go: its steps were run
+one at a time on the builds that the records name. CI (`.ci/run`) passed in a
+clean clone with an empty HOME at 1ece357 (7 steps, 32 minutes).
 
 ## Targets and results
 
@@ -42,16 +40,16 @@ databases use estimated wires and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, setup +7.7 ps, hold +4.3 ps | bank-10 |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, setup +7.7 ps, hold +4.3 ps | bank-10, again on the rebuild of top-13 |
 | Sign-off, top | SIGNOFF PASS | not passed: equiv, crossings, rtl, electrical and slack fail on the routed 3c91adf top | top-11 |
 | Core clock, setup at SS, partition | 1.0 ns | +7.7 ps at sign-off | bank-10 |
-| Core clock, setup at SS, top | 1.0 ns | +9.7 ps placed, ideal clocks (a51af7b); -304.8 ps after clock tree and repair, -171.9 ps with the core balance of e7381af (trial); -482.1 ps at sign-off on the routed 3c91adf top, which had no repair after global route | top-10, top-11 |
+| Core clock, setup at SS, top | 1.0 ns | +0.2 ps placed, ideal clocks; -150.7 ps after clock tree and repair; -175.6 ps at global route (1ece357); -482.1 ps at sign-off on the routed 3c91adf top, which had no repair after global route | top-13, top-11 |
 | Hold, partition | 8 ps uncertainty | +4.3 ps at sign-off | bank-10 |
-| Hold, top | 8 ps uncertainty | -357.9 ps after clock tree and repair at the partition entry latches (a51af7b), -147.9 ps in the trial; at sign-off on the routed 3c91adf top -84.2 ps (FF, functional) and -133.9 ps (SS, test modes) | top-10, top-11 |
+| Hold, top | 8 ps uncertainty | -146.1 ps at FF after clock tree and repair, at the partition entry latches only (1ece357); at sign-off on the routed 3c91adf top -84.2 ps (FF, functional) and -133.9 ps (SS, test modes) | top-13, top-11 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
-| Hold buffers, share of cell area | under 10% | partition 3.49% (final), top 3.54% (after the tree, top-08), 6.00% after the a51af7b tree (stage report) | `make cell-mix`, bank-10, top-08; top-10 |
+| Hold buffers, share of cell area | under 10% | partition 3.49% (final), top 3.54% (after the tree, top-08), 4.77% after the 1ece357 tree (stage report) | `make cell-mix`, bank-10, top-08; top-13 |
 | SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-10's final and top-08's tree databases |
 | Idle standard-cell power | at most 15% of full load | 3.69% worst partition, 10.15% slice (routed 3c91adf top) | `make idle-power` on bank-10 and top-11 |
 | Static IR at 1.25x, functional | 3% per rail | 3.35% VDD, 3.05% VSS, partition 1.28% and 1.34% of that: **not met** | `make ir-check` on bank-10 and top-11 |
@@ -61,9 +59,9 @@ databases use estimated wires and are estimates.
 | Channels between partitions | at most 12 um | 11.664 um, die 670.464 x 304.020 um | top-08 |
 | Partition cells | about 24,000 | 31,028 at synthesis with 4 WCB entries and 3-entry queues | bank-10 |
 | Top cells | about 16,000 | 48,993 at synthesis (46,014 logic cells, 14,063 flops; the link FIFOs dominate) | `signoff run --only size` at bf7b4e4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only lock,design,bench,mutants` at 6d1cb09 (top), bank-10 |
-| Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only coverage` at a51af7b |
-| Global route overflow | 0 | partition 0; top 200 (top-08) and 1,063 (a51af7b), handed to the detailed router | bank-10, top-08, top-10 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only lock,design,bench,mutants` at b47d9c5 (top), `make signoff-spm_bank` at b47d9c5 (partition, top-13) |
+| Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
+| Global route overflow | 0 | partition 0; top 200 (top-08), 1,063 (a51af7b) and 525 (1ece357), handed to the detailed router | bank-10, top-08, top-10, top-13 |
 | Router violations | 0 | partition 0; top 0 after nine iterations (3c91adf) | bank-10, top-11 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
