@@ -131,3 +131,23 @@ two placement repair buffers in the channels either side of ``u_bank2`` (x = 342
 free. The rest lies in the spine (166) and at the south row's pin edge (93). At global route
 the slack reads -175.6 ps at SS (``local_req_wdata[215]`` into LI's head register, then XQ's
 bus into ``u_bank3``) and hold -162.2 ps at FF, with no repair after the tree.
+
+The entry latch hold miss
+-------------------------
+
+``report_checks -path_delay min -to scan_entry_0_2/D`` on the tree stage's database, at FF in
+the functional clock::
+
+    0.00  520.72 v input external delay      (the mean arrival of clk_core's port registers)
+          566.38   data arrival time           (scan_in[2], then input664)
+    u_clock_root.g_trunk[0].u_gate.u_icg/GCLK  565.25
+    scan_entry_0_2/CLK                         674.85
+          688.81   data required time
+         -122.43   slack (VIOLATED)
+
+The same path in the shift clock ``scan_clk0`` misses by 146.1 ps. Each entry latch hangs on
+its partition's clock pin net, at the end of the trunk and behind the root gate, and is
+clocked about 150 ps after the mean arrival from which the scan port's hold budget counts.
+Repair adds nothing at a latch that borrows (RSZ-0064). Clocking the latches from a point of
+the trunk near the mean arrival, which still lies behind the partition's test mux and so on
+its phase, would remove the miss and also the port skew of top-11. That is not yet done.
