@@ -148,6 +148,13 @@ the functional clock::
 The same path in the shift clock ``scan_clk0`` misses by 146.1 ps. Each entry latch hangs on
 its partition's clock pin net, at the end of the trunk and behind the root gate, and is
 clocked about 150 ps after the mean arrival from which the scan port's hold budget counts.
-Repair adds nothing at a latch that borrows (RSZ-0064). Clocking the latches from a point of
-the trunk near the mean arrival, which still lies behind the partition's test mux and so on
-its phase, would remove the miss and also the port skew of top-11. That is not yet done.
+Repair adds nothing at a latch that borrows (RSZ-0064).
+
+The same report shows why no point on the trunk serves both corners. At FF the root gate's
+clock pin is reached about 20 ps after the core registers' mean (541 against 521 ps), while at
+SS the partition pins are reached 224 to 283 ps before it (980 to 1,039 against 1,263 ps), as
+the tree stage balances at SS alone. The trunks are long BUFx12f runs, mostly wire, and the
+core balance is a chain of BUFx4 pads, mostly cell delay, so the two scale apart between the
+corners. A latch on its trunk is therefore late at FF, which is the hold miss, and early at
+SS, which is the port skew of top-11. Balancing with delay of the same kind on both sides is
+the next closure item for the tree stage. It was not tried here.
