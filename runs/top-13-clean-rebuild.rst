@@ -150,11 +150,14 @@ its partition's clock pin net, at the end of the trunk and behind the root gate,
 clocked about 150 ps after the mean arrival from which the scan port's hold budget counts.
 Repair adds nothing at a latch that borrows (RSZ-0064).
 
-The same report shows why no point on the trunk serves both corners. At FF the root gate's
-clock pin is reached about 20 ps after the core registers' mean (541 against 521 ps), while at
-SS the partition pins are reached 224 to 283 ps before it (980 to 1,039 against 1,263 ps), as
-the tree stage balances at SS alone. The trunks are long BUFx12f runs, mostly wire, and the
-core balance is a chain of BUFx4 pads, mostly cell delay, so the two scale apart between the
-corners. A latch on its trunk is therefore late at FF, which is the hold miss, and early at
-SS, which is the port skew of top-11. Balancing with delay of the same kind on both sides is
-the next closure item for the tree stage. It was not tried here.
+The latch is reached 110 ps after its root gate's output, through the gate and two buffers
+that repair put on the partition's clock net. The trunk itself scales apart from the core
+registers between the corners (``cts_clock.rpt``). At FF the root gate's clock pin is reached
+about when the core registers are (541 ps on this path, against 521 ps at the register that
+gives the mean, and a mean of 558.8 ps), while at SS the partition pins are reached 137 to
+160 ps before the core registers' mean (942.0 to 964.9 against 1,102.4 ps), as the tree stage
+balances at SS alone. The trunks are long BUFx12f runs, mostly wire, and the core balance is a
+chain of BUFx4 pads, mostly cell delay. A latch on its trunk is therefore late at FF, which is
+the hold miss, and early at SS, which is the port skew of top-11. Balancing with delay of the
+same kind on both sides, and keeping repair buffers off the partition clock nets, are the next
+closure items for the tree stage. Neither was tried here.
