@@ -318,7 +318,7 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
    * - `top-13-clean-rebuild <top-13-clean-rebuild.rst>`_ (partition)
      - spm_bank
-     - sign-off, rebuilt from a clean build folder (b47d9c5)
+     - sign-off, rebuilt from a clean build folder (a381031)
      - +7.7
      - 0
      - +4.3 (FF)

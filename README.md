@@ -59,7 +59,7 @@ databases use estimated wires and are estimates.
 | Channels between partitions | at most 12 um | 11.664 um, die 670.464 x 304.020 um | top-08 |
 | Partition cells | about 24,000 | 31,028 at synthesis with 4 WCB entries and 3-entry queues | bank-10 |
 | Top cells | about 16,000 | 48,993 at synthesis (46,014 logic cells, 14,063 flops; the link FIFOs dominate) | `signoff run --only size` at bf7b4e4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only lock,design,bench,mutants` at b47d9c5 (top), `make signoff-spm_bank` at b47d9c5 (partition, top-13) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only lock,design,bench,mutants` at b47d9c5 (top), `make signoff-spm_bank` at a381031 (partition, top-13) |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
 | Global route overflow | 0 | partition 0; top 200 (top-08), 1,063 (a51af7b) and 525 (1ece357), handed to the detailed router | bank-10, top-08, top-10, top-13 |
 | Router violations | 0 | partition 0; top 0 after nine iterations (3c91adf) | bank-10, top-11 |
