@@ -29,8 +29,9 @@ next results of top-13. Until they land, the routed top and its sign-off are
 those of 3c91adf. No repair runs after global route yet, and no ECO stage has
 run on a routed top.
 
-`make signoff` has not run from a clean checkout in one go: its steps were run
-one at a time on the builds that the records name. CI (`.ci/run`) passed in a
+`make signoff` has not run from a clean checkout in one go. In top-13 its build
+steps were run one target at a time by `make` from an empty build folder: the
+partition to its views and sign-off, and the top to its detailed route. CI (`.ci/run`) passed in a
 clean clone with an empty HOME at 1ece357 (7 steps, 32 minutes).
 
 ## Targets and results
