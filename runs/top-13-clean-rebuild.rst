@@ -160,4 +160,16 @@ balances at SS alone. The trunks are long BUFx12f runs, mostly wire, and the cor
 chain of BUFx4 pads, mostly cell delay. A latch on its trunk is therefore late at FF, which is
 the hold miss, and early at SS, which is the port skew of top-11. Balancing with delay of the
 same kind on both sides, and keeping repair buffers off the partition clock nets, are the next
-closure items for the tree stage. Neither was tried here.
+closure items for the tree stage.
+
+One trial moved the 56 entry latches from the partition clock nets onto the trunks' last nets,
+ahead of the root gates, in a copy of the tree stage run on the same placed database
+(``build/ceiba_spm-l``, not part of the flow). It did not cure the miss::
+
+    slow   setup WNS   -146.0 ps  TNS   -22290.0 ps  hold WNS   -124.4 ps
+    fast   setup WNS      0.0 ps  TNS        0.0 ps  hold WNS   -105.1 ps
+    final hold repair   -123.806 ps at scan_entry_3_0/D, 7,344 hold buffers
+
+Hold at FF improved by 41 ps and got worse at SS by 13 ps, still only at the entry latches.
+Which clock and mode the remaining misses are in was not read from the reports before the
+session ended, so the change stays out of the flow.
