@@ -170,6 +170,9 @@ ahead of the root gates, in a copy of the tree stage run on the same placed data
     fast   setup WNS      0.0 ps  TNS        0.0 ps  hold WNS   -105.1 ps
     final hold repair   -123.806 ps at scan_entry_3_0/D, 7,344 hold buffers
 
-Hold at FF improved by 41 ps and got worse at SS by 13 ps, still only at the entry latches.
-Which clock and mode the remaining misses are in was not read from the reports before the
-session ended, so the change stays out of the flow.
+``report_checks -path_delay min -to scan_entry_3_0/D`` on that database shows that the
+functional hold into the latches is met (+64.3 ps at FF, +221.8 ps at SS), and that what is
+left is in the shift clock: its scan port's budget counts from a mean arrival of
+``scan_clk3`` at 332 ps at FF (7,832.2 ps against the edge at 7,500), while the latch is
+clocked at 474 ps (-105.1 ps at FF, -124.4 ps at SS). Which registers give that mean was not
+traced, so the change stays out of the flow until the shift mode is understood.
