@@ -174,8 +174,7 @@ ahead of the root gates, in a copy of the tree stage run on the same placed data
 functional hold into the latches is met (+64.3 ps at FF, +221.8 ps at SS), and that what is
 left is in the shift clock: its scan port's budget counts from a mean arrival of
 ``scan_clk3`` at 332 ps at FF (7,832.2 ps against the edge at 7,500), while the latch is
-clocked at 474 ps (-105.1 ps at FF, -124.4 ps at SS). These reports come from the flow's own
-SDC, which leaves ``test_mode`` and ``scan_en`` free and so lets ``scan_clk3`` reach registers
-that sign-off's shift mode does not clock with it, and the mean may differ there. Which
-registers give that mean was not traced, so the change stays out of the flow until the shift
-mode is judged on sign-off's SDC.
+clocked at 474 ps (-105.1 ps at FF, -124.4 ps at SS). Read again with the shift mode's own SDC
+(``constraints/ceiba_spm/shift.sdc``, placement parasitics, clocks propagated), the worst entry
+latch hold is the same, -105.1 ps at FF and -124.4 ps at SS at ``scan_entry_3_0/D``. Which
+registers give the mean of ``scan_clk3`` was not traced, so the change stays out of the flow.
