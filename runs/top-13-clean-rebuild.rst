@@ -176,5 +176,8 @@ left is in the shift clock: its scan port's budget counts from a mean arrival of
 ``scan_clk3`` at 332 ps at FF (7,832.2 ps against the edge at 7,500), while the latch is
 clocked at 474 ps (-105.1 ps at FF, -124.4 ps at SS). Read again with the shift mode's own SDC
 (``constraints/ceiba_spm/shift.sdc``, placement parasitics, clocks propagated), the worst entry
-latch hold is the same, -105.1 ps at FF and -124.4 ps at SS at ``scan_entry_3_0/D``. Which
-registers give the mean of ``scan_clk3`` was not traced, so the change stays out of the flow.
+latch hold is the same, -105.1 ps at FF and -124.4 ps at SS at ``scan_entry_3_0/D``. In that
+mode ``all_registers -clock scan_clk3`` returns only the two partitions it clocks (``u_bank3``,
+``u_bank4``) and their 14 entry latches, and ``mean_clock_arrival`` reads 415.3 ps at FF and
+667.5 ps at SS. How the two partitions enter that mean, and so why the port's reference lies
+ahead of the latches, was not worked out, and the change stays out of the flow.
