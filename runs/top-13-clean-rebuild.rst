@@ -1,5 +1,5 @@
 top-13: both levels rebuilt from a clean build folder, with LO's gates and the split groups
-========================================================================================
+===========================================================================================
 
 The build cache of the earlier passes was lost, so both levels were built again from an empty
 ``build/`` by ``make``, the partition first (``make bank-final bank-views``) and the top from
