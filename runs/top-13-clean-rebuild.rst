@@ -97,7 +97,8 @@ CI (``.ci/run``) passed in a clean clone of 1ece357 with an empty HOME: 7 steps,
 The partition's sign-off on the rebuild
 ---------------------------------------
 
-``make signoff-spm_bank`` (``-j 4 --record``, started at a381031, whose partition inputs are those of bank-10) on the rebuilt partition::
+``make signoff-spm_bank`` (``-j 4 --record``) on the rebuilt partition, started at a381031, whose
+partition inputs are those of bank-10::
 
     SIGNOFF PASS spm_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
