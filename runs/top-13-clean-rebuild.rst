@@ -182,3 +182,17 @@ mode ``all_registers -clock scan_clk3`` returns only the two partitions it clock
 ``u_bank4``) and their 14 entry latches, and ``mean_clock_arrival`` reads 415.3 ps at FF and
 667.5 ps at SS. How the two partitions enter that mean, and so why the port's reference lies
 ahead of the latches, was not worked out, and the change stays out of the flow.
+
+Detailed route
+--------------
+
+``make top-route`` started at 14:50 on eight threads. Its first iterations, from
+``route.log``::
+
+    iteration 0   24,535 violations   54 min 47 s
+    iteration 1    3,355 violations   about 61 min
+
+Iteration 1 left 3,355 violations, where the route of top-12 left 7,737. Each of these
+iterations took about an hour, against about 136 minutes for all ten of top-12, and the route
+had not ended when this record was last written, so this top has no routed database, GDS or
+sign-off yet.
