@@ -186,13 +186,48 @@ ahead of the latches, was not worked out, and the change stays out of the flow.
 Detailed route
 --------------
 
-``make top-route`` started at 14:50 on eight threads. Its first iterations, from
-``route.log``::
+``make top-route`` started at 14:50 on eight threads and ended after 10,599 s with two
+violations (``route.rpt``: ``router violations 2``). From ``route.log``::
 
-    iteration 0   24,535 violations   54 min 47 s
-    iteration 1    3,355 violations   about 61 min
+    iteration    0       1      2     3    4    5    6    7    8   later
+    violations   24,535  3,355  2,097 131  88   80   80   17   17  2
+    elapsed      55 min  61 min 22 min 9 min 1 to 6 min each
 
-Iteration 1 left 3,355 violations, where the route of top-12 left 7,737. Each of these
-iterations took about an hour, against about 136 minutes for all ten of top-12, and the route
-had not ended when this record was last written, so this top has no routed database, GDS or
-sign-off yet.
+The first two iterations took about an hour each, and the route then converged where that of
+top-12 had not. The two violations left are the net of the global route, ``net23109``, which
+the router laid across ``u_bank2`` on M6 (``route_drc.rpt``)::
+
+    violation type: Short
+      srcs: net:net23109 net:VSS
+      bbox = (346.2480, 241.7920) - (494.8560, 241.8240) on Layer M6
+    violation type: Short
+      srcs: net:net23109 inst:u_bank2
+
+The route has 812,820 vias. ``make top-final`` then filled the top and wrote its GDS
+(17:48 to 17:52), and ``runs/ceiba_spm.png`` is this top (``make top-picture``), where the
+net shows as the line across ``u_bank2``'s upper half.
+
+Checks on the routed top
+------------------------
+
+``make top-check`` on its final database passed every item it had reported when this record
+was written (outline, partitions, orientation, rows, channels of 11.664 um, keep-outs, pin
+sides and layers, supply layers, nothing above M7). ``make cell-mix`` passed: 66,259 standard
+cells, no SLVT, hold buffers 4.77% of cell area. A sign-off run of the quick layout checks
+(``--only lock,size,structure,placement,macros,grid``) was started on it. No other sign-off
+check, no flat timing and no other own check has run on this top.
+
+Channels without rows, a trial at placement
+-------------------------------------------
+
+The floorplan keeps rows in the 12 um channels between the partitions of a row, and the two
+repair buffers of ``net23109`` sat in two of them. A trial floorplan (``build/ceiba_spm-c``,
+not part of the flow) removed the rows of every channel but the middle one, whose edge pins
+need their buffers. A first version that removed the middle channel's rows too stopped in
+detailed placement (DPL-0036, the test pins' port buffers). The same global route probe
+(the stage's layer adjustments, two extra iterations, 70 s) on both placed databases::
+
+    placed top of 1ece357      M2 1161   M4 68   Total 1290
+    trial without channel rows M2  128   M4 99   Total  386
+
+The trial was not taken further than placement, and its timing was not read.
