@@ -343,3 +343,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 525
      - n/a
      - 10,696
+   * - `top-13-clean-rebuild <top-13-clean-rebuild.rst>`_
+     - ceiba_spm
+     - detailed route, fill and GDS (1ece357)
+     - n/a
+     - n/a
+     - n/a
+     - 525
+     - 2
+     - 10,696

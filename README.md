@@ -19,15 +19,15 @@ figures as bank-10 (top-13).
 The top (`ceiba_spm`) reached GDS and a full `signoff run` once, on the RTL
 frozen at 3c91adf (top-11), and failed its timing, clock and electrical checks
 there. Four RTL changes after freeze, each named with its report, have been
-made since (top-10, top-13). The top at this commit, built by `make` from the
+made since (top-10, top-13). The top at 1ece357, built by `make` from the
 routed partition's views, is placed at +0.2 ps at SS and misses by 150.7 ps
 after its tree and repair, on XQ's buses into the far partitions. Hold repair
-stops at the partition entry latches (-146.1 ps at FF). Its global route hands
-525 overflowing gcells to the detailed router, half of them on one net routed
-across a partition (top-13). Its detailed route, fill, GDS and sign-off are the
-next results of top-13. Until they land, the routed top and its sign-off are
-those of 3c91adf. No repair runs after global route yet, and no ECO stage has
-run on a routed top.
+stops at the partition entry latches (-146.1 ps at FF). Its detailed route
+ends with two violations, both on one net laid across a partition on M6, and
+its GDS is written (top-13). Its sign-off, flat timing and most own checks
+have not run yet, so the signed-off figures of the top are still those of
+3c91adf. No repair runs after global route yet, and no ECO stage has run on a
+routed top.
 
 `make signoff` has not run from a clean checkout in one go. In top-13 its build
 steps were run one target at a time by `make` from an empty build folder: the
@@ -63,7 +63,7 @@ databases use estimated wires and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only lock,design,bench,mutants` at b47d9c5 (top), `make signoff-spm_bank` at a381031 (partition, top-13) |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
 | Global route overflow | 0 | partition 0; top 200 (top-08), 1,063 (a51af7b) and 525 (1ece357), handed to the detailed router | bank-10, top-08, top-10, top-13 |
-| Router violations | 0 | partition 0; top 0 after nine iterations (3c91adf) | bank-10, top-11 |
+| Router violations | 0 | partition 0; top 0 after nine iterations (3c91adf), 2 at 1ece357 (one net across a partition) | bank-10, top-11, top-13 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
