@@ -210,12 +210,29 @@ net shows as the line across ``u_bank2``'s upper half.
 Checks on the routed top
 ------------------------
 
-``make top-check`` on its final database passed every item it had reported when this record
-was written (outline, partitions, orientation, rows, channels of 11.664 um, keep-outs, pin
-sides and layers, supply layers, nothing above M7). ``make cell-mix`` passed: 66,259 standard
-cells, no SLVT, hold buffers 4.77% of cell area. A sign-off run of the quick layout checks
-(``--only lock,size,structure,placement,macros,grid``) was started on it. No other sign-off
-check, no flat timing and no other own check has run on this top.
+``make top-check`` on its final database passed (14 passed, 0 failed: outline, partitions,
+orientation, rows, channels of 11.664 um, keep-outs, pin sides and layers, supply layers,
+nothing above M7, 14,091 scan flops and no plain flop). ``make cell-mix`` passed: 66,259
+standard cells, no SLVT, hold buffers 4.77% of cell area.
+
+Sign-off checks run on it, each with ``--only`` and an ``--out`` of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``--only lock,size,structure,placement,macros,grid -j 4``
+     - lock, size, structure and placement PASS; macros and grid had not reported when this
+       record was written
+   * - ``--only equiv,rtl,crossings -j 3 --record``
+     - equiv PASS (6 of 6, 169 s), rtl PASS (6 of 6, 330 s); crossings passed every item but
+       one, which asks for the pending row ``ceiba_spm:crossings`` to go, since nothing fails
+       under it any more; the row is removed. Record OPEN, as these checks give no figure
+   * - ``--only corners,parasitics,slack,clocks,electrical -j 6 --record``
+     - had not reported when this record was written
+
+Flat timing, idle power and static IR were started on this top and had not reported either.
 
 Channels without rows, a trial at placement
 -------------------------------------------
