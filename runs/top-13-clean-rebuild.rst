@@ -223,8 +223,7 @@ Sign-off checks run on it, each with ``--only`` and an ``--out`` of its own:
    * - Run
      - Result
    * - ``--only lock,size,structure,placement,macros,grid -j 4``
-     - lock, size, structure and placement PASS; macros and grid had not reported when this
-       record was written
+     - all six PASS (grid 7 of 7 at 871 s, macros 7 of 7 at 888 s)
    * - ``--only equiv,rtl,crossings -j 3 --record``
      - equiv PASS (6 of 6, 169 s), rtl PASS (6 of 6, 330 s); crossings passed every item but
        one, which asks for the pending row ``ceiba_spm:crossings`` to go, since nothing fails

@@ -42,7 +42,7 @@ databases use estimated wires and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, setup +7.7 ps, hold +4.3 ps | bank-10, again on the rebuild of top-13 |
-| Sign-off, top | SIGNOFF PASS | not passed: slack, clocks and electrical fail on the routed 3c91adf top; on the routed 1ece357 top equiv, rtl, crossings, lock, size, structure and placement pass, and the other checks have not run | top-11, top-13 |
+| Sign-off, top | SIGNOFF PASS | not passed: slack, clocks and electrical fail on the routed 3c91adf top; on the routed 1ece357 top equiv, rtl, crossings, lock, size, structure, placement, macros and grid pass, and the other checks have not run | top-11, top-13 |
 | Core clock, setup at SS, partition | 1.0 ns | +7.7 ps at sign-off | bank-10 |
 | Core clock, setup at SS, top | 1.0 ns | +0.2 ps placed, ideal clocks; -150.7 ps after clock tree and repair; -175.6 ps at global route (1ece357); -482.1 ps at sign-off on the routed 3c91adf top, which had no repair after global route | top-13, top-11 |
 | Hold, partition | 8 ps uncertainty | +4.3 ps at sign-off | bank-10 |
