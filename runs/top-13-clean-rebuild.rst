@@ -231,7 +231,12 @@ Sign-off checks run on it, each with ``--only`` and an ``--out`` of its own:
    * - ``--only corners,parasitics,slack,clocks,electrical -j 6 --record``
      - had not reported when this record was written
 
-Flat timing, idle power and static IR were started on this top and had not reported either.
+``make idle-power`` on this top and the rebuilt partition passed: worst partition copy
+``u_bank6`` idle 3.69% of busy, slice idle 13.25% of busy (9.474 against 71.491 mW; the top's
+own cells 7.853 against 27.202 mW), at most 15%. On the 3c91adf top the slice read 10.15%; the
+split gate groups add about 1,000 clock gate copies, which was not separated from the other
+changes. Flat timing and static IR were started on this top and had not reported when this
+record was last written.
 
 Channels without rows, a trial at placement
 -------------------------------------------

@@ -52,7 +52,7 @@ databases use estimated wires and are estimates.
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
 | Hold buffers, share of cell area | under 10% | partition 3.49% (final), top 3.54% (after the tree, top-08), 4.77% after the 1ece357 tree (stage report) | `make cell-mix`, bank-10, top-08; top-13 |
 | SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-10's final and top-08's tree databases |
-| Idle standard-cell power | at most 15% of full load | 3.69% worst partition, 10.15% slice (routed 3c91adf top) | `make idle-power` on bank-10 and top-11 |
+| Idle standard-cell power | at most 15% of full load | 3.69% worst partition, 13.25% slice (routed 1ece357 top; 10.15% on the 3c91adf top) | `make idle-power` on top-13 and top-11 |
 | Static IR at 1.25x, functional | 3% per rail | 3.35% VDD, 3.05% VSS, partition 1.28% and 1.34% of that: **not met** | `make ir-check` on bank-10 and top-11 |
 | Static IR at 1.25x, scan shift | 3% per rail | 0.67% VDD, 0.73% VSS | `make ir-check` on bank-10 and top-11 |
 | Scan chains | at most 1,000 flops, within 5% | 71 chains of 924 to 938 flops (0.985), 69 lockup latches | top-08 (`make scan-describe`) |
