@@ -82,6 +82,32 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# The channels between the partitions of a row lead only to the spine. A net between repair
+# buffers in two of them was routed straight across the partition between (top-13), so the
+# channels keep no rows either, but for the middle one, whose edge pins need their buffers.
+set west_bank [[$block getDieArea] xMax]
+set east_bank 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set west_bank [expr {min($west_bank, [[$inst getBBox] xMax])}]
+    set east_bank [expr {max($east_bank, [[$inst getBBox] xMin])}]
+  }
+}
+set spine_low [expr {$south_edge + round($bank_height * [$block getDefUnits])}]
+set spine_high [expr {$north_edge - round($bank_height * [$block getDefUnits])}]
+set channel_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set middle [expr {[$box xMax] > round(($west_x + $column_pitch + $bank_width) * [$block getDefUnits]) &&
+                     [$box xMin] < round(($west_x + 2 * $column_pitch) * [$block getDefUnits])}]
+  if {!$middle && [$box xMin] >= $west_bank && [$box xMax] <= $east_bank &&
+      ([$box yMin] >= $spine_high || [$box yMax] <= $spine_low)} {
+    odb::dbRow_destroy $row
+    incr channel_rows
+  }
+}
+puts "floorplan: $channel_rows channel rows removed"
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R
