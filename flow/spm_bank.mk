@@ -183,7 +183,8 @@ bank-abstract: $(BANK_BUILD)/pdn.odb
 	$(call bank_stage,flow/spm_bank/views.tcl,$<,$(BANK_BUILD)/views,views_abstract,VIEW_CORNER=none)
 
 BANK_VIEW_FILES := $(addprefix $(BANK_BUILD)/views/,spm_bank.lef \
-                   $(foreach corner,slow fast typical,spm_bank_$(corner).lib spm_bank_$(corner).spef))
+                   $(foreach corner,slow fast typical,spm_bank_$(corner).lib spm_bank_$(corner).spef \
+                     spm_bank_$(corner).insertion))
 
 bank-views: $(BANK_VIEW_FILES)
 
