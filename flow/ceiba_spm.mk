@@ -13,7 +13,8 @@ TOP_STAGE_TCL := $(TOP_TCL) flow/ceiba_spm/stage.tcl flow/common/session.tcl flo
 BANK_VIEWS ?= build/spm_bank/views
 BANK_GDS ?= build/spm_bank/final.gds
 TOP_BANK_LEF := $(BANK_VIEWS)/spm_bank.lef
-TOP_BANK_LIBS := $(BANK_VIEWS)/spm_bank_slow.lib $(BANK_VIEWS)/spm_bank_fast.lib
+TOP_BANK_LIBS := $(BANK_VIEWS)/spm_bank_slow.lib $(BANK_VIEWS)/spm_bank_fast.lib \
+                 $(BANK_VIEWS)/spm_bank_slow.insertion
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on make's command line.
 # DFFHQx4 has no scan twin.

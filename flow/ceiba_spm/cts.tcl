@@ -59,6 +59,21 @@ foreach bank $banks {
 set root_x [expr {$root_x / [llength $gates]}]
 set root_y [expr {$root_y / [llength $gates]}]
 
+# The mux cells that drive the root gates are moved to the clock root, where the trunks start.
+# They are found before the trunks are built: found after, as until top-14, the drivers were
+# the trunks' last buffers, which were moved to the root instead, so that each trunk's last
+# segment ran from the root back to its partition (about 300 um, which repair then buffered).
+set clock_muxes {}
+foreach gate $gates {
+  set source [[driver_of [[$gate findITerm CLK] getNet]] getInst]
+  if {[string match clock_trunk* [$source getName]] || [string match ICG* [[$source getMaster] getName]]} {
+    error "root gate [$gate getName] is driven by [$source getName], not by a clock mux"
+  }
+  $source setLocation $root_x $root_y
+  $source setPlacementStatus PLACED
+  lappend clock_muxes $source
+}
+
 set longest 0
 foreach bank $banks {
   lassign [pin_centre [$bank findITerm clk]] x y
@@ -282,15 +297,6 @@ proc root_net_of {port gates} {
   return [lindex $found 0]
 }
 
-# The mux cells that drive the root gates are moved to the clock root as well.
-set clock_muxes {}
-foreach gate $gates {
-  set source [[driver_of [[$gate findITerm CLK] getNet]] getInst]
-  $source setLocation $root_x $root_y
-  $source setPlacementStatus PLACED
-  lappend clock_muxes $source
-}
-
 set tree_nets {}
 set register_roots {}
 set root_muxes {}
@@ -356,6 +362,80 @@ foreach port {clk_core clk_link clk_ahb} {
   puts "$port: [llength $gated] clock gates, $copies copies added, [llength $ungated] ungated sinks in $buffers groups"
   lappend tree_nets [$tree_net getName]
 }
+
+# MUX BUFFERS
+# The clock root's muxes are small AO21 cells that synthesis maps the test clock selection to.
+# Each drives its trunks' first buffers, about 44 um out, and the core mux also the register
+# root. On the routed top of 1ece357 the core mux drove 42 fF with a slew of 671 ps and a delay
+# of 286 ps at SS (flat timing, top-14). A BUFx12f beside each mux now drives those loads.
+set mux_buffers 0
+foreach mux [lsort -unique [concat $clock_muxes [dict values $root_muxes]]] {
+  set output NULL
+  foreach pin [$mux getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      set output $pin
+    }
+  }
+  if {$output eq "NULL"} {
+    error "clock mux [$mux getName] drives no net"
+  }
+  set mux_net [$output getNet]
+  set loads {}
+  foreach pin [$mux_net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  set buffer [odb::dbInst_create $block $root_master clock_mux_buffer$mux_buffers]
+  set buffer_net [odb::dbNet_create $block clock_mux_net$mux_buffers]
+  $buffer_net setSigType CLOCK
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $buffer_net
+  }
+  [$buffer findITerm A] connect $mux_net
+  [$buffer findITerm Y] connect $buffer_net
+  lassign [$mux getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr mux_buffers
+}
+puts "clock root: $mux_buffers mux buffers"
+
+# PORT BUFFERS
+# A clock port whose net meets a logic cell gets a BUFx12f at its pin that drives all of the
+# net's loads. Sign-off's port_buffers check failed on clk_core in top-14, whose net reached
+# the core mux and an AND gate directly; the other clock ports had repair buffers already.
+set port_buffers 0
+foreach port {clk_core clk_link clk_ahb scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set loads {}
+  set logic 0
+  foreach pin [$port_net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+      if {![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+  }
+  if {!$logic} continue
+  set buffer [odb::dbInst_create $block $root_master clock_port_buffer_$port]
+  set buffer_net [odb::dbNet_create $block clock_port_net_$port]
+  $buffer_net setSigType CLOCK
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $buffer_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffer_net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "clock ports: $port_buffers port buffers"
 global_connect
 detailed_placement -max_displacement {150 60}
 
@@ -374,30 +454,20 @@ detailed_placement -max_displacement {150 60}
 
 # BALANCE
 # A partition's registers are clocked at the arrival on its clock pin plus its own insertion
-# delay, which its Liberty view gives as min and max_clock_tree_path. All balancing is done at
-# the slow corner, midway between early and late, as the port budgets take arrivals.
+# delay: the mean clock arrival of its registers after the pin, which its views stage writes
+# beside each model, measured at the pin slew that the top gives. All balancing is done at the
+# slow corner, midway between early and late, as the port budgets take arrivals.
 proc bank_insertion {file} {
   set handle [open $file]
-  set text [read $handle]
+  set text [string trim [read $handle]]
   close $handle
-  set delays {}
-  foreach kind {min max} {
-    if {[regexp "timing_type\\s*:\\s*\"?${kind}_clock_tree_path\"?\\s*;\[^\}\]*values\\s*\\(\\s*\"(\[^\"\]*)\"" $text -> values]} {
-      set numbers [lmap value [split $values ,] {string trim $value}]
-      lappend delays [tcl::mathfunc::max {*}$numbers]
-    }
+  if {![string is double -strict $text] || $text <= 0} {
+    error "$file holds no insertion delay: '$text'"
   }
-  if {![llength $delays]} {
-    error "$file has no clock tree path arcs on its clock pin"
-  }
-  set scale 1e-9
-  if {[regexp {time_unit\s*:\s*"?1(ps|ns)"?} $text -> unit] && $unit eq "ps"} {
-    set scale 1e-12
-  }
-  return [expr {$scale * ([tcl::mathfunc::min {*}$delays] + [tcl::mathfunc::max {*}$delays]) / 2.0}]
+  return [expr {$text * 1e-12}]
 }
 
-set insertion [bank_insertion $bank_views/spm_bank_slow.lib]
+set insertion [bank_insertion $bank_views/spm_bank_slow.insertion]
 puts [format "partition insertion at slow %.1f ps" [expr {$insertion * 1e12}]]
 
 proc pin_arrival {name {clock clk_core}} {
@@ -539,7 +609,7 @@ check_supplies $block
 # and a fixed cell's pins can't be moved to a new net.
 set fixed {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_pad|clock_trunk|clk_(core|link|ahb)_register_root)} [$inst getName]]} {
+  if {[regexp {^(clock_pad|clock_trunk|clock_mux_buffer|clock_port_buffer|clk_(core|link|ahb)_register_root)} [$inst getName]]} {
     lappend fixed $inst
   }
 }
