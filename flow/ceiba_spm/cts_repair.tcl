@@ -5,6 +5,40 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 time_on_tree placement
 report_stage_timing $build/reports/cts_pre_repair.rpt
 
+# ELECTRICAL REPAIR
+# The tree stage's repair_design runs before its pads and the repair below. On the routed top
+# of 1ece357 sign-off found 772 pins over the 320 ps slew limit at SS, worst on the response
+# merge's long nets (0.79 ns, where this stage's report had 0.51 ns on placement estimates),
+# and this stage still reported up to 482 ps in the trial of top-14. Repair aims 25% under
+# the limits, as the routed slews ran about 1.5 times the estimates.
+# The clock root's cells are fixed (dont_touch), and repair_design stops with RSZ-3006 on a net
+# that it would buffer ahead of one of their pins, such as a mux's test mode input. Those
+# signal nets are left as the tree stage's own repair made them.
+set held {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend held [$net getName]
+    }
+  }
+}
+set held [lsort -unique $held]
+foreach name $held {
+  set_dont_touch [get_nets $name]
+}
+puts "electrical repair: [llength $held] signal nets into fixed clock cells held"
+estimate_parasitics -placement
+set start [clock seconds]
+repair_design -slew_margin 25 -cap_margin 25
+puts "electrical repair took [expr {[clock seconds] - $start}] s"
+foreach name $held {
+  unset_dont_touch [get_nets $name]
+}
+detailed_placement -max_displacement {150 60}
+estimate_parasitics -placement
+
 # SETUP REPAIR
 # Two path groups miss by about 500 ps for reasons in the RTL: the response round trip from
 # the XR grant through a partition, and the register bridge's creg_valid into the home agent's

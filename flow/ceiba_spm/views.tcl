@@ -23,9 +23,12 @@ set_clock_groups -logically_exclusive \
 close $handle
 read_checked_sdc $model_sdc
 set_propagated_clock [all_clocks]
+# The timer takes the extracted wires only from the SPEF read back, as in the partition's
+# views (top-14).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_timing_model -library_name ceiba_spm_$corner -cell_name ceiba_spm $views/ceiba_spm_$corner.lib
 write_spef $views/ceiba_spm_$corner.spef
+read_spef $views/ceiba_spm_$corner.spef
+write_timing_model -library_name ceiba_spm_$corner -cell_name ceiba_spm $views/ceiba_spm_$corner.lib
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
 if {$corner eq "slow"} {
