@@ -352,3 +352,30 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 525
      - 2
      - 10,696
+   * - `top-14-top-signoff-and-flat-timing <top-14-top-signoff-and-flat-timing.rst>`_
+     - ceiba_spm
+     - full sign-off of the routed top of 1ece357 (SIGNOFF FAIL)
+     - -168.3
+     - -56,580
+     - -226.5 (SS, test modes)
+     - 525
+     - 2
+     - 10,696
+   * - `top-14-top-signoff-and-flat-timing <top-14-top-signoff-and-flat-timing.rst>`_ (trial)
+     - ceiba_spm
+     - global route: views with wires, trunks fixed, channel floorplan (not in the flow)
+     - -253.2
+     - -52,535.8
+     - -36.6 (FF)
+     - 362
+     - n/a
+     - 10,621
+   * - `top-14-top-signoff-and-flat-timing <top-14-top-signoff-and-flat-timing.rst>`_ (second trial)
+     - ceiba_spm
+     - global route: as the trial, with port buffers and electrical repair (not in the flow)
+     - -275.2
+     - -48,019.7
+     - -35.1 (FF)
+     - 422
+     - n/a
+     - 10,765
