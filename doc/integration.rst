@@ -189,11 +189,14 @@ flops, lockup latches and the number of inversions, which sets the parity of
 ``scan_out``) and every element of every chain in order. The top's file
 lists each partition chain as one element and takes its contents from the
 partition's file. The committed files come from the placed databases of
-top-06, with partition chains of 834 and 835 flops and top chains of 858 and
-859.
+the 1ece357 top and its partition (top-14): 71 chains of 924 to 940 flops,
+partition chains of 924 and 925, and 68 lockup latches.
 
 Hand-off views
 --------------
+
+``make handoff`` copies each level's views into ``build/handoff/`` with a SHA-256 manifest,
+and fails on a missing file.
 
 .. list-table::
    :header-rows: 1
@@ -202,38 +205,37 @@ Hand-off views
      - ``ceiba_spm``
      - ``spm_bank``
    * - GDS
-     - not built
-     - ``make bank-final``, not run yet
+     - ``make top-final``; built on the top of 1ece357, which is not signed off (top-14)
+     - ``make bank-final``; signed off (bank-10, top-13)
    * - LEF (abstract)
-     - not built
-     - ``make bank-abstract`` and ``make bank-views``, built from earlier
-       databases only
-   * - Liberty at SS and FF
-     - not built
-     - ``make bank-views``, built from an earlier placement with ideal clocks
-       only
+     - ``make top-views``
+     - ``make bank-views``
+   * - Liberty at SS and FF (and TT for the partition)
+     - ``make top-views``
+     - ``make bank-views``
    * - Verilog netlist (after scan and routing)
-     - not built
-     - ``make bank-views``, not run on a routed database yet
-   * - SPEF
-     - not built
-     - ``make bank-views``, not run on a routed database yet
+     - ``build/ceiba_spm/final.v``
+     - ``build/spm_bank/final.v``
+   * - SPEF, one per corner
+     - ``make top-views``
+     - ``make bank-views``
    * - SDC for func, shift and capture
      - ``constraints/ceiba_spm/``
-     - ``constraints/spm_bank/``
+     - ``constraints/spm_bank/``, with ``interface.sdc`` in every mode
    * - chain and phase description
      - ``scan/ceiba_spm.chains``
      - ``scan/spm_bank.chains``
 
-The partition's flow has its stages to the routed views, but it has been run
-only through global route (bank-07). The top's flow reaches placement
-(top-02), and its clock tree, routing and views are not written yet. None of
-the views is therefore ready for hand-off. The partition's views are needed
-only to rebuild or time the block flat. Each Liberty file is written in a
-session with one corner loaded, from an SDC without a driving cell, so that
-the top's hold is not read optimistically. The SRAMs inside are the kit's
-abstract models, so power and timing that depend on the arrays are
-estimates.
+Each Liberty file is written in a session with one corner loaded, from an SDC without a driving
+cell, so that the top's hold is not read optimistically, and with the clock pin at the slew that
+the top gives it (85 ps at SS, 40 ps at FF, 60 ps at TT). The model is timed on the extracted
+SPEF, read back in the same session: the views of every build up to top-14 were written before
+that SPEF was read, without the block's wires, and their clock insertion and every arc through a
+pin were optimistic (161.7 against 241.7 ps of insertion at SS). The partition's views beside the
+model give its mean register clock arrival (``spm_bank_CORNER.insertion``), which the top's tree
+stage balances against. The committed chain descriptions come from the placed databases of the
+1ece357 top and its partition. The SRAMs inside are the kit's abstract models, so power and
+timing that depend on the arrays are estimates.
 
 Supply
 ------
