@@ -59,15 +59,17 @@ which now has the top's rows. The checks and their results, from its own lines:
        written; each failed only on its pending row, which asked to be removed. Both rows are
        removed
 
-DRC passed on the deck's windows as in top-11. LVS and routing failed on the one net that top-13
+DRC passed; its notes say that the deck ran on 422 of the die's 2,108 windows and that 563,992
+markers in 16 rules that stock blocks break too were not judged, as in top-11. LVS and routing failed on the one net that top-13
 left, which had no pending row; ``ceiba_spm:lvs`` and ``ceiba_spm:routing`` now stand for it.
 With those rows and without the two stale ones, every failure of this run is on the pending
 list, which would make the verdict OPEN; that was not run again. The figures recorded include
 setup -0.16832 ns, hold -0.22648 ns, 49,043 cells at synthesis, 10,696 um2 of cell area,
 1.786 m of wire and 166.39 mW.
 
-Static timing here reads the partitions through their views, whose fault is described below:
-the slack and clock figures of this run are optimistic on every path through a partition pin.
+Static timing here reads the partitions through their views, whose fault is described below,
+so its slack and clock figures do not hold for paths through a partition pin; flat timing,
+which reads the partition netlists, is the measure for those.
 
 The project's own checks
 ------------------------

@@ -41,8 +41,8 @@ and no ECO stage has run on a routed top.
 steps were run one target at a time by `make` from an empty build folder: the
 partition to its views and sign-off, and the top to its detailed route; in
 top-14 the top's sign-off and the own checks ran as single targets on that
-build. CI (`.ci/run`) passed in a clean clone with an empty HOME at 1ece357 (7
-steps, 32 minutes).
+build. CI (`.ci/run`) passed in a clean clone with an empty HOME at ca4b041, with
+the flow fixes of top-14 (7 steps, 0 failed, about 15 minutes).
 
 ## Targets and results
 
