@@ -276,3 +276,21 @@ What this pass leaves
 - The balance of the trunks against the top's tree on routed parasitics is not measured on a
   top with the fixed trunks.
 
+
+Rebuild by make with the fixes
+------------------------------
+
+The routed top of 1ece357 was kept aside (``build/ceiba_spm-1ece357``, not a make target), and
+``make top-grt`` was started at b385057 on the same build folder. It wrote the partition's views
+again (``views: slow mean register clock arrival 241.70 ps``) and built the top from the kept
+synthesis through floorplan (1,504 channel rows removed), power grid, scan and placement
+(23:01 to 23:29). Placed, with ideal clocks (``place.rpt``)::
+
+    slow   setup WNS    -29.3 ps  TNS      -37.9 ps  hold WNS     38.0 ps
+    fast   setup WNS    118.9 ps  TNS        0.0 ps  hold WNS     -5.0 ps
+    -29.3   4  u_core_reset.rst_n$_DFF_P_/QN   u_bank3/rst_n
+     -8.6   4  u_core_reset.rst_n$_DFF_P_/QN   u_bank7/rst_n
+
+With the partition's arcs now carrying its wires, the core reset into the far partitions is
+the one path that misses at placement, and XQ's buses into ``u_bank3`` follow within 10 ps
+of the period. The later stages were still running when this record was written.
