@@ -293,4 +293,20 @@ synthesis through floorplan (1,504 channel rows removed), power grid, scan and p
 
 With the partition's arcs now carrying its wires, the core reset into the far partitions is
 the one path that misses at placement, and XQ's buses into ``u_bank3`` follow within 10 ps
-of the period. The later stages were still running when this record was written.
+of the period.
+
+The tree stage (23:29 to 23:44) and its repair (to 23:54), from their logs and reports::
+
+    trunks: 7 pads, pin arrivals 459.5 to 483.4 ps
+    balance: core registers -181.0, -17.3, then +14.6 ps from the partitions' registers
+    clk_core registers 728.5 ps at SS, 398.5 ps at FF (top-13: 1,102.4 and 558.8 ps)
+    electrical repair: 518 slew violations, 548 buffers in 419 nets, 100 resized
+    slow   setup WNS   -209.7 ps  TNS   -10940.7 ps  hold WNS    -26.7 ps
+    fast   setup WNS      0.0 ps  TNS        0.0 ps  hold WNS    -21.5 ps
+    hold buffers 4,162, 303.4 um2 (2.83% of cell area; top-13: 7,001, 4.77%)
+    40 pins over the slew limit on placement estimates, worst 371.5 ps in the response merge
+
+Every setup miss of more than 142 ps runs from the core reset register into a partition's
+``rst_n`` or from XQ's buses into ``u_bank3``. Hold repair started from 1,965 failing
+endpoints and stopped with -26.7 ps left at an entry latch (``scan_entry_2_4/D``, RSZ-0064), against
+-146.1 ps in top-13. The global route was still running when this record was written.
