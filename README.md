@@ -33,8 +33,9 @@ keeps no rows in the channels where the short's net began. On trial tops with
 these fixes, hold after the tree's repair is met (+0.7 ps at FF) and setup
 reads -229.7 ps, then -275.2 ps at global route, on the core reset and XQ's
 buses into the far partitions, now that the views carry the partition's wires.
-A rebuild of the top by `make` with them has been placed (-29.3 ps at SS with
-ideal clocks, the core reset into `u_bank3` first) and has not been routed. No repair runs after global route yet,
+A rebuild of the top by `make` with them is placed (-29.3 ps at SS with ideal
+clocks) and through its tree and repair (-209.7 ps, hold -26.7 ps at one entry
+latch, 2.83% hold buffers), and has not been routed. No repair runs after global route yet,
 and no ECO stage has run on a routed top.
 
 `make signoff` has not run from a clean checkout in one go. In top-13 its build
@@ -54,9 +55,9 @@ databases use estimated wires and are estimates.
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, setup +7.7 ps, hold +4.3 ps | bank-10, again on the rebuild of top-13 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** on the routed 1ece357 top, 23 checks passed; slack, clocks and electrical open; LVS and routing fail on one short (now pending); goals met | top-14 |
 | Core clock, setup at SS, partition | 1.0 ns | +7.7 ps at sign-off | bank-10 |
-| Core clock, setup at SS, top | 1.0 ns | -168.3 ps at sign-off and -315.6 ps in flat timing on the routed 1ece357 top (its partition views lacked the partition's wires); -229.7 ps after the tree and -275.2 ps at global route on a trial with the fixed views and trunks; -29.3 ps placed with ideal clocks in the rebuild by `make` at b385057 | top-14 |
+| Core clock, setup at SS, top | 1.0 ns | -168.3 ps at sign-off and -315.6 ps in flat timing on the routed 1ece357 top (its partition views lacked the partition's wires); -229.7 ps after the tree and -275.2 ps at global route on a trial with the fixed views and trunks; -29.3 ps placed with ideal clocks and -209.7 ps after the tree and repair in the rebuild by `make` at b385057 | top-14 |
 | Hold, partition | 8 ps uncertainty | +4.3 ps at sign-off | bank-10 |
-| Hold, top | 8 ps uncertainty | -226.5 ps at sign-off on the routed 1ece357 top (SS, test modes, entry latches), -108.8 ps in flat timing (FF); +0.7 ps at FF after the tree's repair and -35.1 ps at global route on the second trial | top-14 |
+| Hold, top | 8 ps uncertainty | -226.5 ps at sign-off on the routed 1ece357 top (SS, test modes, entry latches), -108.8 ps in flat timing (FF); +0.7 ps at FF after the tree's repair and -35.1 ps at global route on the second trial; -26.7 ps (SS, one entry latch) after the tree's repair in the rebuild by `make` | top-14 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
