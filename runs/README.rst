@@ -379,3 +379,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 422
      - n/a
      - 10,765
+   * - `top-14-top-signoff-and-flat-timing <top-14-top-signoff-and-flat-timing.rst>`_ (rebuild)
+     - ceiba_spm
+     - global route, rebuilt by make with the fixes (b385057)
+     - -241.6
+     - -34,539.4
+     - -32.0 (SS)
+     - 362
+     - n/a
+     - 10,715 (after the tree)

@@ -309,4 +309,13 @@ The tree stage (23:29 to 23:44) and its repair (to 23:54), from their logs and r
 Every setup miss of more than 142 ps runs from the core reset register into a partition's
 ``rst_n`` or from XQ's buses into ``u_bank3``. Hold repair started from 1,965 failing
 endpoints and stopped with -26.7 ps left at an entry latch (``scan_entry_2_4/D``, RSZ-0064), against
--146.1 ps in top-13. The global route was still running when this record was written.
+-146.1 ps in top-13. The global route (to 00:27) left 362 overflowing gcells to the detailed
+router (525 in top-13) and reads (``grt.rpt``, ``grt_paths.rpt``)::
+
+    slow   setup WNS   -241.6 ps  TNS   -34539.4 ps  hold WNS    -32.0 ps
+    fast   setup WNS      0.0 ps  TNS        0.0 ps  hold WNS    -23.2 ps
+    -241.6   5  u_core_reset.rst_n$_DFF_P_/QN     u_bank3/rst_n
+    -240.6   6  u_remote_xq.bus_op[0]$_DFF_P_/QN  u_bank3/remote_req_op[0]
+
+With setup 242 ps short, this top was not routed. The grt database stays in the build folder
+for the next pass, whose first items are the interface paths above.

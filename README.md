@@ -35,7 +35,8 @@ reads -229.7 ps, then -275.2 ps at global route, on the core reset and XQ's
 buses into the far partitions, now that the views carry the partition's wires.
 A rebuild of the top by `make` with them is placed (-29.3 ps at SS with ideal
 clocks) and through its tree and repair (-209.7 ps, hold -26.7 ps at one entry
-latch, 2.83% hold buffers), and has not been routed. No repair runs after global route yet,
+latch, 2.83% hold buffers) to global route (-241.6 ps, 362 overflowing
+gcells), and has not been routed. No repair runs after global route yet,
 and no ECO stage has run on a routed top.
 
 `make signoff` has not run from a clean checkout in one go. In top-13 its build
@@ -73,7 +74,7 @@ databases use estimated wires and are estimates.
 | Top cells | about 16,000 | 48,993 at synthesis (46,014 logic cells, 14,063 flops; the link FIFOs dominate) | `signoff run --only size` at bf7b4e4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only lock,design,bench,mutants` at b47d9c5 (top), `make signoff-spm_bank` at a381031 (partition, top-13) |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
-| Global route overflow | 0 | partition 0; top 525 (1ece357), 362 and 422 on the trials with the channel floorplan, handed to the detailed router | bank-10, top-13, top-14 |
+| Global route overflow | 0 | partition 0; top 525 (1ece357), 362 and 422 on the trials with the channel floorplan, 362 on the rebuild by `make` at b385057 | bank-10, top-13, top-14 |
 | Router violations | 0 | partition 0; top 2 at 1ece357 (one net across a partition, also the one LVS short) | bank-10, top-13, top-14 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
