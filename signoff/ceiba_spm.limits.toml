@@ -1,7 +1,7 @@
 # Slice top level with eight hardened bank partitions
 kind = "block"
 kit = "asap7"
-cells = 32000                      # twice the planned 16,000 of top logic
+cells = 49000                      # planned top logic: 49,043 at first synthesis, most of it the two 16-entry flit FIFOs
 
 [limits]
 ir_drop_pct = 1.8                  # 2.25% at 1.25 times the workload's power, the top's share of 3%
@@ -71,3 +71,7 @@ min = 100
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 211000                       # eight partition outlines at their goal, channels of at most 12 um and the 90 um spine (203,834 um2 at freeze)

@@ -1,7 +1,7 @@
 # Bank partition, placed eight times in the slice
 kind = "block"
 kit = "asap7"
-cells = 48000                      # twice the planned 24,000
+cells = 31000                      # planned size: 31,028 at first synthesis with WCB_ENTRIES at its least, 4
 
 [limits]
 ir_drop_pct = 0.6                  # 0.75% at 1.25 times the workload's power, the partition's share of 3%
@@ -28,3 +28,7 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 16000                        # the 1.5:1 outline at 54% starting utilization (15,306 um2 at freeze), with room for the boundary registers
