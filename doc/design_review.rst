@@ -6,7 +6,10 @@ and read only the requirements and the plan. Each finding below comes with a
 failing case that was worked through the plan, and the plan was fixed before
 the specification was written. A second review of the fixed plan gave the
 six cases in the second table, and the two findings of the protocol models
-were added to it.
+were added to it. The first revision of the plan (partition boundary, reset
+and epoch distribution) was reviewed in the same way, from the requirements,
+the revised plan and the specification it changes, and gave the six findings
+of the third table.
 
 The last column names the test or run that covers each entry. Bench runs are
 named by their plusargs as the design description lists them, and they run
@@ -17,11 +20,13 @@ the Protocol models note describes. Flow runs are named by their make target
 and their record under ``runs/``. An entry that is not covered yet says so,
 with the reason.
 
-All twelve bench runs pass with ``make bench`` on the current RTL. The
-workload run gives ``local_accept_pct`` and ``flit_accept_pct`` of 100 and
-``read_latency_cycles`` of 8. ``make xcheck``, the models and the flow runs
-were not run again here, and their results are those of their own notes and
-records.
+All twelve bench runs passed with ``make bench`` on the RTL before the
+revision. The workload run gave ``local_accept_pct`` and ``flit_accept_pct``
+of 100 and ``read_latency_cycles`` of 8. ``make xcheck``, the models and the
+flow runs were not run again here, and their results are those of their own
+notes and records. The revised RTL and the two bench runs that the third
+table adds (``+test=stopped_bank`` and ``+test=flush_mixed``) have not run yet,
+so no entry of that table is covered by a passing run so far.
 
 First review
 ------------
@@ -69,16 +74,19 @@ First review
        their oldest epoch with a valid bit, the minimum is taken in ungated
        top logic, and XQ drives the bus epoch from ``E`` when idle.
      - ``+test=fence``: a fence from each port and a ``FLUSH`` with every
-       bank gated, each within 150 cycles. ``+test=workload``: reads around
+       bank gated, each within the completion bound (150 cycles before the
+       revision, 170 after it). ``+test=workload``: reads around
        the idle write-back of a lone partial write in each bank.
    * - DR-4
      - Under the peak workload at least four banks hold an entry in every
        cycle, so a ``FLUSH`` that waits for every WCB to be empty never ends.
      - serious
      - ``FLUSH`` is a home-agent fence on a snapshot epoch. Its bit clears
-       when every bank's epoch has passed it, within 150 core cycles.
-     - ``+test=workload``, a ``FLUSH`` under the peak workload within 150
-       cycles. ``+test=fence``, fences and ``FLUSH`` under traffic.
+       when every bank's epoch has passed it, within the specification's
+       completion bound.
+     - ``+test=workload``, a ``FLUSH`` under the peak workload within the
+       bound (150 cycles before the revision, 170 after it). ``+test=fence``,
+       fences and ``FLUSH`` under traffic.
    * - DR-5
      - Both receive pointers at 12 and the link reset alone. The write
        pointer returns to 0, so the core sees 20 entries or a torn value and
@@ -382,3 +390,108 @@ Second review
        ``+test=random +seed=2`` with the same slow adapter. ``make
        model-broken`` (messages-link variant 2).
      - built (top RTL)
+
+Review of plan revision 1
+-------------------------
+
+The revision removes BI, lands every functional partition input in a
+register, gives each partition a reset register of its own and lands the
+drain epoch in the bank. The failing cases below were worked through the
+plan as revised and through the specification before it. The specification
+as changed for the revision is reviewed again in turn, and that review's
+findings will follow this table as a table of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The response leaves the bank's grant register through its fanout to
+       268 AND gates (286 ps in the routed partition), then crosses about
+       300 um of spine, the column and centre ORs and XR's source
+       multiplexer (667 ps at the top). About 960 ps from register to XR's
+       D pin before any skew, while the partitions were clocked 88 to 167 ps
+       after the top. Port budgets that set the top's side from a wire rate
+       cannot hold it.
+     - serious
+     - Each crossing gets its own budget from the measured paths. The home
+       agent's and the error queue's responses join the OR bus, so that XR's
+       register takes the merged bus without a source multiplexer. The merge
+       is sized for its load, the grant register is copied four times, and
+       the trunks are balanced so that no partition is clocked late.
+     - Not covered yet, because the revised RTL has not been synthesized and
+       the crossing budgets are set from the top placed on it. Then the
+       partition's port budgets in ``make signoff-spm_bank``, the bank-to-XR
+       paths in ``make top-grt`` and the routed top, and ``make
+       flat-timing``. The measured figures come from top-02, bank-10 and
+       top-14. ``+test=workload`` keeps ``read_latency_cycles`` at 8 with the
+       merged bus.
+   * - RV-2
+     - A read to a stopped bank with an empty WCB. The root gate opens from
+       LI's decode and XQ's bus valid, but the busy term for the next edge
+       came from the request pins, which the boundary rule removes. The RD
+       edge is gated, the response reaches its head two cycles late, XR takes
+       a stale head, the real response is dropped, and the flag earns a
+       second grant. A write acknowledge fails the same way.
+     - serious
+     - ``home_busy`` is set from the landing register, and the root gate
+       takes a registered copy of XQ's bus valid, which covers the edge
+       before ``home_busy`` does.
+     - ``+test=stopped_bank``: an isolated read and an isolated write to a
+       stopped bank, each answered in exactly 8 cycles with exactly one
+       response. Not run yet, as the case and the revised RTL are new.
+       ``make xcheck`` for the reset path of the new enable term.
+   * - RV-3
+     - Four-entry queues add about 626 flops a partition and removing BI
+       saves about 313, so the cells grow by about 200 to 300 um2. At the
+       frozen outline that is 55.5 to 56% starting utilization, and at 54%
+       the die grows by 9 to 12 um in width.
+     - serious
+     - The partition and die outlines are derived again at 54% from the
+       first synthesis of the revised RTL, within the area goals of
+       16,000 um2 for the partition and 211,000 um2 for the die. The choice
+       of BI over RD counted area as well as timing.
+     - ``make bank-check`` and ``make top-check`` (utilization, pin sides,
+       keep-outs) and the ``die_area_um2`` goals of both sign-off
+       configurations. Not covered yet, because the revised RTL has not been
+       synthesized. The estimate stands in the specification until then.
+   * - RV-4
+     - Read literally, the boundary rule lands ``scan_en`` in a register, so
+       the first shift edge of every load captures. A queue entry's gate
+       enable cannot include a write select under the rule either.
+     - minor
+     - The test inputs and ``clk`` are exempt. Each port has one landing
+       register, gated by its valid pin alone, and the stored entries load
+       from it.
+     - ``make scan-entry-check`` (``scan_en`` reaches every SE pin through
+       buffers alone), ``make scan-shift`` through every chain, and the port
+       register checks of ``make signoff-spm_bank``. Not run on the revised
+       RTL yet.
+   * - RV-5
+     - If RD were removed and BI kept, a request that lands at ``k+2`` would
+       be compared only by ``k+4``, two cycles from the input register,
+       against the requirement of one.
+     - minor
+     - BI is removed instead, and the compare of both registered heads runs
+       beside the arbiter in the cycle into SA, with the hit select by the
+       grant behind it.
+     - The partition's setup at ``make bank-grt`` and in ``make
+       signoff-spm_bank``, and ``+test=ordering`` and ``+test=model_cases``
+       for reads that hit a write granted just before them. ``make model``
+       once the pipeline model carries the new stages. Not run yet.
+   * - RV-6
+     - The ``FLUSH`` completion bound was counted for three-entry queues
+       with no landing cycle.
+     - minor
+     - The bound is counted again for four-entry queues, the landed drain
+       epoch and the write-back prepared a cycle ahead, as 170 core cycles
+       (*estimate*). The bus history stays at three cycles, because the
+       landing register is in the epoch report.
+     - ``+test=flush_mixed``: ``FLUSH`` under mixed reads and writes within
+       the bound, and ``+test=workload`` with its ``FLUSH``. Not run yet, as
+       the case and the revised RTL are new.

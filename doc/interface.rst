@@ -126,7 +126,12 @@ status are undefined, because the SRAM is not read.
 A reset must be held low for at least 4 cycles of its own clock. A reset
 of one domain alone has the effect given in the table below. In every case the
 port behind the reset accepts no transfer while its logic is in reset, and the
-reset state is reached within 3 cycles of the domain's clock after the pin falls.
+reset state is reached within 3 cycles of the domain's clock after the pin
+falls. The banks are the exception. Each takes its reset through two
+registers after the core domain's synchronizer, so a bank reaches its reset
+state within 5 cycles of ``clk_core`` after ``rst_core_n`` falls, and leaves it
+at the fifth rising edge after ``rst_core_n`` rises, two edges after the rest
+of the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -138,13 +143,15 @@ reset state is reached within 3 cycles of the domain's clock after the pin falls
        unit are cleared, so the contents of the write-combining buffers that
        were not yet written back are lost, and SRAM contents are kept.
        ``local_req_ready`` is low from the reset's arrival until every register
-       shadow has been reloaded after it ends. No response is sent for a
+       shadow has been reloaded after it ends and the banks have left reset,
+       whichever is later. No response is sent for a
        request that was accepted before the reset, except that response flits
        already in the transmit FIFO may still leave on the link for a few link
        cycles after the pin falls. The writes that they acknowledge can be
        lost with the write-combining buffers. The link unit is reset as a
-       whole (``link_up`` falls). AHB reads of core-owned registers return ``ERROR``
-       while the core is in reset.
+       whole (``link_up`` falls), and ``link_up`` rises, so that receive
+       credits are returned, no earlier than ``local_req_ready``. AHB reads
+       of core-owned registers return ``ERROR`` while the core is in reset.
    * - ``rst_link_n``
      - The link unit, with both flit FIFOs, credit counters, reservations and
        the flit decoder and encoder, is reset as a whole. ``link_up`` stays low
@@ -226,6 +233,8 @@ and ``local_rsp_ready`` held at 1, the port accepts one request in every cycle.
 A read accepted at edge ``k`` into an idle slice is answered with
 ``local_rsp_valid`` from edge ``k+7``, so its response handshake is at edge
 ``k+8`` (8 cycles, port to port). A write acknowledge has the same latency.
+Both hold exactly also for a bank that has been idle long enough for the
+slice to stop its clock, and each such request gets exactly one response.
 
 Link port (west edge, ``clk_link``)
 -----------------------------------
@@ -539,8 +548,11 @@ Partition ``spm_bank``
 
 The partition is placed eight times, as ``u_bank0`` to ``u_bank7``. Every port
 is on its south edge. ``P`` below stands for ``local`` and ``remote``: each
-partition has both sets. All inputs are driven from registers at the top and
-all outputs come from registers in the partition, except where stated.
+partition has both sets. All inputs are driven from registers at the top,
+and every functional input lands in a register next to its pin with no logic
+in between. Every output comes from a register in the partition through at
+most one gate. ``clk``, ``test_mode``, ``scan_en`` and ``scan_in`` are
+exempt.
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +568,7 @@ all outputs come from registers in the partition, except where stated.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, already synchronized to ``clk_core``
+     - synchronous reset from a register of its own at the top, registered again at the pin, so the bank's registers follow it one edge later
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -612,15 +624,15 @@ all outputs come from registers in the partition, except where stated.
    * - ``home_drain_valid``, ``home_drain_epoch``
      - in
      - 1, 8
-     - write back every entry of epoch ``home_drain_epoch`` or older
+     - write back every entry of epoch ``home_drain_epoch`` or older, acted on one edge after the pins
    * - ``home_epoch_valid``, ``home_epoch``
      - out
      - 1, 8
-     - oldest epoch held in the bank (input queues, BI, WCB, write-back in flight)
+     - oldest epoch of the writes held in the bank (landing registers, stored queue entries, SA, WCB entries until their SRAM write)
    * - ``home_wcb_empty``, ``home_busy``
      - out
      - 1
-     - no WCB entry; any request, response or write-back in flight
+     - no WCB entry, and any landed request, response or write-back in flight (never from the pins)
    * - ``home_ecc_corrected``, ``home_ecc_uncorrectable``, ``home_ecc_poisoned``
      - out
      - 1
@@ -641,21 +653,22 @@ all outputs come from registers in the partition, except where stated.
 Request handshake. The top holds one credit counter for each port and bank,
 which starts at ``BANK_QUEUE_DEPTH`` after reset. It sends a request only with
 a credit, and the bank pulses ``P_req_credit`` once for each entry that leaves
-P's input queue (or the bypass). Requests of one port to one bank are served in
-order.
+P's input queue into SA. ``BANK_QUEUE_DEPTH`` is 4, the landing register and
+three stored entries. Requests of one port to one bank are served in order.
 
 Response handshake. ``P_rsp_valid`` high in cycle ``t`` promises a response
 head in cycle ``t+2``, provided the top grants it. The top registers at most
 one grant per port and cycle, and grants a bank only if its ``P_rsp_valid`` was
 high in the cycle before, so ``P_rsp_ready`` is high in cycle ``t+1``. The bank
-registers ``P_rsp_ready`` at the edge that ends cycle ``t+1``, drives its head
+registers ``P_rsp_ready`` (in four copies) at the edge that ends cycle ``t+1``, drives its head
 on the response fields in cycle ``t+2``, and pops it at the edge after. The
 fields are zero in every other cycle. A bank computes ``P_rsp_valid`` on the
 assumption that its flags of the two cycles before are both granted. Every
 path of the handshake therefore runs from a register on one side of the spine
 to a register on the other.
 
-Epoch report. ``home_epoch`` is registered in the bank and registered again at
-the top, so the home agent sees a bank's contents two edges late. It therefore
-includes each port's bus epochs from the current cycle and the two cycles
-before in every bank's epoch.
+Epoch report. A write on P's request bus in cycle ``t`` is in the landing
+register from ``t+1`` and in ``home_epoch`` from ``t+2``, which the top
+registers again, so the home agent sees a bank's contents two edges late. It
+therefore includes each port's bus epochs from the current cycle and the two
+cycles before in every bank's epoch.

@@ -59,55 +59,85 @@ Edge  Stage  Placed in           Loaded with
 ====  =====  ==================  ====================================================
 k     LI     top, east           the request (skid register), with ``BASE`` compared in four groups
 k+1   XQ     top, spine centre   the request, with its bank decoded, credit taken, epoch
-k+2   BI     bank, port edge     the arbiter's grant (input queue bypassed when empty)
-k+3   SA     bank, SRAM          SRAM address (inside the macro), WCB hit index
+k+2   BL     bank, port edge     the port's landing register, gated by the port's valid pin alone
+k+3   SA     bank, SRAM          the arbiter's grant from the registered heads: SRAM address (inside the macro), WCB hit index, the request's fields
 k+4   RD     bank, SRAM pins     raw SRAM data and the forwarded WCB bytes
 k+5   BO     bank, port edge     corrected and merged line, at the response queue head
-k+6   XR     top, spine centre   the granted bank's response (AND-OR bus)
+k+6   XR     top, spine centre   the merged response bus of the port
 k+7   LO     top, east           the response (skid register), ``local_rsp_valid`` high
 ====  =====  ==================  ====================================================
 
 The response handshake is at edge ``k+8`` when ``local_rsp_ready`` is high.
 A write acknowledge follows the same stages, so it also takes 8 cycles.
 
+A request cycle that crosses the spine is wire alone, from a register on one
+side to a register on the other (see *Partition boundary*). Because the
+landing register takes a cycle of its own, the arbiter, the WCB compare and
+the hit select share the cycle into SA, and the bank has no input register
+behind the arbiter (BI). We chose that over merging RD into BO, because the
+partition's internal paths at global route (SS, ``func``, the partition
+rebuilt in top-13) have RD to BO at +14.1 ps over 19 logic levels
+(``rd_raw_data_q`` into the response queue entries), and the SRAM's
+clock-to-output alone is 218 ps in its Liberty view, so RD merged into BO
+would miss by about 200 ps. The arbiter into BI was at +15 ps over 16 levels,
+most of it the grant's fanout into the 256-bit multiplexer. The compare of the
+two registered heads runs beside the arbiter and needs only a 2:1 select by
+the grant behind it.
+
 Credits between XQ and the banks
    XQ keeps one credit counter per port and bank, which starts at
-   ``BANK_QUEUE_DEPTH`` (3). It sends a request only with a credit. The bank
-   pulses ``P_req_credit`` from a register for each entry that leaves its input
-   queue or the bypass, and XQ registers that pulse again before it counts,
-   because the pulse crosses up to half the spine. Three entries then cover the
-   loop, as derived under *Sizes and margins*.
+   ``BANK_QUEUE_DEPTH`` (4). It sends a request only with a credit. The bank
+   pulses ``P_req_credit`` from a register for each request that the arbiter
+   grants out of that port's queue, and XQ registers the pulse again before
+   it counts, because the pulse crosses up to half the spine. The loop is
+   four cycles, as derived under *Bank queue depth*, so four entries keep one
+   request per cycle flowing to one bank.
 
 Responses two cycles ahead
    Every path of the response handshake crosses the spine once, from a
    register on one side to a register on the other. At the SA edge a bank
-   registers ``P_rsp_valid`` for the port of the request in BI, which promises
-   a response head two cycles later. The XR arbiters at the spine centre
-   register one grant per port at the RD edge. The bank registers the grant
-   again at the BO edge, and in the next cycle drives the port's AND-OR
-   response bus, gated by that register, and pops its queue at the XR edge.
-   A bank computes ``P_rsp_valid`` on the assumption that its flags of the two
-   cycles before are granted, so a refused response is flagged again three
-   cycles after its refused flag.
+   registers ``P_rsp_valid`` for the port of the request that the arbiter
+   grants into SA, which promises a response head two cycles later. The XR
+   arbiters at the spine centre register one grant per port at the RD edge.
+   The bank lands the grant (``P_rsp_ready``) at the BO edge in four copies
+   of its grant register, each of which gates a quarter of the port's 268
+   response AND gates, and in the next cycle drives the port's response bus
+   through them. It pops its queue at the XR edge. A bank computes
+   ``P_rsp_valid`` on the assumption that its flags of the two cycles before
+   are granted, so a refused response is flagged again three cycles after its
+   refused flag.
+
+   The copies are kept apart in synthesis, which would otherwise merge them.
+   With one register, the path through its fanout to the 268 gates and out
+   to the pins took 286 ps in the routed partition (bank-10).
+
+   Each port's response bus is one OR of ten sources: the eight banks, the
+   home agent's fence completions and the port's error queue. Every source
+   drives the bus from its own registers through an AND with its own
+   registered grant, and the OR runs in ``spm_rsp_merge`` modules along the
+   spine (see *Spine tracks*). XR's register takes the merged bus directly,
+   with no source multiplexer. A fence completion or an error response is
+   taken into its source's register at its grant and held for one cycle, so
+   it reaches XR's buffer at the same edge as a bank response granted in that
+   cycle.
 
    XR has two grants in flight per port: the one registered this cycle and
    the one whose response is on the bus. Its output buffer holds three
    responses, and it grants only while the buffer has room for every grant in
    flight, so the stream keeps one response per cycle and nothing is lost when
-   the port stalls. A fence completion or an error response is taken at its
-   grant and held for one cycle, so it reaches the buffer at the same edge as a
-   bank's response granted in that cycle.
+   the port stalls.
 
 Ready at the local port
    ``local_req_ready`` comes from a register. It is low while LI holds a
    request that XQ cannot take (no credit for its bank, or a fifth fence on
    the port), while the core is in reset, and until the shadow reload after
-   any core or AHB reset is done.
+   any core or AHB reset is done. After a core reset it also stays low until
+   every partition has left its own reset (see *Resets*).
 
 Bank
 ----
 
-Each bank contains two input queues, the arbiter, the BI register, the WCB,
+Each bank contains two input queues, the arbiter, the SA register, the WCB,
 the write-back and read-modify-write (RMW) control, the ECC encoder and
 decoder, two response queues and the epoch report. Its SRAMs are four
 ``fakeram_256x64`` (one 64-bit word of every line each) and one
@@ -115,24 +145,52 @@ decoder, two response queues and the epoch report. Its SRAMs are four
 The SRAMs sit behind wrappers, which come with a simulation model of their
 own because the kit's model ORs a write into the old word.
 
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+Every functional input of the partition lands in a register next to its pin,
+with no logic between the pin and the register. The clock-gate enable of a
+landing register is its own port's valid pin and the landed reset, and nothing
+else. Every output leaves a register through at most one gate, which is the
+AND of the response bus. ``clk``, ``test_mode``, ``scan_en`` and ``scan_in``
+are exempt, because ``scan_en`` must reach every scan flop in the same shift
+cycle.
+
+- The request fields of each port land in that port's landing register (BL).
+- ``P_rsp_ready`` lands in the four copies of the grant register.
+- ``home_drain_valid``, ``home_drain_epoch`` and the ``home_inject_*`` inputs
+  land in registers, and the bank uses only the landed values.
+- ``rst_n`` lands in a register that is loaded at every edge and has no reset
+  of its own. Its output is the bank's reset, which is buffered from there to
+  every register and every clock-gate enable in the bank.
+- Every ``home_*`` output, ``P_req_credit`` and ``P_rsp_valid`` is a register.
+
 Input queues and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port has an input queue of ``BANK_QUEUE_DEPTH`` entries, bypassed when
-empty. In each cycle the arbiter grants at most one queue head into BI. It
-alternates between the ports when both heads can go, and that choice is the
-free order of the interface. A head is held back in these cases:
+Each port has an input queue of ``BANK_QUEUE_DEPTH`` (4) entries: the landing
+register and three stored entries. The landing register is loaded whenever
+the port's valid pin is high and keeps its value otherwise, with a valid flag
+beside it. A landed request that has not been granted moves into the stored
+entries only when a new request lands behind it. The queue's head is its
+oldest stored entry, or the landing register when none is stored. There is no
+bypass from the pins, so the arbiter works on registered heads alone.
+
+In each cycle the arbiter grants at most one head into SA. It alternates
+between the ports when both heads can go, and that choice is the free order of
+the interface. A head is held back in these cases:
 
 - Its port's response queue has no room for it and for every response of
-  that port already in BI, SA, RD or BO.
+  that port already in SA, RD or BO.
 - It is a write whose line is under write-back (compared with the lines of
   every write-back in flight).
-- It is a write, and no WCB entry would be free after the request in BI has
-  taken one. The hit is not known before BI, so a hit waits too.
+- It is a write, and no WCB entry would be free after the write in SA has
+  taken one. The arbiter does not wait for the compare, which runs beside it,
+  so a write that would hit waits too.
 - It is a write to the line of the next write-back, and that write-back has
   either used up its start patience or holds SRAM priority (see below).
-- It is a read, and the next SRAM cycle belongs to a write-back (see *SRAM
-  priority*).
+- It is a read, and the SRAM belongs to a write-back at the next edge (see
+  *SRAM priority*).
 
 A held head stalls only its own port's queue at that bank. The arbiter
 remembers which port it granted last, so while both heads can go the grants
@@ -150,11 +208,15 @@ merge later do not change the epoch, so an entry is always at least as old as
 every write it holds. The protocol models show a fence completing early when
 an entry takes the newest epoch instead.
 
-- The address compare and hit select for the request in BI finish in the BI
-  cycle. The compare covers every entry, including one allocated at the same
-  edge as the request entered BI.
-- A line has at most one entry. A write that hits merges its enabled bytes at
-  the SA edge. A write that misses allocates a free entry at that edge.
+- In the arbiter's cycle, the lines of both heads are compared in parallel
+  with every entry and with the write in SA, which merges or allocates at the
+  next edge. The grant then selects one head's result, and the hit index (or
+  the index that the write in SA allocates) is registered at the SA edge. The
+  compare and hit select therefore finish in one cycle from the registered
+  heads, as the requirements ask.
+- A line has at most one entry. A write in SA that hits merges its enabled
+  bytes at the RD edge. A write that misses allocates a free entry at that
+  edge.
 - A write with all byte enables zero is acknowledged and allocates nothing.
 - A read that hits takes the entry's valid bytes over the SRAM's (forwarded at
   RD, merged at BO). Its hit select is registered at SA and the entry's bytes
@@ -165,12 +227,12 @@ An entry's write-back starts in any of these cases:
 
 - All 32 bytes are valid (direct write).
 - Only one entry is free, and the entry is the oldest.
-- A fence or ``FLUSH`` is outstanding, and the entry's epoch is
+- A fence or ``FLUSH`` is outstanding, and the entry's epoch is the landed
   ``home_drain_epoch`` or older.
 - The bank has had no request for ``WCB_IDLE_CYCLES`` (64) cycles.
 
-A write-back is never started for a line that matches a write in BI or a
-write being granted into BI in that cycle. Otherwise that write could merge
+A write-back is never started for a line that matches the write in SA or a
+write being granted into SA in that cycle. Otherwise that write could merge
 into an entry whose data the write-back has already read, and be lost. From
 the start of its write-back, the entry's data is frozen and the arbiter grants
 no write to its line until the SRAM write is done. A write that waits there
@@ -201,10 +263,11 @@ A direct write uses one SRAM cycle, in which all four words are encoded fresh
 and all five SRAMs are written. A partial entry needs the old check fields, so it
 goes through the RMW path, which takes two SRAM cycles:
 
-1. The SRAM read (the write-back owns the SA edge).
+1. The SRAM read, at an SA edge that the write-back gets (see *SRAM
+   priority*).
 2. At RD and BO, the old words are decoded and corrected by the same decoder
    as reads, merged with the entry's bytes and re-encoded.
-3. The SRAM write, at the next SRAM cycle that the write-back owns.
+3. The SRAM write, at the next SRAM edge that the write-back gets.
 
 At most two write-backs are in flight in a bank, and RMW reads are spaced a
 cycle apart, so that a stream of RMWs uses every SRAM cycle with the writes
@@ -250,7 +313,14 @@ SRAM priority
 ~~~~~~~~~~~~~
 
 Requests take the SRAM ahead of write-backs, so that a read is never delayed
-past its 8 cycles by a write-back. There are two exceptions:
+past its 8 cycles by a write-back. The SRAM address at each SA edge is the line
+of the read that the arbiter grants in that cycle. The write-back control
+prepares its next SRAM operation in registers a cycle ahead, and that
+operation goes to the SRAM at an edge only when no read is granted into SA at
+that edge, and waits otherwise. A write-back therefore never takes the SRAM edge
+that a landed read needs. Writes do not use the SRAM in SA, so they never
+delay a write-back. There are two exceptions, in which the arbiter holds reads
+back and the prepared operation takes the SRAM:
 
 - When the WCB is full, the oldest write-back takes the SRAM first.
 - A write-back that has started, or that a fence or ``FLUSH`` needs, takes the
@@ -328,19 +398,23 @@ the chosen word need not be covered by the entry. One mask bit gives a
 Response queues
 ~~~~~~~~~~~~~~~
 
-Each port has a response queue of 4 entries. The arbiter reserves a slot at
-the grant into BI and the slot is freed at the pop, four edges later, so four
-entries keep one response per cycle flowing. A response holds op, tag,
-status and 256 data bits (zero for a write acknowledge).
+Each port has a response queue of 4 entries, one more than the loop needs
+(see *Response queue depth*). A response holds op, tag, status and 256 data
+bits (zero for a write acknowledge).
 
 Epoch report
 ~~~~~~~~~~~~
 
 The bank registers ``home_epoch`` and ``home_epoch_valid``: the oldest epoch
-among its input queues, BI, WCB entries and write-backs in flight. The top
-registers the report again, so the home agent sees the bank's contents two
-edges late. ``home_busy`` stays high until the report and the credit of the
-bank's last event have been registered, because the root gate closes on it.
+of the writes in its landing registers, stored entries and SA, and of its WCB
+entries, which stay until their SRAM write is done. The top registers the
+report again, so the home agent sees the bank's contents two edges late.
+
+``home_busy`` is a register, set from the landing registers' valid flags, the
+stored entries, SA, RD, BO, the response queues, the write-back control and
+the credit and flag registers, and never from the pins. It stays high until
+the report and the credit of the bank's last event have been registered,
+because the root gate closes on it.
 
 Home agent
 ----------
@@ -367,21 +441,20 @@ Fences
 Bus epochs
    XQ drives each port's ``P_req_epoch`` every cycle, with the write's epoch
    when it holds a write and with ``E`` otherwise. The home agent keeps both
-   buses' epochs for the current cycle and the two before.
+   buses' epochs for the current cycle and the two before
+   (``BUS_HISTORY`` = 3), for the reason given under *Fence rule*.
 
 Bank epoch
    For each bank, the home agent takes the oldest of the registered report
    (when valid) and the six bus epochs, all of one cycle, in ungated logic at
-   the top. This covers a write from the cycle it is on the bus until the
-   report shows it three edges later. Each term is turned into its distance
-   back from ``E`` of that cycle, ``(E - x) mod 256``, and the largest
-   distance is found in two register stages: the largest of each port's three
-   bus epochs and the distance of each report, then the largest of the three
-   for each bank. ``BANK_EPOCH_LO`` and ``BANK_EPOCH_HI`` therefore show the
-   bank epochs of two cycles before the read. A bank epoch never moves back,
-   because every new write carries ``E``, so the value read is never later
-   than the current one. With at most ten live epochs the distances stay far
-   below 256.
+   the top. Each term is turned into its distance back from ``E`` of that
+   cycle, ``(E - x) mod 256``, and the largest distance is found in two
+   register stages: the largest of each port's three bus epochs and the
+   distance of each report, then the largest of the three for each bank.
+   ``BANK_EPOCH_LO`` and ``BANK_EPOCH_HI`` therefore show the bank epochs of
+   two cycles before the read. A bank epoch never moves back, because every
+   new write carries ``E``, so the value read is never later than the current
+   one. With at most ten live epochs the distances stay far below 256.
 
 Completion
    A fence or ``FLUSH`` with epoch ``e`` completes when every bank's epoch is
@@ -394,32 +467,70 @@ Completion
    is registered, and the completion flag is set in the next cycle, so that
    the fourteen epoch compares and the completion flag do not share a cycle.
    A result is dropped when its fence leaves the queue in the same cycle.
-   Completion is not held back by the readback stages. While any is outstanding, ``home_drain_valid`` is
-   high and ``home_drain_epoch`` is the oldest outstanding epoch, registered. Every
-   bank writes back its entries of that epoch or older, and the drain epoch
-   moves on as fences complete.
+   Completion is not held back by the readback stages.
 
-Completion bound (*estimate*)
-   At the fence, a bank can hold writes of epoch ``e`` or older in its WCB
-   (5), its input queues (4), BI (1) and on the two buses (2), so at most 12
-   lines need a write-back. Each SRAM access of a needed write-back waits at
-   most 4 lost cycles, so 12 RMWs take at most 12 x 2 x 5 = 120 cycles. With
-   the report latency, the bus history and the response path, a fence or
-   ``FLUSH`` completes in the home agent within 150 core cycles of taking its
-   epoch, under any traffic. The bench uses 150 cycles as the bound for
-   ``FLUSH`` under the workload.
+Drain
+   While any fence or ``FLUSH`` is outstanding, ``home_drain_valid`` is high
+   and ``home_drain_epoch`` is the oldest outstanding epoch, both from
+   registers. They land in registers in the bank, which writes back its
+   entries of that epoch or older. The drain epoch moves on as fences
+   complete. A bank sees each change one edge after the home agent makes it,
+   so the older epoch or the valid bit can stay in force there for one cycle
+   after its fence completed. That starts no write-back, because the
+   completion already showed no entry of that epoch or older in any bank.
 
-Root gates
-   The clock root forms each bank's root-gate enable in a register, from the
-   terms of the cycle before. A root gate is open from the second cycle of a
-   core reset until three cycles after it, in the cycle in which XQ puts a
-   request on the bank's bus (the request was decoded for the bank at LI or at
-   the remote port one cycle earlier), and one cycle after XQ's bus, after
-   ``home_busy`` or ``~home_wcb_empty``, and after any outstanding fence or
-   ``FLUSH``. A gate therefore closes one cycle after its last term. An idle
-   bank writes back its last entry within 64 cycles and then stops its clock.
-   A core reset must last 4 cycles, so every bank sees at least three clocked
-   edges in reset.
+Fence rule
+~~~~~~~~~~
+
+A write that XQ puts on a bank's bus in cycle ``t`` lands at edge ``t+1`` in
+the landing register, which is part of the epoch report. From there it moves
+to a stored entry or SA, and from SA into a WCB entry at the RD edge, and
+every one of those places is in the report too, until its SRAM write is done.
+The bank's report register holds it from ``t+2`` and the top's copy from
+``t+3``. In cycles ``t`` to ``t+2`` the home agent sees the write only as a bus
+epoch, so it keeps three cycles of each bus. Note that the landing register
+does not lengthen this path, since the bank holds a request in a register from
+``t+1`` whatever stage follows.
+
+A fence takes ``e`` in cycle ``c``, and every write on either bus in that cycle
+carries ``e``. A write of epoch ``e`` or older was therefore on a bus in some
+cycle ``t <= c``, and from then on it is in the bus history or in a valid
+report in every cycle until it is in the SRAM. Bus epochs of cycle ``c`` are
+never later than ``e``, so the earliest snapshot that can pass is that of
+cycle ``c+3``, two cycles before the completion flag can be set.
+
+The rule thus stays as it is: a write that passes XQ in the cycle of a fence
+takes the fence's epoch, and the history covers the cycles until the report
+shows it. If the report or the landing of a request ever takes another
+register, the history must grow by the same number of cycles.
+
+Completion bound
+~~~~~~~~~~~~~~~~
+
+A fence or ``FLUSH`` completes within 170 core cycles of taking its epoch,
+under any traffic (*estimate*). The bench uses 170 cycles as the bound for a
+``FLUSH`` under the workload and under mixed reads and writes. We count the
+worst case in one bank, with both ports reading it in every cycle:
+
+- In cycle ``c``, writes of epoch ``e`` or older can be in the bank's four WCB
+  entries, and for each port in XQ's bus, the landing register, the stored
+  entries or SA. The port's four credits bound the last group, since a
+  credit returns to XQ only two edges after its request left the queue. At
+  most 12 write-backs are needed, one for each entry and for each such write.
+- The drain epoch is registered in the home agent and lands in the bank, 2
+  cycles.
+- The start compare can put off the first write-back by its start patience,
+  4 cycles. Later starts overlap the write-back in flight before them.
+- The poison backlog can hold one start, 8 cycles.
+- Each write-back takes two SRAM accesses. An access is prepared a cycle
+  ahead and then loses at most ``WRITEBACK_PATIENCE`` (4) cycles to reads, so
+  one access takes the SRAM at least every 6 cycles: 24 x 6 = 144 cycles.
+- After the last SRAM write the bank's report and the top's copy take 2
+  cycles, and the registered result and the completion flag 2 more.
+
+That is 2 + 4 + 8 + 144 + 4 = 162 cycles to the completion flag. A fence's
+response then reaches ``local_rsp_valid`` through XR and LO, about 4 cycles
+when the port is not stalled.
 
 Link unit and remote port
 -------------------------
@@ -467,8 +578,8 @@ Remote requests in flight
 ``link_up``
    ``link_up`` comes from a register in the link domain. It falls when either
    side of the link unit enters reset. It rises again once both sides are out
-   of reset, the shadow reload is done and the in-flight counter has reached
-   zero, and at the earliest 32 ``clk_link`` cycles after it fell. That
+   of reset, the partitions have left reset, the shadow reload is done and
+   the in-flight counter has reached zero, and at the earliest 32 ``clk_link`` cycles after it fell. That
    low time is twice the adapter's 16-cycle limit for delivering what it sent
    before it saw the fall, so no old flit or credit reaches the next session.
    The adapter stops sending and restarts both credit counts whenever it
@@ -504,7 +615,8 @@ Shadows
 Reload
    The shadows are reloaded by the same transfer whenever the core or the AHB
    domain leaves reset. From the arrival of either reset in the core, no new
-   local or remote request is admitted until the reload is done.
+   local or remote request is admitted until the reload is done, and after a
+   core reset also until the partitions have left reset (see *Resets*).
    ``local_req_ready`` is low, and the remote port stops reading the receive
    FIFO, so no receive credit is returned. An AHB reset alone leaves
    ``link_up`` high. ``STATUS[2]`` is high while a reload is outstanding.
@@ -549,11 +661,33 @@ data held stable while its control crosses. Each crossing path is bounded by
 
 Resets
    ``rst_core_n``, ``rst_link_n`` and ``rst_ahb_n`` are asynchronous at the
-   pins and synchronized in their own domains by ``spm_reset_sync``. Every
-   flop resets synchronously, since the kit's scan flop has no reset pin. The
-   partition takes ``rst_n`` already synchronized to ``clk_core``. Every clock
-   gate enable includes its domain's synchronized reset, so that a synchronous
-   reset reaches every flop behind a gate.
+   pins and synchronized in their own domains by ``spm_reset_sync``, two
+   flops that the reset enters and leaves alike. Every flop resets
+   synchronously, since the kit's scan flop has no reset pin. The top's
+   synchronized core reset feeds one register per partition, placed beside
+   that partition, which drives the partition's ``rst_n``. The partition
+   lands ``rst_n`` in a register at its pin and buffers its own reset tree
+   from that register. A bank's reset therefore follows the top's
+   synchronized core reset by two edges, on entry and on exit. Every clock
+   gate enable includes its own level's reset (the landed one in a bank), so
+   that a synchronous reset reaches every flop behind a gate.
+
+   Every rule that counts cycles from a core reset counts from the latest
+   partition's reset: the root gates' reset tail, ``local_req_ready`` and the
+   link credits (through ``link_up``). The counts from the pin are:
+
+   ==================================================  ==================  ==============
+   Core reset event                                    Top's core logic    Each partition
+   ==================================================  ==================  ==============
+   first register edge in reset, after the pin falls   3rd edge            5th edge
+   first edge out of reset, after the pin rises        3rd edge            5th edge
+   register edges in reset, pin low for ``n`` cycles   ``n``               ``n``
+   ==================================================  ==================  ==============
+
+   A core reset must last 4 cycles, so every bank sees at least four clocked
+   edges in reset. ``local_req_ready`` stays low and the remote port returns
+   no receive credit until the shadow reload is done and the partitions have
+   left reset, whichever is later.
 
 Clock root
    Each partition's clock passes a test mux (``spm_clock_mux``) at the
@@ -565,10 +699,59 @@ Clock root
    trunk and the partition's own insertion), and the enables missed by 583 ps
    after the top's first clock tree (top-07). The trunks are balanced by wire
    length, and XQ and XR are clocked to match the partitions' insertion delay,
-   which keeps hold repair on about 1,260 bank inputs small. Note that
-   synthesis merges the test muxes of the two partitions on one phase
-   (top-01), so the clock tree adds buffers ahead of the gates to balance the
-   trunks.
+   which keeps hold repair on about 1,260 bank inputs small. The partitions'
+   registers must not be clocked later than the top's. In flat timing of the
+   routed top they were 88 to 167 ps late, two thirds of it because the
+   partition's view then carried no wires (top-14). Note that synthesis
+   merges the test muxes of the two partitions on one phase (top-01), so the
+   clock tree adds buffers ahead of the gates to balance the trunks.
+
+Root gate enables
+   The clock root forms each bank's root-gate enable in a register from the
+   terms of the cycle before, so a term present in cycle ``c`` lets the gate
+   pass the edge that ends cycle ``c+1``. The gate closes one cycle after its
+   last term. The terms are:
+
+   - the top's synchronized core reset, and a reset tail of four cycles
+     after it;
+   - a read or write decoded for the bank at LI or at the remote port;
+   - XQ's bus valid for the bank, from either port, and a registered copy of
+     it one cycle later;
+   - ``home_busy`` or ``~home_wcb_empty`` from the bank;
+   - any outstanding fence or ``FLUSH``.
+
+   With the top's reset asserted from edge ``a`` to edge ``b``, the gate
+   passes every edge from ``a+2`` to ``b+5``. The partition's reset register
+   and its landed reset take the assertion by ``a+2``, its registers are reset
+   at ``a+3`` to ``b+2``, and three edges out of reset follow before its own
+   terms govern the gate. An idle bank writes back its last entry within 64
+   cycles and then stops its clock.
+
+   An isolated read to a stopped bank (request handshake at ``k``, WCB empty,
+   no request for longer than the gate's drain time) gets these edges:
+
+   ======  ==========  ===============================================  ===============================================================
+   Edge    Bank clock  Term that opens the gate (its cycle)             In the bank and at the top
+   ======  ==========  ===============================================  ===============================================================
+   k+1     stopped                                                      XQ takes the request, the enable register takes LI's decode
+   k+2     passes      decode at LI (``k``)                             BL, the request lands
+   k+3     passes      XQ's bus valid (``k+1``)                         SA, grant and SRAM address, ``P_rsp_valid`` and the credit set
+   k+4     passes      registered copy of XQ's bus valid (``k+2``)      RD, SRAM data, XR registers its grant, flag and credit clear
+   k+5     passes      ``home_busy`` (``k+3``)                          BO, response head, grant landed in its copies
+   k+6     passes      ``home_busy`` (``k+4``)                          XR takes the bus, the bank pops its queue
+   k+7     passes      ``home_busy`` (``k+5``)                          LO, ``local_rsp_valid`` high
+   k+8     passes      ``home_busy`` (``k+6``)                          response handshake
+   k+9     stopped
+   ======  ==========  ===============================================  ===============================================================
+
+   ``home_busy`` is set from the landing register at ``k+3``, so it covers
+   edges from ``k+5`` on, and the registered copy of XQ's bus valid covers
+   ``k+4`` between them. Without it, RD would miss its edge, the response
+   would reach its head two cycles late while XR took the stale head, and the
+   flag and credit registers, held over the stopped edge, would earn a second
+   grant and a second credit. An isolated write gets the same edges, and its
+   WCB entry, allocated at ``k+4``, keeps the gate open through
+   ``~home_wcb_empty`` until its write-back is done.
 
 Clock gates in the bank
    Clock gates inside both levels use ``spm_clock_gate`` with the test enable
@@ -703,9 +886,9 @@ Partition
    West to east they are placed as a data pair (FN, N), the check SRAM (N) and
    a second data pair (FN, N). Each pair faces its left-edge M4 pins into one
    shared channel (A and B), and the check SRAM has a channel of its own (C).
-   Rows are cut 2 um around every SRAM. The input queues and BI lie at the
-   port edge, the WCB in the middle, and RD, ECC and RMW logic beside the SRAM
-   channels. The partition routes on M1 to M6 and keeps its supplies at or
+   Rows are cut 2 um around every SRAM. The landing registers and the input
+   queues lie at the port edge, the WCB in the middle, and RD, ECC and RMW
+   logic beside the SRAM channels. The partition routes on M1 to M6 and keeps its supplies at or
    below M6.
 
 Top
@@ -796,15 +979,35 @@ At 5 entries this gave 4,916 um2 of cells and a core of 14,955 um2 (bank-02).
      - 148.176 x 99.900
      - 53.9%
      - bank-06
-   * - 4 entries, current RTL
+   * - 4 entries, RTL of bank-07
      -
      -
      - 146.880 x 98.820
      -
      - bank-07
+   * - 4 entries, three-entry input queues (frozen RTL)
+     - 31,028
+     -
+     - 150.768 x 101.520
+     - 54%
+     - bank-10
+   * - 4 entries, landing register and four-entry queues (*estimate*)
+     -
+     - 200 to 300 more than frozen
+     - 152.928 x 103.140 to 153.792 x 103.680
+     - 54%
+     -
 
 Cell counts include the five SRAMs. At 148.176 um the SRAM row takes 75.24 um
 and leaves channels of 27.216 um (A and B) and 16.344 um (C) (bank-06).
+
+The four-entry queues add about 626 flops to a partition, and BI took about
+313, so the partition grows by about 200 to 300 um2 of cells. At the frozen
+outline of 15,306 um2 that would be 55.5 to 56% starting utilization. The
+outline is therefore derived again by the steps above, at 54%, from the first
+synthesis of the revised RTL, and the estimate in the table stands until
+then. It comes to 15,773 to 15,945 um2, against the goal of 16,000 um2 for the
+partition's outline.
 
 The south edge carries 1,233 signal pins (2 x 316 request, 2 x 270
 response, 43 home agent, 4 clock, reset and test, 14 scan). On 146.880 um there
@@ -889,7 +1092,7 @@ A reservation is held from admission until the core sees the entry read:
 =================================================================  ===========
 Step                                                               Core cycles
 =================================================================  ===========
-admission to transmit FIFO write (XQ, BI, SA, RD, BO, XR, encode)  7
+admission to transmit FIFO write (XQ, BL, SA, RD, BO, XR, encode)  7
 write pointer synchronizer into ``clk_link``, entry read and sent  3.75
 read pointer synchronizer into ``clk_core``, with phase            3
 reservation counter update                                         1
@@ -915,24 +1118,29 @@ flits and credits by up to 16 cycles in the even-seeded random run and in
 Bank queue depth
 ~~~~~~~~~~~~~~~~
 
-XQ sends at edge ``t``. The request enters BI (or the queue) at ``t+1``, and
-the bank registers its credit pulse at ``t+1``. XQ registers the pulse again
-at ``t+2``, uses it in that cycle and can send again at ``t+3``. The loop is 3
-cycles, so 3 entries per port keep one request per cycle flowing.
+XQ sends at edge ``t``. The request lands at ``t+1``, and if it is the head,
+the arbiter grants it into SA at ``t+2``, where the bank registers its credit
+pulse. XQ registers the pulse again at ``t+3``, counts it in that cycle and can
+send on it at ``t+4``. The loop is 4 cycles, so 4 entries per port (the landing
+register and three stored entries) keep one request per cycle flowing to one
+bank.
 
 With the pulse used directly at XQ the loop was 2 cycles and 2 entries were
 enough, but the placed top then missed 1.0 ns by 245.6 ps on the path from a
 partition's credit register across the spine, through XQ's ready and the
 remote port's admission, into the receive FIFO's read pointer (top-07). The
-third entry costs about 630 flops in each partition (two ports of 314 bits).
+third entry came with the credit registered again at XQ, and the fourth with
+the landing register. Each entry costs about 313 flops a port, so the fourth
+adds about 626 flops to a partition, and removing BI saves about 313.
 
 Response queue depth
 ~~~~~~~~~~~~~~~~~~~~
 
-A slot is reserved at the grant into BI (edge ``t``) and freed by the pop at
-``t+4`` (flag at ``t+1``, grant at XR at ``t+2``, grant registered in the bank
-at ``t+3`` with the head, pop at the next edge). Four slots keep one response
-per cycle flowing per port.
+A slot is reserved at the grant into SA (edge ``t``) and freed by the pop at
+``t+3`` (flag at ``t``, grant at XR at ``t+1``, grant landed in the bank at
+``t+2`` with the head, pop at the next edge). Three slots keep one response per
+cycle flowing per port. The queue keeps the four entries that it had when the
+slot was reserved a cycle earlier, at the grant into BI.
 
 XR output buffer
 ~~~~~~~~~~~~~~~~
@@ -1002,6 +1210,13 @@ partition to 6,472 flops in chains of 924 and 925, and ``T`` to 14,063. Then
 chains of 937 and 938 pass (925 is 0.986 of 938), so ``TOP_SCAN_CHAINS`` is
 15.
 
+The fourth queue entries, the landed home inputs and reset, and the grant
+register's copies, less BI, add about 340 flops to a partition, so about 6,810
+flops in 7 chains of about 973 (*estimate*). With ``T`` near 14,080, 15 top
+chains of about 939 still pass (0.965), 14 chains would pass 1,000 flops, and
+16 chains of 880 would not be within 5% (0.904). The counts are checked
+again on the first synthesis of the revised RTL.
+
 Die
 ~~~
 
@@ -1026,8 +1241,15 @@ first estimate of 600 x 250 um. The same sums on the current partition
 (146.016 x 98.280 um) give the die placed in top-06, 651.456 x 267.570 um.
 With the 90 um spine of top-07 the height grows by about 30 um. The partition
 with three-entry input queues is 150.768 x 101.520 um, and the die on it is
-670.464 x 304.020 um (top-08). The die is fixed at RTL freeze from the placed
+670.464 x 304.020 um (top-08). The die was fixed at RTL freeze from the placed
 design.
+
+The die is derived again by the same sums once the revised partition's
+outline is known. The estimated partition is 2.2 to 3.0 um wider and 1.6 to
+2.2 um taller, so the die grows by 8.6 to 12.1 um in width and 3.2 to 4.3 um in
+height, to about 679.1 x 307.3 um to 682.6 x 308.3 um (*estimate*). That is
+208,700 to 210,500 um2 against the goal of 211,000 um2 for the die, and
+203,834 um2 at freeze.
 
 Cells
 ~~~~~
@@ -1062,6 +1284,14 @@ plan here and neither pad nor cut the design to meet it.
      -
      - 56,168 (taps aside), 16,274 of them buffers
      - top-02
+   * - ``spm_bank``, synthesized, frozen RTL
+     - 31,000 (planned from here)
+     - 31,028
+     - bank-10
+   * - ``ceiba_spm``, synthesized, frozen RTL
+     - 49,000 (planned from here)
+     - 49,043
+     - top-14
 
 The top has 12,735 registers, and the link unit holds 8,565 of them. Its two
 16 x 256 flit FIFOs alone are 8,192 registers with their 16-to-1 read
@@ -1069,6 +1299,12 @@ multiplexers, which the estimate did not count. The bank is 26% over its
 estimate at 4 entries. Eight banks after global route and the placed top
 come to about 317,000 cells as placed, against the 208,000 of the
 requirements.
+
+The planned sizes are therefore corrected to the first synthesis of the
+frozen RTL: 31,000 cells for ``spm_bank`` and 49,000 for ``ceiba_spm``, so
+about 297,000 for the slice (8 x 31,028 + 49,043). The area goals are
+16,000 um2 for the partition's outline and 211,000 um2 for the die. The
+revised RTL is measured against these once it is synthesized.
 
 Cell flavours
 ~~~~~~~~~~~~~
@@ -1130,6 +1366,10 @@ Timing
      - -202.2
      - +7.7
      - top-06
+   * - ``ceiba_spm``, frozen RTL, clock tree and global route, partition views with their wires
+     - -241.6
+     - -23.2
+     - top-14
 
 Hold buffers take 3.49% of the bank's cell area after global route
 (bank-07). In top-02 the top failed setup by 490 ps on the response round
@@ -1148,8 +1388,34 @@ the remote port's window check, the credit returns and the request line, and
 the response and fence paths pass (top-06). The top's figures are
 *estimates*.
 
-Other budgets
-~~~~~~~~~~~~~
+The top of the frozen RTL, rebuilt on partition views that carry the
+partition's extracted wires, misses by 241.6 ps at global route. After its
+tree every miss of more than 142 ps runs from the core reset register into a
+partition's ``rst_n`` or from XQ's buses into ``u_bank3``, whose request pins
+have setup arcs of 331 to 338 ps behind 241.7 ps of clock insertion in the
+view. The home agent's drain epochs and the response buses back into XR miss
+as well (top-14). The partition boundary under *Bank* and the reset
+registers under *Resets* remove these paths.
+
+Budgets
+~~~~~~~
+
+Each spine crossing has a budget of its own within the 1.0 ns cycle, taken
+from the measured paths of the placed and routed tops rather than from a
+wire rate alone, and the partition's port budgets in its sign-off
+configuration follow these budgets. The earlier budgets gave the top 300 ps
+of each request, home agent and reset crossing and the partition the rest,
+from about 0.5 ps/um of repeated wire at SS, and only the grant and the
+response fields were set from the placed top (500 ps and 640 ps outside the
+partition, from top-02 and bank-10). The placed top measured about 1.5 ps/um (the XR grant
+register reached the farthest partition's ``P_rsp_ready`` in 456 ps over
+about 300 um, top-02), so the 300 ps split is replaced.
+The response crossing cannot be wire alone, because the ten sources are
+merged on the way. From the bank's grant register through the AND, the
+spine, the column and centre ORs and into XR it took about 960 ps before any
+skew (286 ps in the partition, bank-10, and 667 ps at the top, top-02). The
+figures of each crossing are set here from the top placed on the revised
+partition.
 
 - Hold buffers stay under 10% of cell area at each level.
 - Idle standard-cell power is at most 15% of full load at each level, at SS.
@@ -1229,3 +1495,21 @@ Changes after freeze
   skid is full, and the register holds through its own enable while the
   port is stalled. The skid register takes every accepted response. The
   port's handshake and latency are unchanged.
+- The partition boundary, the reset and the epoch distribution are changed
+  as one revision of the architecture (top-14, -241.6 ps at global route on
+  the paths into and out of the partitions, and setup arcs of 331 to 338 ps
+  on the view's request pins behind 241.7 ps of clock insertion, because a
+  request passed the input queue's bypass and the arbiter before BI). Every
+  functional partition input now lands in a register at its pin, and BI is
+  gone, so the arbiter, the WCB compare and the hit select share the cycle
+  into SA. The input queues have four entries with no bypass, and XQ's
+  credits start at 4. Each partition's reset comes from a register of its
+  own at the top and lands in the partition, so a bank's reset follows the
+  top's by two edges. The drain epoch lands in the bank, ``home_busy`` comes
+  from the landing registers, and the root gate takes a registered copy of
+  XQ's bus valid. The home agent's and the error queue's responses join the
+  merged OR bus, and XR has no source multiplexer. The grant register in the
+  bank has four copies. The local read and the write acknowledge stay at
+  exactly 8 cycles, and the reset exit of the core domain is two cycles
+  longer. The new RTL needs its own synthesis, floorplan and sign-off, and
+  the outlines are derived again from it.
