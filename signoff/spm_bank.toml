@@ -24,14 +24,21 @@ name = "capture"
 sdc = ["constraints/spm_bank/capture.sdc", "constraints/spm_bank/interface.sdc"]
 
 # PORT BUDGETS
-# Derived from the top's pipeline in constraints/spm_bank/interface.sdc: every input is launched
-# and every output captured by a register at the spine centre, up to 300 um away.
+# The top's share of each spine crossing, from its measured paths (constraints/spm_bank/interface.sdc):
+# 600 ps to reach a landing register's pin, 650 ps behind a flag or credit register, and 700 ps
+# behind the response AND gates. The test modes keep the same figures against their 10 ns clocks.
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.30]
-output_ns = [0.0, 0.30]
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["local_rsp_*", "remote_rsp_*"]
+modes = ["func", "shift", "capture"]
+output_ns = [0.0, 0.70]
 
 # SRAMS
 [[macro]]

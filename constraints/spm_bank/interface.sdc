@@ -12,31 +12,30 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# Every input is launched by a register at the spine centre (XQ, XR grants, the home agent and
-# the reset synchronizer), and every output is captured there (XR, home agent). The farthest
-# bank pin is about 300 um away along the spine and its channel. At SS a repeated M4/M5 route
-# costs about 0.5 ps/um, so 300 um is 150 ps.
-#   input  max = clock-to-Q 60 + wire 150 + XQ to bank clock offset 30 + fanout to 8 banks 30 = 270, taken as 300
-#   output max = wire 150 + 8-bank AND-OR 40 + XR source mux 25 + XR setup 25 + clock offset 30 = 270, taken as 300
-# That leaves 670 ps inside the bank for a port path. Both minimums are 0, because the top
-# balances XQ and XR to the bank's clock insertion.
-#
-# The response handshake has no path from an input to an output. P_rsp_ready ends at the bank's
-# own grant register, and the response fields start at that register and the queue head, with
-# one AND gate a bit. In the placed top of top-02, the XR grant register reached the farthest
-# bank's P_rsp_ready in 456 ps, and the bank's pins reached XR's register through the OR of the
-# eight buses and XR's selection in 667 ps (1,426 ps less 456 and the bank's own arc of 303).
-# The ready input therefore gets 500 ps. The response outputs first got 700 ps, which left the
-# grant register 270 ps to reach the pins through its fanout to the 268 AND gates. The routed
-# partition needed 286 ps there and missed by 31 ps, while the top placed without its centre
-# region had at least 129 ps to spare from these pins to XR's registers (top-08). The outputs
-# now get 640 ps, which moves 60 ps of that margin into the bank.
+# Every functional input lands in a register next to its pin, and every output leaves a register
+# through at most one gate, so a cycle that crosses the spine is wire from a register on one side
+# to a register on the other. The top's share of each crossing is taken from its paths at global
+# route (SS, the top of b385057, estimate on the global route), where repeated wire cost 1.0 to
+# 1.6 ps/um:
+#   XQ bus_wdata[7] to u_bank7, 258.7 um: 410.0 ps from the register's clock pin to the bank pin
+#   core reset register to u_bank3/rst_n, 374.0 um: 328.3 ps
+#   XR grant[0] to u_bank0/local_rsp_ready, 354.5 um: 364.5 ps
+#   u_bank3/local_req_credit to XQ's credit register, 261.9 um: 371.7 ps
+#   u_bank3/local_rsp_valid to XR's arbiter register, 242.6 um: 601.9 ps, arbitration included
+#   u_bank0/local_rsp_rdata[0] to XR's register, 509.5 um of path: 718.0 ps through the OR merge
+# The farthest partition pin lies about 375 um from a spine register, 560 ps at 1.5 ps/um with
+# the clock-to-output, so every input gets 600 ps. The bank then has 370 ps to its landing
+# register, or to the landing register's clock gates for a valid pin. Flags and credits get
+# 650 ps, which covers XR's arbitration behind the wire, and the response fields 700 ps, which
+# covers the merge of ten sources. The bank needs about 100 ps from a register to a pin and
+# about 200 ps through a grant register copy and its AND gates. Both minimums are 0, because
+# the top balances its spine registers to the bank's clock insertion.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set spine_in 300
-set spine_out 300
-set grant_in 500
-set response_out 640
+set spine_in 600
+set spine_out 650
+set grant_in 600
+set response_out 700
 
 # Request buses and response grants
 set_input_delay {*}$outside -max $spine_in [get_ports {local_req_* remote_req_*} -filter "direction == input"]
