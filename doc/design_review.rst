@@ -9,7 +9,9 @@ six cases in the second table, and the two findings of the protocol models
 were added to it. The first revision of the plan (partition boundary, reset
 and epoch distribution) was reviewed in the same way, from the requirements,
 the revised plan and the specification it changes, and gave the six findings
-of the third table.
+of the third table. The specification as changed for that revision was then
+reviewed from the requirements and the specification alone, and gave the
+twelve findings of the fourth table.
 
 The last column names the test or run that covers each entry. Bench runs are
 named by their plusargs as the design description lists them, and they run
@@ -26,7 +28,9 @@ of 100 and ``read_latency_cycles`` of 8. ``make xcheck``, the models and the
 flow runs were not run again here, and their results are those of their own
 notes and records. The revised RTL and the two bench runs that the third
 table adds (``+test=stopped_bank`` and ``+test=flush_mixed``) have not run yet,
-so no entry of that table is covered by a passing run so far.
+so no entry of that table is covered by a passing run so far. The same holds
+for the fourth table, and most of the bench cases that it names are not
+written yet.
 
 First review
 ------------
@@ -75,7 +79,7 @@ First review
        top logic, and XQ drives the bus epoch from ``E`` when idle.
      - ``+test=fence``: a fence from each port and a ``FLUSH`` with every
        bank gated, each within the completion bound (150 cycles before the
-       revision, 170 after it). ``+test=workload``: reads around
+       revision, 410 after it). ``+test=workload``: reads around
        the idle write-back of a lone partial write in each bank.
    * - DR-4
      - Under the peak workload at least four banks hold an entry in every
@@ -85,7 +89,7 @@ First review
        when every bank's epoch has passed it, within the specification's
        completion bound.
      - ``+test=workload``, a ``FLUSH`` under the peak workload within the
-       bound (150 cycles before the revision, 170 after it). ``+test=fence``,
+       bound (150 cycles before the revision, 410 after it). ``+test=fence``,
        fences and ``FLUSH`` under traffic.
    * - DR-5
      - Both receive pointers at 12 and the link reset alone. The write
@@ -398,8 +402,8 @@ The revision removes BI, lands every functional partition input in a
 register, gives each partition a reset register of its own and lands the
 drain epoch in the bank. The failing cases below were worked through the
 plan as revised and through the specification before it. The specification
-as changed for the revision is reviewed again in turn, and that review's
-findings will follow this table as a table of their own.
+as changed for the revision was reviewed again, and its findings are in the
+next table.
 
 .. list-table::
    :header-rows: 1
@@ -495,3 +499,181 @@ findings will follow this table as a table of their own.
      - ``+test=flush_mixed``: ``FLUSH`` under mixed reads and writes within
        the bound, and ``+test=workload`` with its ``FLUSH``. Not run yet, as
        the case and the revised RTL are new.
+
+Review of the changed specification
+-----------------------------------
+
+The specification and the interface note as changed for the first revision
+were reviewed from the requirements alone. Edges are counted as in the stage
+table, with the request handshake at edge ``k``. Each case was checked
+against the RTL of record and the revised RTL. In seven of them (RS-1 to RS-6
+and RS-8) the RTL already keeps a rule that the specification had left out or
+misstated, and the specification now states it. RS-7 and RS-12 are behaviour
+that we keep and now state, RS-9 is an exception that the boundary rule
+allows, RS-10 needs a placement rule in the top's flow, and RS-11 is a set of
+stale figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - Bank 0 holds three partial entries and one free. A poison backlog of
+       27 events holds the oldest entry's start while a remote write takes
+       the last free entry. Read as written ("only one entry is free"), no
+       start rule holds with none free, and remote writes to the bank wait
+       for as long as local reads keep the idle rule from firing.
+     - serious
+     - None in the RTL, which starts the oldest unstarted entry while at most
+       one entry is free, so the entry starts once the backlog is down to 23.
+       The specification now says "at most one", that a head waiting in a
+       queue counts as a request for the idle rule, and that a full WCB holds
+       reads only while a write-back access is prepared.
+     - ``+test=wcb_full_poison``: the case above in one bank, every write
+       answered and every line read back. Not written yet.
+   * - RS-2
+     - ``ECC_INJECT`` armed for bank 3 while both ports stream whole-line
+       writes to it. The landed valid stays high for two SRAM edges after
+       the write that took the mask, so up to three lines could be written
+       with it.
+     - serious
+     - None in the RTL. The bank sets an applied flag at the write that takes
+       the mask and clears it only when the landed valid is low, and the home
+       agent drops the valid for at least one cycle after every done pulse.
+       Both notes now state that one arming is applied to exactly one write.
+     - ``+test=ecc`` (an injection armed under traffic lands on one write).
+       ``+test=inject_stream``: back-to-back direct write-backs of both ports
+       to the armed bank, with only one line reading other than ``OKAY``.
+       Not written yet.
+   * - RS-3
+     - ``local_rsp_ready`` held low while the local port sends a ``BASE``
+       mismatch in every cycle. None of the stated ready conditions holds,
+       so the errors would need unbounded storage, and fence completions
+       likewise if a fence left its queue at completion.
+     - serious
+     - None in the RTL. XQ holds one error in its stage register until XR
+       grants it and takes no request meanwhile, and a fence stays in the
+       home agent's queue until XR grants its completion, so the port stops.
+       The specification and the interface note now give these ready
+       conditions.
+     - ``+test=backpressure`` (local responses held back).
+       ``+test=stalled_errors``: a stream of ``BASE`` mismatches and of fences
+       with ``local_rsp_ready`` low, then released, each answered exactly
+       once. Not written yet.
+   * - RS-4
+     - ``E`` = 255, a partial write of epoch 255 in bank 2, a fence takes 255
+       and a write of epoch 0 lands in the bank. A plain minimum reports 0,
+       and the fence completes while the older write is still in the WCB.
+     - serious
+     - None in the RTL. The bank, like the home agent, compares epochs by
+       serial-number distance. The specification now states the order, and
+       replaces the count of ten live epochs, which a replaced ``FLUSH``
+       breaks, with a span bound from the completion bound and the AHB
+       handshake rate (below 35 epochs).
+     - ``+test=epoch_wrap``: the case above, with the fence answered only
+       after the write is in the SRAM, checked by a core reset at the
+       completion. Not written yet.
+   * - RS-5
+     - Read as "loaded at the edge of its registered grant", a fence
+       completion's register takes F1 at ``c+1`` and F2 at ``c+2``, so F2 is
+       sent twice and F1 never.
+     - serious
+     - None in the RTL. XR's grant register is the clock-gate enable of the
+       source's response register, which takes the queue head at ``c+2`` as
+       the source pops, drives the bus under the grant registered twice, and
+       is not granted again in the next cycle. The specification now names
+       the edges.
+     - ``+test=merged_sources``: back-to-back fence completions and
+       back-to-back errors on one port, each tag answered exactly once. Not
+       written yet.
+   * - RS-6
+     - The last write-back of an idle bank poisons four words. The list of
+       ``home_busy`` terms left out the poison backlog and the event pulses,
+       so the clock could stop with events pending and ``ECC_POISONED``
+       counting the frozen pulse in every cycle.
+     - minor
+     - None in the RTL, whose busy includes the backlog, the injection flag
+       and every event pulse register. Both notes now list
+       them.
+     - ``+test=ecc`` (four words poisoned by one write-back).
+       ``+test=poison_idle``: the case above, with ``ECC_POISONED`` read after
+       the bank's clock has stopped. Not written yet.
+   * - RS-7
+     - A whole-line write to bank 0 and reads of bank 0 at edges 1 to 8 from
+       one port. The write-back loses four SRAM edges, reads are held for a
+       cycle, and the read of edge 8 takes 9 cycles, against "never
+       delayed past 8 cycles".
+     - minor
+     - Not a fault of the design. The patience keeps a read stream from
+       locking a line for as long as it lasts, and the requirement's 8 cycles
+       is without contention. Both notes now state when a read takes 8
+       cycles and that each hold adds one.
+     - ``+test=read_stream``: the case above, with each read's latency
+       checked against the stated rule. Not written yet.
+       ``+test=workload`` keeps ``read_latency_cycles`` at 8.
+   * - RS-8
+     - The completion bound counted only the write-backs that the drain
+       needs. An access of another write-back, prepared or in flight first,
+       can take the SRAM ahead of a needed one, and the specification did
+       not say which goes.
+     - minor
+     - None in the RTL, which has one operation register that a prepared
+       access keeps until it goes, merged writes first and then starts of
+       entries that the drain covers. The specification now states this
+       order, adds up to four such accesses ahead of each needed write-back,
+       and gives the bound as 410 cycles, for traffic in which both ports
+       keep taking responses.
+     - ``+test=flush_mixed`` against 410 cycles, with a case in which one
+       port writes whole lines of a newer epoch and the other reads the
+       bank during the drain. Not written yet.
+   * - RS-9
+     - ``P_req_valid`` drives about 20 clock-gate enables of the landing
+       register through an OR with the landed reset, against "no logic
+       between the pin and the register", with no budget.
+     - minor
+     - Not a fault. The rule allows the port's valid pin as the landing
+       register's gate enable. The specification now states the exception,
+       and the 600 ps input budget leaves the bank 370 ps to its landing
+       register or these gates.
+     - The port budgets in ``make signoff-spm_bank`` on the revised
+       partition. Not run yet.
+   * - RS-10
+     - The root gate needs the decode term from LI in cycle ``k`` for a
+       stopped bank. From LI at the east end to the gate of ``u_bank0`` is
+       500 to 575 um, 750 to 860 ps at 1.5 ps/um, which an enable register
+       beside its gate cannot meet.
+     - minor
+     - The enable registers were placed freely. They are now held to the
+       centre region with XQ, and the specification budgets both halves of
+       the path (about 510 ps and 500 ps of wire). The placement stage of
+       the top's flow must add them to the region.
+     - ``make top-grt`` and ``make flat-timing`` on the revised top, paths
+       into and out of the clock root's enable registers, and
+       ``+test=stopped_bank``. Not run yet.
+   * - RS-11
+     - Stale figures: the bank outline of top-06 as current, the pin pitch
+       on 146.880 um, 6,472 flops against 6,471 in the scan table, 1,333 M2
+       tracks for 222 rows on a 60 um spine, and a response queue sentence
+       about the grant into BI.
+     - minor
+     - Corrected to the frozen outline, 0.122 um pin spacing, 6,471 flops,
+       the 90 um spine (3,624 usable tracks, 52% used) and the response
+       queue's margin. The centre region is 80 um, as the flow has it.
+     - None needed. The figures come from bank-10, top-08, the chain
+       description and the floorplan script.
+   * - RS-12
+     - A stream of partial writes to distinct lines of one bank from one
+       port drains at one per two cycles, although requests to one bank are
+       to be served one per cycle. This predates the revision.
+     - minor
+     - None. Each partial write needs an SRAM read and an SRAM write on the
+       bank's one SRAM port, and a larger WCB only absorbs a longer burst.
+       The specification states it as a known limitation against the
+       requirement.
+     - ``+test=partial_stream``: measures the rate of such a stream once the
+       WCB is full. Not written yet. ``+test=workload`` does not contain it.

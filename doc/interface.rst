@@ -236,6 +236,23 @@ A read accepted at edge ``k`` into an idle slice is answered with
 Both hold exactly also for a bank that has been idle long enough for the
 slice to stop its clock, and each such request gets exactly one response.
 
+A read in a stream is also answered in 8 cycles, with ``local_rsp_ready`` at
+1, unless its bank holds reads back for a write-back in the cycle in which
+the read would be granted. A bank does so for one cycle when its
+write-combining buffer is full and a write-back is waiting for the SRAM, or
+when a waiting write-back access has lost 4 SRAM cycles to reads. Each hold
+adds one cycle to the held read and to every read queued behind it at that
+bank. For example, a whole-line write to bank 0 at edge 0, followed by reads
+of bank 0 at edges 1 to 8, gives the read of edge 8 a latency of 9 cycles.
+
+``local_req_ready`` is low while the port cannot pass a request on: for lack
+of a bank's input-queue space, while a fifth fence waits for one of the
+port's four to be answered, and while an error response waits for its slot
+on the response path. A fence counts as outstanding until its completion has
+been taken onto the response path. So while ``local_rsp_ready`` is held at 0,
+the port keeps accepting only until its response path is full, and no
+response is lost, errors and fence completions included.
+
 Link port (west edge, ``clk_link``)
 -----------------------------------
 
@@ -343,17 +360,26 @@ crossbar. A fence takes ``e = E`` and advances ``E`` by one. It completes,
 with a fence response of status ``OKAY``, once every write that passed the
 crossbar before it on either port has been written to the SRAM. Each port
 may have four fences outstanding, and a port's fences complete in order. A
-fifth fence on a port waits at the port until one completes. Fences of both
+fifth fence on a port waits at the port until one has been answered. Fences of both
 ports in one cycle share one ``e``. A write accepted after a fence on the same
 port may be written back before the fence completes. ``FLUSH`` is the same
 operation started from AHB, without a response port. Both complete under any
-traffic. A write-back that a fence needs, or one that has started, takes the
+traffic in which both ports keep taking their responses, within the bound
+given in the Ceiba-SPM specification (section *Completion bound*). A port whose responses are held can hold back a
+write that the fence waits for.
+
+A write-back that a fence needs, or one that has started, takes the
 SRAM ahead of requests once requests have taken it for 4 cycles, and the count
 starts again after each of its SRAM accesses. A write-back that the bank
 wants to start (whole line, slot needed, drain or idle) and whose start has been
 blocked for 4 cycles by writes to its own line makes the bank grant no further
 write to that line until it starts. A write that merges into an entry
 leaves the entry with the older of the two epochs.
+
+Epochs are 8 bits and wrap. They are ordered as serial numbers: epoch ``a`` is
+older than or equal to ``b`` when ``(b - a) mod 256`` is below 128. The slice
+keeps every live epoch far inside that range, so a fence taken at ``E`` = 255
+waits for writes of epoch 255 held beside writes of epoch 0.
 
 Write-back of an entry starts when all its bytes are valid, when its slot is
 needed, on a fence or ``FLUSH``, and after 64 idle cycles of its bank. So an
@@ -390,8 +416,9 @@ Requests that meet
    * - ``FLUSH`` while a fence is outstanding
      - Both complete, each on its own epoch, in epoch order.
    * - ``ECC_INJECT`` armed while traffic reaches its bank
-     - Applied to the first SRAM write of that bank after it is armed; which
-       write that is, is free.
+     - Applied to exactly one SRAM write of that bank, the first after it is
+       armed. Which write that is, is free. Later writes, also those in the
+       next few cycles, are not touched.
 
 AHB-Lite port (south edge, ``clk_ahb``)
 ---------------------------------------
@@ -580,7 +607,7 @@ exempt.
    * - ``P_req_valid``
      - in
      - 1
-     - a request for this bank on P's request bus
+     - a request for this bank on P's request bus; besides its landing flag it drives the clock-gate enables of the landing register, within the input budget
    * - ``P_req_op``
      - in
      - 2
@@ -624,15 +651,15 @@ exempt.
    * - ``home_drain_valid``, ``home_drain_epoch``
      - in
      - 1, 8
-     - write back every entry of epoch ``home_drain_epoch`` or older, acted on one edge after the pins
+     - write back every entry of epoch ``home_drain_epoch`` or older (serial order), acted on one edge after the pins
    * - ``home_epoch_valid``, ``home_epoch``
      - out
      - 1, 8
-     - oldest epoch of the writes held in the bank (landing registers, stored queue entries, SA, WCB entries until their SRAM write)
+     - oldest epoch, in serial order, of the writes held in the bank (landing registers, stored queue entries, SA, WCB entries until their SRAM write)
    * - ``home_wcb_empty``, ``home_busy``
      - out
      - 1
-     - no WCB entry, and any landed request, response or write-back in flight (never from the pins)
+     - no WCB entry, and any landed request, response, write-back, poison event still to report, injection not yet released, credit or event pulse in flight (never from the pins)
    * - ``home_ecc_corrected``, ``home_ecc_uncorrectable``, ``home_ecc_poisoned``
      - out
      - 1
@@ -648,7 +675,7 @@ exempt.
    * - ``home_inject_done``
      - out
      - 1
-     - one-cycle pulse when the injection has been applied
+     - one-cycle pulse when the injection has been applied; the bank applies it once for every rise of ``home_inject_valid``, and the top drops that valid for at least one cycle after each pulse
 
 Request handshake. The top holds one credit counter for each port and bank,
 which starts at ``BANK_QUEUE_DEPTH`` after reset. It sends a request only with

@@ -42,7 +42,8 @@ cycle, as the banked data memory of the APARA Timing Model does (section
 - Every write carries the global epoch ``E``. Fences and ``FLUSH`` wait on
   epochs, as described under *Home agent*.
 - Responses leave through the response crossbar (XR), which arbitrates per
-  port over the eight banks, the home agent and the port's error queue.
+  port over the eight banks, the home agent and the port's error register
+  in XQ.
 
 Pipeline and the local read budget
 ----------------------------------
@@ -112,14 +113,22 @@ Responses two cycles ahead
    to the pins took 286 ps in the routed partition (bank-10).
 
    Each port's response bus is one OR of ten sources: the eight banks, the
-   home agent's fence completions and the port's error queue. Every source
-   drives the bus from its own registers through an AND with its own
+   home agent's fence completions and the port's error register in XQ. Every
+   source drives the bus from its own registers through an AND with its own
    registered grant, and the OR runs in ``spm_rsp_merge`` modules along the
    spine (see *Spine tracks*). XR's register takes the merged bus directly,
-   with no source multiplexer. A fence completion or an error response is
-   taken into its source's register at its grant and held for one cycle, so
-   it reaches XR's buffer at the same edge as a bank response granted in that
-   cycle.
+   with no source multiplexer.
+
+   The two top sources follow the bank's timing exactly. A grant decided in
+   cycle ``c`` is in XR's grant register in cycle ``c+1``, and that register is
+   the clock-gate enable of the source's response register, which takes the
+   head of the port's fence queue (or XQ's error register) at edge ``c+2``.
+   The fence leaves its queue, and XQ's error register is free to take the
+   next error, at that same edge. In cycle ``c+2`` the response register
+   drives the bus under the grant registered a second time, and XR's buffer
+   takes it at ``c+3``, as it takes a bank response granted in cycle ``c``. A
+   source's valid is still high in cycle ``c+1``, so XR does not grant a fence
+   completion or an error in the cycle after it granted the same source.
 
    XR has two grants in flight per port: the one registered this cycle and
    the one whose response is on the bus. Its output buffer holds three
@@ -129,10 +138,23 @@ Responses two cycles ahead
 
 Ready at the local port
    ``local_req_ready`` comes from a register. It is low while LI holds a
-   request that XQ cannot take (no credit for its bank, or a fifth fence on
-   the port), while the core is in reset, and until the shadow reload after
-   any core or AHB reset is done. After a core reset it also stays low until
-   every partition has left its own reset (see *Resets*).
+   request that XQ cannot take, while the core is in reset, and until the
+   shadow reload after any core or AHB reset is done. After a core reset it
+   also stays low until every partition has left its own reset (see
+   *Resets*). XQ cannot take a request in these cases:
+
+   - The request is for a bank and XQ has no credit for that bank.
+   - XQ holds a fence that the home agent has not taken, because the port
+     already has four fences outstanding.
+   - XQ holds an error that XR has not granted yet.
+
+   XQ's error register is the only storage for errors, so an error waits
+   there for its grant, and the port stops behind it. A fence stays in the
+   home agent's queue until XR has granted its completion, not only until it
+   completes. While a port does not take its responses, its errors and fence
+   completions therefore stop the port, as its bank responses do through the
+   credits, and none is lost. The remote port stops reading the receive FIFO
+   for the same reasons.
 
 Bank
 ----
@@ -164,6 +186,17 @@ cycle.
   of its own. Its output is the bank's reset, which is buffered from there to
   every register and every clock-gate enable in the bank.
 - Every ``home_*`` output, ``P_req_credit`` and ``P_rsp_valid`` is a register.
+
+``P_req_valid`` is the one functional input with logic behind its pin. Besides
+a plain flop (the landing flag), it drives the enables of the landing
+register's clock gates. The landing register of about 315 bits has about 20
+copies of its gate, one for every 16 registers, and each enable is the valid
+pin ORed with the landed reset. A gate is clocked one cell ahead of its
+registers, so the enable's setup is taken against an earlier clock. This path
+is kept inside the input budget of *Budgets*, which leaves the bank 370 ps
+from the pin to its landing register or to these gates. Loading the landing
+register at every edge would remove the path, but would clock 630 flops in
+every cycle of every running bank for the sake of one input.
 
 Input queues and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,10 +236,11 @@ The WCB has ``WCB_ENTRIES`` = 4 entries. The requirements allow 4 to 6 and the
 plan started at 5, but the first synthesis at 5 entries gave 33,382 cells
 against the estimate of 24,000 (bank-05). Four is the least allowed, and gave
 30,227 cells (bank-06). Each entry holds a line index (8 bits), 256 data bits,
-32 byte-valid bits and the epoch of the write that allocated it. Writes that
-merge later do not change the epoch, so an entry is always at least as old as
-every write it holds. The protocol models show a fence completing early when
-an entry takes the newest epoch instead.
+32 byte-valid bits and an epoch. A write that allocates the entry sets the
+epoch, and a write that merges leaves the older of the two (a write of the
+other port can merge with an older epoch than the entry's), so an entry is
+always at least as old as every write it holds. The protocol models show a
+fence completing early when an entry takes the newest epoch instead.
 
 - In the arbiter's cycle, the lines of both heads are compared in parallel
   with every entry and with the write in SA, which merges or allocates at the
@@ -226,10 +260,17 @@ an entry takes the newest epoch instead.
 An entry's write-back starts in any of these cases:
 
 - All 32 bytes are valid (direct write).
-- Only one entry is free, and the entry is the oldest.
+- At most one entry is free, and the entry is the oldest that has not
+  started. This includes a full WCB. The arbiter can give the last free entry
+  to a write while a start is held (by the poison backlog, or because two
+  write-backs are in flight), and the oldest entry then starts as soon as the
+  hold ends.
 - A fence or ``FLUSH`` is outstanding, and the entry's epoch is the landed
   ``home_drain_epoch`` or older.
-- The bank has had no request for ``WCB_IDLE_CYCLES`` (64) cycles.
+- The bank has had no request for ``WCB_IDLE_CYCLES`` (64) cycles. A request
+  at a queue head or in SA counts, also while the arbiter holds it, so the
+  idle rule never serves a bank that has a request waiting. The rules above
+  do.
 
 A write-back is never started for a line that matches the write in SA or a
 write being granted into SA in that cycle. Otherwise that write could merge
@@ -312,26 +353,60 @@ of four poisoned words each. Without this hold the backlog saturated and
 SRAM priority
 ~~~~~~~~~~~~~
 
-Requests take the SRAM ahead of write-backs, so that a read is never delayed
-past its 8 cycles by a write-back. The SRAM address at each SA edge is the line
-of the read that the arbiter grants in that cycle. The write-back control
-prepares its next SRAM operation in registers a cycle ahead, and that
-operation goes to the SRAM at an edge only when no read is granted into SA at
-that edge, and waits otherwise. A write-back therefore never takes the SRAM edge
-that a landed read needs. Writes do not use the SRAM in SA, so they never
-delay a write-back. There are two exceptions, in which the arbiter holds reads
-back and the prepared operation takes the SRAM:
+Requests take the SRAM ahead of write-backs. The SRAM address at each SA edge
+is the line of the read that the arbiter grants in that cycle. The write-back
+control prepares its next SRAM access in one operation register a cycle
+ahead, and that access goes to the SRAM at an edge only when no read is
+granted into SA at that edge, and waits otherwise. Writes do not use the SRAM
+in SA, so they never delay a write-back.
 
-- When the WCB is full, the oldest write-back takes the SRAM first.
-- A write-back that has started, or that a fence or ``FLUSH`` needs, takes the
-  SRAM after ``WRITEBACK_PATIENCE`` (4) SRAM cycles lost to reads. The count
-  restarts after every SRAM access of a write-back, so it applies to the read
-  and again to the write.
+The arbiter holds reads back for one cycle, so that the prepared access takes
+the SRAM, in two cases:
 
-The second rule bounds the completion of a fence or ``FLUSH`` under any
-traffic (see *Home agent*). A stream of partial writes to distinct lines of
-one bank drains at one write per two cycles, and we count that as a bank
-conflict.
+- The WCB is full and an access is prepared.
+- The prepared access has lost ``WRITEBACK_PATIENCE`` (4) SRAM edges to reads.
+  Every prepared access belongs to a write-back that has started, so this
+  applies to every write-back. The count restarts after every SRAM access of a
+  write-back, so it applies to the read and again to the write.
+
+A read is therefore answered in 8 cycles unless the arbiter holds reads in
+the cycle in which the read would be granted. Each hold adds one cycle to
+that read and to every read queued behind it at the bank. An isolated read
+never meets a hold, because a prepared access takes the first edge without a
+read. A read stream of one port to one bank directly behind a write does. For
+example, a full-line write to bank 0 at edge 0 and reads of bank 0 at edges
+1 to 8: the write allocates at edge 4, its write-back is prepared at edge 6
+and loses edges 7 to 10 to the reads of edges 4 to 7, and the read of edge 8
+is held for a cycle and answered in 9 cycles. We accept this, because without
+the patience such a stream would keep the write's line locked, and writes to
+it waiting, for as long as it lasts. The requirements ask for 8 cycles
+without contention, and ``FIGURE read_latency_cycles`` is an isolated read.
+
+The operation register holds one access at a time, and a prepared access
+keeps its place until it goes, so one write-back never overtakes another's
+prepared access. When the register is free it is loaded in this order:
+
+1. The write of a read-modify-write whose read data has been merged (at most
+   two write-backs are in flight, so at most two such writes can wait, and
+   the lower entry goes first).
+2. The start of an entry that the landed drain epoch covers, oldest first.
+3. The start of any other entry that a start rule wants, oldest first.
+
+A write-back that a fence or ``FLUSH`` needs can therefore still wait behind
+accesses of write-backs that it does not need, which were prepared or in
+flight before it could start. The completion bound under *Home agent*
+counts them.
+
+A stream of partial writes to distinct lines of one bank from one port
+drains at one write per two cycles, because each needs an SRAM read and an
+SRAM write on the bank's one SRAM port. Once its WCB is full the bank takes
+such a stream at half rate, and the port's credits then hold its local
+requests to 50% of cycles. This falls short of the requirements, which have
+requests to one bank served one per cycle and the slice accept one local
+request per cycle without bank conflicts. It is a known limitation of the
+design. A larger WCB would only absorb a longer burst, and the rate itself
+would need a second SRAM port. The workload's conflict-free window does not
+contain such a stream, and no run measures the rate.
 
 ECC
 ~~~
@@ -395,6 +470,15 @@ the register's armed bit. The check SRAM is written in every write-back, so
 the chosen word need not be covered by the entry. One mask bit gives a
 ``CORRECTED`` read, two give ``UNCORRECTABLE``.
 
+Each arming is applied to exactly one SRAM write. The bank sees the valid only
+through its landing register, and the top clears it one edge after the done
+pulse, so the landed valid stays high for two SRAM edges after the write that
+took the mask. The bank therefore sets an applied flag at that write, applies
+no mask while the flag is set, and clears the flag only when the landed valid
+is low. The home agent drops ``home_inject_valid`` for at least one cycle after
+every done pulse, also when software arms the register again at once, so that
+the bank sees every new arming as a new rise.
+
 Response queues
 ~~~~~~~~~~~~~~~
 
@@ -410,11 +494,27 @@ of the writes in its landing registers, stored entries and SA, and of its WCB
 entries, which stay until their SRAM write is done. The top registers the
 report again, so the home agent sees the bank's contents two edges late.
 
-``home_busy`` is a register, set from the landing registers' valid flags, the
-stored entries, SA, RD, BO, the response queues, the write-back control and
-the credit and flag registers, and never from the pins. It stays high until
-the report and the credit of the bank's last event have been registered,
-because the root gate closes on it.
+The bank orders epochs as serial numbers: epoch ``a`` is older than or equal
+to ``b`` when ``(b - a) mod 256`` is below 128. The report and the drain compare
+both use this order, so a bank that holds epochs 255 and 0 reports 255. It is
+exact while the live epochs span less than 128 values, which the home agent
+keeps (see *Home agent*).
+
+``home_busy`` is a register, and never comes from the pins. It is set from:
+
+- the landing registers' valid flags, the stored entries, SA, RD and BO;
+- the response queues;
+- the write-back control (the operation register and every started entry),
+  the poison backlog and the injection's applied flag;
+- the credit registers and every one-cycle event register
+  (``home_ecc_corrected``, ``home_ecc_uncorrectable``, ``home_ecc_poisoned``
+  and ``home_inject_done``).
+
+It stays high until the report, the credit and the event pulses of the bank's
+last event have been registered and have fallen again, because the root gate
+closes on it. A poison backlog that outlives the WCB's last entry would
+otherwise stop with the clock, and ``home_ecc_poisoned`` would stay high and be
+counted in every cycle.
 
 Home agent
 ----------
@@ -435,8 +535,25 @@ Fences
    ``FLUSH[15:8]``. A ``FLUSH`` started while one is outstanding takes the new
    epoch, so that the bit also covers the writes between the two. Fences of
    both ports and a ``FLUSH`` in one cycle share one epoch. The bit clears
-   under the same rule as a fence. With four fences a port and one ``FLUSH``,
-   at most ten epochs are live (nine outstanding and ``E``).
+   under the same rule as a fence.
+
+Epoch span
+   Every comparison of epochs, in the home agent and in the banks, is by
+   serial-number distance, and is exact only while every live epoch (held by
+   a write in the slice, outstanding, or ``E``) lies less than 128 behind
+   ``E``. Counting outstanding epochs does not show this, because an entry can
+   outlive the ``FLUSH`` epoch that covered it when a newer ``FLUSH`` replaces
+   it. The span follows instead from the completion bound. A write of epoch
+   ``x`` is stamped with ``E``, and ``E`` moves past ``x`` only when a fence or
+   ``FLUSH`` takes ``x`` or later, which covers the write. That fence or
+   ``FLUSH``, or the ``FLUSH`` that replaces it, completes only once the write
+   is in the SRAM, within the completion bound of 410 cycles. In that time
+   ``E`` advances at most once for each fence (no more than four per port
+   can wait, and none with an epoch of ``x`` or later can complete) and once
+   for each ``FLUSH`` write. A ``FLUSH`` write is an AHB access to a core
+   register, a four-phase handshake through two synchronizers into
+   ``clk_ahb``, so it takes at least 16 core cycles, and at most 26 fit in
+   410 cycles. The span is therefore below 8 + 26 + 1 = 35 epochs.
 
 Bus epochs
    XQ drives each port's ``P_req_epoch`` every cycle, with the write's epoch
@@ -454,7 +571,7 @@ Bank epoch
    ``BANK_EPOCH_LO`` and ``BANK_EPOCH_HI`` therefore show the bank epochs of
    two cycles before the read. A bank epoch never moves back, because every
    new write carries ``E``, so the value read is never later than the current
-   one. With at most ten live epochs the distances stay far below 256.
+   one. The distances stay below the epoch span (see *Epoch span*).
 
 Completion
    A fence or ``FLUSH`` with epoch ``e`` completes when every bank's epoch is
@@ -507,10 +624,15 @@ register, the history must grow by the same number of cycles.
 Completion bound
 ~~~~~~~~~~~~~~~~
 
-A fence or ``FLUSH`` completes within 170 core cycles of taking its epoch,
-under any traffic (*estimate*). The bench uses 170 cycles as the bound for a
-``FLUSH`` under the workload and under mixed reads and writes. We count the
-worst case in one bank, with both ports reading it in every cycle:
+A fence or ``FLUSH`` completes within 410 core cycles of taking its epoch,
+under any traffic in which both ports keep taking their responses
+(*estimate*). A port that stops taking responses stops its own bank requests
+once its response queues are full, and a write of the fence's epoch held
+behind them cannot reach the WCB until the port takes responses again. The
+bench uses 410 cycles as the bound for a fence and for a ``FLUSH`` under the
+workload and under mixed reads and writes. A bench that polls the ``FLUSH``
+bit over AHB adds its own read handshake to that. We count the worst case in
+one bank, with both ports reading it in every cycle:
 
 - In cycle ``c``, writes of epoch ``e`` or older can be in the bank's four WCB
   entries, and for each port in XQ's bus, the landing register, the stored
@@ -525,12 +647,22 @@ worst case in one bank, with both ports reading it in every cycle:
 - Each write-back takes two SRAM accesses. An access is prepared a cycle
   ahead and then loses at most ``WRITEBACK_PATIENCE`` (4) cycles to reads, so
   one access takes the SRAM at least every 6 cycles: 24 x 6 = 144 cycles.
+- Accesses of write-backs that the drain does not need can be ahead of a
+  needed one (see *SRAM priority*). Before its start there can be up to
+  three: the two write-backs that can be in flight, with a read and a write
+  left between them. Before its write there can be one more, the other
+  in-flight write-back's write or a start that took the free register while
+  its read data was merged. Each takes the SRAM within 5 cycles of the access
+  before it, so the 12 write-backs can wait 12 x 4 x 5 = 240 cycles for them.
+  The count is loose, because the newer writes that cause these accesses
+  take grants that reads would otherwise take.
 - After the last SRAM write the bank's report and the top's copy take 2
   cycles, and the registered result and the completion flag 2 more.
 
-That is 2 + 4 + 8 + 144 + 4 = 162 cycles to the completion flag. A fence's
-response then reaches ``local_rsp_valid`` through XR and LO, about 4 cycles
-when the port is not stalled.
+That is 2 + 4 + 8 + 144 + 240 + 4 = 402 cycles to the completion flag. A
+fence's response then reaches ``local_rsp_valid`` through XR and LO, about 4
+cycles when the port is not stalled. The earlier bound of 170 cycles left
+out the accesses of write-backs that the drain does not need.
 
 Link unit and remote port
 -------------------------
@@ -727,6 +859,14 @@ Root gate enables
    terms govern the gate. An idle bank writes back its last entry within 64
    cycles and then stops its clock.
 
+   The decode term crosses the die. LI sits at the east end and the remote
+   port at the west end, and each reaches the gate of the farthest column
+   (``u_bank0`` and ``u_bank4`` from LI, ``u_bank3`` and ``u_bank7`` from the
+   remote port) over 500 to 575 um. That is too far for one cycle, so the enable
+   registers are held to the centre placement region with XQ, and the path
+   is split there into two budgeted crossings (see *Budgets*). Beside its
+   gate, an enable register would miss by several hundred picoseconds.
+
    An isolated read to a stopped bank (request handshake at ``k``, WCB empty,
    no request for longer than the gate's drain time) gets these edges:
 
@@ -881,8 +1021,9 @@ Floorplan
 Partition
    The partition is a 1.5:1 rectangle with every port on its south (long)
    edge, alternately on M3 and M5. Its size follows from the synthesized
-   netlist (see *Partition outline*), and the current bank is 146.016 x
-   98.280 um (top-06). The five SRAMs stand unrotated along the north edge.
+   netlist (see *Partition outline*). The frozen bank is 150.768 x
+   101.520 um (bank-10), and the revised one is estimated at about 153 x
+   103 um. The five SRAMs stand unrotated along the north edge.
    West to east they are placed as a data pair (FN, N), the check SRAM (N) and
    a second data pair (FN, N). Each pair faces its left-edge M4 pins into one
    shared channel (A and B), and the check SRAM has a channel of its own (C).
@@ -898,10 +1039,11 @@ Top
    Channels between partitions are 11.664 um, since the column pitch is
    rounded down to the 0.432 um grid to keep them within 12 um. The link unit
    and remote port sit at the west end of the spine, the local port at the
-   east end. XQ of both ports is held to a placement region in the middle
-   120 um of the spine, so that no partition is more than half the spine from
-   it. XR, the home agent, the register block and the clock root are placed
-   freely. With them in the region, each port's XQ and XR were pressed
+   east end. XQ of both ports and the root gates' enable registers are held
+   to a placement region in the middle 80 um of the spine, so that no
+   partition is more than half the spine from them. XR, the home agent, the
+   register block and the rest of the clock root are placed freely. With XR
+   and the home agent in the region, each port's XQ and XR were pressed
    against the region's edge nearest their port, and those two walls of logic
    overflowed global route (top-08). The rows between each partition row and
    the die edge are removed, so that no repeater is placed where its net must
@@ -1010,25 +1152,27 @@ then. It comes to 15,773 to 15,945 um2, against the goal of 16,000 um2 for the
 partition's outline.
 
 The south edge carries 1,233 signal pins (2 x 316 request, 2 x 270
-response, 43 home agent, 4 clock, reset and test, 14 scan). On 146.880 um there
-are 4,080 M3 tracks at 0.036 um and 3,060 M5 tracks at 0.048 um. The pins lie
-0.119 um apart on average, alternately on M3 and M5, so pins on one layer are
-0.24 um apart.
+response, 43 home agent, 4 clock, reset and test, 14 scan). On the frozen
+150.768 um there are 4,188 M3 tracks at 0.036 um and 3,141 M5 tracks at
+0.048 um. The pins lie 0.122 um apart on average, alternately on M3 and M5,
+so pins on one layer are 0.245 um apart. The revised partition is wider, so
+its pins lie farther apart.
 
 Spine tracks
 ~~~~~~~~~~~~
 
 The horizontal layers have these pitches in the kit's technology LEF and the
 platform's track file. M2 carries six signal tracks in each 0.270 um cell
-row, with the seventh on the rail.
+row, with the seventh on the rail. The floorplan's spine is 90 um high
+(90.18 um on the row grid of the frozen die).
 
 =====  ===============  ======================  ======================  =============
-Layer  Pitch            Tracks in 60 um         Usable share (assumed)  Usable tracks
+Layer  Pitch            Tracks in 90 um         Usable share (assumed)  Usable tracks
 =====  ===============  ======================  ======================  =============
-M2     6 per 0.270 um   222 rows x 6 = 1,333    50% (cell pins)         667
-M4     0.048 um         1,250                   80% (straps, vias)      1,000
-M6     0.064 um         937                     80% (straps, vias)      750
-Total                   3,520                                           2,417
+M2     6 per 0.270 um   333 rows x 6 = 1,998    50% (cell pins)         999
+M4     0.048 um         1,875                   80% (straps, vias)      1,500
+M6     0.064 um         1,406                   80% (straps, vias)      1,125
+Total                   5,279                                           3,624
 =====  ===============  ======================  ======================  =============
 
 The signals crossing the spine just east (or west) of its centre are:
@@ -1047,8 +1191,9 @@ busiest cross-section                                                       1,88
 ==========================================================================  =======
 
 The plan's figure of about 1,300 counts the bank buses. With the port path
-on its own half, the busiest cross-section needs 1,889 of about 2,400 usable
-tracks (79%). It leaves little room for detours around the spine logic.
+on its own half, the busiest cross-section needs 1,889 of about 3,600 usable
+tracks (52%). In the 60 um spine of the first floorplan it needed 79% of
+about 2,400, which left little room for detours around the spine logic.
 
 The count holds only if each port's response bus is one bus along the spine.
 Synthesis first turned each port's OR into one tree beside XR, so all eight
@@ -1139,8 +1284,8 @@ Response queue depth
 A slot is reserved at the grant into SA (edge ``t``) and freed by the pop at
 ``t+3`` (flag at ``t``, grant at XR at ``t+1``, grant landed in the bank at
 ``t+2`` with the head, pop at the next edge). Three slots keep one response per
-cycle flowing per port. The queue keeps the four entries that it had when the
-slot was reserved a cycle earlier, at the grant into BI.
+cycle flowing per port, and the fourth entry is a margin that the revision
+keeps.
 
 XR output buffer
 ~~~~~~~~~~~~~~~~
@@ -1205,7 +1350,7 @@ pass (859 is 0.972 of 884), so 16 is again the only count that passes at both
 bank sizes.
 
 The third input-queue entry and the remote port's skid (top-08) bring the
-partition to 6,472 flops in chains of 924 and 925, and ``T`` to 14,063. Then
+partition to 6,471 flops in chains of 924 and 925, and ``T`` to 14,063. Then
 16 chains of 878 and 879 miss by one flop (878 is 0.949 of 925), and 15
 chains of 937 and 938 pass (925 is 0.986 of 938), so ``TOP_SCAN_CHAINS`` is
 15.
@@ -1237,7 +1382,7 @@ partition abstract was still the 5-entry bank (151.632 x 102.060 um).
      - 275.130
 
 The first die as placed was 673.920 x 275.130 um (top-02), against the plan's
-first estimate of 600 x 250 um. The same sums on the current partition
+first estimate of 600 x 250 um. The same sums on the partition of top-06
 (146.016 x 98.280 um) give the die placed in top-06, 651.456 x 267.570 um.
 With the 90 um spine of top-07 the height grows by about 30 um. The partition
 with three-entry input queues is 150.768 x 101.520 um, and the die on it is
@@ -1405,17 +1550,89 @@ from the measured paths of the placed and routed tops rather than from a
 wire rate alone, and the partition's port budgets in its sign-off
 configuration follow these budgets. The earlier budgets gave the top 300 ps
 of each request, home agent and reset crossing and the partition the rest,
-from about 0.5 ps/um of repeated wire at SS, and only the grant and the
-response fields were set from the placed top (500 ps and 640 ps outside the
-partition, from top-02 and bank-10). The placed top measured about 1.5 ps/um (the XR grant
-register reached the farthest partition's ``P_rsp_ready`` in 456 ps over
-about 300 um, top-02), so the 300 ps split is replaced.
-The response crossing cannot be wire alone, because the ten sources are
-merged on the way. From the bank's grant register through the AND, the
-spine, the column and centre ORs and into XR it took about 960 ps before any
-skew (286 ps in the partition, bank-10, and 667 ps at the top, top-02). The
-figures of each crossing are set here from the top placed on the revised
-partition.
+from about 0.5 ps/um of repeated wire at SS. The placed top measured about
+1.5 ps/um (the XR grant register reached the farthest partition's
+``P_rsp_ready`` in 456 ps over about 300 um, top-02), so that split was
+replaced.
+
+Since every functional input lands in a register at its pin and every output
+leaves a register through at most one gate, each crossing is wire from a
+register on one side to a register on the other. The top of b385057 at
+global route (SS, top-14) gives these paths, with repeated wire at 1.0 to
+1.6 ps/um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Length (um)
+     - Delay (ps)
+   * - XQ's ``bus_wdata[7]`` to ``u_bank7``
+     - 258.7
+     - 410.0
+   * - core reset register to ``u_bank3/rst_n``
+     - 374.0
+     - 328.3
+   * - XR's ``grant[0]`` to ``u_bank0/local_rsp_ready``
+     - 354.5
+     - 364.5
+   * - ``u_bank3/local_req_credit`` to XQ's credit register
+     - 261.9
+     - 371.7
+   * - ``u_bank3/local_rsp_valid`` to XR's arbiter register, with the arbitration
+     - 242.6
+     - 601.9
+   * - ``u_bank0/local_rsp_rdata[0]`` to XR's register, through the OR merge
+     - 509.5
+     - 718.0
+
+The farthest partition pin lies about 375 um from a spine register, which at
+1.5 ps/um comes to about 560 ps with the register's clock-to-output. The
+partition's port budgets, which are the top's share of the cycle, are
+therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top's share (ps)
+     - Left to the bank (ps)
+     - Bank's own path
+   * - every input (request fields and ``P_req_valid``, ``P_rsp_ready``,
+       ``home_*``, ``rst_n`` and the test inputs)
+     - 600
+     - 370
+     - pin to its landing register, or to the landing register's clock gates
+       for ``P_req_valid``
+   * - flag and credit outputs (``P_rsp_valid``, ``P_req_credit``) and the
+       ``home_*`` outputs
+     - 650
+     - 320
+     - register to pin, about 100 ps
+   * - response outputs (``P_rsp_op``, ``P_rsp_rdata``, ``P_rsp_tag``,
+       ``P_rsp_status``)
+     - 700
+     - 270
+     - grant register copy, its AND gates and the pin, about 200 ps
+
+The bank's share is what remains of the cycle after the 30 ps setup
+uncertainty. The flag budget covers XR's arbitration behind the wire, and the
+response budget covers the merge of ten sources. At 718.0 ps the response
+path of b385057 misses its 700 ps by 18 ps, with XR's source multiplexer
+still in it. The merged bus removes that multiplexer, and the merge is sized
+for its load. Both minimums are 0, because the top balances its spine
+registers to the partitions' clock insertion. The figures rest on a global
+route, so they are *estimates* until the revised top is routed.
+
+The root gates' decode term is split at the centre region (see *Root gate
+enables*). From LI's or the remote port's head register to an enable
+register at the centre is about 340 um, about 510 ps of wire, which with the
+clock-to-output and the bank decode leaves about 350 ps of the cycle. From
+the enable register to the farthest gate is about 330 um, about 500 ps. The
+gate is clocked ahead of the top's registers by the partition's insertion
+(241.7 ps in its view), so that path has about 730 ps less the gate's setup
+(*estimate*). Neither path has been measured, since the enable registers
+were placed freely until now.
 
 - Hold buffers stay under 10% of cell area at each level.
 - Idle standard-cell power is at most 15% of full load at each level, at SS.
@@ -1507,7 +1724,7 @@ Changes after freeze
   own at the top and lands in the partition, so a bank's reset follows the
   top's by two edges. The drain epoch lands in the bank, ``home_busy`` comes
   from the landing registers, and the root gate takes a registered copy of
-  XQ's bus valid. The home agent's and the error queue's responses join the
+  XQ's bus valid. The home agent's and XQ's error responses join the
   merged OR bus, and XR has no source multiplexer. The grant register in the
   bank has four copies. The local read and the write acknowledge stay at
   exactly 8 cycles, and the reset exit of the core domain is two cycles
