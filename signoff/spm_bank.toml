@@ -36,7 +36,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["local_rsp_*", "remote_rsp_*"]
+name = ["local_rsp_op*", "local_rsp_rdata*", "local_rsp_tag*", "local_rsp_status*",
+        "remote_rsp_op*", "remote_rsp_rdata*", "remote_rsp_tag*", "remote_rsp_status*"]
 modes = ["func", "shift", "capture"]
 output_ns = [0.0, 0.70]
 

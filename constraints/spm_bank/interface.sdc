@@ -44,8 +44,12 @@ set_input_delay {*}$outside -max $grant_in [get_ports {local_rsp_ready remote_rs
 set_input_delay {*}$outside -min 0 [get_ports {local_rsp_ready remote_rsp_ready}]
 set_output_delay {*}$outside -max $spine_out [get_ports {local_req_credit remote_req_credit}]
 set_output_delay {*}$outside -min 0 [get_ports {local_req_credit remote_req_credit}]
-set_output_delay {*}$outside -max $response_out [get_ports {local_rsp_* remote_rsp_*} -filter "direction == output"]
-set_output_delay {*}$outside -min 0 [get_ports {local_rsp_* remote_rsp_*} -filter "direction == output"]
+set_output_delay {*}$outside -max $spine_out [get_ports {local_rsp_valid remote_rsp_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {local_rsp_valid remote_rsp_valid}]
+set_output_delay {*}$outside -max $response_out [get_ports {local_rsp_op* local_rsp_rdata* local_rsp_tag* local_rsp_status*}]
+set_output_delay {*}$outside -min 0 [get_ports {local_rsp_op* local_rsp_rdata* local_rsp_tag* local_rsp_status*}]
+set_output_delay {*}$outside -max $response_out [get_ports {remote_rsp_op* remote_rsp_rdata* remote_rsp_tag* remote_rsp_status*}]
+set_output_delay {*}$outside -min 0 [get_ports {remote_rsp_op* remote_rsp_rdata* remote_rsp_tag* remote_rsp_status*}]
 
 # Home agent
 set_input_delay {*}$outside -max $spine_in [get_ports home_* -filter "direction == input"]
