@@ -28,41 +28,67 @@ Pipeline model
 --------------
 
 Each rule firing is one rising edge of ``clk``. The environment offers at
-most one new request per edge, on either port, and the rest of the edge is
-deterministic.
+most one new request per port at each edge, so both ports can load XQ
+together, and the rest of the edge is deterministic. The stages follow the
+bank's pipeline from the landing register on, with the edges counted from the
+request handshake at ``k``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
+   * - Edge
+     - Stage
      - What the model holds and does at the edge
-   * - XQ
-     - one request register per port, sent only with a credit; a write is stamped with ``E`` as it enters
-   * - input queue
-     - ``QUEUE_DEPTH`` entries per port; the head, or the XQ request when the queue is empty (bypass), is the port's candidate
-   * - arbiter
-     - round robin over the two candidates; a write is held while its line is under write-back (DR-1), while a blocked needed write-back has waited ``PATIENCE`` cycles to start, or while no entry is free; a read is held while the write-back has SRAM priority
-   * - BI
-     - the granted request; a write merges or allocates at the next edge
-   * - SA
-     - a read's SRAM data and its registered hit select
-   * - RD
-     - the hit entry's bytes are taken over the SRAM bytes and compared with the expected value
-   * - WCB
+   * - k+1
+     - XQ
+     - one request register per port, loaded only with a credit, which it takes; a write is stamped with ``E``
+   * - k+2
+     - BL
+     - the landing register, the newest entry of the port's queue of ``QUEUE_DEPTH`` (no bypass)
+   * - k+2 and later
+     - queue
+     - the older entries, loaded from BL; the oldest entry is the port's registered head
+   * - k+3
+     - SA
+     - the granted head with its registered WCB index; a read also takes its SRAM data at this edge
+   * - k+4
+     - RD
+     - a read takes the indexed entry's bytes over the SRAM bytes and is compared with the expected value; a write merges into, or allocates, its indexed entry
+   * - any
+     - WCB
      - ``ENTRIES`` entries with line, data, byte-valid bits and epoch (the oldest epoch merged)
-   * - write-back
+   * - any
+     - write-back
      - start, SRAM read, RD, merge, SRAM write; a whole-line entry goes straight to the write
-   * - credits
-     - the bank registers one credit pulse per entry leaving a queue or the bypass, and XQ adds it at the next edge
-   * - epoch report
-     - the bank registers its oldest held epoch, the top registers it again, and the home agent takes the oldest of it and each port's bus epoch in this cycle and the two before
+   * - t+2, t+3
+     - credits
+     - the bank registers one credit pulse per head granted in cycle t+1, and XQ counts it at the next edge
+   * - t+2, t+3
+     - epoch report
+     - the bank registers its oldest held epoch (BL, queue, a write in SA, WCB), the top registers it again, and the home agent takes the oldest of it and each port's bus epoch in this cycle and the two before
+   * - f+1, f+2
+     - drain
+     - the home agent registers the oldest outstanding fence, and the bank registers it again before its write-back start uses it
 
-A write-back starts for an entry that is whole, that is drained by an
-outstanding fence, or that leaves at most one entry free. It does not start
-while a write to its line sits in BI or is being granted (the start compare). A
-started write-back that has lost ``PATIENCE`` SRAM cycles to reads takes the
-next one, for its read and again for its write, and so does every write-back
-while the WCB is full.
+The arbiter grants one of the two registered heads in round robin. It holds a
+write while its line is under write-back (DR-1), while a blocked needed
+write-back has waited ``PATIENCE`` cycles to start, or while no entry would be
+free after the write in SA has allocated, unless the write hits an entry or
+the write in SA. It holds a read while the write-back has SRAM priority. In the
+same cycle, the granted head is compared with every entry and with the write in
+SA, and the result is registered in SA: the hit entry, the entry the write in
+SA merges into or allocates, or for a missing write the first free entry that
+the write in SA does not take. The write uses that index at RD without another
+compare.
+
+The SRAM edge of SA belongs to the read granted in the cycle before it. The
+write-back's next SRAM operation is prepared one edge ahead, and goes at the
+first edge with no read granted. A write-back starts for an entry that is
+whole, that is drained by an outstanding fence, or that leaves at most one
+entry free. It does not start while a write to its line is in SA or is being
+granted (the start compare). A started write-back that has lost ``PATIENCE``
+SRAM edges to reads takes the next one, for its read and again for its write,
+and so does every write-back while the WCB is full.
 
 The model checks these properties.
 
@@ -74,21 +100,29 @@ The model checks these properties.
    * - one entry per line
      - invariant over the WCB
    * - acknowledged write lost
-     - invariant: with no write in BI, the WCB over the SRAM equals the newest granted write of every byte
+     - invariant: with no write in SA, the WCB over the SRAM equals the newest granted write of every byte
    * - read returned stale data
      - assertion at RD against the value that the arbiter order gives
+   * - write allocated a busy entry
+     - assertion at RD on the registered allocation index
+   * - requests of one port reordered
+     - assertion at the grant on a sequence number per port
    * - fence completed early
-     - assertion when the home agent sees the fence passed: no write of its epoch or older is in XQ, a queue, BI or the WCB
+     - assertion when the home agent sees the fence passed: no write of its epoch or older is in XQ, a queue, SA or the WCB
    * - input queue overflow, credit above queue depth
-     - assertions at the queue and at XQ
+     - assertions at the landing register and at XQ
+   * - credit loop longer than the queue
+     - invariant at four entries: a port runs out of credits only while its queue holds two requests or more
    * - write-back starved
      - invariant: a needed or started write-back goes at most ``STALL_LIMIT`` cycles without a step
    * - fence completes, bank drains
      - liveness: from every state, a state without the fence, and one with an empty bank, can be reached
 
-It runs in two configurations. ``pipeline-data`` has no fences and lets the two
-ports write different values (local ones, remote zeros). ``pipeline-fences``
-adds fences and writes ones from both ports.
+It runs in three configurations. ``pipeline-data`` has no fences and lets the
+two ports write different values (local ones, remote zeros), with two queue
+entries a port. ``pipeline-fences`` adds fences and writes ones from both
+ports, with the landing register alone. ``pipeline-credits`` has four queue
+entries a port, reads and whole-line writes only, and no order check.
 
 Message model
 -------------
@@ -153,8 +187,8 @@ Sizes and results
    * - WCB entries
      - 2
      - 2
-   * - input queue per port
-     - 1
+   * - input queue per port (BL included)
+     - 2 (data), 1 (fences), 4 (credits)
      - 1 (bank credit)
    * - outstanding requests per port
      - limited by credits
@@ -172,7 +206,8 @@ Sizes and results
      - one fence at a time, 3 at most
      - one fence per port, 3 at most
 
-Results of ``make model`` (about 5 minutes in all), with Rumur 2025.02.02 on 4 threads:
+Results of ``make model`` at the revision (about 6 minutes in all, with
+compiling), with Rumur 2025.02.02 on 4 threads:
 
 .. list-table::
    :header-rows: 1
@@ -183,30 +218,41 @@ Results of ``make model`` (about 5 minutes in all), with Rumur 2025.02.02 on 4 t
      - Seconds
      - Result
    * - pipeline-data
-     - 129,432
-     - 1,048,440
-     - 22
+     - 685,314
+     - 6,942,078
+     - 170
      - no error
    * - pipeline-fences
-     - 621,048
-     - 4,976,840
-     - 129
+     - 95,024
+     - 460,112
+     - 11
+     - no error
+   * - pipeline-credits
+     - 77,532
+     - 1,180,764
+     - 39
      - no error
    * - messages-bank
      - 3,006,531
      - 16,191,564
-     - 51
+     - 47
      - no error
    * - messages-link
      - 639,403
      - 3,953,786
-     - 14
+     - 10
      - no error
+
+Most of the pipeline model's time goes to the liveness check, which takes
+about six times as long as the search itself.
 
 Broken variants
 ---------------
 
-``make model-broken`` gave the expected error for each variant below.
+``make model-broken`` at the revision gave the expected error for each variant below.
+The message model's count of receive credits to return has room for a stale
+flit, because at its old range variants 2 and 5 stopped on a range error in
+``rx_returns`` before their own assertion.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +282,17 @@ Broken variants
      - no start patience (finding 1)
      - write-back starved
    * - pipeline-data 8
-     - credit returned when a request is sent instead of when it leaves the queue
+     - credit returned when a request lands instead of when it is granted
      - input queue overflow
+   * - pipeline-fences 9
+     - home agent keeps the bus epochs of this cycle and one before it
+     - fence completed early
+   * - pipeline-data 10
+     - a read's compare skips the write in SA
+     - read returned stale data
+   * - pipeline-credits 11
+     - three credits a port with the four-cycle loop
+     - credit loop longer than the queue
    * - messages-bank 1
      - no DR-1 block
      - acknowledged write lost
@@ -265,29 +320,24 @@ message steps, so that the testbench can replay them. Line ``L`` is any line
 of one bank.
 
 **Finding 1. The write-back start compare can starve a fence.** A write to
-the line in BI or being granted holds off the start of that line's write-back. Writes to ``L`` that arrive in most cycles from both ports
-therefore hold off a needed write-back for as long as they keep coming, and a
+the line in SA or being granted holds off the start of that line's
+write-back. Writes to ``L`` that keep coming hold off a needed write-back for as long as they last, and a
 fence or ``FLUSH`` waiting on it never completes. The SRAM patience rule does not
-help, because the write-back has not started. Trace of variant 7,
-one request per cycle at XQ:
+help, because the write-back has not started. With the landing register, one
+port is enough. Trace of variant 7, requests at XQ:
 
-#. local read ``L``
-#. local write ``L``, byte 0
-#. remote write ``L``, whole line
-#. remote read ``L``
-#. local write ``L``, whole line (the entry is now whole, so its write-back is needed)
-#. remote write ``L``, byte 1
-#. local write ``L``, whole line
-#. remote read ``L``
-#. and later: no requests
+#. edge 1: remote write ``L``, byte 1 (it allocates the first entry at edge 4, which leaves one entry free, so its write-back is needed)
+#. edges 3, 5 and 7: remote write ``L``, byte 1
+#. edges 2, 4, 6 and 8: no request
 
-From cycle 6 on the start is blocked in every cycle by a write in BI or being
-granted, and the model flags the wait at 5 cycles. The model adopts this rule:
+From edge 4 on, the start is blocked in every cycle, by the write in SA in one
+cycle and by the write being granted in the next, and the model flags the wait
+at 5 cycles. The model adopts this rule:
 when a needed write-back has been kept from starting for ``WRITEBACK_PATIENCE``
 cycles, the arbiter grants no write to its line until it has started. With it,
 no needed write-back waits more than ``PATIENCE + 2`` cycles without a step.
-For the bench, a fence issued while both ports write ``L`` in every cycle must
-complete.
+For the bench, a fence issued while one port writes ``L`` at every other edge,
+and again while both ports write ``L`` in every cycle, must complete.
 
 **Finding 2. ``link_up`` must stay low longer than the adapter round trip.**
 If ``link_up`` falls and rises again while a credit that the adapter sent
@@ -308,6 +358,28 @@ matching maximum delay of the adapter from seeing the fall to its last flit.
 For the bench, an adapter that delays its credits by more than the low time of
 ``link_up`` shows the fault.
 
+The design gave no counterexample with the landing register and SA. Two
+traces of the new variants mark the cycles that the bench must hit, with
+edges counted at XQ and both requests to one bank.
+
+**Read right behind a missing write (variant 10).** A local write of byte 0 of
+``L`` passes XQ at edge 1, and a remote read of ``L`` at edge 2. The write
+lands at edge 2, is granted into SA at edge 3 and allocates its entry at edge
+4. The read lands at edge 3 and is granted in the cycle in which the write is
+in SA, so only the compare against SA finds the entry. At RD (edge 5) it must
+return the written byte 0. The bench repeats this with the write and the read
+on one port and with a whole-line write.
+
+**Write just ahead of a fence (variant 9).** A remote write of ``L`` passes XQ
+at edge 1 with epoch ``E``, and a remote fence at edge 2, so the fence's
+epoch is the write's. The write lands in BL at edge 2, the bank reports it at
+edge 3 and the top registers that report at edge 4. In the cycle after edge 3
+the write is in SA, the report that the home agent sees is still empty, and
+the bus has carried no write for two cycles. Only the bus epoch from the cycle
+after edge 1 holds the fence. The bench checks that the fence completes only
+after the write is in the SRAM, for a fence one, two and three cycles behind
+the write, from either port.
+
 Decisions
 ---------
 
@@ -318,17 +390,40 @@ The models had to fix these points, which the specification must state.
 * A whole-line write-back takes the entry data when it starts. A partial one
   takes it at the merge, two edges after its SRAM read, and writes the SRAM at
   the third edge or later. The entry is freed at the SRAM write edge.
-* A read registers its hit select at SA and samples the entry bytes at RD, so it
-  sees every write granted before it and none granted after it.
-* The patience count restarts after each SRAM access of a write-back, so its
-  read and its write each wait at most ``WRITEBACK_PATIENCE`` lost cycles. A
-  full WCB gives the write-back the SRAM at once.
+* The compare in the arbiter's cycle covers the write in SA as well as the
+  entries, and for a write the index registered in SA is used at RD without a
+  second compare. A write that misses takes the first free entry that the
+  write in SA does not allocate. Without the compare against SA, a read
+  granted right behind a missing write of its line misses the new entry and
+  returns the SRAM's stale bytes (variant 10).
+* A read takes its SRAM data at the SA edge and samples the entry bytes at RD,
+  so it sees every write granted before it and none granted after it. The
+  write-back never writes the SRAM at the SA edge of a read, so an entry that
+  a read has indexed is still valid at its RD edge.
+* A write-back's SRAM operation is prepared one edge ahead and goes at the
+  first edge with no read granted. The patience count restarts after each SRAM
+  access of a write-back, so its read and its write each wait at most
+  ``WRITEBACK_PATIENCE`` lost edges. A full WCB gives the write-back the SRAM
+  at once, by holding reads in the arbiter.
 * The start patience of finding 1 is a separate count of cycles in which a
   needed write-back was blocked only by the start compare.
-* A bank credit is pulsed when an entry leaves the input queue or the bypass,
-  and XQ adds it one edge later.
-* The home agent needs the bus epochs of the current cycle and the two before
-  it. With the current one alone a fence completes early.
+* The model treats BL and the stored entries as one queue whose newest entry
+  is in BL. Whether BL's entry moves on at the next edge or only when another
+  request lands behind it does not change the order, the heads or the credits.
+* XQ takes a credit as it loads a request. The bank pulses a credit from a
+  register at the edge after the grant, and XQ counts it at the next edge, so
+  a credit used at edge t can be used again at edge t+4. Four entries keep one
+  request per cycle flowing, and three leave a port without a credit every
+  fourth cycle (variant 11).
+* A write on XQ's bus lands in BL at the next edge and is in the bank's report
+  one edge later, and the top registers that report again. That is the same
+  count of edges as through the old queue and its bypass, so the home agent
+  still needs the bus epochs of the current cycle and the two before it, and
+  no more. With the current cycle and one before it a fence completes early
+  (variant 9), and with the current one alone as well (variant 4).
+* The drain epoch lands in a register in the bank, one edge after the home
+  agent's register. This only delays write-back starts by a cycle, and the
+  starvation bound of 4 cycles still holds.
 * While ``link_up`` is low, the slice ignores every flit and credit, and the
   adapter discards its credits and stops sending. A fence waits at its port
   while the oldest live epoch is three behind ``E`` in the model (ten in the
@@ -339,22 +434,29 @@ What the models leave out
 
 The first runs at two lines, two-entry input queues and both ports sending
 together did not finish within the limit (the pipeline model passed 46 million
-states in 12 minutes), so both models were cut down. They leave out:
+states in 12 minutes), so both models were cut down. With the revision's
+pipeline, ``pipeline-fences`` at two queue entries and both ports loading
+together had not finished its liveness check at 300 s (4.7 million states), and
+at one port an edge it took 283 s. ``pipeline-credits`` at four entries with
+the order check took 246 s. We cut both further, to keep ``make model`` near
+five minutes. The models leave out:
 
 * a second line, so WCB pressure between lines, the full-WCB priority and the
   choice of the oldest entry are not exercised by the design variant
-* ``BANK_QUEUE_DEPTH`` of 3, so the credit arithmetic at depth 3 is not checked
-  and the same-port order check cannot fail (no second request of a port
-  reaches the bank before the first leaves its queue)
-* two new requests in one cycle, since the pipeline model offers at most one
+* ``BANK_QUEUE_DEPTH`` of 4 with partial writes, fences or the order check,
+  since only ``pipeline-credits`` has four entries
+* stored queue entries in ``pipeline-fences``, which has the landing register
+  alone
+* a second write-back in flight, since the model starts one at a time
 * ``WRITEBACK_PATIENCE`` of 4 (the model uses 2, so the bound of 6 cycles for
   the RTL value is derived, not checked)
 * the 64-cycle idle timer, since at two entries the slot rule starts every
   write-back at once
-* ECC, poisoning, the response queues, the XR grant and BO, and two-flit
-  requests and responses
+* ECC, poisoning, the response queues and their room check, the XR grant and
+  BO, and two-flit requests and responses
 * ``FLUSH`` as its own source, fences of both ports in one cycle, and more than
   one outstanding fence in the pipeline model
-* the AHB domain, the shadow reload after a reset, and the window checks
+* the AHB domain, the shadow reload after a reset, the root gates, and the
+  window checks
 * resets together with local traffic, and the delay of the epoch report in the
   message model

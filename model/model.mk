@@ -7,7 +7,7 @@ RUMUR_FLAGS   := --threads $(MODEL_THREADS) --pack-state off --deadlock-detectio
 MODEL_CFLAGS  := -O2 -mcx16
 
 # configurations: name, source, constant set true
-MODEL_RUNS := pipeline-data:bank_pipeline:NONE pipeline-fences:bank_pipeline:FENCES \
+MODEL_RUNS := pipeline-data:bank_pipeline:NONE pipeline-fences:bank_pipeline:FENCES pipeline-credits:bank_pipeline:CREDITS \
               messages-bank:slice_messages:NONE messages-link:slice_messages:RESETS
 
 # broken variants: configuration, VARIANT, message that must be reported
@@ -20,6 +20,9 @@ MODEL_BROKEN := \
   pipeline-data:6:write-back_starved \
   pipeline-data:7:write-back_starved \
   pipeline-data:8:input_queue_overflow \
+  pipeline-fences:9:fence_completed_early \
+  pipeline-data:10:read_returned_stale_data \
+  pipeline-credits:11:credit_loop_longer_than_the_queue \
   messages-bank:1:acknowledged_write_lost \
   messages-link:2:transmit_credits_above_buffer_space \
   messages-link:3:remote_response_without_a_reservation \
@@ -65,6 +68,7 @@ model-broken:
 	  case $$config in \
 	    pipeline-data) src=bank_pipeline; setting=NONE;; \
 	    pipeline-fences) src=bank_pipeline; setting=FENCES;; \
+	    pipeline-credits) src=bank_pipeline; setting=CREDITS;; \
 	    messages-bank) src=slice_messages; setting=NONE;; \
 	    messages-link) src=slice_messages; setting=RESETS;; \
 	  esac; \

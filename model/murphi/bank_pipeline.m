@@ -3,15 +3,17 @@
 const
   VARIANT     : 0;    -- 0 is the design, others are broken on purpose
   FENCES      : false;
+  CREDITS     : false;
 
   LINES       : 1;
   BYTES       : 2;
   ENTRIES     : 2;
-  QUEUE_DEPTH : 1;
+  QUEUE_DEPTH : (CREDITS ? 4 : (FENCES ? 1 : 2));  -- landing register and stored entries
   PATIENCE    : 2;    -- WRITEBACK_PATIENCE is 4 in the RTL
   STALL_LIMIT : 4;
   MAX_REL     : 3;
   CHOICES     : 8;
+  HISTORY     : 3;    -- bus epochs kept by the home agent, this cycle included
 
   -- BROKEN VARIANTS
   NO_LINE_BLOCK        : 1;
@@ -22,6 +24,9 @@ const
   NO_SRAM_PATIENCE     : 6;
   NO_START_PATIENCE    : 7;
   EARLY_CREDIT         : 8;
+  SHORT_HISTORY        : 9;
+  NO_SA_COMPARE        : 10;
+  THREE_CREDITS        : 11;
 
 type
   port_t     : 0..1;                 -- 0 local, 1 remote
@@ -31,7 +36,8 @@ type
   slot_t     : 0..QUEUE_DEPTH-1;
   fill_t     : 0..QUEUE_DEPTH;
   rel_t      : 0..MAX_REL;           -- E minus the epoch
-  seq_t      : 0..1;
+  seq_t      : 0..QUEUE_DEPTH;
+  age_t      : 0..HISTORY-2;
   patience_t : 0..PATIENCE;
   stall_t    : 0..STALL_LIMIT+1;
   choice_t   : 0..CHOICES-1;         -- 0 idle, 1 fence, 2..3 read, 4..7 write
@@ -52,24 +58,20 @@ type
     request : request_t;
   end;
 
+  -- slot 0 is the head, and the newest entry is in the landing register
   queue_t : record
     fill : fill_t;
     slot : array [slot_t] of request_t;
   end;
 
-  bi_t : record
+  sa_t : record
     valid   : boolean;
     port    : port_t;
     request : request_t;
+    hit     : boolean;               -- write: merge, else allocate
+    entry   : entry_t;
+    raw     : bits_t;                -- read: SRAM data sampled at the SA edge
     expect  : bits_t;                -- check only
-  end;
-
-  sa_t : record
-    valid  : boolean;
-    hit    : boolean;
-    entry  : entry_t;
-    raw    : bits_t;
-    expect : bits_t;
   end;
 
   wcb_entry_t : record
@@ -100,22 +102,21 @@ var
   -- TOP SIDE
   xq           : array [port_t] of xq_t;
   credit       : array [port_t] of fill_t;
-  bus_prev1    : array [port_t] of rel_t;
-  bus_prev2    : array [port_t] of rel_t;
+  bus_past     : array [port_t] of array [age_t] of rel_t;
   report_top   : epoch_reg_t;
   fence        : epoch_reg_t;
-  drain        : epoch_reg_t;
+  drain_top    : epoch_reg_t;
 
   -- BANK
   credit_pulse : array [port_t] of boolean;
   queue        : array [port_t] of queue_t;
   last_port    : port_t;
-  bi           : bi_t;
   sa           : sa_t;
   wcb          : array [entry_t] of wcb_entry_t;
   wb           : wb_t;
   start_wait   : patience_t;
   report_bank  : epoch_reg_t;
+  drain        : epoch_reg_t;
   sram         : array [line_t] of bits_t;
 
   -- CHECK STATE
@@ -139,9 +140,9 @@ begin
   if a > b then return a; else return b; end;
 end;
 
-function is_write_in_bi() : boolean;
+function is_write_in_sa() : boolean;
 begin
-  return bi.valid & bi.request.op = WRITE;
+  return sa.valid & sa.request.op = WRITE;
 end;
 
 function under_writeback(e : entry_t) : boolean;
@@ -211,7 +212,7 @@ begin
             | (drain.valid & wcb[e].epoch >= drain.epoch));
 end;
 
--- SRAM slot goes to the write-back ahead of a read
+-- the next SRAM edge goes to the write-back ahead of a read
 function writeback_priority() : boolean;
 begin
   if wb.state != WB_READ & wb.state != WB_WRITE then return false; end;
@@ -235,36 +236,21 @@ begin
   return false;
 end;
 
-function has_candidate(p : port_t) : boolean;
-begin
-  return queue[p].fill > 0 | (xq[p].valid & credit[p] > 0);
-end;
-
-function from_bypass(p : port_t) : boolean;
-begin
-  return queue[p].fill = 0;
-end;
-
-function candidate(p : port_t) : request_t;
-begin
-  if from_bypass(p) then return xq[p].request; end;
-  return queue[p].slot[0];
-end;
-
+-- heads are registered: a request is eligible from the cycle after it lands
 function eligible(p : port_t) : boolean;
 var r : request_t;
 var pending_allocation : 0..1;
 begin
-  if !has_candidate(p) then return false; end;
-  r := candidate(p);
+  if queue[p].fill = 0 then return false; end;
+  r := queue[p].slot[0];
   if r.op = READ then
     return !writeback_priority();
   end;
   if line_blocked(r.line) then return false; end;
   if line_in_wcb(r.line) then return true; end;
-  if is_write_in_bi() & bi.request.line = r.line then return true; end;
+  if is_write_in_sa() & sa.request.line = r.line then return true; end;
   pending_allocation := 0;
-  if is_write_in_bi() & !line_in_wcb(bi.request.line) then pending_allocation := 1; end;
+  if is_write_in_sa() & !sa.hit then pending_allocation := 1; end;
   return free_entries() > pending_allocation;
 end;
 
@@ -284,10 +270,10 @@ var r : request_t;
 begin
   if wb.state != WB_IDLE | !wcb[e].valid then return false; end;
   if VARIANT = NO_START_COMPARE then return true; end;
-  if is_write_in_bi() & bi.request.line = wcb[e].line then return false; end;
+  if is_write_in_sa() & sa.request.line = wcb[e].line then return false; end;
   g := granted_port();
   if g != 2 then
-    r := candidate(g);
+    r := queue[g].slot[0];
     if r.op = WRITE & r.line = wcb[e].line then return false; end;
   end;
   return true;
@@ -318,12 +304,49 @@ begin
   return false;
 end;
 
+-- compare of the granted head with the entries and the write in SA, and
+-- for a missing write the first entry free after the write in SA
+procedure compare_head(r : request_t; var hit : boolean; var index : entry_t);
+var found : boolean;
+var target : entry_t;
+begin
+  if r.op = READ then
+    target := read_hit(r.line, found);
+    if VARIANT = NO_SA_COMPARE then
+      hit := found;
+      index := target;
+      return;
+    end;
+  else
+    target := hit_entry(r.line, found);
+  end;
+  if is_write_in_sa() & sa.request.line = r.line then
+    found := true;
+    target := sa.entry;
+  end;
+  if found | r.op = READ then
+    hit := found;
+    index := target;
+    return;
+  end;
+  hit := false;
+  for e : entry_t do
+    if !found & !wcb[e].valid & !(is_write_in_sa() & !sa.hit & sa.entry = e) then
+      found := true;
+      target := e;
+    end;
+  end;
+  assert found "write granted with no free entry";
+  index := target;
+end;
+
+-- XQ takes a credit as it loads a request
 function choice_ok(p : port_t; c : choice_t) : boolean;
 begin
   if c = 0 then return true; end;
-  if xq[p].valid & credit[p] = 0 then return false; end;
   if c = 1 then return FENCES & !fence.valid; end;
-  return true;
+  if CREDITS & c >= 4 & c % 2 = 0 then return false; end;
+  return credit[p] > 0;
 end;
 
 -- A partial write covers byte 0 from the local port and byte 1 from the
@@ -347,7 +370,7 @@ begin
   return r;
 end;
 
--- oldest epoch the bank holds, as the bank's report register sees it
+-- oldest epoch the bank holds, as its report register will take it
 function bank_held() : epoch_reg_t;
 var h : epoch_reg_t;
 begin
@@ -361,8 +384,8 @@ begin
       end;
     end;
   end;
-  if is_write_in_bi() then
-    h.epoch := older(h.epoch, bi.request.epoch);
+  if is_write_in_sa() then
+    h.epoch := older(h.epoch, sa.request.epoch);
     h.valid := true;
   end;
   for e : entry_t do
@@ -381,6 +404,13 @@ begin
   return 0;
 end;
 
+function history_used() : 1..HISTORY;
+begin
+  if VARIANT = CURRENT_EPOCH_ONLY then return 1; end;
+  if VARIANT = SHORT_HISTORY then return HISTORY - 1; end;
+  return HISTORY;
+end;
+
 function fence_passed() : boolean;
 var oldest : rel_t;
 begin
@@ -388,9 +418,10 @@ begin
   if report_top.valid then oldest := report_top.epoch; end;
   for p : port_t do
     oldest := older(oldest, bus_epoch(p));
-    if VARIANT != CURRENT_EPOCH_ONLY then
-      oldest := older(oldest, bus_prev1[p]);
-      oldest := older(oldest, bus_prev2[p]);
+    for a : age_t do
+      if a + 1 < history_used() then
+        oldest := older(oldest, bus_past[p][a]);
+      end;
     end;
   end;
   return oldest < fence.epoch;
@@ -409,7 +440,7 @@ begin
       end;
     end;
   end;
-  if is_write_in_bi() & bi.request.epoch >= fence.epoch then return false; end;
+  if is_write_in_sa() & sa.request.epoch >= fence.epoch then return false; end;
   for e : entry_t do
     if wcb[e].valid & wcb[e].oldest >= fence.epoch then return false; end;
   end;
@@ -430,10 +461,11 @@ begin
     for s : slot_t do
       if s < queue[p].fill & queue[p].slot[s].op = WRITE then age(queue[p].slot[s].epoch); end;
     end;
-    age(bus_prev1[p]);
-    age(bus_prev2[p]);
+    for a : age_t do
+      age(bus_past[p][a]);
+    end;
   end;
-  if is_write_in_bi() then age(bi.request.epoch); end;
+  if is_write_in_sa() then age(sa.request.epoch); end;
   for e : entry_t do
     if wcb[e].valid then
       age(wcb[e].epoch);
@@ -442,52 +474,60 @@ begin
   end;
   if report_bank.valid then age(report_bank.epoch); end;
   if report_top.valid then age(report_top.epoch); end;
+  if drain_top.valid then age(drain_top.epoch); end;
   if drain.valid then age(drain.epoch); end;
   age(fence.epoch);
 end;
 
 -- CLOCK EDGE
 
--- At most one new request over both ports in each cycle. The bank still sees
--- both ports at once through its input queues.
-ruleset arrival_port : port_t; arrival : choice_t do
+-- Both ports may load XQ at the same edge, so that their requests land
+-- together and meet at the arbiter.
+ruleset local_choice : choice_t; remote_choice : choice_t do
 rule "clock edge"
-  (arrival_port = 1 -> arrival != 0)
-  & choice_ok(arrival_port, arrival)
+  choice_ok(0, local_choice) & choice_ok(1, remote_choice)
+  & !(local_choice = 1 & remote_choice = 1)
 ==>
 var
   start_choice : 0..ENTRIES;
   grant       : 0..2;
   granted     : request_t;
-  sent        : array [port_t] of boolean;
-  bypassed    : array [port_t] of boolean;
+  granted_hit : boolean;
+  granted_entry : entry_t;
   choice      : array [port_t] of choice_t;
   found       : boolean;
   target      : entry_t;
   old_wcb     : array [entry_t] of wcb_entry_t;
   old_sram    : array [line_t] of bits_t;
-  old_bi      : bi_t;
+  old_sa      : sa_t;
   old_wb      : wb_t;
   old_pulse   : array [port_t] of boolean;
   held        : epoch_reg_t;
   bus_now     : array [port_t] of rel_t;
+  old_past    : array [age_t] of rel_t;
   freed       : boolean;
   progress    : boolean;
   work        : boolean;
   start_wait_next : patience_t;
   read_data   : bits_t;
   fence_done  : boolean;
+  new_fence   : boolean;
 begin
-  choice[arrival_port] := arrival;
-  choice[1 - arrival_port] := 0;
+  choice[0] := local_choice;
+  choice[1] := remote_choice;
 
   -- DECISIONS FROM THE CURRENT CYCLE
   start_choice := start_entry();
+  -- Both heads are compared with every entry and with the write in SA, and
+  -- the grant selects one result.
   grant := granted_port();
-  if grant != 2 then granted := candidate(grant); else undefine granted; end;
+  if grant != 2 then
+    granted := queue[grant].slot[0];
+    compare_head(granted, granted_hit, granted_entry);
+  else
+    undefine granted;
+  end;
   for p : port_t do
-    sent[p] := xq[p].valid & credit[p] > 0;
-    bypassed[p] := grant = p & from_bypass(p);
     bus_now[p] := bus_epoch(p);
   end;
   held := bank_held();
@@ -503,34 +543,28 @@ begin
   end;
   old_wcb := wcb;
   old_sram := sram;
-  old_bi := bi;
+  old_sa := sa;
   old_wb := wb;
   old_pulse := credit_pulse;
   progress := false;
   freed := false;
 
-  -- SA TO RD: SRAM data merged with forwarded bytes
-  if sa.valid then
+  -- RD: a read in SA takes the hit entry's bytes over the SRAM's
+  if old_sa.valid & old_sa.request.op = READ then
     for i : byte_t do
-      if sa.hit & old_wcb[sa.entry].valid & old_wcb[sa.entry].bv[i] then
-        read_data[i] := old_wcb[sa.entry].data[i];
+      if old_sa.hit & old_wcb[old_sa.entry].bv[i] then
+        read_data[i] := old_wcb[old_sa.entry].data[i];
       else
-        read_data[i] := sa.raw[i];
+        read_data[i] := old_sa.raw[i];
       end;
     end;
-    assert read_data = sa.expect "read returned stale data";
+    assert read_data = old_sa.expect "read returned stale data";
   end;
-  undefine sa;
-  sa.valid := false;
 
-  -- SRAM SLOT
-  if old_bi.valid & old_bi.request.op = READ then
-    sa.valid := true;
-    sa.raw := old_sram[old_bi.request.line];
-    sa.expect := old_bi.expect;
-    target := read_hit(old_bi.request.line, found);
-    sa.hit := found;
-    if found then sa.entry := target; end;
+  -- SRAM EDGE
+  -- A read granted in this cycle owns the edge. A write-back operation
+  -- prepared at an earlier edge goes only when no read is granted.
+  if grant != 2 & granted.op = READ then
     if old_wb.state = WB_READ | old_wb.state = WB_WRITE then
       if wb.lost < PATIENCE then wb.lost := wb.lost + 1; end;
     end;
@@ -561,39 +595,37 @@ begin
     progress := true;
   end;
 
-  -- WCB UPDATE FROM BI
-  if old_bi.valid & old_bi.request.op = WRITE then
-    target := hit_entry(old_bi.request.line, found);
-    if found then
+  -- RD: the write in SA merges or allocates at its registered index
+  if old_sa.valid & old_sa.request.op = WRITE then
+    target := old_sa.entry;
+    -- A merge into an entry freed since the compare sets no valid bit, so
+    -- its bytes are lost.
+    if old_sa.hit & !old_wcb[target].valid then
+      undefine wcb[target];
+      wcb[target].valid := false;
+    elsif old_sa.hit then
       for i : byte_t do
-        if old_bi.request.be[i] then
-          wcb[target].data[i] := old_bi.request.data[i];
+        if old_sa.request.be[i] then
+          wcb[target].data[i] := old_sa.request.data[i];
           wcb[target].bv[i] := true;
         end;
       end;
       if VARIANT = NEWEST_ENTRY_EPOCH then
-        wcb[target].epoch := old_bi.request.epoch;
+        wcb[target].epoch := old_sa.request.epoch;
       else
-        wcb[target].epoch := older(wcb[target].epoch, old_bi.request.epoch);
+        wcb[target].epoch := older(wcb[target].epoch, old_sa.request.epoch);
       end;
-      wcb[target].oldest := older(wcb[target].oldest, old_bi.request.epoch);
+      wcb[target].oldest := older(wcb[target].oldest, old_sa.request.epoch);
     else
-      found := false;
-      for e : entry_t do
-        if !found & !old_wcb[e].valid then
-          found := true;
-          target := e;
-        end;
-      end;
-      assert found "write granted with no free entry";
+      assert !old_wcb[target].valid "write allocated a busy entry";
       wcb[target].valid := true;
-      wcb[target].line := old_bi.request.line;
-      wcb[target].epoch := old_bi.request.epoch;
-      wcb[target].oldest := old_bi.request.epoch;
+      wcb[target].line := old_sa.request.line;
+      wcb[target].epoch := old_sa.request.epoch;
+      wcb[target].oldest := old_sa.request.epoch;
       for i : byte_t do
-        wcb[target].bv[i] := old_bi.request.be[i];
-        if old_bi.request.be[i] then
-          wcb[target].data[i] := old_bi.request.data[i];
+        wcb[target].bv[i] := old_sa.request.be[i];
+        if old_sa.request.be[i] then
+          wcb[target].data[i] := old_sa.request.data[i];
         else
           undefine wcb[target].data[i];
         end;
@@ -624,63 +656,71 @@ begin
   end;
   start_wait := start_wait_next;
 
-  -- ARBITER INTO BI
-  undefine bi;
-  bi.valid := false;
+  -- ARBITER INTO SA
+  undefine sa;
+  sa.valid := false;
   if grant != 2 then
-    assert granted.seq = grant_seq[grant] "requests of one port reordered";
-    grant_seq[grant] := (grant_seq[grant] + 1) % 2;
-    bi.valid := true;
-    bi.port := grant;
-    bi.request := granted;
+    if !CREDITS then
+      assert granted.seq = grant_seq[grant] "requests of one port reordered";
+      grant_seq[grant] := (grant_seq[grant] + 1) % (QUEUE_DEPTH + 1);
+    end;
+    sa.valid := true;
+    sa.port := grant;
+    sa.request := granted;
+    sa.hit := granted_hit;
+    if granted_hit | granted.op = WRITE then sa.entry := granted_entry; end;
     if granted.op = READ then
-      bi.expect := golden[granted.line];
+      sa.raw := old_sram[granted.line];
+      sa.expect := golden[granted.line];
     else
       for i : byte_t do
         if granted.be[i] then golden[granted.line][i] := granted.data[i]; end;
       end;
     end;
     last_port := grant;
-    if !bypassed[grant] then
-      for s : slot_t do
-        if s + 1 < queue[grant].fill then
-          queue[grant].slot[s] := queue[grant].slot[s + 1];
-        end;
+    for s : slot_t do
+      if s + 1 < queue[grant].fill then
+        queue[grant].slot[s] := queue[grant].slot[s + 1];
       end;
-      undefine queue[grant].slot[queue[grant].fill - 1];
-      queue[grant].fill := queue[grant].fill - 1;
     end;
+    undefine queue[grant].slot[queue[grant].fill - 1];
+    queue[grant].fill := queue[grant].fill - 1;
   end;
 
-  -- XQ, INPUT QUEUES AND CREDITS
+  -- LANDING REGISTERS AND CREDITS
   for p : port_t do
-    if VARIANT = EARLY_CREDIT then
-      credit_pulse[p] := sent[p];
-    else
-      credit_pulse[p] := grant = p;
-    end;
-    if sent[p] & !bypassed[p] then
+    if xq[p].valid then
       assert queue[p].fill < QUEUE_DEPTH "input queue overflow";
       queue[p].slot[queue[p].fill] := xq[p].request;
       queue[p].fill := queue[p].fill + 1;
     end;
-    if sent[p] then
-      credit[p] := credit[p] - 1;
+    if VARIANT = EARLY_CREDIT then
+      credit_pulse[p] := xq[p].valid;
+    else
+      credit_pulse[p] := grant = p;
     end;
     if old_pulse[p] then
       assert credit[p] < QUEUE_DEPTH "credit above queue depth";
       credit[p] := credit[p] + 1;
     end;
-    if sent[p] | choice[p] >= 2 then
-      undefine xq[p];
-      xq[p].valid := false;
-    end;
+  end;
+
+  -- XQ
+  new_fence := false;
+  for p : port_t do
+    undefine xq[p];
+    xq[p].valid := false;
+    if choice[p] = 1 then new_fence := true; end;
     if choice[p] >= 2 then
       xq[p].valid := true;
       xq[p].request := decode(p, choice[p]);
-      xq[p].request.seq := next_seq[p];
-      next_seq[p] := (next_seq[p] + 1) % 2;
+      -- the order check is left to the other configurations
+      if !CREDITS then
+        xq[p].request.seq := next_seq[p];
+        next_seq[p] := (next_seq[p] + 1) % (QUEUE_DEPTH + 1);
+      end;
       if xq[p].request.op = WRITE then xq[p].request.epoch := 0; end;
+      credit[p] := credit[p] - 1;
     end;
   end;
 
@@ -688,19 +728,26 @@ begin
   report_top := report_bank;
   report_bank := held;
   for p : port_t do
-    bus_prev2[p] := bus_prev1[p];
-    bus_prev1[p] := bus_now[p];
+    old_past := bus_past[p];
+    for a : age_t do
+      if a = 0 then
+        bus_past[p][a] := bus_now[p];
+      else
+        bus_past[p][a] := old_past[a - 1];
+      end;
+    end;
   end;
   if fence_done then
     undefine fence;
     fence.valid := false;
   end;
-  if arrival = 1 then
+  drain := drain_top;
+  if new_fence then
     fence.valid := true;
     fence.epoch := 0;
     advance_epoch();
   end;
-  drain := fence;
+  drain_top := fence;
 
   -- STARVATION COUNT
   if work & !progress then
@@ -717,26 +764,26 @@ startstate "reset"
 begin
   undefine xq;
   undefine queue;
-  undefine bi;
   undefine sa;
   undefine wcb;
   undefine wb;
   undefine fence;
+  undefine drain_top;
   undefine drain;
   undefine report_bank;
   undefine report_top;
   for p : port_t do
     xq[p].valid := false;
-    credit[p] := QUEUE_DEPTH;
+    credit[p] := (VARIANT = THREE_CREDITS ? QUEUE_DEPTH - 1 : QUEUE_DEPTH);
     credit_pulse[p] := false;
     queue[p].fill := 0;
-    bus_prev1[p] := 0;
-    bus_prev2[p] := 0;
+    for a : age_t do
+      bus_past[p][a] := 0;
+    end;
     next_seq[p] := 0;
     grant_seq[p] := 0;
   end;
   last_port := 1;
-  bi.valid := false;
   sa.valid := false;
   for e : entry_t do
     wcb[e].valid := false;
@@ -745,6 +792,7 @@ begin
   wb.lost := 0;
   start_wait := 0;
   fence.valid := false;
+  drain_top.valid := false;
   drain.valid := false;
   report_bank.valid := false;
   report_top.valid := false;
@@ -766,9 +814,9 @@ invariant "one entry per line"
     end
   end;
 
--- with no write between BI and the WCB, the WCB over the SRAM holds every acknowledged write
+-- with no write between SA and the WCB, the WCB over the SRAM holds every acknowledged write
 invariant "acknowledged write lost"
-  is_write_in_bi()
+  is_write_in_sa()
   | forall l : line_t do
       forall i : byte_t do
         exists e : entry_t do
@@ -782,9 +830,16 @@ invariant "acknowledged write lost"
 invariant "write-back starved"
   stall <= STALL_LIMIT;
 
+-- at four entries a port lacks a credit only while the bank holds a request back
+invariant "credit loop longer than the queue"
+  !CREDITS
+  | forall p : port_t do
+      credit[p] = 0 -> queue[p].fill >= 2
+    end;
+
 liveness "fence completes"
   !fence.valid;
 
 liveness "bank drains"
   forall e : entry_t do !wcb[e].valid end
-  & queue[0].fill = 0 & queue[1].fill = 0 & !bi.valid;
+  & queue[0].fill = 0 & queue[1].fill = 0 & !sa.valid;

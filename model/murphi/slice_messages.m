@@ -118,7 +118,7 @@ var
   link_up         : boolean;
   rx_fifo         : array [0..LINK_DEPTH-1] of request_t;
   rx_fill         : 0..LINK_DEPTH;
-  rx_returns      : 0..LINK_DEPTH;     -- receive credits crossing to the link side
+  rx_returns      : 0..2*LINK_DEPTH;   -- receive credits crossing to the link side, room for a stale flit
   tx_fifo         : array [0..TX_DEPTH-1] of response_t;
   tx_fill         : 0..TX_DEPTH;
   tx_reserved     : 0..TX_DEPTH;
