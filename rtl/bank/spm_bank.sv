@@ -65,22 +65,31 @@ module spm_bank
 
   assign scan_out = '0;
 
+  // RESET LANDING
+  // rst_n is sampled at the pin like every other input, and this register
+  // drives the partition's own reset tree.
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // INPUT QUEUES
-  logic [1:0]                                  head_valid;
-  logic [1:0]                                  head_write;
-  logic [1:0][7:0]                             head_line;
-  logic [1:0][DATA_BITS-1:0]                   head_wdata;
-  logic [1:0][LINE_BYTES-1:0]                  head_be;
-  logic [1:0][TAG_BITS-1:0]                    head_tag;
-  logic [1:0][EPOCH_BITS-1:0]                  head_epoch;
-  logic [1:0]                                  queue_stored;
-  logic [1:0][BANK_QUEUE_DEPTH-1:0]            held_write;
+  logic [1:0]                                       head_valid;
+  logic [1:0]                                       head_write;
+  logic [1:0][7:0]                                  head_line;
+  logic [1:0][DATA_BITS-1:0]                        head_wdata;
+  logic [1:0][LINE_BYTES-1:0]                       head_be;
+  logic [1:0][TAG_BITS-1:0]                         head_tag;
+  logic [1:0][EPOCH_BITS-1:0]                       head_epoch;
+  logic [1:0]                                       queue_busy;
+  logic [1:0][BANK_QUEUE_DEPTH-1:0]                 held_write;
   logic [1:0][BANK_QUEUE_DEPTH-1:0][EPOCH_BITS-1:0] held_epoch;
-  logic [1:0]                                  grant;
+  logic [1:0]                                       grant;
 
   spm_bank_input_queue u_local_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n_q),
     .scan_en    (scan_en),
     .req_valid  (local_req_valid),
     .req_op     (local_req_op),
@@ -98,14 +107,14 @@ module spm_bank
     .head_be    (head_be[0]),
     .head_tag   (head_tag[0]),
     .head_epoch (head_epoch[0]),
-    .stored     (queue_stored[0]),
+    .busy       (queue_busy[0]),
     .held_write (held_write[0]),
     .held_epoch (held_epoch[0])
   );
 
   spm_bank_input_queue u_remote_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n_q),
     .scan_en    (scan_en),
     .req_valid  (remote_req_valid),
     .req_op     (remote_req_op),
@@ -123,7 +132,7 @@ module spm_bank
     .head_be    (head_be[1]),
     .head_tag   (head_tag[1]),
     .head_epoch (head_epoch[1]),
-    .stored     (queue_stored[1]),
+    .busy       (queue_busy[1]),
     .held_write (held_write[1]),
     .held_epoch (held_epoch[1])
   );
@@ -141,7 +150,8 @@ module spm_bank
   logic                           wcb_nearly_full;
   logic                           wcb_full;
   logic                           allocate_room;
-  logic [N-1:0]                   bi_hit;
+  logic [1:0][N-1:0]              head_match;
+  logic [1:0][N-1:0]              head_hit;
 
   logic                           reads_held;
   logic                           line_held_valid;
@@ -152,6 +162,7 @@ module spm_bank
   logic [N-1:0]                   release_select;
   logic                           op_valid;
   logic                           op_write;
+  logic                           op_go;
   logic [N-1:0]                   op_select;
   logic [7:0]                     op_line;
   logic [WORDS-1:0]               op_word_enable;
@@ -163,74 +174,104 @@ module spm_bank
 
   logic [1:0]                     response_room;
   logic [1:0]                     response_busy;
+  logic                           sram_read;
+  logic                           sram_read_remote;
 
   // ARBITER
   spm_bank_arbiter u_arbiter (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .head_valid      (head_valid),
-    .head_write      (head_write),
-    .head_line       (head_line),
-    .response_room   (response_room),
-    .entry_valid     (entry_valid),
-    .entry_locked    (entry_locked),
-    .entry_line      (entry_line),
-    .allocate_room   (allocate_room),
-    .reads_held      (reads_held),
-    .line_held_valid (line_held_valid),
-    .line_held       (line_held),
-    .grant           (grant)
+    .clk              (clk),
+    .rst_n            (reset_n_q),
+    .head_valid       (head_valid),
+    .head_write       (head_write),
+    .head_line        (head_line),
+    .response_room    (response_room),
+    .head_match       (head_match),
+    .entry_locked     (entry_locked),
+    .allocate_room    (allocate_room),
+    .reads_held       (reads_held),
+    .line_held_valid  (line_held_valid),
+    .line_held        (line_held),
+    .grant            (grant),
+    .sram_read        (sram_read),
+    .sram_read_remote (sram_read_remote)
   );
 
-  logic       read_granted;
-  logic [1:0] write_granted;
+
+  logic                  read_granted;
+  logic [1:0]            write_granted;
+  logic [7:0]            granted_line;
+  logic [N-1:0]          granted_hit;
 
   assign read_granted  = |(grant & ~head_write);
   assign write_granted = grant & head_write;
+  assign granted_line  = grant[1] ? head_line[1] : head_line[0];
+  assign granted_hit   = grant[1] ? head_hit[1] : head_hit[0];
 
-  // BI REGISTER
-  logic                      bi_valid_q;
-  logic                      bi_remote_q;
-  logic                      bi_write_q;
-  logic [7:0]                bi_line_q;
-  logic [DATA_BITS-1:0]      bi_wdata_q;
-  logic [LINE_BYTES-1:0]     bi_be_q;
-  logic [TAG_BITS-1:0]       bi_tag_q;
-  logic [EPOCH_BITS-1:0]     bi_epoch_q;
-  logic                      bi_clk;
-  logic                      bi_read;
-  logic                      bi_write;
+  // SA REGISTER
+  // The granted request, its WCB hit index and the SRAM access of the edge.
+  logic                  sa_valid_q;
+  logic                  sa_remote_q;
+  logic                  sa_write_q;
+  logic [7:0]            sa_line_q;
+  logic [DATA_BITS-1:0]  sa_wdata_q;
+  logic [LINE_BYTES-1:0] sa_be_q;
+  logic [TAG_BITS-1:0]   sa_tag_q;
+  logic [EPOCH_BITS-1:0] sa_epoch_q;
+  logic [N-1:0]          sa_hit_q;
+  logic                  sa_read_q;         // RD takes the SRAM data
+  logic                  sa_rmw_q;          // for a write-back
+  logic [N-1:0]          sa_select_q;       // entry whose bytes RD takes
+  logic                  sa_clk;
+  logic                  sa_select_clk;
+  logic                  sa_write;
+  logic                  op_read_go;
 
-  spm_clock_gate u_bi_gate (
+  assign op_read_go = op_go & ~op_write;
+
+  spm_clock_gate u_sa_gate (
     .clk         (clk),
-    .enable      (|grant | ~rst_n),
+    .enable      (|grant | ~reset_n_q),
     .test_enable (scan_en),
-    .gated_clk   (bi_clk)
+    .gated_clk   (sa_clk)
   );
 
-  always_ff @(posedge bi_clk) begin
-    bi_remote_q <= grant[1];
-    bi_write_q  <= grant[1] ? head_write[1] : head_write[0];
-    bi_line_q   <= grant[1] ? head_line[1] : head_line[0];
-    bi_wdata_q  <= grant[1] ? head_wdata[1] : head_wdata[0];
-    bi_be_q     <= grant[1] ? head_be[1] : head_be[0];
-    bi_tag_q    <= grant[1] ? head_tag[1] : head_tag[0];
-    bi_epoch_q  <= grant[1] ? head_epoch[1] : head_epoch[0];
+  spm_clock_gate u_sa_select_gate (
+    .clk         (clk),
+    .enable      (|grant | op_valid | ~reset_n_q),
+    .test_enable (scan_en),
+    .gated_clk   (sa_select_clk)
+  );
+
+  always_ff @(posedge sa_clk) begin
+    sa_remote_q <= grant[1];
+    sa_write_q  <= grant[1] ? head_write[1] : head_write[0];
+    sa_line_q   <= granted_line;
+    sa_wdata_q  <= grant[1] ? head_wdata[1] : head_wdata[0];
+    sa_be_q     <= grant[1] ? head_be[1] : head_be[0];
+    sa_tag_q    <= grant[1] ? head_tag[1] : head_tag[0];
+    sa_epoch_q  <= grant[1] ? head_epoch[1] : head_epoch[0];
+    sa_hit_q    <= granted_hit;
+  end
+
+  always_ff @(posedge sa_select_clk) begin
+    sa_select_q <= read_granted ? granted_hit : op_select;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bi_valid_q <= 1'b0;
+    if (!reset_n_q) begin
+      sa_valid_q <= 1'b0;
+      sa_read_q  <= 1'b0;
+      sa_rmw_q   <= 1'b0;
     end else begin
-      bi_valid_q <= |grant;
+      sa_valid_q <= |grant;
+      sa_read_q  <= read_granted | op_read_go;
+      sa_rmw_q   <= op_read_go;
     end
   end
 
-  assign bi_read  = bi_valid_q & ~bi_write_q;
-  assign bi_write = bi_valid_q & bi_write_q;
+  assign sa_write = sa_valid_q & sa_write_q;
 
   // WRITE-COMBINING BUFFER
-  logic [N-1:0]                sa_select_q;
   logic [DATA_BITS-1:0]        forward_data;
   logic [LINE_BYTES-1:0]       forward_valid;
   logic                        fill_valid;
@@ -243,15 +284,18 @@ module spm_bank
 
   spm_wcb u_wcb (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n_q),
     .scan_en          (scan_en),
-    .bi_write         (bi_write),
-    .bi_line          (bi_line_q),
-    .bi_wdata         (bi_wdata_q),
-    .bi_be            (bi_be_q),
-    .bi_epoch         (bi_epoch_q),
-    .bi_hit           (bi_hit),
+    .head_line        (head_line),
+    .head_match       (head_match),
+    .head_hit         (head_hit),
     .allocate_room    (allocate_room),
+    .sa_write         (sa_write),
+    .sa_line          (sa_line_q),
+    .sa_wdata         (sa_wdata_q),
+    .sa_be            (sa_be_q),
+    .sa_epoch         (sa_epoch_q),
+    .sa_hit           (sa_hit_q),
     .forward_select   (sa_select_q),
     .forward_data     (forward_data),
     .forward_valid    (forward_valid),
@@ -284,7 +328,7 @@ module spm_bank
   // WRITE-BACK CONTROL
   spm_writeback_ctrl u_writeback (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n_q),
     .entry_valid        (entry_valid),
     .entry_locked       (entry_locked),
     .entry_filled       (entry_filled),
@@ -298,13 +342,12 @@ module spm_bank
     .full               (wcb_full),
     .home_drain_valid   (home_drain_valid),
     .home_drain_epoch   (home_drain_epoch),
-    .activity           (|head_valid | bi_valid_q),
-    .read_granted       (read_granted),
+    .activity           (|head_valid | sa_valid_q),
+    .sram_read          (sram_read),
     .write_granted      (write_granted),
     .head_line          (head_line),
-    .bi_read            (bi_read),
-    .bi_write           (bi_write),
-    .bi_line            (bi_line_q),
+    .sa_write           (sa_write),
+    .sa_line            (sa_line_q),
     .fill_valid         (fill_valid),
     .fill_select        (rd_select_q),
     .reads_held         (reads_held),
@@ -316,6 +359,7 @@ module spm_bank
     .release_select     (release_select),
     .op_valid           (op_valid),
     .op_write           (op_write),
+    .op_go              (op_go),
     .op_select          (op_select),
     .op_line            (op_line),
     .op_word_enable     (op_word_enable),
@@ -333,9 +377,8 @@ module spm_bank
   );
 
   // SRAMS
-  // A request read and a write-back never share a cycle, since the arbiter
-  // grants no read into BI while the write-back holds the next SRAM edge.
-  logic                          op_read;
+  // A read head that the arbiter may grant takes the SA edge, and the
+  // write-back's operation waits in its register for a free edge.
   logic                          op_store;
   logic [7:0]                    sram_address;
   logic [WORDS-1:0]              data_enable;
@@ -344,12 +387,11 @@ module spm_bank
   logic [WORDS-1:0][WORD_BITS-1:0] sram_rdata;
   logic [WORDS*CHECK_BITS-1:0]   sram_check_rdata;
 
-  assign op_read      = op_valid & ~op_write;
-  assign op_store     = op_valid & op_write;
-  assign sram_address = bi_read ? bi_line_q : op_line;
-  assign data_enable  = {WORDS{~test_mode}} & ({WORDS{bi_read}} | ({WORDS{op_valid}} & op_word_enable));
+  assign op_store     = op_go & op_write;
+  assign sram_address = sram_read ? (sram_read_remote ? head_line[1] : head_line[0]) : op_line;
+  assign data_enable  = {WORDS{~test_mode}} & ({WORDS{sram_read}} | ({WORDS{op_valid}} & op_word_enable));
   assign data_write   = {WORDS{op_store}} & op_word_enable;
-  assign check_enable = ~test_mode & (bi_read | op_valid);
+  assign check_enable = ~test_mode & (sram_read | op_valid);
 
   spm_sram_data u_sram_data0 (
     .clk     (clk),
@@ -396,41 +438,6 @@ module spm_bank
     .rdata   (sram_check_rdata)
   );
 
-  // SA STAGE
-  logic                  sa_response_q;
-  logic                  sa_read_q;
-  logic                  sa_rmw_q;
-  logic                  sa_remote_q;
-  logic                  sa_write_q;
-  logic [TAG_BITS-1:0]   sa_tag_q;
-  logic                  sa_clk;
-
-  spm_clock_gate u_sa_gate (
-    .clk         (clk),
-    .enable      (bi_valid_q | op_read | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (sa_clk)
-  );
-
-  always_ff @(posedge sa_clk) begin
-    sa_remote_q <= bi_remote_q;
-    sa_write_q  <= bi_write_q;
-    sa_tag_q    <= bi_tag_q;
-    sa_select_q <= bi_read ? bi_hit : op_select;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sa_response_q <= 1'b0;
-      sa_read_q     <= 1'b0;
-      sa_rmw_q      <= 1'b0;
-    end else begin
-      sa_response_q <= bi_valid_q;
-      sa_read_q     <= bi_read | op_read;
-      sa_rmw_q      <= op_read;
-    end
-  end
-
   // RD STAGE
   logic                  rd_response_q;
   logic                  rd_read_q;
@@ -446,14 +453,14 @@ module spm_bank
 
   spm_clock_gate u_rd_response_gate (
     .clk         (clk),
-    .enable      (sa_response_q | ~rst_n),
+    .enable      (sa_valid_q | ~reset_n_q),
     .test_enable (scan_en),
     .gated_clk   (rd_response_clk)
   );
 
   spm_clock_gate u_rd_read_gate (
     .clk         (clk),
-    .enable      (sa_read_q | ~rst_n),
+    .enable      (sa_read_q | ~reset_n_q),
     .test_enable (scan_en),
     .gated_clk   (rd_read_clk)
   );
@@ -473,12 +480,12 @@ module spm_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       rd_response_q <= 1'b0;
       rd_read_q     <= 1'b0;
       rd_rmw_q      <= 1'b0;
     end else begin
-      rd_response_q <= sa_response_q;
+      rd_response_q <= sa_valid_q;
       rd_read_q     <= sa_read_q;
       rd_rmw_q      <= sa_rmw_q;
     end
@@ -527,7 +534,7 @@ module spm_bank
   assign fill_valid    = rd_read_q & rd_rmw_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       home_ecc_corrected     <= 1'b0;
       home_ecc_uncorrectable <= 1'b0;
     end else begin
@@ -539,24 +546,21 @@ module spm_bank
 
   // RESPONSE QUEUES
   logic [1:0]           rsp_push;
-  logic [1:0]           bi_port_response;
   logic [1:0]           sa_port_response;
   logic [1:0]           push_status;
   logic [DATA_BITS-1:0] push_rdata;
 
   assign rsp_push         = {rd_response_q & rd_remote_q, rd_response_q & ~rd_remote_q};
-  assign bi_port_response = {bi_valid_q & bi_remote_q, bi_valid_q & ~bi_remote_q};
-  assign sa_port_response = {sa_response_q & sa_remote_q, sa_response_q & ~sa_remote_q};
+  assign sa_port_response = {sa_valid_q & sa_remote_q, sa_valid_q & ~sa_remote_q};
   assign push_status      = rd_write_q ? ST_OKAY : read_status;
   assign push_rdata       = rd_write_q ? '0 : merged;
 
   spm_bank_response_queue u_local_response (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .scan_en     (scan_en),
     .grant       (grant[0]),
     .room        (response_room[0]),
-    .bi_response (bi_port_response[0]),
     .sa_response (sa_port_response[0]),
     .push        (rsp_push[0]),
     .push_write  (rd_write_q),
@@ -574,11 +578,10 @@ module spm_bank
 
   spm_bank_response_queue u_remote_response (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .scan_en     (scan_en),
     .grant       (grant[1]),
     .room        (response_room[1]),
-    .bi_response (bi_port_response[1]),
     .sa_response (sa_port_response[1]),
     .push        (rsp_push[1]),
     .push_write  (rd_write_q),
@@ -595,8 +598,9 @@ module spm_bank
   );
 
   // EPOCH REPORT
-  // Every write still held is a candidate. The oldest is found by comparing all
-  // pairs at once, which is shallower than a tree of serial compares.
+  // Every write still held is a candidate: the landing registers, the stored
+  // entries, the write in SA and the WCB entries. The oldest is found by
+  // comparing all pairs at once, which is shallower than a tree of serial compares.
   localparam int CANDIDATES = 2 * BANK_QUEUE_DEPTH + 1 + N;
 
   logic [CANDIDATES-1:0]                 epoch_present;
@@ -604,8 +608,8 @@ module spm_bank
   logic [CANDIDATES-1:0]                 epoch_oldest;
   logic [EPOCH_BITS-1:0]                 oldest_epoch;
 
-  assign epoch_present = {entry_valid, bi_write, held_write[1], held_write[0]};
-  assign epoch_value   = {entry_epoch, bi_epoch_q, held_epoch[1], held_epoch[0]};
+  assign epoch_present = {entry_valid, sa_write, held_write[1], held_write[0]};
+  assign epoch_value   = {entry_epoch, sa_epoch_q, held_epoch[1], held_epoch[0]};
 
   always_comb begin
     oldest_epoch = '0;
@@ -630,16 +634,16 @@ module spm_bank
   // HOME STATUS
   // Busy and empty are registered from the current state, so each stays high
   // for the cycle after the last event and the root gate passes one more edge.
+  // Busy is taken from the landing registers rather than the request pins.
   logic busy_now;
 
-  assign busy_now = local_req_valid | remote_req_valid | (|queue_stored) | bi_valid_q
-                  | sa_response_q | sa_read_q | rd_response_q | rd_read_q
+  assign busy_now = (|queue_busy) | sa_valid_q | sa_read_q | rd_response_q | rd_read_q
                   | (|response_busy) | writeback_busy
                   | local_req_credit | remote_req_credit
                   | home_ecc_corrected | home_ecc_uncorrectable;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       home_epoch_valid <= 1'b0;
       home_epoch       <= '0;
       home_wcb_empty   <= 1'b1;
@@ -647,7 +651,7 @@ module spm_bank
     end else begin
       home_epoch_valid <= |epoch_present;
       home_epoch       <= oldest_epoch;
-      home_wcb_empty   <= ~(|entry_valid | bi_write);
+      home_wcb_empty   <= ~(|entry_valid | sa_write);
       home_busy        <= busy_now;
     end
   end

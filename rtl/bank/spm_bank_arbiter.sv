@@ -1,4 +1,4 @@
-// Round-robin grant of one queue head into BI.
+// Round-robin grant of one registered queue head into SA.
 module spm_bank_arbiter
   import spm_pkg::*;
 (
@@ -12,9 +12,8 @@ module spm_bank_arbiter
   input  logic [1:0]                         response_room,
 
   // WCB
-  input  logic [WCB_ENTRIES-1:0]             entry_valid,
+  input  logic [1:0][WCB_ENTRIES-1:0]        head_match,     // valid entries of the head's line
   input  logic [WCB_ENTRIES-1:0]             entry_locked,
-  input  logic [WCB_ENTRIES-1:0][7:0]        entry_line,
   input  logic                               allocate_room,  // a free entry is left for a missing write
 
   // WRITE-BACK CLAIMS
@@ -22,7 +21,9 @@ module spm_bank_arbiter
   input  logic                               line_held_valid,
   input  logic [7:0]                         line_held,
 
-  output logic [1:0]                         grant
+  output logic [1:0]                         grant,
+  output logic                               sram_read,        // a read head takes the next SRAM edge
+  output logic                               sram_read_remote  // and it is the remote one
 );
 
   logic [1:0] eligible;
@@ -34,15 +35,9 @@ module spm_bank_arbiter
       logic locked;
       logic hit;
       logic held;
-      locked = 1'b0;
-      hit    = 1'b0;
-      for (int entry = 0; entry < WCB_ENTRIES; entry++) begin
-        if (entry_valid[entry] && entry_line[entry] == head_line[port]) begin
-          locked = locked | entry_locked[entry];
-          hit    = hit | ~entry_locked[entry];
-        end
-      end
-      held = line_held_valid & (line_held == head_line[port]);
+      locked = |(head_match[port] & entry_locked);
+      hit    = |(head_match[port] & ~entry_locked);
+      held   = line_held_valid & (line_held == head_line[port]);
       if (head_write[port]) begin
         eligible[port] = head_valid[port] & response_room[port] & ~locked & ~held & (hit | allocate_room);
       end else begin
@@ -54,6 +49,16 @@ module spm_bank_arbiter
   // ROUND ROBIN
   assign grant[0] = eligible[0] & (~eligible[1] | last_remote_q);
   assign grant[1] = eligible[1] & (~eligible[0] | ~last_remote_q);
+
+  // SRAM CLAIM
+  // The SRAM address is chosen from the read heads alone, since a read's
+  // eligibility needs no WCB compare. A read that then loses to a write leaves
+  // the SRAM edge unused, and the write-back waits as if the read had it.
+  logic [1:0] read_ready;
+
+  assign read_ready       = eligible & ~head_write;
+  assign sram_read        = |read_ready;
+  assign sram_read_remote = read_ready[1] & (~read_ready[0] | ~last_remote_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

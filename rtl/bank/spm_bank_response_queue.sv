@@ -7,12 +7,11 @@ module spm_bank_response_queue
   input  logic                   scan_en,
 
   // RESERVATION
-  input  logic                   grant,          // a request of this port enters BI
+  input  logic                   grant,          // a request of this port enters SA
   output logic                   room,
 
   // PIPELINE
-  input  logic                   bi_response,    // BI holds a response of this port
-  input  logic                   sa_response,    // SA holds one
+  input  logic                   sa_response,    // SA holds a response of this port
   input  logic                   push,           // RD holds one, pushed at the BO edge
   input  logic                   push_write,
   input  logic [TAG_BITS-1:0]    push_tag,
@@ -30,13 +29,17 @@ module spm_bank_response_queue
   output logic                   busy
 );
 
-  // A slot is held from the grant into BI to the pop four edges later.
-  localparam int DEPTH      = 4;
+  // A slot is held from the grant into SA to the pop three edges later, so
+  // three entries keep one response per cycle flowing.
+  localparam int DEPTH      = 3;
   localparam int ENTRY_BITS = 1 + TAG_BITS + 2 + DATA_BITS;
+  localparam int BUS_BITS   = 2 + TAG_BITS + 2 + DATA_BITS;
+  localparam int COPIES     = 4;
+  localparam int SHARE      = (BUS_BITS + COPIES - 1) / COPIES;
 
   logic [2:0]                       count_q;
   logic [2:0]                       reserved_q;
-  logic                             ready_q;       // grant taken at the port edge, drives the bus
+  logic                             ready_q;       // grant taken at the port edge, pops the queue
   logic                             flag_previous_q;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_value;
   logic [ENTRY_BITS-1:0]            push_entry;
@@ -48,6 +51,8 @@ module spm_bank_response_queue
   logic [DATA_BITS-1:0]             head_rdata;
   logic [3:0]                       next_supply;
   logic [3:0]                       next_demand;
+  logic                             flag_granted;
+  logic                             flag_idle;
 
   assign pop        = ready_q;
   assign push_entry = {push_write, push_tag, push_status, push_rdata};
@@ -85,35 +90,66 @@ module spm_bank_response_queue
   // VALID FLAG
   // The flag promises a head two cycles later. The grant enters only ready_q, so
   // both flags still unanswered are counted as granted, and a refused response
-  // is flagged again three cycles after its refused flag.
-  assign next_supply = {1'b0, count_q} + {3'b000, push} + {3'b000, sa_response} + {3'b000, bi_response};
-  assign next_demand = {3'b000, ready_q} + {3'b000, flag_previous_q} + {3'b000, rsp_valid};
+  // is flagged again three cycles after its refused flag. The arbiter's grant
+  // arrives late, so both outcomes are compared first.
+  assign next_supply  = {1'b0, count_q} + {3'b000, push} + {3'b000, sa_response};
+  assign next_demand  = {3'b000, ready_q} + {3'b000, flag_previous_q} + {3'b000, rsp_valid};
+  assign flag_granted = (next_supply >= next_demand);
+  assign flag_idle    = (next_supply > next_demand);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q         <= '0;
       reserved_q      <= '0;
-      ready_q         <= 1'b0;
       flag_previous_q <= 1'b0;
       rsp_valid       <= 1'b0;
     end else begin
       count_q         <= count_q + {2'b00, push} - {2'b00, pop};
       reserved_q      <= reserved_q + {2'b00, grant} - {2'b00, pop};
-      ready_q         <= rsp_ready;
       flag_previous_q <= rsp_valid;
-      rsp_valid       <= (next_supply > next_demand);
+      rsp_valid       <= grant ? flag_granted : flag_idle;
     end
   end
 
   assign room = (reserved_q < 3'(DEPTH)) | pop;
 
   // RESPONSE BUS
+  // The grant is registered in five copies: one for the queue's control and
+  // four that each drive a quarter of the bus gates, so that no register
+  // drives the whole port edge. The keep attribute stops synthesis from
+  // merging them back into one flop.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= rsp_ready;
+    end
+  end
+
+  logic [BUS_BITS-1:0]     head_bus;
+  logic [COPIES*SHARE-1:0] bus_ready;
+
   assign {head_write, head_tag, head_status, head_rdata} = entry_value[0];
 
-  assign rsp_op     = ready_q ? (head_write ? OP_WRITE : OP_READ) : 2'b00;
-  assign rsp_tag    = head_tag & {TAG_BITS{ready_q}};
-  assign rsp_status = head_status & {2{ready_q}};
-  assign rsp_rdata  = head_rdata & {DATA_BITS{ready_q}};
+  assign head_bus = {head_write ? OP_WRITE : OP_READ, head_tag, head_status, head_rdata};
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_ready
+    logic ready_copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_copy_q <= 1'b0;
+      end else begin
+        ready_copy_q <= rsp_ready;
+      end
+    end
+
+    assign bus_ready[copy*SHARE +: SHARE] = {SHARE{ready_copy_q}};
+  end
+
+  assign {rsp_op, rsp_tag, rsp_status, rsp_rdata} = head_bus & bus_ready[BUS_BITS-1:0];
 
   assign busy = (reserved_q != '0) | rsp_valid;
 

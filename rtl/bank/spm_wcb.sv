@@ -1,4 +1,4 @@
-// Write-combining buffer: one entry per line, merged at the SA edge.
+// Write-combining buffer: one entry per line, merged at the RD edge.
 module spm_wcb
   import spm_pkg::*;
   import spm_bank_pkg::*;
@@ -7,14 +7,19 @@ module spm_wcb
   input  logic                                        rst_n,
   input  logic                                        scan_en,
 
-  // BI LOOKUP
-  input  logic                                        bi_write,       // BI holds a write
-  input  logic [7:0]                                  bi_line,
-  input  logic [DATA_BITS-1:0]                        bi_wdata,
-  input  logic [LINE_BYTES-1:0]                       bi_be,
-  input  logic [EPOCH_BITS-1:0]                       bi_epoch,
-  output logic [WCB_ENTRIES-1:0]                      bi_hit,
+  // HEAD LOOKUP
+  input  logic [1:0][7:0]                             head_line,
+  output logic [1:0][WCB_ENTRIES-1:0]                 head_match,     // valid entries of the line
+  output logic [1:0][WCB_ENTRIES-1:0]                 head_hit,       // entry of the line after the next edge
   output logic                                        allocate_room,
+
+  // WRITE IN SA
+  input  logic                                        sa_write,       // SA holds a write
+  input  logic [7:0]                                  sa_line,
+  input  logic [DATA_BITS-1:0]                        sa_wdata,
+  input  logic [LINE_BYTES-1:0]                       sa_be,
+  input  logic [EPOCH_BITS-1:0]                       sa_epoch,
+  input  logic [WCB_ENTRIES-1:0]                      sa_hit,
 
   // FORWARDING AT SA
   input  logic [WCB_ENTRIES-1:0]                      forward_select,
@@ -84,21 +89,36 @@ module spm_wcb
 
   assign nearly_full   = (free_count <= 1);
   assign full          = (free_count == 0);
-  assign allocate_room = (free_count > (bi_write ? 1 : 0));
+  assign allocate_room = (free_count > (sa_write ? 1 : 0));
 
-  // BI COMPARE AND HIT SELECT
-  always_comb begin
-    for (int entry = 0; entry < N; entry++) begin
-      bi_hit[entry] = valid[entry] & (line[entry] == bi_line);
-    end
-  end
-
-  // A write with no byte enabled changes nothing and takes no entry.
-  assign be_any   = |bi_be;
-  assign merge    = bi_hit & {N{bi_write & be_any}};
-  assign allocate = bi_write & be_any & ~|bi_hit;
+  // MERGE OR ALLOCATE
+  // The hit was found while the write was granted. A write with no byte
+  // enabled changes nothing and takes no entry.
+  assign be_any   = |sa_be;
+  assign merge    = sa_hit & {N{sa_write & be_any}};
+  assign allocate = sa_write & be_any & ~|sa_hit;
 
   assign allocate_entry = free_select & {N{allocate}};
+
+  // HEAD COMPARE
+  // Both heads are compared while the arbiter decides. The write in SA takes
+  // its entry at the next edge, so a head of its line hits that entry too.
+  logic [N-1:0] sa_target;
+
+  assign sa_target = (|sa_hit) ? sa_hit : free_select;
+
+  for (genvar port = 0; port < 2; port++) begin : g_head
+    logic [N-1:0] match;
+    logic         same_line;
+
+    for (genvar entry = 0; entry < N; entry++) begin : g_compare
+      assign match[entry] = valid[entry] & (line[entry] == head_line[port]);
+    end
+
+    assign same_line        = sa_write & be_any & (sa_line == head_line[port]);
+    assign head_match[port] = match;
+    assign head_hit[port]   = match | (sa_target & {N{same_line}});
+  end
   assign fill_entry     = fill_select & {N{fill_valid}};
 
   // ENTRIES
@@ -122,13 +142,13 @@ module spm_wcb
     logic [EPOCH_BITS-1:0]       epoch_next;
 
     assign released   = release_valid & release_select[entry];
-    assign take_write = {LINE_BYTES{allocate_entry[entry]}} | (bi_be & {LINE_BYTES{merge[entry]}});
+    assign take_write = {LINE_BYTES{allocate_entry[entry]}} | (sa_be & {LINE_BYTES{merge[entry]}});
     assign take_fill  = ~byte_valid_q & {LINE_BYTES{fill_entry[entry]}};
 
-    assign byte_valid_next = allocate_entry[entry] ? bi_be : byte_valid_q | bi_be;
+    assign byte_valid_next = allocate_entry[entry] ? sa_be : byte_valid_q | sa_be;
 
     // A write from the other port can be older than the entry, so the entry keeps the older epoch.
-    assign epoch_next = (allocate_entry[entry] || epoch_before(bi_epoch, epoch_q)) ? bi_epoch : epoch_q;
+    assign epoch_next = (allocate_entry[entry] || epoch_before(sa_epoch, epoch_q)) ? sa_epoch : epoch_q;
 
     spm_clock_gate u_gate (
       .clk         (clk),
@@ -140,7 +160,7 @@ module spm_wcb
     always_ff @(posedge entry_clk) begin
       for (int byte_index = 0; byte_index < LINE_BYTES; byte_index++) begin
         if (take_write[byte_index]) begin
-          data_q[8*byte_index +: 8] <= bi_wdata[8*byte_index +: 8];
+          data_q[8*byte_index +: 8] <= sa_wdata[8*byte_index +: 8];
         end else if (take_fill[byte_index]) begin
           data_q[8*byte_index +: 8] <= fill_data[8*byte_index +: 8];
         end
@@ -148,7 +168,7 @@ module spm_wcb
       if (fill_entry[entry]) begin
         check_q <= fill_check;
       end else begin
-        line_q       <= bi_line;
+        line_q       <= sa_line;
         byte_valid_q <= byte_valid_next;
         epoch_q      <= epoch_next;
       end
@@ -164,7 +184,7 @@ module spm_wcb
       end else begin
         if (allocate_entry[entry]) begin
           valid_q <= 1'b1;
-          full_q  <= &bi_be;
+          full_q  <= &sa_be;
         end else if (merge[entry]) begin
           full_q  <= &byte_valid_next;
         end else if (released) begin

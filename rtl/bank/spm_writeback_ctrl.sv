@@ -24,13 +24,12 @@ module spm_writeback_ctrl
   input  logic [EPOCH_BITS-1:0]                       home_drain_epoch,
 
   // REQUEST PIPELINE
-  input  logic                                        activity,        // a request at a head or in BI
-  input  logic                                        read_granted,
+  input  logic                                        activity,        // a request at a head or in SA
+  input  logic                                        sram_read,       // a read head takes the next SRAM edge
   input  logic [1:0]                                  write_granted,   // per port
   input  logic [1:0][7:0]                             head_line,
-  input  logic                                        bi_read,
-  input  logic                                        bi_write,
-  input  logic [7:0]                                  bi_line,
+  input  logic                                        sa_write,
+  input  logic [7:0]                                  sa_line,
   input  logic                                        fill_valid,
   input  logic [WCB_ENTRIES-1:0]                      fill_select,
 
@@ -46,8 +45,9 @@ module spm_writeback_ctrl
   output logic [WCB_ENTRIES-1:0]                      release_select,
 
   // SRAM OPERATION
-  output logic                                        op_valid,
+  output logic                                        op_valid,        // waits while a read is granted
   output logic                                        op_write,
+  output logic                                        op_go,           // takes the next SRAM edge
   output logic [WCB_ENTRIES-1:0]                      op_select,
   output logic [7:0]                                  op_line,
   output logic [WORDS-1:0]                            op_word_enable,  // words written, or words read for an RMW
@@ -109,11 +109,9 @@ module spm_writeback_ctrl
   logic [N-1:0]           first_select_q;
   logic [7:0]             first_line_q;
   logic                   first_full_q;
-  logic                   first_urgent_q;
   logic [N-1:0]           second_select_q;
   logic [7:0]             second_line_q;
   logic                   second_full_q;
-  logic                   second_urgent_q;
 
   logic                   first_ready;
   logic                   second_ready;
@@ -121,7 +119,6 @@ module spm_writeback_ctrl
   logic [N-1:0]           target_select;
   logic [7:0]             target_line;
   logic                   target_full;
-  logic                   target_urgent;
 
   logic [N-1:0]           writing;
   logic [N-1:0]           pending;
@@ -131,18 +128,15 @@ module spm_writeback_ctrl
   logic                   can_start;
   logic                   poison_room;
   logic [4:0]             poison_pending_q;
-  logic                   wants;
-  logic                   urgent_wants;
+  logic                   op_waited_q;                  // the operation gave its SRAM edge to a read
   logic [2:0]             lost_q;
-  logic                   urgent_q;
   logic [2:0]             lost_now;
-  logic                   lost_limit_q;                 // lost_q at WRITEBACK_PATIENCE
-  logic                   lost_near_q;                  // lost_q one below it
+  logic                   lost_near_q;                  // lost_q one below WRITEBACK_PATIENCE
   logic                   start_blocked;
   logic                   start_waiting;
   logic [2:0]             start_wait_q;
   logic                   start_hold_q;
-  logic                   slot_free;
+  logic                   op_advance;
   logic                   issue_write;
   logic                   issue_start;
   logic [N-1:0]           issue_select;
@@ -153,20 +147,30 @@ module spm_writeback_ctrl
   logic [7:0]             op_line_q;
   logic [WORDS-1:0]       op_word_enable_q;
 
+  // DRAIN LANDING
+  logic                  drain_valid_q;
+  logic [EPOCH_BITS-1:0] drain_epoch_q;
+
+  always_ff @(posedge clk) begin
+    drain_epoch_q <= home_drain_epoch;
+  end
+
   // IDLE AND DRAIN TRIGGERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drain_valid_q <= 1'b0;
       idle_count_q  <= '0;
       drain_match_q <= '0;
     end else begin
+      drain_valid_q <= home_drain_valid;
       if (activity) begin
         idle_count_q <= '0;
       end else if (!idle_reached) begin
         idle_count_q <= idle_count_q + 7'd1;
       end
       for (int entry = 0; entry < N; entry++) begin
-        drain_match_q[entry] <= entry_valid[entry] & home_drain_valid
-                                & epoch_not_after(entry_epoch[entry], home_drain_epoch);
+        drain_match_q[entry] <= entry_valid[entry] & drain_valid_q
+                                & epoch_not_after(entry_epoch[entry], drain_epoch_q);
       end
     end
   end
@@ -194,30 +198,24 @@ module spm_writeback_ctrl
       first_select_q  <= '0;
       first_line_q    <= '0;
       first_full_q    <= 1'b0;
-      first_urgent_q  <= 1'b0;
       second_select_q <= '0;
       second_line_q   <= '0;
       second_full_q   <= 1'b0;
-      second_urgent_q <= 1'b0;
     end else begin
       first_select_q  <= first_pick;
       second_select_q <= second_pick;
       first_line_q    <= '0;
       first_full_q    <= 1'b0;
-      first_urgent_q  <= 1'b0;
       second_line_q   <= '0;
       second_full_q   <= 1'b0;
-      second_urgent_q <= 1'b0;
       for (int entry = 0; entry < N; entry++) begin
         if (first_pick[entry]) begin
           first_line_q   <= entry_line[entry];
           first_full_q   <= entry_full[entry];
-          first_urgent_q <= urgent[entry];
         end
         if (second_pick[entry]) begin
           second_line_q   <= entry_line[entry];
           second_full_q   <= entry_full[entry];
-          second_urgent_q <= urgent[entry];
         end
       end
     end
@@ -229,7 +227,6 @@ module spm_writeback_ctrl
   assign target_select = first_ready ? first_select_q : (second_ready ? second_select_q : '0);
   assign target_line   = first_ready ? first_line_q : second_line_q;
   assign target_full   = first_ready ? first_full_q : second_full_q;
-  assign target_urgent = first_ready ? first_urgent_q : second_urgent_q;
 
   // STARTED WRITE-BACKS
   // An RMW may claim its write slot in the cycle its read data is merged.
@@ -251,42 +248,31 @@ module spm_writeback_ctrl
   // and two RMWs in flight keep every SRAM cycle busy.
   // No write-back starts while the poison events still to report could not
   // take two more write-backs of four poisoned words each, so none is dropped.
-  assign poison_room  = (poison_pending_q <= 5'd23);
-  assign can_start    = target_ready & (in_flight < MAX_IN_FLIGHT) & ~(op_valid_q & ~op_write_q & ~target_full)
-                      & poison_room;
-  assign wants        = any_pending | can_start;
-  assign urgent_wants = any_pending | (can_start & target_urgent);
+  assign poison_room = (poison_pending_q <= 5'd23);
+  assign can_start   = target_ready & (in_flight < MAX_IN_FLIGHT) & ~(op_valid_q & ~op_write_q & ~target_full)
+                     & poison_room;
 
   // SRAM PRIORITY
-  // The lost count is rebuilt from last cycle's registered outcome: a read in BI
-  // took the slot, and a valid operation register means the write-back had it.
-  // The count restarts after every SRAM access and when nothing urgent waits.
-  // This keeps the arbiter's grant out of the counter's input.
-  always_comb begin
-    if (!urgent_q || op_valid_q) begin
-      lost_now = '0;
-    end else if (bi_read && !lost_limit_q) begin
-      lost_now = lost_q + 3'd1;
-    end else begin
-      lost_now = lost_q;
-    end
-  end
+  // The operation register holds the next SRAM access of a write-back, and a
+  // read head that the arbiter may grant takes the SRAM edge instead. The
+  // operation goes at the first edge that no read claims.
+  assign op_go      = op_valid_q & ~sram_read;
+  assign op_advance = ~op_valid_q | ~sram_read;
+  assign lost_now   = op_waited_q ? lost_q + 3'd1 : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lost_q       <= '0;
-      lost_limit_q <= 1'b0;
-      lost_near_q  <= 1'b0;
-      urgent_q     <= 1'b0;
+      op_waited_q <= 1'b0;
+      lost_q      <= '0;
+      lost_near_q <= 1'b0;
     end else begin
-      lost_q       <= lost_now;
-      lost_limit_q <= (lost_now == 3'(WRITEBACK_PATIENCE));
-      lost_near_q  <= (lost_now == 3'(WRITEBACK_PATIENCE - 1));
-      urgent_q     <= urgent_wants;
+      op_waited_q <= op_valid_q & sram_read;
+      lost_q      <= lost_now;
+      lost_near_q <= (lost_now == 3'(WRITEBACK_PATIENCE - 1));
     end
   end
 
-  assign reads_held = wants & (full | (urgent_q & ~op_valid_q & (lost_limit_q | (lost_near_q & bi_read))));
+  assign reads_held = op_valid_q & (full | (op_waited_q & lost_near_q));
 
   // START PATIENCE
   // A write-back kept from starting only by writes to its own line counts those
@@ -308,13 +294,14 @@ module spm_writeback_ctrl
   assign line_held       = target_line;
 
   // ISSUE
-  // Each head is compared with the target while the arbiter decides, and the grant picks the result.
-  assign start_blocked = (bi_write & (bi_line == target_line))
+  // Each head is compared with the target while the arbiter decides, and the
+  // grant picks the result. A write-back starts when its operation enters the
+  // register, which it may do while a read takes the SRAM.
+  assign start_blocked = (sa_write & (sa_line == target_line))
                        | (write_granted[0] & (head_line[0] == target_line))
                        | (write_granted[1] & (head_line[1] == target_line));
-  assign slot_free     = reads_held | ~read_granted;
-  assign issue_write   = any_pending & slot_free;
-  assign issue_start   = ~any_pending & can_start & ~start_blocked & slot_free;
+  assign issue_write   = any_pending & op_advance;
+  assign issue_start   = ~any_pending & can_start & ~start_blocked & op_advance;
   assign issue_select  = issue_write ? pending_select : target_select;
 
   assign lock_valid  = issue_start;
@@ -350,7 +337,7 @@ module spm_writeback_ctrl
       op_select_q      <= '0;
       op_line_q        <= '0;
       op_word_enable_q <= '0;
-    end else begin
+    end else if (op_advance) begin
       op_valid_q       <= issue_write | issue_start;
       op_write_q       <= issue_write | (issue_start & target_full);
       op_select_q      <= (issue_write | issue_start) ? issue_select : '0;
@@ -366,7 +353,7 @@ module spm_writeback_ctrl
   assign op_word_enable = op_word_enable_q;
 
   // The entry is free at the edge where the SRAM samples its write.
-  assign release_valid  = op_valid_q & op_write_q;
+  assign release_valid  = op_go & op_write_q;
   assign release_select = op_select_q;
 
   // CHECK FIELDS
@@ -374,9 +361,12 @@ module spm_writeback_ctrl
   logic [1:0]             inject_word_q;
   logic [CHECK_BITS-1:0]  inject_mask_q;
   logic                   inject_used_q;
+  logic                   inject_armed;
   logic                   inject_apply;
 
-  assign inject_apply = op_valid_q & op_write_q & inject_valid_q & ~inject_used_q;
+  // The mask is applied to a waiting write too, since the SRAM takes it only when the write goes.
+  assign inject_armed = op_valid_q & op_write_q & inject_valid_q & ~inject_used_q;
+  assign inject_apply = inject_armed & op_go;
 
   for (genvar word = 0; word < WORDS; word++) begin : g_word
     logic [CHECK_BITS-1:0] fresh;
@@ -394,7 +384,7 @@ module spm_writeback_ctrl
                                                 : writeback_check[CHECK_BITS*word +: CHECK_BITS];
 
     assign check_wdata[CHECK_BITS*word +: CHECK_BITS] =
-      field ^ ((inject_apply && inject_word_q == 2'(word)) ? inject_mask_q : '0);
+      field ^ ((inject_armed && inject_word_q == 2'(word)) ? inject_mask_q : '0);
   end
 
   // INJECTION
@@ -418,19 +408,33 @@ module spm_writeback_ctrl
   // POISON EVENTS
   // One pulse per poisoned word, so a write-back that poisons several words
   // reports them on consecutive cycles.
-  logic [2:0] poison_new;
+  logic [2:0] poison_words;
   logic [5:0] poison_total;
+  logic [4:0] poison_next_went;
+  logic [4:0] poison_next_waited;
+
+  function automatic logic [4:0] poison_left(input logic [5:0] total);
+    if (total == '0) begin
+      return '0;
+    end else if (total > 6'd32) begin
+      return 5'd31;
+    end else begin
+      return 5'(total - 6'd1);
+    end
+  endfunction
 
   always_comb begin
-    poison_new = '0;
+    poison_words = '0;
     for (int word = 0; word < WORDS; word++) begin
-      if (release_valid && op_word_enable_q[word] && writeback_poison[word]) begin
-        poison_new = poison_new + 3'd1;
+      if (op_valid_q && op_write_q && op_word_enable_q[word] && writeback_poison[word]) begin
+        poison_words = poison_words + 3'd1;
       end
     end
   end
 
-  assign poison_total = {1'b0, poison_pending_q} + {3'b000, poison_new};
+  assign poison_total       = {1'b0, poison_pending_q} + {3'b000, poison_words};
+  assign poison_next_went   = poison_left(poison_total);
+  assign poison_next_waited = poison_left({1'b0, poison_pending_q});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -438,15 +442,14 @@ module spm_writeback_ctrl
       home_ecc_poisoned <= 1'b0;
       home_poison_line  <= '0;
     end else begin
-      home_ecc_poisoned <= (poison_total != '0);
-      if (poison_total == '0) begin
-        poison_pending_q <= '0;
-      end else if (poison_total > 6'd32) begin
-        poison_pending_q <= 5'd31;
+      if (op_go) begin
+        home_ecc_poisoned <= (poison_total != '0);
+        poison_pending_q  <= poison_next_went;
       end else begin
-        poison_pending_q <= 5'(poison_total - 6'd1);
+        home_ecc_poisoned <= (poison_pending_q != '0);
+        poison_pending_q  <= poison_next_waited;
       end
-      if (poison_new != '0) begin
+      if (op_go && poison_words != '0) begin
         home_poison_line <= op_line_q;
       end
     end

@@ -16,7 +16,7 @@ package spm_pkg;
 
   // BANK
   localparam int WCB_ENTRIES      = 4;      // the least of 4 to 6, since the first synthesis gave 33,382 cells at 5
-  localparam int BANK_QUEUE_DEPTH = 3;      // per port, with the credit return registered again at XQ
+  localparam int BANK_QUEUE_DEPTH = 4;      // per port: the landing register and three stored entries
   localparam int WCB_IDLE_CYCLES  = 64;
   localparam int WRITEBACK_PATIENCE = 4;    // lost SRAM cycles before a needed write-back takes the SRAM
 

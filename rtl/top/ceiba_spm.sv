@@ -139,14 +139,6 @@ module ceiba_spm
   logic [BANKS-1:0][DATA_BITS-1:0] remote_bank_rdata;
   logic [BANKS-1:0][TAG_BITS-1:0]  remote_bank_tag;
   logic [BANKS-1:0][1:0]           remote_bank_status;
-  logic [1:0]                      local_merged_op;
-  logic [DATA_BITS-1:0]            local_merged_rdata;
-  logic [TAG_BITS-1:0]             local_merged_tag;
-  logic [1:0]                      local_merged_status;
-  logic [1:0]                      remote_merged_op;
-  logic [DATA_BITS-1:0]            remote_merged_rdata;
-  logic [TAG_BITS-1:0]             remote_merged_tag;
-  logic [1:0]                      remote_merged_status;
 
   // FENCES AND ERRORS
   logic                  local_fence_valid;
@@ -261,6 +253,20 @@ module ceiba_spm
     .rst_pin_n (rst_ahb_n),
     .rst_n     (ahb_rst_n)
   );
+
+  // PARTITION RESETS
+  // Each partition takes the core reset from a register of its own, placed
+  // beside it, so that the reset crosses the spine from a register. The
+  // partition registers it again at its pin. The registers are kept apart,
+  // since synthesis would otherwise merge the eight into one.
+  logic [BANKS-1:0] bank_reset_q;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk_core_top) begin
+      bank_reset_q[b] <= core_rst_n;
+    end
+  end
 
   // LOCAL PORT
   spm_local_port u_local_port (
@@ -462,7 +468,7 @@ module ceiba_spm
   // BANKS
   spm_bank u_bank0 (
     .clk                    (bank_clk[0]),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (bank_reset_q[0]),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[0*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -513,7 +519,7 @@ module ceiba_spm
 
   spm_bank u_bank1 (
     .clk                    (bank_clk[1]),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (bank_reset_q[1]),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[1*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -564,7 +570,7 @@ module ceiba_spm
 
   spm_bank u_bank2 (
     .clk                    (bank_clk[2]),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (bank_reset_q[2]),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[2*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -615,7 +621,7 @@ module ceiba_spm
 
   spm_bank u_bank3 (
     .clk                    (bank_clk[3]),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (bank_reset_q[3]),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[3*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -666,7 +672,7 @@ module ceiba_spm
 
   spm_bank u_bank4 (
     .clk                    (bank_clk[4]),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (bank_reset_q[4]),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[4*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -717,7 +723,7 @@ module ceiba_spm
 
   spm_bank u_bank5 (
     .clk                    (bank_clk[5]),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (bank_reset_q[5]),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[5*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -768,7 +774,7 @@ module ceiba_spm
 
   spm_bank u_bank6 (
     .clk                    (bank_clk[6]),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (bank_reset_q[6]),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[6*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -819,7 +825,7 @@ module ceiba_spm
 
   spm_bank u_bank7 (
     .clk                    (bank_clk[7]),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (bank_reset_q[7]),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
     .scan_in                (scan_in[7*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -871,13 +877,13 @@ module ceiba_spm
   // RESPONSE BUS MERGE
   // Each bank forces its fields to zero unless granted, so an OR selects the
   // granted one. The OR runs along the spine: the two banks of a column
-  // first, then the columns from each end toward the centre. Each merge is a
+  // first, then the columns of each half toward the centre, where XR ORs the
+  // two halves with its own fence and error responses. Each merge is a
   // module that synthesis keeps, since a single OR tree would be placed at
   // the crossbar and bring all eight buses of a port into the spine's centre.
   logic [1:0][BANKS-1:0][RSP_BITS-1:0]   bank_rsp;        // port, bank
   logic [1:0][BANKS/2-1:0][RSP_BITS-1:0] column_rsp;      // port, column
   logic [1:0][1:0][RSP_BITS-1:0]         half_rsp;        // port, west and east
-  logic [1:0][RSP_BITS-1:0]              merged_rsp;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_rsp
     assign bank_rsp[0][b] = {local_bank_op[b], local_bank_rdata[b], local_bank_tag[b], local_bank_status[b]};
@@ -904,16 +910,7 @@ module ceiba_spm
       .b (column_rsp[p][2]),
       .y (half_rsp[p][1])
     );
-
-    spm_rsp_merge u_centre (
-      .a (half_rsp[p][0]),
-      .b (half_rsp[p][1]),
-      .y (merged_rsp[p])
-    );
   end
-
-  assign {local_merged_op, local_merged_rdata, local_merged_tag, local_merged_status} = merged_rsp[0];
-  assign {remote_merged_op, remote_merged_rdata, remote_merged_tag, remote_merged_status} = merged_rsp[1];
 
   // RESPONSE CROSSBAR
   spm_xbar_rsp u_local_xr (
@@ -922,10 +919,8 @@ module ceiba_spm
     .scan_en     (scan_en),
     .bank_valid  (local_bank_valid),
     .bank_grant  (local_bank_grant),
-    .bank_op     (local_merged_op),
-    .bank_rdata  (local_merged_rdata),
-    .bank_tag    (local_merged_tag),
-    .bank_status (local_merged_status),
+    .west_rsp    (half_rsp[0][0]),
+    .east_rsp    (half_rsp[0][1]),
     .fdone_valid (local_fdone_valid),
     .fdone_ready (local_fdone_ready),
     .fdone_tag   (local_fdone_tag),
@@ -947,10 +942,8 @@ module ceiba_spm
     .scan_en     (scan_en),
     .bank_valid  (remote_bank_valid),
     .bank_grant  (remote_bank_grant),
-    .bank_op     (remote_merged_op),
-    .bank_rdata  (remote_merged_rdata),
-    .bank_tag    (remote_merged_tag),
-    .bank_status (remote_merged_status),
+    .west_rsp    (half_rsp[1][0]),
+    .east_rsp    (half_rsp[1][1]),
     .fdone_valid (remote_fdone_valid),
     .fdone_ready (remote_fdone_ready),
     .fdone_tag   (remote_fdone_tag),

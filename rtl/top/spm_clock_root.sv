@@ -57,13 +57,33 @@ module spm_clock_root
   );
 
   // RESET TAIL
-  logic [1:0] reset_tail;
+  // A partition's reset passes a register at the top and one at its pin, so
+  // it ends two edges after this domain's. The tail keeps every gate open
+  // through those two edges and for three edges after them.
+  localparam int RESET_TAIL = 4;
+
+  logic [2:0] reset_tail;
 
   always_ff @(posedge clk_core_top) begin
     if (!rst_n) begin
-      reset_tail <= 2'd2;
-    end else if (reset_tail != 2'd0) begin
-      reset_tail <= reset_tail - 2'd1;
+      reset_tail <= 3'(RESET_TAIL);
+    end else if (reset_tail != 3'd0) begin
+      reset_tail <= reset_tail - 3'd1;
+    end
+  end
+
+  // LANDING CYCLE
+  // A request on a bank's bus in cycle c lands at the bank's edge c+1, and
+  // the bank's busy flag, registered from its landing register, is seen here
+  // from cycle c+2. The bus valid opens the gate for edge c+2, the busy flag
+  // for edge c+4 onward, and this copy of the bus valid for edge c+3.
+  logic [BANKS-1:0] bus_seen;
+
+  always_ff @(posedge clk_core_top) begin
+    if (!rst_n) begin
+      bus_seen <= '0;
+    end else begin
+      bus_seen <= local_bus_valid | remote_bus_valid;
     end
   end
 
@@ -83,11 +103,12 @@ module spm_clock_root
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      gate_open[b] = (reset_tail != 2'd0)
+      gate_open[b] = (reset_tail != 3'd0)
                    | (local_ahead && local_req_bank == 3'(b))
                    | (remote_ahead && remote_req_bank == 3'(b))
                    | local_bus_valid[b]
                    | remote_bus_valid[b]
+                   | bus_seen[b]
                    | bank_busy[b]
                    | ~bank_wcb_empty[b]
                    | fence_pending;

@@ -130,8 +130,9 @@ module spm_home_agent
   assign inject_write       = request_take_write & (request_addr == REG_ECC_INJECT);
 
   // BUS EPOCH HISTORY
-  // The bank report is registered in the bank and again here, so a write on
-  // a bus is covered by the bus epochs for the two cycles until it shows.
+  // A write on a bus in cycle c is in the bank's landing register from edge
+  // c+1, in the bank's report register from c+2 and in the report here from
+  // c+3. The bus epochs cover it in cycles c to c+2.
   logic [EPOCH_BITS-1:0] bus_past    [PORTS][BUS_HISTORY-1];
   logic [EPOCH_BITS-1:0] bus_history [PORTS][BUS_HISTORY];
 

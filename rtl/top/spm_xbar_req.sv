@@ -56,9 +56,9 @@ module spm_xbar_req
   logic [BANKS-1:0]       credit_take;
 
   // The bank's credit pulse is registered again here, because it crosses
-  // half the spine, and counts in the cycle after. A third queue entry in the
-  // bank covers the longer loop, so a port can still send to one bank every
-  // cycle.
+  // half the spine, and counts in the cycle after. The bank's queue holds one
+  // entry for each cycle of the loop, so a port can still send to one bank
+  // every cycle.
   logic [BANKS-1:0] credit_return;
 
   always_ff @(posedge clk) begin

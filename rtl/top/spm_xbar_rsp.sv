@@ -9,10 +9,8 @@ module spm_xbar_rsp
   // BANK RESPONSE BUS
   input  logic [BANKS-1:0]           bank_valid,
   output logic [BANKS-1:0]           bank_grant,
-  input  logic [1:0]                 bank_op,             // OR of the banks' gated fields
-  input  logic [DATA_BITS-1:0]       bank_rdata,
-  input  logic [TAG_BITS-1:0]        bank_tag,
-  input  logic [1:0]                 bank_status,
+  input  logic [RSP_BITS-1:0]        west_rsp,            // OR of the gated responses of banks 0, 1, 4 and 5
+  input  logic [RSP_BITS-1:0]        east_rsp,            // banks 2, 3, 6 and 7
 
   // FENCE COMPLETIONS
   input  logic                       fdone_valid,
@@ -96,47 +94,62 @@ module spm_xbar_rsp
   assign err_ready   = grant[ERROR_SOURCE];
 
   // FENCE AND ERROR RESPONSES
-  // These are taken at their grant and held for one cycle, so that they reach
-  // the buffer at the same edge as a bank granted in the same cycle would.
-  logic [1:0]          side_op;
-  logic [TAG_BITS-1:0] side_tag;
-  logic [1:0]          side_status;
-  logic                side_clk;
+  // Each is taken at its grant into a register of its own and driven onto the
+  // bus in the next cycle under its late grant, as a bank drives its head
+  // under the grant it registered, so it reaches the buffer at the same edge
+  // as a bank granted in the same cycle.
+  logic [TAG_BITS-1:0] fdone_tag_q;
+  logic [1:0]          err_op_q;
+  logic [TAG_BITS-1:0] err_tag_q;
+  logic                fdone_clk;
+  logic                err_clk;
 
-  spm_clock_gate u_side_gate (
+  spm_clock_gate u_fdone_gate (
     .clk         (clk),
-    .enable      (grant[FDONE_SOURCE] | grant[ERROR_SOURCE] | ~rst_n),
+    .enable      (grant[FDONE_SOURCE] | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (side_clk)
+    .gated_clk   (fdone_clk)
   );
 
-  always_ff @(posedge side_clk) begin
-    side_op     <= grant[ERROR_SOURCE] ? err_op : OP_FENCE;
-    side_tag    <= grant[ERROR_SOURCE] ? err_tag : fdone_tag;
-    side_status <= grant[ERROR_SOURCE] ? ST_ERROR : ST_OKAY;
+  spm_clock_gate u_err_gate (
+    .clk         (clk),
+    .enable      (grant[ERROR_SOURCE] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (err_clk)
+  );
+
+  always_ff @(posedge fdone_clk) begin
+    fdone_tag_q <= fdone_tag;
   end
 
-  // ARRIVING RESPONSE
+  always_ff @(posedge err_clk) begin
+    err_op_q  <= err_op;
+    err_tag_q <= err_tag;
+  end
+
+  response_t fdone_rsp;
+  response_t err_rsp;
+
+  always_comb begin
+    fdone_rsp.op     = grant_late[FDONE_SOURCE] ? OP_FENCE : 2'b00;
+    fdone_rsp.rdata  = '0;
+    fdone_rsp.tag    = grant_late[FDONE_SOURCE] ? fdone_tag_q : '0;
+    fdone_rsp.status = ST_OKAY;
+    err_rsp.op       = grant_late[ERROR_SOURCE] ? err_op_q : 2'b00;
+    err_rsp.rdata    = '0;
+    err_rsp.tag      = grant_late[ERROR_SOURCE] ? err_tag_q : '0;
+    err_rsp.status   = grant_late[ERROR_SOURCE] ? ST_ERROR : ST_OKAY;
+  end
+
+  // CENTRE MERGE
+  // The last level of the response OR tree sits here rather than in a kept
+  // merge module, so that synthesis sizes it for the buffer's load. Every
+  // source is zero unless granted, so the OR needs no select.
   response_t arriving;
   logic      arriving_valid;
-  logic      arriving_side;
 
-  assign arriving_side  = grant_late[FDONE_SOURCE] | grant_late[ERROR_SOURCE];
+  assign arriving       = (west_rsp | east_rsp) | (fdone_rsp | err_rsp);
   assign arriving_valid = grant_late != '0;
-
-  // The bus carries zero data while a fence or error arrives, because no
-  // bank holds a grant in that cycle, so the data needs no select.
-  always_comb begin
-    arriving.op     = bank_op;
-    arriving.rdata  = bank_rdata;
-    arriving.tag    = bank_tag;
-    arriving.status = bank_status;
-    if (arriving_side) begin
-      arriving.op     = side_op;
-      arriving.tag    = side_tag;
-      arriving.status = side_status;
-    end
-  end
 
   // OUTPUT BUFFER
   // The slots shift toward slot 0, so the response stream leaves from a register.
