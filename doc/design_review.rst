@@ -26,11 +26,16 @@ All twelve bench runs passed with ``make bench`` on the RTL before the
 revision. The workload run gave ``local_accept_pct`` and ``flit_accept_pct``
 of 100 and ``read_latency_cycles`` of 8. ``make xcheck``, the models and the
 flow runs were not run again here, and their results are those of their own
-notes and records. The revised RTL and the two bench runs that the third
-table adds (``+test=stopped_bank`` and ``+test=flush_mixed``) have not run yet,
-so no entry of that table is covered by a passing run so far. The same holds
-for the fourth table, and most of the bench cases that it names are not
-written yet.
+notes and records. The revised RTL is written and synthesized, but no bench
+run on it is recorded yet, nor are the two bench runs that the third table
+adds (``+test=stopped_bank`` and ``+test=flush_mixed``), so no entry of that
+table is covered by a passing run so far. The same holds for the fourth
+table, and most of the bench cases that it names are not written yet.
+
+The RTL departs from the revised plan in two points, for timing and area:
+the SRAM is claimed by an eligible read head rather than by the grant, and
+the response queues have three entries. The specification states both, with
+their reasons. Neither has been through a review of its own yet.
 
 First review
 ------------
@@ -189,7 +194,8 @@ First review
      - Two entries only while XQ uses the bank's registered credit directly,
        otherwise three. XQ now registers the credit again, since the direct
        path missed the placed top's period by 245.6 ps (top-07), and the
-       queues have three entries.
+       queues have three entries, four with the landing register of the
+       revision.
      - ``make model-broken`` (pipeline-data variant 8, a credit returned too
        early overflows the queue). ``+test=backpressure``. The models run
        with a queue of one entry, so depth 3 is covered by the bench alone.
@@ -204,7 +210,7 @@ First review
      - A write-back holding the SRAM can push an isolated read past 8 cycles.
      - minor
      - Requests take the SRAM ahead of write-backs unless the WCB is full or
-       a needed write-back has lost 4 SRAM cycles.
+       a write-back access has lost 4 SRAM cycles.
      - ``+test=workload``: ``FIGURE read_latency_cycles``, and an isolated
        read of 8 cycles beside a write-back in progress, behind a fence that
        drains its bank, and around an idle write-back, in every bank.
@@ -425,14 +431,14 @@ next table.
      - serious
      - Each crossing gets its own budget from the measured paths. The home
        agent's and the error queue's responses join the OR bus, so that XR's
-       register takes the merged bus without a source multiplexer. The merge
-       is sized for its load, the grant register is copied four times, and
-       the trunks are balanced so that no partition is clocked late.
-     - Not covered yet, because the revised RTL has not been synthesized and
-       the crossing budgets are set from the top placed on it. Then the
-       partition's port budgets in ``make signoff-spm_bank``, the bank-to-XR
-       paths in ``make top-grt`` and the routed top, and ``make
-       flat-timing``. The measured figures come from top-02, bank-10 and
+       register takes the merged bus without a source multiplexer. The centre
+       level of the OR sits in XR, where synthesis sizes it for its load, the
+       grant register has five copies (four for the bus, one for the queue),
+       and the trunks are balanced so that no partition is clocked late.
+     - Not covered yet. The revised RTL is synthesized, and the crossing
+       budgets are set from the top placed on it. Then the partition's port
+       budgets in ``make signoff-spm_bank``, the bank-to-XR paths in ``make
+       top-grt`` and the routed top, and ``make flat-timing``. The measured figures come from top-02, bank-10 and
        top-14. ``+test=workload`` keeps ``read_latency_cycles`` at 8 with the
        merged bus.
    * - RV-2
@@ -462,8 +468,10 @@ next table.
        of BI over RD counted area as well as timing.
      - ``make bank-check`` and ``make top-check`` (utilization, pin sides,
        keep-outs) and the ``die_area_um2`` goals of both sign-off
-       configurations. Not covered yet, because the revised RTL has not been
-       synthesized. The estimate stands in the specification until then.
+       configurations. At synthesis, revision 1, the partition is 151.200 x
+       102.060 um (15,431 um2) at 54%, and the die derived from it is 672.192
+       x 305.100 um (205,086 um2, *estimate*). Not covered by a placed
+       database yet.
    * - RV-4
      - Read literally, the boundary rule lands ``scan_en`` in a register, so
        the first shift edge of every load captures. A queue entry's gate
@@ -493,9 +501,10 @@ next table.
        with no landing cycle.
      - minor
      - The bound is counted again for four-entry queues, the landed drain
-       epoch and the write-back prepared a cycle ahead, as 170 core cycles
-       (*estimate*). The bus history stays at three cycles, because the
-       landing register is in the epoch report.
+       epoch and the write-back prepared a cycle ahead, as 410 core cycles
+       (*estimate*, see RS-8). The bus history stays at three cycles, because
+       the landing register is in the epoch report one cycle after landing,
+       as the queue was before.
      - ``+test=flush_mixed``: ``FLUSH`` under mixed reads and writes within
        the bound, and ``+test=workload`` with its ``FLUSH``. Not run yet, as
        the case and the revised RTL are new.
@@ -627,7 +636,9 @@ stale figures.
        entries that the drain covers. The specification now states this
        order, adds up to four such accesses ahead of each needed write-back,
        and gives the bound as 410 cycles, for traffic in which both ports
-       keep taking responses.
+       keep taking responses. The count was redone on the RTL, with the first
+       needed start at the sixth edge after the fence takes its epoch and
+       every access going within 5 edges, and still comes to 410.
      - ``+test=flush_mixed`` against 410 cycles, with a case in which one
        port writes whole lines of a newer epoch and the other reads the
        bank during the drain. Not written yet.

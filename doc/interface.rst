@@ -125,13 +125,14 @@ status are undefined, because the SRAM is not read.
 
 A reset must be held low for at least 4 cycles of its own clock. A reset
 of one domain alone has the effect given in the table below. In every case the
-port behind the reset accepts no transfer while its logic is in reset, and the
-reset state is reached within 3 cycles of the domain's clock after the pin
-falls. The banks are the exception. Each takes its reset through two
-registers after the core domain's synchronizer, so a bank reaches its reset
-state within 5 cycles of ``clk_core`` after ``rst_core_n`` falls, and leaves it
-at the fifth rising edge after ``rst_core_n`` rises, two edges after the rest
-of the core domain.
+port behind the reset accepts no transfer while its logic is in reset. Every
+port of the slice reaches its reset state within 3 cycles of the domain's
+clock after the pin falls. Inside the slice, the banks take the core reset
+through two more registers, so a bank's internal state is reset up to 5
+cycles of ``clk_core`` after ``rst_core_n`` falls, and leaves reset at the
+fifth rising edge after ``rst_core_n`` rises, two edges after the rest of the
+core domain. No port shows the difference, because the first local request
+is taken at that edge at the earliest and the link waits for ``link_up``.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,8 @@ of the core domain.
        were not yet written back are lost, and SRAM contents are kept.
        ``local_req_ready`` is low from the reset's arrival until every register
        shadow has been reloaded after it ends and the banks have left reset,
-       whichever is later. No response is sent for a
+       whichever is later. The first request is therefore taken at the fifth
+       rising edge of ``clk_core`` after ``rst_core_n`` rises at the earliest. No response is sent for a
        request that was accepted before the reset, except that response flits
        already in the transmit FIFO may still leave on the link for a few link
        cycles after the pin falls. The writes that they acknowledge can be
@@ -240,7 +242,9 @@ A read in a stream is also answered in 8 cycles, with ``local_rsp_ready`` at
 1, unless its bank holds reads back for a write-back in the cycle in which
 the read would be granted. A bank does so for one cycle when its
 write-combining buffer is full and a write-back is waiting for the SRAM, or
-when a waiting write-back access has lost 4 SRAM cycles to reads. Each hold
+when a waiting write-back access has lost 4 SRAM cycles to reads. A cycle
+counts as lost whenever a read at the head of either port's queue could be
+granted, also when the bank grants a write of the other port instead. Each hold
 adds one cycle to the held read and to every read queued behind it at that
 bank. For example, a whole-line write to bank 0 at edge 0, followed by reads
 of bank 0 at edges 1 to 8, gives the read of edge 8 a latency of 9 cycles.
@@ -368,9 +372,9 @@ traffic in which both ports keep taking their responses, within the bound
 given in the Ceiba-SPM specification (section *Completion bound*). A port whose responses are held can hold back a
 write that the fence waits for.
 
-A write-back that a fence needs, or one that has started, takes the
-SRAM ahead of requests once requests have taken it for 4 cycles, and the count
-starts again after each of its SRAM accesses. A write-back that the bank
+A write-back that has started takes the SRAM ahead of reads once reads have
+kept it waiting for 4 cycles, counted as for a read stream under *Local
+port*, and the count starts again after each of its SRAM accesses. A write-back that the bank
 wants to start (whole line, slot needed, drain or idle) and whose start has been
 blocked for 4 cycles by writes to its own line makes the bank grant no further
 write to that line until it starts. A write that merges into an entry
@@ -577,7 +581,9 @@ The partition is placed eight times, as ``u_bank0`` to ``u_bank7``. Every port
 is on its south edge. ``P`` below stands for ``local`` and ``remote``: each
 partition has both sets. All inputs are driven from registers at the top,
 and every functional input lands in a register next to its pin with no logic
-in between. Every output comes from a register in the partition through at
+in between, except for the synchronous reset (an AND with the landed reset)
+of the landing flags, the landed drain valid, the landed injection inputs
+and the grant copies. Every output comes from a register in the partition through at
 most one gate. ``clk``, ``test_mode``, ``scan_en`` and ``scan_in`` are
 exempt.
 
@@ -643,7 +649,7 @@ exempt.
    * - ``P_rsp_ready``
      - in
      - 1
-     - registered grant at the top, registered again on entry: the bank drives its response head in the next cycle and pops it at the edge after
+     - registered grant at the top, registered again on entry in five copies: the bank drives its response head in the next cycle and pops it at the edge after
    * - ``P_rsp_op``, ``P_rsp_rdata``, ``P_rsp_tag``, ``P_rsp_status``
      - out
      - 2, 256, 8, 2
@@ -681,13 +687,15 @@ Request handshake. The top holds one credit counter for each port and bank,
 which starts at ``BANK_QUEUE_DEPTH`` after reset. It sends a request only with
 a credit, and the bank pulses ``P_req_credit`` once for each entry that leaves
 P's input queue into SA. ``BANK_QUEUE_DEPTH`` is 4, the landing register and
-three stored entries. Requests of one port to one bank are served in order.
+three stored entries. The queue does not check for a fifth request, so the
+top must never have more than four requests of one port outstanding at a
+bank. Requests of one port to one bank are served in order.
 
 Response handshake. ``P_rsp_valid`` high in cycle ``t`` promises a response
 head in cycle ``t+2``, provided the top grants it. The top registers at most
 one grant per port and cycle, and grants a bank only if its ``P_rsp_valid`` was
 high in the cycle before, so ``P_rsp_ready`` is high in cycle ``t+1``. The bank
-registers ``P_rsp_ready`` (in four copies) at the edge that ends cycle ``t+1``, drives its head
+registers ``P_rsp_ready`` (in five copies) at the edge that ends cycle ``t+1``, drives its head
 on the response fields in cycle ``t+2``, and pops it at the edge after. The
 fields are zero in every other cycle. A bank computes ``P_rsp_valid`` on the
 assumption that its flags of the two cycles before are both granted. Every
@@ -698,4 +706,4 @@ Epoch report. A write on P's request bus in cycle ``t`` is in the landing
 register from ``t+1`` and in ``home_epoch`` from ``t+2``, which the top
 registers again, so the home agent sees a bank's contents two edges late. It
 therefore includes each port's bus epochs from the current cycle and the two
-cycles before in every bank's epoch.
+cycles before in every bank's epoch (``BUS_HISTORY`` = 3).

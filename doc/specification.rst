@@ -61,7 +61,7 @@ Edge  Stage  Placed in           Loaded with
 k     LI     top, east           the request (skid register), with ``BASE`` compared in four groups
 k+1   XQ     top, spine centre   the request, with its bank decoded, credit taken, epoch
 k+2   BL     bank, port edge     the port's landing register, gated by the port's valid pin alone
-k+3   SA     bank, SRAM          the arbiter's grant from the registered heads: SRAM address (inside the macro), WCB hit index, the request's fields
+k+3   SA     bank, SRAM          the arbiter's grant from the registered heads, with the WCB hit index and the request's fields, and the SRAM address of an eligible read (inside the macro)
 k+4   RD     bank, SRAM pins     raw SRAM data and the forwarded WCB bytes
 k+5   BO     bank, port edge     corrected and merged line, at the response queue head
 k+6   XR     top, spine centre   the merged response bus of the port
@@ -100,35 +100,46 @@ Responses two cycles ahead
    registers ``P_rsp_valid`` for the port of the request that the arbiter
    grants into SA, which promises a response head two cycles later. The XR
    arbiters at the spine centre register one grant per port at the RD edge.
-   The bank lands the grant (``P_rsp_ready``) at the BO edge in four copies
-   of its grant register, each of which gates a quarter of the port's 268
-   response AND gates, and in the next cycle drives the port's response bus
-   through them. It pops its queue at the XR edge. A bank computes
-   ``P_rsp_valid`` on the assumption that its flags of the two cycles before
-   are granted, so a refused response is flagged again three cycles after its
-   refused flag.
+   The bank lands the grant (``P_rsp_ready``) at the BO edge in five copies
+   of its grant register, drives its head on the port's response bus in the
+   next cycle and pops its queue at the XR edge. Four of the copies each gate
+   a quarter (67) of the port's 268 response AND gates, and the fifth pops the
+   queue. A bank computes ``P_rsp_valid`` on the assumption that its flags of
+   the two cycles before are granted, so a refused response is flagged again
+   three cycles after its refused flag.
 
-   The copies are kept apart in synthesis, which would otherwise merge them.
-   With one register, the path through its fanout to the 268 gates and out
-   to the pins took 286 ps in the routed partition (bank-10).
+   Each copy is its own ``always_ff`` block with a ``keep`` attribute, since
+   synthesis would otherwise merge the five into one flop. With one register,
+   the path through its fanout to the 268 gates and out to the pins took
+   286 ps in the routed partition (bank-10).
 
    Each port's response bus is one OR of ten sources: the eight banks, the
    home agent's fence completions and the port's error register in XQ. Every
    source drives the bus from its own registers through an AND with its own
-   registered grant, and the OR runs in ``spm_rsp_merge`` modules along the
-   spine (see *Spine tracks*). XR's register takes the merged bus directly,
-   with no source multiplexer.
+   registered grant. The two partitions of a column are merged first, then
+   the two columns of each half, in ``spm_rsp_merge`` modules that synthesis
+   keeps along the spine (see *Spine tracks*). The centre level is inside XR,
+   whose register takes (west | east) | (fence completion | error) directly,
+   with no source multiplexer. A bank's 256 data bits therefore pass three
+   OR2 levels on their way to XR's register (column, half and centre), and
+   the twelve op, tag and status bits one more OR with the fence and error
+   terms, since those two sources carry no data. The centre level sits in XR
+   rather than in a kept module, so that synthesis sizes it for the load of
+   XR's three buffer slots. It puts a ``BUFx2`` behind the centre OR of each
+   data bit, 512 for the two ports (at synthesis, revision 1).
 
    The two top sources follow the bank's timing exactly. A grant decided in
-   cycle ``c`` is in XR's grant register in cycle ``c+1``, and that register is
-   the clock-gate enable of the source's response register, which takes the
-   head of the port's fence queue (or XQ's error register) at edge ``c+2``.
-   The fence leaves its queue, and XQ's error register is free to take the
-   next error, at that same edge. In cycle ``c+2`` the response register
-   drives the bus under the grant registered a second time, and XR's buffer
-   takes it at ``c+3``, as it takes a bank response granted in cycle ``c``. A
-   source's valid is still high in cycle ``c+1``, so XR does not grant a fence
-   completion or an error in the cycle after it granted the same source.
+   cycle ``c`` is in XR's grant register in cycle ``c+1``. The fence
+   completion and the error response each have a response register and a
+   clock gate of their own, whose enable is that source's bit of the grant
+   register, so the register takes the head of the port's fence queue (or
+   XQ's error register) at edge ``c+2``. The fence leaves its queue, and XQ's
+   error register is free to take the next error, at that same edge. In cycle
+   ``c+2`` the response register is ANDed with the source's grant registered
+   a second time, and XR's buffer takes it at ``c+3``, as it takes a bank
+   response granted in cycle ``c``. A source's valid is still high in cycle
+   ``c+1``, so XR does not grant a fence completion or an error in the cycle
+   after it granted the same source.
 
    XR has two grants in flight per port: the one registered this cycle and
    the one whose response is on the bus. Its output buffer holds three
@@ -139,9 +150,10 @@ Responses two cycles ahead
 Ready at the local port
    ``local_req_ready`` comes from a register. It is low while LI holds a
    request that XQ cannot take, while the core is in reset, and until the
-   shadow reload after any core or AHB reset is done. After a core reset it
-   also stays low until every partition has left its own reset (see
-   *Resets*). XQ cannot take a request in these cases:
+   shadow reload after any core or AHB reset is done. After a core reset the
+   reload cannot end before the edge at which the partitions leave reset, so
+   the first request is taken no earlier than their first edge out of reset
+   (see *Resets*). XQ cannot take a request in these cases:
 
    - The request is for a bank and XQ has no credit for that bank.
    - XQ holds a fence that the home agent has not taken, because the port
@@ -178,25 +190,35 @@ AND of the response bus. ``clk``, ``test_mode``, ``scan_en`` and ``scan_in``
 are exempt, because ``scan_en`` must reach every scan flop in the same shift
 cycle.
 
-- The request fields of each port land in that port's landing register (BL).
-- ``P_rsp_ready`` lands in the four copies of the grant register.
+- The request fields of each port land in that port's landing register (BL),
+  and ``P_req_valid`` in the port's landing flag.
+- ``P_rsp_ready`` lands in the five copies of the port's grant register.
 - ``home_drain_valid``, ``home_drain_epoch`` and the ``home_inject_*`` inputs
   land in registers, and the bank uses only the landed values.
 - ``rst_n`` lands in a register that is loaded at every edge and has no reset
   of its own. Its output is the bank's reset, which is buffered from there to
-  every register and every clock-gate enable in the bank.
+  every register that resets and to every clock-gate enable in the bank.
 - Every ``home_*`` output, ``P_req_credit`` and ``P_rsp_valid`` is a register.
 
-``P_req_valid`` is the one functional input with logic behind its pin. Besides
-a plain flop (the landing flag), it drives the enables of the landing
-register's clock gates. The landing register of about 315 bits has about 20
-copies of its gate, one for every 16 registers, and each enable is the valid
-pin ORed with the landed reset. A gate is clocked one cell ahead of its
-registers, so the enable's setup is taken against an earlier clock. This path
-is kept inside the input budget of *Budgets*, which leaves the bank 370 ps
-from the pin to its landing register or to these gates. Loading the landing
-register at every edge would remove the path, but would clock 630 flops in
-every cycle of every running bank for the sake of one input.
+Two exceptions put a gate behind a pin:
+
+- The landing flags, the landed drain valid, the landed injection registers
+  and the grant copies keep a synchronous reset, which is an AND with the
+  landed reset at their D pins. A request, drain or grant that the top sends
+  while the bank is in reset is thus never taken after the reset ends. The
+  kit's scan flop has no reset pin, so this AND is the one gate allowed
+  between a pin and its landing register. The landed drain epoch and the
+  request fields have no reset.
+- ``P_req_valid`` also drives the enables of the landing register's clock
+  gates. The landing register of about 315 bits has about 20 copies of its
+  gate, one for every 16 registers, and each enable is the valid pin ORed
+  with the landed reset. A gate is clocked one cell ahead of its registers, so
+  the enable's setup is taken against an earlier clock. Loading the landing
+  register at every edge would remove the path, but would clock 630 flops in
+  every cycle of every running bank for the sake of one input.
+
+Both paths are kept inside the input budget of *Budgets*, which leaves the
+bank 370 ps from the pin to its landing register or to these gates.
 
 Input queues and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,10 +226,19 @@ Input queues and arbiter
 Each port has an input queue of ``BANK_QUEUE_DEPTH`` (4) entries: the landing
 register and three stored entries. The landing register is loaded whenever
 the port's valid pin is high and keeps its value otherwise, with a valid flag
-beside it. A landed request that has not been granted moves into the stored
-entries only when a new request lands behind it. The queue's head is its
-oldest stored entry, or the landing register when none is stored. There is no
-bypass from the pins, so the arbiter works on registered heads alone.
+beside it. The queue's head is its oldest stored entry, or the landing
+register when none is stored. There is no bypass from the pins, so the
+arbiter works on registered heads alone.
+
+The stored entries form a ring. While the landing register holds a request,
+the next free stored entry copies it at every edge, and the copy counts as a
+move only when a new request lands behind it. A landed request that has not
+been granted therefore stays the newest entry until the next request lands,
+and the request pins reach nothing but the landing register and its flag.
+With every stored entry in use, the free entry is the head, so the copy
+happens only at the edge that pops the head. The queue has no check against
+a fifth request, because XQ's four credits never allow more than four
+outstanding requests for one port and bank (see *Bank queue depth*).
 
 In each cycle the arbiter grants at most one head into SA. It alternates
 between the ports when both heads can go, and that choice is the free order of
@@ -217,13 +248,15 @@ the interface. A head is held back in these cases:
   that port already in SA, RD or BO.
 - It is a write whose line is under write-back (compared with the lines of
   every write-back in flight).
-- It is a write, and no WCB entry would be free after the write in SA has
-  taken one. The arbiter does not wait for the compare, which runs beside it,
-  so a write that would hit waits too.
+- It is a write that matches no entry outside write-back, and no WCB entry
+  would be free after the write in SA has taken one. The arbiter uses the
+  compare with the entries here and not the one with the write in SA, so a
+  write to the line that the write in SA is about to allocate waits for a
+  free entry as a miss does.
 - It is a write to the line of the next write-back, and that write-back has
   either used up its start patience or holds SRAM priority (see below).
-- It is a read, and the SRAM belongs to a write-back at the next edge (see
-  *SRAM priority*).
+- It is a read, and the bank holds reads for a write-back (see *SRAM
+  priority*).
 
 A held head stalls only its own port's queue at that bank. The arbiter
 remembers which port it granted last, so while both heads can go the grants
@@ -353,21 +386,36 @@ of four poisoned words each. Without this hold the backlog saturated and
 SRAM priority
 ~~~~~~~~~~~~~
 
-Requests take the SRAM ahead of write-backs. The SRAM address at each SA edge
-is the line of the read that the arbiter grants in that cycle. The write-back
-control prepares its next SRAM access in one operation register a cycle
-ahead, and that access goes to the SRAM at an edge only when no read is
-granted into SA at that edge, and waits otherwise. Writes do not use the SRAM
-in SA, so they never delay a write-back.
+Requests take the SRAM ahead of write-backs. The write-back control prepares
+its next SRAM access in an operation register a cycle ahead, and a
+write-back starts at the edge at which its first access enters that
+register, which it may do while a read has the SRAM. The access waits in the
+register at every edge for which a read head is eligible, and goes at the
+first edge with none. A read head is eligible when it is valid, its port's
+response queue has room and reads are not held. That needs no WCB compare,
+so the SRAM address and write enable are formed from the registered heads
+and the operation register alone and do not wait for the grant. The SRAM
+address is the line of the eligible read head that the round robin would
+pick, and otherwise the operation's line.
 
-The arbiter holds reads back for one cycle, so that the prepared access takes
-the SRAM, in two cases:
+The cost is an unused SRAM edge when an eligible read loses the arbitration
+to a write of the other port. The SRAM is then read for nothing, and the
+edge counts as lost for the write-back. We accept this for timing. With the
+grant driving the SRAM, the synthesized partition missed at SS by 138.1 ps
+from the grant to the release of a WCB entry, by 48.7 ps at the SRAMs' write
+enable and by 28.7 ps at their address. With eligibility, the worst
+synthesized path of the cycle into SA has +102.6 ps of slack with an ideal
+clock and no wires (at synthesis, revision 1).
 
-- The WCB is full and an access is prepared.
-- The prepared access has lost ``WRITEBACK_PATIENCE`` (4) SRAM edges to reads.
-  Every prepared access belongs to a write-back that has started, so this
-  applies to every write-back. The count restarts after every SRAM access of a
-  write-back, so it applies to the read and again to the write.
+Every access in the operation register counts the edges that it loses. The
+arbiter holds reads, so that the access takes the next edge, in two cases:
+
+- The WCB is full and an access is in the register.
+- The access has lost ``WRITEBACK_PATIENCE`` (4) edges. Every access in the
+  register belongs to a write-back that has started, so this applies to
+  every write-back, to its read and again to its write, since the count
+  restarts with each access. An access therefore goes within 5 edges of
+  entering the register.
 
 A read is therefore answered in 8 cycles unless the arbiter holds reads in
 the cycle in which the read would be granted. Each hold adds one cycle to
@@ -482,9 +530,9 @@ the bank sees every new arming as a new rise.
 Response queues
 ~~~~~~~~~~~~~~~
 
-Each port has a response queue of 4 entries, one more than the loop needs
-(see *Response queue depth*). A response holds op, tag, status and 256 data
-bits (zero for a write acknowledge).
+Each port has a response queue of 3 entries, as many as the loop needs (see
+*Response queue depth*). A response holds op, tag, status and 256 data bits
+(zero for a write acknowledge).
 
 Epoch report
 ~~~~~~~~~~~~
@@ -609,60 +657,91 @@ epoch, so it keeps three cycles of each bus. Note that the landing register
 does not lengthen this path, since the bank holds a request in a register from
 ``t+1`` whatever stage follows.
 
-A fence takes ``e`` in cycle ``c``, and every write on either bus in that cycle
-carries ``e``. A write of epoch ``e`` or older was therefore on a bus in some
-cycle ``t <= c``, and from then on it is in the bus history or in a valid
-report in every cycle until it is in the SRAM. Bus epochs of cycle ``c`` are
-never later than ``e``, so the earliest snapshot that can pass is that of
-cycle ``c+3``, two cycles before the completion flag can be set.
+A fence takes ``e`` in cycle ``c``. XQ registers the bus epoch from ``E`` at
+every edge, so the buses carry ``e`` or older in cycle ``c`` and ``e`` in cycle
+``c+1``, and a later epoch from ``c+2`` on. A write of epoch ``e`` or older
+was therefore on a bus in some cycle ``t <= c+1``, and from then on it is in
+the bus history or in a valid report in every cycle until it is in the SRAM.
+The earliest snapshot that can pass is that of cycle ``c+4``, the first whose
+three bus cycles all lie after ``c+1``, two cycles before the completion flag
+can be set.
 
 The rule thus stays as it is: a write that passes XQ in the cycle of a fence
 takes the fence's epoch, and the history covers the cycles until the report
-shows it. If the report or the landing of a request ever takes another
-register, the history must grow by the same number of cycles.
+shows it. ``BUS_HISTORY`` is 3, one cycle for the bus and one for each of the
+two report registers. The pipeline model agrees: with a history of two
+cycles, its broken variant 9 completes a fence while a write of its epoch is
+in SA (see the Protocol models note). If the report or the landing of a
+request ever takes another register, the history must grow by the same
+number of cycles.
 
 Completion bound
 ~~~~~~~~~~~~~~~~
 
-A fence or ``FLUSH`` completes within 410 core cycles of taking its epoch,
-under any traffic in which both ports keep taking their responses
-(*estimate*). A port that stops taking responses stops its own bank requests
-once its response queues are full, and a write of the fence's epoch held
-behind them cannot reach the WCB until the port takes responses again. The
+A fence or ``FLUSH`` completes within 410 core cycles of the cycle ``s`` in
+which it takes its epoch ``e``, under any traffic in which both ports keep
+taking their responses (*estimate*, from the count below, not measured). The
 bench uses 410 cycles as the bound for a fence and for a ``FLUSH`` under the
 workload and under mixed reads and writes. A bench that polls the ``FLUSH``
-bit over AHB adds its own read handshake to that. We count the worst case in
-one bank, with both ports reading it in every cycle:
+bit over AHB adds its own read handshake to that.
 
-- In cycle ``c``, writes of epoch ``e`` or older can be in the bank's four WCB
-  entries, and for each port in XQ's bus, the landing register, the stored
-  entries or SA. The port's four credits bound the last group, since a
-  credit returns to XQ only two edges after its request left the queue. At
-  most 12 write-backs are needed, one for each entry and for each such write.
-- The drain epoch is registered in the home agent and lands in the bank, 2
-  cycles.
-- The start compare can put off the first write-back by its start patience,
-  4 cycles. Later starts overlap the write-back in flight before them.
-- The poison backlog can hold one start, 8 cycles.
-- Each write-back takes two SRAM accesses. An access is prepared a cycle
-  ahead and then loses at most ``WRITEBACK_PATIENCE`` (4) cycles to reads, so
-  one access takes the SRAM at least every 6 cycles: 24 x 6 = 144 cycles.
-- Accesses of write-backs that the drain does not need can be ahead of a
-  needed one (see *SRAM priority*). Before its start there can be up to
-  three: the two write-backs that can be in flight, with a read and a write
-  left between them. Before its write there can be one more, the other
-  in-flight write-back's write or a start that took the free register while
-  its read data was merged. Each takes the SRAM within 5 cycles of the access
-  before it, so the 12 write-backs can wait 12 x 4 x 5 = 240 cycles for them.
-  The count is loose, because the newer writes that cause these accesses
-  take grants that reads would otherwise take.
-- After the last SRAM write the bank's report and the top's copy take 2
-  cycles, and the registered result and the completion flag 2 more.
+We count the worst case in one bank. Writes of epoch ``e`` or older are on a
+bus by cycle ``s+1`` (see *Fence rule*). From then on they are in the bank's
+four WCB entries or, for each port, on XQ's bus, in the landing register, in
+the stored entries or in SA. A port has at most four requests in that last
+group, because a credit reaches XQ two edges after its request entered SA,
+when the request has already merged or allocated. At most 12 write-backs are
+therefore needed, one for each entry and for each such write.
 
-That is 2 + 4 + 8 + 144 + 240 + 4 = 402 cycles to the completion flag. A
-fence's response then reaches ``local_rsp_valid`` through XR and LO, about 4
-cycles when the port is not stalled. The earlier bound of 170 cycles left
-out the accesses of write-backs that the drain does not need.
+The drain reaches the write-back control in registers: the home agent's
+drain register at ``s+2``, the bank's landed copy at ``s+3``, the entry match
+at ``s+4`` and the pick of the next entry to start at ``s+5``. The first
+needed write-back can enter the operation register at ``s+6``. From there,
+every access goes within 5 edges of entering the register (see *SRAM
+priority*), and accesses of write-backs that the drain does not need can go
+ahead of a needed one. Before its start there can be three of them (the two
+write-backs that can be in flight, with a read and a write left between
+them), and before its write one more (the other in-flight write-back's write,
+or a start that took the register while its read data was merged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cycles
+   * - drain register, landing, match and pick, to the first start
+     - 6
+   * - start patience, once
+     - 4
+   * - poison backlog holding one start
+     - 8
+   * - 12 needed write-backs of 2 accesses and up to 4 other accesses each,
+       every access within 5 edges: 12 x 6 x 5
+     - 360
+   * - register idle while an RMW's read data is merged, or for the spacing
+       of RMW reads: 12 x 2
+     - 24
+   * - after the last SRAM write: bank report, top copy, registered result
+       and completion flag
+     - 4
+   * - total to a fence's completion flag (the ``FLUSH`` bit clears a cycle
+       earlier)
+     - 406
+
+We state 410. The count is loose, because the newer writes that cause the
+other accesses take grants that reads would otherwise take. It leaves out
+these cases:
+
+- A port that stops taking responses. It stops its own bank requests once its
+  response queues are full, and a write of the fence's epoch held behind them
+  cannot reach the WCB until the port takes responses again.
+- A start held by the start compare more than once. That needs both ports to
+  write the line of each needed entry in turn, and we take that wait to
+  overlap the accesses counted for the write-backs ahead of it.
+- A core reset, which loses the fence.
+
+A fence's response then reaches ``local_rsp_valid`` through XR and LO, about
+4 cycles when the port is not stalled.
 
 Link unit and remote port
 -------------------------
@@ -796,13 +875,17 @@ Resets
    pins and synchronized in their own domains by ``spm_reset_sync``, two
    flops that the reset enters and leaves alike. Every flop resets
    synchronously, since the kit's scan flop has no reset pin. The top's
-   synchronized core reset feeds one register per partition, placed beside
-   that partition, which drives the partition's ``rst_n``. The partition
+   synchronized core reset feeds one register per partition
+   (``bank_reset_q[b]``), placed beside that partition, which drives the
+   partition's ``rst_n``. The partition
    lands ``rst_n`` in a register at its pin and buffers its own reset tree
    from that register. A bank's reset therefore follows the top's
    synchronized core reset by two edges, on entry and on exit. Every clock
    gate enable includes its own level's reset (the landed one in a bank), so
    that a synchronous reset reaches every flop behind a gate.
+
+   Each of the eight registers is kept apart in synthesis, which would
+   otherwise merge them into one register driving all eight partitions.
 
    Every rule that counts cycles from a core reset counts from the latest
    partition's reset: the root gates' reset tail, ``local_req_ready`` and the
@@ -816,10 +899,39 @@ Resets
    register edges in reset, pin low for ``n`` cycles   ``n``               ``n``
    ==================================================  ==================  ==============
 
-   A core reset must last 4 cycles, so every bank sees at least four clocked
-   edges in reset. ``local_req_ready`` stays low and the remote port returns
-   no receive credit until the shadow reload is done and the partitions have
-   left reset, whichever is later.
+   In edges of the top's synchronized core reset, which falls at edge ``F0``
+   and rises at edge ``R`` (the top's last reset edge), a core reset runs as
+   follows:
+
+   ========  ===============================================  ===============================================
+   Edge      Top                                              Partition
+   ========  ===============================================  ===============================================
+   ``F0+1``  first edge in reset, ``bank_reset_q`` takes 0,
+             root gate enables forced on
+   ``F0+2``                                                   landed reset takes 0 (root gate passes edges)
+   ``F0+3``                                                   first edge in reset
+   ``R``     last edge in reset
+   ``R+1``   first edge out of reset, ``bank_reset_q`` takes
+             1, reset tail starts
+   ``R+2``   earliest edge at which the shadow reload ends,    landed reset takes 1, last edge in reset
+             so ``local_req_ready`` is low through cycle
+             ``R+1``
+   ``R+3``   earliest local request handshake                 first edge out of reset
+   ``R+5``   last edge the root gate is forced to pass        that request lands in BL at the earliest
+   ========  ===============================================  ===============================================
+
+   The partition is thus in reset from ``F0+3`` to ``R+2``, as many edges as
+   the top, and gets three clocked edges after its reset (``R+3`` to ``R+5``)
+   before its own terms govern its root gate. A core reset must last 4 cycles,
+   so every bank sees at least four clocked edges in reset.
+
+   ``local_req_ready`` is a register masked by the synchronized reset and by
+   the reload hold. The hold is set in reset and cleared only by a capture of
+   the shadow reload, whose request is set at ``R+1`` at the earliest, so the
+   hold cannot clear before ``R+2`` and the first request is taken at ``R+3``
+   or later, in the partitions' first cycle out of reset. The remote port
+   stops reading the receive FIFO under the same hold, and the link credits
+   wait for ``link_up``, which rises only after the reload.
 
 Clock root
    Each partition's clock passes a test mux (``spm_clock_mux``) at the
@@ -847,17 +959,16 @@ Root gate enables
    - the top's synchronized core reset, and a reset tail of four cycles
      after it;
    - a read or write decoded for the bank at LI or at the remote port;
-   - XQ's bus valid for the bank, from either port, and a registered copy of
-     it one cycle later;
+   - XQ's bus valid for the bank, from either port, and its registered copy
+     ``bus_seen[b]``, the OR of both ports' bus valids one cycle later;
    - ``home_busy`` or ``~home_wcb_empty`` from the bank;
    - any outstanding fence or ``FLUSH``.
 
-   With the top's reset asserted from edge ``a`` to edge ``b``, the gate
-   passes every edge from ``a+2`` to ``b+5``. The partition's reset register
-   and its landed reset take the assertion by ``a+2``, its registers are reset
-   at ``a+3`` to ``b+2``, and three edges out of reset follow before its own
-   terms govern the gate. An idle bank writes back its last entry within 64
-   cycles and then stops its clock.
+   The reset term forces every enable on from ``F0+1``, so the gate passes
+   every edge from ``F0+2`` to ``R+5`` (see *Resets*). The tail is 4, two
+   edges for the partition's reset registers and three edges out of reset
+   after them, less the one edge that the enable register adds. An idle bank
+   writes back its last entry within 64 cycles and then stops its clock.
 
    The decode term crosses the die. LI sits at the east end and the remote
    port at the west end, and each reaches the gate of the farthest column
@@ -876,7 +987,7 @@ Root gate enables
    k+1     stopped                                                      XQ takes the request, the enable register takes LI's decode
    k+2     passes      decode at LI (``k``)                             BL, the request lands
    k+3     passes      XQ's bus valid (``k+1``)                         SA, grant and SRAM address, ``P_rsp_valid`` and the credit set
-   k+4     passes      registered copy of XQ's bus valid (``k+2``)      RD, SRAM data, XR registers its grant, flag and credit clear
+   k+4     passes      ``bus_seen`` (``k+2``)                           RD, SRAM data, XR registers its grant, flag and credit clear
    k+5     passes      ``home_busy`` (``k+3``)                          BO, response head, grant landed in its copies
    k+6     passes      ``home_busy`` (``k+4``)                          XR takes the bus, the bank pops its queue
    k+7     passes      ``home_busy`` (``k+5``)                          LO, ``local_rsp_valid`` high
@@ -884,9 +995,9 @@ Root gate enables
    k+9     stopped
    ======  ==========  ===============================================  ===============================================================
 
-   ``home_busy`` is set from the landing register at ``k+3``, so it covers
-   edges from ``k+5`` on, and the registered copy of XQ's bus valid covers
-   ``k+4`` between them. Without it, RD would miss its edge, the response
+   ``home_busy`` is registered in the bank from the landing flag at ``k+3``,
+   so it covers edges from ``k+5`` on, and ``bus_seen`` covers ``k+4`` between
+   them. Without it, RD would miss its edge, the response
    would reach its head two cycles late while XR took the stale head, and the
    flag and credit registers, held over the stopped edge, would earn a second
    grant and a second credit. An isolated write gets the same edges, and its
@@ -895,9 +1006,10 @@ Root gate enables
 
 Clock gates in the bank
    Clock gates inside both levels use ``spm_clock_gate`` with the test enable
-   on ``scan_en``. In the bank, each of the 20 gates of the RTL is copied once
-   for every group of about 16 registers and placed at the group's centre, and
-   the tree is built on ``clk`` alone (bank-07). A gate is then clocked one
+   on ``scan_en``. In the bank, each gate of the RTL (20 in bank-07, 22 at
+   synthesis, revision 1) is copied once for every group of about 16
+   registers and placed at the group's centre, and the tree is built on
+   ``clk`` alone (bank-07). A gate is then clocked one
    cell ahead of its registers. With the tree builder's own gates the enables,
    which come from the ports, lost 222 ps to the gap between gate and
    registers.
@@ -1022,8 +1134,8 @@ Partition
    The partition is a 1.5:1 rectangle with every port on its south (long)
    edge, alternately on M3 and M5. Its size follows from the synthesized
    netlist (see *Partition outline*). The frozen bank is 150.768 x
-   101.520 um (bank-10), and the revised one is estimated at about 153 x
-   103 um. The five SRAMs stand unrotated along the north edge.
+   101.520 um (bank-10), and the revised one is 151.200 x 102.060 um (at
+   synthesis, revision 1). The five SRAMs stand unrotated along the north edge.
    West to east they are placed as a data pair (FN, N), the check SRAM (N) and
    a second data pair (FN, N). Each pair faces its left-edge M4 pins into one
    shared channel (A and B), and the check SRAM has a channel of its own (C).
@@ -1129,34 +1241,35 @@ At 5 entries this gave 4,916 um2 of cells and a core of 14,955 um2 (bank-02).
      - bank-07
    * - 4 entries, three-entry input queues (frozen RTL)
      - 31,028
-     -
+     - 4,275.4
      - 150.768 x 101.520
      - 54%
      - bank-10
-   * - 4 entries, landing register and four-entry queues (*estimate*)
-     -
-     - 200 to 300 more than frozen
-     - 152.928 x 103.140 to 153.792 x 103.680
+   * - 4 entries, landing register, four-entry input queues, three-entry
+       response queues
+     - 31,604
+     - 4,332.4
+     - 151.200 x 102.060
      - 54%
-     -
+     - at synthesis, revision 1
 
 Cell counts include the five SRAMs. At 148.176 um the SRAM row takes 75.24 um
 and leaves channels of 27.216 um (A and B) and 16.344 um (C) (bank-06).
 
-The four-entry queues add about 626 flops to a partition, and BI took about
-313, so the partition grows by about 200 to 300 um2 of cells. At the frozen
-outline of 15,306 um2 that would be 55.5 to 56% starting utilization. The
-outline is therefore derived again by the steps above, at 54%, from the first
-synthesis of the revised RTL, and the estimate in the table stands until
-then. It comes to 15,773 to 15,945 um2, against the goal of 16,000 um2 for the
-partition's outline.
+The revision adds 576 cells and 57.0 um2 of standard cells to the partition.
+It has 6,579 flops (6,471 before) and 22 clock gates. The input queues grew by
+632 flops and the response queues lost 526, while removing BI saved almost
+nothing at the bank's own level (938 flops before, 932 after), because SA now
+holds what BI held. By the steps above, the outline at 54% is 151.200 x
+102.060 um, 15,431 um2 against the goal of 16,000 um2 for the partition's
+outline.
 
 The south edge carries 1,233 signal pins (2 x 316 request, 2 x 270
 response, 43 home agent, 4 clock, reset and test, 14 scan). On the frozen
 150.768 um there are 4,188 M3 tracks at 0.036 um and 3,141 M5 tracks at
 0.048 um. The pins lie 0.122 um apart on average, alternately on M3 and M5,
-so pins on one layer are 0.245 um apart. The revised partition is wider, so
-its pins lie farther apart.
+so pins on one layer are 0.245 um apart. The revised partition is 0.432 um
+wider, so its pins lie slightly farther apart.
 
 Spine tracks
 ~~~~~~~~~~~~
@@ -1275,17 +1388,23 @@ enough, but the placed top then missed 1.0 ns by 245.6 ps on the path from a
 partition's credit register across the spine, through XQ's ready and the
 remote port's admission, into the receive FIFO's read pointer (top-07). The
 third entry came with the credit registered again at XQ, and the fourth with
-the landing register. Each entry costs about 313 flops a port, so the fourth
-adds about 626 flops to a partition, and removing BI saves about 313.
+the landing register. The input queues of both ports grew by 632 flops with
+the revision (at synthesis, revision 1).
 
 Response queue depth
 ~~~~~~~~~~~~~~~~~~~~
 
-A slot is reserved at the grant into SA (edge ``t``) and freed by the pop at
-``t+3`` (flag at ``t``, grant at XR at ``t+1``, grant landed in the bank at
-``t+2`` with the head, pop at the next edge). Three slots keep one response per
-cycle flowing per port, and the fourth entry is a margin that the revision
-keeps.
+A slot is reserved at the SA edge ``t`` of its request and freed by the pop
+at ``t+3``: the flag at ``t``, the grant at XR at ``t+1``, the grant landed in
+the bank at ``t+2`` with the head in place, and the pop at the next edge. A
+slot is therefore held in three cycles (``t`` to ``t+2``). The queue counts a
+pop at the edge that frees its slot as room, so a grant in cycle ``t+2`` can
+take the slot that the pop frees, and three slots keep one response per cycle
+flowing per port.
+
+The queues had a fourth entry while BI was a stage, since a slot then lived
+from the grant into BI. Without it, each port's queue loses one entry of 267
+bits, and the partition saves 526 flops with the grant copies counted.
 
 XR output buffer
 ~~~~~~~~~~~~~~~~
@@ -1355,12 +1474,13 @@ partition to 6,471 flops in chains of 924 and 925, and ``T`` to 14,063. Then
 chains of 937 and 938 pass (925 is 0.986 of 938), so ``TOP_SCAN_CHAINS`` is
 15.
 
-The fourth queue entries, the landed home inputs and reset, and the grant
-register's copies, less BI, add about 340 flops to a partition, so about 6,810
-flops in 7 chains of about 973 (*estimate*). With ``T`` near 14,080, 15 top
-chains of about 939 still pass (0.965), 14 chains would pass 1,000 flops, and
-16 chains of 880 would not be within 5% (0.904). The counts are checked
-again on the first synthesis of the revised RTL.
+The revised partition has 6,579 flops (at synthesis, revision 1), so its 7
+chains hold 939 and 940. The revision adds 29 flops to the top (the eight
+reset registers, the eight ``bus_seen`` registers, a bit of the reset tail and
+six in each XR), so ``T`` is near 14,100 (*estimate*). Then 15 top chains of
+about 940 pass, 14 chains would pass 1,000 flops, and 16 chains of about 881
+would not be within 5% (0.937). ``TOP_SCAN_CHAINS`` stays 15, and the counts
+are checked again on the scanned databases of the revision.
 
 Die
 ~~~
@@ -1389,12 +1509,15 @@ with three-entry input queues is 150.768 x 101.520 um, and the die on it is
 670.464 x 304.020 um (top-08). The die was fixed at RTL freeze from the placed
 design.
 
-The die is derived again by the same sums once the revised partition's
-outline is known. The estimated partition is 2.2 to 3.0 um wider and 1.6 to
-2.2 um taller, so the die grows by 8.6 to 12.1 um in width and 3.2 to 4.3 um in
-height, to about 679.1 x 307.3 um to 682.6 x 308.3 um (*estimate*). That is
-208,700 to 210,500 um2 against the goal of 211,000 um2 for the die, and
-203,834 um2 at freeze.
+On the revised partition of 151.200 x 102.060 um the same sums give a
+column pitch of 162.864 um (channels stay 11.664 um) and a die of 672.192 x
+305.100 um, 205,086 um2 against the goal of 211,000 um2 for the die and
+203,834 um2 at freeze (*estimate*, until the revised top is placed):
+
+- width: 20.304 west end + 3 x 162.864 + 151.200 + 12 east end = 672.096,
+  672.192 on the 0.432 um grid;
+- height: 5.400 + 102.060 + 90.180 spine + 102.060 + 5.400 = 305.100, on the
+  row grid.
 
 Cells
 ~~~~~
@@ -1437,6 +1560,14 @@ plan here and neither pad nor cut the design to meet it.
      - 49,000 (planned from here)
      - 49,043
      - top-14
+   * - ``spm_bank``, synthesized, revision 1
+     - 31,000
+     - 31,604, 4,332.4 um2 of standard cells
+     - at synthesis, revision 1
+   * - ``ceiba_spm``, synthesized, revision 1
+     - 49,000
+     - 49,807, 7,466.8 um2 of standard cells
+     - at synthesis, revision 1
 
 The top has 12,735 registers, and the link unit holds 8,565 of them. Its two
 16 x 256 flit FIFOs alone are 8,192 registers with their 16-to-1 read
@@ -1448,8 +1579,14 @@ requirements.
 The planned sizes are therefore corrected to the first synthesis of the
 frozen RTL: 31,000 cells for ``spm_bank`` and 49,000 for ``ceiba_spm``, so
 about 297,000 for the slice (8 x 31,028 + 49,043). The area goals are
-16,000 um2 for the partition's outline and 211,000 um2 for the die. The
-revised RTL is measured against these once it is synthesized.
+16,000 um2 for the partition's outline and 211,000 um2 for the die.
+
+The revised RTL comes to 302,639 cells for the slice (8 x 31,604 + 49,807),
+about 2% over the corrected sizes. The partition grows by 576 cells. The top
+grows by 756 cells over the RTL before the revision (49,051 cells and
+7,447.5 um2 in the same synthesis), and 512 of them are the ``BUFx2`` behind
+XR's centre OR (see *Responses two cycles ahead*). Both outlines stay within
+their area goals (see *Partition outline* and *Die*).
 
 Cell flavours
 ~~~~~~~~~~~~~
@@ -1619,8 +1756,8 @@ The bank's share is what remains of the cycle after the 30 ps setup
 uncertainty. The flag budget covers XR's arbitration behind the wire, and the
 response budget covers the merge of ten sources. At 718.0 ps the response
 path of b385057 misses its 700 ps by 18 ps, with XR's source multiplexer
-still in it. The merged bus removes that multiplexer, and the merge is sized
-for its load. Both minimums are 0, because the top balances its spine
+still in it. The merged bus removes that multiplexer, and the centre level
+of the OR sits in XR, where synthesis sizes it for the load of the buffer. Both minimums are 0, because the top balances its spine
 registers to the partitions' clock insertion. The figures rest on a global
 route, so they are *estimates* until the revised top is routed.
 
@@ -1712,21 +1849,34 @@ Changes after freeze
   skid is full, and the register holds through its own enable while the
   port is stalled. The skid register takes every accepted response. The
   port's handshake and latency are unchanged.
-- The partition boundary, the reset and the epoch distribution are changed
-  as one revision of the architecture (top-14, -241.6 ps at global route on
-  the paths into and out of the partitions, and setup arcs of 331 to 338 ps
-  on the view's request pins behind 241.7 ps of clock insertion, because a
-  request passed the input queue's bypass and the arbiter before BI). Every
-  functional partition input now lands in a register at its pin, and BI is
+
+The partition boundary, the reset and the epoch distribution were then
+changed as one revision of the architecture, because the top of the frozen
+RTL missed by 241.6 ps at global route on the paths into and out of the
+partitions (top-14). The local read and the write acknowledge stay at
+exactly 8 cycles, and the reset exit of the core domain is two cycles longer.
+
+- Every functional partition input lands in a register at its pin, and BI is
   gone, so the arbiter, the WCB compare and the hit select share the cycle
   into SA. The input queues have four entries with no bypass, and XQ's
-  credits start at 4. Each partition's reset comes from a register of its
-  own at the top and lands in the partition, so a bank's reset follows the
-  top's by two edges. The drain epoch lands in the bank, ``home_busy`` comes
-  from the landing registers, and the root gate takes a registered copy of
-  XQ's bus valid. The home agent's and XQ's error responses join the
-  merged OR bus, and XR has no source multiplexer. The grant register in the
-  bank has four copies. The local read and the write acknowledge stay at
-  exactly 8 cycles, and the reset exit of the core domain is two cycles
-  longer. The new RTL needs its own synthesis, floorplan and sign-off, and
-  the outlines are derived again from it.
+  credits start at 4. In top-14 XQ's buses into ``u_bank3`` met setup arcs of
+  331 to 338 ps behind 241.7 ps of clock insertion, because a request passed
+  the queue's bypass and the arbiter before BI.
+- Each partition's reset comes from a kept register of its own at the top
+  and lands in the partition, and the root gates' reset tail is 4. The core
+  reset register drove every partition's ``rst_n``, and from there every
+  register, in one cycle (top-14).
+- The drain epoch lands in the bank, ``home_busy`` comes from the landing
+  flags, and the root gate takes ``bus_seen``. The home agent's drain epochs
+  missed into the banks' compare logic (top-14).
+- The fence completions and errors join the OR bus, each with its own
+  register and grant, the centre level of the OR moves into XR, and XR has
+  no source multiplexer. The bank's grant register has five copies. The
+  response buses took about 960 ps from the bank's register to XR (top-14).
+- The SRAM is claimed by an eligible read head rather than by the grant, at
+  the cost of an unused edge when an eligible read loses to a write. With the
+  grant, the synthesized partition missed by 138.1 ps (see *SRAM priority*).
+- The response queues have 3 entries, since a slot now lives from the grant
+  into SA. This saves 526 flops.
+- The new RTL needs its own floorplan, place and route and sign-off. Its
+  synthesis figures are given under *Cells* and *Partition outline*.
