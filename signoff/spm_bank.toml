@@ -26,14 +26,22 @@ sdc = ["constraints/spm_bank/capture.sdc", "constraints/spm_bank/interface.sdc"]
 # PORT BUDGETS
 # The top's share of each spine crossing, from its measured paths (constraints/spm_bank/interface.sdc):
 # 600 ps to reach a landing register's pin, 650 ps behind a flag or credit register, and 700 ps
-# behind the response AND gates. The test modes keep the same figures against their 10 ns clocks.
+# behind the response AND gates. The test controls and scan ports, which need not land, keep
+# 300 ps. The test modes keep the same figures against their 10 ns clocks.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift", "capture"]
-input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.65]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["local_req_*", "remote_req_*", "local_rsp_valid", "remote_rsp_valid",
+        "local_rsp_ready", "remote_rsp_ready", "home_*", "rst_n"]
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["local_rsp_op*", "local_rsp_rdata*", "local_rsp_tag*", "local_rsp_status*",

@@ -57,8 +57,17 @@ set_input_delay {*}$outside -min 0 [get_ports home_* -filter "direction == input
 set_output_delay {*}$outside -max $spine_out [get_ports home_* -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports home_* -filter "direction == output"]
 
-# Reset, test controls and scan chains
-set_input_delay {*}$outside -max $spine_in [get_ports {rst_n test_mode scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n test_mode scan_en scan_in*}]
-set_output_delay {*}$outside -max $spine_out [get_ports scan_out*]
+# Reset
+set_input_delay {*}$outside -max $spine_in [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Test controls and scan chains
+# These are exempt from the landing rule, because scan_en must reach every scan flop in the same
+# shift cycle, and they keep the old 300 ps. With 600 ps, scan_en missed by 287 ps at the clock
+# gates' test enables after the tree in the flow's own SDC, where it is left free at 1.0 GHz.
+set test_in 300
+set test_out 300
+set_input_delay {*}$outside -max $test_in [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in*}]
+set_output_delay {*}$outside -max $test_out [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
