@@ -188,6 +188,7 @@ module spm_bank
     .head_match       (head_match),
     .entry_locked     (entry_locked),
     .allocate_room    (allocate_room),
+    .op_valid         (op_valid),
     .reads_held       (reads_held),
     .line_held_valid  (line_held_valid),
     .line_held        (line_held),

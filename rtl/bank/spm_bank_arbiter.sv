@@ -17,6 +17,7 @@ module spm_bank_arbiter
   input  logic                               allocate_room,  // a free entry is left for a missing write
 
   // WRITE-BACK CLAIMS
+  input  logic                               op_valid,       // an access waits in the operation register
   input  logic                               reads_held,
   input  logic                               line_held_valid,
   input  logic [7:0]                         line_held,
@@ -28,6 +29,16 @@ module spm_bank_arbiter
 
   logic [1:0] eligible;
   logic       last_remote_q;
+  logic [1:0] write_ready;
+  logic       write_favoured;
+
+  // FAVOURED WRITE
+  // While an access waits, a write head that the round robin favours keeps
+  // reads back, so the access takes the SRAM edge that a read losing to the
+  // write would waste. The rule needs no WCB compare. If the compare then
+  // holds the write, the cycle has no grant and the access still goes.
+  assign write_ready    = head_valid & head_write & response_room;
+  assign write_favoured = op_valid & (last_remote_q ? write_ready[0] : write_ready[1]);
 
   // ELIGIBILITY
   always_comb begin
@@ -41,7 +52,7 @@ module spm_bank_arbiter
       if (head_write[port]) begin
         eligible[port] = head_valid[port] & response_room[port] & ~locked & ~held & (hit | allocate_room);
       end else begin
-        eligible[port] = head_valid[port] & response_room[port] & ~reads_held;
+        eligible[port] = head_valid[port] & response_room[port] & ~reads_held & ~write_favoured;
       end
     end
   end
@@ -52,8 +63,8 @@ module spm_bank_arbiter
 
   // SRAM CLAIM
   // The SRAM address is chosen from the read heads alone, since a read's
-  // eligibility needs no WCB compare. A read that then loses to a write leaves
-  // the SRAM edge unused, and the write-back waits as if the read had it.
+  // eligibility needs no WCB compare. A read that loses to a write can still
+  // leave the edge unused, but only when no access waits for it.
   logic [1:0] read_ready;
 
   assign read_ready       = eligible & ~head_write;
