@@ -11,7 +11,10 @@ and epoch distribution) was reviewed in the same way, from the requirements,
 the revised plan and the specification it changes, and gave the six findings
 of the third table. The specification as changed for that revision was then
 reviewed from the requirements and the specification alone, and gave the
-twelve findings of the fourth table.
+twelve findings of the fourth table. The two later changes of the RTL, the
+SRAM claim by read eligibility and the three-entry response queues, were
+reviewed from the requirements, the specification and the interface note,
+and gave the three findings and four ambiguities of the fifth table.
 
 The last column names the test or run that covers each entry. Bench runs are
 named by their plusargs as the design description lists them, and they run
@@ -26,16 +29,18 @@ All twelve bench runs passed with ``make bench`` on the RTL before the
 revision. The workload run gave ``local_accept_pct`` and ``flit_accept_pct``
 of 100 and ``read_latency_cycles`` of 8. ``make xcheck``, the models and the
 flow runs were not run again here, and their results are those of their own
-notes and records. The revised RTL is written and synthesized, but no bench
-run on it is recorded yet, nor are the two bench runs that the third table
-adds (``+test=stopped_bank`` and ``+test=flush_mixed``), so no entry of that
-table is covered by a passing run so far. The same holds for the fourth
-table, and most of the bench cases that it names are not written yet.
+notes and records. On the revised RTL with the favoured write of the fifth
+table, the slice bench passed 21 of 21 runs and the partition bench 15 of
+15, and ``make xcheck`` passed. The two bench runs that the third table adds
+(``+test=stopped_bank`` and ``+test=flush_mixed``) are not written yet, so
+those entries are covered so far only by the existing runs that they also
+name. Most of the bench cases that the fourth and fifth tables name are not
+written yet either.
 
 The RTL departs from the revised plan in two points, for timing and area:
 the SRAM is claimed by an eligible read head rather than by the grant, and
 the response queues have three entries. The specification states both, with
-their reasons. Neither has been through a review of its own yet.
+their reasons, and the fifth table gives their review.
 
 First review
 ------------
@@ -688,3 +693,134 @@ stale figures.
        requirement.
      - ``+test=partial_stream``: measures the rate of such a stream once the
        WCB is full. Not written yet. ``+test=workload`` does not contain it.
+
+Review of SRAM priority and response queue depth
+------------------------------------------------
+
+The SRAM claim by read eligibility and the three-entry response queues were
+reviewed from the requirements, the specification and the interface note,
+with the cases worked by hand through the stage table. SP-1 to SP-3 are
+findings and SP-4 to SP-7 are ambiguities on which a case depends. The
+review found the response queues sound (a full-rate stream, a refused flag
+in it, a stalled port beside a busy one, and remote responses refused by
+XR), as well as the data order under the eligibility rule, the bound of 5
+edges per access and the recount of the completion bound. Its count of that
+bound assumed a fair XR, and SP-4 shows where XR is not fair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - Local reads of bank 0 in every cycle against remote whole-line
+       writes to bank 0 at the link's 0.4 per cycle. An eligible read that
+       lost the grant to a write left the SRAM edge unused while a
+       write-back access waited, and the bank settled at one read, one write
+       and one unused edge in three cycles, 0.667 requests per cycle.
+     - serious
+     - In the RTL (``spm_bank_arbiter``). While an access waits and the
+       round robin turns to a write of the other port with response room, no
+       read is eligible and the access takes the edge. The write is granted
+       if the WCB compare allows it. The rule uses registered state alone.
+       The specification states it under *SRAM priority*, with the measured
+       rates.
+     - A stand-alone throughput run of the partition at revision 1, which is
+       not a project test: 0.666 requests per cycle before and 1.000 after
+       (0.600 reads, 0.400 writes, no unused edge), and 0.500 before and
+       0.666 after with two-word partial writes. The slice bench (21 of 21
+       runs), the partition bench (15 of 15) and ``make xcheck`` pass on the
+       changed RTL. ``+test=read_write_mix``: the case above in the slice,
+       with the served rate checked at one request per cycle. Not written
+       yet.
+   * - SP-2
+     - The documents' read stream (a whole-line write to bank 0 at edge 0,
+       reads of bank 0 at edges 1 to 8) with a read of bank 1 at edge 9. Both
+       flag in one cycle and XR refuses one of them, so one read is 3 cycles
+       later than the stated rule allows. Also a whole-line write to line X
+       of bank 0 at edges 0 and 4 and a read of bank 0 at edge 5: the second
+       write is held behind the write-back of X, and the read takes 9 cycles
+       with no hold of reads anywhere.
+     - minor
+     - None in the RTL. The interface note now gives one rule: 8 cycles,
+       plus the cycles by which the bank grants the read late (holds of the
+       read or a request ahead of it, the favoured write included, and
+       grants of the other port), plus 3 for each refusal of its flag at XR.
+       The specification refers to it. Under XR's round robin the first case
+       gives 12 cycles to the read of edge 8 and 8 to the read of edge 9.
+     - ``+test=read_stream`` (RS-7), extended with both cases and each read's
+       latency checked against the rule. Not written yet.
+   * - SP-3
+     - Four partial writes to distinct lines of bank 0 at edges 0 to 3 and a
+       read of bank 0 at edge 6, with nothing else in flight. The WCB is full
+       from edge 7 and the oldest entry's read-modify-write enters the
+       register at edge 8, so the read is held in cycle 8, against "an
+       isolated read never meets a hold".
+     - minor
+     - None in the RTL. The specification now says that a read with no
+       other request at its bank is held only when its WCB is full and an
+       access waits,
+       and defines the isolated read of ``read_latency_cycles`` as the
+       testbench sends it: one local read of bank 0 after every earlier
+       request has been answered and 150 more cycles have passed, with every
+       WCB empty and nothing else in flight.
+     - ``+test=workload`` (``read_latency_cycles`` of 8 for that read).
+       ``+test=read_after_writes``: the case above, with the latency checked
+       against the rule. Not written yet.
+   * - SP-4
+     - Ambiguity: XR's policy was not stated. The RTL grants by round robin
+       over bank 0 to bank 7, fence completion and error register, which
+       bounds the wait of a source that flags in every cycle at nine grants.
+       A refused bank flags again only three cycles later. With local reads
+       of banks 1, 2 and 3 in turn in every cycle, a response of bank 0
+       flagged in bank 2's cycle loses to bank 2 at each of its flags, for as
+       long as the rotation lasts, although the port takes every response.
+     - serious
+     - The specification states the policy and this case under *Pipeline
+       and the local read budget*. Open in the RTL: XR must not refuse a
+       returning flag at every return, for example by granting a source that
+       it refused three cycles before ahead of the round robin. The
+       unbounded wait does not hold a fence, because a bank that holds a
+       write for lack of response slots has three responses to send and
+       flags in every cycle.
+     - A stand-alone simulation of XR with four bank response queues at
+       revision 1, which is not a project test: no grant to bank 0 in 370
+       cycles with its flag in bank 2's or bank 3's cycle, and a grant at
+       once in bank 1's cycle. ``+test=xr_rotation``: the case above in the
+       slice, with the read of bank 0 answered within a stated bound. Not
+       written yet, and it will fail until XR is changed.
+   * - SP-5
+     - Ambiguity: whether a write in SA makes the WCB full for the read hold.
+       The answer moves a read's hold by one cycle near a full WCB.
+     - minor
+     - None in the RTL, where full means four valid entries, so a write in
+       SA does not count. It counts only for the free entry that a write
+       needs. Both notes now say so.
+     - ``+test=read_near_full_wcb``: a read at the head while three entries
+       are valid, the fourth write is in SA and an access waits, answered in
+       8 cycles. Not written yet.
+   * - SP-6
+     - Ambiguity: the pick timing was given only for drain starts. SP-3
+       depends on it.
+     - minor
+     - None in the RTL. The specification now states it under
+       *Write-combining buffer*: an entry is picked at the first edge after
+       the edge that gives it a start reason, and enters the register at the
+       next edge unless the start is held. A drain start takes two edges
+       more. The second pick starts without a new pick.
+     - ``+test=read_after_writes`` (SP-3), whose expected latency rests on
+       this timing. Not written yet.
+   * - SP-7
+     - Ambiguity: "holds SRAM priority" was still a reason to hold a write
+       to the line of the next write-back, but was no longer defined.
+     - minor
+     - None in the RTL. The term is gone. The write is held when that
+       write-back can enter the register at the next edge and the bank holds
+       reads in that cycle, since the held access then goes and the start
+       enters the register at the same edge, and a write to its line granted
+       then would put the start off.
+     - None needed, as only the wording changed.

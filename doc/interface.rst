@@ -238,16 +238,52 @@ A read accepted at edge ``k`` into an idle slice is answered with
 Both hold exactly also for a bank that has been idle long enough for the
 slice to stop its clock, and each such request gets exactly one response.
 
-A read in a stream is also answered in 8 cycles, with ``local_rsp_ready`` at
-1, unless its bank holds reads back for a write-back in the cycle in which
-the read would be granted. A bank does so for one cycle when its
-write-combining buffer is full and a write-back is waiting for the SRAM, or
-when a waiting write-back access has lost 4 SRAM cycles to reads. A cycle
-counts as lost whenever a read at the head of either port's queue could be
-granted, also when the bank grants a write of the other port instead. Each hold
-adds one cycle to the held read and to every read queued behind it at that
-bank. For example, a whole-line write to bank 0 at edge 0, followed by reads
-of bank 0 at edges 1 to 8, gives the read of edge 8 a latency of 9 cycles.
+A read that meets other traffic can take longer. With ``local_rsp_ready``
+held at 1, a read accepted at edge ``k`` is answered at edge ``k+8+b+3r``:
+
+- ``b`` is the number of cycles by which its bank grants it late. With no
+  other traffic the bank grants it in cycle ``k+2``. Otherwise it is granted
+  in the first cycle that is not before ``k+2``, comes after the grant of the
+  port's request ahead of it at that bank, and has the read not held and the
+  other port not granted. In a stream of one request per cycle to
+  one bank, each cycle in which the read or a request ahead of it is held,
+  and each grant that the other port takes ahead of it, therefore adds one
+  cycle.
+- ``r`` is the number of times the response crossbar refuses the read's
+  flag. It refuses a flag when it grants another source of the same port in
+  that cycle: another bank, a fence completion or an error response. The
+  flag comes back three cycles later. The order in which it grants its
+  sources, and the case in which a bank's response waits without bound, are
+  given in the Ceiba-SPM specification (section *Pipeline and the local read
+  budget*).
+
+A bank holds a read in these cases:
+
+- Its write-combining buffer has all four entries valid and a write-back
+  access is waiting for the SRAM. A write that the bank has granted but not
+  yet placed in the buffer does not count.
+- A waiting write-back access has lost 4 SRAM cycles, one for each read
+  that the bank granted while it waited. The count starts again after each
+  SRAM access of a write-back.
+- A write-back access is waiting, the read's port was the last one granted
+  at that bank, and the other port's request at the head of its queue there
+  is a write. The bank then gives the SRAM cycle to the write-back, and
+  grants the write if the buffer's rules allow it.
+
+A write ahead of the read is held while its line is being written back,
+while the buffer has no entry for it, and while the next write-back to start
+is for its line and either has been put off by writes to that line for 4
+cycles or can start while reads are held (see the specification, sections
+*Input queues and arbiter* and *Write-combining buffer*). A request of either
+kind is held while its port's response queue at that bank is full, which
+takes a refused flag or ``local_rsp_ready`` at 0.
+
+For example, a whole-line write to bank 0 at edge 0, followed by reads of
+bank 0 at edges 1 to 8, gives the read of edge 8 one hold and a latency of
+9 cycles. A read of bank 1 at edge 9 then raises its flag in the same cycle
+as the read of edge 8, and the crossbar, which last granted bank 0, grants
+bank 1. The read of edge 8 is refused once and takes 12 cycles, and the read
+of edge 9 takes 8.
 
 ``local_req_ready`` is low while the port cannot pass a request on: for lack
 of a bank's input-queue space, while a fifth fence waits for one of the

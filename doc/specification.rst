@@ -147,6 +147,29 @@ Responses two cycles ahead
    flight, so the stream keeps one response per cycle and nothing is lost when
    the port stalls.
 
+   XR grants by round robin over its ten sources, in the order bank 0 to
+   bank 7, fence completion, error register. In each cycle with room it
+   grants the first flagging source after the one it granted last, wrapping
+   round, and the pointer does not move in a cycle without a flag. A source that
+   flags in every cycle is therefore granted within nine grants of other
+   sources. This holds for the fence completion and the error register, whose
+   valids stay high until granted, and for a bank with three responses of the
+   port to send, since it then flags in every cycle.
+
+   A bank with one or two responses waiting gets no such bound, because a
+   refused flag comes back only three cycles later. When other sources of the
+   port flag in a fixed rotation of three cycles, a bank whose flag always
+   falls in a cycle with a flagging source between the pointer and itself is
+   refused for as long as the rotation lasts. For example, the local port
+   reads banks 1, 2 and 3 in turn in every cycle, and a read of bank 0 is
+   flagged in a cycle of bank 2's flag. At every flag of bank 0, XR last
+   granted bank 1, so bank 2 wins. A stand-alone simulation of XR with
+   four bank response queues at revision 1, not one of the project's tests,
+   gave bank 0 no grant in 370 cycles in that case, and an immediate grant
+   when its flag fell in bank 1's cycle. This is open and needs a change to
+   XR (see the Ceiba-SPM design review, *Review of SRAM priority and response
+   queue depth*).
+
 Ready at the local port
    ``local_req_ready`` comes from a register. It is low while LI holds a
    request that XQ cannot take, while the core is in reset, and until the
@@ -253,10 +276,20 @@ the interface. A head is held back in these cases:
   compare with the entries here and not the one with the write in SA, so a
   write to the line that the write in SA is about to allocate waits for a
   free entry as a miss does.
-- It is a write to the line of the next write-back, and that write-back has
-  either used up its start patience or holds SRAM priority (see below).
+- It is a write to the line of the next write-back to start, that
+  write-back can enter the operation register at the next edge (no merged
+  read-modify-write waits for the register and a start is allowed), and
+  either its start patience is used up or the bank holds reads in that
+  cycle. With reads held, the waiting access goes at that edge and the start
+  enters the register at the same edge, so a write to its line granted in the same
+  cycle would put the start off through the start compare.
 - It is a read, and the bank holds reads for a write-back (see *SRAM
   priority*).
+- It is a read, a write-back access waits in the operation register, and the
+  round robin turns to the other port, whose head is a write with response
+  room (the favoured write of *SRAM priority*). The write is favoured before
+  its WCB compare is known, so the read also waits when the compare then
+  holds that write.
 
 A held head stalls only its own port's queue at that bank. The arbiter
 remembers which port it granted last, so while both heads can go the grants
@@ -319,6 +352,21 @@ next write-back could start but for that compare. After
 ``WRITEBACK_PATIENCE`` (4) such cycles, the arbiter grants no further write to
 the line until the write-back has started. This start patience is a count of
 its own, separate from the SRAM patience below.
+
+Starts are picked a cycle ahead. At every edge the write-back control
+registers the two oldest entries that a start rule wants, entries that the
+drain covers first, and a start then only checks that its pick is still
+open. The reasons of the first, second and fourth rules come from the WCB's
+own registers (the entry's valid bytes, the count of valid entries and the
+idle count), so an entry is picked at the first edge after the one that
+gives it the reason. It enters the operation register at the edge after
+that, unless the start is held (a busy register, two write-backs in flight,
+the spacing of RMW reads, the poison backlog or the start compare). A
+whole-line write that allocates at edge ``a`` thus enters the register at
+``a+2``, and so does the oldest entry when the allocation at ``a`` leaves one
+entry free. The second pick can start as soon as the first has, without a
+new pick. A drain start takes two edges more from the home agent's drain
+register, for the landing and the entry match (see *Completion bound*).
 
 A whole-line write-back takes the entry's data when it starts. A partial one
 takes it at the merge, two edges after its SRAM read. The entry is freed at the
@@ -392,43 +440,99 @@ write-back starts at the edge at which its first access enters that
 register, which it may do while a read has the SRAM. The access waits in the
 register at every edge for which a read head is eligible, and goes at the
 first edge with none. A read head is eligible when it is valid, its port's
-response queue has room and reads are not held. That needs no WCB compare,
-so the SRAM address and write enable are formed from the registered heads
-and the operation register alone and do not wait for the grant. The SRAM
-address is the line of the eligible read head that the round robin would
-pick, and otherwise the operation's line.
+response queue has room, reads are not held and no write is favoured.
 
-The cost is an unused SRAM edge when an eligible read loses the arbitration
-to a write of the other port. The SRAM is then read for nothing, and the
-edge counts as lost for the write-back. We accept this for timing. With the
-grant driving the SRAM, the synthesized partition missed at SS by 138.1 ps
-from the grant to the release of a WCB entry, by 48.7 ps at the SRAMs' write
-enable and by 28.7 ps at their address. With eligibility, the worst
-synthesized path of the cycle into SA has +102.6 ps of slack with an ideal
-clock and no wires (at synthesis, revision 1).
+A write is favoured when an access waits in the operation register and the
+round robin turns to the other port (the port that was not granted last),
+and that port's head is a write whose response queue has room. No read is
+then eligible, and the access takes the SRAM. The favoured write is granted
+if the WCB compare allows it. If the compare holds it, the read of the other
+port is not granted either, so the cycle has a grant only when the other
+port's head is a write that can go, and the access still goes.
 
-Every access in the operation register counts the edges that it loses. The
-arbiter holds reads, so that the access takes the next edge, in two cases:
+Neither rule needs a WCB compare, so the SRAM address and write enable are
+formed from the registered heads, the round-robin pointer and the operation
+register alone, and do not wait for the grant. The SRAM address is the line
+of the eligible read head that the round robin would pick, and otherwise the
+operation's line. While an access waits, an eligible read is therefore
+always the head that the arbiter grants, and no SRAM edge is left unused. A
+read can still lose to a write when no access waits, and the SRAM is then
+read for nothing, which costs no write-back an edge.
 
-- The WCB is full and an access is in the register.
+Without the favoured write, a read that lost to a write of the other port
+left the SRAM edge unused while an access waited. With local reads of one
+bank in every cycle and remote whole-line writes to it at the link's 0.4 per
+cycle, the bank settled into three cycles of one read, one write and one
+unused edge. We measured the rate in a stand-alone throughput run of the
+partition at revision 1, which is not one of the project's tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Remote writes at 0.4 per cycle
+     - Eligible read alone
+     - With the favoured write
+   * - whole line
+     - 0.666 requests per cycle
+     - 1.000 (0.600 reads, 0.400 writes), no unused edge
+   * - two words (partial)
+     - 0.500
+     - 0.666
+
+The partial case stays below one request per cycle for the reason given at
+the end of this section.
+
+We claim the SRAM from eligibility rather than from the grant for timing.
+With the grant driving the SRAM, the synthesized partition missed at SS by
+138.1 ps from the grant to the release of a WCB entry, by 48.7 ps at the
+SRAMs' write enable and by 28.7 ps at their address. With eligibility, the
+worst synthesized path of the cycle into SA has +102.6 ps of slack with an
+ideal clock and no wires (at synthesis, revision 1). That figure was taken
+before the favoured write, which adds the round-robin pointer and the heads'
+operation and response room to the claim. With it the partition comes to
+31,544 cells at synthesis.
+
+Every access in the operation register counts the edges that it loses, one
+for each edge that a granted read takes. The arbiter holds reads, so that
+the access takes the next edge, in two cases:
+
+- The WCB is full and an access is in the register. Full means that all four
+  entries are valid. A write in SA, which allocates at the next edge, does
+  not count here, although it does count for the free entry that a write
+  needs (see *Input queues and arbiter*).
 - The access has lost ``WRITEBACK_PATIENCE`` (4) edges. Every access in the
   register belongs to a write-back that has started, so this applies to
   every write-back, to its read and again to its write, since the count
   restarts with each access. An access therefore goes within 5 edges of
   entering the register.
 
-A read is therefore answered in 8 cycles unless the arbiter holds reads in
-the cycle in which the read would be granted. Each hold adds one cycle to
-that read and to every read queued behind it at the bank. An isolated read
-never meets a hold, because a prepared access takes the first edge without a
-read. A read stream of one port to one bank directly behind a write does. For
-example, a full-line write to bank 0 at edge 0 and reads of bank 0 at edges
-1 to 8: the write allocates at edge 4, its write-back is prepared at edge 6
-and loses edges 7 to 10 to the reads of edges 4 to 7, and the read of edge 8
-is held for a cycle and answered in 9 cycles. We accept this, because without
-the patience such a stream would keep the write's line locked, and writes to
-it waiting, for as long as it lasts. The requirements ask for 8 cycles
-without contention, and ``FIGURE read_latency_cycles`` is an isolated read.
+When a read takes longer than 8 cycles is given as one rule in the Ceiba-SPM
+interface note (section *Local port*). The holds of the arbiter above and
+under *Input queues and arbiter*, the grants of the other port and the
+refusals of XR (see *Responses two cycles ahead*) are its terms. A read
+stream of one port to one bank directly behind a write meets the patience
+hold. For example, a full-line write to bank 0 at edge 0 and reads of bank 0
+at edges 1 to 8: the write allocates at edge 4, its write-back is prepared
+at edge 6 and loses edges 7 to 10 to the reads of edges 4 to 7, and the read
+of edge 8 is held for a cycle and answered in 9 cycles. We accept this,
+because without the patience such a stream would keep the write's line
+locked, and writes to it waiting, for as long as it lasts.
+
+A read with no other request of either port at its bank meets a hold only
+when the bank's WCB is full and a write-back access is waiting. Four partial writes to
+distinct lines of bank 0 at edges 0 to 3 and a read of bank 0 at edge 6 are
+such a case: the oldest entry's read-modify-write enters the register at
+edge 8, the read is held in cycle 8 and is answered in at least 9 cycles.
+
+The requirements ask for 8 cycles without contention.
+``FIGURE read_latency_cycles`` is the latency of what the testbench calls an
+isolated read: one local read of bank 0, to a line already in the SRAM, sent
+after every earlier request of the run has been answered and a further 150
+cycles have passed. Every WCB is then empty, since an idle slice writes its
+entries back within 100 cycles, no write-back is in flight, nothing else is
+on either port, and ``local_rsp_ready`` is held at 1. The same run checks 8
+cycles for reads beside a write-back in progress, behind a fence's drain and
+around an idle write-back, but does not report them as the figure.
 
 The operation register holds one access at a time, and a prepared access
 keeps its place until it goes, so one write-back never overtakes another's
@@ -454,7 +558,8 @@ requests to one bank served one per cycle and the slice accept one local
 request per cycle without bank conflicts. It is a known limitation of the
 design. A larger WCB would only absorb a longer burst, and the rate itself
 would need a second SRAM port. The workload's conflict-free window does not
-contain such a stream, and no run measures the rate.
+contain such a stream, and no project test measures the rate. The
+stand-alone run above shows the same limit with reads beside the writes.
 
 ECC
 ~~~
@@ -739,6 +844,12 @@ these cases:
   write the line of each needed entry in turn, and we take that wait to
   overlap the accesses counted for the write-backs ahead of it.
 - A core reset, which loses the fence.
+- XR's wait for a bank at which all three response slots of a port are
+  taken, so that a write of the fence's epoch waits at that bank. The bank
+  then flags in every cycle and XR grants it within nine grants of other
+  sources (see *Responses two cycles ahead*), and the count does not include
+  that wait. A bank with a free slot takes the write, so the unbounded wait
+  of a response described there does not hold a fence.
 
 A fence's response then reaches ``local_rsp_valid`` through XR and LO, about
 4 cycles when the port is not stalled.
@@ -1775,8 +1886,8 @@ were placed freely until now.
 - Idle standard-cell power is at most 15% of full load at each level, at SS.
 - The bench reports ``FIGURE local_accept_pct`` and ``FIGURE flit_accept_pct``
   (100 in the conflict-free window, which includes an equal mix of remote
-  reads and writes) and ``FIGURE read_latency_cycles`` (an isolated read, at
-  most 8).
+  reads and writes) and ``FIGURE read_latency_cycles`` (an isolated read as
+  defined under *SRAM priority*, at most 8).
 
 Reference model
 ---------------
@@ -1873,9 +1984,12 @@ exactly 8 cycles, and the reset exit of the core domain is two cycles longer.
   register and grant, the centre level of the OR moves into XR, and XR has
   no source multiplexer. The bank's grant register has five copies. The
   response buses took about 960 ps from the bank's register to XR (top-14).
-- The SRAM is claimed by an eligible read head rather than by the grant, at
-  the cost of an unused edge when an eligible read loses to a write. With the
-  grant, the synthesized partition missed by 138.1 ps (see *SRAM priority*).
+- The SRAM is claimed by an eligible read head rather than by the grant.
+  With the grant, the synthesized partition missed by 138.1 ps (see *SRAM
+  priority*). A waiting write-back access also takes the SRAM when the round
+  robin turns to a write of the other port, since otherwise a read that lost
+  to that write left the edge unused, and one bank served 0.666 requests per
+  cycle with local reads against remote whole-line writes.
 - The response queues have 3 entries, since a slot now lives from the grant
   into SA. This saves 526 flops.
 - The new RTL needs its own floorplan, place and route and sign-off. Its
