@@ -55,17 +55,21 @@ module spm_xbar_rsp
   // ARBITRATION
   // A fence completion or an error is not granted twice in a row, because
   // its valid is still high in the cycle of its first grant.
+  // A refused bank flags again exactly three cycles later, so the round robin
+  // keeps one pointer for each of three phases and a cycle uses the pointer
+  // that its phase left three cycles before. With one pointer, grants in the
+  // two cycles between could leave it so that a bank lost at every return.
   logic [SOURCES-1:0] grant;                              // registered, one-hot
   logic [SOURCES-1:0] grant_late;                         // its response is on the bus now
   logic [SOURCES-1:0] request;
-  logic [SOURCES-1:0] above_last;                         // sources after the last grant
+  logic [2:0][SOURCES-1:0] above_last;                    // sources after the last grant, per phase
   logic [SOURCES-1:0] masked;
   logic [SOURCES-1:0] pick;
   logic [2:0]         occupied;
   logic               room;
 
   assign request = {err_valid & ~grant[ERROR_SOURCE], fdone_valid & ~grant[FDONE_SOURCE], bank_valid};
-  assign masked  = request & above_last;
+  assign masked  = request & above_last[0];
   assign pick    = (masked != '0) ? (masked & -masked) : (request & -request);
 
   // A granted response reaches the buffer two edges after its grant is
@@ -77,15 +81,17 @@ module spm_xbar_rsp
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant      <= '0;
-      grant_late <= '0;
-      above_last <= '1;
+      grant         <= '0;
+      grant_late    <= '0;
+      above_last[0] <= '1;
+      above_last[1] <= '1;
+      above_last[2] <= '1;
     end else begin
-      grant      <= room ? pick : '0;
-      grant_late <= {grant[ERROR_SOURCE] & err_valid, grant[FDONE_SOURCE] & fdone_valid, grant[BANKS-1:0]};
-      if (room && request != '0) begin
-        above_last <= ~((pick << 1) - SOURCES'(1));
-      end
+      grant         <= room ? pick : '0;
+      grant_late    <= {grant[ERROR_SOURCE] & err_valid, grant[FDONE_SOURCE] & fdone_valid, grant[BANKS-1:0]};
+      above_last[0] <= above_last[1];
+      above_last[1] <= above_last[2];
+      above_last[2] <= (room && request != '0) ? ~((pick << 1) - SOURCES'(1)) : above_last[0];
     end
   end
 
