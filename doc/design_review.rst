@@ -705,7 +705,8 @@ review found the response queues sound (a full-rate stream, a refused flag
 in it, a stalled port beside a busy one, and remote responses refused by
 XR), as well as the data order under the eligibility rule, the bound of 5
 edges per access and the recount of the completion bound. Its count of that
-bound assumed a fair XR, and SP-4 shows where XR is not fair.
+bound assumed a fair XR, and SP-4 showed where XR was not fair until its
+pointers were split by phase.
 
 .. list-table::
    :header-rows: 1
@@ -780,19 +781,19 @@ bound assumed a fair XR, and SP-4 shows where XR is not fair.
        flagged in bank 2's cycle loses to bank 2 at each of its flags, for as
        long as the rotation lasts, although the port takes every response.
      - serious
-     - The specification states the policy and this case under *Pipeline
-       and the local read budget*. Open in the RTL: XR must not refuse a
-       returning flag at every return, for example by granting a source that
-       it refused three cycles before ahead of the round robin. The
-       unbounded wait does not hold a fence, because a bank that holds a
-       write for lack of response slots has three responses to send and
-       flags in every cycle.
-     - A stand-alone simulation of XR with four bank response queues at
-       revision 1, which is not a project test: no grant to bank 0 in 370
-       cycles with its flag in bank 2's or bank 3's cycle, and a grant at
-       once in bank 1's cycle. ``+test=xr_rotation``: the case above in the
-       slice, with the read of bank 0 answered within a stated bound. Not
-       written yet, and it will fail until XR is changed.
+     - Fixed in XR: one round-robin pointer for each phase of three cycles,
+       so a returning flag only meets grants of its own phase, each of which
+       moves the pointer closer to it. A source is granted at its tenth flag
+       with room at the latest, within 27 cycles without stalls. The
+       specification states the rule and the bound under *Pipeline and the
+       local read budget*.
+     - A stand-alone simulation of XR with the real response queues at
+       revision 1, which is not a project test: bank 0 waited 879 cycles
+       (293 refusals) before the change and 3 cycles after it; random runs
+       of five seeds reached 27 cycles and 9 refusals exactly and never more.
+       Slice bench 21 of 21 after the change. ``+test=xr_rotation``: the
+       case above in the slice, with the read of bank 0 answered within the
+       bound. Not written yet.
    * - SP-5
      - Ambiguity: whether a write in SA makes the WCB full for the read hold.
        The answer moves a read's hold by one cycle near a full WCB.

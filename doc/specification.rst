@@ -148,27 +148,26 @@ Responses two cycles ahead
    the port stalls.
 
    XR grants by round robin over its ten sources, in the order bank 0 to
-   bank 7, fence completion, error register. In each cycle with room it
-   grants the first flagging source after the one it granted last, wrapping
-   round, and the pointer does not move in a cycle without a flag. A source that
-   flags in every cycle is therefore granted within nine grants of other
-   sources. This holds for the fence completion and the error register, whose
-   valids stay high until granted, and for a bank with three responses of the
-   port to send, since it then flags in every cycle.
+   bank 7, fence completion, error register. It keeps three pointers, one for
+   each phase of a three-cycle rotation, and in each cycle with room it
+   grants the first flagging source after that phase's pointer, wrapping
+   round. The pointer moves to the granted source and is used again three
+   cycles later. In a cycle without room or flags it comes round unchanged.
 
-   A bank with one or two responses waiting gets no such bound, because a
-   refused flag comes back only three cycles later. When other sources of the
-   port flag in a fixed rotation of three cycles, a bank whose flag always
-   falls in a cycle with a flagging source between the pointer and itself is
-   refused for as long as the rotation lasts. For example, the local port
-   reads banks 1, 2 and 3 in turn in every cycle, and a read of bank 0 is
-   flagged in a cycle of bank 2's flag. At every flag of bank 0, XR last
-   granted bank 1, so bank 2 wins. A stand-alone simulation of XR with
-   four bank response queues at revision 1, not one of the project's tests,
-   gave bank 0 no grant in 370 cycles in that case, and an immediate grant
-   when its flag fell in bank 1's cycle. This is open and needs a change to
-   XR (see the Ceiba-SPM design review, *Review of SRAM priority and response
-   queue depth*).
+   A refused bank flags again exactly three cycles later, so a waiting
+   response always returns in the same phase, and only grants made in that
+   phase move its pointer. Each refusal moves the pointer strictly closer to
+   the waiting source, and there are nine others, so a source is granted at
+   its tenth flag with room at the latest: within 27 cycles of its first flag
+   when the port does not stall, and 3 cycles more for each step of its phase
+   without room. The fence completion and the error register flag in every
+   cycle until granted and get the same bound. With one shared pointer, the
+   grants of the two cycles between a bank's returns could bring the pointer
+   back to where the bank lost again: a stand-alone simulation of XR with the
+   bank response queues, not one of the project's tests, starved bank 0 for
+   879 cycles while the local port read banks 1, 2 and 3 in turn. With the
+   phase pointers the same run granted it after one refusal, and random runs
+   reached the bound of 9 refusals exactly.
 
 Ready at the local port
    ``local_req_ready`` comes from a register. It is low while LI holds a
@@ -845,11 +844,9 @@ these cases:
   overlap the accesses counted for the write-backs ahead of it.
 - A core reset, which loses the fence.
 - XR's wait for a bank at which all three response slots of a port are
-  taken, so that a write of the fence's epoch waits at that bank. The bank
-  then flags in every cycle and XR grants it within nine grants of other
-  sources (see *Responses two cycles ahead*), and the count does not include
-  that wait. A bank with a free slot takes the write, so the unbounded wait
-  of a response described there does not hold a fence.
+  taken, so that a write of the fence's epoch waits at that bank. XR grants
+  each of its responses within 27 cycles when the port does not stall (see
+  *Responses two cycles ahead*), and the count does not include that wait.
 
 A fence's response then reaches ``local_rsp_valid`` through XR and LO, about
 4 cycles when the port is not stalled.
