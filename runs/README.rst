@@ -388,3 +388,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 362
      - n/a
      - 10,715 (after the tree)
+   * - `top-15-spine-congestion <top-15-spine-congestion.rst>`_ (final trial)
+     - ceiba_spm
+     - global route: XQ's bus registers at their pins, no centre region, middle channel rows only beside its pins (RTL before revision 1)
+     - -247.9
+     - -67,257
+     - -133.0 (SS)
+     - 0
+     - n/a
+     - n/a

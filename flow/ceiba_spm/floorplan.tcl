@@ -86,6 +86,11 @@ foreach row [$block getRows] {
 # The channels between the partitions of a row lead only to the spine. A net between repair
 # buffers in two of them was routed straight across the partition between (top-13), so the
 # channels keep no rows either, but for the middle one, whose edge pins need their buffers.
+# The middle one keeps rows only for its outer 20 um, beside those pins. With rows up to the
+# spine, the south one filled with 1,897 cells of the register block, the AHB slave and the
+# response merges, whose nets all leave through its 13.8 um mouth between the partitions'
+# blockages, and the mouth overflowed global route (top-15).
+set pin_rows [expr {round(20.0 * [$block getDefUnits])}]
 set west_bank [[$block getDieArea] xMax]
 set east_bank 0
 foreach inst [$block getInsts] {
@@ -101,7 +106,8 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set middle [expr {[$box xMax] > round(($west_x + $column_pitch + $bank_width) * [$block getDefUnits]) &&
                      [$box xMin] < round(($west_x + 2 * $column_pitch) * [$block getDefUnits])}]
-  if {!$middle && [$box xMin] >= $west_bank && [$box xMax] <= $east_bank &&
+  set outer [expr {[$box yMax] <= $south_edge + $pin_rows || [$box yMin] >= $north_edge - $pin_rows}]
+  if {!($middle && $outer) && [$box xMin] >= $west_bank && [$box xMax] <= $east_bank &&
       ([$box yMin] >= $spine_high || [$box yMax] <= $spine_low)} {
     odb::dbRow_destroy $row
     incr channel_rows

@@ -16,6 +16,8 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # Overflow is allowed here so that the congestion report is written, and the stage stops on
 # it below, before any repair. Each extra iteration on the top takes about two minutes, and
 # 50 of them, as in the partition, had not ended after 45 minutes, so the top gets ten.
+# The router writes no congestion report without overflow, so an older one is removed first.
+file delete -force $build/reports/grt_congestion.rpt
 set start [clock seconds]
 utl::redirectStringBegin
 global_route -allow_congestion -congestion_iterations 10 -verbose \
@@ -30,17 +32,12 @@ close $handle
 if {![regexp {^Total\s.*\s(\d+)\s*$} [lindex $totals end] -> total_overflow]} {
   error "no overflow total in the global router's output"
 }
-# Overflow is left beside the two XQs after ten iterations: 200 gcells in top-08, which the
-# detailed router cleared in nine iterations (top-09), and 1,063 on the top of top-10. Up to
-# 1,200 are handed to the detailed router, which reroutes on the real tracks, and the figure
-# stays in grt_overflow.rpt. More than that stops the stage.
-set overflow_limit 1200
-if {$total_overflow > $overflow_limit} {
+# The detailed router is started only from a global route without overflow. Given 1,063
+# overflowing gcells at the edges of the old XQ region, it had 1,201 violations left after
+# ten iterations (top-12).
+if {$total_overflow > 0} {
   save_stage $build/grt.odb.congested
   error "global route overflows by $total_overflow, see grt_congestion.rpt"
-}
-if {$total_overflow > 0} {
-  puts "global route leaves $total_overflow overflow to the detailed router"
 }
 
 # TIMING ON ROUTED ESTIMATES

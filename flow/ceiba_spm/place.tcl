@@ -7,15 +7,35 @@ source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# CENTRE REGION
-# XQ of both ports is held to the middle 80 um of the spine, from where no partition is more
-# than half the spine away, as the partitions' input budgets assume. Left free, each XQ went
-# next to its port. XR, the home agent and the register block are not held: with them in the
-# region the placer pressed each port's XQ and XR against the region's edge nearest its port,
-# and the two dense walls overflowed global route. Each XQ still gathers at the edge nearest
-# its port, and at 120 um the local one met the local port and the home agent there (top-08).
+# PORT BUFFERS
+# Synthesis buffers are dropped and rebuilt by repair once cells have places.
+remove_buffers
+buffer_ports -inputs -outputs
+
+# XQ BUS REGISTERS
+# Each port's XQ drives one request bus to all eight partitions. Each register of it is placed
+# at the centre of the partition pins that it drives, the point nearest the farthest of them,
+# in the middle of the spine, and is held there through global placement only. The 80 um
+# region that held XQ before kept every other cell out of the spine centre and pressed each XQ
+# against one of its edges, and both edges overflowed global route (top-15).
+proc partition_pins {net depth} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins $iterm
+    } elseif {$depth > 0 && [$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[partition_pins [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
 set north_bottom {}
 set south_top {}
 foreach inst [$block getInsts] {
@@ -26,31 +46,97 @@ foreach inst [$block getInsts] {
     lappend south_top [[$inst getBBox] yMax]
   }
 }
-set die [$block getDieArea]
-set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set half_width [expr {40 * $dbu}]
+set spine_middle [expr {([tcl::mathfunc::max {*}$south_top] + [tcl::mathfunc::min {*}$north_bottom]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-set region [odb::dbRegion_create $block centre]
-odb::dbBox_create $region [expr {$centre - $half_width}] [tcl::mathfunc::max {*}$south_top] \
-  [expr {$centre + $half_width}] [tcl::mathfunc::min {*}$north_bottom]
-set group [odb::dbGroup_create $region centre]
+# Four rows a port, remote below the middle and local above, in the order of the pins.
+set anchored {}
+set wanted 0
+foreach port {remote local} side {-1 1} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![regexp "^u_${port}_xq\\.bus_" [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pins [partition_pins [$iterm getNet] 1]
+      set partitions [lsort -unique [lmap pin $pins {[$pin getInst] getName}]]
+      if {[llength $partitions] < 2} continue
+      set xs [lmap pin $pins {expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}}]
+      lappend registers [list $inst [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+    }
+  }
+  set index 0
+  foreach entry [lsort -real -index 1 $registers] {
+    lassign $entry inst x
+    set row_y [expr {$spine_middle + $side * (1 + $index % 4) * $row_height}]
+    set row_y [expr {$row_y - ($row_y - [[$block getCoreArea] yMin]) % $row_height}]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x} {
+        set left [expr {$x - [[$inst getMaster] getWidth] / 2}]
+        set left [expr {[$box xMin] + round(double($left - [$box xMin]) / $site_width) * $site_width}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left $row_y
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+        break
+      }
+    }
+    incr index
+  }
+  puts "XQ bus registers: [llength $registers] of u_${port}_xq"
+  incr wanted [llength $registers]
+}
+if {[llength $anchored] != $wanted} {
+  error "[expr {$wanted - [llength $anchored]}] XQ bus registers found no row"
+}
+
+# PARTITION RESET REGISTERS
+# Each partition's reset register is held in the spine row next to the partition's edge, below
+# or above its rst_n pin, so that the core reset crosses the spine once into eight registers and
+# each of them reaches its pin within a few micrometres. One register fed all eight pins in
+# top-14 and missed by 241.6 ps at global route.
+set reset_registers 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_(local_xq|remote_xq)\.} [$inst getName]]} {
-    $group addInst $inst
+  if {![regexp {^bank_reset_q\[(\d)\]} [$inst getName] -> index]} continue
+  set bank [$block findInst u_bank$index]
+  set pin_box [[$bank findITerm rst_n] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set core_bottom [[$block getCoreArea] yMin]
+  if {[$bank getOrient] eq "R0"} {
+    set row_y [expr {[[$bank getBBox] yMin] - $row_height}]
+    set row_y [expr {$row_y - ($row_y - $core_bottom) % $row_height}]
+  } else {
+    set row_y [expr {[[$bank getBBox] yMax] + $row_height - 1}]
+    set row_y [expr {$row_y - ($row_y - $core_bottom) % $row_height}]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x} {
+      set left [expr {$x - [[$inst getMaster] getWidth] / 2}]
+      set left [expr {[$box xMin] + round(double($left - [$box xMin]) / $site_width) * $site_width}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left $row_y
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+      incr reset_registers
+      break
+    }
   }
 }
-puts "centre region: [llength [$group getInsts]] instances"
-
-# PORT BUFFERS
-# Synthesis buffers are dropped and rebuilt by repair once cells have places.
-remove_buffers
-buffer_ports -inputs -outputs
+if {$reset_registers != 8} {
+  error "$reset_registers of 8 partition reset registers found a row beside their partition"
+}
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1 -max_phi_coef 1.0 \
   -timing_driven_net_reweight_overflow {64 29}
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
