@@ -1259,13 +1259,16 @@ Top
    Channels between partitions are 11.664 um, since the column pitch is
    rounded down to the 0.432 um grid to keep them within 12 um. The link unit
    and remote port sit at the west end of the spine, the local port at the
-   east end. XQ of both ports and the root gates' enable registers are held
-   to a placement region in the middle 80 um of the spine, so that no
-   partition is more than half the spine from them. XR, the home agent, the
-   register block and the rest of the clock root are placed freely. With XR
-   and the home agent in the region, each port's XQ and XR were pressed
-   against the region's edge nearest their port, and those two walls of logic
-   overflowed global route (top-08). The rows between each partition row and
+   east end. Each of XQ's bus registers starts global placement at the
+   centre of the partition pins that it drives, in four rows a port at the
+   middle of the spine, and the root gates' enable registers start at the
+   middle of the spine. Each partition's reset register starts in the spine
+   row beside its partition's ``rst_n`` pin. All of them are held only
+   through global placement and legalized with the rest. XR, the home agent,
+   the register block and the rest of the clock root are placed freely. An
+   80 um region that held XQ kept every other cell out of the spine centre
+   and pressed each XQ against its edges, whose two walls overflowed global
+   route (top-08, top-15). The rows between each partition row and
    the die edge are removed, so that no repeater is placed where its net must
    cross a partition. The top routes on M1 to M7, with M7 over the partitions.
 
@@ -1869,8 +1872,8 @@ of the OR sits in XR, where synthesis sizes it for the load of the buffer. Both 
 registers to the partitions' clock insertion. The figures rest on a global
 route, so they are *estimates* until the revised top is routed.
 
-The root gates' decode term is split at the centre region (see *Root gate
-enables*). From LI's or the remote port's head register to an enable
+The root gates' decode term is split at the middle of the spine (see *Root
+gate enables*). From LI's or the remote port's head register to an enable
 register at the centre is about 340 um, about 510 ps of wire, which with the
 clock-to-output and the bank decode leaves about 350 ps of the cycle. From
 the enable register to the farthest gate is about 330 um, about 500 ps. The

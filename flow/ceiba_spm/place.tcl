@@ -99,7 +99,7 @@ if {[llength $anchored] != $wanted} {
 # top-14 and missed by 241.6 ps at global route.
 set reset_registers 0
 foreach inst [$block getInsts] {
-  if {![regexp {^bank_reset_q\[(\d)\]} [$inst getName] -> index]} continue
+  if {![regexp {^bank_reset_q\\?\[(\d)\\?\]} [$inst getName] -> index]} continue
   set bank [$block findInst u_bank$index]
   set pin_box [[$bank findITerm rst_n] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -127,6 +127,36 @@ foreach inst [$block getInsts] {
 }
 if {$reset_registers != 8} {
   error "$reset_registers of 8 partition reset registers found a row beside their partition"
+}
+
+# ROOT GATE ENABLE REGISTERS
+# The root gates' enable registers sit at the middle of the spine, the point nearest both LI's
+# and the remote port's decode and every gate at the far end of its trunk. Left free, each
+# would be pulled towards its gate, and the decode from the far port would cross the whole die
+# in one cycle.
+set enable_registers 0
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clock_root\.(gate_enable|bus_seen)\\?\[(\d)\\?\]} [$inst getName] -> kind index]} continue
+  set side [expr {$kind eq "gate_enable" ? 1 : -1}]
+  set row_y [expr {$spine_middle + $side * 5 * $row_height}]
+  set row_y [expr {$row_y - ($row_y - [[$block getCoreArea] yMin]) % $row_height}]
+  set x [expr {$die_middle + ($index - 4) * 4 * $site_width * 10}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x} {
+      set left [expr {[$box xMin] + round(double($x - [$box xMin]) / $site_width) * $site_width}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left $row_y
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+      incr enable_registers
+      break
+    }
+  }
+}
+if {$enable_registers != 16} {
+  error "$enable_registers of 16 root gate enable registers found a row at the middle of the spine"
 }
 
 # GLOBAL PLACEMENT
