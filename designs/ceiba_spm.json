@@ -107,13 +107,13 @@
       "+test=ordering",
       "+test=fence",
       "+test=ecc",
-      "+test=errors",
-      "+test=backpressure",
+      "+test=errors,backpressure",
       "+test=reset_core",
-      "+test=reset_link",
-      "+test=reset_ahb",
+      "+test=reset_link,reset_ahb",
       "+test=model_cases",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=stopped_bank",
+      "+test=flush_mixed"
     ]
   },
   "spec": "doc/specification.rst",

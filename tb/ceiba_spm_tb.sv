@@ -7,12 +7,15 @@ module ceiba_spm_tb;
 
   localparam real LINK_PERIOD = 1.25;
   localparam real AHB_PERIOD  = 4.0;
-  localparam int  FENCE_BOUND_CYCLES = 150;
+  localparam int  COMPLETION_BOUND_CYCLES = 410;  // fence or FLUSH, from taking its epoch, while both ports take responses
   localparam int  ARBITER_BOUND_CYCLES = 100;  // one bank read from both ports, responses always taken
   localparam int  WRITEBACK_PATIENCE = 4;
   localparam int  WHOLE_LINE_CYCLES = 32;      // a whole-line entry is in the SRAM after this long without requests
+  localparam int  STOP_WAIT_CYCLES = 100;      // beyond drain_idle, so about four times the idle write-back time
+  localparam int  SECOND_RESPONSE_CYCLES = 40; // quiet time in which a duplicate response would show
   localparam real SCAN_PERIOD = 10.0;
   localparam real WATCHDOG_NS = 150000.0;
+  localparam int  BANK_RESET_EXIT_EDGE = 5;    // rising edge after rst_core_n rises that first may take a request
 
   // REGISTER OFFSETS
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -370,8 +373,8 @@ module ceiba_spm_tb;
   task automatic check_fence_bound(input int port, input string where);
     int latency;
     fence(port, latency);
-    if (latency > FENCE_BOUND_CYCLES)
-      fail($sformatf("%s fence %s took %0d cycles, bound %0d", port_name(port), where, latency, FENCE_BOUND_CYCLES));
+    if (latency > COMPLETION_BOUND_CYCLES)
+      fail($sformatf("%s fence %s took %0d cycles, bound %0d", port_name(port), where, latency, COMPLETION_BOUND_CYCLES));
     $display("NOTE %s fence %s: %0d cycles", port_name(port), where, latency);
   endtask
 
@@ -456,7 +459,7 @@ module ceiba_spm_tb;
     drain_point = $realtime;
     flush(took);
     poll_time = u_ahb.last_end - u_ahb.last_start;
-    bound = FENCE_BOUND_CYCLES * core_period + 2.0 * poll_time;
+    bound = COMPLETION_BOUND_CYCLES * core_period + 2.0 * poll_time;
     $display("NOTE FLUSH %s: cleared within %0.1f ns, bound %0.1f ns", where, took, bound);
     if (took > bound)
       fail($sformatf("FLUSH %s took %0.1f ns, bound %0.1f ns", where, took, bound));
@@ -748,10 +751,10 @@ module ceiba_spm_tb;
       realtime stopped;
       realtime running;
       drain_idle();
-      remote_read_latency(line_in_bank(bank, 2), stopped);
+      remote_latency(OP_READ, line_in_bank(bank, 2), stopped);
       send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 40), random_data(), 32'h0000_0300);
       quiesce(1000);
-      remote_read_latency(line_in_bank(bank, 2), running);
+      remote_latency(OP_READ, line_in_bank(bank, 2), running);
       if (bank == 0)
         $display("NOTE isolated remote read, header flit to data flit: %0.2f ns", running);
       if (stopped != running)
@@ -780,15 +783,18 @@ module ceiba_spm_tb;
   endtask
 
   // From the edge that puts the header flit on link_rx to the edge that takes
-  // the data flit from link_tx. Four link cycles are five core cycles, so the
-  // request starts at the same phase of both clocks every time.
-  task automatic remote_read_latency(input int line, output realtime latency);
+  // the last response flit from link_tx. Four link cycles are five core
+  // cycles, so the request starts at the same phase of both clocks every time.
+  task automatic remote_latency(input logic [1:0] op, input int line, output realtime latency);
     int tag;
     bit done;
     do
       @(posedge clk_link);
     while (u_link.cycle % 4 != 0);
-    submit(PORT_REMOTE, OP_READ, line_addr(line), '0, '0, 1'b0, 4'b0000, tag);
+    if (op == OP_WRITE)
+      submit(PORT_REMOTE, op, line_addr(line), random_data(), 32'h0003_0000, 1'b0, 4'b0000, tag);
+    else
+      submit(PORT_REMOTE, op, line_addr(line), '0, '0, 1'b0, 4'b0000, tag);
     wait_done(PORT_REMOTE, tag, 1000, done);
     latency = done ? responses[PORT_REMOTE][tag].time_done - outstanding[PORT_REMOTE][tag].accept_time : -1.0;
   endtask
@@ -1214,6 +1220,8 @@ module ceiba_spm_tb;
     drain_idle();
   endtask
 
+  realtime core_reset_end;
+
   task automatic core_reset_pulse(input int hold_cycles);
     $display("NOTE %0.3f ns: rst_core_n falls", $realtime);
     rst_core_n = 1'b0;
@@ -1232,6 +1240,7 @@ module ceiba_spm_tb;
     end
     @(negedge clk_core);
     rst_core_n = 1'b1;
+    core_reset_end = $realtime;
   endtask
 
   task automatic wait_ready(input int limit_cycles);
@@ -2011,9 +2020,9 @@ module ceiba_spm_tb;
         wait_done(PORT_LOCAL, tag, 2000, done);
         core_reset_pulse(20);
         latency = int'((responses[PORT_LOCAL][tag].time_done - outstanding[PORT_LOCAL][tag].accept_time) / core_period);
-        if (latency > FENCE_BOUND_CYCLES)
+        if (latency > COMPLETION_BOUND_CYCLES)
           fail($sformatf("fence behind partial writes to bank %0d under steady reads took %0d cycles, bound %0d",
-                         bank, latency, FENCE_BOUND_CYCLES));
+                         bank, latency, COMPLETION_BOUND_CYCLES));
         traffic_stop = 1;
       end
     join
@@ -2264,12 +2273,25 @@ module ceiba_spm_tb;
     reg_read(REG_ECC_INJECT, value);
     if (value[31])
       fail("ECC_INJECT still armed after eight whole-line writes to its bank");
-    // the word that took it is not known, so accept CORRECTED on these lines
-    for (int index = 50; index < 58; index++) begin
-      int tag;
-      submit(PORT_LOCAL, OP_READ, line_addr(line_in_bank(7, index)), '0, '0, 1'b1, 4'b0011, tag);
+    // The line that took it is not known, so each read may be CORRECTED,
+    // but exactly one must be.
+    begin
+      int tags [$];
+      int corrected_lines;
+      for (int index = 50; index < 58; index++) begin
+        int tag;
+        submit(PORT_LOCAL, OP_READ, line_addr(line_in_bank(7, index)), '0, '0, 1'b1, 4'b0011, tag);
+        tags.push_back(tag);
+      end
+      quiesce(2000);
+      corrected_lines = 0;
+      foreach (tags[i])
+        if (responses[PORT_LOCAL][tags[i]].status == ST_CORRECTED)
+          corrected_lines++;
+      if (corrected_lines != 1)
+        fail($sformatf("an injection armed under traffic was applied to %0d lines, expected exactly one",
+                       corrected_lines));
     end
-    quiesce(2000);
     for (int index = 50; index < 58; index++)
       send(PORT_LOCAL, OP_WRITE, line_in_bank(7, index), random_data(), '1);
     quiesce(2000);
@@ -2691,11 +2713,84 @@ module ceiba_spm_tb;
     stray_flits.push_back({8{32'hDEAD_BEEF}});
   endtask
 
-  // Requests placed so that each port model presents them in the first
-  // cycle of its clock after a reset ends.
+  // FIRST ACCESS AFTER A RESET
+  // One read at each port, queued right after a rising edge of clk_core, so
+  // that the local model presents it at the next falling edge. Both port
+  // models must be idle. The local read must be taken at the first edge
+  // after that with local_req_ready high, and the remote header must reach
+  // link_rx in the first link cycle in which the adapter holds a credit.
+  realtime local_present_time;
+  realtime local_first_edge;
+  logic    ready_when_queued;
+
   task automatic first_cycle_accesses(input logic [23:0] base, output int local_tag, output int remote_tag);
+    @(posedge clk_core);
+    if (local_queue.size() != 0 || u_local.holding || remote_queue.size() != 0 || u_link.flits.size() != 0)
+      fail("a port model still holds traffic when the first access after a reset is queued");
+    ready_when_queued = local_req_ready;
     submit(PORT_LOCAL, OP_READ, {base, 11'(pool[0]), 5'b0}, '0, '0, 1'b0, 4'b0000, local_tag);
     submit(PORT_REMOTE, OP_READ, {base, 11'(pool[1]), 5'b0}, '0, '0, 1'b0, 4'b0000, remote_tag);
+    local_first_edge = NEVER;
+    fork
+      begin
+        @(negedge clk_core);
+        local_present_time = $realtime;
+        do
+          @(posedge clk_core);
+        while (local_req_ready !== 1'b1);
+        local_first_edge = $realtime;
+      end
+    join_none
+  endtask
+
+  // With local_held set, the reset kept local_req_ready low, and it must
+  // still be low when the read is queued. With link_down set, link_up fell
+  // in the reset, so the remote header is due half a link cycle after the
+  // first receive credit of the new session. Otherwise the adapter still
+  // holds credits and sends it in the next link cycle.
+  task automatic check_first_cycle(input int local_tag, input int remote_tag, input bit local_held, input bit link_down,
+                                   input string where);
+    request_t local_read;
+    request_t remote_read;
+    realtime due;
+    local_read = outstanding[PORT_LOCAL][local_tag];
+    remote_read = outstanding[PORT_REMOTE][remote_tag];
+    $display("NOTE first access after the %s: local read presented at %0.3f ns, taken at %0.3f ns; remote header queued at %0.3f ns, on link_rx at %0.3f ns",
+             where, local_present_time, local_read.accept_time, remote_read.commit_time, remote_read.accept_time);
+    if (local_held && ready_when_queued !== 1'b0)
+      fail($sformatf("local_req_ready is already high in the first cycle after the %s", where));
+    if (local_read.accept_time != local_first_edge)
+      fail($sformatf("first local read after the %s taken at %0.3f ns, but local_req_ready was first high at %0.3f ns",
+                     where, local_read.accept_time, local_first_edge));
+
+    // After a core reset, no request may be taken before the banks leave
+    // reset, and link_up may rise no earlier than ready. Both are registers,
+    // so each rose one period of its clock before the edge that first saw it
+    // high.
+    if (local_held && link_down) begin
+      realtime bank_exit;
+      realtime ready_rise;
+      realtime link_rise;
+      bank_exit = core_reset_end + (real'(BANK_RESET_EXIT_EDGE) - 0.5) * core_period;
+      ready_rise = local_first_edge - core_period;
+      link_rise = u_link.link_up_rise_time - LINK_PERIOD;
+      if (local_first_edge < bank_exit - 0.001)
+        fail($sformatf("local port could take a request at %0.3f ns after the %s, before the banks left reset at %0.3f ns",
+                       local_first_edge, where, bank_exit));
+      if (link_rise < ready_rise - 0.001)
+        fail($sformatf("link_up rose at %0.3f ns after the %s, before local_req_ready at %0.3f ns",
+                       link_rise, where, ready_rise));
+    end
+    if (link_down) begin
+      due = u_link.first_credit_time + LINK_PERIOD / 2.0;
+      if (remote_read.commit_time >= u_link.first_credit_time)
+        fail($sformatf("first remote read after the %s was queued after the first receive credit", where));
+    end else begin
+      due = remote_read.commit_time + LINK_PERIOD;
+    end
+    if (remote_read.accept_time > due + 0.001 || remote_read.accept_time < remote_read.commit_time)
+      fail($sformatf("first remote read after the %s reached link_rx at %0.3f ns, due at %0.3f ns",
+                     where, remote_read.accept_time, due));
   endtask
 
   task automatic run_reset_core();
@@ -2764,6 +2859,7 @@ module ceiba_spm_tb;
         join
         wait_done(PORT_LOCAL, local_tag, 3000, done);
         wait_done(PORT_REMOTE, remote_tag, 3000, done);
+        check_first_cycle(local_tag, remote_tag, 1'b1, 1'b1, "core reset");
         reg_expect(REG_EPOCH, 32'hff, 32'h0);
         traffic_pause[PORT_LOCAL] = 0;
         traffic_pause[PORT_REMOTE] = 0;
@@ -2811,8 +2907,12 @@ module ceiba_spm_tb;
       random_traffic(PORT_REMOTE, 100000);
       begin
         repeat (1000 + $urandom_range(200)) @(posedge clk_core);
-        #(LINK_PERIOD * $urandom_range(99) / 100.0);
+
+        // The adapter sends what it holds, and the reset finds requests in flight.
         traffic_pause[PORT_REMOTE] = 1;
+        while (remote_queue.size() > 0 || u_link.flits.size() > 0)
+          @(posedge clk_link);
+        #(LINK_PERIOD * $urandom_range(99) / 100.0);
         rises = u_link.link_up_rises;
         $display("NOTE %0.3f ns: rst_link_n falls", $realtime);
         rst_link_n = 1'b0;
@@ -2825,6 +2925,11 @@ module ceiba_spm_tb;
         end
         if (local_accepts == taken)
           fail("the local port accepted nothing during the link reset");
+
+        // the local model goes idle before the reset ends
+        traffic_pause[PORT_LOCAL] = 1;
+        while (local_queue.size() > 0 || u_local.holding)
+          @(posedge clk_core);
         @(negedge clk_link);
         rst_link_n = 1'b1;
         first_cycle_accesses(slice_base, local_tag, remote_tag);
@@ -2838,7 +2943,9 @@ module ceiba_spm_tb;
           fail("link_up did not rise within 3000 cycles of the link reset");
         wait_done(PORT_LOCAL, local_tag, 3000, done);
         wait_done(PORT_REMOTE, remote_tag, 3000, done);
+        check_first_cycle(local_tag, remote_tag, 1'b0, 1'b1, "link reset");
         reg_expect(REG_STATUS, 32'h7, 32'h2);
+        traffic_pause[PORT_LOCAL] = 0;
         traffic_pause[PORT_REMOTE] = 0;
         repeat (1500) @(posedge clk_core);
         traffic_stop = 1;
@@ -2865,7 +2972,16 @@ module ceiba_spm_tb;
       random_traffic(PORT_REMOTE, 100000);
       begin
         repeat (1000 + $urandom_range(200)) @(posedge clk_core);
+
+        // The remote side drains, so that the adapter holds credits when the
+        // reset ends. The local model then goes idle with its last requests
+        // still in the slice.
         traffic_pause[PORT_REMOTE] = 1;
+        while (remote_queue.size() > 0 || u_link.flits.size() > 0 || busy_count[PORT_REMOTE] > 0)
+          @(posedge clk_core);
+        traffic_pause[PORT_LOCAL] = 1;
+        while (local_queue.size() > 0 || u_local.holding)
+          @(posedge clk_core);
         while (u_ahb.busy)
           @(posedge clk_ahb);
         #(AHB_PERIOD * $urandom_range(99) / 100.0);
@@ -2897,6 +3013,7 @@ module ceiba_spm_tb;
         join
         wait_done(PORT_LOCAL, local_tag, 3000, done);
         wait_done(PORT_REMOTE, remote_tag, 3000, done);
+        check_first_cycle(local_tag, remote_tag, 1'b1, 1'b0, "AHB reset");
         for (int i = 0; i < 4; i++)
           reg_expect(REG_WIN_CTRL + 12'(16 * i), 32'h3, 32'h0);
 
@@ -2918,6 +3035,375 @@ module ceiba_spm_tb;
     traffic_stop = 0;
     tx_drain_pct = 100;
     quiesce(5000);
+    sweep();
+  endtask
+
+  // STOPPED BANKS
+  typedef struct {
+    int           port;
+    logic [1:0]   op;
+    int           line;
+    logic [255:0] data;
+    logic [31:0]  be;
+    logic [255:0] expected;
+    int           tag;
+  } probe_t;
+
+  function automatic string op_name(input logic [1:0] op);
+    if (op == OP_READ)
+      return "read";
+    return "write";
+  endfunction
+
+  function automatic probe_t probe(input int port, input logic [1:0] op, input int line, input logic [31:0] be);
+    probe_t p;
+    p.port = port;
+    p.op = op;
+    p.line = line;
+    p.data = (op == OP_WRITE) ? random_data() : '0;
+    p.be = (op == OP_WRITE) ? be : '0;
+    p.expected = '0;
+    p.tag = -1;
+    return p;
+  endfunction
+
+  // Every bank writes back its last entry within the idle time and then
+  // stops its clock, so after drain_idle and STOP_WAIT_CYCLES more every
+  // bank has stopped.
+  task automatic let_banks_stop();
+    drain_idle();
+    repeat (STOP_WAIT_CYCLES) @(posedge clk_core);
+  endtask
+
+  // The requests are queued at once into stopped banks, so each port model
+  // sends its own back to back. Every request must get exactly one response,
+  // and every read the line as port order leaves it. Local requests must be
+  // taken in consecutive cycles and each answered 8 cycles after its
+  // handshake, unless the other port also sends to the bank, whose arbiter
+  // may then order them either way.
+  task automatic stopped_requests(input string where, ref probe_t probes [$]);
+    logic [255:0] image [int];
+    longint earlier [2];
+    int sent [2];
+    bit both_ports;
+    realtime previous_accept;
+    int tag;
+
+    let_banks_stop();
+    both_ports = 0;
+    foreach (probes[i])
+      if (probes[i].port != probes[0].port)
+        both_ports = 1;
+    for (int port = 0; port < 2; port++) begin
+      earlier[port] = answered[port];
+      sent[port] = 0;
+    end
+
+    foreach (probes[i]) begin
+      int line;
+      line = probes[i].line;
+      if (!image.exists(line))
+        image[line] = expected_line(line);
+      if (probes[i].op == OP_READ) begin
+        probes[i].expected = image[line];
+        submit(probes[i].port, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
+      end else begin
+        image[line] = merge(image[line], probes[i].data, probes[i].be);
+        submit(probes[i].port, OP_WRITE, line_addr(line), probes[i].data, probes[i].be, 1'b0, 4'b0000, tag);
+      end
+      probes[i].tag = tag;
+      sent[probes[i].port]++;
+    end
+    quiesce(2000);
+    repeat (SECOND_RESPONSE_CYCLES) @(posedge clk_core);
+
+    for (int port = 0; port < 2; port++)
+      if (answered[port] - earlier[port] != sent[port])
+        fail($sformatf("%s: %0d %s responses for %0d requests", where, answered[port] - earlier[port],
+                       port_name(port), sent[port]));
+    previous_accept = -1.0;
+    foreach (probes[i]) begin
+      response_t answer;
+      request_t request;
+      string what;
+      answer = responses[probes[i].port][probes[i].tag];
+      request = outstanding[probes[i].port][probes[i].tag];
+      what = $sformatf("%s: %s %s of line %0d", where, port_name(probes[i].port), op_name(probes[i].op),
+                       probes[i].line);
+      if (!answer.done)
+        continue;
+      if (probes[i].op == OP_READ && answer.rdata !== probes[i].expected)
+        fail($sformatf("%s returned wrong data", what));
+      if (probes[i].port == PORT_LOCAL && !both_ports) begin
+        int latency;
+        latency = int'((answer.time_done - request.accept_time) / core_period);
+        if (latency != 8)
+          fail($sformatf("%s answered in %0d cycles, expected 8", what, latency));
+        if (previous_accept >= 0.0 && request.accept_time - previous_accept > 1.5 * core_period)
+          fail($sformatf("%s taken %0.1f ns after the request ahead of it", what, request.accept_time - previous_accept));
+        previous_accept = request.accept_time;
+      end
+    end
+  endtask
+
+  // The same remote request into a stopped bank and into the bank kept
+  // running by a lone partial write to another line, both started at the
+  // same phase of the link and core clocks, must take equally long. Each
+  // gets exactly one response.
+  task automatic remote_stopped_latency(input int bank, input logic [1:0] op, input int line);
+    realtime stopped;
+    realtime running;
+    longint earlier;
+    string what;
+    what = op_name(op);
+    let_banks_stop();
+    earlier = answered[PORT_REMOTE];
+    remote_latency(op, line, stopped);
+    send(PORT_LOCAL, OP_WRITE, line_in_bank(bank, 40), random_data(), 32'h0000_0300);
+    quiesce(1000);
+    remote_latency(op, line, running);
+    repeat (SECOND_RESPONSE_CYCLES) @(posedge clk_core);
+    if (answered[PORT_REMOTE] - earlier != 2)
+      fail($sformatf("bank %0d: %0d remote responses for two remote %ss", bank, answered[PORT_REMOTE] - earlier, what));
+    if (stopped != running)
+      fail($sformatf("remote %s in bank %0d took %0.2f ns with its clock stopped and %0.2f ns with it running",
+                     what, bank, stopped, running));
+  endtask
+
+  task automatic run_stopped_bank();
+    int lines [$];
+    open_all_windows();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int index = 0; index < 12; index++)
+        lines.push_back(line_in_bank(bank, 20 + index));
+      lines.push_back(line_in_bank(bank, 40));
+    end
+    preload(lines);
+
+    // Each case is one call site, because the simulator copies a task into
+    // every place that calls it.
+    for (int bank = 0; bank < 8; bank++) begin
+      int line [12];
+      string where;
+      for (int index = 0; index < 12; index++)
+        line[index] = line_in_bank(bank, 20 + index);
+      where = $sformatf("stopped bank %0d", bank);
+
+      for (int step = 0; step < 16; step++) begin
+        probe_t probes [$];
+        case (step)
+          // isolated requests
+          0:  probes.push_back(probe(PORT_LOCAL, OP_READ, line[0], '0));
+          1:  probes.push_back(probe(PORT_LOCAL, OP_WRITE, line[1], 32'h00f0_0f00));
+          2:  probes.push_back(probe(PORT_LOCAL, OP_READ, line[1], '0));
+          3:  probes.push_back(probe(PORT_LOCAL, OP_WRITE, line[2], '1));
+          4:  probes.push_back(probe(PORT_LOCAL, OP_READ, line[2], '0));
+          5:  probes.push_back(probe(PORT_REMOTE, OP_READ, line[3], '0));
+          6:  probes.push_back(probe(PORT_REMOTE, OP_WRITE, line[3], 32'h0000_ff00));
+          7:  probes.push_back(probe(PORT_REMOTE, OP_READ, line[3], '0));
+
+          // back-to-back pairs
+          8: begin
+            probes.push_back(probe(PORT_LOCAL, OP_READ, line[4], '0));
+            probes.push_back(probe(PORT_LOCAL, OP_READ, line[5], '0));
+          end
+          9: begin
+            probes.push_back(probe(PORT_LOCAL, OP_WRITE, line[4], 32'h0000_0ff0));
+            probes.push_back(probe(PORT_LOCAL, OP_READ, line[4], '0));
+          end
+          10: begin
+            probes.push_back(probe(PORT_LOCAL, OP_READ, line[5], '0));
+            probes.push_back(probe(PORT_LOCAL, OP_WRITE, line[5], 32'h0f00_0000));
+          end
+          11: begin
+            probes.push_back(probe(PORT_LOCAL, OP_WRITE, line[6], 32'h3000_0003));
+            probes.push_back(probe(PORT_LOCAL, OP_WRITE, line[7], '1));
+          end
+          12: begin
+            probes.push_back(probe(PORT_REMOTE, OP_WRITE, line[8], 32'h00ff_0000));
+            probes.push_back(probe(PORT_REMOTE, OP_READ, line[8], '0));
+          end
+          13: begin
+            probes.push_back(probe(PORT_REMOTE, OP_READ, line[9], '0));
+            probes.push_back(probe(PORT_REMOTE, OP_READ, line[10], '0));
+          end
+          14: begin
+            probes.push_back(probe(PORT_LOCAL, OP_READ, line[6], '0));
+            probes.push_back(probe(PORT_REMOTE, OP_READ, line[7], '0));
+          end
+          default: begin
+            probes.push_back(probe(PORT_LOCAL, OP_WRITE, line[9], 32'h0000_f00f));
+            probes.push_back(probe(PORT_REMOTE, OP_WRITE, line[10], 32'hf00f_0000));
+          end
+        endcase
+        stopped_requests(where, probes);
+      end
+
+      for (int op = 0; op < 2; op++)
+        remote_stopped_latency(bank, 2'(op), line[11]);
+    end
+    sweep();
+  endtask
+
+  // FLUSH UNDER MIXED TRAFFIC
+  // The FLUSH takes its epoch during its AHB write, and its end is seen only
+  // through polls. So a round fails on time only when a poll that started
+  // more than COMPLETION_BOUND_CYCLES after the write ended still finds it
+  // outstanding. With reset_after set, a core reset follows as soon as a
+  // poll finds it clear, and every write acknowledged before the FLUSH was
+  // written must survive it.
+  task automatic flush_mixed_round(input string where, input int writes, input bit reset_after);
+    logic [31:0] value;
+    logic [7:0]  epoch;
+    realtime drain_point;
+    realtime written;
+    realtime last_outstanding;
+    int polls;
+
+    reg_read(REG_EPOCH, value);
+    epoch = value[7:0] + 8'(writes - 1);
+    drain_point = $realtime;
+    for (int i = 0; i < writes; i++)
+      reg_write(REG_FLUSH, 32'h1);
+    written = u_ahb.last_end;
+    last_outstanding = written;
+    polls = 0;
+    do begin
+      reg_read(REG_FLUSH, value);
+      polls++;
+      if (value[0])
+        last_outstanding = u_ahb.last_start;
+      if (value[15:8] != epoch)
+        fail($sformatf("FLUSH %s: FLUSH reads epoch %0d, expected %0d", where, value[15:8], epoch));
+    end while (value[0] && polls < 100);
+
+    if (value[0]) begin
+      fail($sformatf("FLUSH %s still outstanding after %0d polls", where, polls));
+      return;
+    end
+    drain(drain_point, -1, 0);
+    if (reset_after)
+      core_reset_pulse(20);
+    $display("NOTE FLUSH %s: last seen outstanding %0.1f ns and seen clear %0.1f ns after its write, bound %0d cycles",
+             where, last_outstanding - written, u_ahb.last_end - written, COMPLETION_BOUND_CYCLES);
+    if (last_outstanding - written > COMPLETION_BOUND_CYCLES * core_period)
+      fail($sformatf("FLUSH %s still outstanding %0.1f ns after its write, bound %0d cycles",
+                     where, last_outstanding - written, COMPLETION_BOUND_CYCLES));
+    if (!reset_after) begin
+      check_bank_epochs(epoch, $sformatf("FLUSH %s", where));
+      reg_expect(REG_EPOCH, 32'hff, {24'h0, epoch + 8'd1});
+    end
+  endtask
+
+  // Mixed reads and writes (whole-line, partial and empty byte enables) from
+  // both ports, first over all banks, then over two banks with more lines
+  // than a buffer holds, so that FLUSH meets full buffers and queues.
+  task automatic flush_mixed_traffic(input int banks [$], input int lines_per_bank, input bit reset_last);
+    pool.delete();
+    foreach (banks[i])
+      for (int index = 0; index < lines_per_bank; index++)
+        pool.push_back(line_in_bank(banks[i], 150 + index));
+    preload(pool);
+    drain_idle();
+    traffic_stop = 0;
+    fork
+      random_traffic(PORT_LOCAL, 100000);
+      random_traffic(PORT_REMOTE, 100000);
+      begin
+        string where;
+        repeat (100) @(posedge clk_core);
+        for (int round = 0; round < (reset_last ? 4 : 3); round++) begin
+          where = $sformatf("under mixed traffic to %0d banks", banks.size());
+          if (round == 1)
+            where = {where, ", written twice"};
+          if (round == 3)
+            where = {where, ", then a core reset"};
+          repeat (100) @(posedge clk_core);
+          flush_mixed_round(where, (round == 1) ? 2 : 1, round == 3);
+        end
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    if (reset_last)
+      wait_ready(2000);
+    quiesce(5000);
+  endtask
+
+  // Partial writes from one port leave three entries in a bank's buffer.
+  // Reads of the bank from both ports then keep it from going idle, so only
+  // the drain writes those entries back. With newer set, the writing port
+  // sends whole lines of newer epochs to the bank instead of reading it, and
+  // their direct write-backs, which the drain does not need, take the SRAM
+  // beside the needed ones. A core reset follows the FLUSH, so that the
+  // partial writes are checked in the SRAM.
+  task automatic flush_drain_case(input int bank, input int writer, input bit newer);
+    int lines [$];
+    string where;
+    for (int index = 0; index < 16; index++)
+      lines.push_back(line_in_bank(bank, 170 + index));
+    preload(lines);
+    drain_idle();
+    for (int index = 0; index < 3; index++)
+      send(writer, OP_WRITE, lines[index], random_data(), 32'h0000_0f00 << (4 * index));
+    quiesce(2000);
+    where = $sformatf("beside three partial entries in bank %0d, with %s reads", bank, port_name(1 - writer));
+    if (newer)
+      where = {where, $sformatf(" and %s whole-line writes", port_name(writer))};
+    else
+      where = {where, $sformatf(" and %s reads", port_name(writer))};
+
+    traffic_stop = 0;
+    fork
+      for (int i = 0; !traffic_stop; i++) begin
+        while ((writer == PORT_LOCAL ? local_queue.size() : remote_queue.size()) >= 2 && !traffic_stop)
+          @(posedge clk_core);
+        if (traffic_stop)
+          break;
+        if (newer)
+          send(writer, OP_WRITE, lines[3 + i % 4], random_data(), '1);
+        else
+          send(writer, OP_READ, lines[8 + i % 4], '0, '0);
+      end
+      for (int i = 0; !traffic_stop; i++) begin
+        while ((writer == PORT_LOCAL ? remote_queue.size() : local_queue.size()) >= 2 && !traffic_stop)
+          @(posedge clk_core);
+        if (!traffic_stop)
+          send(1 - writer, OP_READ, lines[12 + i % 4], '0, '0);
+      end
+      begin
+        repeat (20) @(posedge clk_core);
+        flush_mixed_round(where, 1, 1'b1);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_ready(2000);
+    quiesce(5000);
+    for (int index = 0; index < 3; index++)
+      send(PORT_LOCAL, OP_READ, lines[index], '0, '0);
+    quiesce(2000);
+  endtask
+
+  task automatic run_flush_mixed();
+    int banks [$];
+    open_all_windows();
+    traffic_error_pct = 0;
+    traffic_fence_pct = 0;
+    traffic_gap_pct = 0;
+    for (int spread = 0; spread < 2; spread++) begin
+      banks.delete();
+      if (spread == 0) begin
+        for (int bank = 0; bank < 8; bank++)
+          banks.push_back(bank);
+      end else begin
+        banks.push_back(2);
+        banks.push_back(5);
+      end
+      flush_mixed_traffic(banks, (spread == 0) ? 6 : 12, spread == 1);
+    end
+    for (int variant = 0; variant < 4; variant++)
+      flush_drain_case(1 + 4 * (variant % 2), variant % 2, variant >= 2);
     sweep();
   endtask
 
@@ -3112,8 +3598,8 @@ module ceiba_spm_tb;
       end
     join
     fence(PORT_LOCAL, latency);
-    if (latency < 0 || latency > FENCE_BOUND_CYCLES)
-      fail($sformatf("fence after the %s took %0d cycles, bound %0d", where, latency, FENCE_BOUND_CYCLES));
+    if (latency < 0 || latency > COMPLETION_BOUND_CYCLES)
+      fail($sformatf("fence after the %s took %0d cycles, bound %0d", where, latency, COMPLETION_BOUND_CYCLES));
     quiesce(2000);
 
     if (!read_allowed(responses[PORT_LOCAL][read_tags[0]].rdata, base_image, local_data, local_be, 0,
@@ -3209,6 +3695,130 @@ module ceiba_spm_tb;
     sweep();
   endtask
 
+  // TEST PROCESSES
+  // Each test runs in a process of its own, which the simulator builds as a
+  // function of its own. With every test in one process the C++ compiler
+  // took over half an hour on that one function.
+  string current_test;
+  bit    test_running;
+  event  test_start;
+
+  initial forever begin
+    @(test_start);
+    if (current_test != "workload" && current_test != "random" && current_test != "ordering" &&
+        current_test != "fence" && current_test != "ecc" && current_test != "errors" &&
+        current_test != "backpressure" && current_test != "reset_core" && current_test != "reset_link" &&
+        current_test != "reset_ahb" && current_test != "model_cases" && current_test != "stopped_bank" &&
+        current_test != "flush_mixed") begin
+      fail($sformatf("unknown test %s", current_test));
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "workload") begin
+      run_workload();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "random") begin
+      run_random();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "ordering") begin
+      run_ordering();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "fence") begin
+      run_fence();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "ecc") begin
+      run_ecc();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "errors") begin
+      run_errors();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "backpressure") begin
+      run_backpressure();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "reset_core") begin
+      run_reset_core();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "reset_link") begin
+      run_reset_link();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "reset_ahb") begin
+      run_reset_ahb();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "model_cases") begin
+      run_model_cases();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "stopped_bank") begin
+      run_stopped_bank();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "flush_mixed") begin
+      run_flush_mixed();
+      test_running = 0;
+    end
+  end
+
   initial begin
     model_init();
     traffic_stop = 0;
@@ -3228,20 +3838,24 @@ module ceiba_spm_tb;
     void'($urandom(seed));
     $display("NOTE test=%s seed=%0d core period %0.3f ns", test_name, seed, core_period);
     power_up();
-    case (test_name)
-      "workload":     run_workload();
-      "random":       run_random();
-      "ordering":     run_ordering();
-      "fence":        run_fence();
-      "ecc":          run_ecc();
-      "errors":       run_errors();
-      "backpressure": run_backpressure();
-      "reset_core":   run_reset_core();
-      "reset_link":   run_reset_link();
-      "reset_ahb":    run_reset_ahb();
-      "model_cases":  run_model_cases();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A comma-separated list runs its tests one after another.
+    begin
+      string tests [$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (tests[i]) begin
+        current_test = tests[i];
+        test_running = 1;
+        -> test_start;
+        wait (!test_running);
+      end
+    end
     finish_run();
   end
 

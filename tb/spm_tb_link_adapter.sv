@@ -44,6 +44,7 @@ module spm_tb_link_adapter (
 
   int         link_up_rises;
   realtime    link_up_rise_time;
+  realtime    first_credit_time;   // first receive credit after the last rise
   int         credits_since_rise;
   int         falls;
   int         falls_with_credit;   // a transmit credit still on the wire at the fall
@@ -62,6 +63,7 @@ module spm_tb_link_adapter (
     low_cycles = 0;
     want_data = 0;
     link_up_rises = 0;
+    first_credit_time = 0.0;
     credits_since_rise = 0;
     falls = 0;
     falls_with_credit = 0;
@@ -184,6 +186,8 @@ module spm_tb_link_adapter (
     if (up && link_rx_credit === 1'b1) begin
       send_credits++;
       credits_since_rise++;
+      if (credits_since_rise == 1)
+        first_credit_time = $realtime;
       if (checks_on && send_credits + session_flits_on_wire() > RECEIVE_CREDITS)
         fail($sformatf("link_rx_credit leaves %0d receive credits outstanding", send_credits + session_flits_on_wire()));
     end

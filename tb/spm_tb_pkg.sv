@@ -161,6 +161,7 @@ package spm_tb_pkg;
   int        next_tag    [2];
   int        busy_count  [2];
   longint    next_seq;
+  longint    answered    [2];   // responses seen per port
 
   // Flits that the adapter sends while link_up is low, which the slice
   // must ignore.
@@ -275,6 +276,7 @@ package spm_tb_pkg;
       for (int port = 0; port < 2; port++) begin
         next_tag[port] = 0;
         busy_count[port] = 0;
+        answered[port] = 0;
         fence_order[port].delete();
         for (int tag = 0; tag < 256; tag++) begin
           tag_busy[port][tag] = 0;
@@ -569,6 +571,7 @@ package spm_tb_pkg;
       request_t r;
       logic [3:0] allowed;
       realtime late;
+      answered[port]++;
       if (!tag_busy[port][tag]) begin
         fail($sformatf("%s response with tag %0d, op %0d, status %0d and no request outstanding",
                        port_name(port), tag, op, status));
