@@ -55,9 +55,9 @@ top-early-synth: $(TOP_BUILD)/synth.v
 # stage failed earlier tries that stage again, so a broken stage costs its time more than once.
 SIGNOFF_WORK  := build/make-signoff
 SIGNOFF_FLAGS ?= -j 4 --record   # the full runs renew runs/signoff.csv
-SIGNOFF_BUILD := bank-final bank-views \
+SIGNOFF_BUILD := bank-eco bank-final bank-views \
                  top-synth top-floorplan top-pdn top-bumps top-scan top-place \
-                 top-cts top-grt top-route top-final top-views
+                 top-cts top-grt top-route top-eco top-final top-views
 SIGNOFF_JUDGE := signoff-spm_bank signoff-ceiba_spm
 SIGNOFF_OWN   := scan-describe scan-shift scan-entry-check xcheck cell-mix idle-power ir-check \
                  bank-check top-check flat-timing handoff

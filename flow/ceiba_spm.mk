@@ -4,8 +4,8 @@ TOP_ORFS    := $(abspath $(TOP_BUILD)/orfs)
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/ceiba_spm/base
 TOP_CONFIG  := $(abspath flow/ceiba_spm/config.mk)
 
-TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/bank/*.sv sim/fakeram*.sv)
-TOP_SDC := $(wildcard constraints/ceiba_spm/*.sdc)
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/bank/*.sv sim/fakeram*.sv))
+TOP_SDC := $(sort $(wildcard constraints/ceiba_spm/*.sdc))
 TOP_TCL := flow/ceiba_spm/libraries.tcl
 TOP_STAGE_TCL := $(TOP_TCL) flow/ceiba_spm/stage.tcl flow/common/session.tcl flow/common/timing.tcl flow/common/cells.tcl
 
@@ -23,8 +23,19 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_VIEWS)
 TOP_OPENROAD = set -o pipefail; rm -f $@; mkdir -p $(TOP_LOGS); $(TOP_ENV) openroad -exit -no_init -threads 4
 
+# Each stage's result depends on a stamp with the checksums of the stage's inputs, and on
+# nothing else, as in the partition. A stamp is rewritten only when its sums change, and under
+# make -n too (+), so that a dry run lists only the stages that would run. Files in the build
+# folder and the partition views are named without their folder, so that a copied build folder
+# or another copy of the same views rebuilds nothing.
+define top_stamp
+	+@mkdir -p $(TOP_LOGS) $(TOP_BUILD)/reports
+	+@sha256sum $(2) | sed -e 's|  $(TOP_BUILD)/|  |' -e 's|  $(BANK_VIEWS)/|  |' > $(1).new
+	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-scan top-place top-cts top-grt top-route \
-        top-final top-views top-picture top-early top-clean
+        top-eco top-final top-views top-picture top-early top-clean FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -35,10 +46,14 @@ top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/routed.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.gds
 
 # SYNTHESIS
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) flow/ceiba_spm/config.mk flow/ceiba_spm/drop_block_parameters.py
+$(TOP_BUILD)/synth.inputs: FORCE
+	$(call top_stamp,$@,$(TOP_RTL) $(TOP_SDC) flow/ceiba_spm/config.mk flow/ceiba_spm/drop_block_parameters.py)
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	mkdir -p $(TOP_LOGS)
 	rm -f $(TOP_RESULTS)/1_*
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) \
@@ -52,36 +67,88 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) flow/ceiba_spm/config.mk flow/ceiba_
 # other views must have built them.
 
 # OWN STAGES
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BANK_LEF) $(TOP_BANK_LIBS) flow/ceiba_spm/floorplan.tcl $(TOP_TCL) $(TOP_SDC)
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_BANK_LEF) $(TOP_BANK_LIBS) FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/synth.v $(TOP_BANK_LEF) $(TOP_BANK_LIBS) $(TOP_TCL) $(TOP_SDC) \
+	  flow/ceiba_spm/floorplan.tcl)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/floorplan.tcl 2>&1 | tee $(TOP_LOGS)/floorplan.log
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/ceiba_spm/pdn.tcl $(TOP_TCL)
+$(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/floorplan.odb FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/floorplan.odb flow/ceiba_spm/pdn.tcl)
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/pdn.tcl 2>&1 | tee $(TOP_LOGS)/pdn.log
 
 # The bump sources for sign-off follow the die and the M9 straps.
-signoff/ceiba_spm.bumps.toml: $(TOP_BUILD)/pdn.odb flow/ceiba_spm/bumps.tcl
+$(TOP_BUILD)/bumps.inputs: $(TOP_BUILD)/pdn.odb FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/pdn.odb flow/ceiba_spm/bumps.tcl)
+
+signoff/ceiba_spm.bumps.toml: $(TOP_BUILD)/bumps.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/bumps.tcl 2>&1 | tee $(TOP_LOGS)/bumps.log
 
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb flow/ceiba_spm/scan.tcl $(TOP_TCL) $(TOP_SDC)
+$(TOP_BUILD)/scan.inputs: $(TOP_BUILD)/pdn.odb FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/pdn.odb flow/common/scan.tcl flow/ceiba_spm/scan.tcl)
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/scan.tcl 2>&1 | tee $(TOP_LOGS)/scan.log
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan.odb signoff/ceiba_spm.bumps.toml flow/ceiba_spm/place.tcl $(TOP_TCL) $(TOP_SDC)
+# Placement does not read the bump file. It is built first so that a placed top always has its
+# bumps for sign-off.
+$(TOP_BUILD)/placed.inputs: $(TOP_BUILD)/scan.odb $(TOP_BANK_LIBS) FORCE | signoff/ceiba_spm.bumps.toml
+	$(call top_stamp,$@,$(TOP_BUILD)/scan.odb $(TOP_BANK_LIBS) $(TOP_TCL) flow/common/timing.tcl $(TOP_SDC) \
+	  flow/ceiba_spm/place.tcl)
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/place.tcl 2>&1 | tee $(TOP_LOGS)/place.log
 
 # CLOCK TREE
 # The trees, trunks and balance, then timing repair, each with its own database.
-$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/placed.odb $(TOP_BANK_LIBS) flow/ceiba_spm/cts.tcl $(TOP_STAGE_TCL) $(TOP_SDC)
+$(TOP_BUILD)/cts_tree.inputs: $(TOP_BUILD)/placed.odb $(TOP_BANK_LIBS) FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/placed.odb $(TOP_BANK_LIBS) $(TOP_STAGE_TCL) $(TOP_SDC) flow/ceiba_spm/cts.tcl)
+
+$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/cts_tree.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/cts.tcl 2>&1 | tee $(TOP_LOGS)/cts_tree.log
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_tree.odb flow/ceiba_spm/cts_repair.tcl $(TOP_STAGE_TCL) $(TOP_SDC)
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/cts_tree.odb $(TOP_BANK_LIBS) FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/cts_tree.odb $(TOP_BANK_LIBS) $(TOP_STAGE_TCL) $(TOP_SDC) \
+	  flow/ceiba_spm/cts_repair.tcl)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/cts_repair.tcl 2>&1 | tee $(TOP_LOGS)/cts.log
 
 # ROUTING
-$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/ceiba_spm/global_route.tcl $(TOP_STAGE_TCL) $(TOP_SDC)
+$(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.odb $(TOP_BANK_LIBS) FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/cts.odb $(TOP_BANK_LIBS) $(TOP_STAGE_TCL) $(TOP_SDC) \
+	  flow/ceiba_spm/global_route.tcl)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/global_route.tcl 2>&1 | tee $(TOP_LOGS)/grt.log
 
-$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb flow/ceiba_spm/detail_route.tcl $(TOP_STAGE_TCL)
+$(TOP_BUILD)/routed.inputs: $(TOP_BUILD)/grt.odb FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/grt.odb $(TOP_STAGE_TCL) flow/ceiba_spm/detail_route.tcl)
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/detail_route.tcl 2>&1 | tee $(TOP_LOGS)/route.log
+
+# ECO
+# Repair on the routed database with extracted parasitics, and a detailed route of what it
+# changed. A clean database is copied through. Extraction, repair and the timing of the result
+# are sessions of their own, and the figures before and after are in reports/eco.rpt.
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.odb $(TOP_BANK_LIBS) FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/routed.odb $(TOP_BANK_LIBS) $(TOP_STAGE_TCL) $(TOP_SDC) \
+	  flow/common/eco.tcl flow/ceiba_spm/eco.tcl)
+
+# step, log name
+top_eco = set -o pipefail; $(TOP_ENV) ECO_STEP=$(1) openroad -exit -no_init -threads 4 flow/ceiba_spm/eco.tcl \
+	  2>&1 | tee $(TOP_LOGS)/$(2).log
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
+	rm -f $@ $(TOP_BUILD)/eco.tmp.odb; mkdir -p $(TOP_LOGS)
+	$(call top_eco,extract,eco_extract)
+	$(call top_eco,repair,eco)
+	cmp -s $(TOP_BUILD)/routed.odb $(TOP_BUILD)/eco.tmp.odb || { $(call top_eco,after,eco_after); }
+	mv $(TOP_BUILD)/eco.tmp.odb $@
 
 # FILL, DEF AND GDS
 # The platform's merge as the partition runs it, with the partition's abstract among the LEFs
@@ -92,8 +159,11 @@ $(TOP_BUILD)/layout.env: $(TOP_CONFIG)
 	  print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-GDS_FILES print-KLAYOUT_TECH_FILE \
 	  print-FILL_CELLS print-GDS_ALLOW_EMPTY | sed -e "s/: *\(.*\)/='\1'/" > $@
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/layout.env $(TOP_BANK_LEF) $(BANK_GDS) \
-                        flow/ceiba_spm/final.tcl $(TOP_STAGE_TCL)
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/layout.env $(TOP_BANK_LEF) $(BANK_GDS) FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/layout.env $(TOP_BANK_LEF) $(BANK_GDS) \
+	  $(TOP_STAGE_TCL) flow/ceiba_spm/final.tcl)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.inputs
 	set -a; . $(TOP_BUILD)/layout.env; set +a; \
 	$(TOP_OPENROAD) flow/ceiba_spm/final.tcl 2>&1 | tee $(TOP_LOGS)/final.log
 	set -a; . $(TOP_BUILD)/layout.env; set +a; \
@@ -109,7 +179,17 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/layout.env $(TOP_BA
 # HAND-OFF VIEWS
 # The abstract LEF, the netlist and the SDC files, and for each corner in a session of its
 # own the Liberty model and the SPEF.
-top-views: $(TOP_BUILD)/final.gds flow/ceiba_spm/views.tcl
+TOP_VIEW_FILES := $(addprefix $(TOP_BUILD)/views/,ceiba_spm.lef ceiba_spm.v \
+                  $(foreach mode,func shift capture,ceiba_spm_$(mode).sdc) \
+                  $(foreach corner,slow fast,ceiba_spm_$(corner).lib ceiba_spm_$(corner).spef))
+
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.gds FORCE
+	$(call top_stamp,$@,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(TOP_BANK_LIBS) \
+	  $(TOP_STAGE_TCL) $(TOP_SDC) flow/ceiba_spm/views.tcl)
+
+$(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.inputs
 	for corner in slow fast; do \
 	  $(TOP_ENV) TOP_CORNERS=$$corner openroad -exit -no_init -threads 4 flow/ceiba_spm/views.tcl \
 	    > $(TOP_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/views_$$corner.log; exit 1; }; \

@@ -28,10 +28,11 @@ BANK_OPENROAD = openroad -no_init -threads 4 -exit
 # Each stage's database depends on a stamp that holds the checksums of the stage's inputs, and
 # on nothing else. The stamp is rewritten only when they differ from the last run, so a stage
 # reruns on a change of content and not of time, even when an earlier stage was run again.
+# The stamps are written under make -n too (+), so that a dry run lists only what would run.
 define bank_stamp
-	@mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
-	@sha256sum $(2) > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	+@mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
+	+@sha256sum $(2) > $(1).new
+	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
 # Run one own stage: script, input database, output database, log name, more variables.
@@ -51,7 +52,7 @@ define bank_reports
 endef
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-cts bank-grt bank-route \
-        bank-final bank-abstract bank-views bank-picture bank-check bank-early bank-clean FORCE
+        bank-eco bank-final bank-abstract bank-views bank-picture bank-check bank-early bank-clean FORCE
 
 bank-synth: $(BANK_BUILD)/synth.odb
 bank-floorplan: $(BANK_BUILD)/floorplan.odb
@@ -61,6 +62,7 @@ bank-place: $(BANK_BUILD)/placed.odb
 bank-cts: $(BANK_BUILD)/cts.odb
 bank-grt: $(BANK_BUILD)/grt.odb
 bank-route: $(BANK_BUILD)/routed.odb
+bank-eco: $(BANK_BUILD)/eco.odb
 bank-final: $(BANK_BUILD)/final.gds
 
 # SYNTHESIS
@@ -148,6 +150,24 @@ $(BANK_BUILD)/routed.inputs: $(BANK_BUILD)/grt.odb FORCE
 $(BANK_BUILD)/routed.odb: $(BANK_BUILD)/routed.inputs
 	$(call bank_stage,flow/spm_bank/detail_route.tcl,$(BANK_BUILD)/grt.odb,$@,route)
 
+# ECO
+# Repair on the routed database with extracted parasitics, and a detailed route of what it
+# changed. A clean database is copied through. Extraction, repair and the timing of the result
+# are sessions of their own, and the figures before and after are in eco.rpt.
+$(BANK_BUILD)/eco.inputs: $(BANK_BUILD)/routed.odb $(BANK_BUILD)/layout.env FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/routed.odb $(BANK_BUILD)/layout.env $(BANK_SDC) $(BANK_SESSION) \
+	  flow/common/cells.tcl flow/common/eco.tcl flow/spm_bank/eco.tcl)
+
+# step, log name
+bank_eco = set -a; . $(BANK_BUILD)/layout.env; set +a; \
+	$(call bank_stage,flow/spm_bank/eco.tcl,$(BANK_BUILD)/routed.odb,$(BANK_BUILD)/eco.tmp.odb,$(2),ECO_STEP=$(1))
+
+$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/eco.inputs
+	$(call bank_eco,extract,eco_extract)
+	$(call bank_eco,repair,eco)
+	cmp -s $(BANK_BUILD)/routed.odb $(BANK_BUILD)/eco.tmp.odb || { $(call bank_eco,after,eco_after); }
+	mv $(BANK_BUILD)/eco.tmp.odb $@
+
 # FILL, DEF AND GDS
 # The GDS is the platform's merge as ORFS runs it: the DEF is read through a KLayout technology
 # file with the platform's layer map and LEFs, the cells stay instances, and the kit's cell GDS
@@ -157,13 +177,13 @@ $(BANK_BUILD)/layout.env: $(BANK_CONFIG)
 	$(BANK_ORFS) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-GDS_FILES print-KLAYOUT_TECH_FILE \
 	  print-FILL_CELLS print-GDS_ALLOW_EMPTY print-RCX_RULES | sed -e "s/: *\(.*\)/='\1'/" > $@
 
-$(BANK_BUILD)/final.inputs: $(BANK_BUILD)/routed.odb $(BANK_BUILD)/layout.env FORCE
-	$(call bank_stamp,$@,$(BANK_BUILD)/routed.odb $(BANK_BUILD)/layout.env $(BANK_SESSION) \
+$(BANK_BUILD)/final.inputs: $(BANK_BUILD)/eco.odb $(BANK_BUILD)/layout.env FORCE
+	$(call bank_stamp,$@,$(BANK_BUILD)/eco.odb $(BANK_BUILD)/layout.env $(BANK_SESSION) \
 	  flow/spm_bank/final.tcl)
 
 $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.inputs
 	set -a; . $(BANK_BUILD)/layout.env; set +a; \
-	$(call bank_stage,flow/spm_bank/final.tcl,$(BANK_BUILD)/routed.odb,$(BANK_BUILD)/final.odb,final)
+	$(call bank_stage,flow/spm_bank/final.tcl,$(BANK_BUILD)/eco.odb,$(BANK_BUILD)/final.odb,final)
 	set -a; . $(BANK_BUILD)/layout.env; set +a; \
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE \
 	  --output $(BANK_BUILD)/klayout.lyt --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \

@@ -1,5 +1,5 @@
 source flow/ceiba_spm/stage.tcl
-read_db $build/routed.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

@@ -1,0 +1,27 @@
+source flow/ceiba_spm/stage.tcl
+
+# SETTINGS
+# Setup repair is bounded as in the tree stage, since the response round trip and the register
+# bridge miss for reasons in the RTL and unbounded repair does not end on them. Legalization
+# searches as far as in the earlier stages, for the wire buffers beside the partitions. The
+# incremental global route gets the ten congestion iterations of the global route stage and
+# leaves what overflows to the detailed router: with the stock 50 it had not ended after 18
+# minutes on 6,888 changed nets.
+set eco_step $::env(ECO_STEP)
+set eco_input $build/routed.odb
+set eco_output $build/eco.tmp.odb
+set eco_reports $build/reports
+set eco_sdc $top_sdc
+set eco_rules $platform/rcx_patterns.rules
+set eco_electrical_margin 10
+set eco_setup_margin 10
+set eco_setup_options {-repair_tns 100 -max_passes 3 -max_iterations 20}
+set eco_hold_margin 5
+set eco_displacement {150 60}
+set eco_route_options {-allow_congestion -congestion_iterations 10}
+set eco_route_iterations 12
+
+open_top [expr {$eco_step eq "after" ? $eco_output : $eco_input}]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+source flow/common/eco.tcl

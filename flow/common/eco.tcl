@@ -1,0 +1,293 @@
+set block [ord::get_db_block]
+set routed_spef [file join [file dirname $eco_output] eco_routed.spef]
+set eco_spef [file join [file dirname $eco_output] eco.spef]
+
+# NAME CLASHES
+# A SPEF reader takes a net named like an instance for that instance, and the top's trunk nets
+# are named so. They take the suffix that the final stage gives them, ahead of extraction.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
+# EXTRACTED TIMING
+# The platform's rules hold one model, so one extraction serves both corners. The timer takes
+# the extracted wires only from the SPEF read back, once for each corner.
+proc time_extracted {spef} {
+  global eco_sdc
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  foreach sdc $eco_sdc {
+    read_checked_sdc $sdc
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# The router's markers for the violations it left stay in the database.
+proc router_violations {} {
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  return [$category getMarkerCount]
+}
+
+proc open_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc eco_figures {} {
+  set figures [dict create]
+  foreach corner [sta::scenes] {
+    dict set figures $corner [list [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  dict set figures router [router_violations]
+  dict set figures open [llength [open_nets]]
+  return $figures
+}
+
+proc write_figures {handle title figures} {
+  puts $handle $title
+  foreach corner [sta::scenes] {
+    lassign [dict get $figures $corner] setup setup_total hold hold_total
+    puts $handle [format "%-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+      $setup $setup_total $hold $hold_total]
+  }
+  puts $handle [format "max slew violations %d, max capacitance violations %d, router violations %d, open nets %d" \
+    [dict get $figures slew] [dict get $figures capacitance] [dict get $figures router] [dict get $figures open]]
+}
+
+proc is_clean {figures} {
+  foreach corner [sta::scenes] {
+    lassign [dict get $figures $corner] setup setup_total hold
+    if {$setup < 0 || $hold < 0} {
+      return 0
+    }
+  }
+  foreach key {slew capacitance router open} {
+    if {[dict get $figures $key] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# EXTRACTION
+# Extraction rewrites the routed wires in the session's database, and a detailed route after it
+# in the same session found 402,188 violations at 30% of its first pass, against 3 without it.
+# The routed database is therefore extracted in a session of its own, and the ECO's result in
+# another after the repair.
+file mkdir $eco_reports
+if {$eco_step eq "extract"} {
+  extract_parasitics -ext_model_file $eco_rules
+  write_spef $routed_spef
+  return
+}
+
+# AFTER
+if {$eco_step eq "after"} {
+  extract_parasitics -ext_model_file $eco_rules
+  write_spef $eco_spef
+  time_extracted $eco_spef
+  set after [eco_figures]
+  set report [open $eco_reports/eco.rpt a]
+  puts $report ""
+  write_figures $report "after the ECO" $after
+  puts $report [expr {[is_clean $after] ? "clean" : "violations left"}]
+  close $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $eco_reports/eco_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $eco_reports/eco_paths.rpt
+  report_check_types -max_slew -max_capacitance -violators > $eco_reports/eco_electrical.rpt
+  report_cell_shares $eco_reports/eco_cells.rpt
+  return
+}
+
+# BEFORE
+time_extracted $routed_spef
+set before [eco_figures]
+set report [open $eco_reports/eco.rpt w]
+write_figures $report "before ([file tail $eco_input])" $before
+write_figures stdout "eco: before" $before
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $eco_reports/eco_before_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $eco_reports/eco_before_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $eco_reports/eco_before_electrical.rpt
+
+# A clean database is passed on as it is, byte for byte.
+if {[is_clean $before]} {
+  puts $report "\nclean: the ECO database is a copy of [file tail $eco_input]"
+  close $report
+  file copy -force $eco_input $eco_output
+  # The copy keeps the routed database's date, which make would take for out of date.
+  file mtime $eco_output [clock seconds]
+  puts "eco: [file tail $eco_input] has no violation and is passed on unchanged"
+  return
+}
+
+# ROUTER VIOLATIONS AND OPENS
+# The signal nets that the router's markers name are routed again, and so are nets without
+# wires. The markers are written out in the router's own format and read back, since their
+# sources can't be listed from Tcl.
+set marked [lmap net [open_nets] {$net getName}]
+set category [$block findMarkerCategory DRC]
+if {$category ne "NULL" && [$category getMarkerCount] > 0} {
+  $category writeTR $eco_reports/eco_drc_before.rpt
+  set handle [open $eco_reports/eco_drc_before.rpt]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend marked $name
+    }
+  }
+  close $handle
+}
+set marked [lsort -unique $marked]
+
+# SNAPSHOT
+# Cells and net connections as routed, to find what the repair changes.
+proc cell_key {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [cell_key $inst]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set connections [$net getName] [net_key $net]
+  }
+}
+
+# REPAIR
+# Repair times every net that it leaves alone on its extracted wires, and the nets that it
+# changes without wires (EST-0027), which the margins cover. The ECO's result is extracted and
+# timed again below.
+global_route -start_incremental
+set start [clock seconds]
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+puts "eco repair took [expr {[clock seconds] - $start}] s"
+
+# LEGALIZATION
+# Only new and resized cells may move: every other placed cell is locked around legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] &&
+      [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $eco_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net keeps its wires only if its pins and their cells are as routed. The incremental router
+# takes up nets whose connections changed, so each marked net has its driver reconnected.
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [cell_key $inst]} {
+    dict set changed_cells $name 1
+  }
+}
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_key $net]} {
+    lappend reroute $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      lappend reroute $net
+      break
+    }
+  }
+}
+foreach name $marked {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL" && $net ni $reroute} {
+    lappend reroute $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
+foreach net $reroute {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [dict size $changed_cells] cells added or changed, [llength $reroute] nets rerouted,\
+  [llength $marked] of them for router violations or opens"
+global_route -end_incremental {*}$eco_route_options -congestion_report_file $eco_reports/eco_congestion.rpt
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the ECO did
+# not touch. Such a net loses its wires too and the route is run again, up to three times.
+set thread_count [ord::thread_count]
+set_thread_count 8
+set start [clock seconds]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $eco_reports/eco_drc.rpt -verbose 1 \
+                 -droute_end_iter $eco_route_iterations} message]} {
+    break
+  }
+  set pins [regexp -all -inline {No access point for (\S+)/(\S+)} $message]
+  if {$attempt == 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach {match inst_name pin_name} $pins {
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "eco: $inst_name/$pin_name has no access point, [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco detailed route took [expr {[clock seconds] - $start}] s"
+set_thread_count $thread_count
+check_antennas -report_file $eco_reports/eco_antennas.rpt
+
+# RESULT
+global_connect
+check_supplies $block
+puts $report "\n[dict size $changed_cells] cells added or changed, [llength $reroute] nets rerouted,\
+  [llength $marked] of them for router violations or opens"
+close $report
+
+save_stage $eco_output
