@@ -104,15 +104,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=ordering",
+      "+test=ordering,read_stream,read_after_writes,read_near_full_wcb",
       "+test=fence",
       "+test=ecc",
       "+test=errors,backpressure",
       "+test=reset_core",
       "+test=reset_link,reset_ahb",
-      "+test=model_cases",
+      "+test=model_cases,pipeline_cases",
       "+test=random +seed=2",
-      "+test=stopped_bank",
+      "+test=stopped_bank,xr_rotation,read_write_mix",
       "+test=flush_mixed"
     ]
   },

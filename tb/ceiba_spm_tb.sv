@@ -3330,12 +3330,13 @@ module ceiba_spm_tb;
     quiesce(5000);
   endtask
 
-  // Partial writes from one port leave three entries in a bank's buffer.
-  // Reads of the bank from both ports then keep it from going idle, so only
-  // the drain writes those entries back. With newer set, the writing port
-  // sends whole lines of newer epochs to the bank instead of reading it, and
-  // their direct write-backs, which the drain does not need, take the SRAM
-  // beside the needed ones. A core reset follows the FLUSH, so that the
+  // Partial writes from one port leave two entries in a bank's buffer, so two
+  // entries stay free and no start rule but the drain and the idle time
+  // applies. Reads of the bank from both ports keep it from going idle, so
+  // only the drain writes those entries back. With newer set, the writing
+  // port sends whole lines of newer epochs to the bank instead of reading it,
+  // and their direct write-backs, which the drain does not need, take the
+  // SRAM beside the needed ones. A core reset follows the FLUSH, so that the
   // partial writes are checked in the SRAM.
   task automatic flush_drain_case(input int bank, input int writer, input bit newer);
     int lines [$];
@@ -3344,10 +3345,10 @@ module ceiba_spm_tb;
       lines.push_back(line_in_bank(bank, 170 + index));
     preload(lines);
     drain_idle();
-    for (int index = 0; index < 3; index++)
+    for (int index = 0; index < 2; index++)
       send(writer, OP_WRITE, lines[index], random_data(), 32'h0000_0f00 << (4 * index));
     quiesce(2000);
-    where = $sformatf("beside three partial entries in bank %0d, with %s reads", bank, port_name(1 - writer));
+    where = $sformatf("beside two partial entries in bank %0d, with %s reads", bank, port_name(1 - writer));
     if (newer)
       where = {where, $sformatf(" and %s whole-line writes", port_name(writer))};
     else
@@ -3380,7 +3381,7 @@ module ceiba_spm_tb;
     traffic_stop = 0;
     wait_ready(2000);
     quiesce(5000);
-    for (int index = 0; index < 3; index++)
+    for (int index = 0; index < 2; index++)
       send(PORT_LOCAL, OP_READ, lines[index], '0, '0);
     quiesce(2000);
   endtask
@@ -3695,6 +3696,701 @@ module ceiba_spm_tb;
     sweep();
   endtask
 
+  // PIPELINE MODEL CASES
+  // Remote requests start at a fixed phase of the link and core clocks, so
+  // the remote request reaches XQ in the same cycle on every pass, and moving
+  // the local requests a core cycle at a time places them at every XQ cycle
+  // around it.
+  task automatic link_phase();
+    do
+      @(posedge clk_link);
+    while (u_link.cycle % 4 != 0);
+    @(posedge clk_core);
+  endtask
+
+  function automatic int cycles_of(input int port, input int tag);
+    return int'((responses[port][tag].time_done - outstanding[port][tag].accept_time) / core_period);
+  endfunction
+
+  // Every acknowledged write is put into the SRAM by a local fence, and a core
+  // reset right after its completion must keep all of them. The lines are
+  // then read from both ports against the model.
+  task automatic fence_reset_readback(input int lines [$]);
+    int latency;
+    quiesce(3000);
+    fence(PORT_LOCAL, latency);
+    core_reset_pulse(20);
+    wait_ready(2000);
+    foreach (lines[i]) begin
+      send(PORT_LOCAL, OP_READ, lines[i], '0, '0);
+      send(PORT_REMOTE, OP_READ, lines[i], '0, '0);
+    end
+    quiesce(2000);
+  endtask
+
+  // A partial write W of one port, and on the other port a read R of the
+  // same line followed by a fence F, gap cycles apart. R sees W whole or not
+  // at all. When R sees W, W passed XQ before R and so before F, and F must
+  // not complete before W is in the SRAM: a core reset at F's completion
+  // then keeps W. With one partial entry in the bank, nothing else writes W
+  // back that soon. With write_port equal to pin_port, W comes first on the
+  // same port, R is left out, and F always covers W.
+  task automatic fence_cover_case(input int bank, input int write_port, input int pin_port,
+                                  input int offset, input int gap, input logic [31:0] be,
+                                  ref int covered);
+    int line;
+    int lines [$];
+    logic [255:0] base_image;
+    logic [255:0] data;
+    logic [255:0] seen;
+    logic [255:0] after;
+    int tag_write;
+    int tag_read;
+    int tag_fence;
+    bit same_port;
+    bit must;
+    bit done;
+    string where;
+
+    line = line_in_bank(bank, 90 + (offset + 16) % 16);
+    lines.push_back(line);
+    preload(lines);
+    repeat (WHOLE_LINE_CYCLES + 8) @(posedge clk_core);
+    base_image = expected_line(line);
+    line_directed[line] = 1;
+    data = random_data();
+    same_port = (write_port == pin_port);
+    where = $sformatf("line %0d, %s write, %s %s %0d cycles apart at offset %0d", line, port_name(write_port),
+                      port_name(pin_port), same_port ? "fence" : "read and fence", gap, offset);
+
+    link_phase();
+    if (same_port) begin
+      submit(write_port, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag_write);
+      repeat (gap) @(posedge clk_core);
+      submit(pin_port, OP_FENCE, line_addr(0), '0, '0, 1'b1, 4'b0001, tag_fence);
+    end else begin
+      fork
+        begin
+          repeat ((offset > 0) ? offset : 0) @(posedge clk_core);
+          submit(write_port, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag_write);
+        end
+        begin
+          repeat ((offset < 0) ? -offset : 0) @(posedge clk_core);
+          submit(pin_port, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
+          repeat (gap) @(posedge clk_core);
+          submit(pin_port, OP_FENCE, line_addr(0), '0, '0, 1'b1, 4'b0001, tag_fence);
+        end
+      join
+    end
+    wait_done(pin_port, tag_fence, 2000, done);
+    must = same_port;
+    if (!same_port) begin
+      wait_done(pin_port, tag_read, 2000, done);
+      seen = responses[pin_port][tag_read].rdata;
+      if (seen === merge(base_image, data, be))
+        must = 1;
+      else if (seen !== base_image)
+        fail($sformatf("%s: the read sees part of the write", where));
+    end
+    wait_done(write_port, tag_write, 2000, done);
+    if (must)
+      covered++;
+    core_reset_pulse(20);
+    wait_ready(2000);
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
+    wait_done(PORT_LOCAL, tag_read, 2000, done);
+    after = responses[PORT_LOCAL][tag_read].rdata;
+    if (must && after !== merge(base_image, data, be))
+      fail($sformatf("%s: the fence completed but a core reset lost the write it covers", where));
+    else if (after !== base_image && after !== merge(base_image, data, be))
+      fail($sformatf("%s: the line after the reset is neither old nor new", where));
+    line_directed[line] = 0;
+    line_set(line, after, '0);
+  endtask
+
+  // A write and a read of one line, one port or both, with the read
+  // moved across the write. The model holds each read to port order and to
+  // the writes acknowledged before it.
+  task automatic read_behind_write_case(input int bank, input int write_port, input int read_port,
+                                        input int offset, input logic [31:0] be);
+    int line;
+    int lines [$];
+    line = line_in_bank(bank, 60 + (offset + 16) % 16);
+    lines.push_back(line);
+    preload(lines);
+    repeat (WHOLE_LINE_CYCLES + 8) @(posedge clk_core);
+    link_phase();
+    fork
+      begin
+        repeat ((offset < 0) ? -offset : 0) @(posedge clk_core);
+        send(write_port, OP_WRITE, line, random_data(), be);
+      end
+      begin
+        repeat ((offset > 0) ? offset : 0) @(posedge clk_core);
+        send(read_port, OP_READ, line, '0, '0);
+        send(read_port, OP_READ, line, '0, '0);
+      end
+    join
+    quiesce(2000);
+  endtask
+
+  // A whole-line or partial write W1 and a fence on the remote port, and a
+  // local partial write W2 of the same line moved across them, which may
+  // merge into W1's entry. The fence covers W1 in port order, so a core
+  // reset at its completion must keep W1.
+  task automatic merge_after_fence_case(input int bank, input int offset, input logic [31:0] be);
+    int line;
+    int lines [$];
+    logic [255:0] base_image;
+    logic [255:0] first;
+    logic [255:0] second;
+    logic [255:0] after;
+    int tag;
+    int tag_read;
+    bit done;
+    line = line_in_bank(bank, 110 + (offset + 16) % 16);
+    lines.push_back(line);
+    preload(lines);
+    repeat (WHOLE_LINE_CYCLES + 8) @(posedge clk_core);
+    base_image = expected_line(line);
+    line_directed[line] = 1;
+    first = random_data();
+    second = random_data();
+    link_phase();
+    fork
+      begin
+        submit(PORT_REMOTE, OP_WRITE, line_addr(line), first, be, 1'b1, 4'b0001, tag);
+        submit(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b1, 4'b0001, tag);
+      end
+      begin
+        repeat (offset) @(posedge clk_core);
+        submit(PORT_LOCAL, OP_WRITE, line_addr(line), second, 32'h0000_0001, 1'b1, 4'b0001, tag_read);
+      end
+    join
+    wait_done(PORT_REMOTE, tag, 2000, done);
+    core_reset_pulse(20);
+    wait_ready(2000);
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag_read);
+    wait_done(PORT_LOCAL, tag_read, 2000, done);
+    after = responses[PORT_LOCAL][tag_read].rdata;
+    for (int b = 1; b < 32; b++)
+      if (after[8*b +: 8] !== (be[b] ? first[8*b +: 8] : base_image[8*b +: 8])) begin
+        fail($sformatf("line %0d, local byte-0 write %0d cycles after a remote write and fence: byte %0d reads %02h after a core reset at the fence, expected %02h",
+                       line, offset, b, after[8*b +: 8], be[b] ? first[8*b +: 8] : base_image[8*b +: 8]));
+        break;
+      end
+    if (after[7:0] !== second[7:0] && after[7:0] !== (be[0] ? first[7:0] : base_image[7:0]))
+      fail($sformatf("line %0d, local byte-0 write %0d cycles after a remote write and fence: byte 0 is neither write", line, offset));
+    line_directed[line] = 0;
+    line_set(line, after, '0);
+  endtask
+
+  // A whole-line write to L starts its direct write-back a few cycles after
+  // it is taken. A partial write to L from either port, moved a cycle at a
+  // time, lands in each cycle of that write-back, before and after.
+  task automatic writeback_window_case(input int bank, input int write_port, input int offset, input bit read_first);
+    int line;
+    int lines [$];
+    logic [255:0] base_image;
+    logic [255:0] whole;
+    logic [255:0] data;
+    logic [31:0]  be;
+    logic [255:0] seen [2];
+    int tags [2];
+    int tag;
+    int latency;
+    bit done;
+    string where;
+    line = line_in_bank(bank, 130 + (offset + 16) % 16);
+    lines.push_back(line);
+    preload(lines);
+    repeat (WHOLE_LINE_CYCLES + 8) @(posedge clk_core);
+    base_image = expected_line(line);
+    line_directed[line] = 1;
+    whole = random_data();
+    data = random_data();
+    be = (write_port == PORT_LOCAL) ? 32'h0000_0001 : 32'h0000_0003;
+    where = $sformatf("line %0d, %s partial write %0d cycles after a remote whole-line write%s", line,
+                      port_name(write_port), offset, read_first ? " behind a local read" : "");
+    link_phase();
+    fork
+      begin
+        if (read_first) begin
+          submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
+          @(posedge clk_core);
+        end
+        submit(PORT_REMOTE, OP_WRITE, line_addr(line), whole, '1, 1'b1, 4'b0001, tag);
+      end
+      begin
+        repeat (offset) @(posedge clk_core);
+        submit(write_port, OP_WRITE, line_addr(line), data, be, 1'b1, 4'b0001, tag);
+      end
+    join
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+    core_reset_pulse(20);
+    wait_ready(2000);
+    submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tags[0]);
+    submit(PORT_REMOTE, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tags[1]);
+    wait_done(PORT_LOCAL, tags[0], 2000, done);
+    wait_done(PORT_REMOTE, tags[1], 2000, done);
+    for (int port = 0; port < 2; port++)
+      seen[port] = responses[port][tags[port]].rdata;
+    if (seen[0] !== merge(whole, data, be) && seen[0] !== whole)
+      fail($sformatf("%s: after a fence and a core reset the line holds neither order of the two writes", where));
+    if (seen[1] !== seen[0])
+      fail($sformatf("%s: the ports read different data after the reset", where));
+    line_directed[line] = 0;
+    line_set(line, seen[0], '0);
+  endtask
+
+  // One port writes L every other cycle, or both ports write it in every
+  // cycle they can, while fences of both ports wait for its write-back.
+  task automatic one_line_stream_case(input int bank, input bit both);
+    int line;
+    int lines [$];
+    line = line_in_bank(bank, 150);
+    lines.push_back(line);
+    preload(lines);
+    traffic_stop = 0;
+    fork
+      while (!traffic_stop) begin
+        send(PORT_LOCAL, OP_WRITE, line, random_data(), 32'h0000_0002);
+        while (local_queue.size() > 0 && !traffic_stop)
+          @(posedge clk_core);
+        if (!both)
+          @(posedge clk_core);
+      end
+      while (both && !traffic_stop) begin
+        while (remote_queue.size() >= 2 && !traffic_stop)
+          @(posedge clk_link);
+        if (!traffic_stop)
+          send(PORT_REMOTE, OP_WRITE, line, random_data(), 32'h0000_0200);
+      end
+      begin
+        string where;
+        where = $sformatf("while %s line %0d", both ? "both ports write" : "the local port writes every other cycle", line);
+        repeat (30) @(posedge clk_core);
+        check_fence_bound(PORT_LOCAL, where);
+        check_fence_bound(PORT_REMOTE, where);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    fence_reset_readback(lines);
+  endtask
+
+  // A write to L, then reads of the bank from both ports in every cycle they
+  // can. The reads must not hold off the write-back that a fence needs.
+  task automatic read_stream_fence_case(input int bank, input logic [31:0] be);
+    int lines [$];
+    for (int index = 0; index < 5; index++)
+      lines.push_back(line_in_bank(bank, 140 + index));
+    preload(lines);
+    drain_idle();
+    traffic_stop = 0;
+    link_phase();
+    send(PORT_REMOTE, OP_WRITE, lines[0], random_data(), be);
+    fork
+      begin
+        repeat (2) @(posedge clk_core);
+        for (int i = 0; !traffic_stop; i++) begin
+          while (remote_queue.size() >= 2 && !traffic_stop)
+            @(posedge clk_link);
+          if (!traffic_stop)
+            send(PORT_REMOTE, OP_READ, lines[i % 2], '0, '0);
+        end
+      end
+      begin
+        repeat (4) @(posedge clk_core);
+        for (int i = 0; !traffic_stop; i++) begin
+          while (local_queue.size() >= 2 && !traffic_stop)
+            @(posedge clk_core);
+          if (!traffic_stop)
+            send(PORT_LOCAL, OP_READ, lines[i % 3 + 2 * (i % 2)], '0, '0);
+        end
+      end
+      begin
+        repeat (12) @(posedge clk_core);
+        check_fence_bound(PORT_LOCAL, $sformatf("behind a read stream of both ports to bank %0d", bank));
+        check_fence_bound(PORT_REMOTE, $sformatf("behind a read stream of both ports to bank %0d", bank));
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    fence_reset_readback(lines);
+  endtask
+
+  // The remote sequence write, read, write, read, read, read to one line,
+  // with the given gaps in core cycles. Every request gets exactly one
+  // response, also while the reads wait behind the line's write-back.
+  task automatic remote_credit_case(input int bank, input int gaps [6]);
+    int line;
+    int lines [$];
+    longint earlier;
+    line = line_in_bank(bank, 170);
+    lines.push_back(line);
+    preload(lines);
+    earlier = answered[PORT_REMOTE];
+    link_phase();
+    for (int i = 0; i < 6; i++) begin
+      repeat (gaps[i]) @(posedge clk_core);
+      if (i == 0 || i == 2)
+        send(PORT_REMOTE, OP_WRITE, line, random_data(), 32'h0000_0002);
+      else
+        send(PORT_REMOTE, OP_READ, line, '0, '0);
+    end
+    quiesce(2000);
+    repeat (SECOND_RESPONSE_CYCLES) @(posedge clk_core);
+    if (answered[PORT_REMOTE] - earlier != 6)
+      fail($sformatf("bank %0d: %0d remote responses for 6 remote requests", bank, answered[PORT_REMOTE] - earlier));
+  endtask
+
+  // Local reads of one bank in every cycle. Alone, each is taken at once and
+  // answered in 8 cycles. A remote read of the bank beside the first takes
+  // one of the bank's cycles, so the local stream may lose that one cycle and
+  // no more.
+  task automatic one_bank_rate_case(input int bank, input bit remote);
+    int lines [$];
+    int tags [$];
+    int tag;
+    int lost;
+    for (int index = 0; index < 4; index++)
+      lines.push_back(line_in_bank(bank, 180 + index));
+    preload(lines);
+    drain_idle();
+    link_phase();
+    if (remote)
+      send(PORT_REMOTE, OP_READ, lines[3], '0, '0);
+    repeat (remote ? 3 : 0) @(posedge clk_core);
+    for (int i = 0; i < 24; i++) begin
+      submit(PORT_LOCAL, OP_READ, line_addr(lines[i % 3]), '0, '0, 1'b0, 4'b0000, tag);
+      tags.push_back(tag);
+    end
+    quiesce(2000);
+    lost = int'((outstanding[PORT_LOCAL][tags[tags.size() - 1]].accept_time -
+                 outstanding[PORT_LOCAL][tags[0]].accept_time) / core_period) - (tags.size() - 1);
+    check_count++;
+    if (lost > (remote ? 1 : 0))
+      fail($sformatf("bank %0d: a one-bank stream of %0d local reads lost %0d cycles at the port%s", bank,
+                     tags.size(), lost, remote ? ", beside one remote read" : ""));
+    if (!remote)
+      foreach (tags[i])
+        if (cycles_of(PORT_LOCAL, tags[i]) != 8)
+          fail($sformatf("bank %0d: local read %0d of a one-bank stream answered in %0d cycles, expected 8",
+                         bank, i, cycles_of(PORT_LOCAL, tags[i])));
+  endtask
+
+  task automatic run_pipeline_cases();
+    int covered;
+    int gaps [6];
+    open_all_windows();
+
+    // read right behind a write
+    for (int offset = -6; offset <= 6; offset++) begin
+      read_behind_write_case(offset & 7, PORT_LOCAL, PORT_REMOTE, offset, (offset % 2 == 0) ? 32'h0000_0001 : '1);
+      read_behind_write_case((offset + 3) & 7, PORT_REMOTE, PORT_LOCAL, offset, (offset % 2 == 0) ? 32'h0000_0001 : '1);
+    end
+    read_behind_write_case(2, PORT_LOCAL, PORT_LOCAL, 0, 32'h0000_0001);
+    read_behind_write_case(3, PORT_LOCAL, PORT_LOCAL, 0, '1);
+    read_behind_write_case(4, PORT_REMOTE, PORT_REMOTE, 0, 32'h0000_0001);
+    read_behind_write_case(5, PORT_REMOTE, PORT_REMOTE, 0, '1);
+
+    // fence one to three cycles behind a write
+    covered = 0;
+    for (int gap = 1; gap <= 3; gap++) begin
+      fence_cover_case(gap, PORT_LOCAL, PORT_LOCAL, 0, gap - 1, 32'h0000_0001, covered);
+      fence_cover_case(gap + 3, PORT_REMOTE, PORT_REMOTE, 0, gap - 1, 32'h0000_0002, covered);
+    end
+    for (int offset = -7; offset <= 3; offset++)
+      for (int gap = 0; gap < 3; gap++) begin
+        fence_cover_case((offset + gap) & 7, PORT_REMOTE, PORT_LOCAL, offset, gap, 32'h0000_0002, covered);
+        fence_cover_case((offset + gap + 4) & 7, PORT_LOCAL, PORT_REMOTE, offset, gap, 32'h0000_0001, covered);
+      end
+    $display("NOTE pipeline cases: %0d fences shown to cover a write one to three cycles ahead", covered);
+    if (covered < 12)
+      fail($sformatf("only %0d fence cases placed a fence behind a write they cover", covered));
+
+    // merge into an entry after a fence
+    for (int offset = 0; offset <= 8; offset++) begin
+      merge_after_fence_case(offset & 7, offset, '1);
+      merge_after_fence_case((offset + 2) & 7, offset, 32'h0000_ff00);
+    end
+
+    // a write landing in each cycle of its line's write-back
+    for (int offset = 0; offset <= 12; offset++) begin
+      writeback_window_case(offset & 7, PORT_LOCAL, offset, 1'b0);
+      writeback_window_case((offset + 1) & 7, PORT_REMOTE, offset, 1'b0);
+      writeback_window_case((offset + 2) & 7, PORT_LOCAL, offset, 1'b1);
+    end
+
+    // write-back starvation under one-line writes and read streams
+    one_line_stream_case(6, 1'b0);
+    one_line_stream_case(7, 1'b1);
+    read_stream_fence_case(1, '1);
+    read_stream_fence_case(2, 32'h0000_00f0);
+
+    // credits while reads wait behind a write-back
+    gaps = '{0, 1, 2, 2, 1, 1};
+    remote_credit_case(3, gaps);
+    gaps = '{0, 0, 0, 0, 0, 0};
+    remote_credit_case(4, gaps);
+
+    // one port to one bank in every cycle
+    one_bank_rate_case(0, 1'b0);
+    one_bank_rate_case(5, 1'b1);
+    sweep();
+  endtask
+
+  // READ LATENCY UNDER CONTENTION
+  // Local requests sent back to back from one edge, with gaps (in cycles
+  // after the previous handshake) as given. Each must be taken at its edge,
+  // and each read must be answered in the number of cycles given, from the
+  // rule k+8+b+3r with b and r worked out for the case.
+  typedef struct {
+    logic [1:0]  op;
+    int          line;
+    logic [31:0] be;
+    int          gap;
+    int          expected;   // cycles, 0 when not checked, negative for at least that many
+  } timed_t;
+
+  function automatic timed_t timed(input logic [1:0] op, input int line, input logic [31:0] be,
+                                   input int gap, input int expected);
+    timed_t t;
+    t.op = op;
+    t.line = line;
+    t.be = be;
+    t.gap = gap;
+    t.expected = expected;
+    return t;
+  endfunction
+
+  task automatic timed_sequence(input string where, input timed_t steps [$]);
+    int tags [$];
+    int tag;
+    realtime previous;
+    drain_idle();
+    @(posedge clk_core);
+    foreach (steps[i]) begin
+      repeat (steps[i].gap) @(posedge clk_core);
+      if (steps[i].op == OP_WRITE)
+        submit(PORT_LOCAL, OP_WRITE, line_addr(steps[i].line), random_data(), steps[i].be, 1'b0, 4'b0000, tag);
+      else
+        submit(PORT_LOCAL, steps[i].op, line_addr(steps[i].line), '0, '0, 1'b0, 4'b0000, tag);
+      tags.push_back(tag);
+      @(posedge clk_core);
+    end
+    quiesce(2000);
+    previous = outstanding[PORT_LOCAL][tags[0]].accept_time;
+    foreach (steps[i]) begin
+      int latency;
+      realtime step_time;
+      step_time = outstanding[PORT_LOCAL][tags[i]].accept_time - previous;
+      previous = outstanding[PORT_LOCAL][tags[i]].accept_time;
+      if (i > 0 && int'(step_time / core_period) != steps[i].gap + 1)
+        fail($sformatf("%s: request %0d taken %0d cycles after the one ahead, sent %0d", where, i,
+                       int'(step_time / core_period), steps[i].gap + 1));
+      latency = cycles_of(PORT_LOCAL, tags[i]);
+      if (steps[i].expected > 0 && latency != steps[i].expected)
+        fail($sformatf("%s: %s %0d of line %0d answered in %0d cycles, expected %0d", where,
+                       op_name(steps[i].op), i, steps[i].line, latency, steps[i].expected));
+      if (steps[i].expected < 0 && latency < -steps[i].expected)
+        fail($sformatf("%s: %s %0d of line %0d answered in %0d cycles, expected at least %0d", where,
+                       op_name(steps[i].op), i, steps[i].line, latency, -steps[i].expected));
+      if (steps[i].expected < 0)
+        $display("NOTE %s: %s %0d answered in %0d cycles", where, op_name(steps[i].op), i, latency);
+      if (steps[i].expected != 0)
+        check_count++;
+    end
+  endtask
+
+  task automatic run_read_stream();
+    timed_t steps [$];
+    int lines [$];
+    for (int index = 0; index < 4; index++) begin
+      lines.push_back(line_in_bank(0, 200 + index));
+      lines.push_back(line_in_bank(1, 200 + index));
+    end
+    preload(lines);
+
+    // whole-line write, then reads of the bank at edges 1 to 8
+    steps.delete();
+    steps.push_back(timed(OP_WRITE, line_in_bank(0, 200), '1, 0, 8));
+    for (int i = 1; i <= 8; i++)
+      steps.push_back(timed(OP_READ, line_in_bank(0, 201 + i % 3), '0, 0, (i == 8) ? 9 : 8));
+    timed_sequence("read stream behind a whole-line write", steps);
+
+    // the same, with a read of bank 1 at edge 9
+    steps.delete();
+    steps.push_back(timed(OP_WRITE, line_in_bank(0, 200), '1, 0, 8));
+    for (int i = 1; i <= 8; i++)
+      steps.push_back(timed(OP_READ, line_in_bank(0, 201 + i % 3), '0, 0, (i == 8) ? 12 : 8));
+    steps.push_back(timed(OP_READ, line_in_bank(1, 201), '0, 0, 8));
+    timed_sequence("read stream behind a whole-line write, then a read of bank 1", steps);
+
+    // two whole-line writes to one line at edges 0 and 4, a read at edge 5
+    steps.delete();
+    steps.push_back(timed(OP_WRITE, line_in_bank(0, 200), '1, 0, 8));
+    steps.push_back(timed(OP_WRITE, line_in_bank(0, 200), '1, 3, 0));
+    steps.push_back(timed(OP_READ, line_in_bank(0, 201), '0, 0, 9));
+    timed_sequence("read behind a write held for its line's write-back", steps);
+    sweep();
+  endtask
+
+  task automatic run_read_after_writes();
+    timed_t steps [$];
+    int lines [$];
+    for (int index = 0; index < 6; index++)
+      lines.push_back(line_in_bank(0, 210 + index));
+    preload(lines);
+
+    // four partial writes at edges 0 to 3, a read at edge 6
+    steps.delete();
+    for (int i = 0; i < 4; i++)
+      steps.push_back(timed(OP_WRITE, lines[i], 32'h0000_0003 << (2 * i), 0, 8));
+    steps.push_back(timed(OP_READ, lines[5], '0, 2, -9));
+    timed_sequence("read after four partial writes fill the buffer", steps);
+    sweep();
+  endtask
+
+  task automatic run_read_near_full_wcb();
+    timed_t steps [$];
+    int lines [$];
+    for (int index = 0; index < 6; index++)
+      lines.push_back(line_in_bank(0, 220 + index));
+    preload(lines);
+
+    // three partial writes at edges 0 to 2, a fourth at edge 5 is in SA
+    // while the oldest entry's access waits, and a read at edge 6
+    steps.delete();
+    for (int i = 0; i < 3; i++)
+      steps.push_back(timed(OP_WRITE, lines[i], 32'h0000_0003 << (2 * i), 0, 8));
+    steps.push_back(timed(OP_WRITE, lines[3], 32'h0000_0300, 2, 0));
+    steps.push_back(timed(OP_READ, lines[5], '0, 0, 8));
+    timed_sequence("read beside three valid entries and a fourth write in SA", steps);
+    sweep();
+  endtask
+
+  // XR ROTATION
+  // The local port reads banks 1, 2 and 3 in turn in every cycle. A read of
+  // bank 0 goes in once, and remote reads of bank 0 around it delay its grant
+  // by up to two cycles, which moves its flag into the phase of another
+  // bank. Every read is answered within 8 + 2 + 27 cycles.
+  task automatic xr_rotation_case(input int slot, input int remote_reads, input int remote_lead);
+    int tags [$];
+    int tag;
+    int worst;
+    int zero_tag;
+    zero_tag = -1;
+    fork
+      for (int i = 0; i < 90; i++) begin
+        if (i == slot) begin
+          submit(PORT_LOCAL, OP_READ, line_addr(line_in_bank(0, 230)), '0, '0, 1'b0, 4'b0000, zero_tag);
+          tags.push_back(zero_tag);
+        end
+        submit(PORT_LOCAL, OP_READ, line_addr(line_in_bank(1 + i % 3, 230 + i % 2)), '0, '0, 1'b0, 4'b0000, tag);
+        tags.push_back(tag);
+      end
+      begin
+        repeat (remote_lead) @(posedge clk_core);
+        for (int i = 0; i < remote_reads; i++)
+          send(PORT_REMOTE, OP_READ, line_in_bank(0, 231 + i), '0, '0);
+      end
+    join
+    quiesce(3000);
+    worst = 0;
+    foreach (tags[i])
+      if (cycles_of(PORT_LOCAL, tags[i]) > worst)
+        worst = cycles_of(PORT_LOCAL, tags[i]);
+    check_count++;
+    if (cycles_of(PORT_LOCAL, zero_tag) > 8 + 2 + 27)
+      fail($sformatf("XR rotation, bank 0 read in slot %0d with %0d remote reads sent %0d cycles in: answered in %0d cycles, bound %0d",
+                     slot, remote_reads, remote_lead, cycles_of(PORT_LOCAL, zero_tag), 8 + 2 + 27));
+    if (worst > 8 + 2 + 27)
+      fail($sformatf("XR rotation, bank 0 read in slot %0d: a rotation read answered in %0d cycles, bound %0d",
+                     slot, worst, 8 + 2 + 27));
+    if (cycles_of(PORT_LOCAL, zero_tag) > xr_slowest)
+      xr_slowest = cycles_of(PORT_LOCAL, zero_tag);
+  endtask
+
+  int xr_slowest;
+
+  task automatic run_xr_rotation();
+    int lines [$];
+    open_all_windows();
+    for (int bank = 0; bank < 4; bank++)
+      for (int index = 230; index < 233; index++)
+        lines.push_back(line_in_bank(bank, index));
+    preload(lines);
+    drain_idle();
+    xr_slowest = 0;
+    for (int slot = 30; slot < 33; slot++)
+      for (int remote_reads = 1; remote_reads <= 2; remote_reads++)
+        for (int lead = 16; lead <= 30; lead++) begin
+          link_phase();
+          xr_rotation_case(slot, remote_reads, lead);
+        end
+    $display("NOTE XR rotation: slowest bank 0 read %0d cycles, bound %0d", xr_slowest, 8 + 2 + 27);
+    sweep();
+  endtask
+
+  // READ AND WRITE MIX
+  // Local reads of bank 0 in every cycle against remote whole-line writes to
+  // bank 0 at the link's rate. The bank serves one request per cycle, so the
+  // local port gets the share that the writes leave, and the sum of both
+  // ports' requests taken per cycle is checked against one.
+  task automatic run_read_write_mix();
+    int lines [$];
+    longint local_start;
+    longint remote_start;
+    realtime start_time;
+    real cycles;
+    real local_rate;
+    real remote_rate;
+    open_all_windows();
+    for (int index = 0; index < 8; index++)
+      lines.push_back(line_in_bank(0, 240 + index));
+    preload(lines);
+    drain_idle();
+    traffic_stop = 0;
+    fork
+      for (int i = 0; !traffic_stop; i++) begin
+        while (local_queue.size() >= 2 && !traffic_stop)
+          @(posedge clk_core);
+        if (!traffic_stop)
+          send(PORT_LOCAL, OP_READ, lines[i % 4], '0, '0);
+      end
+      for (int i = 0; !traffic_stop; i++) begin
+        while (remote_queue.size() >= 2 && !traffic_stop)
+          @(posedge clk_link);
+        if (!traffic_stop)
+          send(PORT_REMOTE, OP_WRITE, lines[4 + i % 4], random_data(), '1);
+      end
+      begin
+        repeat (200) @(posedge clk_core);
+        local_start = local_accepts;
+        remote_start = answered[PORT_REMOTE];
+        start_time = $realtime;
+        repeat (1000) @(posedge clk_core);
+        cycles = ($realtime - start_time) / core_period;
+        local_rate = real'(local_accepts - local_start) / cycles;
+        remote_rate = real'(answered[PORT_REMOTE] - remote_start) / cycles;
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(3000);
+    $display("NOTE read and write mix on bank 0: %0.3f local reads and %0.3f remote writes per cycle, %0.3f together",
+             local_rate, remote_rate, local_rate + remote_rate);
+    check_count++;
+    if (remote_rate < 0.38)
+      fail($sformatf("read and write mix: remote whole-line writes taken at %0.3f per cycle, the link delivers 0.4", remote_rate));
+    if (local_rate + remote_rate < 0.98)
+      fail($sformatf("read and write mix: bank 0 served %0.3f requests per cycle, expected one", local_rate + remote_rate));
+    sweep();
+  endtask
+
   // TEST PROCESSES
   // Each test runs in a process of its own, which the simulator builds as a
   // function of its own. With every test in one process the C++ compiler
@@ -3709,7 +4405,9 @@ module ceiba_spm_tb;
         current_test != "fence" && current_test != "ecc" && current_test != "errors" &&
         current_test != "backpressure" && current_test != "reset_core" && current_test != "reset_link" &&
         current_test != "reset_ahb" && current_test != "model_cases" && current_test != "stopped_bank" &&
-        current_test != "flush_mixed") begin
+        current_test != "flush_mixed" && current_test != "pipeline_cases" && current_test != "read_stream" &&
+        current_test != "read_after_writes" && current_test != "read_near_full_wcb" &&
+        current_test != "xr_rotation" && current_test != "read_write_mix") begin
       fail($sformatf("unknown test %s", current_test));
       test_running = 0;
     end
@@ -3815,6 +4513,54 @@ module ceiba_spm_tb;
     @(test_start);
     if (current_test == "flush_mixed") begin
       run_flush_mixed();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "pipeline_cases") begin
+      run_pipeline_cases();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "read_stream") begin
+      run_read_stream();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "read_after_writes") begin
+      run_read_after_writes();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "read_near_full_wcb") begin
+      run_read_near_full_wcb();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "xr_rotation") begin
+      run_xr_rotation();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "read_write_mix") begin
+      run_read_write_mix();
       test_running = 0;
     end
   end
