@@ -397,3 +397,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - n/a
      - n/a
+   * - `power-02-sram-grid <power-02-sram-grid.rst>`_
+     - spm_bank
+     - detailed route, rebuilt from the power grid with edge straps and SRAM macro grids (RTL before revision 1)
+     - +64.3 (extracted)
+     - n/a
+     - -15.2 (report without the SPEF read back)
+     - 0
+     - 0
+     - n/a
