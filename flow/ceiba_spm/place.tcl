@@ -103,27 +103,31 @@ foreach inst [$block getInsts] {
   set bank [$block findInst u_bank$index]
   set pin_box [[$bank findITerm rst_n] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set core_bottom [[$block getCoreArea] yMin]
-  if {[$bank getOrient] eq "R0"} {
-    set row_y [expr {[[$bank getBBox] yMin] - $row_height}]
-    set row_y [expr {$row_y - ($row_y - $core_bottom) % $row_height}]
-  } else {
-    set row_y [expr {[[$bank getBBox] yMax] + $row_height - 1}]
-    set row_y [expr {$row_y - ($row_y - $core_bottom) % $row_height}]
-  }
+  set bank_box [$bank getBBox]
+  set nearest ""
+  set nearest_gap 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x} {
-      set left [expr {$x - [[$inst getMaster] getWidth] / 2}]
-      set left [expr {[$box xMin] + round(double($left - [$box xMin]) / $site_width) * $site_width}]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $left $row_y
-      $inst setPlacementStatus FIRM
-      lappend anchored $inst
-      incr reset_registers
-      break
+    if {[$box xMin] > $x || [$box xMax] < $x} continue
+    if {[$bank getOrient] eq "R0"} {
+      set gap [expr {[$bank_box yMin] - [$box yMax]}]
+    } else {
+      set gap [expr {[$box yMin] - [$bank_box yMax]}]
+    }
+    if {$gap >= 0 && ($nearest eq "" || $gap < $nearest_gap)} {
+      set nearest $row
+      set nearest_gap $gap
     }
   }
+  if {$nearest eq ""} continue
+  set box [$nearest getBBox]
+  set left [expr {$x - [[$inst getMaster] getWidth] / 2}]
+  set left [expr {[$box xMin] + round(double($left - [$box xMin]) / $site_width) * $site_width}]
+  $inst setOrient [$nearest getOrient]
+  $inst setLocation $left [$box yMin]
+  $inst setPlacementStatus FIRM
+  lappend anchored $inst
+  incr reset_registers
 }
 if {$reset_registers != 8} {
   error "$reset_registers of 8 partition reset registers found a row beside their partition"
