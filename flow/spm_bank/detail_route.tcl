@@ -10,7 +10,9 @@ if {![grt::have_routes]} {
 # there. Nothing goes above M6.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_thread_count 4
+# Eight threads, pinned: the router is most of the partition's build, and took 87 minutes on
+# four (power-02).
+set_thread_count 8
 detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # CHECKS
