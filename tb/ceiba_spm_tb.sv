@@ -1220,6 +1220,58 @@ module ceiba_spm_tb;
     drain_idle();
   endtask
 
+  // Three whole-line writes fill buffer entries 0 to 2 while steady reads of
+  // the bank from both ports delay their write-backs, so the partial write
+  // right behind them takes entry 3. Once the whole lines are written, that
+  // entry is the only write the bank holds, and only the drain writes it
+  // back. Its bank epoch is read while it waits, then a fence is answered
+  // and a core reset follows at once, which must keep the partial write.
+  task automatic fourth_entry_case(input int bank);
+    int lines [$];
+    int tag;
+    bit done;
+    logic [31:0] epoch;
+    for (int i = 0; i < 8; i++)
+      lines.push_back(line_in_bank(bank, 84 + i));
+    preload(lines);
+    drain_idle();
+    reg_read(REG_EPOCH, epoch);
+
+    traffic_stop = 0;
+    fork
+      while (!traffic_stop) begin
+        while (local_queue.size() >= 1 && !traffic_stop)
+          @(posedge clk_core);
+        if (!traffic_stop)
+          send(PORT_LOCAL, OP_READ, lines[4 + $urandom_range(3)], '0, '0);
+      end
+      while (!traffic_stop) begin
+        while (remote_queue.size() >= 2 && !traffic_stop)
+          @(posedge clk_link);
+        if (!traffic_stop)
+          send(PORT_REMOTE, OP_READ, lines[4 + $urandom_range(3)], '0, '0);
+      end
+      begin
+        repeat (40) @(posedge clk_core);
+        for (int i = 0; i < 3; i++)
+          send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), '1);
+        send(PORT_LOCAL, OP_WRITE, lines[3], random_data(), 32'h00ff_0000);
+        repeat (12) @(posedge clk_core);
+        check_bank_epochs_current(epoch[7:0], bank, $sformatf("partial write in the fourth entry of bank %0d", bank));
+        submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+        wait_done(PORT_LOCAL, tag, 2000, done);
+        core_reset_pulse(20);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_ready(2000);
+    quiesce(3000);
+    for (int i = 0; i < 4; i++)
+      send(PORT_LOCAL, OP_READ, lines[i], '0, '0);
+    quiesce(2000);
+  endtask
+
   realtime core_reset_end;
 
   task automatic core_reset_pulse(input int hold_cycles);
@@ -1419,6 +1471,15 @@ module ceiba_spm_tb;
       bank_epoch_case(bank, 2, 1);
       bank_epoch_case(bank, 3, 2);
     end
+
+    // Fences first bring E to a multiple of 64, so that the epochs of these
+    // cases have their low bits clear and a report bit stuck at 1 reads as a
+    // later epoch.
+    reg_read(REG_EPOCH, value);
+    repeat ((64 - value[5:0]) % 64)
+      fence(PORT_LOCAL, latency);
+    for (int bank = 0; bank < 8; bank++)
+      fourth_entry_case(bank);
 
     for (int bank = 0; bank < 8; bank++) begin
       held_write_case(bank, 0);
