@@ -16,26 +16,31 @@ SRAM claim by read eligibility and the three-entry response queues, were
 reviewed from the requirements, the specification and the interface note,
 and gave the three findings and four ambiguities of the fifth table.
 
-The last column names the test or run that covers each entry. Bench runs are
-named by their plusargs as the design description lists them, and they run
-with ``make bench`` or ``signoff run signoff/ceiba_spm.toml --only bench``.
-Model runs are ``make model`` (every configuration must finish with no error)
-and ``make model-broken`` (each broken variant must give its own error), as
-the Protocol models note describes. Flow runs are named by their make target
-and their record under ``runs/``. An entry that is not covered yet says so,
-with the reason.
+The last column names the test or run that covers each entry. A bench case
+is named by the run list that holds it, as the design description gives it
+(for example ``+test=model_cases,pipeline_cases``), or in the older entries
+by its own ``+test`` value. The runs go with ``make bench`` or ``signoff run
+signoff/ceiba_spm.toml --only bench``. Model runs are ``make model`` (every
+configuration must finish with no error) and ``make model-broken`` (each
+broken variant must give its own error), as the Protocol models note
+describes. Flow runs are named by their make target and their record under
+``runs/``. An entry that is not covered yet says so, with the reason.
 
-All twelve bench runs passed with ``make bench`` on the RTL before the
-revision. The workload run gave ``local_accept_pct`` and ``flit_accept_pct``
-of 100 and ``read_latency_cycles`` of 8. ``make xcheck``, the models and the
-flow runs were not run again here, and their results are those of their own
-notes and records. On the revised RTL with the favoured write of the fifth
-table, the slice bench passed 21 of 21 runs and the partition bench 15 of
-15, and ``make xcheck`` passed. The two bench runs that the third table adds
-(``+test=stopped_bank`` and ``+test=flush_mixed``) are not written yet, so
-those entries are covered so far only by the existing runs that they also
-name. Most of the bench cases that the fourth and fifth tables name are not
-written yet either.
+On the current RTL (revision 1, with the favoured write and XR's pointers
+split by phase, as in the fifth table) the slice bench passes 21 of 21 runs
+and the partition bench 15 of 15, with ``local_accept_pct`` and
+``flit_accept_pct`` of 100 and ``read_latency_cycles`` of 8, and ``make
+xcheck`` passes. Mutants and coverage pass at both levels. Five mutants
+survive and are listed with their reasons in ``signoff/pending``: bank 27
+and 29, and top 1, 4 and 108. No test kills bank 29 or top 108 yet. The
+results of the models and of the flow runs are those of the Protocol models
+note and of the run records.
+
+The bench cases of the third and fifth tables are written, and so are the
+pipeline model's traces (``pipeline_cases``). Seven cases that the fourth
+table names are not written yet (``wcb_full_poison``, ``inject_stream``,
+``stalled_errors``, ``epoch_wrap``, ``merged_sources``, ``poison_idle`` and
+``partial_stream``), and their entries say so.
 
 The RTL departs from the revised plan in two points, for timing and area:
 the SRAM is claimed by an eligible read head rather than by the grant, and
@@ -65,6 +70,9 @@ First review
        under write-back) until the SRAM write is done.
      - ``make model`` (pipeline-data, messages-bank) and ``make model-broken``
        (pipeline-data variants 1 and 2, messages-bank variant 1).
+       ``+test=model_cases,pipeline_cases``: a partial write of either port
+       landing in each cycle around the direct write-back of a whole-line
+       write to its line, read back after a fence and a core reset.
        ``+test=ordering``: a write in each cycle of a fence-driven and of an
        idle write-back of its line, and a write to a line whose write-back
        started because its slot was needed.
@@ -202,7 +210,11 @@ First review
        queues have three entries, four with the landing register of the
        revision.
      - ``make model-broken`` (pipeline-data variant 8, a credit returned too
-       early overflows the queue). ``+test=backpressure``. The models run
+       early overflows the queue). ``+test=backpressure``.
+       ``+test=model_cases,pipeline_cases``: remote writes and reads of one
+       line, back to back and with short gaps, each answered once while the
+       reads wait behind its write-back, and local reads of one bank in every
+       cycle, taken without a lost cycle and answered in 8 cycles. The models run
        with a queue of one entry, so depth 3 is covered by the bench alone.
    * - DR-12
      - With one fence outstanding a port, each fence stalls its port for a
@@ -309,8 +321,10 @@ Second review
        its read and again for its write.
      - ``+test=fence``: steady reads to one bank while a fence waits on its
        write-back, and in every bank a fence behind partial writes under
-       steady reads from both ports. ``make model-broken`` (pipeline-data
-       variant 6, messages-bank variant 4).
+       steady reads from both ports. ``+test=model_cases,pipeline_cases``:
+       fences of both ports within the bound behind read streams of both
+       ports to the bank of a written line. ``make model-broken``
+       (pipeline-data variant 6, messages-bank variant 4).
      - built (bank RTL)
    * - 2
      - A write to line 5 is in BI in the cycle in which line 5's entry starts
@@ -321,7 +335,9 @@ Second review
        a write being granted in that cycle.
      - ``+test=ordering``: a write in each cycle around the idle write-back
        of its line, and a write granted in the cycle that a direct write-back
-       is selected. ``make model-broken`` (pipeline-data variant 3).
+       is selected. ``+test=model_cases,pipeline_cases``, a partial write
+       landing in each cycle around its line's direct write-back. ``make
+       model-broken`` (pipeline-data variant 3).
      - built (bank RTL)
    * - 3
      - The link is reset alone while a remote write has sent its header but
@@ -373,7 +389,19 @@ Second review
        partial write in each bank with a fence right behind it, and a core
        reset at each fence completion that must keep every write the fence
        covers, among them a local write held in an input queue while a
-       younger write fills the last buffer entry.
+       younger write fills the last buffer entry. ``+test=fence`` also puts
+       a partial write in the fourth WCB entry of each bank under steady
+       reads, compares ``BANK_EPOCH`` with ``EPOCH`` while it waits, and
+       resets the core at the completion of a fence. It fails with a report
+       bit forced for every entry, but not on surviving mutant bank 29, where
+       the write most likely never sits alone in entry 3.
+       ``+test=model_cases,pipeline_cases``: fences one to three cycles
+       behind a write of the same port, and a read of the written line with a
+       fence behind it on the other port, each checked by a core reset at
+       the fence's completion, with at least 12 fences that must cover their
+       write. These checks were not seen to fail with two cycles of bus
+       history (variant 9) or with an entry that keeps its newest epoch
+       (variant 5), so they are not shown to detect either.
      - built (bank and top RTL)
    * - Model finding 1
      - Both ports write line ``L`` in most cycles. Each write in BI or being
@@ -384,12 +412,15 @@ Second review
      - Start patience: after ``WRITEBACK_PATIENCE`` (4) cycles in which only
        the start compare blocked the write-back, the arbiter grants no write
        to its line until it starts.
-     - ``+test=model_cases``: both ports writing one line as fast as they
-       can with fences and a ``FLUSH`` meanwhile, the model's eight-request
-       trace at 19 relative offsets of the two ports, and in each bank twelve
-       whole-line writes to one line back to back, of which the first six
-       must be answered in 8 cycles and a later one held. ``make
-       model-broken`` (pipeline-data variant 7).
+     - ``+test=model_cases,pipeline_cases``. The model cases have both
+       ports writing one line as fast as they can with fences and a
+       ``FLUSH`` meanwhile, the model's eight-request trace at 19 relative
+       offsets of the two ports, and in each bank twelve whole-line writes
+       to one line back to back, of which the first six must be answered in
+       8 cycles and a later one held. The pipeline cases bound the fences of
+       both ports while one port writes a line every other cycle and while
+       both write it in every cycle they can. ``make model-broken``
+       (pipeline-data variant 7).
      - built (bank RTL)
    * - Model finding 2
      - ``link_up`` falls and rises again while a transmit credit that the
@@ -457,10 +488,16 @@ next table.
      - ``home_busy`` is set from the landing register, and the root gate
        takes a registered copy of XQ's bus valid, which covers the edge
        before ``home_busy`` does.
-     - ``+test=stopped_bank``: an isolated read and an isolated write to a
-       stopped bank, each answered in exactly 8 cycles with exactly one
-       response. Not run yet, as the case and the revised RTL are new.
-       ``make xcheck`` for the reset path of the new enable term.
+     - ``+test=stopped_bank,xr_rotation,read_write_mix``. In every bank,
+       once every bank has stopped its clock, the stopped-bank case sends
+       isolated local and remote reads and writes, and back-to-back pairs
+       from one port and from both. Each request gets one response and
+       the right data. When the local port sends alone, its requests are
+       taken in consecutive cycles and answered in 8 cycles. A remote read
+       and a remote write take as long into a stopped bank as into a running
+       one.
+       It passes on the current RTL. ``make xcheck`` for the reset path of
+       the new enable term.
    * - RV-3
      - Four-entry queues add about 626 flops a partition and removing BI
        saves about 313, so the cells grow by about 200 to 300 um2. At the
@@ -473,10 +510,10 @@ next table.
        of BI over RD counted area as well as timing.
      - ``make bank-check`` and ``make top-check`` (utilization, pin sides,
        keep-outs) and the ``die_area_um2`` goals of both sign-off
-       configurations. At synthesis, revision 1, the partition is 151.200 x
-       102.060 um (15,431 um2) at 54%, and the die derived from it is 672.192
-       x 305.100 um (205,086 um2, *estimate*). Not covered by a placed
-       database yet.
+       configurations. The partition is 151.200 x 102.060 um (15,431 um2)
+       at 54% (bank-11). The floorplan stage of the revised top has a die of
+       672.192 x 305.100 um, 205,086 um2 against the goal of 211,000 um2,
+       with the partition at that outline (top-16).
    * - RV-4
      - Read literally, the boundary rule lands ``scan_en`` in a register, so
        the first shift edge of every load captures. A queue entry's gate
@@ -497,10 +534,16 @@ next table.
      - BI is removed instead, and the compare of both registered heads runs
        beside the arbiter in the cycle into SA, with the hit select by the
        grant behind it.
-     - The partition's setup at ``make bank-grt`` and in ``make
-       signoff-spm_bank``, and ``+test=ordering`` and ``+test=model_cases``
-       for reads that hit a write granted just before them. ``make model``
-       once the pipeline model carries the new stages. Not run yet.
+     - ``make model`` on the new stage table, which passes, with two cycles
+       of bus history failing (bank-11). ``+test=model_cases,pipeline_cases``:
+       a read of either port moved a cycle at a time across a partial or
+       whole-line write of its line from the other port, and right behind it
+       on the same port, which includes the read right behind a missing
+       write (variant 10).
+       ``+test=ordering``. The partition's setup at global route (bank-11)
+       misses by 11.4 ps at the clock-gate checks of stored queue entries and
+       at the response outputs, while internal paths keep at least +0.8 ps.
+       ``make signoff-spm_bank`` has not run on the revised partition.
    * - RV-6
      - The ``FLUSH`` completion bound was counted for three-entry queues
        with no landing cycle.
@@ -510,9 +553,13 @@ next table.
        (*estimate*, see RS-8). The bus history stays at three cycles, because
        the landing register is in the epoch report one cycle after landing,
        as the queue was before.
-     - ``+test=flush_mixed``: ``FLUSH`` under mixed reads and writes within
-       the bound, and ``+test=workload`` with its ``FLUSH``. Not run yet, as
-       the case and the revised RTL are new.
+     - ``+test=flush_mixed``: a ``FLUSH`` within 410 cycles under mixed
+       reads and writes of both ports over all banks, and over two banks with
+       more lines than a WCB holds, written once, written twice, and followed
+       by a core reset, after which every write acknowledged before the
+       ``FLUSH`` must remain.
+       Also the drain cases of RS-8. ``+test=workload`` with its
+       ``FLUSH``.
 
 Review of the changed specification
 -----------------------------------
@@ -627,9 +674,11 @@ stale figures.
        locking a line for as long as it lasts, and the requirement's 8 cycles
        is without contention. Both notes now state when a read takes 8
        cycles and that each hold adds one.
-     - ``+test=read_stream``: the case above, with each read's latency
-       checked against the stated rule. Not written yet.
-       ``+test=workload`` keeps ``read_latency_cycles`` at 8.
+     - ``+test=ordering,read_stream,read_after_writes,read_near_full_wcb``.
+       The read stream case sends the case above with each request taken at
+       its edge, checks 8 cycles for the write and the reads of edges 1 to
+       7, and 9 cycles for the read of edge 8. ``+test=workload`` keeps
+       ``read_latency_cycles`` at 8.
    * - RS-8
      - The completion bound counted only the write-backs that the drain
        needs. An access of another write-back, prepared or in flight first,
@@ -644,9 +693,13 @@ stale figures.
        keep taking responses. The count was redone on the RTL, with the first
        needed start at the sixth edge after the fence takes its epoch and
        every access going within 5 edges, and still comes to 410.
-     - ``+test=flush_mixed`` against 410 cycles, with a case in which one
-       port writes whole lines of a newer epoch and the other reads the
-       bank during the drain. Not written yet.
+     - ``+test=flush_mixed`` against 410 cycles, polled over AHB. Two
+       partial entries in bank 1 or 5 that only the drain writes back wait,
+       while the other port reads the bank and the writing port either reads
+       it too or writes whole lines of newer epochs, whose direct write-backs
+       take the SRAM beside the needed ones. A core reset after the
+       ``FLUSH`` checks the partial writes in the SRAM. The case fails on a
+       home agent whose drain is held low.
    * - RS-9
      - ``P_req_valid`` drives about 20 clock-gate enables of the landing
        register through an OR with the landed reset, against "no logic
@@ -668,9 +721,10 @@ stale figures.
        centre region with XQ, and the specification budgets both halves of
        the path (about 510 ps and 500 ps of wire). The placement stage of
        the top's flow must add them to the region.
-     - ``make top-grt`` and ``make flat-timing`` on the revised top, paths
-       into and out of the clock root's enable registers, and
-       ``+test=stopped_bank``. Not run yet.
+     - ``+test=stopped_bank,xr_rotation,read_write_mix``, which passes on the
+       current RTL (see RV-2). ``make top-grt`` and ``make flat-timing`` on
+       the revised top, for the paths into and out of the clock root's enable
+       registers. Not run yet.
    * - RS-11
      - Stale figures: the bank outline of top-06 as current, the pin pitch
        on 146.880 um, 6,472 flops against 6,471 in the scan table, 1,333 M2
@@ -735,9 +789,10 @@ pointers were split by phase.
        (0.600 reads, 0.400 writes, no unused edge), and 0.500 before and
        0.666 after with two-word partial writes. The slice bench (21 of 21
        runs), the partition bench (15 of 15) and ``make xcheck`` pass on the
-       changed RTL. ``+test=read_write_mix``: the case above in the slice,
-       with the served rate checked at one request per cycle. Not written
-       yet.
+       changed RTL. ``+test=stopped_bank,xr_rotation,read_write_mix``: the
+       case above in the slice, with remote writes taken at 0.38 per cycle
+       or more and both ports together at 0.98 or more. It measures 1.000
+       requests per cycle.
    * - SP-2
      - The documents' read stream (a whole-line write to bank 0 at edge 0,
        reads of bank 0 at edges 1 to 8) with a read of bank 1 at edge 9. Both
@@ -753,8 +808,10 @@ pointers were split by phase.
        grants of the other port), plus 3 for each refusal of its flag at XR.
        The specification refers to it. Under XR's round robin the first case
        gives 12 cycles to the read of edge 8 and 8 to the read of edge 9.
-     - ``+test=read_stream`` (RS-7), extended with both cases and each read's
-       latency checked against the rule. Not written yet.
+     - ``+test=ordering,read_stream,read_after_writes,read_near_full_wcb``.
+       The read stream case of RS-7 also runs both cases above, with 12
+       cycles for the read of edge 8 and 8 for the read of bank 1, and 9
+       cycles for the read behind the held write.
    * - SP-3
      - Four partial writes to distinct lines of bank 0 at edges 0 to 3 and a
        read of bank 0 at edge 6, with nothing else in flight. The WCB is full
@@ -770,8 +827,9 @@ pointers were split by phase.
        request has been answered and 150 more cycles have passed, with every
        WCB empty and nothing else in flight.
      - ``+test=workload`` (``read_latency_cycles`` of 8 for that read).
-       ``+test=read_after_writes``: the case above, with the latency checked
-       against the rule. Not written yet.
+       ``+test=ordering,read_stream,read_after_writes,read_near_full_wcb``:
+       the case above, with each request taken at its edge, the writes
+       answered in 8 cycles and the read in 9 or more.
    * - SP-4
      - Ambiguity: XR's policy was not stated. The RTL grants by round robin
        over bank 0 to bank 7, fence completion and error register, which
@@ -791,9 +849,13 @@ pointers were split by phase.
        revision 1, which is not a project test: bank 0 waited 879 cycles
        (293 refusals) before the change and 3 cycles after it; random runs
        of five seeds reached 27 cycles and 9 refusals exactly and never more.
-       Slice bench 21 of 21 after the change. ``+test=xr_rotation``: the
-       case above in the slice, with the read of bank 0 answered within the
-       bound. Not written yet.
+       Slice bench 21 of 21 after the change.
+       ``+test=stopped_bank,xr_rotation,read_write_mix``: the rotation above
+       with one read of bank 0 in one of three slots, and one or two remote
+       reads of bank 0 sent 16 to 30 cycles in, which move its flag into
+       another bank's phase. Every read must be answered within 37 cycles
+       (8 + 2 + 27). On XR with one shared pointer the case fails, with a
+       read of bank 0 answered in 69 cycles.
    * - SP-5
      - Ambiguity: whether a write in SA makes the WCB full for the read hold.
        The answer moves a read's hold by one cycle near a full WCB.
@@ -801,9 +863,10 @@ pointers were split by phase.
      - None in the RTL, where full means four valid entries, so a write in
        SA does not count. It counts only for the free entry that a write
        needs. Both notes now say so.
-     - ``+test=read_near_full_wcb``: a read at the head while three entries
-       are valid, the fourth write is in SA and an access waits, answered in
-       8 cycles. Not written yet.
+     - ``+test=ordering,read_stream,read_after_writes,read_near_full_wcb``:
+       partial writes at edges 0 to 2 and 5, and a read at edge 6, which is at
+       the head while three entries are valid, the fourth write is in SA and
+       an access waits. The read must be answered in 8 cycles.
    * - SP-6
      - Ambiguity: the pick timing was given only for drain starts. SP-3
        depends on it.
@@ -813,8 +876,8 @@ pointers were split by phase.
        the edge that gives it a start reason, and enters the register at the
        next edge unless the start is held. A drain start takes two edges
        more. The second pick starts without a new pick.
-     - ``+test=read_after_writes`` (SP-3), whose expected latency rests on
-       this timing. Not written yet.
+     - ``+test=ordering,read_stream,read_after_writes,read_near_full_wcb``
+       (the case of SP-3), whose expected latency rests on this timing.
    * - SP-7
      - Ambiguity: "holds SRAM priority" was still a reason to hold a write
        to the line of the next write-back, but was no longer defined.

@@ -74,21 +74,36 @@ The arbiter grants one of the two registered heads in round robin. It holds a
 write while its line is under write-back (DR-1), while a blocked needed
 write-back has waited ``PATIENCE`` cycles to start, or while no entry would be
 free after the write in SA has allocated, unless the write hits an entry or
-the write in SA. It holds a read while the write-back has SRAM priority. In the
-same cycle, the granted head is compared with every entry and with the write in
-SA, and the result is registered in SA: the hit entry, the entry the write in
-SA merges into or allocates, or for a missing write the first free entry that
-the write in SA does not take. The write uses that index at RD without another
-compare.
+the write in SA. It holds a read while a prepared write-back operation has
+lost ``PATIENCE`` SRAM edges, or while the WCB is full and an operation is
+prepared. In the same cycle, the granted head is compared with every entry
+and with the write in SA, and the result is registered in SA: the hit entry,
+the entry the write in SA merges into or allocates, or for a missing write
+the first free entry that the write in SA does not take. The write uses that
+index at RD without another compare.
 
 The SRAM edge of SA belongs to the read granted in the cycle before it. The
-write-back's next SRAM operation is prepared one edge ahead, and goes at the
-first edge with no read granted. A write-back starts for an entry that is
-whole, that is drained by an outstanding fence, or that leaves at most one
-entry free. It does not start while a write to its line is in SA or is being
-granted (the start compare). A started write-back that has lost ``PATIENCE``
+write-back's next SRAM operation is prepared one edge ahead, and the model
+lets it go at the first edge with no read granted. A write-back starts for an
+entry that is whole, that is drained by an outstanding fence, or that leaves
+at most one entry free. It does not start while a write to its line is in SA
+or is being granted (the start compare). A started write-back that has lost ``PATIENCE``
 SRAM edges to reads takes the next one, for its read and again for its write,
 and so does every write-back while the WCB is full.
+
+The RTL claims the SRAM differently (``spm_bank_arbiter``). A prepared
+operation goes at every edge for which no read head is eligible, and while an
+operation waits, no read is eligible if the round robin turns to a write of
+the other port whose response queue has room (the favoured write of the
+specification, section *SRAM priority*). The model has no favoured write. When
+that write is granted, both give the edge to the write-back and grant the
+write, so they agree. When the WCB compare holds the favoured write (its line
+under write-back or held by the start patience, or no free entry), the RTL
+grants nothing and the operation goes, while the model grants the read of the
+other port and the operation loses the edge. These RTL traces, in which the
+write-back goes ahead of a read that the model would grant, are outside the
+model's state space. Their data, order and starvation checks, and the extra
+cycle they add to a read's latency, rest on the testbench alone.
 
 The model checks these properties.
 
@@ -401,7 +416,9 @@ The models had to fix these points, which the specification must state.
   write-back never writes the SRAM at the SA edge of a read, so an entry that
   a read has indexed is still valid at its RD edge.
 * A write-back's SRAM operation is prepared one edge ahead and goes at the
-  first edge with no read granted. The patience count restarts after each SRAM
+  first edge with no read granted. The RTL later moved to the eligibility
+  claim with the favoured write, described under *Pipeline model*, and the
+  model was not changed with it. The patience count restarts after each SRAM
   access of a write-back, so its read and its write each wait at most
   ``WRITEBACK_PATIENCE`` lost edges. A full WCB gives the write-back the SRAM
   at once, by holding reads in the arbiter.
@@ -454,6 +471,9 @@ five minutes. The models leave out:
   write-back at once
 * ECC, poisoning, the response queues and their room check, the XR grant and
   BO, and two-flit requests and responses
+* the RTL's SRAM claim by read eligibility and its favoured write (a read
+  held for a write that the WCB compare then holds), and the bank's rate
+  under mixed reads and writes
 * ``FLUSH`` as its own source, fences of both ports in one cycle, and more than
   one outstanding fence in the pipeline model
 * the AHB domain, the shadow reload after a reset, the root gates, and the

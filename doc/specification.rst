@@ -1242,8 +1242,8 @@ Partition
    The partition is a 1.5:1 rectangle with every port on its south (long)
    edge, alternately on M3 and M5. Its size follows from the synthesized
    netlist (see *Partition outline*). The frozen bank is 150.768 x
-   101.520 um (bank-10), and the revised one is 151.200 x 102.060 um (at
-   synthesis, revision 1). The five SRAMs stand unrotated along the north edge.
+   101.520 um (bank-10), and the revised one is 151.200 x 102.060 um
+   (top-16). The five SRAMs stand unrotated along the north edge.
    West to east they are placed as a data pair (FN, N), the check SRAM (N) and
    a second data pair (FN, N). Each pair faces its left-edge M4 pins into one
    shared channel (A and B), and the check SRAM has a channel of its own (C).
@@ -1357,18 +1357,28 @@ At 5 entries this gave 4,916 um2 of cells and a core of 14,955 um2 (bank-02).
      - 54%
      - bank-10
    * - 4 entries, landing register, four-entry input queues, three-entry
-       response queues
+       response queues, before the favoured write
      - 31,604
      - 4,332.4
      - 151.200 x 102.060
      - 54%
      - at synthesis, revision 1
+   * - revision 1 with the favoured write (current RTL)
+     - 31,544
+     -
+     - 151.200 x 102.060
+     -
+     - bank-11, top-16
 
 Cell counts include the five SRAMs. At 148.176 um the SRAM row takes 75.24 um
 and leaves channels of 27.216 um (A and B) and 16.344 um (C) (bank-06).
 
-The revision adds 576 cells and 57.0 um2 of standard cells to the partition.
-It has 6,579 flops (6,471 before) and 22 clock gates. The input queues grew by
+The revision adds 516 cells to the partition (31,544 against 31,028). The
+outline was derived from the netlist before the favoured write, which had
+57.0 um2 more standard-cell area than the frozen RTL. The favoured write
+lowers the count by 60 cells and leaves the outline as derived, and the
+floorplan of the revised top uses that outline (top-16). The partition has
+6,579 flops (6,471 before) and 22 clock gates. The input queues grew by
 632 flops and the response queues lost 526, while removing BI saved almost
 nothing at the bank's own level (938 flops before, 932 after), because SA now
 holds what BI held. By the steps above, the outline at 54% is 151.200 x
@@ -1622,8 +1632,9 @@ design.
 
 On the revised partition of 151.200 x 102.060 um the same sums give a
 column pitch of 162.864 um (channels stay 11.664 um) and a die of 672.192 x
-305.100 um, 205,086 um2 against the goal of 211,000 um2 for the die and
-203,834 um2 at freeze (*estimate*, until the revised top is placed):
+305.100 um, and the floorplan stage of the revised top has that die
+(top-16). It is 205,086 um2, against the goal of 211,000 um2 for the die and
+203,834 um2 at freeze. The sums are:
 
 - width: 20.304 west end + 3 x 162.864 + 151.200 + 12 east end = 672.096,
   672.192 on the 0.432 um grid;
@@ -1673,12 +1684,14 @@ plan here and neither pad nor cut the design to meet it.
      - top-14
    * - ``spm_bank``, synthesized, revision 1
      - 31,000
-     - 31,604, 4,332.4 um2 of standard cells
-     - at synthesis, revision 1
+     - 31,544 (31,604 and 4,332.4 um2 of standard cells before the favoured
+       write)
+     - bank-11
    * - ``ceiba_spm``, synthesized, revision 1
      - 49,000
-     - 49,807, 7,466.8 um2 of standard cells
-     - at synthesis, revision 1
+     - 49,864 cells in the synthesized netlist (49,807 and 7,466.8 um2 of
+       standard cells before XR's phase pointers)
+     - top-16
 
 The top has 12,735 registers, and the link unit holds 8,565 of them. Its two
 16 x 256 flit FIFOs alone are 8,192 registers with their 16-to-1 read
@@ -1692,8 +1705,8 @@ frozen RTL: 31,000 cells for ``spm_bank`` and 49,000 for ``ceiba_spm``, so
 about 297,000 for the slice (8 x 31,028 + 49,043). The area goals are
 16,000 um2 for the partition's outline and 211,000 um2 for the die.
 
-The revised RTL comes to 302,639 cells for the slice (8 x 31,604 + 49,807),
-about 2% over the corrected sizes. The partition grows by 576 cells. The top
+The revised RTL comes to 302,216 cells for the slice (8 x 31,544 + 49,864),
+about 2% over the corrected sizes. The partition grows by 516 cells. The top
 grows by 756 cells over the RTL before the revision (49,051 cells and
 7,447.5 um2 in the same synthesis), and 512 of them are the ``BUFx2`` behind
 XR's centre OR (see *Responses two cycles ahead*). Both outlines stay within
