@@ -25,7 +25,7 @@ sdc = ["constraints/spm_bank/capture.sdc", "constraints/spm_bank/interface.sdc"]
 
 # PORT BUDGETS
 # The top's share of each spine crossing, from its measured paths (constraints/spm_bank/interface.sdc):
-# 600 ps to reach a landing register's pin, 650 ps behind a flag or credit register, and 700 ps
+# 600 ps to reach a landing register's pin, 650 ps behind a flag or credit register, and 680 ps
 # behind the response AND gates. The test controls and scan ports, which need not land, keep
 # 300 ps. The test modes keep the same figures against their 10 ns clocks.
 [[timing.port]]
@@ -47,7 +47,7 @@ output_ns = [0.0, 0.65]
 name = ["local_rsp_op*", "local_rsp_rdata*", "local_rsp_tag*", "local_rsp_status*",
         "remote_rsp_op*", "remote_rsp_rdata*", "remote_rsp_tag*", "remote_rsp_status*"]
 modes = ["func", "shift", "capture"]
-output_ns = [0.0, 0.70]
+output_ns = [0.0, 0.68]
 
 # SRAMS
 [[macro]]

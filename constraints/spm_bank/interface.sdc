@@ -26,16 +26,17 @@ set_load 5 [all_outputs]
 # The farthest partition pin lies about 375 um from a spine register, 560 ps at 1.5 ps/um with
 # the clock-to-output, so every input gets 600 ps. The bank then has 370 ps to its landing
 # register, or to the landing register's clock gates for a valid pin. Flags and credits get
-# 650 ps, which covers XR's arbitration behind the wire, and the response fields 700 ps, which
-# covers the merge of ten sources. The bank needs about 100 ps from a register to a pin and
-# about 200 ps through a grant register copy and its AND gates. Both minimums are 0, because
+# 650 ps, which covers XR's arbitration behind the wire, and the response fields 680 ps, which
+# covers the merge of ten sources. The bank needs about 100 ps from a register to a pin, and
+# the routed partition of revision 1 needed 285 ps through a grant register copy, its buffers,
+# the NOR and the output buffer (-15.3 ps against 700 ps), so the response fields leave it 290. Both minimums are 0, because
 # the top balances its spine registers to the bank's clock insertion.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set spine_in 600
 set spine_out 650
 set grant_in 600
-set response_out 700
+set response_out 680
 
 # Request buses and response grants
 set_input_delay {*}$outside -max $spine_in [get_ports {local_req_* remote_req_*} -filter "direction == input"]

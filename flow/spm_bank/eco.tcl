@@ -12,7 +12,10 @@ set eco_sdc $::env(FLOW_SDC)
 set eco_rules $::env(RCX_RULES)
 set eco_electrical_margin 10
 set eco_setup_margin 10
-set eco_setup_options {-repair_tns 100}
+# No gate cloning: on the routed partition of revision 1 a clone on the response grant copy's
+# fanout took the flop's output net from 2.5 to 11.5 fF after rerouting, and the response
+# outputs went from -15.3 to -89.8 ps (bank-11).
+set eco_setup_options {-repair_tns 100 -skip_gate_cloning}
 set eco_hold_margin 10
 set eco_displacement {50 20}
 set eco_route_options {}
