@@ -406,3 +406,21 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - 0
      - n/a
+   * - `bank-11-revision-1 <bank-11-revision-1.rst>`_
+     - spm_bank
+     - detailed route, RTL of revision 1, grid before power-02 (32eefba)
+     - -11.4 (global route)
+     - -685.9 (global route)
+     - +9.6 (FF, global route)
+     - 0
+     - 0
+     - 5,410 (global route)
+   * - `bank-11-revision-1 <bank-11-revision-1.rst>`_ (grid of power-02)
+     - spm_bank
+     - ECO after detailed route (6752430)
+     - -89.8 (-15.3 before the ECO)
+     - -8,673.5
+     - +9.4 (FF)
+     - 0
+     - 0
+     - n/a

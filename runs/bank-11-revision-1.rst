@@ -106,3 +106,69 @@ least +0.8 ps (``rd_raw_data_q`` into ``home_ecc_corrected``).
 A first build with 600 ps on ``scan_en`` missed by 287 ps at the clock gates' test enables
 after the tree, in the flow's own SDC, where the test controls are free at 1.0 GHz. The test
 controls and scan ports went back to 300 ps (e2f56be).
+
+The build routed with 0 violations in 68 minutes on four threads, and its views give a mean
+register clock arrival of 243.23 ps at SS. The top trials of top-16 use these views.
+
+Rebuild with the grid of power-02
+---------------------------------
+
+``make bank-views`` at 6752430, from the power grid stage on (the synthesis and floorplan
+are the same), with the detailed router now pinned at eight threads and the new ECO stage
+between route and final:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slow setup WNS (ps)
+     - Fast setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - clock tree, after repair
+     - -16.9 (TNS -1,748.3)
+     - +121.2
+     - +27.8 (SS), +9.9 (FF)
+     -
+   * - global route, after repair
+     - -17.0 (TNS -1,350.5)
+     - +125.7
+     - +29.0 (SS), +10.0 (FF)
+     - overflow 0, 3,218 hold buffers, 4.32%
+   * - detailed route, extracted (ECO before)
+     - -15.3 (TNS -941.4)
+     - +118.2
+     - +22.8 (SS), +7.1 (FF)
+     - 0 router violations in 40 minutes, 36 pins over the slew limit
+   * - after the ECO
+     - -89.8 (TNS -8,673.5)
+     - +86.2
+     - +24.6 (SS), +9.4 (FF)
+     - 0 slew violations, 0 router violations, 3,256 hold buffers, 4.36%
+
+The routed partition missed only on the response outputs, the path from a grant register copy
+through its buffers, the NOR and the output buffer, which needed about 285 ps against the
+270 ps that the 700 ps budget leaves. The ECO repaired the 36 slew violations and 434
+endpoints (552 cells resized, 15 cloned, 38 hold buffers), rerouted 670 nets, and made setup
+worse. After it the flop's output net carries 11.5 fF instead of 2.5::
+
+    289.4 ^ u_local_response/g_ready[3].ready_copy_q$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    470.9 ^ u_local_response/g_ready[3].ready_copy_q$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    525.2 ^ place5505/Y (BUFx6f_ASAP7_75t_L)
+    572.9 ^ clone10106/Y (BUFx12f_ASAP7_75t_L)
+    621.6 v output842/Y (BUFx4f_ASAP7_75t_L)
+    -89.8   slack (VIOLATED)
+
+Two changes followed (c4e547b): the response fields get 680 ps of the top's side, which
+leaves the bank 290 ps, and the partition's ECO repairs without gate cloning. The partition
+is being rebuilt with both from the floorplan on, and it has not been signed off on the RTL
+of revision 1. The last full sign-off of the partition is that of bank-10, on the RTL before
+the revision.
+
+What was not run
+----------------
+
+- ``signoff run`` on either build of this record.
+- ``make ir-check`` on the partition of revision 1 (power-02 measured the grid on the RTL
+  before the revision).
+- Flat timing with the top.
