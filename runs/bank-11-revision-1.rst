@@ -108,7 +108,9 @@ after the tree, in the flow's own SDC, where the test controls are free at 1.0 G
 controls and scan ports went back to 300 ps (e2f56be).
 
 The build routed with 0 violations in 68 minutes on four threads, and its views give a mean
-register clock arrival of 243.23 ps at SS. The top trials of top-16 use these views.
+register clock arrival of 243.23 ps at SS. The top trials of top-16 use these views. The
+README's picture of the partition (``spm_bank.png``) is this routed build, drawn by the
+klayout command of ``make bank-picture`` from its ``final.def``.
 
 Rebuild with the grid of power-02
 ---------------------------------

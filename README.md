@@ -10,41 +10,36 @@ scan with four staggered shift phases.
 
 ![spm_bank layout](runs/spm_bank.png)
 
-**Status: the partition is signed off; the top is not.** The partition
-(`spm_bank`) passes its full `signoff run` in all three modes (SIGNOFF PASS,
-27 checks). It was rebuilt from an empty build folder by `make bank-final
-bank-views` and signed off again by `make signoff-spm_bank` with the same
-figures as bank-10 (top-13).
+**Status: not signed off at either level on the current RTL.** The RTL was
+revised after freeze (revision 1 of the specification) because the top of
+top-14 missed setup by 241.6 ps at global route on every path that crosses
+the spine. Every partition input now lands in a register at its pin, the
+arbiter works from registered heads into SA (BI is gone, the local read stays
+exactly 8 cycles), the input queues hold four requests, the core reset reaches
+each partition through a register of its own, and XR takes one merged
+response bus. Two faults found while reviewing the revised specification are
+fixed in the RTL (a bank served read-write mixes at two thirds of its rate,
+and XR could refuse a waiting response forever). The slice bench passes all
+its runs, mutants and coverage pass at both levels with five survivors listed,
+and CI passed in a clean clone at 9977f89.
 
-The top (`ceiba_spm`) is routed and has had a full `signoff run` (top-14): the
-top of 1ece357, built by `make` from the routed partition's views, gives
-SIGNOFF FAIL with 23 checks passed. Slack, clocks and electrical fail as open
-items (setup -168.3 ps at SS, hold -226.5 ps at the partition entry latches in
-the test modes, 772 pins over the slew limit), and LVS and routing fail on the
-one short that its detailed route left (now pending rows). Flat timing of the
-same top fails by -315.6 ps, and static IR misses 3% per rail (3.21% VDD).
+The partition of revision 1 routes clean (bank-11), with a new power grid over
+the SRAMs that takes its static drop from 1.28% to 0.58% (power-02). Its last
+build missed the response outputs' budget by 15.3 ps after routing, and the
+new ECO stage made that worse (-89.8 ps); the budget and the ECO are changed
+and the partition is being rebuilt. The last SIGNOFF PASS of the partition,
+bank-10, is on the RTL before the revision.
 
-Flat timing showed three faults in the flow, which are fixed in it since
-(4d4cbb2 to ca4b041): the partition's timing views had been written without its
-extracted wires (clock insertion 161.7 ps against 241.7 ps), the tree stage
-moved each trunk's last buffer to the clock root instead of the clock mux, and
-the clock root's AO21x1 muxes drove long wires unbuffered. The floorplan now
-keeps no rows in the channels where the short's net began. On trial tops with
-these fixes, hold after the tree's repair is met (+0.7 ps at FF) and setup
-reads -229.7 ps, then -275.2 ps at global route, on the core reset and XQ's
-buses into the far partitions, now that the views carry the partition's wires.
-A rebuild of the top by `make` with them is placed (-29.3 ps at SS with ideal
-clocks) and through its tree and repair (-209.7 ps, hold -26.7 ps at one entry
-latch, 2.83% hold buffers) to global route (-241.6 ps, 362 overflowing
-gcells), and has not been routed. No repair runs after global route yet,
-and no ECO stage has run on a routed top.
+The top of revision 1 places at +10.8 ps at SS with ideal clocks on the
+routed partition's views (top-16), against -29.3 ps before, and global route
+reaches 0 overflow with the placement of top-15 (362 before). It has not been
+routed or signed off on the revised RTL. The last full `signoff run` of the
+top (top-14, SIGNOFF FAIL with 23 checks passed) is on the RTL before the
+revision.
 
-`make signoff` has not run from a clean checkout in one go. In top-13 its build
-steps were run one target at a time by `make` from an empty build folder: the
-partition to its views and sign-off, and the top to its detailed route; in
-top-14 the top's sign-off and the own checks ran as single targets on that
-build. CI (`.ci/run`) passed in a clean clone with an empty HOME at ca4b041, with
-the flow fixes of top-14 (7 steps, 0 failed, about 15 minutes).
+The top's stages now rebuild on their inputs' content, as the partition's do,
+and an ECO stage runs on each level's routed database before fill. `make
+signoff` has not run from a clean checkout in one go.
 
 ## Targets and results
 
@@ -53,11 +48,11 @@ databases use estimated wires and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, setup +7.7 ps, hold +4.3 ps | bank-10, again on the rebuild of top-13 |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** on the routed 1ece357 top, 23 checks passed; slack, clocks and electrical open; LVS and routing fail on one short (now pending); goals met | top-14 |
-| Core clock, setup at SS, partition | 1.0 ns | +7.7 ps at sign-off | bank-10 |
-| Core clock, setup at SS, top | 1.0 ns | -168.3 ps at sign-off and -315.6 ps in flat timing on the routed 1ece357 top (its partition views lacked the partition's wires); -229.7 ps after the tree and -275.2 ps at global route on a trial with the fixed views and trunks; -29.3 ps placed with ideal clocks and -209.7 ps after the tree and repair in the rebuild by `make` at b385057 | top-14 |
-| Hold, partition | 8 ps uncertainty | +4.3 ps at sign-off | bank-10 |
+| Sign-off, partition | SIGNOFF PASS | **not run on the RTL of revision 1**; SIGNOFF PASS, 27 checks, on the RTL before it | bank-10 |
+| Sign-off, top | SIGNOFF PASS | **not run on the RTL of revision 1**; SIGNOFF FAIL, 23 checks passed, on the routed 1ece357 top before it | top-14 |
+| Core clock, setup at SS, partition | 1.0 ns | -15.3 ps after routing and -89.8 ps after the ECO on the RTL of revision 1 (flow SDC, response outputs); +7.7 ps at sign-off before the revision | bank-11, bank-10 |
+| Core clock, setup at SS, top | 1.0 ns | +10.8 ps placed with ideal clocks on the routed partition's views (revision 1); -168.3 ps at sign-off and -315.6 ps in flat timing on the routed 1ece357 top before it | top-16, top-14 |
+| Hold, partition | 8 ps uncertainty | +9.4 ps (FF) after the ECO on the RTL of revision 1 (flow SDC); +4.3 ps at sign-off before it | bank-11, bank-10 |
 | Hold, top | 8 ps uncertainty | -226.5 ps at sign-off on the routed 1ece357 top (SS, test modes, entry latches), -108.8 ps in flat timing (FF); +0.7 ps at FF after the tree's repair and -35.1 ps at global route on the second trial; -26.7 ps (SS, one entry latch) after the tree's repair in the rebuild by `make` | top-14 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
@@ -65,16 +60,16 @@ databases use estimated wires and are estimates.
 | Hold buffers, share of cell area | under 10% | partition 3.49% (final), top 4.77% on the routed 1ece357 top (`make cell-mix`), 3.72% after the tree on the second trial | bank-10, top-13, top-14 |
 | SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-10's final and top-08's tree databases |
 | Idle standard-cell power | at most 15% of full load | 3.69% worst partition, 13.25% slice (routed 1ece357 top; 10.15% on the 3c91adf top) | `make idle-power` on top-13 and top-11 |
-| Static IR at 1.25x, functional | 3% per rail | 3.21% VDD, 3.07% VSS, partition 1.28% and 1.34% of that: **not met** | `make ir-check` on bank-10 and the routed 1ece357 top, top-14 |
+| Static IR at 1.25x, functional | 3% per rail | 3.21% VDD, 3.07% VSS on the routed 1ece357 top, partition 1.28% and 1.34% of that: **not met**; the partition's new grid drops 0.578% and 0.551% (top not measured with it) | `make ir-check`, top-14; power-02 |
 | Static IR at 1.25x, scan shift | 3% per rail | 0.70% VDD, 0.70% VSS | `make ir-check` on bank-10 and the routed 1ece357 top, top-14 |
 | Scan chains | at most 1,000 flops, within 5% | 71 chains of 924 to 940 flops (0.983), 68 lockup latches; `make scan-shift` passes through every chain | `make scan-describe scan-shift` on the 1ece357 top, top-14 |
-| Partition outline | 1.5:1 at 54% | 150.768 x 101.520 um, 1.485:1 | bank-10 |
-| Channels between partitions | at most 12 um | 11.664 um, die 670.464 x 304.020 um | top-08 |
-| Partition cells | about 24,000 | 31,028 at synthesis with 4 WCB entries and 3-entry queues | bank-10 |
-| Top cells | about 16,000 | 48,993 at synthesis (46,014 logic cells, 14,063 flops; the link FIFOs dominate) | `signoff run --only size` at bf7b4e4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 (top), 30 of 30 and 19 of 20 (partition) | `signoff run --only lock,design,bench,mutants` at b47d9c5 (top), `make signoff-spm_bank` at a381031 (partition, top-13) |
+| Partition outline | 1.5:1 at 54% | 151.200 x 102.060 um, 1.481:1 (15,431 um2 against the goal of 16,000) | bank-11 |
+| Channels between partitions | at most 12 um | 11.664 um, die 672.192 x 305.100 um (205,086 um2 against the goal of 211,000) | top-16 |
+| Partition cells | 31,000 (planned, corrected to the first synthesis) | 31,544 at synthesis (revision 1) | bank-11 |
+| Top cells | 49,000 (planned, corrected to the first synthesis) | 49,864 at synthesis (revision 1) | top-16 |
+| Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels on the RTL of revision 1, five survivors listed in `signoff/pending` (two without a killing test) | `signoff run --only mutants,coverage` at f24dc18 |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
-| Global route overflow | 0 | partition 0; top 525 (1ece357), 362 and 422 on the trials with the channel floorplan, 362 on the rebuild by `make` at b385057 | bank-10, top-13, top-14 |
+| Global route overflow | 0 | partition 0 (revision 1); top 0 with the placement of top-15 on the RTL before the revision (362 before it) | bank-11, top-15 |
 | Router violations | 0 | partition 0; top 2 at 1ece357 (one net across a partition, also the one LVS short) | bank-10, top-13, top-14 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
@@ -97,8 +92,8 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 | `make test` | the CI set: the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through global placement with its floorplan and scan check, and `signoff run --early` at both levels (70 to 95 minutes, most of it the mutants and the partition flow) |
 | `make bench` | `signoff run --only design,bench` on the slice testbench |
 | `make bank-place`, `make top-place` | the flow of one level up to placement, one database per stage under `build/` |
-| `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-final`, `make bank-views` | the partition's clock tree, global and detailed route, fill and GDS, and its views (LEF, and Liberty, SPEF and mean register clock arrival at slow, fast and typical, one corner per session, the Liberty timed on the extracted SPEF) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the same stages of the top, with the partitions as macros (global route hands up to 1,200 overflowing gcells to the detailed router, which keeps its database with any violations, for this first pass) |
+| `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-eco`, `make bank-final`, `make bank-views` | the partition's clock tree, global and detailed route, the ECO on the routed database, fill and GDS, and its views (LEF, and Liberty, SPEF and mean register clock arrival at slow, fast and typical, one corner per session, the Liberty timed on the extracted SPEF) |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the same stages of the top, with the partitions as macros (global route stops on any overflow, so the detailed router starts only from a clean global route) |
 | `make signoff` | every level rebuilt to GDS, `signoff run` in full at both levels, then every own check below and flat timing, with a tally in `build/make-signoff` (hours; outside CI) |
 | `make handoff` | both levels' hand-off views in `build/handoff/` with a SHA-256 manifest |
 | `make flat-timing` | the top with the eight partition copies, every mode at SS and FF, in sta |
@@ -109,9 +104,8 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 | `make scan-entry-check` | the proof, on the partition's final netlist, that each `scan_in` pin reaches only scan inputs held off by `scan_en`, which the top's functional false path into those pins rests on |
 | `make cell-mix idle-power ir-check` | the SLVT and hold-buffer shares, idle power and static IR |
 
-`build/` may be a link to a cache folder. The partition's stages are rebuilt
-when the content of their inputs changes. The top's stages still follow file
-dates, so a fresh checkout rebuilds the top.
+`build/` may be a link to a cache folder. The stages of both levels are
+rebuilt when the content of their inputs changes, not their dates.
 
 ## Layout of the repository
 
