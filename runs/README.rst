@@ -424,3 +424,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - 0
      - n/a
+   * - `top-16-revision-1-top <top-16-revision-1-top.rst>`_
+     - ceiba_spm
+     - global route, RTL of revision 1, placement of top-15, on the views of bank-11's first build
+     - -218.6 (+10.8 placed, -61.1 after the tree)
+     - -55,737.9
+     - -116.7 (FF)
+     - 0
+     - n/a
+     - 10,586 (after the tree)

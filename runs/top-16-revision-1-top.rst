@@ -72,3 +72,90 @@ end of the spine. Global placement and repair ran, but legalization left 21 of t
 
 The region was taken out of ``place.tcl`` again, and the cause of the 21 was not found in
 this session. The trial then ran with the placement of top-15 alone.
+
+Placement and tree on the routed partition's views
+--------------------------------------------------
+
+The second trial (``build/top-int-lp`` under the cache, ``BANK_VIEWS`` the views of bank-11's
+routed build) places at +10.8 ps at SS with ideal clocks, within the 5% of the period that
+the closure asks before the tree. The worst paths are the partition entry latches' scan
+inputs and the local port's inputs::
+
+    slow   setup WNS     10.8 ps  TNS        0.0 ps  hold WNS     41.9 ps
+    fast   setup WNS    116.5 ps  TNS        0.0 ps  hold WNS     12.3 ps
+     10.8      2  scan_in[48]             scan_entry_6_6/D
+     12.0      5  local_req_wdata[61]     u_local_port.req_wdata[61]$_DFF_P_/D
+     12.2      7  u_local_port.in_ready$_SDFF_PN0_/QN    local_req_ready
+
+The tree stage balanced the trunks on the partition's 243.2 ps::
+
+    partition insertion at slow 243.2 ps
+    trunks: 6 pads, pin arrivals 465.6 456.9 455.4 479.4 468.5 463.2 462.0 471.2 ps
+
+After the tree and its repair (``cts.rpt``)::
+
+    slow   setup WNS    -61.1 ps  TNS    -3203.1 ps  hold WNS    -63.9 ps
+    fast   setup WNS      0.0 ps  TNS        0.0 ps  hold WNS   -104.6 ps
+
+Every setup miss left is ``local_req_valid`` into the clock gate copies of LI's head and skid
+registers (40 endpoints), the case of the early trial; the core reset, XQ's buses and the
+response buses that missed by 200 to 275 ps in top-14 now meet. Hold repair found 1,954
+endpoints, inserted 4,096 buffers (2.82% of cell area) and left a TNS of -731.1 ps, the
+worst at the partition entry latches
+(``scan_entry_4_0/D``, -104.6 ps at FF), which hang on the partitions' clock pin nets, a trunk
+later than the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, slow setup WNS (ps)
+     - top-14 (b385057)
+     - top-16
+   * - placed, ideal clocks
+     - -29.3
+     - +10.8
+   * - after the tree and repair
+     - -209.7
+     - -61.1
+   * - hold after repair, worst
+     - -26.7 (SS)
+     - -104.6 (FF)
+
+Global route
+------------
+
+The global route reaches 0 overflow in 90 s (1,974,400 um of wire), so the floorplan and
+placement of top-15 hold on the revised RTL. Timing on its parasitics falls back, as in
+top-14 (-209.7 to -241.6 ps there), but now by 157 ps::
+
+    slow   setup WNS   -218.6 ps  TNS   -55737.9 ps  hold WNS   -113.6 ps
+    fast   setup WNS      0.0 ps  TNS        0.0 ps  hold WNS   -116.7 ps
+    -218.6   5  u_local_xq.bus_be[11]$_DFF_P_/QN       u_bank4/local_req_be[11]
+    -215.2   5  u_local_xq.bus_wdata[17]$_DFF_P_/QN    u_bank4/local_req_wdata[17]
+    -187.9   5  u_local_xq.bus_wdata[17]$_DFF_P_/QN    u_bank0/local_req_wdata[17]
+    -171.6   5  u_remote_xq.bus_wdata[128]$_DFF_P_/QN  u_bank3/remote_req_wdata[128]
+    -155.0  13  u_remote_port.header_op[0]$_DFF_P_/QN  u_remote_port.u_head_wdata_gate.u_icg_copy27/ENA
+
+The misses are XQ's bus registers into the partitions at the far ends of the spine, the local
+XQ into ``u_bank0`` and ``u_bank4`` and the remote XQ into ``u_bank3`` and ``u_bank7``, and the
+remote port's header decode into its data gates. Each bus register drives all eight
+partitions from the middle of the spine, about 290 um to the farthest pin, and the tree
+stage repaired these nets on placement estimates. The flow runs no repair after global route
+on the top (it had not ended after 45 minutes in top-09), and the ECO stage did not finish its
+incremental global route on the top of 1ece357. The top was not routed: setup is 218.6 ps
+short, and detailed routing is started only with timing nearly met.
+
+What this leaves
+----------------
+
+- XQ's bus into the far partitions at global route. Candidates, none tried here: a timing
+  repair of those nets alone on the global route's parasitics, a layer range of M4 to M7 for
+  them, or each bus register split in two by row of partitions (RTL) so that each copy drives
+  four pins.
+- ``local_req_valid`` into LI's clock gates (-61.1 ps after the tree): the local port needs
+  to stay at its pins. The region tried here failed legalization.
+- Hold at the partition entry latches (-104.6 ps at FF after the tree's repair).
+- The trial used the partition of bank-11 before the grid of power-02 and before the
+  response budget of 680 ps. The committed partition is being rebuilt, and the top has to be
+  built again by ``make`` on its views.
+- Not run: detailed route, the ECO, sign-off, flat timing and ``make ir-check`` on this top.

@@ -31,9 +31,11 @@ and the partition is being rebuilt. The last SIGNOFF PASS of the partition,
 bank-10, is on the RTL before the revision.
 
 The top of revision 1 places at +10.8 ps at SS with ideal clocks on the
-routed partition's views (top-16), against -29.3 ps before, and global route
-reaches 0 overflow with the placement of top-15 (362 before). It has not been
-routed or signed off on the revised RTL. The last full `signoff run` of the
+routed partition's views (top-16), against -29.3 ps before, and reads -61.1 ps
+after its tree and repair (-209.7 ps before), where only the local port's
+valid input into LI's clock gates misses. Its global route has 0 overflow
+(362 before), but setup falls to -218.6 ps on XQ's bus into the partitions
+at the far ends of the spine, so it has not been routed or signed off. The last full `signoff run` of the
 top (top-14, SIGNOFF FAIL with 23 checks passed) is on the RTL before the
 revision.
 
@@ -51,7 +53,7 @@ databases use estimated wires and are estimates.
 | Sign-off, partition | SIGNOFF PASS | **not run on the RTL of revision 1**; SIGNOFF PASS, 27 checks, on the RTL before it | bank-10 |
 | Sign-off, top | SIGNOFF PASS | **not run on the RTL of revision 1**; SIGNOFF FAIL, 23 checks passed, on the routed 1ece357 top before it | top-14 |
 | Core clock, setup at SS, partition | 1.0 ns | -15.3 ps after routing and -89.8 ps after the ECO on the RTL of revision 1 (flow SDC, response outputs); +7.7 ps at sign-off before the revision | bank-11, bank-10 |
-| Core clock, setup at SS, top | 1.0 ns | +10.8 ps placed with ideal clocks on the routed partition's views (revision 1); -168.3 ps at sign-off and -315.6 ps in flat timing on the routed 1ece357 top before it | top-16, top-14 |
+| Core clock, setup at SS, top | 1.0 ns | +10.8 ps placed with ideal clocks, -61.1 ps after the tree and repair, -218.6 ps at global route on the routed partition's views (revision 1); -168.3 ps at sign-off and -315.6 ps in flat timing on the routed 1ece357 top before it | top-16, top-14 |
 | Hold, partition | 8 ps uncertainty | +9.4 ps (FF) after the ECO on the RTL of revision 1 (flow SDC); +4.3 ps at sign-off before it | bank-11, bank-10 |
 | Hold, top | 8 ps uncertainty | -226.5 ps at sign-off on the routed 1ece357 top (SS, test modes, entry latches), -108.8 ps in flat timing (FF); +0.7 ps at FF after the tree's repair and -35.1 ps at global route on the second trial; -26.7 ps (SS, one entry latch) after the tree's repair in the rebuild by `make` | top-14 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
@@ -69,7 +71,7 @@ databases use estimated wires and are estimates.
 | Top cells | 49,000 (planned, corrected to the first synthesis) | 49,864 at synthesis (revision 1) | top-16 |
 | Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels on the RTL of revision 1, five survivors listed in `signoff/pending` (two without a killing test) | `signoff run --only mutants,coverage` at f24dc18 |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
-| Global route overflow | 0 | partition 0 (revision 1); top 0 with the placement of top-15 on the RTL before the revision (362 before it) | bank-11, top-15 |
+| Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 (top 362 before the placement of top-15) | bank-11, top-15, top-16 |
 | Router violations | 0 | partition 0; top 2 at 1ece357 (one net across a partition, also the one LVS short) | bank-10, top-13, top-14 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
