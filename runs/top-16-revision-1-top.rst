@@ -145,6 +145,34 @@ on the top (it had not ended after 45 minutes in top-09), and the ECO stage did 
 incremental global route on the top of 1ece357. The top was not routed: setup is 218.6 ps
 short, and detailed routing is started only with timing nearly met.
 
+Repair after global route, two diagnostics
+------------------------------------------
+
+Two OpenROAD sessions on a copy of the trial's ``grt.odb``, outside the flow:
+
+- ``repair_design`` on the global route's parasitics found 61 slew violations and inserted
+  90 buffers in 51 s, and the incremental global route took 4 s. Setup stayed at -218.6 ps
+  (TNS -55,737.9 to -54,403.3 ps): the worst net, from the last repeater to
+  ``u_bank4/local_req_be[11]``, carries 37.6 fF with a slew of 409.5 ps at the partition's
+  pin and a wire delay of 134.6 ps, and ``repair_design`` left it as it was; why it did not
+  count as a slew violation there was not found::
+
+      1629.7 v place26542/Y (BUFx5_ASAP7_75t_R)
+       409.5  134.6 1764.3 v u_bank4/local_req_be[11] (spm_bank)
+       105.6 library setup time (u_bank4/clk)
+      -218.6   slack (VIOLATED)
+
+- ``repair_timing -setup`` on the result (two passes, 10 iterations) stopped in its first
+  pass with an assertion in the resizer's journal, so no setup repair on the global route
+  could be measured::
+
+      Assertion '!this->empty()' failed.
+      6# odb::dbDatabase::commitEco(odb::dbBlock*)
+      7# rsz::Resizer::journalEnd()
+
+Whether the partition's input pins carry the top's slew limit, which would let the repair
+stages buffer those nets, is the first thing to check; it has not been.
+
 What this leaves
 ----------------
 
