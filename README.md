@@ -21,7 +21,7 @@ response bus. Two faults found while reviewing the revised specification are
 fixed in the RTL (a bank served read-write mixes at two thirds of its rate,
 and XR could refuse a waiting response forever). The slice bench passes all
 its runs, mutants and coverage pass at both levels with five survivors listed,
-and CI passed in a clean clone at 9977f89.
+and CI passed in a clean clone with an empty HOME at 7b88b4c (7 steps, 0 failed).
 
 The partition of revision 1 routes clean (bank-11), with a new power grid over
 the SRAMs that takes its static drop from 1.28% to 0.58% (power-02). Its last
