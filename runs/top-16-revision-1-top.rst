@@ -154,8 +154,10 @@ Two OpenROAD sessions on a copy of the trial's ``grt.odb``, outside the flow:
   90 buffers in 51 s, and the incremental global route took 4 s. Setup stayed at -218.6 ps
   (TNS -55,737.9 to -54,403.3 ps): the worst net, from the last repeater to
   ``u_bank4/local_req_be[11]``, carries 37.6 fF with a slew of 409.5 ps at the partition's
-  pin and a wire delay of 134.6 ps, and ``repair_design`` left it as it was; why it did not
-  count as a slew violation there was not found::
+  pin and a wire delay of 134.6 ps, and ``repair_design`` left it as it was. A third session
+  showed why: the top's limit of 320 ps is checked on the kit's cells (``_65309_/A2`` at
+  375.7 ps is a violator), but the partition's input pins are not among the violators at
+  all, so the repair stages never buffer the last segment into a partition::
 
       1629.7 v place26542/Y (BUFx5_ASAP7_75t_R)
        409.5  134.6 1764.3 v u_bank4/local_req_be[11] (spm_bank)
@@ -170,16 +172,16 @@ Two OpenROAD sessions on a copy of the trial's ``grt.odb``, outside the flow:
       6# odb::dbDatabase::commitEco(odb::dbBlock*)
       7# rsz::Resizer::journalEnd()
 
-Whether the partition's input pins carry the top's slew limit, which would let the repair
-stages buffer those nets, is the first thing to check; it has not been.
+A slew limit on the partition's input pins, in its view or in the top's SDC, would let the
+tree stage's repair buffer those segments on placement estimates; it has not been tried.
 
 What this leaves
 ----------------
 
-- XQ's bus into the far partitions at global route. Candidates, none tried here: a timing
-  repair of those nets alone on the global route's parasitics, a layer range of M4 to M7 for
-  them, or each bus register split in two by row of partitions (RTL) so that each copy drives
-  four pins.
+- XQ's bus into the far partitions at global route. Candidates: a slew limit on the
+  partition's input pins so that repair buffers the last segment (not tried), a layer range
+  of M4 to M7 for those nets (not tried), or each bus register split in two by row of
+  partitions (RTL) so that each copy drives four pins (not tried).
 - ``local_req_valid`` into LI's clock gates (-61.1 ps after the tree): the local port needs
   to stay at its pins. The region tried here failed legalization.
 - Hold at the partition entry latches (-104.6 ps at FF after the tree's repair).
