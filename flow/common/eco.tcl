@@ -267,17 +267,31 @@ for {set attempt 1} {1} {incr attempt} {
                  -droute_end_iter $eco_route_iterations} message]} {
     break
   }
-  set pins [regexp -all -inline {No access point for (\S+)/(\S+)} $message]
+  # The error names only its code, and the pin stands in the log line before it, which this
+  # stage writes to its standard output.
+  flush stdout
+  set log_handle [open [file readlink /proc/self/fd/1]]
+  set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $log_handle]]
+  close $log_handle
   if {$attempt == 3 || ![llength $pins]} {
     error $message
   }
+  global_route -start_incremental
   foreach {match inst_name pin_name} $pins {
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     puts "eco: $inst_name/$pin_name has no access point, [$net getName] is routed again"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
   }
+  global_route -end_incremental {*}$eco_route_options
 }
 puts "eco detailed route took [expr {[clock seconds] - $start}] s"
 set_thread_count $thread_count
