@@ -11,3 +11,8 @@ unset_case_analysis [get_ports scan_en]
 set_clock_groups -logically_exclusive \
   -group {clk_core clk_link clk_ahb} \
   -group {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+
+# The partition views carry no transition limit on their input pins, so the
+# repair steps would leave the last segment of a spine net unbuffered. The
+# kit's own limit is set on the whole design to cover those pins.
+set_max_transition 320 [current_design]
