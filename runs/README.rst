@@ -424,6 +424,15 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - 0
      - n/a
+   * - `bank-12-eco-access-point <bank-12-eco-access-point.rst>`_
+     - spm_bank
+     - ECO after detailed route (c4e547b, ECO retry of c85ff26)
+     - -1.3 (-2.2 before the ECO)
+     - -1.3
+     - +8.7 (FF)
+     - 0
+     - 27 (0 before the ECO)
+     - 5,410.9
    * - `top-16-revision-1-top <top-16-revision-1-top.rst>`_
      - ceiba_spm
      - global route, RTL of revision 1, placement of top-15, on the views of bank-11's first build
