@@ -2,122 +2,301 @@ Ceiba-SPM integration notes
 ===========================
 
 Ceiba-SPM is delivered as one hard block, ``ceiba_spm``, which contains its
-eight ``spm_bank`` partitions. A die carries 16 slices. The block is placed
-at 651.456 x 267.570 um on the routed partition of the merged RTL (top-06),
-and its floorplan with the 90 um spine of top-07 is 651.456 x 297.540 um.
-The first placement, with a partition of the 5-entry bank, was 673.920 x
-275.130 um (top-02). The outline is fixed at RTL freeze. The block uses every layer from M1 to M9, so no die-level route may
-cross it. Its behaviour at the pins is specified in the Ceiba-SPM interface
-note, and the figures below are the ones the surrounding logic must meet.
+eight ``spm_bank`` partitions. A die carries 16 slices. What the block does at
+its pins is given in the Ceiba-SPM interface note. These notes give what the
+surrounding die needs: the outline, the pins, the supply, the clocks and
+resets, the scan phases, the hand-off views and the budgets that the block
+assumes at its ports.
 
-Ports by edge
--------------
+The notes follow revision 1 of the specification (partition inputs landing at
+their pins, one reset register per partition, the merged response bus).
+Neither level of revision 1 has been signed off. The partition of revision 1
+has been routed (bank-11), and the top of revision 1 has been placed and
+globally routed in trials only (top-16). Where a figure of the release is not
+known yet we say so and give the latest run. The released figures are those
+of the release's ``make signoff`` run.
 
-The pins are placed as ``flow/ceiba_spm/floorplan.tcl`` sets them. On the
-west and east edges they use M4 and M6 and lie along the spine, between the
-two rows of partitions. On the north and south edges they use M5 and M7 and
-lie at the middle channel, between the second and third partition columns.
+Outline
+-------
+
+The top's floorplan stage derives the die from the partition's abstract, so
+the outline follows the partition. On the partition of revision 1
+(151.200 x 102.060 um) it gives a die of 672.192 x 305.100 um (205,086 um2),
+with its origin at (0, 0) in the lower left corner (top-16). The core is inset
+by 1.08 um on every side for the pins and taps. The die of the frozen RTL was
+670.464 x 304.020 um (top-08), so the outline has changed with the revision
+and is fixed again only by the release.
+
+The partitions sit in two rows of four around an east-west spine, with
+11.664 um channels between them. The placement below is what
+``flow/ceiba_spm/floorplan.tcl`` computes for that partition. It was printed by
+the floorplan stage of top-16 for the die and the spine, and the partition
+origins are taken from the same sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Instances, west to east
+     - Orientation
+     - Lower edge y (um)
+   * - north
+     - ``u_bank0`` to ``u_bank3``
+     - R0
+     - 197.640
+   * - south
+     - ``u_bank4`` to ``u_bank7``
+     - MX
+     - 5.400
+
+The columns start at x = 20.304, 183.168, 346.032 and 508.896 um (a pitch of
+162.864 um), and the spine lies between y = 107.460 and 197.640 um (90.180 um).
+Both rows turn their pin edge to the spine.
+
+The top routes signals on M1 to M7 and carries its power mesh on M8 and M9
+over the whole outline. The abstract is written with
+``write_abstract_lef -bloat_occupied_layers``, so every layer that the block
+uses is reported as blocked over its outline. We have not read a LEF written
+from a routed top of revision 1, since none exists yet.
+
+Pins by edge
+------------
+
+The pins are placed by ``place_pins`` within the regions that
+``flow/ceiba_spm/floorplan.tcl`` sets. The west and east pins use M4 and M6 and
+lie along the spine (y = 107.460 to 197.640 um). The north and south pins use
+M5 and M7 and lie at the middle channel, between the second and third
+partition columns (x = 334.368 to 346.032 um). The position of each pin within
+its region is chosen by the tool and is known only from the release's
+floorplan database.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Interface
-     - Signals
+     - Ports
      - Clock
      - Pins
-   * - west, along the spine
-     - flit link (``link_rx_*``, ``link_tx_*``, ``link_up``), ``clk_link``,
-       ``rst_link_n``
-     - 256-bit flits with valid and credit in each direction
+   * - west
+     - ``link_rx_*``, ``link_tx_*``, ``link_up``, ``clk_link``, ``rst_link_n``
      - ``clk_link``
      - 519
-   * - east, along the spine
-     - local request and response (``local_req_*``, ``local_rsp_*``)
-     - valid/ready request with op, 40-bit address, 256-bit data, 32 byte
-       enables and 8-bit tag, and a valid/ready response with data, tag, op
-       and status
+   * - east
+     - ``local_req_*``, ``local_rsp_*``
      - ``clk_core``
      - 610
-   * - south, at the middle channel
-     - AHB-Lite slave (``ahb_*``), ``clk_ahb``, ``rst_ahb_n``, ``clk_core``,
-       ``rst_core_n``
-     - 32-bit single transfers and undefined-length bursts
+   * - south
+     - ``ahb_*``, ``clk_ahb``, ``rst_ahb_n``, ``clk_core``, ``rst_core_n``
      - ``clk_ahb``
      - 118
-   * - north, at the middle channel
-     - test (``test_mode``, ``scan_en``, ``scan_clk0`` to ``scan_clk3``,
-       ``scan_in[71:0]``, ``scan_out[71:0]``)
-     - scan chains and mode controls
+   * - north
+     - ``test_mode``, ``scan_en``, ``scan_clk0`` to ``scan_clk3``,
+       ``scan_in[70:0]``, ``scan_out[70:0]``
      - scan clocks
-     - 150
+     - 148
 
-Note that ``clk_core`` and ``rst_core_n`` enter on the south edge, next to
-the clock root at the centre, and not on the east edge with the local port.
+The 1,395 pins are counted from the port list of ``rtl/top/ceiba_spm.sv``.
+Note that ``clk_core`` and ``rst_core_n`` enter on the south edge next to the
+clock root at the centre, and not on the east edge with the local port.
 
-Every output comes from a register. The views assume that each input is
-driven by a ``BUFx4_ASAP7_75t_R`` and that each output drives 5 fF.
+Every output comes from a register, except ``local_req_ready``, which is a
+register ANDed with the synchronized core reset and the shadow reload hold.
 
-Clocks and resets
------------------
+Supply
+------
+
+The slice has one supply, VDD, and its ground VSS. Supply enters at bumps on a
+50 um array centred on the die, with VDD and VSS in a checkerboard. On the die
+of 672.192 x 305.100 um that is 13 columns by 6 rows, 39 bumps for VDD and 39
+for VSS, with the first bump (VDD) at (36.096, 27.550) um. Each 16 um pad
+feeds the two M9 straps of its net beneath it at five points each, so the
+power grid sees 390 VDD and 390 VSS source points. The points are listed in
+``signoff/ceiba_spm.bumps.toml``, which the bumps stage wrote for this die
+(top-16), and ``make top-bumps`` writes it again whenever the die or the M9
+straps change.
+
+The top's grid has M1 and M2 rails, M5 and M6 straps where the top has cells,
+M7 straps of 0.544 um at a 5.4 um pitch that land on the partitions' M6 supply
+pins, and an M8 and M9 mesh of 2.0 um straps that alternate VDD and VSS every
+4 um (``flow/ceiba_spm/pdn.tcl``).
+
+The specification's IR limit is 3% per rail from the bump at 1.25 times the
+power of each peak workload, shared as 2.25% in the top and 0.75% in each
+partition. The drop in the package and in the die's grid outside the slice is
+not included and must be budgeted by the integrator. No IR figure has been
+measured on revision 1. The latest slice figures are those of the routed
+1ece357 top before the revision, which missed in functional mode with 3.211%
+on VDD and 3.065% on VSS and passed in shift with 0.695% and 0.697%
+(``make ir-check``, top-14). The partition's grid has since been changed, and
+the partition alone now drops 0.578% (VDD) and 0.551% (VSS) in functional mode
+(power-02), but the top has not been measured on it. The SRAMs alone draw
+about 112 mW in functional mode (*estimate*, from the figures that the
+specification assigns to the kit's abstract SRAMs).
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Period
-     - Input and output delay outside the slice
+     - Rising edges
+     - Modes
      - Relation
    * - ``clk_core``
      - 1.0 ns
-     - 450 ps (local port)
-     - asynchronous to the other two
+     - 0
+     - functional
+     - asynchronous to ``clk_link`` and ``clk_ahb``
    * - ``clk_link``
      - 1.25 ns
-     - 500 ps (flit port)
-     - asynchronous to the other two
+     - 0
+     - functional
+     - asynchronous to ``clk_core`` and ``clk_ahb``
    * - ``clk_ahb``
      - 4.0 ns
-     - 2.0 ns (AHB-Lite)
-     - asynchronous to the other two
+     - 0
+     - functional
+     - asynchronous to ``clk_core`` and ``clk_link``
    * - ``scan_clk0`` to ``scan_clk3``
      - 10 ns
-     - 2.5 ns (every port in shift and capture, and 200 ps for the scan ports
-       against ``clk_core`` in the functional mode)
-     - one clock, rising edges at 0, 2.5, 5.0 and 7.5 ns
+     - 0, 2.5, 5.0 and 7.5 ns, 50% duty each
+     - shift and capture
+     - one clock in four phases
 
-The delays are the part of each cycle used outside the slice, at SS (0.63 V,
-100 C), with 30 ps of setup and 8 ps of hold uncertainty on every clock.
+Every clock has 30 ps of setup and 8 ps of hold uncertainty, and the SDC
+derates cells and wires by 5% early and late. The functional clocks cross only
+through two-flop synchronizers, and each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` at the faster clock's period, with no
+hold check. In the test modes the clock muxes of the clock root replace every
+functional clock by a scan clock, so the functional clocks are ignored there.
 
-The resets ``rst_core_n``, ``rst_link_n`` and ``rst_ahb_n`` are active low and
-may be asserted asynchronously. Each must be held low for at least 4 cycles
-of its own clock while that clock runs, since the slice synchronizes and
-applies them synchronously. Each domain may be reset alone, with the effects
-given in the interface note. The integrator must not rely on any response to
-a request accepted before a core or link reset.
+Resets
+------
 
-AHB-Lite in reset
-   ``ahb_hreadyout`` is low while the slave is in reset, which lasts until
-   the second rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises. This
-   differs from the usual AHB-Lite rule of a high ``HREADYOUT`` in reset,
-   because the slave resets synchronously. The AHB interconnect must accept
-   wait states on a transfer that it starts in that time.
+``rst_core_n``, ``rst_link_n`` and ``rst_ahb_n`` are active low and may be
+asserted and released asynchronously. Each enters a two-flop synchronizer in
+its own domain, and every flop resets synchronously, because the kit's scan
+flop has no reset pin. A reset must therefore be held low for at least 4
+cycles of its own clock while that clock runs. The pins are bounded by
+``set_max_delay`` at one period of their own clock in functional mode and at
+10 ns in the test modes, with no hold check.
 
-Core reset and the link
-   Response flits already in the transmit FIFO can still leave on the link for
-   a few link cycles after ``rst_core_n`` falls, before ``link_up`` falls. The
-   writes that they acknowledge may be lost with the write-combining buffers,
-   so a write acknowledge received around a core reset does not prove that
-   the data was kept.
+Each partition takes the core reset from a register of its own at the top
+(``bank_reset_q[b]``), placed beside it, and registers ``rst_n`` again at its
+pin before its own reset tree. A partition therefore enters and leaves reset
+two edges after the rest of the core domain. The root gate of each partition
+passes every edge from the top's second edge in reset until the partition has
+had three edges out of reset (a reset tail of 4 cycles), so every partition
+sees its reset on a running clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core reset, counted in ``clk_core`` edges from the pin
+     - Top's core logic
+     - Each partition
+   * - first edge in reset after ``rst_core_n`` falls
+     - 3rd
+     - 5th
+   * - first edge out of reset after ``rst_core_n`` rises
+     - 3rd
+     - 5th
+   * - earliest local request handshake after ``rst_core_n`` rises
+     - 5th
+     -
+
+No port shows the two extra edges of the partitions. ``local_req_ready`` stays
+low until the shadow reload has ended, which cannot happen before the
+partitions' last edge in reset, and the link waits for ``link_up``, which rises
+only after the reload.
+
+What a reset of one domain alone does at the ports is given in the interface
+note. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - At the ports
+   * - ``rst_core_n``
+     - ``local_req_ready`` and ``local_rsp_valid`` fall, ``link_up`` falls a
+       few ``clk_link`` cycles later, and AHB accesses to core-owned registers
+       end with ``ERROR``. Responses to requests accepted before the reset are
+       not sent, except that flits already in the transmit FIFO can still
+       leave on the link before ``link_up`` falls. The writes that they
+       acknowledge can be lost with the write-combining buffers.
+   * - ``rst_link_n``
+     - ``link_up``, ``link_rx_credit`` and ``link_tx_valid`` fall. Local traffic
+       and AHB go on. ``link_up`` returns only when both sides of the link unit
+       are out of reset and every remote request admitted before the reset has
+       finished, with its response discarded.
+   * - ``rst_ahb_n``
+     - ``ahb_hreadyout`` is low from the third rising edge of ``clk_ahb`` after
+       the pin falls to the third rising edge after it rises. The registers
+       return to their reset values (``BASE`` and every window 0), and no
+       local or remote request is admitted until the core shadows have been
+       reloaded. ``link_up`` stays high.
+
+The AHB interconnect must accept wait states on a transfer that it starts
+while ``ahb_hreadyout`` is low in reset, which differs from the usual AHB-Lite
+rule of a high ``HREADYOUT`` in reset.
+
+Port budgets of the slice
+-------------------------
+
+The views and the sign-off SDC assume the following share of each cycle
+outside the slice, at SS (0.63 V, 100 C). Every delay is taken against the
+mean clock arrival at the slice's own registers of that clock, every input is
+driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF. Every minimum
+delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Clock
+     - Input and output delay, maximum
+   * - ``local_*``
+     - functional
+     - ``clk_core``
+     - 450 ps
+   * - ``link_*``
+     - functional
+     - ``clk_link``
+     - 500 ps
+   * - ``ahb_*``
+     - functional
+     - ``clk_ahb``
+     - 2.0 ns
+   * - ``scan_in*``, ``scan_out*``
+     - functional
+     - ``clk_core``
+     - 200 ps
+   * - ``local_*``, ``link_*``, ``ahb_*``
+     - shift and capture
+     - ``scan_clk0``
+     - 2.5 ns
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - shift and capture
+     - the phase of chain ``i``
+     - 2.5 ns
+
+``test_mode`` and ``scan_en`` are held by case analysis in every sign-off
+mode, so they are not timed. The scan ports get 200 ps in functional mode
+although they carry nothing there, because the test pins lie up to 430 um
+from a partition's entry latch.
 
 Link adapter
 ------------
 
-``link_up`` (``clk_link`` domain) is high while both sides of the slice's
-link unit are out of reset and running. It falls at any core or link reset
-and stays low until the reset has ended on both sides and every remote
-request admitted before it has finished. Each time it falls it stays low for
-at least 32 ``clk_link`` cycles.
+``link_up`` (``clk_link`` domain) is high while both sides of the slice's link
+unit are out of reset and running. It falls at any core or link reset and
+stays low until the reset has ended on both sides and every remote request
+admitted before it has finished. Each time it falls it stays low for at least
+32 ``clk_link`` cycles.
 
 The die-to-die adapter must:
 
@@ -137,10 +316,9 @@ The die-to-die adapter must:
   again.
 - Keep tags unique among the outstanding requests of the link.
 
-A receive buffer in the adapter of fewer entries than its own credit loop
-(in ``clk_link`` cycles) slows the transmit link below one flit per cycle.
-An equal mix of remote reads and writes uses the full transmit link, so that
-buffer limits the slice's remote throughput.
+An equal mix of remote reads and writes uses the full transmit link, so a
+receive buffer in the adapter that is smaller than its own credit loop (in
+``clk_link`` cycles) limits the slice's remote throughput.
 
 Scan
 ----
@@ -148,11 +326,7 @@ Scan
 The slice has 71 scan chains on ``scan_in[70:0]`` and ``scan_out[70:0]``.
 Chains 0 to 55 run through the partitions, seven to a partition (``u_bank0``
 on 0 to 6, ``u_bank1`` on 7 to 13, and so on to ``u_bank7`` on 49 to 55), and
-chains 56 to 70 through the top's own flops. Every chain holds 924 to 938
-flops (top-08). The 13 lockup latches sit on top chains where they pass between the
-core, link and AHB clock trees. Each partition chain also passes through an entry latch at
-the top, clocked with its partition, just ahead of the partition pin (56 in all, scan-02).
-These latches add no shift bit.
+chains 56 to 70 through the top's own flops.
 
 .. list-table::
    :header-rows: 1
@@ -160,43 +334,76 @@ These latches add no shift bit.
    * - Mode
      - ``test_mode``
      - ``scan_en``
+     - Clocks
    * - functional
      - 0
      - 0
+     - functional clocks
    * - shift
      - 1
      - 1
+     - top on ``scan_clk0``, partitions by phase
    * - capture
      - 1
      - 0
+     - as in shift
 
-- ``test_mode`` and ``scan_en`` are static within a pattern.
-- In the test modes every clock of the slice comes from a scan clock. The
-  functional clocks are ignored, and the resets must be held high.
-- The four scan clocks are one 100 MHz clock in four phases, a quarter
-  period apart. The top's chains shift on ``scan_clk0``, and the partitions
-  in pairs: ``u_bank0`` and ``u_bank7`` on ``scan_clk0``, ``u_bank1`` and
-  ``u_bank6`` on ``scan_clk1``, ``u_bank2`` and ``u_bank5`` on ``scan_clk2``,
-  ``u_bank3`` and ``u_bank4`` on ``scan_clk3``. So ``scan_clk0`` carries 29
-  chains and each other phase 14.
+The four scan clocks are one 100 MHz clock in four phases. The top's chains
+and ``u_bank0`` and ``u_bank7`` run on ``scan_clk0``, ``u_bank1`` and
+``u_bank6`` on ``scan_clk1``, ``u_bank2`` and ``u_bank5`` on ``scan_clk2``, and
+``u_bank3`` and ``u_bank4`` on ``scan_clk3``. So ``scan_clk0`` carries 29 chains
+and each other phase 14, and each phase draws shift current from one partition
+in each row.
+
+A tester drives the slice as follows:
+
+- ``test_mode`` is held at 1 for the whole test.
+- ``scan_en`` is 1 while shifting and 0 for capture. It is not timed in either
+  mode, so it must only change while the scan clocks are stopped.
+- Each ``scan_in[i]`` is driven and each ``scan_out[i]`` is strobed against
+  the rising edge of chain ``i``'s phase, within the 2.5 ns of each period that
+  the SDC leaves outside the slice. The functional ports are driven and
+  strobed against ``scan_clk0``.
+- In shift every flop takes its scan input, so the reset pins have no effect.
+  In capture they are ordinary inputs, sampled by the first flop of their
+  synchronizers on ``scan_clk0``. The shift simulation holds them high and the
+  functional clocks low.
 - The SRAMs are disabled in both test modes, so patterns cover the logic
   around them but not the arrays.
 
 The chain description is in ``scan/ceiba_spm.chains`` and
-``scan/spm_bank.chains``, generated from the databases by ``make
-scan-describe``. Each gives a summary, a table of chains (ports, phase,
-flops, lockup latches and the number of inversions, which sets the parity of
-``scan_out``) and every element of every chain in order. The top's file
-lists each partition chain as one element and takes its contents from the
-partition's file. The committed files come from the placed databases of
-the 1ece357 top and its partition (top-14): 71 chains of 924 to 940 flops,
-partition chains of 924 and 925, and 68 lockup latches.
+``scan/spm_bank.chains``, generated from the placed databases by ``make
+scan-describe``. Each gives a summary, a table of chains (ports, phase, flops,
+lockup latches and the number of inversions, which sets the parity of
+``scan_out``) and every element of every chain in order. The top's file lists
+each partition chain as one element and takes its contents from the
+partition's file. Every partition chain enters through a lockup latch at the
+top (``scan_entry_*``), clocked with its partition, which adds no shift bit.
+
+The committed files describe the placed top of 1ece357 and its partition, on
+the RTL before revision 1: 71 chains of 924 to 940 flops, 65,859 flops in all,
+and 68 lockup latches (56 entry latches and two on each of the six top chains
+that cross between the core, link and AHB clock trees). ``make scan-shift``
+passed on them (top-14). No chain description of revision 1 exists yet. The
+partition of revision 1 has 6,579 flops, which gives partition chains of 939
+and 940 (at synthesis, bank-11), and the top near 14,100 (*estimate*). The
+released description is the one that ``make scan-describe`` writes in the
+release's ``make signoff`` run.
+
+Note that the sign-off test modes see no rising edge at the entry latches or
+in the partitions on ``scan_clk1`` to ``scan_clk3``, because the root gates take
+``test_mode`` on their test enable. Those paths are timed in the flow alone.
+Hold at the entry latches is still short by 104.6 ps at FF after the top's
+clock tree and repair on revision 1 (top-16). On the routed 1ece357 top it was
+short by 226.5 ps at sign-off in the test modes (top-14).
 
 Hand-off views
 --------------
 
-``make handoff`` copies each level's views into ``build/handoff/`` with a SHA-256 manifest,
-and fails on a missing file.
+``make handoff`` copies each level's views into
+``build/handoff/ceiba_spm/`` and ``build/handoff/spm_bank/``, and writes a
+``manifest.sha256`` in each folder with the SHA-256 sum of every other file
+there. It builds nothing, and it fails when any view is missing.
 
 .. list-table::
    :header-rows: 1
@@ -205,52 +412,139 @@ and fails on a missing file.
      - ``ceiba_spm``
      - ``spm_bank``
    * - GDS
-     - ``make top-final``; built on the top of 1ece357, which is not signed off (top-14)
-     - ``make bank-final``; signed off (bank-10, top-13)
-   * - LEF (abstract)
-     - ``make top-views``
-     - ``make bank-views``
-   * - Liberty at SS and FF (and TT for the partition)
-     - ``make top-views``
-     - ``make bank-views``
-   * - Verilog netlist (after scan and routing)
-     - ``build/ceiba_spm/final.v``
-     - ``build/spm_bank/final.v``
-   * - SPEF, one per corner
-     - ``make top-views``
-     - ``make bank-views``
-   * - SDC for func, shift and capture
-     - ``constraints/ceiba_spm/``
-     - ``constraints/spm_bank/``, with ``interface.sdc`` in every mode
+     - ``ceiba_spm.gds``
+     - ``spm_bank.gds``
+   * - netlist after scan and routing
+     - ``ceiba_spm.v``
+     - ``spm_bank.v``
+   * - abstract
+     - ``ceiba_spm.lef``
+     - ``spm_bank.lef``
+   * - timing model
+     - ``ceiba_spm_slow.lib``, ``ceiba_spm_fast.lib``
+     - ``spm_bank_slow.lib``, ``spm_bank_fast.lib``, ``spm_bank_typical.lib``
+   * - extracted parasitics
+     - ``ceiba_spm_slow.spef``, ``ceiba_spm_fast.spef``
+     - ``spm_bank_slow.spef``, ``spm_bank_fast.spef``, ``spm_bank_typical.spef``
+   * - constraints
+     - ``ceiba_spm_func.sdc``, ``ceiba_spm_shift.sdc``, ``ceiba_spm_capture.sdc``
+     - the same three modes, each followed by ``interface.sdc``
    * - chain and phase description
-     - ``scan/ceiba_spm.chains``
-     - ``scan/spm_bank.chains``
+     - ``ceiba_spm.chains``
+     - ``spm_bank.chains``
 
-Each Liberty file is written in a session with one corner loaded, from an SDC without a driving
-cell, so that the top's hold is not read optimistically, and with the clock pin at the slew that
-the top gives it (85 ps at SS, 40 ps at FF, 60 ps at TT). The model is timed on the extracted
-SPEF, read back in the same session: the views of every build up to top-14 were written before
-that SPEF was read, without the block's wires, and their clock insertion and every arc through a
-pin were optimistic (161.7 against 241.7 ps of insertion at SS). The partition's views beside the
-model give its mean register clock arrival (``spm_bank_CORNER.insertion``), which the top's tree
-stage balances against. The committed chain descriptions come from the placed databases of the
-1ece357 top and its partition. The SRAMs inside are the kit's abstract models, so power and
-timing that depend on the arrays are estimates.
+The corners are those of the kit's libraries: slow is SS (0.63 V, 100 C),
+fast is FF (0.77 V, 0 C) and typical is TT (0.70 V, 25 C). The partition has a
+typical view because the top's power check reads it.
 
-Supply
-------
+Each timing model is written from the routed and filled database in an
+OpenROAD session of its own with one corner loaded, since with both corners
+loaded the fast model takes the slow clock-to-output. The session extracts the
+wires, writes the SPEF and reads it back before it writes the model, so every
+arc carries the block's own extracted wires. The clocks are propagated
+through the built trees, so every arc includes the clock insertion. The models
+are written from an SDC of clocks alone, with no driving cell and no case
+analysis, so that the scan arcs stay in them. The partition's session sets
+the slew at its clock pin to what the top's root gate gives it (85 ps at SS,
+40 ps at FF, 60 ps at TT), and writes the mean register clock arrival beside
+its model (``spm_bank_CORNER.insertion``). The top's session sets no slew at
+its clock ports.
 
-The slice has one supply, VDD, and its ground VSS. Supply enters at bumps
-on a 50 um array over the slice, with VDD and VSS in a checkerboard centred
-on the die. On the die of 651.456 x 297.540 um that is 13 x 5 bumps,
-33 for VDD and 32 for VSS. Each 16 um pad feeds the two M9 straps of its net
-beneath it at five points each, so the power grid sees 330 VDD and 320 VSS
-source points (``signoff/ceiba_spm.bumps.toml``, generated by ``make
-top-bumps``, top-06).
+No view of revision 1 is in a hand-off yet. The partition's views of revision
+1 were written only for the top trials of top-16, from the routed build of
+bank-11 before its grid change, with a mean register clock arrival of
+243.23 ps at SS. The top of revision 1 has not been routed, so it has no GDS
+and no views.
 
-The slice's IR limit is 3% per rail from the bump, shared as 2.25% in the top
-and 0.75% in each partition, at 1.25 times the power of each peak workload.
-The drop in the package and the die's own grid outside the slice is not
-included and must be budgeted by the integrator. No IR figure has been
-measured yet, since neither level has been routed. The SRAMs alone draw about
-112 mW in functional mode (*estimate*, from the kit's abstract figures).
+What the views leave out
+------------------------
+
+- The SRAMs are the kit's abstract models, whose Liberty has a typical view
+  only, and the same SRAM Liberty is read at every corner. The partition's
+  ``interface.sdc`` derates the SRAM arcs by 10% instead of 5%. Timing and
+  power that depend on the arrays are therefore estimates.
+- The timing models carry no exceptions. The crossings between the
+  asynchronous clocks, the reset bounds, the case analysis of each mode and
+  the port budgets are in the SDC files only.
+- The SDC files are not stand-alone. The budgets call ``at_mean_arrival``
+  from the sign-off command's ``/opt/signoff/sdc.tcl``, which measures the
+  block's own placed clock tree, and ``ceiba_spm_capture.sdc`` begins with
+  ``source constraints/ceiba_spm/shift.sdc``, a path in this repository that
+  ``make handoff`` copies unchanged. They serve to time the block in its own
+  database, not at the die level.
+- The hand-off holds neither the partition's ``.insertion`` files nor any
+  insertion figure for the top.
+- The IR limit covers the slice from its bumps only (see *Supply*).
+
+Port budgets of the partition
+-----------------------------
+
+A partition is placed only inside the slice, but its views go with the
+hand-off, and its sign-off takes the following share of each 1.0 ns cycle as
+the top's side of every spine crossing. The figures are those of
+``constraints/spm_bank/interface.sdc`` and the ``[[timing.port]]`` tables of
+``signoff/spm_bank.toml``, which agree. The same figures hold in shift and
+capture against the partition's 10 ns clock. Every minimum is 0, because the
+top balances its spine registers to the partitions' clock insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top's share (ps)
+     - Left to the bank after 30 ps uncertainty (ps)
+     - Bank's own path
+   * - ``P_req_*`` inputs, ``P_rsp_ready``, ``home_*`` inputs, ``rst_n``
+     - 600
+     - 370
+     - pin to its landing register, or to the landing register's clock gates
+       for ``P_req_valid``
+   * - ``P_req_credit``, ``P_rsp_valid``, ``home_*`` outputs
+     - 650
+     - 320
+     - register to pin
+   * - ``P_rsp_op``, ``P_rsp_rdata``, ``P_rsp_tag``, ``P_rsp_status``
+     - 680
+     - 290
+     - grant register copy, the AND gates and the pin
+   * - ``test_mode``, ``scan_en``, ``scan_in`` (in), ``scan_out`` (out)
+     - 300
+     - 670
+     - exempt from the landing rule
+
+``P`` stands for ``local`` and ``remote``. Each input is driven by a
+``BUFx4_ASAP7_75t_R`` and each output drives 5 fF. The partition's own cells
+and wires are derated by 5% early and late.
+
+The top's shares were set from the paths of the top of b385057 at global route
+(top-14), so they are *estimates* until a top of revision 1 is routed. They
+are not met yet on either side. The routed partition of revision 1 needed
+about 285 ps on its response outputs, 15.3 ps over the 270 ps that the earlier
+700 ps budget left, and its ECO made that -89.8 ps (bank-11). It has not been
+rebuilt with the 680 ps budget. On the top side, the trial of top-16 reads
+-218.6 ps at global route on XQ's buses into the partitions at the far ends of
+the spine (``u_local_xq.bus_be[11]`` into ``u_bank4/local_req_be[11]``).
+
+A partition has one reset and one clock. While its landed reset is low, its
+outputs read as follows, and the landing flags, the grant copies, the landed
+drain valid and the landed injection inputs are held at 0, so a request,
+grant, drain or injection sent during the reset is never taken after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - In reset
+   * - ``P_req_credit``, ``P_rsp_valid``, ``home_epoch_valid``, ``home_ecc_*``,
+       ``home_inject_done``
+     - 0
+   * - ``P_rsp_op``, ``P_rsp_rdata``, ``P_rsp_tag``, ``P_rsp_status``
+     - 0 (no grant)
+   * - ``home_epoch``, ``home_poison_line``
+     - 0
+   * - ``home_wcb_empty``, ``home_busy``
+     - 1
+
+``rst_n`` is registered at the pin, so the outputs take these values at the
+edge after the one that first samples ``rst_n`` low. The partition needs a
+running clock for that, which the top's root gate provides.
