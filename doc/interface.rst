@@ -468,9 +468,10 @@ The slave takes 32-bit single transfers and undefined-length bursts.
 register gives a two-cycle ``ERROR`` response. ``hprot`` and ``hmastlock`` are
 ignored. Writes to read-only registers are ignored with an ``OKAY`` response, except that an access to a core-owned register ends with ``ERROR`` while the core is in reset.
 Only ``haddr[11:0]`` is decoded.
-``ahb_hreadyout`` is low while the slave is in reset, which lasts until the
-second rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises. A transfer started
-in that time is extended by wait states. Note that this differs from the usual
+``ahb_hreadyout`` is low while the slave is in reset. It falls at the third
+rising edge of ``clk_ahb`` after ``rst_ahb_n`` falls, and rises again at the
+third rising edge after ``rst_ahb_n`` rises. A transfer started in that time is
+extended by wait states. Note that this differs from the usual
 AHB-Lite rule of a high ``HREADYOUT`` during reset, because the slave's reset is
 synchronous and cannot act before the first edge.
 
@@ -615,8 +616,8 @@ Partition ``spm_bank``
 
 The partition is placed eight times, as ``u_bank0`` to ``u_bank7``. Every port
 is on its south edge. ``P`` below stands for ``local`` and ``remote``: each
-partition has both sets. All inputs are driven from registers at the top,
-and every functional input lands in a register next to its pin with no logic
+partition has both sets. Every functional input is driven from a register at
+the top and lands in a register next to its pin with no logic
 in between, except for the synchronous reset (an AND with the landed reset)
 of the landing flags, the landed drain valid, the landed injection inputs
 and the grant copies. Every output comes from a register in the partition through at
@@ -701,7 +702,7 @@ exempt.
    * - ``home_wcb_empty``, ``home_busy``
      - out
      - 1
-     - no WCB entry, and any landed request, response, write-back, poison event still to report, injection not yet released, credit or event pulse in flight (never from the pins)
+     - no WCB entry and no write in SA, and any landed request, response, write-back, poison event still to report, injection not yet released, credit or event pulse in flight (never from the pins)
    * - ``home_ecc_corrected``, ``home_ecc_uncorrectable``, ``home_ecc_poisoned``
      - out
      - 1
