@@ -166,8 +166,9 @@ Clocks
      - one clock in four phases
 
 Every clock has 30 ps of setup and 8 ps of hold uncertainty, and the SDC
-derates cells and wires by 5% early and late. The functional clocks cross only
-through two-flop synchronizers, and each crossing is bounded by
+derates cells and wires by 5% early and late. Every crossing between the
+functional clocks passes a two-flop synchronizer or carries data held stable
+while its qualifier crosses, and each crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` at the faster clock's period, with no
 hold check. In the test modes the clock muxes of the clock root replace every
 functional clock by a scan clock, so the functional clocks are ignored there.
