@@ -3,10 +3,8 @@ Ceiba-SPM integration notes
 
 Ceiba-SPM is delivered as one hard block, ``ceiba_spm``, which contains its
 eight ``spm_bank`` partitions. A die carries 16 slices. What the block does at
-its pins is given in the Ceiba-SPM interface note. These notes give what the
-surrounding die needs: the outline, the pins, the supply, the clocks and
-resets, the scan phases, the hand-off views and the budgets that the block
-assumes at its ports.
+its pins is given in the Ceiba-SPM interface note, and what the surrounding
+die must provide is given here.
 
 The notes follow revision 1 of the specification (partition inputs landing at
 their pins, one reset register per partition, the merged response bus).
