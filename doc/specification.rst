@@ -1859,8 +1859,8 @@ therefore:
      - Top's share (ps)
      - Left to the bank (ps)
      - Bank's own path
-   * - every input (request fields and ``P_req_valid``, ``P_rsp_ready``,
-       ``home_*``, ``rst_n`` and the test inputs)
+   * - every functional input (request fields and ``P_req_valid``,
+       ``P_rsp_ready``, ``home_*`` and ``rst_n``)
      - 600
      - 370
      - pin to its landing register, or to the landing register's clock gates
@@ -1872,14 +1872,21 @@ therefore:
      - register to pin, about 100 ps
    * - response outputs (``P_rsp_op``, ``P_rsp_rdata``, ``P_rsp_tag``,
        ``P_rsp_status``)
-     - 700
-     - 270
-     - grant register copy, its AND gates and the pin, about 200 ps
+     - 680
+     - 290
+     - grant register copy, its AND gates and the pin, about 285 ps on the
+       routed partition (bank-11)
+   * - test inputs (``test_mode``, ``scan_en``, ``scan_in``) and ``scan_out``
+     - 300
+     - 670
+     - pin to the entry latches and the scan-enable tree, or the last chain
+       register to its pin
 
 The bank's share is what remains of the cycle after the 30 ps setup
 uncertainty. The flag budget covers XR's arbitration behind the wire, and the
-response budget covers the merge of ten sources. At 718.0 ps the response
-path of b385057 misses its 700 ps by 18 ps, with XR's source multiplexer
+response budget covers the merge of ten sources. The response budget was 700 ps until the routed partition of
+revision 1 needed about 285 ps on its side (bank-11). At 718.0 ps the response
+path of b385057 missed its 700 ps by 18 ps, with XR's source multiplexer
 still in it. The merged bus removes that multiplexer, and the centre level
 of the OR sits in XR, where synthesis sizes it for the load of the buffer. Both minimums are 0, because the top balances its spine
 registers to the partitions' clock insertion. The figures rest on a global
