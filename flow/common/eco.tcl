@@ -259,39 +259,77 @@ global_route -end_incremental {*}$eco_route_options -congestion_report_file $eco
 # DETAILED ROUTE
 # The router can stop with DRT-1231 on a pin without an access point, on a net that the ECO did
 # not touch. Such a net loses its wires too and the route is run again, up to three times.
+proc release_net {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
+
+proc route_detailed {drc_report} {
+  global eco_route_iterations eco_route_options
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1 \
+                   -droute_end_iter $eco_route_iterations} message]} {
+      return
+    }
+    # The error names only its code, and the pin stands in the log line before it, which this
+    # stage writes to its standard output.
+    flush stdout
+    set log_handle [open [file readlink /proc/self/fd/1]]
+    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $log_handle]]
+    close $log_handle
+    if {$attempt == 3 || ![llength $pins]} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {match inst_name pin_name} $pins {
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      puts "eco: $inst_name/$pin_name has no access point, [$net getName] is routed again"
+      release_net $net
+    }
+    global_route -end_incremental {*}$eco_route_options
+  }
+}
+
 set thread_count [ord::thread_count]
 set_thread_count 8
 set start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $eco_reports/eco_drc.rpt -verbose 1 \
-                 -droute_end_iter $eco_route_iterations} message]} {
-    break
+route_detailed $eco_reports/eco_drc.rpt
+
+# LEFT VIOLATIONS
+# Violations that the router keeps through its last passes (a spacing or a short stuck at one
+# spot for 60 passes in bank-12) are not resolved by more passes. The nets that its markers
+# name lose their wires and get new guides, and the route runs again, twice at most.
+for {set round 1} {$round <= 2 && [router_violations] > 0} {incr round} {
+  set drc_file $eco_reports/eco_drc_left$round.rpt
+  [$block findMarkerCategory DRC] writeTR $drc_file
+  set handle [open $drc_file]
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {set name}]]
+  close $handle
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
   }
-  # The error names only its code, and the pin stands in the log line before it, which this
-  # stage writes to its standard output.
-  flush stdout
-  set log_handle [open [file readlink /proc/self/fd/1]]
-  set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $log_handle]]
-  close $log_handle
-  if {$attempt == 3 || ![llength $pins]} {
-    error $message
-  }
+  puts "eco: [router_violations] router violations left, [llength $nets] nets routed again (round $round)"
+  puts $report "[router_violations] router violations left after detailed route, [llength $nets] nets routed again"
+  if {![llength $nets]} break
   global_route -start_incremental
-  foreach {match inst_name pin_name} $pins {
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: $inst_name/$pin_name has no access point, [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
+  foreach net $nets {
+    release_net $net
   }
   global_route -end_incremental {*}$eco_route_options
+  route_detailed $eco_reports/eco_drc.rpt
 }
 puts "eco detailed route took [expr {[clock seconds] - $start}] s"
 set_thread_count $thread_count
