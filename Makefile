@@ -129,31 +129,42 @@ scan-entry-check:
 	$(call scan_entry_bad,missing,$(SCAN_ENTRY_CHAINS),not found)
 
 # HAND-OFF
-# Each level's views as integration takes them, renamed after the level, with one SDC per mode
-# and a manifest of SHA-256 sums. Nothing is built here, and a missing view stops the target.
+# Each level's views as integration takes them, renamed after the level, with one SDC per mode,
+# the commit they were built from and a manifest of SHA-256 sums. The SDCs are the modes'
+# constraints as sign-off reads them, written back by the timer on the final database at the
+# slow corner, so that they stand alone (the port budgets name the register clock pin they
+# count from). Nothing else is built here, and a missing view stops the target.
 HANDOFF_DIR     := build/handoff
 HANDOFF_MODES   := func shift capture
-# The partition also has a typical view, which the top's power check reads.
+# The partition also has a typical view, which the top's power check reads, and the mean clock
+# arrival of its registers at each corner, which the top balances its tree against.
 handoff_corners = slow fast $(if $(filter spm_bank,$(1)),typical)
 handoff_views = build/$(1)/final.gds=$(1).gds build/$(1)/final.v=$(1).v \
                 build/$(1)/views/$(1).lef=$(1).lef scan/$(1).chains=$(1).chains \
                 $(foreach corner,$(call handoff_corners,$(1)),build/$(1)/views/$(1)_$(corner).lib=$(1)_$(corner).lib \
-                  build/$(1)/views/$(1)_$(corner).spef=$(1)_$(corner).spef)
+                  build/$(1)/views/$(1)_$(corner).spef=$(1)_$(corner).spef \
+                  $(if $(filter spm_bank,$(1)),build/$(1)/views/$(1)_$(corner).insertion=$(1)_$(corner).insertion))
 # The partition's interface constraints hold in every mode.
 handoff_sdc = constraints/$(1)/$(2).sdc $(if $(filter spm_bank,$(1)),constraints/spm_bank/interface.sdc)
 
 handoff:
 	@missing=0; \
-	for pair in $(foreach level,spm_bank ceiba_spm,$(call handoff_views,$(level))) \
-	  $(foreach level,spm_bank ceiba_spm,$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode)))); do \
+	for pair in $(foreach level,spm_bank ceiba_spm,$(call handoff_views,$(level)) build/$(level)/final.odb=); do \
 	  [ -f $${pair%%=*} ] || { echo "handoff: $${pair%%=*} is missing"; missing=$$((missing + 1)); }; \
 	done; \
 	[ $$missing -eq 0 ] || { echo "handoff: $$missing files missing"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
-	@for level in spm_bank ceiba_spm; do mkdir -p $(HANDOFF_DIR)/$$level; done
+	@for level in spm_bank ceiba_spm; do mkdir -p $(HANDOFF_DIR)/$$level/logs; done
 	@$(foreach level,spm_bank ceiba_spm,for pair in $(call handoff_views,$(level)); do \
 	  cp $${pair%%=*} $(HANDOFF_DIR)/$(level)/$${pair#*=}; done; \
-	  $(foreach mode,$(HANDOFF_MODES),cat $(call handoff_sdc,$(level),$(mode)) > $(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc;) \
+	  $(foreach mode,$(HANDOFF_MODES),LEVEL=$(level) DB=build/$(level)/final.odb \
+	    SPEF=build/$(level)/views/$(level)_slow.spef SDC="$(call handoff_sdc,$(level),$(mode))" \
+	    OUT=$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc LIBRARY_LIST=$(BANK_BUILD)/libraries.txt \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit -threads 4 flow/common/handoff_sdc.tcl \
+	    > $(HANDOFF_DIR)/$(level)/logs/sdc_$(mode).log 2>&1 && test -s $(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc \
+	    || { tail -5 $(HANDOFF_DIR)/$(level)/logs/sdc_$(mode).log; echo "handoff: $(level) $(mode) SDC not written"; exit 1; };) \
+	  echo "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(HANDOFF_DIR)/$(level)/commit; \
+	  mv $(HANDOFF_DIR)/$(level)/logs $(HANDOFF_DIR)/$(level)_sdc_logs; \
 	  (cd $(HANDOFF_DIR)/$(level) && sha256sum $$(ls | grep -vx manifest.sha256) > manifest.sha256);)
 	@for level in spm_bank ceiba_spm; do echo "$(HANDOFF_DIR)/$$level: $$(wc -l < $(HANDOFF_DIR)/$$level/manifest.sha256) files"; done
 
