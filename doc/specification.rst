@@ -954,8 +954,8 @@ Core-owned registers
 AHB reset
    The slave resets synchronously, so it cannot act before the first edge of
    ``clk_ahb``. ``ahb_hreadyout`` is therefore held low while the synchronized
-   reset is low, which lasts until the second rising edge after ``rst_ahb_n``
-   rises. A transfer started in that time waits.
+   reset is low, and rises at the third rising edge of ``clk_ahb`` after
+   ``rst_ahb_n`` rises. A transfer started in that time waits.
 
 Clocks, resets and modes
 ------------------------
@@ -1283,11 +1283,11 @@ Top pins
 
 Power
    The partition grid has M1 and M2 rails and M5 and M6 straps, with its
-   supply pins on M6. At the top, M7 straps (0.544 um at 10.8 um) run over the
+   supply pins on M6. At the top, M7 straps (0.544 um at 5.4 um) run over the
    whole die and land on the partitions' M6, under an M8 and M9 mesh of
-   1.6 um straps that alternate VDD and VSS every 4 um. The supply bumps form
+   2.0 um straps that alternate VDD and VSS every 4 um. The supply bumps form
    a 50 um array with VDD and VSS in a checkerboard. Each 16 um pad feeds the
-   two M9 straps of its net under it at three points each (top-02).
+   two M9 straps of its net under it at five points each, 3 um apart.
 
 Sizes and margins
 -----------------
