@@ -6,6 +6,8 @@ import os
 import subprocess
 import sys
 
+import drop_map
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 BANKS = 8
@@ -32,6 +34,22 @@ def drop(level, workload, database, work, **more):
     return json.load(open(result))
 
 
+# WORST INSTANCES
+# Each rail's voltage file gives its worst instance, and the functional files give the level's
+# drop map.
+def instances(level, results, work, database):
+    worst = {}
+    try:
+        for workload, result in results.items():
+            rails = drop_map.read_result(result, SUPPLY_V)
+            worst[workload] = {net: rail["worst"] for net, rail in rails.items()}
+            if workload == "functional":
+                drop_map.picture(result, rails, os.path.join(work, f"ir_{level}.png"), database)
+    except drop_map.VoltageFileError as error:
+        sys.exit(f"IR drop of {level}: {error}")
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--activity", required=True, help="folder written by activity.py")
@@ -42,7 +60,7 @@ def main():
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
-    for name in ("result.txt", "result.json"):
+    for name in ("result.txt", "result.json", "ir_spm_bank.png", "ir_ceiba_spm.png"):
         if os.path.exists(os.path.join(args.work, name)):
             os.remove(os.path.join(args.work, name))
 
@@ -68,6 +86,7 @@ def main():
             bank = {name: job.result() for name, job in jobs.items()}
         except RuntimeError as error:
             sys.exit(str(error))
+    worst = {"spm_bank": instances("spm_bank", bank, args.work, args.bank_db)}
 
     # TOP
     # Each partition draws its copy's busy power in the functional case. In shift every copy
@@ -89,6 +108,7 @@ def main():
                             COPY_POWER=copy_files["shift"])
     except RuntimeError as error:
         sys.exit(str(error))
+    worst["ceiba_spm"] = instances("ceiba_spm", top, args.work, args.top_db)
 
     # VERDICT
     lines = [f"spm_bank: database {args.bank_db} ({bank['shift']['stage']}), parasitics {bank['shift']['parasitics']}, "
@@ -98,6 +118,7 @@ def main():
              "every instance at 1.25 times its power; drops in % of 0.63 V"]
     passed = True
     table = {}
+    spots = {}
     for workload in ("functional", "shift"):
         for net in ("VDD", "VSS"):
             row = {}
@@ -108,6 +129,10 @@ def main():
                 row[level] = pct
                 lines.append(f"{workload:10s} {net} {level:9s} {pct:6.3f}% of at most {LIMIT_PCT[level]:.2f}% "
                              f"(power {result['rails'][net]['total_w'] * 1e3:.2f} mW) {'PASS' if ok else 'FAIL'}")
+                spot = worst[level][workload][net]
+                lines.append(f"{'':14s} worst instance {spot['instance']} {spot['drop_mv']:.3f} mV "
+                             f"({spot['drop_pct']:.3f}%) at ({spot['x_um']:.2f}, {spot['y_um']:.2f}) um")
+                spots.setdefault(f"{workload}/{net}", {})[level] = spot
             total = row["spm_bank"] + row["ceiba_spm"]
             ok = total <= TOTAL_PCT
             passed &= ok
@@ -115,11 +140,14 @@ def main():
             table[f"{workload}/{net}"] = dict(row, total=total)
     if "estimated" in bank["shift"]["parasitics"] + top["shift"]["parasitics"]:
         lines.append("note: wires estimated from placement, so these figures are estimates")
+    pictures = {level: os.path.join(args.work, f"ir_{level}.png") for level in ("spm_bank", "ceiba_spm")}
+    lines.append("functional drop maps: " + ", ".join(pictures.values()))
     lines.append("PASS" if passed else "FAIL")
     with open(os.path.join(args.work, "result.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(args.work, "result.json"), "w") as handle:
-        json.dump({"drops_pct": table, "passed": passed}, handle, indent=1)
+        json.dump({"drops_pct": table, "worst_instances": spots, "pictures": pictures, "passed": passed}, handle,
+                  indent=1)
     print("\n".join(lines))
     if not passed:
         sys.exit(1)

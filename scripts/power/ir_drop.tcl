@@ -206,6 +206,7 @@ set results {}
 set stem [file rootname $::env(RESULT)]
 foreach {net voltage} [list VDD $supply VSS 0.0] {
   set sources [write_sources ${stem}_$net.src $net $voltage]
+  file delete ${stem}_$net.volts
   utl::redirectStringBegin
   set failed [catch {analyze_power_grid -net $net -vsrc ${stem}_$net.src -voltage_file ${stem}_$net.volts} message]
   set text [utl::redirectStringEnd]
@@ -217,12 +218,29 @@ foreach {net voltage} [list VDD $supply VSS 0.0] {
       || ![regexp {Total power *: *([-+.\deE]+) W} $text -> total]} {
     error "no IR report for $net"
   }
-  lappend results "\"$net\": {\"drop_v\": $drop, \"sources\": $sources, \"total_w\": $total}"
+  set volts [file normalize ${stem}_$net.volts]
+  lappend results "\"$net\": {\"drop_v\": $drop, \"sources\": $sources, \"total_w\": $total, \"voltage_file\": \"$volts\"}"
+}
+
+# OUTLINES
+# The die and the macros (partitions at the top) frame the drop map.
+proc box_um {box} {
+  global dbu
+  return [format {[%.3f, %.3f, %.3f, %.3f]} [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [box_um [$inst getBBox]]
+  }
 }
 
 set handle [open $::env(RESULT) w]
 puts $handle "{\"level\": \"$level\", \"workload\": \"$workload\", \"database\": \"$database\","
 puts $handle " \"stage\": \"[stage_name $database]\", \"parasitics\": \"$parasitics\", \"activity\": \"$activity\","
 puts $handle " \"scale\": $scale, \"cells_w\": $cells_w, \"macros_w\": $macros_w, \"supply_v\": $supply,"
+puts $handle " \"die_um\": [box_um [$block getDieArea]], \"blocks_um\": \[[join $blocks {, }]\],"
 puts $handle " \"rails\": {[join $results {, }]}}"
 close $handle
