@@ -104,7 +104,8 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 | `make xcheck` | the four-state power-up simulation in Icarus |
 | `make scan-describe scan-shift` | the chain and phase description and the shift simulation of every chain |
 | `make scan-entry-check` | the proof, on the partition's final netlist, that each `scan_in` pin reaches only scan inputs held off by `scan_en`, which the top's functional false path into those pins rests on |
-| `make cell-mix idle-power ir-check` | the SLVT and hold-buffer shares, idle power and static IR |
+| `make cell-mix idle-power ir-check` | the SLVT and hold-buffer shares, idle power and static IR, with the worst instance of each level, workload and rail and each level's functional drop map |
+| `make ir-pictures` | the drop maps of the last `ir-check` copied to `runs/ir_spm_bank.png` and `runs/ir_ceiba_spm.png` |
 
 `build/` may be a link to a cache folder. The stages of both levels are
 rebuilt when the content of their inputs changes, not their dates.
