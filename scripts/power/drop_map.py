@@ -165,7 +165,7 @@ def colours(fraction):
 
 
 def ticks(top_mv):
-    raw = top_mv / 4
+    raw = top_mv / 5
     power = 10 ** math.floor(math.log10(raw))
     step = next(power * m for m in (1, 2, 2.5, 5, 10) if power * m >= raw)
     decimals = max(0, -math.floor(math.log10(step)) + (1 if step / power == 2.5 else 0))
@@ -226,7 +226,7 @@ def draw_map(path, rails, die, blocks, title, supply_v=SUPPLY_V):
     panel_lines = {}
     for net, rail in rails.items():
         spot = rail["worst"]
-        panel_lines[net] = (wrap(f"{net}: worst {spot['drop_mv']:.3f} mV ({spot['drop_pct']:.3f}% of {supply_v} V)", map_w)
+        panel_lines[net] = (wrap(f"{net}: worst {spot['drop_mv']:.3f} mV ({spot['drop_pct']:.3f}%)", map_w)
                             + wrap(f"{spot['instance']} at ({spot['x_um']:.2f}, {spot['y_um']:.2f}) um", map_w))
     line_h = CHAR_H * 2 + 4
     subtitle_h = max(len(lines) for lines in panel_lines.values()) * line_h
@@ -280,7 +280,8 @@ def level_result(path):
 
 
 def picture(result, rails, path, database=None):
-    title = [f"{result['level']}: static IR drop, {result['workload']} workload at {result['scale']} times its power",
+    title = [f"{result['level']}: static IR drop, {result['workload']} workload at {result['scale']} times its power, "
+             f"% of {result['supply_v']} V",
              f"database {database or result['database']} ({result['stage']}), parasitics {result['parasitics']}"]
     draw_map(path, rails, result["die_um"], result["blocks_um"], title, result["supply_v"])
 
