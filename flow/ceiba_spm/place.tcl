@@ -163,64 +163,6 @@ if {$enable_registers != 16} {
   error "$enable_registers of 16 root gate enable registers found a row at the middle of the spine"
 }
 
-# LOCAL PORT INPUT REGISTERS
-# LI's head and skid registers are held beside their pins on the east edge through global
-# placement, so that the clock gate copies that the tree stage puts among them stay there too.
-# Left free they followed XQ towards the middle of the spine (median x = 421 um), and
-# local_req_valid reached the gate copies through 400 um and three buffers, 61 ps short after
-# the tree (top-16).
-proc input_port_of {net depth} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [string match local_req_* [$bterm getName]]} {
-      return $bterm
-    }
-  }
-  if {$depth == 0 || [$net getFirstOutput] eq "NULL"} {
-    return ""
-  }
-  foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-      set port [input_port_of [$iterm getNet] [expr {$depth - 1}]]
-      if {$port ne ""} {
-        return $port
-      }
-    }
-  }
-  return ""
-}
-
-set core_east [[$block getCoreArea] xMax]
-set row_fill [dict create]
-set input_registers 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_local_port\.in_(head|skid)} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-  set data [$inst findITerm D]
-  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
-  set port [input_port_of [$data getNet] 3]
-  if {$port eq ""} continue
-  set pin_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]
-  set row_y [expr {$pin_y - ($pin_y - [[$block getCoreArea] yMin]) % $row_height}]
-  set used [expr {[dict exists $row_fill $row_y] ? [dict get $row_fill $row_y] : 0}]
-  set left [expr {$core_east - $used - [[$inst getMaster] getWidth] - 4 * $site_width}]
-  set left [expr {$left - $left % $site_width}]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == $row_y && [$box xMin] <= $left && [$box xMax] >= $core_east - $site_width} {
-      $inst setOrient [$row getOrient]
-      $inst setLocation $left $row_y
-      $inst setPlacementStatus FIRM
-      lappend anchored $inst
-      dict set row_fill $row_y [expr {$core_east - $left}]
-      incr input_registers
-      break
-    }
-  }
-}
-puts "LI input registers held at their pins: $input_registers"
-if {$input_registers == 0} {
-  error "no LI input register was traced to a local_req pin"
-}
-
 # GLOBAL PLACEMENT
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
