@@ -16,3 +16,14 @@ set_clock_groups -logically_exclusive \
 # repair steps would leave the last segment of a spine net unbuffered. The
 # kit's own limit is set on the whole design to cover those pins.
 set_max_transition 320 [current_design]
+
+# Hold at the partition entry latches needs about 175 ps of delay behind scan_in at SS, since
+# the latches hang on the partitions' clock pin nets, a trunk later than the registers that
+# the port budgets count from. With that delay the latches borrow in the functional mode, and
+# the repair, which reads a latch's setup slack without borrowing (+40 ps), would not add it.
+# The sign-off modes time these paths in full, borrowing included, and the latches' outputs
+# reach only the partitions' scan inputs, which the functional mode cuts.
+set entry_latches [get_cells -quiet scan_entry_*]
+if {[llength $entry_latches]} {
+  set_false_path -setup -from [get_clocks clk_core] -to $entry_latches
+}
