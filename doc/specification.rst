@@ -346,10 +346,12 @@ allocates a fresh entry afterwards.
 
 The start compare alone could put off a write-back for as long as both ports
 keep writing its line, and a fence waiting on it would never complete (finding
-1 of the protocol models). The bank therefore counts the cycles in which the
-next write-back could start but for that compare. After
+1 of the protocol models). The bank therefore counts the consecutive cycles in
+which the next write-back could start but for that compare. After
 ``WRITEBACK_PATIENCE`` (4) such cycles, the arbiter grants no further write to
-the line until the write-back has started. This start patience is a count of
+the line until the write-back has started. Any other cycle, one in which a
+prepared access keeps the operation register included, clears the count and
+ends the hold. This start patience is a count of
 its own, separate from the SRAM patience below.
 
 Starts are picked a cycle ahead. At every edge the write-back control
