@@ -4452,6 +4452,8 @@ module ceiba_spm_tb;
     sweep();
   endtask
 
+  `include "tb/spm_tb_survivor_cases.svh"
+
   // TEST PROCESSES
   // Each test runs in a process of its own, which the simulator builds as a
   // function of its own. With every test in one process the C++ compiler
@@ -4468,7 +4470,8 @@ module ceiba_spm_tb;
         current_test != "reset_ahb" && current_test != "model_cases" && current_test != "stopped_bank" &&
         current_test != "flush_mixed" && current_test != "pipeline_cases" && current_test != "read_stream" &&
         current_test != "read_after_writes" && current_test != "read_near_full_wcb" &&
-        current_test != "xr_rotation" && current_test != "read_write_mix") begin
+        current_test != "xr_rotation" && current_test != "read_write_mix" &&
+        current_test != "fourth_entry_oldest" && current_test != "start_patience_rmw") begin
       fail($sformatf("unknown test %s", current_test));
       test_running = 0;
     end
@@ -4622,6 +4625,22 @@ module ceiba_spm_tb;
     @(test_start);
     if (current_test == "read_write_mix") begin
       run_read_write_mix();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "fourth_entry_oldest") begin
+      run_fourth_entry_oldest();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "start_patience_rmw") begin
+      run_start_patience_rmw();
       test_running = 0;
     end
   end
