@@ -99,14 +99,14 @@
       "tb/spm_tb_link_adapter.sv",
       "tb/spm_tb_local_master.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
       "+test=ordering,read_stream,read_after_writes,read_near_full_wcb",
       "+test=fence",
-      "+test=ecc",
+      "+test=ecc,wcb_full_poison",
       "+test=errors,backpressure",
       "+test=reset_core",
       "+test=reset_link,reset_ahb",

@@ -8,7 +8,7 @@ POWER_BANK_DB ?= $(call power_database,spm_bank)
 POWER_TOP_DB  ?= $(call power_database,ceiba_spm)
 POWER_BUMPS   ?= signoff/ceiba_spm.bumps.toml
 POWER_DUMP    := scripts/power/activity.py scripts/power/netlist.tcl scripts/power/power_harness.sv
-POWER_BENCH   := designs/ceiba_spm.json $(wildcard tb/*.sv sim/*.sv)
+POWER_BENCH   := designs/ceiba_spm.json $(wildcard tb/*.sv tb/*.svh sim/*.sv)
 
 .PHONY: cell-mix idle-power ir-check
 

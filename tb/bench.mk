@@ -6,16 +6,17 @@ BENCH_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_JSON   = python3 -c 'import json, sys; d = json.load(open("$(BENCH_DESIGN)")); print($(1))'
 BENCH_RTL    = $(shell $(call BENCH_JSON," ".join(d["files"])))
 BENCH_TB     = $(shell $(call BENCH_JSON," ".join(d["bench"]["files"])))
+BENCH_INC    = $(shell $(call BENCH_JSON," ".join(d["bench"]["inc"])))
 
 .PHONY: bench bench-build xcheck
 
 # The bench takes its design and bench files from the design description,
 # so that it builds exactly what sign-off builds.
-$(BENCH_DIR)/obj/Vceiba_spm_tb: $(BENCH_DESIGN) $(BENCH_RTL) $(BENCH_TB)
+$(BENCH_DIR)/obj/Vceiba_spm_tb: $(BENCH_DESIGN) $(BENCH_RTL) $(BENCH_TB) $(wildcard tb/*.svh)
 	@test -f $(BENCH_CELLS) || { echo "bench: kit cell models not found under FLOW_HOME"; exit 1; }
 	mkdir -p $(BENCH_DIR)/logs
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module ceiba_spm_tb -Mdir $(BENCH_DIR)/obj \
+	  --top-module ceiba_spm_tb -Mdir $(BENCH_DIR)/obj $(addprefix -I,$(BENCH_INC)) \
 	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB)
 
 # The bench is judged by sign-off alone. bench-build only compiles it for a

@@ -4468,7 +4468,7 @@ module ceiba_spm_tb;
         current_test != "reset_ahb" && current_test != "model_cases" && current_test != "stopped_bank" &&
         current_test != "flush_mixed" && current_test != "pipeline_cases" && current_test != "read_stream" &&
         current_test != "read_after_writes" && current_test != "read_near_full_wcb" &&
-        current_test != "xr_rotation" && current_test != "read_write_mix") begin
+        current_test != "xr_rotation" && current_test != "read_write_mix" && !review_test(current_test)) begin
       fail($sformatf("unknown test %s", current_test));
       test_running = 0;
     end
@@ -4625,6 +4625,8 @@ module ceiba_spm_tb;
       test_running = 0;
     end
   end
+
+  `include "spm_tb_review_cases.svh"
 
   initial begin
     model_init();

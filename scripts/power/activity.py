@@ -99,6 +99,7 @@ def build(work, netlists):
         for path in models + rams:
             handle.write(f'tracing_off -file "{path}"\n')
     bench = [os.path.join(ROOT, f) for f in design["bench"]["files"]]
+    bench += ["-I" + os.path.join(ROOT, d) for d in design["bench"]["inc"]]
     run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps", "--trace-saif", "--trace-underscore",
          "-MAKEFLAGS", "OPT_FAST=-O0 OPT_GLOBAL=-O0",

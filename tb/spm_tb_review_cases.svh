@@ -1,0 +1,190 @@
+  // REVIEW CASES OF THE CHANGED SPECIFICATION
+  localparam int REVIEW_WRITE_WAIT_CYCLES = 2000;   // far beyond any stated wait, short of a hang
+
+  function automatic bit review_test(input string name);
+    return name == "wcb_full_poison";
+  endfunction
+
+  // Every word of the line gets a double error. Each arming lands on a write
+  // that covers another word partly, so the words poisoned before keep their
+  // check fields.
+  task automatic poison_line(input int bank, input int line);
+    int latency;
+    for (int word = 0; word < 4; word++) begin
+      reg_write(REG_ECC_INJECT, {1'b1, 18'h0, 3'(bank), 2'(word), 8'h03});
+      send(PORT_LOCAL, OP_WRITE, line, random_data(), (word < 3) ? 32'h0100_0000 : 32'h0000_0001);
+      quiesce(2000);
+      fence(PORT_LOCAL, latency);
+    end
+    for (int word = 0; word < 4; word++)
+      line_ecc[line][word] = 2'd2;
+  endtask
+
+  task automatic check_answers(input string where, input longint earlier [2], input int sent [2]);
+    repeat (SECOND_RESPONSE_CYCLES) @(posedge clk_core);
+    for (int port = 0; port < 2; port++) begin
+      check_count++;
+      if (answered[port] - earlier[port] != sent[port])
+        fail($sformatf("%s: %0d %s responses for %0d requests", where, answered[port] - earlier[port],
+                       port_name(port), sent[port]));
+    end
+  endtask
+
+  task automatic read_back(input int lines [$]);
+    foreach (lines[i]) begin
+      send(PORT_LOCAL, OP_READ, lines[i], '0, '0);
+      send(PORT_REMOTE, OP_READ, lines[i], '0, '0);
+      while (local_queue.size() > 4 || remote_queue.size() > 4)
+        @(posedge clk_core);
+    end
+    quiesce(5000);
+  endtask
+
+  // FULL BUFFER UNDER A POISON BACKLOG
+  // Local partial writes to 20 poisoned lines each poison four words at
+  // their write-back, one write-back per two cycles against one report per
+  // cycle, so the backlog passes 23 within the stream and holds the next
+  // start while writes keep taking entries. Two remote partial writes, sent
+  // a number of cycles later that the rounds sweep, meet the buffer with its
+  // last entry free or already taken. Local reads behind the local writes
+  // keep the bank from going idle. Every write must be answered while the
+  // reads go on.
+  task automatic wcb_full_poison_round(input int lead, input int poison [$], input int clean [$],
+                                       input int reads [$]);
+    int local_tags [$];
+    int remote_tags [$];
+    longint earlier [2];
+    int sent [2];
+    int worst [2];
+    string where;
+
+    where = $sformatf("full buffer under a poison backlog, remote writes %0d cycles behind", lead);
+    earlier[PORT_LOCAL] = answered[PORT_LOCAL];
+    earlier[PORT_REMOTE] = answered[PORT_REMOTE];
+    sent[PORT_LOCAL] = poison.size();
+    sent[PORT_REMOTE] = clean.size();
+    traffic_stop = 0;
+    fork
+      begin
+        int tag;
+        foreach (poison[i]) begin
+          submit(PORT_LOCAL, OP_WRITE, line_addr(poison[i]), random_data(), 32'h0101_0101 << (i % 8),
+                 1'b0, 4'b0000, tag);
+          local_tags.push_back(tag);
+        end
+        for (int i = 0; !traffic_stop; i++) begin
+          while (local_queue.size() >= 2 && !traffic_stop)
+            @(posedge clk_core);
+          if (!traffic_stop) begin
+            send(PORT_LOCAL, OP_READ, reads[i % reads.size()], '0, '0);
+            sent[PORT_LOCAL]++;
+          end
+        end
+      end
+      begin
+        int tag;
+        repeat (lead) @(posedge clk_core);
+        foreach (clean[i]) begin
+          submit(PORT_REMOTE, OP_WRITE, line_addr(clean[i]), random_data(), 32'h0000_0ff0 << (4 * (i % 4)),
+                 1'b0, 4'b0000, tag);
+          remote_tags.push_back(tag);
+        end
+      end
+      begin
+        int cycles;
+        bit all_done;
+        cycles = 0;
+        do begin
+          @(posedge clk_core);
+          cycles++;
+          all_done = local_tags.size() == poison.size() && remote_tags.size() == clean.size();
+          foreach (local_tags[i])
+            all_done &= responses[PORT_LOCAL][local_tags[i]].done;
+          foreach (remote_tags[i])
+            all_done &= responses[PORT_REMOTE][remote_tags[i]].done;
+        end while (!all_done && cycles < REVIEW_WRITE_WAIT_CYCLES);
+        check_count++;
+        if (!all_done)
+          fail($sformatf("%s: writes still unanswered after %0d cycles of local reads", where, cycles));
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    quiesce(3000);
+    check_answers(where, earlier, sent);
+
+    worst[PORT_LOCAL] = 0;
+    worst[PORT_REMOTE] = 0;
+    foreach (local_tags[i])
+      if (cycles_of(PORT_LOCAL, local_tags[i]) > worst[PORT_LOCAL])
+        worst[PORT_LOCAL] = cycles_of(PORT_LOCAL, local_tags[i]);
+    foreach (remote_tags[i])
+      if (cycles_of(PORT_REMOTE, remote_tags[i]) > worst[PORT_REMOTE])
+        worst[PORT_REMOTE] = cycles_of(PORT_REMOTE, remote_tags[i]);
+    $display("NOTE %s: slowest local write %0d cycles, slowest remote write %0d cycles", where,
+             worst[PORT_LOCAL], worst[PORT_REMOTE]);
+  endtask
+
+  task automatic run_wcb_full_poison();
+    int poison [$];
+    int clean [$];
+    int reads [$];
+    int all [$];
+    int leads [$];
+    logic [15:0] corrected [2];
+    logic [15:0] uncorrectable [2];
+    logic [15:0] poisoned [2];
+    logic [31:0] value;
+    bit listed;
+
+    open_all_windows();
+    for (int lead = 8; lead <= 34; lead += 2)
+      leads.push_back(lead);
+    for (int i = 0; i < 20; i++)
+      poison.push_back(line_in_bank(0, 100 + i));
+    for (int i = 0; i < 2; i++)
+      clean.push_back(line_in_bank(0, 120 + i));
+    for (int i = 0; i < 4; i++)
+      reads.push_back(line_in_bank(0, 130 + i));
+    all = {poison, clean, reads};
+    preload(all);
+    foreach (poison[i])
+      poison_line(0, poison[i]);
+    drain_idle();
+    read_ecc_counters(corrected[0], uncorrectable[0], poisoned[0]);
+
+    foreach (leads[i]) begin
+      wcb_full_poison_round(leads[i], poison, clean, reads);
+      drain_idle();
+    end
+
+    // every poisoned word counted, none lost to a full backlog
+    read_ecc_counters(corrected[1], uncorrectable[1], poisoned[1]);
+    check_count++;
+    if (poisoned[1] != poisoned[0] + 16'(4 * poison.size() * leads.size()))
+      fail($sformatf("full buffer under a poison backlog: ECC_POISONED went from %0d to %0d over %0d write-backs that poison four words each",
+                     poisoned[0], poisoned[1], poison.size() * leads.size()));
+    reg_read(REG_ECC_POISON_LINE, value);
+    listed = 0;
+    foreach (poison[i])
+      if (value[10:0] == 11'(poison[i]))
+        listed = 1;
+    check_count++;
+    if (!value[31] || !listed)
+      fail($sformatf("full buffer under a poison backlog: ECC_POISON_LINE reads %08h, not a poisoned line", value));
+
+    read_back(all);
+    foreach (poison[i])
+      send(PORT_LOCAL, OP_WRITE, poison[i], random_data(), '1);
+    quiesce(2000);
+    sweep();
+  endtask
+
+  // TEST PROCESSES
+  initial forever begin
+    @(test_start);
+    if (current_test == "wcb_full_poison") begin
+      run_wcb_full_poison();
+      test_running = 0;
+    end
+  end
