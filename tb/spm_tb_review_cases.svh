@@ -2,7 +2,7 @@
   localparam int REVIEW_WRITE_WAIT_CYCLES = 2000;   // far beyond any stated wait, short of a hang
 
   function automatic bit review_test(input string name);
-    return name == "wcb_full_poison";
+    return name == "wcb_full_poison" || name == "inject_stream";
   endfunction
 
   // Every word of the line gets a double error. Each arming lands on a write
@@ -180,11 +180,159 @@
     sweep();
   endtask
 
+  // INJECTION INTO A WRITE STREAM
+  // Both ports stream whole-line writes to the bank, each to a line of its
+  // own, while ECC_INJECT is armed and polled until it is applied, once for
+  // each arming. Each arming must reach exactly one line, so exactly as many
+  // lines read other than OKAY as there were armings.
+  task automatic inject_stream_round(input string where, input int bank, input logic [31:0] armings [$]);
+    int pools [2][$];
+    int written [$];
+    logic [255:0] expected [$];
+    int tags [$];
+    bit stream_stop;
+    logic [15:0] corrected [2];
+    logic [15:0] uncorrectable [2];
+    logic [15:0] poisoned [2];
+    logic [31:0] value;
+    logic [255:0] undefined;
+    int single_armings;
+    int double_armings;
+    int seen [4];
+    int latency;
+
+    for (int index = 0; index < 170; index++)
+      pools[PORT_LOCAL].push_back(line_in_bank(bank, index));
+    for (int index = 170; index < 256; index++)
+      pools[PORT_REMOTE].push_back(line_in_bank(bank, index));
+    single_armings = 0;
+    double_armings = 0;
+    undefined = '0;
+    foreach (armings[i]) begin
+      if ($countones(armings[i][7:0]) == 2) begin
+        double_armings++;
+        undefined[64*armings[i][9:8] +: 64] = '1;
+      end else begin
+        single_armings++;
+      end
+    end
+    read_ecc_counters(corrected[0], uncorrectable[0], poisoned[0]);
+
+    stream_stop = 0;
+    fork
+      for (int i = 0; !stream_stop; i++) begin
+        if (i == pools[PORT_LOCAL].size()) begin
+          fail($sformatf("%s: local stream ran out of lines", where));
+          break;
+        end
+        while (local_queue.size() >= 2)
+          @(posedge clk_core);
+        send(PORT_LOCAL, OP_WRITE, pools[PORT_LOCAL][i], random_data(), '1);
+        written.push_back(pools[PORT_LOCAL][i]);
+      end
+      for (int i = 0; !stream_stop && i < pools[PORT_REMOTE].size(); i++) begin
+        while (remote_queue.size() >= 2)
+          @(posedge clk_link);
+        send(PORT_REMOTE, OP_WRITE, pools[PORT_REMOTE][i], random_data(), '1);
+        written.push_back(pools[PORT_REMOTE][i]);
+      end
+      begin
+        repeat (10) @(posedge clk_core);
+        foreach (armings[i]) begin
+          int polls;
+          reg_write(REG_ECC_INJECT, armings[i]);
+          polls = 0;
+          do begin
+            reg_read(REG_ECC_INJECT, value);
+            polls++;
+          end while (value[31] && polls < 20);
+          if (value[31])
+            fail($sformatf("%s: ECC_INJECT %08h not applied within %0d polls", where, armings[i], polls));
+        end
+        repeat (20) @(posedge clk_core);
+        stream_stop = 1;
+      end
+    join
+    quiesce(3000);
+    fence(PORT_LOCAL, latency);
+    reg_expect(REG_ECC_INJECT, 32'h8000_0000, 32'h0);
+
+    foreach (written[i])
+      expected.push_back(expected_line(written[i]));
+    foreach (written[i]) begin
+      int tag;
+      submit(PORT_LOCAL, OP_READ, line_addr(written[i]), '0, '0, 1'b1, 4'b0111, tag);
+      tags.push_back(tag);
+      while (local_queue.size() > 4)
+        @(posedge clk_core);
+    end
+    quiesce(3000);
+    read_ecc_counters(corrected[1], uncorrectable[1], poisoned[1]);
+
+    seen = '{0, 0, 0, 0};
+    foreach (tags[i]) begin
+      response_t answer;
+      logic [255:0] mask;
+      answer = responses[PORT_LOCAL][tags[i]];
+      if (!answer.done)
+        continue;
+      seen[answer.status]++;
+      mask = (answer.status == ST_UNCORRECTABLE) ? ~undefined : '1;
+      check_count++;
+      if ((answer.rdata & mask) !== (expected[i] & mask))
+        fail($sformatf("%s: line %0d read with status %0d returned wrong data", where, written[i], answer.status));
+      if (answer.status != ST_OKAY) begin
+        $display("NOTE %s: line %0d read with status %0d", where, written[i], answer.status);
+        send(PORT_LOCAL, OP_WRITE, written[i], random_data(), '1);
+      end
+    end
+    $display("NOTE %s: %0d lines written, %0d read CORRECTED and %0d UNCORRECTABLE", where, written.size(),
+             seen[ST_CORRECTED], seen[ST_UNCORRECTABLE]);
+    check_count++;
+    if (seen[ST_CORRECTED] != single_armings || seen[ST_UNCORRECTABLE] != double_armings)
+      fail($sformatf("%s: %0d lines read CORRECTED and %0d UNCORRECTABLE, expected %0d and %0d", where,
+                     seen[ST_CORRECTED], seen[ST_UNCORRECTABLE], single_armings, double_armings));
+    if (corrected[1] != corrected[0] + 16'(seen[ST_CORRECTED]) ||
+        uncorrectable[1] != uncorrectable[0] + 16'(seen[ST_UNCORRECTABLE]))
+      fail($sformatf("%s: ECC_CORRECTED went from %0d to %0d and ECC_UNCORRECTABLE from %0d to %0d", where,
+                     corrected[0], corrected[1], uncorrectable[0], uncorrectable[1]));
+    quiesce(2000);
+    fence(PORT_LOCAL, latency);
+  endtask
+
+  task automatic run_inject_stream();
+    int lines [$];
+    logic [31:0] armings [$];
+    open_all_windows();
+    for (int index = 0; index < 256; index++) begin
+      lines.push_back(line_in_bank(3, index));
+      lines.push_back(line_in_bank(0, index));
+    end
+    preload(lines);
+    drain_idle();
+
+    armings = '{{1'b1, 18'h0, 3'd3, 2'd1, 8'h01}};
+    inject_stream_round("one single-bit arming in bank 3", 3, armings);
+    armings = '{{1'b1, 18'h0, 3'd0, 2'd2, 8'h24}};
+    inject_stream_round("one double-bit arming in bank 0", 0, armings);
+    armings = '{{1'b1, 18'h0, 3'd0, 2'd0, 8'h10}, {1'b1, 18'h0, 3'd0, 2'd3, 8'h81}};
+    inject_stream_round("two armings in a row in bank 0", 0, armings);
+    sweep();
+  endtask
+
   // TEST PROCESSES
   initial forever begin
     @(test_start);
     if (current_test == "wcb_full_poison") begin
       run_wcb_full_poison();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "inject_stream") begin
+      run_inject_stream();
       test_running = 0;
     end
   end
