@@ -2,7 +2,7 @@
   localparam int REVIEW_WRITE_WAIT_CYCLES = 2000;   // far beyond any stated wait, short of a hang
 
   function automatic bit review_test(input string name);
-    return name == "wcb_full_poison" || name == "inject_stream";
+    return name == "wcb_full_poison" || name == "inject_stream" || name == "stalled_errors";
   endfunction
 
   // Every word of the line gets a double error. Each arming lands on a write
@@ -320,6 +320,82 @@
     sweep();
   endtask
 
+  // ERRORS AND FENCES WITH RESPONSES HELD
+  // A port whose responses are held must stop taking errors and fences once
+  // its response path is full, and answer each exactly once when released.
+  // The remote port is held by the adapter keeping its receive buffer full.
+  task automatic stalled_errors_round(input string where, input int port, input int count, input int fence_every);
+    longint earlier [2];
+    int sent [2];
+    longint accepts_mid;
+    longint answered_mid;
+    int tag;
+
+    earlier[PORT_LOCAL] = answered[PORT_LOCAL];
+    earlier[PORT_REMOTE] = answered[PORT_REMOTE];
+    sent[PORT_LOCAL] = 0;
+    sent[PORT_REMOTE] = 0;
+    if (port == PORT_LOCAL)
+      local_ready_hold = 1;
+    else
+      tx_drain_hold = 1;
+
+    for (int i = 0; i < count; i++) begin
+      logic [39:0] addr;
+      addr = line_addr(line_in_bank(i % 8, 60));
+      if (fence_every > 0 && i % fence_every == fence_every - 1) begin
+        submit(port, OP_FENCE, addr, '0, '0, 1'b0, 4'b0000, tag);
+      end else if (i % 5 == 4) begin
+        submit(port, OP_RESERVED, addr, random_data(), '1, 1'b0, 4'b0000, tag);
+      end else begin
+        addr[39:16] = slice_base ^ (24'h1 << (i % 24));
+        submit(port, (i % 2) ? OP_READ : OP_WRITE, addr, random_data(), '1, 1'b0, 4'b0000, tag);
+      end
+      sent[port]++;
+    end
+
+    repeat (300) @(posedge clk_core);
+    accepts_mid = (port == PORT_LOCAL) ? local_accepts : count - remote_queue.size();
+    answered_mid = answered[port];
+    repeat (100) @(posedge clk_core);
+    check_count++;
+    if (port == PORT_LOCAL) begin
+      if (answered[port] != earlier[port])
+        fail($sformatf("%s: %0d responses taken while local_rsp_ready was low", where, answered[port] - earlier[port]));
+      if (local_accepts != accepts_mid || local_queue.size() == 0 && !(local_req_valid === 1'b1))
+        fail($sformatf("%s: local port still taking requests after 400 cycles with local_rsp_ready low", where));
+      $display("NOTE %s: the local port took %0d of %0d requests and stopped", where,
+               count - local_queue.size() - (local_req_valid === 1'b1), count);
+    end else begin
+      if (remote_queue.size() == 0 || count - remote_queue.size() != accepts_mid || answered[port] != answered_mid)
+        fail($sformatf("%s: remote port still taking requests after 400 cycles with the adapter's buffer full", where));
+      $display("NOTE %s: the adapter sent %0d of %0d requests before the remote port stopped", where,
+               count - remote_queue.size(), count);
+    end
+
+    local_ready_hold = 0;
+    tx_drain_hold = 0;
+    quiesce(5000);
+    check_answers(where, earlier, sent);
+  endtask
+
+  task automatic run_stalled_errors();
+    int lines [$];
+    open_all_windows();
+    for (int bank = 0; bank < 8; bank++)
+      lines.push_back(line_in_bank(bank, 60));
+    preload(lines);
+
+    stalled_errors_round("BASE mismatches and reserved ops, local responses held", PORT_LOCAL, 40, 0);
+    stalled_errors_round("fences, local responses held", PORT_LOCAL, 24, 1);
+    stalled_errors_round("errors and fences mixed, local responses held", PORT_LOCAL, 40, 3);
+    stalled_errors_round("BASE mismatches and reserved ops, remote responses held", PORT_REMOTE, 80, 0);
+    stalled_errors_round("fences, remote responses held", PORT_REMOTE, 60, 1);
+    stalled_errors_round("errors and fences mixed, remote responses held", PORT_REMOTE, 80, 3);
+    read_back(lines);
+    sweep();
+  endtask
+
   // TEST PROCESSES
   initial forever begin
     @(test_start);
@@ -333,6 +409,14 @@
     @(test_start);
     if (current_test == "inject_stream") begin
       run_inject_stream();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "stalled_errors") begin
+      run_stalled_errors();
       test_running = 0;
     end
   end
