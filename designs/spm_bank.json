@@ -69,7 +69,7 @@
       "+test=model_cases,pipeline_cases",
       "+test=random +seed=2",
       "+test=stopped_bank,xr_rotation,read_write_mix",
-      "+test=flush_mixed"
+      "+test=flush_mixed,epoch_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,7 +2,8 @@
   localparam int REVIEW_WRITE_WAIT_CYCLES = 2000;   // far beyond any stated wait, short of a hang
 
   function automatic bit review_test(input string name);
-    return name == "wcb_full_poison" || name == "inject_stream" || name == "stalled_errors";
+    return name == "wcb_full_poison" || name == "inject_stream" || name == "stalled_errors" ||
+           name == "epoch_wrap";
   endfunction
 
   // Every word of the line gets a double error. Each arming lands on a write
@@ -396,6 +397,99 @@
     sweep();
   endtask
 
+  // EPOCH WRAP
+  // Fences bring E to 255, where two partial writes of epoch 255 go into a
+  // bank and a fence takes 255. A write of epoch 0 behind the fence, to
+  // another line or merging into the younger held entry, lands in the bank
+  // while the older writes wait for the SRAM behind reads of the bank from
+  // both ports. With the buffer not full, the reads keep each write-back
+  // access waiting for the SRAM until it has lost four edges. A core reset
+  // at the fence's completion must keep every write ahead of it. The epoch 0
+  // write is sent three cycles after the fence is taken, since a write that
+  // reaches XQ in the cycle after the fence still carries 255.
+  task automatic epoch_to(input logic [7:0] target);
+    logic [31:0] value;
+    int tag;
+    reg_read(REG_EPOCH, value);
+    repeat (8'(target - value[7:0])) begin
+      while (local_queue.size() >= 2)
+        @(posedge clk_core);
+      submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+    end
+    quiesce(5000);
+    reg_expect(REG_EPOCH, 32'hff, {24'h0, target});
+  endtask
+
+  task automatic epoch_wrap_round(input int bank, input int port, input bit same_line);
+    int held [$];
+    int late;
+    int readers [$];
+    int lines [$];
+    int tag;
+    bit done;
+    string where;
+
+    where = $sformatf("epoch wrap in bank %0d, %s writes and fence, epoch 0 write to another line", bank,
+                      port_name(port));
+    if (same_line)
+      where = $sformatf("epoch wrap in bank %0d, %s writes and fence, epoch 0 write to a held line", bank,
+                        port_name(port));
+    for (int i = 0; i < 2; i++)
+      held.push_back(line_in_bank(bank, 140 + i));
+    late = same_line ? held[1] : line_in_bank(bank, 143);
+    for (int i = 0; i < 4; i++)
+      readers.push_back(line_in_bank(bank, 144 + i));
+    lines = {held, readers};
+    lines.push_back(line_in_bank(bank, 143));
+    preload(lines);
+    drain_idle();
+    epoch_to(8'd255);
+
+    traffic_stop = 0;
+    fork
+      while (!traffic_stop) begin
+        while (local_queue.size() >= 1 && !traffic_stop)
+          @(posedge clk_core);
+        if (!traffic_stop)
+          send(PORT_LOCAL, OP_READ, readers[$urandom_range(3)], '0, '0);
+      end
+      while (!traffic_stop) begin
+        while (remote_queue.size() >= 2 && !traffic_stop)
+          @(posedge clk_link);
+        if (!traffic_stop)
+          send(PORT_REMOTE, OP_READ, readers[$urandom_range(3)], '0, '0);
+      end
+      begin
+        repeat (40) @(posedge clk_core);
+        foreach (held[i])
+          send(port, OP_WRITE, held[i], random_data(), 32'h0000_0ff0 << (4 * i));
+        submit(port, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+        while (!outstanding[port][tag].accepted)
+          @(posedge clk_core);
+        repeat (3) @(posedge clk_core);
+        send(port, OP_WRITE, late, random_data(), 32'h0f00_0000);
+        wait_done(port, tag, 2000, done);
+        core_reset_pulse(20);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_ready(2000);
+    quiesce(3000);
+    reg_expect(REG_EPOCH, 32'hff, 32'h0);
+    $display("NOTE %s: fence answered, core reset, lines read back", where);
+    read_back(lines);
+  endtask
+
+  task automatic run_epoch_wrap();
+    open_all_windows();
+    epoch_wrap_round(2, PORT_LOCAL, 1'b0);
+    epoch_wrap_round(2, PORT_LOCAL, 1'b1);
+    epoch_wrap_round(0, PORT_REMOTE, 1'b0);
+    epoch_wrap_round(0, PORT_REMOTE, 1'b1);
+    sweep();
+  endtask
+
   // TEST PROCESSES
   initial forever begin
     @(test_start);
@@ -417,6 +511,14 @@
     @(test_start);
     if (current_test == "stalled_errors") begin
       run_stalled_errors();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "epoch_wrap") begin
+      run_epoch_wrap();
       test_running = 0;
     end
   end
