@@ -107,7 +107,7 @@
       "+test=ordering,read_stream,read_after_writes,read_near_full_wcb",
       "+test=fence",
       "+test=ecc,inject_stream,wcb_full_poison",
-      "+test=errors,backpressure,stalled_errors",
+      "+test=errors,backpressure,stalled_errors,merged_sources",
       "+test=reset_core",
       "+test=reset_link,reset_ahb",
       "+test=model_cases,pipeline_cases",

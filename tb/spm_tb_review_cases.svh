@@ -3,7 +3,7 @@
 
   function automatic bit review_test(input string name);
     return name == "wcb_full_poison" || name == "inject_stream" || name == "stalled_errors" ||
-           name == "epoch_wrap";
+           name == "epoch_wrap" || name == "merged_sources";
   endfunction
 
   // Every word of the line gets a double error. Each arming lands on a write
@@ -490,6 +490,97 @@
     sweep();
   endtask
 
+  // BACK-TO-BACK FENCE COMPLETIONS AND ERRORS
+  // Fence completions and errors reach the response bus from registers of
+  // their own. Back to back on one port, and beside bank responses, each tag
+  // must be answered exactly once, and fences in order.
+  task automatic merged_sources_round(input string where, input int port, input int pattern, input int count,
+                                      input int ready_pct);
+    longint earlier [2];
+    int sent [2];
+    int tag;
+
+    earlier[PORT_LOCAL] = answered[PORT_LOCAL];
+    earlier[PORT_REMOTE] = answered[PORT_REMOTE];
+    sent[PORT_LOCAL] = 0;
+    sent[PORT_REMOTE] = 0;
+    if (port == PORT_LOCAL)
+      local_ready_pct = ready_pct;
+    else
+      tx_drain_pct = ready_pct;
+
+    for (int i = 0; i < count; i++) begin
+      logic [39:0] addr;
+      int kind;
+      addr = line_addr(line_in_bank(i % 8, 70));
+      case (pattern)
+        0:       kind = 0;
+        1:       kind = 1;
+        2:       kind = i % 2;
+        default: kind = i % 3;
+      endcase
+      if (kind == 0) begin
+        submit(port, OP_FENCE, addr, '0, '0, 1'b0, 4'b0000, tag);
+      end else if (kind == 1) begin
+        if (i % 4 == 1) begin
+          submit(port, OP_RESERVED, addr, random_data(), '1, 1'b0, 4'b0000, tag);
+        end else begin
+          addr[39:16] = slice_base ^ (24'h1 << (i % 24));
+          submit(port, OP_READ, addr, '0, '0, 1'b0, 4'b0000, tag);
+        end
+      end else begin
+        submit(port, OP_READ, addr, '0, '0, 1'b0, 4'b0000, tag);
+      end
+      sent[port]++;
+    end
+    quiesce(3000);
+    local_ready_pct = 100;
+    tx_drain_pct = 100;
+    check_answers(where, earlier, sent);
+  endtask
+
+  task automatic run_merged_sources();
+    int lines [$];
+    string pattern_name [4] = '{"fences", "errors", "fences and errors", "fences, errors and reads"};
+    open_all_windows();
+    for (int bank = 0; bank < 8; bank++)
+      lines.push_back(line_in_bank(bank, 70));
+    preload(lines);
+    drain_idle();
+
+    for (int port = 0; port < 2; port++)
+      for (int pattern = 0; pattern < 4; pattern++)
+        for (int ready = 0; ready < 2; ready++) begin
+          string taken;
+          taken = "at once";
+          if (ready)
+            taken = "at random";
+          merged_sources_round($sformatf("%s back to back on the %s port, responses taken %s", pattern_name[pattern],
+                                         port_name(port), taken),
+                               port, pattern, (port == PORT_LOCAL) ? 24 : 12, ready ? 50 : 100);
+        end
+
+    // both ports at once, so that fences of both share epochs
+    begin
+      longint earlier [2];
+      int sent [2];
+      int tag;
+      earlier[PORT_LOCAL] = answered[PORT_LOCAL];
+      earlier[PORT_REMOTE] = answered[PORT_REMOTE];
+      for (int i = 0; i < 12; i++) begin
+        submit(PORT_LOCAL, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+        if (i % 2 == 0)
+          submit(PORT_REMOTE, OP_FENCE, line_addr(0), '0, '0, 1'b0, 4'b0000, tag);
+      end
+      sent[PORT_LOCAL] = 12;
+      sent[PORT_REMOTE] = 6;
+      quiesce(3000);
+      check_answers("fences back to back on both ports", earlier, sent);
+    end
+    read_back(lines);
+    sweep();
+  endtask
+
   // TEST PROCESSES
   initial forever begin
     @(test_start);
@@ -519,6 +610,14 @@
     @(test_start);
     if (current_test == "epoch_wrap") begin
       run_epoch_wrap();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "merged_sources") begin
+      run_merged_sources();
       test_running = 0;
     end
   end
