@@ -106,7 +106,7 @@
       "+test=random +seed=1",
       "+test=ordering,read_stream,read_after_writes,read_near_full_wcb",
       "+test=fence",
-      "+test=ecc,inject_stream,wcb_full_poison",
+      "+test=ecc,inject_stream,poison_idle,wcb_full_poison",
       "+test=errors,backpressure,stalled_errors,merged_sources",
       "+test=reset_core",
       "+test=reset_link,reset_ahb",

@@ -3,7 +3,7 @@
 
   function automatic bit review_test(input string name);
     return name == "wcb_full_poison" || name == "inject_stream" || name == "stalled_errors" ||
-           name == "epoch_wrap" || name == "merged_sources";
+           name == "epoch_wrap" || name == "merged_sources" || name == "poison_idle";
   endfunction
 
   // Every word of the line gets a double error. Each arming lands on a write
@@ -581,6 +581,68 @@
     sweep();
   endtask
 
+  // POISON AT THE LAST WRITE-BACK OF AN IDLE BANK
+  // A lone partial write to a poisoned line is written back by the idle rule
+  // and poisons four words, after which the bank stops its clock. The count
+  // must have grown by exactly four then, and must not move while the bank
+  // stays stopped.
+  task automatic poison_idle_case(input int bank, input int count);
+    int lines [$];
+    logic [15:0] corrected [3];
+    logic [15:0] uncorrectable [3];
+    logic [15:0] poisoned [3];
+    logic [31:0] value;
+    bit listed;
+    string where;
+
+    where = $sformatf("idle write-back of %0d poisoned lines in bank %0d", count, bank);
+    for (int i = 0; i < count; i++)
+      lines.push_back(line_in_bank(bank, 90 + i));
+    preload(lines);
+    foreach (lines[i])
+      poison_line(bank, lines[i]);
+    let_banks_stop();
+    read_ecc_counters(corrected[0], uncorrectable[0], poisoned[0]);
+
+    foreach (lines[i])
+      send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), 32'h0101_0101 << ((bank + i) % 8));
+    quiesce(2000);
+    let_banks_stop();
+    read_ecc_counters(corrected[1], uncorrectable[1], poisoned[1]);
+    reg_read(REG_ECC_POISON_LINE, value);
+    repeat (400) @(posedge clk_core);
+    read_ecc_counters(corrected[2], uncorrectable[2], poisoned[2]);
+
+    check_count++;
+    if (poisoned[1] != poisoned[0] + 16'(4 * count))
+      fail($sformatf("%s: ECC_POISONED went from %0d to %0d, expected %0d more", where, poisoned[0], poisoned[1],
+                     4 * count));
+    if (poisoned[2] != poisoned[1])
+      fail($sformatf("%s: ECC_POISONED moved from %0d to %0d while the bank was stopped", where, poisoned[1],
+                     poisoned[2]));
+    if (corrected[2] != corrected[0] || uncorrectable[2] != uncorrectable[0])
+      fail($sformatf("%s: ECC_CORRECTED or ECC_UNCORRECTABLE moved with no read", where));
+    listed = 0;
+    foreach (lines[i])
+      if (value[10:0] == 11'(lines[i]))
+        listed = 1;
+    if (!value[31] || !listed)
+      fail($sformatf("%s: ECC_POISON_LINE reads %08h", where, value));
+
+    read_back(lines);
+    foreach (lines[i])
+      send(PORT_LOCAL, OP_WRITE, lines[i], random_data(), '1);
+    quiesce(2000);
+  endtask
+
+  task automatic run_poison_idle();
+    open_all_windows();
+    for (int bank = 0; bank < 8; bank++)
+      poison_idle_case(bank, 1);
+    poison_idle_case(0, 3);
+    sweep();
+  endtask
+
   // TEST PROCESSES
   initial forever begin
     @(test_start);
@@ -618,6 +680,14 @@
     @(test_start);
     if (current_test == "merged_sources") begin
       run_merged_sources();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "poison_idle") begin
+      run_poison_idle();
       test_running = 0;
     end
   end
