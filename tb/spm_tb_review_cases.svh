@@ -3,7 +3,8 @@
 
   function automatic bit review_test(input string name);
     return name == "wcb_full_poison" || name == "inject_stream" || name == "stalled_errors" ||
-           name == "epoch_wrap" || name == "merged_sources" || name == "poison_idle";
+           name == "epoch_wrap" || name == "merged_sources" || name == "poison_idle" ||
+           name == "partial_stream";
   endfunction
 
   // Every word of the line gets a double error. Each arming lands on a write
@@ -643,6 +644,61 @@
     sweep();
   endtask
 
+  // PARTIAL WRITE STREAM TO ONE BANK
+  // The local port sends partial writes to distinct lines of one bank, one
+  // in every cycle that it can. Each needs an SRAM read and an SRAM write, so
+  // once the buffer is full the bank takes one write per two cycles, and the
+  // port's credits hold it to that rate, as the specification states.
+  localparam int STREAM_WRITES = 160;
+  localparam int STREAM_SKIP   = 16;   // writes until the buffer is full and the stream is steady
+
+  task automatic partial_stream_rate(input int bank, output real rate);
+    int tags [$];
+    int tag;
+    longint earlier [2];
+    int sent [2];
+    realtime span;
+
+    drain_idle();
+    earlier[PORT_LOCAL] = answered[PORT_LOCAL];
+    earlier[PORT_REMOTE] = answered[PORT_REMOTE];
+    for (int i = 0; i < STREAM_WRITES; i++) begin
+      submit(PORT_LOCAL, OP_WRITE, line_addr(line_in_bank(bank, i)), random_data(), 32'h0003_0000 << (i % 15),
+             1'b0, 4'b0000, tag);
+      tags.push_back(tag);
+    end
+    quiesce(5000);
+    sent[PORT_LOCAL] = STREAM_WRITES;
+    sent[PORT_REMOTE] = 0;
+    check_answers($sformatf("partial write stream to bank %0d", bank), earlier, sent);
+    span = outstanding[PORT_LOCAL][tags[STREAM_WRITES - 1]].accept_time -
+           outstanding[PORT_LOCAL][tags[STREAM_SKIP]].accept_time;
+    rate = real'(STREAM_WRITES - 1 - STREAM_SKIP) / (span / core_period);
+  endtask
+
+  task automatic run_partial_stream();
+    int lines [$];
+    real rate;
+    int banks [2] = '{0, 5};
+    open_all_windows();
+    foreach (banks[b])
+      for (int i = 0; i < STREAM_WRITES; i++)
+        lines.push_back(line_in_bank(banks[b], i));
+    preload(lines);
+
+    foreach (banks[b]) begin
+      partial_stream_rate(banks[b], rate);
+      $display("NOTE partial write stream to bank %0d: %0.3f writes per cycle once the buffer is full, stated 0.5",
+               banks[b], rate);
+      check_count++;
+      if (rate < 0.48 || rate > 0.52)
+        fail($sformatf("partial write stream to bank %0d: %0.3f writes per cycle, the specification states one per two cycles",
+                       banks[b], rate));
+    end
+    read_back(lines);
+    sweep();
+  endtask
+
   // TEST PROCESSES
   initial forever begin
     @(test_start);
@@ -688,6 +744,14 @@
     @(test_start);
     if (current_test == "poison_idle") begin
       run_poison_idle();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "partial_stream") begin
+      run_partial_stream();
       test_running = 0;
     end
   end
