@@ -37,10 +37,14 @@ results of the models and of the flow runs are those of the Protocol models
 note and of the run records.
 
 The bench cases of the third and fifth tables are written, and so are the
-pipeline model's traces (``pipeline_cases``). Seven cases that the fourth
-table names are not written yet (``wcb_full_poison``, ``inject_stream``,
-``stalled_errors``, ``epoch_wrap``, ``merged_sources``, ``poison_idle`` and
-``partial_stream``), and their entries say so.
+pipeline model's traces (``pipeline_cases``). The seven cases that the fourth
+table names (``wcb_full_poison``, ``inject_stream``, ``stalled_errors``,
+``epoch_wrap``, ``merged_sources``, ``poison_idle`` and ``partial_stream``)
+run in the lists of ``+test=ecc``, ``+test=errors,backpressure``,
+``+test=stopped_bank,xr_rotation,read_write_mix`` and ``+test=flush_mixed``
+at both levels. All seven pass in the slice bench check (``signoff run
+signoff/ceiba_spm.toml --only design,bench``, 21 of 21 items) on the RTL of
+revision 1.
 
 The RTL departs from the revised plan in two points, for timing and area:
 the SRAM is claimed by an eligible read head rather than by the grant, and
@@ -595,8 +599,17 @@ stale figures.
        The specification now says "at most one", that a head waiting in a
        queue counts as a request for the idle rule, and that a full WCB holds
        reads only while a write-back access is prepared.
-     - ``+test=wcb_full_poison``: the case above in one bank, every write
-       answered and every line read back. Not written yet.
+     - ``+test=ecc,inject_stream,poison_idle,wcb_full_poison``. Local
+       partial writes to 20 lines of bank 0 with double errors in all four
+       words poison four words each at their write-back, so the backlog
+       passes 23 while the buffer fills, and two remote partial writes follow
+       at 14 offsets. The last free entry thus goes to a remote or a local
+       write while the start is held. Every write must be answered within
+       2,000 cycles of local reads, ``ECC_POISONED`` must grow by exactly
+       four for each write-back, and every line is read back from both ports.
+       It passes. On a bank that stops wanting the start once its buffer is
+       full under the hold, the writes are never answered and the case
+       fails.
    * - RS-2
      - ``ECC_INJECT`` armed for bank 3 while both ports stream whole-line
        writes to it. The landed valid stays high for two SRAM edges after
@@ -608,9 +621,14 @@ stale figures.
        agent drops the valid for at least one cycle after every done pulse.
        Both notes now state that one arming is applied to exactly one write.
      - ``+test=ecc`` (an injection armed under traffic lands on one write).
-       ``+test=inject_stream``: back-to-back direct write-backs of both ports
-       to the armed bank, with only one line reading other than ``OKAY``.
-       Not written yet.
+       ``+test=ecc,inject_stream,poison_idle,wcb_full_poison``. Both ports
+       stream whole-line writes to bank 3, then bank 0, each line written
+       once, while ``ECC_INJECT`` is armed with one bit, with two bits, and
+       twice in a row, and polled until each arming is applied. Exactly one
+       line for each arming must read ``CORRECTED`` or ``UNCORRECTABLE``,
+       every line's data must match outside the injected word, and the
+       counters must agree. It passes. Without the bank's applied flag three
+       lines take each arming and the case fails.
    * - RS-3
      - ``local_rsp_ready`` held low while the local port sends a ``BASE``
        mismatch in every cycle. None of the stated ready conditions holds,
@@ -623,9 +641,15 @@ stale figures.
        The specification and the interface note now give these ready
        conditions.
      - ``+test=backpressure`` (local responses held back).
-       ``+test=stalled_errors``: a stream of ``BASE`` mismatches and of fences
-       with ``local_rsp_ready`` low, then released, each answered exactly
-       once. Not written yet.
+       ``+test=errors,backpressure,stalled_errors,merged_sources``. ``BASE``
+       mismatches and reserved ops, fences, and both mixed are queued at the
+       local port with ``local_rsp_ready`` held low for 400 cycles, and at
+       the remote port with the adapter's receive buffer held full. Each port
+       must stop taking requests, the local port without handing out a
+       response (it takes 8, 12 and 9 of 40, 24 and 40), and every request
+       must be answered exactly once after the release. It passes. With XQ taking
+       requests while its error register waits, the local port does not stop
+       and errors are lost, and the case fails.
    * - RS-4
      - ``E`` = 255, a partial write of epoch 255 in bank 2, a fence takes 255
        and a write of epoch 0 lands in the bank. A plain minimum reports 0,
@@ -636,9 +660,16 @@ stale figures.
        replaces the count of ten live epochs, which a replaced ``FLUSH``
        breaks, with a span bound from the completion bound and the AHB
        handshake rate (below 35 epochs).
-     - ``+test=epoch_wrap``: the case above, with the fence answered only
-       after the write is in the SRAM, checked by a core reset at the
-       completion. Not written yet.
+     - ``+test=flush_mixed,epoch_wrap``. Fences bring ``E`` to 255, two
+       partial writes of epoch 255 enter bank 2 from the local port or bank 0
+       from the remote port, and a fence of the same port takes 255. Three
+       cycles after the fence a write of epoch 0 lands in the bank, to
+       another line or merging into the younger held entry, while reads of
+       the bank from both ports hold back the write-backs. A core reset at
+       the fence's response must keep both partial writes, which are read
+       back from both ports. It passes. With the bank's report taken as a
+       plain minimum the fence is answered early, the reset loses a write and
+       the case fails.
    * - RS-5
      - Read as "loaded at the edge of its registered grant", a fence
        completion's register takes F1 at ``c+1`` and F2 at ``c+2``, so F2 is
@@ -649,9 +680,14 @@ stale figures.
        the source pops, drives the bus under the grant registered twice, and
        is not granted again in the next cycle. The specification now names
        the edges.
-     - ``+test=merged_sources``: back-to-back fence completions and
-       back-to-back errors on one port, each tag answered exactly once. Not
-       written yet.
+     - ``+test=errors,backpressure,stalled_errors,merged_sources``. Fences,
+       errors, the two alternating, and both mixed with reads of every bank
+       are queued back to back, 24 at the local port and 12 at the remote
+       port, with responses taken at once and at random, and then fences of
+       both ports together. Each tag must be answered exactly once and the
+       fences in order. It passes. With the fence queue popped at the edge
+       that registers the grant, a cycle before the response register takes
+       its head, no fence is answered and the case fails.
    * - RS-6
      - The last write-back of an idle bank poisons four words. The list of
        ``home_busy`` terms left out the poison backlog and the event pulses,
@@ -662,8 +698,15 @@ stale figures.
        and every event pulse register. Both notes now list
        them.
      - ``+test=ecc`` (four words poisoned by one write-back).
-       ``+test=poison_idle``: the case above, with ``ECC_POISONED`` read after
-       the bank's clock has stopped. Not written yet.
+       ``+test=ecc,inject_stream,poison_idle,wcb_full_poison``. In every bank
+       a lone partial write to a line with double errors in all four words,
+       and in bank 0 three such writes, are written back by the idle rule.
+       ``ECC_POISONED``, read once the bank has stopped its clock, must have
+       grown by four for each line and must not move in 400 more cycles, and
+       ``ECC_POISON_LINE`` must name a written line. It passes. With the
+       backlog and the poison pulse left out of ``home_busy``, the count
+       grows by 252 and keeps growing while the bank is stopped, and the case
+       fails.
    * - RS-7
      - A whole-line write to bank 0 and reads of bank 0 at edges 1 to 8 from
        one port. The write-back loses four SRAM edges, reads are held for a
@@ -745,8 +788,14 @@ stale figures.
        bank's one SRAM port, and a larger WCB only absorbs a longer burst.
        The specification states it as a known limitation against the
        requirement.
-     - ``+test=partial_stream``: measures the rate of such a stream once the
-       WCB is full. Not written yet. ``+test=workload`` does not contain it.
+     - ``+test=stopped_bank,xr_rotation,read_write_mix,partial_stream``. The
+       local port sends 160 partial writes to distinct lines of bank 0, then
+       of bank 5, and the rate is taken between the handshakes of the 17th
+       and the 160th write. It measures 0.500 writes per cycle in both banks
+       and must lie within 0.48 to 0.52, every write answered exactly once
+       and every line read back. It passes. A stream of whole-line writes in
+       its place measures 0.799 and fails the check. ``+test=workload`` does
+       not contain such a stream.
 
 Review of SRAM priority and response queue depth
 ------------------------------------------------
