@@ -99,21 +99,21 @@
       "tb/spm_tb_link_adapter.sv",
       "tb/spm_tb_local_master.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
       "+test=ordering,read_stream,read_after_writes,read_near_full_wcb",
       "+test=fence",
-      "+test=ecc",
-      "+test=errors,backpressure",
+      "+test=ecc,inject_stream,poison_idle,wcb_full_poison",
+      "+test=errors,backpressure,stalled_errors,merged_sources",
       "+test=reset_core",
       "+test=reset_link,reset_ahb",
       "+test=model_cases,pipeline_cases",
       "+test=random +seed=2",
-      "+test=stopped_bank,xr_rotation,read_write_mix",
-      "+test=flush_mixed,fourth_entry_oldest,start_patience_rmw"
+      "+test=stopped_bank,xr_rotation,read_write_mix,partial_stream",
+      "+test=flush_mixed,epoch_wrap,fourth_entry_oldest,start_patience_rmw"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4471,7 +4471,8 @@ module ceiba_spm_tb;
         current_test != "flush_mixed" && current_test != "pipeline_cases" && current_test != "read_stream" &&
         current_test != "read_after_writes" && current_test != "read_near_full_wcb" &&
         current_test != "xr_rotation" && current_test != "read_write_mix" &&
-        current_test != "fourth_entry_oldest" && current_test != "start_patience_rmw") begin
+        current_test != "fourth_entry_oldest" && current_test != "start_patience_rmw" &&
+        !review_test(current_test)) begin
       fail($sformatf("unknown test %s", current_test));
       test_running = 0;
     end
@@ -4644,6 +4645,8 @@ module ceiba_spm_tb;
       test_running = 0;
     end
   end
+
+  `include "spm_tb_review_cases.svh"
 
   initial begin
     model_init();
