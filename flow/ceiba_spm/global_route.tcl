@@ -45,9 +45,16 @@ time_on_tree global_routing
 report_stage_timing $build/reports/grt_pre_repair.rpt
 
 # REPAIR
-# None here on the top. Hold repair on the global route's parasitics had not ended after 45
-# minutes (top-09), since every change is routed again, and setup repair after an hour. Both
-# are left to the tree stage before and to an ECO stage on the routed database.
+# Electrical repair only. The last segment of a spine net into a partition pin carried up to
+# 557.9 ps of slew on the global route, and the XQ bus misses behind it (-199.1 ps) are mostly
+# that wire; the tree stage repaired on placement estimates, which put these nets under the
+# limit. repair_design on the global route took 51 s in top-16. Hold repair here had not ended
+# after 45 minutes (top-09), since every change is routed again, and setup repair after an
+# hour (it also stopped on an assertion in top-16), so both are left to the ECO stage.
+global_route -start_incremental
+repair_design
+detailed_placement -max_displacement {150 60}
+global_route -end_incremental
 check_placement -verbose
 global_connect
 check_supplies $block
