@@ -18,6 +18,7 @@ set eco_setup_margin 10
 set eco_setup_options {-repair_tns 100 -max_passes 3 -max_iterations 20}
 set eco_hold_margin 5
 set eco_displacement {150 60}
+set eco_clock_slew 80
 set eco_route_options {-allow_congestion -congestion_iterations 10}
 set eco_route_iterations 12
 

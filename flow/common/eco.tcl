@@ -47,6 +47,26 @@ proc open_nets {} {
   return $found
 }
 
+# CLOCK SLEW
+# Sign-off holds every register clock pin to 60 ps of slew at TT, about 85 ps at SS. The tree
+# stage sizes its group buffers on placement estimates, and one of them, a BUFx4 with 13 sinks,
+# gave 68.7 ps at TT (97.4 ps at SS) once routed (bank-13). A buffer whose register clock pins
+# see more than eco_clock_slew at SS is swapped for the next larger one of its threshold.
+proc slow_clock_drivers {} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::eco_clock_slew} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^BUFx} [get_property $cell ref_name]]} {
+      dict set found [get_full_name $cell] [get_property $cell ref_name]
+    }
+  }
+  return $found
+}
+
 proc eco_figures {} {
   set figures [dict create]
   foreach corner [sta::scenes] {
@@ -54,6 +74,7 @@ proc eco_figures {} {
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
   dict set figures slew [sta::max_slew_violation_count]
+  dict set figures clock_slew [llength [slow_clock_drivers]]
   dict set figures capacitance [sta::max_capacitance_violation_count]
   dict set figures router [router_violations]
   dict set figures open [llength [open_nets]]
@@ -69,6 +90,8 @@ proc write_figures {handle title figures} {
   }
   puts $handle [format "max slew violations %d, max capacitance violations %d, router violations %d, open nets %d" \
     [dict get $figures slew] [dict get $figures capacitance] [dict get $figures router] [dict get $figures open]]
+  puts $handle [format "clock buffers with a register clock pin over %.0f ps at SS: %d" $::eco_clock_slew \
+    [dict get $figures clock_slew]]
 }
 
 proc is_clean {figures} {
@@ -78,7 +101,7 @@ proc is_clean {figures} {
       return 0
     }
   }
-  foreach key {slew capacitance router open} {
+  foreach key {slew clock_slew capacitance router open} {
     if {[dict get $figures $key] > 0} {
       return 0
     }
@@ -187,6 +210,14 @@ foreach net [$block getNets] {
 # changes without wires (EST-0027), which the margins cover. The ECO's result is extracted and
 # timed again below.
 global_route -start_incremental
+set ladder {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+dict for {name master} [slow_clock_drivers] {
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size threshold]} continue
+  set next [lindex $ladder [expr {[lsearch $ladder $size] + 1}]]
+  if {[lsearch $ladder $size] < 0 || $next eq ""} continue
+  puts "eco: clock buffer $name $master to $next$threshold for its sinks' slew"
+  replace_cell [get_cells $name] $next$threshold
+}
 set start [clock seconds]
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options

@@ -18,6 +18,7 @@ set eco_setup_margin 10
 set eco_setup_options {-repair_tns 100 -skip_gate_cloning}
 set eco_hold_margin 10
 set eco_displacement {50 20}
+set eco_clock_slew 80
 set eco_route_options {}
 set eco_route_iterations 64
 
