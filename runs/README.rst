@@ -442,3 +442,21 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - n/a
      - 10,586 (after the tree)
+   * - `bank-13-revision-1-signoff <bank-13-revision-1-signoff.rst>`_
+     - spm_bank
+     - sign-off (62332b4, SIGNOFF FAIL on clock slew, 1.5 ps output miss), then the ECO's clock buffer step (599b50d)
+     - -1.5 (sign-off), +13.4 after the new ECO (flow)
+     - -1.5
+     - +8.7 (FF), +9.9 after the new ECO
+     - 0
+     - 27, 0 after the new ECO
+     - 5,410.9
+   * - `top-17-local-port-and-entry-latches <top-17-local-port-and-entry-latches.rst>`_
+     - ceiba_spm
+     - tree, trials of LI held at its pins (5bfb794) and of the entry latches' hold (62332b4)
+     - -362.3 (after the tree, LI held)
+     - -24,800.5
+     - +4.7 (FF) after the SDC change, -126.5 before
+     - 159 (LI held)
+     - n/a
+     - n/a
