@@ -796,6 +796,17 @@ stale figures.
        and every line read back. It passes. A stream of whole-line writes in
        its place measures 0.799 and fails the check. ``+test=workload`` does
        not contain such a stream.
+   * - RS-13
+     - Found while writing the RS-12 case. A stream of whole-line writes to
+       one bank from one port is taken at 0.799 per cycle, although requests
+       to one bank are to be served one per cycle. Each write holds its WCB
+       entry for three cycles after SA, so at most four fit in five cycles.
+     - minor
+     - None in the RTL. The specification now states it as a second known
+       limitation against the requirement.
+     - None committed. The 0.799 comes from a variant of ``partial_stream``
+       with whole-line writes, run outside the committed bench. A case that
+       measures and bounds this rate is not written.
 
 Review of SRAM priority and response queue depth
 ------------------------------------------------

@@ -559,8 +559,15 @@ requests to one bank served one per cycle and the slice accept one local
 request per cycle without bank conflicts. It is a known limitation of the
 design. A larger WCB would only absorb a longer burst, and the rate itself
 would need a second SRAM port. The workload's conflict-free window does not
-contain such a stream, and no project test measures the rate. The
-stand-alone run above shows the same limit with reads beside the writes.
+contain such a stream. The bench's ``partial_stream`` case measures it at
+0.500 writes per cycle in banks 0 and 5, and the stand-alone run above shows
+the same limit with reads beside the writes.
+
+A stream of whole-line writes to one bank from one port is also taken below
+one per cycle. Each write holds its WCB entry for three cycles after SA, so
+at most four such writes fit in five cycles. A variant of ``partial_stream``
+with whole-line writes, run outside the committed bench, measured 0.799 per
+cycle. This is a second known limitation against the same requirement.
 
 ECC
 ~~~
