@@ -444,13 +444,13 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 10,586 (after the tree)
    * - `bank-13-revision-1-signoff <bank-13-revision-1-signoff.rst>`_
      - spm_bank
-     - sign-off (62332b4, SIGNOFF FAIL on clock slew, 1.5 ps output miss), then the ECO's clock buffer step (599b50d)
-     - -1.5 (sign-off), +13.4 after the new ECO (flow)
-     - -1.5
-     - +8.7 (FF), +9.9 after the new ECO
+     - SIGNOFF FAIL (62332b4, clock slew, 1.5 ps output miss), then the ECO's clock buffer step (599b50d) and SIGNOFF PASS (03f433c)
+     - +13.4 (sign-off; -1.5 before the fix)
      - 0
-     - 27, 0 after the new ECO
-     - 5,410.9
+     - +10.0 (FF; +8.7 before)
+     - 0
+     - 0 (27 before)
+     - 5,410.1
    * - `top-17-local-port-and-entry-latches <top-17-local-port-and-entry-latches.rst>`_
      - ceiba_spm
      - tree, trials of LI held at its pins (5bfb794) and of the entry latches' hold (62332b4)

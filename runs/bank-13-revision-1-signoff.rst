@@ -81,3 +81,42 @@ the ECO's route ended clean in 762 s::
     clock buffers with a register clock pin over 80 ps at SS: 0
 
 The change is 599b50d, and ``make bank-views`` then rebuilt the partition from its ECO stage.
+
+Sign-off of the rebuilt partition
+---------------------------------
+
+``make signoff-spm_bank`` on the rebuilt final database (the repository at 03f433c, with the
+``spm_bank:slack`` row taken out of ``signoff/pending``) took 36 minutes::
+
+    SIGNOFF PASS spm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS: 0.013441 ns, u_local_queue/arrived_q$_SDFF_PN0_/QN to home_epoch[0]$_SDFF_PN0_/D
+    output_setup/func/SS: 0.033668 ns, u_remote_response/g_ready[0].ready_copy_q$_DFF_P_/QN to remote_rsp_rdata[48]
+    hold/func/FF: 0.009988 ns (shift and capture the same)
+    slew/func/TT: 55.909 ps (at most 60); 0 of 6579 pins over
+    port_skew/func/SS/clk: 0.047555 ns (at most 0.05)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - bank-13, first build
+     - bank-13, rebuilt
+   * - verdict
+     - FAIL (clocks), OPEN (slack)
+     - PASS, 28 checks
+   * - setup WNS, SS (ps)
+     - -1.5 (output)
+     - +13.4
+   * - hold WNS, FF (ps)
+     - +8.7
+     - +10.0
+   * - clock slew, TT (ps)
+     - 68.7, 13 pins over
+     - 55.9, none over
+   * - router violations
+     - 27
+     - 0
+
+The mutants check keeps survivor 27 in ``signoff/pending``; survivor 29 is caught by the
+``fourth_entry_oldest`` case. The top of top-18 was placed and routed on the first build's
+views, and its ECO and later stages read the rebuilt ones.

@@ -26,15 +26,15 @@ spm_bank,bench_idle_end_ns,25895.9
 spm_bank,bench_idle_start_ns,23895.9
 spm_bank,bench_local_accept_pct,100
 spm_bank,bench_read_latency_cycles,8
-spm_bank,cell_area_um2,5410.93
+spm_bank,cell_area_um2,5410.1
 spm_bank,core_area_um2,14889.1
 spm_bank,die_area_um2,15431.5
 spm_bank,excepted_endpoints,0
 spm_bank,exceptions,6
-spm_bank,hold_slack_ns,0.008741
+spm_bank,hold_slack_ns,0.009988
 spm_bank,period_ns,1
-spm_bank,power_mw,19.2925
-spm_bank,setup_slack_ns,-0.001481
+spm_bank,power_mw,19.2919
+spm_bank,setup_slack_ns,0.013441
 spm_bank,synth_cells,31539
 spm_bank,timed_endpoints,44114
-spm_bank,wire_length_um,222236
+spm_bank,wire_length_um,222003
