@@ -460,3 +460,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 159 (LI held)
      - n/a
      - n/a
+   * - `top-18-revision-1-by-make <top-18-revision-1-by-make.rst>`_
+     - ceiba_spm
+     - global route by ``make`` (62332b4 to 599b50d), detailed route stopped by the memory limit
+     - -199.1 (+12.0 placed, -79.8 after the tree)
+     - -66,603.1
+     - -71.3 (FF), +4.7 after the tree
+     - 0
+     - n/a
+     - 10,770.7
