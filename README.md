@@ -10,38 +10,34 @@ scan with four staggered shift phases.
 
 ![spm_bank layout](runs/spm_bank.png)
 
-**Status: not signed off at either level on the current RTL.** The RTL was
-revised after freeze (revision 1 of the specification) because the top of
-top-14 missed setup by 241.6 ps at global route on every path that crosses
-the spine. Every partition input now lands in a register at its pin, the
-arbiter works from registered heads into SA (BI is gone, the local read stays
-exactly 8 cycles), the input queues hold four requests, the core reset reaches
-each partition through a register of its own, and XR takes one merged
-response bus. Two faults found while reviewing the revised specification are
-fixed in the RTL (a bank served read-write mixes at two thirds of its rate,
-and XR could refuse a waiting response forever). The slice bench passes all
-its runs, mutants and coverage pass at both levels with five survivors listed,
-and CI passed in a clean clone with an empty HOME at 7b88b4c (7 steps, 0 failed).
+**Status: the partition of revision 1 is signed off; the top is not.** The
+RTL was revised after freeze (revision 1 of the specification) because the
+top of top-14 missed setup by 241.6 ps at global route on every path that
+crosses the spine. Every partition input now lands in a register at its pin,
+the arbiter works from registered heads into SA, the input queues hold four
+requests, the core reset reaches each partition through a register of its
+own, and XR takes one merged response bus. The slice bench passes all its
+runs, mutants and coverage pass at both levels, and CI passed in a clean
+clone with an empty HOME at 03f433c (7 steps, 0 failed).
 
-The partition of revision 1 routes clean (bank-11), with a new power grid over
-the SRAMs that takes its static drop from 1.28% to 0.58% (power-02). Its last
-build missed the response outputs' budget by 15.3 ps after routing, and the
-new ECO stage made that worse (-89.8 ps); the budget and the ECO are changed
-and the partition is being rebuilt. The last SIGNOFF PASS of the partition,
-bank-10, is on the RTL before the revision.
+`spm_bank` of revision 1 gives SIGNOFF PASS with 28 checks (bank-13): +13.4 ps
+of setup at SS, +10.0 ps of hold at FF and 55.9 ps of clock slew at TT, after
+the ECO stage learned to size up a tree buffer whose registers see too slow a
+clock edge.
 
-The top of revision 1 places at +10.8 ps at SS with ideal clocks on the
-routed partition's views (top-16), against -29.3 ps before, and reads -61.1 ps
-after its tree and repair (-209.7 ps before), where only the local port's
-valid input into LI's clock gates misses. Its global route has 0 overflow
-(362 before), but setup falls to -218.6 ps on XQ's bus into the partitions
-at the far ends of the spine, so it has not been routed or signed off. The last full `signoff run` of the
-top (top-14, SIGNOFF FAIL with 23 checks passed) is on the RTL before the
-revision.
+The top of revision 1, built by `make` on the partition's views, places at
++12.0 ps at SS, reads -79.8 ps after its tree and repair with hold met, and
+-199.1 ps at global route with 0 overflow, where XQ's bus registers drive all
+eight partitions from the middle of the spine (top-18). It has not been
+routed, so it has no ECO, views, hand-off or sign-off. The last full `signoff
+run` of a top (top-14, SIGNOFF FAIL with 23 checks passed) is on the RTL before
+the revision. Release 1.0 has not been made.
 
-The top's stages now rebuild on their inputs' content, as the partition's do,
-and an ECO stage runs on each level's routed database before fill. `make
-signoff` has not run from a clean checkout in one go.
+The top's stages rebuild on their inputs' content, as the partition's do, and
+an ECO stage runs on each level's routed database before fill. `make signoff`
+has not run from a clean checkout in one go. The partition in the build cache
+was signed off at 03f433c; the top's stages after it read the partition's
+views, so `make` builds the top again from its floorplan.
 
 ## Targets and results
 
@@ -50,29 +46,29 @@ databases use estimated wires and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **not run on the RTL of revision 1**; SIGNOFF PASS, 27 checks, on the RTL before it | bank-10 |
-| Sign-off, top | SIGNOFF PASS | **not run on the RTL of revision 1**; SIGNOFF FAIL, 23 checks passed, on the routed 1ece357 top before it | top-14 |
-| Core clock, setup at SS, partition | 1.0 ns | -15.3 ps after routing and -89.8 ps after the ECO on the RTL of revision 1 (flow SDC, response outputs); +7.7 ps at sign-off before the revision | bank-11, bank-10 |
-| Core clock, setup at SS, top | 1.0 ns | +10.8 ps placed with ideal clocks, -61.1 ps after the tree and repair, -218.6 ps at global route on the routed partition's views (revision 1); -168.3 ps at sign-off and -315.6 ps in flat timing on the routed 1ece357 top before it | top-16, top-14 |
-| Hold, partition | 8 ps uncertainty | +9.4 ps (FF) after the ECO on the RTL of revision 1 (flow SDC); +4.3 ps at sign-off before it | bank-11, bank-10 |
-| Hold, top | 8 ps uncertainty | -226.5 ps at sign-off on the routed 1ece357 top (SS, test modes, entry latches), -108.8 ps in flat timing (FF); +0.7 ps at FF after the tree's repair and -35.1 ps at global route on the second trial; -26.7 ps (SS, one entry latch) after the tree's repair in the rebuild by `make` | top-14 |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on the RTL of revision 1 | bank-13 |
+| Sign-off, top | SIGNOFF PASS | **not run on the RTL of revision 1** (the top is not routed); SIGNOFF FAIL, 23 checks passed, on the routed 1ece357 top before it | top-18, top-14 |
+| Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off (output budgets +33.7 ps) | bank-13 |
+| Core clock, setup at SS, top | 1.0 ns | +12.0 ps placed with ideal clocks, -79.8 ps after the tree and repair, -199.1 ps at global route (revision 1, by `make`); -168.3 ps at sign-off on the routed 1ece357 top before it | top-18, top-14 |
+| Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, every mode) | bank-13 |
+| Hold, top | 8 ps uncertainty | +4.7 ps (FF) and +6.0 ps (SS) after the tree's repair, entry latches included, -71.3 ps (FF) at global route (revision 1); -226.5 ps at sign-off on the routed 1ece357 top | top-18, top-14 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
-| Hold buffers, share of cell area | under 10% | partition 3.49% (final), top 4.77% on the routed 1ece357 top (`make cell-mix`), 3.72% after the tree on the second trial | bank-10, top-13, top-14 |
-| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-10's final and top-08's tree databases |
+| Hold buffers, share of cell area | under 10% | partition 4.20% (final), top 2.25% at global route (`make cell-mix`) | bank-13, top-18 |
+| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-13's final and top-18's global route databases |
 | Idle standard-cell power | at most 15% of full load | 3.69% worst partition, 13.25% slice (routed 1ece357 top; 10.15% on the 3c91adf top) | `make idle-power` on top-13 and top-11 |
 | Static IR at 1.25x, functional | 3% per rail | 3.21% VDD, 3.07% VSS on the routed 1ece357 top, partition 1.28% and 1.34% of that: **not met**; the partition's new grid drops 0.578% and 0.551% (top not measured with it) | `make ir-check`, top-14; power-02 |
 | Static IR at 1.25x, scan shift | 3% per rail | 0.70% VDD, 0.70% VSS | `make ir-check` on bank-10 and the routed 1ece357 top, top-14 |
 | Scan chains | at most 1,000 flops, within 5% | 71 chains of 924 to 940 flops (0.983), 68 lockup latches; `make scan-shift` passes through every chain | `make scan-describe scan-shift` on the 1ece357 top, top-14 |
 | Partition outline | 1.5:1 at 54% | 151.200 x 102.060 um, 1.481:1 (15,431 um2 against the goal of 16,000) | bank-11 |
 | Channels between partitions | at most 12 um | 11.664 um, die 672.192 x 305.100 um (205,086 um2 against the goal of 211,000) | top-16 |
-| Partition cells | 31,000 (planned, corrected to the first synthesis) | 31,544 at synthesis (revision 1) | bank-11 |
+| Partition cells | 31,000 (planned, corrected to the first synthesis) | 31,539 at synthesis (revision 1) | bank-13 |
 | Top cells | 49,000 (planned, corrected to the first synthesis) | 49,864 at synthesis (revision 1) | top-16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels on the RTL of revision 1, five survivors listed in `signoff/pending` (two without a killing test) | `signoff run --only mutants,coverage` at f24dc18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels; three survivors listed in `signoff/pending`, each with its reason | bank-13 sign-off, CI at 03f433c |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
-| Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 (top 362 before the placement of top-15) | bank-11, top-15, top-16 |
-| Router violations | 0 | partition 0; top 2 at 1ece357 (one net across a partition, also the one LVS short) | bank-10, top-13, top-14 |
+| Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 | bank-13, top-18 |
+| Router violations | 0 | partition 0 after the ECO; top of revision 1 not routed (26,203 after its first pass when it was stopped) | bank-13, top-18 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
