@@ -469,3 +469,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - n/a
      - 10,770.7
+   * - `power-03-revision-1 <power-03-revision-1.rst>`_
+     - both
+     - static IR and idle power on bank-13's final and top-18's global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
