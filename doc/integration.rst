@@ -400,9 +400,10 @@ Hand-off views
 --------------
 
 ``make handoff`` copies each level's views into
-``build/handoff/ceiba_spm/`` and ``build/handoff/spm_bank/``, and writes a
+``build/handoff/ceiba_spm/`` and ``build/handoff/spm_bank/``, writes each
+mode's SDC, records the commit in a file named ``commit``, and writes a
 ``manifest.sha256`` in each folder with the SHA-256 sum of every other file
-there. It builds nothing, and it fails when any view is missing.
+there. It builds no view, and it fails when any view is missing.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +428,11 @@ there. It builds nothing, and it fails when any view is missing.
      - ``spm_bank_slow.spef``, ``spm_bank_fast.spef``, ``spm_bank_typical.spef``
    * - constraints
      - ``ceiba_spm_func.sdc``, ``ceiba_spm_shift.sdc``, ``ceiba_spm_capture.sdc``
-     - the same three modes, each followed by ``interface.sdc``
+     - the same three modes, with ``interface.sdc`` in each
+   * - mean register clock arrival
+     - none
+     - ``spm_bank_slow.insertion``, ``spm_bank_fast.insertion``,
+       ``spm_bank_typical.insertion``
    * - chain and phase description
      - ``ceiba_spm.chains``
      - ``spm_bank.chains``
@@ -449,11 +454,18 @@ the slew at its clock pin to what the top's root gate gives it (85 ps at SS,
 its model (``spm_bank_CORNER.insertion``). The top's session sets no slew at
 its clock ports.
 
-No view of revision 1 is in a hand-off yet. The partition's views of revision
-1 were written only for the top trials of top-16, from the routed build of
-bank-11 before its grid change, with a mean register clock arrival of
-243.23 ps at SS. The top of revision 1 has not been routed, so it has no GDS
-and no views.
+Each SDC is the mode's constraints as sign-off reads them, written back by
+OpenSTA (``write_sdc``) in a session on the level's final database at the slow
+corner, with the clocks propagated through the built trees and the extracted
+wires read. The port budgets then name the register clock pin whose arrival
+they count from (``-reference_pin``), the case analysis and derates of the mode
+are written out, and the file needs nothing beyond the level's netlist.
+
+No hand-off of revision 1 has been made. The partition of revision 1 is signed
+off (bank-13), with a mean register clock arrival of 245.54 ps at SS, 130.27 ps
+at FF and 172.60 ps at TT, and its three SDCs were written by this step once as
+a test. The top of revision 1 has not been routed, so it has no GDS and no
+views, and ``make handoff`` fails on them.
 
 What the views leave out
 ------------------------
@@ -465,14 +477,11 @@ What the views leave out
 - The timing models carry no exceptions. The crossings between the
   asynchronous clocks, the reset bounds, the case analysis of each mode and
   the port budgets are in the SDC files only.
-- The SDC files are not stand-alone. The budgets call ``at_mean_arrival``
-  from the sign-off command's ``/opt/signoff/sdc.tcl``, which measures the
-  block's own placed clock tree, and ``ceiba_spm_capture.sdc`` begins with
-  ``source constraints/ceiba_spm/shift.sdc``, a path in this repository that
-  ``make handoff`` copies unchanged. They serve to time the block in its own
-  database, not at the die level.
-- The hand-off holds neither the partition's ``.insertion`` files nor any
-  insertion figure for the top.
+- The SDC files time the block in its own database. Their port budgets count
+  from a register clock pin inside the block, chosen at the slow corner as
+  the one nearest the mean arrival, so at the die level they hold only with
+  the block's own netlist and parasitics.
+- The hand-off holds no insertion figure for the top.
 - The IR limit covers the slice from its bumps only (see *Supply*).
 
 Port budgets of the partition
