@@ -14,7 +14,10 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # XQ BUS REGISTERS
-# Each port's XQ drives one request bus to all eight partitions. Each register of it is placed
+# Each port's XQ drives one request bus to all eight partitions. Its registers are SDFHx4, the
+# strongest scan flop: the repair steps never size a scan flop (SDF* is kept from them), and an
+# SDFHx1 took 150 ps to drive its 9.4 fF and gave the next buffer a 157 ps edge, on a path
+# 199 ps short at global route (top-18). Each register of it is placed
 # at the centre of the partition pins that it drives, the point nearest the farthest of them,
 # in the middle of the spine, and is held there through global placement only. The 80 um
 # region that held XQ before kept every other cell out of the spine centre and pressed each XQ
@@ -69,6 +72,9 @@ foreach port {remote local} side {-1 1} {
   set index 0
   foreach entry [lsort -real -index 1 $registers] {
     lassign $entry inst x
+    if {[regexp {^SDFHx1(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> threshold]} {
+      $inst swapMaster [[ord::get_db] findMaster SDFHx4$threshold]
+    }
     set row_y [expr {$spine_middle + $side * (1 + $index % 4) * $row_height}]
     set row_y [expr {$row_y - ($row_y - [[$block getCoreArea] yMin]) % $row_height}]
     foreach row [$block getRows] {
