@@ -71,13 +71,55 @@ of the spine::
     1501.8 ^ u_bank7/clk, then 91.9 ps of library setup in the partition's view
     -199.1   slack (VIOLATED)
 
-Three attempts on these paths have now been made: the bus registers placed at the centre of
+Three attempts on these paths had then been made: the bus registers placed at the centre of
 their pins (top-15), the transition limit on the whole design (a52db06, this run) and
 electrical repair after global route (this run). What is left is the drive of the register
-and of the first buffer, which setup repair at the tree stage did not size up, and the
-distance itself. Candidates not tried: a scan flop of higher drive for the bus registers,
-and one bus register per row of partitions in the RTL, so that each copy drives four pins
-over half the spine.
+and of the first buffer, and the distance itself. The repair steps never size a scan flop,
+because ``SDF*`` is on the don't-use list, so the bus registers stay SDFHx1 whatever their
+load.
+
+A fourth attempt
+----------------
+
+ef3fc01 makes XQ's bus registers SDFHx4 at the placement stage (612 registers; the 16 with
+one partition stay SDFHx1). A trial built from the floorplan on the views of the signed-off
+partition (bank-13's rebuild) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-18 (SDFHx1)
+     - trial (SDFHx4)
+   * - placed, ideal clocks
+     - +12.0
+     - +11.6
+   * - tree and repair
+     - -79.8
+     - -83.3 (hold +8.2 SS, +4.9 FF)
+   * - global route, setup WNS
+     - -199.1
+     - -174.6
+   * - global route, setup TNS
+     - -66,603.1
+     - -71,168.3
+   * - overflow
+     - 0
+     - 0
+
+The remote XQ's bus leaves the worst paths, and the local XQ's bus into ``u_bank4`` stays at
+-173.2 ps. The worst path is now the remote port's header decode into the clock gate copies of
+its head data registers (13 levels, -174.6 ps), followed by the link FIFO's read pointer into
+the remote port's request data (-163.5 ps) and XR's response valid into its slots::
+
+    -174.6  13  u_remote_port.header_op[0]$_DFF_P_/QN   u_remote_port.u_head_wdata_gate.u_icg_copy31/ENA
+    -173.2   5  u_local_xq.bus_wdata[22]$_DFF_P_/QN     u_bank4/local_req_wdata[22]
+    -163.5  12  u_link_unit.u_rx_fifo.rd_bin[2]$_SDFF_PP0_/QN  u_remote_port.req_wdata[248]$_DFF_P_/D
+    -149.3  11  u_remote_xr.rsp_valid$_SDFF_PN0_/QN     u_remote_xr.g_slot[1].value_q[39]$_DFF_P_/D
+
+The gain is 24.5 ps at the worst path, far from closure. Not tried: one bus register per row
+of partitions in the RTL, so that each copy drives four pins over half the spine, and fewer
+levels between the remote port's header and its gate enables.
 
 Detailed route
 --------------
