@@ -765,9 +765,11 @@ stale figures.
        the path (about 510 ps and 500 ps of wire). The placement stage of
        the top's flow must add them to the region.
      - ``+test=stopped_bank,xr_rotation,read_write_mix``, which passes on the
-       current RTL (see RV-2). ``make top-grt`` and ``make flat-timing`` on
-       the revised top, for the paths into and out of the clock root's enable
-       registers. Not run yet.
+       current RTL (see RV-2). ``make top-grt`` on the revised top (top-18),
+       whose placement stage holds the enable registers at the middle of the
+       spine: at global route no clk_core path into or out of them is among
+       the 40 worst, which reach -199.1 ps. ``make flat-timing`` has not run,
+       because the revised top is not routed.
    * - RS-11
      - Stale figures: the bank outline of top-06 as current, the pin pitch
        on 146.880 um, 6,472 flops against 6,471 in the scan table, 1,333 M2
