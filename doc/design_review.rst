@@ -753,7 +753,8 @@ stale figures.
        and the 600 ps input budget leaves the bank 370 ps to its landing
        register or these gates.
      - The port budgets in ``make signoff-spm_bank`` on the revised
-       partition. Not run yet.
+       partition (bank-13): SIGNOFF PASS with these budgets, its slack,
+       constrained and sdc checks included.
    * - RS-10
      - The root gate needs the decode term from LI in cycle ``k`` for a
        stopped bank. From LI at the east end to the gate of ``u_bank0`` is
