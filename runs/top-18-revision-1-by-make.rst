@@ -117,7 +117,13 @@ the remote port's request data (-163.5 ps) and XR's response valid into its slot
     -163.5  12  u_link_unit.u_rx_fifo.rd_bin[2]$_SDFF_PP0_/QN  u_remote_port.req_wdata[248]$_DFF_P_/D
     -149.3  11  u_remote_xr.rsp_valid$_SDFF_PN0_/QN     u_remote_xr.g_slot[1].value_q[39]$_DFF_P_/D
 
-The gain is 24.5 ps at the worst path, far from closure. Not tried: one bus register per row
+The gain is 24.5 ps at the worst path, far from closure. ``make top-grt`` then built the same
+top in ``build/ceiba_spm`` on ef3fc01. Placement and tree came out as in the trial (+11.6 ps,
+-83.3 ps, hold +8.0 ps at SS and +4.9 ps at FF), but its global route reads -187.1 ps (TNS
+-90,330.8 ps, hold -91.4 ps at SS and -110.5 ps at FF, 0 overflow), with XR's response valid
+into its slots first (11 levels), where the trial read -149.3 ps on the same paths. The two
+global routes differ although their inputs are the same, so a figure at global route carries
+about that much spread. Not tried: one bus register per row
 of partitions in the RTL, so that each copy drives four pins over half the spine, and fewer
 levels between the remote port's header and its gate enables.
 

@@ -29,7 +29,7 @@ The top of revision 1, built by `make` on the partition's views, places at
 +12.0 ps at SS, reads -79.8 ps after its tree and repair with hold met, and
 -199.1 ps at global route with 0 overflow, where XQ's bus registers drive all
 eight partitions from the middle of the spine (top-18); with stronger bus
-registers a trial reached -174.6 ps. It has not been
+registers a trial reached -174.6 ps and the build by `make` -187.1 ps. It has not been
 routed, so it has no ECO, views, hand-off or sign-off. The last full `signoff
 run` of a top (top-14, SIGNOFF FAIL with 23 checks passed) is on the RTL before
 the revision. Release 1.0 has not been made.
@@ -50,7 +50,7 @@ databases use estimated wires and are estimates.
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on the RTL of revision 1 | bank-13 |
 | Sign-off, top | SIGNOFF PASS | **not run on the RTL of revision 1** (the top is not routed); SIGNOFF FAIL, 23 checks passed, on the routed 1ece357 top before it | top-18, top-14 |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off (output budgets +33.7 ps) | bank-13 |
-| Core clock, setup at SS, top | 1.0 ns | +12.0 ps placed with ideal clocks, -79.8 ps after the tree and repair, -199.1 ps at global route (revision 1, by `make`); -174.6 ps at global route in a trial with SDFHx4 bus registers (ef3fc01); -168.3 ps at sign-off on the routed 1ece357 top before the revision | top-18, top-14 |
+| Core clock, setup at SS, top | 1.0 ns | +12.0 ps placed with ideal clocks, -79.8 ps after the tree and repair, -199.1 ps at global route (revision 1, by `make`); -174.6 ps at global route in a trial with SDFHx4 bus registers and -187.1 ps in the build by `make` on ef3fc01; -168.3 ps at sign-off on the routed 1ece357 top before the revision | top-18, top-14 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, every mode) | bank-13 |
 | Hold, top | 8 ps uncertainty | +4.7 ps (FF) and +6.0 ps (SS) after the tree's repair, entry latches included, -71.3 ps (FF) at global route (revision 1); -226.5 ps at sign-off on the routed 1ece357 top | top-18, top-14 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
