@@ -112,7 +112,7 @@
       "+test=reset_link,reset_ahb",
       "+test=model_cases,pipeline_cases",
       "+test=random +seed=2",
-      "+test=stopped_bank,xr_rotation,read_write_mix,partial_stream",
+      "+test=stopped_bank,xr_rotation,read_write_mix,partial_stream,line_write_stream",
       "+test=flush_mixed,epoch_wrap,fourth_entry_oldest,start_patience_rmw"
     ]
   },

@@ -791,8 +791,8 @@ stale figures.
        bank's one SRAM port, and a larger WCB only absorbs a longer burst.
        The specification states it as a known limitation against the
        requirement.
-     - ``+test=stopped_bank,xr_rotation,read_write_mix,partial_stream``. The
-       local port sends 160 partial writes to distinct lines of bank 0, then
+     - ``+test=stopped_bank,xr_rotation,read_write_mix,partial_stream,line_write_stream``.
+       The local port sends 160 partial writes to distinct lines of bank 0, then
        of bank 5, and the rate is taken between the handshakes of the 17th
        and the 160th write. It measures 0.500 writes per cycle in both banks
        and must lie within 0.48 to 0.52, every write answered exactly once
@@ -807,9 +807,16 @@ stale figures.
      - minor
      - None in the RTL. The specification now states it as a second known
        limitation against the requirement.
-     - None committed. The 0.799 comes from a variant of ``partial_stream``
-       with whole-line writes, run outside the committed bench. A case that
-       measures and bounds this rate is not written.
+     - ``+test=stopped_bank,xr_rotation,read_write_mix,partial_stream,line_write_stream``.
+       The local port sends 160 whole-line writes to distinct lines of bank
+       0, then of bank 5, and the rate is taken between the handshakes of
+       the 16th and the 160th write, 36 groups of four. It measures 0.800
+       writes per cycle (144 in 180 cycles) in both banks and fails below
+       four in five, and every write must be answered exactly once and every
+       line read back. It passes, and with the bound raised to 0.9 it fails
+       in both banks. The 0.799 of the earlier variant came from the window
+       of ``partial_stream``, 143 intervals in 179 cycles, which ends inside
+       a group.
 
 Review of SRAM priority and response queue depth
 ------------------------------------------------

@@ -565,9 +565,10 @@ the same limit with reads beside the writes.
 
 A stream of whole-line writes to one bank from one port is also taken below
 one per cycle. Each write holds its WCB entry for three cycles after SA, so
-at most four such writes fit in five cycles. A variant of ``partial_stream``
-with whole-line writes, run outside the committed bench, measured 0.799 per
-cycle. This is a second known limitation against the same requirement.
+at most four such writes fit in five cycles. The bench's ``line_write_stream``
+case takes the rate over 144 steady intervals in banks 0 and 5, measures
+0.800 writes per cycle (144 in 180 cycles) and fails below four in five.
+This is a second known limitation against the same requirement.
 
 ECC
 ~~~

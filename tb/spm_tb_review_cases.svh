@@ -4,7 +4,7 @@
   function automatic bit review_test(input string name);
     return name == "wcb_full_poison" || name == "inject_stream" || name == "stalled_errors" ||
            name == "epoch_wrap" || name == "merged_sources" || name == "poison_idle" ||
-           name == "partial_stream";
+           name == "partial_stream" || name == "line_write_stream";
   endfunction
 
   // Every word of the line gets a double error. Each arming lands on a write
@@ -699,6 +699,63 @@
     sweep();
   endtask
 
+  // WHOLE-LINE WRITE STREAM TO ONE BANK
+  // The local port sends whole-line writes to distinct lines of one bank in
+  // every cycle that it can. Each write holds its buffer entry for three
+  // cycles after SA, so the bank takes at most four writes in five cycles,
+  // a known limitation of the specification. The rate is taken over 144
+  // intervals, a whole number of those groups, because a window that ends
+  // inside a group reads just under 0.8 (143 in 179 cycles is 0.799).
+  localparam int LINE_STREAM_WRITES = 160;
+  localparam int LINE_STREAM_FIRST  = 15;   // the stream is steady from here
+  localparam int LINE_GROUP_WRITES  = 4;    // stated rate, four writes
+  localparam int LINE_GROUP_CYCLES  = 5;    // in every five cycles
+
+  task automatic line_write_stream_rate(input int bank, output int writes, output int cycles);
+    int tags [$];
+    int tag;
+    longint earlier [2];
+    int sent [2];
+
+    drain_idle();
+    earlier[PORT_LOCAL] = answered[PORT_LOCAL];
+    earlier[PORT_REMOTE] = answered[PORT_REMOTE];
+    for (int i = 0; i < LINE_STREAM_WRITES; i++) begin
+      submit(PORT_LOCAL, OP_WRITE, line_addr(line_in_bank(bank, i)), random_data(), '1, 1'b0, 4'b0000, tag);
+      tags.push_back(tag);
+    end
+    quiesce(5000);
+    sent[PORT_LOCAL] = LINE_STREAM_WRITES;
+    sent[PORT_REMOTE] = 0;
+    check_answers($sformatf("whole-line write stream to bank %0d", bank), earlier, sent);
+    writes = LINE_STREAM_WRITES - 1 - LINE_STREAM_FIRST;
+    cycles = int'((outstanding[PORT_LOCAL][tags[LINE_STREAM_WRITES - 1]].accept_time -
+                   outstanding[PORT_LOCAL][tags[LINE_STREAM_FIRST]].accept_time) / core_period);
+  endtask
+
+  task automatic run_line_write_stream();
+    int lines [$];
+    int writes;
+    int cycles;
+    int banks [2] = '{0, 5};
+    open_all_windows();
+    foreach (banks[b])
+      for (int i = 0; i < LINE_STREAM_WRITES; i++)
+        lines.push_back(line_in_bank(banks[b], i));
+
+    foreach (banks[b]) begin
+      line_write_stream_rate(banks[b], writes, cycles);
+      $display("NOTE whole-line write stream to bank %0d: %0.3f writes per cycle (%0d in %0d cycles), stated %0d in %0d",
+               banks[b], real'(writes) / real'(cycles), writes, cycles, LINE_GROUP_WRITES, LINE_GROUP_CYCLES);
+      check_count++;
+      if (writes * LINE_GROUP_CYCLES < cycles * LINE_GROUP_WRITES)
+        fail($sformatf("whole-line write stream to bank %0d: %0.3f writes per cycle, below the %0d in %0d cycles that the specification states",
+                       banks[b], real'(writes) / real'(cycles), LINE_GROUP_WRITES, LINE_GROUP_CYCLES));
+    end
+    read_back(lines);
+    sweep();
+  endtask
+
   // TEST PROCESSES
   initial forever begin
     @(test_start);
@@ -752,6 +809,14 @@
     @(test_start);
     if (current_test == "partial_stream") begin
       run_partial_stream();
+      test_running = 0;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (current_test == "line_write_stream") begin
+      run_line_write_stream();
       test_running = 0;
     end
   end
