@@ -86,14 +86,15 @@
   // cycle apart), and their merged writes at 11 and 13. Only then is the
   // whole-line entry the next write-back to start, and it counts a cycle
   // towards its start patience only when it could enter the register at the
-  // next edge but for the start compare. The cycle before 12 counts. The one
-  // before 13 does not, because the merged write takes the register at 13.
-  // The cycles before 14, 15 and 16 count, so the write granted in the cycle
-  // before 17, the thirteenth to the line, is the first that may be held,
-  // and the twelve before it must each be answered in 8 cycles.
+  // next edge but for the start compare. The count is of consecutive cycles.
+  // The cycle before 12 counts, and the one before 13 clears the count,
+  // because the merged write takes the register at 13. The cycles before 14
+  // to 17 count, so the write granted in the cycle before 18, the fourteenth
+  // to the line, is the first that is held, and the thirteen before it must
+  // each be answered in 8 cycles.
   task automatic start_patience_rmw_case(input int bank);
     localparam int WRITES = 16;
-    localparam int PROMPT_WRITES = 12;
+    localparam int PROMPT_WRITES = 13;
     int lines [$];
     int tags [$];
     int tag;
@@ -116,12 +117,13 @@
       prompt++;
     $display("NOTE bank %0d: %0d of %0d whole-line writes behind two partial writes answered in 8 cycles",
              bank, prompt, tags.size());
+    check_count++;
     if (prompt < PROMPT_WRITES)
       fail($sformatf("bank %0d held whole-line write %0d to one line behind two partial writes, but its start patience allows no hold before write %0d",
                      bank, prompt + 1, PROMPT_WRITES + 1));
-    if (prompt == tags.size())
-      fail($sformatf("bank %0d took %0d back-to-back writes to one line without holding one for its write-back",
-                     bank, prompt));
+    if (prompt > PROMPT_WRITES)
+      fail($sformatf("bank %0d answered whole-line write %0d to one line behind two partial writes in 8 cycles, but its start patience holds it",
+                     bank, PROMPT_WRITES + 1));
   endtask
 
   task automatic run_start_patience_rmw();
