@@ -37,14 +37,15 @@ results of the models and of the flow runs are those of the Protocol models
 note and of the run records.
 
 The bench cases of the third and fifth tables are written, and so are the
-pipeline model's traces (``pipeline_cases``). The seven cases that the fourth
+pipeline model's traces (``pipeline_cases``). The eight cases that the fourth
 table names (``wcb_full_poison``, ``inject_stream``, ``stalled_errors``,
-``epoch_wrap``, ``merged_sources``, ``poison_idle`` and ``partial_stream``)
-run in the lists of ``+test=ecc``, ``+test=errors,backpressure``,
-``+test=stopped_bank,xr_rotation,read_write_mix`` and ``+test=flush_mixed``
-at both levels. All seven pass in the slice bench check (``signoff run
-signoff/ceiba_spm.toml --only design,bench``, 21 of 21 items) on the RTL of
-revision 1.
+``epoch_wrap``, ``merged_sources``, ``poison_idle``, ``partial_stream`` and
+``line_write_stream``) run in the lists of ``+test=ecc``,
+``+test=errors,backpressure``, ``+test=stopped_bank,xr_rotation,read_write_mix``
+and ``+test=flush_mixed``. The first seven run at both levels, and
+``line_write_stream`` runs in the slice bench only. All eight pass in the slice
+bench check (``signoff run signoff/ceiba_spm.toml --only design,bench``, 21 of
+21 items) on the RTL of revision 1.
 
 The RTL departs from the revised plan in two points, for timing and area:
 the SRAM is claimed by an eligible read head rather than by the grant, and
