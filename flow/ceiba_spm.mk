@@ -140,8 +140,10 @@ $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.odb $(TOP_BANK_LIBS) FORCE
 	  flow/common/eco.tcl flow/ceiba_spm/eco.tcl)
 
 # step, log name
-top_eco = set -o pipefail; $(TOP_ENV) ECO_STEP=$(1) openroad -exit -no_init -threads 4 flow/ceiba_spm/eco.tcl \
-	  2>&1 | tee $(TOP_LOGS)/$(2).log
+# The ECO's router recovery reads the pins of DRT-1231 back from the stage's own standard
+# output, which must therefore be the log file itself and not a pipe into tee.
+top_eco = $(TOP_ENV) ECO_STEP=$(1) openroad -exit -no_init -threads 4 flow/ceiba_spm/eco.tcl \
+	  > $(TOP_LOGS)/$(2).log 2>&1 || { tail -20 $(TOP_LOGS)/$(2).log; exit 1; }
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	rm -f $@ $(TOP_BUILD)/eco.tmp.odb; mkdir -p $(TOP_LOGS)
