@@ -469,6 +469,15 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - n/a
      - 10,770.7
+   * - `top-19-revision-1-routed <top-19-revision-1-routed.rst>`_
+     - ceiba_spm
+     - detailed route of top-18's global route (ef3fc01), extracted; ECO trials; two trials at global route
+     - -233.2 (extracted, before the ECO)
+     - -137,365.4
+     - -119.8 (FF)
+     - 0
+     - 0
+     - n/a
    * - `power-03-revision-1 <power-03-revision-1.rst>`_
      - both
      - static IR and idle power on bank-13's final and top-18's global route
