@@ -27,18 +27,19 @@ clock edge.
 
 The top of revision 1, built by `make` on the partition's views, places at
 +12.0 ps at SS, reads -79.8 ps after its tree and repair with hold met, and
--199.1 ps at global route with 0 overflow, where XQ's bus registers drive all
-eight partitions from the middle of the spine (top-18); with stronger bus
-registers a trial reached -174.6 ps and the build by `make` -187.1 ps. It has not been
-routed, so it has no ECO, views, hand-off or sign-off. The last full `signoff
-run` of a top (top-14, SIGNOFF FAIL with 23 checks passed) is on the RTL before
-the revision. Release 1.0 has not been made.
+-187.1 ps at global route with 0 overflow (top-18). Its detailed route
+converged to 0 violations (top-19), and extracted it misses setup by 233.2 ps
+at SS and hold by 119.8 ps at FF. Both misses come from the core register
+tree, whose last level sits in one channel and reaches a quarter of the top's
+registers over long plain wires, so those are clocked up to 190 ps after the
+others and after the partitions. The ECO, views, hand-off and sign-off of the
+routed top had not completed at this commit (see `signoff/pending`). The last
+full `signoff run` of a top (top-14, SIGNOFF FAIL with 23 checks passed) is on
+the RTL before the revision. Release 1.0 has not been made.
 
 The top's stages rebuild on their inputs' content, as the partition's do, and
 an ECO stage runs on each level's routed database before fill. `make signoff`
-has not run from a clean checkout in one go. The partition in the build cache
-was signed off at 03f433c; the top's stages after it read the partition's
-views, so `make` builds the top again from its floorplan.
+has not run from a clean checkout in one go.
 
 ## Targets and results
 
@@ -50,9 +51,9 @@ databases use estimated wires and are estimates.
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on the RTL of revision 1 | bank-13 |
 | Sign-off, top | SIGNOFF PASS | **not run on the RTL of revision 1** (the top is not routed); SIGNOFF FAIL, 23 checks passed, on the routed 1ece357 top before it | top-18, top-14 |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off (output budgets +33.7 ps) | bank-13 |
-| Core clock, setup at SS, top | 1.0 ns | +12.0 ps placed with ideal clocks, -79.8 ps after the tree and repair, -199.1 ps at global route (revision 1, by `make`); -174.6 ps at global route in a trial with SDFHx4 bus registers and -187.1 ps in the build by `make` on ef3fc01; -168.3 ps at sign-off on the routed 1ece357 top before the revision | top-18, top-14 |
+| Core clock, setup at SS, top | 1.0 ns | +11.6 ps placed with ideal clocks, -83.3 ps after the tree and repair, -187.1 ps at global route, -233.2 ps routed and extracted before the ECO (revision 1, by `make` on ef3fc01); -168.3 ps at sign-off on the routed 1ece357 top before the revision | top-18, top-19, top-14 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, every mode) | bank-13 |
-| Hold, top | 8 ps uncertainty | +4.7 ps (FF) and +6.0 ps (SS) after the tree's repair, entry latches included, -71.3 ps (FF) at global route (revision 1); -226.5 ps at sign-off on the routed 1ece357 top | top-18, top-14 |
+| Hold, top | 8 ps uncertainty | +4.9 ps (FF) and +8.0 ps (SS) after the tree's repair, entry latches included, -110.5 ps (FF) at global route, -119.8 ps (FF) routed and extracted before the ECO (revision 1); -226.5 ps at sign-off on the routed 1ece357 top | top-18, top-19, top-14 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
@@ -69,7 +70,7 @@ databases use estimated wires and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels; three survivors listed in `signoff/pending`, each with its reason | bank-13 sign-off, CI at 03f433c |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
 | Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 | bank-13, top-18 |
-| Router violations | 0 | partition 0 after the ECO; top of revision 1 not routed (26,203 after its first pass when it was stopped) | bank-13, top-18 |
+| Router violations | 0 | partition 0 after the ECO; top 0 after detailed route, before its ECO | bank-13, top-19 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
