@@ -770,8 +770,9 @@ stale figures.
        current RTL (see RV-2). ``make top-grt`` on the revised top (top-18),
        whose placement stage holds the enable registers at the middle of the
        spine: at global route no clk_core path into or out of them is among
-       the 40 worst, which reach -199.1 ps. ``make flat-timing`` has not run,
-       because the revised top is not routed.
+       the 40 worst, which reach -199.1 ps. The revised top is routed
+       (top-19), but ``make flat-timing`` has not run, because its ECO and
+       views had not completed.
    * - RS-11
      - Stale figures: the bank outline of top-06 as current, the pin pitch
        on 146.880 um, 6,472 flops against 6,471 in the scan table, 1,333 M2
