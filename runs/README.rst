@@ -487,3 +487,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - n/a
+   * - `power-04-routed-top <power-04-routed-top.rst>`_
+     - both
+     - static IR, idle power and cell mix on bank-13's final and top-19's routed databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

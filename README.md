@@ -57,11 +57,11 @@ databases use estimated wires and are estimates.
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
-| Hold buffers, share of cell area | under 10% | partition 4.20% (final), top 2.25% at global route (`make cell-mix`) | bank-13, top-18 |
-| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-13's final and top-18's global route databases |
-| Idle standard-cell power | at most 15% of full load | 4.22% worst partition, 13.29% slice (top at global route) | power-03 |
-| Static IR at 1.25x, functional | 3% per rail | 2.31% VDD, 2.27% VSS: partition 0.50% and 0.52% (final), top 1.81% and 1.75% at global route (estimate); worst instances and drop maps in `runs/ir_*.png` | power-03 |
-| Static IR at 1.25x, scan shift | 3% per rail | 0.65% VDD, 0.62% VSS (top at global route, estimate) | power-03 |
+| Hold buffers, share of cell area | under 10% | partition 4.20% (final), top 3.06% routed before its ECO (`make cell-mix`) | bank-13, power-04 |
+| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-13's final and top-19's routed databases, power-04 |
+| Idle standard-cell power | at most 15% of full load | 4.22% worst partition, 13.20% slice (top routed, before its ECO) | power-04 |
+| Static IR at 1.25x, functional | 3% per rail | 2.48% VDD, 2.38% VSS: partition 0.50% and 0.52% (final), top 1.98% and 1.86% routed and extracted, before its ECO; worst instances and drop maps in `runs/ir_*.png` | power-04 |
+| Static IR at 1.25x, scan shift | 3% per rail | 0.73% VDD, 0.68% VSS (top routed, before its ECO) | power-04 |
 | Scan chains | at most 1,000 flops, within 5% | 71 chains of 924 to 940 flops (0.983), 68 lockup latches; `make scan-shift` passes through every chain | `make scan-describe scan-shift` on the 1ece357 top, top-14 |
 | Partition outline | 1.5:1 at 54% | 151.200 x 102.060 um, 1.481:1 (15,431 um2 against the goal of 16,000) | bank-11 |
 | Channels between partitions | at most 12 um | 11.664 um, die 672.192 x 305.100 um (205,086 um2 against the goal of 211,000) | top-16 |
