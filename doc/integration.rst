@@ -379,14 +379,13 @@ each partition chain as one element and takes its contents from the
 partition's file. Every partition chain enters through a lockup latch at the
 top (``scan_entry_*``), clocked with its partition, which adds no shift bit.
 
-The committed files describe the placed top of 1ece357 and its partition, on
-the RTL before revision 1: 71 chains of 924 to 940 flops, 65,859 flops in all,
-and 68 lockup latches (56 entry latches and two on each of the six top chains
-that cross between the core, link and AHB clock trees). ``make scan-shift``
-passed on them (top-14). No chain description of revision 1 exists yet. The
-partition of revision 1 has 6,579 flops, which gives partition chains of 939
-and 940 (at synthesis, bank-11), and the top near 14,100 (*estimate*). The
-released description is the one that ``make scan-describe`` writes in the
+The committed files describe the placed databases of revision 1 (the top
+of top-18 and the partition of bank-13): 71 chains of 939 to 946 flops,
+66,810 flops in all, and 69 lockup latches (56 entry latches and 13 on the six
+top chains that cross between the core, link and AHB clock trees). The later
+stages add buffers but no flop or latch, so the chain order should stay as
+described, but ``make scan-describe`` has not read a routed database.
+The released description is the one that ``make scan-describe`` writes in the
 release's ``make signoff`` run.
 
 Note that the sign-off test modes see no rising edge at the entry latches or

@@ -1178,7 +1178,7 @@ held low) in both test modes.
 files ``scan/spm_bank.chains`` and ``scan/ceiba_spm.chains`` are generated from
 the databases by ``make scan-describe`` and give every chain's ports, phase,
 length, lockup latches and inversions. Their summaries read as follows, from
-the placed databases of top-08.
+the placed databases of revision 1 (top-18's placement, bank-13).
 
 .. list-table::
    :header-rows: 1
@@ -1191,24 +1191,24 @@ the placed databases of top-08.
      - Lockup latches
    * - ``spm_bank``
      - 7
-     - 6,471
-     - 925
-     - 924
+     - 6,579
+     - 940
+     - 939
      - 0
    * - ``ceiba_spm``, top chains
      - 15
-     - 14,063
-     - 938
-     - 937
+     - 14,178
+     - 946
+     - 945
      - 13
    * - ``ceiba_spm``, whole slice
      - 71
-     - 65,831
-     - 938
-     - 924
+     - 66,810
+     - 946
+     - 939
      - 69
 
-The shortest chain is 0.985 of the longest. ``scan_clk0`` carries 29 chains
+The shortest chain is 0.993 of the longest. ``scan_clk0`` carries 29 chains
 (``u_bank0``, ``u_bank7`` and the top), and each other phase 14. Six top chains
 cross between the core, link and AHB trees, with 13 crossings in all, and the
 other 56 lockup latches are the partition entry latches below.
