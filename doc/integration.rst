@@ -385,6 +385,9 @@ of top-18 and the partition of bank-13): 71 chains of 939 to 946 flops,
 top chains that cross between the core, link and AHB clock trees). The later
 stages add buffers but no flop or latch, so the chain order should stay as
 described, but ``make scan-describe`` has not read a routed database.
+``make scan-shift`` passed on these descriptions: every chain of the
+partition and of the top with its eight partition netlists returned both
+patterns after its length, and both damaged cases failed.
 The released description is the one that ``make scan-describe`` writes in the
 release's ``make signoff`` run.
 
