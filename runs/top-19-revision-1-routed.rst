@@ -153,3 +153,13 @@ first pass, 2,494 after its second) and stopped in the third::
 The stage's recovery from DRT-1231 reads the pins back from its own standard output, which the
 top's make rule piped into ``tee``; the partition's rule writes a file. 75a81b3 makes the top's
 ECO steps write their logs directly, and the ECO was started again on it.
+
+On 75a81b3 the ECO repeated the same repair (609 s, 9,528 hold buffers, 10,910 cells added or
+changed, 9,661 nets rerouted), reached DRT-1231 on the same two pins, released their nets
+(``net31855`` and ``net36021``) and routed again from the start::
+
+    first attempt   32,007 after the first pass, 2,494 after the second, then DRT-1231
+    second attempt  33,210 after the first pass, 7,238 after the second, 5,687 after the third
+
+Its incremental global route in the recovery also left a congestion report named ``\001`` in
+the project's root, which is not committed.
