@@ -163,3 +163,21 @@ changed, 9,661 nets rerouted), reached DRT-1231 on the same two pins, released t
 
 Its incremental global route in the recovery also left a congestion report named ``\001`` in
 the project's root, which is not committed.
+
+The second attempt did not converge. It ended its twelve iterations with 2,487 violations
+(33,210, 7,238, 5,687, 2,650, 2,515, 2,495 and then 2,487 six times), and the stage's round for
+leftover violations then stopped on a tree net::
+
+    eco: 2487 router violations left, 2230 nets routed again (round 1)
+    [ERROR ODB-0370] Attempt to disconnect term Y of dont_touch instance clk_ahb_register_root
+
+The round reconnects each marked net's driver, and the tree stage sets the register roots,
+trunks and pads dont_touch. The ECO therefore wrote no database, and the top's fill, GDS,
+views, sign-off, flat timing and hand-off were not run. What this record leaves open:
+
+- The 9,528 hold buffers and the crowding around them come from the register tree's late
+  leaves; with the tree fixed first, the ECO has far less to do.
+- The shared ECO script's leftover round must skip or release dont_touch drivers, and its
+  DRT-1231 recovery routes the whole block again (about 60 minutes on the top).
+- A top ECO took more than two hours here, so it cannot be judged within one session next to
+  a route.

@@ -32,8 +32,10 @@ converged to 0 violations (top-19), and extracted it misses setup by 233.2 ps
 at SS and hold by 119.8 ps at FF. Both misses come from the core register
 tree, whose last level sits in one channel and reaches a quarter of the top's
 registers over long plain wires, so those are clocked up to 190 ps after the
-others and after the partitions. The ECO, views, hand-off and sign-off of the
-routed top had not completed at this commit (see `signoff/pending`). The last
+others and after the partitions. Its ECO inserted 9,528 hold buffers and
+then did not route clean (2,487 violations after twelve iterations) and
+stopped, so the top has no final database, views, hand-off or sign-off (see
+`signoff/pending` and top-19). The last
 full `signoff run` of a top (top-14, SIGNOFF FAIL with 23 checks passed) is on
 the RTL before the revision. Release 1.0 has not been made.
 
@@ -70,7 +72,7 @@ databases use estimated wires and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels; three survivors listed in `signoff/pending`, each with its reason | bank-13 sign-off, CI at 03f433c |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
 | Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 | bank-13, top-18 |
-| Router violations | 0 | partition 0 after the ECO; top 0 after detailed route, before its ECO | bank-13, top-19 |
+| Router violations | 0 | partition 0 after the ECO; top 0 after detailed route, 2,487 in its ECO, which stopped without a database | bank-13, top-19 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
