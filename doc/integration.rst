@@ -8,9 +8,9 @@ die must provide is given here.
 
 The notes follow revision 1 of the specification (partition inputs landing at
 their pins, one reset register per partition, the merged response bus).
-Neither level of revision 1 has been signed off. The partition of revision 1
-has been routed (bank-11), and the top of revision 1 has been placed and
-globally routed in trials only (top-16). Where a figure of the release is not
+The partition of revision 1 is signed off (bank-13). The top of revision 1
+is detailed-routed (top-19) but misses timing and has no final database, so
+it is not signed off and its views are not released. Where a figure of the release is not
 known yet we say so and give the latest run. The released figures are those
 of the release's ``make signoff`` run.
 
@@ -121,13 +121,11 @@ pins, and an M8 and M9 mesh of 2.0 um straps that alternate VDD and VSS every
 The specification's IR limit is 3% per rail from the bump at 1.25 times the
 power of each peak workload, shared as 2.25% in the top and 0.75% in each
 partition. The drop in the package and in the die's grid outside the slice is
-not included and must be budgeted by the integrator. No IR figure has been
-measured on revision 1. The latest slice figures are those of the routed
-1ece357 top before the revision, which missed in functional mode with 3.211%
-on VDD and 3.065% on VSS and passed in shift with 0.695% and 0.697%
-(``make ir-check``, top-14). The partition's grid has since been changed, and
-the partition alone now drops 0.578% (VDD) and 0.551% (VSS) in functional mode
-(power-02), but the top has not been measured on it. The SRAMs alone draw
+not included and must be budgeted by the integrator. On revision 1, with
+extracted wires at both levels (the partition's signed-off final database and
+the top's routed database before its ECO), the slice drops 2.483% on VDD and
+2.381% on VSS in functional mode and 0.726% and 0.679% in shift (``make
+ir-check``, power-04). The partition's part is 0.498% and 0.524%. The SRAMs alone draw
 about 112 mW in functional mode (*estimate*, from the figures that the
 specification assigns to the kit's abstract SRAMs).
 
@@ -466,8 +464,9 @@ are written out, and the file needs nothing beyond the level's netlist.
 No hand-off of revision 1 has been made. The partition of revision 1 is signed
 off (bank-13), with a mean register clock arrival of 245.54 ps at SS, 130.27 ps
 at FF and 172.60 ps at TT, and its three SDCs were written by this step once as
-a test. The top of revision 1 has not been routed, so it has no GDS and no
-views, and ``make handoff`` fails on them.
+a test. The top of revision 1 is routed but its ECO stopped without a
+database (top-19), so it has no GDS and no views, and ``make handoff`` fails
+on them.
 
 What the views leave out
 ------------------------
