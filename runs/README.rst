@@ -471,7 +471,7 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 10,770.7
    * - `top-19-revision-1-routed <top-19-revision-1-routed.rst>`_
      - ceiba_spm
-     - detailed route of top-18's global route (ef3fc01), extracted; ECO trials; two trials at global route
+     - detailed route of top-18's global route (ef3fc01), extracted; ECO stopped without a database (2,487 violations, ODB-0370); two trials at global route
      - -233.2 (extracted, before the ECO)
      - -137,365.4
      - -119.8 (FF)
