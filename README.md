@@ -18,7 +18,7 @@ the arbiter works from registered heads into SA, the input queues hold four
 requests, the core reset reaches each partition through a register of its
 own, and XR takes one merged response bus. The slice bench passes all its
 runs, mutants and coverage pass at both levels, and CI passed in a clean
-clone with an empty HOME at fa4e02a (7 steps, 0 failed).
+clone with an empty HOME at ad66ddd (7 steps, 0 failed).
 
 `spm_bank` of revision 1 gives SIGNOFF PASS with 28 checks (bank-13): +13.4 ps
 of setup at SS, +10.0 ps of hold at FF and 55.9 ps of clock slew at TT, after
