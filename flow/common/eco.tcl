@@ -290,14 +290,24 @@ global_route -end_incremental {*}$eco_route_options -congestion_report_file $eco
 # DETAILED ROUTE
 # The router can stop with DRT-1231 on a pin without an access point, on a net that the ECO did
 # not touch. Such a net loses its wires too and the route is run again, up to three times.
+# The driver is connected again so that the incremental global route takes the net up. A
+# driver that the tree stage set dont_touch (a tree buffer, a trunk or a pad) is released for
+# that alone: in top-19 the round stopped on ODB-0370 at clk_ahb_register_root.
 proc release_net {net} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set inst_held [$inst isDoNotTouch]
+      set net_held [$net isDoNotTouch]
+      $inst setDoNotTouch 0
+      $net setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
+      $inst setDoNotTouch $inst_held
+      $net setDoNotTouch $net_held
       break
     }
   }
