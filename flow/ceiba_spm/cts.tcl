@@ -442,9 +442,232 @@ detailed_placement -max_displacement {150 60}
 # TREES
 # Only the root nets get a tree. The group nets are driven by their gate or buffer alone, and
 # the trunks are left as built above.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets
+# Until top-19 the platform's tree builder built these trees. Its H-tree over the spine put
+# the last level of the core tree in one channel, at x = 335 to 340 um, from where it drove
+# leaves at x = 196 to 300 um over plain wire, and the top's registers were clocked from
+# 738 ps to 966 ps at SS on the routed top (top-19). Each tree is now built here, on the
+# spine's own shape:
+# - The sinks (the gate copies and group buffers on the root net) are halved at their median
+#   along the longer side of their box, the same number of times on every branch, so that
+#   every leaf buffer drives about eight sinks and every path has the same number of levels.
+# - A leaf buffer sits at the centre of its sinks. Each buffer above sits on the shortest
+#   path between its two children, at the point where the delay down to the leaves on either
+#   side is equal on a linear model (below); where no point on that path balances them, the
+#   early side gets pads.
+# - A wire longer than 60 um gets BUFx12f repeaters at equal steps.
+# What the model leaves unequal is trimmed below, on measured arrivals at global route.
+# A version with buffers midway between their children read 582.8 to 764.1 ps at the core
+# tree's leaves at global route, since a half of sparse sinks hangs on longer wires than a
+# half of dense ones.
+set tree_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set pad_master [$db findMaster BUFx4_ASAP7_75t_R]
+set tree_leaf_sinks 8
+set ::tree_span [expr {60.0 * $dbu}]
+# The model, in ps at SS: each BUFx12f stage takes 19.5 ps and each um of wire 0.42 ps. It is
+# fitted to the tree's edges at global route in a first build (18 um in 27 ps, 59 um in
+# 44.7 ps), where a 207 um edge with three repeaters took 213 ps; a pad (BUFx4 ahead of a
+# BUFx12f) took 32.6 ps.
+set ::tree_stage_delay 19.5
+set ::tree_wire_delay [expr {0.42 / $dbu}]
+set ::tree_pad_delay 32.6
+proc edge_repeaters {length} {
+  return [expr {max(0, int(ceil(double($length) / $::tree_span)) - 1)}]
+}
+proc edge_delay {length} {
+  return [expr {[edge_repeaters $length] * $::tree_stage_delay + $length * $::tree_wire_delay}]
+}
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+# The point at distance d from a on the path from a to b that runs along x first.
+proc point_along {a b d} {
+  lassign $a ax ay
+  lassign $b bx by
+  set dx [expr {abs($bx - $ax)}]
+  if {$d <= $dx} {
+    return [list [expr {round($ax + ($bx >= $ax ? $d : -$d))}] $ay]
+  }
+  set d [expr {$d - $dx}]
+  return [list $bx [expr {round($ay + ($by >= $ay ? $d : -$d))}]]
+}
+
+proc halve_sinks {sinks depth} {
+  if {$depth == 0 || [llength $sinks] < 2} {
+    return [list leaf $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [list node [halve_sinks [lrange $sinks 0 [expr {$half - 1}]] [expr {$depth - 1}]] \
+    [halve_sinks [lrange $sinks $half end] [expr {$depth - 1}]]]
+}
+
+proc new_tree_cell {master name location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lassign $location x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  lappend ::tree_cells $inst
+  return $inst
+}
+
+# Builds the subtree of one half and returns its input pin, its location and its modelled
+# delay from that pin down to its sinks.
+proc build_subtree {tree prefix} {
+  global tree_master
+  if {[lindex $tree 0] eq "leaf"} {
+    set sinks [lindex $tree 1]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    set location [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+    set leaf [new_tree_cell $tree_master $prefix $location]
+    set net [[$leaf findITerm Y] getNet]
+    set far 0
+    foreach sink $sinks {
+      set pin [lindex $sink 2]
+      $pin disconnect
+      $pin connect $net
+      set far [expr {max($far, [manhattan $location [lrange $sink 0 1]])}]
+    }
+    lappend ::tree_leaves $leaf
+    return [list [$leaf findITerm A] $location [expr {$::tree_stage_delay + $far * $::tree_wire_delay}]]
+  }
+  lassign [build_subtree [lindex $tree 1] ${prefix}0] pin_a at_a delay_a
+  lassign [build_subtree [lindex $tree 2] ${prefix}1] pin_b at_b delay_b
+  # The point on the path from a to b where both sides take the same delay. The difference
+  # grows with the distance from a, so it is found by halving.
+  set distance [manhattan $at_a $at_b]
+  set low 0.0
+  set high [expr {double($distance)}]
+  for {set k 0} {$k < 30} {incr k} {
+    set middle [expr {($low + $high) / 2}]
+    if {[edge_delay $middle] + $delay_a < [edge_delay [expr {$distance - $middle}]] + $delay_b} {
+      set low $middle
+    } else {
+      set high $middle
+    }
+  }
+  set to_a [expr {round($low)}]
+  set to_b [expr {$distance - $to_a}]
+  set location [point_along $at_a $at_b $to_a]
+  set node [new_tree_cell $tree_master $prefix $location]
+  set side_a [expr {[edge_delay $to_a] + $delay_a}]
+  set side_b [expr {[edge_delay $to_b] + $delay_b}]
+  # Pads on the early side, where the point sits at its child.
+  set pads [expr {int(round(abs($side_a - $side_b) / $::tree_pad_delay))}]
+  if {$side_a < $side_b} {
+    set pin_a [pad_chain $pin_a $at_a $pads ${prefix}0]
+    set side_a [expr {$side_a + $pads * $::tree_pad_delay}]
+  } else {
+    set pin_b [pad_chain $pin_b $at_b $pads ${prefix}1]
+    set side_b [expr {$side_b + $pads * $::tree_pad_delay}]
+  }
+  connect_edge [[$node findITerm Y] getNet] $location $pin_a $at_a $prefix
+  connect_edge [[$node findITerm Y] getNet] $location $pin_b $at_b $prefix
+  return [list [$node findITerm A] $location [expr {$::tree_stage_delay + max($side_a, $side_b)}]]
+}
+
+# Puts pads ahead of pin, at its location, and returns the first pad's input.
+proc pad_chain {pin location count prefix} {
+  global pad_master
+  for {set k 0} {$k < $count} {incr k} {
+    set pad [new_tree_cell $pad_master ${prefix}_pad$k $location]
+    $pin connect [[$pad findITerm Y] getNet]
+    set pin [$pad findITerm A]
+    incr ::tree_pads
+  }
+  return $pin
+}
+
+# Connects net, driven at from, to pin at to, through repeaters at equal steps.
+proc connect_edge {net from pin to prefix} {
+  global tree_master
+  set length [manhattan $from $to]
+  set repeaters [expr {max(0, int(ceil(double($length) / $::tree_span)) - 1)}]
+  for {set k 1} {$k <= $repeaters} {incr k} {
+    set point [point_along $from $to [expr {double($length) * $k / ($repeaters + 1)}]]
+    set repeater [new_tree_cell $tree_master \
+      "${prefix}_to[string range [[$pin getInst] getName] [string length $prefix] end]_r$k" $point]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm Y] getNet]
+    incr ::tree_repeaters
+  }
+  $pin connect $net
+  set ::tree_longest [expr {max($::tree_longest, double($length) / ($repeaters + 1))}]
+}
+
+set ::tree_cells {}
+set tree_report {}
+set leaf_names {}
+foreach tree_net_name $tree_nets {
+  set port [string map {_registers ""} $tree_net_name]
+  set net [$block findNet $tree_net_name]
+  set root [dict get $register_roots $port]
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [$pin getAvgXY] found x y
+      lappend sinks [list $x $y $pin]
+    }
+  }
+  set depth [expr {max(0, int(round(log(double([llength $sinks]) / $tree_leaf_sinks) / log(2))))}]
+  set ::tree_leaves {}
+  set ::tree_repeaters 0
+  set ::tree_pads 0
+  set ::tree_longest 0
+  lassign [build_subtree [halve_sinks $sinks $depth] ${port}_tree] top_pin top_at top_delay
+  lassign [[$root findITerm Y] getAvgXY] found x y
+  connect_edge $net [list $x $y] $top_pin $top_at ${port}_tree
+  dict set leaf_names $port [lmap leaf $::tree_leaves {$leaf getName}]
+  lappend tree_report [format "%s: %d sinks, %d levels, %d leaves, %d repeaters, %d pads, longest wire %.1f um,\
+    modelled delay %.1f ps below the top" $port [llength $sinks] $depth [llength $::tree_leaves] \
+    $::tree_repeaters $::tree_pads [expr {$::tree_longest / $dbu}] $top_delay]
+}
+puts [join $tree_report "\n"]
+
+# The tree's cells are legalized with every other cell held, and the distance each moved is
+# reported, since a cell moved far off its point unbalances its tree.
+set held {}
+set is_tree_cell [dict create]
+foreach inst $::tree_cells {
+  dict set is_tree_cell [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_tree_cell [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set wanted [dict create]
+foreach inst $::tree_cells {
+  dict set wanted [$inst getName] [$inst getLocation]
+}
 detailed_placement -max_displacement {150 60}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set moved {}
+foreach inst $::tree_cells {
+  lassign [dict get $wanted [$inst getName]] x0 y0
+  lassign [$inst getLocation] x y
+  lappend moved [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+}
+set moved [lsort -real $moved]
+puts [format "tree cells: %d, moved by legalization: median %.1f um, max %.1f um" [llength $moved] \
+  [lindex $moved [expr {[llength $moved] / 2}]] [lindex $moved end]]
+lappend tree_report [format "tree cells %d, legalization moved them by median %.1f um, max %.1f um" \
+  [llength $moved] [lindex $moved [expr {[llength $moved] / 2}]] [lindex $moved end]]
 
 # ELECTRICAL REPAIR
 # The gate copies share their enable nets, which need buffering now, ahead of the balance.
@@ -477,10 +700,21 @@ proc pin_arrival {name {clock clk_core}} {
 
 # New pads are legalized before each measure: stacked at one point they read up to 100 ps
 # apart from where the legalizer then puts them.
+# Arrivals are measured on a global route, with the settings of the global route stage, and
+# each change is routed again incrementally. Until top-19 the balance took placement
+# estimates, and at global route the trunks then read 40 to 70 ps later than the balance had
+# taken, and 60 ps apart from each other (526.4 to 586.2 ps at the partitions' pins), and the
+# core tree's leaves 719.5 to 825.9 ps against 668.7 to 737.6 ps.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+set ::balance_route {-allow_congestion -congestion_iterations 10}
 proc update_arrivals {} {
   detailed_placement -max_displacement {150 60}
-  estimate_parasitics -placement
+  global_route -end_incremental {*}$::balance_route
+  estimate_parasitics -global_routing
   sta::find_timing_cmd 0
+  global_route -start_incremental
 }
 
 proc mean {values} {
@@ -545,6 +779,59 @@ proc pad_loads {loads probe clock needed} {
 }
 
 set_propagated_clock [all_clocks]
+set start [clock seconds]
+global_route {*}$::balance_route
+puts "global route for the balance took [expr {[clock seconds] - $start}] s"
+global_route -start_incremental
+
+# LEAF TRIM
+# Each tree's leaves are measured at the output, and a leaf at least one pad's delay earlier
+# than the tree's 90th percentile gets as many pads ahead of it as fit in the gap, in up to
+# two rounds. A pad's delay is taken from the round before, 32.6 ps at first. In a first
+# build, rounding the gap over a pad delay of 15 ps overshot: the pads added 32.6 ps each.
+set trim_report {}
+set pad_delay [expr {$::tree_pad_delay * 1e-12}]
+update_arrivals
+for {set round 0} {$round < 2} {incr round} {
+  set padded {}
+  foreach port [dict keys $leaf_names] {
+    set arrivals [lmap leaf [dict get $leaf_names $port] {pin_arrival $leaf/Y $port}]
+    set sorted [lsort -real $arrivals]
+    set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+    set count 0
+    foreach leaf [dict get $leaf_names $port] arrival $arrivals {
+      set leaf_pads [expr {int(floor(($target - $arrival) / $pad_delay))}]
+      if {$leaf_pads < 1} continue
+      for {set k 0} {$k < $leaf_pads} {incr k} {
+        add_pad $leaf/A
+      }
+      lappend padded [list $port $leaf $arrival $leaf_pads]
+      incr count $leaf_pads
+    }
+    lappend trim_report [format "trim round %d: %s leaves %.1f to %.1f ps, 90th percentile %.1f ps, %d pads" $round \
+      $port [expr {[lindex $sorted 0] * 1e12}] [expr {[lindex $sorted end] * 1e12}] [expr {$target * 1e12}] $count]
+    puts [lindex $trim_report end]
+  }
+  if {![llength $padded]} break
+  update_arrivals
+  set gained 0
+  set added 0
+  foreach entry $padded {
+    lassign $entry port leaf before leaf_pads
+    set gained [expr {$gained + [pin_arrival $leaf/Y $port] - $before}]
+    incr added $leaf_pads
+  }
+  set pad_delay [expr {max(10e-12, $gained / $added)}]
+  lappend trim_report [format "trim round %d: a pad added %.1f ps" $round [expr {$pad_delay * 1e12}]]
+  puts [lindex $trim_report end]
+}
+foreach port [dict keys $leaf_names] {
+  set sorted [lsort -real [lmap leaf [dict get $leaf_names $port] {pin_arrival $leaf/Y $port}]]
+  lappend trim_report [format "trimmed: %s leaves %.1f to %.1f ps at global route" $port \
+    [expr {[lindex $sorted 0] * 1e12}] [expr {[lindex $sorted end] * 1e12}]]
+  puts [lindex $trim_report end]
+}
+
 set trunk_gates [lmap gate $gates {$gate getName}]
 
 # The clock root's muxes put one cell more ahead of the root gates of u_bank1 to u_bank6 than
@@ -621,10 +908,17 @@ foreach inst [lsort -unique $fixed] {
 }
 
 # REPORTS
-time_on_tree placement
+global_route -end_incremental {*}$::balance_route
+estimate_parasitics -global_routing
 file mkdir $build/reports
 set handle [open $build/reports/cts_clock.rpt w]
 puts $handle [join $trunk_report "\n"]
+puts $handle [join $tree_report "\n"]
+puts $handle [join $trim_report "\n"]
+puts $handle "register clock spread at global route:"
+report_register_clock_spread $handle
+puts $handle "register clock spread on placement estimates:"
+time_on_tree placement
 foreach corner {slow fast} {
   puts $handle [format "%-6s clk_core registers %.1f ps, clk_link %.1f ps, clk_ahb %.1f ps" $corner \
     [mean_clock_arrival clk_core $corner] [mean_clock_arrival clk_link $corner] [mean_clock_arrival clk_ahb $corner]]
@@ -639,6 +933,7 @@ puts $handle [format "partition insertion at slow %.1f ps, partition registers %
   [expr {($pins + $insertion) * 1e12}]]
 puts $handle "pads: $trunk_pads on the trunks, $core_pads for the core balance, [dict get $domain_pads clk_link] on\
   clk_link, [dict get $domain_pads clk_ahb] on clk_ahb"
+report_register_clock_spread $handle
 close $handle
 report_stage_timing $build/reports/cts_tree.rpt
 report_clock_skew > $build/reports/cts_tree_skew.rpt

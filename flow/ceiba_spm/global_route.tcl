@@ -43,6 +43,9 @@ if {$total_overflow > 0} {
 # TIMING ON ROUTED ESTIMATES
 time_on_tree global_routing
 report_stage_timing $build/reports/grt_pre_repair.rpt
+set handle [open $build/reports/grt_clock.rpt w]
+report_register_clock_spread $handle
+close $handle
 
 # REPAIR
 # Electrical repair only. The last segment of a spine net into a partition pin carried up to

@@ -27,3 +27,35 @@ proc time_on_tree {parasitics} {
   set ::clock_tree_built 1
   read_checked_sdc $top_sdc
 }
+
+# REGISTER CLOCK SPREAD
+# The clock arrival at the clock pins of the top's registers and latches of one clock, at one
+# corner, in ps: 1st percentile, median, 95th percentile and max, and the register count.
+proc register_clock_spread {clock corner} {
+  sta::find_timing_cmd 0
+  set arrivals {}
+  foreach pin [get_pins */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDFH|DLL)} [get_property $cell ref_name]]} continue
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found $clock]} continue
+    lappend arrivals [expr {[dict get $found $clock $corner] * 1e12}]
+  }
+  set count [llength $arrivals]
+  if {!$count} {
+    error "no register of $clock found"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals [expr {int(0.01 * ($count - 1))}]] [lindex $arrivals [expr {($count - 1) / 2}]] \
+    [lindex $arrivals [expr {int(0.95 * ($count - 1))}]] [lindex $arrivals end] $count]
+}
+
+proc report_register_clock_spread {handle} {
+  foreach clock {clk_core clk_link clk_ahb} {
+    foreach corner {slow fast} {
+      lassign [register_clock_spread $clock $corner] first median high last count
+      puts $handle [format "%-8s %-4s registers %5d: 1st percentile %.1f ps, median %.1f ps, 95th %.1f ps, max %.1f ps" \
+        $clock $corner $count $first $median $high $last]
+    }
+  }
+}
