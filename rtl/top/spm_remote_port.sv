@@ -75,7 +75,7 @@ module spm_remote_port
   assign is_read  = header_op == OP_READ;
   assign is_write = header_op == OP_WRITE;
   assign need     = is_read ? 2'd2 : 2'd1;
-  assign space_ok = {1'b0, tx_free} >= tx_owed + 6'(need);
+  assign space_ok = is_read ? {1'b0, tx_free} >= tx_owed + 6'd2 : {1'b0, tx_free} >= tx_owed + 6'd1;
 
   assign admit = header_valid && out_free && space_ok && !cfg_hold && !link_reset
                  && (!is_write || rx_valid);

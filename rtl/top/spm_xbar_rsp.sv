@@ -68,6 +68,9 @@ module spm_xbar_rsp
   logic [2:0]         occupied;
   logic               room;
 
+  logic [SOURCES-1:0] grant_late_next;
+
+  assign grant_late_next = {grant[ERROR_SOURCE] & err_valid, grant[FDONE_SOURCE] & fdone_valid, grant[BANKS-1:0]};
   assign request = {err_valid & ~grant[ERROR_SOURCE], fdone_valid & ~grant[FDONE_SOURCE], bank_valid};
   assign masked  = request & above_last[0];
   assign pick    = (masked != '0) ? (masked & -masked) : (request & -request);
@@ -88,7 +91,7 @@ module spm_xbar_rsp
       above_last[2] <= '1;
     end else begin
       grant         <= room ? pick : '0;
-      grant_late    <= {grant[ERROR_SOURCE] & err_valid, grant[FDONE_SOURCE] & fdone_valid, grant[BANKS-1:0]};
+      grant_late    <= grant_late_next;
       above_last[0] <= above_last[1];
       above_last[1] <= above_last[2];
       above_last[2] <= (room && request != '0) ? ~((pick << 1) - SOURCES'(1)) : above_last[0];
@@ -161,30 +164,41 @@ module spm_xbar_rsp
   // The slots shift toward slot 0, so the response stream leaves from a register.
   logic [1:0] write_index;
   logic [1:0] stored_next;
+  logic       arriving_next;
+  logic [SLOTS-1:0] arrive_fill_q;                        // arriving, and the slot is the first free one
+  logic [SLOTS-1:0] arrive_select_q;                      // arriving, and the slot is the first or second free one
 
-  assign write_index = stored_q - 2'(pop);
-  assign stored_next = write_index + 2'(arriving_valid);
+  assign write_index   = stored_q - 2'(pop);
+  assign stored_next   = write_index + 2'(arriving_valid);
+  assign arriving_next = grant_late_next != '0;
 
+  // The slot selects are registered a cycle ahead, so that the response valid and the ready
+  // reach only the clock gates and not the select of every data bit. A slot that is the first
+  // free one while the head pops is empty before and after, so it may take the arriving
+  // response as well.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stored_q   <= '0;
-      head_valid <= 1'b0;
+      stored_q        <= '0;
+      head_valid      <= 1'b0;
+      arrive_fill_q   <= '0;
+      arrive_select_q <= '0;
     end else begin
       stored_q   <= stored_next;
       head_valid <= stored_next != '0;
+      for (int index = 0; index < SLOTS; index++) begin
+        arrive_fill_q[index]   <= arriving_next && stored_next == 2'(index);
+        arrive_select_q[index] <= arriving_next && (stored_next == 2'(index) || stored_next == 2'(index + 1));
+      end
     end
   end
 
   for (genvar index = 0; index < SLOTS; index++) begin : g_slot
-    logic      take_arriving;
     logic      slot_clk;
     response_t value_q;
 
-    assign take_arriving = arriving_valid & (write_index == 2'(index));
-
     spm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take_arriving | pop | ~rst_n),
+      .enable      (arrive_fill_q[index] | pop | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -195,7 +209,7 @@ module spm_xbar_rsp
       end
     end else begin : g_inner
       always_ff @(posedge slot_clk) begin
-        value_q <= take_arriving ? arriving : slot[index+1];
+        value_q <= arrive_select_q[index] ? arriving : slot[index+1];
       end
     end
 
