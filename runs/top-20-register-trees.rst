@@ -1,0 +1,93 @@
+top-20: the top's register trees built by the tree stage
+=========================================================
+
+top-19 found that the platform's tree builder had put the last level of the core register tree
+in one channel (x = 335 to 340 um) and that the top's registers were clocked from 738.4 ps to
+965.8 ps at SS on the routed top. This record replaces that tree. All figures are at SS in ps,
+from the stages' own reports (``cts_clock.rpt``, ``grt_clock.rpt``, ``grt.rpt``,
+``grt_paths.rpt``) unless a probe is named.
+
+The tree stage
+--------------
+
+``flow/ceiba_spm/cts.tcl`` now builds each domain's register tree itself (2abcc6d). The sinks
+on the root net (gate copies and group buffers) are halved at their median along the longer
+side of their box, seven times for the core and link trees and once for the AHB tree, so every
+leaf drives about eight sinks (10.6 in the core tree) and every path has the same number of
+levels. A leaf sits at its sinks' centre; each buffer above sits on the path between its
+children where a linear model (19.5 ps a stage, 0.42 ps/um) gives both sides the same delay,
+with BUFx4 pads on the early side where no point balances them. Wires over 60 um get BUFx12f
+repeaters. The stage then runs a global route with the global route stage's settings and does
+all of its balancing on it, with incremental updates after each change: a leaf trim (pads ahead
+of each leaf earlier than the tree's 90th percentile by a pad's delay or more, two rounds), then
+the trunk, core and domain balance as before.
+
+Trials
+------
+
+Each trial took top-18's placement (old RTL) or this commit's placement and ran the tree stage
+by hand into a trial folder, then ``make`` to global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - tree
+     - core registers at global route (1st pct / median / 95th / max)
+     - setup WNS / TNS at global route
+     - hold WNS SS / FF
+   * - top-18 (``make``, ef3fc01)
+     - platform H-tree
+     - 756.3 / 794.5 / 910.0 / 953.2
+     - -187.1 / -90,330.8
+     - -91.4 / -110.5
+   * - tree1 (top-18's placement)
+     - model 14 ps a stage, quadratic wire; balance on placement estimates
+     - 765.0 / 832.1 / 873.8 / 890.0
+     - -193.9 / -42,529.6
+     - -71.7 / -89.6
+   * - tree2 (top-18's placement)
+     - buffers midway between children; stopped in the trim
+     - leaves 582.8 to 764.1 in the balance session
+     - not run
+     - not run
+   * - tree3 (top-18's placement)
+     - the committed tree stage
+     - 764.2 / 791.9 / 811.9 / 837.6
+     - -122.7 / -27,065.2
+     - -50.7 / -81.2
+   * - this commit (``make``, 712d63e, with trial-xr-select's RTL)
+     - the committed tree stage
+     - 780.1 / 808.2 / 864.4 / 877.8
+     - -166.1 / -34,130.5
+     - -82.4 / -92.3
+
+tree1 balanced on placement estimates, where its leaves read 668.7 to 737.6 ps; at global
+route they read 719.5 to 825.9 ps. Its 207 um edge from the top buffer to the left half, with
+three repeaters, took 158 ps on estimates and 213 ps at global route, against 80 ps in the
+model, and the trunks read 526.4 to 586.2 ps at the partitions' pins. Hence the model was
+refitted to tree1's edges at global route and the balance moved onto a global route.
+tree2 placed each buffer midway between its children and read its core leaves at 582.8 to
+764.1 ps in the balance session: a half of sparse sinks hangs on longer wires than a half of
+dense ones, so the midway rule was dropped. Its trim also showed that a pad (a BUFx4 ahead of a
+BUFx12f) adds 32.6 ps, not the 15 ps first assumed, and overshot.
+
+In tree3's balance session the trimmed core leaves read 658.7 to 698.6 ps and the trunks
+537.4 to 563.7 ps (60 ps apart in tree1).
+
+The trial branch ``trial-xr-select`` (XR's slot selects registered a cycle ahead, the remote
+port's space check split by size) was merged as 712d63e: on it, sign-off's function groups
+passed (lock, design 14/14, bench 21/21, mutants 2/2, ``build/signoff/ceiba_spm.func-xr``).
+
+What the balance session does not see
+--------------------------------------
+
+On this commit the balance session read the core registers at 786.0 / 807.1 / 848.9 /
+861.3 ps and the link registers at a median of 813.0 ps; the global route stage then read the
+link registers at 853.3 ps and the core tree's right half later than in the balance. A probe
+of the worst setup path at global route (``u_remote_port.header_sent`` into a gate of
+``u_remote_xr``'s slot 0, -166.1 ps) shows its launch leaf at 859.4 ps behind the right half
+(``clk_core_tree1``, 76.4 ps for a 51 um edge and two repeaters at 67.5 and 54.6 ps in the spine's
+centre), against 706.3 ps for the latest leaf in the balance session, while its capture leaf in
+the left half is at 696.0 ps. The tree's wires in the spine's centre take longer once the
+repair's cells are placed and routed around them.
