@@ -91,3 +91,58 @@ of the worst setup path at global route (``u_remote_port.header_sent`` into a ga
 centre), against 706.3 ps for the latest leaf in the balance session, while its capture leaf in
 the left half is at 696.0 ps. The tree's wires in the spine's centre take longer once the
 repair's cells are placed and routed around them.
+
+Route and ECO on 712d63e
+------------------------
+
+``make top-route`` on this commit's global route converged in 2,122 s (seven iterations:
+24,833, 3,282, 2,157, 72, 9, 9, 0 violations). ``make top-eco`` then read, on the extracted
+route (``reports/eco.rpt``)::
+
+    before (routed.odb)
+    slow   setup WNS   -195.3 ps  TNS   -63214.3 ps  hold WNS   -114.9 ps  TNS   -13606.9 ps
+    fast   setup WNS     98.4 ps  TNS        0.0 ps  hold WNS   -104.2 ps  TNS   -17334.5 ps
+    after the ECO
+    slow   setup WNS   -332.7 ps  TNS   -18622.6 ps  hold WNS     -3.7 ps  TNS       -3.7 ps
+    fast   setup WNS     84.9 ps  TNS        0.0 ps  hold WNS   -18.9 ps  TNS      -85.4 ps
+    max slew violations 382, router violations 417, open nets 0
+
+top-19's routed top had read -233.2 ps (TNS -137,365.4 ps) and -119.8 ps of hold at FF (TNS
+-59,400.1 ps) before its ECO. Hold repair needed 2,487 buffers here (9,528 in top-19). The
+ECO's router met DRT-1231 on ``u_local_port.in_skid[150]/SE``, released its net and routed
+again from the start; both attempts and both leftover rounds (300 nets each, now past the
+dont_touch drivers) ended at 415 to 417 violations, so the whole ECO route took 4,627 s. The
+violations left are 284 shorts and 100 end-of-line keep-outs, 218 of them on M2, 355 of them
+at x = 100 to 200 um in the spine's left end, on nets the ECO added (``net37522``,
+``net37476``, ...) and the partitions' response columns.
+
+Setup after the ECO is worse in WNS and better in TNS. Its worst path (-332.7 ps) enters at the
+input port ``local_req_wdata[85]`` and reaches ``u_local_port.in_skid[129]`` through five
+hold buffers (BUFx2) that drive the port's long wire, 20.4 fF on the last of them
+(201.7 ps): hold repair put its buffers on an input path whose hold is set by the port's
+minimum input delay, ahead of the long wire and not beside the register, and sized them for
+hold alone.
+
+A trial with the tree's nets on M6 and M7
+-----------------------------------------
+
+The branch ``trial-clock-m6`` (3592303) confines the non-leaf clock nets to M6 and M7 in every
+stage and estimates clock wires on M6. Built from this commit's placement into a trial folder,
+its balance session and its global route stage agree (core register median 791.8 against
+785.4 ps, link 809.6 against 807.6 ps), and global route read -138.7 ps (TNS -26,052.7 ps),
+hold -51.7 ps at SS and -81.8 ps at FF, against -166.1, -34,130.5, -82.4 and -92.3 ps here.
+Its detailed route converged in 2,070 s (0 violations). Its ECO read -190.7 ps (TNS
+-57,245.1 ps) and -98.8 / -82.1 ps of hold before repair, inserted 2,530 hold buffers and
+reached 6,040 router violations in its first leftover round; it was stopped there for time
+and wrote no database. The branch is not merged.
+
+Open after this record
+----------------------
+
+- Hold repair on input-port paths must keep setup (a setup margin for hold repair, or the
+  hold buffers at the register), and the ECO's route must end clean: 417 violations stay.
+- The M6/M7 clock layers are the better tree at global route; judge them through an ECO
+  that routes clean.
+- The remaining setup classes at global route: the remote XQ bus into ``u_bank3`` and
+  ``u_bank7``, the local XQ bus into ``u_bank4``, XR's rdata from ``u_bank4``, the link FIFO's
+  read pointer into the remote port, and the local port's input paths.
