@@ -478,6 +478,15 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - 0
      - n/a
+   * - `top-20-register-trees <top-20-register-trees.rst>`_
+     - ceiba_spm
+     - own register trees balanced on a global route, by ``make`` on 712d63e to the ECO, fill, GDS and views; ECO left 417 router violations; trials tree1 to tree3 and trial-clock-m6
+     - -332.7 (after the ECO; -166.1 at global route, -195.3 routed)
+     - -18,622.6
+     - -18.9 (FF)
+     - 0
+     - 417
+     - 10,942.3
    * - `power-03-revision-1 <power-03-revision-1.rst>`_
      - both
      - static IR and idle power on bank-13's final and top-18's global route

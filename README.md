@@ -25,19 +25,20 @@ of setup at SS, +10.0 ps of hold at FF and 55.9 ps of clock slew at TT, after
 the ECO stage learned to size up a tree buffer whose registers see too slow a
 clock edge.
 
-The top of revision 1, built by `make` on the partition's views, places at
-+12.0 ps at SS, reads -79.8 ps after its tree and repair with hold met, and
--187.1 ps at global route with 0 overflow (top-18). Its detailed route
-converged to 0 violations (top-19), and extracted it misses setup by 233.2 ps
-at SS and hold by 119.8 ps at FF. Both misses come from the core register
-tree, whose last level sits in one channel and reaches a quarter of the top's
-registers over long plain wires, so those are clocked up to 190 ps after the
-others and after the partitions. Its ECO inserted 9,528 hold buffers and
-then did not route clean (2,487 violations after twelve iterations) and
-stopped, so the top has no final database, views, hand-off or sign-off (see
-`signoff/pending` and top-19). The last
-full `signoff run` of a top (top-14, SIGNOFF FAIL with 23 checks passed) is on
-the RTL before the revision. Release 1.0 has not been made.
+The top of revision 1 now has its register trees built by its own tree
+stage and balanced on a global route (top-20): at global route its core
+registers are clocked from 780.1 ps (1st percentile) to 877.8 ps (max)
+against 756.3 to 953.2 ps with the platform's tree. Built by `make` on
+712d63e, it reads -166.1 ps of setup at SS at global route with 0 overflow,
+routes to 0 violations, and its ECO takes setup TNS from -63,214.3 ps to
+-18,622.6 ps and hold to -3.7 ps (SS) and -18.9 ps (FF) on 2,487 hold buffers.
+It is **not signed off**: after the ECO the worst setup path reads -332.7 ps
+(an input path of the local port slowed by hold buffers on its long wire),
+and the ECO's route ends with 417 router violations (top-20). Fill, GDS and
+views were built from that database; the sign-off groups run on it are in
+top-20 and `signoff/pending`. The last full `signoff run` of a top (top-14,
+SIGNOFF FAIL with 23 checks passed) is on the RTL before the revision.
+Release 1.0 has not been made.
 
 The top's stages rebuild on their inputs' content, as the partition's do, and
 an ECO stage runs on each level's routed database before fill. `make signoff`
@@ -53,14 +54,14 @@ databases use estimated wires and are estimates.
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on the RTL of revision 1 | bank-13 |
 | Sign-off, top | SIGNOFF PASS | **not run on the RTL of revision 1** (the top is not routed); SIGNOFF FAIL, 23 checks passed, on the routed 1ece357 top before it | top-18, top-14 |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off (output budgets +33.7 ps) | bank-13 |
-| Core clock, setup at SS, top | 1.0 ns | +11.6 ps placed with ideal clocks, -83.3 ps after the tree and repair, -187.1 ps at global route, -233.2 ps routed and extracted before the ECO (revision 1, by `make` on ef3fc01); -168.3 ps at sign-off on the routed 1ece357 top before the revision | top-18, top-19, top-14 |
+| Core clock, setup at SS, top | 1.0 ns | -81.1 ps after the tree and repair, -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps (TNS -18,622.6 ps) after the ECO (by `make` on 712d63e, own register trees); -233.2 ps routed before with the platform's tree (ef3fc01) | top-20, top-19 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, every mode) | bank-13 |
-| Hold, top | 8 ps uncertainty | +4.9 ps (FF) and +8.0 ps (SS) after the tree's repair, entry latches included, -110.5 ps (FF) at global route, -119.8 ps (FF) routed and extracted before the ECO (revision 1); -226.5 ps at sign-off on the routed 1ece357 top | top-18, top-19, top-14 |
+| Hold, top | 8 ps uncertainty | -92.3 ps (FF) at global route, -104.2 ps (FF) routed and extracted, -3.7 ps (SS) and -18.9 ps (FF) after the ECO (712d63e) | top-20 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
-| Hold buffers, share of cell area | under 10% | partition 4.20% (final), top 3.06% routed before its ECO (`make cell-mix`) | bank-13, power-04 |
-| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-13's final and top-19's routed databases, power-04 |
+| Hold buffers, share of cell area | under 10% | partition 4.20% (final), top 3.35% (5,034 buffers, final database of 712d63e) (`make cell-mix`) | bank-13, top-20 |
+| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-13's and 712d63e's final databases, top-20 |
 | Idle standard-cell power | at most 15% of full load | 4.22% worst partition, 13.20% slice (top routed, before its ECO) | power-04 |
 | Static IR at 1.25x, functional | 3% per rail | 2.48% VDD, 2.38% VSS: partition 0.50% and 0.52% (final), top 1.98% and 1.86% routed and extracted, before its ECO; worst instances and drop maps in `runs/ir_*.png` | power-04 |
 | Static IR at 1.25x, scan shift | 3% per rail | 0.73% VDD, 0.68% VSS (top routed, before its ECO) | power-04 |
@@ -71,8 +72,8 @@ databases use estimated wires and are estimates.
 | Top cells | 49,000 (planned, corrected to the first synthesis) | 49,864 at synthesis (revision 1) | top-16 |
 | Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels; three survivors listed in `signoff/pending`, each with its reason | bank-13 sign-off, CI at 03f433c |
 | Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
-| Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 | bank-13, top-18 |
-| Router violations | 0 | partition 0 after the ECO; top 0 after detailed route, 2,487 in its ECO, which stopped without a database | bank-13, top-19 |
+| Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 | bank-13, top-20 |
+| Router violations | 0 | partition 0 after the ECO; top 0 after detailed route, 417 after its ECO (712d63e) | bank-13, top-20 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
