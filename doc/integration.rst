@@ -9,8 +9,9 @@ die must provide is given here.
 The notes follow revision 1 of the specification (partition inputs landing at
 their pins, one reset register per partition, the merged response bus).
 The partition of revision 1 is signed off (bank-13). The top of revision 1
-is detailed-routed (top-19) but misses timing and has no final database, so
-it is not signed off and its views are not released. Where a figure of the release is not
+has a final database, GDS and views built by ``make`` on 712d63e (top-20), but
+misses setup and leaves 417 router violations after its ECO, so it is not
+signed off and its views are not released. Where a figure of the release is not
 known yet we say so and give the latest run. The released figures are those
 of the release's ``make signoff`` run.
 
@@ -464,9 +465,8 @@ are written out, and the file needs nothing beyond the level's netlist.
 No hand-off of revision 1 has been made. The partition of revision 1 is signed
 off (bank-13), with a mean register clock arrival of 245.54 ps at SS, 130.27 ps
 at FF and 172.60 ps at TT, and its three SDCs were written by this step once as
-a test. The top of revision 1 is routed but its ECO stopped without a
-database (top-19), so it has no GDS and no views, and ``make handoff`` fails
-on them.
+a test. The top of revision 1 has GDS and views from its ECO'd database of
+712d63e (top-20), which is not signed off; ``make handoff`` was not run on it.
 
 What the views leave out
 ------------------------
