@@ -146,3 +146,37 @@ Open after this record
 - The remaining setup classes at global route: the remote XQ bus into ``u_bank3`` and
   ``u_bank7``, the local XQ bus into ``u_bank4``, XR's rdata from ``u_bank4``, the link FIFO's
   read pointer into the remote port, and the local port's input paths.
+
+Sign-off groups and flat timing on the final top
+------------------------------------------------
+
+``signoff run signoff/ceiba_spm.toml --only routing,parasitics,corners,slack,clocks,electrical -j 4
+--out build/signoff/ceiba_spm.timing`` on the final database of 712d63e (the open-item text in
+its report is the pending list of that time, written for top-19)::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   10 of 19 items passed
+            fail slew/func/SS: 319 pins over; worst scan_entry_4_6/CLK 0.6827 ns (at most 0.32)
+    OPEN  slack        31 of 45 items passed
+            fail setup/func/SS: -0.33334 ns (at least 0), local_req_wdata[85] to
+                 u_local_port.in_skid[129]$_DFF_P_/D; 575 of 35786 endpoints miss, by 18.78 ns in all
+            fail hold/func/FF: -0.018945 ns (at least 0), u_remote_port.req_line[6]$_DFF_P_/QN to
+                 u_remote_xq.bus_line[6]$_DFF_P_/D; 11 of 35711 endpoints miss
+            fail pulse_width/func/SS: -0.18627 ns (at least 0), scan_entry_4_6/CLK; 21 of 14257 endpoints miss
+    PASS  corners      14 of 14 items passed
+
+``make flat-timing`` on the same database and the partition's final netlist and SPEF
+(``build/flat-timing/ceiba_spm_report.txt``)::
+
+    mode     corner     setup         TNS failing      hold         TNS failing
+    func     slow      -371.7    -32613.8     969       3.1         0.0       0
+    func     fast         0.0         0.0       0     -18.9       -97.0      16
+    shift    slow      1419.2         0.0       0      25.3         0.0       0
+    shift    fast      1953.7         0.0       0      -5.1        -5.1       1
+    capture  slow      1419.2         0.0       0      -1.4        -1.4       1
+    capture  fast      1953.7         0.0       0     -18.9       -66.9      10
+    flat timing ceiba_spm: FAIL
+
+Flat, setup at SS reads 38.4 ps worse than through the partition's views. The entry latches
+of ``u_bank4`` get their clock from their partition's root gate over a wire that the tree stage
+does not buffer, and their 683 ps slew also fails their minimum pulse width.
