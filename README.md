@@ -52,7 +52,7 @@ databases use estimated wires and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on the RTL of revision 1 | bank-13 |
-| Sign-off, top | SIGNOFF PASS | **not run on the RTL of revision 1** (the top is not routed); SIGNOFF FAIL, 23 checks passed, on the routed 1ece357 top before it | top-18, top-14 |
+| Sign-off, top | SIGNOFF PASS | **not signed off**; full run not made on revision 1. On 712d63e's final top: parasitics and corners PASS, slack and electrical OPEN (`--only` groups); flat timing FAIL (-371.7 ps setup at SS, -18.9 ps hold at FF) | top-20 |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off (output budgets +33.7 ps) | bank-13 |
 | Core clock, setup at SS, top | 1.0 ns | -81.1 ps after the tree and repair, -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps (TNS -18,622.6 ps) after the ECO (by `make` on 712d63e, own register trees); -233.2 ps routed before with the platform's tree (ef3fc01) | top-20, top-19 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, every mode) | bank-13 |
