@@ -180,3 +180,22 @@ its report is the pending list of that time, written for top-19)::
 Flat, setup at SS reads 38.4 ps worse than through the partition's views. The entry latches
 of ``u_bank4`` get their clock from their partition's root gate over a wire that the tree stage
 does not buffer, and their 683 ps slew also fails their minimum pulse width.
+
+The same run's clocks group, which ended after the others::
+
+    OPEN  clocks       33 of 39 items passed
+            fail port_skew/func/SS/clk_core: 0.25259 ns (at most 0.05), scan_entry_1_4/CLK at 0.5742,
+                 mean 0.8268; 70 of 986 port registers over
+            fail slew/func/TT: 625.7 ps (at most 60), scan_entry_4_6/CLK; 56 of 14257 pins over
+
+Its routing group had not ended when this record was written, and drc, lvs and the other
+groups were not run on this database.
+
+``make ir-check`` on both levels' final databases (the top's of 712d63e) passes::
+
+    functional VDD together  2.483% of at most 3.00% PASS   (spm_bank 0.498%, ceiba_spm 1.984%)
+    functional VSS together  2.429% of at most 3.00% PASS   (spm_bank 0.524%, ceiba_spm 1.905%)
+    shift      VDD together  0.666% of at most 3.00% PASS
+    shift      VSS together  0.631% of at most 3.00% PASS
+
+The drop maps in ``runs/ir_spm_bank.png`` and ``runs/ir_ceiba_spm.png`` are from this run.

@@ -63,8 +63,8 @@ databases use estimated wires and are estimates.
 | Hold buffers, share of cell area | under 10% | partition 4.20% (final), top 3.35% (5,034 buffers, final database of 712d63e) (`make cell-mix`) | bank-13, top-20 |
 | SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-13's and 712d63e's final databases, top-20 |
 | Idle standard-cell power | at most 15% of full load | 4.22% worst partition, 13.20% slice (top routed, before its ECO) | power-04 |
-| Static IR at 1.25x, functional | 3% per rail | 2.48% VDD, 2.38% VSS: partition 0.50% and 0.52% (final), top 1.98% and 1.86% routed and extracted, before its ECO; worst instances and drop maps in `runs/ir_*.png` | power-04 |
-| Static IR at 1.25x, scan shift | 3% per rail | 0.73% VDD, 0.68% VSS (top routed, before its ECO) | power-04 |
+| Static IR at 1.25x, functional | 3% per rail | 2.48% VDD, 2.43% VSS: partition 0.50% and 0.52%, top 1.98% and 1.91%, on both levels' final databases (712d63e); drop maps in `runs/ir_*.png` | `make ir-check`, top-20 |
+| Static IR at 1.25x, scan shift | 3% per rail | 0.67% VDD, 0.63% VSS (final databases, 712d63e) | `make ir-check`, top-20 |
 | Scan chains | at most 1,000 flops, within 5% | 71 chains of 939 to 946 flops (0.993), 69 lockup latches, 0 faults (revision 1, placed databases); `make scan-shift` passes through every chain (partition 956-bit and top 962-bit patterns, both damaged cases fail) | `make scan-describe scan-shift` on top-18's and bank-13's placed databases at 0828ca8 |
 | Partition outline | 1.5:1 at 54% | 151.200 x 102.060 um, 1.481:1 (15,431 um2 against the goal of 16,000) | bank-11 |
 | Channels between partitions | at most 12 um | 11.664 um, die 672.192 x 305.100 um (205,086 um2 against the goal of 211,000) | top-16 |
