@@ -53,31 +53,50 @@ top-early-synth: $(TOP_BUILD)/synth.v
 # Both levels are built to GDS and views, sign-off judges each level in full, and the project's
 # own checks follow. As in the CI set, every step runs and a tally closes the run. A step whose
 # stage failed earlier tries that stage again, so a broken stage costs its time more than once.
+# The build steps run one after another. The judging steps then run in lanes side by side: the
+# steps of one lane run in order, since each reads what the one before it wrote (the chain
+# descriptions, the idle power), and no two lanes write the same files. The top's sign-off,
+# whose layout checks take hours, has a lane of its own. The tally lists the steps in the order
+# of SIGNOFF_STEPS, whatever order they ended in.
 SIGNOFF_WORK  := build/make-signoff
 SIGNOFF_FLAGS ?= -j 4 --record   # the full runs renew runs/signoff.csv
 SIGNOFF_BUILD := bank-eco bank-final bank-views \
                  top-synth top-floorplan top-pdn top-bumps top-scan top-place \
                  top-cts top-grt top-route top-eco top-final top-views
-SIGNOFF_JUDGE := signoff-spm_bank signoff-ceiba_spm
-SIGNOFF_OWN   := scan-describe scan-shift scan-entry-check xcheck cell-mix idle-power ir-check \
-                 bank-check top-check flat-timing handoff
-SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_JUDGE) $(SIGNOFF_OWN)
+SIGNOFF_LANES ?= signoff-ceiba_spm \
+                 signoff-spm_bank,xcheck,cell-mix,bank-check,top-check \
+                 scan-describe,scan-shift,scan-entry-check,handoff \
+                 idle-power,ir-check \
+                 flat-timing
+comma         := ,
+SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(subst $(comma), ,$(SIGNOFF_LANES))
 # The loop calls make through a variable of its own, so that make -n signoff lists the steps
 # and does not run them.
 SIGNOFF_MAKE  := $(MAKE) --no-print-directory
 
+# One step: its log, and a line 'PASS step (seconds)' or 'FAIL step (seconds)' in its own file.
+define signoff_step
+start=$$(date +%s); \
+if $(SIGNOFF_MAKE) $(1) > $(SIGNOFF_WORK)/logs/$(1).log 2>&1; \
+then result=PASS; else result=FAIL; fi; \
+echo "$$result $(1) ($$(( $$(date +%s) - start )) s)" | tee $(SIGNOFF_WORK)/steps/$(1)
+endef
+
 signoff:
-	@mkdir -p $(SIGNOFF_WORK)/logs; \
+	@rm -rf $(SIGNOFF_WORK)/steps; mkdir -p $(SIGNOFF_WORK)/logs $(SIGNOFF_WORK)/steps; \
 	results=$(SIGNOFF_WORK)/results.txt; \
 	echo "make signoff on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes'), started $$(date -u '+%F %T') UTC" > $$results; \
+	$(foreach step,$(SIGNOFF_BUILD),echo "=== make $(step)"; $(call signoff_step,$(step));) \
+	$(foreach lane,$(SIGNOFF_LANES),( $(foreach step,$(subst $(comma), ,$(lane)),echo "=== make $(step)"; $(call signoff_step,$(step));) ) & ) \
+	wait; \
 	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== make $$step"; start=$$(date +%s); \
-	  if set -o pipefail; $(SIGNOFF_MAKE) $$step 2>&1 | tee $(SIGNOFF_WORK)/logs/$$step.log; \
-	  then result=PASS; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
-	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)" | tee -a $$results; \
+	  line=$$(cat $(SIGNOFF_WORK)/steps/$$step 2>/dev/null || echo "FAIL $$step (no result)"); \
+	  echo "$$line" >> $$results; \
+	  case "$$line" in PASS*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
 	done; \
-	echo "$$passed passed, $$failed failed, ended $$(date -u '+%F %T') UTC" | tee -a $$results; \
+	echo "$$passed passed, $$failed failed, ended $$(date -u '+%F %T') UTC" >> $$results; \
+	cat $$results; \
 	[ $$failed -eq 0 ]
 
 # Sign-off of one level, in full. Only SIGNOFF PASS passes the step: OPEN leaves the level not

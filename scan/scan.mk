@@ -1,11 +1,13 @@
 # SCAN CHECKS
 # The chain descriptions under scan/ are generated here and committed. Both checks read the
-# placed databases, which carry the chains as the scan stage stitched them plus any buffers
-# that placement repair added on scan nets.
+# final databases, which carry the chains as the scan stage stitched them plus the buffers that
+# placement, the tree stages and the ECO's hold repair added on scan nets. Until this change
+# they read the placed databases, and the committed top description had fallen ten flops
+# behind the final top of 712d63e (14,178 top flops against 14,188).
 
 SCAN_WORK     := build/scan-check
-SCAN_BANK_DB  ?= build/spm_bank/placed.odb
-SCAN_TOP_DB   ?= build/ceiba_spm/placed.odb
+SCAN_BANK_DB  ?= build/spm_bank/final.odb
+SCAN_TOP_DB   ?= build/ceiba_spm/final.odb
 SCAN_DESCRIBE := openroad -python -no_init -exit scripts/scan/describe_chains.py
 SCAN_SHIFT    := python3 scripts/scan/shift_sim.py
 
