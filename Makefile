@@ -155,9 +155,9 @@ scan-entry-check:
 # count from). Nothing else is built here, and a missing view stops the target.
 HANDOFF_DIR     := build/handoff
 HANDOFF_MODES   := func shift capture
-# The partition also has a typical view, which the top's power check reads, and the mean clock
-# arrival of its registers at each corner, which the top balances its tree against.
-handoff_corners = slow fast $(if $(filter spm_bank,$(1)),typical)
+# The partition also gives the mean clock arrival of its registers at each corner, which the
+# top balances its tree against.
+handoff_corners = slow fast typical
 handoff_views = build/$(1)/final.gds=$(1).gds build/$(1)/final.v=$(1).v \
                 build/$(1)/views/$(1).lef=$(1).lef scan/$(1).chains=$(1).chains \
                 $(foreach corner,$(call handoff_corners,$(1)),build/$(1)/views/$(1)_$(corner).lib=$(1)_$(corner).lib \

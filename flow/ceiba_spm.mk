@@ -183,7 +183,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.inputs
 # own the Liberty model and the SPEF.
 TOP_VIEW_FILES := $(addprefix $(TOP_BUILD)/views/,ceiba_spm.lef ceiba_spm.v \
                   $(foreach mode,func shift capture,ceiba_spm_$(mode).sdc) \
-                  $(foreach corner,slow fast,ceiba_spm_$(corner).lib ceiba_spm_$(corner).spef))
+                  $(foreach corner,slow fast typical,ceiba_spm_$(corner).lib ceiba_spm_$(corner).spef))
 
 top-views: $(TOP_VIEW_FILES)
 
@@ -192,7 +192,7 @@ $(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.gds FORCE
 	  $(TOP_STAGE_TCL) $(TOP_SDC) flow/ceiba_spm/views.tcl)
 
 $(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.inputs
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(TOP_ENV) TOP_CORNERS=$$corner openroad -exit -no_init -threads 4 flow/ceiba_spm/views.tcl \
 	    > $(TOP_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/views_$$corner.log; exit 1; }; \
 	done

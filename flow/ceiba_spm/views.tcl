@@ -1,5 +1,16 @@
 source flow/ceiba_spm/stage.tcl
 set corner $::env(TOP_CORNERS)
+
+# TYPICAL CELLS
+# The stages read the kit's cells at slow and fast only. The typical view, which integration
+# takes with the others, reads the TT cells here.
+if {$corner eq "typical"} {
+  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    foreach vt {R L} {
+      read_liberty -corner typical [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_TT_nldm_${release}.lib*]
+    }
+  }
+}
 set views $build/views
 file mkdir $views
 read_db $build/final.odb
