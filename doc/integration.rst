@@ -370,7 +370,7 @@ A tester drives the slice as follows:
   around them but not the arrays.
 
 The chain description is in ``scan/ceiba_spm.chains`` and
-``scan/spm_bank.chains``, generated from the placed databases by ``make
+``scan/spm_bank.chains``, generated from the final databases by ``make
 scan-describe``. Each gives a summary, a table of chains (ports, phase, flops,
 lockup latches and the number of inversions, which sets the parity of
 ``scan_out``) and every element of every chain in order. The top's file lists
@@ -378,17 +378,14 @@ each partition chain as one element and takes its contents from the
 partition's file. Every partition chain enters through a lockup latch at the
 top (``scan_entry_*``), clocked with its partition, which adds no shift bit.
 
-The committed files describe the placed databases of revision 1 (the top
-of top-18 and the partition of bank-13): 71 chains of 939 to 946 flops,
-66,810 flops in all, and 69 lockup latches (56 entry latches and 13 on the six
-top chains that cross between the core, link and AHB clock trees). The later
-stages add buffers but no flop or latch, so the chain order should stay as
-described, but ``make scan-describe`` has not read a routed database.
-``make scan-shift`` passed on these descriptions: every chain of the
-partition and of the top with its eight partition netlists returned both
-patterns after its length, and both damaged cases failed.
-The released description is the one that ``make scan-describe`` writes in the
-release's ``make signoff`` run.
+The released files were written in the ``make signoff`` run of release 1.0
+from the final databases (the top of 712d63e and the partition of bank-13):
+71 chains of 939 to 946 flops, 66,820 flops in all (14,188 at the top), and
+69 lockup latches (56 entry latches and 13 on the six top chains that cross
+between the core, link and AHB clock trees). ``make scan-shift`` passed on
+them in the same run: every chain of the partition and of the top with its
+eight partition netlists returned both patterns after its length, and both
+damaged cases failed.
 
 Note that the sign-off test modes see no rising edge at the entry latches or
 in the partitions on ``scan_clk1`` to ``scan_clk3``, because the root gates take
@@ -422,10 +419,10 @@ there. It builds no view, and it fails when any view is missing.
      - ``ceiba_spm.lef``
      - ``spm_bank.lef``
    * - timing model
-     - ``ceiba_spm_slow.lib``, ``ceiba_spm_fast.lib``
+     - ``ceiba_spm_slow.lib``, ``ceiba_spm_fast.lib``, ``ceiba_spm_typical.lib``
      - ``spm_bank_slow.lib``, ``spm_bank_fast.lib``, ``spm_bank_typical.lib``
    * - extracted parasitics
-     - ``ceiba_spm_slow.spef``, ``ceiba_spm_fast.spef``
+     - ``ceiba_spm_slow.spef``, ``ceiba_spm_fast.spef``, ``ceiba_spm_typical.spef``
      - ``spm_bank_slow.spef``, ``spm_bank_fast.spef``, ``spm_bank_typical.spef``
    * - constraints
      - ``ceiba_spm_func.sdc``, ``ceiba_spm_shift.sdc``, ``ceiba_spm_capture.sdc``
@@ -439,8 +436,8 @@ there. It builds no view, and it fails when any view is missing.
      - ``spm_bank.chains``
 
 The corners are those of the kit's libraries: slow is SS (0.63 V, 100 C),
-fast is FF (0.77 V, 0 C) and typical is TT (0.70 V, 25 C). The partition has a
-typical view because the top's power check reads it.
+fast is FF (0.77 V, 0 C) and typical is TT (0.70 V, 25 C). The top's power
+check also reads the partition's typical view.
 
 Each timing model is written from the routed and filled database in an
 OpenROAD session of its own with one corner loaded, since with both corners
@@ -462,11 +459,12 @@ wires read. The port budgets then name the register clock pin whose arrival
 they count from (``-reference_pin``), the case analysis and derates of the mode
 are written out, and the file needs nothing beyond the level's netlist.
 
-No hand-off of revision 1 has been made. The partition of revision 1 is signed
-off (bank-13), with a mean register clock arrival of 245.54 ps at SS, 130.27 ps
-at FF and 172.60 ps at TT, and its three SDCs were written by this step once as
-a test. The top of revision 1 has GDS and views from its ECO'd database of
-712d63e (top-20), which is not signed off; ``make handoff`` was not run on it.
+The hand-off of release 1.0 was made by ``make handoff`` in the release's
+``make signoff`` run at b6f49d1 (release-1.0), from the partition of bank-13,
+which is signed off, and the top of 712d63e, which is not. The partition's
+mean register clock arrival is 245.54 ps at SS, 130.27 ps at FF and
+172.60 ps at TT. In that hand-off the top has views at slow and fast only;
+its typical view is written by the views stage from 864fdb2 on.
 
 What the views leave out
 ------------------------

@@ -18,6 +18,10 @@ abstract SRAM views or on assumptions stated beside them, and are replaced by
 measured figures as the flow produces them. A measured figure names the run
 record under ``runs/`` that produced it (for example bank-06).
 
+This note describes release 1.0, commit b6f49d1, which is revision 1 of the
+architecture. In release 1.0 the partition is signed off and the top is not:
+its open items are listed in the README and in release-1.0.
+
 Function and data flow
 ----------------------
 

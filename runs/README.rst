@@ -505,3 +505,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
      - n/a
      - n/a
+   * - `release-1.0 <release-1.0.rst>`_
+     - both
+     - ``make signoff`` at b6f49d1 (top of 712d63e); top SIGNOFF OPEN, partition SIGNOFF PASS
+     - -333.3
+     - -18,780
+     - -18.9
+     - 0
+     - 1
+     - 10,942

@@ -10,39 +10,35 @@ scan with four staggered shift phases.
 
 ![spm_bank layout](runs/spm_bank.png)
 
-**Status: the partition of revision 1 is signed off; the top is not.** The
-RTL was revised after freeze (revision 1 of the specification) because the
-top of top-14 missed setup by 241.6 ps at global route on every path that
-crosses the spine. Every partition input now lands in a register at its pin,
-the arbiter works from registered heads into SA, the input queues hold four
-requests, the core reset reaches each partition through a register of its
-own, and XR takes one merged response bus. The slice bench passes all its
-runs, mutants and coverage pass at both levels, and CI passed in a clean
-clone with an empty HOME at ad66ddd (7 steps, 0 failed).
+**Release 1.0 is commit b6f49d1. The partition is signed off; the top is
+not.** Release 1.0 is made from the best routed databases that closure has
+reached: the partition of bank-13 and the top of 712d63e (top-20). One `make
+signoff` from a clean checkout of b6f49d1 ran every build step, both levels'
+full sign-off and every own check (runs/release-1.0): 26 steps passed and 2
+failed.
 
-`spm_bank` of revision 1 gives SIGNOFF PASS with 28 checks (bank-13): +13.4 ps
-of setup at SS, +10.0 ps of hold at FF and 55.9 ps of clock slew at TT, after
-the ECO stage learned to size up a tree buffer whose registers see too slow a
-clock edge.
+- `spm_bank` gives SIGNOFF PASS (27 checks; the lock check is not applicable
+  outside the work folder and passes in CI): +13.4 ps of setup at SS, +10.0 ps
+  of hold at FF and 55.9 ps of clock slew at TT (bank-13).
+- `ceiba_spm` gives **SIGNOFF OPEN, not signed off**, with 23 checks passed,
+  DRC among them. Setup misses by 333.3 ps at SS (an input path of the local
+  port slowed by hold buffers on its long wire, 575 endpoints), hold by
+  18.9 ps at FF, and the partitions' scan entry latches, clocked straight
+  from their root gates, break the clock slew, pulse width, slew and port
+  skew limits. One short at the west die edge (`link_rx_flit[158]` to
+  `link_tx_flit[134]`) fails routing and LVS.
+- Flat timing fails (-371.7 ps setup at SS, -18.9 ps hold at FF). Every
+  other own check passes: scan chains and shift, static IR, idle power, cell
+  mix, the four-state check, the floorplan checks and the hand-off.
 
-The top of revision 1 now has its register trees built by its own tree
-stage and balanced on a global route (top-20): at global route its core
-registers are clocked from 780.1 ps (1st percentile) to 877.8 ps (max)
-against 756.3 to 953.2 ps with the platform's tree. Built by `make` on
-712d63e, it reads -166.1 ps of setup at SS at global route with 0 overflow,
-routes to 0 violations, and its ECO takes setup TNS from -63,214.3 ps to
--18,622.6 ps and hold to -3.7 ps (SS) and -18.9 ps (FF) on 2,487 hold buffers.
-It is **not signed off**: after the ECO the worst setup path reads -332.7 ps
-(an input path of the local port slowed by hold buffers on its long wire),
-and the ECO's route ends with 417 router violations (top-20). Fill, GDS and
-views were built from that database; the sign-off groups run on it are in
-top-20 and `signoff/pending`. The last full `signoff run` of a top (top-14,
-SIGNOFF FAIL with 23 checks passed) is on the RTL before the revision.
-Release 1.0 has not been made.
+The RTL was revised after freeze (revision 1 of the specification) because
+the top of top-14 missed setup by 241.6 ps at global route on every path that
+crosses the spine. The slice bench passes all its runs, and mutants and
+coverage pass at both levels.
 
-The top's stages rebuild on their inputs' content, as the partition's do, and
-an ECO stage runs on each level's routed database before fill. `make signoff`
-has not run from a clean checkout in one go.
+Closure goes on after the release on trial branches (runs/top-21): clock
+branches for the entry latches, tree nets on M6 and M7, the ECO's detailed
+route in sessions of its own, and hold buffers beside their loads.
 
 ## Targets and results
 
@@ -51,29 +47,29 @@ databases use estimated wires and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, on the RTL of revision 1 | bank-13 |
-| Sign-off, top | SIGNOFF PASS | **not signed off**; full run not made on revision 1. On 712d63e's final top: parasitics and corners PASS, slack and electrical OPEN (`--only` groups); flat timing FAIL (-371.7 ps setup at SS, -18.9 ps hold at FF) | top-20 |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (lock not applicable outside the work folder), on the RTL of revision 1 | release-1.0 (`make signoff` at b6f49d1), bank-13 |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN, not signed off**: 23 checks passed (DRC, gatesim, equiv, bench, coverage, mutants, crossings, IR among them); open: slack, clocks, electrical, routing and LVS | release-1.0 (`make signoff` at b6f49d1, top of 712d63e) |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off (output budgets +33.7 ps) | bank-13 |
-| Core clock, setup at SS, top | 1.0 ns | -81.1 ps after the tree and repair, -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps (TNS -18,622.6 ps) after the ECO (by `make` on 712d63e, own register trees); -233.2 ps routed before with the platform's tree (ef3fc01) | top-20, top-19 |
+| Core clock, setup at SS, top | 1.0 ns | -333.3 ps at sign-off (575 endpoints; -62.0 ps at TT); -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps after the ECO (712d63e); flat -371.7 ps | release-1.0, top-20 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, every mode) | bank-13 |
-| Hold, top | 8 ps uncertainty | -92.3 ps (FF) at global route, -104.2 ps (FF) routed and extracted, -3.7 ps (SS) and -18.9 ps (FF) after the ECO (712d63e) | top-20 |
+| Hold, top | 8 ps uncertainty | -18.9 ps at FF (func, shift and capture) and -10.3 ps at SS (shift and capture) at sign-off; flat -18.9 ps at FF | release-1.0, top-20 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
-| Hold buffers, share of cell area | under 10% | partition 4.20% (final), top 3.35% (5,034 buffers, final database of 712d63e) (`make cell-mix`) | bank-13, top-20 |
-| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only) | `make cell-mix` on bank-13's and 712d63e's final databases, top-20 |
-| Idle standard-cell power | at most 15% of full load | 4.22% worst partition, 13.20% slice (top routed, before its ECO) | power-04 |
-| Static IR at 1.25x, functional | 3% per rail | 2.48% VDD, 2.43% VSS: partition 0.50% and 0.52%, top 1.98% and 1.91%, on both levels' final databases (712d63e); drop maps in `runs/ir_*.png` | `make ir-check`, top-20 |
-| Static IR at 1.25x, scan shift | 3% per rail | 0.67% VDD, 0.63% VSS (final databases, 712d63e) | `make ir-check`, top-20 |
-| Scan chains | at most 1,000 flops, within 5% | 71 chains of 939 to 946 flops (0.993), 69 lockup latches, 0 faults (revision 1, placed databases); `make scan-shift` passes through every chain (partition 956-bit and top 962-bit patterns, both damaged cases fail) | `make scan-describe scan-shift` on top-18's and bank-13's placed databases at 0828ca8 |
+| Hold buffers, share of cell area | under 10% | partition 4.20%, top 3.35% (5,034 buffers), final databases (`make cell-mix`) | release-1.0 |
+| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only), final databases (`make cell-mix`) | release-1.0 |
+| Idle standard-cell power | at most 15% of full load | 4.22% worst partition, 12.98% slice (final databases) | release-1.0 (`make idle-power`) |
+| Static IR at 1.25x, functional | 3% per rail | 2.48% VDD, 2.43% VSS: partition 0.50% and 0.52%, top 1.98% and 1.91%, on both levels' final databases (712d63e); drop maps in `runs/ir_*.png` | release-1.0 (`make ir-check`), top-20 |
+| Static IR at 1.25x, scan shift | 3% per rail | 0.67% VDD, 0.63% VSS (final databases, 712d63e) | release-1.0 (`make ir-check`) |
+| Scan chains | at most 1,000 flops, within 5% | 71 chains of 939 to 946 flops (0.993), 66,820 flops, 69 lockup latches, 0 faults, read from both levels' final databases; `make scan-shift` passes through every chain and both damaged cases fail | release-1.0 (`make scan-describe scan-shift`) |
 | Partition outline | 1.5:1 at 54% | 151.200 x 102.060 um, 1.481:1 (15,431 um2 against the goal of 16,000) | bank-11 |
 | Channels between partitions | at most 12 um | 11.664 um, die 672.192 x 305.100 um (205,086 um2 against the goal of 211,000) | top-16 |
 | Partition cells | 31,000 (planned, corrected to the first synthesis) | 31,539 at synthesis (revision 1) | bank-13 |
 | Top cells | 49,000 (planned, corrected to the first synthesis) | 49,864 at synthesis (revision 1) | top-16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels; three survivors listed in `signoff/pending`, each with its reason | bank-13 sign-off, CI at 03f433c |
-| Line and branch coverage | 90% | 99.8% and 99.3% (top) | `signoff run --only lock,design,bench,coverage` at 5166dcc |
+| Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels; three survivors listed in `signoff/pending`, each with its reason | release-1.0 |
+| Line and branch coverage | 90% | top 100% of lines (1,096) and 99.5% of branches (429 of 431) | release-1.0 (top sign-off) |
 | Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 | bank-13, top-20 |
-| Router violations | 0 | partition 0 after the ECO; top 0 after detailed route, 417 after its ECO (712d63e) | bank-13, top-20 |
+| Router violations | 0 | partition 0; top: one short at the west die edge in sign-off's routing check (the ECO's 417 router markers of top-20 were checked against a stale copy of the wires) | release-1.0, top-20 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
@@ -97,7 +93,7 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 | `make bank-place`, `make top-place` | the flow of one level up to placement, one database per stage under `build/` |
 | `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-eco`, `make bank-final`, `make bank-views` | the partition's clock tree, global and detailed route, the ECO on the routed database, fill and GDS, and its views (LEF, and Liberty, SPEF and mean register clock arrival at slow, fast and typical, one corner per session, the Liberty timed on the extracted SPEF) |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the same stages of the top, with the partitions as macros (global route stops on any overflow, so the detailed router starts only from a clean global route) |
-| `make signoff` | every level rebuilt to GDS, `signoff run` in full at both levels, then every own check below and flat timing, with a tally in `build/make-signoff` (hours; outside CI) |
+| `make signoff` | every level rebuilt to GDS where its inputs changed, `signoff run` in full at both levels, then every own check below and flat timing, the judging steps in five lanes side by side, with a tally in `build/make-signoff` (2 h 19 min on built databases in release-1.0; outside CI) |
 | `make handoff` | both levels' hand-off views in `build/handoff/` with a SHA-256 manifest |
 | `make flat-timing` | the top with the eight partition copies, every mode at SS and FF, in sta |
 | `make bank-check`, `make top-check` | the floorplan and scan target check of each level |
