@@ -3,7 +3,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set output $::env(FLAT_OUTPUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
-file delete -force $output.txt $output.paths.rpt $output.unannotated.txt
+file delete -force $output.txt $output.paths.rpt $output.unannotated.txt $output.crossing.txt
 
 # INPUTS
 # ceiba_spm is timed with every partition copy in place, spm_bank alone for comparison with
@@ -166,3 +166,86 @@ puts $handle [format "hold_ps %.1f" $hold]
 puts $handle [format "hold_tns_ps %.1f" $hold_tns]
 puts $handle "hold_failing $hold_failing"
 close $handle
+
+# PATHS THROUGH PARTITION PINS
+# The worst endpoints whose path enters or leaves a partition, one path each, with the partition
+# pins that its data path crosses, for the session that reads the partition's views. The clock
+# path is left out of the pins. The mode's SDC cuts the core clock into the partitions' scan_in
+# pins, which a flat session cannot apply at a hierarchical pin, so those pins are named in
+# FLAT_CROSSING_SKIP and no path through them is chosen.
+set check [expr {[info exists ::env(FLAT_CROSSING_CHECK)] ? $::env(FLAT_CROSSING_CHECK) : ""}]
+if {$level eq "ceiba_spm" && $check ne ""} {
+  set count $::env(FLAT_CROSSING_COUNT)
+  set through {}
+  foreach pin [get_pins -of_objects [get_cells $copies]] {
+    set skipped 0
+    foreach pattern $::env(FLAT_CROSSING_SKIP) {
+      if {[string match $pattern [get_property $pin name]]} {
+        set skipped 1
+      }
+    }
+    if {!$skipped} {
+      lappend through $pin
+    }
+  }
+  set side [dict get {setup max hold min} $check]
+  set ends [find_timing_paths -through $through -path_delay $side -group_path_count $count \
+              -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  set ranked {}
+  foreach end $ends {
+    lappend ranked [list [$end slack] $end]
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
+  if {[llength $ranked] < $count} {
+    error "[llength $ranked] $check paths through partition pins, $count wanted"
+  }
+
+  set lines {}
+  foreach entry $ranked {
+    set end [lindex $entry 1]
+    set startpoint [get_full_name [get_property $end startpoint]]
+    set endpoint [get_full_name [$end pin]]
+    set pins [lreverse [[$end path] pins]]
+    set names {}
+    foreach pin $pins {
+      lappend names [get_full_name $pin]
+    }
+    set first [lsearch -exact $names $startpoint]
+    if {$first < 0 || [lindex $names end] ne $endpoint} {
+      error "path to $endpoint: startpoint $startpoint is not on its pin list"
+    }
+
+    # A leaf pin inside a copy sits on the copy's port net, which has the port's name.
+    set crossed {}
+    set previous ""
+    foreach pin [lrange $pins $first end] {
+      set copy [expr {[regexp {^(u_bank\d+)/} [get_full_name $pin] -> found] ? $found : ""}]
+      if {$previous ne "" && $copy ne $outside} {
+        set inner {}
+        if {$outside ne ""} {
+          lappend inner $previous
+        }
+        if {$copy ne ""} {
+          lappend inner $pin
+        }
+        foreach leaf $inner {
+          set port [get_full_name [get_nets -of_objects $leaf]]
+          if {[get_pins -quiet $port] eq ""} {
+            error "path to $endpoint: no partition pin on net $port"
+          }
+          lappend crossed $port
+        }
+      }
+      set outside $copy
+      set previous $pin
+    }
+    if {![llength $crossed]} {
+      error "path to $endpoint crosses no partition pin"
+    }
+    lappend lines [join [list $check [format %.1f [expr {[lindex $entry 0] * 1e12}]] $startpoint $endpoint \
+                           [join $crossed ,]] "\t"]
+  }
+  set handle [open $output.crossing.txt w]
+  puts $handle [join $lines "\n"]
+  close $handle
+}

@@ -37,6 +37,85 @@ def last_error(log):
     return errors[-1] if errors else f"no result, see {log}"
 
 
+def read_paths(path, fields):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            values = line.rstrip("\n").split("\t")
+            if len(values) != len(fields):
+                raise ValueError(f"{path}: unread line '{line.strip()}'")
+            row = dict(zip(fields, values))
+            try:
+                for name in ("flat", "views"):
+                    if name in row:
+                        row[name] = float(row[name])
+            except ValueError:
+                raise ValueError(f"{path}: unread line '{line.strip()}'")
+            if row["check"] not in ("setup", "hold"):
+                raise ValueError(f"{path}: unread line '{line.strip()}'")
+            rows.append(row)
+    return rows
+
+
+def compare_views(arguments):
+    lines = [f"Worst {arguments.views_paths} endpoints through partition pins in {arguments.views_mode} mode, "
+             f"flat and with each copy read as its timing model. Slack in ps, difference is views minus flat.", ""]
+    faults = []
+    rows = []
+    for corner in arguments.corners:
+        crossing = os.path.join(arguments.work, f"{arguments.level}_{arguments.views_mode}_{corner}")
+        views = os.path.join(arguments.work, f"{arguments.level}_views_{arguments.views_mode}_{corner}")
+        try:
+            listed = read_paths(crossing + ".crossing.txt", ["check", "flat", "startpoint", "endpoint", "pins"])
+        except (OSError, ValueError) as error:
+            detail = last_error(crossing + ".log") if isinstance(error, OSError) else str(error)
+            faults.append(f"{corner}: no path list, {detail}")
+            continue
+        try:
+            timed = read_paths(views + ".txt", ["check", "flat", "views", "startpoint", "endpoint", "pins"])
+        except (OSError, ValueError) as error:
+            detail = last_error(views + ".log") if isinstance(error, OSError) else str(error)
+            faults.append(f"{corner}: no views result, {detail}")
+            continue
+        if len(listed) != arguments.views_paths:
+            faults.append(f"{corner}: {len(listed)} paths listed, {arguments.views_paths} wanted")
+        keys = ("check", "flat", "startpoint", "endpoint", "pins")
+        results = {tuple(row[key] for key in keys): row for row in timed}
+        matched = []
+        for path in listed:
+            found = results.pop(tuple(path[key] for key in keys), None)
+            if found is None:
+                faults.append(f"{corner}: {path['check']} path to {path['endpoint']} not timed through the views")
+                continue
+            matched.append(dict(found, corner=corner, difference=found["views"] - found["flat"]))
+        for key in results:
+            faults.append(f"{corner}: views result for {key[3]} is not on the path list")
+        if len(matched) == len(listed) and not results:
+            rows += matched
+
+    headings = ["endpoint", "startpoint", "partition pin", "corner", "check", "flat", "views", "difference"]
+    cells = [[row["endpoint"], row["startpoint"], row["pins"], row["corner"], row["check"],
+              f"{row['flat']:.1f}", f"{row['views']:.1f}", f"{row['difference']:.1f}"] for row in rows]
+    widths = [max(len(line[column]) for line in [headings] + cells) for column in range(len(headings))]
+    for line in [headings] + cells:
+        lines.append(" ".join(value.ljust(width) if column < 5 else value.rjust(width)
+                              for column, (value, width) in enumerate(zip(line, widths))))
+
+    lines.append("")
+    for corner in arguments.corners:
+        for check in ("setup", "hold"):
+            group = [row for row in rows if row["corner"] == corner and row["check"] == check]
+            if not group:
+                continue
+            worst = max(group, key=lambda row: abs(row["difference"]))
+            lines.append(f"largest difference {corner} {check}: {worst['difference']:.1f} ps "
+                         f"(flat {worst['flat']:.1f}, views {worst['views']:.1f}) at {worst['endpoint']} "
+                         f"through {worst['pins']}")
+    lines.extend(f"FAIL views {fault}" for fault in faults)
+    lines.append(f"views comparison {arguments.level}: {'FAIL' if faults else f'{len(rows)} paths timed'}")
+    return lines, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Collect the flat timing sessions of one level.")
     parser.add_argument("--work", required=True)
@@ -45,6 +124,8 @@ def main():
     parser.add_argument("--corners", required=True, nargs="+")
     parser.add_argument("--unannotated", type=int, required=True, help="most unannotated drivers allowed")
     parser.add_argument("--inputs", nargs="+", default=[], help="files read, for the report's header")
+    parser.add_argument("--views-mode", help="mode whose partition pin paths are timed through the views")
+    parser.add_argument("--views-paths", type=int, default=0, help="paths listed at each corner")
     arguments = parser.parse_args()
 
     lines = [f"Flat timing of {arguments.level}"] + [f"  input {name}" for name in arguments.inputs]
@@ -88,6 +169,10 @@ def main():
     lines.extend(f"FAIL {fault}" for fault in faults)
     verdict = "FAIL" if faults else "PASS"
     lines.append(f"flat timing {arguments.level}: {verdict}")
+    if arguments.views_mode:
+        compared, missed = compare_views(arguments)
+        lines += [""] + compared
+        faults += missed
     report = os.path.join(arguments.work, f"{arguments.level}_report.txt")
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n\n" + "\n".join(paths))
