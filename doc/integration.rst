@@ -485,6 +485,48 @@ What the views leave out
 - The hand-off holds no insertion figure for the top.
 - The IR limit covers the slice from its bumps only (see *Supply*).
 
+We take the accuracy of the partition's timing model as the largest
+difference in slack between the flat slice and the slice timed through the
+model. ``make flat-timing`` measures it in the functional mode. It takes the 20
+worst setup endpoints at SS and the 20 worst hold endpoints at FF whose path
+crosses a partition pin in the flat session, and times the same path again in
+one session per corner with each copy read as ``spm_bank_CORNER.lib``, the
+top's ``final.v`` and SPEF and the same SDC, as the top's sign-off reads them.
+The partitions' ``scan_in`` pins are left out, because the SDC cuts the core
+clock into them and the flat session cannot apply that cut at a hierarchical
+pin. The figures below are from flat timing on 712d63e's final top, make
+flat-timing at d7b5b2e, with the partition's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and check
+     - Paths
+     - Views minus flat (ps)
+     - Largest difference
+   * - SS setup
+     - 20
+     - +25.4 to +46.8
+     - +46.8 ps, ``u_remote_xq.bus_wdata[23]`` into
+       ``u_bank3/remote_req_wdata[23]`` (flat -98.7, views -51.9)
+   * - FF hold
+     - 20
+     - +7.8 to +55.4
+     - +55.4 ps, ``u_bank1/remote_rsp_rdata[121]`` into
+       ``u_remote_xr.g_slot[2].value_q[131]`` (flat +6.3, views +61.7)
+
+The model is optimistic on all 40 paths, so the accuracy is 47 ps for setup at
+SS and 55 ps for hold at FF, both in the optimistic direction. A top that meets
+timing through the views by less than these margins can still fail flat. Two
+hold paths from ``u_bank1``'s remote response into ``u_remote_xr`` fail flat
+by 2.4 and 1.9 ps and pass through the views by about 50 ps. On the worst setup
+path, the model's setup check at ``u_bank3/remote_req_wdata[23]`` adds 77.4 ps
+to the required time at the pin, where the clock and data inside the copy add
+30.7 ps in the flat netlist. The cause of that difference has not been found
+yet. Most setup paths differ by 25 to 30 ps, and the hold paths by 30 to 55 ps
+when they leave a response register and by under 10 ps on ``rst_n``,
+``home_epoch`` and ``remote_req_credit``.
+
 Port budgets of the partition
 -----------------------------
 

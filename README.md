@@ -99,7 +99,7 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the same stages of the top, with the partitions as macros (global route stops on any overflow, so the detailed router starts only from a clean global route) |
 | `make signoff` | every level rebuilt to GDS, `signoff run` in full at both levels, then every own check below and flat timing, with a tally in `build/make-signoff` (hours; outside CI) |
 | `make handoff` | both levels' hand-off views in `build/handoff/` with a SHA-256 manifest |
-| `make flat-timing` | the top with the eight partition copies, every mode at SS and FF, in sta |
+| `make flat-timing` | the top with the eight partition copies, every mode at SS and FF, in sta, and the worst functional paths through partition pins timed again with the partition's Liberty model |
 | `make bank-check`, `make top-check` | the floorplan and scan target check of each level |
 | `make model` | the Murphi models of the bank pipeline and the slice messages |
 | `make xcheck` | the four-state power-up simulation in Icarus |
