@@ -7,8 +7,8 @@ set dbu [$block getDefUnits]
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The trees are routed on M4 to M7 and mostly
 # on M5, which has 19 ohm/um.
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M6
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 proc driver_of {net} {
   foreach pin [$net getITerms] {

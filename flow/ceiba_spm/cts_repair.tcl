@@ -1,7 +1,7 @@
 source flow/ceiba_spm/stage.tcl
 open_top $build/cts_tree.odb
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 time_on_tree placement
 report_stage_timing $build/reports/cts_pre_repair.rpt
 

@@ -8,7 +8,7 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 # The router keeps to the global route's layers, M2 to M7, and reaches the cells' M1 pins from
 # there. M8 and M9 hold the supply mesh only.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # The top's router runs on eight threads, pinned, as the longest stage of the flow. It stops
 # after its twelfth iteration: the top of top-12 still had 1,201 violations after ten, at five

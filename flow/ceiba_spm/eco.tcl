@@ -23,7 +23,7 @@ set eco_route_options {-allow_congestion -congestion_iterations 10}
 set eco_route_iterations 12
 
 open_top [expr {$eco_step eq "after" ? $eco_output : $eco_input}]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # HOLD REPAIR LIMIT
 # The routed top of top-19 misses hold by up to 120 ps at FF on thousands of endpoints, and

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # so both keep more room for the detailed router. The followpin rails on M2 are already
 # blockages to the router, and the spine's cells are sparse, so M2 keeps 0.4 rather than the
 # 0.5 that left 50 gcells overflowing beside the local XQ (top-08).
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20

@@ -21,7 +21,7 @@ proc open_top {db} {
 
 proc time_on_tree {parasitics} {
   global top_sdc
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
   set_propagated_clock [all_clocks]
   estimate_parasitics -$parasitics
   set ::clock_tree_built 1
