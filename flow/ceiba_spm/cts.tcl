@@ -30,9 +30,9 @@ proc pin_centre {pin} {
 # about 600 ps ahead of the registers that form its enable, and the enables missed by 583 ps
 # after the tree. Each trunk gets the same number of BUFx12f at equal wire length, that of the
 # longest trunk. A shorter trunk runs on along the spine past its partition and comes back,
-# turning at one of its buffers so that no segment is cut short. Each root gate also clocks the
-# seven scan entry latches of its partition, which get no tree, so every trunk ends on the same
-# load.
+# turning at one of its buffers so that no segment is cut short. Each root gate also drives the
+# branch to the seven scan entry latches of its partition (below), so every trunk ends on the
+# same load.
 set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
 set trunk_gate [$db findMaster ICGx3_ASAP7_75t_R]
 set banks {}
@@ -607,6 +607,18 @@ proc connect_edge {net from pin to prefix} {
   set ::tree_longest [expr {max($::tree_longest, double($length) / ($repeaters + 1))}]
 }
 
+# The partition's insertion at SS in ps, for the entry latch branches (the balance below reads
+# the same file with bank_insertion).
+proc bank_insertion_ps {file} {
+  set handle [open $file]
+  set text [string trim [read $handle]]
+  close $handle
+  if {![string is double -strict $text] || $text <= 0} {
+    error "$file holds no insertion delay: '$text'"
+  }
+  return $text
+}
+
 set ::tree_cells {}
 set tree_report {}
 set leaf_names {}
@@ -635,6 +647,57 @@ foreach tree_net_name $tree_nets {
     $::tree_repeaters $::tree_pads [expr {$::tree_longest / $dbu}] $top_delay]
 }
 puts [join $tree_report "\n"]
+
+# ENTRY LATCH BRANCHES
+# Each root gate also clocks the seven scan entry latches of its partition. The placer puts
+# them at the spine, where the partitions' scan inputs are, up to 243 um from the gate, and
+# until top-20 the gate drove them over that wire alone: on the final top of 712d63e they read
+# 683 ps of clock slew at SS and were clocked 252.6 ps ahead of clk_core's port registers
+# (sign-off's clocks group), since the partition's registers are clocked a whole partition
+# insertion after the gate. Each gate now drives its latches through a branch: BUFx12f
+# repeaters to the latches' centre and a BUFx12f leaf there, with pads ahead of the leaf so
+# that the branch's modelled delay falls 20 ps short of the partition's insertion at SS. The
+# balance below pads it on measured arrivals up to the partition's registers.
+set entry_leaves [dict create]
+set entry_latches [dict create]
+set entry_report {}
+set ::tree_leaves {}
+set ::tree_repeaters 0
+set ::tree_pads 0
+set ::tree_longest 0
+set entry_target [expr {[bank_insertion_ps $bank_views/spm_bank_slow.insertion] - 20.0}]
+foreach bank $banks gate $gates {
+  set index [string map {u_bank ""} [$bank getName]]
+  set net [[$gate findITerm GCLK] getNet]
+  set latches {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+      lappend latches $pin
+    }
+  }
+  if {![llength $latches]} {
+    error "root gate [$gate getName] clocks no entry latch"
+  }
+  set centre [centre_of $latches]
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  set length [manhattan [list $gate_x $gate_y] $centre]
+  set modelled [expr {[edge_delay $length] + $::tree_stage_delay}]
+  set count [expr {max(0, int(floor(($entry_target - $modelled) / $::tree_pad_delay)))}]
+  set leaf [new_tree_cell $tree_master clock_entry$index $centre]
+  foreach pin $latches {
+    $pin disconnect
+    $pin connect [[$leaf findITerm Y] getNet]
+  }
+  set input [pad_chain [$leaf findITerm A] $centre $count clock_entry$index]
+  connect_edge $net [list $gate_x $gate_y] $input $centre clock_entry$index
+  dict set entry_leaves $index [$leaf getName]
+  dict set entry_latches $index [lmap pin $latches {format %s/%s [[$pin getInst] getName] [[$pin getMTerm] getName]}]
+  lappend entry_report [format "entry %s: %d latches at (%.1f, %.1f) um, %.1f um from the gate, %d pads,\
+    modelled %.1f ps" [$bank getName] [llength $latches] [expr {double([lindex $centre 0]) / $dbu}] \
+    [expr {double([lindex $centre 1]) / $dbu}] [expr {double($length) / $dbu}] $count \
+    [expr {$modelled + $count * $::tree_pad_delay}]]
+}
+puts [join $entry_report "\n"]
 
 # The tree's cells are legalized with every other cell held, and the distance each moved is
 # reported, since a cell moved far off its point unbalances its tree.
@@ -877,6 +940,53 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# Each partition's entry latches are then padded up to its registers (its pin arrival plus its
+# insertion), in up to four rounds of pads ahead of the branch's leaf. A pad's delay is taken
+# from the round before, 32.6 ps at first.
+set entry_tolerance 10e-12
+set entry_pad_delay [expr {$::tree_pad_delay * 1e-12}]
+set entry_pads 0
+proc entry_arrival {pins} {
+  return [mean [lmap pin $pins {pin_arrival $pin}]]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [trunk_arrivals]
+  set padded {}
+  foreach bank $banks arrival $arrivals {
+    set index [string map {u_bank ""} [$bank getName]]
+    set latch [entry_arrival [dict get $entry_latches $index]]
+    set gap [expr {$arrival + $insertion - $latch}]
+    lappend entry_report [format "entry round %d: %s latches %.1f ps, registers %.1f ps" $round \
+      [$bank getName] [expr {$latch * 1e12}] [expr {($arrival + $insertion) * 1e12}]]
+    if {$gap <= $entry_tolerance} continue
+    set count [expr {max(1, int(floor($gap / $entry_pad_delay)))}]
+    for {set k 0} {$k < $count} {incr k} {
+      add_pad [dict get $entry_leaves $index]/A
+    }
+    lappend padded [list $index $latch $count]
+    incr entry_pads $count
+  }
+  puts [join [lrange $entry_report end-7 end] "\n"]
+  if {![llength $padded]} break
+  update_arrivals
+  set gained 0
+  set added 0
+  foreach entry $padded {
+    lassign $entry index before count
+    set gained [expr {$gained + [entry_arrival [dict get $entry_latches $index]] - $before}]
+    incr added $count
+  }
+  set entry_pad_delay [expr {max(10e-12, $gained / $added)}]
+}
+set arrivals [trunk_arrivals]
+foreach bank $banks arrival $arrivals {
+  set index [string map {u_bank ""} [$bank getName]]
+  lappend entry_report [format "entry balanced: %s latches %.1f ps, registers %.1f ps, %d pads in all" \
+    [$bank getName] [expr {[entry_arrival [dict get $entry_latches $index]] * 1e12}] \
+    [expr {($arrival + $insertion) * 1e12}] $entry_pads]
+}
+puts [join [lrange $entry_report end-7 end] "\n"]
+
 # In the test modes every top domain runs on scan_clk0 and their crossings are timed, so the
 # link and AHB registers are balanced to the core registers too.
 set core_mean [register_mean clk_core]
@@ -896,7 +1006,7 @@ check_supplies $block
 # and a fixed cell's pins can't be moved to a new net.
 set fixed {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_pad|clock_trunk|clock_mux_buffer|clock_port_buffer|clk_(core|link|ahb)_register_root)} [$inst getName]]} {
+  if {[regexp {^(clock_pad|clock_trunk|clock_entry|clock_mux_buffer|clock_port_buffer|clk_(core|link|ahb)_register_root)} [$inst getName]]} {
     lappend fixed $inst
   }
 }
@@ -915,6 +1025,7 @@ set handle [open $build/reports/cts_clock.rpt w]
 puts $handle [join $trunk_report "\n"]
 puts $handle [join $tree_report "\n"]
 puts $handle [join $trim_report "\n"]
+puts $handle [join $entry_report "\n"]
 puts $handle "register clock spread at global route:"
 report_register_clock_spread $handle
 puts $handle "register clock spread on placement estimates:"

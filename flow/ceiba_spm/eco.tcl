@@ -25,6 +25,17 @@ set eco_route_iterations 12
 open_top [expr {$eco_step eq "after" ? $eco_output : $eco_input}]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# CHANGED NETS' WIRES
+# Repair times the nets that it leaves alone on their extracted wires, read from the SPEF. A net
+# that it changes loses them, and until top-20 the timer then had no wire for it at all
+# (EST-0027, wire load models, of which the kit has none): hold repair saw its buffers on a long
+# wire as free, and five BUFx2 strung along the 300 um input wire of local_req_wdata[85] made
+# the worst setup path of the final top (-332.7 ps at SS). Placement estimates are set up ahead
+# of the SPEF, so that every changed net is estimated from its pins' placement.
+if {$eco_step eq "repair"} {
+  estimate_parasitics -placement
+}
+
 # HOLD REPAIR LIMIT
 # The routed top of top-19 misses hold by up to 120 ps at FF on thousands of endpoints, and
 # hold repair stopped with RSZ-0060 after 15,274 buffers, which ended the stage. Here repair
