@@ -145,11 +145,20 @@ $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.odb $(TOP_BANK_LIBS) FORCE
 top_eco = $(TOP_ENV) ECO_STEP=$(1) openroad -exit -no_init -threads 4 flow/ceiba_spm/eco.tcl \
 	  > $(TOP_LOGS)/$(2).log 2>&1 || { tail -20 $(TOP_LOGS)/$(2).log; exit 1; }
 
+# The detailed route is run in up to three sessions of its own (eco.tcl, ROUTE IN SESSIONS OF ITS
+# OWN), each with its own log, and the stage fails only if none of them ends.
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	rm -f $@ $(TOP_BUILD)/eco.tmp.odb; mkdir -p $(TOP_LOGS)
 	$(call top_eco,extract,eco_extract)
 	$(call top_eco,repair,eco)
-	cmp -s $(TOP_BUILD)/routed.odb $(TOP_BUILD)/eco.tmp.odb || { $(call top_eco,after,eco_after); }
+	cmp -s $(TOP_BUILD)/routed.odb $(TOP_BUILD)/eco.tmp.odb || { \
+	  for attempt in 1 2 3; do \
+	    $(TOP_ENV) ECO_STEP=route ECO_ATTEMPT=$$attempt openroad -exit -no_init -threads 4 flow/ceiba_spm/eco.tcl \
+	      > $(TOP_LOGS)/eco_route$$attempt.log 2>&1 && break; \
+	    tail -3 $(TOP_LOGS)/eco_route$$attempt.log; \
+	    [ $$attempt -lt 3 ] || exit 1; \
+	  done; \
+	  $(call top_eco,after,eco_after); }
 	mv $(TOP_BUILD)/eco.tmp.odb $@
 
 # FILL, DEF AND GDS

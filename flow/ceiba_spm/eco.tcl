@@ -21,8 +21,9 @@ set eco_displacement {150 60}
 set eco_clock_slew 80
 set eco_route_options {-allow_congestion -congestion_iterations 10}
 set eco_route_iterations 12
+set eco_route_sessions 1
 
-open_top [expr {$eco_step eq "after" ? $eco_output : $eco_input}]
+open_top [expr {$eco_step in {route after} ? $eco_output : $eco_input}]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # CHANGED NETS' WIRES

@@ -121,6 +121,104 @@ if {$eco_step eq "extract"} {
   return
 }
 
+# RELEASED NETS
+# A net loses its wires and its driver is connected again, so that the incremental global route
+# takes it up. A driver that the tree stage set dont_touch (a tree buffer, a trunk or a pad) is
+# released for that alone: in top-19 the round stopped on ODB-0370 at clk_ahb_register_root.
+proc release_net {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set inst_held [$inst isDoNotTouch]
+      set net_held [$net isDoNotTouch]
+      $inst setDoNotTouch 0
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $inst_held
+      $net setDoNotTouch $net_held
+      break
+    }
+  }
+}
+
+proc release_marked {drc_file} {
+  set block [ord::get_db_block]
+  [$block findMarkerCategory DRC] writeTR $drc_file
+  set handle [open $drc_file]
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {set name}]]
+  close $handle
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      release_net $net
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# ROUTE IN SESSIONS OF ITS OWN
+# The router reads the design once a session and keeps its own copy of the wires across calls.
+# In top-20 its first call stopped on DRT-1231 before writing anything back, and the calls after
+# it in the same session checked against that copy: 281 of the 284 shorts they reported were
+# not in the saved database, and two rounds of rerouting the marked nets left the same markers.
+# Where eco_route_sessions is set, the repair step saves its database after the incremental
+# global route, and each detailed route is a session of its own (ECO_ATTEMPT 1 to 3). An
+# attempt first releases the nets that the markers of the attempt before name. It fails, with
+# its database saved, on DRT-1231 (the pins' nets released) or on violations left, and the last
+# attempt passes its violations on to the after step and to sign-off.
+if {$eco_step eq "route"} {
+  set attempt $::env(ECO_ATTEMPT)
+  set report [open $eco_reports/eco.rpt a]
+  if {$attempt > 1 && [router_violations] > 0} {
+    global_route -start_incremental
+    set nets [release_marked $eco_reports/eco_drc_left$attempt.rpt]
+    global_route -end_incremental {*}$eco_route_options
+    puts "eco: attempt $attempt routes again the [llength $nets] nets of the markers left"
+    puts $report "attempt $attempt: [llength $nets] nets of the markers left are routed again"
+  }
+  set_thread_count 8
+  set start [clock seconds]
+  set failed [catch {detailed_route -output_drc $eco_reports/eco_drc.rpt -verbose 1 \
+                       -droute_end_iter $eco_route_iterations} message]
+  puts "eco detailed route (attempt $attempt) took [expr {[clock seconds] - $start}] s"
+  if {$failed} {
+    flush stdout
+    set log_handle [open [file readlink /proc/self/fd/1]]
+    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $log_handle]]
+    close $log_handle
+    if {![llength $pins]} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {match inst_name pin_name} $pins {
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      puts "eco: $inst_name/$pin_name has no access point, [$net getName] is routed again"
+      release_net $net
+    }
+    global_route -end_incremental {*}$eco_route_options
+    puts $report "attempt $attempt: DRT-1231 on [expr {[llength $pins] / 3}] pins, their nets are routed again"
+    close $report
+    save_stage $eco_output
+    error "eco: attempt $attempt stopped on DRT-1231"
+  }
+  puts $report "attempt $attempt: [router_violations] router violations after detailed route"
+  close $report
+  check_antennas -report_file $eco_reports/eco_antennas.rpt
+  global_connect
+  check_supplies $block
+  save_stage $eco_output
+  if {[router_violations] > 0 && $attempt < 3} {
+    error "eco: attempt $attempt left [router_violations] router violations"
+  }
+  return
+}
+
 # AFTER
 if {$eco_step eq "after"} {
   extract_parasitics -ext_model_file $eco_rules
@@ -286,33 +384,17 @@ foreach net $reroute {
 puts "eco: [dict size $changed_cells] cells added or changed, [llength $reroute] nets rerouted,\
   [llength $marked] of them for router violations or opens"
 global_route -end_incremental {*}$eco_route_options -congestion_report_file $eco_reports/eco_congestion.rpt
+if {[info exists eco_route_sessions] && $eco_route_sessions} {
+  puts $report "\n[dict size $changed_cells] cells added or changed, [llength $reroute] nets rerouted,\
+    [llength $marked] of them for router violations or opens"
+  close $report
+  save_stage $eco_output
+  return
+}
 
 # DETAILED ROUTE
 # The router can stop with DRT-1231 on a pin without an access point, on a net that the ECO did
-# not touch. Such a net loses its wires too and the route is run again, up to three times.
-# The driver is connected again so that the incremental global route takes the net up. A
-# driver that the tree stage set dont_touch (a tree buffer, a trunk or a pad) is released for
-# that alone: in top-19 the round stopped on ODB-0370 at clk_ahb_register_root.
-proc release_net {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      set inst_held [$inst isDoNotTouch]
-      set net_held [$net isDoNotTouch]
-      $inst setDoNotTouch 0
-      $net setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $net
-      $inst setDoNotTouch $inst_held
-      $net setDoNotTouch $net_held
-      break
-    }
-  }
-}
-
+# not touch. Such a net is released too and the route is run again, up to three times.
 proc route_detailed {drc_report} {
   global eco_route_iterations eco_route_options
   set block [ord::get_db_block]
