@@ -33,6 +33,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # wire as free, and five BUFx2 strung along the 300 um input wire of local_req_wdata[85] made
 # the worst setup path of the final top (-332.7 ps at SS). Placement estimates are set up ahead
 # of the SPEF, so that every changed net is estimated from its pins' placement.
+set eco_estimate_changed 1
 if {$eco_step eq "repair"} {
   estimate_parasitics -placement
 }

@@ -307,7 +307,14 @@ foreach net [$block getNets] {
 # Repair times every net that it leaves alone on its extracted wires, and the nets that it
 # changes without wires (EST-0027), which the margins cover. The ECO's result is extracted and
 # timed again below.
-global_route -start_incremental
+# Where eco_estimate_changed is set, the changed nets are estimated from placement instead, and
+# the incremental global route starts only after repair: started ahead of it, the router stopped
+# repair with GRT-0703 on a changed net (closure-4). The nets to route again are then marked by
+# hand below.
+set late_incremental [expr {[info exists eco_estimate_changed] && $eco_estimate_changed}]
+if {!$late_incremental} {
+  global_route -start_incremental
+}
 set ladder {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 dict for {name master} [slow_clock_drivers] {
   if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size threshold]} continue
@@ -364,22 +371,39 @@ foreach net [$block getNets] {
     }
   }
 }
-foreach name $marked {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[$net getWire] ne "NULL" && $net ni $reroute} {
-    lappend reroute $net
+if {$late_incremental} {
+  set listed [dict create]
+  foreach net $reroute {
+    dict set listed [$net getName] 1
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-      break
+  foreach net [concat [lmap name $marked {$block findNet $name}] [open_nets]] {
+    if {$net ne "NULL" && ![dict exists $listed [$net getName]]} {
+      lappend reroute $net
+      dict set listed [$net getName] 1
     }
   }
-}
-foreach net $reroute {
-  odb::dbWire_destroy [$net getWire]
+  global_route -start_incremental
+  foreach net $reroute {
+    release_net $net
+  }
+} else {
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL" && $net ni $reroute} {
+      lappend reroute $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+  }
+  foreach net $reroute {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 puts "eco: [dict size $changed_cells] cells added or changed, [llength $reroute] nets rerouted,\
   [llength $marked] of them for router violations or opens"
