@@ -26,17 +26,15 @@ set eco_route_sessions 1
 open_top [expr {$eco_step in {route after} ? $eco_output : $eco_input}]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# CHANGED NETS' WIRES
-# Repair times the nets that it leaves alone on their extracted wires, read from the SPEF. A net
-# that it changes loses them, and until top-20 the timer then had no wire for it at all
-# (EST-0027, wire load models, of which the kit has none): hold repair saw its buffers on a long
-# wire as free, and five BUFx2 strung along the 300 um input wire of local_req_wdata[85] made
-# the worst setup path of the final top (-332.7 ps at SS). Placement estimates are set up ahead
-# of the SPEF, so that every changed net is estimated from its pins' placement.
-set eco_estimate_changed 1
-if {$eco_step eq "repair"} {
-  estimate_parasitics -placement
-}
+# HOLD BUFFERS AT THEIR LOADS
+# Repair times a net that it changes with no wire at all (EST-0027, wire load models, of which
+# the kit has none), so it sees a hold buffer that drives a long wire as driving a pin. In
+# top-20 five BUFx2 so placed along the 300 um input wire of local_req_wdata[85] made the worst
+# setup path of the final top (-332.7 ps at SS). Placement estimates for the changed nets
+# stopped setup repair (GRT-0703, and an abort in its journal, closure-4). Each new hold buffer
+# with one load is therefore moved beside that load ahead of legalization, so that the wire
+# stays with its old driver and the buffer drives what repair timed.
+set eco_hold_at_load 1
 
 # HOLD REPAIR LIMIT
 # The routed top of top-19 misses hold by up to 120 ps at FF on thousands of endpoints, and

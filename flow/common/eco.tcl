@@ -307,14 +307,7 @@ foreach net [$block getNets] {
 # Repair times every net that it leaves alone on its extracted wires, and the nets that it
 # changes without wires (EST-0027), which the margins cover. The ECO's result is extracted and
 # timed again below.
-# Where eco_estimate_changed is set, the changed nets are estimated from placement instead, and
-# the incremental global route starts only after repair: started ahead of it, the router stopped
-# repair with GRT-0703 on a changed net (closure-4). The nets to route again are then marked by
-# hand below.
-set late_incremental [expr {[info exists eco_estimate_changed] && $eco_estimate_changed}]
-if {!$late_incremental} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 set ladder {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 dict for {name master} [slow_clock_drivers] {
   if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size threshold]} continue
@@ -328,6 +321,31 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 puts "eco repair took [expr {[clock seconds] - $start}] s"
+
+if {[info exists eco_hold_at_load] && $eco_hold_at_load} {
+  proc single_load {inst} {
+    set output [$inst findITerm Y]
+    set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+    return [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+  }
+  proc is_new_hold {inst} {
+    global cells
+    return [expr {[string match hold* [$inst getName]] && ![dict exists $cells [$inst getName]]}]
+  }
+  # A chain of hold buffers goes beside the first cell after it.
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_new_hold $inst]} continue
+    set load [single_load $inst]
+    for {set step 0} {$load ne "NULL" && [is_new_hold $load] && $step < 50} {incr step} {
+      set load [single_load $load]
+    }
+    if {$load eq "NULL" || [is_new_hold $load]} continue
+    $inst setLocation {*}[$load getLocation]
+    incr moved
+  }
+  puts "eco: $moved hold buffers moved beside their loads"
+}
 
 # LEGALIZATION
 # Only new and resized cells may move: every other placed cell is locked around legalization.
@@ -371,39 +389,22 @@ foreach net [$block getNets] {
     }
   }
 }
-if {$late_incremental} {
-  set listed [dict create]
-  foreach net $reroute {
-    dict set listed [$net getName] 1
+foreach name $marked {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL" && $net ni $reroute} {
+    lappend reroute $net
   }
-  foreach net [concat [lmap name $marked {$block findNet $name}] [open_nets]] {
-    if {$net ne "NULL" && ![dict exists $listed [$net getName]]} {
-      lappend reroute $net
-      dict set listed [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
     }
   }
-  global_route -start_incremental
-  foreach net $reroute {
-    release_net $net
-  }
-} else {
-  foreach name $marked {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL" && $net ni $reroute} {
-      lappend reroute $net
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
-  }
-  foreach net $reroute {
-    odb::dbWire_destroy [$net getWire]
-  }
+}
+foreach net $reroute {
+  odb::dbWire_destroy [$net getWire]
 }
 puts "eco: [dict size $changed_cells] cells added or changed, [llength $reroute] nets rerouted,\
   [llength $marked] of them for router violations or opens"
