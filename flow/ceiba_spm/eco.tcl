@@ -6,7 +6,9 @@ source flow/ceiba_spm/stage.tcl
 # searches as far as in the earlier stages, for the wire buffers beside the partitions. The
 # incremental global route gets the ten congestion iterations of the global route stage and
 # leaves what overflows to the detailed router: with the stock 50 it had not ended after 18
-# minutes on 6,888 changed nets.
+# minutes on 6,888 changed nets. On the build of closure-4 setup repair aborted in the resizer's
+# journal right after its first pass, where UnbufferMove comes first, and buffer removal is left
+# out.
 set eco_step $::env(ECO_STEP)
 set eco_input $build/routed.odb
 set eco_output $build/eco.tmp.odb
@@ -15,7 +17,7 @@ set eco_sdc $top_sdc
 set eco_rules $platform/rcx_patterns.rules
 set eco_electrical_margin 10
 set eco_setup_margin 10
-set eco_setup_options {-repair_tns 100 -max_passes 3 -max_iterations 20}
+set eco_setup_options {-repair_tns 100 -max_passes 3 -max_iterations 20 -skip_buffer_removal}
 set eco_hold_margin 5
 set eco_displacement {150 60}
 set eco_clock_slew 80
