@@ -44,6 +44,10 @@ set eco_hold_at_load 1
 # keeps what it inserted when it reaches the limit, and the misses stay for sign-off to judge.
 rename repair_timing eco_repair_timing
 proc repair_timing {args} {
+  if {"-setup" in $args} {
+    puts "eco: setup repair is left out in this trial"
+    return
+  }
   if {[catch {eco_repair_timing {*}$args} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
