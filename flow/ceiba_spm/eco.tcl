@@ -6,9 +6,7 @@ source flow/ceiba_spm/stage.tcl
 # searches as far as in the earlier stages, for the wire buffers beside the partitions. The
 # incremental global route gets the ten congestion iterations of the global route stage and
 # leaves what overflows to the detailed router: with the stock 50 it had not ended after 18
-# minutes on 6,888 changed nets. On the build of closure-4 setup repair aborted in the resizer's
-# journal right after its first pass, where UnbufferMove comes first, and buffer removal is left
-# out.
+# minutes on 6,888 changed nets.
 set eco_step $::env(ECO_STEP)
 set eco_input $build/routed.odb
 set eco_output $build/eco.tmp.odb
@@ -17,7 +15,7 @@ set eco_sdc $top_sdc
 set eco_rules $platform/rcx_patterns.rules
 set eco_electrical_margin 10
 set eco_setup_margin 10
-set eco_setup_options {-repair_tns 100 -max_passes 3 -max_iterations 20 -skip_buffer_removal}
+set eco_setup_options {-repair_tns 100 -max_passes 3 -max_iterations 20}
 set eco_hold_margin 5
 set eco_displacement {150 60}
 set eco_clock_slew 80
@@ -38,6 +36,11 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # stays with its old driver and the buffer drives what repair timed.
 set eco_hold_at_load 1
 
+# SETUP REPAIR LEFT OUT
+# On the routed top of top-21 setup repair aborted in the resizer's journal in its first pass,
+# four times: with its stock moves, without buffer removal, without buffering, and with only
+# Vt swap, sizing and pin swap. The top's ECO therefore repairs slew and hold alone, and its
+# setup misses stay for sign-off to judge.
 # HOLD REPAIR LIMIT
 # The routed top of top-19 misses hold by up to 120 ps at FF on thousands of endpoints, and
 # hold repair stopped with RSZ-0060 after 15,274 buffers, which ended the stage. Here repair
@@ -45,7 +48,7 @@ set eco_hold_at_load 1
 rename repair_timing eco_repair_timing
 proc repair_timing {args} {
   if {"-setup" in $args} {
-    puts "eco: setup repair is left out in this trial"
+    puts "eco: setup repair is left out at the top"
     return
   }
   if {[catch {eco_repair_timing {*}$args} message]} {
