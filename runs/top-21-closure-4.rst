@@ -1,0 +1,92 @@
+top-21: entry latch branches, tree nets on M6/M7, and an ECO that routes in sessions of its own
+===============================================================================================
+
+Release 1.0 left the top with four classes of miss that lie in the flow, not the RTL
+(release-1.0): the scan entry latches clocked straight from their root gates over up to 243 um
+of wire, the worst setup path made by hold buffers strung along a long input wire, 417 router
+markers after the ECO, and the core tree's late right half with its nets on M4 to M7. This
+trial (branches trial-closure-4 and trial-closure-4b, merged as e16433c) took top-20's placement
+of 712d63e and ran the tree stage and everything after it into trial folders. Figures are at SS
+in ps from the stages' reports unless named otherwise.
+
+Changes
+-------
+
+- Tree nets on M6 and M7 (trial-clock-m6, 3592303). With them the tree stage's balance on a
+  global route agreed with the global route stage within 6 ps in top-20.
+- Entry latch branches (``cts.tcl``, ENTRY LATCH BRANCHES). Each root gate drives its seven
+  entry latches through BUFx12f repeaters to the latches' centre and a leaf there, with pads
+  from the linear model, and the balance pads each branch on measured arrivals up to its
+  partition's registers (the pin arrival plus the partition's insertion).
+- The ECO's detailed route runs in sessions of its own (``eco.tcl``, ROUTE IN SESSIONS OF ITS
+  OWN). The router reads the design once a session. In top-20 its first call stopped on
+  DRT-1231, and the calls after it in the same session checked against its unfinished copy:
+  281 of the 284 shorts they reported are not in the saved database, whose only real short is
+  the one that sign-off's routing and LVS checks found in release-1.0.
+- New hold buffers go beside their loads (``eco.tcl``, HOLD BUFFERS AT THEIR LOADS). Repair
+  times a net that it changes with no wire at all (EST-0027), so it took the five BUFx2 along
+  the input wire of ``local_req_wdata[85]`` for free. Each new hold buffer with one load, or a
+  chain of them, is moved beside the first cell after it ahead of legalization.
+
+Two other fixes failed and are not kept. Placement estimates for the nets that repair changes
+(``estimate_parasitics -placement`` ahead of the SPEF) stopped setup repair with GRT-0703 while
+the incremental global route was active, and with the incremental route started after repair,
+setup repair aborted in the resizer's journal (``dbDatabase::commitEco``, signal 6). The same
+abort then came back without the estimates, three more times: with the stock moves, without
+buffer removal and buffering, and with only Vt swap, sizing and pin swap. It always came in the
+first pass, on the routed top of this trial only (top-20 and the M6/M7 trial repaired setup
+without it), and its cause was not found. Setup repair is therefore left out of the top's ECO
+(trial-closure-4b), which repairs slew and hold only.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-20 (712d63e, release 1.0)
+     - top-21 (closure-4b)
+   * - core registers at global route, 1st pct to max
+     - 780.1 to 877.8
+     - 720.2 to 778.9
+   * - entry latches against their partition's registers (tree stage)
+     - about 245 early
+     - -8.2 to +21.9
+   * - global route: setup WNS / TNS, hold SS / FF
+     - -166.1 / -34,130.5, -82.4 / -92.3
+     - -141.6 / -17,670.3, -33.7 / -46.1
+   * - routed and extracted: setup WNS / TNS
+     - -195.3 / -63,214.3
+     - -157.0 / -35,555.9
+   * - routed: hold SS / FF
+     - -114.9 / -104.2
+     - -88.7 / -78.5
+   * - detailed route
+     - 0 violations, 2,122 s
+     - 0 violations, 1,933 s
+   * - ECO: cells added, hold buffers
+     - 3,718, 2,487
+     - 1,952, 1,798 (1,792 moved to their loads)
+   * - ECO route
+     - 417 markers left after 4,627 s in one session
+     - DRT-1231 in the first session (535 s), 0 violations in the second
+   * - after the ECO: setup WNS / TNS
+     - -332.7 / -18,622.6
+     - -152.3 / -40,216.0
+   * - after the ECO: hold SS / FF
+     - -3.7 / -18.9
+     - -3.7 / +1.3
+   * - slew misses after the ECO (flow's count)
+     - not recorded
+     - 228
+
+Sign-off groups on the final top of closure-4b are below.
+
+Not done
+--------
+
+The trial's top was not judged by a full ``signoff run``, and its hand-off was not made.
+Setup TNS is worse than top-20's since setup repair is left out. The setup classes that need
+RTL (the XQ buses into u_bank3, u_bank7 and u_bank4, XR's rdata from u_bank4, the link FIFO's
+read pointer into the remote port, the local port's inputs) are untouched.
