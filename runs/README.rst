@@ -514,3 +514,12 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - 1
      - 10,942
+   * - `top-21-closure-4 <top-21-closure-4.rst>`_
+     - ceiba_spm
+     - final (trial build, sign-off groups with ``--only``)
+     - -152.9
+     - -40,440
+     - -31.2
+     - 0
+     - 0
+     - n/a

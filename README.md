@@ -36,9 +36,20 @@ the top of top-14 missed setup by 241.6 ps at global route on every path that
 crosses the spine. The slice bench passes all its runs, and mutants and
 coverage pass at both levels.
 
-Closure goes on after the release on trial branches (runs/top-21): clock
-branches for the entry latches, tree nets on M6 and M7, the ECO's detailed
-route in sessions of its own, and hold buffers beside their loads.
+After the release, closure went on in top-21, which is merged. Its changes are
+clock branches for the entry latches, tree nets on M6 and M7, the ECO's
+detailed route in sessions of its own, and new hold buffers beside their
+loads. Setup repair is left out of the top's ECO, because it aborted in the
+resizer on that top. Its final top reads the following in sign-off's groups
+(`--only`, not a full run):
+
+- setup -152.9 ps at SS on 1,117 endpoints (against -333.3 ps in release 1.0);
+- hold met in func, -31.2 ps at SS in shift and capture;
+- LVS clean;
+- flat timing -163.8 ps setup and -3.7 ps hold.
+
+It is not signed off, and it is not released. Figures in the table below are
+release 1.0's unless a row names top-21.
 
 ## Targets and results
 
