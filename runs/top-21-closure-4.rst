@@ -81,7 +81,39 @@ Results
      - not recorded
      - 228
 
-Sign-off groups on the final top of closure-4b are below.
+Sign-off groups on the final top of closure-4b (``signoff run --only
+parasitics,corners,slack,electrical,clocks,routing,lvs`` on the trial build, with the pending
+rows of release 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - release 1.0
+     - top-21
+   * - slack, setup at SS
+     - -333.3 on 575 endpoints
+     - -152.9 on 1,117 endpoints (TNS -40.44 ns), worst ``local_req_be[12]`` into
+       ``u_local_port.req_be[12]``; output budget of ``local_req_ready`` -15.9
+   * - slack, hold
+     - -18.9 at FF (func, shift, capture)
+     - func met at every corner; shift and capture -31.2 at SS (45 endpoints, local port
+       inputs into ``in_skid``), -8.8 at TT, -4.8 at FF (``scan_in[2]`` into
+       ``scan_entry_0_2``)
+   * - electrical, slew at SS
+     - 319 pins, worst the entry latches of u_bank4 (682.7)
+     - 166 pins, worst the scan enable at the clock gates of the link unit's receive FIFO
+       (``u_icg_copy37/SE``, 447.0)
+   * - lvs
+     - one short
+     - clean (fails only on the pending row, which asks to be removed)
+   * - parasitics, corners
+     - PASS
+     - PASS
+
+Flat timing on the same top (``make flat-timing`` in the trial worktree): func setup -163.8 at
+SS on 1,183 endpoints (TNS -42,899.0), hold -2.7 at SS and -3.6 at FF in func and -3.7 at SS in
+capture, each on one endpoint; shift passes. Release 1.0 read -371.7 and -18.9.
 
 Not done
 --------
