@@ -115,6 +115,16 @@ Flat timing on the same top (``make flat-timing`` in the trial worktree): func s
 SS on 1,183 endpoints (TNS -42,899.0), hold -2.7 at SS and -3.6 at FF in func and -3.7 at SS in
 capture, each on one endpoint; shift passes. Release 1.0 read -371.7 and -18.9.
 
+Rebuild by make
+---------------
+
+After the merge (e16433c and the tidied ECO, b6a3a20), ``make top-views`` on the main build
+folder, with top-21's stages up to the routed database copied in, ran the partition's ECO again
+under the changed common script (byte-identical ``eco.odb``, so nothing after it ran) and the
+top's ECO, fill, GDS and views. The top's ``eco.odb`` and ``final.odb`` are byte-identical to
+the trial's, and its ECO report reads the same figures. ``runs/ceiba_spm.png`` is that final
+top, written by ``make top-picture``.
+
 Not done
 --------
 
