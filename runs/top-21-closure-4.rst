@@ -104,6 +104,11 @@ rows of release 1.0):
      - 319 pins, worst the entry latches of u_bank4 (682.7)
      - 166 pins, worst the scan enable at the clock gates of the link unit's receive FIFO
        (``u_icg_copy37/SE``, 447.0)
+   * - clocks
+     - port skew 252.6 at SS (70 registers over), clock slew 625.7 at TT (56 pins)
+     - 38 of 39 items pass; port skew 58.9 at SS (7 registers over 50), ``scan_entry_2_0``
+       at 837.7 against a mean of 778.8, the entry branch of u_bank2 one pad (about 32) past
+       a gap of 10.3; clock slew passes
    * - lvs
      - one short
      - clean (fails only on the pending row, which asks to be removed)
