@@ -45,6 +45,8 @@ resizer on that top. Its final top reads the following in sign-off's groups
 
 - setup -152.9 ps at SS on 1,117 endpoints (against -333.3 ps in release 1.0);
 - hold met in func, -31.2 ps at SS in shift and capture;
+- clocks: clock slew met, port skew 58.9 ps at SS (limit 50 ps) at one partition's
+  entry latches;
 - LVS clean;
 - flat timing -163.8 ps setup and -3.7 ps hold.
 
