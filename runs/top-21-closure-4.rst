@@ -109,9 +109,10 @@ rows of release 1.0):
      - 38 of 39 items pass; port skew 58.9 at SS (7 registers over 50), ``scan_entry_2_0``
        at 837.7 against a mean of 778.8, the entry branch of u_bank2 one pad (about 32) past
        a gap of 10.3; clock slew passes
-   * - lvs
+   * - routing, lvs
      - one short
-     - clean (fails only on the pending row, which asks to be removed)
+     - clean (each fails only on its pending row of release 1.0, which asks to be removed;
+       both rows are removed)
    * - parasitics, corners
      - PASS
      - PASS

@@ -47,7 +47,7 @@ resizer on that top. Its final top reads the following in sign-off's groups
 - hold met in func, -31.2 ps at SS in shift and capture;
 - clocks: clock slew met, port skew 58.9 ps at SS (limit 50 ps) at one partition's
   entry latches;
-- LVS clean;
+- routing and LVS clean;
 - flat timing -163.8 ps setup and -3.7 ps hold.
 
 It is not signed off, and it is not released. Figures in the table below are
