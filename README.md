@@ -82,7 +82,7 @@ databases use estimated wires and are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels; three survivors listed in `signoff/pending`, each with its reason | release-1.0 |
 | Line and branch coverage | 90% | top 100% of lines (1,096) and 99.5% of branches (429 of 431) | release-1.0 (top sign-off) |
 | Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 | bank-13, top-20 |
-| Router violations | 0 | partition 0; top: one short at the west die edge in sign-off's routing check (the ECO's 417 router markers of top-20 were checked against a stale copy of the wires) | release-1.0, top-20 |
+| Router violations | 0 | partition 0; top in release 1.0: one short at the west die edge (the ECO's 417 router markers of top-20 were checked against a stale copy of the wires); top-21: 0 after its ECO, sign-off's routing and LVS clean | release-1.0, top-21 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
