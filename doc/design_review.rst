@@ -659,8 +659,8 @@ stale figures.
      - None in the RTL. The bank, like the home agent, compares epochs by
        serial-number distance. The specification now states the order, and
        replaces the count of ten live epochs, which a replaced ``FLUSH``
-       breaks, with a span bound from the completion bound and the AHB
-       handshake rate (below 35 epochs).
+       breaks, with a span that the home agent bounds by holding ``E``
+       (specification, *Epoch span*).
      - ``+test=flush_mixed,epoch_wrap``. Fences bring ``E`` to 255, two
        partial writes of epoch 255 enter bank 2 from the local port or bank 0
        from the remote port, and a fence of the same port takes 255. Three

@@ -406,7 +406,9 @@ port may be written back before the fence completes. ``FLUSH`` is the same
 operation started from AHB, without a response port. Both complete under any
 traffic in which both ports keep taking their responses, within the bound
 given in the Ceiba-SPM specification (section *Completion bound*). A port whose responses are held can hold back a
-write that the fence waits for.
+write that the fence waits for. While a write, a fence or a ``FLUSH`` of an
+epoch 64 or more behind ``E`` is live, ``E`` does not advance: a fence waits at
+its port, and a ``FLUSH`` write sets ``FLUSH[0]`` and takes its epoch later.
 
 A write-back that has started takes the SRAM ahead of reads once reads have
 kept it waiting for 4 cycles, counted as for a read stream under *Local
@@ -418,7 +420,7 @@ leaves the entry with the older of the two epochs.
 
 Epochs are 8 bits and wrap. They are ordered as serial numbers: epoch ``a`` is
 older than or equal to ``b`` when ``(b - a) mod 256`` is below 128. The slice
-keeps every live epoch far inside that range, so a fence taken at ``E`` = 255
+keeps every live epoch less than 68 behind ``E``, so a fence taken at ``E`` = 255
 waits for writes of epoch 255 held beside writes of epoch 0.
 
 Write-back of an entry starts when all its bytes are valid, when its slot is

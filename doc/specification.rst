@@ -693,12 +693,14 @@ Fences
    ports in one cycle share one ``e``, and a write that passes XQ in that
    cycle carries ``e`` too, so the fence covers it. A fifth fence on a port
    waits at LI or at the remote port. Fence completions go to XR with status
-   ``OKAY``, in order per port.
+   ``OKAY``, in order per port. No fence is taken while the epoch span is at
+   its limit (see *Epoch span*).
 
 ``FLUSH``
    A write of 1 to ``FLUSH[0]`` reaches the core by handshake, takes
    ``e = E``, advances ``E`` and sets the status bit, with ``e`` in
-   ``FLUSH[15:8]``. A ``FLUSH`` started while one is outstanding takes the new
+   ``FLUSH[15:8]``. While the epoch span is at its limit (see *Epoch span*)
+   the write sets the bit at once and takes its epoch later. A ``FLUSH`` started while one is outstanding takes the new
    epoch, so that the bit also covers the writes between the two. Fences of
    both ports and a ``FLUSH`` in one cycle share one epoch. The bit clears
    under the same rule as a fence.
@@ -706,20 +708,28 @@ Fences
 Epoch span
    Every comparison of epochs, in the home agent and in the banks, is by
    serial-number distance, and is exact only while every live epoch (held by
-   a write in the slice, outstanding, or ``E``) lies less than 128 behind
-   ``E``. Counting outstanding epochs does not show this, because an entry can
-   outlive the ``FLUSH`` epoch that covered it when a newer ``FLUSH`` replaces
-   it. The span follows instead from the completion bound. A write of epoch
-   ``x`` is stamped with ``E``, and ``E`` moves past ``x`` only when a fence or
-   ``FLUSH`` takes ``x`` or later, which covers the write. That fence or
-   ``FLUSH``, or the ``FLUSH`` that replaces it, completes only once the write
-   is in the SRAM, within the completion bound of 410 cycles. In that time
-   ``E`` advances at most once for each fence (no more than four per port
-   can wait, and none with an epoch of ``x`` or later can complete) and once
-   for each ``FLUSH`` write. A ``FLUSH`` write is an AHB access to a core
-   register, a four-phase handshake through two synchronizers into
-   ``clk_ahb``, so it takes at least 16 core cycles, and at most 26 fit in
-   410 cycles. The span is therefore below 8 + 26 + 1 = 35 epochs.
+   a write in the slice, by a queued fence or by an outstanding ``FLUSH``)
+   lies less than 128 behind ``E``. Neither the number of fences nor the
+   completion bound limits this, because a port may hold its responses for as
+   long as it likes while ``FLUSH`` is written again and again. The home agent
+   therefore bounds the span itself. Each cycle it registers a flag that is
+   set when any of these terms is ``SPAN_LIMIT`` (64) or more behind ``E``:
+
+   - each bank's distance from *Bank epoch*, which covers the valid reports
+     and the six bus epochs, two cycles late;
+   - the head of each busy fence queue, which is the queue's oldest entry,
+     done or not;
+   - the ``FLUSH`` epoch while ``FLUSH`` is outstanding.
+
+   While the flag is set ``E`` does not advance. Both ports' fence ready
+   signals are low, so a fence waits at LI or at the remote port, and a
+   ``FLUSH`` write is kept as a request that takes its epoch once the flag
+   clears. ``FLUSH[0]`` reads 1 from the write on. The bank distances are
+   three cycles old when the flag acts, and ``E`` advances at most once per
+   cycle, so ``E`` is never more than 67 ahead of a live epoch. A port that
+   holds its responses or its fence completions can thus hold back the other
+   port's fences and every ``FLUSH`` start, as it can already hold back a
+   write that they wait for.
 
 Bus epochs
    XQ drives each port's ``P_req_epoch`` every cycle, with the write's epoch

@@ -118,8 +118,24 @@ module spm_ahb_slave
 
   // TRANSFER CONTROL
   // hreadyout is held low while the synchronized reset is low. The reset synchronizer keeps
-  // the slave in reset for two cycles after the pin rises, and a transfer started then must wait.
+  // the slave in reset for two edges after the pin rises, and an address phase taken then is lost.
   logic [11:0] data_addr;
+
+  // A write acts on its data two edges into the data phase, when a reset that fell during the
+  // address phase has reached the slave. Bus data sampled after the master was reset is then
+  // never used.
+  logic [1:0] data_edges;
+  logic       data_settled;
+
+  assign data_settled = data_edges == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == S_IDLE) begin
+      data_edges <= '0;
+    end else if (!data_settled) begin
+      data_edges <= data_edges + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,7 +196,7 @@ module spm_ahb_slave
             if (core_down) begin
               state     <= S_ERROR;
               ahb_hresp <= 1'b1;
-            end else if (!cack_ahb) begin
+            end else if (!cack_ahb && data_settled) begin
               creq <= 1'b1;
             end
           end else if (cack_ahb) begin
@@ -213,7 +229,7 @@ module spm_ahb_slave
 
   spm_clock_gate u_creq_gate (
     .clk         (clk),
-    .enable      ((state == S_CORE && !creq) || !rst_n),
+    .enable      ((state == S_CORE && data_edges == 2'd0) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (creq_clk)
   );
@@ -224,7 +240,7 @@ module spm_ahb_slave
 
   // SHADOW LOAD HANDSHAKE
   // Masters change only while give is low, so the core can sample them while it sees give high.
-  assign update     = state == S_SHADOW && !give;
+  assign update     = state == S_SHADOW && !give && data_settled;
   assign give_start = pull_ahb && !give && !update;
 
   always_ff @(posedge clk) begin

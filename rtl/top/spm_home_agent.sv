@@ -55,6 +55,7 @@ module spm_home_agent
   localparam int SLOT_BITS   = $clog2(FENCES_PER_PORT);
   localparam int COUNT_BITS  = $clog2(FENCES_PER_PORT + 1);
   localparam int BUS_HISTORY = 3;                                  // this cycle and the two before
+  localparam int SPAN_LIMIT  = 64;
 
   localparam logic [11:0] REG_EPOCH             = 12'h050;
   localparam logic [11:0] REG_FLUSH             = 12'h054;
@@ -66,7 +67,8 @@ module spm_home_agent
   localparam logic [11:0] REG_ECC_POISON_LINE   = 12'h06C;
   localparam logic [11:0] REG_ECC_INJECT        = 12'h070;
 
-  // Serial-number order: at most ten epochs are live, far inside half the range.
+  // Serial-number order, exact while every live epoch is less than 128 behind E. The span
+  // limit below keeps them under SPAN_LIMIT + 4.
   function automatic logic epoch_after(input logic [EPOCH_BITS-1:0] a, input logic [EPOCH_BITS-1:0] b);
     logic [EPOCH_BITS-1:0] distance;
     distance = a - b;
@@ -211,9 +213,11 @@ module spm_home_agent
   assign fence_tag   = {remote_fence_tag, local_fence_tag};
   assign fdone_ready = {remote_fdone_ready, local_fdone_ready};
 
+  logic span_far_q;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      fence_ready[p] = queue_count[p] != COUNT_BITS'(FENCES_PER_PORT);
+      fence_ready[p] = (queue_count[p] != COUNT_BITS'(FENCES_PER_PORT)) & ~span_far_q;
       fence_take[p]  = fence_valid[p] & fence_ready[p];
       fdone_take[p]  = fence_done[p] & fdone_ready[p];
       queue_busy[p]  = queue_count[p] != '0;
@@ -267,8 +271,20 @@ module spm_home_agent
   assign remote_fdone_tag   = head_tag[1];
 
   // FLUSH
+  logic                  flush_request;             // written, waiting for the span
+  logic                  flush_go;
   logic                  flush_pending;
   logic [EPOCH_BITS-1:0] flush_epoch;
+
+  assign flush_go = (flush_start | flush_request) & ~span_far_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_request <= 1'b0;
+    end else begin
+      flush_request <= (flush_start | flush_request) & span_far_q;
+    end
+  end
 
   // A FLUSH started while one is outstanding takes the new epoch, which
   // covers every write that the older one waited for.
@@ -276,7 +292,7 @@ module spm_home_agent
     if (!rst_n) begin
       flush_pending <= 1'b0;
       flush_epoch   <= '0;
-    end else if (flush_start) begin
+    end else if (flush_go) begin
       flush_pending <= 1'b1;
       flush_epoch   <= epoch;
     end else if (flush_pending && all_passed(flush_epoch)) begin
@@ -289,12 +305,12 @@ module spm_home_agent
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= '0;
-    end else if ((fence_take != '0) || flush_start) begin
+    end else if ((fence_take != '0) || flush_go) begin
       epoch <= epoch + 1'b1;
     end
   end
 
-  assign fence_pending = (queue_busy != '0) | flush_pending;
+  assign fence_pending = (queue_busy != '0) | flush_pending | flush_request;
 
   // DRAIN EPOCH
   logic                  oldest_valid;
@@ -383,6 +399,31 @@ module spm_home_agent
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_view[b] = view_epoch_q - bank_age_q[b];
+    end
+  end
+
+  // EPOCH SPAN
+  // E stops while a live epoch is SPAN_LIMIT or more behind it: fences wait at the ports and a
+  // FLUSH write waits as a request. A queue's head is its oldest fence, done or not. The bank
+  // ages lag E by two cycles and the flag by one more, so E runs at most SPAN_LIMIT + 3 ahead
+  // of any live epoch.
+  logic span_far;
+
+  always_comb begin
+    span_far = flush_pending && (EPOCH_BITS'(epoch - flush_epoch) >= EPOCH_BITS'(SPAN_LIMIT));
+    for (int p = 0; p < PORTS; p++) begin
+      span_far = span_far | (queue_busy[p] && (EPOCH_BITS'(epoch - head_epoch[p]) >= EPOCH_BITS'(SPAN_LIMIT)));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      span_far = span_far | (bank_age_q[b] >= EPOCH_BITS'(SPAN_LIMIT));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      span_far_q <= 1'b0;
+    end else begin
+      span_far_q <= span_far;
     end
   end
 
@@ -486,7 +527,7 @@ module spm_home_agent
     read_known = 1'b1;
     case (request_addr)
       REG_EPOCH:             read_value = 32'(epoch);
-      REG_FLUSH:             read_value = {16'b0, flush_epoch, 7'b0, flush_pending};
+      REG_FLUSH:             read_value = {16'b0, flush_epoch, 7'b0, flush_pending | flush_request};
       REG_BANK_EPOCH_LO:     read_value = {bank_view[3], bank_view[2], bank_view[1], bank_view[0]};
       REG_BANK_EPOCH_HI:     read_value = {bank_view[7], bank_view[6], bank_view[5], bank_view[4]};
       REG_ECC_CORRECTED:     read_value = 32'(corrected_count);

@@ -42,12 +42,16 @@ module spm_reg_bridge (
   assign start = creq_core && armed && !busy && !cack;
   assign stale = creq_core && !armed && !busy && !cack;
 
+  // A reset keeps cack, and the response behind it, until the AHB side has dropped its request,
+  // because the slave may still be taking the response when the reset arrives.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed      <= 1'b0;
       busy       <= 1'b0;
-      cack       <= 1'b0;
       creg_valid <= 1'b0;
+      if (!creq_core) begin
+        cack <= 1'b0;
+      end
     end else begin
       creg_valid <= start;
       if (start) begin
@@ -82,13 +86,13 @@ module spm_reg_bridge (
   // RESPONSE REGISTER
   spm_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      ((busy && creg_done) || stale || !rst_n),
+    .enable      (rst_n && ((busy && creg_done) || stale)),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n || stale) begin
+    if (stale) begin
       cresp_rdata <= '0;
       cresp_error <= 1'b1;
     end else begin
