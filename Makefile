@@ -37,7 +37,7 @@ test:
 test-model:
 	/usr/bin/python3 -m pytest -q tests/test_model.py
 
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 test-function-bank:
 	signoff run signoff/spm_bank.toml --only $(SIGNOFF_FUNCTION)

@@ -80,7 +80,7 @@ databases use estimated wires and are estimates.
 | Partition cells | 31,000 (planned, corrected to the first synthesis) | 31,539 at synthesis (revision 1) | bank-13 |
 | Top cells | 49,000 (planned, corrected to the first synthesis) | 49,864 at synthesis (revision 1) | top-16 |
 | Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels; three survivors listed in `signoff/pending`, each with its reason | release-1.0 |
-| Line and branch coverage | 90% | top 100% of lines (1,096) and 99.5% of branches (429 of 431) | release-1.0 (top sign-off) |
+| Line and branch coverage | 90% | partition 100% of lines (403) and of branches (173), top 100% of lines (1,096) and 99.5% of branches (429 of 431) | release-1.0 (top sign-off), and `make test` at both levels |
 | Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 | bank-13, top-20 |
 | Router violations | 0 | partition 0; top in release 1.0: one short at the west die edge (the ECO's 417 router markers of top-20 were checked against a stale copy of the wires); top-21: 0 after its ECO, sign-off's routing and LVS clean | release-1.0, top-21 |
 
@@ -101,7 +101,7 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through global placement with its floorplan and scan check, and `signoff run --early` at both levels (70 to 95 minutes, most of it the mutants and the partition flow) |
+| `make test` | the CI set: the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through global placement with its floorplan and scan check, and `signoff run --early` at both levels (70 to 95 minutes, most of it the mutants and the partition flow) |
 | `make bench` | `signoff run --only design,bench` on the slice testbench |
 | `make bank-place`, `make top-place` | the flow of one level up to placement, one database per stage under `build/` |
 | `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-eco`, `make bank-final`, `make bank-views` | the partition's clock tree, global and detailed route, the ECO on the routed database, fill and GDS, and its views (LEF, and Liberty, SPEF and mean register clock arrival at slow, fast and typical, one corner per session, the Liberty timed on the extracted SPEF) |
