@@ -162,8 +162,9 @@ Clocks
      - shift and capture
      - one clock in four phases
 
-Every clock has 30 ps of setup and 8 ps of hold uncertainty, and the SDC
-derates cells and wires by 5% early and late. Every crossing between the
+The functional clocks run at their nominal periods, at any phase to each
+other. Every clock has 30 ps of setup and 8 ps of hold uncertainty, and the
+SDC derates cells and wires by 5% early and late. Every crossing between the
 functional clocks passes a two-flop synchronizer or carries data held stable
 while its qualifier crosses, and each crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` at the faster clock's period, with no
@@ -219,12 +220,14 @@ note. In short:
    * - Reset alone
      - At the ports
    * - ``rst_core_n``
-     - ``local_req_ready`` and ``local_rsp_valid`` fall, ``link_up`` falls a
-       few ``clk_link`` cycles later, and AHB accesses to core-owned registers
-       end with ``ERROR``. Responses to requests accepted before the reset are
-       not sent, except that flits already in the transmit FIFO can still
-       leave on the link before ``link_up`` falls. The writes that they
-       acknowledge can be lost with the write-combining buffers.
+     - ``local_req_ready`` and ``local_rsp_valid`` fall, and AHB accesses to
+       core-owned registers end with ``ERROR``. ``link_up`` falls by the fourth
+       rising edge of ``clk_link`` after the third rising edge of ``clk_core``
+       after ``rst_core_n`` falls, and no flit or credit leaves once it has
+       fallen. Responses to requests accepted before the reset are not sent,
+       except that flits already in the transmit FIFO can still leave on the
+       link before ``link_up`` falls. The writes that they acknowledge can be
+       lost with the write-combining buffers.
    * - ``rst_link_n``
      - ``link_up``, ``link_rx_credit`` and ``link_tx_valid`` fall. Local traffic
        and AHB go on. ``link_up`` returns only when both sides of the link unit
@@ -232,14 +235,17 @@ note. In short:
        finished, with its response discarded.
    * - ``rst_ahb_n``
      - ``ahb_hreadyout`` is low from the third rising edge of ``clk_ahb`` after
-       the pin falls to the third rising edge after it rises. The registers
-       return to their reset values (``BASE`` and every window 0), and no
-       local or remote request is admitted until the core shadows have been
-       reloaded. ``link_up`` stays high.
+       the pin falls to the third rising edge after it rises. The AHB registers
+       return to their reset values (``BASE`` and every window 0), and the
+       registers marked core keep their values. No local or remote request is
+       admitted until the core shadows have been reloaded. ``link_up`` stays
+       high.
 
-The AHB interconnect must accept wait states on a transfer that it starts
-while ``ahb_hreadyout`` is low in reset, which differs from the usual AHB-Lite
-rule of a high ``HREADYOUT`` in reset.
+Once in reset, the slave takes no address phase before the third rising edge
+of ``clk_ahb`` after ``rst_ahb_n`` rises, so the AHB interconnect must start no
+transfer to the slice with ``ahb_hready`` high before that edge. A transfer that waits on
+the slice's low ``ahb_hreadyout`` is extended by wait states and done. This
+differs from the usual AHB-Lite rule of a high ``HREADYOUT`` in reset.
 
 Port budgets of the slice
 -------------------------

@@ -44,10 +44,10 @@ Operations and status
      - read data (``rdata``), with status
    * - 1
      - write
-     - write acknowledge, ``rdata`` is zero
+     - write acknowledge
    * - 2
      - fence
-     - fence completion, ``rdata`` is zero; the address and byte enables are ignored
+     - fence completion (the address and byte enables are ignored)
    * - 3
      - reserved
      - status ``ERROR``, no bank access
@@ -69,7 +69,10 @@ Operations and status
      - a read found a double-bit error in a word that it returned from the SRAM; that word's data is undefined
    * - 3
      - ``ERROR``
-     - decode error (``BASE`` mismatch), window miss or missing permission (remote only), reserved op, or a bank request refused; no bank access took place
+     - decode error (``BASE`` mismatch), window miss or missing permission (remote only), or reserved op, with no bank access
+
+``rdata`` is zero in every response except a read answered ``OKAY``,
+``CORRECTED`` or ``UNCORRECTABLE``.
 
 A read returns, for each byte, the newest write to that byte that was
 acknowledged before the read was accepted on the same port, or a write from
@@ -116,6 +119,9 @@ Clocks and resets
      - in, out
      - scan chains; ``N`` and the chain order are in the chain description
 
+The functional clocks run at their nominal periods, at any phase to each
+other.
+
 The SRAMs are disabled in both test modes. In capture (``test_mode`` 1,
 ``scan_en`` 0) every register takes its functional input at the rising edge
 of its scan clock. ``u_bank0`` and ``u_bank7`` run on ``scan_clk0`` with the
@@ -148,10 +154,12 @@ is taken at that edge at the earliest and the link waits for ``link_up``.
        whichever is later. The first request is therefore taken at the fifth
        rising edge of ``clk_core`` after ``rst_core_n`` rises at the earliest. No response is sent for a
        request that was accepted before the reset, except that response flits
-       already in the transmit FIFO may still leave on the link for a few link
-       cycles after the pin falls. The writes that they acknowledge can be
-       lost with the write-combining buffers. The link unit is reset as a
-       whole (``link_up`` falls), and ``link_up`` rises, so that receive
+       already in the transmit FIFO may still leave on the link until
+       ``link_up`` falls. The writes that they acknowledge can be lost with
+       the write-combining buffers. The link unit is reset as a whole.
+       ``link_up`` falls by the fourth rising edge of ``clk_link`` after the
+       third rising edge of ``clk_core`` after ``rst_core_n`` falls, and no
+       flit or credit leaves once it has fallen. It rises, so that receive
        credits are returned, no earlier than ``local_req_ready``. AHB reads
        of core-owned registers return ``ERROR`` while the core is in reset.
    * - ``rst_link_n``
@@ -161,7 +169,8 @@ is taken at that edge at the earliest and the link waits for ``link_up``.
        before it, fences included, has finished in the core, with its response
        discarded. Local traffic continues undisturbed.
    * - ``rst_ahb_n``
-     - The AHB registers return to their reset values. From the reset's
+     - The AHB registers return to their reset values. The registers marked
+       core keep their values. From the reset's
        arrival in the core, no new local or remote request is admitted until
        every core shadow has been reloaded from the reset values. Requests
        already admitted finish under the old settings.
@@ -230,7 +239,10 @@ Local port (east edge, ``clk_core``)
      - status
 
 The request fields must be stable while ``local_req_valid`` is 1 and ready is
-0. The outputs of the local port come from registers, and ``local_req_ready`` is only gated in addition by the synchronized core reset and the register reload hold. With no bank conflict
+0. Valid may fall before the request is accepted. The request is then not
+taken and gets no response. The outputs of the local port come from
+registers, and ``local_req_ready`` is only gated in addition by the
+synchronized core reset and the register reload hold. With no bank conflict
 and ``local_rsp_ready`` held at 1, the port accepts one request in every cycle.
 A read accepted at edge ``k`` into an idle slice is answered with
 ``local_rsp_valid`` from edge ``k+7``, so its response handshake is at edge
@@ -403,10 +415,30 @@ may have four fences outstanding, and a port's fences complete in order. A
 fifth fence on a port waits at the port until one has been answered. Fences of both
 ports in one cycle share one ``e``. A write accepted after a fence on the same
 port may be written back before the fence completes. ``FLUSH`` is the same
-operation started from AHB, without a response port. Both complete under any
-traffic in which both ports keep taking their responses, within the bound
-given in the Ceiba-SPM specification (section *Completion bound*). A port whose responses are held can hold back a
-write that the fence waits for.
+operation started from AHB, without a response port. Both complete within 410
+cycles of the cycle in which they take their epoch, under any traffic in
+which both ports keep taking their responses, outside the cases listed in the
+Ceiba-SPM specification (section *Completion bound*). A port whose responses
+are held can hold back a write that the fence waits for.
+
+A fence that enters its port's request path at edge ``k`` takes its epoch at
+``k+1``, unless a request ahead of it is held in the port or the request
+crossbar, or the port has four fences outstanding. Such a fence is answered as
+follows:
+
+- A local fence accepted at edge ``k``, with ``local_rsp_ready`` held at 1, is
+  answered by edge ``k+443`` (its epoch at ``k+1``, 410 cycles, up to 27 in
+  the response crossbar, and 5 to the handshake).
+- A remote fence admitted at edge ``k`` has its response flit written into the
+  transmit FIFO by edge ``k+475`` (its epoch at ``k+1``, 410 cycles, up to 58
+  in the response crossbar, whose output each remote read response occupies
+  for two cycles, and 6 to the FIFO). While the slice holds a transmit credit
+  in every ``clk_link`` cycle, the flit leaves with ``link_tx_valid`` by the
+  19th rising edge of ``clk_link`` after that write.
+- A remote header flit taken at ``clk_link`` edge ``j`` is admitted by the
+  fifth rising edge of ``clk_core`` after edge ``j+1`` when the receive FIFO is
+  empty, no request waits at the remote port and the transmit FIFO has room
+  for the response.
 
 A write-back that has started takes the SRAM ahead of reads once reads have
 kept it waiting for 4 cycles, counted as for a read stream under *Local
@@ -470,10 +502,13 @@ ignored. Writes to read-only registers are ignored with an ``OKAY`` response, ex
 Only ``haddr[11:0]`` is decoded.
 ``ahb_hreadyout`` is low while the slave is in reset. It falls at the third
 rising edge of ``clk_ahb`` after ``rst_ahb_n`` falls, and rises again at the
-third rising edge after ``rst_ahb_n`` rises. A transfer started in that time is
-extended by wait states. Note that this differs from the usual
-AHB-Lite rule of a high ``HREADYOUT`` during reset, because the slave's reset is
-synchronous and cannot act before the first edge.
+third rising edge after ``rst_ahb_n`` rises. The slave takes no address phase
+in that time, so no transfer may be started to it with ``ahb_hready`` high
+before the third rising edge after ``rst_ahb_n`` rises. A transfer that waits
+on its low ``ahb_hreadyout`` is extended by wait states and done. Note that
+this differs from the usual AHB-Lite rule of a high ``HREADYOUT`` during
+reset, because the slave's reset is synchronous and cannot act before the
+first edge.
 
 .. list-table::
    :header-rows: 1
@@ -512,9 +547,10 @@ are loaded again when the core or the AHB domain leaves reset. A write to a
 shadowed register completes (``hreadyout`` high) once its shadow is loaded, or
 at once while the core is in reset. Registers marked core are owned by the
 core and reached by a handshake, which takes several cycles. A read or
-write of one of them ends with ``ERROR`` while the core is in reset. A write
-that meets the start of a core reset ends with ``ERROR``, and whether it took
-effect is undefined.
+write of one of them ends with ``ERROR`` while the core is in reset. An access
+to a core-owned register that meets either edge of a core reset may end with
+``ERROR`` or complete normally, and a write that ends with ``ERROR`` may or may
+not have taken effect.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +609,7 @@ effect is undefined.
      - ``ECC_CORRECTED``
      - RO, core
      - 0
-     - ``[15:0]`` reads and write-backs that corrected a single error, saturating
+     - ``[15:0]`` reads answered ``CORRECTED`` and write-backs that corrected a single error, saturating
    * - 0x064
      - ``ECC_UNCORRECTABLE``
      - RO, core
@@ -599,6 +635,8 @@ effect is undefined.
      - RO
      - 0
      - ``[0]`` core in reset, ``[1]`` link up, ``[2]`` shadow reload in progress
+
+Bits outside the listed fields read as 0 and ignore writes.
 
 Writing ``ECC_INJECT`` with ``[31]`` set arms it. The next SRAM write of the
 chosen bank then stores the chosen word's check field XORed with the mask,

@@ -798,9 +798,10 @@ Completion bound
 
 A fence or ``FLUSH`` completes within 410 core cycles of the cycle ``s`` in
 which it takes its epoch ``e``, under any traffic in which both ports keep
-taking their responses (*estimate*, from the count below, not measured). The
-bench uses 410 cycles as the bound for a fence and for a ``FLUSH`` under the
-workload and under mixed reads and writes. A bench that polls the ``FLUSH``
+taking their responses, outside the cases listed after the count. 410 is the
+bound that the count below gives, rounded up. The bench uses 410 cycles as
+the bound for a fence and for a ``FLUSH`` under the workload and under mixed
+reads and writes. A bench that polls the ``FLUSH``
 bit over AHB adds its own read handshake to that.
 
 We count the worst case in one bank. Writes of epoch ``e`` or older are on a
@@ -862,8 +863,30 @@ these cases:
   each of its responses within 27 cycles when the port does not stall (see
   *Responses two cycles ahead*), and the count does not include that wait.
 
-A fence's response then reaches ``local_rsp_valid`` through XR and LO, about
-4 cycles when the port is not stalled.
+From its completion flag, a fence's response waits for its XR grant and
+then passes to the port. With ``local_rsp_ready`` held at 1, LO takes a
+response in every cycle, so XR has room in every cycle and grants the
+completion within 27 cycles of its flag (see *Responses two cycles ahead*).
+The response is in XR's buffer 3 cycles after the grant is decided, at
+``local_rsp_valid`` one cycle later, and handshaken at the next edge, 5 in all.
+
+The remote port takes a read response from XR in two cycles, header flit and
+data flit, so XR can lack room there. The completion flags in every cycle
+until it is granted, so every cycle with room grants some source, and each
+of the three phase pointers grants at most 9 other sources first, 27 in all.
+A cycle without room has a response at the head of XR's buffer, which leaves
+in that cycle or, in the first cycle of a read, in the next, and that next
+cycle has room. Each cycle without room therefore has its own departure, and
+at most 31 responses leave before the grant (up to four in XR when the flag
+rises and up to 27 granted since). The grant thus comes within 27 + 31 = 58
+cycles of the flag. The response reaches the head of XR's buffer within 5
+more cycles, behind at most two read responses, and is written into the
+transmit FIFO at the next edge, 6 in all, into space that its admission
+reserved. The link side sees the write through the
+pointer synchronizer and sends the flit at the third or fourth rising edge of
+``clk_link`` after it, behind at most 15 flits reserved ahead of it, one per
+link cycle while it holds a transmit credit. The figures at the ports are
+given in the interface note (section *Fences and FLUSH*).
 
 Link unit and remote port
 -------------------------
@@ -969,7 +992,8 @@ AHB reset
    The slave resets synchronously, so it cannot act before the first edge of
    ``clk_ahb``. ``ahb_hreadyout`` is therefore held low while the synchronized
    reset is low, and rises at the third rising edge of ``clk_ahb`` after
-   ``rst_ahb_n`` rises. A transfer started in that time waits.
+   ``rst_ahb_n`` rises. The slave takes no address phase before that edge,
+   and a transfer that waits on its low ``ahb_hreadyout`` is done after it.
 
 Clocks, resets and modes
 ------------------------
