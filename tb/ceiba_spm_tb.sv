@@ -2626,6 +2626,8 @@ module ceiba_spm_tb;
   task automatic alternation_case(input int bank);
     int line;
     int read_tags [$];
+    logic [31:0] read_values [$];
+    bit reads_sent;
     logic [255:0] data;
     int tag;
     int count;
@@ -2639,13 +2641,33 @@ module ceiba_spm_tb;
     quiesce(2000);
     line_directed[line] = 1;
     count = 0;
+    reads_sent = 0;
     traffic_stop = 0;
     fork
-      for (int i = 0; i < 400 && !traffic_stop; i++) begin
-        while (local_queue.size() >= 2)
-          @(posedge clk_core);
-        submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
-        read_tags.push_back(tag);
+      begin
+        for (int i = 0; i < 400 && !traffic_stop; i++) begin
+          while (local_queue.size() >= 2)
+            @(posedge clk_core);
+          submit(PORT_LOCAL, OP_READ, line_addr(line), '0, '0, 1'b1, 4'b0001, tag);
+          read_tags.push_back(tag);
+        end
+        reads_sent = 1;
+      end
+      // The case can send more reads than the port has tags, and a later
+      // read then reuses the response record of an early one. Each read's
+      // counter is taken as its response arrives to avoid that.
+      begin
+        bit done;
+        done = 1;
+        while (done && (!reads_sent || read_values.size() < read_tags.size())) begin
+          if (read_values.size() < read_tags.size()) begin
+            wait_done(PORT_LOCAL, read_tags[read_values.size()], 3000, done);
+            if (done)
+              read_values.push_back(responses[PORT_LOCAL][read_tags[read_values.size()]].rdata[31:0]);
+          end else begin
+            @(posedge clk_core);
+          end
+        end
       end
       begin
         repeat (20) @(posedge clk_core);
@@ -2672,9 +2694,9 @@ module ceiba_spm_tb;
 
     previous = 0;
     largest_step = 0;
-    foreach (read_tags[i]) begin
+    foreach (read_values[i]) begin
       int value;
-      value = responses[PORT_LOCAL][read_tags[i]].rdata[31:0];
+      value = read_values[i];
       if (value < previous)
         fail($sformatf("bank %0d: local read %0d sees remote write %0d after write %0d", bank, i, value, previous));
       if (value - previous > largest_step)
