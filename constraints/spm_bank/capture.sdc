@@ -7,5 +7,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # MODE
 # Test mode selects the scan clock at the top and disables the SRAMs.
 set_case_analysis 1 [get_ports test_mode]
-# Capture: scan flops take D and clock gates follow their functional enables.
+# Capture: every scan flop takes D, and the clock gates follow their functional enables, so
+# every register is clocked.
 set_case_analysis 0 [get_ports scan_en]
