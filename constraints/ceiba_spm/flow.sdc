@@ -1,11 +1,14 @@
 source constraints/ceiba_spm/func.sdc
-source constraints/ceiba_spm/shift.sdc
 
-# The flow times both modes in one session, with test_mode and scan_en free.
-# Held at 1, the test enable of the kit's clock gate passes no clock edge in
-# the timer, and shift paths would get no hold repair.
+# The flow times both modes in one session, with test_mode and scan_en free, so
+# that shift paths get hold repair. The case values of func.sdc are taken back
+# before shift.sdc measures the scan clocks, and those that shift.sdc puts on
+# the clock muxes and scan flops after it.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+source constraints/ceiba_spm/shift.sdc
+unset_case_analysis $clock_selects
+unset_case_analysis $scan_enables
 
 # Functional and scan clocks meet only at the clock muxes of the clock root.
 set_clock_groups -logically_exclusive \

@@ -11,10 +11,36 @@ create_clock -name scan_clk3 -period 10000 -waveform {7500 12500} [get_ports sca
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# MODE
+# test_mode and scan_en also drive the clock gates' test enables, and the kit's ICG passes no
+# rising edge in OpenSTA while that pin is held at 1. Both ports are left free, and the case
+# values go on the clock muxes and the scan flops instead, so that every register, the
+# partitions included, is clocked on its phase.
+
+# Clock mux inputs on test_mode, through its buffers, without the root gates and partitions
+set clock_selects {}
+set test_nets [get_nets test_mode]
+while {[llength $test_nets]} {
+  set next_nets {}
+  foreach pin [get_pins -of_objects $test_nets -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set type [get_property $cell ref_name]
+    if {[string match BUF* $type]} {
+      lappend next_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } elseif {![string match ICG* $type] && $type ne "spm_bank"} {
+      lappend clock_selects $pin
+    }
+  }
+  set test_nets $next_nets
+}
 # Every clock mux in the clock root selects its scan clock.
-set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan multiplexer selects its scan input.
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 $clock_selects
+
+# Scan flop SE pins, none yet in the synthesized netlist
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+# Shift: every scan flop takes SI. OpenSTA keeps the D and SI checks of a scan flop whatever
+# SE holds, so both test modes time both.
+set_case_analysis 1 $scan_enables
 
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -50,19 +76,12 @@ while {[llength $chain_clocks] < [llength [get_ports scan_in*]]} {
   lappend chain_clocks scan_clk0
 }
 
-# Partitions 1 to 6 reach the top only at their scan entry latches, behind
-# the root gates, whose test enable is test_mode. While that is held at 1 the
-# kit's clock gate passes only falling edges in OpenSTA, so scan_clk1 to
-# scan_clk3 are measured with test_mode free. In the test modes the timer
-# then sees no rising edge at the latches or partitions, so their entry paths
-# are timed in the flow alone.
-set outside_of [dict create scan_clk0 [at_mean_arrival scan_clk0]]
-unset_case_analysis [get_ports test_mode]
-foreach phase {scan_clk1 scan_clk2 scan_clk3} {
+# Partitions 1 to 6 reach the top only at their scan entry latches, so their
+# phases count from the latches' clock arrival.
+set outside_of [dict create]
+foreach phase {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
   dict set outside_of $phase [at_mean_arrival $phase]
 }
-# Test modes again, as above.
-set_case_analysis 1 [get_ports test_mode]
 
 set index 0
 foreach phase $chain_clocks {
@@ -79,3 +98,10 @@ foreach phase $chain_clocks {
 # synchronizers run on scan_clk0. The bound is one scan period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n rst_ahb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n rst_ahb_n}]
+
+# TEST CONTROLS
+# test_mode and scan_en change only while the scan clocks are stopped, so
+# they are bounded to one scan period, like the resets, and have no hold
+# check. They reach the clock gates' test enables and the partitions' pins.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+set_false_path -hold -from [get_ports {test_mode scan_en}]
