@@ -108,12 +108,12 @@
       "+test=fence",
       "+test=ecc,inject_stream,poison_idle,wcb_full_poison",
       "+test=errors,backpressure,stalled_errors,merged_sources",
-      "+test=reset_core",
-      "+test=reset_link,reset_ahb",
+      "+test=reset_core,core_reset_response",
+      "+test=reset_link,reset_ahb,ahb_reset_core_write",
       "+test=model_cases,pipeline_cases",
       "+test=random +seed=2",
       "+test=stopped_bank,xr_rotation,read_write_mix,partial_stream,line_write_stream",
-      "+test=flush_mixed,epoch_wrap,fourth_entry_oldest,start_patience_rmw"
+      "+test=flush_mixed,epoch_wrap,fourth_entry_oldest,start_patience_rmw,flush_held_writes"
     ]
   },
   "spec": "doc/specification.rst",

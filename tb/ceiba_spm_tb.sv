@@ -1278,6 +1278,7 @@ module ceiba_spm_tb;
     $display("NOTE %0.3f ns: rst_core_n falls", $realtime);
     rst_core_n = 1'b0;
     core_reset_time = $realtime;
+    core_reset_low = 1;
     repeat (4) @(posedge clk_core);
     lose_port(PORT_LOCAL);
     lose_buffers();
@@ -1292,6 +1293,7 @@ module ceiba_spm_tb;
     end
     @(negedge clk_core);
     rst_core_n = 1'b1;
+    core_reset_low = 0;
     core_reset_end = $realtime;
   endtask
 
@@ -4472,7 +4474,7 @@ module ceiba_spm_tb;
         current_test != "read_after_writes" && current_test != "read_near_full_wcb" &&
         current_test != "xr_rotation" && current_test != "read_write_mix" &&
         current_test != "fourth_entry_oldest" && current_test != "start_patience_rmw" &&
-        !review_test(current_test)) begin
+        !review_test(current_test) && !held_test(current_test)) begin
       fail($sformatf("unknown test %s", current_test));
       test_running = 0;
     end
@@ -4647,6 +4649,7 @@ module ceiba_spm_tb;
   end
 
   `include "spm_tb_review_cases.svh"
+  `include "spm_tb_held_cases.svh"
 
   initial begin
     model_init();

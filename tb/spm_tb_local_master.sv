@@ -43,12 +43,13 @@ module spm_tb_local_master (
   end
 
   // SAMPLE
+  // A core reset may withdraw a response that waits for local_rsp_ready.
   always @(posedge clk) begin
     if (checks_on) begin
-      if (stalled && !(local_rsp_valid === 1'b1))
+      if (stalled && !core_reset_low && !(local_rsp_valid === 1'b1))
         fail("local_rsp_valid fell before the response was taken");
-      else if (stalled && (local_rsp_op !== stalled_op || local_rsp_rdata !== stalled_rdata ||
-                           local_rsp_tag !== stalled_tag || local_rsp_status !== stalled_status))
+      else if (stalled && !core_reset_low && (local_rsp_op !== stalled_op || local_rsp_rdata !== stalled_rdata ||
+                                              local_rsp_tag !== stalled_tag || local_rsp_status !== stalled_status))
         fail($sformatf("local response tag %0d changed while local_rsp_ready was low", stalled_tag));
       if (local_req_ready === 1'bx || local_rsp_valid === 1'bx)
         fail("local_req_ready or local_rsp_valid is unknown");

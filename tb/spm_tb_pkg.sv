@@ -47,6 +47,7 @@ package spm_tb_pkg;
   bit checks_on        = 0;
   bit trace            = 0;   // print every request and response
   realtime core_reset_time = -1.0;   // latest fall of rst_core_n
+  bit      core_reset_low = 0;       // rst_core_n held low in a run
 
   // THROUGHPUT COUNTERS
   bit     measuring = 0;
