@@ -8,7 +8,7 @@ BENCH_RTL    = $(shell $(call BENCH_JSON," ".join(d["files"])))
 BENCH_TB     = $(shell $(call BENCH_JSON," ".join(d["bench"]["files"])))
 BENCH_INC    = $(shell $(call BENCH_JSON," ".join(d["bench"]["inc"])))
 
-.PHONY: bench bench-build xcheck
+.PHONY: bench bench-build xcheck crossing-check
 
 # The bench takes its design and bench files from the design description,
 # so that it builds exactly what sign-off builds.
@@ -45,3 +45,22 @@ xcheck:
 	timeout 300 vvp -n $(XCHECK_DIR)/xcheck.vvp $(XCHECK_ARGS) > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	  status=$$?; grep XCHECK $(XCHECK_DIR)/xcheck.log; \
 	  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log && ! grep -q "XCHECK FAIL" $(XCHECK_DIR)/xcheck.log
+
+# REGISTER CROSSING CHECK
+# The bench again, with a check bound to the register bridge that its
+# response holds while the AHB side can still sample it. Sign-off's bench may
+# not reach inside the design, so this build stays outside it.
+CROSSING_DIR := $(BENCH_DIR)/crossing
+CROSSING_TB  := tb/spm_tb_crossing_check.sv
+
+$(CROSSING_DIR)/obj/Vceiba_spm_tb: $(BENCH_DESIGN) $(BENCH_RTL) $(BENCH_TB) $(CROSSING_TB) $(wildcard tb/*.svh)
+	@test -f $(BENCH_CELLS) || { echo "crossing-check: kit cell models not found under FLOW_HOME"; exit 1; }
+	mkdir -p $(CROSSING_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module ceiba_spm_tb -Mdir $(CROSSING_DIR)/obj $(addprefix -I,$(BENCH_INC)) \
+	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) $(CROSSING_TB)
+
+crossing-check: $(CROSSING_DIR)/obj/Vceiba_spm_tb
+	$< +test=reset_core,core_reset_response +period_ns=1.0 > $(CROSSING_DIR)/run.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|SUMMARY|BENCH)" $(CROSSING_DIR)/run.log | head -20; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(CROSSING_DIR)/run.log && ! grep -q "^BENCH FAIL" $(CROSSING_DIR)/run.log
