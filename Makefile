@@ -20,9 +20,9 @@ include flow/flat/flat.mk
 
 # TEST (CI)
 # The reference model's tests, sign-off's function checks at both levels, the
-# bank flow through global placement with its floorplan and scan check, and the
+# register crossing check, the bank flow through global placement with its floorplan and scan check, and the
 # early sign-off of both levels. Every step runs, and a tally closes the run.
-TEST_STEPS := test-model test-function-bank test-function-top bank-place bank-check bank-early top-early-synth
+TEST_STEPS := test-model test-function-bank test-function-top crossing-check bank-place bank-check bank-early top-early-synth
 
 test:
 	@passed=0; failed=0; \

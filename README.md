@@ -101,7 +101,7 @@ and Debian's `rumur` runs the protocol models (`make model`, outside CI).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through global placement with its floorplan and scan check, and `signoff run --early` at both levels (70 to 95 minutes, most of it the mutants and the partition flow) |
+| `make test` | the CI set: the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the register crossing check (`make crossing-check`, the bench with a check bound to the register bridge), the partition's flow through global placement with its floorplan and scan check, and `signoff run --early` at both levels (70 to 95 minutes, most of it the mutants and the partition flow) |
 | `make bench` | `signoff run --only design,bench` on the slice testbench |
 | `make bank-place`, `make top-place` | the flow of one level up to placement, one database per stage under `build/` |
 | `make bank-cts`, `make bank-grt`, `make bank-route`, `make bank-eco`, `make bank-final`, `make bank-views` | the partition's clock tree, global and detailed route, the ECO on the routed database, fill and GDS, and its views (LEF, and Liberty, SPEF and mean register clock arrival at slow, fast and typical, one corner per session, the Liberty timed on the extracted SPEF) |
