@@ -288,8 +288,9 @@ delay is 0.
      - the phase of chain ``i``
      - 2.5 ns
 
-``test_mode`` and ``scan_en`` are held by case analysis in every sign-off
-mode, so they are not timed. The scan ports get 200 ps in functional mode
+In the test modes, ``test_mode`` and ``scan_en`` are bounded to one scan
+period with no hold check, and the case values sit on the clock muxes and
+the scan flops' ``SE`` pins, so that every register stays clocked. The scan ports get 200 ps in functional mode
 although they carry nothing there, because the test pins lie up to 430 um
 from a partition's entry latch.
 
@@ -362,8 +363,9 @@ in each row.
 A tester drives the slice as follows:
 
 - ``test_mode`` is held at 1 for the whole test.
-- ``scan_en`` is 1 while shifting and 0 for capture. It is not timed in either
-  mode, so it must only change while the scan clocks are stopped.
+- ``scan_en`` is 1 while shifting and 0 for capture. It is bounded to one
+  scan period with no hold check, so it must only change while the scan
+  clocks are stopped.
 - Each ``scan_in[i]`` is driven and each ``scan_out[i]`` is strobed against
   the rising edge of chain ``i``'s phase, within the 2.5 ns of each period that
   the SDC leaves outside the slice. The functional ports are driven and
@@ -393,12 +395,9 @@ them in the same run: every chain of the partition and of the top with its
 eight partition netlists returned both patterns after its length, and both
 damaged cases failed.
 
-Note that the sign-off test modes see no rising edge at the entry latches or
-in the partitions on ``scan_clk1`` to ``scan_clk3``, because the root gates take
-``test_mode`` on their test enable. Those paths are timed in the flow alone.
-Hold at the entry latches is still short by 104.6 ps at FF after the top's
-clock tree and repair on revision 1 (top-16). On the routed 1ece357 top it was
-short by 226.5 ps at sign-off in the test modes (top-14).
+The sign-off test modes clock the entry latches and the partitions on
+``scan_clk1`` to ``scan_clk3``, so the entry paths are signed off with the
+rest of shift and capture.
 
 Hand-off views
 --------------

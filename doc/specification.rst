@@ -1184,10 +1184,17 @@ In both test modes the banks run on their phase: ``scan_clk0`` for
 ``u_bank3`` and ``u_bank4``. Each phase thus draws shift current from one
 partition in each row.
 
-Note that the flow's own SDC leaves ``scan_en`` and ``test_mode`` free. The
-kit's ICG with its test enable held at 1 passes no edge in OpenSTA, so a case
-value there would leave the shift paths without hold repair. The sign-off
-modes set both by case analysis.
+Note that the kit's ICG with its test enable held at 1 passes no rising edge
+in OpenSTA, so a case value of 1 on ``scan_en`` or ``test_mode`` would leave
+every register behind a gate unclocked. The flow's own SDC leaves both free.
+The sign-off test modes leave the two ports free as well, and put the case
+values where they select: 1 on every scan flop's ``SE`` pin in shift (0 on
+``scan_en`` in capture), and 1 on the clock muxes' ``test_mode`` inputs in
+both test modes. Every register of both levels is then clocked on its phase
+in shift and capture. OpenSTA keeps a scan flop's ``D`` and ``SI`` checks
+whatever ``SE`` holds, so both test modes time both paths. ``test_mode`` and
+``scan_en`` are bounded to one scan period, like the resets, with no hold
+check.
 
 Scan
 ----
@@ -1262,12 +1269,10 @@ of the phase at the top, so the shift budgets of their ports count from its
 clock arrival. The 56 entry latches add no shift bit, and the partitions'
 ``scan_out`` pins reach their ports directly (scan-02).
 
-Note that the root gates take ``test_mode`` on their test enable, and the
-kit's clock gate passes only falling edges in OpenSTA while that is held at
-1. The shift SDC therefore takes the references of ``scan_clk1`` to
-``scan_clk3`` with ``test_mode`` free. In the sign-off test modes the timer
-sees no rising edge at the entry latches or the partitions, so the entry
-paths are timed in the flow alone, where ``test_mode`` is free.
+The root gates take ``test_mode`` on their test enable, which the test modes
+leave free, so the entry latches and the partitions are clocked on
+``scan_clk1`` to ``scan_clk3`` in sign-off's test modes, and the entry paths
+are timed there.
 
 In functional mode the top declares the ``clk_core`` paths into the
 partitions' ``scan_in`` pins false, because no functional data can pass
