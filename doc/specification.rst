@@ -2067,3 +2067,19 @@ exactly 8 cycles, and the reset exit of the core domain is two cycles longer.
   into SA. This saves 526 flops.
 - The new RTL needs its own floorplan, place and route and sign-off. Its
   synthesis figures are given under *Cells* and *Partition outline*.
+
+Three faults found after release 1.0 were repaired in the top's RTL, each with
+a bench case that failed before the repair (``flush_held_writes``,
+``ahb_reset_core_write`` and ``make crossing-check``):
+
+- The home agent holds ``E`` while a live epoch is 64 or more behind it (see
+  *Epoch span*). ``FLUSH`` written again and again while a port held its
+  responses ran ``E`` 128 past a held write, and ``FLUSH`` completed with the
+  write still in the bank's input queue.
+- The AHB slave acts on a core-register or shadowed write two edges into the
+  data phase. It took ``ahb_hwdata`` at the first edge, before a reset that
+  fell during the address phase could reach it, and raised its request to the
+  core with bus data from after the master's reset.
+- The register bridge keeps ``cack`` and its response through a core reset
+  until the AHB side drops its request. The reset cleared ``cack`` and loaded
+  an ``ERROR`` response while the slave could still sample the old one.
