@@ -170,7 +170,9 @@ is taken at that edge at the earliest and the link waits for ``link_up``.
        discarded. Local traffic continues undisturbed.
    * - ``rst_ahb_n``
      - The AHB registers return to their reset values. The registers marked
-       core keep their values. From the reset's
+       core keep their values. A write that the reset meets before its data
+       phase has ended takes no effect or takes the value that the master
+       wrote, never bus data from after the reset began. From the reset's
        arrival in the core, no new local or remote request is admitted until
        every core shadow has been reloaded from the reset values. Requests
        already admitted finish under the old settings.
