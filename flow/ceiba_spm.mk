@@ -21,7 +21,9 @@ TOP_BANK_LIBS := $(BANK_VIEWS)/spm_bank_slow.lib $(BANK_VIEWS)/spm_bank_fast.lib
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) BANK_VIEWS=$(BANK_VIEWS)
-TOP_OPENROAD = set -o pipefail; rm -f $@; mkdir -p $(TOP_LOGS); $(TOP_ENV) openroad -exit -no_init -threads 4
+# The top runs at a fixed thread count, since its results repeat exactly only at one.
+TOP_THREADS := 8
+TOP_OPENROAD = set -o pipefail; rm -f $@; mkdir -p $(TOP_LOGS); $(TOP_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
 
 # Each stage's result depends on a stamp with the checksums of the stage's inputs, and on
 # nothing else, as in the partition. A stamp is rewritten only when its sums change, and under
@@ -142,7 +144,7 @@ $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.odb $(TOP_BANK_LIBS) FORCE
 # step, log name
 # The ECO's router recovery reads the pins of DRT-1231 back from the stage's own standard
 # output, which must therefore be the log file itself and not a pipe into tee.
-top_eco = $(TOP_ENV) ECO_STEP=$(1) openroad -exit -no_init -threads 4 flow/ceiba_spm/eco.tcl \
+top_eco = $(TOP_ENV) ECO_STEP=$(1) openroad -exit -no_init -threads $(TOP_THREADS) flow/ceiba_spm/eco.tcl \
 	  > $(TOP_LOGS)/$(2).log 2>&1 || { tail -20 $(TOP_LOGS)/$(2).log; exit 1; }
 
 # The detailed route is run in up to three sessions of its own (eco.tcl, ROUTE IN SESSIONS OF ITS
@@ -153,7 +155,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	$(call top_eco,repair,eco)
 	cmp -s $(TOP_BUILD)/routed.odb $(TOP_BUILD)/eco.tmp.odb || { \
 	  for attempt in 1 2 3; do \
-	    $(TOP_ENV) ECO_STEP=route ECO_ATTEMPT=$$attempt openroad -exit -no_init -threads 4 flow/ceiba_spm/eco.tcl \
+	    $(TOP_ENV) ECO_STEP=route ECO_ATTEMPT=$$attempt openroad -exit -no_init -threads $(TOP_THREADS) flow/ceiba_spm/eco.tcl \
 	      > $(TOP_LOGS)/eco_route$$attempt.log 2>&1 && break; \
 	    tail -3 $(TOP_LOGS)/eco_route$$attempt.log; \
 	    [ $$attempt -lt 3 ] || exit 1; \
@@ -202,7 +204,7 @@ $(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.gds FORCE
 
 $(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.inputs
 	for corner in slow fast typical; do \
-	  $(TOP_ENV) TOP_CORNERS=$$corner openroad -exit -no_init -threads 4 flow/ceiba_spm/views.tcl \
+	  $(TOP_ENV) TOP_CORNERS=$$corner openroad -exit -no_init -threads $(TOP_THREADS) flow/ceiba_spm/views.tcl \
 	    > $(TOP_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 
