@@ -2,7 +2,8 @@
   localparam int HELD_LINES = 24;
   localparam int HELD_FLUSH_WRITES = 140;      // E then runs more than half the epoch range past the held writes
   localparam int HELD_STUCK_CYCLES = 40;
-  localparam int AHB_RESET_STEPS = 24;         // quarter nanoseconds from the address phase to the end of the data phase
+  localparam realtime AHB_RESET_STEP = 0.5;    // ns
+  localparam int AHB_RESET_STEP_LIMIT = 100;
   localparam int CORE_RESET_STEPS = 96;        // half nanoseconds over a core register read and the cycles after it
 
   function automatic bit held_test(input string name);
@@ -141,17 +142,19 @@
   endtask
 
   // AHB RESET IN A CORE REGISTER WRITE
-  // The bench drives the bus itself, as a master that rst_ahb_n resets too:
-  // after its first edge with the pin low it drives IDLE, and hwdata carries
-  // a value that was never written. The pin falls at delay after the address
-  // is put on the bus, from the address phase into the data phase.
+  // The bench drives the bus itself, as a master that rst_ahb_n resets too.
+  // It holds hwdata through the wait states of the data phase, and from its
+  // first edge with the pin low it drives IDLE and a value that was never
+  // written. The pin falls at delay after the address is put on the bus.
+  // ended tells whether the data phase had ended before the pin fell.
   task automatic ahb_reset_write(input logic [11:0] offset, input logic [31:0] value, input logic [31:0] stray,
-                                 input realtime delay);
+                                 input realtime delay, output bit ended);
     realtime fall;
     bit reset_seen;
     while (u_ahb.busy)
       @(posedge clk_ahb);
     u_ahb.busy = 1;
+    ended = 0;
 
     @(negedge clk_ahb);
     u_ahb.ahb_hsel = 1'b1;
@@ -174,7 +177,14 @@
         u_ahb.ahb_hsel = 1'b0;
         u_ahb.ahb_htrans = 2'b00;
         u_ahb.ahb_hwdata = reset_seen ? stray : value;
-        @(posedge clk_ahb);
+
+        // data phase and after
+        while (!reset_seen) begin
+          @(posedge clk_ahb);
+          reset_seen = rst_ahb_n === 1'b0;
+          if (!reset_seen && ahb_hreadyout === 1'b1)
+            ended = 1;
+        end
         @(negedge clk_ahb);
         u_ahb.ahb_hwdata = stray;
       end
@@ -189,6 +199,8 @@
     wait_ready(2000);
   endtask
 
+  // The sweep runs from the address phase until the pin falls after both
+  // writes have ended.
   task automatic run_ahb_reset_core_write();
     logic [23:0] old_base;
     logic [31:0] previous;
@@ -196,10 +208,14 @@
     logic [31:0] stray;
     logic [31:0] value;
     realtime delay;
+    bit inject_ended;
+    bit flush_ended;
+    int step;
 
     old_base = slice_base;
-    for (int step = 0; step < AHB_RESET_STEPS; step++) begin
-      delay = 0.25 * step;
+    step = 0;
+    do begin
+      delay = AHB_RESET_STEP * step;
       stray = $urandom | 32'h8000_0001;
 
       // ECC_INJECT with [31] clear
@@ -209,22 +225,30 @@
       while (written == previous);
       reg_write(REG_ECC_INJECT, previous);
       reg_expect(REG_ECC_INJECT, '1, previous);
-      ahb_reset_write(REG_ECC_INJECT, written, stray, delay);
+      ahb_reset_write(REG_ECC_INJECT, written, stray, delay, inject_ended);
       reg_read(REG_ECC_INJECT, value);
       check_count++;
-      if (value !== previous && value !== written)
+      if (inject_ended && value !== written)
+        fail($sformatf("ECC_INJECT reads %08h after a write of %08h that ended before rst_ahb_n fell %0.2f ns after its address",
+                       value, written, delay));
+      else if (value !== written && value !== previous)
         fail($sformatf("ECC_INJECT reads %08h after rst_ahb_n fell %0.2f ns into a write of %08h over %08h (bus later %08h)",
                        value, delay, written, previous, stray));
 
       // FLUSH written with 0
       reg_read(REG_EPOCH, previous);
-      ahb_reset_write(REG_FLUSH, 32'h0, stray, delay);
+      ahb_reset_write(REG_FLUSH, 32'h0, stray, delay, flush_ended);
       reg_read(REG_EPOCH, value);
       check_count++;
       if (value[7:0] !== previous[7:0])
         fail($sformatf("EPOCH moved from %0d to %0d after rst_ahb_n fell %0.2f ns into a FLUSH write of 0 (bus later %08h)",
                        previous[7:0], value[7:0], delay, stray));
-    end
+      step++;
+    end while (!(inject_ended && flush_ended) && step < AHB_RESET_STEP_LIMIT);
+    check_count++;
+    if (!(inject_ended && flush_ended))
+      fail($sformatf("AHB reset sweep: a write was still in its data phase %0.2f ns after its address", delay));
+    $display("NOTE AHB reset in a core register write: %0d steps, the last at %0.2f ns", step, delay);
     reg_write(REG_ECC_INJECT, 32'h0);
     set_base(old_base);
     open_all_windows();
