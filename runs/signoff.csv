@@ -19,11 +19,11 @@ ceiba_spm,setup_slack_ns,-0.333339
 ceiba_spm,synth_cells,49847
 ceiba_spm,timed_endpoints,109372
 ceiba_spm,wire_length_um,1.83652e+06
-spm_bank,bench_busy_end_ns,3566.9
-spm_bank,bench_busy_start_ns,554.9
+spm_bank,bench_busy_end_ns,3601.9
+spm_bank,bench_busy_start_ns,586.9
 spm_bank,bench_flit_accept_pct,100
-spm_bank,bench_idle_end_ns,25895.9
-spm_bank,bench_idle_start_ns,23895.9
+spm_bank,bench_idle_end_ns,25930.9
+spm_bank,bench_idle_start_ns,23930.9
 spm_bank,bench_local_accept_pct,100
 spm_bank,bench_read_latency_cycles,8
 spm_bank,cell_area_um2,5410.1
@@ -33,8 +33,8 @@ spm_bank,excepted_endpoints,0
 spm_bank,exceptions,6
 spm_bank,hold_slack_ns,0.009988
 spm_bank,period_ns,1
-spm_bank,power_mw,19.2919
+spm_bank,power_mw,19.2854
 spm_bank,setup_slack_ns,0.013441
 spm_bank,synth_cells,31539
-spm_bank,timed_endpoints,44114
+spm_bank,timed_endpoints,44758
 spm_bank,wire_length_um,222003

@@ -1,5 +1,7 @@
 include = "signoff/spm_bank.limits.toml"
 design = "designs/spm_bank.json"
+# The gate-level runs put eight copies of the partition netlist into the slice bench.
+patience = 4
 
 # A trial database in another folder is judged with -D build=FOLDER.
 [vars]
