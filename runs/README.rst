@@ -523,3 +523,21 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 0
      - 0
      - n/a
+   * - `bank-14-rebuild-and-test-modes <bank-14-rebuild-and-test-modes.rst>`_
+     - spm_bank
+     - sign-off, with every register clocked in shift and capture
+     - +13.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,410
+   * - `top-22-repairs <top-22-repairs.rst>`_
+     - ceiba_spm
+     - detailed route and ECO by make (not judged by sign-off)
+     - -281.9
+     - -74,478
+     - -70.3
+     - 0
+     - 0
+     - 10,819 (global route)
