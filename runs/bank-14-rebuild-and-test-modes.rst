@@ -61,3 +61,28 @@ them with +13.4 ps of setup and +10.0 ps of hold over every mode and corner, and
 The partition's gate-level runs put eight copies of its netlist into the slice bench, so
 ``signoff/spm_bank.toml`` now sets ``patience = 4``, as the top does (d9a223e), and sign-off
 ran again in full.
+
+The second run passed every check::
+
+    PASS  gatesim      24 of 24 items passed, 5846 s
+    PASS  mutants      2 of 2 items passed, 6023 s
+    SIGNOFF PASS spm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 100 minutes at ``-j 4``, beside the top's detailed route and ECO. Hold is the same in
+the three modes, since OpenSTA times the scan input of every flop in each of them, and the
+worst path is now an ``SI`` path between gated registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+     - Worst path at FF
+   * - func, shift, capture
+     - +30.3
+     - +10.0
+     - ``u_remote_response/g_entry[1].value_q[161]`` to ``g_entry[2].value_q[161]/SI``
+
+Setup at SS is +13.4 ps. The bank-13 sign-off read the same +10.0 ps at FF, but in shift it
+timed only the 220 ungated registers.

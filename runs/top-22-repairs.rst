@@ -44,3 +44,48 @@ Repairs
      - Counted in OpenSTA: top shift clocked 1,041 of 14,188 registers before and all after
        (synthesized top with its scan flops, partitions as black boxes); flat with the
        partitions, all 66,860 registers after
+
+Layout
+------
+
+The partition of bank-14 gives the views. The top's stages, at SS in the flow's SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ps)
+     - Hold WNS SS / FF (ps)
+     - Note
+   * - placement (ideal clocks)
+     - +13.1 / 0
+     - +54.9 / +19.5
+     - synthesis 46,813 cells
+   * - tree and repair
+     - -194.3 / -12,213.1
+     - +3.8 / +4.9
+     -
+   * - global route
+     - -228.3 / -46,637.0
+     - -28.5 / -38.6
+     - 0 overflow, 66,176 cells
+   * - routed and extracted
+     - -281.9 / -74,478.4
+     - -70.3 / -62.9
+     - 0 router violations, 220 slew misses
+
+The worst paths at the tree and at global route run from ``local_req_valid`` into the copies
+of the local port's head and skid clock gates (10 and 11 levels, -228.3 ps at global route),
+then from ``u_bank4``'s read data into XR's slots (-170.0 ps). Top-21 read -141.6 ps at
+global route, so the same flow gave a worse top on the new placement. Both classes were
+already among the open RTL items.
+
+The ECO repaired hold and slew (setup repair stays out, as in top-21) with 2,264 changes, and
+moved 1,991 new hold buffers beside their loads. The first session of its detailed route
+stopped after 1,160 s on a pin without an access point, as in top-21::
+
+    eco: u_local_port.out_skid\[117\]$_DFF_P_/SE has no access point, net32636 is routed
+
+The second session was still routing when this record was written, so top-22 has no final
+database, views, sign-off, flat timing, hand-off or own checks yet. ``make top-views`` goes
+on from the ECO's route in the cache.

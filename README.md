@@ -36,22 +36,40 @@ the top of top-14 missed setup by 241.6 ps at global route on every path that
 crosses the spine. The slice bench passes all its runs, and mutants and
 coverage pass at both levels.
 
-After the release, closure went on in top-21, which is merged. Its changes are
-clock branches for the entry latches, tree nets on M6 and M7, the ECO's
-detailed route in sessions of its own, and new hold buffers beside their
-loads. Setup repair is left out of the top's ECO, because it aborted in the
-resizer on that top. Its final top reads the following in sign-off's groups
-(`--only`, not a full run):
+After the release, closure went on in top-21, which is merged: clock branches
+for the entry latches, tree nets on M6 and M7, the ECO's detailed route in
+sessions of its own, and new hold buffers beside their loads. Its final top
+read -152.9 ps of setup at SS in sign-off's groups (`--only`), with hold met
+in func, port skew at 58.9 ps, and routing and LVS clean (runs/top-21).
 
-- setup -152.9 ps at SS on 1,117 endpoints (against -333.3 ps in release 1.0);
-- hold met in func, -31.2 ps at SS in shift and capture;
-- clocks: clock slew met, port skew 58.9 ps at SS (limit 50 ps) at one partition's
-  entry latches;
-- routing and LVS clean;
-- flat timing -163.8 ps setup and -3.7 ps hold.
+Three faults of the top's RTL were then repaired, each with a bench case that
+fails before the repair (runs/top-22): the home agent holds `E` while a live
+epoch is 64 or more behind it, the AHB slave acts on write data only once a
+reset during the transfer has reached it, and the register bridge keeps its
+response through a core reset. Sign-off's shift and capture modes now clock
+every register at both levels: the case values sit on the scan flops' `SE`
+pins and the clock muxes, and `scan_en` and `test_mode` stay free at their
+ports, since the kit's clock gate passes no rising edge in the timer while
+its test enable is held at 1. Before, shift timed only the ungated
+registers (220 of 6,584 in the partition, 1,041 of 14,188 at the top).
 
-It is not signed off, and it is not released. Figures in the table below are
-release 1.0's unless a row names top-21.
+The slice was laid out again on the repaired RTL, from an empty build cache:
+
+- The partition (bank-14) ends its ECO with +13.4 ps of setup at SS, +9.9 ps
+  of hold at FF and no router violation. `make signoff-spm_bank`
+  gives SIGNOFF PASS with 28 checks, lock included, and +10.0 ps of hold at FF in
+  every mode with every register clocked.
+- The top (top-22) is built by make through detailed route: setup -228.3 ps
+  at SS at global route, led by `local_req_valid` into the local port's head
+  gate copies (10 levels), and -281.9 ps routed and extracted, with hold at
+  -70.3 ps (SS) and 0 router violations. Its ECO made 2,264 changes, and the
+  first session of the ECO's detailed route stopped on a pin without an access
+  point (DRT-1231), as in top-21. The second session had not ended when this
+  state was committed, so the top has no final database on the repaired RTL.
+  Sign-off has not judged it, and the hand-off and own checks were not run on
+  it. The top is not signed off.
+
+Figures in the table below are release 1.0's unless a row names a later run.
 
 ## Targets and results
 
@@ -60,12 +78,12 @@ databases use estimated wires and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (lock not applicable outside the work folder), on the RTL of revision 1 | release-1.0 (`make signoff` at b6f49d1), bank-13 |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, every register clocked in shift and capture | bank-14 (`make signoff-spm_bank`) |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN, not signed off**: 23 checks passed (DRC, gatesim, equiv, bench, coverage, mutants, crossings, IR among them); open: slack, clocks, electrical, routing and LVS | release-1.0 (`make signoff` at b6f49d1, top of 712d63e) |
-| Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off (output budgets +33.7 ps) | bank-13 |
+| Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off | bank-14 |
 | Core clock, setup at SS, top | 1.0 ns | -333.3 ps at sign-off (575 endpoints; -62.0 ps at TT); -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps after the ECO (712d63e); flat -371.7 ps | release-1.0, top-20 |
-| Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, every mode) | bank-13 |
-| Hold, top | 8 ps uncertainty | -18.9 ps at FF (func, shift and capture) and -10.3 ps at SS (shift and capture) at sign-off; flat -18.9 ps at FF | release-1.0, top-20 |
+| Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, each of func, shift and capture, every register clocked) | bank-14 |
+| Hold, top | 8 ps uncertainty | -18.9 ps at FF (func, shift and capture) and -10.3 ps at SS (shift and capture) at sign-off, where shift and capture timed only the ungated registers; flat -18.9 ps at FF; top-22 not yet judged with every register clocked | release-1.0, top-20 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
