@@ -172,6 +172,13 @@ modes = ["func", "capture"]
 reason = "bit 1 of a partition's response op is tied low inside the partition, as a bank answers only reads and writes (op 0 and 1), so the partition's timing model gives that pin no arc"
 
 [[crossing]]
+scheme = "static"
+from = ["test_mode"]
+to = ["u_bank*.test_mode", "u_clock_root.g_trunk[*].u_gate.u_icg.SE"]
+modes = ["capture"]
+reason = "test_mode is 1 throughout both test modes and changes only between tests, never while the clocks it selects run; the test modes leave the port free and put their case values on the clock muxes' test inputs, so that every register stays clocked, and the SDC bounds the port by set_max_delay 10000 with no hold check"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n", "rst_ahb_n"]
 modes = ["func"]

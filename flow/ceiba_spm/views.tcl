@@ -44,8 +44,11 @@ write_timing_model -library_name ceiba_spm_$corner -cell_name ceiba_spm $views/c
 # ABSTRACT, NETLIST AND CONSTRAINTS
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ceiba_spm.lef
+  # A copy keeps its source's date, which make would take for out of date.
   file copy -force $build/final.v $views/ceiba_spm.v
+  file mtime $views/ceiba_spm.v [clock seconds]
   foreach mode {func shift capture} {
     file copy -force constraints/ceiba_spm/$mode.sdc $views/ceiba_spm_$mode.sdc
+    file mtime $views/ceiba_spm_$mode.sdc [clock seconds]
   }
 }

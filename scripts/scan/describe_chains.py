@@ -125,6 +125,20 @@ class Level:
         return result
 
 
+# The net that a clock net leads back to through buffers alone: the first net whose driver is
+# not a single buffer.
+def clock_source(net):
+    for _ in range(ENABLE_DEPTH):
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(drivers) != 1 or not BUFFER.match(drivers[0].getInst().getMaster().getName()):
+            break
+        upstream = drivers[0].getInst().findITerm("A").getNet()
+        if upstream is None:
+            break
+        net = upstream
+    return net.getName()
+
+
 def output_net(inst):
     for iterm in inst.getITerms():
         if iterm.isOutputSignal():
@@ -186,10 +200,13 @@ def trace_chain(level, index, scan_in, partition):
             phase, _ = level.clocking(inst, "clk")
             chain["phases"].update(phase)
             # The partition's first flop is clocked through its own tree, so the chain must enter
-            # through a latch on the partition's clock pin net.
+            # through a latch clocked from the partition's own clock: its clock net and the
+            # partition's clock pin net lead back through buffers alone to one net, the output
+            # of the partition's root gate. Since top-21 each root gate drives its latches
+            # through a branch of repeaters of their own, beside the partition's clock pin net.
             clock_net = inst.findITerm("clk").getNet()
             latch_net = pending_latch[0].findITerm("CLK").getNet() if pending_latch else None
-            if clock_net is None or latch_net is None or latch_net.getName() != clock_net.getName():
+            if clock_net is None or latch_net is None or clock_source(latch_net) != clock_source(clock_net):
                 level.fault(f"chain {index} enters {inst.getName()} without a lockup latch on its clock pin")
             pending_latch = None
             inner = partition[bank_chain]
