@@ -534,10 +534,19 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 5,410
    * - `top-22-repairs <top-22-repairs.rst>`_
      - ceiba_spm
-     - detailed route and ECO by make (not judged by sign-off)
-     - -281.9
-     - -74,478
-     - -70.3
+     - final database and views by make; own checks, flat timing and sign-off's groups
+     - -288.8 (after the ECO)
+     - -78,265
+     - -8.0 (FF)
      - 0
      - 0
-     - 10,819 (global route)
+     - 10,987 (final)
+   * - `top-23-li-lo-buffers <top-23-li-lo-buffers.rst>`_
+     - ceiba_spm
+     - global route (trial, not merged)
+     - -130.4
+     - -16,547
+     - -23.3
+     - 0
+     - n/a
+     - 10,999 (global route)

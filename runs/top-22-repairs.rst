@@ -86,6 +86,54 @@ stopped after 1,160 s on a pin without an access point, as in top-21::
 
     eco: u_local_port.out_skid\[117\]$_DFF_P_/SE has no access point, net32636 is routed
 
-The second session was still routing when this record was written, so top-22 has no final
-database, views, sign-off, flat timing, hand-off or own checks yet. ``make top-views`` goes
-on from the ECO's route in the cache.
+The next session ran ``make top-views`` again from the cache (the ECO repeats exactly at 8
+threads). Its first route session stopped on the same pin after 1,445 s, and the second routed
+in 4,511 s to 0 router violations, since the first iteration after DRT-1231 routes the whole top
+again (17,897 violations after its first pass). ``eco.rpt``, at SS and FF in the flow's SDC::
+
+    before (routed.odb)
+    slow   setup WNS   -281.9 ps  TNS   -74478.4 ps  hold WNS    -70.3 ps  TNS    -1778.5 ps
+    fast   setup WNS     10.6 ps  TNS        0.0 ps  hold WNS    -62.9 ps  TNS   -12193.0 ps
+    after the ECO
+    slow   setup WNS   -288.8 ps  TNS   -78264.5 ps  hold WNS     11.8 ps  TNS        0.0 ps
+    fast   setup WNS      3.7 ps  TNS        0.0 ps  hold WNS     -8.0 ps  TNS      -18.1 ps
+    max slew violations 295, max capacitance violations 0, router violations 0, open nets 0
+
+Judging steps
+-------------
+
+``make signoff`` on d47ada1 with the views fix of 08a5c8c, with the lanes of the Makefile except ``signoff-spm_bank``
+(the partition's database is bank-14's, unchanged, and its SIGNOFF PASS stands). Results of the
+own checks on top-22's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``cell-mix``
+     - PASS: 68,437 cells, SLVT 0%, hold buffers 4,481 (2.97% of area)
+   * - ``idle-power``
+     - PASS: slice idle 13.20% of busy (limit 15%), worst partition 4.23%
+   * - ``ir-check``
+     - PASS: functional 2.578% VDD and 2.619% VSS together (top 2.079% and 2.095%), shift
+       0.709% and 0.688%
+   * - ``top-check``, ``bank-check``, ``xcheck``, ``scan-entry-check``, ``handoff``
+     - PASS
+   * - ``scan-describe``
+     - FAIL, 56 faults: every partition's chains entered "without a lockup latch on its clock
+       pin", since top-21's entry latch branches put the latches on nets of their own. The
+       check now traces both clock nets back through buffers to the root gate (08a5c8c), and
+       passes: 71 chains of 939 to 947 flops, 69 lockup latches, 0 faults; both damaged
+       cases still fail
+   * - ``scan-shift``
+     - failed behind ``scan-describe``; run again after the fix (see the README for its result)
+   * - ``flat-timing``
+     - FAIL: func setup -309.0 ps at SS on 1,787 endpoints (TNS -99,010.5 ps) and -8.7 ps at FF
+       on 5; hold -8.0 ps at FF in func (1 endpoint), shift and capture (3). Worst through a
+       partition pin: XQ's ``bus_wdata[34]`` into u_bank4's landing register (-255 ps)
+
+Sign-off's ``crossings`` failed in the first run: with ``test_mode`` free at its port in
+capture, it reached the root gates' ``SE`` and the partitions' ``test_mode`` as an unlisted
+asynchronous input. It is listed as static for the length of a test (08a5c8c), and
+``signoff run --only crossings`` then passed 17 of 17 items.

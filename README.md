@@ -59,15 +59,21 @@ The slice was laid out again on the repaired RTL, from an empty build cache:
   of hold at FF and no router violation. `make signoff-spm_bank`
   gives SIGNOFF PASS with 28 checks, lock included, and +10.0 ps of hold at FF in
   every mode with every register clocked.
-- The top (top-22) is built by make through detailed route: setup -228.3 ps
-  at SS at global route, led by `local_req_valid` into the local port's head
-  gate copies (10 levels), and -281.9 ps routed and extracted, with hold at
-  -70.3 ps (SS) and 0 router violations. Its ECO made 2,264 changes, and the
-  first session of the ECO's detailed route stopped on a pin without an access
-  point (DRT-1231), as in top-21. The second session had not ended when this
-  state was committed, so the top has no final database on the repaired RTL.
-  Sign-off has not judged it, and the hand-off and own checks were not run on
-  it. The top is not signed off.
+- The top (top-22) is built by make to its final database and views: setup
+  -228.3 ps at SS at global route and -288.8 ps after the ECO (flow SDC), hold
+  +11.8 ps at SS and -8.0 ps at FF after the ECO, 0 router violations (the
+  ECO's route took 100 minutes in two sessions, the first stopped on DRT-1231).
+  Flat timing fails: -309.0 ps setup at SS on 1,787 endpoints, -8.0 ps hold at
+  FF. Cell mix, idle power (13.20%), static IR (2.58% VDD, 2.62% VSS), the
+  floorplan checks, the four-state check, the scan entry proof, the hand-off
+  and the scan description (after its fix in 08a5c8c) pass on it. Sign-off's
+  full run on it (`make signoff-ceiba_spm`) had passed 14 groups, among them
+  bench, gatesim, equiv, mutants, coverage, LVS and placement, when this state
+  was committed, with crossings failing on `test_mode` until it was listed as
+  static (`--only crossings` then passed). The top is not signed off: setup
+  misses by about 290 ps, in classes that need RTL (runs/top-22). A trial of the
+  local port's buffers (runs/top-23-li-lo-buffers, not merged) read -130.4 ps
+  at global route.
 
 Figures in the table below are release 1.0's unless a row names a later run.
 
@@ -81,9 +87,9 @@ databases use estimated wires and are estimates.
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, every register clocked in shift and capture | bank-14 (`make signoff-spm_bank`) |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN, not signed off**: 23 checks passed (DRC, gatesim, equiv, bench, coverage, mutants, crossings, IR among them); open: slack, clocks, electrical, routing and LVS | release-1.0 (`make signoff` at b6f49d1, top of 712d63e) |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off | bank-14 |
-| Core clock, setup at SS, top | 1.0 ns | -333.3 ps at sign-off (575 endpoints; -62.0 ps at TT); -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps after the ECO (712d63e); flat -371.7 ps | release-1.0, top-20 |
+| Core clock, setup at SS, top | 1.0 ns | top-22: -288.8 ps after the ECO (flow SDC), flat -309.0 ps on 1,787 endpoints; release 1.0: -333.3 ps at sign-off (575 endpoints; -62.0 ps at TT); -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps after the ECO (712d63e); flat -371.7 ps | release-1.0, top-20 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, each of func, shift and capture, every register clocked) | bank-14 |
-| Hold, top | 8 ps uncertainty | -18.9 ps at FF (func, shift and capture) and -10.3 ps at SS (shift and capture) at sign-off, where shift and capture timed only the ungated registers; flat -18.9 ps at FF; top-22 not yet judged with every register clocked | release-1.0, top-20 |
+| Hold, top | 8 ps uncertainty | top-22, every register clocked: -8.0 ps at FF flat in func, shift and capture (+11.8 ps at SS, -8.0 ps at FF after the ECO, flow SDC); release 1.0: -18.9 ps at FF at sign-off, where shift and capture timed only the ungated registers | top-22 (`make flat-timing`), release-1.0 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
