@@ -127,7 +127,7 @@ own checks on top-22's final database:
        passes: 71 chains of 939 to 947 flops, 69 lockup latches, 0 faults; both damaged
        cases still fail
    * - ``scan-shift``
-     - failed behind ``scan-describe``; run again after the fix (see the README for its result)
+     - failed behind ``scan-describe``; run again after the fix, its partition part passed with the damaged case failing as it must, and the top's part had not ended when this record was written
    * - ``flat-timing``
      - FAIL: func setup -309.0 ps at SS on 1,787 endpoints (TNS -99,010.5 ps) and -8.7 ps at FF
        on 5; hold -8.0 ps at FF in func (1 endpoint), shift and capture (3). Worst through a
@@ -137,3 +137,19 @@ Sign-off's ``crossings`` failed in the first run: with ``test_mode`` free at its
 capture, it reached the root gates' ``SE`` and the partitions' ``test_mode`` as an unlisted
 asynchronous input. It is listed as static for the length of a test (08a5c8c), and
 ``signoff run --only crossings`` then passed 17 of 17 items.
+
+Sign-off of top-22 (``make signoff-ceiba_spm``, in the same ``make signoff`` run), as far as it
+had reached when this record was written: 16 groups passed, among them bench, gatesim, equiv,
+mutants, coverage, structure, rtl, LVS, placement, grid, macros, parasitics and corners.
+Open::
+
+    slack       setup/func/SS -286.7 ps, 1,530 of 35,771 endpoints, 76.82 ns in all,
+                local_req_valid to u_local_port.u_in_head_gate.u_icg_copy33/ENA
+                setup/func/TT -106.3 ps (20 endpoints), setup/func/FF -0.6 ps (1)
+                output_setup/func/SS -48.9 ps, cfg_hold to local_req_ready
+                hold/func/FF -8.0 ps (1), hold/shift/FF and hold/capture/FF -8.0 ps (3),
+                u_local_port.req_wdata[139] to u_local_xq.bus_wdata[95]/SI
+    electrical  slew 219 pins over at SS (194 TT, 272 FF) in func and shift, worst
+                u_link_unit.u_tx_fifo.g_entry[13].u_gate.u_icg_copy47/SE 470.7 ps (320)
+
+Clocks, routing, antenna, DRC, power and IR had not ended.

@@ -67,10 +67,13 @@ The slice was laid out again on the repaired RTL, from an empty build cache:
   FF. Cell mix, idle power (13.20%), static IR (2.58% VDD, 2.62% VSS), the
   floorplan checks, the four-state check, the scan entry proof, the hand-off
   and the scan description (after its fix in 08a5c8c) pass on it. Sign-off's
-  full run on it (`make signoff-ceiba_spm`) had passed 14 groups, among them
-  bench, gatesim, equiv, mutants, coverage, LVS and placement, when this state
-  was committed, with crossings failing on `test_mode` until it was listed as
-  static (`--only crossings` then passed). The top is not signed off: setup
+  full run on it (`make signoff-ceiba_spm`) had, when this state was committed,
+  passed 16 groups (bench, gatesim, equiv, mutants, coverage, LVS, placement,
+  parasitics and corners among them) and left slack open (setup -286.7 ps at
+  SS on 1,530 endpoints, hold -8.0 ps at FF in func, shift and capture) and
+  electrical open (219 slew misses at SS); crossings failed on `test_mode`
+  until it was listed as static (`--only crossings` then passed). Clocks,
+  routing, antenna, DRC, power and IR had not ended. The top is not signed off: setup
   misses by about 290 ps, in classes that need RTL (runs/top-22). A trial of the
   local port's buffers (runs/top-23-li-lo-buffers, not merged) read -130.4 ps
   at global route.
@@ -85,7 +88,7 @@ databases use estimated wires and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, every register clocked in shift and capture | bank-14 (`make signoff-spm_bank`) |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN, not signed off**: 23 checks passed (DRC, gatesim, equiv, bench, coverage, mutants, crossings, IR among them); open: slack, clocks, electrical, routing and LVS | release-1.0 (`make signoff` at b6f49d1, top of 712d63e) |
+| Sign-off, top | SIGNOFF PASS | top-22: not signed off, slack and electrical open, run not ended (see above); release 1.0: **SIGNOFF OPEN, not signed off**: 23 checks passed (DRC, gatesim, equiv, bench, coverage, mutants, crossings, IR among them); open: slack, clocks, electrical, routing and LVS | top-22, release-1.0 (`make signoff` at b6f49d1, top of 712d63e) |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off | bank-14 |
 | Core clock, setup at SS, top | 1.0 ns | top-22: -288.8 ps after the ECO (flow SDC), flat -309.0 ps on 1,787 endpoints; release 1.0: -333.3 ps at sign-off (575 endpoints; -62.0 ps at TT); -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps after the ECO (712d63e); flat -371.7 ps | release-1.0, top-20 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, each of func, shift and capture, every register clocked) | bank-14 |
