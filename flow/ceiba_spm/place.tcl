@@ -14,7 +14,8 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # XQ BUS REGISTERS
-# Each port's XQ drives one request bus to all eight partitions. Its registers are SDFHx4, the
+# Each port's XQ drives its request payload in two copies, one to each half's four partitions,
+# and its epoch to all eight. Its registers are SDFHx4, the
 # strongest scan flop: the repair steps never size a scan flop (SDF* is kept from them), and an
 # SDFHx1 took 150 ps to drive its 9.4 fF and gave the next buffer a 157 ps edge, on a path
 # 199 ps short at global route (top-18). Each register of it is placed
@@ -167,6 +168,164 @@ foreach inst [$block getInsts] {
 }
 if {$enable_registers != 16} {
   error "$enable_registers of 16 root gate enable registers found a row at the middle of the spine"
+}
+
+# XR SLOT REGISTERS
+# Each XR's slots take the OR of the west and east response trees, so they are held in a block
+# at the middle of the die, local above the spine middle and remote below it, beyond the root
+# gate enables. Left free, the local slots followed LO towards the east edge and the remote ones
+# the link unit towards the west, so the farthest partitions reached them over about 550 um
+# (u_bank4 into u_local_xr, -167.3 ps routed in top-22). A bit's slots sit side by side, and the
+# block is half filled to leave room for the slot muxes. Slot 0's registers carry the names of
+# the response stream.
+set block_width [expr {round(140.0 * [$block getDefUnits])}]
+foreach port {remote local} side {-1 1} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^u_${port}_xr\\.g_slot\\\\?\\\[(\\d)\\\\?\\\]\\.value_q\\\\?\\\[(\\d+)\\\\?\\\]" $name -> slot bit]} {
+      lappend registers [list $inst [expr {$bit * 4 + $slot}]]
+    } elseif {[regexp "^u_${port}_xr\\.rsp_(op|rdata|tag|status)\\\\?\\\[(\\d+)\\\\?\\\]" $name -> field bit]} {
+      set bit [expr {$bit + [dict get {status 0 tag 2 rdata 10 op 266} $field]}]
+      lappend registers [list $inst [expr {$bit * 4}]]
+    }
+  }
+  set row_index 6
+  set x [expr {$die_middle - $block_width / 2}]
+  foreach entry [lsort -integer -index 1 $registers] {
+    set inst [lindex $entry 0]
+    set pitch [expr {2 * [[$inst getMaster] getWidth]}]
+    if {$x + $pitch > $die_middle + $block_width / 2} {
+      incr row_index
+      set x [expr {$die_middle - $block_width / 2}]
+    }
+    set row_y [expr {$spine_middle + $side * $row_index * $row_height}]
+    set row_y [expr {$row_y - ($row_y - [[$block getCoreArea] yMin]) % $row_height}]
+    set found 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x + $pitch} {
+        set left [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left $row_y
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "no row for [$inst getName] at the middle of the spine"
+    }
+    set x [expr {$x + $pitch}]
+  }
+  puts "XR slot registers: [llength $registers] of u_${port}_xr in rows 6 to $row_index"
+  if {[llength $registers] != 3 * 268} {
+    error "u_${port}_xr has [llength $registers] slot registers, not 804"
+  }
+}
+
+# LOCAL PORT REGISTERS
+# The local port's registers and clock gates are placed in the spine's rows at the east edge,
+# level with the local port pins that they connect to. Left free, LI's
+# entries sat at XQ, up to 390 um from their pins, and LO's count beside XR, so the port inputs
+# crossed half the die within their budget (-130.4 ps from local_rsp_ready, top-23). The paths
+# from these registers onward have the whole cycle.
+proc local_pin_ys {inst depth} {
+  set ys {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getName] in {CLK SE SI GCLK}} continue
+    lappend frontier [$iterm getNet]
+  }
+  set seen {}
+  for {set level 0} {$level <= $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[string match local_* [$bterm getName]]} {
+          set box [$bterm getBBox]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+      if {[llength [$net getITerms]] > 16} continue
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        set master [$other getMaster]
+        if {$other eq $inst || [$master isBlock] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} [$master getName]]} continue
+        foreach pin [$other getITerms] {
+          if {[$pin getNet] ne "NULL" && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $ys
+}
+
+set local_ys {}
+foreach bterm [$block getBTerms] {
+  if {[string match local_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend local_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set local_middle [lindex [lsort -integer $local_ys] [expr {[llength $local_ys] / 2}]]
+set east_edge [[$block getCoreArea] xMax]
+set strip_west [expr {$east_edge - round(40.0 * [$block getDefUnits])}]
+set spine_low [tcl::mathfunc::max {*}$south_top]
+set spine_high [tcl::mathfunc::min {*}$north_bottom]
+set east_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] == $east_edge && [$box yMin] >= $spine_low && [$box yMax] <= $spine_high} {
+    lappend east_rows [list [$box yMin] $row]
+    set cursor([$box yMin]) [expr {$east_edge - round(2.0 * [$block getDefUnits])}]
+  }
+}
+set east_rows [lsort -integer -index 0 $east_rows]
+
+set local_registers 0
+foreach inst [$block getInsts] {
+  if {![string match u_local_port.* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {![regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+  set ys [local_pin_ys $inst 3]
+  set y [expr {[llength $ys] ? round([tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]) : $local_middle}]
+  set width [expr {[$master getWidth] + $site_width}]
+  set nearest 0
+  foreach entry $east_rows {
+    if {[lindex $entry 0] > $y} break
+    incr nearest
+  }
+  set placed 0
+  for {set step 0} {$step < 2 * [llength $east_rows] && !$placed} {incr step} {
+    set index [expr {$step % 2 ? $nearest + ($step + 1) / 2 : $nearest - $step / 2 - 1}]
+    if {$index < 0 || $index >= [llength $east_rows]} continue
+    lassign [lindex $east_rows $index] row_y row
+    set left [expr {$cursor($row_y) - $width}]
+    if {$left < $strip_west} continue
+    set left [expr {$left - ($left - [[$row getBBox] xMin]) % $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+    set cursor($row_y) $left
+    set placed 1
+  }
+  if {!$placed} {
+    error "no room in the east strip for [$inst getName]"
+  }
+  incr local_registers
+}
+puts "local port registers and gates at the east edge: $local_registers"
+if {$local_registers < 1000} {
+  error "only $local_registers local port registers and gates found"
 }
 
 # GLOBAL PLACEMENT

@@ -1,4 +1,4 @@
-// Local port ingress (LI) and egress (LO) skid registers.
+// Local port ingress (LI) and egress (LO) buffers of two entries each.
 module spm_local_port
   import spm_pkg::*;
 (
@@ -50,7 +50,8 @@ module spm_local_port
   input  logic [1:0]                 rsp_status
 );
 
-  localparam int BASE_GROUPS = 4;
+  localparam int BASE_GROUPS   = 4;
+  localparam int SELECT_COPIES = 4;
   localparam int GROUP_BITS  = BASE_BITS / BASE_GROUPS;
 
   typedef struct packed {
@@ -94,69 +95,80 @@ module spm_local_port
     incoming.base_equal = base_equal;
   end
 
-  // INGRESS SKID
-  request_t in_head;
-  request_t in_skid;
-  logic     in_head_valid;
-  logic     in_skid_valid;
-  logic     in_ready;
-  logic     in_take;
-  logic     in_advance;
-  logic     in_skid_next;
-  logic     in_head_load;
-  logic     in_skid_load;
+  // INGRESS BUFFER
+  // Two entries, written in turn from the port and read in turn toward XQ. An
+  // entry's clock gate takes the port's valid and registers of this module
+  // only, so the entries can sit at the pins; XQ's ready reaches only the
+  // count and the read pointer. Cycle for cycle this is the head and skid
+  // register pair that it replaces: the port is ready while fewer than two
+  // requests are held after the edge.
+  request_t [1:0] in_entry;
+  logic [1:0]     in_count;
+  logic [1:0]     in_count_next;
+  logic           in_write_ptr;
+  logic           in_read_ptr;
+  (* keep *) logic [SELECT_COPIES-1:0] in_select;   // copies of in_read_ptr for the data mux
+  logic           in_ready;
+  logic           in_valid;
+  logic           in_take;
+  logic           in_pop;
+  request_t       in_head;
 
   // The registered ready is masked with the synchronized reset and the hold,
   // so that no request is taken at the first edge of either. Both are
   // registers of this domain.
   assign local_req_ready = in_ready & rst_n & ~cfg_hold;
 
-  assign in_take      = local_req_valid & local_req_ready;
-  assign in_advance   = ~in_head_valid | req_ready;
-  assign in_skid_next = ~in_advance & (in_skid_valid | in_take);
-  assign in_head_load = in_advance & (in_skid_valid | in_take);
-  assign in_skid_load = ~in_advance & in_take;
+  assign in_take       = local_req_valid & local_req_ready;
+  assign in_pop        = in_valid & req_ready;
+  assign in_count_next = in_count + 2'(in_take) - 2'(in_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_head_valid <= 1'b0;
-      in_skid_valid <= 1'b0;
-      in_ready      <= 1'b0;
+      in_count     <= 2'd0;
+      in_write_ptr <= 1'b0;
+      in_read_ptr  <= 1'b0;
+      in_select    <= '0;
+      in_ready     <= 1'b0;
+      in_valid     <= 1'b0;
     end else begin
-      if (in_advance) begin
-        in_head_valid <= in_skid_valid | in_take;
-      end
-      in_skid_valid <= in_skid_next;
-      in_ready      <= ~in_skid_next;
+      in_count     <= in_count_next;
+      in_valid     <= in_count_next != 2'd0;
+      in_write_ptr <= in_write_ptr ^ in_take;
+      in_read_ptr  <= in_read_ptr ^ in_pop;
+      in_select    <= in_select ^ {SELECT_COPIES{in_pop}};
+      in_ready     <= in_count_next != 2'd2;
     end
   end
 
-  logic in_head_clk;
-  logic in_skid_clk;
+  for (genvar index = 0; index < 2; index++) begin : g_in_entry
+    logic     entry_clk;
+    request_t value_q;
 
-  spm_clock_gate u_in_head_gate (
-    .clk         (clk),
-    .enable      (in_head_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (in_head_clk)
-  );
+    spm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((in_take & (in_write_ptr == 1'(index))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  spm_clock_gate u_in_skid_gate (
-    .clk         (clk),
-    .enable      (in_skid_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (in_skid_clk)
-  );
+    always_ff @(posedge entry_clk) begin
+      value_q <= incoming;
+    end
 
-  always_ff @(posedge in_head_clk) begin
-    in_head <= in_skid_valid ? in_skid : incoming;
+    assign in_entry[index] = value_q;
   end
 
-  always_ff @(posedge in_skid_clk) begin
-    in_skid <= incoming;
+  // The control fields, which decide XQ's credit check, take the read pointer itself. Each
+  // quarter of the write data takes a copy of it, so that no pointer drives all 256 bits.
+  always_comb begin
+    in_head = in_entry[in_read_ptr];
+    for (int b = 0; b < DATA_BITS; b++) begin
+      in_head.wdata[b] = in_entry[in_select[b / (DATA_BITS / SELECT_COPIES)]].wdata[b];
+    end
   end
 
-  assign req_valid = in_head_valid;
+  assign req_valid = in_valid;
   assign req_op    = in_head.op;
   assign req_bank  = in_head.bank;
   assign req_line  = in_head.line;
@@ -165,18 +177,22 @@ module spm_local_port
   assign req_tag   = in_head.tag;
   assign req_error = (in_head.op == OP_RESERVED) || (in_head.op != OP_FENCE && !(&in_head.base_equal));
 
-  // EGRESS SKID
-  response_t out_head;
-  response_t out_skid;
-  response_t returned;
-  logic      out_head_valid;
-  logic      out_skid_valid;
-  logic      out_ready;
-  logic      out_take;
-  logic      out_advance;
-  logic      out_skid_next;
-  logic      out_head_open;
-  logic      out_skid_open;
+  // EGRESS BUFFER
+  // Two entries, written in turn from XR and read in turn toward the port. The
+  // port's ready, which arrives late in the cycle, reaches only the count and
+  // the read pointer, and the entries' clock gates take XR's registered valid
+  // and this module's registered ready.
+  response_t  returned;
+  response_t [1:0] out_entry;
+  response_t  out_head;
+  logic [1:0] out_count;
+  logic [1:0] out_count_next;
+  logic       out_write_ptr;
+  (* keep *) logic [SELECT_COPIES-1:0] out_read_ptr;   // one copy for each quarter of the mux
+  logic       out_ready;
+  logic       out_valid;
+  logic       out_take;
+  logic       out_pop;
 
   always_comb begin
     returned.op     = rsp_op;
@@ -187,59 +203,55 @@ module spm_local_port
 
   assign rsp_ready = out_ready;
 
-  assign out_take      = rsp_valid & out_ready;
-  assign out_advance   = ~out_head_valid | local_rsp_ready;
-  assign out_skid_next = ~out_advance & (out_skid_valid | out_take);
-
-  // The gate enables leave out local_rsp_ready, which arrives late in the
-  // cycle from the port. The head register holds through its own enable, and
-  // the skid register takes every accepted response, since it is read only
-  // while its valid flag is set and no response is accepted then.
-  assign out_head_open = out_skid_valid | out_take;
-  assign out_skid_open = out_take;
+  assign out_take       = rsp_valid & out_ready;
+  assign out_pop        = out_valid & local_rsp_ready;
+  assign out_count_next = out_count + 2'(out_take) - 2'(out_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_head_valid <= 1'b0;
-      out_skid_valid <= 1'b0;
-      out_ready      <= 1'b0;
+      out_count     <= 2'd0;
+      out_write_ptr <= 1'b0;
+      out_read_ptr  <= '0;
+      out_ready     <= 1'b0;
+      out_valid     <= 1'b0;
     end else begin
-      if (out_advance) begin
-        out_head_valid <= out_skid_valid | out_take;
-      end
-      out_skid_valid <= out_skid_next;
-      out_ready      <= ~out_skid_next;
+      out_count     <= out_count_next;
+      out_valid     <= out_count_next != 2'd0;
+      out_write_ptr <= out_write_ptr ^ out_take;
+      out_read_ptr  <= out_read_ptr ^ {SELECT_COPIES{out_pop}};
+      out_ready     <= out_count_next != 2'd2;
     end
   end
 
-  logic out_head_clk;
-  logic out_skid_clk;
+  for (genvar index = 0; index < 2; index++) begin : g_out_entry
+    logic      entry_clk;
+    response_t value_q;
 
-  spm_clock_gate u_out_head_gate (
-    .clk         (clk),
-    .enable      (out_head_open | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (out_head_clk)
-  );
+    spm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((out_take & (out_write_ptr == 1'(index))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  spm_clock_gate u_out_skid_gate (
-    .clk         (clk),
-    .enable      (out_skid_open | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (out_skid_clk)
-  );
+    always_ff @(posedge entry_clk) begin
+      value_q <= returned;
+    end
 
-  always_ff @(posedge out_head_clk) begin
-    if (out_advance) begin
-      out_head <= out_skid_valid ? out_skid : returned;
+    assign out_entry[index] = value_q;
+  end
+
+  // The port's ready reaches every bit of the mux through the read pointer, so the pointer is
+  // kept in copies that each select a quarter of the response.
+  localparam int RESPONSE_SLICE = ($bits(response_t) + SELECT_COPIES - 1) / SELECT_COPIES;
+
+  always_comb begin
+    for (int b = 0; b < $bits(response_t); b++) begin
+      out_head[b] = out_entry[out_read_ptr[b / RESPONSE_SLICE]][b];
     end
   end
 
-  always_ff @(posedge out_skid_clk) begin
-    out_skid <= returned;
-  end
-
-  assign local_rsp_valid  = out_head_valid;
+  assign local_rsp_valid  = out_valid;
   assign local_rsp_op     = out_head.op;
   assign local_rsp_rdata  = out_head.rdata;
   assign local_rsp_tag    = out_head.tag;
