@@ -60,7 +60,7 @@ module spm_remote_port
   logic [1:0]                   need;
   logic [5:0]                   tx_owed;      // flits reserved and not yet pushed
   logic                         space_ok;
-  logic                         out_free;     // the skid is empty
+  logic                         out_free;     // fewer than two requests held
   logic [3:0]                   base_equal;
   logic [SLICE_LINE_BITS-1:0]   slice_line;
   logic [3:0]                   in_window;
@@ -110,7 +110,7 @@ module spm_remote_port
 
   // WINDOW CHECK
   // BASE groups and permitted windows are found at admission, against the settings of that
-  // cycle, and are combined behind the head register.
+  // cycle, and are combined behind the request buffer.
   assign slice_line = header_addr[15:5];
 
   for (genvar g = 0; g < 4; g++) begin : g_base
@@ -123,9 +123,10 @@ module spm_remote_port
 
   assign window_ok = in_window & (is_read ? cfg_win_read : cfg_win_write);
 
-  // REQUEST SKID
-  // XQ's ready depends on a bank credit from across the spine, so it steers only the head and
-  // skid registers here. Admission waits on a registered ready, as at the local port.
+  // REQUEST BUFFER
+  // The entries' gates take admission and registers of this module only, because XQ's ready
+  // comes from a bank credit across the spine. That ready reaches only the count, the read
+  // pointer and the registered valid and free flags.
   typedef struct packed {
     logic [1:0]            op;
     logic [2:0]            bank;
@@ -136,20 +137,15 @@ module spm_remote_port
     logic [3:0]            window_ok;
   } request_t;
 
-  request_t             admitted;
-  request_t             head;
-  request_t             skid;
-  logic [DATA_BITS-1:0] skid_wdata;
-  logic                 skid_valid;
-  logic                 advance;
-  logic                 skid_next;
-  logic                 head_load;
-  logic                 skid_load;
-  logic                 head_write;
-  logic                 head_clk;
-  logic                 head_wdata_clk;
-  logic                 skid_clk;
-  logic                 skid_wdata_clk;
+  request_t                  admitted;
+  request_t [1:0]            entry;
+  logic [1:0][DATA_BITS-1:0] entry_wdata;
+  request_t                  head;
+  logic [1:0]                count;
+  logic [1:0]                count_next;
+  logic                      write_ptr;
+  logic                      read_ptr;
+  logic                      pop;
 
   always_comb begin
     admitted.op    = header_op;
@@ -161,70 +157,59 @@ module spm_remote_port
     admitted.window_ok  = window_ok;
   end
 
-  assign advance    = !req_valid || req_ready;
-  assign skid_next  = !advance && (skid_valid || admit);
-  assign head_load  = advance && (skid_valid || admit);
-  assign skid_load  = !advance && admit;
-  assign head_write = skid_valid ? skid.op == OP_WRITE : is_write;
+  assign pop        = req_valid && req_ready;
+  assign count_next = count + 2'(admit) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-      out_free   <= 1'b0;
+      count     <= 2'd0;
+      write_ptr <= 1'b0;
+      read_ptr  <= 1'b0;
+      req_valid <= 1'b0;
+      out_free  <= 1'b0;
     end else begin
-      if (advance) begin
-        req_valid <= skid_valid || admit;
-      end
-      skid_valid <= skid_next;
-      out_free   <= !skid_next;
+      count     <= count_next;
+      write_ptr <= write_ptr ^ admit;
+      read_ptr  <= read_ptr ^ pop;
+      req_valid <= count_next != 2'd0;
+      out_free  <= count_next != 2'd2;
     end
   end
 
-  spm_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic                 entry_clk;
+    logic                 wdata_clk;
+    request_t             value_q;
+    logic [DATA_BITS-1:0] wdata_q;
 
-  spm_clock_gate u_head_wdata_gate (
-    .clk         (clk),
-    .enable      ((head_load && head_write) || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (head_wdata_clk)
-  );
+    spm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((admit && write_ptr == 1'(index)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  spm_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+    spm_clock_gate u_wdata_gate (
+      .clk         (clk),
+      .enable      ((admit && is_write && write_ptr == 1'(index)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (wdata_clk)
+    );
 
-  spm_clock_gate u_skid_wdata_gate (
-    .clk         (clk),
-    .enable      ((skid_load && is_write) || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (skid_wdata_clk)
-  );
+    always_ff @(posedge entry_clk) begin
+      value_q <= admitted;
+    end
 
-  always_ff @(posedge head_clk) begin
-    head <= skid_valid ? skid : admitted;
+    always_ff @(posedge wdata_clk) begin
+      wdata_q <= rx_flit;
+    end
+
+    assign entry[index]       = value_q;
+    assign entry_wdata[index] = wdata_q;
   end
 
-  always_ff @(posedge head_wdata_clk) begin
-    req_wdata <= skid_valid ? skid_wdata : rx_flit;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid <= admitted;
-  end
-
-  always_ff @(posedge skid_wdata_clk) begin
-    skid_wdata <= rx_flit;
-  end
-
+  assign head      = entry[read_ptr];
+  assign req_wdata = entry_wdata[read_ptr];
   assign req_op    = head.op;
   assign req_bank  = head.bank;
   assign req_line  = head.line;
