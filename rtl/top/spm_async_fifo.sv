@@ -123,6 +123,38 @@ module spm_async_fifo #(
   );
 
   assign rd_empty = rd_gray == rd_wr_gray;
-  assign rd_data  = entry[rd_bin[INDEX_BITS-1:0]];
+
+  // READ SELECT AND MUX
+  // The mux is steered by registered one-hot copies of the next read index rather than by
+  // the binary pointer, whose fanout to every data bit cost several buffer levels. Each copy
+  // drives its own slice of the data. The process carries keep as well as the register,
+  // since synthesis merges the copies into one when only the register has it.
+  localparam int SELECT_COPIES = WIDTH < 4 ? WIDTH : 4;
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_read_slice
+    localparam int LOW  = c * WIDTH / SELECT_COPIES;
+    localparam int HIGH = (c + 1) * WIDTH / SELECT_COPIES;
+
+    (* keep *) logic [DEPTH-1:0] select;
+    logic [HIGH-LOW-1:0]         data;
+
+    (* keep *)
+    always_ff @(posedge rd_clk) begin
+      if (rd_clear) begin
+        select <= DEPTH'(1);
+      end else begin
+        select <= DEPTH'(1) << rd_bin_next[INDEX_BITS-1:0];
+      end
+    end
+
+    always_comb begin
+      data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        data = data | (entry[i][HIGH-1:LOW] & {(HIGH - LOW){select[i]}});
+      end
+    end
+
+    assign rd_data[HIGH-1:LOW] = data;
+  end
 
 endmodule
