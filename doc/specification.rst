@@ -62,14 +62,14 @@ The table counts edges from the request handshake at edge ``k``.
 ====  =====  ==================  ====================================================
 Edge  Stage  Placed in           Loaded with
 ====  =====  ==================  ====================================================
-k     LI     top, east           the request (skid register), with ``BASE`` compared in four groups
+k     LI     top, east           the request, into one of two entries, with ``BASE`` compared in four groups
 k+1   XQ     top, spine centre   the request, with its bank decoded, credit taken, epoch
 k+2   BL     bank, port edge     the port's landing register, gated by the port's valid pin alone
 k+3   SA     bank, SRAM          the arbiter's grant from the registered heads, with the WCB hit index and the request's fields, and the SRAM address of an eligible read (inside the macro)
 k+4   RD     bank, SRAM pins     raw SRAM data and the forwarded WCB bytes
 k+5   BO     bank, port edge     corrected and merged line, at the response queue head
 k+6   XR     top, spine centre   the merged response bus of the port
-k+7   LO     top, east           the response (skid register), ``local_rsp_valid`` high
+k+7   LO     top, east           the response, into one of two entries, ``local_rsp_valid`` high
 ====  =====  ==================  ====================================================
 
 The response handshake is at edge ``k+8`` when ``local_rsp_ready`` is high.
@@ -1314,11 +1314,17 @@ Top
    and remote port sit at the west end of the spine, the local port at the
    east end. Each of XQ's bus registers starts global placement at the
    centre of the partition pins that it drives, in four rows a port at the
-   middle of the spine, and the root gates' enable registers start at the
-   middle of the spine. Each partition's reset register starts in the spine
-   row beside its partition's ``rst_n`` pin. All of them are held only
-   through global placement and legalized with the rest. XR, the home agent,
-   the register block and the rest of the clock root are placed freely. An
+   middle of the spine. XQ's payload has one copy for the west half's four
+   partitions and one for the east half's, so each copy starts at the centre
+   of its half. The root gates' enable registers start at the middle of the
+   spine, and each XR's slot registers in a block 140 um wide at the middle of
+   the die, six rows or more from the spine middle (local above, remote
+   below). The local port's registers and clock gates start in the spine rows
+   at the east edge, level with the pins that they connect to. Each
+   partition's reset register starts in the spine row beside its partition's
+   ``rst_n`` pin. All of them are held only through global placement and
+   legalized with the rest. The home agent, the register block and the rest
+   of the clock root are placed freely. An
    80 um region that held XQ kept every other cell out of the spine centre
    and pressed each XQ against its edges, whose two walls overflowed global
    route (top-08, top-15). The rows between each partition row and

@@ -227,7 +227,9 @@ foreach port {remote local} side {-1 1} {
 
 # LOCAL PORT REGISTERS
 # The local port's registers and clock gates are placed in the spine's rows at the east edge,
-# level with the local port pins that they connect to. Left free, LI's
+# level with the local port pins that they connect to, half filled and 6 um from the core edge
+# so that the port buffers still find room beside their pins (DPL-0036 on an input buffer when
+# they were packed against the edge). Left free, LI's
 # entries sat at XQ, up to 390 um from their pins, and LO's count beside XR, so the port inputs
 # crossed half the die within their budget (-130.4 ps from local_rsp_ready, top-23). The paths
 # from these registers onward have the whole cycle.
@@ -285,7 +287,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMax] == $east_edge && [$box yMin] >= $spine_low && [$box yMax] <= $spine_high} {
     lappend east_rows [list [$box yMin] $row]
-    set cursor([$box yMin]) [expr {$east_edge - round(2.0 * [$block getDefUnits])}]
+    set cursor([$box yMin]) [expr {$east_edge - round(6.0 * [$block getDefUnits])}]
   }
 }
 set east_rows [lsort -integer -index 0 $east_rows]
@@ -297,7 +299,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
   set ys [local_pin_ys $inst 3]
   set y [expr {[llength $ys] ? round([tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]) : $local_middle}]
-  set width [expr {[$master getWidth] + $site_width}]
+  set width [expr {2 * [$master getWidth]}]
   set nearest 0
   foreach entry $east_rows {
     if {[lindex $entry 0] > $y} break
