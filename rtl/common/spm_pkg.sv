@@ -26,7 +26,7 @@ package spm_pkg;
 
   // SCAN
   localparam int BANK_SCAN_CHAINS = 7;      // 6,185 flops at the first synthesis with 5 entries
-  localparam int TOP_SCAN_CHAINS  = 15;     // 14,063 flops, within 5% of the 925-flop partition chain
+  localparam int TOP_SCAN_CHAINS  = 16;     // top chains within 5% of the 940-flop partition chain
   localparam int SCAN_CHAINS      = BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // OPERATIONS
