@@ -90,11 +90,11 @@ floorplan database.
      - 118
    * - north
      - ``test_mode``, ``scan_en``, ``scan_clk0`` to ``scan_clk3``,
-       ``scan_in[70:0]``, ``scan_out[70:0]``
+       ``scan_in[71:0]``, ``scan_out[71:0]``
      - scan clocks
-     - 148
+     - 150
 
-The 1,395 pins are counted from the port list of ``rtl/top/ceiba_spm.sv``.
+The 1,397 pins are counted from the port list of ``rtl/top/ceiba_spm.sv``.
 Note that ``clk_core`` and ``rst_core_n`` enter on the south edge next to the
 clock root at the centre, and not on the east edge with the local port.
 
@@ -328,10 +328,10 @@ receive buffer in the adapter that is smaller than its own credit loop (in
 Scan
 ----
 
-The slice has 71 scan chains on ``scan_in[70:0]`` and ``scan_out[70:0]``.
+The slice has 72 scan chains on ``scan_in[71:0]`` and ``scan_out[71:0]``.
 Chains 0 to 55 run through the partitions, seven to a partition (``u_bank0``
 on 0 to 6, ``u_bank1`` on 7 to 13, and so on to ``u_bank7`` on 49 to 55), and
-chains 56 to 70 through the top's own flops.
+chains 56 to 71 through the top's own flops.
 
 .. list-table::
    :header-rows: 1

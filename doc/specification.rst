@@ -908,17 +908,22 @@ FIFO, decodes flits, encodes responses and writes the transmit FIFO. The
 remote port in the core domain checks ``BASE``, the operation and the windows,
 reserves transmit space and hands the request to XQ.
 
-Like LI, the remote port hands requests to XQ through a head register and a
-skid register, and admits a request only while the skid is empty, which a
-register tells it. XQ's ready then steers only those two registers, and not
-the admission, the receive FIFO's read pointer and the reservation count.
-The skid adds no cycle, because an admitted request goes straight to the head
-whenever XQ takes the head or the head is empty.
+Like LI, the remote port hands requests to XQ through a buffer of two
+entries, and admits a request only while the buffer will hold fewer than two
+after the edge, which a register tells it. An entry's clock gates take only
+the admission and the write pointer, and its write data loads only for a
+write. XQ's ready reaches only the count, the read pointer and the registered
+valid and not-full flags, and not the admission, the receive FIFO's read
+pointer, the reservation count or any gate. The buffer adds no cycle, because
+an admitted request is at XQ's input from the next edge.
 
 FIFOs
    Both FIFOs have ``LINK_FIFO_DEPTH`` (16) entries of 256 bits. Pointers
    cross as Gray codes through ``spm_sync``. The storage is read by the other
-   domain only after the synchronized pointer shows the entry written.
+   domain only after the synchronized pointer shows the entry written. The
+   read mux is an AND-OR steered by a registered one-hot copy of the read
+   index, kept four times, one for each quarter of the data, so that no
+   pointer bit drives all 256 bits of the mux.
 
 Receive credits
    The link side returns one credit on ``link_rx_credit`` per free entry that
@@ -1216,10 +1221,10 @@ held low) in both test modes.
   ``scan_out[BANK_SCAN_CHAINS-1:0]``. The top carries every chain to
   ``scan_in[SCAN_CHAINS-1:0]`` and ``scan_out[SCAN_CHAINS-1:0]`` on the north
   edge, the partitions' chains first (``u_bank0`` on 0 to 6, up to ``u_bank7``
-  on 49 to 55) and the top's own on 56 to 70.
+  on 49 to 55) and the top's own on 56 to 71.
 
-``BANK_SCAN_CHAINS`` is 7 and ``TOP_SCAN_CHAINS`` is 15, so ``SCAN_CHAINS`` is
-71. The counts are derived under *Scan chain length*. The chain description
+``BANK_SCAN_CHAINS`` is 7 and ``TOP_SCAN_CHAINS`` is 16, so ``SCAN_CHAINS`` is
+72. The counts are derived under *Scan chain length*. The chain description
 files ``scan/spm_bank.chains`` and ``scan/ceiba_spm.chains`` are generated from
 the databases by ``make scan-describe`` and give every chain's ports, phase,
 length, lockup latches and inversions. Their summaries read as follows, from
@@ -1952,7 +1957,7 @@ registers to the partitions' clock insertion. The figures rest on a global
 route, so they are *estimates* until the revised top is routed.
 
 The root gates' decode term is split at the middle of the spine (see *Root
-gate enables*). From LI's or the remote port's head register to an enable
+gate enables*). From LI's or the remote port's output to an enable
 register at the centre is about 340 um, about 510 ps of wire, which with the
 clock-to-output and the bank decode leaves about 350 ps of the cycle. From
 the enable register to the farthest gate is about 330 um, about 500 ps. The
@@ -2073,6 +2078,29 @@ exactly 8 cycles, and the reset exit of the core domain is two cycles longer.
   into SA. This saves 526 flops.
 - The new RTL needs its own floorplan, place and route and sign-off. Its
   synthesis figures are given under *Cells* and *Partition outline*.
+
+The top of those repairs (top-22) missed setup by 286.7 ps at SS in sign-off,
+on paths that the RTL put across the die. The next changes remove them, and
+keep every port's handshake, latency and order cycle for cycle (the bench
+passes on them unchanged):
+
+- LI, LO and the remote port's request stage are buffers of two entries with
+  write and read pointers, a count, and a registered valid and ready. An
+  entry's gates take only the incoming valid and the module's own registers.
+  XQ's credit check reached LI's head and skid gates through its ready
+  (-264.5 ps routed from ``local_req_valid``), and ``local_rsp_ready`` reached
+  the select of each of LO's 268 bits (-91.4 ps).
+- LO's read pointer is kept in four copies, one for each quarter of the
+  response mux, and LI's write data takes four copies of its read pointer
+  (-130.4 ps from ``local_rsp_ready`` into the single pointer, top-23).
+- The link FIFOs' read mux takes a registered one-hot select in four copies
+  instead of the binary pointer (-116.5 ps from the receive FIFO's read
+  pointer into the remote port, -87.5 ps on the transmit side, top-23).
+- XQ registers its payload once for each half of the die (-97.7 ps into
+  ``u_bank4``, top-23), which makes ``TOP_SCAN_CHAINS`` 16 (see *Scan chain
+  length*).
+- Placement holds the local port's registers at the east edge and XR's slots
+  at the middle of the die (see *Floorplan*).
 
 Three faults found after release 1.0 were repaired in the top's RTL, each with
 a bench case that failed before the repair (``flush_held_writes``,

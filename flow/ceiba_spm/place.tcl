@@ -226,13 +226,16 @@ foreach port {remote local} side {-1 1} {
 }
 
 # LOCAL PORT REGISTERS
-# The local port's registers and clock gates are placed in the spine's rows at the east edge,
-# level with the local port pins that they connect to, half filled and 6 um from the core edge
-# so that the port buffers still find room beside their pins (DPL-0036 on an input buffer when
-# they were packed against the edge). Left free, LI's
-# entries sat at XQ, up to 390 um from their pins, and LO's count beside XR, so the port inputs
-# crossed half the die within their budget (-130.4 ps from local_rsp_ready, top-23). The paths
-# from these registers onward have the whole cycle.
+# LI's entries and write pointer, all of LO, and the last gate ahead of each local output's
+# buffer are placed in the spine's rows at the east edge, level with the local port pins that
+# they connect to, half filled and 6 um from the core edge so that the port buffers still find
+# room beside their pins (DPL-0036 on an input buffer when they were packed against the edge).
+# Left free, LI's entries sat at XQ, up to 390 um from their pins, and LO's count beside XR, so
+# the port inputs crossed half the die within their budget (-130.4 ps from local_rsp_ready,
+# top-23). LI's count, read pointers, valid and ready stay free: they take XQ's ready, which
+# depends on LI's head, and held at the east edge they closed that loop across the spine and
+# back (-12.6 ps into LI's valid at placement, top-24). The gate that masks local_req_ready
+# with the reset and the hold was pulled towards their sources (-135.8 ps at placement).
 proc local_pin_ys {inst depth} {
   set ys {}
   set frontier {}
@@ -292,17 +295,45 @@ foreach row [$block getRows] {
 }
 set east_rows [lsort -integer -index 0 $east_rows]
 
-set local_registers 0
+# The output gates go first, nearest the edge.
+set local_cells {}
+foreach bterm [$block getBTerms] {
+  if {![string match local_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  set box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      foreach source [[$input getNet] getITerms] {
+        set driver [$source getInst]
+        set master [$driver getMaster]
+        if {[$source isOutputSignal] && ![$master isBlock] && ![regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+          lappend local_cells [list $driver [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
-  if {![string match u_local_port.* [$inst getName]]} continue
-  set master [$inst getMaster]
-  if {![regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+  set name [$inst getName]
+  if {![string match u_local_port.* $name]} continue
+  if {[regexp {^u_local_port\.(in_count|in_read_ptr|in_select|in_ready|req_valid)} $name]} continue
+  if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
   set ys [local_pin_ys $inst 3]
-  set y [expr {[llength $ys] ? round([tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]) : $local_middle}]
+  lappend local_cells [list $inst [expr {[llength $ys] ? round([tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]) : $local_middle}]]
+}
+set local_registers 0
+set seen_cells {}
+foreach entry $local_cells {
+  lassign $entry inst y
+  if {[dict exists $seen_cells [$inst getName]]} continue
+  dict set seen_cells [$inst getName] 1
+  set master [$inst getMaster]
   set width [expr {2 * [$master getWidth]}]
   set nearest 0
-  foreach entry $east_rows {
-    if {[lindex $entry 0] > $y} break
+  foreach row_entry $east_rows {
+    if {[lindex $row_entry 0] > $y} break
     incr nearest
   }
   set placed 0
@@ -325,7 +356,7 @@ foreach inst [$block getInsts] {
   }
   incr local_registers
 }
-puts "local port registers and gates at the east edge: $local_registers"
+puts "local port cells at the east edge: $local_registers"
 if {$local_registers < 1000} {
   error "only $local_registers local port registers and gates found"
 }
