@@ -170,61 +170,6 @@ if {$enable_registers != 16} {
   error "$enable_registers of 16 root gate enable registers found a row at the middle of the spine"
 }
 
-# XR SLOT REGISTERS
-# Each XR's slots take the OR of the west and east response trees, so they are held in a block
-# at the middle of the die, local above the spine middle and remote below it, beyond the root
-# gate enables. Left free, the local slots followed LO towards the east edge and the remote ones
-# the link unit towards the west, so the farthest partitions reached them over about 550 um
-# (u_bank4 into u_local_xr, -167.3 ps routed in top-22). A bit's slots sit side by side, and the
-# block is half filled to leave room for the slot muxes. Slot 0's registers carry the names of
-# the response stream.
-set block_width [expr {round(140.0 * [$block getDefUnits])}]
-foreach port {remote local} side {-1 1} {
-  set registers {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp "^u_${port}_xr\\.g_slot\\\\?\\\[(\\d)\\\\?\\\]\\.value_q\\\\?\\\[(\\d+)\\\\?\\\]" $name -> slot bit]} {
-      lappend registers [list $inst [expr {$bit * 4 + $slot}]]
-    } elseif {[regexp "^u_${port}_xr\\.rsp_(op|rdata|tag|status)\\\\?\\\[(\\d+)\\\\?\\\]" $name -> field bit]} {
-      set bit [expr {$bit + [dict get {status 0 tag 2 rdata 10 op 266} $field]}]
-      lappend registers [list $inst [expr {$bit * 4}]]
-    }
-  }
-  set row_index 6
-  set x [expr {$die_middle - $block_width / 2}]
-  foreach entry [lsort -integer -index 1 $registers] {
-    set inst [lindex $entry 0]
-    set pitch [expr {2 * [[$inst getMaster] getWidth]}]
-    if {$x + $pitch > $die_middle + $block_width / 2} {
-      incr row_index
-      set x [expr {$die_middle - $block_width / 2}]
-    }
-    set row_y [expr {$spine_middle + $side * $row_index * $row_height}]
-    set row_y [expr {$row_y - ($row_y - [[$block getCoreArea] yMin]) % $row_height}]
-    set found 0
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {[$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x + $pitch} {
-        set left [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $left $row_y
-        $inst setPlacementStatus FIRM
-        lappend anchored $inst
-        set found 1
-        break
-      }
-    }
-    if {!$found} {
-      error "no row for [$inst getName] at the middle of the spine"
-    }
-    set x [expr {$x + $pitch}]
-  }
-  puts "XR slot registers: [llength $registers] of u_${port}_xr in rows 6 to $row_index"
-  if {[llength $registers] != 3 * 268} {
-    error "u_${port}_xr has [llength $registers] slot registers, not 804"
-  }
-}
-
 # LOCAL PORT REGISTERS
 # LI's entries and write pointer, all of LO, and the last gate ahead of each local output's
 # buffer are placed in the spine's rows at the east edge, level with the local port pins that
