@@ -1322,14 +1322,18 @@ Top
    middle of the spine. XQ's payload has one copy for the west half's four
    partitions and one for the east half's, so each copy starts at the centre
    of its half. The root gates' enable registers start at the middle of the
-   spine, and each XR's slot registers in a block 140 um wide at the middle of
-   the die, six rows or more from the spine middle (local above, remote
-   below). The local port's registers and clock gates start in the spine rows
-   at the east edge, level with the pins that they connect to. Each
+   spine. LI's entries and write pointer, all of LO and the last gate ahead
+   of each local output start in the spine rows at the east edge, level with
+   the pins that they connect to. LI's count, read pointers, valid and ready
+   are placed freely, since XQ's ready, which they take, depends on LI's head
+   at the centre. Each
    partition's reset register starts in the spine row beside its partition's
    ``rst_n`` pin. All of them are held only through global placement and
-   legalized with the rest. The home agent, the register block and the rest
-   of the clock root are placed freely. An
+   legalized with the rest. XR, the home agent, the register block and the
+   rest of the clock root are placed freely. XR's slots held in a thin block
+   at the middle of the die drew the four merged response buses into one band
+   and overflowed the first global route pass about ninety times over
+   (top-24). An
    80 um region that held XQ kept every other cell out of the spine centre
    and pressed each XQ against its edges, whose two walls overflowed global
    route (top-08, top-15). The rows between each partition row and
@@ -2099,8 +2103,8 @@ passes on them unchanged):
 - XQ registers its payload once for each half of the die (-97.7 ps into
   ``u_bank4``, top-23), which makes ``TOP_SCAN_CHAINS`` 16 (see *Scan chain
   length*).
-- Placement holds the local port's registers at the east edge and XR's slots
-  at the middle of the die (see *Floorplan*).
+- Placement holds the local port's entries and LO at the east edge (see
+  *Floorplan*).
 
 Three faults found after release 1.0 were repaired in the top's RTL, each with
 a bench case that failed before the repair (``flush_held_writes``,
