@@ -1319,10 +1319,8 @@ Top
    and remote port sit at the west end of the spine, the local port at the
    east end. Each of XQ's bus registers starts global placement at the
    centre of the partition pins that it drives, in four rows a port at the
-   middle of the spine. XQ's payload has one copy for the west half's four
-   partitions and one for the east half's, so each copy starts at the centre
-   of its half. The root gates' enable registers start at the middle of the
-   spine. LI's entries and write pointer, all of LO and the last gate ahead
+   middle of the spine. The root gates' enable registers start at the middle
+   of the spine. LI's entries and write pointer, all of LO and the last gate ahead
    of each local output start in the spine rows at the east edge, level with
    the pins that they connect to. LI's count, read pointers, valid and ready
    are placed freely, since XQ's ready, which they take, depends on LI's head
@@ -1670,6 +1668,14 @@ six in each XR), so ``T`` is near 14,100 (*estimate*). Then 15 top chains of
 about 940 pass, 14 chains would pass 1,000 flops, and 16 chains of about 881
 would not be within 5% (0.937). ``TOP_SCAN_CHAINS`` stays 15, and the counts
 are checked again on the scanned databases of the revision.
+
+The closure changes after the repairs add 148 flops to the top, most of them
+the four copies of the link FIFOs' read select, so ``T`` is 14,336 at the
+scan stage (top-24). Fifteen chains of 956 would still pass (0.983), but a
+trial that also registered XQ's payload twice reached 14,948, where 15 chains
+of 997 miss (0.943) and 16 chains of 934 pass. ``TOP_SCAN_CHAINS`` was set to
+16 for that trial and is kept, since on the RTL without it 16 chains of 896
+pass too (0.953 of 940).
 
 Die
 ~~~
@@ -2100,9 +2106,7 @@ passes on them unchanged):
 - The link FIFOs' read mux takes a registered one-hot select in four copies
   instead of the binary pointer (-116.5 ps from the receive FIFO's read
   pointer into the remote port, -87.5 ps on the transmit side, top-23).
-- XQ registers its payload once for each half of the die (-97.7 ps into
-  ``u_bank4``, top-23), which makes ``TOP_SCAN_CHAINS`` 16 (see *Scan chain
-  length*).
+- ``TOP_SCAN_CHAINS`` is 16 (see *Scan chain length*).
 - Placement holds the local port's entries and LO at the east edge (see
   *Floorplan*).
 

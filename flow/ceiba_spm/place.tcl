@@ -14,8 +14,7 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # XQ BUS REGISTERS
-# Each port's XQ drives its request payload in two copies, one to each half's four partitions,
-# and its epoch to all eight. Its registers are SDFHx4, the
+# Each port's XQ drives one request bus to all eight partitions. Its registers are SDFHx4, the
 # strongest scan flop: the repair steps never size a scan flop (SDF* is kept from them), and an
 # SDFHx1 took 150 ps to drive its 9.4 fF and gave the next buffer a 157 ps edge, on a path
 # 199 ps short at global route (top-18). Each register of it is placed

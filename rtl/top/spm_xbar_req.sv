@@ -20,11 +20,11 @@ module spm_xbar_req
 
   // BANK BUS
   output logic [BANKS-1:0]           bus_valid,
-  output logic [1:0][1:0]            bus_op,              // [0] banks 0, 1, 4 and 5, [1] the others
-  output logic [1:0][7:0]            bus_line,
-  output logic [1:0][DATA_BITS-1:0]  bus_wdata,
-  output logic [1:0][LINE_BYTES-1:0] bus_be,
-  output logic [1:0][TAG_BITS-1:0]   bus_tag,
+  output logic [1:0]                 bus_op,
+  output logic [7:0]                 bus_line,
+  output logic [DATA_BITS-1:0]       bus_wdata,
+  output logic [LINE_BYTES-1:0]      bus_be,
+  output logic [TAG_BITS-1:0]        bus_tag,
   output logic [EPOCH_BITS-1:0]      bus_epoch,
   input  logic [BANKS-1:0]           bus_credit,
 
@@ -119,41 +119,36 @@ module spm_xbar_req
   end
 
   // PAYLOAD
-  // The payload is registered twice, once for each half of the die, and each copy has its own
-  // gates so that synthesis keeps it. A single copy at the middle of the spine reached the
-  // partitions at either end over about 300 um (-97.7 ps into u_bank4 at global route, top-23).
-  for (genvar side = 0; side < 2; side++) begin : g_half
-    logic head_clk;
-    logic data_clk;
+  logic head_clk;
+  logic data_clk;
 
-    spm_clock_gate u_head_gate (
-      .clk         (clk),
-      .enable      (take | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (head_clk)
-    );
+  spm_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    spm_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (bank_take | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk)
-    );
+  spm_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (bank_take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
 
-    always_ff @(posedge head_clk) begin
-      bus_op[side]  <= req_op;
-      bus_tag[side] <= req_tag;
-    end
-
-    always_ff @(posedge data_clk) begin
-      bus_line[side]  <= req_line;
-      bus_wdata[side] <= req_wdata;
-      bus_be[side]    <= req_be;
-    end
+  always_ff @(posedge head_clk) begin
+    bus_op  <= req_op;
+    bus_tag <= req_tag;
   end
 
-  assign fence_tag = bus_tag[0];
-  assign err_op    = bus_op[0];
-  assign err_tag   = bus_tag[0];
+  always_ff @(posedge data_clk) begin
+    bus_line  <= req_line;
+    bus_wdata <= req_wdata;
+    bus_be    <= req_be;
+  end
+
+  assign fence_tag = bus_tag;
+  assign err_op    = bus_op;
+  assign err_tag   = bus_tag;
 
 endmodule
