@@ -543,10 +543,19 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 10,987 (final)
    * - `top-23-li-lo-buffers <top-23-li-lo-buffers.rst>`_
      - ceiba_spm
-     - global route (trial, not merged)
+     - global route (trial, merged in top-24)
      - -130.4
      - -16,547
      - -23.3
      - 0
      - n/a
      - 10,999 (global route)
+   * - `top-24-closure-rtl <top-24-closure-rtl.rst>`_
+     - ceiba_spm
+     - placement (87e197b); six attempts before it stopped at placement
+     - +10.4 (ideal clocks)
+     - 0
+     - +28.0
+     - 40,328 (first pass only)
+     - n/a
+     - n/a

@@ -1,0 +1,113 @@
+top-24: RTL and placement for closure at the top
+================================================
+
+The top of top-22 missed setup by 286.7 ps at SS in sign-off, in classes that the RTL put
+across the die (see top-22 and the trial top-23). This run merges the trial's local port
+buffers with four more changes and judges them at placement and global route. Every attempt was
+built by make from synthesis in a worktree of its own at 8 threads, with the partition views of
+bank-14.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Class it answers (figure before)
+     - Commit
+   * - LI and LO as buffers of two entries, gates taking only the incoming valid and the
+       module's own registers
+     - ``local_req_valid`` into LI's head and skid gate copies (-264.5 ps routed, top-22)
+     - aa04ff3
+   * - LO's read pointer in four copies, one for each quarter of the response mux; LI's write
+       data on four copies of its read pointer
+     - ``local_rsp_ready`` into ``out_read_ptr`` (-130.4 ps at global route, top-23)
+     - aa04ff3
+   * - Remote port's request stage as a buffer of two entries
+     - ``u_remote_xq.credit_count`` into the skid gate copies (-104.1 ps, top-23)
+     - d022d96
+   * - Link FIFOs' read mux on a registered one-hot select in four copies
+     - ``u_rx_fifo.rd_bin`` into ``u_remote_port.req_wdata`` (-116.5 ps), ``u_tx_fifo.rd_bin``
+       into ``link_tx_flit`` (-87.5 ps, 40 endpoints, top-23)
+     - 826c7e4
+   * - LI's entries, LO and the last gate ahead of each local output held at the east edge,
+       level with their pins, through global placement
+     - LI's entries sat at XQ up to 390 um from their pins, LO's count beside XR (top-23)
+     - aa04ff3, 6cb3919, a97bc38
+   * - 16 top scan chains
+     - 15 chains would miss the 95% balance with the XQ trial below
+     - 6b7a766
+
+sign-off's function groups (``--only lock,design,bench,coverage,mutants``) pass on the
+merged RTL of 6b7a766: bench 21 of 21, coverage 3 of 3, mutants with the two survivors already
+listed. The RTL of 87e197b differs from it only by the XQ trial taken out again; ``make bench``
+(design and bench, 21 runs) passes on it, and coverage and mutants were not repeated.
+
+Attempts
+--------
+
+Figures at SS in ps from the stages' reports (flow SDC, ideal clocks at placement). The first
+global route pass is the router's first pass with no congestion iteration, on the placed
+database, with the global route stage's layer adjustments (a scratch session, 45 s); on top-22's
+placed database it overflows on 9,926 gcell edges, and that top routed without overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Placement WNS / TNS
+     - First pass overflow
+     - Outcome
+   * - every local port register at the east edge, packed against it
+     - n/a
+     - n/a
+     - legalization failed on an input buffer (DPL-0036 on ``input688``)
+   * - merged RTL with XQ's payload registered twice (one copy for each half's four
+       partitions), XR's slots in a block at the die middle, local port half filled
+     - -135.8 / -198.2
+     - 875,918 (M2 646,441)
+     - stopped: the tree stage's balance route had not ended after 51 minutes
+   * - the same, with LI's count, read pointers, valid and ready placed freely and the local
+       output gates at their pins
+     - +3.8 / 0
+     - n/a
+     - stopped in the tree stage once the attempt above showed the congestion
+   * - the same, with XR placed freely
+     - +9.8 / 0
+     - 338,040
+     - stopped: overflow along the whole spine middle
+   * - the same, with XQ's bus registers placed freely
+     - n/a
+     - n/a
+     - placement's setup repair aborted (``odb::dbDatabase::commitEco``, the journal fault
+       that stopped top-21's ECO), from -169.8 ps into ``u_local_port.in_ready``
+   * - XQ's payload registered once, 15 chains
+     - n/a
+     - n/a
+     - the same abort in placement's setup repair
+   * - XQ's payload registered once, 16 chains (87e197b)
+     - +10.4 / 0
+     - 40,328
+     - continued to global route, below
+
+The held block of XR's slots was 140 um wide and 16 rows deep on each side of the spine middle,
+so the four merged response buses of 268 bits met in one thin band: the response merges and
+XR's inputs were the most frequent nets of the congestion report. With XR free, the overflow
+still ran the length of the spine middle, where XQ's bus registers are held: with two copies
+the payload ran from LI and from the remote port to both copies and on to the partitions, so it
+crossed the spine twice. Without the copies the congestion is at the centre, as in top-22, and
+at the east strip (about 850 of 4,600 entries of the report).
+
+The net length after legalization is 1,723,896 um against 1,607,729 um in top-22.
+
+Global route
+------------
+
+Not reached when this record was written.
+
+Not run
+-------
+
+Routing, the ECO, the final database, sign-off and the own checks on the new RTL. The
+aborts in placement's setup repair were not followed further.
