@@ -85,7 +85,8 @@ gates take no far ready, LO's read pointer and LI's write-data select are kept
 in four copies, the link FIFOs' read mux takes a registered one-hot select in
 four copies, the top has 16 scan chains (72 in all), and placement holds LI's
 entries, LO and the local output gates at the east edge. Sign-off's function
-groups (lock, design, bench, coverage, mutants) pass on this RTL. Its top is
+groups (lock, design, bench, coverage, mutants) pass on these changes with the
+XQ trial below (6b7a766), and the bench passes without it (87e197b). Its top is
 built by make to placement (+10.4 ps at SS with ideal clocks); it is not yet
 routed, and neither level is signed off on it. Two placements of the trial
 aborted in setup repair, and two overflowed the first global route pass (XR's
