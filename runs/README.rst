@@ -552,10 +552,10 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 10,999 (global route)
    * - `top-24-closure-rtl <top-24-closure-rtl.rst>`_
      - ceiba_spm
-     - placement (87e197b); six attempts before it stopped at placement
-     - +10.4 (ideal clocks)
-     - 0
-     - +28.0
-     - 40,328 (first pass only)
+     - global route stopped on overflow (87e197b); six attempts stopped earlier
+     - -75.4 (after the tree)
+     - -2,393
+     - +4.5 (FF, after the tree)
+     - 559
      - n/a
      - n/a

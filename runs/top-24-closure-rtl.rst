@@ -101,10 +101,49 @@ at the east strip (about 850 of 4,600 entries of the report).
 
 The net length after legalization is 1,723,896 um against 1,607,729 um in top-22.
 
-Global route
-------------
+Tree and global route
+---------------------
 
-Not reached when this record was written.
+The top of 87e197b went on by make. The tree stage balanced the core registers to 1.4 ps of
+the partitions' registers and trimmed the core leaves to 615.2 to 661.2 ps at global route.
+Figures at SS in ps (flow SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-22
+     - top-23 trial
+     - top-24 (87e197b)
+   * - placement: setup WNS / TNS
+     - +13.1 / 0
+     - +17.4 / 0
+     - +10.4 / 0
+   * - tree and repair: setup WNS / TNS, hold SS / FF
+     - -194.3 / -12,213.1, +3.8 / +4.9
+     - -91.7 / -4,129.7, -11.9 / +3.3
+     - -75.4 / -2,393.0, +4.6 / +4.5
+   * - global route: overflow
+     - 0
+     - 0
+     - 559 (stage stopped)
+
+After the tree the worst classes are XQ's write data and byte enables into ``u_bank4``
+(-75.4 ps, 19 endpoints) and ``u_bank0`` (-31.6 ps), ``local_req_valid`` into LI's count
+(-25.9 ps), ``u_bank4`` and ``u_bank0`` into XR's slots (-25.0 ps, 36 endpoints) and LI's read
+pointer into the copies of XQ's data gate (-20.5 ps). The link FIFOs, the remote port and LO
+no longer appear among them.
+
+The global route stopped with overflow after its ten congestion iterations::
+
+    M6             1565957        510691           32.61%             3 /  1 / 232
+    M7             1359199         59965            4.41%             1 /  5 / 322
+    Total         11594676       3558562           30.69%             6 /  6 / 559
+    Error: global_route.tcl, 41 global route overflows by 559, see grt_congestion.rpt
+
+All ten congested gcells lie within 25 um of the east edge at y 140 to 160 um, where the
+local port pins are, beside the strip of held cells that started 6 um from the core edge. The
+strip now starts 12 um from the edge and is a third filled; that placement is not yet judged.
 
 Not run
 -------

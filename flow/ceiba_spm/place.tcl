@@ -172,8 +172,10 @@ if {$enable_registers != 16} {
 # LOCAL PORT REGISTERS
 # LI's entries and write pointer, all of LO, and the last gate ahead of each local output's
 # buffer are placed in the spine's rows at the east edge, level with the local port pins that
-# they connect to, half filled and 6 um from the core edge so that the port buffers still find
-# room beside their pins (DPL-0036 on an input buffer when they were packed against the edge).
+# they connect to, a third filled and 12 um from the core edge, so that the port buffers and
+# the pin wires keep room beside the pins. Packed against the edge, they left an input buffer
+# no site (DPL-0036), and half filled from 6 um they left the global route 559 overflowing
+# edges on M6 and M7 within 25 um of the east edge (top-24).
 # Left free, LI's entries sat at XQ, up to 390 um from their pins, and LO's count beside XR, so
 # the port inputs crossed half the die within their budget (-130.4 ps from local_rsp_ready,
 # top-23). LI's count, read pointers, valid and ready stay free: they take XQ's ready, which
@@ -226,7 +228,7 @@ foreach bterm [$block getBTerms] {
 }
 set local_middle [lindex [lsort -integer $local_ys] [expr {[llength $local_ys] / 2}]]
 set east_edge [[$block getCoreArea] xMax]
-set strip_west [expr {$east_edge - round(40.0 * [$block getDefUnits])}]
+set strip_west [expr {$east_edge - round(60.0 * [$block getDefUnits])}]
 set spine_low [tcl::mathfunc::max {*}$south_top]
 set spine_high [tcl::mathfunc::min {*}$north_bottom]
 set east_rows {}
@@ -234,7 +236,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMax] == $east_edge && [$box yMin] >= $spine_low && [$box yMax] <= $spine_high} {
     lappend east_rows [list [$box yMin] $row]
-    set cursor([$box yMin]) [expr {$east_edge - round(6.0 * [$block getDefUnits])}]
+    set cursor([$box yMin]) [expr {$east_edge - round(12.0 * [$block getDefUnits])}]
   }
 }
 set east_rows [lsort -integer -index 0 $east_rows]
@@ -274,7 +276,7 @@ foreach entry $local_cells {
   if {[dict exists $seen_cells [$inst getName]]} continue
   dict set seen_cells [$inst getName] 1
   set master [$inst getMaster]
-  set width [expr {2 * [$master getWidth]}]
+  set width [expr {3 * [$master getWidth]}]
   set nearest 0
   foreach row_entry $east_rows {
     if {[lindex $row_entry 0] > $y} break

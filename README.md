@@ -87,8 +87,11 @@ four copies, the top has 16 scan chains (72 in all), and placement holds LI's
 entries, LO and the local output gates at the east edge. Sign-off's function
 groups (lock, design, bench, coverage, mutants) pass on this RTL (87e197b), as
 they did with the XQ trial below (6b7a766). Its top is
-built by make to placement (+10.4 ps at SS with ideal clocks); it is not yet
-routed, and neither level is signed off on it. Two placements of the trial
+built by make through its tree (-75.4 ps at SS after the tree and repair,
+against -194.3 ps for top-22), and its global route stopped on 559
+overflowing edges beside the local port pins. The held strip now sits further
+from the east edge; that placement is not judged yet, the top is not routed,
+and neither level is signed off on this RTL. Two placements of the trial
 aborted in setup repair, and two overflowed the first global route pass (XR's
 slots held at the die middle, XQ's payload in two copies), which were taken
 out again.
