@@ -39,8 +39,11 @@ set_case_analysis 1 $clock_selects
 # Scan flop SE pins, none yet in the synthesized netlist
 set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
 # Shift: every scan flop takes SI. OpenSTA keeps the D and SI checks of a scan flop whatever
-# SE holds, so both test modes time both.
-set_case_analysis 1 $scan_enables
+# SE holds, so both test modes time both. On the synthesized netlist the case is left out,
+# since sign-off's early run fails an exception that matches no path.
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+}
 
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
