@@ -145,6 +145,17 @@ All ten congested gcells lie within 25 um of the east edge at y 140 to 160 um, w
 local port pins are, beside the strip of held cells that started 6 um from the core edge. The
 strip now starts 12 um from the edge and is a third filled; that placement is not yet judged.
 
+Weaknesses found
+----------------
+
+- A separate mutant draw on the remote port change alone left the reset term of entry 0's
+  write-data gate stuck at 0 alive: entry 0's write data then keeps its value through a core
+  reset, and the next write into entry 0 loads it again, so no port shows the change. The
+  project's draw on the merged RTL did not pick this mutant, so it has no row in
+  ``signoff/pending``; no bench case can see it from the ports.
+- Placement's setup repair aborted in ``odb::dbDatabase::commitEco`` on two of the seven
+  netlists, which ends the stage. The flow has no way round it other than a different netlist.
+
 Not run
 -------
 
