@@ -75,8 +75,7 @@ The slice was laid out again on the repaired RTL, from an empty build cache:
   until it was listed as static (`--only crossings` then passed). The groups
   that had not ended were run again with `--only`: power passes, antenna is
   not applicable in the kit, and clocks fails port skew (100.5 ps at SS
-  against 50 ps, 305 of 987 port registers over). Routing and IR pass; DRC had
-  not ended when this state was committed. The top is not signed off: setup
+  against 50 ps, 305 of 987 port registers over). Routing, IR and DRC pass. The top is not signed off: setup
   misses by about 290 ps, in classes that need RTL (runs/top-22).
 
 The top's RTL and placement were then changed for closure (runs/top-24): LI,
@@ -106,7 +105,7 @@ databases use estimated wires and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, every register clocked in shift and capture | bank-14 (`make signoff-spm_bank`) |
-| Sign-off, top | SIGNOFF PASS | top-22: not signed off, slack, electrical and clocks open, DRC not ended (see above); release 1.0: **SIGNOFF OPEN, not signed off**: 23 checks passed (DRC, gatesim, equiv, bench, coverage, mutants, crossings, IR among them); open: slack, clocks, electrical, routing and LVS | top-22, release-1.0 (`make signoff` at b6f49d1, top of 712d63e) |
+| Sign-off, top | SIGNOFF PASS | top-22: not signed off, slack, electrical and clocks open, every other group passes (see above); release 1.0: **SIGNOFF OPEN, not signed off**: 23 checks passed (DRC, gatesim, equiv, bench, coverage, mutants, crossings, IR among them); open: slack, clocks, electrical, routing and LVS | top-22, release-1.0 (`make signoff` at b6f49d1, top of 712d63e) |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off | bank-14 |
 | Core clock, setup at SS, top | 1.0 ns | top-22: -288.8 ps after the ECO (flow SDC), flat -309.0 ps on 1,787 endpoints; release 1.0: -333.3 ps at sign-off (575 endpoints; -62.0 ps at TT); -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps after the ECO (712d63e); flat -371.7 ps | release-1.0, top-20 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, each of func, shift and capture, every register clocked) | bank-14 |
