@@ -33,7 +33,7 @@ spm_bank,excepted_endpoints,0
 spm_bank,exceptions,6
 spm_bank,hold_slack_ns,0.009988
 spm_bank,period_ns,1
-spm_bank,power_mw,19.2854
+spm_bank,power_mw,19.2921
 spm_bank,setup_slack_ns,0.013441
 spm_bank,synth_cells,31539
 spm_bank,timed_endpoints,44758

@@ -104,7 +104,7 @@ databases use estimated wires and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, every register clocked in shift and capture | bank-14 (`make signoff-spm_bank`) |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, every register clocked in shift and capture; run again on bank-14's database with the RTL of 87e197b (16 top chains in the shared package): SIGNOFF PASS, 28 checks, +13.4 ps setup at SS, +10.0 ps hold at FF | bank-14 (`make signoff-spm_bank`) |
 | Sign-off, top | SIGNOFF PASS | top-22: not signed off, slack, electrical and clocks open, every other group passes or is not applicable (crossings after its fix, by `--only`; see above); release 1.0: **SIGNOFF OPEN, not signed off**: 23 checks passed (DRC, gatesim, equiv, bench, coverage, mutants, crossings, IR among them); open: slack, clocks, electrical, routing and LVS | top-22, release-1.0 (`make signoff` at b6f49d1, top of 712d63e) |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off | bank-14 |
 | Core clock, setup at SS, top | 1.0 ns | top-22: -288.8 ps after the ECO (flow SDC), flat -309.0 ps on 1,787 endpoints; release 1.0: -333.3 ps at sign-off (575 endpoints; -62.0 ps at TT); -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps after the ECO (712d63e); flat -371.7 ps | release-1.0, top-20 |
