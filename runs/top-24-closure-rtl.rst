@@ -143,7 +143,31 @@ The global route stopped with overflow after its ten congestion iterations::
 
 All ten congested gcells lie within 25 um of the east edge at y 140 to 160 um, where the
 local port pins are, beside the strip of held cells that started 6 um from the core edge. The
-strip now starts 12 um from the edge and is a third filled; that placement is not yet judged.
+strip was then moved to start 12 um from the edge, a third filled (1805ede), and the top built
+again by make from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 87e197b (strip from 6 um)
+     - 1805ede (strip from 12 um)
+   * - placement: setup WNS / TNS
+     - +10.4 / 0
+     - -75.6 / -75.6 (``scan_in[70]`` into an LO entry's SI, one endpoint)
+   * - tree and repair: setup WNS / TNS, hold SS / FF
+     - -75.4 / -2,393.0, +4.6 / +4.5
+     - -86.8 / -3,519.1, +5.2 / +5.0
+   * - global route: overflow (M6 / M7)
+     - 559 (232 / 322)
+     - 431 (77 / 341)
+
+The overflow is again within 25 um of the east edge at y 150 to 160 um (17 gcells), now mostly
+on M7, the vertical layer. The local port pins, about 600 of them on M4 and M6, lie between y
+145 and 165 um, so the wires from them spread vertically to their cells there. Spreading the
+pins along the 90 um spine edge is the next step; it was not tried. After the tree the worst
+class is ``u_bank0`` into XR's round robin pointers (-86.8 ps), then ``scan_in[70]`` into an LO
+entry (-74.8 ps) and ``u_bank4`` into XR's slots (-36.3 ps, 52 endpoints).
 
 Weaknesses found
 ----------------

@@ -88,9 +88,10 @@ groups (lock, design, bench, coverage, mutants) pass on this RTL (87e197b), as
 they did with the XQ trial below (6b7a766). Its top is
 built by make through its tree (-75.4 ps at SS after the tree and repair,
 against -194.3 ps for top-22), and its global route stopped on 559
-overflowing edges beside the local port pins. The held strip now sits further
-from the east edge; that placement is not judged yet, the top is not routed,
-and neither level is signed off on this RTL. Two placements of the trial
+overflowing edges beside the local port pins. With the held strip moved
+further from the edge it stopped again on 431 (runs/top-24), since the local
+port pins crowd into 20 um of the east edge. The top is not routed, and it is
+not signed off on this RTL. Two placements of the trial
 aborted in setup repair, and two overflowed the first global route pass (XR's
 slots held at the die middle, XQ's payload in two copies), which were taken
 out again.
