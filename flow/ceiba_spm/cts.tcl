@@ -1001,12 +1001,16 @@ check_placement -verbose
 global_connect
 check_supplies $block
 
-# The trunks, register roots, pads and the clock root's muxes are fixed from here on, so that
-# repair leaves the balance as it is. The root gates stay free, since their enables need repair,
-# and a fixed cell's pins can't be moved to a new net.
+# The trunks, register roots, tree buffers, group buffers, pads and the clock root's muxes are
+# fixed from here on, so that repair leaves the balance as it is. The root gates and the gate
+# copies stay free, since their enables need repair, and a fixed cell's pins can't be moved to
+# a new net. Until top-24 the tree and group buffers were left free, and the next stage's setup
+# repair swapped eleven of the core tree's BUFx12f, its root among them, to the faster Vt: the
+# east subtree's registers then came 52 to 88 ps earlier than balanced (placement estimates
+# of top-22), and sign-off read 100.5 ps of port skew on clk_core, worst at LI.
 set fixed {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_pad|clock_trunk|clock_entry|clock_mux_buffer|clock_port_buffer|clk_(core|link|ahb)_register_root)} [$inst getName]]} {
+  if {[regexp {^(clock_pad|clock_trunk|clock_entry|clock_mux_buffer|clock_port_buffer|clk_(core|link|ahb)_(register_root|tree|group_buffer))} [$inst getName]]} {
     lappend fixed $inst
   }
 }

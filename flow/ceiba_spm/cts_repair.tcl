@@ -14,6 +14,10 @@ report_stage_timing $build/reports/cts_pre_repair.rpt
 # The clock root's cells are fixed (dont_touch), and repair_design stops with RSZ-3006 on a net
 # that it would buffer ahead of one of their pins, such as a mux's test mode input. Those
 # signal nets are left as the tree stage's own repair made them.
+# Wires longer than 100 um are buffered whatever their estimated slew. In top-22 the scan
+# enable nets of the link unit's clock gates, one BUFx16f to 24 SE pins over 144 um (half
+# perimeter), met the repair's target on placement estimates and read up to 470.7 ps routed
+# (sign-off, 192 of its 219 slew misses at SS).
 set held {}
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch]} continue
@@ -31,7 +35,7 @@ foreach name $held {
 puts "electrical repair: [llength $held] signal nets into fixed clock cells held"
 estimate_parasitics -placement
 set start [clock seconds]
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 100
 puts "electrical repair took [expr {[clock seconds] - $start}] s"
 foreach name $held {
   unset_dont_touch [get_nets $name]

@@ -126,8 +126,56 @@ tapcell -distance 25 \
 set middle_channel [expr {$west_x + $column_pitch + $bank_width}]-[expr {$west_x + 2 * $column_pitch}]
 set_io_pin_constraint -region left:$spine_bottom-$spine_top \
   -pin_names [get_ports {link_* clk_link rst_link_n}]
-set_io_pin_constraint -region right:$spine_bottom-$spine_top \
-  -pin_names [get_ports local_*]
+# The local port's 610 pins are spread evenly over the whole spine edge, request and
+# response bits interleaved in declaration and bit order, on M4 and M6 by turns. Left to the
+# pin placer with one track between pins, they crowded into 20 um of the edge, and the wires
+# from them to the port's registers, which are held level with their pins, fanned out upright
+# on M7 and stopped the global route on 559 and then 431 overflowing edges beside them
+# (top-24).
+set request {}
+set response {}
+foreach port [get_ports local_*] {
+  set name [get_full_name $port]
+  if {[string match local_req_* $name] || $name eq "local_rsp_ready"} {
+    lappend request $name
+  } else {
+    lappend response $name
+  }
+}
+set request [lsort -dictionary $request]
+set response [lsort -dictionary $response]
+set local_pins {}
+set total [expr {[llength $request] + [llength $response]}]
+set taken_request 0
+set taken_response 0
+for {set index 0} {$index < $total} {incr index} {
+  # Take from each list in proportion to its length.
+  if {$taken_response >= [llength $response] ||
+      ($taken_request < [llength $request] &&
+       $taken_request * [llength $response] <= $taken_response * [llength $request])} {
+    lappend local_pins [lindex $request $taken_request]
+    incr taken_request
+  } else {
+    lappend local_pins [lindex $response $taken_response]
+    incr taken_response
+  }
+}
+set pin_step [expr {($spine_top - $spine_bottom - 2.0) / $total}]
+set pin_sizes {M4 {0.084 0.024} M6 {0.069 0.032}}
+set index 0
+foreach name $local_pins {
+  set layer [expr {$index % 2 ? "M6" : "M4"}]
+  set y [expr {$spine_bottom + 1.0 + ($index + 0.5) * $pin_step}]
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set origin [lindex [$grid getGridY] 0]
+  set pitch [expr {[lindex [$grid getGridY] 1] - $origin}]
+  set units [[ord::get_db_block] getDefUnits]
+  set y_dbu [expr {$origin + round((round($y * $units) - $origin) / double($pitch)) * $pitch}]
+  place_pin -pin_name $name -layer $layer -pin_size [dict get $pin_sizes $layer] \
+    -location [list $die_width [expr {double($y_dbu) / $units}]] -force_to_die_boundary
+  incr index
+}
+puts "local port pins placed: $index, [format %.3f $pin_step] um apart"
 set_io_pin_constraint -region bottom:$middle_channel \
   -pin_names [get_ports {ahb_* clk_ahb rst_ahb_n clk_core rst_core_n}]
 set_io_pin_constraint -region top:$middle_channel \
