@@ -1,0 +1,100 @@
+top-25: local pins over the spine edge, a fixed tree, and the top routed on the closure RTL
+==========================================================================================
+
+Top-24 left the top of 87e197b's RTL unrouted: its global route overflowed beside the local
+port pins, which the pin placer had crowded into 20 um of the east edge. This run spreads the
+pins, mends two causes that top-22's sign-off showed in the tree stage, and builds the top by
+make from synthesis to its final database, at 8 threads, with the partition views of bank-14.
+
+Changes (8bce379)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause, with the figure that showed it
+   * - The local port's 610 pins are placed one by one, evenly over the 90 um spine edge
+       (0.145 um apart), on M4 and M6 by turns, request and response bits interleaved.
+     - The pin placer put them between y 145 and 165 um; the global route stopped on 559 and
+       then 431 overflowing edges beside them (top-24).
+   * - The tree stage fixes (dont_touch) its tree buffers and group buffers, as it did its
+       trunks, pads and register roots.
+     - The next stage's setup repair swapped eleven of top-22's core tree BUFx12f, the root
+       among them, to the faster Vt. On placement estimates of top-22's databases the east
+       subtree's registers came 52 to 88 ps earlier after that stage than the balance had left
+       them (LI's registers the most), and sign-off read 100.5 ps of port skew on clk_core.
+   * - The tree stage's electrical repair buffers every wire over 100 um.
+     - The link unit's scan enable nets (one BUFx16f to 24 SE pins over 144 um, half
+       perimeter) met the repair's target on placement estimates and read up to 470.7 ps
+       routed: 192 of top-22's 219 slew misses at SS in sign-off.
+
+Results
+-------
+
+Figures at SS in ps from the stages' reports (flow SDC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-25
+     - top-22
+   * - placement: setup WNS / TNS
+     - +11.1 / 0
+     - (see top-22)
+   * - tree and repair: setup WNS / TNS, hold SS / FF
+     - -49.7 / -3,304.6, +5.8 / +4.6
+     - -194.3
+   * - global route: overflow
+     - 0
+     - 0
+   * - global route: setup WNS / TNS, hold SS / FF
+     - -141.4 / -35,621.5, -31.8 / -34.4 (hold is left to the ECO)
+     - -228.3 / -46,600
+   * - clk_core register clock arrivals at global route, SS: 1st percentile to max
+     - 722.6 to 788.1
+     - 622.3 to 745.3
+
+The global route's worst classes (its 40 worst paths, and the endpoints of a scratch session
+that routed ``grt.odb`` again and timed it, 933 failing endpoints, TNS -37.7 ns):
+
+- LI's write-data select into XQ's bus registers, -141.4 ps: two of the four select copies
+  (``in_select[0]`` and ``[1]``) sat at x = 318 um beside XQ's valid registers, and their
+  signal took seven buffers and 430 ps to reach the mux at the east edge (x = 649 um) before
+  the data came back to XQ; the two copies that the placer left at the edge read +16.2 ps at
+  their inputs, and their quarters met.
+- XQ's write data into ``u_bank4``, -130.0 ps on 24 of the 40 paths: bit 236 left its register
+  towards the east edge, through an inverter at x = 646 um, and came back west along the spine
+  to ``u_bank4``'s pin at x = 161 um (14 stages). The register's output also drives the scan
+  input of an LI entry at the east edge: the scan stage ordered its chains on a rough placement
+  that held nothing, where the two registers were neighbours.
+- ``u_bank0`` into XR, -126.2 ps; the remote port's read pointer into the remote XQ's credit
+  counts, -120.7 ps (15 levels, x1 cells with up to 228 ps of slew, and 55 ps of clock skew
+  between the two registers after the derates and pessimism removal).
+
+Trials from this build
+----------------------
+
+Both trials start from top-25's synthesis and floorplan in worktrees of their own, by make.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree: setup WNS / TNS
+     - Global route: setup WNS / TNS, overflow
+     - Worst classes at global route
+   * - top-26: LI's four select copies held level with their quarter's write-data pins
+     - -97.0 / -5,204.1
+     - -199.1 / -35,059.9, 0
+     - XQ into ``u_bank4`` (-199.1 ps, all 40 worst paths); LI's select class gone
+   * - top-27: top-26, and the scan stage's rough placement holds the placement stage's cells
+       (flow/ceiba_spm/anchors.tcl), and the tree stage's repair limits fanout to 24
+     - -66.8 / -1,271.7
+     - -116.8 / -13,070.4, 0 (routing usage 27.3% against 29.5%)
+     - remote port into the link TX FIFO (-116.8 ps), ``u_bank4`` into XR (-115.7 ps), XR's
+       slots (-114.3 ps); LI's select and XQ into ``u_bank4`` gone
+
+Top-26 alone was not an improvement: XQ's bus class grew as the scan neighbours stayed. Top-27
+is on the branch ``trial-t27`` (commits 0f6aedc, 271c02b).

@@ -10,91 +10,52 @@ scan with four staggered shift phases.
 
 ![spm_bank layout](runs/spm_bank.png)
 
-**Release 1.0 is commit b6f49d1. The partition is signed off; the top is
-not.** Release 1.0 is made from the best routed databases that closure has
-reached: the partition of bank-13 and the top of 712d63e (top-20). One `make
-signoff` from a clean checkout of b6f49d1 ran every build step, both levels'
-full sign-off and every own check (runs/release-1.0): 26 steps passed and 2
-failed.
+**The partition is signed off; the top is not.**
 
-- `spm_bank` gives SIGNOFF PASS (27 checks; the lock check is not applicable
-  outside the work folder and passes in CI): +13.4 ps of setup at SS, +10.0 ps
-  of hold at FF and 55.9 ps of clock slew at TT (bank-13).
-- `ceiba_spm` gives **SIGNOFF OPEN, not signed off**, with 23 checks passed,
-  DRC among them. Setup misses by 333.3 ps at SS (an input path of the local
-  port slowed by hold buffers on its long wire, 575 endpoints), hold by
-  18.9 ps at FF, and the partitions' scan entry latches, clocked straight
-  from their root gates, break the clock slew, pulse width, slew and port
-  skew limits. One short at the west die edge (`link_rx_flit[158]` to
-  `link_tx_flit[134]`) fails routing and LVS.
-- Flat timing fails (-371.7 ps setup at SS, -18.9 ps hold at FF). Every
-  other own check passes: scan chains and shift, static IR, idle power, cell
-  mix, the four-state check, the floorplan checks and the hand-off.
+- **Partition** (`spm_bank`, bank-14): `make signoff-spm_bank` gives SIGNOFF
+  PASS with 28 checks on the RTL of HEAD: +13.4 ps of setup at SS and
+  +10.0 ps of hold at FF in func, shift and capture, with every register
+  clocked in the test modes.
+- **Top** (`ceiba_spm`, top-25): built by make from synthesis to its final
+  database on the RTL of 87e197b with the flow of 8bce379. Global route has no
+  overflow and the ECO leaves no router violation; after the ECO the flow's
+  timing reads setup -177.9 ps at SS (TNS -51.4 ns), hold -2.9 ps at SS and
+  -8.6 ps at FF, and 140 slew misses. Sign-off's results on it are in the
+  table below and in `runs/top-25-pins-and-tree.rst`. The top is not signed
+  off: setup misses.
+- The top's layout (top-25, `make top-picture`):
 
-The RTL was revised after freeze (revision 1 of the specification) because
-the top of top-14 missed setup by 241.6 ps at global route on every path that
-crosses the spine. The slice bench passes all its runs, and mutants and
-coverage pass at both levels.
+  ![ceiba_spm layout](runs/ceiba_spm.png)
 
-After the release, closure went on in top-21, which is merged: clock branches
-for the entry latches, tree nets on M6 and M7, the ECO's detailed route in
-sessions of its own, and new hold buffers beside their loads. Its final top
-read -152.9 ps of setup at SS in sign-off's groups (`--only`), with hold met
-in func, port skew at 58.9 ps, and routing and LVS clean (runs/top-21).
+Release 1.0 is commit b6f49d1: the partition of bank-13 (SIGNOFF PASS) and
+the top of 712d63e (top-20, SIGNOFF OPEN: setup -333.3 ps at SS, hold
+-18.9 ps at FF, clock and slew limits broken by the scan entry latches, one
+short at the west edge). One `make signoff` from a clean checkout of b6f49d1
+ran every build step, both levels' full sign-off and every own check
+(runs/release-1.0): 26 steps passed and 2 failed.
 
-Three faults of the top's RTL were then repaired, each with a bench case that
-fails before the repair (runs/top-22): the home agent holds `E` while a live
-epoch is 64 or more behind it, the AHB slave acts on write data only once a
-reset during the transfer has reached it, and the register bridge keeps its
-response through a core reset. Sign-off's shift and capture modes now clock
-every register at both levels: the case values sit on the scan flops' `SE`
-pins and the clock muxes, and `scan_en` and `test_mode` stay free at their
-ports, since the kit's clock gate passes no rising edge in the timer while
-its test enable is held at 1. Before, shift timed only the ungated
-registers (220 of 6,584 in the partition, 1,041 of 14,188 at the top).
+Since release 1.0, with a run record for each in `runs/`:
 
-The slice was laid out again on the repaired RTL, from an empty build cache:
-
-- The partition (bank-14) ends its ECO with +13.4 ps of setup at SS, +9.9 ps
-  of hold at FF and no router violation. `make signoff-spm_bank`
-  gives SIGNOFF PASS with 28 checks, lock included, and +10.0 ps of hold at FF in
-  every mode with every register clocked.
-- The top (top-22) is built by make to its final database and views: setup
-  -228.3 ps at SS at global route and -288.8 ps after the ECO (flow SDC), hold
-  +11.8 ps at SS and -8.0 ps at FF after the ECO, 0 router violations (the
-  ECO's route took 100 minutes in two sessions, the first stopped on DRT-1231).
-  Flat timing fails: -309.0 ps setup at SS on 1,787 endpoints, -8.0 ps hold at
-  FF. Cell mix, idle power (13.20%), static IR (2.58% VDD, 2.62% VSS), the
-  floorplan checks, the four-state check, the scan entry proof, the hand-off
-  and the scan description (after its fix in 08a5c8c) pass on it. Sign-off's
-  full run on it (`make signoff-ceiba_spm`) had, when this state was committed,
-  passed 16 groups (bench, gatesim, equiv, mutants, coverage, LVS, placement,
-  parasitics and corners among them) and left slack open (setup -286.7 ps at
-  SS on 1,530 endpoints, hold -8.0 ps at FF in func, shift and capture) and
-  electrical open (219 slew misses at SS); crossings failed on `test_mode`
-  until it was listed as static (`--only crossings` then passed). The groups
-  that had not ended were run again with `--only`: power passes, antenna is
-  not applicable in the kit, and clocks fails port skew (100.5 ps at SS
-  against 50 ps, 305 of 987 port registers over). Routing, IR and DRC pass. The top is not signed off: setup
-  misses by about 290 ps, in classes that need RTL (runs/top-22).
-
-The top's RTL and placement were then changed for closure (runs/top-24): LI,
-LO and the remote port's request stage are buffers of two entries whose clock
-gates take no far ready, LO's read pointer and LI's write-data select are kept
-in four copies, the link FIFOs' read mux takes a registered one-hot select in
-four copies, the top has 16 scan chains (72 in all), and placement holds LI's
-entries, LO and the local output gates at the east edge. Sign-off's function
-groups (lock, design, bench, coverage, mutants) pass on this RTL (87e197b), as
-they did with the XQ trial below (6b7a766). Its top is
-built by make through its tree (-75.4 ps at SS after the tree and repair,
-against -194.3 ps for top-22), and its global route stopped on 559
-overflowing edges beside the local port pins. With the held strip moved
-further from the edge it stopped again on 431 (runs/top-24), since the local
-port pins crowd into 20 um of the east edge. The top is not routed, and it is
-not signed off on this RTL. Two placements of the trial
-aborted in setup repair, and two overflowed the first global route pass (XR's
-slots held at the die middle, XQ's payload in two copies), which were taken
-out again.
+- Three faults of the top's RTL are repaired, each with a bench case that
+  fails before the repair (top-22): the home agent holds `E` while a live
+  epoch is 64 or more behind it, the AHB slave acts on write data only once a
+  reset during the transfer has reached it, and the register bridge keeps its
+  response through a core reset. Sign-off's shift and capture modes clock
+  every register at both levels: the case values sit on the scan flops' `SE`
+  pins and the clock muxes, and `scan_en` and `test_mode` stay free at their
+  ports, since the kit's clock gate passes no rising edge in the timer while
+  its test enable is held at 1.
+- The top's RTL is changed for closure (top-24): LI, LO and the remote port's
+  request stage are buffers of two entries whose clock gates take no far
+  ready, LO's read pointer and LI's write-data select are kept in four copies,
+  the link FIFOs' read mux takes a registered one-hot select in four copies,
+  and the top has 16 scan chains (72 in all). Sign-off's function groups
+  (lock, design, bench 21 of 21, coverage, mutants) pass on this RTL
+  (87e197b).
+- The top's flow (top-25, 8bce379): the local port's 610 pins are spread
+  evenly over the 90 um spine edge; the tree stage fixes its tree and group
+  buffers, which setup repair had swapped to a faster Vt (top-22's 100.5 ps of
+  port skew); and the tree stage's repair buffers every wire over 100 um.
 
 Figures in the table below are release 1.0's unless a row names a later run.
 
