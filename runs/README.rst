@@ -559,3 +559,30 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - 559
      - n/a
      - n/a
+   * - `top-25-pins-and-tree <top-25-pins-and-tree.rst>`_
+     - ceiba_spm
+     - final database by make (8bce379, RTL of 87e197b); sign-off's groups by ``--only``
+     - -177.9 (after the ECO)
+     - -51,441
+     - -8.6 (FF, after the ECO)
+     - 0
+     - 0
+     - 11,754 (ECO)
+   * - top-26 (in `top-25-pins-and-tree <top-25-pins-and-tree.rst>`_)
+     - ceiba_spm
+     - global route (trial, not merged)
+     - -199.1
+     - -35,060
+     - -48.7
+     - 0
+     - n/a
+     - n/a
+   * - top-27 (in `top-25-pins-and-tree <top-25-pins-and-tree.rst>`_)
+     - ceiba_spm
+     - global route (trial, branch ``trial-t27``)
+     - -116.8
+     - -13,070
+     - -43.6
+     - 0
+     - n/a
+     - 10,932 (global route)

@@ -98,3 +98,36 @@ Both trials start from top-25's synthesis and floorplan in worktrees of their ow
 
 Top-26 alone was not an improvement: XQ's bus class grew as the scan neighbours stayed. Top-27
 is on the branch ``trial-t27`` (commits 0f6aedc, 271c02b).
+
+Route, ECO and final database (top-25)
+--------------------------------------
+
+The detailed route took 84 minutes and ended with 0 violations (iteration 0: 23,779). The ECO
+(hold and slew repair; setup repair is left out at the top) changed 2,528 cells and 1,861 nets;
+its first detailed route stopped on DRT-1231 at ``u_remote_xq.bus_wdata[6]``'s SE pin after
+34 minutes, and its second session routed the whole top again, with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database (flow SDC, extracted)
+     - SS setup WNS / TNS
+     - SS hold
+     - FF hold
+     - slew misses
+   * - routed
+     - -178.5 / -49,352.3
+     - -63.4
+     - -60.1
+     - 168 (159 on the link unit's clock gate SE pins, up to 428 ps)
+   * - after the ECO
+     - -177.9 / -51,440.6
+     - -2.9
+     - -8.6
+     - 140
+
+The routed top's worst classes were LI's select into XQ (-178.5 ps) and XQ into ``u_bank4``
+(-156.1 ps), the two that top-27 answers. The link unit's scan enable nets were one BUFx24 to
+117 SE pins within 62 um (half perimeter) after the tree stage's repair: under the target on
+placement and global route estimates (no SE pin in either stage's report), 428 ps routed. The
+wire-length limit of 8bce379 did not reach them; top-27 limits fanout to 24 in that repair.
