@@ -33,6 +33,11 @@ foreach name $held {
   set_dont_touch [get_nets $name]
 }
 puts "electrical repair: [llength $held] signal nets into fixed clock cells held"
+# No net drives more than 24 pins after this repair (a limit of this session only, not of the
+# SDC). In top-25 the link unit's scan enable nets were one BUFx24 to 117 SE pins within 62 um
+# (half perimeter), under the target on placement and global route estimates, and 428 ps
+# routed (159 of the 168 slew misses of the routed top).
+set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 set start [clock seconds]
 repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 100
