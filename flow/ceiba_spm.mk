@@ -90,7 +90,7 @@ signoff/ceiba_spm.bumps.toml: $(TOP_BUILD)/bumps.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/bumps.tcl 2>&1 | tee $(TOP_LOGS)/bumps.log
 
 $(TOP_BUILD)/scan.inputs: $(TOP_BUILD)/pdn.odb FORCE
-	$(call top_stamp,$@,$(TOP_BUILD)/pdn.odb flow/common/scan.tcl flow/ceiba_spm/scan.tcl)
+	$(call top_stamp,$@,$(TOP_BUILD)/pdn.odb flow/common/scan.tcl flow/ceiba_spm/scan.tcl flow/ceiba_spm/anchors.tcl)
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/scan.tcl 2>&1 | tee $(TOP_LOGS)/scan.log
@@ -99,7 +99,7 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.inputs
 # bumps for sign-off.
 $(TOP_BUILD)/placed.inputs: $(TOP_BUILD)/scan.odb $(TOP_BANK_LIBS) FORCE | signoff/ceiba_spm.bumps.toml
 	$(call top_stamp,$@,$(TOP_BUILD)/scan.odb $(TOP_BANK_LIBS) $(TOP_TCL) flow/common/timing.tcl $(TOP_SDC) \
-	  flow/ceiba_spm/place.tcl)
+	  flow/ceiba_spm/place.tcl flow/ceiba_spm/anchors.tcl)
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.inputs
 	$(TOP_OPENROAD) flow/ceiba_spm/place.tcl 2>&1 | tee $(TOP_LOGS)/place.log

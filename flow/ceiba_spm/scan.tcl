@@ -117,8 +117,14 @@ puts "scan: [dict size $second_stage] synchronizer pairs"
 
 # ROUGH PLACEMENT
 # The chains are ordered by location, so the cells get a first placement
-# here. The placement stage starts again from scratch.
+# here, with the cells that the placement stage holds held where it holds
+# them, so that registers held apart there are not neighbours in a chain.
+# The placement stage starts again from scratch.
+source flow/ceiba_spm/anchors.tcl
 global_placement -density 0.6 -overflow 0.3
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 proc by_location {insts} {
   global second_stage second_stages
