@@ -1322,9 +1322,12 @@ Top
    middle of the spine. The root gates' enable registers start at the middle
    of the spine. LI's entries and write pointer, all of LO and the last gate ahead
    of each local output start in the spine rows at the east edge, level with
-   the pins that they connect to. LI's count, read pointers, valid and ready
-   are placed freely, since XQ's ready, which they take, depends on LI's head
-   at the centre. Each
+   the pins that they connect to, and each of LI's four write-data select
+   copies starts level with the write-data pins of its quarter. LI's count,
+   read pointer, valid and ready are placed freely, since XQ's ready, which
+   they take, depends on LI's head at the centre. The scan stage's rough
+   placement, on which the chains are ordered, holds the same cells at the
+   same points. Each
    partition's reset register starts in the spine row beside its partition's
    ``rst_n`` pin. All of them are held only through global placement and
    legalized with the rest. XR, the home agent, the register block and the
@@ -1340,7 +1343,9 @@ Top
 
 Top pins
    The flit port with ``clk_link`` and ``rst_link_n`` is placed on the west
-   edge along the spine, and the local port on the east edge along the spine.
+   edge along the spine, and the local port on the east edge along the spine,
+   its 610 pins evenly over the spine's 90 um, request and response bits
+   interleaved, on M4 and M6 by turns.
    AHB-Lite, ``clk_ahb``, ``rst_ahb_n``, ``clk_core`` and ``rst_core_n`` enter
    the south edge at the middle channel, and the test pins the north edge
    there, which are the shortest ways to the clock root and register block.
