@@ -96,8 +96,14 @@ Both trials start from top-25's synthesis and floorplan in worktrees of their ow
      - remote port into the link TX FIFO (-116.8 ps), ``u_bank4`` into XR (-115.7 ps), XR's
        slots (-114.3 ps); LI's select and XQ into ``u_bank4`` gone
 
-Top-26 alone was not an improvement: XQ's bus class grew as the scan neighbours stayed. Top-27
-is on the branch ``trial-t27`` (commits 0f6aedc, 271c02b).
+Top-26 alone was not an improvement: XQ's bus class grew as the scan neighbours stayed.
+
+Top-27 (commits 0f6aedc, 271c02b) was routed by make in its worktree: 81 minutes, 0 violations.
+On its extracted routed database (the ECO's before step, flow SDC) it read setup -171.8 ps at SS
+with TNS -19,214.3 ps (top-25: -178.5 ps, -49,352.3 ps), hold -80.0 ps at SS and -78.5 ps at FF
+before repair, and 43 slew misses, 12 of them on clock gate SE pins (top-25: 168 and 159). Its
+worst paths start at ``u_bank4`` (-171.8 ps) and at the remote port's ``header_sent``
+(-137.7 ps). It is merged (5481b73); its ECO was running when this record was written.
 
 Route, ECO and final database (top-25)
 --------------------------------------

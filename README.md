@@ -23,6 +23,15 @@ scan with four staggered shift phases.
   -8.6 ps at FF, and 140 slew misses. Sign-off's results on it are in the
   table below and in `runs/top-25-pins-and-tree.rst`. The top is not signed
   off: setup misses.
+- **Flow at HEAD** (5481b73) adds top-27's changes to top-25's flow: the
+  scan stage's rough placement, on which the chains are ordered, holds the
+  cells that placement holds; LI's four write-data select copies are held at
+  their mux; and the tree stage's repair keeps every net to 24 pins. Built by
+  make in a worktree from top-25's synthesis and floorplan to a routed top
+  with 0 violations, it read setup -171.8 ps at SS with TNS -19.2 ns and 43
+  slew misses on its extracted routed database (top-25: -178.5 ps, -49.4 ns,
+  168). Its ECO had not ended when this state was committed, and it has no
+  sign-off run; `make` at HEAD rebuilds the top from its scan stage.
 - The top's layout (top-25, `make top-picture`):
 
   ![ceiba_spm layout](runs/ceiba_spm.png)
