@@ -579,10 +579,10 @@ are the global and detailed router's, once a run gets that far. Cell area leaves
      - n/a
    * - top-27 (in `top-25-pins-and-tree <top-25-pins-and-tree.rst>`_)
      - ceiba_spm
-     - global route (trial, branch ``trial-t27``)
-     - -116.8
-     - -13,070
-     - -43.6
+     - detailed route by make (merged in 5481b73); figures of the extracted routed database
+     - -171.8
+     - -19,214
+     - -80.0 (SS, before the ECO)
      - 0
-     - n/a
+     - 0
      - 10,932 (global route)
