@@ -76,28 +76,28 @@ databases use estimated wires and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, every register clocked in shift and capture; run again on bank-14's database with the RTL of 87e197b (16 top chains in the shared package): SIGNOFF PASS, 28 checks, +13.4 ps setup at SS, +10.0 ps hold at FF | bank-14 (`make signoff-spm_bank`) |
-| Sign-off, top | SIGNOFF PASS | top-22: not signed off, slack, electrical and clocks open, every other group passes or is not applicable (crossings after its fix, by `--only`; see above); release 1.0: **SIGNOFF OPEN, not signed off**: 23 checks passed (DRC, gatesim, equiv, bench, coverage, mutants, crossings, IR among them); open: slack, clocks, electrical, routing and LVS | top-22, release-1.0 (`make signoff` at b6f49d1, top of 712d63e) |
+| Sign-off, top | SIGNOFF PASS | top-25, sign-off's groups by `--only`: not signed off. Open: slack, electrical, crossings (the test_mode entry matches nothing); clocks, LVS, routing, IR, DRC listed in the run record as they end. Passed: lock, size, design, structure, equiv, placement, grid, rtl, power, gatesim; antenna and frozen not applicable; bench, coverage and mutants pass on this RTL (87e197b, `--only`). Release 1.0: SIGNOFF OPEN, not signed off | top-25, release-1.0 (`make signoff` at b6f49d1) |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off | bank-14 |
-| Core clock, setup at SS, top | 1.0 ns | top-22: -288.8 ps after the ECO (flow SDC), flat -309.0 ps on 1,787 endpoints; release 1.0: -333.3 ps at sign-off (575 endpoints; -62.0 ps at TT); -166.1 ps at global route, -195.3 ps routed and extracted, -332.7 ps after the ECO (712d63e); flat -371.7 ps | release-1.0, top-20 |
+| Core clock, setup at SS, top | 1.0 ns | top-25: -177.9 ps at sign-off on 1,033 endpoints (TNS -51.24 ns); -141.4 ps at global route; HEAD's flow (top-27): -171.8 ps (TNS -19.21 ns) routed and extracted, not signed off; top-22: -286.7 ps at sign-off; release 1.0: -333.3 ps | top-25, top-27, top-22, release-1.0 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, each of func, shift and capture, every register clocked) | bank-14 |
-| Hold, top | 8 ps uncertainty | top-22, every register clocked: -8.0 ps at FF flat in func, shift and capture (+11.8 ps at SS, -8.0 ps at FF after the ECO, flow SDC); release 1.0: -18.9 ps at FF at sign-off, where shift and capture timed only the ungated registers | top-22 (`make flat-timing`), release-1.0 |
+| Hold, top | 8 ps uncertainty | top-25 at sign-off, every register clocked: -9.2 ps at FF in func, -2.9 ps at SS in shift, -3.9 ps at TT in shift and capture, all at `scan_in[25]` into a partition's scan entry latch; met at SS in func; top-22: -8.0 ps at FF | top-25, top-22 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
-| Hold buffers, share of cell area | under 10% | partition 4.20%, top 3.35% (5,034 buffers), final databases (`make cell-mix`) | release-1.0 |
-| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only), final databases (`make cell-mix`) | release-1.0 |
+| Hold buffers, share of cell area | under 10% | partition 4.20%, top 4.81% (7,759 buffers, top-25), final databases (`make cell-mix`) | bank-14, top-25 |
+| SLVT share of cells, each level | at most 25% | 0% at both levels (RVT and LVT only), final databases (`make cell-mix`) | bank-14, top-25 |
 | Idle standard-cell power | at most 15% of full load | 4.22% worst partition, 12.98% slice (final databases) | release-1.0 (`make idle-power`) |
 | Static IR at 1.25x, functional | 3% per rail | 2.48% VDD, 2.43% VSS: partition 0.50% and 0.52%, top 1.98% and 1.91%, on both levels' final databases (712d63e); drop maps in `runs/ir_*.png` | release-1.0 (`make ir-check`), top-20 |
 | Static IR at 1.25x, scan shift | 3% per rail | 0.67% VDD, 0.63% VSS (final databases, 712d63e) | release-1.0 (`make ir-check`) |
-| Scan chains | at most 1,000 flops, within 5% | 71 chains of 939 to 946 flops (0.993), 66,820 flops, 69 lockup latches, 0 faults, read from both levels' final databases; `make scan-shift` passes through every chain and both damaged cases fail | release-1.0 (`make scan-describe scan-shift`) |
+| Scan chains | at most 1,000 flops, within 5% | top-25: 72 chains of 896 to 940 flops (0.953), 66,968 flops, 69 lockup latches, 0 faults, read from both levels' final databases (`make scan-describe`; both damaged cases fail); release 1.0: 71 chains of 939 to 946 flops, and `make scan-shift` passed through every chain | top-25, release-1.0 |
 | Partition outline | 1.5:1 at 54% | 151.200 x 102.060 um, 1.481:1 (15,431 um2 against the goal of 16,000) | bank-11 |
 | Channels between partitions | at most 12 um | 11.664 um, die 672.192 x 305.100 um (205,086 um2 against the goal of 211,000) | top-16 |
 | Partition cells | 31,000 (planned, corrected to the first synthesis) | 31,539 at synthesis (revision 1) | bank-13 |
 | Top cells | 49,000 (planned, corrected to the first synthesis) | 49,864 at synthesis (revision 1) | top-16 |
 | Mutants caught | 26 of 30, 14 of 20 in control | mutants check passes at both levels; three survivors listed in `signoff/pending`, each with its reason | release-1.0 |
 | Line and branch coverage | 90% | partition 100% of lines (403) and of branches (173), top 100% of lines (1,096) and 99.5% of branches (429 of 431) | release-1.0 (top sign-off), and `make test` at both levels |
-| Global route overflow | 0 | partition 0 and top 0 on the RTL of revision 1 | bank-13, top-20 |
-| Router violations | 0 | partition 0; top in release 1.0: one short at the west die edge (the ECO's 417 router markers of top-20 were checked against a stale copy of the wires); top-21: 0 after its ECO, sign-off's routing and LVS clean | release-1.0, top-21 |
+| Global route overflow | 0 | partition 0 (bank-14), top 0 (top-25 and top-27) | bank-14, top-25 |
+| Router violations | 0 | partition 0 (bank-14); top 0 after the ECO (top-25) | bank-14, top-25 |
 
 Open items stand in `signoff/pending`, one row each with its figure (sign-off
 accepts one list of open items, so the bench's rows are kept there too). The
