@@ -80,7 +80,7 @@ databases use estimated wires and are estimates.
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off | bank-14 |
 | Core clock, setup at SS, top | 1.0 ns | top-25: -177.9 ps at sign-off on 1,033 endpoints (TNS -51.24 ns); -141.4 ps at global route; HEAD's flow (top-27): -171.8 ps (TNS -19.21 ns) routed and extracted, not signed off; top-22: -286.7 ps at sign-off; release 1.0: -333.3 ps | top-25, top-27, top-22, release-1.0 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, each of func, shift and capture, every register clocked) | bank-14 |
-| Hold, top | 8 ps uncertainty | top-25 at sign-off, every register clocked: -9.2 ps at FF in func, -2.9 ps at SS in shift, -3.9 ps at TT in shift and capture, all at `scan_in[25]` into a partition's scan entry latch; met at SS in func; top-22: -8.0 ps at FF | top-25, top-22 |
+| Hold, top | 8 ps uncertainty | top-25 at sign-off, every register clocked: -9.2 ps at FF in func, -8.0 ps at FF in shift and capture, one or two endpoints each, all at `scan_in[25]` into a partition's scan entry latch; met at SS in func; top-22: -8.0 ps at FF | top-25, top-22 |
 | Local read latency | at most 8 cycles | 8 | bench `+test=workload` |
 | Local requests accepted, conflict-free | 100% | 100% | bench `+test=workload` |
 | Flits accepted, equal read/write mix | 100% | 100% | bench `+test=workload` |
@@ -89,7 +89,7 @@ databases use estimated wires and are estimates.
 | Idle standard-cell power | at most 15% of full load | 4.22% worst partition, 12.98% slice (final databases) | release-1.0 (`make idle-power`) |
 | Static IR at 1.25x, functional | 3% per rail | 2.48% VDD, 2.43% VSS: partition 0.50% and 0.52%, top 1.98% and 1.91%, on both levels' final databases (712d63e); drop maps in `runs/ir_*.png` | release-1.0 (`make ir-check`), top-20 |
 | Static IR at 1.25x, scan shift | 3% per rail | 0.67% VDD, 0.63% VSS (final databases, 712d63e) | release-1.0 (`make ir-check`) |
-| Scan chains | at most 1,000 flops, within 5% | top-25: 72 chains of 896 to 940 flops (0.953), 66,968 flops, 69 lockup latches, 0 faults, read from both levels' final databases (`make scan-describe`; both damaged cases fail); release 1.0: 71 chains of 939 to 946 flops, and `make scan-shift` passed through every chain | top-25, release-1.0 |
+| Scan chains | at most 1,000 flops, within 5% | top-25: 72 chains of 896 to 940 flops (0.953), 66,968 flops, 69 lockup latches, 0 faults, read from both levels' final databases; `make scan-shift` passes through every chain, and the damaged cases of both checks fail | top-25 (`make scan-describe scan-shift`) |
 | Partition outline | 1.5:1 at 54% | 151.200 x 102.060 um, 1.481:1 (15,431 um2 against the goal of 16,000) | bank-11 |
 | Channels between partitions | at most 12 um | 11.664 um, die 672.192 x 305.100 um (205,086 um2 against the goal of 211,000) | top-16 |
 | Partition cells | 31,000 (planned, corrected to the first synthesis) | 31,539 at synthesis (revision 1) | bank-13 |
