@@ -137,3 +137,37 @@ The routed top's worst classes were LI's select into XQ (-178.5 ps) and XQ into 
 117 SE pins within 62 um (half perimeter) after the tree stage's repair: under the target on
 placement and global route estimates (no SE pin in either stage's report), 428 ps routed. The
 wire-length limit of 8bce379 did not reach them; top-27 limits fanout to 24 in that repair.
+
+Sign-off (top-25)
+-----------------
+
+Sign-off's groups were run on top-25's final database in three runs side by side, each with
+``--only`` and its own ``--out`` (timing, DRC, and the rest of the layout groups). Bench,
+coverage and mutants were not run again: the RTL is 87e197b's, on which they passed with
+``--only``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, size, design, structure, equiv, placement, grid, rtl, power, gatesim, parasitics,
+       corners, DRC
+     - pass (antenna and frozen not applicable)
+   * - slack
+     - open: setup -177.9 ps at SS in func on 1,033 of 35,905 endpoints (TNS -51.24 ns), worst
+       LI's select copy into ``u_local_xq.bus_wdata[78]``; ``scan_out[55]`` output budget
+       -20.2 ps; hold -9.2 ps at FF in func and -8.0 ps at FF in shift and capture, at
+       ``scan_in[25]`` into ``scan_entry_3_4`` only
+   * - electrical
+     - open: 112 slew misses at SS, 116 at TT, 139 at FF, in each mode; worst a clock root mux
+       input (488.8 ps), then the link unit's clock gate SE pins (up to 394.2 ps at FF)
+   * - crossings
+     - fails: the static entry for ``test_mode`` matches no crossing; sign-off found none from
+       ``test_mode`` in capture on this layout, against ten on top-22's, with the same buffers
+       and case values (read from both databases and both runs' SDC); cause not found
+
+At SS the top's clk_core registers were clocked from 746.5 to 856.8 ps (mean 780.7 ps; sign-off's
+timing tables); the latest are scan entry latches. Own checks on top-25: ``make cell-mix``,
+``make top-check``, ``make scan-describe`` and ``make scan-shift`` pass. Flat timing, idle
+power, IR, the four-state check and the hand-off were not run on it.
