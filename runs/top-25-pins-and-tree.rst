@@ -103,7 +103,7 @@ On its extracted routed database (the ECO's before step, flow SDC) it read setup
 with TNS -19,214.3 ps (top-25: -178.5 ps, -49,352.3 ps), hold -80.0 ps at SS and -78.5 ps at FF
 before repair, and 43 slew misses, 12 of them on clock gate SE pins (top-25: 168 and 159). Its
 worst paths start at ``u_bank4`` (-171.8 ps) and at the remote port's ``header_sent``
-(-137.7 ps). It is merged (5481b73); its ECO was running when this record was written.
+(-137.7 ps). It is merged (5481b73). Its ECO changed 4,258 cells and 2,770 nets; the ECO's first detailed route stopped on DRT-1231 at ``u_link_unit.u_rx_fifo.g_entry[7].data[7]``'s SE pin, and the second, which routes the whole top again, was stopped by hand to free memory for top-25's sign-off runs. Top-27 has no ECO result and no sign-off run.
 
 Route, ECO and final database (top-25)
 --------------------------------------

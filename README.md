@@ -30,8 +30,8 @@ scan with four staggered shift phases.
   make in a worktree from top-25's synthesis and floorplan to a routed top
   with 0 violations, it read setup -171.8 ps at SS with TNS -19.2 ns and 43
   slew misses on its extracted routed database (top-25: -178.5 ps, -49.4 ns,
-  168). Its ECO had not ended when this state was committed, and it has no
-  sign-off run; `make` at HEAD rebuilds the top from its scan stage.
+  168). Its ECO was stopped by hand before its second detailed route
+  ended, and it has no sign-off run; `make` at HEAD rebuilds the top from its scan stage.
 - The top's layout (top-25, `make top-picture`):
 
   ![ceiba_spm layout](runs/ceiba_spm.png)
