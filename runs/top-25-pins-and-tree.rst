@@ -152,10 +152,11 @@ coverage and mutants were not run again: the RTL is 87e197b's, on which they pas
    * - Group
      - Result
    * - lock, size, design, structure, equiv, placement, grid, rtl, power, gatesim, parasitics,
-       corners, DRC, LVS
+       corners, DRC, LVS, macros
      - pass (antenna and frozen not applicable). The first run of the layout groups was killed
-       by the kernel's out-of-memory killer (18 GB) after gatesim, beside top-27's ECO; LVS
-       passed in a run of its own after that
+       by the kernel's out-of-memory killer (18 GB) after gatesim, beside top-27's ECO; LVS and
+       macros passed in a run of its own after that, whose routing and IR groups had not ended
+       when this record was written; the clocks group had not ended either
    * - slack
      - open: setup -177.9 ps at SS in func on 1,033 of 35,905 endpoints (TNS -51.24 ns), worst
        LI's select copy into ``u_local_xq.bus_wdata[78]``; ``scan_out[55]`` output budget

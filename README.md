@@ -76,7 +76,7 @@ databases use estimated wires and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, every register clocked in shift and capture; run again on bank-14's database with the RTL of 87e197b (16 top chains in the shared package): SIGNOFF PASS, 28 checks, +13.4 ps setup at SS, +10.0 ps hold at FF | bank-14 (`make signoff-spm_bank`) |
-| Sign-off, top | SIGNOFF PASS | top-25, sign-off's groups by `--only`: not signed off. Open: slack, electrical, crossings (the test_mode entry matches nothing); clocks, routing, IR and macros as the run record gives them. Passed: lock, size, design, structure, equiv, placement, grid, rtl, power, gatesim, parasitics, corners, DRC, LVS; antenna and frozen not applicable; bench, coverage and mutants pass on this RTL (87e197b, `--only`). Release 1.0: SIGNOFF OPEN, not signed off | top-25, release-1.0 (`make signoff` at b6f49d1) |
+| Sign-off, top | SIGNOFF PASS | top-25, sign-off's groups by `--only`: not signed off. Open: slack, electrical, crossings (the test_mode entry matches nothing); not ended when this state was committed: clocks, routing, IR. Passed: lock, size, design, structure, equiv, placement, grid, rtl, power, gatesim, parasitics, corners, DRC, LVS, macros; antenna and frozen not applicable; bench, coverage and mutants pass on this RTL (87e197b, `--only`). Release 1.0: SIGNOFF OPEN, not signed off | top-25, release-1.0 (`make signoff` at b6f49d1) |
 | Core clock, setup at SS, partition | 1.0 ns | +13.4 ps at sign-off | bank-14 |
 | Core clock, setup at SS, top | 1.0 ns | top-25: -177.9 ps at sign-off on 1,033 endpoints (TNS -51.24 ns); -141.4 ps at global route; HEAD's flow (top-27): -171.8 ps (TNS -19.21 ns) routed and extracted, not signed off; top-22: -286.7 ps at sign-off; release 1.0: -333.3 ps | top-25, top-27, top-22, release-1.0 |
 | Hold, partition | 8 ps uncertainty | +10.0 ps at sign-off (FF, each of func, shift and capture, every register clocked) | bank-14 |
